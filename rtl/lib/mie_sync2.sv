@@ -1,0 +1,16 @@
+// Two-flop synchronizer
+
+module mie_sync2 (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
+endmodule
