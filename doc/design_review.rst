@@ -1,0 +1,222 @@
+========================
+Denovo-MIE design review
+========================
+
+The plan was reviewed against the requirements before design work started.
+Each finding below was shown with a concrete failing case, and each was fixed
+in the plan that *Denovo-MIE specification* now describes. No requirement was
+relaxed. The last column names the testbench run (``+test=NAME``), model or
+sign-off check that covers the finding. A finding counts as closed only when
+that run passes. The present state of each run is recorded in the project's
+run table.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 15 27 8 26 18
+
+   * - ID
+     - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Pseudo-channels share a pad
+     - Line 0x1230 is written in all four pseudo-channels under one counter,
+       slot and delta, so the pads are equal. A line swapped between two
+       pseudo-channels in DRAM passes, and the XOR of two MACs leaks ``H``
+     - serious
+     - ``pc_id``, tied by the top, is XORed into the cipher key
+     - ``+test=poison`` (swap between two DRAM models, expects poison), and
+       the reference model's pad check
+   * - DR-2
+     - Rebase waits for the write that caused it
+     - A write parks on delta 15 and asks for a rebase. A drain of every older
+       entry of the page waits for that write, which waits for the new
+       counter, so the page stays locked
+     - serious
+     - Parked writes and entries behind them are left out of the drain, a
+       request in ingress counts as new, the agent has its own line buffer,
+       requests for one page merge, parked writes go on with delta 1 under
+       C+16
+     - Message model, ``+test=rebase`` (overflow while all four
+       pseudo-channels stream into the page)
+   * - DR-3
+     - Counter replies in flight at the rebase
+     - A lookup for P leaves one cycle before the bank locks P. Its reply is
+       discarded and the read waits forever, or it asks again, gets C, and a
+       later write reuses version C+1
+     - serious
+     - The command carries C and C+16, replies for P are ignored until the
+       end, held lookups are answered after the bank holds C+16, orphan
+       replies are dropped
+     - Message model, ``+test=rebase`` (lookup in flight at the command)
+   * - DR-4
+     - Address match misses the request one stage ahead
+     - Sector 1 of a line is compared while sector 0 is still being
+       resolved and takes a second entry. Both become read-modify-writes, the
+       later one restores the old sector 0, and the lanes see eight sectors
+       a line, so the rate falls to a quarter
+     - serious
+     - The compare stage also checks the request in the resolve stage, so
+       sector 1 joins sector 0's entry
+     - Pipeline model, ``+test=ordering`` (back-to-back full-line writes),
+       ``+test=workload`` (sector rate)
+   * - DR-5
+     - In-order DRAM returns deadlock across partitions
+     - Pseudo-channels 0 and 1 each read a page of the other's bank, and
+       both counters miss. Each fill return is queued behind a line read
+       that waits for the other fill
+     - serious
+     - A line read goes out only with its counter and delta present,
+       metadata requests win the arbiter, metadata returns go to their owner
+     - Message model, ``+test=misses`` (crossed counter misses)
+   * - DR-6
+     - A failing line gets a fresh MAC
+     - A bit flips in DRAM in line 0x1231. A masked write or a rebase reads
+       it, fails, merges and writes it back with a valid MAC, so corrupted
+       data later reads without poison
+     - serious
+     - A failing read-modify-write stores slot field 0xFF, a rebase leaves a
+       failing line unwritten, both are counted, memory is initialized with
+       full-line writes
+     - ``+test=poison`` (bit flip, then a masked write and a rebase, expects
+       poison), ``+test=rmw``
+   * - DR-7
+     - Page counter wraps
+     - A line written again and again rebases every 16 writes. After 2^28
+       rebases the counter passes 0xFFFF_FFF0, wraps to 0, and old copies of
+       lines verify again
+     - serious
+     - A rebase from C >= 0xFFFF_FFF0 is refused, the write is stored with
+       slot field 0xFF, a sticky status bit and the page are reported
+     - ``+test=rebase`` (counter preloaded near the top in the DRAM model's
+       metadata region)
+   * - DR-8
+     - No SRAM is reset
+     - The first lookup after power-up reads X tags, so a fill request and
+       the poison of a read on an unloaded slot are X. A core reset in
+       mid-traffic leaves random valid and dirty bits
+     - serious
+     - Tags are cleared set by set after a core reset with every port not
+       ready, a flop register marks loaded slots, a core reset discards
+       cached metadata and keys
+     - Four-state simulation after reset, ``+test=reset_core``,
+       ``+test=reset_fabric``, ``+test=reset_both``
+   * - DR-9
+     - Key load between a line's pad and its hash
+     - A read on slot 5 takes its pad when its version is known and its hash
+       about 40 cycles later. A load of slot 5 in between mixes old and new
+       keys
+     - minor
+     - A load of slot s waits until no entry holds s, and new requests for s
+       wait meanwhile
+     - ``+test=keys`` (load during traffic on that slot)
+   * - DR-10
+     - Row writes without a mask lose delta updates
+     - In a write stream through one page, line n+1 reads the row before
+       line n's update lands and writes it back with line n's old delta, so
+       line n reads poisoned and its next write reuses a version. The bank
+       has the same race between a fill and a rebase write
+     - serious under a write stream
+     - A pending row write is forwarded to a lookup of the same set, and a
+       bank has one row update in flight at a time
+     - Pipeline model, ``+test=ordering`` (write stream within one page)
+   * - DR-11
+     - The top's share of the IR drop was too small
+     - The SRAMs draw 180 mW, and one feed point a bump gives about 3.2% at
+       the top against a 2% share
+     - serious
+     - Feed points spread across each bump pad on wide M8 and M9 straps, the
+       3% split as 2.5% at the top and 0.5% in the partition
+     - Sign-off ``ir`` check at both levels
+   * - DR-12
+     - A page change in all four streams misses the sector rate
+     - Contiguous streams enter page P+1 together, so four lookups reach one
+       bank at once. With a tag write on each hit the fourth waits 6 cycles,
+       which costs 1.06 cycles a sector
+     - serious
+     - Hits write nothing, a bank answers every queued lookup of the page it
+       just read, the write-data queue is sized from the measured delay
+     - ``+test=workload`` with contiguous streams, its cycles-per-sector
+       figure and the sign-off sector-rate goal
+   * - DR-13
+     - The bank's first cycle was too full
+     - Clock to output, 620 um of wire, arbitration, fan-out to four macros
+       and SRAM setup came to 591 to 729 ps against 709 ps
+     - minor
+     - The request goes from the pin into a register for that partition at
+       the bank, arbitration takes the next cycle, the crossbar uses M6 and
+       M7
+     - Sign-off ``slack`` check at SS, and the latency assertion in the RTL
+   * - DR-14
+     - Halos did not fit the band or the partition's macro row
+     - The band left 8 um around the 84 um macro against a 10 um default
+       halo, and nine 10 um halos made a 274 um macro row in a 260 um
+       partition
+     - minor
+     - Halos of 2 um north and south, shared 6 um pin channels between
+       mirrored neighbours, a 16 um logic strip, die of about 1,133 x 227 um
+     - Floorplan check script, sign-off ``placement`` check
+   * - DR-15
+     - The top's grid did not reach its cells or SRAMs
+     - The band's SRAMs have supply pins only on M4 and its cells sit on M1
+       rails, so a grid of M7 to M9 alone leaves them unconnected
+     - minor
+     - M1 and M2 rails, M5 and M6 straps and M5 macro grids in the band,
+       joined to M7 at the V6 cut pitch
+     - Sign-off ``grid`` check, and the flow's check for unconnected supplies
+
+Further cases
+=============
+
+The following cases were found by reading the plan after the review. Each
+changed the design as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 34 22
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - A write hit never set the dirty bit of its delta tag, so the updated
+       deltas were lost when the way was evicted
+     - The tag is written with dirty set in the update cycle and forwarded
+       like a row write
+     - ``+test=misses``
+   * - R2-2
+     - The drain deadlocked with in-order read returns and the write-data
+       queue, because an older entry without a version could block one that
+       the drain waited for
+     - Versions are assigned in acceptance order, and every entry without a
+       version is left out of the drain
+     - Message model, ``+test=rebase``
+   * - R2-3
+     - A full-line write could be split between its sectors by a rebase or
+       key-load hold, or by an idle cycle, and became two read-modify-writes
+     - The line command, in which sector 1 is always accepted into the entry
+       of sector 0
+     - ``+test=rebase``, ``+test=keys``
+   * - R2-4
+     - Counters and deltas in DRAM had no start value, and a core reset
+       rolled them back to older values
+     - The initialization walk after power-up and every core reset,
+       followed by new keys
+     - ``+test=init``, ``+test=reset_core``
+   * - R2-5
+     - An entry behind a parked write could lose its counter reply, which
+       the command had made the partition ignore
+     - The end message carries C+16, and left-out entries take it
+     - Message model, ``+test=rebase``
+   * - R2-6
+     - A key load could change a slot's keys while the rebase agent was
+       re-signing a line of that slot
+     - A load waits until the agent is idle, and the agent never waits for a
+       load
+     - ``+test=keys``

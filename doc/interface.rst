@@ -1,0 +1,969 @@
+====================
+Denovo-MIE interface
+====================
+
+This document specifies what you see at the ports of ``mie_top`` and
+``mie_pc``: the signals, the protocols, the stored formats, the registers and
+the outcome of every case in which two requests meet on one address or
+resource. The design behind it is described in *Denovo-MIE specification*.
+
+Every signal is sampled and driven on the rising edge of ``clk_core``, except
+the AHB-Lite port and the top's fabric-domain scan chain, which use
+``clk_fabric``, and the two reset inputs. Widths come from the package
+``mie_pkg``.
+
+
+Top ports
+=========
+
+The four pseudo-channels have identical ports, named with their number ``k``
+(0 to 3). ``fe<k>_*`` and ``dram<k>_*`` are wired straight to the ``fe_*`` and
+``dram_*`` ports of partition ``u_pc<k>`` and behave exactly as described for
+the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 14 46
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 1.41 GHz
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - Fabric clock, 700 MHz, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - asynchronous
+     - Fabric reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode
+   * - ``scan_in``
+     - in
+     - 34
+     - both
+     - Chain inputs. Bit ``8k+i`` is chain ``i`` of partition ``k``, bit 32 the
+       top's core chain (``clk_core``), bit 33 its fabric chain
+       (``clk_fabric``)
+   * - ``scan_out``
+     - out
+     - 34
+     - both
+     - Chain outputs, in the order of ``scan_in``
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fabric
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - fabric
+     - Byte offset into the register map
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fabric
+     - Transfer type. NONSEQ (2) and SEQ (3) start a transfer
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fabric
+     - 1 for a write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - fabric
+     - Transfer size. Only 2 (a 32-bit word) is accepted
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fabric
+     - Write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fabric
+     - The bus's ready, high when the previous transfer ends
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fabric
+     - Low while this slave holds its transfer
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fabric
+     - 0 OKAY, 1 ERROR
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fabric
+     - Read data
+   * - ``fe<k>_req_*``, ``fe<k>_rsp_*``
+     - 
+     -
+     - core
+     - Front-end port of pseudo-channel ``k``, as ``fe_*`` below
+   * - ``dram<k>_req_*``, ``dram<k>_rsp_*``
+     -
+     -
+     - core
+     - DRAM port of pseudo-channel ``k``, as ``dram_*`` below
+
+
+Partition ports
+===============
+
+All partition ports are on ``clk_core``. ``rst_core_n`` of the partition is the
+output of the top's reset tree and is sampled synchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_core_n``
+     - in
+     - 1
+     - Synchronous reset, active low, from the top's reset tree
+   * - ``pc_id``
+     - in
+     - 2
+     - Pseudo-channel number, tied to k by the top
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - Scan chains 0 to 7. In RTL ``scan_out`` is tied low
+   * - ``fe_req_valid``
+     - in
+     - 1
+     - A request transfer is offered
+   * - ``fe_req_ready``
+     - out
+     - 1
+     - The partition can take the transfer
+   * - ``fe_req_write``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``fe_req_line``
+     - in
+     - 1
+     - The transfer is a sector of a line command
+   * - ``fe_req_addr``
+     - in
+     - 27
+     - Sector address within the pseudo-channel
+   * - ``fe_req_slot``
+     - in
+     - 6
+     - Key slot of the request
+   * - ``fe_req_wdata``
+     - in
+     - 256
+     - Write data of the sector. Byte ``k`` is bits ``8k+7:8k``
+   * - ``fe_req_mask``
+     - in
+     - 32
+     - Byte ``k`` of the sector is written where bit ``k`` is 1
+   * - ``fe_rsp_valid``
+     - out
+     - 1
+     - A read return is offered
+   * - ``fe_rsp_ready``
+     - in
+     - 1
+     - The front end can take the return
+   * - ``fe_rsp_rdata``
+     - out
+     - 256
+     - Read data, zero when poisoned
+   * - ``fe_rsp_poison``
+     - out
+     - 1
+     - The read failed a check
+   * - ``dram_req_valid``
+     - out
+     - 1
+     - A DRAM request is offered
+   * - ``dram_req_ready``
+     - in
+     - 1
+     - The scheduler can take the request
+   * - ``dram_req_write``
+     - out
+     - 1
+     - 1 for a sector write, 0 for a sector read
+   * - ``dram_req_addr``
+     - out
+     - 27
+     - Sector address
+   * - ``dram_req_wdata``
+     - out
+     - 256
+     - Write data of the sector
+   * - ``dram_req_sband``
+     - out
+     - 32
+     - Side-band bits of the sector
+   * - ``dram_rsp_valid``
+     - in
+     - 1
+     - A read return is offered
+   * - ``dram_rsp_ready``
+     - out
+     - 1
+     - The partition can take the return
+   * - ``dram_rsp_rdata``
+     - in
+     - 256
+     - Read data of the sector
+   * - ``dram_rsp_sband``
+     - in
+     - 32
+     - Side-band bits of the sector
+   * - ``ctr_req_valid``, ``ctr_req_ready``
+     - out, in
+     - 1, 1
+     - Counter lookup handshake
+   * - ``ctr_req_page``, ``ctr_req_entry``
+     - out
+     - 22, 5
+     - Page to look up, and the tracker entry that waits for it
+   * - ``ctr_rsp_valid``
+     - in
+     - 1
+     - One-cycle counter reply, always taken
+   * - ``ctr_rsp_page``, ``ctr_rsp_entry``, ``ctr_rsp_count``
+     - in
+     - 22, 5, 32
+     - Page, entry and counter of the reply
+   * - ``meta_req_valid``, ``meta_req_ready``
+     - in, out
+     - 1, 1
+     - Backing-store request handshake from the top's bank of this number
+   * - ``meta_req_write``, ``meta_req_index``, ``meta_req_data``
+     - in
+     - 1, 20, 39
+     - Write or read, counter index (page >> 2), and the coded counter
+   * - ``meta_rsp_valid``, ``meta_rsp_data``
+     - out
+     - 1, 39
+     - One-cycle read return to the bank, in request order
+   * - ``rebase_req_valid``, ``rebase_req_ready``, ``rebase_req_page``
+     - out, in, out
+     - 1, 1, 22
+     - Rebase request for a page
+   * - ``rebase_cmd_valid``, ``rebase_cmd_page``
+     - in
+     - 1, 22
+     - One-cycle rebase command and its page
+   * - ``rebase_cmd_old``, ``rebase_cmd_new``
+     - in
+     - 32, 32
+     - Counter before and after the rebase
+   * - ``rebase_done``
+     - out
+     - 1
+     - One-cycle pulse when the partition has finished the page
+   * - ``rebase_end_valid``, ``rebase_end_page``
+     - in
+     - 1, 22
+     - One-cycle end message and its page
+   * - ``rebase_end_count``, ``rebase_end_refused``
+     - in
+     - 32, 1
+     - Counter in force after the end, and whether the rebase was refused
+   * - ``key_valid``, ``key_ready``
+     - in, out
+     - 1, 1
+     - Key-load handshake
+   * - ``key_slot``, ``key_hpow``, ``key_cipher``
+     - in
+     - 6, 256, 128
+     - Slot, key powers and cipher key
+   * - ``cfg_enable``
+     - in
+     - 1
+     - Front-end traffic is allowed
+   * - ``cfg_meta_base``
+     - in
+     - 22
+     - META_BASE, first page of the metadata region
+   * - ``cfg_init_start``
+     - in
+     - 1
+     - One-cycle pulse that starts the initialization walk
+   * - ``stat_ready``
+     - out
+     - 1
+     - Out of reset and the tag-clear walk has finished
+   * - ``stat_init_done``
+     - out
+     - 1
+     - The initialization walk has finished since the last core reset
+   * - ``stat_meta_refused``
+     - out
+     - 1
+     - One-cycle pulse for each refused front-end transfer into the
+       metadata region
+   * - ``stat_poison_stored``
+     - out
+     - 1
+     - One-cycle pulse for each line stored with slot field 0xFF
+
+
+Front-end port
+==============
+
+Transfers
+---------
+
+A request is transferred in a cycle in which ``fe_req_valid`` and
+``fe_req_ready`` are both 1. While ``fe_req_valid`` is 1 and the transfer has
+not happened, the front end must keep it at 1 and keep every field stable. It
+must not wait for ``fe_req_ready`` before it raises ``fe_req_valid``. Returns
+use ``fe_rsp_valid`` and ``fe_rsp_ready`` in the same way, and the partition
+keeps a return and its fields stable until it is taken.
+
+The address is a sector address within the pseudo-channel. A sector is 32
+bytes and a line is two sectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Bits of ``fe_req_addr``
+   * - Line
+     - ``addr[26:1]`` (26 bits)
+   * - Sector within the line
+     - ``addr[0]``
+   * - Page (4 KB, of which this pseudo-channel holds 16 lines)
+     - ``addr[26:5]`` (22 bits)
+   * - Line within the page
+     - ``addr[4:1]``
+
+The same page number names a page in all four pseudo-channels, and the four
+share its counter.
+
+Commands
+--------
+
+A command is either a single-sector command of one transfer or a line command
+of two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - ``line``
+     - ``addr[0]``
+     - Meaning
+   * - 0
+     - 0 or 1
+     - Single-sector command on sector ``addr[0]``
+   * - 1
+     - 0
+     - Sector 0 of a line command
+   * - 1
+     - 1
+     - Sector 1 of the line command whose sector 0 was the previous accepted
+       transfer. Otherwise a single-sector command on sector 1
+
+A line command is exactly two consecutive accepted transfers: sector 0 and
+then sector 1 of the same line, with equal ``write`` and ``slot`` and with
+``line`` = 1 in both. The front end must not send anything else between them.
+Once sector 0 has been accepted, the partition takes sector 1 into the same
+tracker entry regardless of any rebase or key-load hold, and
+``fe_req_ready`` can be 0 between the two only in cycles in which the front
+end offers no sector 1.
+
+A write is a full-line write when it is a line command and both masks are all
+ones. The partition then writes both sectors without reading DRAM. Every other
+write (a single-sector write, or a line command with any mask bit 0) is a
+read-modify-write of the whole line: the partition reads the old line, checks
+it, merges the new bytes where the mask is 1 and writes the whole line. A
+write with an all-zero mask is a read-modify-write that changes no byte.
+
+A read of either kind fetches the whole line, because the MAC covers both
+sectors.
+
+Returns
+-------
+
+Every accepted read transfer gives exactly one return, in acceptance order. A
+line read therefore gives two, sector 0 and then sector 1. Writes give no
+return. A return carries the data of the latest earlier-accepted write to the
+line, merged byte by byte over the earlier writes, or else it is poisoned. A
+poisoned return has ``fe_rsp_poison`` = 1 and ``fe_rsp_rdata`` = 0.
+
+A return is poisoned when any of the following holds:
+
+* the stored slot field is 64 or more, which includes 0xFF for a line stored
+  poisoned,
+* the stored slot field differs from ``fe_req_slot``,
+* the slot ``fe_req_slot`` is not loaded,
+* the recomputed MAC differs from the stored MAC,
+* the address is in the metadata region.
+
+Both returns of a line read carry the same poison, because the check covers
+the whole line. A line that has not been written since the initialization
+walk returns whatever DRAM holds, so it is poisoned unless its contents carry
+a valid MAC by chance. Software must write a line before it reads it.
+
+Readiness
+---------
+
+``fe_req_ready`` is 0 while the partition is in reset, during its tag-clear
+walk, and until ``cfg_enable`` is 1 and the initialization walk has finished
+since the last core reset. Outside these times the partition can also hold it
+at 0 for flow control, such as a full tracker or write-data queue, a held
+request at ingress (see Meeting cases), or a full return path while
+``fe_rsp_ready`` is 0. The exception is sector 1 of a line command, as given
+above.
+
+
+Stored line format
+==================
+
+The partition stores each line as two sectors with 32 side-band bits each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Content
+   * - Sector 0 side-band
+     - ``MAC[31:0]``
+   * - Sector 1 side-band
+     - ``{slot_field[7:0], MAC[55:32]}``
+   * - Slot field
+     - The slot (0 to 63), or 0xFF for a line stored poisoned
+
+The MAC of a line is computed from these quantities:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Definition
+   * - Field
+     - GF(2^64) with reduction ``x^64 + x^4 + x^3 + x + 1``. Bit ``i`` of a
+       64-bit word is the coefficient of ``x^i``
+   * - Key powers
+     - ``hpow[63:0]`` = ``H``, ``hpow[127:64]`` = ``H^2``,
+       ``hpow[191:128]`` = ``H^3``, ``hpow[255:192]`` = ``H^4``, as loaded.
+       The hardware uses these words as given and does not check them
+   * - Block
+     - ``bj`` = ``data[64j+63:64j]`` of a sector, ``j`` = 0 to 3
+   * - Sector sum
+     - ``S = b0*H^4 xor b1*H^3 xor b2*H^2 xor b3*H``
+   * - Line hash
+     - ``T = S0*H^4 xor S1``, with ``S0`` from sector 0
+   * - Cipher input
+     - ``{line[25:0], version[31:0], slot[5:0]}``, the line in bits 63:38
+   * - Cipher key
+     - The slot's 128-bit cipher key XOR ``{126'b0, pc_id[1:0]}``
+   * - Pad
+     - PRINCE encryption of the cipher input with ``k0`` = ``key[127:64]``
+       and ``k1`` = ``key[63:0]`` (standard PRINCE, 12 rounds with the
+       reflection in the middle)
+   * - MAC
+     - ``T[55:0] xor pad[55:0]``
+   * - Version
+     - Page counter plus the line's delta, modulo 2^32
+
+A write increments the line's delta and stores the line under the new
+version. A read checks the line under the present version. The MAC bits of a
+line stored with slot field 0xFF are not specified, because the slot field
+alone poisons every read of it.
+
+
+DRAM port
+=========
+
+Requests and returns use valid and ready in the same way as the front end.
+Each request is one sector. A write carries 256 data bits and 32 side-band
+bits and has no mask. A read is answered by one return with 256 data bits and
+32 side-band bits. The scheduler must return reads in request order, with any
+latency, and must keep request order per sector address, so that a read
+issued after a write to the same sector returns that write's data. The
+partition relies on this and issues a read of a line right after a write to
+it without waiting.
+
+The partition issues these requests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Request
+     - Sectors
+   * - Line read, read part of a read-modify-write, rebase read
+     - Sector reads of both sectors of the line
+   * - Line write, rebase write
+     - Sector writes of both sectors with their side-band bits
+   * - Delta fill and write-back
+     - One delta sector (see Metadata region)
+   * - Counter read and write for the top's bank
+     - One counter sector
+   * - Initialization walk
+     - Writes of zero to every delta and counter sector of the region
+
+Metadata requests (delta, counter and walk) win the partition's arbiter,
+followed by line writes, then reads and read-modify-write reads. A line read
+is issued only once its counter and delta are present, and metadata returns
+go straight to their owner. A partition's returns therefore never wait on
+another partition.
+
+The sustained sector rate holds while the DRAM read latency, from the cycle in
+which a read is accepted to the cycle in which its return is accepted, is at
+most 40 cycles. This figure is derived from the tracker depth in
+*Denovo-MIE specification*, section Sizes and margins. Beyond it the rate
+falls and the results stay correct.
+
+
+Metadata region
+===============
+
+Layout
+------
+
+META_BASE is a page number, a multiple of 4, from 4 to 0x3D0000. Data pages
+are the pages below it. A front-end address with ``addr[26:5]`` >= META_BASE
+is in the metadata region. In every pseudo-channel the region starts at sector
+META_BASE x 32 and holds META_BASE delta sectors and META_BASE / 4 counter
+sectors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Sector
+     - Address
+     - Content
+   * - Delta sector of page p
+     - META_BASE x 32 + p, in every pseudo-channel
+     - Bits 63:0 are the page's delta row for this pseudo-channel's 16 lines
+       (line ``i`` in bits ``4i+3:4i``). All other bits and the side-band
+       are 0
+   * - Counter sector of page p
+     - META_BASE x 32 + META_BASE + (p >> 2), in pseudo-channel ``p[1:0]``
+     - Bits 38:0 are ``{check[6:0], counter[31:0]}``. All other bits and the
+       side-band are 0
+
+The upper bound on META_BASE keeps the region inside the pseudo-channel,
+because META_BASE x 33.25 sectors must not exceed 2^27.
+
+Counter code
+------------
+
+The check bits form a SECDED (39,32) Hamming code in which the all-zero word
+is a valid code word, so that zeroed memory reads as counter 0. A single-bit
+error is corrected on a fill. The exact code is fixed by the counter bank's
+RTL.
+
+Initialization walk
+-------------------
+
+After power-up and after every core reset, software must run the
+initialization walk and then load new keys in every slot that it uses. The
+walk starts on a ``cfg_init_start`` pulse, which is honoured once after each
+core reset and only while ``cfg_enable`` is 0. Each partition then writes zero
+to every delta and counter sector of its region, META_BASE + META_BASE / 4
+sectors from META_BASE x 32 upward, through its DRAM port. When all writes
+have been accepted, it raises ``stat_init_done``, which stays at 1 until the
+next core reset. The walk takes at least META_BASE x 1.25 cycles, which is
+3.5 ms at 1.41 GHz for the largest META_BASE.
+
+
+Registers
+=========
+
+The AHB-Lite slave on ``clk_fabric`` takes word accesses only. A transfer with
+``ahb_hsize`` other than 2 gives ERROR, and so does an unmapped offset. ERROR
+is the two-cycle AHB response: ``ahb_hreadyout`` low with ``ahb_hresp`` = 1,
+then ``ahb_hreadyout`` high with ``ahb_hresp`` = 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 14 12 42
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Bits
+   * - 0x000
+     - ID
+     - RO
+     - fabric
+     - 0x4D49_4501
+   * - 0x004
+     - CTRL
+     - RW
+     - core
+     - 0 ENABLE. 1 INIT, a write of 1 starts the initialization walk and it
+       reads 0
+   * - 0x008
+     - STATUS
+     - RO, bit 3 W1C
+     - core
+     - 0 CORE_READY (all partitions ready). 1 INIT_DONE (all four). 2
+       KEY_BUSY. 3 REBASE_REFUSED (sticky)
+   * - 0x00C
+     - META_BASE
+     - RW
+     - core
+     - 21:0
+   * - 0x010
+     - REFUSED_PAGE
+     - RO
+     - core
+     - 21:0, page of the last refused rebase
+   * - 0x014
+     - META_REFUSED
+     - RO
+     - core
+     - Refused front-end transfers into the metadata region, all partitions,
+       saturating at 2^32-1
+   * - 0x018
+     - POISON_STORED
+     - RO
+     - core
+     - Lines stored with slot field 0xFF, saturating at 2^32-1
+   * - 0x01C
+     - REBASES
+     - RO
+     - core
+     - Completed rebases, saturating at 2^32-1
+   * - 0x020
+     - KEY_SLOT
+     - RW
+     - fabric
+     - 5:0
+   * - 0x024
+     - KEY_LOAD
+     - WO
+     - core
+     - Any write loads the staged key words into slot KEY_SLOT of all four
+       partitions
+   * - 0x040 to 0x05C
+     - KEY_HPOW0 to KEY_HPOW7
+     - RW
+     - fabric
+     - Word ``i`` is ``hpow[32i+31:32i]``
+   * - 0x060 to 0x06C
+     - KEY_CIPHER0 to KEY_CIPHER3
+     - RW
+     - fabric
+     - Word ``i`` is ``cipher[32i+31:32i]``
+
+Every register resets to 0 with the reset of its domain, except ID. Unused
+bits read as 0. Fabric registers answer in one cycle. A core register is
+reached through a four-phase request and acknowledge handshake with two-flop
+synchronizers, and the transfer is held with ``ahb_hreadyout`` low until it
+completes. A KEY_LOAD write is held until all four partitions have taken the
+key. An access to a core register while the core is in reset is answered with
+ERROR.
+
+CTRL.ENABLE drives ``cfg_enable`` and META_BASE drives ``cfg_meta_base`` of
+every partition. Software must write META_BASE only while ENABLE is 0 and
+before the walk starts. A write of 1 to CTRL.INIT sends one
+``cfg_init_start`` pulse to every partition.
+
+
+Partition-to-top messages
+=========================
+
+All messages are on ``clk_core``. A message with ready is transferred when
+valid and ready are both 1, and its sender holds it until then. A message
+without ready is a one-cycle pulse that the receiver always takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 22 40
+
+   * - Message
+     - Direction
+     - Fields
+     - Rule
+   * - Counter lookup
+     - partition to top
+     - page, entry
+     - Valid and ready. Goes to bank ``page[1:0]``
+   * - Counter reply
+     - top to partition
+     - page, entry, count
+     - Exactly one for each accepted lookup, in any order. The partition
+       drops a reply for which no entry waits
+   * - Backing-store request
+     - top bank b to partition b
+     - write, index, data
+     - Valid and ready. Reads or writes the counter sector at META_BASE x 32
+       + META_BASE + index
+   * - Backing-store return
+     - partition b to bank b
+     - data
+     - One for each read, in request order
+   * - Rebase request
+     - partition to top
+     - page
+     - Valid and ready, once for each parked page
+   * - Rebase command
+     - top to all four
+     - page, old, new
+     - Pulse with old = C and new = C+16
+   * - Rebase done
+     - partition to top
+     - none
+     - Pulse when the partition has finished the commanded page
+   * - Rebase end
+     - top to all four
+     - page, count, refused
+     - Pulse. count = C+16 after a rebase, or C with refused = 1
+   * - Key load
+     - top to all four
+     - slot, hpow, cipher
+     - Valid stays at 1 until every partition has raised its own
+       ``key_ready``. The top tracks which have taken it
+   * - Configuration
+     - top to all four
+     - enable, meta base, init start
+     - Levels, and a pulse for init start
+   * - Status
+     - partition to top
+     - ready, init done, meta refused, poison stored
+     - Levels, and pulses that the top counts
+
+Metadata requests on a partition's DRAM port win its arbiter, so the top's
+counter fills never wait behind line traffic.
+
+
+Meeting cases
+=============
+
+This section gives the outcome wherever two requests can meet on one address
+or resource. Where it says that the order is free, any order is correct and
+the testbench must accept every one.
+
+Two requests to one line
+------------------------
+
+Requests to one line take effect in acceptance order. A read returns the data
+of the latest write accepted before it, and a later write does not change it.
+Two writes are applied in order, so masked bytes of the later one win. Sector
+1 of a line command joins the entry of sector 0, even in the cycle right after
+it. Pseudo-channels have separate address spaces, so requests on different
+ports never meet on a line.
+
+Two requests to one page
+------------------------
+
+Different lines of one page have their own deltas and are independent. The
+order in which their DRAM requests go out is free, and their returns still
+come back in acceptance order. All four pseudo-channels share the page's
+counter through one bank. The order in which the bank serves their lookups is
+free, and lookups that queue for the page just read are answered from that
+read.
+
+A request against a rebase
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - When the request is accepted
+     - Outcome
+   * - Before the command, with a version
+     - Finishes under its version, and the rebase agent waits for its DRAM
+       operations before it reads the line
+   * - Before the command, without a version
+     - Left out of the drain. Takes the end message's count, so its version
+       is C+16 plus the line's new delta
+   * - In the ingress register at the command
+     - Counts as new and is held
+   * - During the rebase (new request to P)
+     - Held at ingress until the end message, then served under C+16.
+       Requests to other pages behind it wait too, because acceptance is in
+       order
+   * - After the end
+     - Normal, under C+16 plus the line's delta
+   * - The parked write that asked for the rebase
+     - Stored after the end with delta 1, version C+17
+
+A line that fails its check during the rebase is not written back and stays
+poisoned. A line whose stored slot is not loaded fails its check. Counter
+replies for P that arrive between the command and the end are ignored, and
+lookups of P in the bank are held until the bank holds C+16. A second rebase
+request for P, from this or another partition, while P waits or is served is
+merged into the first. Rebases of different pages are served one at a time,
+and their order is free.
+
+Counter exhaustion
+------------------
+
+A rebase from a counter C >= 0xFFFF_FFF0 is refused. The top sends the end
+message with count C and refused = 1 and no command, sets
+STATUS.REBASE_REFUSED and REFUSED_PAGE, and does not count a rebase. Every
+parked write of P is stored with slot field 0xFF and counted in
+POISON_STORED, and its line's delta stays at 15. Entries of P without a
+version take count C. Later writes to lines of P whose delta is below 15 are
+stored normally, and each later write to a line at delta 15 asks again and is
+refused again.
+
+Key load against traffic and the rebase agent
+---------------------------------------------
+
+A partition takes a load of slot s only in a cycle in which no tracker entry
+holds s and the rebase agent is idle. From the cycle in which the load is
+offered, new requests for s are held at ingress. Requests accepted before the
+load finish under the old keys. Requests accepted after it use the new keys,
+so a line written under the old keys then reads as poisoned unless the keys
+are equal. Requests for other slots are not held by the load itself, but a
+held request for s at ingress blocks those behind it. The rebase agent never
+waits for a load. The four partitions take a load independently, so for a
+while some partitions may hold the new keys and others the old. KEY_LOAD
+completes only when all four have taken it.
+
+Counter and delta misses
+------------------------
+
+A delta miss reads the page's delta sector through the partition's own DRAM
+port and, if the victim is dirty, writes the victim's sector first. A counter
+miss in bank b reads the counter sector through partition b's port. Fills
+therefore cross between partitions when a pseudo-channel uses a page of
+another bank. Because a line read goes out only after its counter and delta
+are present, and metadata requests win the arbiter, crossed fills complete in
+any order and no partition waits on another's line returns. The order of
+fills and write-backs among partitions is free.
+
+Metadata-region addresses
+-------------------------
+
+A front-end transfer into the metadata region pulses ``stat_meta_refused``
+once. A write there is dropped. A read there returns poison with zero data, in
+its place in the return order. A line command into the region counts twice.
+
+Full-line write against holds
+-----------------------------
+
+A rebase or key-load hold can delay sector 0 of a line command but never
+splits the command. Once sector 0 is accepted, sector 1 is taken regardless of
+the hold, and the line stays a full-line write. An idle cycle between the two
+sectors does not split it either.
+
+Write on a slot that is not loaded
+----------------------------------
+
+A write on a slot that is not loaded is stored with slot field 0xFF and pulses
+``stat_poison_stored``. A read-modify-write whose old line fails any poison
+rule against the write's slot stores the merged line with slot field 0xFF and
+pulses ``stat_poison_stored``.
+
+Registers against traffic
+-------------------------
+
+Writing META_BASE or CTRL.ENABLE with traffic in flight is not supported.
+KEY_SLOT and the key words can be written at any time. A load takes the words
+as they are at the KEY_LOAD write.
+
+
+Resets
+======
+
+Each reset is asserted asynchronously and released synchronously in its own
+domain. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - Resets the partitions and the top's core domain. Every in-flight
+       request, return and message is abandoned. The tags are cleared for 256
+       cycles after release, the loaded-slot register, CTRL, META_BASE, the
+       status counters and STATUS are cleared, and ``stat_init_done`` falls.
+       Fabric registers keep their values. Core-register accesses are
+       answered with ERROR until the core is out of reset
+   * - ``rst_fabric_n`` alone
+     - Resets the AHB-Lite slave and the fabric registers (KEY_SLOT and the
+       key words). The core keeps its state and traffic continues. A
+       core-register access in progress is abandoned on the fabric side, and
+       the core side finishes its half of the handshake
+   * - Both
+     - Everything above
+
+The front end and the DRAM scheduler must drop their own outstanding
+transfers with a core reset, because a partition that leaves reset has no
+record of reads issued before it.
+
+Minimum lengths
+---------------
+
+A reset must stay asserted while both clocks run, long enough for its
+synchronizer, the reset tree and the handshake that it must clear. With D
+stages in the core reset tree, the rules are as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Reset
+     - Rule
+     - Minimum
+   * - ``rst_core_n``
+     - The synchronizer's release (2 core cycles) and the tree (D cycles)
+       must carry the reset to every partition flop, and the fabric side must
+       see the core in reset through its own two-flop synchronizer
+     - D + 3 core cycles and 3 fabric cycles, whichever is longer
+   * - ``rst_fabric_n``
+     - The fabric side drops its handshake request, and the core side must
+       see the drop (2 core cycles) and lower its acknowledge before the
+       fabric side samples it again after release (2 fabric cycles)
+     - 3 fabric cycles plus 3 core cycles
+
+After ``rst_core_n`` is released, the ports stay not ready for the
+synchronizer, the tree and the 256-cycle tag-clear walk, so ``stat_ready``
+rises D + 258 cycles or more after release. ``fe_req_ready`` rises only after
+software has run the initialization walk and set ENABLE.

@@ -1,0 +1,676 @@
+========================
+Denovo-MIE specification
+========================
+
+Denovo-MIE checks the integrity of every 64-byte line that a GPU writes to or
+reads from four HBM3E pseudo-channels. Each line carries a 56-bit
+Carter-Wegman MAC and an 8-bit key slot field in the 64 side-band bits that ECC
+would otherwise use. The block sits between the memory controller's front end
+and its DRAM scheduler, one partition for each pseudo-channel, with a common
+top that holds the page counters. It is built in ASAP7 for 1.41 GHz (709 ps).
+
+The memory release used here withdraws the 2048x39 SRAM. The counter banks
+that the first architecture placed on that shape are rebuilt on 256x256 SRAMs
+with the same number of entries and the same check bits. The technology set-up
+removes the 2048x39 views by script, so any reference to it fails to link.
+
+This document is the plan of record. The ports, messages and registers that
+you see from outside are specified in *Denovo-MIE interface*. The review of
+this plan is kept in *Denovo-MIE design review*, and the chip team's notes are
+in *Denovo-MIE integration notes*.
+
+
+Operation
+=========
+
+On a write, the partition takes the line's data from the front end, gives the
+line a new version, computes its MAC and sends both sectors to DRAM with the
+MAC and the slot field in the side-band bits. On a read, it fetches both
+sectors of the line, recomputes the MAC under the line's present version and
+the requested slot's keys, and returns the data. If any check fails, the
+return is poisoned and carries zero data.
+
+The version of a line is a 32-bit page counter plus a 4-bit delta kept for
+each line. Every write increments the line's delta, so a line is never stored
+twice under one version. When a delta would pass 15, the page is rebased: its
+counter advances by 16, every line of the page is checked and signed again
+under the new counter, and all its deltas return to zero.
+
+The MAC is the low 56 bits of a polynomial hash of the line's eight 64-bit
+blocks in GF(2^64) under the slot's hash key ``H``, XORed with a pad. The pad
+is the PRINCE encryption of the line address, the version and the slot under
+the slot's cipher key, with ``pc_id`` XORed into the key so that the four
+pseudo-channels never share a pad even when their lines, versions and slots
+are equal. The hash is computed as two sector sums, which the partition folds
+into one, so that a swap of the two sectors changes it. The exact definitions
+are in *Denovo-MIE interface*, section Stored line format.
+
+Software loads the key powers ``H``, ``H^2``, ``H^3`` and ``H^4`` and the
+cipher key of each of 64 slots over AHB-Lite. The hardware does not compute
+the powers.
+
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Name
+   * - Top level, hardened as one GDS
+     - ``mie_top``
+   * - Partition, hardened once and placed four times
+     - ``mie_pc`` (instances ``u_pc0`` to ``u_pc3``)
+   * - Core clock, 1.41 GHz (709 ps)
+     - ``clk_core``
+   * - Fabric clock, 700 MHz (1,428 ps), asynchronous to the core
+     - ``clk_fabric``
+   * - Resets, active low
+     - ``rst_core_n``, ``rst_fabric_n``
+   * - Modes
+     - ``func``, and ``shift`` (both clocks at 200 MHz, ``scan_en`` = 1)
+   * - Front-end port of pseudo-channel k
+     - ``fe<k>_*`` at the top, ``fe_*`` on the partition
+   * - DRAM-scheduler port of pseudo-channel k
+     - ``dram<k>_*`` at the top, ``dram_*`` on the partition
+   * - AHB-Lite port on the fabric clock
+     - ``ahb_*``
+   * - Test ports
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - Partition-to-top ports
+     - ``ctr_*``, ``meta_*``, ``rebase_*``, ``key_*``, ``cfg_*``, ``stat_*``
+       and ``pc_id``
+   * - Sign-off configurations
+     - ``signoff/mie_pc.toml`` and ``signoff/mie_top.toml``, each including
+       its locked limits
+
+The partition has one set of views. All four copies are placed in orientation
+N, because a mirrored copy would reverse the order of its south-edge pins. The
+partition has one clock, ``clk_core``, and receives a reset that the top has
+already synchronized. The top ties ``pc_id`` of partition k to k.
+
+Sizing constants are in the package ``mie_pkg``. The one that you may change
+is ``HASH_LANES`` (planned 4, accepted 1 to 4). One lane takes about a third
+off the partition's size and cuts the sector rate to a quarter.
+
+
+Partition
+=========
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - Ingress
+     - Input registers at the south edge, request decode, metadata-region
+       check and line-command pairing.
+   * - Pending-line tracker
+     - 32 entries, one for each line in flight. A two-stage address match
+       (compare, then resolve) orders each request behind older ones to the
+       same line. The compare stage also checks the request that is in the
+       resolve stage, so sector 1 of a line joins the entry of sector 0. A
+       masked or single-sector write becomes a read-modify-write, and its new
+       bytes are staged in the 64x256 at rows ``2e`` and ``2e+1`` for entry
+       ``e``.
+   * - Page-counter buffer
+     - Four registered entries of recent page counters, so that a stream
+       within one page asks the top once. A rebase command drops the page's
+       entry.
+   * - Delta cache
+     - 1,024 pages in 4 ways of 256 sets (set ``page[7:0]``, tag
+       ``page[21:8]``). Data in four 256x64, way w in macro w, 16 deltas of 4
+       bits a page. Tags in two 256x34, two ways a macro, 17 bits a way (14
+       tag, valid, dirty, one spare). Round-robin replacement per set, in
+       flops. Misses and dirty victims go to the metadata region through the
+       partition's own DRAM port.
+   * - Version
+     - Page counter plus the line's delta, plus one on a write, 32 bits.
+   * - Cipher
+     - PRINCE, 12 rounds with the reflection in the middle, in 7 pipeline
+       stages of about two rounds each. Its 64-bit output is the pad.
+   * - Key store
+     - Two 64x256, one row a slot. The first holds ``H`` to ``H^4``
+       (``hpow[63:0]`` = ``H`` up to ``hpow[255:192]`` = ``H^4``). The second
+       holds the cipher key in bits 127:0, and its upper half is unused
+       because the release lists no 64x128. A load writes both rows in one
+       cycle. A 64-bit flop register marks the loaded slots.
+   * - Hash lanes
+     - ``HASH_LANES`` GF(2^64) multipliers of two pipeline stages. Lane j
+       takes block j of a sector times ``H^(4-j)``. With fewer lanes, each
+       lane takes blocks in turn and accumulates.
+   * - Fold
+     - One more multiplier that forms ``T = S0*H^4 xor S1``.
+   * - Write-data queue
+     - A flop FIFO of 32 sectors that holds full-line write data while its
+       MAC is computed.
+   * - Egress
+     - DRAM request arbiter, side-band packing, read check and poison, and
+       the front-end return registers at the south edge.
+   * - Rebase agent
+     - Re-signs the partition's 16 lines of a page under its new counter, with
+       a line buffer of its own.
+   * - Metadata agent
+     - Reads and writes counter sectors in this pseudo-channel's metadata
+       region for the top's bank of the same number.
+
+Clock gates gate the hash lanes, the cipher stages and the write-data queue by
+their valid bits.
+
+Pipeline
+--------
+
+A request is registered at the pins, decoded and checked against the metadata
+region in ingress. The tracker then compares its line against all 32 entries
+and resolves the match in the next cycle. A new line takes a free entry, and a
+request to a line in flight is ordered behind the entry that holds it. Sector 1
+of a line command always joins the entry that sector 0 opened.
+
+With an entry assigned, the partition looks up the page counter in its buffer
+(and asks the top on a miss) and reads the line's delta from the delta cache.
+A write increments the delta and writes the row back in its update cycle,
+together with the dirty bit of the way. A row write still pending is forwarded
+to a lookup of the same set, because the 256x64 has no write mask and a lookup
+would otherwise read the old row.
+
+Once the version is known, the cipher computes the pad. Full-line write data
+enters the hash lanes at acceptance and waits in the write-data queue. When
+the MAC is ready, the two sectors go to DRAM with the side-band bits. A read
+is issued to DRAM only once its counter and delta are present. Its two
+returned sectors pass through the hash lanes and the fold, and egress compares
+the result with the stored MAC and slot field and returns the data in
+acceptance order.
+
+A read-modify-write first reads the old line and checks it under the write's
+slot. The merged line is then hashed and stored under the new version. If the
+old line fails its check, the merged line is stored with slot field 0xFF and
+the event is counted, so that a line that once failed is never given a fresh
+MAC.
+
+Delta-cache port
+----------------
+
+The delta cache has one port for the lookup and the update of a line. One
+lookup and one update a line fit the sustained rate exactly, because a line
+takes two cycles at four lanes. A read hit therefore never writes its tag. A
+write hit writes the tag, with its dirty bit set, in the same update cycle as
+the row, and that tag write is forwarded to a later lookup of the set like a
+row write. A fill or a victim write-back takes the port for its own cycles,
+and lookups wait meanwhile.
+
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - Crossbar
+     - 4x4 between the partitions' ``ctr_*`` ports and bank ``page[1:0]``. A
+       request runs from the partition's pin into an input register for that
+       partition at the bank. A reply is selected into a register above its
+       partition. Each bank arbitrates round-robin.
+   * - Counter banks
+     - Four banks of 2,048 entries in 8 ways of 256 sets (set ``page[9:2]``,
+       tag ``page[21:10]``). Tags in two 256x64, four 16-bit ways a macro (12
+       tag, valid, dirty, two spare). Counters in two 256x256, four 39-bit
+       entries a row (32-bit counter and 7 check bits), ways 0 to 3 in the
+       first and 4 to 7 in the second. Replacement state is kept in flops.
+   * - Backing store
+     - Bank b fills and writes back through the ``meta_*`` port of partition
+       b, from counter sectors in pseudo-channel b's metadata region.
+   * - Rebase control
+     - Serves one page at a time, merges requests for the same page and locks
+       the page in its bank.
+   * - AHB-Lite slave
+     - Key words, configuration and status on the fabric clock.
+   * - Crossing
+     - A four-phase request and acknowledge handshake with two-flop
+       synchronizers carries each core-register access to the core and its
+       read data back.
+   * - Key and configuration fan-out
+     - Broadcasts a slot's keys to all four partitions and tracks which of
+       them have taken it.
+
+A bank reads the tags and counters of a set in the same cycle. A hit writes
+nothing, so a bank takes a lookup every cycle. Lookups of the page that was
+just read are answered from that read, which matters when contiguous streams
+in all four pseudo-channels enter the same page together. The 256x256 has no
+write mask, so a counter write reads the row first, and a bank has one row
+update in flight at a time. A counter sector read from DRAM is checked by its
+SECDED code before it enters the bank.
+
+
+Rebase
+======
+
+Normal case
+-----------
+
+A write that would take a line's delta past 15 parks in its tracker entry, and
+its partition sends ``rebase_req`` for page P once. Rebase control serves one
+page at a time and merges requests for a page already waiting or in service.
+It locks P in its bank, so that lookups of P that arrive are held, and reads
+the counter C. It then broadcasts ``rebase_cmd`` with the old counter C and the
+new counter C+16 to all four partitions.
+
+On the command, each partition does the following:
+
+* New requests to P are held at ingress. A request still in the ingress
+  register counts as new.
+* The page-counter buffer drops P, and counter replies for P are ignored until
+  the end message.
+* Every entry of P that has no version yet is left out of the drain. Entries
+  that already have a version finish normally.
+* The rebase agent waits until no entry of P with a version has a DRAM
+  operation outstanding. It then reads each of the partition's 16 lines of P
+  into its own line buffer and checks it under C plus the line's delta, with
+  the keys of the line's stored slot. A line that passes is written back under
+  C+16 with delta 0 and a new MAC. A line that fails is left unwritten, so it
+  stays poisoned.
+* The agent sets P's delta row to zero (dirty) and pulses ``rebase_done``.
+
+When all four partitions have pulsed ``rebase_done``, rebase control writes
+C+16 into the bank and broadcasts ``rebase_end`` with the count C+16. It then
+unlocks P and only then answers the held lookups, with C+16. Entries that were
+left out take the count from the end message, and parked writes go on with
+delta 1 under C+16.
+
+Version order
+-------------
+
+A partition assigns versions in acceptance order. An entry gets its version
+only after every older entry has one, and a parked write stops assignment
+behind it until its page's rebase ends. This is the simplest form that keeps
+the drain free of deadlock. The drain waits only for entries that have a
+version, and those never wait for the rebase. Entries without a version wait
+for the end message, which carries the count that they need, so no entry
+depends on a counter reply that the command made it ignore.
+
+Refused rebase
+--------------
+
+A counter at or above ``0xFFFF_FFF0`` cannot advance by 16 without wrapping,
+and a wrapped counter would let old copies of lines verify again. Rebase
+control therefore refuses such a rebase. It sends ``rebase_end`` with the count
+C and ``refused`` set and sends no command. It sets the sticky status bit
+REBASE_REFUSED and records the page in REFUSED_PAGE. Each partition stores its
+parked writes of P with slot field 0xFF and counts them as poisoned stores.
+Software must treat the page as no longer writable under the present keys.
+
+
+Key load
+========
+
+A key load carries slot s, its powers and its cipher key to all four
+partitions at once. A partition takes it only when no tracker entry holds s
+and the rebase agent is idle. Meanwhile it holds new requests for s at
+ingress, so that no line combines a pad under old keys with a hash under new
+ones. It then writes both key rows in one cycle and marks s loaded. The rebase
+agent never waits for a load, so the load and the rebase cannot wait on each
+other.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 20 11 11
+
+   * - Role
+     - Shape
+     - Per level
+     - Total
+     - Size (um)
+   * - Delta data
+     - ``fakeram_256x64``
+     - 4 a partition
+     - 16
+     - 16.72 x 42.0
+   * - Delta tags
+     - ``fakeram7_256x34``
+     - 2 a partition
+     - 8
+     - 8.93 x 42.0
+   * - Staging
+     - ``fakeram7_64x256``
+     - 1 a partition
+     - 4
+     - 33.25 x 46.8
+   * - Key powers and cipher key
+     - ``fakeram7_64x256``
+     - 2 a partition
+     - 8
+     - 33.25 x 46.8
+   * - Counter tags
+     - ``fakeram_256x64``
+     - 2 a bank
+     - 8
+     - 16.72 x 42.0
+   * - Counters
+     - ``fakeram7_256x256``
+     - 2 a bank
+     - 8
+     - 33.25 x 84.0
+
+That makes 52 SRAMs, against 48 in the first architecture. Each withdrawn
+2048x39 (2,048 entries of 39 bits, 20.33 x 166.6 um) becomes two 256x256 that
+hold 256 sets of 8 ways, which is the same 2,048 entries with the same 7 check
+bits. A 256x256 row holds four 39-bit entries in bits 155:0. The other 100 bits
+are written as zero and never read. Because a row holds four ways, a counter
+write must read the row first and write it whole.
+
+Every SRAM is instantiated through a wrapper of its shape in ``rtl/lib``. The
+simulation models read the old word on a write, and their output is undefined
+after a cycle with ``ce`` low. The read latency is one cycle.
+
+The SRAM views have a single typical corner, with an access time of 218 ps and
+an address setup of 50 ps. Timing takes a 10% derate on them (240 ps and 55 ps).
+Every figure in this document that rests on these views is an estimate.
+
+
+Counter-hit latency
+===================
+
+The specification's limit is 7 cycles from the partition's request register to
+the counter in its input register, without contention. The design uses 6,
+which leaves one cycle for the placed design to take if a stage misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 54
+
+   * - Cycle
+     - Register at its end
+     - Work in the cycle
+   * - 0
+     - Partition request register
+     - Page-counter buffer miss, request formed
+   * - 1
+     - Input register for this partition at the bank
+     - Up to about 620 um of wire on M6 and M7
+   * - 2
+     - SRAM address latch
+     - Round-robin arbitration and address select, ending at the SRAM pins
+   * - 3
+     - Bank output register
+     - SRAM read (240 ps derated, estimate), tag compare of 8 ways, way select
+   * - 4
+     - Bank reply register
+     - SECDED check and correction
+   * - 5
+     - Crossbar register above the partition
+     - Reply select of four banks, up to about 620 um of wire
+   * - 6
+     - Partition input register
+     - Pin to register
+
+The SRAM read, the bank select and the long wire never share a cycle. An
+assertion in the RTL holds every uncontended hit within 7 cycles, and the
+workload run measures the worst hit.
+
+
+Clocks, resets and test
+=======================
+
+``clk_core`` enters at the middle of the north edge. A trunk at the top feeds
+each partition's clock pin, at the middle of the partition's north edge, and
+the banks. The top's registers are balanced to the partition's insertion delay
+as its timing view states it, and the crossbar registers above the partitions
+must lie within the partition's port skew. ``clk_fabric`` reaches only the
+AHB-Lite slave and its side of the handshake.
+
+Each reset is asserted asynchronously and released synchronously by a
+``mie_reset_sync`` in its own domain. The core reset reaches the partitions
+through a pipelined tree of plain flops, and inside ``mie_pc`` it is a
+synchronous reset. All other flops have a synchronous reset or none, because
+the ASAP7 scan flop has no asynchronous reset. The minimum reset lengths that
+follow from the synchronizers, the tree and the handshake are given in
+*Denovo-MIE interface*, section Resets.
+
+After a core reset, the partitions clear the delta tags and the top clears the
+counter tags, one set a cycle for 256 cycles, with every port not ready. The
+loaded-slot register is cleared. A core reset alone therefore discards the
+cached metadata and the keys. The counters and deltas in DRAM are no longer
+trusted either, because cached updates were lost, so software must run the
+initialization walk again and load new keys.
+
+Scan chains stay inside one clock domain. Each partition has 8 chains, and the
+top has one chain for each domain. Chains are balanced in length and stitched
+in layout, and in RTL ``scan_out`` is tied low. ``scan_en`` drives the test
+enable of every clock gate. In the ``shift`` mode both clocks run at 200 MHz.
+
+
+Floorplan
+=========
+
+The outline is about 5:1, with the four partitions in a row along the south
+edge and the top's logic and counter banks in a band above them. The figures
+below come from the cell estimate of the requirements and the macro sizes. They
+will be redone from the first synthesis.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 2,808.96
+   * - ``fakeram7_256x34``
+     - 2
+     - 8.93 x 42.0
+     - 750.12
+   * - ``fakeram7_64x256``
+     - 3
+     - 33.25 x 46.8
+     - 4,668.30
+   * - Total
+     - 9
+     -
+     - 8,227.38
+
+The estimate of 70,000 cells at about 0.176 um2 a cell gives 12,300 um2 of
+cells. At 63% starting utilization, counting cells and macros against the core
+area, a partition needs (12,300 + 8,227) / 0.63 = 32,583 um2. The partition is
+272 x 121 um (32,912 um2), which puts the estimate at 62.4%.
+
+The macros stand along the north edge of the partition, grouped by unit, with
+their pins (left edge, M4) facing open rows. Neighbours are mirrored so that
+two share one pin channel of about 6 um. The row is 4 x 16.72 + 2 x 8.93 +
+3 x 33.25 = 184.5 um of macros, plus five pin channels (30 um) and 2 um halos
+between groups (8 um), so 222.5 um of the 272 um. The tallest macro with its
+halo takes 48.8 um of the 121 um height. The key store is placed nearest the
+hash lanes and the cipher.
+
+The input and output registers sit in a band along the south edge. The hash
+lanes and the fold sit in the middle, because every lane takes front-end write
+data from the west half and DRAM read data from the east half.
+
+Band and die
+------------
+
+The band holds the 84 um tall 256x256 with 2 um halos north and south (88 um)
+and a 16 um logic strip along the partitions' north edges for the crossbar
+registers that face each partition (104 um). A further 2 um along the north
+edge holds the AHB-Lite and test pins and their input cells, so the band is
+106 um tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Dimension
+     - Arithmetic
+   * - Die width
+     - 4 x 272 + 3 x 12 = 1,124 um of partitions and channels, plus 4.5 um at
+       the west and east ends, so 1,133 um
+   * - Die height
+     - 121 + 106 = 227 um
+   * - Aspect ratio
+     - 1,133 / 227 = 4.99
+   * - Die area
+     - 257,191 um2
+   * - Top macros
+     - 8 x 2,793.0 + 8 x 702.24 = 27,962 um2
+   * - Top cells
+     - 30,000 x 0.176 = 5,280 um2 (estimate)
+
+The band is sized by the macro height, not by the top's logic, which fills
+about a quarter of it. The counter banks stand in the middle of the band, bank
+0 to 3 west to east, each with its logic beside its macros. The crossbar
+registers for each partition sit in the logic strip right above its ``ctr_*``
+pins. This bounds the longest crossbar wire to about 620 um, against about
+880 um with each bank above its own partition. The AHB-Lite pins, the
+fabric-domain logic and the test pins are on the north edge.
+
+Pins
+----
+
+The partitions sit flush with the south edge, and their south-edge pins are
+the top's pins. They run in the order that both neighbours expect:
+pseudo-channel 0 to 3 from west to east, and within each the front-end port
+and then the DRAM port, bits ascending. That is about 1,190 pins a
+pseudo-channel and 4,760 on the south edge.
+
+
+Power grid
+==========
+
+Signals use M1 to M6 in the partition and M1 to M7 at the top. M8 and M9 carry
+power only. The partition's grid has M1 and M2 rails and ends on M6 straps,
+which are its supply pins. In the band, the top has M1 and M2 rails, M5 and M6
+straps, and M5 grids over the SRAMs, whose supply pins are on M4. These join
+M7 at the V6 cut pitch that the platform needs. M7 to M9 cover the whole die.
+The bumps feed M9 at points spread across each bump pad on wide M8 and M9
+straps, and a 50 um bump pitch is assumed until integration gives the map.
+
+The static drop limit of 3% of the supply is split between the levels,
+because the partition's drop adds to the top's. The top takes 2.5% (15.75 mV
+at 0.63 V) and the partition 0.5% (3.15 mV), because the top's SRAM cluster and
+long straps carry most of the current. For the check, each SRAM counts as
+3 mW and each 256x256 as 6 mW, which gives 180 mW of SRAM power in the block
+(108 mW in the partitions, 72 mW at the top).
+
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - ``clk_core``
+     - 709 ps
+   * - ``clk_fabric``
+     - 1,428 ps, asynchronous to ``clk_core``
+   * - Shift mode
+     - 5,000 ps on both clocks
+   * - Uncertainty
+     - 21 ps setup, 8 ps hold
+   * - Derate
+     - 5% on-chip variation, plus 10% on SRAM views
+   * - Corners
+     - SS at 0.63 V and 100 C for setup and hold, FF for hold
+   * - Front-end port delay
+     - 285 ps in and out
+   * - DRAM-scheduler port delay
+     - 320 ps in and out
+   * - AHB-Lite port delay
+     - 715 ps in and out, on ``clk_fabric``
+   * - Threshold voltage
+     - SLVT at most 28% of cells, LVT unrestricted
+
+After the port delay and the uncertainty, a front-end input has 403 ps and a
+DRAM input 368 ps to reach its first register, so both ports are registered at
+the pins. The partition's own constraints use the same front-end and DRAM
+delays, because the top adds only a stub of wire. The partition-to-top ports
+are registered on both sides, and each crossbar cycle holds only wire and a
+register (see Counter-hit latency). Paths between the two clocks pass only
+through the two-flop synchronizers of the handshake.
+
+
+Sizes and margins
+=================
+
+Tracker depth
+-------------
+
+At four lanes a partition accepts one line every two cycles. By Little's law,
+32 entries cover 32 x 2 = 64 cycles from acceptance to the end of a line's
+check. With fewer lanes, a line takes 8 / ``HASH_LANES`` cycles and the window
+grows in proportion.
+
+DRAM read latency bound
+-----------------------
+
+A read holds its entry for its fixed pipeline cycles plus the DRAM read
+latency L. The sector rate holds while that sum stays within the 64-cycle
+window. The fixed part is about 24 cycles, of which 6 are the wait for the
+counter before the read goes out, so the rate holds for L up to about 40
+cycles. The exact bound is stated in *Denovo-MIE interface*, section DRAM
+port, and the workload run keeps its DRAM model inside it.
+
+Write-data queue
+----------------
+
+A full-line write holds its data from acceptance until its MAC is ready and
+its first sector goes to DRAM. That takes about 20 cycles with a counter hit
+(ingress and match, counter and delta, version, 7 cipher stages, MAC and
+issue). At one sector a cycle, Little's law gives 20 sectors. The queue holds
+32, which leaves 12 cycles for counter contention, such as four streams
+entering one bank's page together. The depth must be checked against the
+worst counter delay that the workload run measures.
+
+Page-counter buffer
+-------------------
+
+Four entries let each of four interleaved streams within different pages keep
+its counter. A stream within one page asks the top once a page, which is one
+lookup every 32 sectors.
+
+
+Risks
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Risk
+     - Answer
+   * - About 4,760 south-edge pins whose order ignores the lanes' bit slices
+     - Registers at the pins, lanes in the middle, one cycle to cross the
+       partition
+   * - A 32-entry address match on every request
+     - Compare and resolve in separate stages
+   * - Bank mux and long crossbar wire after a slow SRAM read
+     - Banks clustered in the middle, registers at both ends, the SRAM read in
+       a cycle of its own
+   * - Rebase racing with requests, counter replies and buffer fills
+     - The rebase protocol above, model-checked before its RTL
+   * - One delta-cache port for the lookup and the update of a line
+     - Hits write no tag, pending row writes are forwarded
+   * - SRAM timing rests on a single typical view
+     - 10% derate, and every figure that rests on it is marked as an estimate
+   * - Cell counts are estimates
+     - The outline is redone from the first synthesis
