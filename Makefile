@@ -1,0 +1,120 @@
+# Denovo-MIE build
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+PLATFORM_DIR := build/platform/asap7
+PLATFORM_MANIFEST := $(PLATFORM_DIR)/manifest.sha256
+
+include tools/tools.mk
+-include flow/layout.mk
+-include model/model.mk
+
+.PHONY: all setup check-setup synth-pc synth-top early-pc early-top early-pc-synth early-top-synth \
+	bench bench-pc bench-top ci FORCE
+
+all: synth-pc synth-top
+
+# file lists
+# Take the RTL from each level's design description, so that synthesis and sign-off read the same
+# files, and fall back to the source folders while a description is missing.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+PC_FALLBACK := rtl/mie_pkg.sv $(wildcard rtl/lib/*.sv rtl/crypto/*.sv rtl/pc/*.sv)
+TOP_FALLBACK := $(PC_FALLBACK) $(wildcard rtl/top/*.sv)
+PC_RTL := $(or $(call design_files,designs/mie_pc.json),$(PC_FALLBACK))
+TOP_RTL := $(or $(call design_files,designs/mie_top.json),$(TOP_FALLBACK))
+PC_SDC := flow/sdc/mie_pc_func.sdc
+TOP_SDC := flow/sdc/mie_top_func.sdc
+SDC_FILES := $(wildcard flow/sdc/*.sdc)
+
+# content stamps
+# A stamp holds the sums of a stage's inputs and its settings, and is rewritten only when they
+# change, so a stage reruns on new content and not on the dates of a fresh checkout.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# technology set-up
+setup: $(PLATFORM_MANIFEST)
+
+build/platform/setup.sha: FORCE
+	$(call write_stamp,flow/setup/setup_platform.sh,$(FLOW_HOME))
+
+$(PLATFORM_MANIFEST): build/platform/setup.sha
+	flow/setup/setup_platform.sh $(PLATFORM_DIR)
+
+check-setup: $(PLATFORM_MANIFEST)
+	LINK_EXE="$(LINK_EXE)" flow/setup/test_setup.sh $(PLATFORM_DIR)
+
+# synthesis
+PC_SRAMS := fakeram_256x64 fakeram7_256x34 fakeram7_64x256
+TOP_SRAMS := fakeram7_256x256 fakeram_256x64
+PC_VIEW_SLOW ?= build/mie_pc/views/mie_pc_slow.lib
+PC_SYNTH_SETTINGS := mie_pc $(THREADS) $(SYNTH_EFFORT) $(SYNTH_DEFINES)
+TOP_SYNTH_SETTINGS := mie_top $(THREADS) $(SYNTH_EFFORT) $(SYNTH_DEFINES) $(wildcard $(PC_VIEW_SLOW))
+
+synth-pc: build/mie_pc/1_synth.v
+synth-top: build/mie_top/1_synth.v
+
+build/mie_pc/1_synth.sha: $(PLATFORM_MANIFEST) FORCE
+	$(call write_stamp,$(PC_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(PLATFORM_MANIFEST),$(PC_SYNTH_SETTINGS))
+
+build/mie_top/1_synth.sha: $(PLATFORM_MANIFEST) FORCE
+	$(call write_stamp,$(TOP_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(PLATFORM_MANIFEST) $(wildcard $(PC_VIEW_SLOW)),$(TOP_SYNTH_SETTINGS))
+
+build/mie_pc/1_synth.v: build/mie_pc/1_synth.sha
+	rm -f $@
+	SYNTH_LEVEL=mie_pc SYNTH_TOP=mie_pc SYNTH_OUT_DIR=$(@D) SYNTH_PLATFORM=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SRAMS="$(PC_SRAMS)" \
+	SYNTH_BLOCK_LIBS="" SYNTH_BLACKBOXES="" SYNTH_ASYNC_FLOPS=0 SYNTH_DEFINES="$(SYNTH_DEFINES)" \
+	SYNTH_RTL="$(PC_RTL)" SYNTH_SDC=$(PC_SDC) \
+	$(call SYNTH_RUN,$(@D)) 2>&1 | tee $(@D)/1_synth.log
+
+build/mie_top/1_synth.v: build/mie_top/1_synth.sha
+	rm -f $@
+	SYNTH_LEVEL=mie_top SYNTH_TOP=mie_top SYNTH_OUT_DIR=$(@D) SYNTH_PLATFORM=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SRAMS="$(TOP_SRAMS)" \
+	SYNTH_BLOCK_LIBS="$(wildcard $(PC_VIEW_SLOW))" SYNTH_BLACKBOXES="mie_pc" SYNTH_ASYNC_FLOPS=1 \
+	SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	$(call SYNTH_RUN,$(@D)) 2>&1 | tee $(@D)/1_synth.log
+
+# early sign-off, on the placed DEF where the layout include is present, else on the netlist
+EARLY_PC_FROM ?= $(if $(wildcard flow/layout.mk),build/mie_pc/4_place.def,build/mie_pc/1_synth.v)
+EARLY_TOP_FROM ?= $(if $(wildcard flow/layout.mk),build/mie_top/4_place.def,build/mie_top/1_synth.v)
+
+early-pc: $(EARLY_PC_FROM)
+	signoff run signoff/mie_pc.toml -j $(THREADS) --early $< --out build/signoff/mie_pc.early
+
+early-top: $(EARLY_TOP_FROM)
+	signoff run signoff/mie_top.toml -j $(THREADS) --early $< --out build/signoff/mie_top.early
+
+early-pc-synth: build/mie_pc/1_synth.v
+	signoff run signoff/mie_pc.toml -j $(THREADS) --early $< --out build/signoff/mie_pc.early
+
+early-top-synth: build/mie_top/1_synth.v
+	signoff run signoff/mie_top.toml -j $(THREADS) --early $< --out build/signoff/mie_top.early
+
+# bench and design checks
+bench: bench-pc bench-top
+
+bench-pc:
+	signoff run signoff/mie_pc.toml -j $(THREADS) --only lock,design,bench --out build/signoff/mie_pc.bench
+
+bench-top:
+	signoff run signoff/mie_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/mie_top.bench
+
+# what CI runs, in its order
+ci:
+	$(MAKE) bench
+	$(MAKE) check-setup
+	$(MAKE) place-pc
+	$(MAKE) place-top
+	$(MAKE) early-pc
+	$(MAKE) early-top
+	$(MAKE) floorplan-check
+
+FORCE:
