@@ -158,7 +158,7 @@ Plan review
        halo, and nine 10 um halos made a 274 um macro row in a 260 um
        partition
      - minor
-     - Halos of 2 um north and south, shared 6 um pin channels between
+     - Halos of 2 um north and south, common 6 um pin channels between
        mirrored neighbours, a 16 um logic strip, die of about 1,133 x 227 um
      - Floorplan check script, sign-off ``placement`` check
    * - DR-15

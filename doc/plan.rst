@@ -547,8 +547,10 @@ Pins
 The partitions sit flush with the south edge, and their south-edge pins are
 the top's pins. They run in the order that both neighbours expect:
 pseudo-channel 0 to 3 from west to east, and within each the front-end port
-and then the DRAM port, bits ascending. That is about 1,190 pins a
-pseudo-channel and 4,760 on the south edge.
+and then the DRAM port, bits ascending. That is 584 front-end and 608 DRAM
+pins, so 1,192 a pseudo-channel and 4,768 on the south edge. The partition's
+other ports, about 800, and its clock are on its north edge, facing the top's
+logic strip.
 
 
 Power grid
@@ -603,10 +605,33 @@ Timing budgets
 After the port delay and the uncertainty, a front-end input has 403 ps and a
 DRAM input 368 ps to reach its first register, so both ports are registered at
 the pins. The partition's own constraints use the same front-end and DRAM
-delays, because the top adds only a stub of wire. The partition-to-top ports
-are registered on both sides, and each crossbar cycle holds only wire and a
-register (see Counter-hit latency). Paths between the two clocks pass only
-through the two-flop synchronizers of the handshake.
+delays, because the top adds only a stub of wire.
+
+The partition-to-top ports are registered on both sides. The partition's
+constraints give the top the share of the cycle that its wire needs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Partition ports
+     - Top's share
+     - Delay
+   * - ``ctr_req_*``, ``meta_*``, ``rebase_*``, ``key_*``, ``cfg_*``,
+       ``stat_*``, ``pc_id``, whose registers at the top are up to about
+       620 um away
+     - 60%
+     - 425 ps
+   * - ``ctr_rsp_*`` and ``rst_core_n``, driven from registers in the logic
+       strip right above the pins
+     - 25%
+     - 177 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 30%
+     - 213 ps
+
+Paths between the two clocks pass only through the two-flop synchronizers of
+the handshake.
 
 
 Sizes and margins
@@ -658,7 +683,7 @@ Risks
 
    * - Risk
      - Answer
-   * - About 4,760 south-edge pins whose order ignores the lanes' bit slices
+   * - About 4,768 south-edge pins whose order ignores the lanes' bit slices
      - Registers at the pins, lanes in the middle, one cycle to cross the
        partition
    * - A 32-entry address match on every request
