@@ -1,0 +1,213 @@
+// Line hash lanes and fold
+
+module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_LANES) (
+  input  logic clk, input logic rst_n, input logic test_en,
+  input  logic in_valid, output logic in_ready, input logic in_last,
+  input  logic [255:0] in_data, input logic [255:0] in_hpow, input logic [TAG_W-1:0] in_tag,
+  output logic out_valid, output logic [63:0] out_hash, output logic [TAG_W-1:0] out_tag);
+
+  localparam int BLOCKS = 4;
+  localparam int PHASES = (BLOCKS + LANES - 1) / LANES;
+  localparam int PHASE_W = PHASES > 1 ? $clog2(PHASES) : 1;
+
+  logic [LANES-1:0]       lane_in_valid;
+  logic [LANES-1:0][63:0] lane_block;
+  logic [LANES-1:0][63:0] lane_power;
+  logic [LANES-1:0]       lane_out_valid;
+  logic [LANES-1:0][63:0] lane_product;
+  logic [PHASE_W-1:0]     phase;
+  logic                   first_phase;
+  logic                   last_phase;
+
+  // step through the blocks of a sector
+  // Blocks are taken while the sector waits at the input with in_ready low, so
+  // the sender must hold a valid sector steady until it is accepted.
+  if (PHASES > 1) begin : g_phase
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        phase <= '0;
+      end else if (in_valid) begin
+        phase <= last_phase ? '0 : phase + 1'b1;
+      end
+    end
+
+    assign first_phase = phase == '0;
+    assign last_phase = phase == PHASE_W'(PHASES - 1);
+  end else begin : g_single_phase
+    assign phase = '0;
+    assign first_phase = 1'b1;
+    assign last_phase = 1'b1;
+  end
+
+  assign in_ready = last_phase;
+
+  // hand each lane its block and key power
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_in_valid[lane] = 1'b0;
+      lane_block[lane] = '0;
+      lane_power[lane] = '0;
+      for (int step = 0; step < PHASES; step++) begin
+        if (int'(phase) == step && step * LANES + lane < BLOCKS) begin
+          lane_in_valid[lane] = in_valid;
+          lane_block[lane] = in_data[64 * (step * LANES + lane) +: 64];
+          lane_power[lane] = in_hpow[64 * (BLOCKS - 1 - step * LANES - lane) +: 64];
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    mie_gf64_mul u_mul (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_en     (test_en),
+      .in_valid    (lane_in_valid[lane]),
+      .in_a        (lane_block[lane]),
+      .in_b        (lane_power[lane]),
+      .out_valid   (lane_out_valid[lane]),
+      .out_product (lane_product[lane])
+    );
+  end
+
+  // carry phase and sector flags beside the lanes
+  logic [1:0]            step_valid;
+  logic [1:0]            step_first;
+  logic [1:0]            step_last;
+  logic [1:0]            step_sector_last;
+  logic [1:0][TAG_W-1:0] step_tag;
+
+  always_ff @(posedge clk) begin
+    step_first <= {step_first[0], first_phase};
+    step_last <= {step_last[0], last_phase};
+    step_sector_last <= {step_sector_last[0], in_last};
+    step_tag <= {step_tag[0], in_tag};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_valid <= '0;
+    end else begin
+      step_valid <= {step_valid[0], in_valid};
+    end
+  end
+
+  // add the lane products of one phase
+  // A lane idle in the last phase of a sector keeps an old product, so mask it.
+  logic [63:0] phase_sum;
+
+  always_comb begin
+    phase_sum = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      phase_sum = phase_sum ^ (lane_product[lane] & {64{lane_out_valid[lane]}});
+    end
+  end
+
+  // accumulate phases into the sector sum
+  logic [63:0] sector_sum;
+  logic        sector_valid;
+
+  if (PHASES > 1) begin : g_accumulate
+    logic [63:0] partial_sum;
+    logic        partial_clk;
+
+    mie_clock_gate u_partial_gate (
+      .clk         (clk),
+      .enable      (step_valid[1]),
+      .test_enable (test_en),
+      .gated_clk   (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+      partial_sum <= sector_sum;
+    end
+
+    assign sector_sum = step_first[1] ? phase_sum : partial_sum ^ phase_sum;
+  end else begin : g_no_accumulate
+    assign sector_sum = phase_sum;
+  end
+
+  assign sector_valid = step_valid[1] & step_last[1];
+
+  // hold H^4 of the line for the fold
+  // H^4 and the fold product are held by their clock gates alone, so hashes
+  // are only correct while test_en is low.
+  logic [63:0] fold_power;
+  logic        fold_power_clk;
+
+  mie_clock_gate u_fold_power_gate (
+    .clk         (clk),
+    .enable      (in_valid & in_ready & ~in_last),
+    .test_enable (test_en),
+    .gated_clk   (fold_power_clk)
+  );
+
+  always_ff @(posedge fold_power_clk) begin
+    fold_power <= in_hpow[255:192];
+  end
+
+  // fold sector 0 by H^4
+  logic [63:0] fold_product;
+
+  mie_gf64_mul u_fold (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (test_en),
+    .in_valid    (sector_valid & ~step_sector_last[1]),
+    .in_a        (sector_sum),
+    .in_b        (fold_power),
+    .out_valid   (),
+    .out_product (fold_product)
+  );
+
+  // hold sector 1 until the fold is done
+  logic [63:0] second_sum;
+  logic        second_clk;
+
+  mie_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (sector_valid & step_sector_last[1]),
+    .test_enable (test_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_sum <= sector_sum;
+    out_tag <= step_tag[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= sector_valid & step_sector_last[1];
+    end
+  end
+
+  assign out_hash = fold_product ^ second_sum;
+
+`ifndef SYNTHESIS
+  // check the lane count and the input protocol
+  initial begin
+    assert (LANES >= 1 && LANES <= BLOCKS)
+      else $error("mie_hash: LANES must be 1 to 4, not %0d", LANES);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid && !in_ready |=> in_valid && $stable(in_data) && $stable(in_hpow) && $stable(in_last) && $stable(in_tag))
+    else $error("mie_hash: sector changed or withdrawn before it was accepted");
+
+  logic expect_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_second <= 1'b0;
+    end else if (in_valid && in_ready) begin
+      expect_second <= !in_last;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) in_valid && in_ready |-> in_last == expect_second)
+    else $error("mie_hash: sectors of a line out of order");
+`endif
+
+endmodule
