@@ -20,18 +20,18 @@ module mie_gf64_mul (
   logic         product_clk;
   logic         reduced_clk;
 
-  // form the carry-less product, one balanced XOR tree per bit
-  always_comb begin
-    for (int k = 0; k < 127; k++) begin
-      logic [63:0] terms;
-      terms = '0;
-      for (int i = 0; i < 64; i++) begin
-        if (k - i >= 0 && k - i < 64) begin
-          terms[i] = in_a[k-i] & in_b[i];
-        end
-      end
-      product_d[k] = ^terms;
+  // form the carry-less product, one XOR tree per bit
+  for (genvar k = 0; k < 127; k++) begin : g_column
+    localparam int LOW = k < 64 ? 0 : k - 63;
+    localparam int HIGH = k < 64 ? k : 63;
+
+    logic [HIGH-LOW:0] terms;
+
+    for (genvar i = LOW; i <= HIGH; i++) begin : g_term
+      assign terms[i-LOW] = in_a[k-i] & in_b[i];
     end
+
+    assign product_d[k] = ^terms;
   end
 
   // register the product
