@@ -1,0 +1,71 @@
+{
+  "top": "mie_pc",
+  "files": [
+    "rtl/mie_pkg.sv",
+    "rtl/lib/mie_clock_gate.sv",
+    "rtl/lib/mie_sram_256x64.sv",
+    "rtl/lib/mie_sram_256x34.sv",
+    "rtl/lib/mie_sram_64x256.sv",
+    "rtl/crypto/mie_gf64_mul.sv",
+    "rtl/crypto/mie_hash.sv",
+    "rtl/crypto/mie_prince.sv",
+    "rtl/pc/mie_pc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mie_tb",
+    "files": [
+      "rtl/lib/mie_reset_sync.sv",
+      "rtl/lib/mie_sync2.sv",
+      "rtl/lib/mie_sram_256x256.sv",
+      "rtl/top/mie_top.sv",
+      "tb/mie_tb_pkg.sv",
+      "tb/mie_tb_dram.sv",
+      "tb/mie_tb_ahb.sv",
+      "tb/mie_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_pc0",
+    "plusargs": [
+      "+test=workload",
+      "+test=order"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mie_ref.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "flow/sdc/mie_pc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "sector_rate_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

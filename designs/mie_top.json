@@ -1,0 +1,83 @@
+{
+  "top": "mie_top",
+  "files": [
+    "rtl/mie_pkg.sv",
+    "rtl/lib/mie_clock_gate.sv",
+    "rtl/lib/mie_reset_sync.sv",
+    "rtl/lib/mie_sync2.sv",
+    "rtl/lib/mie_sram_256x64.sv",
+    "rtl/lib/mie_sram_256x34.sv",
+    "rtl/lib/mie_sram_64x256.sv",
+    "rtl/lib/mie_sram_256x256.sv",
+    "rtl/crypto/mie_gf64_mul.sv",
+    "rtl/crypto/mie_hash.sv",
+    "rtl/crypto/mie_prince.sv",
+    "rtl/pc/mie_pc.sv",
+    "rtl/top/mie_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 1.428,
+      "target_ns": 1.428
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mie_tb",
+    "files": [
+      "tb/mie_tb_pkg.sv",
+      "tb/mie_tb_dram.sv",
+      "tb/mie_tb_ahb.sv",
+      "tb/mie_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=order"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mie_ref.py",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "flow/sdc/mie_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "sector_rate_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

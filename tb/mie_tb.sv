@@ -1,0 +1,1283 @@
+// Integrity engine testbench
+
+module mie_tb;
+
+  import mie_pkg::*;
+  import mie_tb_pkg::*;
+
+  // bench limits
+  localparam int     RESET_FABRIC_CYCLES = 16;
+  localparam int     RESET_SEEN_CYCLES = 8;
+  localparam int     MAX_ERRORS = 10;
+  localparam real    FABRIC_PERIOD_NS = 1.428;
+  localparam real    FABRIC_OFFSET_NS = 0.317;
+  localparam real    WATCHDOG_NS = 120000.0;
+  localparam int     QUIET_CYCLES = 96;
+
+  // register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_META_BASE = 12'h00C;
+  localparam logic [11:0] REG_REFUSED_PAGE = 12'h010;
+  localparam logic [11:0] REG_META_REFUSED = 12'h014;
+  localparam logic [11:0] REG_POISON_STORED = 12'h018;
+  localparam logic [11:0] REG_REBASES = 12'h01C;
+  localparam logic [11:0] REG_KEY_SLOT = 12'h020;
+  localparam logic [11:0] REG_KEY_LOAD = 12'h024;
+  localparam logic [11:0] REG_KEY_HPOW = 12'h040;
+  localparam logic [11:0] REG_KEY_CIPHER = 12'h060;
+  localparam logic [31:0] ID_VALUE = 32'h4D49_4501;
+
+  // status bits
+  localparam int STATUS_CORE_READY = 0;
+  localparam int STATUS_INIT_DONE = 1;
+  localparam int STATUS_KEY_BUSY = 2;
+  localparam int STATUS_REFUSED = 3;
+
+  typedef struct {
+    logic                write;
+    logic                line;
+    logic [ADDR_W-1:0]   addr;
+    logic [SLOT_W-1:0]   slot;
+    logic [SECTOR_W-1:0] wdata;
+    logic [MASK_W-1:0]   mask;
+  } xfer_t;
+
+  typedef struct {
+    logic [511:0] data;
+    bit           clean;
+    bit           uncertain;
+    logic [5:0]   slot;
+    int           key_id;
+  } shadow_t;
+
+  typedef struct {
+    logic [ADDR_W-1:0]   addr;
+    logic [SECTOR_W-1:0] data;
+    bit                  poison;
+    bit                  either;
+    longint              cycle;
+  } expect_t;
+
+  typedef struct {
+    bit                  valid;
+    logic                write;
+    logic [LINE_W-1:0]   line;
+    logic [SLOT_W-1:0]   slot;
+    logic [SECTOR_W-1:0] wdata;
+    logic [MASK_W-1:0]   mask;
+  } half_t;
+
+  // clocks, resets and test pins
+  logic        clk_core;
+  logic        clk_fabric;
+  logic        rst_core_n;
+  logic        rst_fabric_n;
+  logic        scan_en;
+  logic        test_mode;
+  logic [33:0] scan_in;
+  logic [33:0] scan_out;
+
+  // AHB-Lite
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // front ends
+  logic                fe_req_valid [4];
+  logic                fe_req_ready [4];
+  logic                fe_req_write [4];
+  logic                fe_req_line [4];
+  logic [ADDR_W-1:0]   fe_req_addr [4];
+  logic [SLOT_W-1:0]   fe_req_slot [4];
+  logic [SECTOR_W-1:0] fe_req_wdata [4];
+  logic [MASK_W-1:0]   fe_req_mask [4];
+  logic                fe_rsp_valid [4];
+  logic                fe_rsp_ready [4];
+  logic [SECTOR_W-1:0] fe_rsp_rdata [4];
+  logic                fe_rsp_poison [4];
+
+  // DRAM schedulers
+  logic                dram_req_valid [4];
+  logic                dram_req_ready [4];
+  logic                dram_req_write [4];
+  logic [ADDR_W-1:0]   dram_req_addr [4];
+  logic [SECTOR_W-1:0] dram_req_wdata [4];
+  logic [SBAND_W-1:0]  dram_req_sband [4];
+  logic                dram_rsp_valid [4];
+  logic                dram_rsp_ready [4];
+  logic [SECTOR_W-1:0] dram_rsp_rdata [4];
+  logic [SBAND_W-1:0]  dram_rsp_sband [4];
+
+  mie_top dut (
+    .clk_core      (clk_core),
+    .clk_fabric    (clk_fabric),
+    .rst_core_n    (rst_core_n),
+    .rst_fabric_n  (rst_fabric_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .fe0_req_valid     (fe_req_valid[0]),
+    .fe0_req_ready     (fe_req_ready[0]),
+    .fe0_req_write     (fe_req_write[0]),
+    .fe0_req_line      (fe_req_line[0]),
+    .fe0_req_addr      (fe_req_addr[0]),
+    .fe0_req_slot      (fe_req_slot[0]),
+    .fe0_req_wdata     (fe_req_wdata[0]),
+    .fe0_req_mask      (fe_req_mask[0]),
+    .fe0_rsp_valid     (fe_rsp_valid[0]),
+    .fe0_rsp_ready     (fe_rsp_ready[0]),
+    .fe0_rsp_rdata     (fe_rsp_rdata[0]),
+    .fe0_rsp_poison    (fe_rsp_poison[0]),
+    .dram0_req_valid   (dram_req_valid[0]),
+    .dram0_req_ready   (dram_req_ready[0]),
+    .dram0_req_write   (dram_req_write[0]),
+    .dram0_req_addr    (dram_req_addr[0]),
+    .dram0_req_wdata   (dram_req_wdata[0]),
+    .dram0_req_sband   (dram_req_sband[0]),
+    .dram0_rsp_valid   (dram_rsp_valid[0]),
+    .dram0_rsp_ready   (dram_rsp_ready[0]),
+    .dram0_rsp_rdata   (dram_rsp_rdata[0]),
+    .dram0_rsp_sband   (dram_rsp_sband[0]),
+    .fe1_req_valid     (fe_req_valid[1]),
+    .fe1_req_ready     (fe_req_ready[1]),
+    .fe1_req_write     (fe_req_write[1]),
+    .fe1_req_line      (fe_req_line[1]),
+    .fe1_req_addr      (fe_req_addr[1]),
+    .fe1_req_slot      (fe_req_slot[1]),
+    .fe1_req_wdata     (fe_req_wdata[1]),
+    .fe1_req_mask      (fe_req_mask[1]),
+    .fe1_rsp_valid     (fe_rsp_valid[1]),
+    .fe1_rsp_ready     (fe_rsp_ready[1]),
+    .fe1_rsp_rdata     (fe_rsp_rdata[1]),
+    .fe1_rsp_poison    (fe_rsp_poison[1]),
+    .dram1_req_valid   (dram_req_valid[1]),
+    .dram1_req_ready   (dram_req_ready[1]),
+    .dram1_req_write   (dram_req_write[1]),
+    .dram1_req_addr    (dram_req_addr[1]),
+    .dram1_req_wdata   (dram_req_wdata[1]),
+    .dram1_req_sband   (dram_req_sband[1]),
+    .dram1_rsp_valid   (dram_rsp_valid[1]),
+    .dram1_rsp_ready   (dram_rsp_ready[1]),
+    .dram1_rsp_rdata   (dram_rsp_rdata[1]),
+    .dram1_rsp_sband   (dram_rsp_sband[1]),
+    .fe2_req_valid     (fe_req_valid[2]),
+    .fe2_req_ready     (fe_req_ready[2]),
+    .fe2_req_write     (fe_req_write[2]),
+    .fe2_req_line      (fe_req_line[2]),
+    .fe2_req_addr      (fe_req_addr[2]),
+    .fe2_req_slot      (fe_req_slot[2]),
+    .fe2_req_wdata     (fe_req_wdata[2]),
+    .fe2_req_mask      (fe_req_mask[2]),
+    .fe2_rsp_valid     (fe_rsp_valid[2]),
+    .fe2_rsp_ready     (fe_rsp_ready[2]),
+    .fe2_rsp_rdata     (fe_rsp_rdata[2]),
+    .fe2_rsp_poison    (fe_rsp_poison[2]),
+    .dram2_req_valid   (dram_req_valid[2]),
+    .dram2_req_ready   (dram_req_ready[2]),
+    .dram2_req_write   (dram_req_write[2]),
+    .dram2_req_addr    (dram_req_addr[2]),
+    .dram2_req_wdata   (dram_req_wdata[2]),
+    .dram2_req_sband   (dram_req_sband[2]),
+    .dram2_rsp_valid   (dram_rsp_valid[2]),
+    .dram2_rsp_ready   (dram_rsp_ready[2]),
+    .dram2_rsp_rdata   (dram_rsp_rdata[2]),
+    .dram2_rsp_sband   (dram_rsp_sband[2]),
+    .fe3_req_valid     (fe_req_valid[3]),
+    .fe3_req_ready     (fe_req_ready[3]),
+    .fe3_req_write     (fe_req_write[3]),
+    .fe3_req_line      (fe_req_line[3]),
+    .fe3_req_addr      (fe_req_addr[3]),
+    .fe3_req_slot      (fe_req_slot[3]),
+    .fe3_req_wdata     (fe_req_wdata[3]),
+    .fe3_req_mask      (fe_req_mask[3]),
+    .fe3_rsp_valid     (fe_rsp_valid[3]),
+    .fe3_rsp_ready     (fe_rsp_ready[3]),
+    .fe3_rsp_rdata     (fe_rsp_rdata[3]),
+    .fe3_rsp_poison    (fe_rsp_poison[3]),
+    .dram3_req_valid   (dram_req_valid[3]),
+    .dram3_req_ready   (dram_req_ready[3]),
+    .dram3_req_write   (dram_req_write[3]),
+    .dram3_req_addr    (dram_req_addr[3]),
+    .dram3_req_wdata   (dram_req_wdata[3]),
+    .dram3_req_sband   (dram_req_sband[3]),
+    .dram3_rsp_valid   (dram_rsp_valid[3]),
+    .dram3_rsp_ready   (dram_rsp_ready[3]),
+    .dram3_rsp_rdata   (dram_rsp_rdata[3]),
+    .dram3_rsp_sband   (dram_rsp_sband[3])
+  );
+
+  // single slave, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout;
+
+  mie_tb_ahb u_ahb (
+    .clk       (clk_fabric),
+    .rst_n     (rst_fabric_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp),
+    .hrdata    (ahb_hrdata)
+  );
+
+  mie_tb_dram #(.PC_ID(2'd0)) u_dram0 (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .req_valid (dram_req_valid[0]),
+    .req_ready (dram_req_ready[0]),
+    .req_write (dram_req_write[0]),
+    .req_addr  (dram_req_addr[0]),
+    .req_wdata (dram_req_wdata[0]),
+    .req_sband (dram_req_sband[0]),
+    .rsp_valid (dram_rsp_valid[0]),
+    .rsp_ready (dram_rsp_ready[0]),
+    .rsp_rdata (dram_rsp_rdata[0]),
+    .rsp_sband (dram_rsp_sband[0])
+  );
+
+  mie_tb_dram #(.PC_ID(2'd1)) u_dram1 (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .req_valid (dram_req_valid[1]),
+    .req_ready (dram_req_ready[1]),
+    .req_write (dram_req_write[1]),
+    .req_addr  (dram_req_addr[1]),
+    .req_wdata (dram_req_wdata[1]),
+    .req_sband (dram_req_sband[1]),
+    .rsp_valid (dram_rsp_valid[1]),
+    .rsp_ready (dram_rsp_ready[1]),
+    .rsp_rdata (dram_rsp_rdata[1]),
+    .rsp_sband (dram_rsp_sband[1])
+  );
+
+  mie_tb_dram #(.PC_ID(2'd2)) u_dram2 (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .req_valid (dram_req_valid[2]),
+    .req_ready (dram_req_ready[2]),
+    .req_write (dram_req_write[2]),
+    .req_addr  (dram_req_addr[2]),
+    .req_wdata (dram_req_wdata[2]),
+    .req_sband (dram_req_sband[2]),
+    .rsp_valid (dram_rsp_valid[2]),
+    .rsp_ready (dram_rsp_ready[2]),
+    .rsp_rdata (dram_rsp_rdata[2]),
+    .rsp_sband (dram_rsp_sband[2])
+  );
+
+  mie_tb_dram #(.PC_ID(2'd3)) u_dram3 (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .req_valid (dram_req_valid[3]),
+    .req_ready (dram_req_ready[3]),
+    .req_write (dram_req_write[3]),
+    .req_addr  (dram_req_addr[3]),
+    .req_wdata (dram_req_wdata[3]),
+    .req_sband (dram_req_sband[3]),
+    .rsp_valid (dram_rsp_valid[3]),
+    .rsp_ready (dram_rsp_ready[3]),
+    .rsp_rdata (dram_rsp_rdata[3]),
+    .rsp_sband (dram_rsp_sband[3])
+  );
+
+  // bench state
+  string       test_name;
+  real         core_period_ns;
+  longint      core_cycle;
+  longint      fabric_cycle;
+  int          errors;
+  bit          finishing;
+  int          meta_base;
+  bit          discard;
+  bit          ready_allowed;
+  longint      reset_cycle;
+  int          quiet_cycles;
+
+  // front-end queues, expected returns and the line image of every pseudo-channel
+  xfer_t       fe_queue [4][$];
+  bit          fe_in_line [4];
+  int          fe_gap_pct [4];
+  int          rsp_ready_pct [4];
+  expect_t     expect_q [4][$];
+  half_t       half_line [4];
+  shadow_t     shadow [logic [27:0]];
+  int          delta_model [logic [27:0]];
+  longint      counter_model [logic [PAGE_W-1:0]];
+  longint      accept_count [4];
+  longint      return_count [4];
+
+  // key material and slot state
+  logic [63:0]  key_h [$];
+  logic [127:0] key_c [$];
+  int           slot_key [64];
+  int           slot_prev_key [64];
+  bit           slot_loading [64];
+
+  // status expected from the register file
+  int          meta_refused_min;
+  int          meta_refused_max;
+  int          poison_min;
+  int          poison_max;
+  int          rebases_model;
+  bit          refused_expected;
+  logic [PAGE_W-1:0] refused_page_expected;
+
+  // DRAM-side record of written lines and their versions
+  logic [287:0] half_image [logic [28:0]];
+  bit           half_fresh [logic [28:0]];
+  longint       last_version [logic [27:0]];
+  bit           used_version [logic [59:0]];
+  longint       page_max_version [logic [PAGE_W-1:0]];
+  longint       page_base [logic [PAGE_W-1:0]];
+  longint       lines_checked;
+  longint       lines_poisoned;
+  longint       meta_writes;
+
+  // throughput window
+  longint      window_first;
+  longint      window_last;
+  longint      window_first_cycle [4];
+  longint      window_last_cycle [4];
+
+  // stability of outputs held by back-pressure
+  logic                prev_rsp_valid [4];
+  logic                prev_rsp_ready [4];
+  logic [SECTOR_W-1:0] prev_rsp_rdata [4];
+  logic                prev_rsp_poison [4];
+  logic                prev_dram_valid [4];
+  logic                prev_dram_ready [4];
+  logic [315:0]        prev_dram_word [4];
+
+  // report a mismatch; stop after a few
+  function automatic void fail(input string message);
+    if (finishing)
+      return;
+    errors++;
+    $display("BENCH ERROR [%s] core cycle %0d: %s", test_name, core_cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      finishing = 1'b1;
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [27:0] line_key(input int pc, input logic [LINE_W-1:0] line);
+    return {2'(pc), line};
+  endfunction
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] value;
+    for (int i = 0; i < 16; i++)
+      value[32*i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic logic [255:0] random_sector();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] random_mask();
+    logic [31:0] value;
+    value = $urandom;
+    if (value == '1)
+      value[$urandom_range(31)] = 1'b0;
+    return value;
+  endfunction
+
+  function automatic longint region_end();
+    return longint'(meta_base) * 32 + meta_base + meta_base / 4;
+  endfunction
+
+  // clocks at the requested period, fabric asynchronous with an odd offset
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.709;
+    high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    clk_core = 1'b0;
+    forever begin
+      #(core_period_ns - high_ns) clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_fabric = 1'b0;
+    #(FABRIC_OFFSET_NS);
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0) clk_fabric = ~clk_fabric;
+    end
+  end
+
+  always @(posedge clk_fabric)
+    fabric_cycle <= fabric_cycle + 1;
+
+  // hung run
+  initial begin
+    #(WATCHDOG_NS);
+    $display("BENCH FAIL: watchdog at %0t in %s", $time, test_name);
+    $finish;
+  end
+
+  // drive requests from each queue; sector 1 of a line follows sector 0 at once
+  for (genvar k = 0; k < 4; k++) begin : g_front_end
+    always @(posedge clk_core) begin
+      xfer_t head;
+      bit    present;
+      if (fe_req_valid[k] && fe_req_ready[k]) begin
+        if (fe_queue[k].size() > 0) begin
+          head = fe_queue[k].pop_front();
+          fe_in_line[k] = head.line && !head.addr[0];
+        end else begin
+          fe_in_line[k] = 1'b0;
+        end
+        present = fe_queue[k].size() > 0 && (fe_in_line[k] || $urandom_range(99) >= fe_gap_pct[k]);
+      end else if (fe_req_valid[k]) begin
+        present = fe_queue[k].size() > 0;
+      end else begin
+        present = fe_queue[k].size() > 0 && (fe_in_line[k] || $urandom_range(99) >= fe_gap_pct[k]);
+      end
+      fe_req_valid[k] <= present;
+      if (present) begin
+        head = fe_queue[k][0];
+        fe_req_write[k] <= head.write;
+        fe_req_line[k] <= head.line;
+        fe_req_addr[k] <= head.addr;
+        fe_req_slot[k] <= head.slot;
+        fe_req_wdata[k] <= head.wdata;
+        fe_req_mask[k] <= head.mask;
+      end
+      fe_rsp_ready[k] <= ($urandom_range(99) < rsp_ready_pct[k]);
+    end
+  end
+
+  // version model: a write past delta 15 rebases the page, or is refused near the top
+  function automatic bit delta_step(input int pc, input logic [LINE_W-1:0] line);
+    logic [PAGE_W-1:0] page;
+    longint            count;
+    logic [27:0]       key;
+    page = line[LINE_W-1:4];
+    key = line_key(pc, line);
+    count = counter_model.exists(page) ? counter_model[page] : 0;
+    if (!delta_model.exists(key))
+      delta_model[key] = 0;
+    if (delta_model[key] < 15) begin
+      delta_model[key]++;
+      return 1'b0;
+    end
+    if (count >= longint'(CTR_REBASE_LIMIT)) begin
+      refused_expected = 1'b1;
+      refused_page_expected = page;
+      return 1'b1;
+    end
+    counter_model[page] = count + 16;
+    rebases_model++;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 16; i++)
+        delta_model.delete(line_key(p, {page, 4'(i)}));
+    delta_model[key] = 1;
+    return 1'b0;
+  endfunction
+
+  // store a write in the line image
+  function automatic void apply_write(input int pc, input logic [LINE_W-1:0] line, input logic [5:0] slot,
+                                      input logic [511:0] data, input logic [63:0] mask, input bit full);
+    shadow_t     entry;
+    shadow_t     old;
+    logic [27:0] key;
+    bit          refused;
+    bit          old_passes;
+    key = line_key(pc, line);
+    refused = delta_step(pc, line);
+    entry.data = data;
+    entry.clean = 1'b0;
+    entry.uncertain = slot_loading[slot];
+    entry.slot = slot;
+    entry.key_id = slot_key[slot];
+    if (refused) begin
+      poison_min++;
+      poison_max++;
+    end else if (slot_key[slot] < 0) begin
+      poison_min++;
+      poison_max++;
+    end else if (full) begin
+      entry.clean = 1'b1;
+    end else begin
+      old_passes = 1'b0;
+      if (shadow.exists(key)) begin
+        old = shadow[key];
+        old_passes = old.clean && old.slot == slot && old.key_id == slot_key[slot];
+        entry.uncertain |= old.uncertain;
+        for (int b = 0; b < 64; b++)
+          if (!mask[b])
+            entry.data[8*b +: 8] = old.data[8*b +: 8];
+      end
+      if (old_passes) begin
+        entry.clean = 1'b1;
+      end else begin
+        poison_min++;
+        poison_max++;
+      end
+    end
+    shadow[key] = entry;
+  endfunction
+
+  // expected return of one accepted read
+  function automatic void expect_read(input int pc, input logic [ADDR_W-1:0] addr, input logic [5:0] slot,
+                                      input bit meta);
+    expect_t     item;
+    shadow_t     entry;
+    logic [27:0] key;
+    key = line_key(pc, addr[ADDR_W-1:1]);
+    item.addr = addr;
+    item.data = '0;
+    item.poison = 1'b1;
+    item.either = 1'b0;
+    item.cycle = core_cycle;
+    if (!meta && shadow.exists(key)) begin
+      entry = shadow[key];
+      item.data = entry.data[256*addr[0] +: 256];
+      item.poison = !(entry.clean && entry.slot == slot && slot_key[slot] >= 0 && entry.key_id == slot_key[slot]);
+      item.either = entry.uncertain || slot_loading[slot];
+    end
+    expect_q[pc].push_back(item);
+  endfunction
+
+  // accepted front-end transfer
+  function automatic void accept(input int pc, input logic write, input logic line, input logic [ADDR_W-1:0] addr,
+                                 input logic [5:0] slot, input logic [255:0] wdata, input logic [31:0] mask);
+    bit          meta;
+    logic [63:0] full_mask;
+    meta = addr[ADDR_W-1:5] >= meta_base;
+    accept_count[pc]++;
+    if (accept_count[pc] == window_first)
+      window_first_cycle[pc] = core_cycle;
+    if (accept_count[pc] == window_last)
+      window_last_cycle[pc] = core_cycle;
+
+    // sector 0 of a line waits for its sector 1
+    if (line && !addr[0]) begin
+      if (half_line[pc].valid)
+        fail($sformatf("pc%0d: sector 0 of line %h accepted while sector 1 of %h was due", pc, addr[ADDR_W-1:1],
+                       half_line[pc].line));
+      half_line[pc] = '{valid: 1'b1, write: write, line: addr[ADDR_W-1:1], slot: slot, wdata: wdata, mask: mask};
+      if (meta) begin
+        meta_refused_min += 2;
+        meta_refused_max += 2;
+      end
+      if (!write)
+        expect_read(pc, addr, slot, meta);
+      return;
+    end
+
+    if (line && half_line[pc].valid && half_line[pc].line == addr[ADDR_W-1:1] && half_line[pc].write == write) begin
+      half_line[pc].valid = 1'b0;
+      if (!write) begin
+        expect_read(pc, addr, slot, meta);
+      end else if (!meta) begin
+        full_mask = {mask, half_line[pc].mask};
+        apply_write(pc, addr[ADDR_W-1:1], slot, {wdata, half_line[pc].wdata}, full_mask, full_mask == '1);
+      end
+      return;
+    end
+
+    // single sector
+    half_line[pc].valid = 1'b0;
+    if (meta) begin
+      meta_refused_min++;
+      meta_refused_max++;
+    end
+    if (!write)
+      expect_read(pc, addr, slot, meta);
+    else if (!meta)
+      apply_write(pc, addr[ADDR_W-1:1], slot, addr[0] ? {wdata, 256'b0} : {256'b0, wdata},
+                  addr[0] ? {mask, 32'b0} : {32'b0, mask}, 1'b0);
+  endfunction
+
+  // front-end return against the oldest expected one
+  function automatic void respond(input int pc, input logic [255:0] rdata, input logic poison);
+    expect_t item;
+    bit      good;
+    if (expect_q[pc].size() == 0) begin
+      fail($sformatf("pc%0d: return with no read outstanding (poison %0d)", pc, poison));
+      return;
+    end
+    item = expect_q[pc].pop_front();
+    return_count[pc]++;
+    if (poison)
+      good = (item.poison || item.either) && rdata == '0;
+    else
+      good = (!item.poison || item.either) && rdata == item.data;
+    if (!good)
+      fail($sformatf("pc%0d: read of sector %h accepted at cycle %0d: expected poison %0d%s data %h, got poison %0d data %h",
+                     pc, item.addr, item.cycle, item.poison, item.either ? " (or either)" : "",
+                     item.poison ? 256'b0 : item.data, poison, rdata));
+  endfunction
+
+  // find the version under which a written line's MAC was made
+  function automatic void check_line_write(input int pc, input logic [LINE_W-1:0] line);
+    logic [287:0]      sector0;
+    logic [287:0]      sector1;
+    logic [511:0]      data;
+    logic [55:0]       mac;
+    logic [7:0]        slot_field;
+    logic [5:0]        slot;
+    logic [63:0]       hash;
+    logic [PAGE_W-1:0] page;
+    logic [27:0]       key;
+    longint            low;
+    longint            high;
+    longint            found;
+    longint            peak;
+    int                ids [2];
+    sector0 = half_image[{2'(pc), line, 1'b0}];
+    sector1 = half_image[{2'(pc), line, 1'b1}];
+    data = {sector1[255:0], sector0[255:0]};
+    mac = {sector1[279:256], sector0[287:256]};
+    slot_field = sector1[287:280];
+    page = line[LINE_W-1:4];
+    key = line_key(pc, line);
+    lines_checked++;
+    if (slot_field == SLOT_POISON) begin
+      lines_poisoned++;
+      return;
+    end
+    if (slot_field >= 8'd64) begin
+      fail($sformatf("pc%0d: line %h written with slot field %h", pc, line, slot_field));
+      return;
+    end
+    slot = slot_field[5:0];
+    ids[0] = slot_key[slot];
+    ids[1] = slot_prev_key[slot];
+    if (ids[0] < 0 && ids[1] < 0) begin
+      fail($sformatf("pc%0d: line %h written under slot %0d, which is not loaded", pc, line, slot));
+      return;
+    end
+
+    // search upward from the line's last version, else from the page's
+    if (last_version.exists(key)) begin
+      low = last_version[key] + 1;
+    end else begin
+      low = page_base.exists(page) ? page_base[page] : 0;
+      if (page_max_version.exists(page) && (page_max_version[page] & ~longint'(15)) - 16 > low)
+        low = (page_max_version[page] & ~longint'(15)) - 16;
+    end
+    peak = page_max_version.exists(page) ? page_max_version[page] : low;
+    high = ((peak > low ? peak : low) | 15) + 48;
+    if (high > 64'hFFFF_FFFF)
+      high = 64'hFFFF_FFFF;
+    found = -1;
+    for (int i = 0; i < 2 && found < 0; i++) begin
+      if (ids[i] < 0)
+        continue;
+      hash = line_hash(data, key_powers(key_h[ids[i]]));
+      for (longint v = low; v <= high && found < 0; v++)
+        if ((hash[55:0] ^ line_pad(line, 32'(v), slot, key_c[ids[i]], 2'(pc))[55:0]) == mac)
+          found = v;
+      // name a reused version if that is what the MAC shows
+      if (found < 0 && last_version.exists(key))
+        for (longint v = last_version[key]; v >= 0 && v > last_version[key] - 48 && found < 0; v--)
+          if ((hash[55:0] ^ line_pad(line, 32'(v), slot, key_c[ids[i]], 2'(pc))[55:0]) == mac) begin
+            fail($sformatf("pc%0d: line %h written again under version %h, at or below its last %h",
+                           pc, line, v, last_version[key]));
+            return;
+          end
+    end
+    if (found < 0) begin
+      fail($sformatf("pc%0d: MAC %h of line %h (slot %0d) matches no version in %h..%h", pc, mac, line, slot,
+                     low, high));
+      return;
+    end
+    if (used_version.exists({2'(pc), line, 32'(found)}))
+      fail($sformatf("pc%0d: version %h used twice for line %h", pc, found, line));
+    used_version[{2'(pc), line, 32'(found)}] = 1'b1;
+    last_version[key] = found;
+    if (!page_max_version.exists(page) || page_max_version[page] < found)
+      page_max_version[page] = found;
+  endfunction
+
+  // DRAM request seen at the port
+  function automatic void dram_request(input int pc, input logic write, input logic [ADDR_W-1:0] addr,
+                                       input logic [255:0] wdata, input logic [31:0] sband);
+    logic [28:0] key;
+    logic [28:0] other;
+    longint      offset;
+    if (longint'(addr) >= region_end()) begin
+      fail($sformatf("pc%0d: DRAM %s at %h, beyond the metadata region", pc, write ? "write" : "read", addr));
+      return;
+    end
+    if (!write)
+      return;
+    if (addr[ADDR_W-1:5] >= meta_base) begin
+      meta_writes++;
+      offset = longint'(addr) - longint'(meta_base) * 32;
+      if (offset < meta_base) begin
+        if (wdata[255:64] != '0 || sband != '0)
+          fail($sformatf("pc%0d: delta sector %h written with nonzero spare bits", pc, addr));
+      end else if (wdata[255:39] != '0 || sband != '0) begin
+        fail($sformatf("pc%0d: counter sector %h written with nonzero spare bits", pc, addr));
+      end
+      return;
+    end
+    key = {2'(pc), addr};
+    other = {2'(pc), addr[ADDR_W-1:1], ~addr[0]};
+    half_image[key] = {sband, wdata};
+    if (half_fresh.exists(other)) begin
+      half_fresh.delete(other);
+      check_line_write(pc, addr[ADDR_W-1:1]);
+    end else if (half_fresh.exists(key)) begin
+      fail($sformatf("pc%0d: sector %h written twice without the other sector of its line", pc, addr));
+    end else begin
+      half_fresh[key] = 1'b1;
+    end
+  endfunction
+
+  // watch every port on the core clock
+  always @(posedge clk_core) begin
+    bit busy;
+    core_cycle <= core_cycle + 1;
+    busy = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (!discard) begin
+        if (fe_req_valid[k] && fe_req_ready[k])
+          accept(k, fe_req_write[k], fe_req_line[k], fe_req_addr[k], fe_req_slot[k], fe_req_wdata[k],
+                 fe_req_mask[k]);
+        if (fe_rsp_valid[k] && fe_rsp_ready[k])
+          respond(k, fe_rsp_rdata[k], fe_rsp_poison[k]);
+        if (dram_req_valid[k] && dram_req_ready[k])
+          dram_request(k, dram_req_write[k], dram_req_addr[k], dram_req_wdata[k], dram_req_sband[k]);
+
+        // held outputs stay as they were
+        if (prev_rsp_valid[k] && !prev_rsp_ready[k] &&
+            (!fe_rsp_valid[k] || fe_rsp_rdata[k] != prev_rsp_rdata[k] || fe_rsp_poison[k] != prev_rsp_poison[k]))
+          fail($sformatf("pc%0d: front-end return changed while held", k));
+        if (prev_dram_valid[k] && !prev_dram_ready[k] &&
+            (!dram_req_valid[k] ||
+             {dram_req_write[k], dram_req_addr[k], dram_req_wdata[k], dram_req_sband[k]} != prev_dram_word[k]))
+          fail($sformatf("pc%0d: DRAM request changed while held", k));
+      end
+
+      // no port is ready behind a reset, nor before the engine is enabled
+      if (!ready_allowed && core_cycle >= reset_cycle + RESET_SEEN_CYCLES && fe_req_ready[k] === 1'b1)
+        fail($sformatf("pc%0d: fe_req_ready high before enable, or in reset", k));
+      if (core_cycle >= reset_cycle + RESET_SEEN_CYCLES &&
+          $isunknown({fe_req_ready[k], fe_rsp_valid[k], dram_req_valid[k], dram_rsp_ready[k]}))
+        fail($sformatf("pc%0d: unknown control output", k));
+
+      prev_rsp_valid[k] <= fe_rsp_valid[k];
+      prev_rsp_ready[k] <= fe_rsp_ready[k];
+      prev_rsp_rdata[k] <= fe_rsp_rdata[k];
+      prev_rsp_poison[k] <= fe_rsp_poison[k];
+      prev_dram_valid[k] <= dram_req_valid[k];
+      prev_dram_ready[k] <= dram_req_ready[k];
+      prev_dram_word[k] <= {dram_req_write[k], dram_req_addr[k], dram_req_wdata[k], dram_req_sband[k]};
+      busy |= dram_req_valid[k] === 1'b1;
+    end
+    quiet_cycles <= busy ? 0 : quiet_cycles + 1;
+  end
+
+  // stop the run at once
+  function automatic void fatal(input string message);
+    if (finishing)
+      return;
+    fail(message);
+    $display("BENCH FAIL: %s", message);
+    finishing = 1'b1;
+    $finish;
+  endfunction
+
+  // DRAM models by pseudo-channel
+  function automatic logic [287:0] dram_peek(input int pc, input logic [ADDR_W-1:0] addr);
+    case (pc)
+      0: return u_dram0.peek(addr);
+      1: return u_dram1.peek(addr);
+      2: return u_dram2.peek(addr);
+      default: return u_dram3.peek(addr);
+    endcase
+  endfunction
+
+  task automatic dram_poke(input int pc, input logic [ADDR_W-1:0] addr, input logic [287:0] word);
+    case (pc)
+      0: u_dram0.poke(addr, word);
+      1: u_dram1.poke(addr, word);
+      2: u_dram2.poke(addr, word);
+      default: u_dram3.poke(addr, word);
+    endcase
+  endtask
+
+  task automatic dram_configure(input int latency, input int jitter, input int ready_pct, input int gap_pct);
+    u_dram0.configure(latency, jitter, ready_pct, gap_pct);
+    u_dram1.configure(latency, jitter, ready_pct, gap_pct);
+    u_dram2.configure(latency, jitter, ready_pct, gap_pct);
+    u_dram3.configure(latency, jitter, ready_pct, gap_pct);
+  endtask
+
+  task automatic dram_seed(input logic [31:0] seed);
+    u_dram0.set_seed(seed);
+    u_dram1.set_seed(seed);
+    u_dram2.set_seed(seed);
+    u_dram3.set_seed(seed);
+  endtask
+
+  function automatic int dram_pending();
+    return u_dram0.outstanding() + u_dram1.outstanding() + u_dram2.outstanding() + u_dram3.outstanding();
+  endfunction
+
+  // register access through the AHB-Lite master
+  task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, output int status);
+    u_ahb.access(write, addr, wdata, 3'd2, rdata, error, status);
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic        error;
+    int          status;
+    reg_access(1'b1, addr, data, rdata, error, status);
+    if (status == 2)
+      fatal($sformatf("AHB write of %h to %h timed out", data, addr));
+    else if (status == 1)
+      fail($sformatf("AHB write to %h cut by a reset", addr));
+    else if (error)
+      fail($sformatf("AHB write of %h to %h answered ERROR", data, addr));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    logic error;
+    int   status;
+    reg_access(1'b0, addr, 32'h0, data, error, status);
+    if (status == 2)
+      fatal($sformatf("AHB read of %h timed out", addr));
+    else if (status == 1)
+      fail($sformatf("AHB read of %h cut by a reset", addr));
+    else if (error)
+      fail($sformatf("AHB read of %h answered ERROR", addr));
+  endtask
+
+  task automatic wait_status(input int position, input longint budget, input string what);
+    logic [31:0] value;
+    longint      start;
+    start = core_cycle;
+    value = '0;
+    while (!value[position] && core_cycle - start < budget)
+      reg_read(REG_STATUS, value);
+    if (!value[position])
+      fatal($sformatf("STATUS.%s still clear after %0d core cycles", what, budget));
+  endtask
+
+  // forget everything that a core reset discards
+  task automatic clear_model();
+    shadow.delete();
+    delta_model.delete();
+    counter_model.delete();
+    half_image.delete();
+    half_fresh.delete();
+    last_version.delete();
+    used_version.delete();
+    page_max_version.delete();
+    page_base.delete();
+    for (int k = 0; k < 4; k++) begin
+      fe_queue[k].delete();
+      expect_q[k].delete();
+      half_line[k].valid = 1'b0;
+      accept_count[k] = 0;
+      return_count[k] = 0;
+    end
+    for (int s = 0; s < 64; s++) begin
+      slot_key[s] = -1;
+      slot_prev_key[s] = -1;
+      slot_loading[s] = 1'b0;
+    end
+    meta_refused_min = 0;
+    meta_refused_max = 0;
+    poison_min = 0;
+    poison_max = 0;
+    rebases_model = 0;
+    refused_expected = 1'b0;
+    refused_page_expected = '0;
+  endtask
+
+  // configure the metadata region and run the initialization walk
+  task automatic bring_up(input int base);
+    logic [31:0] value;
+    $display("BENCH [%s] bring-up, metadata base %h", test_name, base);
+    meta_base = base;
+    wait_status(STATUS_CORE_READY, 4000, "CORE_READY");
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %h", value));
+    reg_write(REG_META_BASE, 32'(base));
+    reg_read(REG_META_BASE, value);
+    if (value[21:0] != 22'(base))
+      fail($sformatf("META_BASE reads %h after writing %h", value, base));
+    reg_write(REG_CTRL, 32'h2);
+    reg_read(REG_CTRL, value);
+    if (value[1])
+      fail("CTRL.INIT reads 1");
+    wait_status(STATUS_INIT_DONE, 8 * region_end() + 4000, "INIT_DONE");
+    check_walk();
+  endtask
+
+  // every delta and counter sector of the region reads zero after the walk
+  task automatic check_walk();
+    int wrong;
+    for (int k = 0; k < 4; k++) begin
+      wrong = 0;
+      for (longint addr = longint'(meta_base) * 32; addr < region_end(); addr++)
+        if (dram_peek(k, ADDR_W'(addr)) != '0)
+          wrong++;
+      if (wrong > 0)
+        fail($sformatf("pc%0d: %0d metadata sectors not zero after the initialization walk", k, wrong));
+    end
+    $display("BENCH [%s] initialization walk checked, %0d sectors a pseudo-channel", test_name,
+             region_end() - longint'(meta_base) * 32);
+  endtask
+
+  task automatic enable();
+    @(negedge clk_core);
+    ready_allowed = 1'b1;
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  function automatic int new_key();
+    logic [63:0] h;
+    h = {$urandom, $urandom};
+    if (h == '0)
+      h = 64'h1;
+    key_h.push_back(h);
+    key_c.push_back({$urandom, $urandom, $urandom, $urandom});
+    return key_h.size() - 1;
+  endfunction
+
+  // stage a slot's key words and load them into every partition
+  task automatic load_key(input int slot, input int id);
+    logic [255:0] hpow;
+    hpow = key_powers(key_h[id]);
+    for (int i = 0; i < 8; i++)
+      reg_write(REG_KEY_HPOW + 12'(4 * i), hpow[32*i +: 32]);
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_KEY_CIPHER + 12'(4 * i), key_c[id][32*i +: 32]);
+    reg_write(REG_KEY_SLOT, 32'(slot));
+    @(negedge clk_core);
+    slot_prev_key[slot] = slot_key[slot];
+    slot_loading[slot] = 1'b1;
+    reg_write(REG_KEY_LOAD, 32'h1);
+    @(negedge clk_core);
+    slot_key[slot] = id;
+    slot_loading[slot] = 1'b0;
+  endtask
+
+  // queue commands; call at a falling core edge
+  task automatic push(input int pc, input logic write, input logic line, input logic [ADDR_W-1:0] addr,
+                      input logic [5:0] slot, input logic [255:0] wdata, input logic [31:0] mask);
+    fe_queue[pc].push_back('{write: write, line: line, addr: addr, slot: slot, wdata: wdata, mask: mask});
+  endtask
+
+  task automatic write_line(input int pc, input logic [LINE_W-1:0] line, input logic [5:0] slot,
+                            input logic [511:0] data);
+    push(pc, 1'b1, 1'b1, {line, 1'b0}, slot, data[255:0], '1);
+    push(pc, 1'b1, 1'b1, {line, 1'b1}, slot, data[511:256], '1);
+  endtask
+
+  task automatic masked_line(input int pc, input logic [LINE_W-1:0] line, input logic [5:0] slot,
+                             input logic [511:0] data, input logic [31:0] mask0, input logic [31:0] mask1);
+    push(pc, 1'b1, 1'b1, {line, 1'b0}, slot, data[255:0], mask0);
+    push(pc, 1'b1, 1'b1, {line, 1'b1}, slot, data[511:256], mask1);
+  endtask
+
+  task automatic read_line(input int pc, input logic [LINE_W-1:0] line, input logic [5:0] slot);
+    push(pc, 1'b0, 1'b1, {line, 1'b0}, slot, '0, '0);
+    push(pc, 1'b0, 1'b1, {line, 1'b1}, slot, '0, '0);
+  endtask
+
+  task automatic write_sector(input int pc, input logic [ADDR_W-1:0] addr, input logic [5:0] slot,
+                              input logic [255:0] data, input logic [31:0] mask);
+    push(pc, 1'b1, 1'b0, addr, slot, data, mask);
+  endtask
+
+  task automatic read_sector(input int pc, input logic [ADDR_W-1:0] addr, input logic [5:0] slot);
+    push(pc, 1'b0, 1'b0, addr, slot, '0, '0);
+  endtask
+
+  function automatic int queued();
+    int total;
+    total = 0;
+    for (int k = 0; k < 4; k++)
+      total += fe_queue[k].size() + expect_q[k].size();
+    return total;
+  endfunction
+
+  // wait until every command is taken, every read returned and the DRAM ports are quiet
+  task automatic drain(input longint budget, input string what);
+    longint start;
+    start = core_cycle;
+    @(negedge clk_core);
+    while ((queued() > 0 || dram_pending() > 0 || quiet_cycles < QUIET_CYCLES) && core_cycle - start < budget)
+      @(negedge clk_core);
+    if (queued() > 0 || quiet_cycles < QUIET_CYCLES)
+      fatal($sformatf("%s did not drain in %0d cycles: %0d commands and returns outstanding, %0d DRAM returns due",
+                      what, budget, queued(), dram_pending()));
+    $display("BENCH [%s] %s drained at core cycle %0d", test_name, what, core_cycle);
+  endtask
+
+  task automatic traffic(input int latency, input int jitter, input int dram_ready_pct, input int dram_gap_pct,
+                         input int fe_gap, input int rsp_pct);
+    dram_configure(latency, jitter, dram_ready_pct, dram_gap_pct);
+    for (int k = 0; k < 4; k++) begin
+      fe_gap_pct[k] = fe_gap;
+      rsp_ready_pct[k] = rsp_pct;
+    end
+  endtask
+
+  // status counters against the model
+  task automatic check_counts(input bit rebases_exact);
+    logic [31:0] value;
+    reg_read(REG_META_REFUSED, value);
+    if (value < 32'(meta_refused_min) || value > 32'(meta_refused_max))
+      fail($sformatf("META_REFUSED reads %0d, expected %0d..%0d", value, meta_refused_min, meta_refused_max));
+    reg_read(REG_POISON_STORED, value);
+    if (value < 32'(poison_min) || value > 32'(poison_max))
+      fail($sformatf("POISON_STORED reads %0d, expected %0d..%0d", value, poison_min, poison_max));
+    reg_read(REG_REBASES, value);
+    if (rebases_exact ? value != 32'(rebases_model) : (rebases_model == 0) != (value == 0))
+      fail($sformatf("REBASES reads %0d, the model has %0d", value, rebases_model));
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_REFUSED] != refused_expected)
+      fail($sformatf("STATUS.REBASE_REFUSED reads %0d, expected %0d", value[STATUS_REFUSED], refused_expected));
+    if (refused_expected) begin
+      reg_read(REG_REFUSED_PAGE, value);
+      if (value[21:0] != refused_page_expected)
+        fail($sformatf("REFUSED_PAGE reads %h, expected %h", value[21:0], refused_page_expected));
+    end
+    $display("BENCH [%s] status counters checked: refused %0d..%0d, poisoned %0d..%0d, rebases %0d",
+             test_name, meta_refused_min, meta_refused_max, poison_min, poison_max, rebases_model);
+  endtask
+
+  // power-up: both resets from time zero
+  task automatic power_up();
+    discard = 1'b1;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    repeat (RESET_FABRIC_CYCLES) @(posedge clk_fabric);
+    @(negedge clk_fabric);
+    rst_fabric_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    clear_model();
+    discard = 1'b0;
+  endtask
+
+  // sustained full-line traffic that hits, all four streams in step (DR-12, DR-4)
+  task automatic test_workload();
+    localparam int LINES = 256;
+    localparam int PASSES = 4;
+    logic [5:0] slot;
+    real        worst;
+    real        rate;
+    slot = 6'd5;
+    bring_up(64);
+    load_key(slot, new_key());
+    enable();
+    traffic(24, 0, 100, 0, 0, 100);
+    @(negedge clk_core);
+    for (int k = 0; k < 4; k++)
+      accept_count[k] = 0;
+    window_first = 2 * LINES + 64;
+    window_last = PASSES * 2 * LINES - 16;
+    for (int pass = 0; pass < PASSES; pass++)
+      for (int l = 0; l < LINES; l++)
+        for (int k = 0; k < 4; k++)
+          if (pass % 2 == 0)
+            write_line(k, LINE_W'(l), slot, random_line());
+          else
+            read_line(k, LINE_W'(l), slot);
+    drain(40000, "workload");
+    worst = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      rate = real'(window_last_cycle[k] - window_first_cycle[k]) / real'(window_last - window_first);
+      $display("BENCH [%s] pc%0d: %0d sectors in %0d cycles over the steady window", test_name, k,
+               window_last - window_first, window_last_cycle[k] - window_first_cycle[k]);
+      if (rate > worst)
+        worst = rate;
+    end
+    $display("FIGURE cycles_per_sector %0.4f", worst);
+    $display("FIGURE hash_lanes %0d", HASH_LANES);
+    if (worst * HASH_LANES > 4.0)
+      $display("BENCH [%s] note: the sector rate misses its goal (%0.3f x %0d lanes)", test_name, worst, HASH_LANES);
+    check_counts(1'b1);
+  endtask
+
+  // same-line and same-page order, back-to-back line writes and read-modify-writes (DR-4, DR-10)
+  task automatic test_order();
+    logic [5:0]        slots [4];
+    logic [5:0]        slot;
+    logic [LINE_W-1:0] line;
+    int                pick;
+    slots = '{6'd0, 6'd5, 6'd33, 6'd63};
+    bring_up(64);
+    for (int i = 0; i < 4; i++)
+      load_key(slots[i], new_key());
+    enable();
+    traffic(20, 8, 100, 0, 10, 100);
+    @(negedge clk_core);
+    for (int k = 0; k < 4; k++) begin
+      slot = slots[k];
+
+      // one line written, read and merged back to back
+      line = {22'(8 + k), 4'd3};
+      write_line(k, line, slot, random_line());
+      read_line(k, line, slot);
+      write_line(k, line, slot, random_line());
+      read_line(k, line, slot);
+      masked_line(k, line, slot, random_line(), random_mask(), random_mask());
+      read_line(k, line, slot);
+      write_sector(k, {line, 1'b1}, slot, random_sector(), random_mask());
+      read_sector(k, {line, 1'b1}, slot);
+      read_sector(k, {line, 1'b0}, slot);
+      write_sector(k, {line, 1'b0}, slot, random_sector(), '1);
+      read_line(k, line, slot);
+
+      // DR-4 and DR-10: a stream of full lines through one page, twice, read back
+      for (int i = 0; i < 16; i++)
+        write_line(k, {22'd20, 4'(i)}, slot, random_line());
+      for (int i = 0; i < 16; i++)
+        read_line(k, {22'd20, 4'(i)}, slot);
+      for (int i = 0; i < 16; i++)
+        write_line(k, {22'd20, 4'(15 - i)}, slot, random_line());
+      for (int i = 0; i < 16; i++)
+        read_line(k, {22'd20, 4'(i)}, slot);
+
+      // same page, reads between writes, some of lines not yet written
+      for (int i = 0; i < 16; i++) begin
+        write_line(k, {22'd21, 4'(i)}, slot, random_line());
+        read_line(k, {22'd21, 4'((i + 9) % 16)}, slot);
+        read_sector(k, {22'd21, 4'(i), 1'(i % 2)}, slot);
+      end
+
+      // single-sector and masked writes on written lines
+      for (int i = 0; i < 16; i++)
+        write_line(k, {22'd22, 4'(i)}, slot, random_line());
+      for (int j = 0; j < 40; j++) begin
+        pick = $urandom_range(15);
+        write_sector(k, {22'd22, 4'(pick), 1'($urandom_range(1))}, slot, random_sector(),
+                     (j % 5 == 0) ? '1 : random_mask());
+        if (j % 3 == 0)
+          read_line(k, {22'd22, 4'(pick)}, slot);
+      end
+      for (int i = 0; i < 8; i++)
+        masked_line(k, {22'd22, 4'(i)}, slot, random_line(), random_mask(), (i % 2 == 0) ? '1 : random_mask());
+      for (int i = 0; i < 16; i++)
+        read_line(k, {22'd22, 4'(i)}, slot);
+    end
+    drain(40000, "ordering traffic");
+    check_counts(1'b0);
+  endtask
+
+  // PRINCE test vector and two field identities, before anything runs
+  task automatic self_test();
+    logic [63:0] cipher;
+    cipher = prince_encrypt(64'h0123456789abcdef, 64'h0, 64'hfedcba9876543210);
+    if (cipher != 64'hae25ad3ca8fa9ccf)
+      fatal($sformatf("PRINCE reference gives %h for the published vector", cipher));
+    if (gf_mul(64'h8000_0000_0000_0000, 64'h2) != 64'h1B)
+      fatal("GF(2^64) reference does not reduce x^64");
+    if (gf_mul(64'h0123_4567_89ab_cdef, 64'h1) != 64'h0123_4567_89ab_cdef)
+      fatal("GF(2^64) reference does not keep a product with one");
+    $display("BENCH reference functions checked against the PRINCE test vector");
+  endtask
+
+  initial begin
+    int seed;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    core_cycle = 0;
+    fabric_cycle = 0;
+    errors = 0;
+    finishing = 1'b0;
+    meta_base = 64;
+    discard = 1'b1;
+    ready_allowed = 1'b0;
+    reset_cycle = 0;
+    quiet_cycles = 0;
+    lines_checked = 0;
+    lines_poisoned = 0;
+    meta_writes = 0;
+    window_first = -1;
+    window_last = -1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      fe_req_valid[k] = 1'b0;
+      fe_req_write[k] = 1'b0;
+      fe_req_line[k] = 1'b0;
+      fe_req_addr[k] = '0;
+      fe_req_slot[k] = '0;
+      fe_req_wdata[k] = '0;
+      fe_req_mask[k] = '0;
+      fe_rsp_ready[k] = 1'b1;
+      fe_in_line[k] = 1'b0;
+      fe_gap_pct[k] = 0;
+      rsp_ready_pct[k] = 100;
+      window_first_cycle[k] = 0;
+      window_last_cycle[k] = 0;
+      prev_rsp_valid[k] = 1'b0;
+      prev_rsp_ready[k] = 1'b0;
+      prev_rsp_rdata[k] = '0;
+      prev_rsp_poison[k] = 1'b0;
+      prev_dram_valid[k] = 1'b0;
+      prev_dram_ready[k] = 1'b0;
+      prev_dram_word[k] = '0;
+    end
+    clear_model();
+    dram_seed($urandom);
+    self_test();
+    $display("BENCH test %s, core period %0.3f ns, fabric period %0.3f ns, %0d hash lanes", test_name,
+             core_period_ns, FABRIC_PERIOD_NS, HASH_LANES);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "order":    test_order();
+      default:    fatal($sformatf("unknown test %s", test_name));
+    endcase
+    $display("BENCH [%s] %0d line writes checked in DRAM, %0d stored poisoned, %0d metadata writes", test_name,
+             lines_checked, lines_poisoned, meta_writes);
+    if (errors > 0) begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

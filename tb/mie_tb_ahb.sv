@@ -1,0 +1,148 @@
+// AHB-Lite master for single transfers
+
+module mie_tb_ahb (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        hsel,
+  output logic [11:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  input  logic        hreadyout,
+  input  logic        hresp,
+  input  logic [31:0] hrdata
+);
+
+  typedef enum logic [1:0] {IDLE, ADDRESS, DATA} phase_t;
+
+  localparam int TIMEOUT_CYCLES = 2000;
+
+  phase_t      phase;
+  int          request_id;
+  int          done_id;
+  logic        request_write;
+  logic [11:0] request_addr;
+  logic [31:0] request_wdata;
+  logic [2:0]  request_size;
+  logic [31:0] result_rdata;
+  logic        result_error;
+  logic        result_aborted;
+  logic        error_first;
+  int          wait_cycles;
+  int          protocol_errors;
+  longint      cycle;
+  longint      address_cycle;
+
+  initial begin
+    phase = IDLE;
+    request_id = 0;
+    done_id = 0;
+    request_write = 1'b0;
+    request_addr = '0;
+    request_wdata = '0;
+    request_size = 3'd2;
+    result_rdata = '0;
+    result_error = 1'b0;
+    result_aborted = 1'b0;
+    error_first = 1'b0;
+    wait_cycles = 0;
+    protocol_errors = 0;
+    cycle = 0;
+    address_cycle = 0;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = '0;
+  end
+
+  // run one transfer; status 0 done, 1 cut by reset, 2 timed out
+  task automatic access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                        input logic [2:0] size, output logic [31:0] rdata, output logic error,
+                        output int status);
+    int waited;
+    @(negedge clk);
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_size = size;
+    request_id++;
+    waited = 0;
+    while (done_id != request_id && waited < TIMEOUT_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    rdata = result_rdata;
+    error = result_error;
+    if (done_id != request_id)
+      status = 2;
+    else if (result_aborted)
+      status = 1;
+    else
+      status = 0;
+  endtask
+
+  function automatic bit busy();
+    return phase != IDLE;
+  endfunction
+
+  // drive address and data phases
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      if (phase != IDLE || request_id != done_id) begin
+        result_aborted <= 1'b1;
+        result_error <= 1'b0;
+        done_id <= request_id;
+      end
+      phase <= IDLE;
+      hsel <= 1'b0;
+      htrans <= 2'b00;
+      error_first <= 1'b0;
+    end else begin
+      case (phase)
+        IDLE: begin
+          if (request_id != done_id) begin
+            hsel <= 1'b1;
+            haddr <= request_addr;
+            htrans <= 2'b10;
+            hwrite <= request_write;
+            hsize <= request_size;
+            phase <= ADDRESS;
+            address_cycle <= cycle + 1;
+          end
+        end
+        ADDRESS: begin
+          if (hreadyout) begin
+            hsel <= 1'b0;
+            htrans <= 2'b00;
+            hwdata <= request_write ? request_wdata : 32'h0;
+            phase <= DATA;
+            wait_cycles <= 0;
+            error_first <= 1'b0;
+          end
+        end
+        DATA: begin
+          if (hreadyout) begin
+            if (hresp && !error_first) begin
+              protocol_errors <= protocol_errors + 1;
+              $display("BENCH ERROR ahb: ERROR response without its first cycle at fabric cycle %0d", cycle);
+            end
+            result_rdata <= hrdata;
+            result_error <= hresp;
+            result_aborted <= 1'b0;
+            done_id <= request_id;
+            phase <= IDLE;
+          end else begin
+            error_first <= hresp;
+            wait_cycles <= wait_cycles + 1;
+          end
+        end
+        default: phase <= IDLE;
+      endcase
+    end
+  end
+
+endmodule
