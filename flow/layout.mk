@@ -1,0 +1,93 @@
+# Layout stages
+
+include tools/pnr.mk
+
+LAYOUT_SCRIPTS := flow/scripts
+LAYOUT_COMMON := $(LAYOUT_SCRIPTS)/stage.tcl $(LAYOUT_SCRIPTS)/load.tcl tools/pnr.mk flow/layout.mk
+LAYOUT_BUILD ?= build
+PC_VIEWS := $(LAYOUT_BUILD)/mie_pc/views
+PC_VIEW_FILES := $(PC_VIEWS)/mie_pc.lef $(PC_VIEWS)/mie_pc_slow.lib $(PC_VIEWS)/mie_pc_fast.lib
+VIEWER_RUN ?= openroad -exit -no_init -threads $(THREADS)
+PICTURE_WIDTH ?= 1600
+
+FLOORPLAN_STEPS := floorplan macros pins taps
+SCAN_STEPS := scan_swap
+PDN_STEPS := pdn
+GLOBAL_PLACE_STEPS := global_place scan_stitch
+PLACE_STEPS := place
+
+.PHONY: floorplan-pc floorplan-top place-pc place-top abstract-pc floorplan-check floorplan-check-test
+
+# one layout session: level, input, steps, output without suffix, DEF wanted, constraints, extra variables
+define run_layout
+	@mkdir -p $(LAYOUT_BUILD)/$(1)/logs
+	LEVEL=$(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) STAGE_IN=$(abspath $(2)) \
+	NETLIST=$(abspath $(LAYOUT_BUILD)/$(1)/1_synth.v) SDC_FILE=$(abspath $(6)) BLOCK_VIEWS=$(abspath $(PC_VIEWS)) \
+	STAGE_STEPS="$(3)" STAGE_OUT=$(if $(4),$(abspath $(4))) STAGE_DEF=$(5) $(7) \
+	$(PNR_RUN) $(LAYOUT_SCRIPTS)/stage.tcl 2>&1 | tee $(LAYOUT_BUILD)/$(1)/logs/$(basename $(notdir $@)).log
+endef
+
+scripts_of = $(LAYOUT_SCRIPTS)/settings_$(1).tcl $(foreach step,$(2),$(LAYOUT_SCRIPTS)/$(step).tcl)
+
+# stages of one level: level, name of its constraints variable, further floorplan inputs
+# The constraints are named, not given, because the Makefile sets them after including this file.
+define layout_level
+$(LAYOUT_BUILD)/$(1)/2_1_floorplan.sha: $(LAYOUT_BUILD)/$(1)/1_synth.v $(3) FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/1_synth.v $$(SDC_FILES) $(LAYOUT_COMMON) $$(call scripts_of,$(1),$(FLOORPLAN_STEPS)) $(3),$(FLOORPLAN_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/2_1_floorplan.odb: $(LAYOUT_BUILD)/$(1)/2_1_floorplan.sha
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/1_synth.v,$(FLOORPLAN_STEPS),$(LAYOUT_BUILD)/$(1)/2_1_floorplan,1,$$($(2)))
+
+$(LAYOUT_BUILD)/$(1)/2_2_scan.sha: $(LAYOUT_BUILD)/$(1)/2_1_floorplan.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/2_1_floorplan.sha $$(call scripts_of,$(1),$(SCAN_STEPS)),$(SCAN_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/2_2_scan.odb: $(LAYOUT_BUILD)/$(1)/2_2_scan.sha $(LAYOUT_BUILD)/$(1)/2_1_floorplan.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/2_1_floorplan.odb,$(SCAN_STEPS),$(LAYOUT_BUILD)/$(1)/2_2_scan,0,$$($(2)))
+
+$(LAYOUT_BUILD)/$(1)/3_pdn.sha: $(LAYOUT_BUILD)/$(1)/2_2_scan.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/2_2_scan.sha $$(call scripts_of,$(1),$(PDN_STEPS)),$(PDN_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/3_pdn.odb: $(LAYOUT_BUILD)/$(1)/3_pdn.sha $(LAYOUT_BUILD)/$(1)/2_2_scan.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/2_2_scan.odb,$(PDN_STEPS),$(LAYOUT_BUILD)/$(1)/3_pdn,0,$$($(2)))
+
+$(LAYOUT_BUILD)/$(1)/4_1_global_place.sha: $(LAYOUT_BUILD)/$(1)/3_pdn.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/3_pdn.sha $$(call scripts_of,$(1),$(GLOBAL_PLACE_STEPS)),$(GLOBAL_PLACE_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/4_1_global_place.odb: $(LAYOUT_BUILD)/$(1)/4_1_global_place.sha $(LAYOUT_BUILD)/$(1)/3_pdn.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/3_pdn.odb,$(GLOBAL_PLACE_STEPS),$(LAYOUT_BUILD)/$(1)/4_1_global_place,0,$$($(2)))
+
+$(LAYOUT_BUILD)/$(1)/4_place.sha: $(LAYOUT_BUILD)/$(1)/4_1_global_place.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/4_1_global_place.sha $$(call scripts_of,$(1),$(PLACE_STEPS)),$(PLACE_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/4_place.odb: $(LAYOUT_BUILD)/$(1)/4_place.sha $(LAYOUT_BUILD)/$(1)/4_1_global_place.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/4_1_global_place.odb,$(PLACE_STEPS),$(LAYOUT_BUILD)/$(1)/4_place,1,$$($(2)))
+
+$(LAYOUT_BUILD)/$(1)/4_place.def: $(LAYOUT_BUILD)/$(1)/4_place.odb
+
+# placed timing, congestion and picture
+$(LAYOUT_BUILD)/$(1)/reports/place.log: $(LAYOUT_BUILD)/$(1)/4_place.odb $(LAYOUT_SCRIPTS)/report_place.tcl
+	@mkdir -p $$(@D)
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/4_place.odb,report_place,,0,$$($(2)),REPORTS=$$(abspath $$(@D))) > $$@.new && mv $$@.new $$@
+
+$(LAYOUT_BUILD)/$(1)/place.png: $(LAYOUT_BUILD)/$(1)/4_place.def $(LAYOUT_SCRIPTS)/picture.tcl
+	LEVEL=$(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) BLOCK_VIEWS=$(abspath $(PC_VIEWS)) \
+	PICTURE_DEF=$$< PICTURE_OUT=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	$(VIEWER_RUN) $(LAYOUT_SCRIPTS)/picture.tcl > $(LAYOUT_BUILD)/$(1)/logs/picture.log 2>&1
+endef
+
+$(eval $(call layout_level,mie_pc,PC_SDC,))
+$(eval $(call layout_level,mie_top,TOP_SDC,$(PC_VIEW_FILES)))
+
+floorplan-pc: $(LAYOUT_BUILD)/mie_pc/2_1_floorplan.odb
+floorplan-top: $(LAYOUT_BUILD)/mie_top/2_1_floorplan.odb
+place-pc: $(LAYOUT_BUILD)/mie_pc/4_place.def $(LAYOUT_BUILD)/mie_pc/reports/place.log $(LAYOUT_BUILD)/mie_pc/place.png
+place-top: $(LAYOUT_BUILD)/mie_top/4_place.def $(LAYOUT_BUILD)/mie_top/reports/place.log $(LAYOUT_BUILD)/mie_top/place.png
+
+# partition views for the top, each timing view in a session with its one corner
+abstract-pc: $(PC_VIEW_FILES)
+
+$(PC_VIEWS)/mie_pc.lef: $(LAYOUT_BUILD)/mie_pc/4_place.odb $(LAYOUT_SCRIPTS)/abstract.tcl
+	$(call run_layout,mie_pc,$(LAYOUT_BUILD)/mie_pc/4_place.odb,abstract,,0,$(PC_SDC),VIEWS=$(abspath $(PC_VIEWS)) VIEW_KIND=lef)
+
+$(PC_VIEWS)/mie_pc_%.lib: $(LAYOUT_BUILD)/mie_pc/4_place.odb $(LAYOUT_SCRIPTS)/abstract.tcl
+	$(call run_layout,mie_pc,$(LAYOUT_BUILD)/mie_pc/4_place.odb,abstract,,0,$(PC_SDC),VIEWS=$(abspath $(PC_VIEWS)) VIEW_KIND=lib CORNERS=$* SDC_WITHOUT_DRIVERS=1)

@@ -1,0 +1,35 @@
+# Die, core and rows
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum the synthesized cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# Size the core at the starting utilization and the outline's aspect
+set row_height 0.27
+set core_area [expr {($cell_area + $macro_area) / $flow(utilization)}]
+set core_height [expr {ceil(sqrt($core_area / $flow(aspect)) / $row_height) * $row_height}]
+set margin $flow(core_margin)
+set die_width [expr {ceil(($core_area / $core_height + 2 * $margin) / $flow(die_step_x)) * $flow(die_step_x)}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: die %.3f x %.3f um, core %.1f um2" $die_width $die_height \
+  [expr {($die_width - 2 * $margin) * $core_height}]]
+
+initialize_floorplan -site $flow(site) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+
+# Make the routing tracks
+source $platform/openRoad/make_tracks.tcl

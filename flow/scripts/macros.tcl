@@ -1,0 +1,140 @@
+# Macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set halo $flow(macro_halo)
+set halo_dbu [expr {round($halo * $dbu)}]
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+# Find the instances of one master whose path matches a pattern
+proc find_macros {master_name pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set insts {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend insts [lindex $pair 1]
+  }
+  return $insts
+}
+
+# Place the hardened partitions flush with the south edge, west to east
+if {[llength $flow(blocks)] > 0} {
+  set partitions [find_macros [lindex $flow(blocks) 0] $flow(partition_pattern)]
+  set width [um [[[lindex $partitions 0] getMaster] getWidth]]
+  set pitch [expr {$width + $flow(partition_channel)}]
+  set span [expr {[llength $partitions] * $width + ([llength $partitions] - 1) * $flow(partition_channel)}]
+  set die_ux [um [[$block getDieArea] xMax]]
+  set x [expr {floor(($die_ux - $span) / 2.0 / $flow(die_step_x)) * $flow(die_step_x)}]
+  foreach inst $partitions {
+    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    puts [format "macros: %s at %.3f 0" [$inst getName] $x]
+    set x [expr {$x + $pitch}]
+  }
+}
+
+# Build the columns of the macro row, group by group
+# Macros of one master share a column as far as the tallest macro's height allows.
+set columns {}
+set column_group {}
+set row_height 0.0
+foreach {group spec} $flow(macro_groups) {
+  set count 0
+  foreach {master_name pattern} $spec {
+    foreach inst [find_macros $master_name $pattern] {
+      set row_height [expr {max($row_height, [um [[$inst getMaster] getHeight]])}]
+    }
+  }
+}
+foreach {group spec} $flow(macro_groups) {
+  set count 0
+  foreach {master_name pattern} $spec {
+    set stack {}
+    set stack_height 0.0
+    foreach inst [find_macros $master_name $pattern] {
+      set height [um [[$inst getMaster] getHeight]]
+      if {[llength $stack] > 0 && $stack_height + $height > $row_height + 0.001} {
+        lappend columns $stack
+        lappend column_group $group
+        set stack {}
+        set stack_height 0.0
+      }
+      lappend stack $inst
+      set stack_height [expr {$stack_height + $height}]
+      incr count
+    }
+    if {[llength $stack] > 0} {
+      lappend columns $stack
+      lappend column_group $group
+    }
+  }
+  if {$count != [dict get $flow(macro_counts) $group]} {
+    error "macros: group $group has $count macros, [dict get $flow(macro_counts) $group] expected"
+  }
+}
+
+# Lay the columns out west to east
+# Odd columns are mirrored so that their pins face the next column's pins across one channel;
+# a mirrored column with no partner keeps a channel of its own.
+set offsets {}
+set x 0.0
+set previous_group ""
+set parity 0
+set centre_from -1
+set centre_to -1
+foreach stack $columns group $column_group {
+  if {$previous_group ne "" && $group ne $previous_group && $flow(macro_group_gap) > 0} {
+    set x [expr {$x + $flow(macro_group_gap)}]
+    set parity 0
+  }
+  set width [um [[[lindex $stack 0] getMaster] getWidth]]
+  lappend offsets [list $x [expr {$parity ? "R0" : "MY"}]]
+  if {$group eq $flow(macro_centre_group)} {
+    if {$centre_from < 0} {
+      set centre_from $x
+    }
+    set centre_to [expr {$x + $width}]
+  }
+  set row_width [expr {$x + $width}]
+  set x [expr {$row_width + ($parity ? $halo : $flow(pin_channel))}]
+  set parity [expr {!$parity}]
+  set previous_group $group
+}
+
+# Centre the chosen group on the core, within the core's edges
+set core_middle [expr {($core_lx + $core_ux) / 2.0}]
+set start [expr {$core_middle - ($centre_from + $centre_to) / 2.0}]
+set low [expr {$core_lx + $flow(pin_channel)}]
+set high [expr {$core_ux - $flow(pin_channel) - $row_width}]
+set start [expr {min(max($start, $low), $high)}]
+set start [expr {round($start / $flow(die_step_x)) * $flow(die_step_x)}]
+set top [expr {$core_uy - $flow(macro_top_gap)}]
+puts [format "macros: row of %d columns, %.2f um wide, from x %.2f" [llength $columns] $row_width $start]
+
+# Place each column's macros downward from the row's top
+foreach stack $columns place $offsets {
+  lassign $place offset orient
+  set y $top
+  foreach inst $stack {
+    set height [um [[$inst getMaster] getHeight]]
+    set y [expr {$y - $height}]
+    # Ask for half a pin pitch lower, so that snapping the pins onto tracks never lifts the macro out of the core.
+    place_macro -macro_name [$inst getName] -location [list [expr {$start + $offset}] [expr {$y - $flow(macro_snap)}]] -orientation $orient
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macros: %s %s at %.3f %.3f" [$inst getName] $orient [um [$box xMin]] [um [$box yMin]]]
+  }
+}

@@ -1,0 +1,43 @@
+# Power grid
+
+# Join every supply pin to its net
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails and the straps up to M6
+define_pdn_grid -name core -voltage_domains CORE -pins $flow(pdn_pin_layers)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Add the mesh above M6 over the whole die
+# The kit's default via arrays break the V6 and V8 spacing rules, so both joins take a cut pitch.
+if {$flow(pdn_upper)} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0 -extend_to_boundary
+  add_pdn_stripe -grid core -layer M8 -width $flow(pdn_bump_strap) -spacing 1.6 -pitch [expr {$flow(bump_pitch) / 2.0}] -offset $flow(pdn_m8_offset) -extend_to_boundary
+  add_pdn_stripe -grid core -layer M9 -width $flow(pdn_bump_strap) -spacing 1.6 -pitch [expr {$flow(bump_pitch) / 2.0}] -offset $flow(pdn_m9_offset) -extend_to_boundary
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# Cross each SRAM's M4 supply pins with M5 straps of its own
+define_pdn_grid -name sram -macro -cells {fakeram.*} -halo $flow(sram_grid_halo) -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# Join the partitions' M6 supply pins to the M7 straps
+foreach block_name $flow(blocks) {
+  define_pdn_grid -name partition -macro -cells $block_name -halo 0 -voltage_domains CORE
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+pdngen
+global_connect

@@ -1,0 +1,95 @@
+# Pin placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_lx [expr {[$die xMin] / double($dbu)}]
+set die_ux [expr {[$die xMax] / double($dbu)}]
+set die_uy [expr {[$die yMax] / double($dbu)}]
+
+# Take the ports in the order of the netlist's port list
+# The netlist keeps the RTL's declaration order, which is the order the edge must show.
+proc port_order {netlist module} {
+  set file [open $netlist]
+  set text [read $file]
+  close $file
+  regexp "module\\s+$module\\s*\\((\[^)\]*)\\)" $text -> header
+  set names {}
+  foreach word [split $header ","] {
+    lappend names [string trim $word]
+  }
+  return $names
+}
+
+# Expand a port into its bits, lowest first
+proc port_bits {block name} {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set bterm_name [$bterm getName]
+    if {$bterm_name eq $name} {
+      return [list $name]
+    }
+    if {[regexp "^$name\\\[(\\d+)\\\]\$" $bterm_name -> index]} {
+      lappend bits [list $index $bterm_name]
+    }
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 $bits] {
+    lappend ordered [lindex $pair 1]
+  }
+  return $ordered
+}
+
+set ports [port_order $::env(NETLIST) $level]
+set south {}
+set north {}
+foreach port $ports {
+  set on_south 0
+  foreach pattern $flow(south_ports) {
+    if {[string match $pattern $port]} {
+      set on_south 1
+    }
+  }
+  if {$port eq $flow(clock_port)} {
+    continue
+  }
+  if {$on_south} {
+    lappend south {*}[port_bits $block $port]
+  } else {
+    lappend north {*}[port_bits $block $port]
+  }
+}
+puts "pins: [llength $south] south, [llength $north] north and the clock"
+
+# Spread a list of pins evenly along one edge, on the layer's tracks
+set layer [[ord::get_db_tech] findLayer $flow(pin_layer)]
+set pitch [expr {[$layer getPitchX] / double($dbu)}]
+set offset [expr {[$layer getOffsetX] / double($dbu)}]
+proc place_edge {names y from to} {
+  global pitch offset flow
+  set count [llength $names]
+  set step [expr {max(1, int(($to - $from) / $count / $pitch)) * $pitch}]
+  set start [expr {($from + $to) / 2.0 - $step * ($count - 1) / 2.0}]
+  set start [expr {$offset + round(($start - $offset) / $pitch) * $pitch}]
+  set x $start
+  foreach name $names {
+    place_pin -pin_name $name -layer $flow(pin_layer) -location [list $x $y] -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+  return $step
+}
+
+# Place the wide interfaces on the south edge
+set edge_from [expr {$die_lx + $flow(pin_edge_margin)}]
+set edge_to [expr {$die_ux - $flow(pin_edge_margin)}]
+set step [place_edge $south 0 $edge_from $edge_to]
+puts [format "pins: south pitch %.3f um" $step]
+
+# Place the clock at the middle of the north edge, the other ports either side
+set middle [expr {$offset + round((($die_lx + $die_ux) / 2.0 - $offset) / $pitch) * $pitch}]
+place_pin -pin_name $flow(clock_port) -layer $flow(pin_layer) -location [list $middle $die_uy] -force_to_die_boundary
+set half [expr {[llength $north] / 2}]
+set gap [expr {4 * $pitch}]
+place_edge [lrange $north 0 [expr {$half - 1}]] $die_uy $edge_from [expr {$middle - $gap}]
+set step [place_edge [lrange $north $half end] $die_uy [expr {$middle + $gap}] $edge_to]
+puts [format "pins: north pitch %.3f um" $step]

@@ -1,0 +1,21 @@
+# Placement and timing repair
+
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+
+# Re-place with the chains in, driven by timing and routability
+global_placement -incremental -timing_driven -routability_driven -density $flow(place_density) -skip_io
+
+# Buffer the ports and repair slew, load and fanout
+# The fanout bound holds for repair only; it gives scan_en and the resets a buffer tree.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+set_max_fanout $flow(max_fanout) [current_design]
+repair_design
+detailed_placement
+
+# Repair setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $flow(setup_margin)
+detailed_placement
+optimize_mirroring
+check_placement -verbose

@@ -1,0 +1,65 @@
+# Partition layout settings
+
+# libraries
+set flow(vt_list) {L R SL}
+set flow(macros) {fakeram_256x64 fakeram7_256x34 fakeram7_64x256}
+set flow(blocks) {}
+set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *_SL}
+
+# floorplan
+# The outline keeps the plan's 272 x 121 um shape at any synthesized area.
+set flow(utilization) 0.63
+set flow(aspect) [expr {272.0 / 121.0}]
+set flow(core_margin) 1.08
+set flow(die_step_x) 0.432
+set flow(site) asap7sc7p5t
+
+# pins
+set flow(pin_layer) M5
+set flow(pin_edge_margin) 2.0
+set flow(south_ports) {fe_* dram_*}
+set flow(clock_port) clk_core
+
+# macros, west to east along the north edge
+# Each group is a unit, given as pairs of master name and instance pattern.
+set flow(macro_groups) {
+  staging {fakeram7_64x256 *stag*}
+  key     {fakeram7_64x256 *key*}
+  delta   {fakeram_256x64 *delta* fakeram7_256x34 *delta*}
+}
+set flow(macro_counts) {staging 1 key 2 delta 6}
+set flow(macro_centre_group) key
+set flow(macro_halo) 2.0
+set flow(pin_channel) 6.0
+set flow(macro_group_gap) 0
+set flow(macro_top_gap) 0
+set flow(macro_snap) 0.024
+
+# taps
+set flow(tap_cell) TAPCELL_ASAP7_75t_R
+set flow(tap_distance) 25
+
+# power grid
+set flow(pdn_pin_layers) M6
+set flow(pdn_upper) 0
+# The SRAM grids stop short of the row halo, so the core straps still reach the rails beside each macro.
+set flow(sram_grid_halo) 1.0
+
+# routing
+set flow(signal_layers) M2-M6
+set flow(clock_layers) M4-M6
+
+# scan
+set flow(scan_chains) 8
+set flow(scan_enable_port) scan_en
+set flow(scan_swap) {DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_ DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_ DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_}
+set flow(scan_domains) {clk_core {0 1 2 3 4 5 6 7}}
+set flow(scan_in_port) scan_in
+set flow(scan_out_port) scan_out
+set flow(scan_strip) 15.0
+set flow(sync_first) {*.meta$* *.meta}
+
+# placement
+set flow(place_density) 0.74
+set flow(setup_margin) 0
+set flow(max_fanout) 24
