@@ -154,7 +154,7 @@ Metadata region
 
 The block keeps its page counters and line deltas in DRAM, in a metadata
 region at the top of every pseudo-channel. Software chooses its start,
-META_BASE, as a page number (a multiple of 4, from 4 to 0x3D0000). Pages from
+META_BASE, as a page number (a multiple of 4, at most 0x3D0000). Pages from
 META_BASE upward must be reserved in every pseudo-channel and must not be
 written by any other master, because the block trusts their contents. The
 block refuses front-end requests into the region, but it cannot see traffic

@@ -566,7 +566,7 @@ Metadata region
 Layout
 ------
 
-META_BASE is a page number, a multiple of 4, from 4 to 0x3D0000. Data pages
+META_BASE is a page number, a multiple of 4 and at most 0x3D0000. Data pages
 are the pages below it. A front-end address with ``addr[26:5]`` >= META_BASE
 is in the metadata region. In every pseudo-channel the region starts at sector
 META_BASE x 32 and holds META_BASE delta sectors and META_BASE / 4 counter
@@ -596,9 +596,13 @@ Counter code
 ------------
 
 The check bits form a SECDED (39,32) Hamming code in which the all-zero word
-is a valid code word, so that zeroed memory reads as counter 0. A single-bit
-error is corrected on a fill. The exact code is fixed by the counter bank's
-RTL.
+is a valid code word, so that zeroed memory reads as counter 0. Counter bit
+``j`` sits at Hamming position ``POS[j]``, the positions from 3 to 38 that are
+not powers of two, in ascending order (bit 0 at 3, bit 1 at 5, bit 2 at 6, up
+to bit 31 at 38). Check bit ``i`` (0 to 5) is the XOR of the counter bits
+whose position has bit ``i`` set. Check bit 6 is the XOR of the 32 counter bits
+and check bits 0 to 5, so every code word has even parity. On a fill, a word
+of odd parity with a syndrome of 38 or less is corrected.
 
 Initialization walk
 -------------------
@@ -608,8 +612,8 @@ initialization walk and then load new keys in every slot that it uses. The
 walk starts on a ``cfg_init_start`` pulse, which is honoured once after each
 core reset and only while ``cfg_enable`` is 0. Each partition then writes zero
 to every delta and counter sector of its region, META_BASE + META_BASE / 4
-sectors from META_BASE x 32 upward, through its DRAM port. When all writes
-have been accepted, it raises ``stat_init_done``, which stays at 1 until the
+sectors from META_BASE x 32 upward, through its DRAM port. After its last
+write has been accepted, it raises ``stat_init_done``, which stays at 1 until the
 next core reset. The walk takes at least META_BASE x 1.25 cycles, which is
 3.5 ms at 1.41 GHz for the largest META_BASE.
 
@@ -647,7 +651,8 @@ then ``ahb_hreadyout`` high with ``ahb_hresp`` = 1.
      - RO, bit 3 W1C
      - core
      - 0 CORE_READY (all partitions ready). 1 INIT_DONE (all four). 2
-       KEY_BUSY. 3 REBASE_REFUSED (sticky)
+       KEY_BUSY (a key load not yet taken by all four). 3 REBASE_REFUSED
+       (sticky)
    * - 0x00C
      - META_BASE
      - RW
@@ -701,8 +706,9 @@ bits read as 0. Fabric registers answer in one cycle. A core register is
 reached through a four-phase request and acknowledge handshake with two-flop
 synchronizers, and the transfer is held with ``ahb_hreadyout`` low until it
 completes. A KEY_LOAD write is held until all four partitions have taken the
-key. An access to a core register while the core is in reset is answered with
-ERROR.
+key, so KEY_BUSY can be seen at 1 only after a fabric reset has abandoned a
+KEY_LOAD transfer. An access to a core register while the core is in reset is
+answered with ERROR.
 
 CTRL.ENABLE drives ``cfg_enable`` and META_BASE drives ``cfg_meta_base`` of
 every partition. Software must write META_BASE only while ENABLE is 0 and
