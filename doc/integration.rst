@@ -197,7 +197,8 @@ order:
    core registers give ERROR while the core is in reset.
 #. Write META_BASE with ENABLE still 0.
 #. Write CTRL with INIT set and ENABLE clear, which starts the
-   initialization walk in all four pseudo-channels.
+   initialization walk in all four pseudo-channels. ENABLE must be set in a
+   later write, never in the same one.
 #. Read STATUS until INIT_DONE is 1.
 #. For every slot that will be used, write KEY_SLOT, KEY_HPOW0 to KEY_HPOW7
    and KEY_CIPHER0 to KEY_CIPHER3, then write KEY_LOAD. The KEY_LOAD transfer
@@ -219,8 +220,9 @@ A key can be changed at any time by the load sequence above. Lines written
 under the old keys of that slot then read as poisoned, so software must
 rewrite them first or treat them as lost.
 
-A fabric reset alone clears KEY_SLOT and the staged key words and leaves the
-core running. Write them again before the next KEY_LOAD.
+A fabric reset alone leaves the core running and the staged key words as
+they were. KEY_SLOT and the key words have no reset, so after power-up they
+must be written in full before the first KEY_LOAD.
 
 Refused rebase
 --------------

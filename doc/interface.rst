@@ -442,7 +442,8 @@ A return is poisoned when any of the following holds:
 * the address is in the metadata region.
 
 Both returns of a line read carry the same poison, because the check covers
-the whole line. A line that has not been written since the initialization
+the whole line. A read on a slot that is not loaded, or into the metadata
+region, is answered without a DRAM read. A line that has not been written since the initialization
 walk returns whatever DRAM holds, so it is poisoned unless its contents carry
 a valid MAC by chance. Software must write a line before it reads it.
 
@@ -455,7 +456,8 @@ since the last core reset. Outside these times the partition can also hold it
 at 0 for flow control, such as a full tracker or write-data queue, a held
 request at ingress (see Meeting cases), or a full return path while
 ``fe_rsp_ready`` is 0. The exception is sector 1 of a line command, as given
-above.
+above. ``fe_req_ready`` is driven from a register and does not depend on
+``fe_req_valid`` in the same cycle.
 
 
 Stored line format
@@ -601,8 +603,13 @@ is a valid code word, so that zeroed memory reads as counter 0. Counter bit
 not powers of two, in ascending order (bit 0 at 3, bit 1 at 5, bit 2 at 6, up
 to bit 31 at 38). Check bit ``i`` (0 to 5) is the XOR of the counter bits
 whose position has bit ``i`` set. Check bit 6 is the XOR of the 32 counter bits
-and check bits 0 to 5, so every code word has even parity. On a fill, a word
-of odd parity with a syndrome of 38 or less is corrected.
+and check bits 0 to 5, so every code word has even parity.
+
+A bank checks every counter sector that it reads. A word with a single-bit
+error is corrected. A word that cannot be corrected (even parity with a
+nonzero syndrome, or odd parity with a syndrome above 38) is taken as the
+rebase limit 0xFFFF_FFF0. The page's lines then read as poisoned, because
+their versions no longer match, and the next rebase of the page is refused.
 
 Initialization walk
 -------------------
@@ -612,17 +619,20 @@ initialization walk and then load new keys in every slot that it uses. The
 walk starts on a ``cfg_init_start`` pulse, which is honoured once after each
 core reset and only while ``cfg_enable`` is 0. Each partition then writes zero
 to every delta and counter sector of its region, META_BASE + META_BASE / 4
-sectors from META_BASE x 32 upward, through its DRAM port. After its last
-write has been accepted, it raises ``stat_init_done``, which stays at 1 until the
-next core reset. The walk takes at least META_BASE x 1.25 cycles, which is
+sectors from META_BASE x 32 upward, through its DRAM port. Once its last
+write has entered the DRAM request queue, it raises ``stat_init_done``, which
+stays at 1 until the next core reset. With META_BASE = 0 there is nothing to
+write, and ``stat_init_done`` rises at once. The walk takes at least META_BASE x 1.25 cycles, which is
 3.5 ms at 1.41 GHz for the largest META_BASE.
 
 
 Registers
 =========
 
-The AHB-Lite slave on ``clk_fabric`` takes word accesses only. A transfer with
-``ahb_hsize`` other than 2 gives ERROR, and so does an unmapped offset. ERROR
+The AHB-Lite slave on ``clk_fabric`` takes aligned word accesses only. A
+transfer with ``ahb_hsize`` other than 2, or with ``ahb_haddr[1:0]`` other
+than 0, gives ERROR, and so does an unmapped offset (0x028 to 0x03C, and
+0x070 upward). ERROR
 is the two-cycle AHB response: ``ahb_hreadyout`` low with ``ahb_hresp`` = 1,
 then ``ahb_hreadyout`` high with ``ahb_hresp`` = 1.
 
@@ -701,19 +711,25 @@ then ``ahb_hreadyout`` high with ``ahb_hresp`` = 1.
      - fabric
      - Word ``i`` is ``cipher[32i+31:32i]``
 
-Every register resets to 0 with the reset of its domain, except ID. Unused
-bits read as 0. Fabric registers answer in one cycle. A core register is
+The core registers reset to 0 with the core reset. KEY_SLOT and the key words
+have no reset, so software must write them before the first KEY_LOAD. Unused
+bits read as 0. A write to a read-only register or bit is ignored and answered
+OKAY, and KEY_LOAD reads as 0. Fabric registers answer in one cycle. A core register is
 reached through a four-phase request and acknowledge handshake with two-flop
 synchronizers, and the transfer is held with ``ahb_hreadyout`` low until it
 completes. A KEY_LOAD write is held until all four partitions have taken the
 key, so KEY_BUSY can be seen at 1 only after a fabric reset has abandoned a
-KEY_LOAD transfer. An access to a core register while the core is in reset is
-answered with ERROR.
+KEY_LOAD transfer. A core-register access while the core is in reset is
+answered with ERROR, and so is an access that was waiting on the core when
+its reset was asserted. The status counters and STATUS follow the
+partitions' pulses and levels two cycles late.
 
 CTRL.ENABLE drives ``cfg_enable`` and META_BASE drives ``cfg_meta_base`` of
 every partition. Software must write META_BASE only while ENABLE is 0 and
 before the walk starts. A write of 1 to CTRL.INIT sends one
-``cfg_init_start`` pulse to every partition.
+``cfg_init_start`` pulse to every partition. The walk starts only if ENABLE
+was 0 and stays 0 in that write, so software must write INIT and ENABLE in
+separate writes.
 
 
 Partition-to-top messages
@@ -926,17 +942,19 @@ domain. No port accepts a transfer while the logic behind it is in reset.
    * - Reset
      - Effect
    * - ``rst_core_n`` alone
-     - Resets the partitions and the top's core domain. Every in-flight
-       request, return and message is abandoned. The tags are cleared for 256
-       cycles after release, the loaded-slot register, CTRL, META_BASE, the
-       status counters and STATUS are cleared, and ``stat_init_done`` falls.
-       Fabric registers keep their values. Core-register accesses are
-       answered with ERROR until the core is out of reset
+     - Resets the partitions and the top's core domain. Every request,
+       return and message in flight is abandoned. The tags are cleared for
+       256 cycles after release. The loaded-slot register, CTRL, META_BASE,
+       STATUS, REFUSED_PAGE and the status counters are cleared, and
+       ``stat_init_done`` falls. KEY_SLOT and the key words keep their
+       values. Core-register accesses are answered with ERROR until the core
+       is out of reset
    * - ``rst_fabric_n`` alone
-     - Resets the AHB-Lite slave and the fabric registers (KEY_SLOT and the
-       key words). The core keeps its state and traffic continues. A
+     - Resets the AHB-Lite slave. KEY_SLOT and the key words keep their
+       values. The core keeps its state and traffic continues. A
        core-register access in progress is abandoned on the fabric side, and
-       the core side finishes its half of the handshake
+       the core side lowers its acknowledge when it sees the request fall. A
+       KEY_LOAD already passed to the core still completes in the partitions
    * - Both
      - Everything above
 
@@ -948,28 +966,33 @@ Minimum lengths
 ---------------
 
 A reset must stay asserted while both clocks run, long enough for its
-synchronizer, the reset tree and the handshake that it must clear. With D
-stages in the core reset tree, the rules are as follows:
+synchronizer, the reset tree and the handshake that it must clear. Neither
+reset needs the other domain to be in reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 18 52 30
 
    * - Reset
      - Rule
      - Minimum
    * - ``rst_core_n``
-     - The synchronizer's release (2 core cycles) and the tree (D cycles)
-       must carry the reset to every partition flop, and the fabric side must
-       see the core in reset through its own two-flop synchronizer
-     - D + 3 core cycles and 3 fabric cycles, whichever is longer
+     - The core reset leaves its synchronizer 2 cycles after release and
+       passes two tree levels, so every core flop leaves reset 4 cycles after
+       ``rst_core_n`` rises. The fabric side sees the core in reset through a
+       two-flop synchronizer
+     - 8 ``clk_core`` cycles and 3 ``clk_fabric`` cycles, whichever is
+       longer
    * - ``rst_fabric_n``
-     - The fabric side drops its handshake request, and the core side must
-       see the drop (2 core cycles) and lower its acknowledge before the
-       fabric side samples it again after release (2 fabric cycles)
-     - 3 fabric cycles plus 3 core cycles
+     - The fabric logic leaves reset 3 cycles after release, then waits 8
+       more before it starts a core access, so that an acknowledge still on
+       its way from an access begun before the reset is never taken as the
+       answer to a new one
+     - 4 ``clk_fabric`` cycles
 
-After ``rst_core_n`` is released, the ports stay not ready for the
-synchronizer, the tree and the 256-cycle tag-clear walk, so ``stat_ready``
-rises D + 258 cycles or more after release. ``fe_req_ready`` rises only after
-software has run the initialization walk and set ENABLE.
+After ``rst_core_n`` is released, the ports stay not ready for the 4 cycles
+of the synchronizer and the tree and then for the 256-cycle tag-clear walk,
+so ``stat_ready`` and STATUS.CORE_READY rise about 262 cycles after release.
+``fe_req_ready`` rises only after software has run the initialization walk
+and set ENABLE. A core-register access can start 11 fabric cycles after
+``rst_fabric_n`` rises.
