@@ -1,0 +1,221 @@
+// AHB-Lite register slave
+
+module mie_top_ahb
+  import mie_pkg::*;
+(
+  input  logic                  clk_fabric,
+  input  logic                  rst_n,
+
+  // AHB-Lite
+  input  logic                  ahb_hsel,
+  input  logic [11:0]           ahb_haddr,
+  input  logic [1:0]            ahb_htrans,
+  input  logic                  ahb_hwrite,
+  input  logic [2:0]            ahb_hsize,
+  input  logic [31:0]           ahb_hwdata,
+  input  logic                  ahb_hready,
+  output logic                  ahb_hreadyout,
+  output logic                  ahb_hresp,
+  output logic [31:0]           ahb_hrdata,
+
+  // access handshake to the core side
+  output logic                  xfer_req,
+  output logic                  xfer_write,
+  output logic [3:0]            xfer_index,
+  output logic [31:0]           xfer_wdata,
+  input  logic                  xfer_ack,
+  input  logic                  xfer_error,
+  input  logic [31:0]           xfer_rdata,
+  input  logic                  core_alive,
+
+  // staged key words
+  output logic [SLOT_W-1:0]     stage_slot,
+  output logic [HPOW_W-1:0]     stage_hpow,
+  output logic [CKEY_W-1:0]     stage_cipher
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4D49_4501;
+
+  // register word indices
+  localparam logic [9:0] WORD_ID = 10'd0;
+  localparam logic [9:0] WORD_KEY_SLOT = 10'd8;
+  localparam logic [9:0] WORD_KEY_LOAD = 10'd9;
+  localparam logic [9:0] WORD_HPOW = 10'd16;
+  localparam logic [9:0] WORD_CIPHER = 10'd24;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_FABRIC,
+    S_ERROR1,
+    S_ERROR2,
+    S_CORE_START,
+    S_CORE_WAIT,
+    S_CORE_DONE
+  } state_t;
+
+  // synchronize the core side's outputs
+  logic ack_sync;
+  logic alive_sync;
+
+  mie_sync2 u_ack_sync (
+    .clk (clk_fabric),
+    .d   (xfer_ack),
+    .q   (ack_sync)
+  );
+
+  mie_sync2 u_alive_sync (
+    .clk (clk_fabric),
+    .d   (core_alive),
+    .q   (alive_sync)
+  );
+
+  // decode the address phase
+  logic       sample;
+  logic [9:0] word;
+  logic       word_fabric;
+  logic       word_core;
+  logic       bad;
+
+  assign sample = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign word = ahb_haddr[11:2];
+  assign word_fabric = word == WORD_ID || word == WORD_KEY_SLOT || (word >= WORD_HPOW && word < WORD_CIPHER + 10'd4);
+  assign word_core = (word >= 10'd1 && word <= 10'd7) || word == WORD_KEY_LOAD;
+  assign bad = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0 || !(word_fabric || word_core) || (word_core && !alive_sync);
+
+  // data phase
+  state_t      state;
+  state_t      next_from_sample;
+  logic        phase_done;
+  logic        data_write;
+  logic [9:0]  data_word;
+  logic [31:0] core_rdata;
+  logic [2:0]  settle;
+  logic        raise;
+
+  assign phase_done = (state == S_IDLE) || (state == S_FABRIC) || (state == S_ERROR2) || (state == S_CORE_DONE);
+
+  assign raise = state == S_CORE_START && alive_sync && !ack_sync && settle == 3'd7;
+
+  always_comb begin
+    if (!sample)
+      next_from_sample = S_IDLE;
+    else if (bad)
+      next_from_sample = S_ERROR1;
+    else if (word_core)
+      next_from_sample = S_CORE_START;
+    else
+      next_from_sample = S_FABRIC;
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (phase_done && sample) begin
+      data_write <= ahb_hwrite;
+      data_word <= word;
+    end
+  end
+
+  // Core requests wait for the settle count after a fabric reset, so that an
+  // acknowledge still on its way from an access begun before the reset is
+  // never taken for the answer to a new one.
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_n)
+      settle <= '0;
+    else if (settle != 3'd7)
+      settle <= settle + 3'd1;
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      xfer_req <= 1'b0;
+    end else begin
+      case (state)
+        S_IDLE, S_FABRIC, S_ERROR2, S_CORE_DONE:
+          state <= next_from_sample;
+        S_ERROR1:
+          state <= S_ERROR2;
+        S_CORE_START: begin
+          if (!alive_sync) begin
+            state <= S_ERROR1;
+          end else if (raise) begin
+            xfer_req <= 1'b1;
+            state <= S_CORE_WAIT;
+          end
+        end
+        S_CORE_WAIT: begin
+          if (ack_sync) begin
+            xfer_req <= 1'b0;
+            state <= xfer_error ? S_ERROR1 : S_CORE_DONE;
+          end else if (!alive_sync) begin
+            xfer_req <= 1'b0;
+            state <= S_ERROR1;
+          end
+        end
+        default:
+          state <= S_IDLE;
+      endcase
+    end
+  end
+
+  // load the access for the core side as the request rises
+  always_ff @(posedge clk_fabric) begin
+    if (raise) begin
+      xfer_write <= data_write;
+      xfer_index <= data_word[3:0];
+      xfer_wdata <= ahb_hwdata;
+    end
+  end
+
+  // take the core's read data once its acknowledge is seen
+  always_ff @(posedge clk_fabric) begin
+    if (state == S_CORE_WAIT && ack_sync)
+      core_rdata <= xfer_rdata;
+  end
+
+  // fabric registers
+  always_ff @(posedge clk_fabric) begin
+    if (state == S_FABRIC && data_write) begin
+      if (data_word == WORD_KEY_SLOT)
+        stage_slot <= ahb_hwdata[SLOT_W-1:0];
+      for (int i = 0; i < 8; i++) begin
+        if (data_word == WORD_HPOW + 10'(i))
+          stage_hpow[32*i +: 32] <= ahb_hwdata;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (data_word == WORD_CIPHER + 10'(i))
+          stage_cipher[32*i +: 32] <= ahb_hwdata;
+      end
+    end
+  end
+
+  // read data and response
+  logic [31:0] fabric_rdata;
+
+  always_comb begin
+    fabric_rdata = 32'd0;
+    if (data_word == WORD_ID)
+      fabric_rdata = ID_VALUE;
+    if (data_word == WORD_KEY_SLOT)
+      fabric_rdata = {{(32 - SLOT_W){1'b0}}, stage_slot};
+    for (int i = 0; i < 8; i++) begin
+      if (data_word == WORD_HPOW + 10'(i))
+        fabric_rdata = stage_hpow[32*i +: 32];
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (data_word == WORD_CIPHER + 10'(i))
+        fabric_rdata = stage_cipher[32*i +: 32];
+    end
+  end
+
+  always_comb begin
+    case (state)
+      S_FABRIC:    ahb_hrdata = data_write ? 32'd0 : fabric_rdata;
+      S_CORE_DONE: ahb_hrdata = data_write ? 32'd0 : core_rdata;
+      default:     ahb_hrdata = 32'd0;
+    endcase
+  end
+
+  assign ahb_hreadyout = phase_done;
+  assign ahb_hresp = (state == S_ERROR1) || (state == S_ERROR2);
+
+endmodule

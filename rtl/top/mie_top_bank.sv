@@ -1,0 +1,653 @@
+// Page-counter bank
+
+module mie_top_bank
+  import mie_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 2
+) (
+  input  logic                           clk_core,
+  input  logic                           rst_n,
+
+  // lookups from the four partitions
+  input  logic [3:0]                     req_valid,
+  input  logic [3:0][PAGE_W-1:0]         req_page,
+  input  logic [3:0][ENTRY_W-1:0]        req_entry,
+
+  // reply register toward the partitions
+  output logic [3:0]                     rsp_valid,
+  output logic                           rsp_end,
+  output logic [PAGE_W-1:0]              rsp_page,
+  output logic [CTR_W-1:0]               rsp_count,
+  output logic [3:0][ENTRY_W-1:0]        rsp_entry,
+  output logic                           rsp_refused,
+
+  // rebase operations
+  input  logic                           op_valid,
+  output logic                           op_ready,
+  input  logic [1:0]                     op_kind,
+  input  logic [PAGE_W-1:0]              op_page,
+  input  logic [CTR_W-1:0]               op_count,
+  output logic                           op_read_valid,
+  output logic [CTR_W-1:0]               op_read_count,
+  output logic                           op_end_valid,
+
+  // backing store through the partition of the same number
+  output logic                           meta_req_valid,
+  input  logic                           meta_req_ready,
+  output logic                           meta_req_write,
+  output logic [META_INDEX_W-1:0]        meta_req_index,
+  output logic [CTR_CODE_W-1:0]          meta_req_data,
+  input  logic                           meta_rsp_valid,
+  input  logic [CTR_CODE_W-1:0]          meta_rsp_data,
+
+  output logic                           walk_done
+);
+
+  // rebase operation kinds
+  localparam logic [1:0] OP_READ = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_REFUSE = 2'd2;
+
+  // work item kinds of the miss sequencer
+  localparam logic [1:0] ITEM_LOOKUP = 2'd3;
+
+  localparam int TAG_W = 12;
+  localparam int SET_W = 8;
+  localparam int WAY_W = 16;
+  localparam int ROW_W = 4 * CTR_CODE_W;
+  localparam int REQ_W = PAGE_W + ENTRY_W;
+  localparam int SLOT_ITEM_W = PAGE_W + 4 + 4 * ENTRY_W;
+
+  typedef enum logic [3:0] {
+    F_IDLE,
+    F_READ,
+    F_CAPTURE,
+    F_DECIDE,
+    F_WRITEBACK,
+    F_FILL_REQ,
+    F_FILL_WAIT,
+    F_FILL_EMIT,
+    F_FILL_DECODE,
+    F_WRITE,
+    F_EMIT,
+    F_END
+  } fsm_state_t;
+
+  // input registers, one a partition
+  logic [3:0]              in_valid;
+  logic [PAGE_W-1:0]       in_page [4];
+  logic [ENTRY_W-1:0]      in_entry [4];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      in_valid <= '0;
+    else
+      in_valid <= req_valid;
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      in_page[k] <= req_page[k];
+      in_entry[k] <= req_entry[k];
+    end
+  end
+
+  // queues behind the input registers
+  logic [3:0]              queue_empty;
+  logic [3:0]              queue_push;
+  logic [3:0]              queue_pop;
+  logic [REQ_W-1:0]        queue_head [4];
+  logic [3:0]              cand_valid;
+  logic [PAGE_W-1:0]       cand_page [4];
+  logic [ENTRY_W-1:0]      cand_entry [4];
+  logic [3:0]              take;
+
+  for (genvar k = 0; k < 4; k++) begin : g_queue
+    mie_top_fifo #(
+      .WIDTH (REQ_W),
+      .DEPTH (QUEUE_DEPTH)
+    ) u_queue (
+      .clk       (clk_core),
+      .rst_n     (rst_n),
+      .push      (queue_push[k]),
+      .push_data ({in_page[k], in_entry[k]}),
+      .pop       (queue_pop[k]),
+      .empty     (queue_empty[k]),
+      .full      (),
+      .head      (queue_head[k])
+    );
+
+    // the input register stands in for an empty queue
+    assign cand_valid[k] = in_valid[k] || !queue_empty[k];
+    assign cand_page[k] = queue_empty[k] ? in_page[k] : queue_head[k][REQ_W-1:ENTRY_W];
+    assign cand_entry[k] = queue_empty[k] ? in_entry[k] : queue_head[k][ENTRY_W-1:0];
+    assign queue_push[k] = in_valid[k] && !(queue_empty[k] && take[k]);
+    assign queue_pop[k] = !queue_empty[k] && take[k];
+  end
+
+  // pipeline and sequencer state
+  logic                    sb_valid;
+  logic [PAGE_W-1:0]       sb_page;
+  logic [3:0]              sb_mask;
+  logic [ENTRY_W-1:0]      sb_entry [4];
+
+  logic                    sc_valid;
+  logic                    sc_rebase;
+  logic                    sc_end;
+  logic                    sc_refused;
+  logic [PAGE_W-1:0]       sc_page;
+  logic [3:0]              sc_mask;
+  logic [ENTRY_W-1:0]      sc_entry [4];
+  logic [CTR_CODE_W-1:0]   sc_code;
+
+  fsm_state_t              fsm_state;
+  logic [1:0]              fsm_kind;
+  logic [PAGE_W-1:0]       fsm_page;
+  logic [3:0]              fsm_mask;
+  logic [ENTRY_W-1:0]      fsm_entry [4];
+  logic [CTR_W-1:0]        fsm_count;
+  logic [CTR_CODE_W-1:0]   fsm_code;
+  logic                    fsm_hit;
+  logic [2:0]              fsm_way;
+  logic [63:0]             cap_tag [2];
+  logic [ROW_W-1:0]        cap_row [2];
+  logic [2:0]              victim_ptr;
+
+  logic                    op_pending;
+  logic [1:0]              op_pending_kind;
+  logic [PAGE_W-1:0]       op_pending_page;
+  logic [CTR_W-1:0]        op_pending_count;
+  logic                    lock_valid;
+  logic [PAGE_W-1:0]       lock_page;
+
+  logic                    slot_empty;
+  logic                    slot_push;
+  logic                    slot_pop;
+  logic                    op_take;
+  logic [SLOT_ITEM_W-1:0]  slot_push_data;
+  logic [SLOT_ITEM_W-1:0]  slot_head;
+
+  logic [7:0]              walk_addr;
+  logic                    can_issue;
+  logic                    fsm_idle;
+
+  assign fsm_idle = (fsm_state == F_IDLE);
+  assign can_issue = walk_done && fsm_idle && slot_empty && !op_pending;
+
+  // hold locked pages, merge lookups of the page being read
+  logic [3:0]              cand_locked;
+  logic [3:0]              merge;
+  logic [3:0]              eligible;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      cand_locked[k] = lock_valid && cand_page[k] == lock_page;
+      merge[k] = cand_valid[k] && !cand_locked[k] && sb_valid && !sb_mask[k] && cand_page[k] == sb_page;
+      eligible[k] = cand_valid[k] && !cand_locked[k] && !merge[k] && can_issue;
+    end
+  end
+
+  // round-robin grant
+  logic [1:0]              rr_ptr;
+  logic [3:0]              grant;
+  logic                    grant_any;
+  logic [1:0]              grant_index;
+  logic [PAGE_W-1:0]       grant_page;
+
+  always_comb begin
+    grant = '0;
+    grant_any = 1'b0;
+    grant_index = rr_ptr;
+    for (int n = 0; n < 4; n++) begin
+      if (!grant_any && eligible[2'(rr_ptr + 2'(n))]) begin
+        grant_any = 1'b1;
+        grant_index = 2'(rr_ptr + 2'(n));
+      end
+    end
+    if (grant_any)
+      grant[grant_index] = 1'b1;
+  end
+
+  assign grant_page = cand_page[grant_index];
+  assign take = grant | merge;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      rr_ptr <= '0;
+    else if (grant_any)
+      rr_ptr <= grant_index + 2'd1;
+  end
+
+  // tag and counter memories
+  logic                    fsm_read;
+  logic                    fsm_write;
+  logic                    walk_write;
+  logic [SET_W-1:0]        mem_addr;
+  logic [1:0]              tag_ce;
+  logic [1:0]              tag_we;
+  logic [63:0]             tag_wdata [2];
+  logic [63:0]             tag_rdata [2];
+  logic [1:0]              row_ce;
+  logic [1:0]              row_we;
+  logic [255:0]            row_wdata [2];
+  logic [255:0]            row_rdata [2];
+  logic [63:0]             new_tag_row;
+  logic [ROW_W-1:0]        new_row;
+
+  assign walk_write = !walk_done;
+  assign fsm_read = (fsm_state == F_READ);
+  assign fsm_write = (fsm_state == F_WRITE);
+
+  always_comb begin
+    if (walk_write)
+      mem_addr = walk_addr;
+    else if (fsm_read || fsm_write)
+      mem_addr = fsm_page[9:2];
+    else
+      mem_addr = grant_page[9:2];
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_macro
+    assign tag_ce[m] = walk_write || grant_any || fsm_read || (fsm_write && fsm_way[2] == 1'(m));
+    assign tag_we[m] = walk_write || (fsm_write && fsm_way[2] == 1'(m));
+    assign tag_wdata[m] = walk_write ? 64'd0 : new_tag_row;
+    assign row_ce[m] = grant_any || fsm_read || (fsm_write && fsm_way[2] == 1'(m));
+    assign row_we[m] = fsm_write && fsm_way[2] == 1'(m);
+    assign row_wdata[m] = {{(256 - ROW_W){1'b0}}, new_row};
+
+    mie_sram_256x64 u_tag (
+      .clk   (clk_core),
+      .ce    (tag_ce[m]),
+      .we    (tag_we[m]),
+      .addr  (mem_addr),
+      .wdata (tag_wdata[m]),
+      .rdata (tag_rdata[m])
+    );
+
+    mie_sram_256x256 u_count (
+      .clk   (clk_core),
+      .ce    (row_ce[m]),
+      .we    (row_we[m]),
+      .addr  (mem_addr),
+      .wdata (row_wdata[m]),
+      .rdata (row_rdata[m])
+    );
+  end
+
+  // clear the tags set by set after reset
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      walk_addr <= '0;
+      walk_done <= 1'b0;
+    end else if (!walk_done) begin
+      walk_addr <= walk_addr + 8'd1;
+      if (walk_addr == 8'hFF)
+        walk_done <= 1'b1;
+    end
+  end
+
+  // register the granted lookup
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      sb_valid <= 1'b0;
+    else
+      sb_valid <= grant_any;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (grant_any) begin
+      sb_page <= grant_page;
+      sb_mask <= grant;
+      for (int k = 0; k < 4; k++)
+        sb_entry[k] <= cand_entry[k];
+    end
+  end
+
+  // compare the eight ways of the set just read
+  logic [7:0]              sb_hit_way;
+  logic                    sb_hit;
+  logic [CTR_CODE_W-1:0]   sb_code;
+  logic [3:0]              sb_mask_merged;
+  logic [ENTRY_W-1:0]      sb_entry_merged [4];
+
+  always_comb begin
+    sb_code = '0;
+    for (int w = 0; w < 8; w++) begin
+      sb_hit_way[w] = tag_rdata[w / 4][(w % 4) * WAY_W + 12]
+                   && tag_rdata[w / 4][(w % 4) * WAY_W +: TAG_W] == sb_page[21:10];
+      if (sb_hit_way[w])
+        sb_code = sb_code | row_rdata[w / 4][(w % 4) * CTR_CODE_W +: CTR_CODE_W];
+    end
+    sb_hit = |sb_hit_way;
+  end
+
+  always_comb begin
+    sb_mask_merged = sb_mask | merge;
+    for (int k = 0; k < 4; k++)
+      sb_entry_merged[k] = merge[k] ? cand_entry[k] : sb_entry[k];
+  end
+
+  // park a missed lookup for the sequencer
+  assign slot_push = sb_valid && !sb_hit;
+
+  always_comb begin
+    slot_push_data[SLOT_ITEM_W-1 -: PAGE_W] = sb_page;
+    slot_push_data[4 * ENTRY_W +: 4] = sb_mask_merged;
+    for (int k = 0; k < 4; k++)
+      slot_push_data[k * ENTRY_W +: ENTRY_W] = sb_entry_merged[k];
+  end
+
+  // Two items at most: the miss, and the lookup granted in the cycle before the
+  // grant logic sees it.
+  mie_top_fifo #(
+    .WIDTH (SLOT_ITEM_W),
+    .DEPTH (2)
+  ) u_slot (
+    .clk       (clk_core),
+    .rst_n     (rst_n),
+    .push      (slot_push),
+    .push_data (slot_push_data),
+    .pop       (slot_pop),
+    .empty     (slot_empty),
+    .full      (),
+    .head      (slot_head)
+  );
+
+  // accept one rebase operation at a time
+  assign op_ready = walk_done && !op_pending;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      op_pending <= 1'b0;
+      lock_valid <= 1'b0;
+    end else begin
+      if (op_valid && op_ready)
+        op_pending <= 1'b1;
+      else if (op_take)
+        op_pending <= 1'b0;
+      if (op_valid && op_ready && op_kind == OP_READ)
+        lock_valid <= 1'b1;
+      else if (fsm_state == F_END)
+        lock_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (op_valid && op_ready) begin
+      op_pending_kind <= op_kind;
+      op_pending_page <= op_page;
+      op_pending_count <= op_count;
+    end
+    if (op_valid && op_ready && op_kind == OP_READ)
+      lock_page <= op_page;
+  end
+
+  // decide from the captured set
+  logic [7:0]              cap_valid_way;
+  logic [7:0]              cap_hit_way;
+  logic                    cap_hit;
+  logic [2:0]              cap_hit_index;
+  logic                    cap_free_any;
+  logic [2:0]              cap_free_index;
+  logic [2:0]              cap_way;
+  logic                    cap_victim_dirty;
+  logic [TAG_W-1:0]        cap_victim_tag;
+  logic [CTR_CODE_W-1:0]   cap_code;
+
+  always_comb begin
+    cap_hit_index = '0;
+    cap_free_any = 1'b0;
+    cap_free_index = '0;
+    for (int w = 7; w >= 0; w--) begin
+      cap_valid_way[w] = cap_tag[w / 4][(w % 4) * WAY_W + 12];
+      cap_hit_way[w] = cap_valid_way[w] && cap_tag[w / 4][(w % 4) * WAY_W +: TAG_W] == fsm_page[21:10];
+      if (cap_hit_way[w])
+        cap_hit_index = 3'(w);
+      if (!cap_valid_way[w]) begin
+        cap_free_any = 1'b1;
+        cap_free_index = 3'(w);
+      end
+    end
+    cap_hit = |cap_hit_way;
+    if (cap_hit)
+      cap_way = cap_hit_index;
+    else if (cap_free_any)
+      cap_way = cap_free_index;
+    else
+      cap_way = victim_ptr;
+    cap_victim_dirty = cap_valid_way[cap_way] && cap_tag[cap_way[2]][cap_way[1:0] * WAY_W + 13];
+    cap_victim_tag = cap_tag[cap_way[2]][cap_way[1:0] * WAY_W +: TAG_W];
+    cap_code = cap_row[cap_way[2]][cap_way[1:0] * CTR_CODE_W +: CTR_CODE_W];
+  end
+
+  // rows written by a fill or a rebase
+  logic [CTR_CODE_W-1:0]   fsm_new_code;
+
+  mie_top_secded_enc u_encode (
+    .data (fsm_count),
+    .code (fsm_new_code)
+  );
+
+  always_comb begin
+    new_tag_row = cap_tag[fsm_way[2]];
+    new_tag_row[fsm_way[1:0] * WAY_W +: WAY_W] = {2'b00, fsm_kind == OP_WRITE, 1'b1, fsm_page[21:10]};
+    new_row = cap_row[fsm_way[2]];
+    new_row[fsm_way[1:0] * CTR_CODE_W +: CTR_CODE_W] = fsm_new_code;
+  end
+
+  // check and correct the counter on its way out
+  logic [CTR_W-1:0]        sc_data;
+  logic                    sc_uncorrectable;
+  logic [CTR_W-1:0]        sc_count;
+
+  mie_top_secded_dec u_decode (
+    .code          (sc_code),
+    .data          (sc_data),
+    .corrected     (),
+    .uncorrectable (sc_uncorrectable)
+  );
+
+  // A counter that cannot be corrected is replaced by the rebase limit, so that
+  // the page's lines read as poisoned and its next rebase is refused.
+  always_comb begin
+    if (sc_end)
+      sc_count = sc_code[CTR_W-1:0];
+    else if (sc_uncorrectable)
+      sc_count = CTR_REBASE_LIMIT;
+    else
+      sc_count = sc_data;
+  end
+
+  // miss and rebase sequencer
+  logic                    fsm_emit;
+  logic                    meta_accept;
+
+  assign fsm_emit = (fsm_state == F_EMIT) || (fsm_state == F_FILL_EMIT) || (fsm_state == F_END);
+  assign slot_pop = fsm_idle && walk_done && !slot_empty;
+  assign op_take = fsm_idle && walk_done && slot_empty && op_pending;
+  assign meta_accept = meta_req_valid && meta_req_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      fsm_state <= F_IDLE;
+      victim_ptr <= '0;
+    end else begin
+      case (fsm_state)
+        F_IDLE: begin
+          if (slot_pop)
+            fsm_state <= F_READ;
+          else if (op_take && op_pending_kind == OP_REFUSE)
+            fsm_state <= F_END;
+          else if (op_take)
+            fsm_state <= F_READ;
+        end
+        F_READ:
+          fsm_state <= F_CAPTURE;
+        F_CAPTURE:
+          fsm_state <= F_DECIDE;
+        F_DECIDE: begin
+          if (fsm_kind == OP_WRITE && (cap_hit || !cap_victim_dirty))
+            fsm_state <= F_WRITE;
+          else if (cap_hit)
+            fsm_state <= F_EMIT;
+          else if (cap_victim_dirty)
+            fsm_state <= F_WRITEBACK;
+          else
+            fsm_state <= F_FILL_REQ;
+        end
+        F_WRITEBACK: begin
+          if (meta_accept)
+            fsm_state <= (fsm_kind == OP_WRITE) ? F_WRITE : F_FILL_REQ;
+        end
+        F_FILL_REQ: begin
+          if (meta_accept)
+            fsm_state <= F_FILL_WAIT;
+        end
+        F_FILL_WAIT: begin
+          if (meta_rsp_valid)
+            fsm_state <= F_FILL_EMIT;
+        end
+        F_FILL_EMIT:
+          fsm_state <= F_FILL_DECODE;
+        F_FILL_DECODE:
+          fsm_state <= F_WRITE;
+        F_WRITE: begin
+          if (!fsm_hit)
+            victim_ptr <= victim_ptr + 3'd1;
+          fsm_state <= (fsm_kind == OP_WRITE) ? F_END : F_IDLE;
+        end
+        default:
+          fsm_state <= F_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    case (fsm_state)
+      F_IDLE: begin
+        if (slot_pop) begin
+          fsm_kind <= ITEM_LOOKUP;
+          fsm_page <= slot_head[SLOT_ITEM_W-1 -: PAGE_W];
+          fsm_mask <= slot_head[4 * ENTRY_W +: 4];
+          for (int k = 0; k < 4; k++)
+            fsm_entry[k] <= slot_head[k * ENTRY_W +: ENTRY_W];
+        end else begin
+          fsm_kind <= op_pending_kind;
+          fsm_page <= op_pending_page;
+          fsm_count <= op_pending_count;
+          fsm_mask <= '0;
+        end
+      end
+      F_CAPTURE: begin
+        for (int m = 0; m < 2; m++) begin
+          cap_tag[m] <= tag_rdata[m];
+          cap_row[m] <= row_rdata[m][ROW_W-1:0];
+        end
+      end
+      F_DECIDE: begin
+        fsm_hit <= cap_hit;
+        fsm_way <= cap_way;
+        fsm_code <= cap_code;
+      end
+      F_FILL_WAIT: begin
+        if (meta_rsp_valid)
+          fsm_code <= meta_rsp_data;
+      end
+      F_FILL_DECODE:
+        fsm_count <= sc_count;
+      default: begin
+      end
+    endcase
+  end
+
+  // backing-store requests
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      meta_req_valid <= 1'b0;
+    else if (meta_accept)
+      meta_req_valid <= fsm_state == F_WRITEBACK && fsm_kind != OP_WRITE;
+    else if (fsm_state == F_DECIDE && !cap_hit && (cap_victim_dirty || fsm_kind != OP_WRITE))
+      meta_req_valid <= 1'b1;
+  end
+
+  // write back the victim first, then read the missing counter
+  always_ff @(posedge clk_core) begin
+    if (fsm_state == F_DECIDE) begin
+      meta_req_write <= cap_victim_dirty;
+      meta_req_index <= cap_victim_dirty ? {cap_victim_tag, fsm_page[9:2]} : {fsm_page[21:10], fsm_page[9:2]};
+      meta_req_data <= cap_code;
+    end else if (fsm_state == F_WRITEBACK && meta_accept) begin
+      meta_req_write <= 1'b0;
+      meta_req_index <= {fsm_page[21:10], fsm_page[9:2]};
+    end
+  end
+
+  // output stage register, fed by a hit or by the sequencer
+  logic                    fast_hit;
+
+  assign fast_hit = sb_valid && sb_hit;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      sc_valid <= 1'b0;
+    else
+      sc_valid <= fast_hit || fsm_emit;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (fast_hit) begin
+      sc_rebase <= 1'b0;
+      sc_end <= 1'b0;
+      sc_refused <= 1'b0;
+      sc_page <= sb_page;
+      sc_mask <= sb_mask_merged;
+      sc_code <= sb_code;
+      for (int k = 0; k < 4; k++)
+        sc_entry[k] <= sb_entry_merged[k];
+    end else if (fsm_emit) begin
+      sc_rebase <= fsm_kind == OP_READ;
+      sc_end <= fsm_state == F_END;
+      sc_refused <= fsm_kind == OP_REFUSE;
+      sc_page <= fsm_page;
+      sc_mask <= (fsm_state == F_END) ? 4'hF : fsm_mask;
+      sc_code <= (fsm_state == F_END) ? {{CHECK_W{1'b0}}, fsm_count} : fsm_code;
+      for (int k = 0; k < 4; k++)
+        sc_entry[k] <= fsm_entry[k];
+    end
+  end
+
+  // bank reply register
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      rsp_valid <= '0;
+      op_read_valid <= 1'b0;
+      op_end_valid <= 1'b0;
+    end else begin
+      rsp_valid <= (sc_valid && !sc_rebase) ? sc_mask : 4'h0;
+      op_read_valid <= sc_valid && sc_rebase && !sc_end;
+      op_end_valid <= sc_valid && sc_end;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (sc_valid) begin
+      rsp_end <= sc_end;
+      rsp_refused <= sc_refused;
+      rsp_page <= sc_page;
+      rsp_count <= sc_count;
+      op_read_count <= sc_count;
+      for (int k = 0; k < 4; k++)
+        rsp_entry[k] <= sc_entry[k];
+    end
+  end
+
+  // check the sequencing rules
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (!(fast_hit && fsm_emit)) else $error("mie_top_bank: hit and sequencer reply in one cycle");
+      assert (!(grant_any && !fsm_idle)) else $error("mie_top_bank: lookup granted while the sequencer runs");
+      assert (!(meta_rsp_valid && fsm_state != F_FILL_WAIT)) else $error("mie_top_bank: backing-store reply not expected");
+    end
+  end
+
+endmodule

@@ -1,0 +1,183 @@
+// Crossbar stage above a partition
+
+module mie_top_port
+  import mie_pkg::*;
+#(
+  parameter int CREDITS = 2
+) (
+  input  logic                      clk_core,
+  input  logic                      rst_n,
+  input  logic                      walk_done,
+
+  // partition request pins
+  input  logic                      ctr_req_valid,
+  output logic                      ctr_req_ready,
+  input  logic [PAGE_W-1:0]         ctr_req_page,
+  input  logic [ENTRY_W-1:0]        ctr_req_entry,
+
+  // toward the banks' input registers
+  output logic [3:0]                bank_req_valid,
+  output logic [PAGE_W-1:0]         bank_req_page,
+  output logic [ENTRY_W-1:0]        bank_req_entry,
+
+  // from the banks' reply registers
+  input  logic [3:0]                bank_rsp_valid,
+  input  logic [3:0]                bank_rsp_end,
+  input  logic [3:0][PAGE_W-1:0]    bank_rsp_page,
+  input  logic [3:0][CTR_W-1:0]     bank_rsp_count,
+  input  logic [3:0][ENTRY_W-1:0]   bank_rsp_entry,
+  input  logic [3:0]                bank_rsp_refused,
+
+  // partition reply pins
+  output logic                      ctr_rsp_valid,
+  output logic [PAGE_W-1:0]         ctr_rsp_page,
+  output logic [ENTRY_W-1:0]        ctr_rsp_entry,
+  output logic [CTR_W-1:0]          ctr_rsp_count,
+  output logic                      rebase_end_valid,
+  output logic [PAGE_W-1:0]         rebase_end_page,
+  output logic [CTR_W-1:0]          rebase_end_count,
+  output logic                      rebase_end_refused
+);
+
+  localparam int ITEM_W = 1 + PAGE_W + CTR_W + ENTRY_W + 1;
+  localparam int COUNT_W = $clog2(CREDITS + 1);
+
+  // route the request by bank, page[1:0]
+  logic accept;
+
+  assign accept = ctr_req_valid && ctr_req_ready;
+  assign bank_req_page = ctr_req_page;
+  assign bank_req_entry = ctr_req_entry;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      bank_req_valid[b] = accept && ctr_req_page[1:0] == 2'(b);
+  end
+
+  // reply queues, one a bank, for replies that lose the select
+  logic [3:0]              queue_empty;
+  logic [3:0]              queue_push;
+  logic [3:0]              queue_pop;
+  logic [ITEM_W-1:0]       queue_head [4];
+  logic [ITEM_W-1:0]       incoming [4];
+  logic [ITEM_W-1:0]       cand [4];
+  logic [3:0]              cand_valid;
+  logic [3:0]              select;
+
+  // The end message of a rebase takes a queue slot beyond the credits, and only
+  // one rebase runs at a time.
+  for (genvar b = 0; b < 4; b++) begin : g_queue
+    assign incoming[b] = {bank_rsp_end[b], bank_rsp_page[b], bank_rsp_count[b], bank_rsp_entry[b], bank_rsp_refused[b]};
+
+    mie_top_fifo #(
+      .WIDTH (ITEM_W),
+      .DEPTH (CREDITS + 1)
+    ) u_queue (
+      .clk       (clk_core),
+      .rst_n     (rst_n),
+      .push      (queue_push[b]),
+      .push_data (incoming[b]),
+      .pop       (queue_pop[b]),
+      .empty     (queue_empty[b]),
+      .full      (),
+      .head      (queue_head[b])
+    );
+
+    assign cand_valid[b] = bank_rsp_valid[b] || !queue_empty[b];
+    assign cand[b] = queue_empty[b] ? incoming[b] : queue_head[b];
+    assign queue_push[b] = bank_rsp_valid[b] && !(queue_empty[b] && select[b]);
+    assign queue_pop[b] = !queue_empty[b] && select[b];
+  end
+
+  // round-robin select of one bank a cycle
+  logic [1:0]              rr_ptr;
+  logic                    select_any;
+  logic [1:0]              select_index;
+  logic [ITEM_W-1:0]       chosen;
+
+  always_comb begin
+    select = '0;
+    select_any = 1'b0;
+    select_index = rr_ptr;
+    for (int n = 0; n < 4; n++) begin
+      if (!select_any && cand_valid[2'(rr_ptr + 2'(n))]) begin
+        select_any = 1'b1;
+        select_index = 2'(rr_ptr + 2'(n));
+      end
+    end
+    if (select_any)
+      select[select_index] = 1'b1;
+  end
+
+  assign chosen = cand[select_index];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      rr_ptr <= '0;
+    else if (select_any)
+      rr_ptr <= select_index + 2'd1;
+  end
+
+  // register above the partition's pins
+  logic [PAGE_W-1:0]       out_page;
+  logic [CTR_W-1:0]        out_count;
+  logic [ENTRY_W-1:0]      out_entry;
+  logic                    out_refused;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ctr_rsp_valid <= 1'b0;
+      rebase_end_valid <= 1'b0;
+    end else begin
+      ctr_rsp_valid <= select_any && !chosen[ITEM_W-1];
+      rebase_end_valid <= select_any && chosen[ITEM_W-1];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (select_any)
+      {out_page, out_count, out_entry, out_refused} <= chosen[ITEM_W-2:0];
+  end
+
+  assign ctr_rsp_page = out_page;
+  assign ctr_rsp_entry = out_entry;
+  assign ctr_rsp_count = out_count;
+  assign rebase_end_page = out_page;
+  assign rebase_end_count = out_count;
+  assign rebase_end_refused = out_refused;
+
+  // count lookups outstanding at each bank
+  logic [COUNT_W-1:0]      outstanding [4];
+  logic [COUNT_W-1:0]      outstanding_next [4];
+  logic                    room;
+
+  always_comb begin
+    room = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      outstanding_next[b] = outstanding[b] + COUNT_W'(bank_req_valid[b]) - COUNT_W'(select[b] && !cand[b][ITEM_W-1]);
+      if (outstanding_next[b] >= COUNT_W'(CREDITS))
+        room = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ctr_req_ready <= 1'b0;
+      for (int b = 0; b < 4; b++)
+        outstanding[b] <= '0;
+    end else begin
+      ctr_req_ready <= walk_done && room;
+      for (int b = 0; b < 4; b++)
+        outstanding[b] <= outstanding_next[b];
+    end
+  end
+
+  // catch a reply that no lookup is waiting for
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      for (int b = 0; b < 4; b++)
+        assert (!(select[b] && !cand[b][ITEM_W-1] && outstanding[b] == '0)) else $error("mie_top_port: reply from bank %0d with no lookup outstanding", b);
+    end
+  end
+
+endmodule

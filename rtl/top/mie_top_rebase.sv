@@ -1,0 +1,221 @@
+// Rebase control
+
+module mie_top_rebase
+  import mie_pkg::*;
+(
+  input  logic                     clk_core,
+  input  logic                     rst_n,
+  input  logic                     walk_done,
+
+  // requests from the partitions
+  input  logic [3:0]               req_valid,
+  output logic [3:0]               req_ready,
+  input  logic [3:0][PAGE_W-1:0]   req_page,
+
+  // command to all partitions and their done pulses
+  output logic                     cmd_valid,
+  output logic [PAGE_W-1:0]        cmd_page,
+  output logic [CTR_W-1:0]         cmd_old,
+  output logic [CTR_W-1:0]         cmd_new,
+  input  logic [3:0]               done,
+
+  // operations on the page's bank
+  output logic [3:0]               op_valid,
+  input  logic [3:0]               op_ready,
+  output logic [1:0]               op_kind,
+  output logic [PAGE_W-1:0]        op_page,
+  output logic [CTR_W-1:0]         op_count,
+  input  logic [3:0]               op_read_valid,
+  input  logic [3:0][CTR_W-1:0]    op_read_count,
+  input  logic [3:0]               op_end_valid,
+
+  // status
+  output logic                     refused_pulse,
+  output logic [PAGE_W-1:0]        refused_page,
+  output logic                     completed_pulse,
+  output logic                     busy
+);
+
+  localparam logic [1:0] OP_READ = 2'd0;
+  localparam logic [1:0] OP_WRITE = 2'd1;
+  localparam logic [1:0] OP_REFUSE = 2'd2;
+
+  typedef enum logic [2:0] {
+    R_IDLE,
+    R_LOCK,
+    R_READ,
+    R_REFUSE,
+    R_DONE,
+    R_WRITE,
+    R_END
+  } state_t;
+
+  state_t                 state;
+  logic [3:0]             pending;
+  logic [PAGE_W-1:0]      pending_page [4];
+  logic [1:0]             rr_ptr;
+  logic [1:0]             bank;
+  logic [3:0]             done_seen;
+  logic                   refused;
+  logic [CTR_W-1:0]       read_count;
+
+  assign bank = op_page[1:0];
+  assign busy = (state != R_IDLE) || (pending != 4'h0);
+
+  // take one request a partition
+  assign req_ready = walk_done ? ~pending : 4'h0;
+
+  // pick the next pending page
+  logic                   pick_any;
+  logic [1:0]             pick_index;
+
+  always_comb begin
+    pick_any = 1'b0;
+    pick_index = rr_ptr;
+    for (int n = 0; n < 4; n++) begin
+      if (!pick_any && pending[2'(rr_ptr + 2'(n))]) begin
+        pick_any = 1'b1;
+        pick_index = 2'(rr_ptr + 2'(n));
+      end
+    end
+  end
+
+  // Requests for the page that has just ended are merged into it.
+  logic                   finish;
+  logic [3:0]             merged;
+
+  assign finish = (state == R_END) && op_end_valid[bank];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      merged[k] = finish && pending[k] && pending_page[k] == op_page;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      pending <= '0;
+    else
+      pending <= (pending & ~merged) | (req_valid & req_ready);
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      if (req_valid[k] && req_ready[k])
+        pending_page[k] <= req_page[k];
+    end
+  end
+
+  assign read_count = op_read_count[bank];
+
+  // one page at a time
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      state <= R_IDLE;
+      rr_ptr <= '0;
+      op_valid <= '0;
+      cmd_valid <= 1'b0;
+      done_seen <= '0;
+      refused_pulse <= 1'b0;
+      completed_pulse <= 1'b0;
+    end else begin
+      cmd_valid <= 1'b0;
+      refused_pulse <= 1'b0;
+      completed_pulse <= 1'b0;
+      case (state)
+        R_IDLE: begin
+          if (pick_any) begin
+            rr_ptr <= pick_index + 2'd1;
+            op_valid <= 4'(1) << pending_page[pick_index][1:0];
+            state <= R_LOCK;
+          end
+        end
+        R_LOCK: begin
+          if (op_ready[bank]) begin
+            op_valid <= '0;
+            state <= R_READ;
+          end
+        end
+        R_READ: begin
+          if (op_read_valid[bank]) begin
+            if (read_count >= CTR_REBASE_LIMIT) begin
+              op_valid <= 4'(1) << bank;
+              refused_pulse <= 1'b1;
+              state <= R_REFUSE;
+            end else begin
+              cmd_valid <= 1'b1;
+              done_seen <= '0;
+              state <= R_DONE;
+            end
+          end
+        end
+        R_REFUSE: begin
+          if (op_ready[bank]) begin
+            op_valid <= '0;
+            state <= R_END;
+          end
+        end
+        R_DONE: begin
+          done_seen <= done_seen | done;
+          if ((done_seen | done) == 4'hF) begin
+            op_valid <= 4'(1) << bank;
+            state <= R_WRITE;
+          end
+        end
+        R_WRITE: begin
+          if (op_ready[bank]) begin
+            op_valid <= '0;
+            state <= R_END;
+          end
+        end
+        R_END: begin
+          if (op_end_valid[bank]) begin
+            completed_pulse <= !refused;
+            state <= R_IDLE;
+          end
+        end
+        default:
+          state <= R_IDLE;
+      endcase
+    end
+  end
+
+  // operation fields and the command
+  always_ff @(posedge clk_core) begin
+    case (state)
+      R_IDLE: begin
+        if (pick_any) begin
+          op_kind <= OP_READ;
+          op_page <= pending_page[pick_index];
+          refused <= 1'b0;
+        end
+      end
+      R_READ: begin
+        if (op_read_valid[bank]) begin
+          cmd_page <= op_page;
+          cmd_old <= read_count;
+          cmd_new <= read_count + CTR_W'(16);
+          if (read_count >= CTR_REBASE_LIMIT) begin
+            op_kind <= OP_REFUSE;
+            op_count <= read_count;
+            refused <= 1'b1;
+            refused_page <= op_page;
+          end else begin
+            op_kind <= OP_WRITE;
+            op_count <= read_count + CTR_W'(16);
+          end
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // done pulses come only while a command is out
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (!(done != 4'h0 && state != R_DONE)) else $error("mie_top_rebase: rebase_done outside a rebase");
+      assert (!(state == R_DONE && (done & done_seen) != 4'h0)) else $error("mie_top_rebase: second rebase_done from one partition");
+    end
+  end
+
+endmodule

@@ -1,0 +1,214 @@
+// Core-side registers and key fan-out
+
+module mie_top_regs
+  import mie_pkg::*;
+(
+  input  logic                   clk_core,
+  input  logic                   rst_n,
+
+  // access handshake from the fabric side
+  input  logic                   xfer_req,
+  input  logic                   xfer_write,
+  input  logic [3:0]             xfer_index,
+  input  logic [31:0]            xfer_wdata,
+  output logic                   xfer_ack,
+  output logic                   xfer_error,
+  output logic [31:0]            xfer_rdata,
+  output logic                   core_alive,
+
+  // staged key words, held by the fabric side during a load
+  input  logic [SLOT_W-1:0]      stage_slot,
+  input  logic [HPOW_W-1:0]      stage_hpow,
+  input  logic [CKEY_W-1:0]      stage_cipher,
+
+  // key fan-out
+  output logic [3:0]             key_valid,
+  input  logic [3:0]             key_ready,
+  output logic [SLOT_W-1:0]      key_slot,
+  output logic [HPOW_W-1:0]      key_hpow,
+  output logic [CKEY_W-1:0]      key_cipher,
+
+  // configuration
+  output logic                   cfg_enable,
+  output logic [PAGE_W-1:0]      cfg_meta_base,
+  output logic                   cfg_init_start,
+
+  // status
+  input  logic [3:0]             stat_ready,
+  input  logic [3:0]             stat_init_done,
+  input  logic [3:0]             stat_meta_refused,
+  input  logic [3:0]             stat_poison_stored,
+  input  logic                   walk_done,
+  input  logic                   refused_pulse,
+  input  logic [PAGE_W-1:0]      refused_page,
+  input  logic                   completed_pulse
+);
+
+  // core register word indices
+  localparam logic [3:0] REG_CTRL = 4'd1;
+  localparam logic [3:0] REG_STATUS = 4'd2;
+  localparam logic [3:0] REG_META_BASE = 4'd3;
+  localparam logic [3:0] REG_REFUSED_PAGE = 4'd4;
+  localparam logic [3:0] REG_META_REFUSED = 4'd5;
+  localparam logic [3:0] REG_POISON_STORED = 4'd6;
+  localparam logic [3:0] REG_REBASES = 4'd7;
+  localparam logic [3:0] REG_KEY_LOAD = 4'd9;
+
+  // synchronize the request
+  logic req_sync;
+
+  mie_sync2 u_req_sync (
+    .clk (clk_core),
+    .d   (xfer_req),
+    .q   (req_sync)
+  );
+
+  // register the partitions' status
+  logic [3:0] ready_q;
+  logic [3:0] init_done_q;
+  logic [3:0] meta_refused_q;
+  logic [3:0] poison_stored_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+      init_done_q <= '0;
+      meta_refused_q <= '0;
+      poison_stored_q <= '0;
+    end else begin
+      ready_q <= stat_ready;
+      init_done_q <= stat_init_done;
+      meta_refused_q <= stat_meta_refused;
+      poison_stored_q <= stat_poison_stored;
+    end
+  end
+
+  // saturating event counters
+  logic [31:0] meta_refused_count;
+  logic [31:0] poison_stored_count;
+  logic [31:0] rebase_count;
+  logic [32:0] meta_refused_sum;
+  logic [32:0] poison_stored_sum;
+
+  assign meta_refused_sum = {1'b0, meta_refused_count} + 33'(meta_refused_q[0]) + 33'(meta_refused_q[1])
+                          + 33'(meta_refused_q[2]) + 33'(meta_refused_q[3]);
+  assign poison_stored_sum = {1'b0, poison_stored_count} + 33'(poison_stored_q[0]) + 33'(poison_stored_q[1])
+                           + 33'(poison_stored_q[2]) + 33'(poison_stored_q[3]);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      meta_refused_count <= '0;
+      poison_stored_count <= '0;
+      rebase_count <= '0;
+    end else begin
+      meta_refused_count <= meta_refused_sum[32] ? 32'hFFFF_FFFF : meta_refused_sum[31:0];
+      poison_stored_count <= poison_stored_sum[32] ? 32'hFFFF_FFFF : poison_stored_sum[31:0];
+      if (completed_pulse && rebase_count != 32'hFFFF_FFFF)
+        rebase_count <= rebase_count + 32'd1;
+    end
+  end
+
+  // serve one access per request
+  logic        start;
+  logic        key_busy;
+  logic        key_load;
+  logic        load_wait;
+  logic        refused_sticky;
+  logic [PAGE_W-1:0] refused_page_q;
+  logic        armed;
+  logic [31:0] read_data;
+
+  assign key_busy = (key_valid != 4'h0);
+  assign key_load = xfer_write && xfer_index == REG_KEY_LOAD;
+  assign start = req_sync && !xfer_ack && !load_wait && !(key_load && key_busy);
+
+  always_comb begin
+    case (xfer_index)
+      REG_CTRL:          read_data = {31'd0, cfg_enable};
+      REG_STATUS:        read_data = {28'd0, refused_sticky, key_busy, &init_done_q, (&ready_q) && walk_done};
+      REG_META_BASE:     read_data = {10'd0, cfg_meta_base};
+      REG_REFUSED_PAGE:  read_data = {10'd0, refused_page_q};
+      REG_META_REFUSED:  read_data = meta_refused_count;
+      REG_POISON_STORED: read_data = poison_stored_count;
+      REG_REBASES:       read_data = rebase_count;
+      default:           read_data = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      xfer_ack <= 1'b0;
+      xfer_error <= 1'b0;
+      core_alive <= 1'b0;
+      cfg_enable <= 1'b0;
+      cfg_meta_base <= '0;
+      cfg_init_start <= 1'b0;
+      key_valid <= '0;
+      load_wait <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+      cfg_init_start <= 1'b0;
+      key_valid <= key_valid & ~key_ready;
+
+      // four-phase handshake, core side
+      if (!req_sync) begin
+        armed <= 1'b1;
+        xfer_ack <= 1'b0;
+        load_wait <= 1'b0;
+      end else if (load_wait) begin
+        if ((key_valid & ~key_ready) == 4'h0) begin
+          xfer_ack <= 1'b1;
+          load_wait <= 1'b0;
+        end
+      end else if (start && !armed) begin
+        // A request still high after a core reset was issued before or during
+        // it, so it is answered with an error and not carried out.
+        xfer_ack <= 1'b1;
+        xfer_error <= 1'b1;
+      end else if (start) begin
+        xfer_error <= 1'b0;
+        if (key_load) begin
+          key_valid <= 4'hF;
+          load_wait <= 1'b1;
+        end else begin
+          xfer_ack <= 1'b1;
+        end
+        if (xfer_write && xfer_index == REG_CTRL) begin
+          cfg_enable <= xfer_wdata[0];
+          cfg_init_start <= xfer_wdata[1];
+        end
+        if (xfer_write && xfer_index == REG_META_BASE)
+          cfg_meta_base <= xfer_wdata[PAGE_W-1:0];
+      end
+    end
+  end
+
+  // read data and key words for the access
+  always_ff @(posedge clk_core) begin
+    if (start && armed) begin
+      xfer_rdata <= read_data;
+      if (key_load) begin
+        key_slot <= stage_slot;
+        key_hpow <= stage_hpow;
+        key_cipher <= stage_cipher;
+      end
+    end
+  end
+
+  // refused-rebase status
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      refused_sticky <= 1'b0;
+      refused_page_q <= '0;
+    end else begin
+      if (refused_pulse) begin
+        refused_sticky <= 1'b1;
+        refused_page_q <= refused_page;
+      end else if (start && armed && xfer_write && xfer_index == REG_STATUS && xfer_wdata[3]) begin
+        refused_sticky <= 1'b0;
+      end
+    end
+  end
+
+endmodule
