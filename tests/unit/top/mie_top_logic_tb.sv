@@ -1,0 +1,561 @@
+// Directed smoke bench of the top units
+
+`timescale 1ps/1ps
+
+module mie_top_logic_tb;
+  import mie_pkg::*;
+
+  // clocks, asynchronous to each other
+  logic clk_core = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_fabric_n = 1'b0;
+
+  always #355 clk_core = !clk_core;
+
+  initial begin
+    #237;
+    forever #714 clk_fabric = !clk_fabric;
+  end
+
+  // design ports
+  logic [3:0]                   pc_rst_n;
+  logic                         ahb_hsel = 1'b0;
+  logic [11:0]                  ahb_haddr = '0;
+  logic [1:0]                   ahb_htrans = 2'd0;
+  logic                         ahb_hwrite = 1'b0;
+  logic [2:0]                   ahb_hsize = 3'd2;
+  logic [31:0]                  ahb_hwdata = '0;
+  logic                         ahb_hready;
+  logic                         ahb_hreadyout;
+  logic                         ahb_hresp;
+  logic [31:0]                  ahb_hrdata;
+  logic [3:0]                   ctr_req_valid = '0;
+  logic [3:0]                   ctr_req_ready;
+  logic [3:0][PAGE_W-1:0]       ctr_req_page = '0;
+  logic [3:0][ENTRY_W-1:0]      ctr_req_entry = '0;
+  logic [3:0]                   ctr_rsp_valid;
+  logic [3:0][PAGE_W-1:0]       ctr_rsp_page;
+  logic [3:0][ENTRY_W-1:0]      ctr_rsp_entry;
+  logic [3:0][CTR_W-1:0]        ctr_rsp_count;
+  logic [3:0]                   meta_req_valid;
+  logic [3:0]                   meta_req_ready = '0;
+  logic [3:0]                   meta_req_write;
+  logic [3:0][META_INDEX_W-1:0] meta_req_index;
+  logic [3:0][CTR_CODE_W-1:0]   meta_req_data;
+  logic [3:0]                   meta_rsp_valid = '0;
+  logic [3:0][CTR_CODE_W-1:0]   meta_rsp_data = '0;
+  logic [3:0]                   rebase_req_valid = '0;
+  logic [3:0]                   rebase_req_ready;
+  logic [3:0][PAGE_W-1:0]       rebase_req_page = '0;
+  logic                         rebase_cmd_valid;
+  logic [PAGE_W-1:0]            rebase_cmd_page;
+  logic [CTR_W-1:0]             rebase_cmd_old;
+  logic [CTR_W-1:0]             rebase_cmd_new;
+  logic [3:0]                   rebase_done = '0;
+  logic [3:0]                   rebase_end_valid;
+  logic [3:0][PAGE_W-1:0]       rebase_end_page;
+  logic [3:0][CTR_W-1:0]        rebase_end_count;
+  logic [3:0]                   rebase_end_refused;
+  logic [3:0]                   key_valid;
+  logic [3:0]                   key_ready = '0;
+  logic [SLOT_W-1:0]            key_slot;
+  logic [HPOW_W-1:0]            key_hpow;
+  logic [CKEY_W-1:0]            key_cipher;
+  logic                         cfg_enable;
+  logic [PAGE_W-1:0]            cfg_meta_base;
+  logic                         cfg_init_start;
+  logic [3:0]                   stat_ready = 4'hF;
+  logic [3:0]                   stat_init_done = 4'hF;
+  logic [3:0]                   stat_meta_refused = '0;
+  logic [3:0]                   stat_poison_stored = '0;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  mie_top_logic dut (.*);
+
+  // bookkeeping
+  int errors = 0;
+  int cycle = 0;
+  string test_name;
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      $display("  ok   %s", what);
+    end else begin
+      $display("  FAIL %s (cycle %0d)", what, cycle);
+      errors++;
+    end
+  endtask
+
+  // reference check-bit encoder, written from the code's definition
+  function automatic logic [38:0] encode(input logic [31:0] data);
+    logic [6:0] check_bits;
+    int position;
+    check_bits = '0;
+    position = 2;
+    for (int j = 0; j < 32; j++) begin
+      position++;
+      while ((position & (position - 1)) == 0)
+        position++;
+      for (int i = 0; i < 6; i++) begin
+        if (position[i])
+          check_bits[i] ^= data[j];
+      end
+    end
+    check_bits[6] = ^{data, check_bits[5:0]};
+    return {check_bits, data};
+  endfunction
+
+  // backing store behind each bank
+  logic [38:0] meta_mem [4][bit [19:0]];
+  int          meta_reads [4];
+  int          meta_writes [4];
+  int          meta_latency = 12;
+  bit          meta_rsp_pending [4];
+  int          meta_rsp_delay [4];
+  logic [38:0] meta_rsp_word [4];
+
+  always @(posedge clk_core) begin
+    for (int b = 0; b < 4; b++) begin
+      meta_rsp_valid[b] <= 1'b0;
+      if (meta_rsp_pending[b]) begin
+        if (meta_rsp_delay[b] == 0) begin
+          meta_rsp_valid[b] <= 1'b1;
+          meta_rsp_data[b] <= meta_rsp_word[b];
+          meta_rsp_pending[b] = 1'b0;
+        end else begin
+          meta_rsp_delay[b]--;
+        end
+      end
+      if (meta_req_valid[b] && meta_req_ready[b]) begin
+        if (meta_req_write[b]) begin
+          meta_mem[b][meta_req_index[b]] = meta_req_data[b];
+          meta_writes[b]++;
+        end else begin
+          meta_rsp_word[b] = meta_mem[b].exists(meta_req_index[b]) ? meta_mem[b][meta_req_index[b]] : 39'd0;
+          meta_rsp_delay[b] = meta_latency;
+          meta_rsp_pending[b] = 1'b1;
+          meta_reads[b]++;
+        end
+      end
+      meta_req_ready[b] <= pc_rst_n[b] && ($urandom_range(3) != 0);
+    end
+  end
+
+  // replies seen at each partition
+  logic [CTR_W-1:0] reply_count [4][32];
+  int               reply_cycle [4][32];
+  bit               reply_seen [4][32];
+  int               end_cycle [4];
+  logic [CTR_W-1:0] end_count [4];
+  logic [PAGE_W-1:0] end_page [4];
+  bit               end_refused [4];
+  int               end_seen [4];
+
+  always @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      if (ctr_rsp_valid[k]) begin
+        reply_count[k][ctr_rsp_entry[k]] = ctr_rsp_count[k];
+        reply_cycle[k][ctr_rsp_entry[k]] = cycle;
+        reply_seen[k][ctr_rsp_entry[k]] = 1'b1;
+      end
+      if (rebase_end_valid[k]) begin
+        end_cycle[k] = cycle;
+        end_count[k] = rebase_end_count[k];
+        end_page[k] = rebase_end_page[k];
+        end_refused[k] = rebase_end_refused[k];
+        end_seen[k]++;
+      end
+    end
+  end
+
+  // partitions answer a rebase command after their own delays
+  int  done_delay [4] = '{5, 9, 14, 7};
+  int  cmd_seen = 0;
+  int  cmd_cycle;
+  logic [CTR_W-1:0] cmd_old_seen;
+  logic [CTR_W-1:0] cmd_new_seen;
+
+  always @(posedge clk_core) begin
+    if (rebase_cmd_valid) begin
+      cmd_seen++;
+      cmd_cycle = cycle;
+      cmd_old_seen = rebase_cmd_old;
+      cmd_new_seen = rebase_cmd_new;
+      for (int k = 0; k < 4; k++) begin
+        automatic int kk = k;
+        fork
+          begin
+            repeat (done_delay[kk]) @(posedge clk_core);
+            rebase_done[kk] <= 1'b1;
+            @(posedge clk_core);
+            rebase_done[kk] <= 1'b0;
+          end
+        join_none
+      end
+    end
+  end
+
+  // drive one counter lookup from partition k
+  // Every driver first aligns to a core edge, so that a call made at a fabric
+  // edge falling on the same instant cannot race the design's sampling.
+  task automatic lookup(input int k, input logic [PAGE_W-1:0] page, input logic [ENTRY_W-1:0] entry);
+    @(posedge clk_core);
+    reply_seen[k][entry] = 1'b0;
+    ctr_req_valid[k] <= 1'b1;
+    ctr_req_page[k] <= page;
+    ctr_req_entry[k] <= entry;
+    @(posedge clk_core);
+    while (!ctr_req_ready[k])
+      @(posedge clk_core);
+    ctr_req_valid[k] <= 1'b0;
+  endtask
+
+  task automatic wait_reply(input int k, input logic [ENTRY_W-1:0] entry, input int limit);
+    int waited = 0;
+    while (!reply_seen[k][entry] && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  endtask
+
+  // one AHB-Lite transfer
+  task automatic ahb(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [2:0] size,
+                     output logic [31:0] rdata, output bit error);
+    int waited = 0;
+    @(negedge clk_fabric);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'd2;
+    ahb_haddr <= addr;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    @(posedge clk_fabric);
+    while (!ahb_hready)
+      @(posedge clk_fabric);
+    @(negedge clk_fabric);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'd0;
+    ahb_hwdata <= wdata;
+    @(posedge clk_fabric);
+    while (!ahb_hready && waited < 20000) begin
+      @(posedge clk_fabric);
+      waited++;
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp;
+    if (waited >= 20000) begin
+      $display("  FAIL AHB transfer to 0x%03x hung", addr);
+      errors++;
+    end
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] wdata, output bit error);
+    logic [31:0] unused;
+    ahb(1'b1, addr, wdata, 3'd2, unused, error);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] rdata, output bit error);
+    ahb(1'b0, addr, 32'd0, 3'd2, rdata, error);
+  endtask
+
+  task automatic wait_ready;
+    int waited = 0;
+    while (!(&ctr_req_ready) && waited < 1000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(&ctr_req_ready, $sformatf("lookups ready %0d cycles after reset", waited));
+  endtask
+
+  // page of bank b, set s and tag t
+  function automatic logic [PAGE_W-1:0] page_of_set(input int b, input int s, input int t);
+    return PAGE_W'((t << 10) | (s << 2) | b);
+  endfunction
+
+  // test: register map and key load
+  task automatic test_registers;
+    logic [31:0] data;
+    bit error;
+    $display("registers and key load");
+    ahb_read(12'h000, data, error);
+    check(data == 32'h4D49_4501 && !error, $sformatf("ID reads 0x%08x", data));
+    ahb_write(12'h00C, 32'h0012_3450, error);
+    ahb_read(12'h00C, data, error);
+    check(data == 32'h0012_3450 && !error, $sformatf("META_BASE reads 0x%08x", data));
+    check(cfg_meta_base == 22'h12_3450, "cfg_meta_base follows META_BASE");
+    ahb_write(12'h004, 32'h1, error);
+    ahb_read(12'h004, data, error);
+    check(data == 32'h1 && cfg_enable, "CTRL.ENABLE set and driven");
+    ahb_write(12'h004, 32'h0, error);
+    ahb_read(12'h080, data, error);
+    check(error, "unmapped offset 0x080 gives ERROR");
+    ahb(1'b0, 12'h000, 32'd0, 3'd1, data, error);
+    check(error, "halfword read gives ERROR");
+    ahb_read(12'h008, data, error);
+    check(!error && data[0] && data[1] && !data[3], $sformatf("STATUS reads 0x%08x", data));
+
+    // stage a slot and load it, with partitions taking it at different times
+    ahb_write(12'h020, 32'd37, error);
+    for (int i = 0; i < 8; i++)
+      ahb_write(12'h040 + 12'(4 * i), 32'hA000_0000 + 32'(i), error);
+    for (int i = 0; i < 4; i++)
+      ahb_write(12'h060 + 12'(4 * i), 32'hC000_0000 + 32'(i), error);
+    ahb_read(12'h044, data, error);
+    check(data == 32'hA000_0001, "KEY_HPOW1 reads back");
+    fork
+      ahb_write(12'h024, 32'd1, error);
+      begin
+        for (int k = 0; k < 4; k++) begin
+          while (!key_valid[k])
+            @(posedge clk_core);
+          repeat (3 * k + 1) @(posedge clk_core);
+          check(key_slot == 6'd37 && key_hpow[63:32] == 32'hA000_0001 && key_cipher[127:96] == 32'hC000_0003,
+                $sformatf("partition %0d sees slot 37 and its words", k));
+          key_ready[k] <= 1'b1;
+          @(posedge clk_core);
+          key_ready[k] <= 1'b0;
+          @(posedge clk_core);
+          check(!key_valid[k], $sformatf("partition %0d key_valid drops once taken", k));
+        end
+      end
+    join
+    check(!error && key_valid == 4'h0, "KEY_LOAD completes after all four take it");
+  endtask
+
+  // test: miss with fill, hit latency, merged lookups, dirty eviction
+  task automatic test_lookups;
+    logic [PAGE_W-1:0] page;
+    int start;
+    $display("lookups, fills and evictions");
+    page = page_of_set(1, 5, 3);
+    meta_mem[1][page >> 2] = encode(32'h0000_1230);
+    start = meta_reads[1];
+    lookup(0, page, 5'd3);
+    wait_reply(0, 5'd3, 200);
+    check(reply_seen[0][3] && reply_count[0][3] == 32'h1230, $sformatf("miss filled through partition 1, count 0x%08x", reply_count[0][3]));
+    check(meta_reads[1] == start + 1, "one backing-store read");
+    repeat (5) @(posedge clk_core);
+    start = cycle;
+    lookup(0, page, 5'd4);
+    wait_reply(0, 5'd4, 50);
+    check(reply_seen[0][4] && reply_count[0][4] == 32'h1230, "hit returns the cached counter");
+    check(reply_cycle[0][4] - start + 1 <= 7, $sformatf("hit took %0d cycles", reply_cycle[0][4] - start + 1));
+
+    // four partitions ask for one page in the same cycle
+    @(posedge clk_core);
+    for (int k = 0; k < 4; k++) begin
+      ctr_req_valid[k] <= 1'b1;
+      ctr_req_page[k] <= page;
+      ctr_req_entry[k] <= 5'd9;
+      reply_seen[k][9] = 1'b0;
+    end
+    @(posedge clk_core);
+    ctr_req_valid <= '0;
+    start = cycle;
+    repeat (12) @(posedge clk_core);
+    for (int k = 0; k < 4; k++)
+      check(reply_seen[k][9] && reply_count[k][9] == 32'h1230 && reply_cycle[k][9] == reply_cycle[0][9],
+            $sformatf("merged lookup of partition %0d answered at cycle +%0d", k, reply_cycle[k][9] - start + 1));
+
+    // a corrected single-bit error
+    page = page_of_set(2, 7, 1);
+    meta_mem[2][page >> 2] = encode(32'h0000_0042) ^ 39'h0000_0100;
+    lookup(3, page, 5'd1);
+    wait_reply(3, 5'd1, 200);
+    check(reply_count[3][1] == 32'h42, "single-bit error in the backing store corrected");
+  endtask
+
+  // run a rebase of page from partition k and wait for its end
+  task automatic rebase(input int k, input logic [PAGE_W-1:0] page);
+    @(posedge clk_core);
+    rebase_req_valid[k] <= 1'b1;
+    rebase_req_page[k] <= page;
+    @(posedge clk_core);
+    while (!rebase_req_ready[k])
+      @(posedge clk_core);
+    rebase_req_valid[k] <= 1'b0;
+  endtask
+
+  task automatic wait_end(input int ends_before, input int limit);
+    int waited = 0;
+    while (end_seen[0] == ends_before && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    repeat (4) @(posedge clk_core);
+  endtask
+
+  // test: normal and refused rebase, held lookup, dirty write-back
+  task automatic test_rebase;
+    logic [PAGE_W-1:0] page;
+    logic [31:0] data;
+    bit error;
+    int ends_before;
+    int writes;
+    $display("rebase");
+    page = page_of_set(3, 9, 2);
+    meta_mem[3][page >> 2] = encode(32'h0000_0500);
+    ends_before = end_seen[0];
+    rebase(2, page);
+    while (cmd_seen == 0)
+      @(posedge clk_core);
+    check(cmd_old_seen == 32'h500 && cmd_new_seen == 32'h510, "command carries C and C+16");
+
+    // a lookup of the locked page is held until the end
+    lookup(1, page, 5'd7);
+    wait_end(ends_before, 400);
+    check(end_seen[0] == ends_before + 1, "end message sent");
+    for (int k = 0; k < 4; k++)
+      check(end_count[k] == 32'h510 && !end_refused[k] && end_page[k] == page,
+            $sformatf("partition %0d gets end with C+16", k));
+    wait_reply(1, 5'd7, 100);
+    check(reply_seen[1][7] && reply_count[1][7] == 32'h510 && reply_cycle[1][7] > end_cycle[1],
+          "held lookup answered after the end with C+16");
+    ahb_read(12'h01C, data, error);
+    check(data == 32'd1, $sformatf("REBASES reads %0d", data));
+
+    // evict the dirty counter through eight other pages of its set
+    writes = meta_writes[3];
+    for (int t = 10; t < 18; t++) begin
+      lookup(0, page_of_set(3, 9, t), 5'(t));
+      wait_reply(0, 5'(t), 200);
+    end
+    check(meta_writes[3] == writes + 1 && meta_mem[3][page >> 2] == encode(32'h510), "dirty counter written back once");
+    lookup(2, page, 5'd2);
+    wait_reply(2, 5'd2, 200);
+    check(reply_count[2][2] == 32'h510, "written-back counter read again");
+
+    // refused from a counter near the limit
+    page = page_of_set(0, 11, 4);
+    meta_mem[0][page >> 2] = encode(32'hFFFF_FFF4);
+    ends_before = end_seen[0];
+    cmd_seen = 0;
+    rebase(3, page);
+    wait_end(ends_before, 400);
+    check(cmd_seen == 0, "no command for a refused rebase");
+    for (int k = 0; k < 4; k++)
+      check(end_refused[k] && end_count[k] == 32'hFFFF_FFF4, $sformatf("partition %0d gets a refused end with C", k));
+    ahb_read(12'h008, data, error);
+    check(data[3], "STATUS.REBASE_REFUSED set");
+    ahb_read(12'h010, data, error);
+    check(data == 32'(page), $sformatf("REFUSED_PAGE reads 0x%06x", data));
+    ahb_write(12'h008, 32'h8, error);
+    ahb_read(12'h008, data, error);
+    check(!data[3], "REBASE_REFUSED cleared by writing one");
+    ahb_read(12'h01C, data, error);
+    check(data == 32'd1, "REBASES not counted for a refused rebase");
+  endtask
+
+  // test: core reset alone, during a held key load and during lookups
+  task automatic test_reset_core;
+    logic [31:0] data;
+    bit error;
+    $display("core reset alone");
+    fork
+      ahb_write(12'h024, 32'd1, error);
+      begin
+        repeat (20) @(posedge clk_core);
+        lookup(0, page_of_set(1, 1, 1), 5'd1);
+        rst_core_n <= 1'b0;
+        repeat (8) @(posedge clk_core);
+        rst_core_n <= 1'b1;
+      end
+    join
+    check(error, "key load cut by a core reset ends with ERROR");
+    check(key_valid == 4'h0, "key_valid low after the core reset");
+    ahb_read(12'h004, data, error);
+    check(error || data == 32'h0, "access during the tag walk does not hang");
+    wait_ready;
+    ahb_read(12'h00C, data, error);
+    check(!error && data == 32'h0, "META_BASE reset to zero");
+    ahb_read(12'h000, data, error);
+    check(!error && data == 32'h4D49_4501, "fabric side unaffected");
+    lookup(2, page_of_set(2, 3, 3), 5'd3);
+    wait_reply(2, 5'd3, 200);
+    check(reply_seen[2][3], "lookup after the core reset answered");
+
+    // an access while the core is held in reset
+    rst_core_n <= 1'b0;
+    repeat (20) @(posedge clk_core);
+    ahb_read(12'h014, data, error);
+    check(error, "core register in core reset gives ERROR");
+    ahb_read(12'h000, data, error);
+    check(!error, "fabric register in core reset answers");
+    rst_core_n <= 1'b1;
+    wait_ready;
+  endtask
+
+  // test: fabric reset alone, during a key load
+  task automatic test_reset_fabric;
+    logic [31:0] data;
+    bit error;
+    $display("fabric reset alone");
+    // the held transfer ends when the reset forces the slave idle
+    fork
+      ahb_write(12'h024, 32'd1, error);
+      begin
+        repeat (10) @(posedge clk_fabric);
+        rst_fabric_n <= 1'b0;
+        repeat (4) @(posedge clk_fabric);
+        rst_fabric_n <= 1'b1;
+      end
+    join
+    repeat (2) @(posedge clk_fabric);
+    check(key_valid == 4'hF, "key load still offered after the fabric reset");
+    ahb_read(12'h008, data, error);
+    check(!error && data[2], $sformatf("STATUS.KEY_BUSY while the load finishes (0x%08x, error %0d)", data, error));
+    key_ready <= 4'hF;
+    repeat (4) @(posedge clk_core);
+    key_ready <= 4'h0;
+    ahb_read(12'h008, data, error);
+    check(!error && !data[2], "core side idle once the load is taken");
+    ahb_write(12'h00C, 32'h40, error);
+    ahb_read(12'h00C, data, error);
+    check(!error && data == 32'h40, $sformatf("core register access after the fabric reset (0x%08x, error %0d)", data, error));
+  endtask
+
+  // run
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "all";
+    for (int b = 0; b < 4; b++) begin
+      meta_rsp_pending[b] = 1'b0;
+      meta_reads[b] = 0;
+      meta_writes[b] = 0;
+    end
+    for (int k = 0; k < 4; k++)
+      end_seen[k] = 0;
+    repeat (10) @(posedge clk_fabric);
+    rst_core_n <= 1'b1;
+    rst_fabric_n <= 1'b1;
+    wait_ready;
+    if (test_name == "all" || test_name == "registers")
+      test_registers;
+    if (test_name == "all" || test_name == "lookups")
+      test_lookups;
+    if (test_name == "all" || test_name == "rebase")
+      test_rebase;
+    if (test_name == "all" || test_name == "reset_core")
+      test_reset_core;
+    if (test_name == "all" || test_name == "reset_fabric")
+      test_reset_fabric;
+    repeat (20) @(posedge clk_core);
+    if (errors == 0)
+      $display("TEST PASS %s", test_name);
+    else
+      $display("TEST FAIL %s: %0d checks failed", test_name, errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #20ms;
+    $display("TEST FAIL watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+#!/bin/sh
+# Smoke tests of the top units
+# Run from the repository root. Output goes to build/top_rtl/unit.
+
+set -u
+out=build/top_rtl/unit
+mkdir -p "$out"
+
+files="rtl/mie_pkg.sv
+rtl/lib/mie_sram_256x64.sv
+rtl/lib/mie_sram_256x256.sv
+rtl/lib/mie_sync2.sv
+rtl/lib/mie_reset_sync.sv
+rtl/top/mie_top_fifo.sv
+rtl/top/mie_top_secded_enc.sv
+rtl/top/mie_top_secded_dec.sv
+rtl/top/mie_top_reset.sv
+rtl/top/mie_top_port.sv
+rtl/top/mie_top_bank.sv
+rtl/top/mie_top_rebase.sv
+rtl/top/mie_top_regs.sv
+rtl/top/mie_top_ahb.sv
+rtl/top/mie_top_logic.sv
+models/fakeram_256x64.v
+models/fakeram7_256x256.v
+tests/unit/top/mie_top_logic_tb.sv"
+
+# build the bench
+echo "building the bench in $out"
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module mie_top_logic_tb \
+    -Mdir "$out/obj" -o tb $files > "$out/build.log" 2>&1; then
+  echo "FAIL the bench does not build, see $out/build.log"
+  exit 1
+fi
+
+# run each test
+status=0
+for test in registers lookups rebase reset_core reset_fabric; do
+  "$out/obj/tb" +test=$test > "$out/$test.log" 2>&1
+  if [ "$(grep -c 'TEST PASS' "$out/$test.log")" = 1 ] && ! grep -q -E 'TEST FAIL|%Error|Assertion failed' "$out/$test.log"; then
+    echo "pass $test"
+  else
+    echo "FAIL $test, see $out/$test.log"
+    status=1
+  fi
+done
+
+# measure the counter-hit latency of the lookup test
+echo "counter-hit latency"
+if ! python3 scripts/counter_latency.py "$out/lookups.log"; then
+  status=1
+fi
+
+exit $status
