@@ -63,7 +63,7 @@ Plan review
      - serious
      - The compare stage also checks the request in the resolve stage, so
        sector 1 joins sector 0's entry
-     - Pipeline model, ``+test=ordering`` (back-to-back full-line writes),
+     - Pipeline model, ``+test=order`` (back-to-back full-line writes),
        ``+test=workload`` (sector rate)
    * - DR-5
      - In-order DRAM returns deadlock across partitions
@@ -73,7 +73,7 @@ Plan review
      - serious
      - A line read goes out only with its counter and delta present,
        metadata requests win the arbiter, metadata returns go to their owner
-     - Message model, ``+test=misses`` (crossed counter misses)
+     - Message model, ``+test=miss`` (crossed counter misses)
    * - DR-6
      - A failing line gets a fresh MAC
      - A bit flips in DRAM in line 0x1231. A masked write or a rebase reads
@@ -83,8 +83,8 @@ Plan review
      - A failing read-modify-write stores slot field 0xFF, a rebase leaves a
        failing line unwritten, both are counted, memory is initialized with
        full-line writes
-     - ``+test=poison`` (bit flip, then a masked write and a rebase, expects
-       poison), ``+test=rmw``
+     - ``+test=poison`` (bit flip, then a masked write and then a rebase,
+       each expecting poison)
    * - DR-7
      - Page counter wraps
      - A line written again and again rebases every 16 writes. After 2^28
@@ -124,7 +124,7 @@ Plan review
      - serious under a write stream
      - A pending row write is forwarded to a lookup of the same set, and a
        bank has one row update in flight at a time
-     - Pipeline model, ``+test=ordering`` (write stream within one page)
+     - Pipeline model, ``+test=order`` (write stream within one page)
    * - DR-11
      - The top's share of the IR drop was too small
      - The SRAMs draw 180 mW, and one feed point a bump gives about 3.2% at
@@ -189,7 +189,7 @@ changed the design as shown.
        deltas were lost when the way was evicted
      - The tag is written with dirty set in the update cycle and forwarded
        like a row write
-     - ``+test=misses``
+     - ``+test=miss``
    * - R2-2
      - The drain deadlocked with in-order read returns and the write-data
        queue, because an older entry without a version could block one that
@@ -208,7 +208,8 @@ changed the design as shown.
        rolled them back to older values
      - The initialization walk after power-up and every core reset,
        followed by new keys
-     - ``+test=init``, ``+test=reset_core``
+     - The bring-up of every run, which checks the walk's writes in DRAM,
+       and ``+test=reset_core``
    * - R2-5
      - An entry behind a parked write could lose its counter reply, which
        the command had made the partition ignore

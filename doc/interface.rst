@@ -411,7 +411,9 @@ then sector 1 of the same line, with equal ``write`` and ``slot`` and with
 Once sector 0 has been accepted, the partition takes sector 1 into the same
 tracker entry regardless of any rebase or key-load hold, and
 ``fe_req_ready`` can be 0 between the two only in cycles in which the front
-end offers no sector 1.
+end offers no sector 1. The partition starts a line command only when both
+transfers are in. If the transfer after a sector 0 is not its sector 1, the
+sector 0 is carried out as a single-sector command.
 
 A write is a full-line write when it is a line command and both masks are all
 ones. The partition then writes both sectors without reading DRAM. Every other
@@ -443,9 +445,10 @@ A return is poisoned when any of the following holds:
 
 Both returns of a line read carry the same poison, because the check covers
 the whole line. A read on a slot that is not loaded, or into the metadata
-region, is answered without a DRAM read. A line that has not been written since the initialization
-walk returns whatever DRAM holds, so it is poisoned unless its contents carry
-a valid MAC by chance. Software must write a line before it reads it.
+region, is answered without a DRAM read. A line that has not been written
+since the initialization walk returns whatever DRAM holds, so it is poisoned
+unless its contents carry a valid MAC by chance. Software must write a line
+before it reads it.
 
 Readiness
 ---------
@@ -527,8 +530,7 @@ bits and has no mask. A read is answered by one return with 256 data bits and
 32 side-band bits. The scheduler must return reads in request order, with any
 latency, and must keep request order per sector address, so that a read
 issued after a write to the same sector returns that write's data. The
-partition relies on this and issues a read of a line right after a write to
-it without waiting.
+partition may issue a read of a line right after a write to it.
 
 The partition issues these requests:
 
