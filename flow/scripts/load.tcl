@@ -55,4 +55,9 @@ if {[string match *.v $::env(STAGE_IN)]} {
 set ::sdc_without_drivers [expr {[info exists ::env(SDC_WITHOUT_DRIVERS)] && $::env(SDC_WITHOUT_DRIVERS)}]
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops any drop analysis of the upper grid.
+if {$flow(pdn_upper)} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
 set_dont_use $flow(dont_use)

@@ -15,11 +15,13 @@ proc um {value} {
 }
 
 # Find the instances of one master whose path matches a pattern
+# Names are matched without the netlist's escapes, so a pattern can name a generate index as \[0\].
 proc find_macros {master_name pattern} {
   global block
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern $name]} {
       lappend found [list [$inst getName] $inst]
     }
   }
@@ -33,13 +35,18 @@ proc find_macros {master_name pattern} {
 # Place the hardened partitions flush with the south edge, west to east
 if {[llength $flow(blocks)] > 0} {
   set partitions [find_macros [lindex $flow(blocks) 0] $flow(partition_pattern)]
+  if {[llength $partitions] == 0} {
+    error "macros: no partition matches $flow(partition_pattern)"
+  }
   set width [um [[[lindex $partitions 0] getMaster] getWidth]]
   set pitch [expr {$width + $flow(partition_channel)}]
   set span [expr {[llength $partitions] * $width + ([llength $partitions] - 1) * $flow(partition_channel)}]
   set die_ux [um [[$block getDieArea] xMax]]
   set x [expr {floor(($die_ux - $span) / 2.0 / $flow(die_step_x)) * $flow(die_step_x)}]
+  # Set the partitions through the database, because they lie below the core's edge.
   foreach inst $partitions {
-    place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu)}] 0
     $inst setPlacementStatus FIRM
     puts [format "macros: %s at %.3f 0" [$inst getName] $x]
     set x [expr {$x + $pitch}]
@@ -102,7 +109,7 @@ foreach stack $columns group $column_group {
   }
   set width [um [[[lindex $stack 0] getMaster] getWidth]]
   lappend offsets [list $x [expr {$parity ? "R0" : "MY"}]]
-  if {$group eq $flow(macro_centre_group)} {
+  if {$group eq $flow(macro_centre_group) || $flow(macro_centre_group) eq ""} {
     if {$centre_from < 0} {
       set centre_from $x
     }

@@ -20,8 +20,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The kit's default via arrays break the V6 and V8 spacing rules, so both joins take a cut pitch.
 if {$flow(pdn_upper)} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0 -extend_to_boundary
-  add_pdn_stripe -grid core -layer M8 -width $flow(pdn_bump_strap) -spacing 1.6 -pitch [expr {$flow(bump_pitch) / 2.0}] -offset $flow(pdn_m8_offset) -extend_to_boundary
-  add_pdn_stripe -grid core -layer M9 -width $flow(pdn_bump_strap) -spacing 1.6 -pitch [expr {$flow(bump_pitch) / 2.0}] -offset $flow(pdn_m9_offset) -extend_to_boundary
+  # Put several straps under each assumed bump pad, VDD and VSS pads alternating at half the bump pitch.
+  set bump_spacing [expr {$flow(bump_pitch) / 2.0 - $flow(pdn_bump_strap)}]
+  for {set strap 0} {$strap < $flow(pdn_pad_straps)} {incr strap} {
+    set shift [expr {$strap * $flow(pdn_pad_strap_pitch)}]
+    add_pdn_stripe -grid core -layer M8 -width $flow(pdn_bump_strap) -spacing $bump_spacing -pitch $flow(bump_pitch) \
+      -offset [expr {$flow(pdn_m8_offset) + $shift}] -extend_to_boundary
+    add_pdn_stripe -grid core -layer M9 -width $flow(pdn_bump_strap) -spacing $bump_spacing -pitch $flow(bump_pitch) \
+      -offset [expr {$flow(pdn_m9_offset) + $shift}] -extend_to_boundary
+  }
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

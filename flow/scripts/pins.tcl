@@ -79,17 +79,48 @@ proc place_edge {names y from to} {
   return $step
 }
 
-# Place the wide interfaces on the south edge
 set edge_from [expr {$die_lx + $flow(pin_edge_margin)}]
 set edge_to [expr {$die_ux - $flow(pin_edge_margin)}]
-set step [place_edge $south 0 $edge_from $edge_to]
-puts [format "pins: south pitch %.3f um" $step]
+if {[llength $flow(south_map)] == 0} {
+  # Place the wide interfaces on the south edge
+  set step [place_edge $south 0 $edge_from $edge_to]
+  puts [format "pins: south pitch %.3f um" $step]
+} else {
+  # Place each south pin exactly over the partition pin that it feeds
+  lassign $flow(south_map) pattern inst_name pin_name
+  foreach name $south {
+    regsub $pattern $name $inst_name partition
+    regsub $pattern $name $pin_name partition_pin
+    set inst [$block findInst $partition]
+    if {$inst eq "NULL"} {
+      error "pins: no partition $partition for $name"
+    }
+    set iterm [$inst findITerm $partition_pin]
+    if {$iterm eq "NULL"} {
+      error "pins: $partition has no pin $partition_pin for $name"
+    }
+    set box [$iterm getBBox]
+    set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+    set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $name -layer $flow(pin_layer) -location [list $x $y] -pin_size [list $width $height]
+  }
+  puts "pins: [llength $south] south pins over the partitions' pins"
+}
 
-# Place the clock at the middle of the north edge, the other ports either side
+# Place the clock at the middle of the north edge, the other ports in the north range
 set middle [expr {$offset + round((($die_lx + $die_ux) / 2.0 - $offset) / $pitch) * $pitch}]
 place_pin -pin_name $flow(clock_port) -layer $flow(pin_layer) -location [list $middle $die_uy] -force_to_die_boundary
-set half [expr {[llength $north] / 2}]
+lassign $flow(north_range) low high
+set north_from [expr {max($edge_from, $die_lx + $low * ($die_ux - $die_lx))}]
+set north_to [expr {min($edge_to, $die_lx + $high * ($die_ux - $die_lx))}]
 set gap [expr {4 * $pitch}]
-place_edge [lrange $north 0 [expr {$half - 1}]] $die_uy $edge_from [expr {$middle - $gap}]
-set step [place_edge [lrange $north $half end] $die_uy [expr {$middle + $gap}] $edge_to]
+if {$north_from < $middle && $middle < $north_to} {
+  set half [expr {[llength $north] / 2}]
+  place_edge [lrange $north 0 [expr {$half - 1}]] $die_uy $north_from [expr {$middle - $gap}]
+  set step [place_edge [lrange $north $half end] $die_uy [expr {$middle + $gap}] $north_to]
+} else {
+  set step [place_edge $north $die_uy $north_from $north_to]
+}
 puts [format "pins: north pitch %.3f um" $step]

@@ -8,6 +8,7 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 
 # floorplan
 # The outline keeps the plan's 272 x 121 um shape at any synthesized area.
+set flow(outline) utilization
 set flow(utilization) 0.63
 set flow(aspect) [expr {272.0 / 121.0}]
 set flow(core_margin) 1.08
@@ -18,6 +19,8 @@ set flow(site) asap7sc7p5t
 set flow(pin_layer) M5
 set flow(pin_edge_margin) 2.0
 set flow(south_ports) {fe_* dram_*}
+set flow(south_map) {}
+set flow(north_range) {0.0 1.0}
 set flow(clock_port) clk_core
 
 # macros, west to east along the north edge
@@ -63,3 +66,4 @@ set flow(sync_first) {*.meta$* *.meta}
 set flow(place_density) 0.74
 set flow(setup_margin) 0
 set flow(max_fanout) 24
+set flow(direct_ports) {}

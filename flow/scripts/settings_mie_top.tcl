@@ -1,0 +1,82 @@
+# Top layout settings
+
+# libraries
+set flow(vt_list) {L R SL}
+set flow(macros) {fakeram7_256x256 fakeram_256x64}
+set flow(blocks) {mie_pc}
+set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *_SL}
+
+# floorplan
+# The die is the row of partitions plus the band above them, at the plan's 5:1 outline where that is wider.
+# The band holds the 84 um counter macros with 2 um halos, the 16 um crossbar strip below them and a 2 um margin.
+set flow(outline) blocks
+set flow(aspect) 5.0
+set flow(band_height) 106.0
+set flow(edge_margin) 4.32
+set flow(core_margin) 1.08
+set flow(die_step_x) 0.432
+set flow(site) asap7sc7p5t
+
+# partitions
+# The channel is the 12 um limit rounded down to the placement step, so every copy lands on the same tracks.
+set flow(partition_pattern) {u_pc*}
+set flow(partition_channel) 11.664
+
+# pins
+set flow(pin_layer) M5
+set flow(pin_edge_margin) 2.0
+set flow(south_ports) {fe* dram*}
+set flow(south_map) {{^(fe|dram)(\d)_(.*)$} {u_pc\2} {\1_\3}}
+set flow(north_range) {0.08 0.32}
+set flow(clock_port) clk_core
+
+# macros, bank 0 to 3 west to east in the middle of the band
+set flow(macro_groups) {
+  bank0 {fakeram7_256x256 {*g_bank\[0\]*} fakeram_256x64 {*g_bank\[0\]*}}
+  bank1 {fakeram7_256x256 {*g_bank\[1\]*} fakeram_256x64 {*g_bank\[1\]*}}
+  bank2 {fakeram7_256x256 {*g_bank\[2\]*} fakeram_256x64 {*g_bank\[2\]*}}
+  bank3 {fakeram7_256x256 {*g_bank\[3\]*} fakeram_256x64 {*g_bank\[3\]*}}
+}
+set flow(macro_counts) {bank0 4 bank1 4 bank2 4 bank3 4}
+set flow(macro_centre_group) {}
+set flow(macro_halo) 2.0
+set flow(pin_channel) 6.0
+set flow(macro_group_gap) 24.0
+set flow(macro_top_gap) 2.0
+set flow(macro_snap) 0.024
+
+# taps
+set flow(tap_cell) TAPCELL_ASAP7_75t_R
+set flow(tap_distance) 25
+
+# power grid
+# Bumps are assumed on a 50 um pitch until integration gives the map, VDD and VSS straps alternating.
+set flow(pdn_pin_layers) {}
+set flow(pdn_upper) 1
+set flow(sram_grid_halo) 1.0
+set flow(bump_pitch) 50.0
+set flow(pdn_bump_strap) 2.0
+set flow(pdn_pad_straps) 4
+set flow(pdn_pad_strap_pitch) 4.0
+set flow(pdn_m8_offset) 10.0
+set flow(pdn_m9_offset) 10.0
+
+# routing
+set flow(signal_layers) M2-M7
+set flow(clock_layers) M4-M7
+
+# scan
+set flow(scan_chains) 2
+set flow(scan_enable_port) scan_en
+set flow(scan_swap) {DFFHQNx1_ASAP7_75t_ SDFHx1_ASAP7_75t_ DFFHQNx2_ASAP7_75t_ SDFHx2_ASAP7_75t_ DFFHQNx3_ASAP7_75t_ SDFHx3_ASAP7_75t_}
+set flow(scan_domains) {clk_core {32} clk_fabric {33}}
+set flow(scan_in_port) scan_in
+set flow(scan_out_port) scan_out
+set flow(scan_strip) 20.0
+set flow(sync_first) {*.meta$* *.meta}
+
+# placement
+set flow(place_density) 0.70
+set flow(setup_margin) 0
+set flow(max_fanout) 24
+set flow(direct_ports) {fe* dram*}
