@@ -167,7 +167,9 @@ Pipeline
 --------
 
 A request is registered at the pins, decoded and checked against the metadata
-region in ingress. The tracker then compares its line against all 32 entries
+region in ingress. Ingress holds up to 8 transfers. It keeps two places free
+before it takes a sector 0 of a line command, so that sector 1 always finds
+room whatever holds the command behind it. The tracker then compares its line against all 32 entries
 and resolves the match in the next cycle. A new line takes a free entry, and a
 request to a line in flight is ordered behind the entry that holds it. Sector 1
 of a line command always joins the entry that sector 0 opened.
@@ -247,7 +249,10 @@ just read are answered from that read, which matters when contiguous streams
 in all four pseudo-channels enter the same page together. The 256x256 has no
 write mask, so a counter write reads the row first, and a bank has one row
 update in flight at a time. A counter sector read from DRAM is checked by its
-SECDED code before it enters the bank.
+SECDED code on its way into the bank.
+
+Rebase control takes one request from each partition at a time and picks
+among them round-robin.
 
 
 Rebase
@@ -432,8 +437,9 @@ AHB-Lite slave and its side of the handshake.
 
 Each reset is asserted asynchronously and released synchronously by a
 ``mie_reset_sync`` in its own domain. The core reset reaches the partitions
-through a pipelined tree of plain flops, and inside ``mie_pc`` it is a
-synchronous reset. All other flops have a synchronous reset or none, because
+and the banks through a tree of plain flops with two levels, a trunk flop and
+one flop beside each destination, and inside ``mie_pc`` it is a synchronous
+reset. All other flops have a synchronous reset or none, because
 the ASAP7 scan flop has no asynchronous reset. The minimum reset lengths that
 follow from the synchronizers, the tree and the handshake are given in
 *Denovo-MIE interface*, section Resets.
