@@ -68,6 +68,7 @@ module mie_top_bank
     F_FILL_WAIT,
     F_FILL_EMIT,
     F_FILL_DECODE,
+    F_ENCODE,
     F_WRITE,
     F_EMIT,
     F_END
@@ -128,6 +129,7 @@ module mie_top_bank
   // pipeline and sequencer state
   logic                    sb_valid;
   logic [PAGE_W-1:0]       sb_page;
+  logic [TAG_W-1:0]        sb_tag;
   logic [3:0]              sb_mask;
   logic [ENTRY_W-1:0]      sb_entry [4];
 
@@ -174,16 +176,15 @@ module mie_top_bank
   assign fsm_idle = (fsm_state == F_IDLE);
   assign can_issue = walk_done && fsm_idle && slot_empty && !op_pending;
 
-  // hold locked pages, merge lookups of the page being read
+  // hold locked pages
+  // Every page in a bank has its number in page[1:0], so the compares skip it.
   logic [3:0]              cand_locked;
-  logic [3:0]              merge;
   logic [3:0]              eligible;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      cand_locked[k] = lock_valid && cand_page[k] == lock_page;
-      merge[k] = cand_valid[k] && !cand_locked[k] && sb_valid && !sb_mask[k] && cand_page[k] == sb_page;
-      eligible[k] = cand_valid[k] && !cand_locked[k] && !merge[k] && can_issue;
+      cand_locked[k] = lock_valid && cand_page[k][PAGE_W-1:2] == lock_page[PAGE_W-1:2];
+      eligible[k] = cand_valid[k] && !cand_locked[k] && can_issue;
     end
   end
 
@@ -197,18 +198,35 @@ module mie_top_bank
   always_comb begin
     grant = '0;
     grant_any = 1'b0;
-    grant_index = rr_ptr;
     for (int n = 0; n < 4; n++) begin
       if (!grant_any && eligible[2'(rr_ptr + 2'(n))]) begin
         grant_any = 1'b1;
-        grant_index = 2'(rr_ptr + 2'(n));
+        grant[2'(rr_ptr + 2'(n))] = 1'b1;
       end
     end
-    if (grant_any)
-      grant[grant_index] = 1'b1;
   end
 
-  assign grant_page = cand_page[grant_index];
+  always_comb begin
+    grant_page = '0;
+    grant_index = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (grant[k]) begin
+        grant_page = grant_page | cand_page[k];
+        grant_index = grant_index | 2'(k);
+      end
+    end
+  end
+
+  // Lookups of the page being read join it and take its reply. The merge is
+  // kept out of the grant, which ends at the macro pins, so a lookup granted in
+  // the same cycle reads the set again instead.
+  logic [3:0]              merge;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      merge[k] = cand_valid[k] && !cand_locked[k] && !grant[k] && sb_valid && !sb_mask[k] && cand_page[k][PAGE_W-1:2] == sb_page[PAGE_W-1:2];
+  end
+
   assign take = grant | merge;
 
   always_ff @(posedge clk_core) begin
@@ -297,6 +315,7 @@ module mie_top_bank
   always_ff @(posedge clk_core) begin
     if (grant_any) begin
       sb_page <= grant_page;
+      sb_tag <= grant_page[21:10];
       sb_mask <= grant;
       for (int k = 0; k < 4; k++)
         sb_entry[k] <= cand_entry[k];
@@ -304,6 +323,8 @@ module mie_top_bank
   end
 
   // compare the eight ways of the set just read
+  // The tag has its own copy of the page register, to keep its fan-out off the
+  // merge compares.
   logic [7:0]              sb_hit_way;
   logic                    sb_hit;
   logic [CTR_CODE_W-1:0]   sb_code;
@@ -314,7 +335,7 @@ module mie_top_bank
     sb_code = '0;
     for (int w = 0; w < 8; w++) begin
       sb_hit_way[w] = tag_rdata[w / 4][(w % 4) * WAY_W + 12]
-                   && tag_rdata[w / 4][(w % 4) * WAY_W +: TAG_W] == sb_page[21:10];
+                   && tag_rdata[w / 4][(w % 4) * WAY_W +: TAG_W] == sb_tag;
       if (sb_hit_way[w])
         sb_code = sb_code | row_rdata[w / 4][(w % 4) * CTR_CODE_W +: CTR_CODE_W];
     end
@@ -421,12 +442,19 @@ module mie_top_bank
   end
 
   // rows written by a fill or a rebase
+  // The code word is registered before the row write, which keeps the encoder
+  // off the path into the macro's data pins.
+  logic [CTR_CODE_W-1:0]   count_code;
   logic [CTR_CODE_W-1:0]   fsm_new_code;
 
   mie_top_secded_enc u_encode (
     .data (fsm_count),
-    .code (fsm_new_code)
+    .code (count_code)
   );
+
+  always_ff @(posedge clk_core) begin
+    fsm_new_code <= count_code;
+  end
 
   always_comb begin
     new_tag_row = cap_tag[fsm_way[2]];
@@ -510,6 +538,8 @@ module mie_top_bank
         F_FILL_EMIT:
           fsm_state <= F_FILL_DECODE;
         F_FILL_DECODE:
+          fsm_state <= F_ENCODE;
+        F_ENCODE:
           fsm_state <= F_WRITE;
         F_WRITE: begin
           if (!fsm_hit)

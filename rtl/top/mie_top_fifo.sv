@@ -20,7 +20,6 @@ module mie_top_fifo #(
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] fill;
 
-  assign empty = (count == '0);
   assign full = (count == COUNT_W'(DEPTH));
   assign head = entry[0];
 
@@ -28,11 +27,16 @@ module mie_top_fifo #(
   assign fill = pop ? count - COUNT_W'(1) : count;
 
   // count occupied slots
+  // The empty flag has a flop of its own, because it selects between a queue
+  // and its input register at the start of a long path.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       count <= '0;
-    else
+      empty <= 1'b1;
+    end else begin
       count <= fill + COUNT_W'(push);
+      empty <= fill == '0 && !push;
+    end
   end
 
   // shift on pop, write behind the last kept slot

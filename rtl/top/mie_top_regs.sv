@@ -84,16 +84,28 @@ module mie_top_regs
   end
 
   // saturating event counters
+  // The pulses of the four partitions are summed a cycle ahead of the add,
+  // which keeps the 32-bit add and its saturation alone in their cycle.
+  logic [2:0]  meta_refused_events;
+  logic [2:0]  poison_stored_events;
   logic [31:0] meta_refused_count;
   logic [31:0] poison_stored_count;
   logic [31:0] rebase_count;
   logic [32:0] meta_refused_sum;
   logic [32:0] poison_stored_sum;
 
-  assign meta_refused_sum = {1'b0, meta_refused_count} + 33'(meta_refused_q[0]) + 33'(meta_refused_q[1])
-                          + 33'(meta_refused_q[2]) + 33'(meta_refused_q[3]);
-  assign poison_stored_sum = {1'b0, poison_stored_count} + 33'(poison_stored_q[0]) + 33'(poison_stored_q[1])
-                           + 33'(poison_stored_q[2]) + 33'(poison_stored_q[3]);
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      meta_refused_events <= '0;
+      poison_stored_events <= '0;
+    end else begin
+      meta_refused_events <= 3'(meta_refused_q[0]) + 3'(meta_refused_q[1]) + 3'(meta_refused_q[2]) + 3'(meta_refused_q[3]);
+      poison_stored_events <= 3'(poison_stored_q[0]) + 3'(poison_stored_q[1]) + 3'(poison_stored_q[2]) + 3'(poison_stored_q[3]);
+    end
+  end
+
+  assign meta_refused_sum = {1'b0, meta_refused_count} + 33'(meta_refused_events);
+  assign poison_stored_sum = {1'b0, poison_stored_count} + 33'(poison_stored_events);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
