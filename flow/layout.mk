@@ -91,3 +91,20 @@ $(PC_VIEWS)/mie_pc.lef: $(LAYOUT_BUILD)/mie_pc/4_place.odb $(LAYOUT_SCRIPTS)/abs
 
 $(PC_VIEWS)/mie_pc_%.lib: $(LAYOUT_BUILD)/mie_pc/4_place.odb $(LAYOUT_SCRIPTS)/abstract.tcl
 	$(call run_layout,mie_pc,$(LAYOUT_BUILD)/mie_pc/4_place.odb,abstract,,0,$(PC_SDC),VIEWS=$(abspath $(PC_VIEWS)) VIEW_KIND=lib CORNERS=$* SDC_WITHOUT_DRIVERS=1)
+
+# floorplan and scan check: level, settings, placed DEF
+check_floorplan_env = LEVEL=$(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) BLOCK_VIEWS=$(abspath $(PC_VIEWS)) \
+	CHECK_SETTINGS=$(2) CHECK_DEF=$(3) CHECK_FLOORPLAN_DEF=$(LAYOUT_BUILD)/$(1)/2_1_floorplan.def \
+	CHECK_NETLIST=$(LAYOUT_BUILD)/$(1)/1_synth.v CHECK_LIMITS=signoff/$(1).limits.toml
+CHECK_RUN ?= openroad -exit -no_init -threads 1
+
+floorplan-check: $(LAYOUT_BUILD)/mie_pc/4_place.def $(LAYOUT_BUILD)/mie_top/4_place.def
+	@mkdir -p $(LAYOUT_BUILD)/mie_pc/reports $(LAYOUT_BUILD)/mie_top/reports
+	$(call check_floorplan_env,mie_pc,$(LAYOUT_SCRIPTS)/settings_mie_pc.tcl,$(LAYOUT_BUILD)/mie_pc/4_place.def) \
+	$(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_BUILD)/mie_pc/reports/floorplan_check.log | grep '^check:'
+	$(call check_floorplan_env,mie_top,$(LAYOUT_SCRIPTS)/settings_mie_top.tcl,$(LAYOUT_BUILD)/mie_top/4_place.def) \
+	$(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LAYOUT_BUILD)/mie_top/reports/floorplan_check.log | grep '^check:'
+
+floorplan-check-test: $(LAYOUT_BUILD)/mie_pc/4_place.def
+	$(call check_floorplan_env,mie_pc,$(LAYOUT_SCRIPTS)/settings_mie_pc.tcl,$(LAYOUT_BUILD)/mie_pc/4_place.def) \
+	CHECK_RUN="$(CHECK_RUN)" CHECK_TEST_DIR=$(LAYOUT_BUILD)/flow_pnr/check_test scripts/check_floorplan_test.sh
