@@ -62,6 +62,7 @@ module mie_top_bank
     F_IDLE,
     F_READ,
     F_CAPTURE,
+    F_COMPARE,
     F_DECIDE,
     F_WRITEBACK,
     F_FILL_REQ,
@@ -86,10 +87,14 @@ module mie_top_bank
       in_valid <= req_valid;
   end
 
+  // Load only requests for this bank, so that each bank keeps registers of its
+  // own beside its macros.
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
-      in_page[k] <= req_page[k];
-      in_entry[k] <= req_entry[k];
+      if (req_valid[k]) begin
+        in_page[k] <= req_page[k];
+        in_entry[k] <= req_entry[k];
+      end
     end
   end
 
@@ -180,11 +185,19 @@ module mie_top_bank
   // Every page in a bank has its number in page[1:0], so the compares skip it.
   logic [3:0]              cand_locked;
   logic [3:0]              eligible;
+  logic [3:0]              follow_q;
+
+  // Compare both sources against the lock before the select, which takes the
+  // select off the compare.
+  logic [3:0]              in_locked;
+  logic [3:0]              head_locked;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      cand_locked[k] = lock_valid && cand_page[k][PAGE_W-1:2] == lock_page[PAGE_W-1:2];
-      eligible[k] = cand_valid[k] && !cand_locked[k] && can_issue;
+      in_locked[k] = lock_valid && in_page[k][PAGE_W-1:2] == lock_page[PAGE_W-1:2];
+      head_locked[k] = lock_valid && queue_head[k][REQ_W-1:ENTRY_W+2] == lock_page[PAGE_W-1:2];
+      cand_locked[k] = queue_empty[k] ? in_locked[k] : head_locked[k];
+      eligible[k] = cand_valid[k] && !cand_locked[k] && !follow_q[k] && can_issue;
     end
   end
 
@@ -217,14 +230,28 @@ module mie_top_bank
     end
   end
 
-  // Lookups of the page being read join it and take its reply. The merge is
-  // kept out of the grant, which ends at the macro pins, so a lookup granted in
-  // the same cycle reads the set again instead.
+  // Lookups of the page being read join it and take its reply. A waiting
+  // lookup of the page granted now is marked to follow it, from compares
+  // between the candidates that stay off the grant path to the macro pins.
   logic [3:0]              merge;
+  logic [3:0]              pair_equal [4];
+  logic [3:0]              follow;
 
   always_comb begin
-    for (int k = 0; k < 4; k++)
-      merge[k] = cand_valid[k] && !cand_locked[k] && !grant[k] && sb_valid && !sb_mask[k] && cand_page[k][PAGE_W-1:2] == sb_page[PAGE_W-1:2];
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 4; j++)
+        pair_equal[k][j] = cand_page[k][PAGE_W-1:2] == cand_page[j][PAGE_W-1:2];
+      merge[k] = cand_valid[k] && !cand_locked[k] && !grant[k] && sb_valid && !sb_mask[k]
+              && cand_page[k][PAGE_W-1:2] == sb_page[PAGE_W-1:2];
+      follow[k] = cand_valid[k] && !cand_locked[k] && !grant[k] && !merge[k] && (grant & pair_equal[k]) != 4'h0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      follow_q <= '0;
+    else
+      follow_q <= follow;
   end
 
   assign take = grant | merge;
@@ -265,11 +292,17 @@ module mie_top_bank
       mem_addr = grant_page[9:2];
   end
 
+  // A lookup reads the set whenever a candidate waits, granted or held, which
+  // keeps the lock compare off the enable pins.
+  logic                    lookup_read;
+
+  assign lookup_read = can_issue && cand_valid != 4'h0;
+
   for (genvar m = 0; m < 2; m++) begin : g_macro
-    assign tag_ce[m] = walk_write || grant_any || fsm_read || (fsm_write && fsm_way[2] == 1'(m));
+    assign tag_ce[m] = walk_write || lookup_read || fsm_read || (fsm_write && fsm_way[2] == 1'(m));
     assign tag_we[m] = walk_write || (fsm_write && fsm_way[2] == 1'(m));
     assign tag_wdata[m] = walk_write ? 64'd0 : new_tag_row;
-    assign row_ce[m] = grant_any || fsm_read || (fsm_write && fsm_way[2] == 1'(m));
+    assign row_ce[m] = lookup_read || fsm_read || (fsm_write && fsm_way[2] == 1'(m));
     assign row_we[m] = fsm_write && fsm_way[2] == 1'(m);
     assign row_wdata[m] = {{(256 - ROW_W){1'b0}}, new_row};
 
@@ -436,9 +469,23 @@ module mie_top_bank
       cap_way = cap_free_index;
     else
       cap_way = victim_ptr;
-    cap_victim_dirty = cap_valid_way[cap_way] && cap_tag[cap_way[2]][cap_way[1:0] * WAY_W + 13];
-    cap_victim_tag = cap_tag[cap_way[2]][cap_way[1:0] * WAY_W +: TAG_W];
-    cap_code = cap_row[cap_way[2]][cap_way[1:0] * CTR_CODE_W +: CTR_CODE_W];
+  end
+
+  // register the choice of way, then read its fields
+  logic                    pick_hit;
+  logic [2:0]              pick_way;
+
+  always_ff @(posedge clk_core) begin
+    if (fsm_state == F_COMPARE) begin
+      pick_hit <= cap_hit;
+      pick_way <= cap_way;
+    end
+  end
+
+  always_comb begin
+    cap_victim_dirty = cap_tag[pick_way[2]][pick_way[1:0] * WAY_W + 12] && cap_tag[pick_way[2]][pick_way[1:0] * WAY_W + 13];
+    cap_victim_tag = cap_tag[pick_way[2]][pick_way[1:0] * WAY_W +: TAG_W];
+    cap_code = cap_row[pick_way[2]][pick_way[1:0] * CTR_CODE_W +: CTR_CODE_W];
   end
 
   // rows written by a fill or a rebase
@@ -512,11 +559,13 @@ module mie_top_bank
         F_READ:
           fsm_state <= F_CAPTURE;
         F_CAPTURE:
+          fsm_state <= F_COMPARE;
+        F_COMPARE:
           fsm_state <= F_DECIDE;
         F_DECIDE: begin
-          if (fsm_kind == OP_WRITE && (cap_hit || !cap_victim_dirty))
+          if (fsm_kind == OP_WRITE && (pick_hit || !cap_victim_dirty))
             fsm_state <= F_WRITE;
-          else if (cap_hit)
+          else if (pick_hit)
             fsm_state <= F_EMIT;
           else if (cap_victim_dirty)
             fsm_state <= F_WRITEBACK;
@@ -575,8 +624,8 @@ module mie_top_bank
         end
       end
       F_DECIDE: begin
-        fsm_hit <= cap_hit;
-        fsm_way <= cap_way;
+        fsm_hit <= pick_hit;
+        fsm_way <= pick_way;
         fsm_code <= cap_code;
       end
       F_FILL_WAIT: begin
@@ -596,7 +645,7 @@ module mie_top_bank
       meta_req_valid <= 1'b0;
     else if (meta_accept)
       meta_req_valid <= fsm_state == F_WRITEBACK && fsm_kind != OP_WRITE;
-    else if (fsm_state == F_DECIDE && !cap_hit && (cap_victim_dirty || fsm_kind != OP_WRITE))
+    else if (fsm_state == F_DECIDE && !pick_hit && (cap_victim_dirty || fsm_kind != OP_WRITE))
       meta_req_valid <= 1'b1;
   end
 
