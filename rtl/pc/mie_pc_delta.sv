@@ -1,0 +1,356 @@
+// Delta cache
+
+module mie_pc_delta
+  import mie_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic [PAGE_W-1:0]         meta_base,
+  output logic                      walk_done,
+
+  // version stage
+  input  logic                      version_valid,
+  input  logic [PAGE_W-1:0]         version_page,
+  input  logic [LINE_IN_PAGE_W-1:0] version_index,
+  output logic                      version_hit,
+  output logic [DELTA_W-1:0]        version_delta,
+  input  logic                      version_increment,
+
+  // rebase agent
+  input  logic                      agent_valid,
+  input  logic                      agent_zero,
+  input  logic [PAGE_W-1:0]         agent_page,
+  output logic                      agent_done,
+  output logic [63:0]               agent_row,
+
+  // delta sectors through the DRAM port
+  output logic                      dram_valid,
+  output logic                      dram_write,
+  output logic [ADDR_W-1:0]         dram_addr,
+  output logic [63:0]               dram_data,
+  input  logic                      dram_grant,
+  input  logic                      fill_valid,
+  input  logic [63:0]               fill_data
+);
+
+  localparam int SETS = 256;
+  localparam int WAYS = 4;
+  localparam int TAG_W = PAGE_W - 8;
+  localparam int WAY_BITS = 17;
+
+  typedef enum logic [3:0] {
+    WALK,
+    IDLE,
+    READ,
+    CAPTURE,
+    COMPARE,
+    WRITEBACK,
+    FILL,
+    FILL_WAIT,
+    INSTALL
+  } state_t;
+
+  state_t state;
+
+  // row register: the page last looked up, with its row and tag word
+  logic                      row_valid;
+  logic [PAGE_W-1:0]         row_page;
+  logic [1:0]                row_way;
+  logic [63:0]               row_data;
+  logic [2*WAY_BITS-1:0]     row_pair;
+  logic                      row_dirty;
+
+  // macro ports
+  logic [WAYS-1:0]           data_ce;
+  logic [WAYS-1:0]           data_we;
+  logic [7:0]                data_addr;
+  logic [63:0]               data_wdata;
+  logic [WAYS-1:0][63:0]     data_rdata;
+  logic [1:0]                tag_ce;
+  logic [1:0]                tag_we;
+  logic [7:0]                tag_addr;
+  logic [2*WAY_BITS-1:0]     tag_wdata;
+  logic [1:0][2*WAY_BITS-1:0] tag_rdata;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_data
+    mie_sram_256x64 u_data (
+      .clk   (clk),
+      .ce    (data_ce[way]),
+      .we    (data_we[way]),
+      .addr  (data_addr),
+      .wdata (data_wdata),
+      .rdata (data_rdata[way])
+    );
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_tag
+    mie_sram_256x34 u_tag (
+      .clk   (clk),
+      .ce    (tag_ce[pair]),
+      .we    (tag_we[pair]),
+      .addr  (tag_addr),
+      .wdata (tag_wdata),
+      .rdata (tag_rdata[pair])
+    );
+  end
+
+  // the operation in progress
+  logic              op_agent;
+  logic [PAGE_W-1:0] op_page;
+  logic [7:0]        op_set;
+  logic [7:0]        walk_set;
+
+  assign op_set = op_page[7:0];
+
+  // answer the version stage from the row register
+  assign version_hit = state == IDLE && row_valid && row_page == version_page && !agent_valid;
+  assign version_delta = row_data[4 * version_index +: 4];
+
+  // answer the agent from the row register
+  logic agent_hit;
+
+  assign agent_hit = state == IDLE && row_valid && row_page == agent_page && agent_valid;
+  assign agent_done = agent_hit;
+  assign agent_row = row_data;
+
+  // write updated rows back in the next cycle
+  logic                  pending_write;
+  logic                  pending_tag;
+  logic [1:0]            pending_way;
+  logic [7:0]            pending_set;
+  logic [63:0]           pending_data;
+  logic [2*WAY_BITS-1:0] pending_pair;
+
+  logic                  update;
+  logic [63:0]           update_row;
+
+  always_comb begin
+    update = 1'b0;
+    update_row = row_data;
+    if (agent_hit && agent_zero) begin
+      update = 1'b1;
+      update_row = '0;
+    end else if (version_hit && version_increment) begin
+      update = 1'b1;
+      update_row[4 * version_index +: 4] = version_delta + 1'b1;
+    end
+  end
+
+  // set the dirty bit of the row's way in its tag word
+  logic [2*WAY_BITS-1:0] dirty_pair;
+
+  always_comb begin
+    dirty_pair = row_pair;
+    dirty_pair[row_way[0] * WAY_BITS + TAG_W + 1] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_write <= 1'b0;
+    end else begin
+      pending_write <= update;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update) begin
+      pending_tag <= !row_dirty;
+      pending_way <= row_way;
+      pending_set <= row_page[7:0];
+      pending_data <= update_row;
+      pending_pair <= dirty_pair;
+    end
+  end
+
+  // capture the macros after a read
+  logic [WAYS-1:0][63:0]      read_rows;
+  logic [1:0][2*WAY_BITS-1:0] read_tags;
+
+  always_ff @(posedge clk) begin
+    if (state == CAPTURE) begin
+      read_rows <= data_rdata;
+      read_tags <= tag_rdata;
+    end
+  end
+
+  // compare the four ways
+  logic [WAYS-1:0]         way_hit;
+  logic [1:0]              hit_way;
+  logic [1:0]              victim;
+  logic [SETS-1:0][1:0]    next_victim;
+  logic [WAY_BITS-1:0]     victim_bits;
+  logic [PAGE_W-1:0]       victim_page;
+
+  always_comb begin
+    hit_way = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      logic [WAY_BITS-1:0] bits;
+      bits = read_tags[way / 2][(way % 2) * WAY_BITS +: WAY_BITS];
+      way_hit[way] = bits[TAG_W] && bits[TAG_W-1:0] == op_page[PAGE_W-1:8];
+      if (way_hit[way]) begin
+        hit_way = 2'(way);
+      end
+    end
+  end
+
+  assign victim_bits = read_tags[victim[1]][victim[0] * WAY_BITS +: WAY_BITS];
+  assign victim_page = {victim_bits[TAG_W-1:0], op_set};
+
+  // keep the fill and the installed tag word
+  logic [63:0]           fill_row;
+  logic [2*WAY_BITS-1:0] install_pair;
+
+  always_comb begin
+    install_pair = read_tags[victim[1]];
+    install_pair[victim[0] * WAY_BITS +: WAY_BITS] = {1'b0, 1'b0, 1'b1, op_page[PAGE_W-1:8]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == FILL_WAIT && fill_valid) begin
+      fill_row <= fill_data;
+    end
+  end
+
+  // step the cache controller
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= WALK;
+      walk_set <= '0;
+      walk_done <= 1'b0;
+      row_valid <= 1'b0;
+      next_victim <= '0;
+    end else begin
+      case (state)
+        WALK: begin
+          walk_set <= walk_set + 1'b1;
+          if (walk_set == 8'hFF) begin
+            walk_done <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        IDLE: begin
+          if (agent_valid && !agent_hit) begin
+            op_agent <= 1'b1;
+            op_page <= agent_page;
+            state <= READ;
+          end else if (version_valid && !agent_valid && !version_hit) begin
+            op_agent <= 1'b0;
+            op_page <= version_page;
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (!pending_write) begin
+            state <= CAPTURE;
+          end
+        end
+        CAPTURE: begin
+          state <= COMPARE;
+        end
+        COMPARE: begin
+          victim <= next_victim[op_set];
+          if (|way_hit) begin
+            row_valid <= 1'b1;
+            row_page <= op_page;
+            row_way <= hit_way;
+            row_data <= read_rows[hit_way];
+            row_pair <= read_tags[hit_way[1]];
+            row_dirty <= read_tags[hit_way[1]][hit_way[0] * WAY_BITS + TAG_W + 1];
+            state <= IDLE;
+          end else begin
+            row_valid <= 1'b0;
+            state <= WRITEBACK;
+          end
+        end
+        WRITEBACK: begin
+          if (!(victim_bits[TAG_W] && victim_bits[TAG_W+1]) || dram_grant) begin
+            state <= FILL;
+          end
+        end
+        FILL: begin
+          if (dram_grant) begin
+            state <= FILL_WAIT;
+          end
+        end
+        FILL_WAIT: begin
+          if (fill_valid) begin
+            state <= INSTALL;
+          end
+        end
+        INSTALL: begin
+          row_valid <= 1'b1;
+          row_page <= op_page;
+          row_way <= victim;
+          row_data <= fill_row;
+          row_pair <= install_pair;
+          row_dirty <= 1'b0;
+          next_victim[op_set] <= victim + 1'b1;
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+      if (update) begin
+        row_data <= update_row;
+        row_pair <= dirty_pair;
+        row_dirty <= 1'b1;
+      end
+    end
+  end
+
+  // drive the macros
+  always_comb begin
+    data_ce = '0;
+    data_we = '0;
+    data_addr = op_set;
+    data_wdata = fill_row;
+    tag_ce = '0;
+    tag_we = '0;
+    tag_addr = op_set;
+    tag_wdata = install_pair;
+    if (state == WALK) begin
+      tag_ce = 2'b11;
+      tag_we = 2'b11;
+      tag_addr = walk_set;
+      tag_wdata = '0;
+    end else if (pending_write) begin
+      data_ce[pending_way] = 1'b1;
+      data_we[pending_way] = 1'b1;
+      data_addr = pending_set;
+      data_wdata = pending_data;
+      tag_ce[pending_way[1]] = pending_tag;
+      tag_we[pending_way[1]] = pending_tag;
+      tag_addr = pending_set;
+      tag_wdata = pending_pair;
+    end else if (state == READ) begin
+      data_ce = '1;
+      tag_ce = 2'b11;
+    end else if (state == INSTALL) begin
+      data_ce[victim] = 1'b1;
+      data_we[victim] = 1'b1;
+      tag_ce[victim[1]] = 1'b1;
+      tag_we[victim[1]] = 1'b1;
+    end
+  end
+
+  // request delta sectors
+  logic [ADDR_W-1:0] region_base;
+
+  assign region_base = {meta_base, 5'b0};
+  assign dram_valid = (state == WRITEBACK && victim_bits[TAG_W] && victim_bits[TAG_W+1]) || state == FILL;
+  assign dram_write = state == WRITEBACK;
+  assign dram_addr = region_base + ADDR_W'(state == WRITEBACK ? victim_page : op_page);
+  assign dram_data = read_rows[victim];
+
+  // check the single macro port
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pending_write && state == INSTALL))
+        else $error("mie_pc_delta: row write meets an install");
+      assert (!(update && state != IDLE))
+        else $error("mie_pc_delta: row update outside idle");
+    end
+  end
+
+endmodule

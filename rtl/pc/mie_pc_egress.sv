@@ -1,0 +1,324 @@
+// DRAM request arbiter
+
+module mie_pc_egress
+  import mie_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+
+  // DRAM requests
+  output logic                           dram_req_valid,
+  input  logic                           dram_req_ready,
+  output logic                           dram_req_write,
+  output logic [ADDR_W-1:0]              dram_req_addr,
+  output logic [SECTOR_W-1:0]            dram_req_wdata,
+  output logic [SBAND_W-1:0]             dram_req_sband,
+
+  // owners of the reads, in request order
+  output logic                           owner_push,
+  output logic [2:0]                     owner_kind,
+  output logic [ENTRY_W-1:0]             owner_entry,
+  output logic                           owner_sector,
+  input  logic                           owner_space,
+
+  // metadata requests
+  input  logic                           walk_valid,
+  input  logic [ADDR_W-1:0]              walk_addr,
+  output logic                           walk_grant,
+  input  logic                           meta_valid,
+  input  logic                           meta_write,
+  input  logic [ADDR_W-1:0]              meta_addr,
+  input  logic [CTR_CODE_W-1:0]          meta_data,
+  output logic                           meta_grant,
+  input  logic                           delta_valid,
+  input  logic                           delta_write,
+  input  logic [ADDR_W-1:0]              delta_addr,
+  input  logic [63:0]                    delta_data,
+  output logic                           delta_grant,
+
+  // line reads in version order
+  input  logic                           read_valid,
+  input  logic [ENTRY_W-1:0]             read_entry,
+  output logic                           read_done,
+
+  // line writes
+  input  logic [ENTRIES-1:0]             write_ready,
+  input  logic [ENTRIES-1:0]             entry_rmw,
+  output logic                           write_done,
+  output logic [ENTRY_W-1:0]             write_entry,
+  output logic                           stat_poison_stored,
+  input  logic                           queue_valid,
+  input  logic [ENTRY_W-1:0]             queue_entry,
+  input  logic [SECTOR_W-1:0]            queue_data,
+  output logic                           queue_pop,
+
+  // staging rows of read-modify-writes
+  output logic                           stage_read,
+  output logic [5:0]                     stage_row,
+  input  logic [SECTOR_W-1:0]            stage_rdata,
+
+  // rebase agent
+  input  logic                           agent_read_valid,
+  input  logic                           agent_write_valid,
+  input  logic [LINE_W-1:0]              agent_line,
+  input  logic [1:0][SECTOR_W-1:0]       agent_data,
+  input  logic [1:0][SBAND_W-1:0]        agent_sband,
+  output logic                           agent_done,
+
+  // entry contents
+  input  logic [ENTRIES-1:0][LINE_W-1:0] entry_line,
+  input  logic [ENTRIES-1:0][SLOT_W-1:0] entry_slot,
+  input  logic [ENTRIES-1:0][MAC_W-1:0]  entry_mac,
+  input  logic [ENTRIES-1:0]             entry_poison_store
+);
+
+  localparam int DEPTH = 4;
+  localparam int REQ_W = 1 + ADDR_W + SECTOR_W + SBAND_W;
+
+  // owner kinds
+  localparam logic [2:0] OWNER_READ = 3'd0;
+  localparam logic [2:0] OWNER_RMW = 3'd1;
+  localparam logic [2:0] OWNER_AGENT = 3'd2;
+  localparam logic [2:0] OWNER_DELTA = 3'd3;
+  localparam logic [2:0] OWNER_META = 3'd4;
+
+  // jobs of two sectors
+  typedef enum logic [2:0] {
+    JOB_NONE,
+    JOB_READ,
+    JOB_AGENT_READ,
+    JOB_FULL,
+    JOB_RMW_FIRST,
+    JOB_RMW_SECOND,
+    JOB_AGENT_WRITE
+  } job_t;
+
+  job_t               job;
+  logic [ENTRY_W-1:0] job_entry;
+
+  // request queue at the pins
+  logic               push;
+  logic [REQ_W-1:0]   push_request;
+  logic [REQ_W-1:0]   head_request;
+  logic [2:0]         count;
+  logic               pop;
+
+  assign pop = dram_req_valid && dram_req_ready;
+
+  mie_pc_fifo #(.WIDTH(REQ_W), .DEPTH(DEPTH)) u_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (push),
+    .push_data   (push_request),
+    .pop         (pop),
+    .head        (head_request),
+    .peek_offset ('0),
+    .peek        (),
+    .count       (count),
+    .empty       (),
+    .full        ()
+  );
+
+  assign dram_req_valid = count != '0;
+  assign {dram_req_write, dram_req_addr, dram_req_wdata, dram_req_sband} = head_request;
+
+  // space for one more sector, and for two before a staged write
+  logic room;
+  logic room_two;
+
+  assign room = count < 3'(DEPTH) || pop;
+  assign room_two = count <= 3'(DEPTH - 2);
+
+  // side-band of a written line
+  function automatic logic [SBAND_W-1:0] side_band(input logic [MAC_W-1:0] mac,
+                                                   input logic [SLOT_W-1:0] slot,
+                                                   input logic poison,
+                                                   input logic sector);
+    logic [MAC_W-1:0] stored_mac;
+    logic [7:0]       slot_field;
+    stored_mac = poison ? '0 : mac;
+    slot_field = poison ? SLOT_POISON : {2'b0, slot};
+    return sector ? {slot_field, stored_mac[55:32]} : stored_mac[31:0];
+  endfunction
+
+  // pick the next read-modify-write that is ready
+  logic [ENTRIES-1:0] rmw_ready;
+  logic               rmw_found;
+  logic [ENTRY_W-1:0] rmw_entry;
+
+  assign rmw_ready = write_ready & entry_rmw;
+
+  always_comb begin
+    rmw_found = 1'b0;
+    rmw_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (rmw_ready[e]) begin
+        rmw_found = 1'b1;
+        rmw_entry = ENTRY_W'(e);
+      end
+    end
+  end
+
+  logic full_ready;
+
+  assign full_ready = queue_valid && write_ready[queue_entry] && !entry_rmw[queue_entry];
+
+  // arbitrate: metadata, then line writes, then reads
+  job_t job_next;
+  logic [ENTRY_W-1:0] job_entry_next;
+
+  always_comb begin
+    push = 1'b0;
+    push_request = '0;
+    owner_push = 1'b0;
+    owner_kind = OWNER_READ;
+    owner_entry = job_entry;
+    owner_sector = job != JOB_NONE;
+    walk_grant = 1'b0;
+    meta_grant = 1'b0;
+    delta_grant = 1'b0;
+    read_done = 1'b0;
+    write_done = 1'b0;
+    write_entry = job_entry;
+    queue_pop = 1'b0;
+    stage_read = 1'b0;
+    stage_row = {job_entry, 1'b0};
+    agent_done = 1'b0;
+    job_next = job;
+    job_entry_next = job_entry;
+    case (job)
+      JOB_READ: begin
+        if (room) begin
+          push = 1'b1;
+          push_request = {1'b0, entry_line[job_entry], 1'b1, SECTOR_W'(0), SBAND_W'(0)};
+          owner_push = 1'b1;
+          owner_kind = entry_rmw[job_entry] ? OWNER_RMW : OWNER_READ;
+          read_done = 1'b1;
+          job_next = JOB_NONE;
+        end
+      end
+      JOB_AGENT_READ: begin
+        if (room) begin
+          push = 1'b1;
+          push_request = {1'b0, agent_line, 1'b1, SECTOR_W'(0), SBAND_W'(0)};
+          owner_push = 1'b1;
+          owner_kind = OWNER_AGENT;
+          agent_done = 1'b1;
+          job_next = JOB_NONE;
+        end
+      end
+      JOB_FULL: begin
+        if (room) begin
+          push = 1'b1;
+          push_request = {1'b1, entry_line[job_entry], 1'b1, queue_data,
+                          side_band(entry_mac[job_entry], entry_slot[job_entry], entry_poison_store[job_entry], 1'b1)};
+          queue_pop = 1'b1;
+          write_done = 1'b1;
+          job_next = JOB_NONE;
+        end
+      end
+      JOB_RMW_FIRST: begin
+        push = 1'b1;
+        push_request = {1'b1, entry_line[job_entry], 1'b0, stage_rdata,
+                        side_band(entry_mac[job_entry], entry_slot[job_entry], entry_poison_store[job_entry], 1'b0)};
+        stage_read = 1'b1;
+        stage_row = {job_entry, 1'b1};
+        job_next = JOB_RMW_SECOND;
+      end
+      JOB_RMW_SECOND: begin
+        push = 1'b1;
+        push_request = {1'b1, entry_line[job_entry], 1'b1, stage_rdata,
+                        side_band(entry_mac[job_entry], entry_slot[job_entry], entry_poison_store[job_entry], 1'b1)};
+        write_done = 1'b1;
+        job_next = JOB_NONE;
+      end
+      JOB_AGENT_WRITE: begin
+        if (room) begin
+          push = 1'b1;
+          push_request = {1'b1, agent_line, 1'b1, agent_data[1], agent_sband[1]};
+          agent_done = 1'b1;
+          job_next = JOB_NONE;
+        end
+      end
+      default: begin
+        if (walk_valid && room) begin
+          push = 1'b1;
+          push_request = {1'b1, walk_addr, SECTOR_W'(0), SBAND_W'(0)};
+          walk_grant = 1'b1;
+        end else if (meta_valid && room && (meta_write || owner_space)) begin
+          push = 1'b1;
+          push_request = {meta_write, meta_addr, SECTOR_W'(meta_data), SBAND_W'(0)};
+          owner_push = !meta_write;
+          owner_kind = OWNER_META;
+          meta_grant = 1'b1;
+        end else if (delta_valid && room && (delta_write || owner_space)) begin
+          push = 1'b1;
+          push_request = {delta_write, delta_addr, SECTOR_W'(delta_data), SBAND_W'(0)};
+          owner_push = !delta_write;
+          owner_kind = OWNER_DELTA;
+          delta_grant = 1'b1;
+        end else if (agent_write_valid && room) begin
+          push = 1'b1;
+          push_request = {1'b1, agent_line, 1'b0, agent_data[0], agent_sband[0]};
+          job_next = JOB_AGENT_WRITE;
+        end else if (full_ready && room) begin
+          push = 1'b1;
+          push_request = {1'b1, entry_line[queue_entry], 1'b0, queue_data,
+                          side_band(entry_mac[queue_entry], entry_slot[queue_entry], entry_poison_store[queue_entry], 1'b0)};
+          queue_pop = 1'b1;
+          job_next = JOB_FULL;
+          job_entry_next = queue_entry;
+        end else if (rmw_found && room_two) begin
+          stage_read = 1'b1;
+          stage_row = {rmw_entry, 1'b0};
+          job_next = JOB_RMW_FIRST;
+          job_entry_next = rmw_entry;
+        end else if (agent_read_valid && room && owner_space) begin
+          push = 1'b1;
+          push_request = {1'b0, agent_line, 1'b0, SECTOR_W'(0), SBAND_W'(0)};
+          owner_push = 1'b1;
+          owner_kind = OWNER_AGENT;
+          job_next = JOB_AGENT_READ;
+        end else if (read_valid && room && owner_space) begin
+          push = 1'b1;
+          push_request = {1'b0, entry_line[read_entry], 1'b0, SECTOR_W'(0), SBAND_W'(0)};
+          owner_push = 1'b1;
+          owner_kind = entry_rmw[read_entry] ? OWNER_RMW : OWNER_READ;
+          owner_entry = read_entry;
+          job_next = JOB_READ;
+          job_entry_next = read_entry;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job <= JOB_NONE;
+    end else begin
+      job <= job_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    job_entry <= job_entry_next;
+  end
+
+  // count lines stored poisoned
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_poison_stored <= 1'b0;
+    end else begin
+      stat_poison_stored <= write_done && entry_poison_store[write_entry];
+    end
+  end
+
+  // check the staged writes
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((job == JOB_RMW_FIRST || job == JOB_RMW_SECOND) && count == 3'(DEPTH) && !pop))
+        else $error("mie_pc_egress: staged write found the queue full");
+    end
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+// Flip-flop FIFO
+
+module mie_pc_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  localparam int PTR_W = DEPTH > 1 ? $clog2(DEPTH) : 1,
+  localparam int COUNT_W = $clog2(DEPTH + 1)
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               push,
+  input  logic [WIDTH-1:0]   push_data,
+  input  logic               pop,
+  output logic [WIDTH-1:0]   head,
+  input  logic [PTR_W-1:0]   peek_offset,
+  output logic [WIDTH-1:0]   peek,
+  output logic [COUNT_W-1:0] count,
+  output logic               empty,
+  output logic               full
+);
+
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [PTR_W-1:0]            read_ptr;
+  logic [PTR_W-1:0]            write_ptr;
+
+  function automatic logic [PTR_W-1:0] wrap(input logic [PTR_W:0] value);
+    return value >= (PTR_W + 1)'(DEPTH) ? PTR_W'(value - (PTR_W + 1)'(DEPTH)) : PTR_W'(value);
+  endfunction
+
+  // pointers and count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+      write_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= wrap({1'b0, write_ptr} + 1'b1);
+      end
+      if (pop) begin
+        read_ptr <= wrap({1'b0, read_ptr} + 1'b1);
+      end
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+    end
+  end
+
+  // storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      storage[write_ptr] <= push_data;
+    end
+  end
+
+  assign head = storage[read_ptr];
+  assign peek = storage[wrap({1'b0, read_ptr} + {1'b0, peek_offset})];
+  assign empty = count == '0;
+  assign full = count == COUNT_W'(DEPTH);
+
+  // check the flow control of the users
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && full && !pop))
+        else $error("mie_pc_fifo: push into a full FIFO");
+      assert (!(pop && empty))
+        else $error("mie_pc_fifo: pop from an empty FIFO");
+    end
+  end
+
+endmodule

@@ -1,0 +1,354 @@
+// Partition ingress
+
+module mie_pc_ingress
+  import mie_pkg::*;
+#(
+  parameter int DEPTH = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   accept_enable,
+  input  logic [PAGE_W-1:0]      meta_base,
+
+  // front-end requests
+  input  logic                   fe_req_valid,
+  output logic                   fe_req_ready,
+  input  logic                   fe_req_write,
+  input  logic                   fe_req_line,
+  input  logic [ADDR_W-1:0]      fe_req_addr,
+  input  logic [SLOT_W-1:0]      fe_req_slot,
+  input  logic [SECTOR_W-1:0]    fe_req_wdata,
+  input  logic [MASK_W-1:0]      fe_req_mask,
+  output logic                   stat_meta_refused,
+
+  // command in the compare stage
+  output logic                   cmd_valid,
+  input  logic                   cmd_take,
+  output logic                   cmd_write,
+  output logic [LINE_W-1:0]      cmd_line,
+  output logic [SLOT_W-1:0]      cmd_slot,
+  output logic [1:0]             cmd_sectors,
+  output logic                   cmd_full,
+  output logic                   cmd_meta,
+  output logic [1:0][MASK_W-1:0] cmd_mask,
+
+  // data records of allocated commands
+  input  logic                   record_push,
+  input  logic [1:0]             record_kind,
+  input  logic [ENTRY_W-1:0]     record_entry,
+  input  logic [SLOT_W-1:0]      record_slot,
+  input  logic [1:0]             record_sectors,
+  output logic                   record_space,
+
+  // staging rows of read-modify-writes
+  output logic                   stage_valid,
+  input  logic                   stage_ready,
+  output logic [5:0]             stage_row,
+  output logic [SECTOR_W-1:0]    stage_data,
+  output logic                   stage_done,
+  output logic [ENTRY_W-1:0]     stage_done_entry,
+
+  // full-line write data to the hash
+  output logic                   hash_avail,
+  output logic [SLOT_W-1:0]      hash_slot,
+  output logic [ENTRY_W-1:0]     hash_entry,
+  input  logic                   hash_select,
+  input  logic                   hash_take,
+  output logic [SECTOR_W-1:0]    hash_data,
+
+  // write-data queue
+  output logic                   queue_push,
+  output logic [SECTOR_W-1:0]    queue_data,
+  output logic [ENTRY_W-1:0]     queue_entry,
+  input  logic [5:0]             queue_free
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
+  localparam int RECORDS = 4;
+
+  // record kinds
+  localparam logic [1:0] RECORD_SKIP = 2'd0;
+  localparam logic [1:0] RECORD_STAGE = 2'd1;
+  localparam logic [1:0] RECORD_HASH = 2'd2;
+
+  // transfer storage
+  logic [DEPTH-1:0][SECTOR_W-1:0] slot_data;
+  logic [DEPTH-1:0][MASK_W-1:0]   slot_mask;
+  logic [DEPTH-1:0]               slot_mask_full;
+  logic [DEPTH-1:0]               slot_write;
+  logic [DEPTH-1:0]               slot_line;
+  logic [DEPTH-1:0][ADDR_W-1:0]   slot_addr;
+  logic [DEPTH-1:0][SLOT_W-1:0]   slot_key;
+  logic [DEPTH-1:0]               slot_meta;
+
+  logic [PTR_W-1:0]   head_ptr;
+  logic [PTR_W-1:0]   form_ptr;
+  logic [PTR_W-1:0]   tail_ptr;
+  logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] unformed;
+  logic               expect_second;
+
+  logic accept;
+  logic pop;
+  logic form;
+  logic [1:0] form_count;
+  logic meta_now;
+
+  assign accept = fe_req_valid && fe_req_ready;
+  assign meta_now = fe_req_addr[ADDR_W-1:ADDR_W-PAGE_W] >= meta_base;
+
+  // accept transfers at the pins
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      slot_data[tail_ptr] <= fe_req_wdata;
+      slot_mask[tail_ptr] <= fe_req_mask;
+      slot_mask_full[tail_ptr] <= &fe_req_mask;
+      slot_write[tail_ptr] <= fe_req_write;
+      slot_line[tail_ptr] <= fe_req_line;
+      slot_addr[tail_ptr] <= fe_req_addr;
+      slot_key[tail_ptr] <= fe_req_slot;
+      slot_meta[tail_ptr] <= meta_now;
+    end
+  end
+
+  // count refused transfers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_meta_refused <= 1'b0;
+    end else begin
+      stat_meta_refused <= accept && meta_now;
+    end
+  end
+
+  // register ready from the space left
+  // Two slots are kept free before a sector 0 is taken, so that sector 1 of a
+  // line command always finds room.
+  logic [COUNT_W:0] count_next;
+
+  assign count_next = {1'b0, count} + (COUNT_W + 1)'(accept) - (COUNT_W + 1)'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fe_req_ready <= 1'b0;
+      expect_second <= 1'b0;
+    end else begin
+      if (accept) begin
+        expect_second <= fe_req_line && !fe_req_addr[0];
+      end
+      if ((accept && fe_req_line && !fe_req_addr[0]) || (expect_second && !accept)) begin
+        fe_req_ready <= accept_enable && count_next <= (COUNT_W + 1)'(DEPTH - 1);
+      end else begin
+        fe_req_ready <= accept_enable && count_next <= (COUNT_W + 1)'(DEPTH - 2);
+      end
+    end
+  end
+
+  // pair the sectors of a line command
+  logic [PTR_W-1:0] second_ptr;
+  logic             first_is_sector0;
+  logic             pair_match;
+  logic             form_ready;
+  logic             form_pair;
+
+  assign second_ptr = form_ptr + 1'b1;
+  assign first_is_sector0 = slot_line[form_ptr] && !slot_addr[form_ptr][0];
+  assign pair_match = slot_line[second_ptr]
+                   && slot_addr[second_ptr][0]
+                   && slot_addr[second_ptr][ADDR_W-1:1] == slot_addr[form_ptr][ADDR_W-1:1]
+                   && slot_write[second_ptr] == slot_write[form_ptr]
+                   && slot_key[second_ptr] == slot_key[form_ptr];
+
+  always_comb begin
+    form_ready = 1'b0;
+    form_pair = 1'b0;
+    if (unformed != '0) begin
+      if (!first_is_sector0) begin
+        form_ready = 1'b1;
+      end else if (unformed >= COUNT_W'(2)) begin
+        form_ready = 1'b1;
+        form_pair = pair_match;
+      end
+    end
+  end
+
+  assign form = form_ready && (!cmd_valid || cmd_take);
+  assign form_count = form_pair ? 2'd2 : 2'd1;
+
+  // load the compare stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_valid <= 1'b0;
+    end else if (form) begin
+      cmd_valid <= 1'b1;
+    end else if (cmd_take) begin
+      cmd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (form) begin
+      cmd_write <= slot_write[form_ptr];
+      cmd_line <= slot_addr[form_ptr][ADDR_W-1:1];
+      cmd_slot <= slot_key[form_ptr];
+      cmd_meta <= slot_meta[form_ptr];
+      if (form_pair) begin
+        cmd_sectors <= 2'b11;
+        cmd_full <= slot_write[form_ptr] && slot_mask_full[form_ptr] && slot_mask_full[second_ptr];
+        cmd_mask[0] <= slot_mask[form_ptr];
+        cmd_mask[1] <= slot_mask[second_ptr];
+      end else begin
+        cmd_sectors <= slot_addr[form_ptr][0] ? 2'b10 : 2'b01;
+        cmd_full <= 1'b0;
+        cmd_mask[0] <= slot_addr[form_ptr][0] ? '0 : slot_mask[form_ptr];
+        cmd_mask[1] <= slot_addr[form_ptr][0] ? slot_mask[form_ptr] : '0;
+      end
+    end
+  end
+
+  // keep the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ptr <= '0;
+      form_ptr <= '0;
+      tail_ptr <= '0;
+      count <= '0;
+      unformed <= '0;
+    end else begin
+      if (accept) begin
+        tail_ptr <= tail_ptr + 1'b1;
+      end
+      if (pop) begin
+        head_ptr <= head_ptr + 1'b1;
+      end
+      if (form) begin
+        form_ptr <= form_ptr + PTR_W'(form_count);
+      end
+      count <= COUNT_W'(count_next);
+      unformed <= unformed + COUNT_W'(accept) - (form ? COUNT_W'(form_count) : '0);
+    end
+  end
+
+  // data records in command order
+  logic [RECORDS-1:0][1:0]         record_kinds;
+  logic [RECORDS-1:0][ENTRY_W-1:0] record_entries;
+  logic [RECORDS-1:0][SLOT_W-1:0]  record_slots;
+  logic [RECORDS-1:0][1:0]         record_sector_sets;
+  logic [1:0]                      record_head;
+  logic [1:0]                      record_tail;
+  logic [2:0]                      record_count;
+  logic                            record_pop;
+  logic [1:0]                      hash_selected;
+  logic                            step;
+  logic [1:0]                      ahead;
+
+  assign record_space = record_count < 3'(RECORDS);
+
+  always_ff @(posedge clk) begin
+    if (record_push) begin
+      record_kinds[record_tail] <= record_kind;
+      record_entries[record_tail] <= record_entry;
+      record_slots[record_tail] <= record_slot;
+      record_sector_sets[record_tail] <= record_sectors;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_head <= '0;
+      record_tail <= '0;
+      record_count <= '0;
+    end else begin
+      if (record_push) begin
+        record_tail <= record_tail + 1'b1;
+      end
+      if (record_pop) begin
+        record_head <= record_head + 1'b1;
+      end
+      record_count <= record_count + 3'(record_push) - 3'(record_pop);
+    end
+  end
+
+  // offer full-line writes to the hash ahead of their turn
+  assign ahead = record_head + hash_selected;
+  assign hash_avail = record_count > 3'(hash_selected)
+                   && hash_selected < 2'd2
+                   && record_kinds[ahead] == RECORD_HASH
+                   && queue_free >= 6'(2 * (hash_selected + 1));
+  assign hash_slot = record_slots[ahead];
+  assign hash_entry = record_entries[ahead];
+  assign hash_data = slot_data[head_ptr];
+
+  // work through the head record
+  logic [1:0] head_kind;
+  logic [1:0] head_sectors;
+  logic       head_present;
+  logic       head_sector;
+
+  assign head_kind = record_kinds[record_head];
+  assign head_sectors = record_sector_sets[record_head];
+  assign head_present = record_count != '0;
+  assign head_sector = head_sectors == 2'b11 ? step : head_sectors[1];
+
+  always_comb begin
+    pop = 1'b0;
+    record_pop = 1'b0;
+    stage_valid = 1'b0;
+    queue_push = 1'b0;
+    stage_done = 1'b0;
+    if (head_present) begin
+      case (head_kind)
+        RECORD_HASH: begin
+          if (hash_take) begin
+            pop = 1'b1;
+            queue_push = 1'b1;
+            record_pop = step;
+          end
+        end
+        RECORD_STAGE: begin
+          stage_valid = 1'b1;
+          if (stage_ready) begin
+            pop = 1'b1;
+            record_pop = head_sectors != 2'b11 || step;
+            stage_done = record_pop;
+          end
+        end
+        default: begin
+          pop = 1'b1;
+          record_pop = head_sectors != 2'b11 || step;
+        end
+      endcase
+    end
+  end
+
+  assign stage_row = {record_entries[record_head], head_sector};
+  assign stage_data = slot_data[head_ptr];
+  assign stage_done_entry = record_entries[record_head];
+  assign queue_data = slot_data[head_ptr];
+  assign queue_entry = record_entries[record_head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= 1'b0;
+      hash_selected <= '0;
+    end else begin
+      if (record_pop) begin
+        step <= 1'b0;
+      end else if (pop) begin
+        step <= 1'b1;
+      end
+      hash_selected <= hash_selected + 2'(hash_select) - 2'(head_kind == RECORD_HASH && record_pop);
+    end
+  end
+
+  // check the record flow
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(hash_take && !(head_present && head_kind == RECORD_HASH && hash_selected != '0)))
+        else $error("mie_pc_ingress: hash took a sector that was not offered");
+      assert (!(record_push && record_count == 3'(RECORDS)))
+        else $error("mie_pc_ingress: record queue overflow");
+    end
+  end
+
+endmodule

@@ -1,0 +1,96 @@
+// Key store
+
+module mie_pc_keys
+  import mie_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // load from the top
+  input  logic              key_valid,
+  output logic              key_ready,
+  input  logic [SLOT_W-1:0] key_slot,
+  input  logic [HPOW_W-1:0] key_hpow,
+  input  logic [CKEY_W-1:0] key_cipher,
+  input  logic              slot_in_use,
+  input  logic              agent_busy,
+  output logic              load_offered,
+  output logic              load_busy,
+  output logic [SLOTS-1:0]  loaded,
+
+  // key powers
+  input  logic              hpow_read,
+  input  logic [SLOT_W-1:0] hpow_slot,
+  output logic [HPOW_W-1:0] hpow_rdata,
+
+  // cipher keys
+  input  logic              cipher_read,
+  input  logic [SLOT_W-1:0] cipher_slot,
+  output logic [CKEY_W-1:0] cipher_rdata
+);
+
+  logic load_go;
+  logic taken;
+
+  // offer the load until this partition has taken it
+  assign load_offered = key_valid && !taken;
+
+  // decide a cycle ahead, and write only while the agent stays idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_go <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      load_go <= load_offered && !slot_in_use && !agent_busy && !key_ready;
+      if (!key_valid) begin
+        taken <= 1'b0;
+      end else if (key_ready) begin
+        taken <= 1'b1;
+      end
+    end
+  end
+
+  assign key_ready = load_go && !agent_busy && key_valid;
+  assign load_busy = key_ready;
+
+  // mark loaded slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded <= '0;
+    end else if (key_ready) begin
+      loaded[key_slot] <= 1'b1;
+    end
+  end
+
+  // hold the key powers and the cipher keys
+  logic [255:0] cipher_word;
+
+  mie_sram_64x256 u_hpow (
+    .clk   (clk),
+    .ce    (key_ready || hpow_read),
+    .we    (key_ready),
+    .addr  (key_ready ? key_slot : hpow_slot),
+    .wdata (key_hpow),
+    .rdata (hpow_rdata)
+  );
+
+  mie_sram_64x256 u_cipher (
+    .clk   (clk),
+    .ce    (key_ready || cipher_read),
+    .we    (key_ready),
+    .addr  (key_ready ? key_slot : cipher_slot),
+    .wdata ({128'b0, key_cipher}),
+    .rdata (cipher_word)
+  );
+
+  assign cipher_rdata = cipher_word[CKEY_W-1:0];
+
+  // check that no read meets a load
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(key_ready && (hpow_read || cipher_read)))
+        else $error("mie_pc_keys: key read in the cycle of a load");
+    end
+  end
+
+endmodule

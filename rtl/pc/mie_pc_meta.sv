@@ -1,0 +1,88 @@
+// Metadata agent and initialization walk
+
+module mie_pc_meta
+  import mie_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [PAGE_W-1:0]       meta_base,
+  input  logic                    cfg_enable,
+  input  logic                    cfg_init_start,
+  output logic                    stat_init_done,
+
+  // counter sectors for the top's bank
+  input  logic                    meta_req_valid,
+  output logic                    meta_req_ready,
+  input  logic                    meta_req_write,
+  input  logic [META_INDEX_W-1:0] meta_req_index,
+  input  logic [CTR_CODE_W-1:0]   meta_req_data,
+
+  // requests to the egress
+  output logic                    meta_valid,
+  output logic                    meta_write,
+  output logic [ADDR_W-1:0]       meta_addr,
+  output logic [CTR_CODE_W-1:0]   meta_data,
+  input  logic                    meta_grant,
+  output logic                    walk_valid,
+  output logic [ADDR_W-1:0]       walk_addr,
+  input  logic                    walk_grant
+);
+
+  // first counter sector of the region
+  logic [ADDR_W-1:0] counter_base;
+
+  assign counter_base = {meta_base, 5'b0} + ADDR_W'(meta_base);
+
+  // hold one request of the bank
+  logic [META_INDEX_W-1:0] held_index;
+
+  assign meta_req_ready = !meta_valid && rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_valid <= 1'b0;
+    end else if (meta_req_valid && meta_req_ready) begin
+      meta_valid <= 1'b1;
+    end else if (meta_grant) begin
+      meta_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_req_valid && meta_req_ready) begin
+      meta_write <= meta_req_write;
+      held_index <= meta_req_index;
+      meta_data <= meta_req_data;
+    end
+  end
+
+  assign meta_addr = counter_base + ADDR_W'(held_index);
+
+  // zero every delta and counter sector once after reset
+  logic              walk_started;
+  logic [ADDR_W-1:0] walk_left;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_started <= 1'b0;
+      walk_valid <= 1'b0;
+      stat_init_done <= 1'b0;
+    end else if (!walk_started) begin
+      if (cfg_init_start && !cfg_enable) begin
+        walk_started <= 1'b1;
+        walk_valid <= meta_base != '0;
+        stat_init_done <= meta_base == '0;
+        walk_addr <= {meta_base, 5'b0};
+        walk_left <= ADDR_W'(meta_base) + ADDR_W'(meta_base >> 2);
+      end
+    end else if (walk_valid && walk_grant) begin
+      walk_addr <= walk_addr + 1'b1;
+      walk_left <= walk_left - 1'b1;
+      if (walk_left == ADDR_W'(1)) begin
+        walk_valid <= 1'b0;
+        stat_init_done <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,521 @@
+// DRAM returns, read check and front-end returns
+
+module mie_pc_return
+  import mie_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // DRAM read returns
+  input  logic                                dram_rsp_valid,
+  output logic                                dram_rsp_ready,
+  input  logic [SECTOR_W-1:0]                 dram_rsp_rdata,
+  input  logic [SBAND_W-1:0]                  dram_rsp_sband,
+
+  // owners of the reads, in request order
+  input  logic                                owner_push,
+  input  logic [2:0]                          owner_kind,
+  input  logic [ENTRY_W-1:0]                  owner_entry,
+  input  logic                                owner_sector,
+  output logic                                owner_space,
+
+  // returns that go straight to their owner
+  output logic                                fill_valid,
+  output logic [63:0]                         fill_data,
+  output logic                                meta_rsp_valid,
+  output logic [CTR_CODE_W-1:0]               meta_rsp_data,
+  output logic                                agent_fill_valid,
+  output logic                                agent_fill_sector,
+  output logic [SECTOR_W-1:0]                 agent_fill_data,
+  output logic [SBAND_W-1:0]                  agent_fill_sband,
+
+  // returned lines to the hash
+  output logic                                stream_avail,
+  output logic [SLOT_W-1:0]                   stream_slot,
+  output logic [10:0]                         stream_tag,
+  input  logic                                stream_select,
+  input  logic                                stream_take,
+  output logic [SECTOR_W-1:0]                 stream_data,
+  output logic                                stream_data_valid,
+
+  // merged lines to the hash
+  output logic                                merge_avail,
+  output logic [SLOT_W-1:0]                   merge_slot,
+  output logic [10:0]                         merge_tag,
+  input  logic                                merge_select,
+  input  logic                                merge_take,
+  output logic [SECTOR_W-1:0]                 merge_data,
+  output logic                                merge_done,
+  output logic [ENTRY_W-1:0]                  merge_entry,
+
+  // hashes of returned lines
+  input  logic                                result_valid,
+  input  logic [10:0]                         result_tag,
+  input  logic [MAC_W-1:0]                    result_value,
+  output logic                                check_valid,
+  output logic [ENTRY_W-1:0]                  check_entry,
+  output logic                                check_poison,
+
+  // returns in acceptance order
+  input  logic                                response_valid,
+  input  logic [ENTRY_W-1:0]                  response_entry,
+  output logic                                response_done,
+  output logic                                fe_rsp_valid,
+  input  logic                                fe_rsp_ready,
+  output logic [SECTOR_W-1:0]                 fe_rsp_rdata,
+  output logic                                fe_rsp_poison,
+
+  // staging rows
+  input  logic                                egress_stage_read,
+  input  logic [5:0]                          egress_stage_row,
+  output logic [SECTOR_W-1:0]                 stage_rdata,
+  input  logic                                ingress_stage_valid,
+  input  logic [5:0]                          ingress_stage_row,
+  input  logic [SECTOR_W-1:0]                 ingress_stage_data,
+  output logic                                ingress_stage_ready,
+
+  // entry contents
+  input  logic [ENTRIES-1:0][SLOT_W-1:0]      entry_slot,
+  input  logic [ENTRIES-1:0]                  entry_loaded,
+  input  logic [ENTRIES-1:0][MAC_W-1:0]       entry_mac,
+  input  logic [ENTRIES-1:0]                  entry_have_pad,
+  input  logic [ENTRIES-1:0]                  entry_nodram,
+  input  logic [ENTRIES-1:0][1:0]             entry_sectors,
+  input  logic [ENTRIES-1:0][1:0][MASK_W-1:0] entry_mask,
+  input  logic [ENTRIES-1:0]                  entry_staged
+);
+
+  localparam int RETURN_DEPTH = 6;
+  localparam int OWNER_DEPTH = 64;
+  localparam int LINES = 8;
+  localparam int OWNER_W = 3 + ENTRY_W + 1;
+
+  // owner kinds
+  localparam logic [2:0] OWNER_READ = 3'd0;
+  localparam logic [2:0] OWNER_RMW = 3'd1;
+  localparam logic [2:0] OWNER_AGENT = 3'd2;
+  localparam logic [2:0] OWNER_DELTA = 3'd3;
+  localparam logic [2:0] OWNER_META = 3'd4;
+
+  // hash kinds
+  localparam logic [2:0] HASH_READ = 3'd1;
+  localparam logic [2:0] HASH_RMW = 3'd2;
+  localparam logic [2:0] HASH_MERGED = 3'd3;
+
+  // returns at the pins
+  logic                         data_push;
+  logic                         data_pop;
+  logic [SECTOR_W+SBAND_W-1:0]  data_head;
+  logic [$clog2(RETURN_DEPTH+1)-1:0] data_count;
+  logic [SECTOR_W-1:0]          head_rdata;
+  logic [SBAND_W-1:0]           head_sband;
+
+  assign data_push = dram_rsp_valid && dram_rsp_ready;
+
+  mie_pc_fifo #(.WIDTH(SECTOR_W + SBAND_W), .DEPTH(RETURN_DEPTH)) u_data (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (data_push),
+    .push_data   ({dram_rsp_rdata, dram_rsp_sband}),
+    .pop         (data_pop),
+    .head        (data_head),
+    .peek_offset ('0),
+    .peek        (),
+    .count       (data_count),
+    .empty       (),
+    .full        ()
+  );
+
+  assign {head_rdata, head_sband} = data_head;
+
+  // register ready from the space left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dram_rsp_ready <= 1'b0;
+    end else begin
+      dram_rsp_ready <= 32'(data_count) + 32'(data_push) - 32'(data_pop) <= RETURN_DEPTH - 1;
+    end
+  end
+
+  // owners of the outstanding reads
+  logic [OWNER_W-1:0] owner_head;
+  logic [OWNER_W-1:0] owner_peek;
+  logic [5:0]         owner_peek_offset;
+  logic [6:0]         owner_count;
+  logic [2:0]         head_kind;
+  logic [ENTRY_W-1:0] head_entry;
+  logic               head_sector;
+  logic [2:0]         peek_kind;
+  logic [ENTRY_W-1:0] peek_entry;
+  logic               peek_sector;
+
+  mie_pc_fifo #(.WIDTH(OWNER_W), .DEPTH(OWNER_DEPTH)) u_owner (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (owner_push),
+    .push_data   ({owner_kind, owner_entry, owner_sector}),
+    .pop         (data_pop),
+    .head        (owner_head),
+    .peek_offset (owner_peek_offset),
+    .peek        (owner_peek),
+    .count       (owner_count),
+    .empty       (),
+    .full        ()
+  );
+
+  assign owner_space = owner_count <= 7'(OWNER_DEPTH - 2);
+  assign {head_kind, head_entry, head_sector} = owner_head;
+  assign {peek_kind, peek_entry, peek_sector} = owner_peek;
+
+  // hand metadata and agent returns straight to their owners
+  logic head_present;
+  logic head_stream;
+  logic [2:0] selected;
+
+  assign head_present = data_count != '0;
+  assign head_stream = head_kind == OWNER_READ || head_kind == OWNER_RMW;
+
+  assign fill_valid = head_present && head_kind == OWNER_DELTA;
+  assign fill_data = head_rdata[63:0];
+  assign agent_fill_valid = head_present && head_kind == OWNER_AGENT;
+  assign agent_fill_sector = head_sector;
+  assign agent_fill_data = head_rdata;
+  assign agent_fill_sband = head_sband;
+  assign data_pop = (head_present && !head_stream) || stream_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_rsp_valid <= 1'b0;
+    end else begin
+      meta_rsp_valid <= head_present && head_kind == OWNER_META;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    meta_rsp_data <= head_rdata[CTR_CODE_W-1:0];
+  end
+
+  // return buffer
+  logic                                 check_now;
+  logic [2:0]                           check_line;
+  logic [LINES-1:0][ENTRY_W-1:0]        line_entry;
+  logic [LINES-1:0]                     line_rmw;
+  logic [LINES-1:0][1:0][SECTOR_W-1:0]  line_data;
+  logic [LINES-1:0][1:0][SBAND_W-1:0]   line_sband;
+  logic [LINES-1:0]                     line_filled;
+  logic [LINES-1:0]                     line_checked;
+  logic [LINES-1:0]                     line_poison;
+  logic [2:0]                           line_head;
+  logic [2:0]                           line_fill;
+  logic [2:0]                           line_tail;
+  logic [3:0]                           line_count;
+  logic                                 line_pop;
+
+  // offer the next returned line once its sector 0 is here
+  assign owner_peek_offset = 6'(selected);
+  assign stream_avail = 32'(data_count) > 32'(selected)
+                     && selected <= 3'd2
+                     && (peek_kind == OWNER_READ || peek_kind == OWNER_RMW)
+                     && !peek_sector
+                     && entry_have_pad[peek_entry]
+                     && line_count < 4'(LINES);
+  assign stream_slot = entry_slot[peek_entry];
+  assign stream_tag = {peek_kind == OWNER_RMW ? HASH_RMW : HASH_READ, peek_entry, line_tail};
+  assign stream_data = head_rdata;
+  assign stream_data_valid = head_present && selected != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      selected <= '0;
+    end else begin
+      selected <= selected + (stream_select ? 3'd2 : 3'd0) - 3'(stream_take);
+    end
+  end
+
+  // fill the buffer from the stream
+  always_ff @(posedge clk) begin
+    if (stream_select) begin
+      line_entry[line_tail] <= peek_entry;
+      line_rmw[line_tail] <= peek_kind == OWNER_RMW;
+    end
+    if (stream_take) begin
+      line_data[line_fill][head_sector] <= head_rdata;
+      line_sband[line_fill][head_sector] <= head_sband;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_head <= '0;
+      line_fill <= '0;
+      line_tail <= '0;
+      line_count <= '0;
+      line_filled <= '0;
+      line_checked <= '0;
+    end else begin
+      if (stream_select) begin
+        line_tail <= line_tail + 1'b1;
+        line_filled[line_tail] <= 1'b0;
+        line_checked[line_tail] <= 1'b0;
+      end
+      if (stream_take && head_sector) begin
+        line_filled[line_fill] <= 1'b1;
+        line_fill <= line_fill + 1'b1;
+      end
+      if (line_pop) begin
+        line_head <= line_head + 1'b1;
+      end
+      if (check_now) begin
+        line_checked[check_line] <= 1'b1;
+      end
+      line_count <= line_count + 4'(stream_select) - 4'(line_pop);
+    end
+  end
+
+  // check a returned line against its entry
+  logic [ENTRY_W-1:0] check_owner;
+  logic               check_rmw;
+  logic [MAC_W-1:0]   stored_mac;
+  logic [7:0]         stored_slot;
+  logic               poison;
+
+  assign check_now = result_valid && (result_tag[10:8] == HASH_READ || result_tag[10:8] == HASH_RMW);
+  assign check_owner = result_tag[7:3];
+  assign check_line = result_tag[2:0];
+  assign check_rmw = result_tag[10:8] == HASH_RMW;
+  assign stored_mac = {line_sband[check_line][1][23:0], line_sband[check_line][0]};
+  assign stored_slot = line_sband[check_line][1][31:24];
+  assign poison = !entry_loaded[check_owner]
+               || stored_slot >= 8'(SLOTS)
+               || stored_slot[SLOT_W-1:0] != entry_slot[check_owner]
+               || (result_value ^ entry_mac[check_owner]) != stored_mac;
+
+  always_ff @(posedge clk) begin
+    if (check_now) begin
+      line_poison[check_line] <= poison;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= check_now && check_rmw;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_entry <= check_owner;
+    check_poison <= poison;
+  end
+
+  // send returns in acceptance order
+  logic [1:0] response_sectors;
+  logic       response_nodram;
+  logic       response_step;
+  logic       response_sector;
+  logic       response_ready;
+  logic       response_load;
+  logic       response_last;
+  logic       head_line_ready;
+
+  assign response_sectors = entry_sectors[response_entry];
+  assign response_nodram = entry_nodram[response_entry];
+  assign response_sector = response_sectors == 2'b11 ? response_step : response_sectors[1];
+  assign head_line_ready = line_count != '0 && line_filled[line_head] && line_checked[line_head] && !line_rmw[line_head];
+  assign response_ready = response_valid && (response_nodram || head_line_ready);
+  assign response_load = response_ready && (!fe_rsp_valid || fe_rsp_ready);
+  assign response_last = response_sectors != 2'b11 || response_step;
+  assign response_done = response_load && response_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fe_rsp_valid <= 1'b0;
+      response_step <= 1'b0;
+    end else begin
+      if (response_load) begin
+        fe_rsp_valid <= 1'b1;
+        response_step <= !response_last;
+      end else if (fe_rsp_ready) begin
+        fe_rsp_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_load) begin
+      if (response_nodram || line_poison[line_head]) begin
+        fe_rsp_poison <= 1'b1;
+        fe_rsp_rdata <= '0;
+      end else begin
+        fe_rsp_poison <= 1'b0;
+        fe_rsp_rdata <= line_data[line_head][response_sector];
+      end
+    end
+  end
+
+  // merge staged bytes into the old line
+  typedef enum logic [3:0] {
+    MERGE_IDLE,
+    MERGE_READ0,
+    MERGE_CAPTURE0,
+    MERGE_READ1,
+    MERGE_CAPTURE1,
+    MERGE_WRITE0,
+    MERGE_WRITE1,
+    MERGE_OFFER,
+    MERGE_FEED
+  } merge_state_t;
+
+  merge_state_t            merge_state;
+  logic [ENTRY_W-1:0]      merge_owner;
+  logic [1:0][MASK_W-1:0]  merge_mask;
+  logic [1:0][SECTOR_W-1:0] merged;
+  logic                    merge_sector;
+  logic                    merge_port;
+  logic                    merge_start;
+
+  function automatic logic [SECTOR_W-1:0] merge_bytes(input logic [SECTOR_W-1:0] new_data,
+                                                      input logic [SECTOR_W-1:0] old_data,
+                                                      input logic [MASK_W-1:0] mask);
+    logic [SECTOR_W-1:0] result;
+    for (int k = 0; k < MASK_W; k++) begin
+      result[8*k +: 8] = mask[k] ? new_data[8*k +: 8] : old_data[8*k +: 8];
+    end
+    return result;
+  endfunction
+
+  assign merge_start = merge_state == MERGE_IDLE && line_count != '0 && line_filled[line_head]
+                    && line_checked[line_head] && line_rmw[line_head] && entry_staged[line_entry[line_head]];
+  assign merge_port = !egress_stage_read
+                   && (merge_state == MERGE_READ0 || merge_state == MERGE_READ1
+                    || merge_state == MERGE_WRITE0 || merge_state == MERGE_WRITE1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_state <= MERGE_IDLE;
+      merge_sector <= 1'b0;
+    end else begin
+      case (merge_state)
+        MERGE_IDLE: begin
+          if (merge_start) begin
+            merge_state <= MERGE_READ0;
+          end
+        end
+        MERGE_READ0: begin
+          if (merge_port) begin
+            merge_state <= MERGE_CAPTURE0;
+          end
+        end
+        MERGE_CAPTURE0: begin
+          merge_state <= MERGE_READ1;
+        end
+        MERGE_READ1: begin
+          if (merge_port) begin
+            merge_state <= MERGE_CAPTURE1;
+          end
+        end
+        MERGE_CAPTURE1: begin
+          merge_state <= MERGE_WRITE0;
+        end
+        MERGE_WRITE0: begin
+          if (merge_port) begin
+            merge_state <= MERGE_WRITE1;
+          end
+        end
+        MERGE_WRITE1: begin
+          if (merge_port) begin
+            merge_state <= MERGE_OFFER;
+          end
+        end
+        MERGE_OFFER: begin
+          if (merge_select) begin
+            merge_state <= MERGE_FEED;
+            merge_sector <= 1'b0;
+          end
+        end
+        MERGE_FEED: begin
+          if (merge_take) begin
+            merge_sector <= 1'b1;
+            if (merge_sector) begin
+              merge_state <= MERGE_IDLE;
+            end
+          end
+        end
+        default: begin
+          merge_state <= MERGE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_start) begin
+      merge_owner <= line_entry[line_head];
+      merge_mask <= entry_mask[line_entry[line_head]];
+    end
+    if (merge_state == MERGE_CAPTURE0) begin
+      merged[0] <= merge_bytes(stage_rdata, line_data[line_head][0], merge_mask[0]);
+    end
+    if (merge_state == MERGE_CAPTURE1) begin
+      merged[1] <= merge_bytes(stage_rdata, line_data[line_head][1], merge_mask[1]);
+    end
+  end
+
+  assign merge_avail = merge_state == MERGE_OFFER;
+  assign merge_slot = entry_slot[merge_owner];
+  assign merge_tag = {HASH_MERGED, merge_owner, 3'b0};
+  assign merge_data = merged[merge_sector];
+  assign merge_done = merge_state == MERGE_FEED && merge_take && merge_sector;
+  assign merge_entry = merge_owner;
+  assign line_pop = merge_done || (response_load && response_last && !response_nodram);
+
+  // share the staging macro: the egress first, then the merge, then the ingress
+  logic       stage_ce;
+  logic       stage_we;
+  logic [5:0] stage_addr;
+  logic [SECTOR_W-1:0] stage_wdata;
+
+  assign ingress_stage_ready = !egress_stage_read && !merge_port;
+
+  always_comb begin
+    stage_ce = 1'b0;
+    stage_we = 1'b0;
+    stage_addr = ingress_stage_row;
+    stage_wdata = ingress_stage_data;
+    if (egress_stage_read) begin
+      stage_ce = 1'b1;
+      stage_addr = egress_stage_row;
+    end else if (merge_port) begin
+      stage_ce = 1'b1;
+      stage_we = merge_state == MERGE_WRITE0 || merge_state == MERGE_WRITE1;
+      stage_addr = {merge_owner, merge_state == MERGE_READ1 || merge_state == MERGE_WRITE1};
+      stage_wdata = merge_state == MERGE_WRITE1 ? merged[1] : merged[0];
+    end else if (ingress_stage_valid) begin
+      stage_ce = 1'b1;
+      stage_we = 1'b1;
+    end
+  end
+
+  mie_sram_64x256 u_staging (
+    .clk   (clk),
+    .ce    (stage_ce),
+    .we    (stage_we),
+    .addr  (stage_addr),
+    .wdata (stage_wdata),
+    .rdata (stage_rdata)
+  );
+
+  // check the buffer's own rules
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(response_load && !response_nodram && line_entry[line_head] != response_entry))
+        else $error("mie_pc_return: returned line belongs to another entry");
+      assert (!(stream_take && !(head_present && head_stream)))
+        else $error("mie_pc_return: hash took a sector that is not a line return");
+      assert (!(check_now && line_filled[check_line] == 1'b0))
+        else $error("mie_pc_return: check of a line not yet filled");
+    end
+  end
+
+endmodule

@@ -1,0 +1,839 @@
+// Pending-line tracker
+
+module mie_pc_tracker
+  import mie_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // command in the compare stage
+  input  logic                                cmd_valid,
+  output logic                                cmd_take,
+  input  logic                                cmd_write,
+  input  logic [LINE_W-1:0]                   cmd_line,
+  input  logic [SLOT_W-1:0]                   cmd_slot,
+  input  logic [1:0]                          cmd_sectors,
+  input  logic                                cmd_full,
+  input  logic                                cmd_meta,
+  input  logic [1:0][MASK_W-1:0]              cmd_mask,
+
+  // data records for the ingress
+  output logic                                record_push,
+  output logic [1:0]                          record_kind,
+  output logic [ENTRY_W-1:0]                  record_entry,
+  output logic [SLOT_W-1:0]                   record_slot,
+  output logic [1:0]                          record_sectors,
+  input  logic                                record_space,
+  input  logic                                stage_done,
+  input  logic [ENTRY_W-1:0]                  stage_done_entry,
+
+  // key load
+  input  logic [SLOTS-1:0]                    loaded,
+  input  logic                                load_offered,
+  input  logic [SLOT_W-1:0]                   load_slot,
+  output logic                                slot_in_use,
+
+  // counter lookup
+  output logic                                ctr_req_valid,
+  input  logic                                ctr_req_ready,
+  output logic [PAGE_W-1:0]                   ctr_req_page,
+  output logic [ENTRY_W-1:0]                  ctr_req_entry,
+  input  logic                                ctr_rsp_valid,
+  input  logic [PAGE_W-1:0]                   ctr_rsp_page,
+  input  logic [ENTRY_W-1:0]                  ctr_rsp_entry,
+  input  logic [CTR_W-1:0]                    ctr_rsp_count,
+
+  // rebase
+  output logic                                rebase_req_valid,
+  input  logic                                rebase_req_ready,
+  output logic [PAGE_W-1:0]                   rebase_req_page,
+  input  logic                                rebase_cmd_valid,
+  input  logic [PAGE_W-1:0]                   rebase_cmd_page,
+  input  logic                                rebase_end_valid,
+  input  logic [PAGE_W-1:0]                   rebase_end_page,
+  input  logic [CTR_W-1:0]                    rebase_end_count,
+  input  logic                                rebase_end_refused,
+  output logic                                drain_busy,
+
+  // delta cache
+  output logic                                version_valid,
+  output logic [PAGE_W-1:0]                   version_page,
+  output logic [LINE_IN_PAGE_W-1:0]           version_index,
+  input  logic                                version_hit,
+  input  logic [DELTA_W-1:0]                  version_delta,
+  output logic                                version_increment,
+
+  // pads
+  output logic                                pad_req_valid,
+  input  logic                                pad_req_ready,
+  output logic [ENTRY_W-1:0]                  pad_req_entry,
+  output logic [63:0]                         pad_req_block,
+  output logic [SLOT_W-1:0]                   pad_req_slot,
+  input  logic                                pad_valid,
+  input  logic [ENTRY_W-1:0]                  pad_entry,
+  input  logic [MAC_W-1:0]                    pad_value,
+
+  // hashes and checks
+  input  logic                                hash_valid,
+  input  logic [ENTRY_W-1:0]                  hash_entry,
+  input  logic [MAC_W-1:0]                    hash_value,
+  input  logic                                check_valid,
+  input  logic [ENTRY_W-1:0]                  check_entry,
+  input  logic                                check_poison,
+  input  logic                                merge_done,
+  input  logic [ENTRY_W-1:0]                  merge_entry,
+
+  // DRAM reads in version order
+  output logic                                read_valid,
+  output logic [ENTRY_W-1:0]                  read_entry,
+  input  logic                                read_done,
+
+  // DRAM writes
+  output logic [ENTRIES-1:0]                  write_ready,
+  output logic [ENTRIES-1:0]                  entry_rmw,
+  input  logic                                write_done,
+  input  logic [ENTRY_W-1:0]                  write_entry,
+
+  // returns in acceptance order
+  output logic                                response_valid,
+  output logic [ENTRY_W-1:0]                  response_entry,
+  input  logic                                response_done,
+
+  // entry contents
+  output logic [ENTRIES-1:0][LINE_W-1:0]      entry_line,
+  output logic [ENTRIES-1:0][SLOT_W-1:0]      entry_slot,
+  output logic [ENTRIES-1:0]                  entry_loaded,
+  output logic [ENTRIES-1:0]                  entry_nodram,
+  output logic [ENTRIES-1:0][1:0]             entry_sectors,
+  output logic [ENTRIES-1:0][MAC_W-1:0]       entry_mac,
+  output logic [ENTRIES-1:0]                  entry_have_pad,
+  output logic [ENTRIES-1:0]                  entry_poison_store,
+  output logic [ENTRIES-1:0][1:0][MASK_W-1:0] entry_mask,
+  output logic [ENTRIES-1:0]                  entry_staged,
+  output logic                                idle
+);
+
+  // entry kinds
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_FULL = 2'd1;
+  localparam logic [1:0] KIND_RMW = 2'd2;
+
+  // record kinds of the ingress
+  localparam logic [1:0] RECORD_SKIP = 2'd0;
+  localparam logic [1:0] RECORD_STAGE = 2'd1;
+  localparam logic [1:0] RECORD_HASH = 2'd2;
+
+  localparam int BUFFERS = 4;
+
+  // entry state
+  logic [ENTRIES-1:0]              valid;
+  logic [ENTRIES-1:0][1:0]         kind;
+  logic [ENTRIES-1:0]              ctr_ready;
+  logic [ENTRIES-1:0]              wait_own;
+  logic [ENTRIES-1:0]              wait_buffer;
+  logic [ENTRIES-1:0][1:0]         buffer_index;
+  logic [ENTRIES-1:0]              need_request;
+  logic [ENTRIES-1:0]              rebase_wait;
+  logic [ENTRIES-1:0]              drain;
+  logic [ENTRIES-1:0][CTR_W-1:0]   count;
+  logic [ENTRIES-1:0]              versioned;
+  logic [ENTRIES-1:0]              have_t;
+  logic [ENTRIES-1:0]              need_pad;
+  logic [ENTRIES-1:0]              dep_valid;
+  logic [ENTRIES-1:0][ENTRY_W-1:0] dep;
+  logic [ENTRIES-1:0]              tail;
+  logic [ENTRIES-1:0]              pending;
+  logic [ENTRIES-1:0]              merged;
+  logic [ENTRIES-1:0]              checked;
+
+  function automatic logic [PAGE_W-1:0] page_of_line(input logic [LINE_W-1:0] line);
+    return line[LINE_W-1:LINE_IN_PAGE_W];
+  endfunction
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_rmw
+    assign entry_rmw[e] = kind[e] == KIND_RMW;
+  end
+
+  // rebase state
+  logic              rebase_active;
+  logic [PAGE_W-1:0] rebase_page;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rebase_active <= 1'b0;
+    end else if (rebase_cmd_valid) begin
+      rebase_active <= 1'b1;
+      rebase_page <= rebase_cmd_page;
+    end else if (rebase_end_valid && rebase_end_page == rebase_page) begin
+      rebase_active <= 1'b0;
+    end
+  end
+
+  function automatic logic page_held(input logic [PAGE_W-1:0] page);
+    return (rebase_active && rebase_page == page) || (rebase_cmd_valid && rebase_cmd_page == page);
+  endfunction
+
+  // compare stage: match the command against every live entry
+  logic [ENTRIES-1:0] compare_match;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_compare
+    assign compare_match[e] = valid[e] && pending[e] && tail[e] && entry_line[e] == cmd_line;
+  end
+
+  // resolve stage
+  logic                    resolve_valid;
+  logic                    resolve_write;
+  logic [LINE_W-1:0]       resolve_line;
+  logic [SLOT_W-1:0]       resolve_slot;
+  logic [1:0]              resolve_sectors;
+  logic                    resolve_full;
+  logic                    resolve_meta;
+  logic [1:0][MASK_W-1:0]  resolve_mask;
+  logic [ENTRIES-1:0]      resolve_match;
+  logic                    resolve_bypass;
+  logic [ENTRY_W-1:0]      resolve_bypass_entry;
+  logic                    resolve_leave;
+  logic                    resolve_alloc;
+  logic                    resolve_dram;
+  logic [ENTRY_W-1:0]      alloc_entry;
+  logic                    free_found;
+  logic [ENTRIES-1:0]      finish;
+
+  // pick a free entry
+  always_comb begin
+    free_found = 1'b0;
+    alloc_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!valid[e]) begin
+        free_found = 1'b1;
+        alloc_entry = ENTRY_W'(e);
+      end
+    end
+  end
+
+  // decide the resolve stage
+  logic resolve_read;
+  logic resolve_nodram;
+  logic resolve_held;
+  logic resolve_needs_entry;
+
+  assign resolve_read = !resolve_write;
+  assign resolve_nodram = resolve_read && (resolve_meta || !loaded[resolve_slot]);
+  assign resolve_dram = !resolve_meta && !resolve_nodram;
+  assign resolve_needs_entry = !(resolve_write && resolve_meta);
+  assign resolve_held = page_held(page_of_line(resolve_line)) || (load_offered && load_slot == resolve_slot);
+  assign resolve_leave = resolve_valid && !resolve_held && record_space && (free_found || !resolve_needs_entry);
+  assign resolve_alloc = resolve_leave && resolve_needs_entry;
+  assign cmd_take = cmd_valid && (!resolve_valid || resolve_leave);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolve_valid <= 1'b0;
+    end else if (cmd_take) begin
+      resolve_valid <= 1'b1;
+    end else if (resolve_leave) begin
+      resolve_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_take) begin
+      resolve_write <= cmd_write;
+      resolve_line <= cmd_line;
+      resolve_slot <= cmd_slot;
+      resolve_sectors <= cmd_sectors;
+      resolve_full <= cmd_full;
+      resolve_meta <= cmd_meta;
+      resolve_mask <= cmd_mask;
+      resolve_match <= compare_match;
+      resolve_bypass <= resolve_alloc && resolve_dram && resolve_line == cmd_line;
+      resolve_bypass_entry <= alloc_entry;
+    end
+  end
+
+  // find the entry that the new one must follow
+  logic [ENTRIES-1:0] live_match;
+  logic               dep_found;
+  logic [ENTRY_W-1:0] dep_entry;
+
+  always_comb begin
+    live_match = resolve_match & valid & pending & tail & ~finish;
+    dep_found = 1'b0;
+    dep_entry = '0;
+    if (resolve_bypass) begin
+      dep_found = pending[resolve_bypass_entry] && !finish[resolve_bypass_entry];
+      dep_entry = resolve_bypass_entry;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (live_match[e]) begin
+          dep_found = 1'b1;
+          dep_entry = dep_entry | ENTRY_W'(e);
+        end
+      end
+    end
+  end
+
+  // records for the ingress
+  assign record_push = resolve_leave;
+  assign record_entry = alloc_entry;
+  assign record_slot = resolve_slot;
+  assign record_sectors = resolve_sectors;
+
+  always_comb begin
+    if (resolve_write && !resolve_meta) begin
+      record_kind = resolve_full ? RECORD_HASH : RECORD_STAGE;
+    end else begin
+      record_kind = RECORD_SKIP;
+    end
+  end
+
+  // page-counter buffer
+  logic [BUFFERS-1:0]              buffer_valid;
+  logic [BUFFERS-1:0]              buffer_pending;
+  logic [BUFFERS-1:0][PAGE_W-1:0]  buffer_page;
+  logic [BUFFERS-1:0][CTR_W-1:0]   buffer_count;
+  logic [1:0]                      buffer_victim;
+
+  // accept counter replies that an entry waits for
+  logic               reply_ok;
+  logic [BUFFERS-1:0] reply_fill;
+
+  assign reply_ok = ctr_rsp_valid
+                 && valid[ctr_rsp_entry]
+                 && wait_own[ctr_rsp_entry]
+                 && page_of_line(entry_line[ctr_rsp_entry]) == ctr_rsp_page
+                 && !page_held(ctr_rsp_page);
+
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_fill
+    assign reply_fill[b] = reply_ok && buffer_pending[b] && buffer_page[b] == ctr_rsp_page;
+  end
+
+  // look up the page of the allocated command
+  logic [PAGE_W-1:0]  resolve_page;
+  logic               buffer_hit;
+  logic               buffer_wait;
+  logic [1:0]         buffer_hit_index;
+  logic [CTR_W-1:0]   buffer_hit_count;
+  logic               buffer_free_found;
+  logic [1:0]         buffer_free_index;
+
+  assign resolve_page = page_of_line(resolve_line);
+
+  always_comb begin
+    buffer_hit = 1'b0;
+    buffer_wait = 1'b0;
+    buffer_hit_index = '0;
+    buffer_hit_count = '0;
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (buffer_page[b] == resolve_page) begin
+        if (buffer_valid[b]) begin
+          buffer_hit = 1'b1;
+          buffer_hit_count = buffer_count[b];
+        end else if (buffer_pending[b]) begin
+          buffer_hit_index = 2'(b);
+          if (reply_fill[b]) begin
+            buffer_hit = 1'b1;
+            buffer_hit_count = ctr_rsp_count;
+          end else begin
+            buffer_wait = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // choose a buffer for a new page, never one whose request is out
+  always_comb begin
+    buffer_free_found = 1'b0;
+    buffer_free_index = buffer_victim;
+    for (int b = BUFFERS - 1; b >= 0; b--) begin
+      if (!buffer_pending[b] && !buffer_valid[b]) begin
+        buffer_free_found = 1'b1;
+        buffer_free_index = 2'(b);
+      end
+    end
+    if (!buffer_free_found && !buffer_pending[buffer_victim]) begin
+      buffer_free_found = 1'b1;
+    end
+  end
+
+  logic buffer_claim;
+
+  assign buffer_claim = resolve_alloc && resolve_dram && !buffer_hit && !buffer_wait && buffer_free_found;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+      buffer_pending <= '0;
+      buffer_victim <= '0;
+    end else begin
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (reply_fill[b]) begin
+          buffer_valid[b] <= 1'b1;
+          buffer_pending[b] <= 1'b0;
+          buffer_count[b] <= ctr_rsp_count;
+        end
+      end
+      if (buffer_claim) begin
+        buffer_valid[buffer_free_index] <= 1'b0;
+        buffer_pending[buffer_free_index] <= 1'b1;
+        buffer_page[buffer_free_index] <= resolve_page;
+        buffer_victim <= buffer_free_index + 1'b1;
+      end
+      for (int b = 0; b < BUFFERS; b++) begin
+        if (rebase_cmd_valid && buffer_page[b] == rebase_cmd_page) begin
+          buffer_valid[b] <= 1'b0;
+          buffer_pending[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // version order
+  logic               order_push;
+  logic               order_pop;
+  logic [ENTRY_W-1:0] order_head;
+  logic               order_empty;
+
+  assign order_push = resolve_alloc && resolve_dram;
+
+  mie_pc_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES)) u_order (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (order_push),
+    .push_data   (alloc_entry),
+    .pop         (order_pop),
+    .head        (order_head),
+    .peek_offset ('0),
+    .peek        (),
+    .count       (),
+    .empty       (order_empty),
+    .full        ()
+  );
+
+  // return order
+  logic response_push;
+  logic response_empty;
+
+  assign response_push = resolve_alloc && resolve_read;
+  assign response_valid = !response_empty;
+
+  mie_pc_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES)) u_response (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (response_push),
+    .push_data   (alloc_entry),
+    .pop         (response_done),
+    .head        (response_entry),
+    .peek_offset ('0),
+    .peek        (),
+    .count       (),
+    .empty       (response_empty),
+    .full        ()
+  );
+
+  // version stage: the oldest entry without a version
+  logic               stage_valid;
+  logic               stage_parked;
+  logic               stage_asked;
+  logic [ENTRY_W-1:0] stage_entry;
+  logic [1:0]         stage_kind;
+  logic [LINE_W-1:0]  stage_line;
+  logic [SLOT_W-1:0]  stage_slot;
+  logic [CTR_W-1:0]   stage_count;
+  logic               stage_load;
+  logic               stage_flush;
+  logic               stage_commit;
+  logic               stage_overflow;
+  logic               stage_refused;
+  logic [CTR_W-1:0]   stage_version;
+  logic               stage_write;
+
+  logic               pad_valid_stage;
+  logic [ENTRY_W-1:0] pad_stage_entry;
+  logic [1:0]         pad_stage_kind;
+  logic [63:0]        pad_stage_block;
+  logic [SLOT_W-1:0]  pad_stage_slot;
+  logic               pad_stage_take;
+
+  assign stage_write = stage_kind != KIND_READ;
+  assign stage_load = !stage_valid && !order_empty && ctr_ready[order_head] && !rebase_wait[order_head];
+  assign stage_flush = stage_valid && page_held(page_of_line(stage_line));
+  assign stage_overflow = stage_write && version_delta == 4'hF;
+  assign stage_refused = stage_parked && rebase_end_valid && rebase_end_refused
+                      && rebase_end_page == page_of_line(stage_line);
+  assign stage_commit = stage_valid && !stage_flush && (!pad_valid_stage || pad_stage_take)
+                     && ((!stage_parked && version_hit && !stage_overflow) || stage_refused);
+  assign stage_version = stage_count + CTR_W'(version_delta) + CTR_W'(stage_write && !stage_refused);
+
+  assign version_valid = stage_valid && !stage_parked && !stage_flush;
+  assign version_page = page_of_line(stage_line);
+  assign version_index = stage_line[LINE_IN_PAGE_W-1:0];
+  assign version_increment = stage_commit && stage_write && !stage_refused;
+  assign order_pop = stage_commit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_parked <= 1'b0;
+      stage_asked <= 1'b0;
+    end else begin
+      if (stage_load) begin
+        stage_valid <= 1'b1;
+        stage_parked <= 1'b0;
+        stage_asked <= 1'b0;
+      end else if (stage_flush || stage_commit) begin
+        stage_valid <= 1'b0;
+        stage_parked <= 1'b0;
+      end else if (stage_valid && !stage_parked && version_hit && stage_overflow) begin
+        stage_parked <= 1'b1;
+      end
+      if (rebase_req_valid && rebase_req_ready) begin
+        stage_asked <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_entry <= order_head;
+      stage_kind <= kind[order_head];
+      stage_line <= entry_line[order_head];
+      stage_slot <= entry_slot[order_head];
+      stage_count <= count[order_head];
+    end
+  end
+
+  // ask once for a rebase of the parked page
+  assign rebase_req_valid = stage_valid && stage_parked && !stage_asked && !stage_flush;
+  assign rebase_req_page = page_of_line(stage_line);
+
+  // pad requests: the version stage first, then read-modify-writes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pad_valid_stage <= 1'b0;
+    end else if (stage_commit) begin
+      pad_valid_stage <= 1'b1;
+    end else if (pad_stage_take) begin
+      pad_valid_stage <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_commit) begin
+      pad_stage_entry <= stage_entry;
+      pad_stage_kind <= stage_kind;
+      pad_stage_slot <= stage_slot;
+      if (stage_kind == KIND_RMW && !stage_refused) begin
+        pad_stage_block <= {stage_line, stage_version - 1'b1, stage_slot};
+      end else begin
+        pad_stage_block <= {stage_line, stage_version, stage_slot};
+      end
+    end
+  end
+
+  logic               pad_new_found;
+  logic [ENTRY_W-1:0] pad_new_entry;
+
+  always_comb begin
+    pad_new_found = 1'b0;
+    pad_new_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (need_pad[e]) begin
+        pad_new_found = 1'b1;
+        pad_new_entry = ENTRY_W'(e);
+      end
+    end
+  end
+
+  assign pad_stage_take = pad_valid_stage && pad_req_ready;
+  assign pad_req_valid = pad_valid_stage || pad_new_found;
+  assign pad_req_entry = pad_valid_stage ? pad_stage_entry : pad_new_entry;
+  assign pad_req_slot = pad_valid_stage ? pad_stage_slot : entry_slot[pad_new_entry];
+  assign pad_req_block = pad_valid_stage ? pad_stage_block
+                                         : {entry_line[pad_new_entry], count[pad_new_entry], entry_slot[pad_new_entry]};
+
+  logic pad_new_take;
+
+  assign pad_new_take = !pad_valid_stage && pad_new_found && pad_req_ready;
+
+  // reads go out in version order
+  logic               read_push;
+  logic               read_empty;
+  logic [ENTRY_W-1:0] read_head;
+
+  assign read_push = pad_stage_take && pad_stage_kind != KIND_FULL;
+
+  mie_pc_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES)) u_reads (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (read_push),
+    .push_data   (pad_stage_entry),
+    .pop         (read_done),
+    .head        (read_head),
+    .peek_offset ('0),
+    .peek        (),
+    .count       (),
+    .empty       (read_empty),
+    .full        ()
+  );
+
+  assign read_entry = read_head;
+  assign read_valid = !read_empty && !dep_valid[read_head] && entry_staged[read_head];
+
+  // writes become ready once their MAC is complete
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_write_ready
+    assign write_ready[e] = valid[e] && kind[e] != KIND_READ && versioned[e] && have_t[e]
+                         && entry_have_pad[e] && !dep_valid[e] && pending[e]
+                         && (kind[e] == KIND_FULL || merged[e]);
+  end
+
+  // entries that finish their DRAM requests
+  always_comb begin
+    finish = '0;
+    if (read_done && kind[read_head] == KIND_READ) begin
+      finish[read_head] = 1'b1;
+    end
+    if (write_done) begin
+      finish[write_entry] = 1'b1;
+    end
+  end
+
+  // counter requests
+  logic               request_found;
+  logic [ENTRY_W-1:0] request_entry;
+  logic               request_load;
+
+  always_comb begin
+    request_found = 1'b0;
+    request_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (need_request[e]) begin
+        request_found = 1'b1;
+        request_entry = ENTRY_W'(e);
+      end
+    end
+  end
+
+  assign request_load = request_found && (!ctr_req_valid || ctr_req_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctr_req_valid <= 1'b0;
+    end else if (request_load) begin
+      ctr_req_valid <= 1'b1;
+    end else if (ctr_req_ready) begin
+      ctr_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      ctr_req_page <= page_of_line(entry_line[request_entry]);
+      ctr_req_entry <= request_entry;
+    end
+  end
+
+  // retire entries
+  logic               response_retire;
+
+  assign response_retire = response_done;
+
+  // rebase marks on the command cycle
+  logic [ENTRIES-1:0] cmd_page_match;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_cmd_match
+    assign cmd_page_match[e] = rebase_cmd_valid && valid[e] && pending[e]
+                            && page_of_line(entry_line[e]) == rebase_cmd_page;
+  end
+
+  assign drain_busy = |(drain & pending & valid);
+
+  // update the entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      ctr_ready <= '0;
+      wait_own <= '0;
+      wait_buffer <= '0;
+      need_request <= '0;
+      rebase_wait <= '0;
+      drain <= '0;
+      versioned <= '0;
+      have_t <= '0;
+      entry_have_pad <= '0;
+      need_pad <= '0;
+      dep_valid <= '0;
+      tail <= '0;
+      pending <= '0;
+      merged <= '0;
+      checked <= '0;
+      entry_staged <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        // hand the line's tail to the new entry
+        if (resolve_alloc && resolve_dram && dep_found && dep_entry == ENTRY_W'(e)) begin
+          tail[e] <= 1'b0;
+        end
+
+        // counter replies
+        if (reply_ok && ctr_rsp_entry == ENTRY_W'(e)) begin
+          ctr_ready[e] <= 1'b1;
+          count[e] <= ctr_rsp_count;
+          wait_own[e] <= 1'b0;
+        end
+        if (wait_buffer[e] && reply_fill[buffer_index[e]]) begin
+          ctr_ready[e] <= 1'b1;
+          count[e] <= ctr_rsp_count;
+          wait_buffer[e] <= 1'b0;
+        end
+        if (request_load && request_entry == ENTRY_W'(e)) begin
+          need_request[e] <= 1'b0;
+        end
+
+        // leave entries of the commanded page out of the drain
+        if (cmd_page_match[e] && !versioned[e]) begin
+          rebase_wait[e] <= 1'b1;
+          ctr_ready[e] <= 1'b0;
+          wait_own[e] <= 1'b0;
+          wait_buffer[e] <= 1'b0;
+          need_request[e] <= 1'b0;
+        end
+        if (cmd_page_match[e] && versioned[e]) begin
+          drain[e] <= 1'b1;
+        end
+
+        // take the count of the end message
+        if (rebase_end_valid && rebase_wait[e] && rebase_end_page == page_of_line(entry_line[e])) begin
+          rebase_wait[e] <= 1'b0;
+          ctr_ready[e] <= 1'b1;
+          count[e] <= rebase_end_count;
+        end
+        if (rebase_end_valid) begin
+          drain[e] <= 1'b0;
+        end
+
+        // give the version
+        if (stage_commit && stage_entry == ENTRY_W'(e)) begin
+          versioned[e] <= 1'b1;
+          count[e] <= stage_version;
+          if (stage_refused) begin
+            entry_poison_store[e] <= 1'b1;
+          end
+        end
+
+        // collect the MAC
+        if (check_valid && check_entry == ENTRY_W'(e)) begin
+          entry_mac[e] <= '0;
+          have_t[e] <= 1'b0;
+          entry_have_pad[e] <= 1'b0;
+          need_pad[e] <= 1'b1;
+          checked[e] <= 1'b1;
+          if (check_poison) begin
+            entry_poison_store[e] <= 1'b1;
+          end
+        end else begin
+          entry_mac[e] <= entry_mac[e]
+                        ^ ((pad_valid && pad_entry == ENTRY_W'(e)) ? pad_value : '0)
+                        ^ ((hash_valid && hash_entry == ENTRY_W'(e)) ? hash_value : '0);
+          if (pad_valid && pad_entry == ENTRY_W'(e)) begin
+            entry_have_pad[e] <= 1'b1;
+          end
+          if (hash_valid && hash_entry == ENTRY_W'(e)) begin
+            have_t[e] <= 1'b1;
+          end
+        end
+        if (pad_new_take && pad_new_entry == ENTRY_W'(e)) begin
+          need_pad[e] <= 1'b0;
+        end
+
+        // staging and merge
+        if (stage_done && stage_done_entry == ENTRY_W'(e)) begin
+          entry_staged[e] <= 1'b1;
+        end
+        if (merge_done && merge_entry == ENTRY_W'(e)) begin
+          merged[e] <= 1'b1;
+        end
+
+        // release followers and retire
+        if (dep_valid[e] && finish[dep[e]]) begin
+          dep_valid[e] <= 1'b0;
+        end
+        if (finish[e]) begin
+          pending[e] <= 1'b0;
+        end
+        if (write_done && write_entry == ENTRY_W'(e)) begin
+          valid[e] <= 1'b0;
+        end
+        if (response_retire && response_entry == ENTRY_W'(e)) begin
+          valid[e] <= 1'b0;
+        end
+
+        // allocate last, so that nothing left over from the old entry stays
+        if (resolve_alloc && alloc_entry == ENTRY_W'(e)) begin
+          valid[e] <= 1'b1;
+          kind[e] <= resolve_read ? KIND_READ : (resolve_full ? KIND_FULL : KIND_RMW);
+          entry_nodram[e] <= resolve_nodram;
+          entry_line[e] <= resolve_line;
+          entry_slot[e] <= resolve_slot;
+          entry_loaded[e] <= loaded[resolve_slot];
+          entry_sectors[e] <= resolve_sectors;
+          entry_mask[e] <= resolve_mask;
+          entry_poison_store[e] <= resolve_write && !loaded[resolve_slot];
+          entry_mac[e] <= '0;
+          have_t[e] <= 1'b0;
+          entry_have_pad[e] <= 1'b0;
+          need_pad[e] <= 1'b0;
+          versioned[e] <= 1'b0;
+          rebase_wait[e] <= 1'b0;
+          drain[e] <= 1'b0;
+          merged[e] <= 1'b0;
+          checked[e] <= 1'b0;
+          entry_staged[e] <= !(resolve_write && !resolve_full);
+          pending[e] <= resolve_dram;
+          tail[e] <= resolve_dram;
+          dep_valid[e] <= resolve_dram && dep_found;
+          dep[e] <= dep_entry;
+          ctr_ready[e] <= resolve_dram && buffer_hit;
+          count[e] <= buffer_hit_count;
+          wait_buffer[e] <= resolve_dram && buffer_wait;
+          buffer_index[e] <= buffer_hit_index;
+          wait_own[e] <= resolve_dram && !buffer_hit && !buffer_wait;
+          need_request[e] <= resolve_dram && !buffer_hit && !buffer_wait;
+        end
+
+      end
+    end
+  end
+
+  // report use of a slot being loaded
+  always_comb begin
+    slot_in_use = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (valid[e] && entry_slot[e] == load_slot) begin
+        slot_in_use = 1'b1;
+      end
+    end
+  end
+
+  assign idle = valid == '0 && !resolve_valid;
+
+  // check the tracker's own rules
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pad_valid && !valid[pad_entry]))
+        else $error("mie_pc_tracker: pad for a free entry");
+      assert (!(hash_valid && !valid[hash_entry]))
+        else $error("mie_pc_tracker: hash for a free entry");
+      assert (!(write_done && !write_ready[write_entry]))
+        else $error("mie_pc_tracker: write issued before it was ready");
+      assert (!(stage_commit && versioned[stage_entry]))
+        else $error("mie_pc_tracker: version given twice");
+      assert (!(rebase_cmd_valid && rebase_active))
+        else $error("mie_pc_tracker: rebase command during a rebase");
+      assert (!(response_done && valid[response_entry] && kind[response_entry] != KIND_READ))
+        else $error("mie_pc_tracker: return for a write");
+    end
+  end
+
+endmodule

@@ -1,0 +1,78 @@
+// Write-data queue
+
+module mie_pc_write_queue
+  import mie_pkg::*;
+#(
+  parameter int DEPTH = 32
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_en,
+  input  logic                push,
+  input  logic [SECTOR_W-1:0] push_data,
+  input  logic [ENTRY_W-1:0]  push_entry,
+  input  logic                pop,
+  output logic                head_valid,
+  output logic [SECTOR_W-1:0] head_data,
+  output logic [ENTRY_W-1:0]  head_entry,
+  output logic [5:0]          free
+);
+
+  localparam int PTR_W = $clog2(DEPTH);
+
+  logic [PTR_W-1:0]              read_ptr;
+  logic [PTR_W-1:0]              write_ptr;
+  logic [PTR_W:0]                count;
+  logic [DEPTH-1:0][SECTOR_W-1:0] data;
+  logic [DEPTH-1:0][ENTRY_W-1:0] entry;
+
+  // keep the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+      write_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      count <= count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
+    end
+  end
+
+  // clock each slot only when it is written
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic slot_clk;
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_ptr == PTR_W'(slot)),
+      .test_enable (test_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      data[slot] <= push_data;
+      entry[slot] <= push_entry;
+    end
+  end
+
+  assign head_valid = count != '0;
+  assign head_data = data[read_ptr];
+  assign head_entry = entry[read_ptr];
+  assign free = 6'(DEPTH) - 6'(count);
+
+  // check the flow control of the users
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && count == (PTR_W + 1)'(DEPTH) && !pop))
+        else $error("mie_pc_write_queue: push into a full queue");
+      assert (!(pop && count == '0))
+        else $error("mie_pc_write_queue: pop from an empty queue");
+    end
+  end
+
+endmodule
