@@ -16,6 +16,75 @@ model = ["models/fakeram7_64x256.v"]
 [files]
 synth = "build/mie_pc/1_synth.v"
 
+# port budgets of the partition
+# The front-end and DRAM delays are the specification's. The partition-to-top budgets give the top
+# 60% of the functional period where its register is up to about 620 um away, and 25% where it sits
+# in the strip right above the pins. Test ports have 30%. All hold in both modes.
+[[timing.port]]
+name = "fe_*"
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "dram_*"
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "ctr_rsp_*"
+input_ns = [0.0, 0.177]
+
+[[timing.port]]
+name = "rst_core_n"
+input_ns = [0.0, 0.177]
+
+[[timing.port]]
+name = "ctr_req_*"
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "meta_*"
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "rebase_*"
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "key_*"
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "pc_id"
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.213]
+output_ns = [0.0, 0.213]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.213]
+
+# outside drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/mie_pc_func.sdc"]

@@ -17,8 +17,48 @@ model = ["models/fakeram7_256x34.v"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
+# the partition, hardened once and placed four times; its views follow once the layout writes them
+[[macro]]
+name = "mie_pc"
+
 [files]
 synth = "build/mie_top/1_synth.v"
+
+# port budgets that the limits leave to the implementation
+# The specification's delays hold in shift mode too. Test ports have 30% of the functional core
+# period in both modes.
+[[timing.port]]
+name = "fe*"
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "dram*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.715]
+output_ns = [0.0, 0.715]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.213]
+output_ns = [0.0, 0.213]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.213]
+
+# outside drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2.0
 
 [[mode]]
 name = "func"

@@ -6,10 +6,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # outside loads and drivers
-# Set sdc_without_drivers to 1 when the timing views are written, because a view counts the clock
-# port's driving cell into every arc and the top then times its own tree twice.
+# Set sdc_without_drivers (or SDC_WITHOUT_DRIVERS in the environment) to 1 when the timing views
+# are written, because a view counts the clock port's driving cell into every arc.
 set_load 2.0 [all_outputs]
-set without_drivers [expr {[info exists ::sdc_without_drivers] && $::sdc_without_drivers}]
+set without_drivers [expr {([info exists ::sdc_without_drivers] && $::sdc_without_drivers)
+    || ([info exists ::env(SDC_WITHOUT_DRIVERS)] && $::env(SDC_WITHOUT_DRIVERS))}]
 if {!$without_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
@@ -46,13 +47,15 @@ set_output_delay {*}$core_edge -min 0 $dram_outputs
 
 # partition-to-top ports
 # The top registers each of these signals at its own end, and the wire from the pin to that register
-# is the top's share of the cycle. Where that register sits at a bank or in the top's control logic,
-# up to about 620 um away on M6 and M7, the top keeps 60% of the period (425 ps at 709 ps) for
+# is the top's share of the functional cycle. Where that register sits at a bank or in the top's
+# control logic, up to about 620 um away on M6 and M7, the top keeps 60% (425 ps of 709 ps) for
 # clock-to-output, the buffered wire and setup, and the partition has the rest for a register at its pin.
 # The counter replies and the reset leave registers in the 16 um strip right above the partition's
-# pins, so the top needs only 25% (177 ps) for clock-to-output and a stub.
-set far_budget [expr {round(0.60 * $core_period)}]
-set near_budget [expr {round(0.25 * $core_period)}]
+# pins, so the top needs only 25% (177 ps) for clock-to-output and a stub. The shift mode keeps
+# these budgets, which are tighter than its own period asks.
+set functional_period 709
+set far_budget [expr {round(0.60 * $functional_period)}]
+set near_budget [expr {round(0.25 * $functional_period)}]
 set near_inputs [get_ports {ctr_rsp_* rst_core_n}]
 set far_inputs [get_ports -filter "direction == input" {ctr_req_* meta_* rebase_* key_* cfg_* pc_id}]
 set far_outputs [get_ports -filter "direction == output" {ctr_* meta_* rebase_* key_* stat_*}]
@@ -64,7 +67,7 @@ set_output_delay {*}$core_edge -max $far_budget $far_outputs
 set_output_delay {*}$core_edge -min 0 $far_outputs
 
 # test ports
-set scan_budget [expr {round(0.30 * $core_period)}]
+set scan_budget [expr {round(0.30 * $functional_period)}]
 set test_inputs [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$core_edge -max $scan_budget $test_inputs
 set_input_delay {*}$core_edge -min 0 $test_inputs

@@ -6,10 +6,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # outside loads and drivers
-# Set sdc_without_drivers to 1 when timing views are written, because a view counts the clock
-# port's driving cell into every arc.
+# Set sdc_without_drivers (or SDC_WITHOUT_DRIVERS in the environment) to 1 when timing views
+# are written, because a view counts the clock port's driving cell into every arc.
 set_load 2.0 [all_outputs]
-set without_drivers [expr {[info exists ::sdc_without_drivers] && $::sdc_without_drivers}]
+set without_drivers [expr {([info exists ::sdc_without_drivers] && $::sdc_without_drivers)
+    || ([info exists ::env(SDC_WITHOUT_DRIVERS)] && $::env(SDC_WITHOUT_DRIVERS))}]
 if {!$without_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
@@ -55,8 +56,9 @@ set_output_delay {*}$fabric_edge -max $ahb_budget $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # test ports
-# Chains 0 to 32 shift on the core clock and chain 33 on the fabric clock.
-set scan_budget [expr {round(0.30 * $core_period)}]
+# Chains 0 to 32 shift on the core clock and chain 33 on the fabric clock. Every test port has
+# 30% of the functional core period in both modes, as at the partition.
+set scan_budget [expr {round(0.30 * 709)}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 33} {incr chain} {
@@ -68,10 +70,9 @@ set_input_delay {*}$core_edge -max $scan_budget $core_test_inputs
 set_input_delay {*}$core_edge -min 0 $core_test_inputs
 set_output_delay {*}$core_edge -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
-set fabric_scan_budget [expr {round(0.30 * $fabric_period)}]
-set_input_delay {*}$fabric_edge -max $fabric_scan_budget [get_ports {scan_in[33]}]
+set_input_delay {*}$fabric_edge -max $scan_budget [get_ports {scan_in[33]}]
 set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$fabric_edge -max $fabric_scan_budget [get_ports {scan_out[33]}]
+set_output_delay {*}$fabric_edge -max $scan_budget [get_ports {scan_out[33]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[33]}]
 
 # resets
