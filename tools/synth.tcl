@@ -72,6 +72,8 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT)
+write_netlist -flat $out_dir/1_synth.v
+puts "synth: wrote $out_dir/1_synth.v"
 
 # write the reports
 report_results > $out_dir/synth_results.txt
@@ -85,7 +87,8 @@ set counts [dict create]
 set area 0.0
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
-    set area [expr {$area + [get_property $cell area]}]
+    set cell_area [get_property $cell area]
+    if {$cell_area ne ""} { set area [expr {$area + $cell_area}] }
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> tag]} {
         dict incr counts $tag
         if {[regexp {^(DFF|SDF|ASYNC)} $master]} { dict incr counts flops }
@@ -117,5 +120,3 @@ puts $summary [format "area_um2 %.1f" $area]
 close $summary
 puts "synth: [string map {\n {, }} [string trim [read [open $out_dir/synth_summary.txt]]]]"
 
-write_netlist -flat $out_dir/1_synth.v
-puts "synth: wrote $out_dir/1_synth.v"
