@@ -17,5 +17,11 @@ foreach block $flow(blocks) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the whole die at a small size
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_OUT)
+# Draw the whole die at a small size, with the placement density over the cells
+# The supply straps would cover everything else at this size, so they are left out.
+save_image -width $::env(PICTURE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  -display_option {{Heat Maps/Placement Density} true} \
+  $::env(PICTURE_OUT)
