@@ -215,7 +215,9 @@ module mie_top_ahb
     endcase
   end
 
-  assign ahb_hreadyout = phase_done;
+  // Hold the bus while the slave is in reset, so that a transfer begun then
+  // waits for it and is not taken without effect.
+  assign ahb_hreadyout = phase_done && rst_n;
   assign ahb_hresp = (state == S_ERROR1) || (state == S_ERROR2);
 
 endmodule

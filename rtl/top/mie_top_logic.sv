@@ -226,6 +226,8 @@ module mie_top_logic
     .op_read_valid   (op_read_valid),
     .op_read_count   (op_read_count),
     .op_end_valid    (op_end_valid),
+    .end_valid       (rebase_end_valid),
+    .end_page        (rebase_end_page),
     .refused_pulse   (refused_pulse),
     .refused_page    (refused_page),
     .completed_pulse (completed_pulse),

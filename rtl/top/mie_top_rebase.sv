@@ -29,6 +29,10 @@ module mie_top_rebase
   input  logic [3:0][CTR_W-1:0]    op_read_count,
   input  logic [3:0]               op_end_valid,
 
+  // end messages as the partitions receive them
+  input  logic [3:0]               end_valid,
+  input  logic [3:0][PAGE_W-1:0]   end_page,
+
   // status
   output logic                     refused_pulse,
   output logic [PAGE_W-1:0]        refused_page,
@@ -47,7 +51,8 @@ module mie_top_rebase
     R_REFUSE,
     R_DONE,
     R_WRITE,
-    R_END
+    R_END,
+    R_DELIVER
   } state_t;
 
   state_t                 state;
@@ -56,6 +61,7 @@ module mie_top_rebase
   logic [1:0]             rr_ptr;
   logic [1:0]             bank;
   logic [3:0]             done_seen;
+  logic [3:0]             end_seen;
   logic                   refused;
   logic [CTR_W-1:0]       read_count;
 
@@ -80,15 +86,14 @@ module mie_top_rebase
     end
   end
 
-  // Requests for the page that has just ended are merged into it.
-  logic                   finish;
+  // A partition's request for the page whose end it receives is merged into
+  // that rebase. Its request was taken before the end reached it, because both
+  // travel the same distance, while a request sent after the end is new.
   logic [3:0]             merged;
-
-  assign finish = (state == R_END) && op_end_valid[bank];
 
   always_comb begin
     for (int k = 0; k < 4; k++)
-      merged[k] = finish && pending[k] && pending_page[k] == op_page;
+      merged[k] = end_valid[k] && pending[k] && pending_page[k] == end_page[k];
   end
 
   always_ff @(posedge clk_core) begin
@@ -115,6 +120,7 @@ module mie_top_rebase
       op_valid <= '0;
       cmd_valid <= 1'b0;
       done_seen <= '0;
+      end_seen <= '0;
       refused_pulse <= 1'b0;
       completed_pulse <= 1'b0;
     end else begin
@@ -170,8 +176,16 @@ module mie_top_rebase
         R_END: begin
           if (op_end_valid[bank]) begin
             completed_pulse <= !refused;
-            state <= R_IDLE;
+            end_seen <= '0;
+            state <= R_DELIVER;
           end
+        end
+        // The next rebase waits until all four partitions hold this end, which
+        // bounds the end messages in a crossbar queue to one.
+        R_DELIVER: begin
+          end_seen <= end_seen | end_valid;
+          if ((end_seen | end_valid) == 4'hF)
+            state <= R_IDLE;
         end
         default:
           state <= R_IDLE;
