@@ -200,6 +200,8 @@ module mie_top_logic_tb;
     end
   end
 
+  int accept_cycle [4];
+
   // drive one counter lookup from partition k
   // Every driver first aligns to a core edge, so that a call made at a fabric
   // edge falling on the same instant cannot race the design's sampling.
@@ -212,6 +214,7 @@ module mie_top_logic_tb;
     @(posedge clk_core);
     while (!ctr_req_ready[k])
       @(posedge clk_core);
+    accept_cycle[k] = cycle;
     ctr_req_valid[k] <= 1'b0;
   endtask
 
@@ -343,7 +346,7 @@ module mie_top_logic_tb;
     lookup(0, page, 5'd4);
     wait_reply(0, 5'd4, 50);
     check(reply_seen[0][4] && reply_count[0][4] == 32'h1230, "hit returns the cached counter");
-    check(reply_cycle[0][4] - start + 1 <= 7, $sformatf("hit took %0d cycles", reply_cycle[0][4] - start + 1));
+    check(reply_cycle[0][4] - accept_cycle[0] + 1 <= 7, $sformatf("hit took %0d cycles", reply_cycle[0][4] - accept_cycle[0] + 1));
 
     // four partitions ask for one page in the same cycle
     @(posedge clk_core);
@@ -494,17 +497,25 @@ module mie_top_logic_tb;
     logic [31:0] data;
     bit error;
     $display("fabric reset alone");
-    // the held transfer ends when the reset forces the slave idle
+    // the held transfer is abandoned by the reset, and a read issued in the
+    // first cycle after the release waits for the slave to leave reset
     fork
-      ahb_write(12'h024, 32'd1, error);
+      begin
+        ahb_write(12'h024, 32'd1, error);
+        check(0, "KEY_LOAD held across a fabric reset completed");
+      end
       begin
         repeat (10) @(posedge clk_fabric);
         rst_fabric_n <= 1'b0;
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'd0;
         repeat (4) @(posedge clk_fabric);
         rst_fabric_n <= 1'b1;
       end
-    join
-    repeat (2) @(posedge clk_fabric);
+    join_any
+    disable fork;
+    ahb_read(12'h000, data, error);
+    check(!error && data == 32'h4D49_4501, $sformatf("read in the first cycle after the release answers 0x%08x", data));
     check(key_valid == 4'hF, "key load still offered after the fabric reset");
     ahb_read(12'h008, data, error);
     check(!error && data[2], $sformatf("STATUS.KEY_BUSY while the load finishes (0x%08x, error %0d)", data, error));
@@ -533,6 +544,9 @@ module mie_top_logic_tb;
     rst_core_n <= 1'b1;
     rst_fabric_n <= 1'b1;
     wait_ready;
+    check(!$isunknown({pc_rst_n, ahb_hreadyout, ahb_hresp, ctr_req_ready, ctr_rsp_valid, meta_req_valid,
+                       rebase_req_ready, rebase_cmd_valid, rebase_end_valid, key_valid, cfg_enable, cfg_meta_base,
+                       cfg_init_start}), "no control output unknown after reset");
     if (test_name == "all" || test_name == "registers")
       test_registers;
     if (test_name == "all" || test_name == "lookups")

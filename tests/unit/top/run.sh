@@ -45,6 +45,18 @@ for test in registers lookups rebase reset_core reset_fabric; do
   fi
 done
 
+# run each test again in the four-state simulator
+echo "$files" > "$out/files.f"
+for test in registers lookups rebase reset_core reset_fabric; do
+  poppy sim -f "$out/files.f" --top mie_top_logic_tb --threads 2 +test=$test > "$out/$test.four_state.log" 2>&1
+  if [ "$(grep -c 'TEST PASS' "$out/$test.four_state.log")" = 1 ] && ! grep -q -E 'TEST FAIL|Error|Assertion failed' "$out/$test.four_state.log"; then
+    echo "pass $test, four states"
+  else
+    echo "FAIL $test, four states, see $out/$test.four_state.log"
+    status=1
+  fi
+done
+
 # measure the counter-hit latency of the lookup test
 echo "counter-hit latency"
 if ! python3 scripts/counter_latency.py "$out/lookups.log"; then
