@@ -20,19 +20,56 @@ module mie_gf64_mul (
   logic         product_clk;
   logic         reduced_clk;
 
-  // form the carry-less product, one XOR tree per bit
-  for (genvar k = 0; k < 127; k++) begin : g_column
-    localparam int LOW = k < 64 ? 0 : k - 63;
-    localparam int HIGH = k < 64 ? k : 63;
+  // split both operands twice for two levels of Karatsuba
+  logic [2:0][31:0]  half_a;
+  logic [2:0][31:0]  half_b;
+  logic [8:0][15:0]  part_a;
+  logic [8:0][15:0]  part_b;
+  logic [8:0][30:0]  part_product;
+  logic [2:0][62:0]  half_product;
+  logic [62:0]       half_middle;
 
-    logic [HIGH-LOW:0] terms;
+  assign half_a[0] = in_a[31:0];
+  assign half_a[1] = in_a[63:32];
+  assign half_a[2] = in_a[31:0] ^ in_a[63:32];
+  assign half_b[0] = in_b[31:0];
+  assign half_b[1] = in_b[63:32];
+  assign half_b[2] = in_b[31:0] ^ in_b[63:32];
 
-    for (genvar i = LOW; i <= HIGH; i++) begin : g_term
-      assign terms[i-LOW] = in_a[k-i] & in_b[i];
-    end
+  for (genvar h = 0; h < 3; h++) begin : g_half
+    logic [30:0] middle;
 
-    assign product_d[k] = ^terms;
+    assign part_a[3*h] = half_a[h][15:0];
+    assign part_a[3*h+1] = half_a[h][31:16];
+    assign part_a[3*h+2] = half_a[h][15:0] ^ half_a[h][31:16];
+    assign part_b[3*h] = half_b[h][15:0];
+    assign part_b[3*h+1] = half_b[h][31:16];
+    assign part_b[3*h+2] = half_b[h][15:0] ^ half_b[h][31:16];
+
+    // join three 16-bit products into one 32-bit product
+    assign middle = part_product[3*h+2] ^ part_product[3*h] ^ part_product[3*h+1];
+    assign half_product[h] = {part_product[3*h+1], 32'b0} ^ {16'b0, middle, 16'b0} ^ {32'b0, part_product[3*h]};
   end
+
+  // multiply the nine 16-bit parts, one XOR tree per bit
+  for (genvar p = 0; p < 9; p++) begin : g_part
+    for (genvar k = 0; k < 31; k++) begin : g_column
+      localparam int LOW = k < 16 ? 0 : k - 15;
+      localparam int HIGH = k < 16 ? k : 15;
+
+      logic [HIGH-LOW:0] terms;
+
+      for (genvar i = LOW; i <= HIGH; i++) begin : g_term
+        assign terms[i-LOW] = part_a[p][k-i] & part_b[p][i];
+      end
+
+      assign part_product[p][k] = ^terms;
+    end
+  end
+
+  // join three 32-bit products into the full product
+  assign half_middle = half_product[2] ^ half_product[0] ^ half_product[1];
+  assign product_d = {half_product[1], 64'b0} ^ {32'b0, half_middle, 32'b0} ^ {64'b0, half_product[0]};
 
   // register the product
   mie_clock_gate u_product_gate (
