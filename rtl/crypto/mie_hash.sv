@@ -93,57 +93,90 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
   end
 
   // add the lane products of one phase
-  // A lane idle in the last phase of a sector keeps an old product, so mask it.
-  logic [63:0] phase_sum;
+  // A lane that is idle in the last phase of a sector (three lanes) keeps an
+  // old product, so only such a lane is masked by its valid bit.
+  logic [LANES-1:0][63:0] lane_term;
+  logic [63:0]            phase_sum;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_term
+    if ((PHASES - 1) * LANES + lane >= BLOCKS) begin : g_masked
+      assign lane_term[lane] = lane_product[lane] & {64{lane_out_valid[lane]}};
+    end else begin : g_always_used
+      assign lane_term[lane] = lane_product[lane];
+    end
+  end
 
   always_comb begin
     phase_sum = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      phase_sum = phase_sum ^ (lane_product[lane] & {64{lane_out_valid[lane]}});
+      phase_sum = phase_sum ^ lane_term[lane];
     end
   end
 
-  // accumulate phases into the sector sum
-  logic [63:0] sector_sum;
-  logic        sector_valid;
+  // register the sector sum, which also accumulates the phases
+  // The fold then starts from a register, because the lane sum and the fold's
+  // XOR trees together come too near the period.
+  logic [63:0]      sector_sum;
+  logic [63:0]      sum;
+  logic             sum_clk;
+  logic             sum_valid;
+  logic             sum_sector_last;
+  logic [TAG_W-1:0] sum_tag;
 
-  if (PHASES > 1) begin : g_accumulate
-    logic [63:0] partial_sum;
-    logic        partial_clk;
+  assign sector_sum = step_first[1] ? phase_sum : sum ^ phase_sum;
 
-    mie_clock_gate u_partial_gate (
-      .clk         (clk),
-      .enable      (step_valid[1]),
-      .test_enable (test_en),
-      .gated_clk   (partial_clk)
-    );
+  mie_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (step_valid[1]),
+    .test_enable (test_en),
+    .gated_clk   (sum_clk)
+  );
 
-    always_ff @(posedge partial_clk) begin
-      partial_sum <= sector_sum;
-    end
-
-    assign sector_sum = step_first[1] ? phase_sum : partial_sum ^ phase_sum;
-  end else begin : g_no_accumulate
-    assign sector_sum = phase_sum;
+  always_ff @(posedge sum_clk) begin
+    sum <= sector_sum;
   end
 
-  assign sector_valid = step_valid[1] & step_last[1];
+  always_ff @(posedge clk) begin
+    sum_sector_last <= step_sector_last[1];
+    sum_tag <= step_tag[1];
+  end
 
-  // hold H^4 of the line for the fold
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= step_valid[1] & step_last[1];
+    end
+  end
+
+  // hold H^4 of the line until its sector 0 sum is ready
   // H^4 and the fold product are held by their clock gates alone, so hashes
   // are only correct while test_en is low.
+  logic [63:0] line_power;
+  logic        line_power_clk;
   logic [63:0] fold_power;
   logic        fold_power_clk;
 
-  mie_clock_gate u_fold_power_gate (
+  mie_clock_gate u_line_power_gate (
     .clk         (clk),
     .enable      (in_valid & in_ready & ~in_last),
+    .test_enable (test_en),
+    .gated_clk   (line_power_clk)
+  );
+
+  always_ff @(posedge line_power_clk) begin
+    line_power <= in_hpow[255:192];
+  end
+
+  mie_clock_gate u_fold_power_gate (
+    .clk         (clk),
+    .enable      (step_valid[1] & step_last[1] & ~step_sector_last[1]),
     .test_enable (test_en),
     .gated_clk   (fold_power_clk)
   );
 
   always_ff @(posedge fold_power_clk) begin
-    fold_power <= in_hpow[255:192];
+    fold_power <= line_power;
   end
 
   // fold sector 0 by H^4
@@ -153,8 +186,8 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
     .clk         (clk),
     .rst_n       (rst_n),
     .test_en     (test_en),
-    .in_valid    (sector_valid & ~step_sector_last[1]),
-    .in_a        (sector_sum),
+    .in_valid    (sum_valid & ~sum_sector_last),
+    .in_a        (sum),
     .in_b        (fold_power),
     .out_valid   (),
     .out_product (fold_product)
@@ -166,21 +199,21 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
 
   mie_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (sector_valid & step_sector_last[1]),
+    .enable      (sum_valid & sum_sector_last),
     .test_enable (test_en),
     .gated_clk   (second_clk)
   );
 
   always_ff @(posedge second_clk) begin
-    second_sum <= sector_sum;
-    out_tag <= step_tag[1];
+    second_sum <= sum;
+    out_tag <= sum_tag;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= sector_valid & step_sector_last[1];
+      out_valid <= sum_valid & sum_sector_last;
     end
   end
 
