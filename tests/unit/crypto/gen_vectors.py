@@ -17,6 +17,7 @@ MASK64 = (1 << 64) - 1
 SEED = 0x4D4945
 PRINCE_RANDOM = 600
 HASH_RANDOM = 400
+MUL_RANDOM = 1000
 
 
 def prince_rows(rng):
@@ -41,6 +42,25 @@ def prince_rows(rng):
             raise SystemExit("model disagrees with a published vector: %016x" % plain)
         done.append((plain, key, got))
     return done
+
+
+def mul_rows(rng):
+    rows = []
+
+    # pair edge words with each other
+    edges = [0, 1, 2, MASK64, 1 << 63, 1 << 32, (1 << 32) - 1, 0xAAAAAAAAAAAAAAAA, 0x5555555555555555]
+    for a in edges:
+        for b in edges:
+            rows.append((a, b))
+
+    # shift single bits through both operands
+    for bit in range(64):
+        rows.append((1 << bit, 1 << (63 - bit)))
+        rows.append((1 << bit, MASK64))
+    for _ in range(MUL_RANDOM):
+        rows.append((rng.getrandbits(64), rng.getrandbits(64)))
+
+    return [(a, b, mie_ref.gf_mul(a, b)) for a, b in rows]
 
 
 def hash_rows(rng):
@@ -82,6 +102,12 @@ def main(argv):
         for plain, key, cipher in prince:
             handle.write("%016x %032x %016x\n" % (plain, key, cipher))
     print("wrote %d PRINCE vectors" % len(prince))
+
+    products = mul_rows(rng)
+    with open(os.path.join(folder, "mul_vectors.hex"), "w") as handle:
+        for a, b, product in products:
+            handle.write("%016x %016x %016x\n" % (a, b, product))
+    print("wrote %d products" % len(products))
 
     lines = hash_rows(rng)
     with open(os.path.join(folder, "hash_vectors.hex"), "w") as handle:

@@ -76,6 +76,7 @@ bench() {
   fi
 }
 
+bench gf64_mul tb_mie_gf64_mul mul_vectors.hex
 bench prince tb_mie_prince prince_vectors.hex
 for lanes in 1 2 3 4; do
   bench "hash_lanes$lanes" tb_mie_hash hash_vectors.hex -GLANES="$lanes"

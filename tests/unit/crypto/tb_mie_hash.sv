@@ -3,7 +3,7 @@
 module tb_mie_hash #(parameter int LANES = mie_pkg::HASH_LANES);
 
   localparam int TAG_W = 16;
-  localparam int LATENCY = 3;
+  localparam int LATENCY = 4;
   localparam int PHASES = (4 + LANES - 1) / LANES;
   localparam int MAX_LINES = 2048;
 
