@@ -226,6 +226,13 @@ class Partition:
     def load_key(self, slot, hpow, cipher_key):
         self.keys[slot] = (hpow, cipher_key)
 
+    def core_reset(self):
+        # Drop keys and metadata, and rerun the initialization walk; DRAM data stays.
+        self.keys = {}
+        self.counters.clear()
+        self.deltas = {}
+        self.pending = None
+
     def counter(self, page):
         return self.counters.get(page, 0)
 
@@ -392,6 +399,8 @@ def run_file(path):
                 partition.counters[int(str(item["page"]), 0)] = int(str(item["value"]), 0)
             elif op == "delta":
                 partition.deltas[int(str(item["line"]), 0)] = int(str(item["value"]), 0)
+            elif op == "reset":
+                partition.core_reset()
             elif op == "req":
                 partition.transfer(int(item["write"]), int(item["line"]), int(str(item["addr"]), 0),
                                    int(item["slot"]), int(item.get("wdata", "0"), 16),
@@ -547,6 +556,15 @@ def check_partition_returns():
     part.transfer(0, 0, other, 9)
     if part.returns[-1] != (0, True):
         return "write on an unloaded slot read back clean"
+
+    # core reset drops keys and metadata
+    part.core_reset()
+    part.load_key(3, hpow, cipher_key)
+    part.transfer(1, 1, other, 3, data0, FULL_MASK)
+    part.transfer(1, 1, other | 1, 3, data1, FULL_MASK)
+    part.transfer(0, 0, other | 1, 3)
+    if part.returns[-1] != (data1, False) or part.version(other >> 1) != 1:
+        return "line written after a core reset did not read back under version 1"
 
     # metadata region
     count = len(part.returns)
