@@ -71,6 +71,11 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 # read the constraints of the main mode
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# time the ports from the registers' clock edge
+# The port budgets count from the mean clock arrival at the registers once the tree is built, so
+# the estimate must neither add the tree's depth to inputs nor take it from outputs.
+set_layout_estimate -figures {latency 0}
+
 synthesize -effort $::env(SYNTH_EFFORT)
 write_netlist -flat $out_dir/1_synth.v
 puts "synth: wrote $out_dir/1_synth.v"
