@@ -27,3 +27,43 @@ Synthesis
      - n/a
      - n/a
      - n/a
+
+Layout
+------
+
+Layout runs go through placement. WNS and TNS are setup at the slow corner with on-chip variation
+and uncertainty, with ideal clocks, and hold is at the fast corner before the clock tree. Overflow is
+the global route estimate's share of the die over capacity. No run has been routed in detail yet, so
+there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`layout_top_port_buffers`
+     - mie_top
+     - placement
+     - -638
+     - -756,754
+     - 4.7
+     - 10% of the die
+     - n/a
+     - 9,652
+   * - :doc:`layout_pc_first_rtl`
+     - mie_pc
+     - placement
+     - -577
+     - -3,792,757
+     - -31.4
+     - no warning
+     - n/a
+     - 26,717
+
