@@ -858,9 +858,11 @@ A line that fails its check during the rebase is not written back and stays
 poisoned. A line whose stored slot is not loaded fails its check. Counter
 replies for P that arrive between the command and the end are ignored, and
 lookups of P in the bank are held until the bank holds C+16. A second rebase
-request for P, from this or another partition, while P waits or is served is
-merged into the first. Rebases of different pages are served one at a time,
-and their order is free.
+request for P, from this or another partition, that the top has taken before
+the end message reaches that partition is merged into the rebase. A request
+sent after the end is a new rebase. Rebases of different pages are served one
+at a time, and the next starts only when all four partitions have received
+the last end message. Their order is free.
 
 Counter exhaustion
 ------------------
@@ -952,8 +954,9 @@ domain. No port accepts a transfer while the logic behind it is in reset.
        values. Core-register accesses are answered with ERROR until the core
        is out of reset
    * - ``rst_fabric_n`` alone
-     - Resets the AHB-Lite slave. KEY_SLOT and the key words keep their
-       values. The core keeps its state and traffic continues. A
+     - Resets the AHB-Lite slave, which holds ``ahb_hreadyout`` at 0 while
+       it is in reset, so that a transfer begun then waits. KEY_SLOT and the
+       key words keep their values. The core keeps its state and traffic continues. A
        core-register access in progress is abandoned on the fabric side, and
        the core side lowers its acknowledge when it sees the request fall. A
        KEY_LOAD already passed to the core still completes in the partitions

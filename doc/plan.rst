@@ -263,7 +263,8 @@ Normal case
 
 A write that would take a line's delta past 15 parks in its tracker entry, and
 its partition sends ``rebase_req`` for page P once. Rebase control serves one
-page at a time and merges requests for a page already waiting or in service.
+page at a time and merges into it every request for P that it has taken before
+the end message reaches the requesting partition.
 It locks P in its bank, so that lookups of P that arrive are held, and reads
 the counter C. It then broadcasts ``rebase_cmd`` with the old counter C and the
 new counter C+16 to all four partitions.
@@ -286,7 +287,9 @@ On the command, each partition does the following:
 
 When all four partitions have pulsed ``rebase_done``, rebase control writes
 C+16 into the bank and broadcasts ``rebase_end`` with the count C+16. It then
-unlocks P and only then answers the held lookups, with C+16. Entries that were
+unlocks P and only then answers the held lookups, with C+16. The next rebase
+starts once all four partitions have received the end message, so that at
+most one end message waits in any crossbar queue. Entries that were
 left out take the count from the end message, and parked writes go on with
 delta 1 under C+16.
 
