@@ -18,13 +18,10 @@ include tools/tools.mk
 all: synth-pc synth-top
 
 # file lists
-# Take the RTL from each level's design description, so that synthesis and sign-off read the same
-# files, and fall back to the source folders while a description is missing.
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
-PC_FALLBACK := rtl/mie_pkg.sv $(wildcard rtl/lib/*.sv rtl/crypto/*.sv rtl/pc/*.sv)
-TOP_FALLBACK := $(PC_FALLBACK) $(wildcard rtl/top/*.sv)
-PC_RTL := $(or $(call design_files,designs/mie_pc.json),$(PC_FALLBACK))
-TOP_RTL := $(or $(call design_files,designs/mie_top.json),$(TOP_FALLBACK))
+# Synthesis reads every source of the level's folders, package first, so that a new unit needs no
+# edit here. Sign-off reads the level's design description, which must name the same files.
+PC_RTL := rtl/mie_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/crypto/*.sv rtl/pc/*.sv))
+TOP_RTL := $(PC_RTL) $(sort $(wildcard rtl/top/*.sv))
 PC_SDC := flow/sdc/mie_pc_func.sdc
 TOP_SDC := flow/sdc/mie_top_func.sdc
 SDC_FILES := $(wildcard flow/sdc/*.sdc)
