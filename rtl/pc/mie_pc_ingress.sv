@@ -3,7 +3,7 @@
 module mie_pc_ingress
   import mie_pkg::*;
 #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 12
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -65,6 +65,13 @@ module mie_pc_ingress
 
   localparam int PTR_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
+
+  // step a slot pointer around the storage
+  function automatic logic [PTR_W-1:0] advance(input logic [PTR_W-1:0] ptr, input logic [1:0] step);
+    logic [PTR_W:0] sum;
+    sum = {1'b0, ptr} + (PTR_W + 1)'(step);
+    return sum >= (PTR_W + 1)'(DEPTH) ? PTR_W'(sum - (PTR_W + 1)'(DEPTH)) : PTR_W'(sum);
+  endfunction
   localparam int RECORDS = 4;
 
   // record kinds
@@ -91,6 +98,7 @@ module mie_pc_ingress
 
   logic accept;
   logic pop;
+  logic [1:0] pop_count;
   logic form;
   logic [1:0] form_count;
   logic meta_now;
@@ -126,7 +134,7 @@ module mie_pc_ingress
   // line command always finds room.
   logic [COUNT_W:0] count_next;
 
-  assign count_next = {1'b0, count} + (COUNT_W + 1)'(accept) - (COUNT_W + 1)'(pop);
+  assign count_next = {1'b0, count} + (COUNT_W + 1)'(accept) - (COUNT_W + 1)'(pop_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,7 +159,7 @@ module mie_pc_ingress
   logic             form_ready;
   logic             form_pair;
 
-  assign second_ptr = form_ptr + 1'b1;
+  assign second_ptr = advance(form_ptr, 2'd1);
   assign first_is_sector0 = slot_line[form_ptr] && !slot_addr[form_ptr][0];
   assign pair_match = slot_line[second_ptr]
                    && slot_addr[second_ptr][0]
@@ -216,13 +224,11 @@ module mie_pc_ingress
       unformed <= '0;
     end else begin
       if (accept) begin
-        tail_ptr <= tail_ptr + 1'b1;
+        tail_ptr <= advance(tail_ptr, 2'd1);
       end
-      if (pop) begin
-        head_ptr <= head_ptr + 1'b1;
-      end
+      head_ptr <= advance(head_ptr, pop_count);
       if (form) begin
-        form_ptr <= form_ptr + PTR_W'(form_count);
+        form_ptr <= advance(form_ptr, form_count);
       end
       count <= COUNT_W'(count_next);
       unformed <= unformed + COUNT_W'(accept) - (form ? COUNT_W'(form_count) : '0);
@@ -238,6 +244,7 @@ module mie_pc_ingress
   logic [1:0]                      record_tail;
   logic [2:0]                      record_count;
   logic                            record_pop;
+  logic                            record_pop_both;
   logic [1:0]                      hash_selected;
   logic                            step;
   logic [1:0]                      ahead;
@@ -263,15 +270,26 @@ module mie_pc_ingress
         record_tail <= record_tail + 1'b1;
       end
       if (record_pop) begin
-        record_head <= record_head + 1'b1;
+        record_head <= record_head + (record_pop_both ? 2'd2 : 2'd1);
       end
-      record_count <= record_count + 3'(record_push) - 3'(record_pop);
+      record_count <= record_count + 3'(record_push) - 3'(record_pop) - 3'(record_pop_both);
     end
   end
 
   // offer full-line writes to the hash ahead of their turn
-  assign ahead = record_head + hash_selected;
-  assign hash_avail = record_count > 3'(hash_selected)
+  // A record that only drops its transfers leaves with the write ahead of it,
+  // or at once at the head, so the write behind it can be offered already.
+  logic [1:0] offer_at;
+  logic       skip_between;
+  logic [1:0] after_head;
+  logic       skip_behind;
+
+  assign offer_at = record_head + hash_selected;
+  assign skip_between = record_count > 3'(hash_selected) && record_kinds[offer_at] == RECORD_SKIP;
+  assign ahead = offer_at + 2'(skip_between);
+  assign after_head = record_head + 1'b1;
+  assign skip_behind = record_count >= 3'd2 && record_kinds[after_head] == RECORD_SKIP;
+  assign hash_avail = record_count > 3'(hash_selected) + 3'(skip_between)
                    && hash_selected < 2'd2
                    && record_kinds[ahead] == RECORD_HASH
                    && queue_free >= 6'(2 * (hash_selected + 1));
@@ -292,7 +310,9 @@ module mie_pc_ingress
 
   always_comb begin
     pop = 1'b0;
+    pop_count = 2'd0;
     record_pop = 1'b0;
+    record_pop_both = 1'b0;
     stage_valid = 1'b0;
     queue_push = 1'b0;
     stage_done = 1'b0;
@@ -301,21 +321,28 @@ module mie_pc_ingress
         RECORD_HASH: begin
           if (hash_take) begin
             pop = 1'b1;
+            pop_count = 2'd1;
             queue_push = 1'b1;
             record_pop = step;
+            if (step && skip_behind) begin
+              record_pop_both = 1'b1;
+              pop_count = record_sector_sets[after_head] == 2'b11 ? 2'd3 : 2'd2;
+            end
           end
         end
         RECORD_STAGE: begin
           stage_valid = 1'b1;
           if (stage_ready) begin
             pop = 1'b1;
+            pop_count = 2'd1;
             record_pop = head_sectors != 2'b11 || step;
             stage_done = record_pop;
           end
         end
         default: begin
           pop = 1'b1;
-          record_pop = head_sectors != 2'b11 || step;
+          pop_count = head_sectors == 2'b11 ? 2'd2 : 2'd1;
+          record_pop = 1'b1;
         end
       endcase
     end

@@ -173,6 +173,14 @@ module mie_pc_tracker
     return (rebase_active && rebase_page == page) || (rebase_cmd_valid && rebase_cmd_page == page);
   endfunction
 
+  // rebase marks on the command cycle
+  logic [ENTRIES-1:0] cmd_page_match;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_cmd_match
+    assign cmd_page_match[e] = rebase_cmd_valid && valid[e] && pending[e]
+                            && page_of_line(entry_line[e]) == rebase_cmd_page;
+  end
+
   // compare stage: match the command against every live entry
   logic [ENTRIES-1:0] compare_match;
 
@@ -393,6 +401,8 @@ module mie_pc_tracker
   logic               order_push;
   logic               order_pop;
   logic [ENTRY_W-1:0] order_head;
+  logic [ENTRY_W-1:0] order_next;
+  logic [ENTRY_W:0]   order_count;
   logic               order_empty;
 
   assign order_push = resolve_alloc && resolve_dram;
@@ -404,9 +414,9 @@ module mie_pc_tracker
     .push_data   (alloc_entry),
     .pop         (order_pop),
     .head        (order_head),
-    .peek_offset ('0),
-    .peek        (),
-    .count       (),
+    .peek_offset (ENTRY_W'(1)),
+    .peek        (order_next),
+    .count       (order_count),
     .empty       (order_empty),
     .full        ()
   );
@@ -456,8 +466,15 @@ module mie_pc_tracker
   logic [SLOT_W-1:0]  pad_stage_slot;
   logic               pad_stage_take;
 
+  // load the next entry in the cycle that the present one takes its version
+  logic [ENTRY_W-1:0] load_entry;
+
   assign stage_write = stage_kind != KIND_READ;
-  assign stage_load = !stage_valid && !order_empty && ctr_ready[order_head] && !rebase_wait[order_head];
+  assign load_entry = stage_commit ? order_next : order_head;
+  assign stage_load = (!stage_valid || stage_commit)
+                   && order_count > (ENTRY_W + 1)'(stage_commit)
+                   && ctr_ready[load_entry] && !rebase_wait[load_entry]
+                   && !(cmd_page_match[load_entry]);
   assign stage_flush = stage_valid && page_held(page_of_line(stage_line));
   assign stage_overflow = stage_write && version_delta == 4'hF;
   assign stage_refused = stage_parked && rebase_end_valid && rebase_end_refused
@@ -496,11 +513,11 @@ module mie_pc_tracker
 
   always_ff @(posedge clk) begin
     if (stage_load) begin
-      stage_entry <= order_head;
-      stage_kind <= kind[order_head];
-      stage_line <= entry_line[order_head];
-      stage_slot <= entry_slot[order_head];
-      stage_count <= count[order_head];
+      stage_entry <= load_entry;
+      stage_kind <= kind[load_entry];
+      stage_line <= entry_line[load_entry];
+      stage_slot <= entry_slot[load_entry];
+      stage_count <= count[load_entry];
     end
   end
 
@@ -639,13 +656,6 @@ module mie_pc_tracker
 
   assign response_retire = response_done;
 
-  // rebase marks on the command cycle
-  logic [ENTRIES-1:0] cmd_page_match;
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_cmd_match
-    assign cmd_page_match[e] = rebase_cmd_valid && valid[e] && pending[e]
-                            && page_of_line(entry_line[e]) == rebase_cmd_page;
-  end
 
   assign drain_busy = |(drain & pending & valid);
 

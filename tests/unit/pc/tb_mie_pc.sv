@@ -348,6 +348,34 @@ module tb_mie_pc;
     end
   end
 
+  // accepted transfers, for the rate phase
+  int accepted = 0;
+  int accept_cycle [int];
+
+  always @(posedge clk) begin
+    if (fe_req_valid && s_fe_req_ready) begin
+      accept_cycle[accepted] = cycle;
+      accepted++;
+    end
+  end
+
+  task automatic rate_start();
+    accepted = 0;
+    accept_cycle.delete();
+  endtask
+
+  // report the middle half of the stream, leaving out its start and end
+  task automatic rate_report(input string what);
+    int first;
+    int last;
+    real per_sector;
+    first = accepted / 4;
+    last = accepted - accepted / 4;
+    per_sector = real'(accept_cycle[last] - accept_cycle[first]) / real'(last - first);
+    $display("[%0d] rate %s: transfers %0d to %0d in %0d cycles, %0.3f cycles a sector", cycle, what, first, last,
+             accept_cycle[last] - accept_cycle[first], per_sector);
+  endtask
+
   // status pulses
   int meta_refused = 0;
   int poison_stored = 0;
@@ -648,6 +676,42 @@ module tb_mie_pc;
       $error("counter sector not at its address");
       errors++;
     end
+
+    // sustained full-line writes, reads, and both mixed, within the cached pages
+    for (int line = 'h340; line < 'h3C0; line++) begin
+      data0 = pattern(line, 0, 10);
+      data1 = pattern(line, 1, 10);
+      write_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1);
+    end
+    drain(8000);
+    rate_start();
+    for (int line = 'h340; line < 'h3C0; line++) begin
+      data0 = pattern(line, 0, 11);
+      data1 = pattern(line, 1, 11);
+      write_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1);
+    end
+    rate_report("full-line writes");
+    drain(8000);
+    rate_start();
+    for (int line = 'h340; line < 'h3C0; line++) begin
+      data0 = pattern(line, 0, 11);
+      data1 = pattern(line, 1, 11);
+      read_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1, 1'b0, "rate read");
+    end
+    rate_report("line reads");
+    drain(8000);
+    rate_start();
+    for (int line = 'h340; line < 'h3C0; line += 2) begin
+      data0 = pattern(line, 0, 11);
+      data1 = pattern(line, 1, 11);
+      read_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1, 1'b0, "rate mixed read");
+      data0 = pattern(line + 1, 0, 12);
+      data1 = pattern(line + 1, 1, 12);
+      write_line(LINE_W'(line + 1), SLOT_W'(SLOT), data0, data1);
+    end
+    rate_report("reads and writes");
+    drain(8000);
+    $display("[%0d] rate phase: %0d errors so far", cycle, errors);
 
     repeat (50) tick();
     $display("summary: %0d returns, %0d DRAM reads, %0d DRAM writes, %0d lookups, %0d rebases",
