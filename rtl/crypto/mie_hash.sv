@@ -13,7 +13,7 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
   logic [LANES-1:0]       lane_in_valid;
   logic [LANES-1:0][63:0] lane_block;
   logic [LANES-1:0][63:0] lane_power;
-  logic [LANES-1:0]       lane_out_valid;
+  logic [LANES-1:0]       lane_product_valid;
   logic [LANES-1:0][63:0] lane_product;
   logic [PHASE_W-1:0]     phase;
   logic                   first_phase;
@@ -57,20 +57,7 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
     end
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    mie_gf64_mul u_mul (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .test_en     (test_en),
-      .in_valid    (lane_in_valid[lane]),
-      .in_a        (lane_block[lane]),
-      .in_b        (lane_power[lane]),
-      .out_valid   (lane_out_valid[lane]),
-      .out_product (lane_product[lane])
-    );
-  end
-
-  // carry phase and sector flags beside the lanes
+  // carry the phase, sector flag and tag beside the lanes
   logic [1:0]            step_valid;
   logic [1:0]            step_first;
   logic [1:0]            step_last;
@@ -78,8 +65,6 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
   logic [1:0][TAG_W-1:0] step_tag;
 
   always_ff @(posedge clk) begin
-    step_first <= {step_first[0], first_phase};
-    step_last <= {step_last[0], last_phase};
     step_sector_last <= {step_sector_last[0], in_last};
     step_tag <= {step_tag[0], in_tag};
   end
@@ -92,19 +77,49 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
     end
   end
 
-  // add the lane products of one phase
-  // A lane that is idle in the last phase of a sector (three lanes) keeps an
-  // old product, so only such a lane is masked by its valid bit.
-  logic [LANES-1:0][63:0] lane_term;
-  logic [63:0]            phase_sum;
+  if (PHASES > 1) begin : g_step_phase
+    logic [1:0][PHASE_W-1:0] step_phase;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_term
-    if ((PHASES - 1) * LANES + lane >= BLOCKS) begin : g_masked
-      assign lane_term[lane] = lane_product[lane] & {64{lane_out_valid[lane]}};
-    end else begin : g_always_used
+    always_ff @(posedge clk) begin
+      step_phase <= {step_phase[0], phase};
+    end
+
+    for (genvar stage = 0; stage < 2; stage++) begin : g_stage
+      assign step_first[stage] = step_phase[stage] == '0;
+      assign step_last[stage] = step_phase[stage] == PHASE_W'(PHASES - 1);
+    end
+  end else begin : g_step_single_phase
+    assign step_first = '1;
+    assign step_last = '1;
+  end
+
+  // run the lanes
+  // A lane that is idle in the last phase of a sector (three lanes) keeps an
+  // old product, so only such a lane has its own valid terms and mask.
+  logic [LANES-1:0][63:0] lane_term;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    if ((PHASES - 1) * LANES + lane >= BLOCKS) begin : g_part_time
+      assign lane_product_valid[lane] = step_valid[0] & ~step_last[0];
+      assign lane_term[lane] = lane_product[lane] & {64{~step_last[1]}};
+    end else begin : g_full_time
+      assign lane_product_valid[lane] = step_valid[0];
       assign lane_term[lane] = lane_product[lane];
     end
+
+    mie_gf64_mul u_mul (
+      .clk           (clk),
+      .test_en       (test_en),
+      .in_valid      (lane_in_valid[lane]),
+      .product_valid (lane_product_valid[lane]),
+      .in_a          (lane_block[lane]),
+      .in_b          (lane_power[lane]),
+      .out_product   (lane_product[lane])
+    );
   end
+
+  // add the lane products of one phase
+  logic [63:0] phase_sum;
 
   always_comb begin
     phase_sum = '0;
@@ -181,16 +196,24 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
 
   // fold sector 0 by H^4
   logic [63:0] fold_product;
+  logic        fold_product_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fold_product_valid <= 1'b0;
+    end else begin
+      fold_product_valid <= sum_valid & ~sum_sector_last;
+    end
+  end
 
   mie_gf64_mul u_fold (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_en     (test_en),
-    .in_valid    (sum_valid & ~sum_sector_last),
-    .in_a        (sum),
-    .in_b        (fold_power),
-    .out_valid   (),
-    .out_product (fold_product)
+    .clk           (clk),
+    .test_en       (test_en),
+    .in_valid      (sum_valid & ~sum_sector_last),
+    .product_valid (fold_product_valid),
+    .in_a          (sum),
+    .in_b          (fold_power),
+    .out_product   (fold_product)
   );
 
   // hold sector 1 until the fold is done

@@ -10,19 +10,30 @@ module tb_mie_gf64_mul;
   logic        in_valid = 1'b0;
   logic [63:0] in_a = '0;
   logic [63:0] in_b = '0;
+  logic        product_valid;
   logic        out_valid;
   logic [63:0] out_product;
 
   mie_gf64_mul dut (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .test_en     (1'b0),
-    .in_valid    (in_valid),
-    .in_a        (in_a),
-    .in_b        (in_b),
-    .out_valid   (out_valid),
-    .out_product (out_product)
+    .clk           (clk),
+    .test_en       (1'b0),
+    .in_valid      (in_valid),
+    .product_valid (product_valid),
+    .in_a          (in_a),
+    .in_b          (in_b),
+    .out_product   (out_product)
   );
+
+  // keep the valid bits that the caller owns
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      product_valid <= in_valid;
+      out_valid <= product_valid;
+    end
+  end
 
   always #5 clk = ~clk;
 
