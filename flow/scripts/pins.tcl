@@ -109,6 +109,42 @@ if {[llength $flow(south_map)] == 0} {
   puts "pins: [llength $south] south pins over the partitions' pins"
 }
 
+# Place each scan chain's pins over its own part of the north edge
+# A partition's chain i covers the i-th slice of the core from west to east, so its pins stand at that
+# slice's middle. The top's pins of a partition's chain stand right above that partition's pins.
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set placed {}
+foreach name $north {
+  set x ""
+  if {[llength [info procs north_target]] > 0} {
+    set target [north_target $name]
+    if {$target ne ""} {
+      set box [[[$block findInst [lindex $target 0]] findITerm [lindex $target 1]] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  } elseif {[regexp "^($flow(scan_in_port)|$flow(scan_out_port))\\\[(\\d+)\\\]\$" $name -> port chain]} {
+    set x [expr {$core_lx + ($chain + 0.5) * $core_width / $flow(scan_chains)}]
+    if {$port eq $flow(scan_out_port)} {
+      set x [expr {$x + 2 * $pitch}]
+    }
+    set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+  }
+  if {$x ne ""} {
+    place_pin -pin_name $name -layer $flow(pin_layer) -location [list $x $die_uy] -force_to_die_boundary
+    lappend placed $name
+  }
+}
+set rest {}
+foreach name $north {
+  if {$name ni $placed} {
+    lappend rest $name
+  }
+}
+set north $rest
+puts "pins: [llength $placed] scan pins over their chains"
+
 # Place the clock at the middle of the north edge, the other ports in the north range
 set middle [expr {$offset + round((($die_lx + $die_ux) / 2.0 - $offset) / $pitch) * $pitch}]
 place_pin -pin_name $flow(clock_port) -layer $flow(pin_layer) -location [list $middle $die_uy] -force_to_die_boundary

@@ -30,6 +30,14 @@ set flow(south_map) {{^(fe|dram)(\d)_(.*)$} {u_pc\2} {\1_\3}}
 set flow(north_range) {0.08 0.32}
 set flow(clock_port) clk_core
 
+# Scan bit 8k+i of the top is chain i of partition k, so its pin stands above that partition's pin.
+proc north_target {name} {
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit < 32} {
+    return [list u_pc[expr {$bit / 8}] "scan_$direction\[[expr {$bit % 8}]\]"]
+  }
+  return ""
+}
+
 # macros, bank 0 to 3 west to east in the middle of the band
 set flow(macro_groups) {
   bank0 {fakeram7_256x256 {*g_bank\[0\]*} fakeram_256x64 {*g_bank\[0\]*}}
@@ -41,7 +49,7 @@ set flow(macro_counts) {bank0 4 bank1 4 bank2 4 bank3 4}
 set flow(macro_centre_group) {}
 set flow(macro_halo) 2.0
 set flow(pin_channel) 6.0
-set flow(macro_group_gap) 24.0
+set flow(macro_group_gap) 48.0
 set flow(macro_top_gap) 2.0
 set flow(macro_snap) 0.024
 
