@@ -67,3 +67,19 @@ there is no DRC count.
      - n/a
      - 26,717
 
+   * - :doc:`synth_first`
+     - ``mie_pc``
+     - synthesis
+     - 156,042
+     - 31,354
+     - 9.3%
+     - -368
+     - PARTIAL (lock, sdc, constrained, exceptions pass)
+   * - :doc:`synth_first`
+     - ``mie_top``
+     - synthesis
+     - 46,022
+     - 33,990
+     - 6.8%
+     - -38
+     - PARTIAL (lock, sdc, constrained, exceptions pass)
