@@ -17,9 +17,11 @@ model = ["models/fakeram7_256x34.v"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
-# the partition, hardened once and placed four times; its views follow once the layout writes them
+# the partition, hardened once and placed four times, with the views that its layout writes
 [[macro]]
 name = "mie_pc"
+lef = "build/mie_pc/views/mie_pc.lef"
+lib = { slow = "build/mie_pc/views/mie_pc_slow.lib", fast = "build/mie_pc/views/mie_pc_fast.lib" }
 
 [files]
 synth = "build/mie_top/1_synth.v"
