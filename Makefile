@@ -109,6 +109,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) check-setup
 	$(MAKE) place-pc
+	$(MAKE) abstract-pc
 	$(MAKE) place-top
 	$(MAKE) early-pc
 	$(MAKE) early-top
