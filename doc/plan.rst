@@ -167,7 +167,7 @@ Pipeline
 --------
 
 A request is registered at the pins, decoded and checked against the metadata
-region in ingress. Ingress holds up to 8 transfers. It keeps two places free
+region in ingress. Ingress holds up to 12 transfers. It keeps two places free
 before it takes a sector 0 of a line command, so that sector 1 always finds
 room whatever holds the command behind it. The tracker then compares its line against all 32 entries
 and resolves the match in the next cycle. A new line takes a free entry, and a
@@ -464,9 +464,9 @@ Floorplan
 =========
 
 The outline is about 5:1, with the four partitions in a row along the south
-edge and the top's logic and counter banks in a band above them. The figures
-below come from the cell estimate of the requirements and the macro sizes. They
-will be redone from the first synthesis.
+edge and the top's logic and counter banks in a band above them. The first
+two subsections derive the outline from the cell estimate of the requirements
+and the macro sizes, and the third redoes it from the first synthesis.
 
 Partition
 ---------
@@ -549,6 +549,46 @@ registers for each partition sit in the logic strip right above its ``ctr_*``
 pins. This bounds the longest crossbar wire to about 620 um, against about
 880 um with each bank above its own partition. The AHB-Lite pins, the
 fabric-domain logic and the test pins are on the north edge.
+
+Redone from the first synthesis
+-------------------------------
+
+The first synthesis (run record *First synthesis of both levels*) gave the
+partition 156,042 cells and 23,319 um2 of logic with four lanes, against the
+70,000 cells and 12,300 um2 of the estimate. Most of the difference is flops
+(35,208), chiefly in the write-data queue, the tracker and the return path.
+The top gave 46,022 cells and 6,470 um2 of logic with the partitions as black
+boxes. These figures rest on typical-only SRAM views and are estimates.
+
+The floorplan script sizes the partition from its netlist at 63% and keeps the
+272 : 121 shape. With 23,319 + 8,227 um2 that asks for 50,073 um2, so about
+335 x 149 um of core. The first placement of the full RTL (run record
+*Partition placement on the first full RTL*) came out at 335.664 x 150.660 um.
+The die then follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Dimension
+     - Arithmetic
+   * - Die width
+     - 4 x 335.664 + 3 x 11.664 (the 12 um channel on the placement step)
+       + 2 x 4.32 (edge margins) = 1,386.3 um
+   * - Die height
+     - 150.66 + 106 = 256.7 um
+   * - Aspect ratio
+     - 5.40
+   * - Band use
+     - 27,962 um2 of macros and 6,470 um2 of logic in 1,386 x 106 um
+       (23%)
+
+The outline is now 5.4 : 1 rather than 5 : 1. Partitions of about 318 x 157 um
+(the same area) would give 5 : 1, at the cost of a deeper partition. The
+longest crossbar wire, between partition 0 and bank 3, grows with the row by
+about 100 to 130 um, to about 750 um (estimate). That is still within the
+800 um that the requirements allow for, but it leaves less of the crossbar
+cycles for logic, and placed timing must confirm it.
 
 Pins
 ----
@@ -706,5 +746,8 @@ Risks
      - Hits write no tag, pending row writes are forwarded
    * - SRAM timing rests on a single typical view
      - 10% derate, and every figure that rests on it is marked as an estimate
-   * - Cell counts are estimates
-     - The outline is redone from the first synthesis
+   * - The partition synthesizes to about 156,000 cells, twice the
+       estimate and above the 110,000 cells of one level that a whole
+       sign-off run fits on this machine
+     - The outline is redone from the first synthesis. The flop count
+       (write-data queue, tracker, return path) is the first place to cut
