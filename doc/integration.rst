@@ -46,8 +46,9 @@ until the memory release ships slow and fast views.
 Placement
 =========
 
-The block is about 1,133 x 227 um (estimate, redone from the first synthesis)
-and must be placed in orientation N. A mirrored block would reverse the order
+The block is about 1,386 x 257 um, as derived from the first synthesis in
+*Denovo-MIE specification*, section Floorplan. That is an estimate until the
+block is routed. It must be placed in orientation N. A mirrored block would reverse the order
 of the south-edge pins, which both neighbours rely on. The front end and the
 DRAM scheduler abut the south edge. Signals inside the block use M1 to M7,
 and M8 and M9 carry its power, so no layer is left for chip signals over the
