@@ -3,7 +3,7 @@
 package mie_pkg;
 
   // sizing
-  localparam int HASH_LANES = 4;
+  localparam int HASH_LANES = 1;
   localparam int PRINCE_STAGES = 7;
 
   // address fields, in 32-byte sectors of one pseudo-channel
