@@ -112,6 +112,55 @@ module mie_pc
   // scan chains are stitched in layout
   assign scan_out = '0;
 
+  // register the configuration and the top's messages at the boundary
+  // The command, the end and the counter replies keep their order, because
+  // all three take the same cycle here.
+  logic [PAGE_W-1:0] meta_base;
+  logic [ADDR_W-1:0] delta_base;
+  logic [ADDR_W-1:0] counter_base;
+  logic              cmd_valid_in;
+  logic [PAGE_W-1:0] cmd_page_in;
+  logic [CTR_W-1:0]  cmd_old_in;
+  logic [CTR_W-1:0]  cmd_new_in;
+  logic              end_valid_in;
+  logic [PAGE_W-1:0] end_page_in;
+  logic [CTR_W-1:0]  end_count_in;
+  logic              end_refused_in;
+  logic              reply_valid_in;
+  logic [PAGE_W-1:0] reply_page_in;
+  logic [ENTRY_W-1:0] reply_entry_in;
+  logic [CTR_W-1:0]  reply_count_in;
+
+  always_ff @(posedge clk_core) begin
+    meta_base <= cfg_meta_base;
+    delta_base <= {meta_base, 5'b0};
+    counter_base <= {meta_base, 5'b0} + ADDR_W'(meta_base);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cmd_valid_in <= 1'b0;
+      end_valid_in <= 1'b0;
+      reply_valid_in <= 1'b0;
+    end else begin
+      cmd_valid_in <= rebase_cmd_valid;
+      end_valid_in <= rebase_end_valid;
+      reply_valid_in <= ctr_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    cmd_page_in <= rebase_cmd_page;
+    cmd_old_in <= rebase_cmd_old;
+    cmd_new_in <= rebase_cmd_new;
+    end_page_in <= rebase_end_page;
+    end_count_in <= rebase_end_count;
+    end_refused_in <= rebase_end_refused;
+    reply_page_in <= ctr_rsp_page;
+    reply_entry_in <= ctr_rsp_entry;
+    reply_count_in <= ctr_rsp_count;
+  end
+
   // readiness
   logic walk_done;
   logic accept_enable;
@@ -156,7 +205,7 @@ module mie_pc
     .clk               (clk_core),
     .rst_n             (rst_n),
     .accept_enable     (accept_enable),
-    .meta_base         (cfg_meta_base),
+    .meta_base         (meta_base),
     .fe_req_valid      (fe_req_valid),
     .fe_req_ready      (fe_req_ready),
     .fe_req_write      (fe_req_write),
@@ -330,19 +379,19 @@ module mie_pc
     .ctr_req_ready      (ctr_req_ready),
     .ctr_req_page       (ctr_req_page),
     .ctr_req_entry      (ctr_req_entry),
-    .ctr_rsp_valid      (ctr_rsp_valid),
-    .ctr_rsp_page       (ctr_rsp_page),
-    .ctr_rsp_entry      (ctr_rsp_entry),
-    .ctr_rsp_count      (ctr_rsp_count),
+    .ctr_rsp_valid      (reply_valid_in),
+    .ctr_rsp_page       (reply_page_in),
+    .ctr_rsp_entry      (reply_entry_in),
+    .ctr_rsp_count      (reply_count_in),
     .rebase_req_valid   (rebase_req_valid),
     .rebase_req_ready   (rebase_req_ready),
     .rebase_req_page    (rebase_req_page),
-    .rebase_cmd_valid   (rebase_cmd_valid),
-    .rebase_cmd_page    (rebase_cmd_page),
-    .rebase_end_valid   (rebase_end_valid),
-    .rebase_end_page    (rebase_end_page),
-    .rebase_end_count   (rebase_end_count),
-    .rebase_end_refused (rebase_end_refused),
+    .rebase_cmd_valid   (cmd_valid_in),
+    .rebase_cmd_page    (cmd_page_in),
+    .rebase_end_valid   (end_valid_in),
+    .rebase_end_page    (end_page_in),
+    .rebase_end_count   (end_count_in),
+    .rebase_end_refused (end_refused_in),
     .drain_busy         (drain_busy),
     .version_valid      (version_valid),
     .version_page       (version_page),
@@ -406,7 +455,7 @@ module mie_pc
   mie_pc_delta u_delta (
     .clk               (clk_core),
     .rst_n             (rst_n),
-    .meta_base         (cfg_meta_base),
+    .region_base       (delta_base),
     .walk_done         (walk_done),
     .version_valid     (version_valid),
     .version_page      (version_page),
@@ -461,7 +510,8 @@ module mie_pc
   mie_pc_meta u_meta (
     .clk            (clk_core),
     .rst_n          (rst_n),
-    .meta_base      (cfg_meta_base),
+    .meta_base      (meta_base),
+    .counter_base   (counter_base),
     .cfg_enable     (cfg_enable),
     .cfg_init_start (cfg_init_start),
     .stat_init_done (stat_init_done),
@@ -505,10 +555,10 @@ module mie_pc
   mie_pc_agent u_agent (
     .clk              (clk_core),
     .rst_n            (rst_n),
-    .rebase_cmd_valid (rebase_cmd_valid),
-    .rebase_cmd_page  (rebase_cmd_page),
-    .rebase_cmd_old   (rebase_cmd_old),
-    .rebase_cmd_new   (rebase_cmd_new),
+    .rebase_cmd_valid (cmd_valid_in),
+    .rebase_cmd_page  (cmd_page_in),
+    .rebase_cmd_old   (cmd_old_in),
+    .rebase_cmd_new   (cmd_new_in),
     .rebase_done      (rebase_done),
     .drain_busy       (drain_busy),
     .busy             (agent_busy),

@@ -5,7 +5,7 @@ module mie_pc_delta
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic [PAGE_W-1:0]         meta_base,
+  input  logic [ADDR_W-1:0]         region_base,
   output logic                      walk_done,
 
   // version stage
@@ -44,6 +44,7 @@ module mie_pc_delta
     READ,
     CAPTURE,
     COMPARE,
+    EVICT,
     WRITEBACK,
     FILL,
     FILL_WAIT,
@@ -259,8 +260,11 @@ module mie_pc_delta
             state <= IDLE;
           end else begin
             row_valid <= 1'b0;
-            state <= WRITEBACK;
+            state <= EVICT;
           end
+        end
+        EVICT: begin
+          state <= WRITEBACK;
         end
         WRITEBACK: begin
           if (!(victim_bits[TAG_W] && victim_bits[TAG_W+1]) || dram_grant) begin
@@ -334,14 +338,23 @@ module mie_pc_delta
     end
   end
 
-  // request delta sectors
-  logic [ADDR_W-1:0] region_base;
+  // request delta sectors, with both addresses formed while the victim is chosen
+  logic [ADDR_W-1:0] victim_addr;
+  logic [ADDR_W-1:0] fill_addr;
+  logic [63:0]       victim_row;
 
-  assign region_base = {meta_base, 5'b0};
+  always_ff @(posedge clk) begin
+    if (state == EVICT) begin
+      victim_addr <= region_base + ADDR_W'(victim_page);
+      fill_addr <= region_base + ADDR_W'(op_page);
+      victim_row <= read_rows[victim];
+    end
+  end
+
   assign dram_valid = (state == WRITEBACK && victim_bits[TAG_W] && victim_bits[TAG_W+1]) || state == FILL;
   assign dram_write = state == WRITEBACK;
-  assign dram_addr = region_base + ADDR_W'(state == WRITEBACK ? victim_page : op_page);
-  assign dram_data = read_rows[victim];
+  assign dram_addr = state == WRITEBACK ? victim_addr : fill_addr;
+  assign dram_data = victim_row;
 
   // check the single macro port
   always_ff @(posedge clk) begin

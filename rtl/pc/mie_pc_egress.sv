@@ -123,10 +123,11 @@ module mie_pc_egress
   assign {dram_req_write, dram_req_addr, dram_req_wdata, dram_req_sband} = head_request;
 
   // space for one more sector, and for two before a staged write
+  // The ready port is left out, so that the arbiter starts from registers.
   logic room;
   logic room_two;
 
-  assign room = count < 3'(DEPTH) || pop;
+  assign room = count < 3'(DEPTH);
   assign room_two = count <= 3'(DEPTH - 2);
 
   // side-band of a written line

@@ -33,32 +33,32 @@ module mie_pc_hashfeed
 
   localparam int SRC_W = SOURCES > 1 ? $clog2(SOURCES) : 1;
 
-  // read stage: key powers on their way from the macro
-  logic              read_valid;
-  logic              read_first;
-  logic [SRC_W-1:0]  read_src;
-  logic [TAG_W-1:0]  read_tag;
-  logic [HPOW_W-1:0] read_hpow;
+  // line stage: the picked line, its key powers and the next sector to copy
+  logic              line_valid;
+  logic              line_first;
+  logic              line_sector;
+  logic [SRC_W-1:0]  line_src;
+  logic [TAG_W-1:0]  line_tag;
+  logic [HPOW_W-1:0] line_hpow;
+  logic [HPOW_W-1:0] line_hpow_now;
 
-  // feed stage: the line going into the hash
-  logic              feed_valid;
-  logic              feed_sector;
-  logic [SRC_W-1:0]  feed_src;
-  logic [TAG_W-1:0]  feed_tag;
-  logic [HPOW_W-1:0] feed_hpow;
+  // sector stage: the sector at the hash input, all from registers
+  logic                sector_valid;
+  logic                sector_last;
+  logic [SECTOR_W-1:0] sector_data;
+  logic [TAG_W-1:0]    sector_tag;
+  logic [HPOW_W-1:0]   sector_hpow;
 
-  logic              hash_in_valid;
   logic              hash_in_ready;
-  logic              take;
-  logic              feed_free;
-  logic              read_move;
+  logic              copy;
+  logic              line_free;
   logic              pick;
   logic [SRC_W-1:0]  pick_src;
 
-  assign hash_in_valid = feed_valid && src_data_valid[feed_src];
-  assign take = hash_in_valid && hash_in_ready;
-  assign feed_free = !feed_valid || (feed_sector && take);
-  assign read_move = read_valid && feed_free;
+  // The key powers arrive from the macro in the line's first cycle.
+  assign line_hpow_now = line_first ? hpow_rdata : line_hpow;
+  assign copy = line_valid && src_data_valid[line_src] && (!sector_valid || hash_in_ready);
+  assign line_free = !line_valid || (copy && line_sector);
 
   // pick a source
   always_comb begin
@@ -70,7 +70,7 @@ module mie_pc_hashfeed
         pick_src = SRC_W'(s);
       end
     end
-    pick = pick && !keys_busy && (!read_valid || read_move);
+    pick = pick && !keys_busy && line_free;
   end
 
   assign hpow_read = pick;
@@ -82,45 +82,50 @@ module mie_pc_hashfeed
     if (pick) begin
       src_select[pick_src] = 1'b1;
     end
-    if (take) begin
-      src_take[feed_src] = 1'b1;
+    if (copy) begin
+      src_take[line_src] = 1'b1;
     end
   end
 
-  // step the read and feed stages
+  // step the line and sector stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_first <= 1'b0;
-      feed_valid <= 1'b0;
-      feed_sector <= 1'b0;
+      line_valid <= 1'b0;
+      line_first <= 1'b0;
+      line_sector <= 1'b0;
+      sector_valid <= 1'b0;
     end else begin
-      read_valid <= pick || (read_valid && !read_move);
-      read_first <= pick;
-      if (read_move) begin
-        feed_valid <= 1'b1;
-        feed_sector <= 1'b0;
-      end else if (take) begin
-        feed_sector <= 1'b1;
-        if (feed_sector) begin
-          feed_valid <= 1'b0;
+      line_first <= pick;
+      if (pick) begin
+        line_valid <= 1'b1;
+        line_sector <= 1'b0;
+      end else if (copy) begin
+        line_sector <= 1'b1;
+        if (line_sector) begin
+          line_valid <= 1'b0;
         end
+      end
+      if (copy) begin
+        sector_valid <= 1'b1;
+      end else if (hash_in_ready) begin
+        sector_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick) begin
-      read_src <= pick_src;
-      read_tag <= src_tag[pick_src];
+      line_src <= pick_src;
+      line_tag <= src_tag[pick_src];
     end
-    if (read_first) begin
-      read_hpow <= hpow_rdata;
+    if (line_first) begin
+      line_hpow <= hpow_rdata;
     end
-    if (read_move) begin
-      feed_src <= read_src;
-      feed_tag <= read_tag;
-      feed_hpow <= read_first ? hpow_rdata : read_hpow;
+    if (copy) begin
+      sector_last <= line_sector;
+      sector_data <= src_data[line_src];
+      sector_tag <= line_tag;
+      sector_hpow <= line_hpow_now;
     end
   end
 
@@ -128,12 +133,12 @@ module mie_pc_hashfeed
     .clk       (clk),
     .rst_n     (rst_n),
     .test_en   (test_en),
-    .in_valid  (hash_in_valid),
+    .in_valid  (sector_valid),
     .in_ready  (hash_in_ready),
-    .in_last   (feed_sector),
-    .in_data   (src_data[feed_src]),
-    .in_hpow   (feed_hpow),
-    .in_tag    (feed_tag),
+    .in_last   (sector_last),
+    .in_data   (sector_data),
+    .in_hpow   (sector_hpow),
+    .in_tag    (sector_tag),
     .out_valid (out_valid),
     .out_hash  (out_hash),
     .out_tag   (out_tag)

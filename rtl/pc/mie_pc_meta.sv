@@ -6,6 +6,7 @@ module mie_pc_meta
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [PAGE_W-1:0]       meta_base,
+  input  logic [ADDR_W-1:0]       counter_base,
   input  logic                    cfg_enable,
   input  logic                    cfg_init_start,
   output logic                    stat_init_done,
@@ -28,23 +29,23 @@ module mie_pc_meta
   input  logic                    walk_grant
 );
 
-  // first counter sector of the region
-  logic [ADDR_W-1:0] counter_base;
-
-  assign counter_base = {meta_base, 5'b0} + ADDR_W'(meta_base);
-
-  // hold one request of the bank
+  // hold one request of the bank, and form its address in the next cycle
   logic [META_INDEX_W-1:0] held_index;
+  logic                    held;
 
-  assign meta_req_ready = !meta_valid && rst_n;
+  assign meta_req_ready = !held && !meta_valid && rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      held <= 1'b0;
       meta_valid <= 1'b0;
-    end else if (meta_req_valid && meta_req_ready) begin
-      meta_valid <= 1'b1;
-    end else if (meta_grant) begin
-      meta_valid <= 1'b0;
+    end else begin
+      held <= meta_req_valid && meta_req_ready;
+      if (held) begin
+        meta_valid <= 1'b1;
+      end else if (meta_grant) begin
+        meta_valid <= 1'b0;
+      end
     end
   end
 
@@ -54,9 +55,10 @@ module mie_pc_meta
       held_index <= meta_req_index;
       meta_data <= meta_req_data;
     end
+    if (held) begin
+      meta_addr <= counter_base + ADDR_W'(held_index);
+    end
   end
-
-  assign meta_addr = counter_base + ADDR_W'(held_index);
 
   // zero every delta and counter sector once after reset
   logic              walk_started;

@@ -89,6 +89,7 @@ module mie_pc_return
   localparam int OWNER_DEPTH = 64;
   localparam int LINES = 8;
   localparam int OWNER_W = 3 + ENTRY_W + 1;
+  localparam int LINE_PTR_W = $clog2(LINES);
 
   // owner kinds
   localparam logic [2:0] OWNER_READ = 3'd0;
@@ -197,7 +198,7 @@ module mie_pc_return
 
   // return buffer
   logic                                 check_now;
-  logic [2:0]                           check_line;
+  logic [LINE_PTR_W-1:0]                check_line;
   logic [LINES-1:0][ENTRY_W-1:0]        line_entry;
   logic [LINES-1:0]                     line_rmw;
   logic [LINES-1:0][1:0][SECTOR_W-1:0]  line_data;
@@ -205,22 +206,50 @@ module mie_pc_return
   logic [LINES-1:0]                     line_filled;
   logic [LINES-1:0]                     line_checked;
   logic [LINES-1:0]                     line_poison;
-  logic [2:0]                           line_head;
-  logic [2:0]                           line_fill;
-  logic [2:0]                           line_tail;
+  logic [LINE_PTR_W-1:0]                line_head;
+  logic [LINE_PTR_W-1:0]                line_fill;
+  logic [LINE_PTR_W-1:0]                line_tail;
   logic [3:0]                           line_count;
   logic                                 line_pop;
 
   // offer the next returned line once its sector 0 is here
+  // The owner behind the selected lines is looked up a cycle ahead, and the
+  // offer holds while no line is selected and no other return leaves.
+  logic               offer_fresh;
+  logic               offer_exists;
+  logic [2:0]         offer_kind;
+  logic [ENTRY_W-1:0] offer_entry;
+  logic               offer_sector;
+  logic [SLOT_W-1:0]  offer_slot;
+
   assign owner_peek_offset = 6'(selected);
-  assign stream_avail = 32'(data_count) > 32'(selected)
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_fresh <= 1'b0;
+    end else begin
+      offer_fresh <= !stream_select && !(head_present && !head_stream);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_exists <= 32'(owner_count) > 32'(selected);
+    offer_kind <= peek_kind;
+    offer_entry <= peek_entry;
+    offer_sector <= peek_sector;
+    offer_slot <= entry_slot[peek_entry];
+  end
+
+  assign stream_avail = offer_fresh
+                     && offer_exists
+                     && (offer_kind == OWNER_READ || offer_kind == OWNER_RMW)
+                     && !offer_sector
+                     && 32'(data_count) > 32'(selected)
                      && selected <= 3'd2
-                     && (peek_kind == OWNER_READ || peek_kind == OWNER_RMW)
-                     && !peek_sector
-                     && entry_have_pad[peek_entry]
+                     && entry_have_pad[offer_entry]
                      && line_count < 4'(LINES);
-  assign stream_slot = entry_slot[peek_entry];
-  assign stream_tag = {peek_kind == OWNER_RMW ? HASH_RMW : HASH_READ, peek_entry, line_tail};
+  assign stream_slot = offer_slot;
+  assign stream_tag = {offer_kind == OWNER_RMW ? HASH_RMW : HASH_READ, offer_entry, 3'(line_tail)};
   assign stream_data = head_rdata;
   assign stream_data_valid = head_present && selected != '0;
 
@@ -235,8 +264,8 @@ module mie_pc_return
   // fill the buffer from the stream
   always_ff @(posedge clk) begin
     if (stream_select) begin
-      line_entry[line_tail] <= peek_entry;
-      line_rmw[line_tail] <= peek_kind == OWNER_RMW;
+      line_entry[line_tail] <= offer_entry;
+      line_rmw[line_tail] <= offer_kind == OWNER_RMW;
     end
     if (stream_take) begin
       line_data[line_fill][head_sector] <= head_rdata;
@@ -281,7 +310,7 @@ module mie_pc_return
 
   assign check_now = result_valid && (result_tag[10:8] == HASH_READ || result_tag[10:8] == HASH_RMW);
   assign check_owner = result_tag[7:3];
-  assign check_line = result_tag[2:0];
+  assign check_line = LINE_PTR_W'(result_tag[2:0]);
   assign check_rmw = result_tag[10:8] == HASH_RMW;
   assign stored_mac = {line_sband[check_line][1][23:0], line_sband[check_line][0]};
   assign stored_slot = line_sband[check_line][1][31:24];

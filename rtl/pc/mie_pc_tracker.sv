@@ -169,8 +169,13 @@ module mie_pc_tracker
     end
   end
 
-  function automatic logic page_held(input logic [PAGE_W-1:0] page);
-    return (rebase_active && rebase_page == page) || (rebase_cmd_valid && rebase_cmd_page == page);
+  // a page under rebase, or commanded in this cycle
+  function automatic logic page_held(input logic [PAGE_W-1:0] page,
+                                     input logic active,
+                                     input logic [PAGE_W-1:0] active_page,
+                                     input logic command,
+                                     input logic [PAGE_W-1:0] command_page);
+    return (active && active_page == page) || (command && command_page == page);
   endfunction
 
   // rebase marks on the command cycle
@@ -229,7 +234,7 @@ module mie_pc_tracker
   assign resolve_nodram = resolve_read && (resolve_meta || !loaded[resolve_slot]);
   assign resolve_dram = !resolve_meta && !resolve_nodram;
   assign resolve_needs_entry = !(resolve_write && resolve_meta);
-  assign resolve_held = page_held(page_of_line(resolve_line)) || (load_offered && load_slot == resolve_slot);
+  assign resolve_held = page_held(page_of_line(resolve_line), rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page) || (load_offered && load_slot == resolve_slot);
   assign resolve_leave = resolve_valid && !resolve_held && record_space && (free_found || !resolve_needs_entry);
   assign resolve_alloc = resolve_leave && resolve_needs_entry;
   assign cmd_take = cmd_valid && (!resolve_valid || resolve_leave);
@@ -310,7 +315,7 @@ module mie_pc_tracker
                  && valid[ctr_rsp_entry]
                  && wait_own[ctr_rsp_entry]
                  && page_of_line(entry_line[ctr_rsp_entry]) == ctr_rsp_page
-                 && !page_held(ctr_rsp_page);
+                 && !page_held(ctr_rsp_page, rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
 
   for (genvar b = 0; b < BUFFERS; b++) begin : g_fill
     assign reply_fill[b] = reply_ok && buffer_pending[b] && buffer_page[b] == ctr_rsp_page;
@@ -475,7 +480,7 @@ module mie_pc_tracker
                    && order_count > (ENTRY_W + 1)'(stage_commit)
                    && ctr_ready[load_entry] && !rebase_wait[load_entry]
                    && !(cmd_page_match[load_entry]);
-  assign stage_flush = stage_valid && page_held(page_of_line(stage_line));
+  assign stage_flush = stage_valid && page_held(page_of_line(stage_line), rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
   assign stage_overflow = stage_write && version_delta == 4'hF;
   assign stage_refused = stage_parked && rebase_end_valid && rebase_end_refused
                       && rebase_end_page == page_of_line(stage_line);
@@ -714,7 +719,7 @@ module mie_pc_tracker
         end
 
         // take the count of the end message
-        if (rebase_end_valid && rebase_wait[e] && rebase_end_page == page_of_line(entry_line[e])) begin
+        if (rebase_end_valid && rebase_wait[e] && rebase_end_page == rebase_page) begin
           rebase_wait[e] <= 1'b0;
           ctr_ready[e] <= 1'b1;
           count[e] <= rebase_end_count;

@@ -25,6 +25,7 @@ module mie_pc_write_queue
   logic [PTR_W:0]                count;
   logic [DEPTH-1:0][SECTOR_W-1:0] data;
   logic [DEPTH-1:0][ENTRY_W-1:0] entry;
+  logic                          move;
 
   // keep the pointers
   always_ff @(posedge clk) begin
@@ -36,10 +37,10 @@ module mie_pc_write_queue
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
       end
-      if (pop) begin
+      if (move) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count <= count + (PTR_W + 1)'(push) - (PTR_W + 1)'(pop);
+      count <= count + (PTR_W + 1)'(push) - (PTR_W + 1)'(move);
     end
   end
 
@@ -54,23 +55,47 @@ module mie_pc_write_queue
       .gated_clk   (slot_clk)
     );
 
+    logic [SECTOR_W-1:0] slot_data;
+    logic [ENTRY_W-1:0]  slot_entry;
+
     always_ff @(posedge slot_clk) begin
-      data[slot] <= push_data;
-      entry[slot] <= push_entry;
+      slot_data <= push_data;
+      slot_entry <= push_entry;
+    end
+
+    assign data[slot] = slot_data;
+    assign entry[slot] = slot_entry;
+  end
+
+  // keep the oldest sector in a register of its own, so that the DRAM arbiter
+  // starts from a flop rather than from the slot select
+  assign move = count != '0 && (!head_valid || pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (move) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
     end
   end
 
-  assign head_valid = count != '0;
-  assign head_data = data[read_ptr];
-  assign head_entry = entry[read_ptr];
+  always_ff @(posedge clk) begin
+    if (move) begin
+      head_data <= data[read_ptr];
+      head_entry <= entry[read_ptr];
+    end
+  end
+
   assign free = 6'(DEPTH) - 6'(count);
 
   // check the flow control of the users
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && count == (PTR_W + 1)'(DEPTH) && !pop))
+      assert (!(push && count == (PTR_W + 1)'(DEPTH) && !move))
         else $error("mie_pc_write_queue: push into a full queue");
-      assert (!(pop && count == '0))
+      assert (!(pop && !head_valid))
         else $error("mie_pc_write_queue: pop from an empty queue");
     end
   end
