@@ -698,11 +698,49 @@ DRAM read latency bound
 -----------------------
 
 A read holds its entry for its fixed pipeline cycles plus the DRAM read
-latency L. The sector rate holds while that sum stays within the 64-cycle
-window. The fixed part is about 24 cycles, of which 6 are the wait for the
-counter before the read goes out, so the rate holds for L up to about 40
-cycles. The exact bound is stated in *Denovo-MIE interface*, section DRAM
-port, and the workload run keeps its DRAM model inside it.
+latency L, and it retires when its return leaves for the front end. The
+sector rate holds while that sum stays within the 64-cycle window. The plan
+put the fixed part at about 24 cycles, of which 6 are the wait for the counter
+before the read goes out, which gives a bound of about 40 cycles.
+
+The RTL does not state the bound, so it was measured. The testbench's
+workload run (``+test=workload``) was built from commit 5d07e1e with the DRAM
+model's fixed latency, 24 cycles in the committed testbench, set instead from
+a plusarg, and run once for each latency below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - DRAM read latency (cycles)
+     - ``FIGURE cycles_per_sector``
+   * - 0
+     - 1.0282
+   * - 16
+     - 1.0419
+   * - 24
+     - 1.0501
+   * - 32
+     - 1.0611
+   * - 34
+     - 1.0652
+   * - 36
+     - 1.0783
+   * - 40
+     - 1.1223
+   * - 48
+     - 1.2060
+   * - 64
+     - 1.3709
+
+Up to 34 cycles the figure rises by about 0.0014 a cycle, which is the pass
+changes of the workload waiting out the latency. Above 34 it rises by about
+0.01 a cycle, because the tracker is full. The fixed part of a read in this
+RTL is therefore about 30 cycles, 6 more than planned, and the bound is 34
+cycles. The figure also misses the goal of 1.0 at every latency, by 2.8% at
+zero latency. Both are open against the RTL. Every run ended with one bench
+error, an ERROR response to a STATUS read in the bring-up, which the rate does
+not depend on.
 
 Write-data queue
 ----------------
