@@ -888,7 +888,9 @@ are equal. Requests for other slots are not held by the load itself, but a
 held request for s at ingress blocks those behind it. The rebase agent never
 waits for a load. The four partitions take a load independently, so for a
 while some partitions may hold the new keys and others the old. KEY_LOAD
-completes only when all four have taken it.
+completes only when all four have taken it. A second KEY_LOAD cannot start
+before, because the first holds the bus. A core reset during a load abandons
+it and clears every loaded slot, and the KEY_LOAD transfer ends with ERROR.
 
 Counter and delta misses
 ------------------------

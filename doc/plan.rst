@@ -761,6 +761,52 @@ its counter. A stream within one page asks the top once a page, which is one
 lookup every 32 sectors.
 
 
+Verification
+============
+
+The reference model computes the MAC and the expected front-end returns of
+one partition, including rebases and a core reset. The self-checking
+testbench drives all four pseudo-channels of ``mie_top`` with DRAM models and
+an AHB-Lite master, compares every return and every line written to DRAM with
+its own model, and selects one run with ``+test=NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Sustained full-line writes and reads that hit, all four streams in
+       step. Prints ``FIGURE cycles_per_sector`` and ``FIGURE hash_lanes``
+   * - ``order``
+     - Same-line and same-page order, back-to-back line writes, and
+       read-modify-writes
+   * - ``rebase``
+     - Delta overflow under traffic, a lookup in flight at the command,
+       overflows in several pages, and refused rebases
+   * - ``miss``
+     - Counter and delta misses, crossed fills and dirty evictions of both
+       caches
+   * - ``poison``
+     - Swapped lines, bit flips, wrong and unloaded slots, bad slot fields
+       and the metadata region
+   * - ``keys``
+     - Key loads while traffic uses the same slot
+   * - ``stress``
+     - Back-pressure on every ready and gaps in the DRAM returns
+   * - ``reset_core``
+     - The core reset alone in mid-traffic
+   * - ``reset_fabric``
+     - The fabric reset alone in each cycle of a core-register transfer
+   * - ``reset_both``
+     - Both resets together from random points
+
+Each finding of the plan review and each further case is mapped to its run
+in *Denovo-MIE design review*. The counter-hit limit is held by an assertion
+in the top's RTL and measured from the simulation log by the project's own
+script.
+
 Risks
 =====
 
