@@ -871,8 +871,9 @@ A rebase from a counter C >= 0xFFFF_FFF0 is refused. The top sends the end
 message with count C and refused = 1 and no command, sets
 STATUS.REBASE_REFUSED and REFUSED_PAGE, and does not count a rebase. Every
 parked write of P is stored with slot field 0xFF and counted in
-POISON_STORED, and its line's delta stays at 15. Entries of P without a
-version take count C. Later writes to lines of P whose delta is below 15 are
+POISON_STORED, and its line's delta stays at 15. The partitions saw no
+command, so entries of P behind the parked write then take their versions
+under C as usual. Later writes to lines of P whose delta is below 15 are
 stored normally, and each later write to a line at delta 15 asks again and is
 refused again.
 
