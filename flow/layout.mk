@@ -16,7 +16,8 @@ PDN_STEPS := pdn
 GLOBAL_PLACE_STEPS := global_place scan_stitch
 PLACE_STEPS := place
 
-.PHONY: floorplan-pc floorplan-top place-pc place-top abstract-pc floorplan-check floorplan-check-test
+.PHONY: floorplan-pc floorplan-top place-pc place-top abstract-pc floorplan-check floorplan-check-test \
+	scan-shift scan-shift-test
 
 # one layout session: level, input, steps, output without suffix, DEF wanted, constraints, extra variables
 define run_layout
@@ -108,3 +109,24 @@ floorplan-check: $(LAYOUT_BUILD)/mie_pc/4_place.def $(LAYOUT_BUILD)/mie_top/4_pl
 floorplan-check-test: $(LAYOUT_BUILD)/mie_pc/4_place.def
 	$(call check_floorplan_env,mie_pc,$(LAYOUT_SCRIPTS)/settings_mie_pc.tcl,$(LAYOUT_BUILD)/mie_pc/4_place.def) \
 	CHECK_RUN="$(CHECK_RUN)" CHECK_TEST_DIR=$(LAYOUT_BUILD)/flow_pnr/check_test scripts/check_floorplan_test.sh
+
+# scan shift through every chain of both placed levels, with the lengths that the check traced
+scan_shift_env = LEVEL=$(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SCAN_NETLIST=$(LAYOUT_BUILD)/$(1)/4_place.v \
+	SCAN_CHECK_LOG=$(2) SCAN_WORK=$(LAYOUT_BUILD)/flow_pnr/scan_$(1) SCAN_SIM_RUN="$(SCAN_SIM_RUN)"
+
+scan-shift: floorplan-check
+	$(call scan_shift_env,mie_pc,$(LAYOUT_BUILD)/mie_pc/reports/floorplan_check.log) scripts/scan_shift.sh
+	$(call scan_shift_env,mie_top,$(LAYOUT_BUILD)/mie_top/reports/floorplan_check.log) scripts/scan_shift.sh
+
+# The same shift with one chain's length told one flop long must fail.
+scan-shift-test: floorplan-check
+	@mkdir -p $(LAYOUT_BUILD)/flow_pnr
+	awk '/^check: scan_chains: PASS/ { match($$0, /chains of [0-9]+/); length_text = substr($$0, RSTART + 10, RLENGTH - 10); \
+	  $$0 = substr($$0, 1, RSTART + 9) (length_text + 1) substr($$0, RSTART + RLENGTH) } { print }' \
+	  $(LAYOUT_BUILD)/mie_pc/reports/floorplan_check.log > $(LAYOUT_BUILD)/flow_pnr/wrong_length.log
+	if $(call scan_shift_env,mie_pc,$(LAYOUT_BUILD)/flow_pnr/wrong_length.log) scripts/scan_shift.sh; then \
+	  echo "test: the scan shift passed a wrong chain length"; exit 1; \
+	else \
+	  echo "test: the scan shift failed on a wrong chain length"; \
+	fi
+

@@ -16,6 +16,7 @@ if {$::env(STAGE_OUT) ne ""} {
   write_db $::env(STAGE_OUT).odb
   if {$::env(STAGE_DEF)} {
     write_def $::env(STAGE_OUT).def
+    write_verilog $::env(STAGE_OUT).v
   }
 }
 puts [format "stage: %s done in %.1f s" $::env(STAGE_STEPS) [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
