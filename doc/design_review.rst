@@ -26,7 +26,7 @@ Plan review
    * - DR-1
      - Pseudo-channels share a pad
      - Line 0x1230 is written in all four pseudo-channels under one counter,
-       slot and delta, so the pads are equal. A line swapped between two
+       slot and delta, and the pads are then equal. A line swapped between two
        pseudo-channels in DRAM passes, and the XOR of two MACs leaks ``H``
      - serious
      - ``pc_id``, tied by the top, is XORed into the cipher key
@@ -36,7 +36,7 @@ Plan review
      - Rebase waits for the write that caused it
      - A write parks on delta 15 and asks for a rebase. A drain of every older
        entry of the page waits for that write, which waits for the new
-       counter, so the page stays locked
+       counter, and the page stays locked
      - serious
      - Parked writes and entries behind them are left out of the drain, a
        request in ingress counts as new, the agent has its own line buffer,
@@ -77,7 +77,7 @@ Plan review
    * - DR-6
      - A failing line gets a fresh MAC
      - A bit flips in DRAM in line 0x1231. A masked write or a rebase reads
-       it, fails, merges and writes it back with a valid MAC, so corrupted
+       it, fails, merges and writes it back with a valid MAC. Corrupted
        data later reads without poison
      - serious
      - A failing read-modify-write stores slot field 0xFF, a rebase leaves a
@@ -97,7 +97,7 @@ Plan review
        metadata region)
    * - DR-8
      - No SRAM is reset
-     - The first lookup after power-up reads X tags, so a fill request and
+     - The first lookup after power-up reads X tags. A fill request and
        the poison of a read on an unloaded slot are X. A core reset in
        mid-traffic leaves random valid and dirty bits
      - serious
@@ -135,7 +135,7 @@ Plan review
      - Sign-off ``ir`` check at both levels
    * - DR-12
      - A page change in all four streams misses the sector rate
-     - Contiguous streams enter page P+1 together, so four lookups reach one
+     - Contiguous streams enter page P+1 together, and four lookups reach one
        bank at once. With a tag write on each hit the fourth waits 6 cycles,
        which costs 1.06 cycles a sector
      - serious
@@ -164,7 +164,7 @@ Plan review
    * - DR-15
      - The top's grid did not reach its cells or SRAMs
      - The band's SRAMs have supply pins only on M4 and its cells sit on M1
-       rails, so a grid of M7 to M9 alone leaves them unconnected
+       rails. A grid of M7 to M9 alone leaves them unconnected
      - minor
      - M1 and M2 rails, M5 and M6 straps and M5 macro grids in the band,
        joined to M7 at the V6 cut pitch

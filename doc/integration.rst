@@ -39,7 +39,7 @@ so that the partition can be timed flat inside the top.
 The hand-off also contains the technology set-up script that removes the
 withdrawn 2048x39 views, and a note of the rebanked counter shapes with the
 slack of their read stage from the routed design. The SRAM views have a typical
-corner only, so every timing figure that involves an SRAM is an estimate
+corner only, and every timing figure that involves an SRAM is an estimate
 until the memory release ships slow and fast views.
 
 
@@ -48,11 +48,11 @@ Placement
 
 The block is about 1,386 x 257 um, as derived from the first synthesis in
 *Denovo-MIE specification*, section Floorplan. That is an estimate until the
-block is routed. It must be placed in orientation N. A mirrored block would reverse the order
-of the south-edge pins, which both neighbours rely on. The front end and the
-DRAM scheduler abut the south edge. Signals inside the block use M1 to M7,
-and M8 and M9 carry its power, so no layer is left for chip signals over the
-block.
+block is routed. It must be placed in orientation N. A mirrored block would
+reverse the order of the south-edge pins, which both neighbours rely on. The
+front end and the DRAM scheduler abut the south edge. Signals inside the block
+use M1 to M7, and M8 and M9 carry its power, so no layer is left for chip
+signals over the block.
 
 
 Pins
@@ -199,7 +199,7 @@ order:
 #. Write META_BASE with ENABLE still 0.
 #. Write CTRL with INIT set and ENABLE clear, which starts the
    initialization walk in all four pseudo-channels. ENABLE must be set in a
-   later write, never in the same one.
+   later write, not in the same one.
 #. Read STATUS until INIT_DONE is 1.
 #. For every slot that will be used, write KEY_SLOT, KEY_HPOW0 to KEY_HPOW7
    and KEY_CIPHER0 to KEY_CIPHER3, then write KEY_LOAD. The KEY_LOAD transfer
@@ -218,11 +218,11 @@ in *Denovo-MIE interface*, section Stored line format. The block uses the
 words as given.
 
 A key can be changed at any time by the load sequence above. Lines written
-under the old keys of that slot then read as poisoned, so software must
+under the old keys of that slot then read as poisoned. Software must
 rewrite them first or treat them as lost.
 
 A fabric reset alone leaves the core running and the staged key words as
-they were. KEY_SLOT and the key words have no reset, so after power-up they
+they were. Because KEY_SLOT and the key words have no reset, after power-up they
 must be written in full before the first KEY_LOAD.
 
 Refused rebase

@@ -446,7 +446,7 @@ A return is poisoned when any of the following holds:
 Both returns of a line read carry the same poison, because the check covers
 the whole line. A read on a slot that is not loaded, or into the metadata
 region, is answered without a DRAM read. A line that has not been written
-since the initialization walk returns whatever DRAM holds, so it is poisoned
+since the initialization walk returns whatever DRAM holds. It is poisoned
 unless its contents carry a valid MAC by chance. Software must write a line
 before it reads it.
 
@@ -554,14 +554,14 @@ The partition issues these requests:
 Metadata requests (delta, counter and walk) win the partition's arbiter,
 followed by line writes, then reads and read-modify-write reads. A line read
 is issued only once its counter and delta are present, and metadata returns
-go straight to their owner. A partition's returns therefore never wait on
+go straight to their owner. A partition's returns therefore do not wait on
 another partition.
 
 The sustained sector rate holds while the DRAM read latency, from the cycle in
 which a read is accepted to the cycle in which its return is accepted, is at
-most 34 cycles. Beyond it the rate falls, and the results stay correct. The bound was measured on
-the RTL and is derived in *Denovo-MIE specification*, section Sizes and
-margins.
+most 34 cycles. Beyond it the rate falls, and the results stay correct. The
+bound was measured on the RTL and is derived in *Denovo-MIE specification*,
+section Sizes and margins.
 
 
 Metadata region
@@ -605,7 +605,7 @@ is a valid code word, so that zeroed memory reads as counter 0. Counter bit
 not powers of two, in ascending order (bit 0 at 3, bit 1 at 5, bit 2 at 6, up
 to bit 31 at 38). Check bit ``i`` (0 to 5) is the XOR of the counter bits
 whose position has bit ``i`` set. Check bit 6 is the XOR of the 32 counter bits
-and check bits 0 to 5, so every code word has even parity.
+and check bits 0 to 5, which gives every code word even parity.
 
 A bank checks every counter sector that it reads. A word with a single-bit
 error is corrected. A word that cannot be corrected (even parity with a
@@ -616,16 +616,16 @@ their versions no longer match, and the next rebase of the page is refused.
 Initialization walk
 -------------------
 
-After power-up and after every core reset, software must run the
-initialization walk and then load new keys in every slot that it uses. The
-walk starts on a ``cfg_init_start`` pulse, which is honoured once after each
-core reset and only while ``cfg_enable`` is 0. Each partition then writes zero
-to every delta and counter sector of its region, META_BASE + META_BASE / 4
-sectors from META_BASE x 32 upward, through its DRAM port. Once its last
-write has entered the DRAM request queue, it raises ``stat_init_done``, which
-stays at 1 until the next core reset. With META_BASE = 0 there is nothing to
-write, and ``stat_init_done`` rises at once. The walk takes at least META_BASE x 1.25 cycles, which is
-3.5 ms at 1.41 GHz for the largest META_BASE.
+After power-up and after every core reset, software must run the initialization
+walk and then load new keys in every slot that it uses. The walk starts on a
+``cfg_init_start`` pulse, which is honoured once after each core reset and only
+while ``cfg_enable`` is 0. Each partition then writes zero to every delta and
+counter sector of its region, META_BASE + META_BASE / 4 sectors from META_BASE
+x 32 upward, through its DRAM port. Once its last write has entered the DRAM
+request queue, it raises ``stat_init_done``, which stays at 1 until the next
+core reset. With META_BASE = 0 there is nothing to write, and
+``stat_init_done`` rises at once. The walk takes at least META_BASE x 1.25
+cycles, which is 3.5 ms at 1.41 GHz for the largest META_BASE.
 
 
 Registers
@@ -714,24 +714,23 @@ then ``ahb_hreadyout`` high with ``ahb_hresp`` = 1.
      - Word ``i`` is ``cipher[32i+31:32i]``
 
 The core registers reset to 0 with the core reset. KEY_SLOT and the key words
-have no reset, so software must write them before the first KEY_LOAD. Unused
-bits read as 0. A write to a read-only register or bit is ignored and answered
-OKAY, and KEY_LOAD reads as 0. Fabric registers answer in one cycle. A core register is
-reached through a four-phase request and acknowledge handshake with two-flop
+have no reset. Software must write them before the first KEY_LOAD. Unused bits
+read as 0. A write to a read-only register or bit is ignored and answered OKAY,
+and KEY_LOAD reads as 0. Fabric registers answer in one cycle. A core register
+is reached through a four-phase request and acknowledge handshake with two-flop
 synchronizers, and the transfer is held with ``ahb_hreadyout`` low until it
 completes. A KEY_LOAD write is held until all four partitions have taken the
 key, so KEY_BUSY can be seen at 1 only after a fabric reset has abandoned a
 KEY_LOAD transfer. A core-register access while the core is in reset is
-answered with ERROR, and so is an access that was waiting on the core when
-its reset was asserted. The status counters and STATUS follow the
-partitions' pulses and levels two cycles late.
+answered with ERROR, and so is an access that was waiting on the core when its
+reset was asserted. The status counters and STATUS follow the partitions'
+pulses and levels two cycles late.
 
 CTRL.ENABLE drives ``cfg_enable`` and META_BASE drives ``cfg_meta_base`` of
 every partition. Software must write META_BASE only while ENABLE is 0 and
-before the walk starts. A write of 1 to CTRL.INIT sends one
-``cfg_init_start`` pulse to every partition. The walk starts only if ENABLE
-was 0 and stays 0 in that write, so software must write INIT and ENABLE in
-separate writes.
+before the walk starts. A write of 1 to CTRL.INIT sends one ``cfg_init_start``
+pulse to every partition. The walk starts only if ENABLE was 0 and stays 0 in
+that write. Software must therefore write INIT and ENABLE in separate writes.
 
 
 Partition-to-top messages
@@ -798,7 +797,7 @@ without ready is a one-cycle pulse that the receiver always takes.
      - Levels, and pulses that the top counts
 
 Metadata requests on a partition's DRAM port win its arbiter, so the top's
-counter fills never wait behind line traffic.
+counter fills do not wait behind line traffic.
 
 
 Meeting cases
@@ -813,10 +812,10 @@ Two requests to one line
 
 Requests to one line take effect in acceptance order. A read returns the data
 of the latest write accepted before it, and a later write does not change it.
-Two writes are applied in order, so masked bytes of the later one win. Sector
-1 of a line command joins the entry of sector 0, even in the cycle right after
-it. Pseudo-channels have separate address spaces, so requests on different
-ports never meet on a line.
+Two writes are applied in order, and the masked bytes of the later one win.
+Sector 1 of a line command joins the entry of sector 0, even in the cycle right
+after it. Pseudo-channels have separate address spaces, and requests on
+different ports do not meet on a line.
 
 Two requests to one page
 ------------------------
@@ -841,7 +840,7 @@ A request against a rebase
      - Finishes under its version, and the rebase agent waits for its DRAM
        operations before it reads the line
    * - Before the command, without a version
-     - Left out of the drain. Takes the end message's count, so its version
+     - Left out of the drain. Takes the end message's count. Its version
        is C+16 plus the line's new delta
    * - In the ingress register at the command
      - Counts as new and is held
@@ -887,7 +886,7 @@ load finish under the old keys. Requests accepted after it use the new keys,
 so a line written under the old keys then reads as poisoned unless the keys
 are equal. Requests for other slots are not held by the load itself, but a
 held request for s at ingress blocks those behind it. The rebase agent never
-waits for a load. The four partitions take a load independently, so for a
+waits for a load. The four partitions take a load independently. For a
 while some partitions may hold the new keys and others the old. KEY_LOAD
 completes only when all four have taken it. A second KEY_LOAD cannot start
 before, because the first holds the bus. A core reset during a load abandons
@@ -915,8 +914,8 @@ its place in the return order. A line command into the region counts twice.
 Full-line write against holds
 -----------------------------
 
-A rebase or key-load hold can delay sector 0 of a line command but never
-splits the command. Once sector 0 is accepted, sector 1 is taken regardless of
+A rebase or key-load hold can delay sector 0 of a line command but does not
+split the command. Once sector 0 is accepted, sector 1 is taken regardless of
 the hold, and the line stays a full-line write. An idle cycle between the two
 sectors does not split it either.
 
@@ -959,8 +958,9 @@ domain. No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_fabric_n`` alone
      - Resets the AHB-Lite slave, which holds ``ahb_hreadyout`` at 0 while
        it is in reset, so that a transfer begun then waits. KEY_SLOT and the
-       key words keep their values. The core keeps its state and traffic continues. A
-       core-register access in progress is abandoned on the fabric side, and
+       key words keep their values. The core keeps its state and traffic
+       continues. A core-register access in progress is abandoned on the
+       fabric side, and
        the core side lowers its acknowledge when it sees the request fall. A
        KEY_LOAD already passed to the core still completes in the partitions
    * - Both
@@ -986,7 +986,7 @@ reset needs the other domain to be in reset.
      - Minimum
    * - ``rst_core_n``
      - The core reset leaves its synchronizer 2 cycles after release and
-       passes two tree levels, so every core flop leaves reset 4 cycles after
+       passes two tree levels. Every core flop leaves reset 4 cycles after
        ``rst_core_n`` rises. The fabric side sees the core in reset through a
        two-flop synchronizer
      - 8 ``clk_core`` cycles and 3 ``clk_fabric`` cycles, whichever is

@@ -12,7 +12,7 @@ top that holds the page counters. It is built in ASAP7 for 1.41 GHz (709 ps).
 The memory release used here withdraws the 2048x39 SRAM. The counter banks
 that the first architecture placed on that shape are rebuilt on 256x256 SRAMs
 with the same number of entries and the same check bits. The technology set-up
-removes the 2048x39 views by script, so any reference to it fails to link.
+removes the 2048x39 views by script, and any reference to it fails to link.
 
 This document is the plan of record. The ports, messages and registers that
 you see from outside are specified in *Denovo-MIE interface*. The review of
@@ -40,7 +40,7 @@ The MAC is the low 56 bits of a polynomial hash of the line's eight 64-bit
 blocks in GF(2^64) under the slot's hash key ``H``, XORed with a pad. The pad
 is the PRINCE encryption of the line address, the version and the slot under
 the slot's cipher key, with ``pc_id`` XORed into the key so that the four
-pseudo-channels never share a pad even when their lines, versions and slots
+pseudo-channels do not share a pad even when their lines, versions and slots
 are equal. The hash is computed as two sector sums, which the partition folds
 into one, so that a swap of the two sectors changes it. The exact definitions
 are in *Denovo-MIE interface*, section Stored line format.
@@ -169,10 +169,11 @@ Pipeline
 A request is registered at the pins, decoded and checked against the metadata
 region in ingress. Ingress holds up to 12 transfers. It keeps two places free
 before it takes a sector 0 of a line command, so that sector 1 always finds
-room whatever holds the command behind it. The tracker then compares its line against all 32 entries
-and resolves the match in the next cycle. A new line takes a free entry, and a
-request to a line in flight is ordered behind the entry that holds it. Sector 1
-of a line command always joins the entry that sector 0 opened.
+room whatever holds the command behind it. The tracker then compares its line
+against all 32 entries and resolves the match in the next cycle. A new line
+takes a free entry, and a request to a line in flight is ordered behind the
+entry that holds it. Sector 1 of a line command always joins the entry that
+sector 0 opened.
 
 With an entry assigned, the partition looks up the page counter in its buffer
 (and asks the top on a miss) and reads the line's delta from the delta cache.
@@ -200,7 +201,7 @@ Delta-cache port
 
 The delta cache has one port for the lookup and the update of a line. One
 lookup and one update a line fit the sustained rate exactly, because a line
-takes two cycles at four lanes. A read hit therefore never writes its tag. A
+takes two cycles at four lanes. A read hit therefore does not write its tag. A
 write hit writes the tag, with its dirty bit set, in the same update cycle as
 the row, and that tag write is forwarded to a later lookup of the set like a
 row write. A fill or a victim write-back takes the port for its own cycles,
@@ -244,12 +245,12 @@ Top
        them have taken it.
 
 A bank reads the tags and counters of a set in the same cycle. A hit writes
-nothing, so a bank takes a lookup every cycle. Lookups of the page that was
-just read are answered from that read, which matters when contiguous streams
-in all four pseudo-channels enter the same page together. The 256x256 has no
-write mask, so a counter write reads the row first, and a bank has one row
-update in flight at a time. A counter sector read from DRAM is checked by its
-SECDED code on its way into the bank.
+nothing, which lets a bank take a lookup every cycle. Lookups of the page that
+was just read are answered from that read, which matters when contiguous
+streams in all four pseudo-channels enter the same page together. The 256x256
+has no write mask, so a counter write reads the row first, and a bank has one
+row update in flight at a time. A counter sector read from DRAM is checked by
+its SECDED code on its way into the bank.
 
 Rebase control takes one request from each partition at a time and picks
 among them round-robin.
@@ -281,7 +282,7 @@ On the command, each partition does the following:
   operation outstanding. It then reads each of the partition's 16 lines of P
   into its own line buffer and checks it under C plus the line's delta, with
   the keys of the line's stored slot. A line that passes is written back under
-  C+16 with delta 0 and a new MAC. A line that fails is left unwritten, so it
+  C+16 with delta 0 and a new MAC. A line that fails is left unwritten and
   stays poisoned.
 * The agent sets P's delta row to zero (dirty) and pulses ``rebase_done``.
 
@@ -300,8 +301,8 @@ A partition assigns versions in acceptance order. An entry gets its version
 only after every older entry has one, and a parked write stops assignment
 behind it until its page's rebase ends. This is the simplest form that keeps
 the drain free of deadlock. The drain waits only for entries that have a
-version, and those never wait for the rebase. Entries without a version wait
-for the end message, which carries the count that they need, so no entry
+version, and those do not wait for the rebase. Entries without a version wait
+for the end message, which carries the count that they need. No entry
 depends on a counter reply that the command made it ignore.
 
 Refused rebase
@@ -324,7 +325,7 @@ partitions at once. A partition takes it only when no tracker entry holds s
 and the rebase agent is idle. Meanwhile it holds new requests for s at
 ingress, so that no line combines a pad under old keys with a hash under new
 ones. It then writes both key rows in one cycle and marks s loaded. The rebase
-agent never waits for a load, so the load and the rebase cannot wait on each
+agent never waits for a load, and the load and the rebase cannot wait on each
 other.
 
 
@@ -375,7 +376,7 @@ That makes 52 SRAMs, against 48 in the first architecture. Each withdrawn
 2048x39 (2,048 entries of 39 bits, 20.33 x 166.6 um) becomes two 256x256 that
 hold 256 sets of 8 ways, which is the same 2,048 entries with the same 7 check
 bits. A 256x256 row holds four 39-bit entries in bits 155:0. The other 100 bits
-are written as zero and never read. Because a row holds four ways, a counter
+are written as zero and not read. Because a row holds four ways, a counter
 write must read the row first and write it whole.
 
 Every SRAM is instantiated through a wrapper of its shape in ``rtl/lib``. The
@@ -423,7 +424,7 @@ which leaves one cycle for the placed design to take if a stage misses.
      - Partition input register
      - Pin to register
 
-The SRAM read, the bank select and the long wire never share a cycle. An
+The SRAM read, the bank select and the long wire do not share a cycle. An
 assertion in the RTL holds every uncontended hit within 7 cycles, and the
 workload run measures the worst hit.
 
@@ -503,11 +504,11 @@ area, a partition needs (12,300 + 8,227) / 0.63 = 32,583 um2. The partition is
 
 The macros stand along the north edge of the partition, grouped by unit, with
 their pins (left edge, M4) facing open rows. Neighbours are mirrored so that
-two share one pin channel of about 6 um. The row is 4 x 16.72 + 2 x 8.93 +
-3 x 33.25 = 184.5 um of macros, plus five pin channels (30 um) and 2 um halos
-between groups (8 um), so 222.5 um of the 272 um. The tallest macro with its
-halo takes 48.8 um of the 121 um height. The key store is placed nearest the
-hash lanes and the cipher.
+two share one pin channel of about 6 um. The row is 4 x 16.72 + 2 x 8.93 + 3 x
+33.25 = 184.5 um of macros, plus five pin channels (30 um) and 2 um halos
+between groups (8 um), which is 222.5 um of the 272 um. The tallest macro with
+its halo takes 48.8 um of the 121 um height. The key store is placed nearest
+the hash lanes and the cipher.
 
 The input and output registers sit in a band along the south edge. The hash
 lanes and the fold sit in the middle, because every lane takes front-end write
@@ -519,8 +520,8 @@ Band and die
 The band holds the 84 um tall 256x256 with 2 um halos north and south (88 um)
 and a 16 um logic strip along the partitions' north edges for the crossbar
 registers that face each partition (104 um). A further 2 um along the north
-edge holds the AHB-Lite and test pins and their input cells, so the band is
-106 um tall.
+edge holds the AHB-Lite and test pins and their input cells, which makes the
+band 106 um tall.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +562,7 @@ The top gave 46,022 cells and 6,470 um2 of logic with the partitions as black
 boxes. These figures rest on typical-only SRAM views and are estimates.
 
 The floorplan script sizes the partition from its netlist at 63% and keeps the
-272 : 121 shape. With 23,319 + 8,227 um2 that asks for 50,073 um2, so about
+272 : 121 shape. With 23,319 + 8,227 um2 that asks for 50,073 um2, or about
 335 x 149 um of core. The first placement of the full RTL (run record
 *Partition placement on the first full RTL*) came out at 335.664 x 150.660 um.
 The die then follows:
@@ -593,13 +594,12 @@ cycles for logic, and placed timing must confirm it.
 Pins
 ----
 
-The partitions sit flush with the south edge, and their south-edge pins are
-the top's pins. They run in the order that both neighbours expect:
-pseudo-channel 0 to 3 from west to east, and within each the front-end port
-and then the DRAM port, bits ascending. That is 584 front-end and 608 DRAM
-pins, so 1,192 a pseudo-channel and 4,768 on the south edge. The partition's
-other ports, about 800, and its clock are on its north edge, facing the top's
-logic strip.
+The partitions sit flush with the south edge, and their south-edge pins are the
+top's pins. They run in the order that both neighbours expect: pseudo-channel 0
+to 3 from west to east, and within each the front-end port and then the DRAM
+port, bits ascending. That is 584 front-end and 608 DRAM pins, which is 1,192 a
+pseudo-channel and 4,768 on the south edge. The partition's other ports, about
+800, and its clock are on its north edge, facing the top's logic strip.
 
 
 Power grid
@@ -652,9 +652,9 @@ Timing budgets
      - SLVT at most 28% of cells, LVT unrestricted
 
 After the port delay and the uncertainty, a front-end input has 403 ps and a
-DRAM input 368 ps to reach its first register, so both ports are registered at
-the pins. The partition's own constraints use the same front-end and DRAM
-delays, because the top adds only a stub of wire.
+DRAM input 368 ps to reach its first register. Both ports are therefore
+registered at the pins. The partition's own constraints use the same front-end
+and DRAM delays, because the top adds only a stub of wire.
 
 The partition-to-top ports are registered on both sides. The partition's
 constraints give the top the share of the cycle that its wire needs:
