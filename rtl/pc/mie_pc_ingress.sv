@@ -3,7 +3,7 @@
 module mie_pc_ingress
   import mie_pkg::*;
 #(
-  parameter int DEPTH = 12
+  parameter int DEPTH = 4 + 2 * HASH_LANES
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

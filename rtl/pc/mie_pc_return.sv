@@ -85,9 +85,11 @@ module mie_pc_return
   input  logic [ENTRIES-1:0]                  entry_staged
 );
 
+  // sizes follow the sector rate of the hash lanes
   localparam int RETURN_DEPTH = 6;
   localparam int OWNER_DEPTH = 64;
-  localparam int LINES = 8;
+  localparam int LINES = HASH_LANES > 2 ? 8 : 4;
+  localparam int OWNER_COUNT_W = $clog2(OWNER_DEPTH + 1);
   localparam int OWNER_W = 3 + ENTRY_W + 1;
   localparam int LINE_PTR_W = $clog2(LINES);
 
@@ -141,8 +143,8 @@ module mie_pc_return
   // owners of the outstanding reads
   logic [OWNER_W-1:0] owner_head;
   logic [OWNER_W-1:0] owner_peek;
-  logic [5:0]         owner_peek_offset;
-  logic [6:0]         owner_count;
+  logic [$clog2(OWNER_DEPTH)-1:0] owner_peek_offset;
+  logic [OWNER_COUNT_W-1:0] owner_count;
   logic [2:0]         head_kind;
   logic [ENTRY_W-1:0] head_entry;
   logic               head_sector;
@@ -164,7 +166,7 @@ module mie_pc_return
     .full        ()
   );
 
-  assign owner_space = owner_count <= 7'(OWNER_DEPTH - 2);
+  assign owner_space = owner_count <= OWNER_COUNT_W'(OWNER_DEPTH - 2);
   assign {head_kind, head_entry, head_sector} = owner_head;
   assign {peek_kind, peek_entry, peek_sector} = owner_peek;
 
@@ -222,7 +224,7 @@ module mie_pc_return
   logic               offer_sector;
   logic [SLOT_W-1:0]  offer_slot;
 
-  assign owner_peek_offset = 6'(selected);
+  assign owner_peek_offset = $clog2(OWNER_DEPTH)'(selected);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -3,7 +3,7 @@
 module mie_pc_write_queue
   import mie_pkg::*;
 #(
-  parameter int DEPTH = 32
+  parameter int DEPTH = 1 << $clog2(8 * HASH_LANES)
 ) (
   input  logic                clk,
   input  logic                rst_n,

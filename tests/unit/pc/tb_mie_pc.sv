@@ -286,6 +286,7 @@ module tb_mie_pc;
 
   int unsigned counters [int];
   lookup_t     lookups [$];
+  int          reply_delay = 6;
   int          lookup_count = 0;
 
   function automatic int unsigned counter_of(input int page);
@@ -299,7 +300,7 @@ module tb_mie_pc;
       lookup_t item;
       item.page = s_ctr_req_page;
       item.entry = s_ctr_req_entry;
-      item.due = cycle + 6;
+      item.due = cycle + reply_delay;
       lookups.push_back(item);
       lookup_count++;
     end
@@ -314,36 +315,57 @@ module tb_mie_pc;
 
   // top side: rebase control
   int rebases = 0;
+  int refusals = 0;
+  int rebase_requests = 0;
+  bit rebase_busy = 0;
+
+  task automatic serve_rebase(input int page);
+    int unsigned old_count;
+    rebase_busy = 1;
+    old_count = counter_of(page);
+    if (old_count >= 32'hFFFF_FFF0) begin
+      $display("[%0d] rebase of page %0h refused at %0h", cycle, page, old_count);
+      rebase_end_valid <= 1'b1;
+      rebase_end_page <= PAGE_W'(page);
+      rebase_end_count <= old_count;
+      rebase_end_refused <= 1'b1;
+      tick();
+      rebase_end_valid <= 1'b0;
+      refusals++;
+    end else begin
+      $display("[%0d] rebase of page %0h from %0h", cycle, page, old_count);
+      rebase_cmd_valid <= 1'b1;
+      rebase_cmd_page <= PAGE_W'(page);
+      rebase_cmd_old <= old_count;
+      rebase_cmd_new <= old_count + 16;
+      tick();
+      rebase_cmd_valid <= 1'b0;
+      while (!s_rebase_done) tick();
+      counters[page] = old_count + 16;
+      repeat (2) tick();
+      rebase_end_valid <= 1'b1;
+      rebase_end_page <= PAGE_W'(page);
+      rebase_end_count <= old_count + 16;
+      rebase_end_refused <= 1'b0;
+      tick();
+      rebase_end_valid <= 1'b0;
+      rebases++;
+    end
+    rebase_busy = 0;
+  endtask
 
   initial begin
     forever begin
       tick();
-      if (s_rebase_req_valid) begin
+      if (s_rebase_req_valid && !rebase_busy) begin
         int page;
-        int unsigned old_count;
         page = int'(s_rebase_req_page);
         rebase_req_ready <= 1'b1;
         tick();
         rebase_req_ready <= 1'b0;
-        old_count = counter_of(page);
-        $display("[%0d] rebase of page %0h from %0h", cycle, page, old_count);
+        rebase_requests++;
         repeat (3) tick();
-        rebase_cmd_valid <= 1'b1;
-        rebase_cmd_page <= PAGE_W'(page);
-        rebase_cmd_old <= old_count;
-        rebase_cmd_new <= old_count + 16;
-        tick();
-        rebase_cmd_valid <= 1'b0;
-        while (!s_rebase_done) tick();
-        counters[page] = old_count + 16;
-        repeat (2) tick();
-        rebase_end_valid <= 1'b1;
-        rebase_end_page <= PAGE_W'(page);
-        rebase_end_count <= old_count + 16;
-        rebase_end_refused <= 1'b0;
-        tick();
-        rebase_end_valid <= 1'b0;
-        rebases++;
+        serve_rebase(page);
       end
     end
   end
@@ -675,6 +697,116 @@ module tb_mie_pc;
     if (!dram_data.exists(META_BASE * 32 + META_BASE + 3)) begin
       $error("counter sector not at its address");
       errors++;
+    end
+
+    // a rebase that another partition asked for, with reads and writes of its page in flight
+    begin
+      int errors_before;
+      errors_before = errors;
+      for (int line = 'h250; line < 'h258; line++) begin
+        data0 = pattern(line, 0, 20);
+        data1 = pattern(line, 1, 20);
+        write_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1);
+      end
+      drain(4000);
+      fork
+        begin
+          for (int line = 'h250; line < 'h258; line++) begin
+            data0 = pattern(line, 0, 20);
+            data1 = pattern(line, 1, 20);
+            read_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1, 1'b0, "read across a commanded rebase");
+            data0 = pattern(line, 0, 21);
+            data1 = pattern(line, 1, 21);
+            write_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1);
+          end
+        end
+        begin
+          repeat (6) tick();
+          serve_rebase('h25);
+        end
+      join
+      for (int line = 'h250; line < 'h258; line++) begin
+        data0 = pattern(line, 0, 21);
+        data1 = pattern(line, 1, 21);
+        read_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1, 1'b0, "read after a commanded rebase");
+      end
+      drain(20000);
+      $display("[%0d] rebase commanded by another partition: %0d new errors", cycle, errors - errors_before);
+    end
+
+    // a counter reply still in flight when the command arrives
+    begin
+      int errors_before;
+      errors_before = errors;
+      reply_delay = 40;
+      data0 = pattern('h260, 0, 30);
+      data1 = pattern('h260, 1, 30);
+      write_line(LINE_W'('h260), SLOT_W'(SLOT), data0, data1);
+      repeat (12) tick();
+      serve_rebase('h26);
+      reply_delay = 6;
+      read_line(LINE_W'('h260), SLOT_W'(SLOT), data0, data1, 1'b0, "write whose lookup met the command");
+      drain(4000);
+      if (!dram_sband.exists(int'({LINE_W'('h260), 1'b1}))) begin
+        $error("line 0x260 never written");
+        errors++;
+      end
+      $display("[%0d] counter reply in flight at the command: %0d new errors", cycle, errors - errors_before);
+    end
+
+    // a refused rebase: the parked write is stored poisoned, later lines stay normal
+    begin
+      int errors_before;
+      int stored_before;
+      errors_before = errors;
+      stored_before = poison_stored;
+      counters['h27] = 32'hFFFF_FFF8;
+      for (int round = 0; round < 16; round++) begin
+        data0 = pattern('h272, 0, round);
+        data1 = pattern('h272, 1, round);
+        write_line(LINE_W'('h272), SLOT_W'(SLOT), data0, data1);
+      end
+      read_line(LINE_W'('h272), SLOT_W'(SLOT), '0, '0, 1'b1, "line stored after a refused rebase");
+      data0 = pattern('h273, 0, 1);
+      data1 = pattern('h273, 1, 1);
+      write_line(LINE_W'('h273), SLOT_W'(SLOT), data0, data1);
+      read_line(LINE_W'('h273), SLOT_W'(SLOT), data0, data1, 1'b0, "other line of a refused page");
+      drain(8000);
+      if (refusals != 1 || poison_stored != stored_before + 1) begin
+        $error("refused rebase: %0d refusals, %0d lines stored poisoned", refusals, poison_stored - stored_before);
+        errors++;
+      end
+      $display("[%0d] refused rebase: %0d new errors", cycle, errors - errors_before);
+    end
+
+    // a key load of the slot in use, offered in mid-traffic
+    begin
+      int errors_before;
+      int load_cycle;
+      errors_before = errors;
+      fork
+        begin
+          for (int line = 'h280; line < 'h290; line++) begin
+            data0 = pattern(line, 0, 40);
+            data1 = pattern(line, 1, 40);
+            write_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1);
+            read_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1, 1'b0, "read around a key load");
+          end
+        end
+        begin
+          repeat (10) tick();
+          key_valid <= 1'b1;
+          key_slot <= SLOT_W'(SLOT);
+          key_hpow <= vectors[0];
+          key_cipher <= vectors[1][CKEY_W-1:0];
+          tick();
+          while (!s_key_ready) tick();
+          key_valid <= 1'b0;
+          load_cycle = cycle;
+        end
+      join
+      drain(8000);
+      $display("[%0d] key load in mid-traffic taken at %0d: %0d new errors", cycle, load_cycle, errors - errors_before);
     end
 
     // sustained full-line writes, reads, and both mixed, within the cached pages
