@@ -3,7 +3,7 @@
 set sdc_dir [file dirname [info script]]
 set sdc_mode func
 
-# core clock
+# create the core clock
 set core_period 709
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 21 [get_clocks clk_core]

@@ -3,7 +3,7 @@
 set sdc_dir [file dirname [info script]]
 set sdc_mode shift
 
-# core clock at the shift rate
+# create the core clock at the shift rate
 set core_period 5000
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 21 [get_clocks clk_core]

@@ -5,7 +5,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# outside loads and drivers
+# load and drive the ports
 # Set sdc_without_drivers (or SDC_WITHOUT_DRIVERS in the environment) to 1 when timing views
 # are written, because a view counts the clock port's driving cell into every arc.
 set_load 2.0 [all_outputs]
@@ -15,7 +15,7 @@ if {!$without_drivers} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 
-# on-chip variation
+# derate for on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 # The SRAM views have a typical corner only, so their delays take 10% each way.
@@ -23,12 +23,12 @@ set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-# budgets count from the mean clock arrival at the registers
+# count budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 set fabric_edge [at_mean_arrival clk_fabric]
 
-# front ends of the four pseudo-channels
+# time the four front ends
 set fe_budget 285
 set fe_inputs [get_ports -filter "direction == input" fe?_*]
 set fe_outputs [get_ports -filter "direction == output" fe?_*]
@@ -37,7 +37,7 @@ set_input_delay {*}$core_edge -min 0 $fe_inputs
 set_output_delay {*}$core_edge -max $fe_budget $fe_outputs
 set_output_delay {*}$core_edge -min 0 $fe_outputs
 
-# DRAM schedulers of the four pseudo-channels
+# time the four DRAM schedulers
 set dram_budget 320
 set dram_inputs [get_ports -filter "direction == input" dram?_*]
 set dram_outputs [get_ports -filter "direction == output" dram?_*]
@@ -46,7 +46,7 @@ set_input_delay {*}$core_edge -min 0 $dram_inputs
 set_output_delay {*}$core_edge -max $dram_budget $dram_outputs
 set_output_delay {*}$core_edge -min 0 $dram_outputs
 
-# AHB-Lite port on the fabric clock
+# time the AHB-Lite port on the fabric clock
 set ahb_budget 715
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
@@ -55,7 +55,7 @@ set_input_delay {*}$fabric_edge -min 0 $ahb_inputs
 set_output_delay {*}$fabric_edge -max $ahb_budget $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
-# test ports
+# time the test ports
 # Chains 0 to 32 shift on the core clock and chain 33 on the fabric clock. Every test port has
 # 30% of the functional core period in both modes, as at the partition.
 set scan_budget [expr {round(0.30 * 709)}]
@@ -75,18 +75,19 @@ set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[33]}]
 set_output_delay {*}$fabric_edge -max $scan_budget [get_ports {scan_out[33]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[33]}]
 
-# resets
+# bound the asynchronous resets
 # Both resets assert asynchronously into their mie_reset_sync and release through its two flops,
-# so they have no clock. Bound each within one period of its own clock, so that assertion reaches
-# every flop of the synchronizer, and the tree behind it, in the cycle that it starts.
+# so they have no clock. Bound the core reset within one core period, so that assertion reaches
+# the synchronizer's clear pins, and anything else that reads the pin, in the cycle that it starts.
 set_max_delay -ignore_clock_latency 709 -from [get_ports rst_core_n]
-# Hold is not checked on an asynchronous input, so the bound stands alone.
+# Release is resynchronized by the two flops, so removal and hold from the pin are not checked.
 set_false_path -hold -from [get_ports rst_core_n]
+# Bound the fabric reset within one fabric period, for the same reason on its own clock.
 set_max_delay -ignore_clock_latency 1428 -from [get_ports rst_fabric_n]
-# Hold is not checked on an asynchronous input, so the bound stands alone.
+# Release is resynchronized by the two flops, so removal and hold from the pin are not checked.
 set_false_path -hold -from [get_ports rst_fabric_n]
 
-# clock crossing
+# bound the clock crossing
 # Core and fabric registers talk only through the four-phase handshake, whose flags pass two-flop
 # synchronizers while the data they qualify stay still. Bound every crossing path to one core
 # period, so that the data settle before the flag that follows them can be sampled.

@@ -3,13 +3,13 @@
 set sdc_dir [file dirname [info script]]
 set sdc_mode func
 
-# core clock
+# create the core clock
 set core_period 709
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 21 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# fabric clock, asynchronous to the core
+# create the fabric clock, asynchronous to the core
 set fabric_period 1428
 create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 set_clock_uncertainty -setup 21 [get_clocks clk_fabric]
