@@ -83,3 +83,11 @@ there is no DRC count.
      - 6.8%
      - -38
      - PARTIAL (lock, sdc, constrained, exceptions pass)
+   * - :doc:`sdc_placed`
+     - ``mie_pc``
+     - placement
+     - 174,398
+     - n/a
+     - n/a
+     - n/a
+     - PARTIAL on the placed DEF (lock, placement, sdc, constrained, exceptions pass)
