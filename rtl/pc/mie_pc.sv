@@ -252,6 +252,7 @@ module mie_pc
   logic              slot_in_use;
   logic              agent_busy;
   logic              load_offered;
+  logic [SLOT_W-1:0] load_slot;
   logic              keys_busy;
   logic [SLOTS-1:0]  loaded;
   logic              hpow_read;
@@ -272,6 +273,7 @@ module mie_pc
     .slot_in_use  (slot_in_use),
     .agent_busy   (agent_busy),
     .load_offered (load_offered),
+    .load_slot    (load_slot),
     .load_busy    (keys_busy),
     .loaded       (loaded),
     .hpow_read    (hpow_read),
@@ -373,7 +375,7 @@ module mie_pc
     .stage_done_entry   (stage_done_entry),
     .loaded             (loaded),
     .load_offered       (load_offered),
-    .load_slot          (key_slot),
+    .load_slot          (load_slot),
     .slot_in_use        (slot_in_use),
     .ctr_req_valid      (ctr_req_valid),
     .ctr_req_ready      (ctr_req_ready),

@@ -15,6 +15,7 @@ module mie_pc_keys
   input  logic              slot_in_use,
   input  logic              agent_busy,
   output logic              load_offered,
+  output logic [SLOT_W-1:0] load_slot,
   output logic              load_busy,
   output logic [SLOTS-1:0]  loaded,
 
@@ -29,11 +30,31 @@ module mie_pc_keys
   output logic [CKEY_W-1:0] cipher_rdata
 );
 
-  logic load_go;
-  logic taken;
+  logic              load_go;
+  logic              taken;
+  logic              held_valid;
+  logic [SLOT_W-1:0] held_slot;
+  logic [HPOW_W-1:0] held_hpow;
+  logic [CKEY_W-1:0] held_cipher;
+
+  // copy the offered load into registers, since the top holds it stable
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= key_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_slot <= key_slot;
+    held_hpow <= key_hpow;
+    held_cipher <= key_cipher;
+  end
 
   // offer the load until this partition has taken it
-  assign load_offered = key_valid && !taken;
+  assign load_offered = held_valid && !taken;
+  assign load_slot = held_slot;
 
   // decide a cycle ahead, and write only while the agent stays idle
   always_ff @(posedge clk) begin
@@ -41,8 +62,8 @@ module mie_pc_keys
       load_go <= 1'b0;
       taken <= 1'b0;
     end else begin
-      load_go <= load_offered && !slot_in_use && !agent_busy && !key_ready;
-      if (!key_valid) begin
+      load_go <= load_offered && !slot_in_use && !agent_busy && !load_go;
+      if (!held_valid) begin
         taken <= 1'b0;
       end else if (key_ready) begin
         taken <= 1'b1;
@@ -50,7 +71,7 @@ module mie_pc_keys
     end
   end
 
-  assign key_ready = load_go && !agent_busy && key_valid;
+  assign key_ready = load_go && !agent_busy;
   assign load_busy = key_ready;
 
   // mark loaded slots
@@ -58,7 +79,7 @@ module mie_pc_keys
     if (!rst_n) begin
       loaded <= '0;
     end else if (key_ready) begin
-      loaded[key_slot] <= 1'b1;
+      loaded[held_slot] <= 1'b1;
     end
   end
 
@@ -69,8 +90,8 @@ module mie_pc_keys
     .clk   (clk),
     .ce    (key_ready || hpow_read),
     .we    (key_ready),
-    .addr  (key_ready ? key_slot : hpow_slot),
-    .wdata (key_hpow),
+    .addr  (key_ready ? held_slot : hpow_slot),
+    .wdata (held_hpow),
     .rdata (hpow_rdata)
   );
 
@@ -78,8 +99,8 @@ module mie_pc_keys
     .clk   (clk),
     .ce    (key_ready || cipher_read),
     .we    (key_ready),
-    .addr  (key_ready ? key_slot : cipher_slot),
-    .wdata ({128'b0, key_cipher}),
+    .addr  (key_ready ? held_slot : cipher_slot),
+    .wdata ({128'b0, held_cipher}),
     .rdata (cipher_word)
   );
 

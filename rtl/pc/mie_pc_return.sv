@@ -355,33 +355,55 @@ module mie_pc_return
   assign response_sector = response_sectors == 2'b11 ? response_step : response_sectors[1];
   assign head_line_ready = line_count != '0 && line_filled[line_head] && line_checked[line_head] && !line_rmw[line_head];
   assign response_ready = response_valid && (response_nodram || head_line_ready);
-  assign response_load = response_ready && (!fe_rsp_valid || fe_rsp_ready);
   assign response_last = response_sectors != 2'b11 || response_step;
   assign response_done = response_load && response_last;
+
+  // return through an output register and a skid register behind it
+  // A return is formed only while the skid register is empty, so the ready
+  // port steers data alone and never reaches the tracker.
+  logic                skid_valid;
+  logic                skid_poison;
+  logic [SECTOR_W-1:0] skid_rdata;
+  logic                main_free;
+  logic                new_poison;
+  logic [SECTOR_W-1:0] new_rdata;
+
+  assign response_load = response_ready && !skid_valid;
+  assign main_free = !fe_rsp_valid || fe_rsp_ready;
+  assign new_poison = response_nodram || line_poison[line_head];
+  assign new_rdata = new_poison ? '0 : line_data[line_head][response_sector];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fe_rsp_valid <= 1'b0;
+      skid_valid <= 1'b0;
       response_step <= 1'b0;
     end else begin
       if (response_load) begin
-        fe_rsp_valid <= 1'b1;
         response_step <= !response_last;
-      end else if (fe_rsp_ready) begin
-        fe_rsp_valid <= 1'b0;
+      end
+      if (main_free) begin
+        fe_rsp_valid <= skid_valid || response_load;
+        skid_valid <= 1'b0;
+      end else if (response_load) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (response_load) begin
-      if (response_nodram || line_poison[line_head]) begin
-        fe_rsp_poison <= 1'b1;
-        fe_rsp_rdata <= '0;
+    if (main_free) begin
+      if (skid_valid) begin
+        fe_rsp_poison <= skid_poison;
+        fe_rsp_rdata <= skid_rdata;
       end else begin
-        fe_rsp_poison <= 1'b0;
-        fe_rsp_rdata <= line_data[line_head][response_sector];
+        fe_rsp_poison <= new_poison;
+        fe_rsp_rdata <= new_rdata;
       end
+    end
+    if (response_load) begin
+      skid_poison <= new_poison;
+      skid_rdata <= new_rdata;
     end
   end
 

@@ -270,11 +270,11 @@ module mie_pc_tracker
   logic [ENTRY_W-1:0] dep_entry;
 
   always_comb begin
-    live_match = resolve_match & valid & pending & tail & ~finish;
+    live_match = resolve_match & valid & pending & tail;
     dep_found = 1'b0;
     dep_entry = '0;
     if (resolve_bypass) begin
-      dep_found = pending[resolve_bypass_entry] && !finish[resolve_bypass_entry];
+      dep_found = pending[resolve_bypass_entry];
       dep_entry = resolve_bypass_entry;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -510,7 +510,7 @@ module mie_pc_tracker
       end else if (stage_valid && !stage_parked && version_hit && stage_overflow) begin
         stage_parked <= 1'b1;
       end
-      if (rebase_req_valid && rebase_req_ready) begin
+      if (stage_valid && stage_parked && !stage_asked && !rebase_req_valid) begin
         stage_asked <= 1'b1;
       end
     end
@@ -526,9 +526,22 @@ module mie_pc_tracker
     end
   end
 
-  // ask once for a rebase of the parked page
-  assign rebase_req_valid = stage_valid && stage_parked && !stage_asked && !stage_flush;
-  assign rebase_req_page = page_of_line(stage_line);
+  // ask once for a rebase of the parked page, from a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rebase_req_valid <= 1'b0;
+    end else if (stage_valid && stage_parked && !stage_asked && !rebase_req_valid) begin
+      rebase_req_valid <= 1'b1;
+    end else if (rebase_req_ready) begin
+      rebase_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rebase_req_valid) begin
+      rebase_req_page <= page_of_line(stage_line);
+    end
+  end
 
   // pad requests: the version stage first, then read-modify-writes
   always_ff @(posedge clk) begin
@@ -611,6 +624,18 @@ module mie_pc_tracker
   end
 
   // entries that finish their DRAM requests
+  // Followers are released a cycle later from a register, so that an entry
+  // allocated in the finishing cycle still sees the release.
+  logic [ENTRIES-1:0] finished;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finished <= '0;
+    end else begin
+      finished <= finish;
+    end
+  end
+
   always_comb begin
     finish = '0;
     if (read_done && kind[read_head] == KIND_READ) begin
@@ -637,7 +662,9 @@ module mie_pc_tracker
     end
   end
 
-  assign request_load = request_found && (!ctr_req_valid || ctr_req_ready);
+  // load the request register only when it is empty, to keep the ready port
+  // away from the entries
+  assign request_load = request_found && !ctr_req_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -771,7 +798,7 @@ module mie_pc_tracker
         end
 
         // release followers and retire
-        if (dep_valid[e] && finish[dep[e]]) begin
+        if (dep_valid[e] && finished[dep[e]]) begin
           dep_valid[e] <= 1'b0;
         end
         if (finish[e]) begin

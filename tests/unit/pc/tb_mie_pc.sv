@@ -386,13 +386,14 @@ module tb_mie_pc;
     accept_cycle.delete();
   endtask
 
-  // report the middle half of the stream, leaving out its start and end
+  // report the second half of the stream, after the tracker has filled and
+  // the first returns have come back, leaving out its last eighth
   task automatic rate_report(input string what);
     int first;
     int last;
     real per_sector;
-    first = accepted / 4;
-    last = accepted - accepted / 4;
+    first = accepted / 2;
+    last = accepted - accepted / 8;
     per_sector = real'(accept_cycle[last] - accept_cycle[first]) / real'(last - first);
     $display("[%0d] rate %s: transfers %0d to %0d in %0d cycles, %0.3f cycles a sector", cycle, what, first, last,
              accept_cycle[last] - accept_cycle[first], per_sector);
@@ -810,14 +811,14 @@ module tb_mie_pc;
     end
 
     // sustained full-line writes, reads, and both mixed, within the cached pages
-    for (int line = 'h340; line < 'h3C0; line++) begin
+    for (int line = 'h300; line < 'h400; line++) begin
       data0 = pattern(line, 0, 10);
       data1 = pattern(line, 1, 10);
       write_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1);
     end
     drain(8000);
     rate_start();
-    for (int line = 'h340; line < 'h3C0; line++) begin
+    for (int line = 'h300; line < 'h400; line++) begin
       data0 = pattern(line, 0, 11);
       data1 = pattern(line, 1, 11);
       write_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1);
@@ -825,7 +826,7 @@ module tb_mie_pc;
     rate_report("full-line writes");
     drain(8000);
     rate_start();
-    for (int line = 'h340; line < 'h3C0; line++) begin
+    for (int line = 'h300; line < 'h400; line++) begin
       data0 = pattern(line, 0, 11);
       data1 = pattern(line, 1, 11);
       read_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1, 1'b0, "rate read");
@@ -833,7 +834,7 @@ module tb_mie_pc;
     rate_report("line reads");
     drain(8000);
     rate_start();
-    for (int line = 'h340; line < 'h3C0; line += 2) begin
+    for (int line = 'h300; line < 'h400; line += 2) begin
       data0 = pattern(line, 0, 11);
       data1 = pattern(line, 1, 11);
       read_line(LINE_W'(line), SLOT_W'(SLOT), data0, data1, 1'b0, "rate mixed read");
