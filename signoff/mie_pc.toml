@@ -13,6 +13,11 @@ model = ["models/fakeram7_256x34.v"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
+# the partition is tested where it stands, so the top's counter SRAM is simulated with it
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
 [files]
 synth = "build/mie_pc/1_synth.v"
 
