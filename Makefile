@@ -105,14 +105,16 @@ bench-top:
 	signoff run signoff/mie_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/mie_top.bench
 
 # what CI runs, in its order
+# Every step runs even after one fails, so that one landing shows all its faults, and CI then fails.
+CI_STEPS := bench check-setup place-pc abstract-pc place-top early-pc early-top floorplan-check
+
 ci:
-	$(MAKE) bench
-	$(MAKE) check-setup
-	$(MAKE) place-pc
-	$(MAKE) abstract-pc
-	$(MAKE) place-top
-	$(MAKE) early-pc
-	$(MAKE) early-top
-	$(MAKE) floorplan-check
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  $(MAKE) -k $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
+	echo "ci: all steps passed"
 
 FORCE:
