@@ -21,7 +21,7 @@ model = ["models/fakeram7_64x256.v"]
 [[macro]]
 name = "mie_pc"
 lef = "build/mie_pc/views/mie_pc.lef"
-lib = { slow = "build/mie_pc/views/mie_pc_slow.lib", fast = "build/mie_pc/views/mie_pc_fast.lib" }
+lib = { slow = "build/mie_pc/views/mie_pc_slow.lib", typical = "build/mie_pc/views/mie_pc_typical.lib", fast = "build/mie_pc/views/mie_pc_fast.lib" }
 
 [files]
 synth = "build/mie_top/1_synth.v"
