@@ -46,7 +46,7 @@ until the memory release ships slow and fast views.
 Placement
 =========
 
-The block is about 1,386 x 257 um, as derived from the first synthesis in
+The block is about 1,338 x 251 um, as derived from the first synthesis in
 *Denovo-MIE specification*, section Floorplan. That is an estimate until the
 block is routed. It must be placed in orientation N. A mirrored block would
 reverse the order of the south-edge pins, which both neighbours rely on. The

@@ -92,8 +92,9 @@ partition has one clock, ``clk_core``, and receives a reset that the top has
 already synchronized. The top ties ``pc_id`` of partition k to k.
 
 Sizing constants are in the package ``mie_pkg``. The one that you may change
-is ``HASH_LANES`` (planned 4, accepted 1 to 4). One lane takes about a third
-off the partition's size and cuts the sector rate to a quarter.
+is ``HASH_LANES`` (1 to 4). The design is built with one lane, which gives one
+sector every 4 cycles. The queues that follow the sector rate are sized from
+it (see Sizes and margins).
 
 
 Partition
@@ -148,8 +149,8 @@ Units
    * - Fold
      - One more multiplier that forms ``T = S0*H^4 xor S1``.
    * - Write-data queue
-     - A flop FIFO of 32 sectors that holds full-line write data while its
-       MAC is computed.
+     - A flop FIFO of 8 sectors a lane, rounded up to a power of two (8 at
+       one lane), that holds full-line write data while its MAC is computed.
    * - Egress
      - DRAM request arbiter, side-band packing, read check and poison, and
        the front-end return registers at the south edge.
@@ -167,7 +168,8 @@ Pipeline
 --------
 
 A request is registered at the pins, decoded and checked against the metadata
-region in ingress. Ingress holds up to 12 transfers. It keeps two places free
+region in ingress. Ingress holds 4 + 2 x ``HASH_LANES`` transfers (6 at one
+lane). It keeps two places free
 before it takes a sector 0 of a line command, so that sector 1 always finds
 room whatever holds the command behind it. The tracker then compares its line
 against all 32 entries and resolves the match in the next cycle. A new line
@@ -555,17 +557,15 @@ Redone from the first synthesis
 -------------------------------
 
 The first synthesis (run record *First synthesis of both levels*) gave the
-partition 156,042 cells and 23,319 um2 of logic with four lanes, against the
-70,000 cells and 12,300 um2 of the estimate. Most of the difference is flops
-(35,208), chiefly in the write-data queue, the tracker and the return path.
-The top gave 46,022 cells and 6,470 um2 of logic with the partitions as black
-boxes. These figures rest on typical-only SRAM views and are estimates.
+partition 136,442 cells and 28,749 um2 at one lane, of which 8,035 um2 are the
+SRAMs by their Liberty area, so 20,714 um2 of logic. That is against 70,000
+cells and 12,300 um2 in the estimate. Most of the difference is flops, chiefly
+in the write-data queue, the tracker and the return path. The top gave 46,022
+cells and 6,470 um2 of logic with the partitions as black boxes. These figures
+rest on typical-only SRAM views and are estimates.
 
 The floorplan script sizes the partition from its netlist at 63% and keeps the
-272 : 121 shape. With 23,319 + 8,227 um2 that asks for 50,073 um2, or about
-335 x 149 um of core. The first placement of the full RTL (run record
-*Partition placement on the first full RTL*) came out at 335.664 x 150.660 um.
-The die then follows:
+272 : 121 shape.
 
 .. list-table::
    :header-rows: 1
@@ -573,23 +573,31 @@ The die then follows:
 
    * - Dimension
      - Arithmetic
+   * - Partition core
+     - (20,714 + 8,227) / 0.63 = 45,938 um2, or about 321 x 143 um
+   * - Partition
+     - about 323.5 x 145.1 um with the 1.08 um core margins
    * - Die width
-     - 4 x 335.664 + 3 x 11.664 (the 12 um channel on the placement step)
-       + 2 x 4.32 (edge margins) = 1,386.3 um
+     - 4 x 323.5 + 3 x 11.664 (the 12 um channel on the placement step)
+       + 2 x 4.32 (edge margins) = 1,337.6 um
    * - Die height
-     - 150.66 + 106 = 256.7 um
+     - 145.1 + 106 = 251.1 um
    * - Aspect ratio
-     - 5.40
+     - 5.33
    * - Band use
-     - 27,962 um2 of macros and 6,470 um2 of logic in 1,386 x 106 um
-       (23%)
+     - 27,962 um2 of macros and 6,470 um2 of logic in 1,338 x 106 um
+       (24%)
 
-The outline is now 5.4 : 1 rather than 5 : 1. Partitions of about 318 x 157 um
-(the same area) would give 5 : 1, at the cost of a deeper partition. The
-longest crossbar wire, between partition 0 and bank 3, grows with the row by
-about 100 to 130 um, to about 750 um (estimate). That is still within the
-800 um that the requirements allow for, but it leaves less of the crossbar
-cycles for logic, and placed timing must confirm it.
+The first placement of the full RTL (run record *Partition placement on the
+first full RTL*) was made at four lanes and came out at 335.664 x 150.660 um,
+which agrees with the same arithmetic on the four-lane netlist.
+
+The outline is about 5.3 : 1 rather than 5 : 1. Partitions of the same area
+but about 310 x 151 um would give 5 : 1, at the cost of a deeper partition.
+The longest crossbar wire, between partition 0 and bank 3, grows with the row
+by about 100 to 150 um, to about 750 um (estimate). That is still within the 800 um
+that the requirements allow for, but it leaves less of the crossbar cycles
+for logic, and placed timing must confirm it.
 
 Pins
 ----
@@ -686,34 +694,73 @@ the handshake.
 Sizes and margins
 =================
 
+Lane count
+----------
+
+The requirements expected one lane to take about a third off the partition.
+The first synthesis (run record *First synthesis of both levels*, lane trials
+at commit 4682f34) gave 136,442 cells at one lane and 153,463 at four, about
+11% less, because most of the cells are flops whose number does not follow the
+lanes. One lane came nearest the cell estimate, so the design uses one lane
+and the sizes below follow from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Size
+     - Rule
+     - One lane
+     - Four lanes
+   * - Line time (cycles)
+     - 8 / ``HASH_LANES``
+     - 8
+     - 2
+   * - Tracker window (cycles)
+     - 32 entries x line time
+     - 256
+     - 64
+   * - Ingress queue (transfers)
+     - 4 + 2 x ``HASH_LANES``
+     - 6
+     - 12
+   * - Write-data queue (sectors)
+     - 8 x ``HASH_LANES``, rounded up to a power of two
+     - 8
+     - 32
+   * - Return buffer (lines)
+     - 4 up to two lanes, else 8
+     - 4
+     - 8
+
 Tracker depth
 -------------
 
-At four lanes a partition accepts one line every two cycles. By Little's law,
-32 entries cover 32 x 2 = 64 cycles from acceptance to the end of a line's
-check. With fewer lanes, a line takes 8 / ``HASH_LANES`` cycles and the window
-grows in proportion.
+By Little's law, 32 entries cover 32 line times from acceptance to the end of
+a line's check. That is 256 cycles at one lane and 64 cycles at four.
 
 DRAM read latency bound
 -----------------------
 
 A read holds its entry for its fixed pipeline cycles plus the DRAM read
 latency L, and it retires when its return leaves for the front end. The
-sector rate holds while that sum stays within the 64-cycle window. The plan
-put the fixed part at about 24 cycles, of which 6 are the wait for the counter
-before the read goes out, which gives a bound of about 40 cycles.
+sector rate holds while that sum stays within the tracker window and the
+return buffer keeps up. At four lanes the plan put the fixed part at about 24
+cycles, of which 6 are the wait for the counter before the read goes out,
+which gives a bound of about 40 cycles.
 
 The RTL does not state the bound, so it was measured. The testbench's
-workload run (``+test=workload``) was built from commit 5d07e1e with the DRAM
-model's fixed latency, 24 cycles in the committed testbench, set instead from
-a plusarg, and run once for each latency below.
+workload run (``+test=workload``) was built with the DRAM model's fixed
+latency, 24 cycles in the committed testbench, set instead from a plusarg,
+and run once for each latency below. The four-lane column comes from commit
+5d07e1e, before the lane count was set to one.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - DRAM read latency (cycles)
-     - ``FIGURE cycles_per_sector``
+     - ``FIGURE cycles_per_sector``, four lanes
    * - 0
      - 1.0282
    * - 16
@@ -733,14 +780,13 @@ a plusarg, and run once for each latency below.
    * - 64
      - 1.3709
 
-Up to 34 cycles the figure rises by about 0.0014 a cycle, which is the pass
-changes of the workload waiting out the latency. Above 34 it rises by about
-0.01 a cycle, because the tracker is full. The fixed part of a read in this
-RTL is therefore about 30 cycles, 6 more than planned, and the bound is 34
-cycles. The figure also misses the goal of 1.0 at every latency, by 2.8% at
-zero latency. Both are open against the RTL. Every run ended with one bench
-error, an ERROR response to a STATUS read in the bring-up, which the rate does
-not depend on.
+At four lanes the figure rises by about 0.0014 a cycle up to 34 cycles, which
+is the pass changes of the workload waiting out the latency. Above 34 it rises
+by about 0.01 a cycle, because the tracker is full. The fixed part of a read
+was therefore about 30 cycles, 6 more than planned, and the bound 34 cycles.
+The figure also missed the goal of 1.0 at every latency, by 2.8% at zero
+latency. Every run ended with one bench error, an ERROR response to a STATUS
+read in the bring-up, which the rate does not depend on.
 
 Write-data queue
 ----------------
@@ -748,10 +794,11 @@ Write-data queue
 A full-line write holds its data from acceptance until its MAC is ready and
 its first sector goes to DRAM. That takes about 20 cycles with a counter hit
 (ingress and match, counter and delta, version, 7 cipher stages, MAC and
-issue). At one sector a cycle, Little's law gives 20 sectors. The queue holds
-32, which leaves 12 cycles for counter contention, such as four streams
-entering one bank's page together. The depth must be checked against the
-worst counter delay that the workload run measures.
+issue). By Little's law the queue needs 20 x ``HASH_LANES`` / 4 sectors, which
+is 5 at one lane and 20 at four. The queue holds 8 and 32, which covers 32
+cycles in both cases and leaves 12 cycles for counter contention, such as
+four streams entering one bank's page together. The depth must be checked
+against the worst counter delay that the workload run measures.
 
 Page-counter buffer
 -------------------
@@ -830,8 +877,8 @@ Risks
      - Hits write no tag, pending row writes are forwarded
    * - SRAM timing rests on a single typical view
      - 10% derate, and every figure that rests on it is marked as an estimate
-   * - The partition synthesizes to about 156,000 cells, twice the
-       estimate and above the 110,000 cells of one level that a whole
+   * - The partition synthesizes to about 136,000 cells at one lane, twice
+       the estimate and above the 110,000 cells of one level that a whole
        sign-off run fits on this machine
      - The outline is redone from the first synthesis. The flop count
        (write-data queue, tracker, return path) is the first place to cut
