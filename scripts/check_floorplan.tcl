@@ -103,6 +103,22 @@ foreach inst [concat $cells $macros] {
 }
 puts [format "check: placed utilization %.1f%% of the core" [expr {100 * $placed_area / ([um [$core dx]] * [um [$core dy]])}]]
 
+# Check the SLVT share of the placed cells
+set slvt 0
+set counted 0
+foreach inst $cells {
+  set master_name [[$inst getMaster] getName]
+  if {![string match TAPCELL* $master_name]} {
+    incr counted
+    if {[string match *_SL $master_name]} {
+      incr slvt
+    }
+  }
+}
+set share [expr {$counted > 0 ? double($slvt) / $counted : 0.0}]
+result slvt_share [expr {$share <= $flow(slvt_limit)}] \
+  [format "%.1f%% of %d cells, limit %.0f%%" [expr {100 * $share}] $counted [expr {100 * $flow(slvt_limit)}]]
+
 # Check that every macro is placed, fixed and inside the die
 set loose {}
 foreach inst $macros {

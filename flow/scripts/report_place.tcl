@@ -14,19 +14,23 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# Count cells and area
+# Count cells, area and the SLVT share
 set block [ord::get_db_block]
 set cells 0
+set slvt 0
 set area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
     incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-puts [format "report: %d cells, %.1f um2 of cells" $cells $area]
+puts [format "report: %d cells, %.1f um2 of cells, %.1f%% SLVT" $cells $area [expr {100.0 * $slvt / $cells}]]
 report_design_area
 
 # Estimate congestion by a global route

@@ -4,6 +4,8 @@
 set flow(vt_list) {L R SL}
 set flow(macros) {fakeram7_256x256 fakeram_256x64}
 set flow(blocks) {mie_pc}
+# Repair keeps off SLVT here, because with it the placed share passed the 28% limit.
+set flow(slvt_limit) 0.28
 set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *_SL}
 
 # floorplan
@@ -84,7 +86,7 @@ set flow(scan_strip) 20.0
 set flow(sync_first) {*.meta$* *.meta}
 
 # placement
-set flow(place_density) 0.70
+set flow(place_density) 0.55
 set flow(setup_margin) 0
 set flow(max_fanout) 24
 set flow(direct_ports) {fe* dram*}
