@@ -91,3 +91,11 @@ there is no DRC count.
      - n/a
      - n/a
      - PARTIAL on the placed DEF (lock, placement, sdc, constrained, exceptions pass)
+   * - :doc:`early_top_views`
+     - ``mie_top``
+     - synthesis
+     - 45,564
+     - 146,313
+     - 5.4%
+     - -245
+     - PARTIAL with a scratch typical view; fails in the flow without it
