@@ -29,7 +29,9 @@ set flow(pin_layer) M5
 set flow(pin_edge_margin) 2.0
 set flow(south_ports) {fe* dram*}
 set flow(south_map) {{^(fe|dram)(\d)_(.*)$} {u_pc\2} {\1_\3}}
-set flow(north_range) {0.08 0.32}
+# The AHB-Lite and test pins stand in the middle third of the north edge, so that the key and
+# configuration registers that they draw sit about equally far from all four partitions.
+set flow(north_range) {0.35 0.65}
 set flow(clock_port) clk_core
 
 # Scan bit 8k+i of the top is chain i of partition k, so its pin stands above that partition's pin.
