@@ -174,29 +174,28 @@ module mie_top_logic_tb;
   end
 
   // partitions answer a rebase command after their own delays
+  // One process drives every done bit, so that no two processes write bits of
+  // one vector in the same step.
   int  done_delay [4] = '{5, 9, 14, 7};
+  int  done_timer [4] = '{0, 0, 0, 0};
   int  cmd_seen = 0;
   int  cmd_cycle;
   logic [CTR_W-1:0] cmd_old_seen;
   logic [CTR_W-1:0] cmd_new_seen;
 
   always @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      rebase_done[k] <= done_timer[k] == 1;
+      if (done_timer[k] > 0)
+        done_timer[k]--;
+    end
     if (rebase_cmd_valid) begin
       cmd_seen++;
       cmd_cycle = cycle;
       cmd_old_seen = rebase_cmd_old;
       cmd_new_seen = rebase_cmd_new;
-      for (int k = 0; k < 4; k++) begin
-        automatic int kk = k;
-        fork
-          begin
-            repeat (done_delay[kk]) @(posedge clk_core);
-            rebase_done[kk] <= 1'b1;
-            @(posedge clk_core);
-            rebase_done[kk] <= 1'b0;
-          end
-        join_none
-      end
+      for (int k = 0; k < 4; k++)
+        done_timer[k] = done_delay[k];
     end
   end
 
@@ -529,6 +528,131 @@ module mie_top_logic_tb;
     check(!error && data == 32'h40, $sformatf("core register access after the fabric reset (0x%08x, error %0d)", data, error));
   endtask
 
+
+  // test: random lookups from all partitions with rebases among them
+  logic [CTR_W-1:0]  expect_count [logic [PAGE_W-1:0]];
+  logic [PAGE_W-1:0] stress_pages [48];
+  bit                stress_busy [4][32];
+  logic [PAGE_W-1:0] stress_page_of [4][32];
+  bit                stress_on = 1'b0;
+  int                stress_replies = 0;
+  int                stress_issued = 0;
+  int                stress_late = 0;
+  bit                active = 1'b0;
+  logic [PAGE_W-1:0] active_page;
+  logic [CTR_W-1:0]  active_old;
+  logic [CTR_W-1:0]  active_new;
+  bit [3:0]          active_ended;
+
+  // check every reply against the counter the page must have at that partition
+  always @(posedge clk_core) begin
+    if (stress_on) begin
+      if (rebase_cmd_valid) begin
+        if (!expect_count.exists(rebase_cmd_page) || rebase_cmd_old != expect_count[rebase_cmd_page]) begin
+          $display("  FAIL command for page 0x%06x carries 0x%08x", rebase_cmd_page, rebase_cmd_old);
+          errors++;
+        end
+        active = 1'b1;
+        active_page = rebase_cmd_page;
+        active_old = rebase_cmd_old;
+        active_new = rebase_cmd_new;
+        active_ended = '0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (ctr_rsp_valid[k]) begin
+          automatic logic [CTR_W-1:0] wanted;
+          if (!stress_busy[k][ctr_rsp_entry[k]] || stress_page_of[k][ctr_rsp_entry[k]] != ctr_rsp_page[k]) begin
+            $display("  FAIL partition %0d got a reply for entry %0d that it did not ask for", k, ctr_rsp_entry[k]);
+            errors++;
+          end
+          if (active && ctr_rsp_page[k] == active_page)
+            wanted = active_ended[k] ? active_new : active_old;
+          else
+            wanted = expect_count[ctr_rsp_page[k]];
+          if (active && ctr_rsp_page[k] == active_page && active_ended[k])
+            stress_late++;
+          if (ctr_rsp_count[k] != wanted) begin
+            $display("  FAIL partition %0d page 0x%06x got 0x%08x, wanted 0x%08x (cycle %0d)", k, ctr_rsp_page[k],
+                     ctr_rsp_count[k], wanted, cycle);
+            errors++;
+          end
+          stress_busy[k][ctr_rsp_entry[k]] = 1'b0;
+          stress_replies++;
+        end
+        if (rebase_end_valid[k] && active && rebase_end_page[k] == active_page) begin
+          active_ended[k] = 1'b1;
+          if (active_ended == 4'hF) begin
+            expect_count[active_page] = active_new;
+            active = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // one partition's stream of lookups, back to back where credits allow
+  task automatic stress_stream(input int k, input int count);
+    int entry;
+    for (int n = 0; n < count; n++) begin
+      @(posedge clk_core);
+      entry = $urandom_range(31);
+      while (stress_busy[k][entry])
+        entry = (entry + 1) % 32;
+      stress_busy[k][entry] = 1'b1;
+      stress_page_of[k][entry] = stress_pages[$urandom_range(47)];
+      ctr_req_valid[k] <= 1'b1;
+      ctr_req_page[k] <= stress_page_of[k][entry];
+      ctr_req_entry[k] <= 5'(entry);
+      @(posedge clk_core);
+      while (!ctr_req_ready[k])
+        @(posedge clk_core);
+      stress_issued++;
+      ctr_req_valid[k] <= 1'b0;
+      if ($urandom_range(3) == 0)
+        repeat ($urandom_range(6)) @(posedge clk_core);
+    end
+  endtask
+
+  task automatic test_stress;
+    int waited;
+    $display("random lookups with rebases");
+    // twelve tags in one set of each bank, so that the set overflows
+    for (int i = 0; i < 48; i++) begin
+      stress_pages[i] = page_of_set(i % 4, 3, 20 + i / 4);
+      expect_count[stress_pages[i]] = 32'h100 * i + $urandom_range(255);
+      meta_mem[i % 4][stress_pages[i] >> 2] = encode(expect_count[stress_pages[i]]);
+    end
+    meta_latency = 5;
+    for (int k = 0; k < 4; k++)
+      for (int e = 0; e < 32; e++)
+        stress_busy[k][e] = 1'b0;
+    stress_on = 1'b1;
+    fork
+      stress_stream(0, 300);
+      stress_stream(1, 300);
+      stress_stream(2, 300);
+      stress_stream(3, 300);
+      begin
+        for (int r = 0; r < 6; r++) begin
+          repeat ($urandom_range(150, 60)) @(posedge clk_core);
+          for (int k = 0; k < 4; k++)
+            done_delay[k] = $urandom_range(30, 2);
+          rebase(r % 4, stress_pages[$urandom_range(47)]);
+        end
+      end
+    join
+    waited = 0;
+    while ((stress_replies < stress_issued || active) && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    check(stress_replies == stress_issued, $sformatf("%0d lookups, %0d replies", stress_issued, stress_replies));
+    check(!active, "last rebase ended at every partition");
+    $display("  note %0d replies came after their page's rebase ended, %0d dirty write-backs", stress_late,
+             meta_writes[0] + meta_writes[1] + meta_writes[2] + meta_writes[3]);
+    stress_on = 1'b0;
+  endtask
+
   // run
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -553,6 +677,8 @@ module mie_top_logic_tb;
       test_lookups;
     if (test_name == "all" || test_name == "rebase")
       test_rebase;
+    if (test_name == "all" || test_name == "stress")
+      test_stress;
     if (test_name == "all" || test_name == "reset_core")
       test_reset_core;
     if (test_name == "all" || test_name == "reset_fabric")
