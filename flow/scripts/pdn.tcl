@@ -48,3 +48,52 @@ foreach block_name $flow(blocks) {
 
 pdngen
 global_connect
+
+# Write the assumed bump feed points for the drop analysis
+# Each point lies on an M9 strap under a pad, where that pad's M8 straps cross it.
+if {$flow(pdn_upper)} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sources [open [file dirname $::env(STAGE_OUT)]/power_sources.toml w]
+  puts $sources "# Feed points at the assumed 50 um bumps, written by the power grid step; not a bump map"
+  puts $sources "\[power\]"
+  foreach net_name {VDD VSS} {
+    set columns {}
+    set rows {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M9"} {
+          lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        } elseif {$layer eq "M8"} {
+          lappend rows [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+      }
+    }
+    # Take the middle of each pad's group of M8 straps as the pad's row
+    set pad_rows {}
+    set group {}
+    foreach y [lsort -real -unique $rows] {
+      if {[llength $group] > 0 && $y - [lindex $group end] > $flow(pdn_pad_strap_pitch) * 1.5} {
+        lappend pad_rows [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]
+        set group {}
+      }
+      lappend group $y
+    }
+    if {[llength $group] > 0} {
+      lappend pad_rows [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]
+    }
+    set points {}
+    foreach x [lsort -real -unique $columns] {
+      foreach y $pad_rows {
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      }
+    }
+    puts $sources "sources.$net_name = \[[join $points {, }]\]"
+    puts "pdn: [llength $points] feed points on $net_name"
+  }
+  close $sources
+}

@@ -68,8 +68,9 @@ set flow(pdn_upper) 1
 set flow(sram_grid_halo) 1.0
 set flow(bump_pitch) 50.0
 set flow(pdn_bump_strap) 2.0
-set flow(pdn_pad_straps) 4
-set flow(pdn_pad_strap_pitch) 4.0
+# Three 2 um straps at 6 um cover 14 um of an assumed 16 um pad; at 4 um the grid builder dropped every other one.
+set flow(pdn_pad_straps) 3
+set flow(pdn_pad_strap_pitch) 6.0
 set flow(pdn_m8_offset) 10.0
 set flow(pdn_m9_offset) 10.0
 
