@@ -146,6 +146,21 @@ module tb_mie_hash #(parameter int LANES = mie_pkg::HASH_LANES);
     end
   endtask
 
+  // pulse the reset for one cycle and expect nothing that was in flight
+  task automatic reset_pulse();
+    in_valid = 1'b0;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #1;
+    expect_none = 1'b1;
+    sent_index.delete();
+    sent_cycle.delete();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (LATENCY + 4) @(negedge clk);
+    expect_none = 1'b0;
+  endtask
+
   task automatic drain();
     repeat (LATENCY + 4) @(negedge clk);
     if (sent_index.size() != 0) begin
@@ -182,23 +197,22 @@ module tb_mie_hash #(parameter int LANES = mie_pkg::HASH_LANES);
     send(count / 2, count - 1, 30);
     drain();
 
-    // reset with a line in flight and a lone sector 0
-    $display("reset with a line in flight");
+    // reset with a line in each stage in turn and expect none of them
+    $display("reset with a line in flight in each stage");
+    for (int stage = 0; stage < LATENCY - 1; stage++) begin
+      offer(21 + stage, 1'b0, 0);
+      offer(21 + stage, 1'b1, 0);
+      @(negedge clk);
+      in_valid = 1'b0;
+      repeat (stage) @(negedge clk);
+      reset_pulse();
+    end
+
+    // reset after a lone sector 0
+    $display("reset after a lone sector 0");
     offer(23, 1'b0, 0);
-    offer(23, 1'b1, 0);
-    offer(24, 1'b0, 0);
     @(negedge clk);
-    in_valid = 1'b0;
-    rst_n = 1'b0;
-    @(posedge clk);
-    #1;
-    expect_none = 1'b1;
-    sent_index.delete();
-    sent_cycle.delete();
-    @(negedge clk);
-    rst_n = 1'b1;
-    repeat (LATENCY + 4) @(negedge clk);
-    expect_none = 1'b0;
+    reset_pulse();
 
     // send again after the reset
     $display("stream after the reset");

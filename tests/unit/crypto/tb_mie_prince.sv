@@ -117,6 +117,21 @@ module tb_mie_prince;
     in_valid = 1'b0;
   endtask
 
+  // pulse the reset for one cycle and expect nothing that was in flight
+  task automatic reset_pulse();
+    in_valid = 1'b0;
+    rst_n = 1'b0;
+    @(posedge clk);
+    #1;
+    expect_none = 1'b1;
+    sent_index.delete();
+    sent_cycle.delete();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (LATENCY + 2) @(negedge clk);
+    expect_none = 1'b0;
+  endtask
+
   task automatic drain();
     repeat (LATENCY + 2) @(negedge clk);
     if (sent_index.size() != 0) begin
@@ -160,25 +175,19 @@ module tb_mie_prince;
     drain();
     test_en = 1'b0;
 
-    // reset with blocks in flight and expect none of them
-    $display("reset with blocks in flight");
-    for (int index = 5; index < 8; index++) begin
+    // reset with a block in each stage in turn and expect none of them
+    $display("reset with a block in flight in each stage");
+    for (int stage = 1; stage < LATENCY; stage++) begin
       @(negedge clk);
       in_valid = 1'b1;
-      in_block = plain[index];
-      in_key = key[index];
-      in_tag = TAG_W'(index);
+      in_block = plain[stage];
+      in_key = key[stage];
+      in_tag = TAG_W'(stage);
+      @(negedge clk);
+      in_valid = 1'b0;
+      repeat (stage - 1) @(negedge clk);
+      reset_pulse();
     end
-    @(negedge clk);
-    in_valid = 1'b0;
-    rst_n = 1'b0;
-    @(posedge clk);
-    #1;
-    expect_none = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
-    repeat (LATENCY + 2) @(negedge clk);
-    expect_none = 1'b0;
 
     // send again after the reset
     $display("stream after the reset");
