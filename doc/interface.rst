@@ -559,9 +559,10 @@ another partition.
 
 The sustained sector rate holds while the DRAM read latency, from the cycle in
 which a read is accepted to the cycle in which its return is accepted, is at
-most 34 cycles. Beyond it the rate falls, and the results stay correct. The
-bound was measured on the RTL and is derived in *Denovo-MIE specification*,
-section Sizes and margins.
+most 216 cycles with one hash lane, as built. With four lanes the bound is 34
+cycles. Beyond it the rate falls, and the results stay correct. The bound was
+measured on the RTL and is derived in *Denovo-MIE specification*, section
+Sizes and margins.
 
 
 Metadata region

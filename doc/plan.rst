@@ -752,8 +752,45 @@ which gives a bound of about 40 cycles.
 The RTL does not state the bound, so it was measured. The testbench's
 workload run (``+test=workload``) was built with the DRAM model's fixed
 latency, 24 cycles in the committed testbench, set instead from a plusarg,
-and run once for each latency below. The four-lane column comes from commit
-5d07e1e, before the lane count was set to one.
+and run once for each latency below. The one-lane table comes from commit
+1bae2c2, and the four-lane table from commit 5d07e1e, before the lane count
+was set to one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - DRAM read latency (cycles)
+     - ``FIGURE cycles_per_sector``, one lane
+   * - 0
+     - 3.9677
+   * - 24
+     - 3.9924
+   * - 48
+     - 4.0254
+   * - 96
+     - 4.0913
+   * - 160
+     - 4.1793
+   * - 200
+     - 4.2342
+   * - 216
+     - 4.2562
+   * - 224
+     - 4.3029
+   * - 240
+     - 4.4677
+   * - 256
+     - 4.6326
+
+At one lane the figure rises by about 0.0014 a cycle up to 216 cycles. That
+slope is the pass changes of the workload, in which the first reads after the
+writes wait out the latency once. Above 216 it rises by about 0.01 a cycle,
+because the tracker is full. The fixed part of a read is therefore about 40
+cycles of the 256-cycle window, and the bound is 216 cycles. Note that the
+workload's own figure passes the goal of 4.0 only up to about 29 cycles,
+because of the pass changes, so the workload must keep its DRAM latency of 24
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -780,13 +817,12 @@ and run once for each latency below. The four-lane column comes from commit
    * - 64
      - 1.3709
 
-At four lanes the figure rises by about 0.0014 a cycle up to 34 cycles, which
-is the pass changes of the workload waiting out the latency. Above 34 it rises
-by about 0.01 a cycle, because the tracker is full. The fixed part of a read
+At four lanes the figure rose in the same way up to 34 cycles and by about
+0.01 a cycle above, because the tracker was full. The fixed part of a read
 was therefore about 30 cycles, 6 more than planned, and the bound 34 cycles.
-The figure also missed the goal of 1.0 at every latency, by 2.8% at zero
-latency. Every run ended with one bench error, an ERROR response to a STATUS
-read in the bring-up, which the rate does not depend on.
+The figure also missed the four-lane goal of 1.0 at every latency, by 2.8% at
+zero latency. Every run of both tables ended with one bench error, an ERROR
+response to a STATUS read in the bring-up, which the rate does not depend on.
 
 Write-data queue
 ----------------
