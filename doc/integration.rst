@@ -12,7 +12,7 @@ The GPU carries 64 instances. The ports and registers are specified in
 Views
 =====
 
-The build produces the following views for each level. Only those of
+The hand-off holds the following views for each level. Only those of
 ``mie_top`` are needed to place the block. Those of ``mie_pc`` are handed over
 so that the partition can be timed flat inside the top.
 
@@ -41,6 +41,10 @@ withdrawn 2048x39 views, and a note of the rebanked counter shapes with the
 slack of their read stage from the routed design. The SRAM views have a typical
 corner only, and every timing figure that involves an SRAM is an estimate
 until the memory release ships slow and fast views.
+
+When these notes were written, both levels had been synthesized and placed
+but neither had been routed, so no final view and no read-stage slack of the
+routed design existed yet. The project's run table gives the present state.
 
 
 Placement
