@@ -12,14 +12,21 @@ module mie_top_reset (
 );
 
   // Minimum reset lengths. Hold rst_core_n low for at least 8 clk_core cycles
-  // and at least 3 clk_fabric cycles. The core reset leaves the synchronizer
-  // 2 cycles after its release and passes two tree levels, so every core flop
-  // leaves reset 4 clk_core cycles after rst_core_n rises. The fabric side sees
-  // the core reset through a two-flop synchronizer, which needs the 3 fabric
-  // cycles. The tag-clear walk then runs 256 cycles with every port not ready.
-  // Hold rst_fabric_n low for at least 4 clk_fabric cycles; the fabric logic
-  // leaves reset 3 cycles after its release and waits 8 more before it starts
-  // a core access. Neither reset needs the other domain to be in reset.
+  // and 3 clk_fabric cycles, whichever is longer. Every core flop leaves reset
+  // 4 clk_core cycles after rst_core_n rises (2 in the synchronizer, 2 in the
+  // tree), and the fabric side needs the 3 fabric cycles to see the core reset
+  // through its synchronizer. Hold rst_fabric_n low for at least 4 clk_fabric
+  // cycles. The fabric logic leaves reset 3 cycles after release, holds the bus
+  // until then and starts no core access for 8 more.
+  //
+  // A core reset alone clears the partitions, the banks, rebase control, the
+  // core registers and the key fan-out, discards cached counters and keys, and
+  // runs the 256-cycle tag walk with every port not ready. Core-register
+  // accesses end with ERROR until the core leaves reset, and the staged key
+  // words are kept.
+  // A fabric reset alone clears the AHB-Lite slave and drops its request. The
+  // core side finishes the access it has begun, a key load included, and then
+  // idles, and core traffic goes on.
 
   // core domain
   logic core_sync_n;
