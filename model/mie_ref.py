@@ -204,7 +204,7 @@ class StoredLine:
 
 
 class Partition:
-    """One pseudo-channel: its lines in DRAM, its deltas and keys, and the shared counters."""
+    """One pseudo-channel: its lines in DRAM, its deltas and keys, and the page counters of all four."""
 
     def __init__(self, pc_id, meta_base, counters=None):
         self.pc_id = pc_id
