@@ -132,6 +132,8 @@ set top [expr {$core_uy - $flow(macro_top_gap)}]
 puts [format "macros: row of %d columns, %.2f um wide, from x %.2f" [llength $columns] $row_width $start]
 
 # Place each column's macros downward from the row's top
+# A mirrored column's pins face east, so the channel east of it is kept free of the placer's cells for
+# their wires. The blockage is soft, so that repair can still put hold buffers next to the pins.
 foreach stack $columns place $offsets {
   lassign $place offset orient
   set y $top
@@ -143,5 +145,11 @@ foreach stack $columns place $offsets {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "macros: %s %s at %.3f %.3f" [$inst getName] $orient [um [$box xMin]] [um [$box yMin]]]
+  }
+  if {$orient eq "MY"} {
+    set channel_from [um [[[lindex $stack 0] getBBox] xMax]]
+    set channel_to [expr {$channel_from + $flow(pin_channel)}]
+    set column_bottom [um [[[lindex $stack end] getBBox] yMin]]
+    create_blockage -soft -region [list $channel_from $column_bottom $channel_to $top]
   }
 }

@@ -30,3 +30,6 @@ repair_timing -setup -setup_margin $flow(setup_margin)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Join the supply pins of the cells that repair added
+global_connect
