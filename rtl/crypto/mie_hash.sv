@@ -16,7 +16,6 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
   logic [LANES-1:0]       lane_product_valid;
   logic [LANES-1:0][63:0] lane_product;
   logic [PHASE_W-1:0]     phase;
-  logic                   first_phase;
   logic                   last_phase;
 
   // step through the blocks of a sector
@@ -31,11 +30,9 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
       end
     end
 
-    assign first_phase = phase == '0;
     assign last_phase = phase == PHASE_W'(PHASES - 1);
   end else begin : g_single_phase
     assign phase = '0;
-    assign first_phase = 1'b1;
     assign last_phase = 1'b1;
   end
 
@@ -59,7 +56,7 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
 
   // carry the phase, sector flag and tag beside the lanes
   logic [1:0]            step_valid;
-  logic [1:0]            step_first;
+  logic                  step_first;
   logic [1:0]            step_last;
   logic [1:0]            step_sector_last;
   logic [1:0][TAG_W-1:0] step_tag;
@@ -85,11 +82,12 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
     end
 
     for (genvar stage = 0; stage < 2; stage++) begin : g_stage
-      assign step_first[stage] = step_phase[stage] == '0;
       assign step_last[stage] = step_phase[stage] == PHASE_W'(PHASES - 1);
     end
+
+    assign step_first = step_phase[1] == '0;
   end else begin : g_step_single_phase
-    assign step_first = '1;
+    assign step_first = 1'b1;
     assign step_last = '1;
   end
 
@@ -138,7 +136,7 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
   logic             sum_sector_last;
   logic [TAG_W-1:0] sum_tag;
 
-  assign sector_sum = step_first[1] ? phase_sum : sum ^ phase_sum;
+  assign sector_sum = step_first ? phase_sum : sum ^ phase_sum;
 
   mie_clock_gate u_sum_gate (
     .clk         (clk),
