@@ -162,13 +162,16 @@ module mie_pc
   end
 
   // readiness
-  logic walk_done;
-  logic accept_enable;
+  logic              walk_done;
+  logic              accept_enable;
+  logic              load_offered;
+  logic [SLOT_W-1:0] load_slot;
 
   assign stat_ready = walk_done;
   assign accept_enable = walk_done && cfg_enable && stat_init_done;
 
   // ingress
+  logic                   ingress_busy;
   logic                   cmd_valid;
   logic                   cmd_take;
   logic                   cmd_write;
@@ -205,6 +208,7 @@ module mie_pc
     .clk               (clk_core),
     .rst_n             (rst_n),
     .accept_enable     (accept_enable),
+    .load_offered      (load_offered),
     .meta_base         (meta_base),
     .fe_req_valid      (fe_req_valid),
     .fe_req_ready      (fe_req_ready),
@@ -215,6 +219,7 @@ module mie_pc
     .fe_req_wdata      (fe_req_wdata),
     .fe_req_mask       (fe_req_mask),
     .stat_meta_refused (stat_meta_refused),
+    .busy              (ingress_busy),
     .cmd_valid         (cmd_valid),
     .cmd_take          (cmd_take),
     .cmd_write         (cmd_write),
@@ -251,8 +256,6 @@ module mie_pc
   // key store
   logic              slot_in_use;
   logic              agent_busy;
-  logic              load_offered;
-  logic [SLOT_W-1:0] load_slot;
   logic              keys_busy;
   logic [SLOTS-1:0]  loaded;
   logic              hpow_read;
@@ -374,8 +377,8 @@ module mie_pc
     .stage_done         (stage_done),
     .stage_done_entry   (stage_done_entry),
     .loaded             (loaded),
-    .load_offered       (load_offered),
     .load_slot          (load_slot),
+    .ingress_busy       (ingress_busy),
     .slot_in_use        (slot_in_use),
     .ctr_req_valid      (ctr_req_valid),
     .ctr_req_ready      (ctr_req_ready),

@@ -8,6 +8,7 @@ module mie_pc_ingress
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   accept_enable,
+  input  logic                   load_offered,
   input  logic [PAGE_W-1:0]      meta_base,
 
   // front-end requests
@@ -20,6 +21,7 @@ module mie_pc_ingress
   input  logic [SECTOR_W-1:0]    fe_req_wdata,
   input  logic [MASK_W-1:0]      fe_req_mask,
   output logic                   stat_meta_refused,
+  output logic                   busy,
 
   // command in the compare stage
   output logic                   cmd_valid,
@@ -131,7 +133,9 @@ module mie_pc_ingress
 
   // register ready from the space left
   // Two slots are kept free before a sector 0 is taken, so that sector 1 of a
-  // line command always finds room.
+  // line command always finds room. While a key load is offered nothing else
+  // is taken, so that every request accepted before the load is in the
+  // tracker, under the old keys, when the load waits for the slot to drain.
   logic [COUNT_W:0] count_next;
 
   assign count_next = {1'b0, count} + (COUNT_W + 1)'(accept) - (COUNT_W + 1)'(pop_count);
@@ -147,7 +151,7 @@ module mie_pc_ingress
       if ((accept && fe_req_line && !fe_req_addr[0]) || (expect_second && !accept)) begin
         fe_req_ready <= accept_enable && count_next <= (COUNT_W + 1)'(DEPTH - 1);
       end else begin
-        fe_req_ready <= accept_enable && count_next <= (COUNT_W + 1)'(DEPTH - 2);
+        fe_req_ready <= accept_enable && !load_offered && count_next <= (COUNT_W + 1)'(DEPTH - 2);
       end
     end
   end
@@ -181,6 +185,7 @@ module mie_pc_ingress
   end
 
   assign form = form_ready && (!cmd_valid || cmd_take);
+  assign busy = unformed != '0 || cmd_valid;
   assign form_count = form_pair ? 2'd2 : 2'd1;
 
   // load the compare stage

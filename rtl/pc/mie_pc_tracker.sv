@@ -29,8 +29,8 @@ module mie_pc_tracker
 
   // key load
   input  logic [SLOTS-1:0]                    loaded,
-  input  logic                                load_offered,
   input  logic [SLOT_W-1:0]                   load_slot,
+  input  logic                                ingress_busy,
   output logic                                slot_in_use,
 
   // counter lookup
@@ -234,7 +234,7 @@ module mie_pc_tracker
   assign resolve_nodram = resolve_read && (resolve_meta || !loaded[resolve_slot]);
   assign resolve_dram = !resolve_meta && !resolve_nodram;
   assign resolve_needs_entry = !(resolve_write && resolve_meta);
-  assign resolve_held = page_held(page_of_line(resolve_line), rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page) || (load_offered && load_slot == resolve_slot);
+  assign resolve_held = page_held(page_of_line(resolve_line), rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
   assign resolve_leave = resolve_valid && !resolve_held && record_space && (free_found || !resolve_needs_entry);
   assign resolve_alloc = resolve_leave && resolve_needs_entry;
   assign cmd_take = cmd_valid && (!resolve_valid || resolve_leave);
@@ -848,9 +848,9 @@ module mie_pc_tracker
     end
   end
 
-  // report use of a slot being loaded
+  // report use of a slot being loaded, counting commands not yet allocated
   always_comb begin
-    slot_in_use = 1'b0;
+    slot_in_use = resolve_valid || ingress_busy;
     for (int e = 0; e < ENTRIES; e++) begin
       if (valid[e] && entry_slot[e] == load_slot) begin
         slot_in_use = 1'b1;
