@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Denovo-MIE reference model
 
+import io
 import json
 import os
 import random
@@ -19,6 +20,7 @@ FULL_MASK = MASK32
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PRINCE_VECTORS = os.path.join(ROOT, "tests", "cases", "prince_vectors.txt")
+RETURNS_CASE = os.path.join(ROOT, "tests", "cases", "partition_returns.jsonl")
 
 
 # PRINCE tables
@@ -379,9 +381,10 @@ def make_engine(meta_base):
 
 
 # transaction files
-def run_file(path):
+def run_file(path, out=sys.stdout):
     partition = None
     reported = 0
+    mismatches = 0
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
             text = text.strip()
@@ -405,16 +408,30 @@ def run_file(path):
                 partition.transfer(int(item["write"]), int(item["line"]), int(str(item["addr"]), 0),
                                    int(item["slot"]), int(item.get("wdata", "0"), 16),
                                    int(item.get("mask", "0"), 16))
+            elif op == "expect":
+                index = int(item["index"])
+                wanted = (int(item["rdata"], 16), bool(item["poison"]))
+                got = partition.returns[index] if index < len(partition.returns) else None
+                if got != wanted:
+                    mismatches += 1
+                    print("MISMATCH line %d: return %d is %s, expected %s" % (number, index, got, wanted), file=out)
+            elif op == "expect_stat":
+                for name in ("meta_refused", "poison_stored", "rebases"):
+                    if name in item and getattr(partition, name) != int(item[name]):
+                        mismatches += 1
+                        print("MISMATCH line %d: %s is %d, expected %s" %
+                              (number, name, getattr(partition, name), item[name]), file=out)
             else:
                 raise ValueError("line %d: unknown op %s" % (number, op))
             while reported < len(partition.returns):
                 rdata, poison = partition.returns[reported]
-                print("rsp %d %064x %d" % (reported, rdata, int(poison)))
+                print("rsp %d %064x %d" % (reported, rdata, int(poison)), file=out)
                 reported += 1
     if partition is None:
         raise ValueError("no config in %s" % path)
     print("stat meta_refused %d poison_stored %d rebases %d" %
-          (partition.meta_refused, partition.poison_stored, partition.rebases))
+          (partition.meta_refused, partition.poison_stored, partition.rebases), file=out)
+    return mismatches
 
 
 # self-test
@@ -631,6 +648,15 @@ def check_pc_pads_differ():
     return None
 
 
+def check_transaction_case():
+    log = io.StringIO()
+    mismatches = run_file(RETURNS_CASE, log)
+    if mismatches:
+        first = [text for text in log.getvalue().splitlines() if text.startswith("MISMATCH")][0]
+        return "%d mismatches in %s, first: %s" % (mismatches, RETURNS_CASE, first)
+    return None
+
+
 SELFTESTS = [
     ("PRINCE vectors", check_prince_vectors),
     ("GF reduction", check_gf_reduction),
@@ -640,6 +666,7 @@ SELFTESTS = [
     ("pseudo-channel pads", check_pc_pads_differ),
     ("partition returns", check_partition_returns),
     ("rebase", check_rebase),
+    ("transaction case", check_transaction_case),
 ]
 
 
@@ -668,8 +695,7 @@ def main(argv):
         print("%016x" % prince_encrypt(int(argv[2], 16), int(argv[3], 16), int(argv[4], 16)))
         return 0
     if len(argv) == 3 and argv[1] == "run":
-        run_file(argv[2])
-        return 0
+        return 1 if run_file(argv[2]) else 0
     print("usage: mie_ref.py selftest | prince PLAIN K0 K1 | run FILE", file=sys.stderr)
     return 2
 
