@@ -106,67 +106,74 @@ module mie_pc_agent
   assign new_mac = line_hash ^ new_pad;
 
   // step through the sixteen lines of the page
+  state_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (rebase_cmd_valid) begin
+          state_next = DRAIN;
+        end
+      end
+      DRAIN: begin
+        if (!drain_busy) begin
+          state_next = ROW;
+        end
+      end
+      ROW: begin
+        if (delta_done) begin
+          state_next = READ;
+        end
+      end
+      READ: begin
+        if (egress_done) begin
+          state_next = WAIT;
+        end
+      end
+      WAIT: begin
+        if (filled == 2'b11) begin
+          state_next = DECIDE;
+        end
+      end
+      DECIDE: begin
+        state_next = slot_usable ? WORK : NEXT;
+      end
+      WORK: begin
+        if (hash_done && old_done && new_done) begin
+          state_next = CHECK;
+        end
+      end
+      CHECK: begin
+        state_next = line_passes ? WRITE : NEXT;
+      end
+      WRITE: begin
+        if (egress_done) begin
+          state_next = NEXT;
+        end
+      end
+      NEXT: begin
+        state_next = index == 4'hF ? ZERO : READ;
+      end
+      ZERO: begin
+        if (delta_done) begin
+          state_next = DONE;
+        end
+      end
+      DONE: begin
+        state_next = IDLE;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
-      case (state)
-        IDLE: begin
-          if (rebase_cmd_valid) begin
-            state <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          if (!drain_busy) begin
-            state <= ROW;
-          end
-        end
-        ROW: begin
-          if (delta_done) begin
-            state <= READ;
-          end
-        end
-        READ: begin
-          if (egress_done) begin
-            state <= WAIT;
-          end
-        end
-        WAIT: begin
-          if (filled == 2'b11) begin
-            state <= DECIDE;
-          end
-        end
-        DECIDE: begin
-          state <= slot_usable ? WORK : NEXT;
-        end
-        WORK: begin
-          if (hash_done && old_done && new_done) begin
-            state <= CHECK;
-          end
-        end
-        CHECK: begin
-          state <= line_passes ? WRITE : NEXT;
-        end
-        WRITE: begin
-          if (egress_done) begin
-            state <= NEXT;
-          end
-        end
-        NEXT: begin
-          state <= index == 4'hF ? ZERO : READ;
-        end
-        ZERO: begin
-          if (delta_done) begin
-            state <= DONE;
-          end
-        end
-        DONE: begin
-          state <= IDLE;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
     end
   end
 
@@ -261,6 +268,14 @@ module mie_pc_agent
   assign delta_page = page;
 
   assign rebase_done = state == DONE;
-  assign busy = !(state == IDLE || state == DRAIN);
+
+  // register the busy flag from the next state, for the key store's ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= !(state_next == IDLE || state_next == DRAIN);
+    end
+  end
 
 endmodule

@@ -33,7 +33,14 @@ module mie_pc_meta
   logic [META_INDEX_W-1:0] held_index;
   logic                    held;
 
-  assign meta_req_ready = !held && !meta_valid && rst_n;
+  // register ready: free once the held request has gone to the egress
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_req_ready <= 1'b0;
+    end else begin
+      meta_req_ready <= !(meta_req_valid && meta_req_ready) && !held && !(meta_valid && !meta_grant);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -721,12 +721,10 @@ module mie_pc_tracker
         // counter replies
         if (reply_ok && ctr_rsp_entry == ENTRY_W'(e)) begin
           ctr_ready[e] <= 1'b1;
-          count[e] <= ctr_rsp_count;
           wait_own[e] <= 1'b0;
         end
         if (wait_buffer[e] && reply_fill[buffer_index[e]]) begin
           ctr_ready[e] <= 1'b1;
-          count[e] <= ctr_rsp_count;
           wait_buffer[e] <= 1'b0;
         end
         if (request_load && request_entry == ENTRY_W'(e)) begin
@@ -749,7 +747,6 @@ module mie_pc_tracker
         if (rebase_end_valid && rebase_wait[e] && rebase_end_page == rebase_page) begin
           rebase_wait[e] <= 1'b0;
           ctr_ready[e] <= 1'b1;
-          count[e] <= rebase_end_count;
         end
         if (rebase_end_valid) begin
           drain[e] <= 1'b0;
@@ -758,26 +755,15 @@ module mie_pc_tracker
         // give the version
         if (stage_commit && stage_entry == ENTRY_W'(e)) begin
           versioned[e] <= 1'b1;
-          count[e] <= stage_version;
-          if (stage_refused) begin
-            entry_poison_store[e] <= 1'b1;
-          end
         end
 
         // collect the MAC
         if (check_valid && check_entry == ENTRY_W'(e)) begin
-          entry_mac[e] <= '0;
           have_t[e] <= 1'b0;
           entry_have_pad[e] <= 1'b0;
           need_pad[e] <= 1'b1;
           checked[e] <= 1'b1;
-          if (check_poison) begin
-            entry_poison_store[e] <= 1'b1;
-          end
         end else begin
-          entry_mac[e] <= entry_mac[e]
-                        ^ ((pad_valid && pad_entry == ENTRY_W'(e)) ? pad_value : '0)
-                        ^ ((hash_valid && hash_entry == ENTRY_W'(e)) ? hash_value : '0);
           if (pad_valid && pad_entry == ENTRY_W'(e)) begin
             entry_have_pad[e] <= 1'b1;
           end
@@ -814,15 +800,6 @@ module mie_pc_tracker
         // allocate last, so that nothing left over from the old entry stays
         if (resolve_alloc && alloc_entry == ENTRY_W'(e)) begin
           valid[e] <= 1'b1;
-          kind[e] <= resolve_read ? KIND_READ : (resolve_full ? KIND_FULL : KIND_RMW);
-          entry_nodram[e] <= resolve_nodram;
-          entry_line[e] <= resolve_line;
-          entry_slot[e] <= resolve_slot;
-          entry_loaded[e] <= loaded[resolve_slot];
-          entry_sectors[e] <= resolve_sectors;
-          entry_mask[e] <= resolve_mask;
-          entry_poison_store[e] <= resolve_write && !loaded[resolve_slot];
-          entry_mac[e] <= '0;
           have_t[e] <= 1'b0;
           entry_have_pad[e] <= 1'b0;
           need_pad[e] <= 1'b0;
@@ -835,15 +812,62 @@ module mie_pc_tracker
           pending[e] <= resolve_dram;
           tail[e] <= resolve_dram;
           dep_valid[e] <= resolve_dram && dep_found;
-          dep[e] <= dep_entry;
           ctr_ready[e] <= resolve_dram && buffer_hit;
-          count[e] <= buffer_hit_count;
           wait_buffer[e] <= resolve_dram && buffer_wait;
-          buffer_index[e] <= buffer_hit_index;
           wait_own[e] <= resolve_dram && !buffer_hit && !buffer_wait;
           need_request[e] <= resolve_dram && !buffer_hit && !buffer_wait;
         end
 
+      end
+    end
+  end
+
+  // update the entry contents, which need no reset
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      // take counts and versions
+      if (reply_ok && ctr_rsp_entry == ENTRY_W'(e)) begin
+        count[e] <= ctr_rsp_count;
+      end
+      if (wait_buffer[e] && reply_fill[buffer_index[e]]) begin
+        count[e] <= ctr_rsp_count;
+      end
+      if (rebase_end_valid && rebase_wait[e] && rebase_end_page == rebase_page) begin
+        count[e] <= rebase_end_count;
+      end
+      if (stage_commit && stage_entry == ENTRY_W'(e)) begin
+        count[e] <= stage_version;
+        if (stage_refused) begin
+          entry_poison_store[e] <= 1'b1;
+        end
+      end
+
+      // collect the MAC
+      if (check_valid && check_entry == ENTRY_W'(e)) begin
+        entry_mac[e] <= '0;
+        if (check_poison) begin
+          entry_poison_store[e] <= 1'b1;
+        end
+      end else begin
+        entry_mac[e] <= entry_mac[e]
+                      ^ ((pad_valid && pad_entry == ENTRY_W'(e)) ? pad_value : '0)
+                      ^ ((hash_valid && hash_entry == ENTRY_W'(e)) ? hash_value : '0);
+      end
+
+      // allocate last, so that nothing left over from the old entry stays
+      if (resolve_alloc && alloc_entry == ENTRY_W'(e)) begin
+        kind[e] <= resolve_read ? KIND_READ : (resolve_full ? KIND_FULL : KIND_RMW);
+        entry_nodram[e] <= resolve_nodram;
+        entry_line[e] <= resolve_line;
+        entry_slot[e] <= resolve_slot;
+        entry_loaded[e] <= loaded[resolve_slot];
+        entry_sectors[e] <= resolve_sectors;
+        entry_mask[e] <= resolve_mask;
+        entry_poison_store[e] <= resolve_write && !loaded[resolve_slot];
+        entry_mac[e] <= '0;
+        dep[e] <= dep_entry;
+        count[e] <= buffer_hit_count;
+        buffer_index[e] <= buffer_hit_index;
       end
     end
   end
