@@ -9,6 +9,18 @@
     "rtl/crypto/mie_gf64_mul.sv",
     "rtl/crypto/mie_hash.sv",
     "rtl/crypto/mie_prince.sv",
+    "rtl/pc/mie_pc_agent.sv",
+    "rtl/pc/mie_pc_delta.sv",
+    "rtl/pc/mie_pc_egress.sv",
+    "rtl/pc/mie_pc_fifo.sv",
+    "rtl/pc/mie_pc_hashfeed.sv",
+    "rtl/pc/mie_pc_ingress.sv",
+    "rtl/pc/mie_pc_keys.sv",
+    "rtl/pc/mie_pc_meta.sv",
+    "rtl/pc/mie_pc_padfeed.sv",
+    "rtl/pc/mie_pc_return.sv",
+    "rtl/pc/mie_pc_tracker.sv",
+    "rtl/pc/mie_pc_write_queue.sv",
     "rtl/pc/mie_pc.sv"
   ],
   "inc": [],
@@ -30,6 +42,16 @@
       "rtl/lib/mie_reset_sync.sv",
       "rtl/lib/mie_sync2.sv",
       "rtl/lib/mie_sram_256x256.sv",
+      "rtl/top/mie_top_ahb.sv",
+      "rtl/top/mie_top_bank.sv",
+      "rtl/top/mie_top_fifo.sv",
+      "rtl/top/mie_top_logic.sv",
+      "rtl/top/mie_top_port.sv",
+      "rtl/top/mie_top_rebase.sv",
+      "rtl/top/mie_top_regs.sv",
+      "rtl/top/mie_top_reset.sv",
+      "rtl/top/mie_top_secded_dec.sv",
+      "rtl/top/mie_top_secded_enc.sv",
       "rtl/top/mie_top.sv",
       "tb/mie_tb_pkg.sv",
       "tb/mie_tb_dram.sv",
@@ -43,7 +65,15 @@
     "instance": "dut.u_pc0",
     "plusargs": [
       "+test=workload",
-      "+test=order"
+      "+test=order",
+      "+test=rebase",
+      "+test=miss",
+      "+test=poison",
+      "+test=keys",
+      "+test=stress",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,7 +12,29 @@
     "rtl/crypto/mie_gf64_mul.sv",
     "rtl/crypto/mie_hash.sv",
     "rtl/crypto/mie_prince.sv",
+    "rtl/pc/mie_pc_agent.sv",
+    "rtl/pc/mie_pc_delta.sv",
+    "rtl/pc/mie_pc_egress.sv",
+    "rtl/pc/mie_pc_fifo.sv",
+    "rtl/pc/mie_pc_hashfeed.sv",
+    "rtl/pc/mie_pc_ingress.sv",
+    "rtl/pc/mie_pc_keys.sv",
+    "rtl/pc/mie_pc_meta.sv",
+    "rtl/pc/mie_pc_padfeed.sv",
+    "rtl/pc/mie_pc_return.sv",
+    "rtl/pc/mie_pc_tracker.sv",
+    "rtl/pc/mie_pc_write_queue.sv",
     "rtl/pc/mie_pc.sv",
+    "rtl/top/mie_top_ahb.sv",
+    "rtl/top/mie_top_bank.sv",
+    "rtl/top/mie_top_fifo.sv",
+    "rtl/top/mie_top_logic.sv",
+    "rtl/top/mie_top_port.sv",
+    "rtl/top/mie_top_rebase.sv",
+    "rtl/top/mie_top_regs.sv",
+    "rtl/top/mie_top_reset.sv",
+    "rtl/top/mie_top_secded_dec.sv",
+    "rtl/top/mie_top_secded_enc.sv",
     "rtl/top/mie_top.sv"
   ],
   "inc": [],
@@ -54,7 +76,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=order"
+      "+test=order",
+      "+test=rebase",
+      "+test=miss",
+      "+test=poison",
+      "+test=keys",
+      "+test=stress",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both"
     ]
   },
   "spec": "doc/plan.rst",

@@ -5,14 +5,25 @@ module mie_tb;
   import mie_pkg::*;
   import mie_tb_pkg::*;
 
-  // bench limits
-  localparam int     RESET_FABRIC_CYCLES = 16;
-  localparam int     RESET_SEEN_CYCLES = 8;
-  localparam int     MAX_ERRORS = 10;
+  // clocks and limits
   localparam real    FABRIC_PERIOD_NS = 1.428;
   localparam real    FABRIC_OFFSET_NS = 0.317;
   localparam real    WATCHDOG_NS = 120000.0;
-  localparam int     QUIET_CYCLES = 96;
+  localparam int     POWER_UP_FABRIC_CYCLES = 16;
+
+  // Minimum reset lengths of the reset tree: the core reset for 8 core and 3 fabric cycles, the
+  // fabric reset for 4 fabric cycles. Resets in the runs are held for exactly these.
+  localparam int     RESET_CORE_MIN_CYCLES = 8;
+  localparam int     RESET_CORE_MIN_FABRIC_CYCLES = 3;
+  localparam real    FABRIC_RESET_NS = 4 * 1.428;
+
+  // Outputs are judged from this many cycles after a core reset is asserted, when the reset tree
+  // has reached every flop.
+  localparam int     RESET_SEEN_CYCLES = 8;
+
+  // A drain ends after this many cycles with no DRAM request, front-end transfer or return, which is
+  // longer than a write's MAC pipeline behind a counter and a delta fill.
+  localparam int     QUIET_CYCLES = 160;
 
   // register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -303,13 +314,26 @@ module mie_tb;
     .rsp_sband (dram_rsp_sband[3])
   );
 
+  // Traffic loops take their counts from these variables, because the simulator unrolls loops with
+  // constant bounds and the bench then takes many minutes to compile.
+  int          pc_count;
+  int          page_lines;
+  int          delta_span;
+  int          delta_ways;
+  int          counter_ways;
+  int          scale;
+
   // bench state
   string       test_name;
   real         core_period_ns;
+  real         core_reset_ns;
   longint      core_cycle;
   longint      fabric_cycle;
   int          errors;
+  int          max_errors;
+  int          repeats;
   bit          finishing;
+  bit          failed_checks [string];
   int          meta_base;
   bit          discard;
   bit          ready_allowed;
@@ -377,11 +401,22 @@ module mie_tb;
       return;
     errors++;
     $display("BENCH ERROR [%s] core cycle %0d: %s", test_name, core_cycle, message);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL: %0d errors in %s", errors, test_name);
       finishing = 1'b1;
       $finish;
     end
+  endfunction
+
+  // a check repeated in every round reports once and does not end the run
+  function automatic void fail_once(input string check, input string message);
+    if (failed_checks.exists(check)) begin
+      repeats++;
+      return;
+    end
+    failed_checks[check] = 1'b1;
+    errors++;
+    $display("BENCH ERROR [%s] core cycle %0d: %s (reported once)", test_name, core_cycle, message);
   endfunction
 
   function automatic logic [27:0] line_key(input int pc, input logic [LINE_W-1:0] line);
@@ -420,6 +455,9 @@ module mie_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.709;
     high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    core_reset_ns = RESET_CORE_MIN_CYCLES * core_period_ns;
+    if (core_reset_ns < RESET_CORE_MIN_FABRIC_CYCLES * FABRIC_PERIOD_NS)
+      core_reset_ns = RESET_CORE_MIN_FABRIC_CYCLES * FABRIC_PERIOD_NS;
     clk_core = 1'b0;
     forever begin
       #(core_period_ns - high_ns) clk_core = 1'b1;
@@ -635,9 +673,22 @@ module mie_tb;
     else
       good = (!item.poison || item.either) && rdata == item.data;
     if (!good)
-      fail($sformatf("pc%0d: read of sector %h accepted at cycle %0d: expected poison %0d%s data %h, got poison %0d data %h",
+      fail($sformatf("pc%0d: read of sector %h accepted at cycle %0d: expected poison %0d%s data %h, got poison %0d data %h%s",
                      pc, item.addr, item.cycle, item.poison, item.either ? " (or either)" : "",
-                     item.poison ? 256'b0 : item.data, poison, rdata));
+                     item.poison ? 256'b0 : item.data, poison, rdata, data_owner(rdata)));
+  endfunction
+
+  // name the line image that holds a returned sector, to tell a stale or misrouted return
+  function automatic string data_owner(input logic [255:0] rdata);
+    logic [27:0] key;
+    if (rdata == '0 || !shadow.first(key))
+      return "";
+    do
+      for (int sector = 0; sector < 2; sector++)
+        if (shadow[key].data[256*sector +: 256] == rdata)
+          return $sformatf(" (the image of pc%0d sector %h)", key[27:26], {key[25:0], 1'(sector)});
+    while (shadow.next(key));
+    return " (in no line image)";
   endfunction
 
   // find the version under which a written line's MAC was made
@@ -742,6 +793,8 @@ module mie_tb;
           fail($sformatf("pc%0d: delta sector %h written with nonzero spare bits", pc, addr));
       end else if (wdata[255:39] != '0 || sband != '0) begin
         fail($sformatf("pc%0d: counter sector %h written with nonzero spare bits", pc, addr));
+      end else if (wdata[38:32] != secded_check(wdata[31:0])) begin
+        fail($sformatf("pc%0d: counter sector %h written as %h, whose check bits are wrong", pc, addr, wdata[38:0]));
       end
       return;
     end
@@ -763,7 +816,7 @@ module mie_tb;
     bit busy;
     core_cycle <= core_cycle + 1;
     busy = 1'b0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < pc_count; k++) begin
       if (!discard) begin
         if (fe_req_valid[k] && fe_req_ready[k])
           accept(k, fe_req_write[k], fe_req_line[k], fe_req_addr[k], fe_req_slot[k], fe_req_wdata[k],
@@ -797,7 +850,8 @@ module mie_tb;
       prev_dram_valid[k] <= dram_req_valid[k];
       prev_dram_ready[k] <= dram_req_ready[k];
       prev_dram_word[k] <= {dram_req_write[k], dram_req_addr[k], dram_req_wdata[k], dram_req_sband[k]};
-      busy |= dram_req_valid[k] === 1'b1;
+      busy |= dram_req_valid[k] === 1'b1 || fe_rsp_valid[k] === 1'b1 ||
+              (fe_req_valid[k] === 1'b1 && fe_req_ready[k] === 1'b1);
     end
     quiet_cycles <= busy ? 0 : quiet_cycles + 1;
   end
@@ -880,13 +934,21 @@ module mie_tb;
       fail($sformatf("AHB read of %h answered ERROR", addr));
   endtask
 
+  // poll STATUS; ERROR is the answer while the core is still in reset, so it is retried
   task automatic wait_status(input int position, input longint budget, input string what);
     logic [31:0] value;
+    logic        error;
+    int          status;
     longint      start;
     start = core_cycle;
     value = '0;
-    while (!value[position] && core_cycle - start < budget)
-      reg_read(REG_STATUS, value);
+    while (!value[position] && core_cycle - start < budget) begin
+      reg_access(1'b0, REG_STATUS, 32'h0, value, error, status);
+      if (status == 2)
+        fatal("AHB read of STATUS timed out");
+      if (status != 0 || error)
+        value = '0;
+    end
     if (!value[position])
       fatal($sformatf("STATUS.%s still clear after %0d core cycles", what, budget));
   endtask
@@ -985,10 +1047,14 @@ module mie_tb;
       reg_write(REG_KEY_CIPHER + 12'(4 * i), key_c[id][32*i +: 32]);
     reg_write(REG_KEY_SLOT, 32'(slot));
     @(negedge clk_core);
-    slot_prev_key[slot] = slot_key[slot];
-    slot_loading[slot] = 1'b1;
+    if (id != slot_key[slot]) begin
+      slot_prev_key[slot] = slot_key[slot];
+      slot_loading[slot] = 1'b1;
+    end
+    $display("BENCH [%s] key load of slot %0d starts at core cycle %0d", test_name, slot, core_cycle);
     reg_write(REG_KEY_LOAD, 32'h1);
     @(negedge clk_core);
+    $display("BENCH [%s] key load of slot %0d ends at core cycle %0d", test_name, slot, core_cycle);
     slot_key[slot] = id;
     slot_loading[slot] = 1'b0;
   endtask
@@ -1084,7 +1150,7 @@ module mie_tb;
     discard = 1'b1;
     rst_core_n = 1'b0;
     rst_fabric_n = 1'b0;
-    repeat (RESET_FABRIC_CYCLES) @(posedge clk_fabric);
+    repeat (POWER_UP_FABRIC_CYCLES) @(posedge clk_fabric);
     @(negedge clk_fabric);
     rst_fabric_n = 1'b1;
     @(negedge clk_core);
@@ -1095,31 +1161,33 @@ module mie_tb;
 
   // sustained full-line traffic that hits, all four streams in step (DR-12, DR-4)
   task automatic test_workload();
-    localparam int LINES = 256;
-    localparam int PASSES = 4;
+    int         lines;
+    int         passes;
     logic [5:0] slot;
     real        worst;
     real        rate;
     slot = 6'd5;
+    lines = 16 * page_lines;
+    passes = 2 + 2 * scale;
     bring_up(64);
     load_key(slot, new_key());
     enable();
     traffic(24, 0, 100, 0, 0, 100);
     @(negedge clk_core);
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < pc_count; k++)
       accept_count[k] = 0;
-    window_first = 2 * LINES + 64;
-    window_last = PASSES * 2 * LINES - 16;
-    for (int pass = 0; pass < PASSES; pass++)
-      for (int l = 0; l < LINES; l++)
-        for (int k = 0; k < 4; k++)
+    window_first = 2 * lines + 64;
+    window_last = passes * 2 * lines - 16;
+    for (int pass = 0; pass < passes; pass++)
+      for (int l = 0; l < lines; l++)
+        for (int k = 0; k < pc_count; k++)
           if (pass % 2 == 0)
             write_line(k, LINE_W'(l), slot, random_line());
           else
             read_line(k, LINE_W'(l), slot);
     drain(40000, "workload");
     worst = 0.0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < pc_count; k++) begin
       rate = real'(window_last_cycle[k] - window_first_cycle[k]) / real'(window_last - window_first);
       $display("BENCH [%s] pc%0d: %0d sectors in %0d cycles over the steady window", test_name, k,
                window_last - window_first, window_last_cycle[k] - window_first_cycle[k]);
@@ -1141,12 +1209,12 @@ module mie_tb;
     int                pick;
     slots = '{6'd0, 6'd5, 6'd33, 6'd63};
     bring_up(64);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < pc_count; i++)
       load_key(slots[i], new_key());
     enable();
     traffic(20, 8, 100, 0, 10, 100);
     @(negedge clk_core);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < pc_count; k++) begin
       slot = slots[k];
 
       // one line written, read and merged back to back
@@ -1164,38 +1232,730 @@ module mie_tb;
       read_line(k, line, slot);
 
       // DR-4 and DR-10: a stream of full lines through one page, twice, read back
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < page_lines; i++)
         write_line(k, {22'd20, 4'(i)}, slot, random_line());
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < page_lines; i++)
         read_line(k, {22'd20, 4'(i)}, slot);
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < page_lines; i++)
         write_line(k, {22'd20, 4'(15 - i)}, slot, random_line());
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < page_lines; i++)
         read_line(k, {22'd20, 4'(i)}, slot);
 
       // same page, reads between writes, some of lines not yet written
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < page_lines; i++) begin
         write_line(k, {22'd21, 4'(i)}, slot, random_line());
         read_line(k, {22'd21, 4'((i + 9) % 16)}, slot);
         read_sector(k, {22'd21, 4'(i), 1'(i % 2)}, slot);
       end
 
       // single-sector and masked writes on written lines
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < page_lines; i++)
         write_line(k, {22'd22, 4'(i)}, slot, random_line());
-      for (int j = 0; j < 40; j++) begin
+      for (int j = 0; j < 40 * scale; j++) begin
         pick = $urandom_range(15);
         write_sector(k, {22'd22, 4'(pick), 1'($urandom_range(1))}, slot, random_sector(),
                      (j % 5 == 0) ? '1 : random_mask());
         if (j % 3 == 0)
           read_line(k, {22'd22, 4'(pick)}, slot);
       end
-      for (int i = 0; i < 8; i++)
+      for (int i = 0; i < page_lines / 2; i++)
         masked_line(k, {22'd22, 4'(i)}, slot, random_line(), random_mask(), (i % 2 == 0) ? '1 : random_mask());
-      for (int i = 0; i < 16; i++)
+      for (int i = 0; i < page_lines; i++)
         read_line(k, {22'd22, 4'(i)}, slot);
     end
     drain(40000, "ordering traffic");
+    check_counts(1'b0);
+  endtask
+
+  // wait a number of core cycles
+  task automatic idle_cycles(input int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  // counter sector of page p in pseudo-channel p[1:0], preloaded after the walk
+  task automatic preload_counter(input logic [PAGE_W-1:0] page, input logic [31:0] count);
+    logic [ADDR_W-1:0] addr;
+    addr = ADDR_W'(longint'(meta_base) * 32 + meta_base + (page >> 2));
+    dram_poke(int'(page[1:0]), addr, {249'b0, secded_check(count), count});
+    counter_model[page] = count;
+    page_base[page] = count;
+  endtask
+
+  // delta overflow and rebase under traffic, a lookup in flight at the command, and refused rebases
+  task automatic test_rebase();
+    logic [LINE_W-1:0] line;
+    logic [511:0]      keep [4];
+    bring_up(64);
+    load_key(1, new_key());
+    load_key(2, new_key());
+    preload_counter(22'd4, 32'hFFFF_FFE0);
+    preload_counter(22'd8, 32'hFFFF_FFF0);
+    enable();
+    traffic(24, 4, 100, 0, 0, 100);
+    @(negedge clk_core);
+
+    // DR-2: pseudo-channel 0 overflows a line while all four stream through its page
+    for (int round = 0; round < 2 * scale; round++)
+      for (int i = 0; i < page_lines; i++)
+        for (int k = 0; k < pc_count; k++)
+          write_line(k, {22'd30, 4'(i)}, 6'd1, random_line());
+    drain(20000, "page 30 set-up");
+    for (int n = 0; n < delta_span + 4; n++) begin
+      write_line(0, {22'd30, 4'd0}, 6'd1, random_line());
+      for (int k = 1; k < pc_count; k++) begin
+        write_line(k, {22'd30, 4'(n % 16)}, 6'd1, random_line());
+        read_line(k, {22'd30, 4'((n + 5) % 16)}, 6'd1);
+      end
+      read_line(0, {22'd30, 4'(n % 16)}, 6'd1);
+    end
+    drain(20000, "overflow under traffic");
+
+    // overflows in four pages at once, then two partitions on one page
+    for (int n = 0; n < delta_span + 1; n++)
+      for (int k = 0; k < pc_count; k++)
+        write_line(k, {22'(32 + k), 4'd5}, 6'd2, random_line());
+    for (int n = 0; n < delta_span; n++) begin
+      write_line(0, {22'd36, 4'd3}, 6'd1, random_line());
+      write_line(1, {22'd36, 4'd7}, 6'd1, random_line());
+      read_line(2, {22'd36, 4'd3}, 6'd1);
+    end
+    drain(20000, "concurrent overflows");
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < page_lines; i++) begin
+        read_line(k, {22'd30, 4'(i)}, 6'd1);
+        read_line(k, {22'(32 + k), 4'(i)}, 6'd2);
+      end
+    drain(20000, "read-back after rebases");
+
+    // DR-3: first lookups of pseudo-channels 1 to 3 at a page, swept around the command
+    for (int offset = 0; offset < 20 * scale; offset++) begin
+      line = {22'(40 + offset), 4'd0};
+      for (int n = 0; n < delta_span - 1; n++)
+        write_line(0, line, 6'd1, random_line());
+      drain(20000, "delta at 15");
+      write_line(0, line, 6'd1, random_line());
+      idle_cycles(offset);
+      for (int k = 1; k < pc_count; k++) begin
+        write_line(k, {22'(40 + offset), 4'(k)}, 6'd1, random_line());
+        read_line(k, {22'(40 + offset), 4'(k)}, 6'd1);
+      end
+      read_line(0, line, 6'd1);
+      drain(20000, $sformatf("lookup %0d cycles after the overflow", offset));
+    end
+
+    // DR-7: a rebase that reaches the limit, then refused rebases with the sticky status
+    for (int n = 0; n < 2 * delta_span; n++) begin
+      write_line(3, {22'd4, 4'd0}, 6'd2, random_line());
+      read_line(3, {22'd4, 4'd0}, 6'd2);
+    end
+    drain(20000, "page 4 up to its limit");
+    for (int n = 0; n < delta_span + 1; n++) begin
+      write_line(1, {22'd8, 4'd2}, 6'd2, random_line());
+      read_line(1, {22'd8, 4'd2}, 6'd2);
+    end
+    write_line(1, {22'd8, 4'd3}, 6'd2, random_line());
+    read_line(1, {22'd8, 4'd3}, 6'd2);
+    drain(20000, "refused rebases");
+    check_counts(1'b0);
+    check_refused_clear();
+  endtask
+
+  // STATUS.REBASE_REFUSED is cleared by writing one
+  task automatic check_refused_clear();
+    logic [31:0] value;
+    reg_write(REG_STATUS, 32'h8);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_REFUSED])
+      fail("STATUS.REBASE_REFUSED stays set after writing one to it");
+    refused_expected = 1'b0;
+  endtask
+
+  // counter and delta misses, crossed fills, dirty evictions of both caches
+  task automatic test_miss();
+    logic [PAGE_W-1:0] page;
+    logic [31:0]       word;
+    bring_up(8256);
+    load_key(7, new_key());
+    enable();
+    traffic(28, 6, 100, 0, 0, 100);
+    @(negedge clk_core);
+
+    // DR-5: every partition's first lookup goes to another partition's bank
+    write_line(0, {22'd1, 4'd0}, 6'd7, random_line());
+    write_line(1, {22'd4, 4'd0}, 6'd7, random_line());
+    write_line(2, {22'd3, 4'd0}, 6'd7, random_line());
+    write_line(3, {22'd2, 4'd0}, 6'd7, random_line());
+    read_line(0, {22'd5, 4'd1}, 6'd7);
+    read_line(1, {22'd8, 4'd1}, 6'd7);
+    read_line(2, {22'd7, 4'd1}, 6'd7);
+    read_line(3, {22'd6, 4'd1}, 6'd7);
+    for (int k = 0; k < pc_count; k++)
+      read_line(k, {22'(k == 0 ? 1 : k == 1 ? 4 : k == 2 ? 3 : 2), 4'd0}, 6'd7);
+    drain(20000, "crossed fills");
+
+    // a page written, evicted by four pages of its delta set, read, written, evicted and read again
+    for (int round = 0; round < 2 * scale; round++) begin
+      for (int k = 0; k < pc_count; k++)
+        for (int i = 0; i < page_lines; i++)
+          if (round == 0)
+            write_line(k, {22'(16 + k), 4'(i)}, 6'd7, random_line());
+          else
+            read_line(k, {22'(16 + k), 4'(i)}, 6'd7);
+      for (int way = 1; way <= delta_ways; way++)
+        for (int k = 0; k < pc_count; k++) begin
+          write_line(k, {22'(16 + k + 256 * way), 4'(way)}, 6'd7, random_line());
+          read_line(k, {22'(16 + k + 256 * way), 4'(way)}, 6'd7);
+        end
+      for (int k = 0; k < pc_count; k++)
+        for (int i = 0; i < page_lines; i++) begin
+          read_line(k, {22'(16 + k), 4'(i)}, 6'd7);
+          write_line(k, {22'(16 + k), 4'(i)}, 6'd7, random_line());
+        end
+      drain(30000, "delta evictions");
+    end
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < page_lines; i++)
+        read_line(k, {22'(16 + k), 4'(i)}, 6'd7);
+    drain(20000, "delta read-back");
+
+    // a rebased counter evicted by eight pages of its bank set and fetched again
+    for (int n = 0; n < delta_span; n++)
+      write_line(0, {22'd5, 4'd9}, 6'd7, random_line());
+    for (int k = 1; k < pc_count; k++)
+      write_line(k, {22'd5, 4'd9}, 6'd7, random_line());
+    drain(20000, "rebase of page 5");
+    for (int way = 1; way <= counter_ways; way++)
+      for (int k = 0; k < pc_count; k++)
+        write_line(k, {22'(5 + 1024 * way), 4'(k)}, 6'd7, random_line());
+    drain(30000, "counter evictions");
+    word = dram_peek(1, ADDR_W'(longint'(meta_base) * 32 + meta_base + 1))[31:0];
+    $display("BENCH [%s] counter sector of page 5 holds %h", test_name, word);
+    for (int k = 0; k < pc_count; k++) begin
+      read_line(k, {22'd5, 4'd9}, 6'd7);
+      write_line(k, {22'd5, 4'd9}, 6'd7, random_line());
+      read_line(k, {22'd5, 4'd9}, 6'd7);
+    end
+    drain(20000, "counter read-back");
+
+    // random lines over conflicting sets
+    for (int n = 0; n < 160 * scale; n++)
+      for (int k = 0; k < pc_count; k++) begin
+        page = 22'(2 + 256 * $urandom_range(6) + 4 * $urandom_range(1));
+        if ($urandom_range(1) == 0)
+          write_line(k, {page, 4'($urandom_range(15))}, 6'd7, random_line());
+        else
+          read_line(k, {page, 4'($urandom_range(15))}, 6'd7);
+      end
+    drain(40000, "random conflicts");
+    check_counts(1'b0);
+  endtask
+
+  // mark a line of the image as failing its check
+  function automatic void spoil(input int pc, input logic [LINE_W-1:0] line);
+    logic [27:0] key;
+    key = line_key(pc, line);
+    if (shadow.exists(key))
+      shadow[key].clean = 1'b0;
+  endfunction
+
+  task automatic dram_swap_line(input int first, input int second, input logic [LINE_W-1:0] line);
+    logic [287:0] word;
+    for (int sector = 0; sector < 2; sector++) begin
+      word = dram_peek(first, {line, 1'(sector)});
+      dram_poke(first, {line, 1'(sector)}, dram_peek(second, {line, 1'(sector)}));
+      dram_poke(second, {line, 1'(sector)}, word);
+    end
+    spoil(first, line);
+    spoil(second, line);
+  endtask
+
+  task automatic dram_flip(input int pc, input logic [ADDR_W-1:0] addr, input int position);
+    logic [287:0] word;
+    word = dram_peek(pc, addr);
+    word[position] = ~word[position];
+    dram_poke(pc, addr, word);
+    spoil(pc, addr[ADDR_W-1:1]);
+  endtask
+
+  // swapped lines, bit flips, wrong and unloaded slots, bad slot fields and the metadata region
+  task automatic test_poison();
+    logic [LINE_W-1:0] line;
+    logic [287:0]      image [2];
+    logic [287:0]      word;
+    logic [ADDR_W-1:0] region_sector;
+    bring_up(64);
+    load_key(1, new_key());
+    load_key(2, new_key());
+    enable();
+    traffic(22, 6, 100, 0, 5, 100);
+    @(negedge clk_core);
+
+    // DR-1: one line, one page counter, one slot and delta in two pseudo-channels, swapped in DRAM
+    for (int k = 0; k < pc_count; k++) begin
+      write_line(k, {22'd12, 4'd3}, 6'd1, random_line());
+      write_line(k, {22'd12, 4'd4}, 6'd1, random_line());
+    end
+    drain(20000, "lines to swap");
+    dram_swap_line(0, 1, {22'd12, 4'd3});
+    dram_swap_line(2, 3, {22'd12, 4'd3});
+    dram_swap_line(1, 2, {22'd12, 4'd4});
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++) begin
+      read_line(k, {22'd12, 4'd3}, 6'd1);
+      read_line(k, {22'd12, 4'd4}, 6'd1);
+    end
+    drain(20000, "swapped lines");
+
+    // bit flips in data, MAC and slot field, each read back poisoned
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < page_lines / 2; i++)
+        write_line(k, {22'd13, 4'(i)}, 6'd2, random_line());
+    drain(20000, "lines to corrupt");
+    for (int k = 0; k < pc_count; k++) begin
+      dram_flip(k, {22'd13, 4'd0, 1'b0}, $urandom_range(255));
+      dram_flip(k, {22'd13, 4'd1, 1'b1}, $urandom_range(255));
+      dram_flip(k, {22'd13, 4'd2, 1'b0}, 256 + $urandom_range(31));
+      dram_flip(k, {22'd13, 4'd3, 1'b1}, 256 + $urandom_range(23));
+      dram_flip(k, {22'd13, 4'd4, 1'b1}, 280 + $urandom_range(5));
+    end
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < page_lines / 2; i++)
+        read_line(k, {22'd13, 4'(i)}, 6'd2);
+    drain(20000, "flipped bits");
+
+    // DR-6: a masked write over a corrupted line keeps it poisoned
+    for (int k = 0; k < pc_count; k++) begin
+      masked_line(k, {22'd13, 4'd0}, 6'd2, random_line(), random_mask(), random_mask());
+      write_sector(k, {22'd13, 4'd1, 1'b0}, 6'd2, random_sector(), '1);
+      read_line(k, {22'd13, 4'd0}, 6'd2);
+      read_line(k, {22'd13, 4'd1}, 6'd2);
+    end
+    drain(20000, "merges over corrupted lines");
+
+    // DR-6: a rebase over a corrupted line leaves it unwritten and poisoned
+    write_line(2, {22'd14, 4'd5}, 6'd2, random_line());
+    drain(20000, "line to corrupt before a rebase");
+    dram_flip(2, {22'd14, 4'd5, 1'b1}, 256 + $urandom_range(23));
+    image[0] = dram_peek(2, {22'd14, 4'd5, 1'b0});
+    image[1] = dram_peek(2, {22'd14, 4'd5, 1'b1});
+    @(negedge clk_core);
+    for (int n = 0; n < delta_span + 1; n++)
+      write_line(2, {22'd14, 4'd6}, 6'd2, random_line());
+    drain(20000, "rebase over a corrupted line");
+    if (dram_peek(2, {22'd14, 4'd5, 1'b0}) != image[0] || dram_peek(2, {22'd14, 4'd5, 1'b1}) != image[1])
+      fail("the rebase wrote back a line that fails its check");
+    read_line(2, {22'd14, 4'd5}, 6'd2);
+    read_line(2, {22'd14, 4'd6}, 6'd2);
+    drain(20000, "read after the rebase");
+
+    // wrong slot, unloaded slot, and a write on an unloaded slot
+    for (int k = 0; k < pc_count; k++) begin
+      write_line(k, {22'd15, 4'd0}, 6'd1, random_line());
+      read_line(k, {22'd15, 4'd0}, 6'd2);
+      read_sector(k, {22'd15, 4'd0, 1'b1}, 6'd9);
+      read_line(k, {22'd15, 4'd0}, 6'd1);
+      write_line(k, {22'd15, 4'd1}, 6'd9, random_line());
+      write_sector(k, {22'd15, 4'd2, 1'b0}, 6'd9, random_sector(), random_mask());
+      read_line(k, {22'd15, 4'd1}, 6'd9);
+    end
+    drain(20000, "slot checks");
+    load_key(9, new_key());
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++) begin
+      read_line(k, {22'd15, 4'd1}, 6'd9);
+      write_sector(k, {22'd15, 4'd1, 1'b1}, 6'd9, random_sector(), random_mask());
+      read_line(k, {22'd15, 4'd1}, 6'd9);
+      write_line(k, {22'd15, 4'd2}, 6'd9, random_line());
+      read_line(k, {22'd15, 4'd2}, 6'd9);
+    end
+    drain(20000, "slot loaded late");
+
+    // slot fields of 64 and above with the MAC left as it was
+    for (int k = 0; k < pc_count; k++)
+      write_line(k, {22'd15, 4'd3}, 6'd1, random_line());
+    drain(20000, "lines for bad slot fields");
+    for (int k = 0; k < pc_count; k++) begin
+      word = dram_peek(k, {22'd15, 4'd3, 1'b1});
+      word[287:280] = (k % 2 == 0) ? 8'h41 : 8'hC1;
+      dram_poke(k, {22'd15, 4'd3, 1'b1}, word);
+      spoil(k, {22'd15, 4'd3});
+    end
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++)
+      read_line(k, {22'd15, 4'd3}, 6'd1);
+    drain(20000, "bad slot fields");
+
+    // the metadata region: reads poisoned, writes dropped, each transfer counted
+    region_sector = ADDR_W'(longint'(meta_base) * 32 + 3);
+    word = dram_peek(0, region_sector);
+    for (int k = 0; k < pc_count; k++) begin
+      read_sector(k, region_sector, 6'd1);
+      write_sector(k, region_sector, 6'd1, random_sector(), '1);
+      write_line(k, {22'(meta_base), 4'd2}, 6'd1, random_line());
+      read_line(k, {22'h3F_FFFF, 4'hF}, 6'd1);
+      write_line(k, {22'h20_0000, 4'd0}, 6'd1, random_line());
+      read_line(k, {22'd12, 4'd4}, 6'd1);
+    end
+    drain(20000, "metadata-region requests");
+    if (dram_peek(0, region_sector) != word)
+      fail("a front-end write into the metadata region reached DRAM");
+    check_counts(1'b0);
+  endtask
+
+  // key loads while traffic uses the same slot (DR-9)
+  task automatic test_keys();
+    int          first;
+    int          second;
+    logic [31:0] value;
+    bring_up(64);
+    first = new_key();
+    load_key(3, first);
+    load_key(4, new_key());
+    enable();
+    traffic(26, 6, 100, 0, 0, 100);
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < 4 * page_lines; i++)
+        write_line(k, LINE_W'(i), (i % 8 == 0) ? 6'd4 : 6'd3, random_line());
+    drain(20000, "key set-up");
+
+    // the same key loaded again under reads and writes of its slot
+    @(negedge clk_core);
+    for (int n = 0; n < 3 * scale; n++)
+      for (int k = 0; k < pc_count; k++)
+        for (int i = 0; i < 4 * page_lines; i++)
+          if ((i + n) % 3 == 0)
+            write_line(k, LINE_W'(i), (i % 8 == 0) ? 6'd4 : 6'd3, random_line());
+          else
+            read_line(k, LINE_W'(i), (i % 8 == 0) ? 6'd4 : 6'd3);
+    idle_cycles(60);
+    load_key(3, first);
+    load_key(4, slot_key[4]);
+    drain(30000, "same-key reload");
+
+    // DR-9: new keys for slot 3 while its reads are between pad and hash
+    @(negedge clk_core);
+    for (int n = 0; n < 4 * scale; n++)
+      for (int k = 0; k < pc_count; k++)
+        for (int i = 0; i < 4 * page_lines; i++)
+          read_line(k, LINE_W'(i), (i % 8 == 0) ? 6'd4 : 6'd3);
+    idle_cycles(40);
+    second = new_key();
+    load_key(3, second);
+    drain(30000, "new key under reads");
+
+    // lines of slot 3 written under the new key, with a load of slot 4 under the traffic
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < 4 * page_lines; i++) begin
+        if (i % 8 != 0)
+          write_line(k, LINE_W'(i), 6'd3, random_line());
+        read_line(k, LINE_W'(i), (i % 8 == 0) ? 6'd4 : 6'd3);
+      end
+    idle_cycles(30);
+    load_key(4, new_key());
+    drain(30000, "writes under the new key");
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < 4 * page_lines; i++)
+        read_line(k, LINE_W'(i), (i % 8 == 0) ? 6'd4 : 6'd3);
+    drain(20000, "read-back under the new keys");
+
+    // fabric key registers read back, and an unmapped offset and a byte access give ERROR
+    reg_read(REG_KEY_SLOT, value);
+    if (value != 32'd4)
+      fail($sformatf("KEY_SLOT reads %h", value));
+    reg_read(REG_KEY_HPOW + 12'd4, value);
+    if (value != key_powers(key_h[slot_key[4]])[63:32])
+      fail($sformatf("KEY_HPOW1 reads %h", value));
+    reg_read(REG_KEY_CIPHER + 12'd12, value);
+    if (value != key_c[slot_key[4]][127:96])
+      fail($sformatf("KEY_CIPHER3 reads %h", value));
+    check_error_responses();
+    check_counts(1'b0);
+  endtask
+
+  // an unmapped offset and a sub-word access are answered ERROR
+  task automatic check_error_responses();
+    logic [31:0] value;
+    logic        error;
+    int          status;
+    reg_access(1'b0, 12'h0F0, 32'h0, value, error, status);
+    if (status != 0 || !error)
+      fail($sformatf("unmapped read gives status %0d error %0d", status, error));
+    u_ahb.access(1'b1, REG_KEY_SLOT, 32'h3, 3'd0, value, error, status);
+    if (status != 0 || !error)
+      fail($sformatf("byte write gives status %0d error %0d", status, error));
+    u_ahb.access(1'b0, REG_STATUS, 32'h0, 3'd1, value, error, status);
+    if (status != 0 || !error)
+      fail($sformatf("halfword read of a core register gives status %0d error %0d", status, error));
+    if (u_ahb.protocol_errors != 0)
+      fail("AHB ERROR responses broke the two-cycle rule");
+  endtask
+
+  // random mix of every command kind over a few pages; slot follows the line
+  task automatic random_traffic(input int commands, input int pages, input int first_page, input bit wrong_slots);
+    logic [LINE_W-1:0] line;
+    logic [5:0]        slot;
+    int                kind;
+    for (int n = 0; n < commands; n++)
+      for (int k = 0; k < pc_count; k++) begin
+        line = {22'(first_page + $urandom_range(pages - 1)), 4'($urandom_range(15))};
+        slot = 6'(line[1:0]);
+        if (wrong_slots && $urandom_range(19) == 0)
+          slot = slot ^ 6'd1;
+        kind = $urandom_range(9);
+        case (kind)
+          0, 1:    write_line(k, line, slot, random_line());
+          2, 3, 4: read_line(k, line, slot);
+          5:       read_sector(k, {line, 1'($urandom_range(1))}, slot);
+          6, 7:    write_sector(k, {line, 1'($urandom_range(1))}, slot, random_sector(),
+                                ($urandom_range(3) == 0) ? '1 : random_mask());
+          default: masked_line(k, line, slot, random_line(), random_mask(),
+                               ($urandom_range(1) == 0) ? '1 : random_mask());
+        endcase
+      end
+  endtask
+
+  task automatic write_pages(input int pages, input int first_page);
+    for (int p = first_page; p < first_page + pages; p++)
+      for (int i = 0; i < page_lines; i++)
+        for (int k = 0; k < pc_count; k++)
+          write_line(k, {22'(p), 4'(i)}, 6'(i % 4), random_line());
+  endtask
+
+  // back-pressure on every ready and gaps in the DRAM returns
+  task automatic test_stress();
+    bring_up(64);
+    for (int s = 0; s < pc_count; s++)
+      load_key(s, new_key());
+    enable();
+    traffic(20, 12, 60, 30, 20, 50);
+    @(negedge clk_core);
+    write_pages(8, 0);
+    drain(40000, "set-up under back-pressure");
+    random_traffic(150, 8, 0, 1'b1);
+    for (int n = 0; n < delta_span + 2; n++)
+      write_line(0, {22'd3, 4'd1}, 6'd1, random_line());
+    drain(60000, "mixed traffic under back-pressure");
+
+    // returns nearly stopped, so the tracker and the return path fill
+    traffic(36, 4, 90, 10, 0, 8);
+    random_traffic(100, 8, 0, 1'b0);
+    drain(60000, "slow returns");
+
+    // DRAM requests nearly stopped
+    traffic(24, 8, 10, 50, 0, 100);
+    random_traffic(60, 8, 0, 1'b0);
+    drain(60000, "slow DRAM");
+    check_counts(1'b0);
+  endtask
+
+  // assert one or both resets at a random point, hold each for its minimum length, release
+  task automatic pulse_reset(input bit core, input bit fabric);
+    #($urandom_range(700) * 0.001);
+    if (core) begin
+      rst_core_n = 1'b0;
+      discard = 1'b1;
+      ready_allowed = 1'b0;
+      reset_cycle = core_cycle;
+      for (int k = 0; k < pc_count; k++)
+        fe_queue[k].delete();
+    end
+    if (fabric)
+      rst_fabric_n = 1'b0;
+    $display("BENCH [%s] %s%s reset asserted at %0t", test_name, core ? "core" : "", fabric ? " fabric" : "", $time);
+    fork
+      if (fabric) begin
+        #(FABRIC_RESET_NS);
+        @(negedge clk_fabric);
+        rst_fabric_n = 1'b1;
+      end
+      if (core) begin
+        #(core_reset_ns);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (core) begin
+      @(negedge clk_core);
+      clear_model();
+      discard = 1'b0;
+
+      // an access in the first cycle after the release: held until the engine is enabled again
+      read_line(0, {22'd1, 4'd1}, 6'd1);
+    end
+  endtask
+
+  // after a core reset the core registers read zero and the fabric ones keep their values
+  task automatic check_after_core_reset(input logic [31:0] key_slot);
+    logic [31:0] value;
+    logic        error;
+    int          status;
+
+    // the first access may still see the core in reset, and must then be ERROR
+    u_ahb.access_now(1'b0, REG_META_BASE, 32'h0, 3'd2, value, error, status);
+    if (status != 0)
+      fail_once("core_core_register_read_right_after_the_core_reset_ended_with_status", $sformatf("core-register read right after the core reset ended with status %0d", status));
+    else if (!error && value != 32'h0)
+      fail_once("core_meta_base_reads", $sformatf("META_BASE reads %h right after a core reset", value));
+    wait_status(STATUS_CORE_READY, 4000, "CORE_READY");
+    reg_read(REG_STATUS, value);
+    if (value[3:1] != 3'b0)
+      fail_once("core_status_reads", $sformatf("STATUS reads %h after a core reset", value));
+    for (int i = 0; i < 7; i++) begin
+      if (i == 1)
+        continue;
+      reg_read(REG_CTRL + 12'(4 * i), value);
+      if (value != 32'h0)
+        fail_once("core_core_register", $sformatf("core register %h reads %h after a core reset", REG_CTRL + 12'(4 * i), value));
+    end
+    reg_read(REG_KEY_SLOT, value);
+    if (value != key_slot)
+      fail_once("core_key_slot_reads", $sformatf("KEY_SLOT reads %h after the reset, expected %h", value, key_slot));
+  endtask
+
+  task automatic start_engine(input int base);
+    bring_up(base);
+    for (int s = 0; s < pc_count; s++)
+      load_key(s, new_key());
+    enable();
+  endtask
+
+  // the core reset alone in mid-traffic, three times from random points (DR-8)
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic        error;
+    int          status;
+    start_engine(64);
+    traffic(22, 8, 90, 10, 10, 90);
+    @(negedge clk_core);
+    write_pages(4, 0);
+    drain(30000, "set-up");
+    for (int round = 0; round < 3 * scale; round++) begin
+      random_traffic(80, 4, 0, 1'b0);
+      idle_cycles(40 + $urandom_range(200));
+      fork
+        begin
+          reg_access(1'b0, REG_REBASES, 32'h0, value, error, status);
+          if (status != 0)
+            fail($sformatf("a core-register read across the core reset ended with status %0d", status));
+        end
+        begin
+          @(posedge clk_fabric);
+          while (!u_ahb.busy())
+            @(posedge clk_fabric);
+          repeat (round * 3) @(posedge clk_fabric);
+          pulse_reset(1'b1, 1'b0);
+        end
+      join
+      check_after_core_reset(32'd3);
+      start_engine(64);
+      @(negedge clk_core);
+      for (int k = 0; k < pc_count; k++)
+        for (int i = 0; i < page_lines; i++)
+          read_line(k, {22'd0, 4'(i)}, 6'(i % 4));
+      write_pages(4, 0);
+      random_traffic(40, 4, 0, 1'b0);
+      drain(30000, $sformatf("traffic after core reset %0d", round));
+    end
+    check_counts(1'b0);
+  endtask
+
+  // fabric-register state after a fabric reset, with the core untouched
+  task automatic check_after_fabric_reset(input int base);
+    logic [31:0] value;
+    logic        error;
+    int          status;
+    u_ahb.access_now(1'b0, REG_ID, 32'h0, 3'd2, value, error, status);
+    if (status != 0 || error || value != ID_VALUE)
+      fail_once("fabric_id_right_after_a_fabric_reset_status", $sformatf("ID right after a fabric reset: status %0d error %0d value %h", status, error, value));
+    reg_read(REG_KEY_SLOT, value);
+    if (value != 32'h0)
+      fail_once("fabric_key_slot_reads", $sformatf("KEY_SLOT reads %h after a fabric reset", value));
+    reg_read(REG_KEY_HPOW, value);
+    if (value != 32'h0)
+      fail_once("fabric_key_hpow_reads", $sformatf("KEY_HPOW0 reads %h after a fabric reset", value));
+    reg_read(REG_META_BASE, value);
+    if (value != 32'(base))
+      fail_once("fabric_meta_base_reads", $sformatf("META_BASE reads %h after a fabric reset alone", value));
+    reg_read(REG_CTRL, value);
+    if (value != 32'h1)
+      fail_once("fabric_ctrl_reads", $sformatf("CTRL reads %h after a fabric reset alone", value));
+  endtask
+
+  // the fabric reset alone in each cycle of a core-register transfer, under traffic
+  task automatic test_reset_fabric();
+    logic [31:0] value;
+    logic        error;
+    int          status;
+    start_engine(64);
+    traffic(22, 8, 90, 10, 10, 90);
+    @(negedge clk_core);
+    write_pages(4, 0);
+    drain(30000, "set-up");
+    random_traffic(200, 4, 0, 1'b0);
+    for (int offset = 0; offset < 12 * scale; offset++) begin
+      fork
+        reg_access(offset % 2 == 0, (offset % 2 == 0) ? REG_STATUS : REG_REBASES, 32'h0, value, error, status);
+        begin
+          @(posedge clk_fabric);
+          while (!u_ahb.busy())
+            @(posedge clk_fabric);
+          repeat (offset) @(posedge clk_fabric);
+          pulse_reset(1'b0, 1'b1);
+        end
+      join
+      check_after_fabric_reset(64);
+    end
+    drain(60000, "traffic across fabric resets");
+
+    // keys load again through the reset slave
+    load_key(2, new_key());
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 2; i < page_lines; i += 4) begin
+        write_line(k, {22'd1, 4'(i)}, 6'd2, random_line());
+        read_line(k, {22'd1, 4'(i)}, 6'd2);
+      end
+    drain(30000, "traffic after fabric resets");
+    check_counts(1'b0);
+  endtask
+
+  // both resets together from random points and in each cycle of a transfer
+  task automatic test_reset_both();
+    logic [31:0] value;
+    logic        error;
+    int          status;
+    start_engine(64);
+    traffic(22, 8, 90, 10, 10, 90);
+    for (int offset = 0; offset < 10 * scale; offset++) begin
+      @(negedge clk_core);
+      write_pages(1, offset % 4);
+      random_traffic(20, 4, 0, 1'b0);
+      idle_cycles($urandom_range(150));
+      fork
+        reg_access(1'b0, (offset % 2 == 0) ? REG_STATUS : REG_REBASES, 32'h0, value, error, status);
+        begin
+          @(posedge clk_fabric);
+          while (!u_ahb.busy())
+            @(posedge clk_fabric);
+          repeat (offset) @(posedge clk_fabric);
+          pulse_reset(1'b1, 1'b1);
+        end
+      join
+
+      // the first access after both resets
+      u_ahb.access_now(1'b0, REG_ID, 32'h0, 3'd2, value, error, status);
+      if (status != 0 || error || value != ID_VALUE)
+        fail($sformatf("ID right after both resets: status %0d error %0d value %h", status, error, value));
+      check_after_core_reset(32'd0);
+      start_engine(64);
+    end
+    @(negedge clk_core);
+    write_pages(2, 0);
+    random_traffic(40, 2, 0, 1'b0);
+    drain(30000, "traffic after both resets");
     check_counts(1'b0);
   endtask
 
@@ -1216,11 +1976,21 @@ module mie_tb;
     int seed;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
+    pc_count = 4;
+    page_lines = 16;
+    delta_span = 16;
+    delta_ways = 4;
+    counter_ways = 8;
+    scale = 1;
+    void'($value$plusargs("scale=%d", scale));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     core_cycle = 0;
     fabric_cycle = 0;
     errors = 0;
+    max_errors = 10;
+    repeats = 0;
+    void'($value$plusargs("max_errors=%d", max_errors));
     finishing = 1'b0;
     meta_base = 64;
     discard = 1'b1;
@@ -1266,14 +2036,22 @@ module mie_tb;
              core_period_ns, FABRIC_PERIOD_NS, HASH_LANES);
     power_up();
     case (test_name)
-      "workload": test_workload();
-      "order":    test_order();
+      "workload":     test_workload();
+      "order":        test_order();
+      "rebase":       test_rebase();
+      "miss":         test_miss();
+      "poison":       test_poison();
+      "keys":         test_keys();
+      "stress":       test_stress();
+      "reset_core":   test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_both":   test_reset_both();
       default:    fatal($sformatf("unknown test %s", test_name));
     endcase
     $display("BENCH [%s] %0d line writes checked in DRAM, %0d stored poisoned, %0d metadata writes", test_name,
              lines_checked, lines_poisoned, meta_writes);
     if (errors > 0) begin
-      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in %s, and %0d repeats of them", errors, test_name, repeats);
     end else begin
       $display("BENCH PASS");
     end

@@ -84,6 +84,31 @@ module mie_tb_ahb (
       status = 0;
   endtask
 
+  // the same, started at once; call at a falling edge
+  task automatic access_now(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output logic error,
+                            output int status);
+    int waited;
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    request_size = size;
+    request_id++;
+    waited = 0;
+    while (done_id != request_id && waited < TIMEOUT_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    rdata = result_rdata;
+    error = result_error;
+    if (done_id != request_id)
+      status = 2;
+    else if (result_aborted)
+      status = 1;
+    else
+      status = 0;
+  endtask
+
   function automatic bit busy();
     return phase != IDLE;
   endfunction
