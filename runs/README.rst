@@ -99,3 +99,19 @@ there is no DRC count.
      - 5.4%
      - -245
      - PARTIAL with a scratch typical view; fails in the flow without it
+   * - :doc:`ci_clean_clone`
+     - ``mie_pc``
+     - placement
+     - 120,004
+     - 25,501
+     - 8.3%
+     - -116 (placed -168)
+     - PARTIAL on the placed DEF
+   * - :doc:`ci_clean_clone`
+     - ``mie_top``
+     - placement
+     - 45,621
+     - 147,631
+     - 6.1%
+     - -96 (placed -409)
+     - FAIL, no typical view of the partition
