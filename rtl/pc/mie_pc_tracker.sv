@@ -186,11 +186,34 @@ module mie_pc_tracker
                             && page_of_line(entry_line[e]) == rebase_cmd_page;
   end
 
+  // page-counter buffer
+  logic [BUFFERS-1:0]              buffer_valid;
+  logic [BUFFERS-1:0]              buffer_pending;
+  logic [BUFFERS-1:0][PAGE_W-1:0]  buffer_page;
+  logic [BUFFERS-1:0][CTR_W-1:0]   buffer_count;
+  logic [1:0]                      buffer_victim;
+  logic                            buffer_claim;
+  logic [1:0]                      buffer_free_index;
+
   // compare stage: match the command against every live entry
   logic [ENTRIES-1:0] compare_match;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_compare
     assign compare_match[e] = valid[e] && pending[e] && tail[e] && entry_line[e] == cmd_line;
+  end
+
+  // match the command's page against the page-counter buffer as well
+  // A buffer that the resolve stage claims in this cycle is taken out, or put
+  // in when it is claimed for this command's page.
+  logic [BUFFERS-1:0] compare_buffers;
+
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      compare_buffers[b] = buffer_page[b] == page_of_line(cmd_line);
+      if (buffer_claim && buffer_free_index == 2'(b)) begin
+        compare_buffers[b] = resolve_line[LINE_W-1:LINE_IN_PAGE_W] == cmd_line[LINE_W-1:LINE_IN_PAGE_W];
+      end
+    end
   end
 
   // resolve stage
@@ -203,6 +226,7 @@ module mie_pc_tracker
   logic                    resolve_meta;
   logic [1:0][MASK_W-1:0]  resolve_mask;
   logic [ENTRIES-1:0]      resolve_match;
+  logic [BUFFERS-1:0]      resolve_buffers;
   logic                    resolve_bypass;
   logic [ENTRY_W-1:0]      resolve_bypass_entry;
   logic                    resolve_leave;
@@ -212,15 +236,33 @@ module mie_pc_tracker
   logic                    free_found;
   logic [ENTRIES-1:0]      finish;
 
-  // pick a free entry
+  // pick a free entry a cycle ahead, leaving out the one taken now
+  logic [ENTRIES-1:0] free_next;
+  logic               free_next_found;
+  logic [ENTRY_W-1:0] free_next_entry;
+
   always_comb begin
-    free_found = 1'b0;
-    alloc_entry = '0;
+    free_next = ~valid;
+    if (resolve_alloc) begin
+      free_next[alloc_entry] = 1'b0;
+    end
+    free_next_found = 1'b0;
+    free_next_entry = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!valid[e]) begin
-        free_found = 1'b1;
-        alloc_entry = ENTRY_W'(e);
+      if (free_next[e]) begin
+        free_next_found = 1'b1;
+        free_next_entry = ENTRY_W'(e);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_found <= 1'b1;
+      alloc_entry <= '0;
+    end else begin
+      free_found <= free_next_found;
+      alloc_entry <= free_next_entry;
     end
   end
 
@@ -259,6 +301,7 @@ module mie_pc_tracker
       resolve_meta <= cmd_meta;
       resolve_mask <= cmd_mask;
       resolve_match <= compare_match;
+      resolve_buffers <= compare_buffers;
       resolve_bypass <= resolve_alloc && resolve_dram && resolve_line == cmd_line;
       resolve_bypass_entry <= alloc_entry;
     end
@@ -300,12 +343,6 @@ module mie_pc_tracker
     end
   end
 
-  // page-counter buffer
-  logic [BUFFERS-1:0]              buffer_valid;
-  logic [BUFFERS-1:0]              buffer_pending;
-  logic [BUFFERS-1:0][PAGE_W-1:0]  buffer_page;
-  logic [BUFFERS-1:0][CTR_W-1:0]   buffer_count;
-  logic [1:0]                      buffer_victim;
 
   // accept counter replies that an entry waits for
   logic               reply_ok;
@@ -328,7 +365,6 @@ module mie_pc_tracker
   logic [1:0]         buffer_hit_index;
   logic [CTR_W-1:0]   buffer_hit_count;
   logic               buffer_free_found;
-  logic [1:0]         buffer_free_index;
 
   assign resolve_page = page_of_line(resolve_line);
 
@@ -338,7 +374,7 @@ module mie_pc_tracker
     buffer_hit_index = '0;
     buffer_hit_count = '0;
     for (int b = 0; b < BUFFERS; b++) begin
-      if (buffer_page[b] == resolve_page) begin
+      if (resolve_buffers[b]) begin
         if (buffer_valid[b]) begin
           buffer_hit = 1'b1;
           buffer_hit_count = buffer_count[b];
@@ -369,8 +405,6 @@ module mie_pc_tracker
       buffer_free_found = 1'b1;
     end
   end
-
-  logic buffer_claim;
 
   assign buffer_claim = resolve_alloc && resolve_dram && !buffer_hit && !buffer_wait && buffer_free_found;
 
@@ -887,6 +921,8 @@ module mie_pc_tracker
   // check the tracker's own rules
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (!(resolve_alloc && valid[alloc_entry]))
+        else $error("mie_pc_tracker: allocation of a live entry");
       assert (!(pad_valid && !valid[pad_entry]))
         else $error("mie_pc_tracker: pad for a free entry");
       assert (!(hash_valid && !valid[hash_entry]))
