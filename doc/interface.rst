@@ -880,18 +880,19 @@ refused again.
 Key load against traffic and the rebase agent
 ---------------------------------------------
 
-A partition takes a load of slot s only in a cycle in which no tracker entry
-holds s and the rebase agent is idle. From the cycle in which the load is
-offered, new requests for s are held at ingress. Requests accepted before the
-load finish under the old keys. Requests accepted after it use the new keys,
-so a line written under the old keys then reads as poisoned unless the keys
-are equal. Requests for other slots are not held by the load itself, but a
-held request for s at ingress blocks those behind it. The rebase agent never
-waits for a load. The four partitions take a load independently. For a
-while some partitions may hold the new keys and others the old. KEY_LOAD
-completes only when all four have taken it. A second KEY_LOAD cannot start
-before, because the first holds the bus. A core reset during a load abandons
-it and clears every loaded slot, and the KEY_LOAD transfer ends with ERROR.
+While a key load is offered, a partition takes no new front-end transfer except
+sector 1 of a line command whose sector 0 it has already taken. It takes the
+load of slot s only in a cycle in which every accepted command has entered the
+tracker, no tracker entry holds s and the rebase agent is idle. Requests
+accepted before the load therefore finish under the old keys, and requests
+accepted after it use the new keys. A line written under the old keys of s then
+reads as poisoned unless the keys are equal. Traffic on other slots pauses at
+ingress for the same time but is otherwise not affected. The rebase agent never
+waits for a load. The four partitions take a load independently. For a while
+some partitions may hold the new keys and others the old. KEY_LOAD completes
+only when all four have taken it. A second KEY_LOAD cannot start before,
+because the first holds the bus. A core reset during a load abandons it and
+clears every loaded slot, and the KEY_LOAD transfer ends with ERROR.
 
 Counter and delta misses
 ------------------------

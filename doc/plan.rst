@@ -323,10 +323,14 @@ Key load
 ========
 
 A key load carries slot s, its powers and its cipher key to all four
-partitions at once. A partition takes it only when no tracker entry holds s
-and the rebase agent is idle. Meanwhile it holds new requests for s at
-ingress, so that no line combines a pad under old keys with a hash under new
-ones. It then writes both key rows in one cycle and marks s loaded. The rebase
+partitions at once. While the load is offered, a partition takes no new
+front-end transfer except the sector 1 of a line command that it has begun.
+It takes the load only when every accepted command has entered the tracker,
+no tracker entry holds s and the rebase agent is idle, so that no line
+combines a pad under old keys with a hash under new ones. All new transfers
+are held, not only those for s, so that every request accepted before the
+load is already in the tracker, under the old keys, when the load waits for
+the slot to drain. It then writes both key rows in one cycle and marks s loaded. The rebase
 agent never waits for a load, and the load and the rebase cannot wait on each
 other.
 
