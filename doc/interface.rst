@@ -456,8 +456,9 @@ Readiness
 ``fe_req_ready`` is 0 while the partition is in reset, during its tag-clear
 walk, and until ``cfg_enable`` is 1 and the initialization walk has finished
 since the last core reset. Outside these times the partition can also hold it
-at 0 for flow control, such as a full tracker or write-data queue, a held
-request at ingress (see Meeting cases), or a full return path while
+at 0 for flow control, such as a full tracker or write-data queue, a key load
+being offered, a held request at ingress (see Meeting cases), or a full
+return path while
 ``fe_rsp_ready`` is 0. The exception is sector 1 of a line command, as given
 above. ``fe_req_ready`` is driven from a register and does not depend on
 ``fe_req_valid`` in the same cycle.
