@@ -10,10 +10,12 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 
 # floorplan
 # The die is the row of partitions plus the band above them, at the plan's 5:1 outline where that is wider.
-# The band holds the 84 um counter macros with 2 um halos, the 16 um crossbar strip below them and a 2 um margin.
+# The band holds the 84 um counter macros with 2 um halos, the crossbar strip below them and a 2 um margin.
+# The strip is 26 um, not the plan's 16: over the partitions the top has only M7, which runs north to
+# south, so every east to west wire passes the strip or the band, and at 16 um the strip overflowed.
 set flow(outline) blocks
 set flow(aspect) 5.0
-set flow(band_height) 106.0
+set flow(band_height) 116.0
 set flow(edge_margin) 4.32
 set flow(core_margin) 1.08
 set flow(die_step_x) 0.432
