@@ -9,4 +9,6 @@ LINK_EXE ?= openroad -no_init -exit
 
 # synthesis of one level into folder $(1), from the SYNTH_* variables in the environment
 SYNTH_RUN = $(SYNTH_EXE) --run-record $(1)/1_synth.run.json tools/synth.tcl
-SYNTH_EFFORT ?= medium
+# High effort also builds at medium and keeps the better; on the partition it cut the estimated
+# miss from 189 to 40 ps and 6,000 cells, for twice the time (about 30 s)
+SYNTH_EFFORT ?= high
