@@ -115,3 +115,11 @@ there is no DRC count.
      - 6.1%
      - -96 (placed -409)
      - FAIL, no typical view of the partition
+   * - :doc:`synth_effort`
+     - ``mie_pc``
+     - synthesis
+     - 112,586
+     - 25,180
+     - 5.8%
+     - -40
+     - not run
