@@ -102,8 +102,29 @@ module mie_pc_egress
   logic [REQ_W-1:0]   head_request;
   logic [2:0]         count;
   logic               pop;
+  logic               queue_empty;
+  logic               out_pop;
+  logic [REQ_W-1:0]   out_request;
 
-  assign pop = dram_req_valid && dram_req_ready;
+  // move the oldest request into the output register at the pins
+  assign out_pop = dram_req_valid && dram_req_ready;
+  assign pop = !queue_empty && (!dram_req_valid || out_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dram_req_valid <= 1'b0;
+    end else if (pop) begin
+      dram_req_valid <= 1'b1;
+    end else if (out_pop) begin
+      dram_req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      out_request <= head_request;
+    end
+  end
 
   mie_pc_fifo #(.WIDTH(REQ_W), .DEPTH(DEPTH)) u_queue (
     .clk         (clk),
@@ -115,12 +136,11 @@ module mie_pc_egress
     .peek_offset ('0),
     .peek        (),
     .count       (count),
-    .empty       (),
+    .empty       (queue_empty),
     .full        ()
   );
 
-  assign dram_req_valid = count != '0;
-  assign {dram_req_write, dram_req_addr, dram_req_wdata, dram_req_sband} = head_request;
+  assign {dram_req_write, dram_req_addr, dram_req_wdata, dram_req_sband} = out_request;
 
   // space for one more sector, and for two before a staged write
   // The ready port is left out, so that the arbiter starts from registers.

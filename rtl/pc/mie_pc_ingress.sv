@@ -90,6 +90,7 @@ module mie_pc_ingress
   logic [DEPTH-1:0][ADDR_W-1:0]   slot_addr;
   logic [DEPTH-1:0][SLOT_W-1:0]   slot_key;
   logic [DEPTH-1:0]               slot_meta;
+  logic [DEPTH-1:0]               slot_pairs;
 
   logic [PTR_W-1:0]   head_ptr;
   logic [PTR_W-1:0]   form_ptr;
@@ -106,19 +107,72 @@ module mie_pc_ingress
   logic meta_now;
 
   assign accept = fe_req_valid && fe_req_ready;
-  assign meta_now = fe_req_addr[ADDR_W-1:ADDR_W-PAGE_W] >= meta_base;
 
-  // accept transfers at the pins
+  // register each transfer at the pins, before any logic
+  logic                in_valid;
+  logic                in_write;
+  logic                in_line;
+  logic [ADDR_W-1:0]   in_addr;
+  logic [SLOT_W-1:0]   in_slot;
+  logic [SECTOR_W-1:0] in_data;
+  logic [MASK_W-1:0]   in_mask;
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      slot_data[tail_ptr] <= fe_req_wdata;
-      slot_mask[tail_ptr] <= fe_req_mask;
-      slot_mask_full[tail_ptr] <= &fe_req_mask;
-      slot_write[tail_ptr] <= fe_req_write;
-      slot_line[tail_ptr] <= fe_req_line;
-      slot_addr[tail_ptr] <= fe_req_addr;
-      slot_key[tail_ptr] <= fe_req_slot;
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_write <= fe_req_write;
+    in_line <= fe_req_line;
+    in_addr <= fe_req_addr;
+    in_slot <= fe_req_slot;
+    in_data <= fe_req_wdata;
+    in_mask <= fe_req_mask;
+  end
+
+  // mark sector 1 of the line command whose sector 0 came just before it
+  logic              last_sector0;
+  logic              last_write;
+  logic [LINE_W-1:0] last_line;
+  logic [SLOT_W-1:0] last_slot;
+  logic              pairs_now;
+
+  assign meta_now = in_addr[ADDR_W-1:ADDR_W-PAGE_W] >= meta_base;
+  assign pairs_now = last_sector0 && in_line && in_addr[0]
+                  && in_addr[ADDR_W-1:1] == last_line && in_write == last_write && in_slot == last_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_sector0 <= 1'b0;
+    end else if (in_valid) begin
+      last_sector0 <= in_line && !in_addr[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      last_write <= in_write;
+      last_line <= in_addr[ADDR_W-1:1];
+      last_slot <= in_slot;
+    end
+  end
+
+  // store the transfer
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      slot_data[tail_ptr] <= in_data;
+      slot_mask[tail_ptr] <= in_mask;
+      slot_mask_full[tail_ptr] <= &in_mask;
+      slot_write[tail_ptr] <= in_write;
+      slot_line[tail_ptr] <= in_line;
+      slot_addr[tail_ptr] <= in_addr;
+      slot_key[tail_ptr] <= in_slot;
       slot_meta[tail_ptr] <= meta_now;
+      slot_pairs[tail_ptr] <= pairs_now;
     end
   end
 
@@ -127,7 +181,7 @@ module mie_pc_ingress
     if (!rst_n) begin
       stat_meta_refused <= 1'b0;
     end else begin
-      stat_meta_refused <= accept && meta_now;
+      stat_meta_refused <= in_valid && meta_now;
     end
   end
 
@@ -137,8 +191,10 @@ module mie_pc_ingress
   // is taken, so that every request accepted before the load is in the
   // tracker, under the old keys, when the load waits for the slot to drain.
   logic [COUNT_W:0] count_next;
+  logic [COUNT_W:0] held_next;
 
-  assign count_next = {1'b0, count} + (COUNT_W + 1)'(accept) - (COUNT_W + 1)'(pop_count);
+  assign count_next = {1'b0, count} + (COUNT_W + 1)'(in_valid) - (COUNT_W + 1)'(pop_count);
+  assign held_next = count_next + (COUNT_W + 1)'(accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,9 +205,9 @@ module mie_pc_ingress
         expect_second <= fe_req_line && !fe_req_addr[0];
       end
       if ((accept && fe_req_line && !fe_req_addr[0]) || (expect_second && !accept)) begin
-        fe_req_ready <= accept_enable && count_next <= (COUNT_W + 1)'(DEPTH - 1);
+        fe_req_ready <= accept_enable && held_next <= (COUNT_W + 1)'(DEPTH - 1);
       end else begin
-        fe_req_ready <= accept_enable && !load_offered && count_next <= (COUNT_W + 1)'(DEPTH - 2);
+        fe_req_ready <= accept_enable && !load_offered && held_next <= (COUNT_W + 1)'(DEPTH - 2);
       end
     end
   end
@@ -165,11 +221,7 @@ module mie_pc_ingress
 
   assign second_ptr = advance(form_ptr, 2'd1);
   assign first_is_sector0 = slot_line[form_ptr] && !slot_addr[form_ptr][0];
-  assign pair_match = slot_line[second_ptr]
-                   && slot_addr[second_ptr][0]
-                   && slot_addr[second_ptr][ADDR_W-1:1] == slot_addr[form_ptr][ADDR_W-1:1]
-                   && slot_write[second_ptr] == slot_write[form_ptr]
-                   && slot_key[second_ptr] == slot_key[form_ptr];
+  assign pair_match = slot_pairs[second_ptr];
 
   always_comb begin
     form_ready = 1'b0;
@@ -185,7 +237,7 @@ module mie_pc_ingress
   end
 
   assign form = form_ready && (!cmd_valid || cmd_take);
-  assign busy = unformed != '0 || cmd_valid;
+  assign busy = in_valid || unformed != '0 || cmd_valid;
   assign form_count = form_pair ? 2'd2 : 2'd1;
 
   // load the compare stage
@@ -228,7 +280,7 @@ module mie_pc_ingress
       count <= '0;
       unformed <= '0;
     end else begin
-      if (accept) begin
+      if (in_valid) begin
         tail_ptr <= advance(tail_ptr, 2'd1);
       end
       head_ptr <= advance(head_ptr, pop_count);
@@ -236,7 +288,7 @@ module mie_pc_ingress
         form_ptr <= advance(form_ptr, form_count);
       end
       count <= COUNT_W'(count_next);
-      unformed <= unformed + COUNT_W'(accept) - (form ? COUNT_W'(form_count) : '0);
+      unformed <= unformed + COUNT_W'(in_valid) - (form ? COUNT_W'(form_count) : '0);
     end
   end
 

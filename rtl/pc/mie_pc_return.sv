@@ -113,13 +113,29 @@ module mie_pc_return
   logic [SECTOR_W-1:0]          head_rdata;
   logic [SBAND_W-1:0]           head_sband;
 
-  assign data_push = dram_rsp_valid && dram_rsp_ready;
+  // register each return at the pins, before any logic
+  logic                         in_valid;
+  logic [SECTOR_W+SBAND_W-1:0]  in_return;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= dram_rsp_valid && dram_rsp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_return <= {dram_rsp_rdata, dram_rsp_sband};
+  end
+
+  assign data_push = in_valid;
 
   mie_pc_fifo #(.WIDTH(SECTOR_W + SBAND_W), .DEPTH(RETURN_DEPTH)) u_data (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (data_push),
-    .push_data   ({dram_rsp_rdata, dram_rsp_sband}),
+    .push_data   (in_return),
     .pop         (data_pop),
     .head        (data_head),
     .peek_offset ('0),
@@ -136,7 +152,8 @@ module mie_pc_return
     if (!rst_n) begin
       dram_rsp_ready <= 1'b0;
     end else begin
-      dram_rsp_ready <= 32'(data_count) + 32'(data_push) - 32'(data_pop) <= RETURN_DEPTH - 1;
+      dram_rsp_ready <= 32'(data_count) + 32'(data_push) - 32'(data_pop) + 32'(dram_rsp_valid && dram_rsp_ready)
+                        <= RETURN_DEPTH - 1;
     end
   end
 
