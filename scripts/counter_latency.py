@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-LINE = re.compile(r"^CTR_LATENCY pc=(\d) bank=(\d) entry=(\d+) page=0x([0-9a-f]+) cycles=(\d+) uncontended=([01])$")
+LINE = re.compile(r"^CTR_LATENCY pc=(\d) bank=(\d) entry=(\d+) page=0x([0-9a-f]+) cycles=(\d+) hit=([01]) uncontended=([01])$")
 
 
 def main():
@@ -33,19 +33,27 @@ def main():
         if not match:
             print(f"FAIL line {number} does not parse: {line}")
             return 1
-        pc, bank, entry, page, cycles, uncontended = match.groups()
-        lookups.append((int(cycles), uncontended == "1", int(pc), int(bank), int(entry), int(page, 16), number))
+        pc, bank, entry, page, cycles, hit, uncontended = match.groups()
+        if uncontended == "1" and hit != "1":
+            print(f"FAIL line {number} is uncontended but not a hit: {line}")
+            return 1
+        lookups.append((int(cycles), uncontended == "1", int(pc), int(bank), int(entry), int(page, 16), number, hit == "1"))
     print(f"{len(lookups)} lookups found")
     if not lookups:
         print("FAIL no CTR_LATENCY lines in the log")
         return 1
 
-    # longest over all lookups and over uncontended ones
+    # longest over all lookups, over hits and over uncontended hits
+    hits = [item for item in lookups if item[7]]
     quiet = [item for item in lookups if item[1]]
     longest = max(lookups)
     print(f"longest lookup of all: {longest[0]} cycles (partition {longest[2]}, bank {longest[3]}, page 0x{longest[5]:06x}, log line {longest[6]})")
+    if hits:
+        worst_hit = max(hits)
+        print(f"hits: {len(hits)}, longest {worst_hit[0]} cycles (log line {worst_hit[6]})")
+        print(f"FIGURE counter_hit_cycles_any {worst_hit[0]}")
     if not quiet:
-        print("FAIL no uncontended lookup in the log")
+        print("FAIL no uncontended hit in the log, so the limit cannot be checked")
         return 1
     worst = max(quiet)
     print(f"uncontended hits: {len(quiet)}, shortest {min(quiet)[0]} cycles, longest {worst[0]} cycles (log line {worst[6]})")

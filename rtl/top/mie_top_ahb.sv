@@ -82,7 +82,7 @@ module mie_top_ahb
   assign word_core = (word >= 10'd1 && word <= 10'd7) || word == WORD_KEY_LOAD;
   assign bad = ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0 || !(word_fabric || word_core) || (word_core && !alive_sync);
 
-  // data phase
+  // track the data phase
   state_t      state;
   state_t      next_from_sample;
   logic        phase_done;
@@ -151,8 +151,6 @@ module mie_top_ahb
             state <= S_ERROR1;
           end
         end
-        default:
-          state <= S_IDLE;
       endcase
     end
   end
@@ -172,7 +170,7 @@ module mie_top_ahb
       core_rdata <= xfer_rdata;
   end
 
-  // fabric registers
+  // write the fabric registers
   always_ff @(posedge clk_fabric) begin
     if (state == S_FABRIC && data_write) begin
       if (data_word == WORD_KEY_SLOT)
@@ -188,7 +186,7 @@ module mie_top_ahb
     end
   end
 
-  // read data and response
+  // drive read data and response
   logic [31:0] fabric_rdata;
 
   always_comb begin

@@ -40,7 +40,8 @@ module mie_top_bank
   input  logic                           meta_rsp_valid,
   input  logic [CTR_CODE_W-1:0]          meta_rsp_data,
 
-  output logic                           walk_done
+  output logic                           walk_done,
+  output logic                           busy
 );
 
   // rebase operation kinds
@@ -75,7 +76,7 @@ module mie_top_bank
     F_END
   } fsm_state_t;
 
-  // input registers, one a partition
+  // register each partition's lookup
   logic [3:0]              in_valid;
   logic [PAGE_W-1:0]       in_page [4];
   logic [ENTRY_W-1:0]      in_entry [4];
@@ -98,7 +99,7 @@ module mie_top_bank
     end
   end
 
-  // queues behind the input registers
+  // queue lookups behind the input registers
   logic [3:0]              queue_empty;
   logic [3:0]              queue_push;
   logic [3:0]              queue_pop;
@@ -179,6 +180,7 @@ module mie_top_bank
   logic                    fsm_idle;
 
   assign fsm_idle = (fsm_state == F_IDLE);
+  assign busy = !fsm_idle || !slot_empty || op_pending;
   assign can_issue = walk_done && fsm_idle && slot_empty && !op_pending;
 
   // hold locked pages
@@ -201,7 +203,7 @@ module mie_top_bank
     end
   end
 
-  // round-robin grant
+  // grant one lookup round-robin
   logic [1:0]              rr_ptr;
   logic [3:0]              grant;
   logic                    grant_any;
@@ -263,7 +265,7 @@ module mie_top_bank
       rr_ptr <= grant_index + 2'd1;
   end
 
-  // tag and counter memories
+  // tag and counter macros
   logic                    fsm_read;
   logic                    fsm_write;
   logic                    walk_write;
@@ -488,7 +490,7 @@ module mie_top_bank
     cap_code = cap_row[pick_way[2]][pick_way[1:0] * CTR_CODE_W +: CTR_CODE_W];
   end
 
-  // rows written by a fill or a rebase
+  // build the rows of a fill or a rebase
   // The code word is registered before the row write, which keeps the encoder
   // off the path into the macro's data pins.
   logic [CTR_CODE_W-1:0]   count_code;
@@ -533,7 +535,7 @@ module mie_top_bank
       sc_count = sc_data;
   end
 
-  // miss and rebase sequencer
+  // sequence misses and rebase operations
   logic                    fsm_emit;
   logic                    meta_accept;
 
@@ -639,7 +641,7 @@ module mie_top_bank
     endcase
   end
 
-  // backing-store requests
+  // request the backing store
   always_ff @(posedge clk_core) begin
     if (!rst_n)
       meta_req_valid <= 1'b0;
@@ -661,7 +663,7 @@ module mie_top_bank
     end
   end
 
-  // output stage register, fed by a hit or by the sequencer
+  // load the output stage from a hit or the sequencer
   logic                    fast_hit;
 
   assign fast_hit = sb_valid && sb_hit;
@@ -695,7 +697,7 @@ module mie_top_bank
     end
   end
 
-  // bank reply register
+  // load the bank reply register
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       rsp_valid <= '0;

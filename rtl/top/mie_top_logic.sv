@@ -89,7 +89,7 @@ module mie_top_logic
     .fabric_rst_n (fabric_rst_n)
   );
 
-  // crossbar wires, indexed [bank][partition] on the way in
+  // crossbar wires
   logic [3:0][3:0]                 xbar_req_valid;
   logic [3:0][PAGE_W-1:0]          xbar_req_page;
   logic [3:0][ENTRY_W-1:0]         xbar_req_entry;
@@ -114,6 +114,7 @@ module mie_top_logic
   logic [3:0]                      op_end_valid;
   logic [3:0]                      walk_done;
   logic                            walk_done_all;
+  logic [3:0]                      bank_busy;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n)
@@ -196,7 +197,8 @@ module mie_top_logic
       .meta_req_data  (meta_req_data[b]),
       .meta_rsp_valid (meta_rsp_valid[b]),
       .meta_rsp_data  (meta_rsp_data[b]),
-      .walk_done      (walk_done[b])
+      .walk_done      (walk_done[b]),
+      .busy           (bank_busy[b])
     );
   end
 
@@ -308,17 +310,21 @@ module mie_top_logic
   // Counter-hit latency check. Each lookup is timed from its accepted request
   // at the partition's pins to its reply there, counting both end cycles, which
   // is the number of clock edges from the partition's request register to its
-  // input register. A lookup is uncontended when it was the only one
-  // outstanding at its bank and at its partition, its bank made no
-  // backing-store request and no rebase ran; such a hit must take at most 7.
+  // input register. A lookup is a hit when its bank's sequencer stayed idle and
+  // no rebase ran while it was outstanding. A hit is uncontended when its bank
+  // saw lookups of its page alone and its partition had no other lookup
+  // outstanding. An uncontended hit must take at most 7.
   localparam int HIT_LIMIT = 7;
 
   int unsigned now;
   int unsigned issued [4][32];
   logic [1:0]  issued_bank [4][32];
+  bit          missed [4][32];
   bit          disturbed [4][32];
   bit          waiting [4][32];
   int          bank_outstanding [4];
+  logic [PAGE_W-1:0] bank_page [4];
+  bit          bank_mixed [4];
   int          port_outstanding [4];
   int unsigned cycles;
 
@@ -327,6 +333,7 @@ module mie_top_logic
       now = 0;
       for (int k = 0; k < 4; k++) begin
         bank_outstanding[k] = 0;
+        bank_mixed[k] = 1'b0;
         port_outstanding[k] = 0;
         for (int e = 0; e < 32; e++)
           waiting[k][e] = 1'b0;
@@ -338,13 +345,15 @@ module mie_top_logic
       for (int k = 0; k < 4; k++) begin
         if (ctr_rsp_valid[k] && waiting[k][ctr_rsp_entry[k]]) begin
           cycles = now - issued[k][ctr_rsp_entry[k]] + 1;
-          $display("CTR_LATENCY pc=%0d bank=%0d entry=%0d page=0x%06x cycles=%0d uncontended=%0d",
+          $display("CTR_LATENCY pc=%0d bank=%0d entry=%0d page=0x%06x cycles=%0d hit=%0d uncontended=%0d",
                    k, issued_bank[k][ctr_rsp_entry[k]], ctr_rsp_entry[k], ctr_rsp_page[k], cycles,
-                   !disturbed[k][ctr_rsp_entry[k]]);
-          assert (disturbed[k][ctr_rsp_entry[k]] || cycles <= HIT_LIMIT)
+                   !missed[k][ctr_rsp_entry[k]], !missed[k][ctr_rsp_entry[k]] && !disturbed[k][ctr_rsp_entry[k]]);
+          assert (missed[k][ctr_rsp_entry[k]] || disturbed[k][ctr_rsp_entry[k]] || cycles <= HIT_LIMIT)
             else $error("mie_top_logic: uncontended counter hit of partition %0d took %0d cycles", k, cycles);
           waiting[k][ctr_rsp_entry[k]] = 1'b0;
           bank_outstanding[issued_bank[k][ctr_rsp_entry[k]]] -= 1;
+          if (bank_outstanding[issued_bank[k][ctr_rsp_entry[k]]] == 0)
+            bank_mixed[issued_bank[k][ctr_rsp_entry[k]]] = 1'b0;
           port_outstanding[k] -= 1;
         end
       end
@@ -354,18 +363,24 @@ module mie_top_logic
         if (ctr_req_valid[k] && ctr_req_ready[k]) begin
           issued[k][ctr_req_entry[k]] = now;
           issued_bank[k][ctr_req_entry[k]] = ctr_req_page[k][1:0];
+          missed[k][ctr_req_entry[k]] = 1'b0;
           disturbed[k][ctr_req_entry[k]] = 1'b0;
           waiting[k][ctr_req_entry[k]] = 1'b1;
+          if (bank_outstanding[ctr_req_page[k][1:0]] == 0)
+            bank_page[ctr_req_page[k][1:0]] = ctr_req_page[k];
+          else if (bank_page[ctr_req_page[k][1:0]] != ctr_req_page[k])
+            bank_mixed[ctr_req_page[k][1:0]] = 1'b1;
           bank_outstanding[ctr_req_page[k][1:0]] += 1;
           port_outstanding[k] += 1;
         end
       end
 
-      // mark lookups that meet other traffic
+      // mark lookups that meet a miss, a rebase or other traffic
       for (int k = 0; k < 4; k++) begin
         for (int e = 0; e < 32; e++) begin
-          if (waiting[k][e] && (port_outstanding[k] > 1 || rebase_busy || bank_outstanding[issued_bank[k][e]] > 1
-                                || meta_req_valid[issued_bank[k][e]]))
+          if (waiting[k][e] && (bank_busy[issued_bank[k][e]] || rebase_busy))
+            missed[k][e] = 1'b1;
+          if (waiting[k][e] && (port_outstanding[k] > 1 || bank_mixed[issued_bank[k][e]]))
             disturbed[k][e] = 1'b1;
         end
       end

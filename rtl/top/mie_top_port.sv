@@ -54,7 +54,7 @@ module mie_top_port
       bank_req_valid[b] = accept && ctr_req_page[1:0] == 2'(b);
   end
 
-  // reply queues, one a bank, for replies that lose the select
+  // queue the replies that lose the select, one queue a bank
   logic [3:0]              queue_empty;
   logic [3:0]              queue_push;
   logic [3:0]              queue_pop;
@@ -89,7 +89,7 @@ module mie_top_port
     assign queue_pop[b] = !queue_empty[b] && select[b];
   end
 
-  // round-robin select of one bank a cycle
+  // select one bank a cycle round-robin
   logic [1:0]              rr_ptr;
   logic                    select_any;
   logic [1:0]              select_index;
@@ -118,7 +118,7 @@ module mie_top_port
       rr_ptr <= select_index + 2'd1;
   end
 
-  // register above the partition's pins
+  // register the reply above the partition's pins
   logic [PAGE_W-1:0]       out_page;
   logic [CTR_W-1:0]        out_count;
   logic [ENTRY_W-1:0]      out_entry;

@@ -187,8 +187,6 @@ module mie_top_rebase
           if ((end_seen | end_valid) == 4'hF)
             state <= R_IDLE;
         end
-        default:
-          state <= R_IDLE;
       endcase
     end
   end
