@@ -653,6 +653,54 @@ module mie_top_logic_tb;
     stress_on = 1'b0;
   endtask
 
+
+  // test: each reset at every offset into a core-register transfer
+  task automatic test_reset_sweep;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit first_error;
+    $display("resets at every offset into a transfer");
+    for (int offset = 0; offset < 24; offset++) begin
+      fork
+        ahb_read(12'h014, data, error);
+        begin
+          repeat (offset) @(posedge clk_core);
+          rst_core_n <= 1'b0;
+          repeat (8) @(posedge clk_core);
+          rst_core_n <= 1'b1;
+        end
+      join
+      // an access in the first cycle after the release ends, one way or the other
+      ahb_read(12'h00C, data, first_error);
+      wait_ready;
+      ahb_read(12'h00C, data, error);
+      check(!error && data == 32'h0, $sformatf("core reset at offset %0d: first access error %0d, then META_BASE reads 0x%08x",
+                                               offset, first_error, data));
+    end
+    for (int offset = 0; offset < 12; offset++) begin
+      ahb_read(12'h00C, data, error);
+      value = data + 32'h40;
+      fork
+        begin
+          ahb_write(12'h00C, value, error);
+        end
+        begin
+          repeat (offset) @(posedge clk_fabric);
+          rst_fabric_n <= 1'b0;
+          repeat (4) @(posedge clk_fabric);
+          rst_fabric_n <= 1'b1;
+        end
+      join
+      ahb_read(12'h00C, data, first_error);
+      check(!first_error && (data == value || data == value - 32'h40),
+            $sformatf("fabric reset at offset %0d: META_BASE reads 0x%08x, written or not", offset, data));
+      ahb_write(12'h00C, 32'h80, error);
+      ahb_read(12'h00C, data, error);
+      check(!error && data == 32'h80, $sformatf("fabric reset at offset %0d: core side idle afterwards", offset));
+    end
+  endtask
+
   // run
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -683,6 +731,8 @@ module mie_top_logic_tb;
       test_reset_core;
     if (test_name == "all" || test_name == "reset_fabric")
       test_reset_fabric;
+    if (test_name == "all" || test_name == "reset_sweep")
+      test_reset_sweep;
     repeat (20) @(posedge clk_core);
     if (errors == 0)
       $display("TEST PASS %s", test_name);

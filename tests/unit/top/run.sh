@@ -35,7 +35,7 @@ fi
 
 # run each test
 status=0
-for test in registers lookups rebase stress reset_core reset_fabric; do
+for test in registers lookups rebase stress reset_core reset_fabric reset_sweep; do
   "$out/obj/tb" +test=$test > "$out/$test.log" 2>&1
   if [ "$(grep -c 'TEST PASS' "$out/$test.log")" = 1 ] && ! grep -q -E 'TEST FAIL|%Error|Assertion failed' "$out/$test.log"; then
     echo "pass $test"
@@ -47,7 +47,7 @@ done
 
 # run each test again in the four-state simulator
 echo "$files" > "$out/files.f"
-for test in registers lookups rebase stress reset_core reset_fabric; do
+for test in registers lookups rebase stress reset_core reset_fabric reset_sweep; do
   poppy sim -f "$out/files.f" --top mie_top_logic_tb --threads 2 +test=$test > "$out/$test.four_state.log" 2>&1
   if [ "$(grep -c 'TEST PASS' "$out/$test.four_state.log")" = 1 ] && ! grep -q -E 'TEST FAIL|Error|Assertion failed' "$out/$test.four_state.log"; then
     echo "pass $test, four states"
