@@ -7,7 +7,6 @@ set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 set halo $flow(macro_halo)
-set halo_dbu [expr {round($halo * $dbu)}]
 
 proc um {value} {
   global dbu
@@ -59,7 +58,6 @@ set columns {}
 set column_group {}
 set row_height 0.0
 foreach {group spec} $flow(macro_groups) {
-  set count 0
   foreach {master_name pattern} $spec {
     foreach inst [find_macros $master_name $pattern] {
       set row_height [expr {max($row_height, [um [[$inst getMaster] getHeight]])}]
@@ -94,8 +92,8 @@ foreach {group spec} $flow(macro_groups) {
 }
 
 # Lay the columns out west to east
-# Odd columns are mirrored so that their pins face the next column's pins across one channel;
-# a mirrored column with no partner keeps a channel of its own.
+# Every other column, from the first of each group, is mirrored so that its pins face the next
+# column's pins across one channel; a mirrored column with no partner keeps a channel of its own.
 set offsets {}
 set x 0.0
 set previous_group ""
