@@ -123,3 +123,31 @@ there is no DRC count.
      - 5.8%
      - -40
      - not run
+   * - :doc:`layout_density_pins_slvt`
+     - mie_top
+     - placement
+     - -274
+     - -334,941
+     - 2.1
+     - 7% of the die, no short edges
+     - n/a
+     - n/a
+   * - :doc:`layout_make_flow`
+     - mie_pc
+     - placement
+     - -112
+     - -154,359
+     - -8.8
+     - no warning
+     - n/a
+     - 20,403
+   * - :doc:`layout_make_flow`
+     - mie_top
+     - placement
+     - -412
+     - -159,197
+     - -1.0
+     - 7% of the die, no short edges
+     - n/a
+     - 10,149
+
