@@ -76,6 +76,7 @@ module mie_top_logic_tb;
 
   // bookkeeping
   int errors = 0;
+  int seed = 1;
   int cycle = 0;
   string test_name;
 
@@ -705,6 +706,8 @@ module mie_top_logic_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "all";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
     for (int b = 0; b < 4; b++) begin
       meta_rsp_pending[b] = 1'b0;
       meta_reads[b] = 0;

@@ -45,6 +45,17 @@ for test in registers lookups rebase stress reset_core reset_fabric reset_sweep;
   fi
 done
 
+# run the random test from more seeds
+for seed in 2 3 4 5; do
+  "$out/obj/tb" +test=stress +seed=$seed > "$out/stress_$seed.log" 2>&1
+  if [ "$(grep -c 'TEST PASS' "$out/stress_$seed.log")" = 1 ] && ! grep -q -E 'TEST FAIL|%Error|Assertion failed' "$out/stress_$seed.log"; then
+    echo "pass stress, seed $seed"
+  else
+    echo "FAIL stress, seed $seed, see $out/stress_$seed.log"
+    status=1
+  fi
+done
+
 # run each test again in the four-state simulator
 echo "$files" > "$out/files.f"
 for test in registers lookups rebase stress reset_core reset_fabric reset_sweep; do
