@@ -39,5 +39,10 @@ early sign-off on the top's netlist with it gave SIGNOFF PARTIAL: lock, sdc, con
 exceptions passed in both modes, with 40,004 endpoints timed. The only note is that both resets
 are timed by their ``set_max_delay`` alone, as intended.
 
+The same was then done on the placed top of the clean-clone CI run (``runs/ci_clean_clone``), with
+a scratch typical view written from that run's placed partition. Early sign-off on the placed
+top's DEF gave SIGNOFF PARTIAL with lock, placement (taps), sdc, constrained and exceptions passed,
+60,972 endpoints timed, in 135 s on four cores.
+
 Unchecked: the typical view used here is a scratch file, so the early check at the top stays
 failing in the flow until the layout writes that view.
