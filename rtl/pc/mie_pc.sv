@@ -256,6 +256,7 @@ module mie_pc
   // key store
   logic              slot_in_use;
   logic              agent_busy;
+  logic              agent_busy_next;
   logic              keys_busy;
   logic [SLOTS-1:0]  loaded;
   logic              hpow_read;
@@ -275,6 +276,7 @@ module mie_pc
     .key_cipher   (key_cipher),
     .slot_in_use  (slot_in_use),
     .agent_busy   (agent_busy),
+    .agent_busy_next (agent_busy_next),
     .load_offered (load_offered),
     .load_slot    (load_slot),
     .load_busy    (keys_busy),
@@ -319,6 +321,8 @@ module mie_pc
   logic [ENTRY_W-1:0]                  write_entry;
   logic                                response_valid;
   logic [ENTRY_W-1:0]                  response_entry;
+  logic                                response_nodram;
+  logic [1:0]                          response_sectors;
   logic                                response_done;
   logic [ENTRIES-1:0][LINE_W-1:0]      entry_line;
   logic [ENTRIES-1:0][SLOT_W-1:0]      entry_slot;
@@ -429,6 +433,8 @@ module mie_pc
     .write_entry        (write_entry),
     .response_valid     (response_valid),
     .response_entry     (response_entry),
+    .response_nodram    (response_nodram),
+    .response_sectors   (response_sectors),
     .response_done      (response_done),
     .entry_line         (entry_line),
     .entry_slot         (entry_slot),
@@ -567,6 +573,7 @@ module mie_pc
     .rebase_done      (rebase_done),
     .drain_busy       (drain_busy),
     .busy             (agent_busy),
+    .busy_next        (agent_busy_next),
     .loaded           (loaded),
     .delta_valid      (agent_delta_valid),
     .delta_zero       (agent_delta_zero),
@@ -748,6 +755,8 @@ module mie_pc
     .check_poison        (check_poison),
     .response_valid      (response_valid),
     .response_entry      (response_entry),
+    .response_nodram     (response_nodram),
+    .response_sectors    (response_sectors),
     .response_done       (response_done),
     .fe_rsp_valid        (fe_rsp_valid),
     .fe_rsp_ready        (fe_rsp_ready),

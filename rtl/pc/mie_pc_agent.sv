@@ -14,6 +14,7 @@ module mie_pc_agent
   output logic                      rebase_done,
   input  logic                      drain_busy,
   output logic                      busy,
+  output logic                      busy_next,
   input  logic [SLOTS-1:0]          loaded,
 
   // delta row of the page
@@ -274,8 +275,10 @@ module mie_pc_agent
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= !(state_next == IDLE || state_next == DRAIN);
+      busy <= busy_next;
     end
   end
+
+  assign busy_next = !(state_next == IDLE || state_next == DRAIN);
 
 endmodule

@@ -14,6 +14,7 @@ module mie_pc_keys
   input  logic [CKEY_W-1:0] key_cipher,
   input  logic              slot_in_use,
   input  logic              agent_busy,
+  input  logic              agent_busy_next,
   output logic              load_offered,
   output logic [SLOT_W-1:0] load_slot,
   output logic              load_busy,
@@ -62,7 +63,7 @@ module mie_pc_keys
       load_go <= 1'b0;
       taken <= 1'b0;
     end else begin
-      load_go <= load_offered && !slot_in_use && !agent_busy && !load_go;
+      load_go <= load_offered && !slot_in_use && !agent_busy && !agent_busy_next && !load_go;
       if (!held_valid) begin
         taken <= 1'b0;
       end else if (key_ready) begin
@@ -71,7 +72,7 @@ module mie_pc_keys
     end
   end
 
-  assign key_ready = load_go && !agent_busy;
+  assign key_ready = load_go;
   assign load_busy = key_ready;
 
   // mark loaded slots

@@ -59,6 +59,8 @@ module mie_pc_return
   // returns in acceptance order
   input  logic                                response_valid,
   input  logic [ENTRY_W-1:0]                  response_entry,
+  input  logic                                response_nodram,
+  input  logic [1:0]                          response_sectors,
   output logic                                response_done,
   output logic                                fe_rsp_valid,
   input  logic                                fe_rsp_ready,
@@ -358,8 +360,6 @@ module mie_pc_return
   end
 
   // send returns in acceptance order
-  logic [1:0] response_sectors;
-  logic       response_nodram;
   logic       response_step;
   logic       response_sector;
   logic       response_ready;
@@ -367,8 +367,6 @@ module mie_pc_return
   logic       response_last;
   logic       head_line_ready;
 
-  assign response_sectors = entry_sectors[response_entry];
-  assign response_nodram = entry_nodram[response_entry];
   assign response_sector = response_sectors == 2'b11 ? response_step : response_sectors[1];
   assign head_line_ready = line_count != '0 && line_filled[line_head] && line_checked[line_head] && !line_rmw[line_head];
   assign response_ready = response_valid && (response_nodram || head_line_ready);

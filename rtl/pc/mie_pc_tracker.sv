@@ -97,6 +97,8 @@ module mie_pc_tracker
   // returns in acceptance order
   output logic                                response_valid,
   output logic [ENTRY_W-1:0]                  response_entry,
+  output logic                                response_nodram,
+  output logic [1:0]                          response_sectors,
   input  logic                                response_done,
 
   // entry contents
@@ -460,26 +462,44 @@ module mie_pc_tracker
     .full        ()
   );
 
-  // return order
-  logic response_push;
-  logic response_empty;
+  // return order, with the oldest read in a register of its own
+  logic                     response_push;
+  logic                     response_empty;
+  logic                     response_move;
+  logic [ENTRY_W+2:0]       response_oldest;
 
   assign response_push = resolve_alloc && resolve_read;
-  assign response_valid = !response_empty;
+  assign response_move = !response_empty && (!response_valid || response_done);
 
-  mie_pc_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES)) u_response (
+  mie_pc_fifo #(.WIDTH(ENTRY_W + 3), .DEPTH(ENTRIES)) u_response (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (response_push),
-    .push_data   (alloc_entry),
-    .pop         (response_done),
-    .head        (response_entry),
+    .push_data   ({alloc_entry, resolve_nodram, resolve_sectors}),
+    .pop         (response_move),
+    .head        (response_oldest),
     .peek_offset ('0),
     .peek        (),
     .count       (),
     .empty       (response_empty),
     .full        ()
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else if (response_move) begin
+      response_valid <= 1'b1;
+    end else if (response_done) begin
+      response_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_move) begin
+      {response_entry, response_nodram, response_sectors} <= response_oldest;
+    end
+  end
 
   // version stage: the oldest entry without a version
   logic               stage_valid;
@@ -512,8 +532,7 @@ module mie_pc_tracker
   assign load_entry = stage_commit ? order_next : order_head;
   assign stage_load = (!stage_valid || stage_commit)
                    && order_count > (ENTRY_W + 1)'(stage_commit)
-                   && ctr_ready[load_entry] && !rebase_wait[load_entry]
-                   && !(cmd_page_match[load_entry]);
+                   && ctr_ready[load_entry] && !rebase_wait[load_entry];
   assign stage_flush = stage_valid && page_held(page_of_line(stage_line), rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
   assign stage_overflow = stage_write && version_delta == 4'hF;
   assign stage_refused = stage_parked && rebase_end_valid && rebase_end_refused
