@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-LINE = re.compile(r"^CTR_LATENCY pc=(\d) bank=(\d) entry=(\d+) page=0x([0-9a-f]+) cycles=(\d+) hit=([01]) uncontended=([01])$")
+LINE = re.compile(r"CTR_LATENCY pc=(\d) bank=(\d) entry=(\d+) page=0x([0-9a-f]+) cycles=(\d+) hit=([01]) uncontended=([01])$")
 
 
 def main():
@@ -29,7 +29,7 @@ def main():
         line = line.strip()
         if "CTR_LATENCY" not in line:
             continue
-        match = LINE.match(line)
+        match = LINE.search(line)
         if not match:
             print(f"FAIL line {number} does not parse: {line}")
             return 1

@@ -345,11 +345,13 @@ module mie_top_logic
       for (int k = 0; k < 4; k++) begin
         if (ctr_rsp_valid[k] && waiting[k][ctr_rsp_entry[k]]) begin
           cycles = now - issued[k][ctr_rsp_entry[k]] + 1;
-          $display("CTR_LATENCY pc=%0d bank=%0d entry=%0d page=0x%06x cycles=%0d hit=%0d uncontended=%0d",
-                   k, issued_bank[k][ctr_rsp_entry[k]], ctr_rsp_entry[k], ctr_rsp_page[k], cycles,
-                   !missed[k][ctr_rsp_entry[k]], !missed[k][ctr_rsp_entry[k]] && !disturbed[k][ctr_rsp_entry[k]]);
           assert (missed[k][ctr_rsp_entry[k]] || disturbed[k][ctr_rsp_entry[k]] || cycles <= HIT_LIMIT)
-            else $error("mie_top_logic: uncontended counter hit of partition %0d took %0d cycles", k, cycles);
+            $display("CTR_LATENCY pc=%0d bank=%0d entry=%0d page=0x%06x cycles=%0d hit=%0d uncontended=%0d",
+                     k, issued_bank[k][ctr_rsp_entry[k]], ctr_rsp_entry[k], ctr_rsp_page[k], cycles,
+                     !missed[k][ctr_rsp_entry[k]], !missed[k][ctr_rsp_entry[k]] && !disturbed[k][ctr_rsp_entry[k]]);
+          else
+            $error("CTR_LATENCY pc=%0d bank=%0d entry=%0d page=0x%06x cycles=%0d hit=1 uncontended=1",
+                   k, issued_bank[k][ctr_rsp_entry[k]], ctr_rsp_entry[k], ctr_rsp_page[k], cycles);
           waiting[k][ctr_rsp_entry[k]] = 1'b0;
           bank_outstanding[issued_bank[k][ctr_rsp_entry[k]]] -= 1;
           if (bank_outstanding[issued_bank[k][ctr_rsp_entry[k]]] == 0)
