@@ -96,7 +96,6 @@ module mie_pc_delta
   end
 
   // the operation in progress
-  logic              op_agent;
   logic [PAGE_W-1:0] op_page;
   logic [7:0]        op_set;
   logic [7:0]        walk_set;
@@ -231,12 +230,8 @@ module mie_pc_delta
         end
         IDLE: begin
           if (agent_valid && !agent_hit) begin
-            op_agent <= 1'b1;
-            op_page <= agent_page;
             state <= READ;
           end else if (version_valid && !agent_valid && !version_hit) begin
-            op_agent <= 1'b0;
-            op_page <= version_page;
             state <= READ;
           end
         end
@@ -249,14 +244,8 @@ module mie_pc_delta
           state <= COMPARE;
         end
         COMPARE: begin
-          victim <= next_victim[op_set];
           if (|way_hit) begin
             row_valid <= 1'b1;
-            row_page <= op_page;
-            row_way <= hit_way;
-            row_data <= read_rows[hit_way];
-            row_pair <= read_tags[hit_way[1]];
-            row_dirty <= read_tags[hit_way[1]][hit_way[0] * WAY_BITS + TAG_W + 1];
             state <= IDLE;
           end else begin
             row_valid <= 1'b0;
@@ -283,11 +272,6 @@ module mie_pc_delta
         end
         INSTALL: begin
           row_valid <= 1'b1;
-          row_page <= op_page;
-          row_way <= victim;
-          row_data <= fill_row;
-          row_pair <= install_pair;
-          row_dirty <= 1'b0;
           next_victim[op_set] <= victim + 1'b1;
           state <= IDLE;
         end
@@ -295,11 +279,39 @@ module mie_pc_delta
           state <= IDLE;
         end
       endcase
-      if (update) begin
-        row_data <= update_row;
-        row_pair <= dirty_pair;
-        row_dirty <= 1'b1;
+    end
+  end
+
+  // keep the operation and the row register, which need no reset
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      if (agent_valid && !agent_hit) begin
+        op_page <= agent_page;
+      end else if (version_valid && !version_hit) begin
+        op_page <= version_page;
       end
+    end
+    if (state == COMPARE) begin
+      victim <= next_victim[op_set];
+      if (|way_hit) begin
+        row_page <= op_page;
+        row_way <= hit_way;
+        row_data <= read_rows[hit_way];
+        row_pair <= read_tags[hit_way[1]];
+        row_dirty <= read_tags[hit_way[1]][hit_way[0] * WAY_BITS + TAG_W + 1];
+      end
+    end
+    if (state == INSTALL) begin
+      row_page <= op_page;
+      row_way <= victim;
+      row_data <= fill_row;
+      row_pair <= install_pair;
+      row_dirty <= 1'b0;
+    end
+    if (update) begin
+      row_data <= update_row;
+      row_pair <= dirty_pair;
+      row_dirty <= 1'b1;
     end
   end
 

@@ -529,9 +529,9 @@ module mie_pc_tracker
   logic [ENTRY_W-1:0] load_entry;
 
   assign stage_write = stage_kind != KIND_READ;
-  assign load_entry = stage_commit ? order_next : order_head;
+  assign load_entry = stage_valid ? order_next : order_head;
   assign stage_load = (!stage_valid || stage_commit)
-                   && order_count > (ENTRY_W + 1)'(stage_commit)
+                   && order_count > (ENTRY_W + 1)'(stage_valid)
                    && ctr_ready[load_entry] && !rebase_wait[load_entry];
   assign stage_flush = stage_valid && page_held(page_of_line(stage_line), rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
   assign stage_overflow = stage_write && version_delta == 4'hF;
