@@ -6,7 +6,7 @@ LAYOUT_SCRIPTS := flow/scripts
 LAYOUT_COMMON := $(LAYOUT_SCRIPTS)/stage.tcl $(LAYOUT_SCRIPTS)/load.tcl tools/pnr.mk flow/layout.mk
 LAYOUT_BUILD ?= build
 PC_VIEWS := $(LAYOUT_BUILD)/mie_pc/views
-PC_VIEW_FILES := $(PC_VIEWS)/mie_pc.lef $(PC_VIEWS)/mie_pc_slow.lib $(PC_VIEWS)/mie_pc_fast.lib
+PC_VIEW_FILES := $(PC_VIEWS)/mie_pc.lef $(PC_VIEWS)/mie_pc_slow.lib $(PC_VIEWS)/mie_pc_typical.lib $(PC_VIEWS)/mie_pc_fast.lib
 VIEWER_RUN ?= openroad -exit -no_init -threads $(THREADS)
 PICTURE_WIDTH ?= 1600
 
@@ -81,7 +81,10 @@ $(eval $(call layout_level,mie_top,TOP_SDC,$(PC_VIEW_FILES)))
 
 floorplan-pc: $(LAYOUT_BUILD)/mie_pc/2_1_floorplan.odb
 floorplan-top: $(LAYOUT_BUILD)/mie_top/2_1_floorplan.odb
-place-pc: $(LAYOUT_BUILD)/mie_pc/4_place.def $(LAYOUT_BUILD)/mie_pc/reports/place.log $(LAYOUT_BUILD)/mie_pc/place.png
+# The partition's views come with its placement, so that the top's synthesis, which the Makefile
+# decides on reading, finds them in the next make call.
+place-pc: $(LAYOUT_BUILD)/mie_pc/4_place.def $(LAYOUT_BUILD)/mie_pc/reports/place.log $(LAYOUT_BUILD)/mie_pc/place.png \
+	$(PC_VIEW_FILES)
 place-top: $(LAYOUT_BUILD)/mie_top/4_place.def $(LAYOUT_BUILD)/mie_top/reports/place.log $(LAYOUT_BUILD)/mie_top/place.png
 
 # partition views for the top, each timing view in a session with its one corner

@@ -27,7 +27,7 @@ foreach block $flow(blocks) {
 # Read timing views, slow for setup and fast for hold
 set lib_dir $platform/lib/NLDM
 foreach corner $corners {
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS fast FF typical TT} $corner]
   foreach vt $flow(vt_list) {
     set vt_name [dict get {R RVT L LVT SL SLVT} $vt]
     foreach {family release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
