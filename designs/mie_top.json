@@ -93,7 +93,8 @@
     "fakeram7_256x256",
     "fakeram_256x64",
     "fakeram7_256x34",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "mie_pc"
   ],
   "platform": "asap7",
   "flow": {

@@ -1822,7 +1822,7 @@ module mie_tb;
     enable();
   endtask
 
-  // the core reset alone in mid-traffic, three times from random points (DR-8)
+  // DR-8: the core reset alone in mid-traffic, from random points and in each cycle of a transfer
   task automatic test_reset_core();
     logic [31:0] value;
     logic        error;
@@ -1832,8 +1832,8 @@ module mie_tb;
     @(negedge clk_core);
     write_pages(4, 0);
     drain(30000, "set-up");
-    for (int round = 0; round < 3 * scale; round++) begin
-      random_traffic(80, 4, 0, 1'b0);
+    for (int round = 0; round < 10 * scale; round++) begin
+      random_traffic(40, 4, 0, 1'b0);
       idle_cycles(40 + $urandom_range(200));
       fork
         begin
@@ -1845,7 +1845,7 @@ module mie_tb;
           @(posedge clk_fabric);
           while (!u_ahb.busy())
             @(posedge clk_fabric);
-          repeat (round * 3) @(posedge clk_fabric);
+          repeat (round % 10) @(posedge clk_fabric);
           pulse_reset(1'b1, 1'b0);
         end
       join
