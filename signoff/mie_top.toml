@@ -75,3 +75,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after the floorplan, so functional mode alone is compared"
+
+# clock-domain crossings of the top
+# The AHB-Lite slave on the fabric clock reaches the core registers only through a four-phase
+# handshake. Its two flags pass mie_sync2 in the receiving domain, and every word that they
+# qualify is held still from before the flag changes until after the other side has answered.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_logic.u_ahb.xfer_req", "u_logic.u_regs.xfer_ack"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_logic.u_regs.core_alive"]
+reason = "core-out-of-reset flag, through a two-flop synchronizer into the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_logic.u_ahb.stage_slot", "u_logic.u_ahb.stage_hpow", "u_logic.u_ahb.stage_cipher", "u_logic.u_ahb.xfer_wdata", "u_logic.u_ahb.xfer_index", "u_logic.u_ahb.xfer_write"]
+reason = "staged key words and the access word, held still while the synchronized request loads them into core registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_logic.u_regs.xfer_rdata", "u_logic.u_regs.xfer_error"]
+reason = "read data and error of the core access, held still while the synchronized acknowledge loads them into the fabric side"
+
+# the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_logic.u_reset.u_core_sync.meta_n", "u_logic.u_reset.u_core_sync.rst_out_n"]
+reason = "asserted asynchronously and released through the core domain's mie_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_logic.u_reset.u_fabric_sync.meta_n", "u_logic.u_reset.u_fabric_sync.rst_out_n"]
+reason = "asserted asynchronously and released through the fabric domain's mie_reset_sync"
