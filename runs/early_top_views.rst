@@ -46,3 +46,13 @@ top's DEF gave SIGNOFF PARTIAL with lock, placement (taps), sdc, constrained and
 
 Unchecked: the typical view used here is a scratch file, so the early check at the top stays
 failing in the flow until the layout writes that view.
+
+Clock-domain crossings
+----------------------
+
+``signoff run --only crossings`` on the same placed top first failed with 2,725 unlisted
+crossings: both resets, the handshake's request and acknowledge, the core-alive flag, and the words
+that cross under the handshake (staged key words, the access word, read data and error). The top's
+configuration now lists them as synchronisers, qualified words and resets, and the check then
+passed with 8 of 8 items. It judges structure only, so the stability of the qualified words is
+left to the testbench.
