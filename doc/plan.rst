@@ -889,6 +889,45 @@ its own model, and selects one run with ``+test=NAME``:
    * - ``reset_both``
      - Both resets together from random points
 
+Protocol models
+---------------
+
+The rebase and counter messages are model-checked in Murphi. The message
+model holds two partitions, two pages in
+two banks, rebase control and an in-order DRAM port in each partition. Each
+partition has two tracker entries and a DRAM queue of two. A delta of 0 to 1
+and a step of 2 stand in for 0 to 15 and 16, and the refusal limit is set so
+that the first rebase of a page is granted and the next refused. Partition 0
+uses one line of each page and fetches page 1's counter through partition 1.
+Partition 1 uses one line of page 0, whose counter it fetches through
+partition 0, and one entry. A message that a state does not expect is an
+error. The model checks that only the rebase in progress holds a lock, that
+the agent works only for that rebase, that a page is held only until its end
+message arrives, that a buffered counter matches its bank, that every line
+check agrees with the last write, that the versions of a line rise strictly
+(which is stronger than never reusing one), and that no reachable state is
+stuck.
+
+Two choices are written into the model. The versions of a line must rise
+strictly, and held lookups are answered only after the bank has written C+16,
+which is the order that the rebase protocol above fixes.
+
+The model leaves out, to stay within five minutes: the other lines, which
+stay unwritten, a second request to a line that is still in flight, masked
+writes and read-modify-writes, key loads, and more than two requests in
+partition 0 or one in partition 1 between two points at which the whole
+system is idle. The tracker's cycle-by-cycle pipeline is the subject of a
+second model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Model run
+     - Result
+   * - Message model, commit 4235b0f, one thread
+     - No error found. 8,862,572 states and 35,166,418 rules fired in 191 s
+
 Each finding of the plan review and each further case is mapped to its run
 in *Denovo-MIE design review*. The counter-hit limit is held by an assertion
 in the top's RTL and measured from the simulation log by the project's own
