@@ -39,12 +39,12 @@ so that the partition can be timed flat inside the top.
 The hand-off also contains the technology set-up script that removes the
 withdrawn 2048x39 views, and a note of the rebanked counter shapes with the
 slack of their read stage from the routed design. The SRAM views have a typical
-corner only, and every timing figure that involves an SRAM is an estimate
-until the memory release ships slow and fast views.
+corner only, and every timing figure that involves an SRAM is an estimate until
+the memory release ships slow and fast views.
 
-When these notes were written, both levels had been synthesized and placed
-but neither had been routed, so no final view and no read-stage slack of the
-routed design existed yet. The project's run table gives the present state.
+When these notes were written, both levels had been synthesized and placed but
+neither had been routed, so no final view and no read-stage slack of the routed
+design existed yet. The project's run table gives the present state.
 
 
 Placement
@@ -69,8 +69,8 @@ Every wide interface is on the south edge, in this order from west to east:
 #. pseudo-channel 2, likewise,
 #. pseudo-channel 3, likewise.
 
-Within each pseudo-channel, the signals follow in this order, each bus with
-its bits ascending:
+Within each pseudo-channel, the signals follow in this order, each bus with its
+bits ascending:
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +95,8 @@ That is 1,192 pins a pseudo-channel and 4,768 on the south edge. Each
 partition's pins lie directly below the partition, and the south edge of the
 top is made of the four partitions' own south edges.
 
-The AHB-Lite port, ``clk_core``, ``clk_fabric``, both resets and the test
-ports are on the north edge. ``clk_core`` is at the middle of the north edge.
+The AHB-Lite port, ``clk_core``, ``clk_fabric``, both resets and the test ports
+are on the north edge. ``clk_core`` is at the middle of the north edge.
 
 
 Clocks
@@ -144,26 +144,25 @@ Power
 =====
 
 The block's supply pins are M9 straps over the whole die. M8 and M9 are fed at
-points spread across each bump pad, and a bump pitch of 50 um was assumed.
-Give the block's owner the bump map so that the feed points can be placed on
-it. The static IR drop limit inside the block is 3% of the supply, split as
-2.5% in the top and 0.5% in the partitions. That budget starts at the bumps,
-so the drop of the package and the chip's own grid must be budgeted
-separately. The SRAMs alone draw about 180 mW at the figures used for the
-check (3 mW each, 6 mW for each 256x256). The block's total power comes from
-the sign-off power run on the sustained workload.
+points spread across each bump pad, and a bump pitch of 50 um was assumed. Give
+the block's owner the bump map so that the feed points can be placed on it. The
+static IR drop limit inside the block is 3% of the supply, split as 2.5% in the
+top and 0.5% in the partitions. That budget starts at the bumps, so the drop of
+the package and the chip's own grid must be budgeted separately. The SRAMs
+alone draw about 180 mW at the figures used for the check (3 mW each, 6 mW for
+each 256x256). The block's total power comes from the sign-off power run on the
+sustained workload.
 
 
 Metadata region
 ===============
 
-The block keeps its page counters and line deltas in DRAM, in a metadata
-region at the top of every pseudo-channel. Software chooses its start,
-META_BASE, as a page number (a multiple of 4, at most 0x3D0000). Pages from
-META_BASE upward must be reserved in every pseudo-channel and must not be
-written by any other master, because the block trusts their contents. The
-block refuses front-end requests into the region, but it cannot see traffic
-that bypasses it.
+The block keeps its page counters and line deltas in DRAM, in a metadata region
+at the top of every pseudo-channel. Software chooses its start, META_BASE, as a
+page number (a multiple of 4, at most 0x3D0000). Pages from META_BASE upward
+must be reserved in every pseudo-channel and must not be written by any other
+master, because the block trusts their contents. The block refuses front-end
+requests into the region, but it cannot see traffic that bypasses it.
 
 The region holds META_BASE delta sectors and META_BASE / 4 counter sectors,
 which is 40 bytes for each data page of 1 KB in the pseudo-channel. A
@@ -212,21 +211,21 @@ order:
 #. Write every line with a full-line write before it is read.
 
 The keys must be new after every core reset. The walk sets every counter and
-delta back to zero, so versions repeat, and under the old keys a stale copy
-of a line in DRAM would verify again. For the same reason, protected memory
-must be treated as unwritten after a core reset.
+delta back to zero, so versions repeat, and under the old keys a stale copy of
+a line in DRAM would verify again. For the same reason, protected memory must
+be treated as unwritten after a core reset.
 
 Software computes the key powers. For a hash key ``H``, it writes ``H``,
-``H^2``, ``H^3`` and ``H^4`` in GF(2^64) with the reduction polynomial given
-in *Denovo-MIE interface*, section Stored line format. The block uses the
-words as given.
+``H^2``, ``H^3`` and ``H^4`` in GF(2^64) with the reduction polynomial given in
+*Denovo-MIE interface*, section Stored line format. The block uses the words as
+given.
 
 A key can be changed at any time by the load sequence above. Lines written
-under the old keys of that slot then read as poisoned. Software must
-rewrite them first or treat them as lost.
+under the old keys of that slot then read as poisoned. Software must rewrite
+them first or treat them as lost.
 
-A fabric reset alone leaves the core running and the staged key words as
-they were. Because KEY_SLOT and the key words have no reset, after power-up they
+A fabric reset alone leaves the core running and the staged key words as they
+were. Because KEY_SLOT and the key words have no reset, after power-up they
 must be written in full before the first KEY_LOAD.
 
 Refused rebase
@@ -237,8 +236,8 @@ can no longer be rebased. REFUSED_PAGE then holds the page. The writes that
 caused the refusal were stored poisoned and are counted in POISON_STORED.
 Further writes to that page's lines are refused as each line's delta runs out.
 Software must move the page's data elsewhere, and the page can be used again
-only after a core reset, the initialization walk and new keys. Clear the bit
-by writing 1 to it.
+only after a core reset, the initialization walk and new keys. Clear the bit by
+writing 1 to it.
 
 Status counters
 ---------------

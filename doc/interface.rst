@@ -16,8 +16,8 @@ the AHB-Lite port and the top's fabric-domain scan chain, which use
 Top ports
 =========
 
-The four pseudo-channels have identical ports, named with their number ``k``
-(0 to 3). ``fe<k>_*`` and ``dram<k>_*`` are wired straight to the ``fe_*`` and
+The four pseudo-channels have identical ports, named with their number ``k`` (0
+to 3). ``fe<k>_*`` and ``dram<k>_*`` are wired straight to the ``fe_*`` and
 ``dram_*`` ports of partition ``u_pc<k>`` and behave exactly as described for
 the partition.
 
@@ -360,8 +360,8 @@ must not wait for ``fe_req_ready`` before it raises ``fe_req_valid``. Returns
 use ``fe_rsp_valid`` and ``fe_rsp_ready`` in the same way, and the partition
 keeps a return and its fields stable until it is taken.
 
-The address is a sector address within the pseudo-channel. A sector is 32
-bytes and a line is two sectors.
+The address is a sector address within the pseudo-channel. A sector is 32 bytes
+and a line is two sectors.
 
 .. list-table::
    :header-rows: 1
@@ -405,22 +405,22 @@ of two.
      - Sector 1 of the line command whose sector 0 was the previous accepted
        transfer. Otherwise a single-sector command on sector 1
 
-A line command is exactly two consecutive accepted transfers: sector 0 and
-then sector 1 of the same line, with equal ``write`` and ``slot`` and with
-``line`` = 1 in both. The front end must not send anything else between them.
-Once sector 0 has been accepted, the partition takes sector 1 into the same
-tracker entry regardless of any rebase or key-load hold, and
-``fe_req_ready`` can be 0 between the two only in cycles in which the front
-end offers no sector 1. The partition starts a line command only when both
-transfers are in. If the transfer after a sector 0 is not its sector 1, the
-sector 0 is carried out as a single-sector command.
+A line command is exactly two consecutive accepted transfers: sector 0 and then
+sector 1 of the same line, with equal ``write`` and ``slot`` and with ``line``
+= 1 in both. The front end must not send anything else between them. Once
+sector 0 has been accepted, the partition takes sector 1 into the same tracker
+entry regardless of any rebase or key-load hold, and ``fe_req_ready`` can be 0
+between the two only in cycles in which the front end offers no sector 1. The
+partition starts a line command only when both transfers are in. If the
+transfer after a sector 0 is not its sector 1, the sector 0 is carried out as a
+single-sector command.
 
 A write is a full-line write when it is a line command and both masks are all
 ones. The partition then writes both sectors without reading DRAM. Every other
 write (a single-sector write, or a line command with any mask bit 0) is a
 read-modify-write of the whole line: the partition reads the old line, checks
-it, merges the new bytes where the mask is 1 and writes the whole line. A
-write with an all-zero mask is a read-modify-write that changes no byte.
+it, merges the new bytes where the mask is 1 and writes the whole line. A write
+with an all-zero mask is a read-modify-write that changes no byte.
 
 A read of either kind fetches the whole line, because the MAC covers both
 sectors.
@@ -443,12 +443,12 @@ A return is poisoned when any of the following holds:
 * the recomputed MAC differs from the stored MAC,
 * the address is in the metadata region.
 
-Both returns of a line read carry the same poison, because the check covers
-the whole line. A read on a slot that is not loaded, or into the metadata
-region, is answered without a DRAM read. A line that has not been written
-since the initialization walk returns whatever DRAM holds. It is poisoned
-unless its contents carry a valid MAC by chance. Software must write a line
-before it reads it.
+Both returns of a line read carry the same poison, because the check covers the
+whole line. A read on a slot that is not loaded, or into the metadata region,
+is answered without a DRAM read. A line that has not been written since the
+initialization walk returns whatever DRAM holds. It is poisoned unless its
+contents carry a valid MAC by chance. Software must write a line before it
+reads it.
 
 Readiness
 ---------
@@ -457,11 +457,10 @@ Readiness
 walk, and until ``cfg_enable`` is 1 and the initialization walk has finished
 since the last core reset. Outside these times the partition can also hold it
 at 0 for flow control, such as a full tracker or write-data queue, a key load
-being offered, a held request at ingress (see Meeting cases), or a full
-return path while
-``fe_rsp_ready`` is 0. The exception is sector 1 of a line command, as given
-above. ``fe_req_ready`` is driven from a register and does not depend on
-``fe_req_valid`` in the same cycle.
+being offered, a held request at ingress (see Meeting cases), or a full return
+path while ``fe_rsp_ready`` is 0. The exception is sector 1 of a line command,
+as given above. ``fe_req_ready`` is driven from a register and does not depend
+on ``fe_req_valid`` in the same cycle.
 
 
 Stored line format
@@ -516,22 +515,22 @@ The MAC of a line is computed from these quantities:
    * - Version
      - Page counter plus the line's delta, modulo 2^32
 
-A write increments the line's delta and stores the line under the new
-version. A read checks the line under the present version. The MAC bits of a
-line stored with slot field 0xFF are not specified, because the slot field
-alone poisons every read of it.
+A write increments the line's delta and stores the line under the new version.
+A read checks the line under the present version. The MAC bits of a line stored
+with slot field 0xFF are not specified, because the slot field alone poisons
+every read of it.
 
 
 DRAM port
 =========
 
-Requests and returns use valid and ready in the same way as the front end.
-Each request is one sector. A write carries 256 data bits and 32 side-band
-bits and has no mask. A read is answered by one return with 256 data bits and
-32 side-band bits. The scheduler must return reads in request order, with any
-latency, and must keep request order per sector address, so that a read
-issued after a write to the same sector returns that write's data. The
-partition may issue a read of a line right after a write to it.
+Requests and returns use valid and ready in the same way as the front end. Each
+request is one sector. A write carries 256 data bits and 32 side-band bits and
+has no mask. A read is answered by one return with 256 data bits and 32
+side-band bits. The scheduler must return reads in request order, with any
+latency, and must keep request order per sector address, so that a read issued
+after a write to the same sector returns that write's data. The partition may
+issue a read of a line right after a write to it.
 
 The partition issues these requests:
 
@@ -553,17 +552,17 @@ The partition issues these requests:
      - Writes of zero to every delta and counter sector of the region
 
 Metadata requests (delta, counter and walk) win the partition's arbiter,
-followed by line writes, then reads and read-modify-write reads. A line read
-is issued only once its counter and delta are present, and metadata returns
-go straight to their owner. A partition's returns therefore do not wait on
-another partition.
+followed by line writes, then reads and read-modify-write reads. A line read is
+issued only once its counter and delta are present, and metadata returns go
+straight to their owner. A partition's returns therefore do not wait on another
+partition.
 
 The sustained sector rate holds while the DRAM read latency, from the cycle in
 which a read is accepted to the cycle in which its return is accepted, is at
 most 216 cycles with one hash lane, as built. With four lanes the bound is 34
 cycles. Beyond it the rate falls, and the results stay correct. The bound was
-measured on the RTL and is derived in *Denovo-MIE specification*, section
-Sizes and margins.
+measured on the RTL and is derived in *Denovo-MIE specification*, section Sizes
+and margins.
 
 
 Metadata region
@@ -573,8 +572,8 @@ Layout
 ------
 
 META_BASE is a page number, a multiple of 4 and at most 0x3D0000. Data pages
-are the pages below it. A front-end address with ``addr[26:5]`` >= META_BASE
-is in the metadata region. In every pseudo-channel the region starts at sector
+are the pages below it. A front-end address with ``addr[26:5]`` >= META_BASE is
+in the metadata region. In every pseudo-channel the region starts at sector
 META_BASE x 32 and holds META_BASE delta sectors and META_BASE / 4 counter
 sectors.
 
@@ -601,19 +600,19 @@ because META_BASE x 33.25 sectors must not exceed 2^27.
 Counter code
 ------------
 
-The check bits form a SECDED (39,32) Hamming code in which the all-zero word
-is a valid code word, so that zeroed memory reads as counter 0. Counter bit
-``j`` sits at Hamming position ``POS[j]``, the positions from 3 to 38 that are
-not powers of two, in ascending order (bit 0 at 3, bit 1 at 5, bit 2 at 6, up
-to bit 31 at 38). Check bit ``i`` (0 to 5) is the XOR of the counter bits
-whose position has bit ``i`` set. Check bit 6 is the XOR of the 32 counter bits
-and check bits 0 to 5, which gives every code word even parity.
+The check bits form a SECDED (39,32) Hamming code in which the all-zero word is
+a valid code word, so that zeroed memory reads as counter 0. Counter bit ``j``
+sits at Hamming position ``POS[j]``, the positions from 3 to 38 that are not
+powers of two, in ascending order (bit 0 at 3, bit 1 at 5, bit 2 at 6, up to
+bit 31 at 38). Check bit ``i`` (0 to 5) is the XOR of the counter bits whose
+position has bit ``i`` set. Check bit 6 is the XOR of the 32 counter bits and
+check bits 0 to 5, which gives every code word even parity.
 
 A bank checks every counter sector that it reads. A word with a single-bit
-error is corrected. A word that cannot be corrected (even parity with a
-nonzero syndrome, or odd parity with a syndrome above 38) is taken as the
-rebase limit 0xFFFF_FFF0. The page's lines then read as poisoned, because
-their versions no longer match, and the next rebase of the page is refused.
+error is corrected. A word that cannot be corrected (even parity with a nonzero
+syndrome, or odd parity with a syndrome above 38) is taken as the rebase limit
+0xFFFF_FFF0. The page's lines then read as poisoned, because their versions no
+longer match, and the next rebase of the page is refused.
 
 Initialization walk
 -------------------
@@ -634,11 +633,10 @@ Registers
 =========
 
 The AHB-Lite slave on ``clk_fabric`` takes aligned word accesses only. A
-transfer with ``ahb_hsize`` other than 2, or with ``ahb_haddr[1:0]`` other
-than 0, gives ERROR, and so does an unmapped offset (0x028 to 0x03C, and
-0x070 upward). ERROR
-is the two-cycle AHB response: ``ahb_hreadyout`` low with ``ahb_hresp`` = 1,
-then ``ahb_hreadyout`` high with ``ahb_hresp`` = 1.
+transfer with ``ahb_hsize`` other than 2, or with ``ahb_haddr[1:0]`` other than
+0, gives ERROR, and so does an unmapped offset (0x028 to 0x03C, and 0x070
+upward). ERROR is the two-cycle AHB response: ``ahb_hreadyout`` low with
+``ahb_hresp`` = 1, then ``ahb_hreadyout`` high with ``ahb_hresp`` = 1.
 
 .. list-table::
    :header-rows: 1
@@ -805,9 +803,9 @@ counter fills do not wait behind line traffic.
 Meeting cases
 =============
 
-This section gives the outcome wherever two requests can meet on one address
-or resource. Where it says that the order is free, any order is correct and
-the testbench must accept every one.
+This section gives the outcome wherever two requests can meet on one address or
+resource. Where it says that the order is free, any order is correct and the
+testbench must accept every one.
 
 Two requests to one line
 ------------------------
@@ -823,11 +821,10 @@ Two requests to one page
 ------------------------
 
 Different lines of one page have their own deltas and are independent. The
-order in which their DRAM requests go out is free, and their returns still
-come back in acceptance order. All four pseudo-channels share the page's
-counter through one bank. The order in which the bank serves their lookups is
-free, and lookups that queue for the page just read are answered from that
-read.
+order in which their DRAM requests go out is free, and their returns still come
+back in acceptance order. All four pseudo-channels share the page's counter
+through one bank. The order in which the bank serves their lookups is free, and
+lookups that queue for the page just read are answered from that read.
 
 A request against a rebase
 --------------------------
@@ -862,21 +859,20 @@ lookups of P in the bank are held until the bank holds C+16. A second rebase
 request for P, from this or another partition, that the top has taken before
 the end message reaches that partition is merged into the rebase. A request
 sent after the end is a new rebase. Rebases of different pages are served one
-at a time, and the next starts only when all four partitions have received
-the last end message. Their order is free.
+at a time, and the next starts only when all four partitions have received the
+last end message. Their order is free.
 
 Counter exhaustion
 ------------------
 
 A rebase from a counter C >= 0xFFFF_FFF0 is refused. The top sends the end
-message with count C and refused = 1 and no command, sets
-STATUS.REBASE_REFUSED and REFUSED_PAGE, and does not count a rebase. Every
-parked write of P is stored with slot field 0xFF and counted in
-POISON_STORED, and its line's delta stays at 15. The partitions saw no
-command, so entries of P behind the parked write then take their versions
-under C as usual. Later writes to lines of P whose delta is below 15 are
-stored normally, and each later write to a line at delta 15 asks again and is
-refused again.
+message with count C and refused = 1 and no command, sets STATUS.REBASE_REFUSED
+and REFUSED_PAGE, and does not count a rebase. Every parked write of P is
+stored with slot field 0xFF and counted in POISON_STORED, and its line's delta
+stays at 15. The partitions saw no command, so entries of P behind the parked
+write then take their versions under C as usual. Later writes to lines of P
+whose delta is below 15 are stored normally, and each later write to a line at
+delta 15 asks again and is refused again.
 
 Key load against traffic and the rebase agent
 ---------------------------------------------
@@ -901,11 +897,11 @@ Counter and delta misses
 A delta miss reads the page's delta sector through the partition's own DRAM
 port and, if the victim is dirty, writes the victim's sector first. A counter
 miss in bank b reads the counter sector through partition b's port. Fills
-therefore cross between partitions when a pseudo-channel uses a page of
-another bank. Because a line read goes out only after its counter and delta
-are present, and metadata requests win the arbiter, crossed fills complete in
-any order and no partition waits on another's line returns. The order of
-fills and write-backs among partitions is free.
+therefore cross between partitions when a pseudo-channel uses a page of another
+bank. Because a line read goes out only after its counter and delta are
+present, and metadata requests win the arbiter, crossed fills complete in any
+order and no partition waits on another's line returns. The order of fills and
+write-backs among partitions is free.
 
 Metadata-region addresses
 -------------------------
@@ -969,9 +965,9 @@ domain. No port accepts a transfer while the logic behind it is in reset.
    * - Both
      - Everything above
 
-The front end and the DRAM scheduler must drop their own outstanding
-transfers with a core reset, because a partition that leaves reset has no
-record of reads issued before it.
+The front end and the DRAM scheduler must drop their own outstanding transfers
+with a core reset, because a partition that leaves reset has no record of reads
+issued before it.
 
 Minimum lengths
 ---------------
@@ -1001,11 +997,11 @@ reset needs the other domain to be in reset.
        answer to a new one
      - 4 ``clk_fabric`` cycles
 
-After ``rst_core_n`` is released, the ports stay not ready for the 4 cycles
-of the synchronizer and the tree and then for the 256-cycle tag-clear walk,
-so ``stat_ready`` and STATUS.CORE_READY rise about 262 cycles after release.
-A core reset asserted during the walk starts it again after its release, so
-the walk does not lengthen the minimum assertion but always follows it.
-``fe_req_ready`` rises only after software has run the initialization walk
-and set ENABLE. A core-register access can start 11 fabric cycles after
+After ``rst_core_n`` is released, the ports stay not ready for the 4 cycles of
+the synchronizer and the tree and then for the 256-cycle tag-clear walk, so
+``stat_ready`` and STATUS.CORE_READY rise about 262 cycles after release. A
+core reset asserted during the walk starts it again after its release, so the
+walk does not lengthen the minimum assertion but always follows it.
+``fe_req_ready`` rises only after software has run the initialization walk and
+set ENABLE. A core-register access can start 11 fabric cycles after
 ``rst_fabric_n`` rises.

@@ -3,21 +3,21 @@ Denovo-MIE specification
 ========================
 
 Denovo-MIE checks the integrity of every 64-byte line that a GPU writes to or
-reads from four HBM3E pseudo-channels. Each line carries a 56-bit
-Carter-Wegman MAC and an 8-bit key slot field in the 64 side-band bits that ECC
-would otherwise use. The block sits between the memory controller's front end
-and its DRAM scheduler, one partition for each pseudo-channel, with a common
-top that holds the page counters. It is built in ASAP7 for 1.41 GHz (709 ps).
+reads from four HBM3E pseudo-channels. Each line carries a 56-bit Carter-Wegman
+MAC and an 8-bit key slot field in the 64 side-band bits that ECC would
+otherwise use. The block sits between the memory controller's front end and its
+DRAM scheduler, one partition for each pseudo-channel, with a common top that
+holds the page counters. It is built in ASAP7 for 1.41 GHz (709 ps).
 
-The memory release used here withdraws the 2048x39 SRAM. The counter banks
-that the first architecture placed on that shape are rebuilt on 256x256 SRAMs
-with the same number of entries and the same check bits. The technology set-up
+The memory release used here withdraws the 2048x39 SRAM. The counter banks that
+the first architecture placed on that shape are rebuilt on 256x256 SRAMs with
+the same number of entries and the same check bits. The technology set-up
 removes the 2048x39 views by script, and any reference to it fails to link.
 
-This document is the plan of record. The ports, messages and registers that
-you see from outside are specified in *Denovo-MIE interface*. The review of
-this plan is kept in *Denovo-MIE design review*, and the chip team's notes are
-in *Denovo-MIE integration notes*.
+This document is the plan of record. The ports, messages and registers that you
+see from outside are specified in *Denovo-MIE interface*. The review of this
+plan is kept in *Denovo-MIE design review*, and the chip team's notes are in
+*Denovo-MIE integration notes*.
 
 
 Operation
@@ -27,14 +27,14 @@ On a write, the partition takes the line's data from the front end, gives the
 line a new version, computes its MAC and sends both sectors to DRAM with the
 MAC and the slot field in the side-band bits. On a read, it fetches both
 sectors of the line, recomputes the MAC under the line's present version and
-the requested slot's keys, and returns the data. If any check fails, the
-return is poisoned and carries zero data.
+the requested slot's keys, and returns the data. If any check fails, the return
+is poisoned and carries zero data.
 
-The version of a line is a 32-bit page counter plus a 4-bit delta kept for
-each line. Every write increments the line's delta, so a line is never stored
-twice under one version. When a delta would pass 15, the page is rebased: its
-counter advances by 16, every line of the page is checked and signed again
-under the new counter, and all its deltas return to zero.
+The version of a line is a 32-bit page counter plus a 4-bit delta kept for each
+line. Every write increments the line's delta, so a line is never stored twice
+under one version. When a delta would pass 15, the page is rebased: its counter
+advances by 16, every line of the page is checked and signed again under the
+new counter, and all its deltas return to zero.
 
 The MAC is the low 56 bits of a polynomial hash of the line's eight 64-bit
 blocks in GF(2^64) under the slot's hash key ``H``, XORed with a pad. The pad
@@ -46,8 +46,8 @@ into one, so that a swap of the two sectors changes it. The exact definitions
 are in *Denovo-MIE interface*, section Stored line format.
 
 Software loads the key powers ``H``, ``H^2``, ``H^3`` and ``H^4`` and the
-cipher key of each of 64 slots over AHB-Lite. The hardware does not compute
-the powers.
+cipher key of each of 64 slots over AHB-Lite. The hardware does not compute the
+powers.
 
 
 Levels and names
@@ -91,10 +91,10 @@ N, because a mirrored copy would reverse the order of its south-edge pins. The
 partition has one clock, ``clk_core``, and receives a reset that the top has
 already synchronized. The top ties ``pc_id`` of partition k to k.
 
-Sizing constants are in the package ``mie_pkg``. The one that you may change
-is ``HASH_LANES`` (1 to 4). The design is built with one lane, which gives one
-sector every 4 cycles. The queues that follow the sector rate are sized from
-it (see Sizes and margins).
+Sizing constants are in the package ``mie_pkg``. The one that you may change is
+``HASH_LANES`` (1 to 4). The design is built with one lane, which gives one
+sector every 4 cycles. The queues that follow the sector rate are sized from it
+(see Sizes and margins).
 
 
 Partition
@@ -169,28 +169,27 @@ Pipeline
 
 A request is registered at the pins, decoded and checked against the metadata
 region in ingress. Ingress holds 4 + 2 x ``HASH_LANES`` transfers (6 at one
-lane). It keeps two places free
-before it takes a sector 0 of a line command, so that sector 1 always finds
-room whatever holds the command behind it. The tracker then compares its line
-against all 32 entries and resolves the match in the next cycle. A new line
-takes a free entry, and a request to a line in flight is ordered behind the
-entry that holds it. Sector 1 of a line command always joins the entry that
-sector 0 opened.
+lane). It keeps two places free before it takes a sector 0 of a line command,
+so that sector 1 always finds room whatever holds the command behind it. The
+tracker then compares its line against all 32 entries and resolves the match in
+the next cycle. A new line takes a free entry, and a request to a line in
+flight is ordered behind the entry that holds it. Sector 1 of a line command
+always joins the entry that sector 0 opened.
 
 With an entry assigned, the partition looks up the page counter in its buffer
-(and asks the top on a miss) and reads the line's delta from the delta cache.
-A write increments the delta and writes the row back in its update cycle,
+(and asks the top on a miss) and reads the line's delta from the delta cache. A
+write increments the delta and writes the row back in its update cycle,
 together with the dirty bit of the way. A row write still pending is forwarded
 to a lookup of the same set, because the 256x64 has no write mask and a lookup
 would otherwise read the old row.
 
 Once the version is known, the cipher computes the pad. Full-line write data
-enters the hash lanes at acceptance and waits in the write-data queue. When
-the MAC is ready, the two sectors go to DRAM with the side-band bits. A read
-is issued to DRAM only once its counter and delta are present. Its two
-returned sectors pass through the hash lanes and the fold, and egress compares
-the result with the stored MAC and slot field and returns the data in
-acceptance order.
+enters the hash lanes at acceptance and waits in the write-data queue. When the
+MAC is ready, the two sectors go to DRAM with the side-band bits. A read is
+issued to DRAM only once its counter and delta are present. Its two returned
+sectors pass through the hash lanes and the fold, and egress compares the
+result with the stored MAC and slot field and returns the data in acceptance
+order.
 
 A read-modify-write first reads the old line and checks it under the write's
 slot. The merged line is then hashed and stored under the new version. If the
@@ -202,12 +201,13 @@ Delta-cache port
 ----------------
 
 The delta cache has one port for the lookup and the update of a line. One
-lookup and one update a line fit the sustained rate exactly, because a line
-takes two cycles at four lanes. A read hit therefore does not write its tag. A
-write hit writes the tag, with its dirty bit set, in the same update cycle as
-the row, and that tag write is forwarded to a later lookup of the set like a
-row write. A fill or a victim write-back takes the port for its own cycles,
-and lookups wait meanwhile.
+lookup and one update a line fit the sustained rate exactly at four lanes,
+where a line takes two cycles. At one lane a line takes eight, and the port is
+idle most of the time. A read hit therefore does not write its tag. A write hit
+writes the tag, with its dirty bit set, in the same update cycle as the row,
+and that tag write is forwarded to a later lookup of the set like a row write.
+A fill or a victim write-back takes the port for its own cycles, and lookups
+wait meanwhile.
 
 
 Top
@@ -254,8 +254,8 @@ has no write mask, so a counter write reads the row first, and a bank has one
 row update in flight at a time. A counter sector read from DRAM is checked by
 its SECDED code on its way into the bank.
 
-Rebase control takes one request from each partition at a time and picks
-among them round-robin.
+Rebase control takes one request from each partition at a time and picks among
+them round-robin.
 
 
 Rebase
@@ -267,10 +267,10 @@ Normal case
 A write that would take a line's delta past 15 parks in its tracker entry, and
 its partition sends ``rebase_req`` for page P once. Rebase control serves one
 page at a time and merges into it every request for P that it has taken before
-the end message reaches the requesting partition.
-It locks P in its bank, so that lookups of P that arrive are held, and reads
-the counter C. It then broadcasts ``rebase_cmd`` with the old counter C and the
-new counter C+16 to all four partitions.
+the end message reaches the requesting partition. It locks P in its bank, so
+that lookups of P that arrive are held, and reads the counter C. It then
+broadcasts ``rebase_cmd`` with the old counter C and the new counter C+16 to
+all four partitions.
 
 On the command, each partition does the following:
 
@@ -291,10 +291,10 @@ On the command, each partition does the following:
 When all four partitions have pulsed ``rebase_done``, rebase control writes
 C+16 into the bank and broadcasts ``rebase_end`` with the count C+16. It then
 unlocks P and only then answers the held lookups, with C+16. The next rebase
-starts once all four partitions have received the end message, so that at
-most one end message waits in any crossbar queue. Entries that were
-left out take the count from the end message, and parked writes go on with
-delta 1 under C+16.
+starts once all four partitions have received the end message, so that at most
+one end message waits in any crossbar queue. Entries that were left out take
+the count from the end message, and parked writes go on with delta 1 under
+C+16.
 
 Version order
 -------------
@@ -304,8 +304,8 @@ only after every older entry has one, and a parked write stops assignment
 behind it until its page's rebase ends. This is the simplest form that keeps
 the drain free of deadlock. The drain waits only for entries that have a
 version, and those do not wait for the rebase. Entries without a version wait
-for the end message, which carries the count that they need. No entry
-depends on a counter reply that the command made it ignore.
+for the end message, which carries the count that they need. No entry depends
+on a counter reply that the command made it ignore.
 
 Refused rebase
 --------------
@@ -322,17 +322,16 @@ Software must treat the page as no longer writable under the present keys.
 Key load
 ========
 
-A key load carries slot s, its powers and its cipher key to all four
-partitions at once. While the load is offered, a partition takes no new
-front-end transfer except the sector 1 of a line command that it has begun.
-It takes the load only when every accepted command has entered the tracker,
-no tracker entry holds s and the rebase agent is idle, so that no line
-combines a pad under old keys with a hash under new ones. All new transfers
-are held, not only those for s, so that every request accepted before the
-load is already in the tracker, under the old keys, when the load waits for
-the slot to drain. It then writes both key rows in one cycle and marks s loaded. The rebase
-agent never waits for a load, and the load and the rebase cannot wait on each
-other.
+A key load carries slot s, its powers and its cipher key to all four partitions
+at once. While the load is offered, a partition takes no new front-end transfer
+except the sector 1 of a line command that it has begun. It takes the load only
+when every accepted command has entered the tracker, no tracker entry holds s
+and the rebase agent is idle, so that no line combines a pad under old keys
+with a hash under new ones. All new transfers are held, not only those for s,
+so that every request accepted before the load is already in the tracker, under
+the old keys, when the load waits for the slot to drain. It then writes both
+key rows in one cycle and marks s loaded. The rebase agent never waits for a
+load, and the load and the rebase cannot wait on each other.
 
 
 Memories
@@ -390,16 +389,16 @@ simulation models read the old word on a write, and their output is undefined
 after a cycle with ``ce`` low. The read latency is one cycle.
 
 The SRAM views have a single typical corner, with an access time of 218 ps and
-an address setup of 50 ps. Timing takes a 10% derate on them (240 ps and 55 ps).
-Every figure in this document that rests on these views is an estimate.
+an address setup of 50 ps. Timing takes a 10% derate on them (240 ps and 55
+ps). Every figure in this document that rests on these views is an estimate.
 
 
 Counter-hit latency
 ===================
 
 The specification's limit is 7 cycles from the partition's request register to
-the counter in its input register, without contention. The design uses 6,
-which leaves one cycle for the placed design to take if a stage misses.
+the counter in its input register, without contention. The design uses 6, which
+leaves one cycle for the placed design to take if a stage misses.
 
 .. list-table::
    :header-rows: 1
@@ -432,8 +431,8 @@ which leaves one cycle for the placed design to take if a stage misses.
 
 The SRAM read, the bank select and the long wire do not share a cycle. An
 assertion in the RTL holds every uncontended hit within 7 cycles and prints
-each timed lookup, and the project's script takes the longest hit from the
-log. In the testbench's ``miss`` and ``rebase`` runs on commit 0d27470, all 95
+each timed lookup, and the project's script takes the longest hit from the log.
+In the testbench's ``miss`` and ``rebase`` runs on commit 0d27470, all 95
 uncontended hits took 6 cycles.
 
 
@@ -448,13 +447,13 @@ must lie within the partition's port skew. ``clk_fabric`` reaches only the
 AHB-Lite slave and its side of the handshake.
 
 Each reset is asserted asynchronously and released synchronously by a
-``mie_reset_sync`` in its own domain. The core reset reaches the partitions
-and the banks through a tree of plain flops with two levels, a trunk flop and
-one flop beside each destination, and inside ``mie_pc`` it is a synchronous
-reset. All other flops have a synchronous reset or none, because
-the ASAP7 scan flop has no asynchronous reset. The minimum reset lengths that
-follow from the synchronizers, the tree and the handshake are given in
-*Denovo-MIE interface*, section Resets.
+``mie_reset_sync`` in its own domain. The core reset reaches the partitions and
+the banks through a tree of plain flops with two levels, a trunk flop and one
+flop beside each destination, and inside ``mie_pc`` it is a synchronous reset.
+All other flops have a synchronous reset or none, because the ASAP7 scan flop
+has no asynchronous reset. The minimum reset lengths that follow from the
+synchronizers, the tree and the handshake are given in *Denovo-MIE interface*,
+section Resets.
 
 After a core reset, the partitions clear the delta tags and the top clears the
 counter tags, one set a cycle for 256 cycles, with every port not ready. The
@@ -473,9 +472,9 @@ Floorplan
 =========
 
 The outline is about 5:1, with the four partitions in a row along the south
-edge and the top's logic and counter banks in a band above them. The first
-two subsections derive the outline from the cell estimate of the requirements
-and the macro sizes, and the third redoes it from the first synthesis.
+edge and the top's logic and counter banks in a band above them. The first two
+subsections derive the outline from the cell estimate of the requirements and
+the macro sizes, and the third redoes it from the first synthesis.
 
 Partition
 ---------
@@ -555,9 +554,9 @@ The band is sized by the macro height, not by the top's logic, which fills
 about a quarter of it. The counter banks stand in the middle of the band, bank
 0 to 3 west to east, each with its logic beside its macros. The crossbar
 registers for each partition sit in the logic strip right above its ``ctr_*``
-pins. This bounds the longest crossbar wire to about 620 um, against about
-880 um with each bank above its own partition. The AHB-Lite pins, the
-fabric-domain logic and the test pins are on the north edge.
+pins. This bounds the longest crossbar wire to about 620 um, against about 880
+um with each bank above its own partition. The AHB-Lite pins, the fabric-domain
+logic and the test pins are on the north edge.
 
 Redone from the first synthesis
 -------------------------------
@@ -598,11 +597,11 @@ The first placement of the full RTL (run record *Partition placement on the
 first full RTL*) was made at four lanes and came out at 335.664 x 150.660 um,
 which agrees with the same arithmetic on the four-lane netlist.
 
-The outline is about 5.3 : 1 rather than 5 : 1. Partitions of the same area
-but about 310 x 151 um would give 5 : 1, at the cost of a deeper partition.
-The longest crossbar wire, between partition 0 and bank 3, grows with the row
-by about 100 to 150 um, to about 750 um (estimate). That is still within the 800 um
-that the requirements allow for, but it leaves less of the crossbar cycles
+The outline is about 5.3 : 1 rather than 5 : 1. Partitions of the same area but
+about 310 x 151 um would give 5 : 1, at the cost of a deeper partition. The
+longest crossbar wire, between partition 0 and bank 3, grows with the row by
+about 100 to 150 um, to about 750 um (estimate). That is still within the 800
+um that the requirements allow for, but it leaves less of the crossbar cycles
 for logic, and placed timing must confirm it.
 
 Pins
@@ -622,17 +621,17 @@ Power grid
 Signals use M1 to M6 in the partition and M1 to M7 at the top. M8 and M9 carry
 power only. The partition's grid has M1 and M2 rails and ends on M6 straps,
 which are its supply pins. In the band, the top has M1 and M2 rails, M5 and M6
-straps, and M5 grids over the SRAMs, whose supply pins are on M4. These join
-M7 at the V6 cut pitch that the platform needs. M7 to M9 cover the whole die.
-The bumps feed M9 at points spread across each bump pad on wide M8 and M9
-straps, and a 50 um bump pitch is assumed until integration gives the map.
+straps, and M5 grids over the SRAMs, whose supply pins are on M4. These join M7
+at the V6 cut pitch that the platform needs. M7 to M9 cover the whole die. The
+bumps feed M9 at points spread across each bump pad on wide M8 and M9 straps,
+and a 50 um bump pitch is assumed until integration gives the map.
 
-The static drop limit of 3% of the supply is split between the levels,
-because the partition's drop adds to the top's. The top takes 2.5% (15.75 mV
-at 0.63 V) and the partition 0.5% (3.15 mV), because the top's SRAM cluster and
-long straps carry most of the current. For the check, each SRAM counts as
-3 mW and each 256x256 as 6 mW, which gives 180 mW of SRAM power in the block
-(108 mW in the partitions, 72 mW at the top).
+The static drop limit of 3% of the supply is split between the levels, because
+the partition's drop adds to the top's. The top takes 2.5% (15.75 mV at 0.63 V)
+and the partition 0.5% (3.15 mV), because the top's SRAM cluster and long
+straps carry most of the current. For the check, each SRAM counts as 3 mW and
+each 256x256 as 6 mW, which gives 180 mW of SRAM power in the block (108 mW in
+the partitions, 72 mW at the top).
 
 
 Timing budgets
@@ -703,12 +702,12 @@ Sizes and margins
 Lane count
 ----------
 
-The requirements expected one lane to take about a third off the partition.
-The first synthesis (run record *First synthesis of both levels*, lane trials
-at commit 4682f34) gave 136,442 cells at one lane and 153,463 at four, about
-11% less, because most of the cells are flops whose number does not follow the
-lanes. One lane came nearest the cell estimate, so the design uses one lane
-and the sizes below follow from it.
+The requirements expected one lane to take about a third off the partition. The
+first synthesis (run record *First synthesis of both levels*, lane trials at
+commit 4682f34) gave 136,442 cells at one lane and 153,463 at four, about 11%
+less, because most of the cells are flops whose number does not follow the
+lanes. One lane came nearest the cell estimate, so the design uses one lane and
+the sizes below follow from it.
 
 .. list-table::
    :header-rows: 1
@@ -742,25 +741,24 @@ and the sizes below follow from it.
 Tracker depth
 -------------
 
-By Little's law, 32 entries cover 32 line times from acceptance to the end of
-a line's check. That is 256 cycles at one lane and 64 cycles at four.
+By Little's law, 32 entries cover 32 line times from acceptance to the end of a
+line's check. That is 256 cycles at one lane and 64 cycles at four.
 
 DRAM read latency bound
 -----------------------
 
-A read holds its entry for its fixed pipeline cycles plus the DRAM read
-latency L, and it retires when its return leaves for the front end. The
-sector rate holds while that sum stays within the tracker window and the
-return buffer keeps up. At four lanes the plan put the fixed part at about 24
-cycles, of which 6 are the wait for the counter before the read goes out,
-which gives a bound of about 40 cycles.
+A read holds its entry for its fixed pipeline cycles plus the DRAM read latency
+L, and it retires when its return leaves for the front end. The sector rate
+holds while that sum stays within the tracker window and the return buffer
+keeps up. At four lanes the plan put the fixed part at about 24 cycles, of
+which 6 are the wait for the counter before the read goes out, which gives a
+bound of about 40 cycles.
 
-The RTL does not state the bound, so it was measured. The testbench's
-workload run (``+test=workload``) was built with the DRAM model's fixed
-latency, 24 cycles in the committed testbench, set instead from a plusarg,
-and run once for each latency below. The one-lane table comes from commit
-1bae2c2, and the four-lane table from commit 5d07e1e, before the lane count
-was set to one.
+The RTL does not state the bound, so it was measured. The testbench's workload
+run (``+test=workload``) was built with the DRAM model's fixed latency, 24
+cycles in the committed testbench, set instead from a plusarg, and run once for
+each latency below. The one-lane table comes from commit 1bae2c2, and the
+four-lane table from commit 5d07e1e, before the lane count was set to one.
 
 .. list-table::
    :header-rows: 1
@@ -823,24 +821,24 @@ cycles.
    * - 64
      - 1.3709
 
-At four lanes the figure rose in the same way up to 34 cycles and by about
-0.01 a cycle above, because the tracker was full. The fixed part of a read
-was therefore about 30 cycles, 6 more than planned, and the bound 34 cycles.
-The figure also missed the four-lane goal of 1.0 at every latency, by 2.8% at
-zero latency. Every run of both tables ended with one bench error, an ERROR
-response to a STATUS read in the bring-up, which the rate does not depend on.
+At four lanes the figure rose in the same way up to 34 cycles and by about 0.01
+a cycle above, because the tracker was full. The fixed part of a read was
+therefore about 30 cycles, 6 more than planned, and the bound 34 cycles. The
+figure also missed the four-lane goal of 1.0 at every latency, by 2.8% at zero
+latency. Every run of both tables ended with one bench error, an ERROR response
+to a STATUS read in the bring-up, which the rate does not depend on.
 
 Write-data queue
 ----------------
 
-A full-line write holds its data from acceptance until its MAC is ready and
-its first sector goes to DRAM. That takes about 20 cycles with a counter hit
+A full-line write holds its data from acceptance until its MAC is ready and its
+first sector goes to DRAM. That takes about 20 cycles with a counter hit
 (ingress and match, counter and delta, version, 7 cipher stages, MAC and
 issue). By Little's law the queue needs 20 x ``HASH_LANES`` / 4 sectors, which
 is 5 at one lane and 20 at four. The queue holds 8 and 32, which covers 32
-cycles in both cases and leaves 12 cycles for counter contention, such as
-four streams entering one bank's page together. The depth must be checked
-against the worst counter delay that the workload run measures.
+cycles in both cases and leaves 12 cycles for counter contention, such as four
+streams entering one bank's page together. The depth must be checked against
+the worst counter delay that the workload run measures.
 
 Page-counter buffer
 -------------------
@@ -853,11 +851,11 @@ lookup every 32 sectors.
 Verification
 ============
 
-The reference model computes the MAC and the expected front-end returns of
-one partition, including rebases and a core reset. The self-checking
-testbench drives all four pseudo-channels of ``mie_top`` with DRAM models and
-an AHB-Lite master, compares every return and every line written to DRAM with
-its own model, and selects one run with ``+test=NAME``:
+The reference model computes the MAC and the expected front-end returns of one
+partition, including rebases and a core reset. The self-checking testbench
+drives all four pseudo-channels of ``mie_top`` with DRAM models and an AHB-Lite
+master, compares every return and every line written to DRAM with its own
+model, and selects one run with ``+test=NAME``:
 
 .. list-table::
    :header-rows: 1
@@ -894,32 +892,30 @@ its own model, and selects one run with ``+test=NAME``:
 Protocol models
 ---------------
 
-The rebase and counter messages are model-checked in Murphi. The message
-model holds two partitions, two pages in
-two banks, rebase control and an in-order DRAM port in each partition. Each
-partition has two tracker entries and a DRAM queue of two. A delta of 0 to 1
-and a step of 2 stand in for 0 to 15 and 16, and the refusal limit is set so
-that the first rebase of a page is granted and the next refused. Partition 0
-uses one line of each page and fetches page 1's counter through partition 1.
-Partition 1 uses one line of page 0, whose counter it fetches through
-partition 0, and one entry. A message that a state does not expect is an
-error. The model checks that only the rebase in progress holds a lock, that
-the agent works only for that rebase, that a page is held only until its end
-message arrives, that a buffered counter matches its bank, that every line
-check agrees with the last write, that the versions of a line rise strictly
-(which is stronger than never reusing one), and that no reachable state is
-stuck.
+The rebase and counter messages are model-checked in Murphi. The message model
+holds two partitions, two pages in two banks, rebase control and an in-order
+DRAM port in each partition. Each partition has two tracker entries and a DRAM
+queue of two. A delta of 0 to 1 and a step of 2 stand in for 0 to 15 and 16,
+and the refusal limit is set so that the first rebase of a page is granted and
+the next refused. Partition 0 uses one line of each page and fetches page 1's
+counter through partition 1. Partition 1 uses one line of page 0, whose counter
+it fetches through partition 0, and one entry. A message that a state does not
+expect is an error. The model checks that only the rebase in progress holds a
+lock, that the agent works only for that rebase, that a page is held only until
+its end message arrives, that a buffered counter matches its bank, that every
+line check agrees with the last write, that the versions of a line rise
+strictly (which is stronger than never reusing one), and that no reachable
+state is stuck.
 
 Two choices are written into the model. The versions of a line must rise
 strictly, and held lookups are answered only after the bank has written C+16,
 which is the order that the rebase protocol above fixes.
 
-The model leaves out, to stay within five minutes: the other lines, which
-stay unwritten, a second request to a line that is still in flight, masked
-writes and read-modify-writes, key loads, and more than two requests in
-partition 0 or one in partition 1 between two points at which the whole
-system is idle. The tracker's cycle-by-cycle pipeline is the subject of a
-second model.
+The model leaves out, to stay within five minutes: the other lines, which stay
+unwritten, a second request to a line that is still in flight, masked writes
+and read-modify-writes, key loads, and more than two requests in partition 0 or
+one in partition 1 between two points at which the whole system is idle. The
+tracker's cycle-by-cycle pipeline is the subject of a second model.
 
 .. list-table::
    :header-rows: 1
@@ -930,10 +926,9 @@ second model.
    * - Message model, commit 4235b0f, one thread
      - No error found. 8,862,572 states and 35,166,418 rules fired in 191 s
 
-Each finding of the plan review and each further case is mapped to its run
-in *Denovo-MIE design review*. The counter-hit limit is held by an assertion
-in the top's RTL and measured from the simulation log by the project's own
-script.
+Each finding of the plan review and each further case is mapped to its run in
+*Denovo-MIE design review*. The counter-hit limit is held by an assertion in
+the top's RTL and measured from the simulation log by the project's own script.
 
 Risks
 =====
