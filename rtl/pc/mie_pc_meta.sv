@@ -71,26 +71,32 @@ module mie_pc_meta
   logic              walk_started;
   logic [ADDR_W-1:0] walk_left;
 
+  logic walk_start;
+
+  assign walk_start = !walk_started && cfg_init_start && !cfg_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_started <= 1'b0;
       walk_valid <= 1'b0;
       stat_init_done <= 1'b0;
-    end else if (!walk_started) begin
-      if (cfg_init_start && !cfg_enable) begin
-        walk_started <= 1'b1;
-        walk_valid <= meta_base != '0;
-        stat_init_done <= meta_base == '0;
-        walk_addr <= {meta_base, 5'b0};
-        walk_left <= ADDR_W'(meta_base) + ADDR_W'(meta_base >> 2);
-      end
+    end else if (walk_start) begin
+      walk_started <= 1'b1;
+      walk_valid <= meta_base != '0;
+      stat_init_done <= meta_base == '0;
+    end else if (walk_valid && walk_grant && walk_left == ADDR_W'(1)) begin
+      walk_valid <= 1'b0;
+      stat_init_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      walk_addr <= {meta_base, 5'b0};
+      walk_left <= ADDR_W'(meta_base) + ADDR_W'(meta_base >> 2);
     end else if (walk_valid && walk_grant) begin
       walk_addr <= walk_addr + 1'b1;
       walk_left <= walk_left - 1'b1;
-      if (walk_left == ADDR_W'(1)) begin
-        walk_valid <= 1'b0;
-        stat_init_done <= 1'b1;
-      end
     end
   end
 

@@ -171,11 +171,28 @@ module mie_pc_return
   logic [ENTRY_W-1:0] peek_entry;
   logic               peek_sector;
 
+  // record owners a cycle after their request, which is still well before
+  // its return can arrive through the output and input registers
+  logic               owner_push_q;
+  logic [OWNER_W-1:0] owner_record_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner_push_q <= 1'b0;
+    end else begin
+      owner_push_q <= owner_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owner_record_q <= {owner_kind, owner_entry, owner_sector};
+  end
+
   mie_pc_fifo #(.WIDTH(OWNER_W), .DEPTH(OWNER_DEPTH)) u_owner (
     .clk         (clk),
     .rst_n       (rst_n),
-    .push        (owner_push),
-    .push_data   ({owner_kind, owner_entry, owner_sector}),
+    .push        (owner_push_q),
+    .push_data   (owner_record_q),
     .pop         (data_pop),
     .head        (owner_head),
     .peek_offset (owner_peek_offset),
@@ -185,7 +202,7 @@ module mie_pc_return
     .full        ()
   );
 
-  assign owner_space = owner_count <= OWNER_COUNT_W'(OWNER_DEPTH - 2);
+  assign owner_space = owner_count <= OWNER_COUNT_W'(OWNER_DEPTH - 4);
   assign {head_kind, head_entry, head_sector} = owner_head;
   assign {peek_kind, peek_entry, peek_sector} = owner_peek;
 

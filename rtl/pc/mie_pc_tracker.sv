@@ -127,6 +127,12 @@ module mie_pc_tracker
 
   localparam int BUFFERS = 4;
 
+  // A line read holds its entry for the DRAM read latency plus about 35 cycles
+  // with four hash lanes, or 46 with one, and 32 entries cover 64 cycles at one
+  // line every 8 / HASH_LANES cycles, or 256 with one lane. The sustained rate
+  // therefore holds up to a read latency of about 29 cycles with four lanes and
+  // about 210 with one, which the smoke bench's rate phase confirms.
+
   // entry state
   logic [ENTRIES-1:0]              valid;
   logic [ENTRIES-1:0][1:0]         kind;
@@ -645,20 +651,24 @@ module mie_pc_tracker
 
   assign pad_new_take = !pad_valid_stage && pad_new_found && pad_req_ready;
 
-  // reads go out in version order
+  // reads go out in version order, the oldest from a register
   logic               read_push;
   logic               read_empty;
+  logic               read_move;
+  logic               read_held;
+  logic [ENTRY_W-1:0] read_oldest;
   logic [ENTRY_W-1:0] read_head;
 
   assign read_push = pad_stage_take && pad_stage_kind != KIND_FULL;
+  assign read_move = !read_empty && (!read_held || read_done);
 
   mie_pc_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES)) u_reads (
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (read_push),
     .push_data   (pad_stage_entry),
-    .pop         (read_done),
-    .head        (read_head),
+    .pop         (read_move),
+    .head        (read_oldest),
     .peek_offset ('0),
     .peek        (),
     .count       (),
@@ -666,8 +676,24 @@ module mie_pc_tracker
     .full        ()
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_held <= 1'b0;
+    end else if (read_move) begin
+      read_held <= 1'b1;
+    end else if (read_done) begin
+      read_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_move) begin
+      read_head <= read_oldest;
+    end
+  end
+
   assign read_entry = read_head;
-  assign read_valid = !read_empty && !dep_valid[read_head] && entry_staged[read_head];
+  assign read_valid = read_held && !dep_valid[read_head] && entry_staged[read_head];
 
   // writes become ready once their MAC is complete
   for (genvar e = 0; e < ENTRIES; e++) begin : g_write_ready
