@@ -165,9 +165,9 @@ module mie_top
   logic [SLOT_W-1:0]               key_slot;
   logic [HPOW_W-1:0]               key_hpow;
   logic [CKEY_W-1:0]               key_cipher;
-  logic                            cfg_enable;
-  logic [PAGE_W-1:0]               cfg_meta_base;
-  logic                            cfg_init_start;
+  logic [3:0]                      cfg_enable;
+  logic [3:0][PAGE_W-1:0]          cfg_meta_base;
+  logic [3:0]                      cfg_init_start;
   logic [3:0]                      stat_ready;
   logic [3:0]                      stat_init_done;
   logic [3:0]                      stat_meta_refused;
@@ -346,9 +346,9 @@ module mie_top
     .key_slot           (key_slot),
     .key_hpow           (key_hpow),
     .key_cipher         (key_cipher),
-    .cfg_enable         (cfg_enable),
-    .cfg_meta_base      (cfg_meta_base),
-    .cfg_init_start     (cfg_init_start),
+    .cfg_enable         (cfg_enable[0]),
+    .cfg_meta_base      (cfg_meta_base[0]),
+    .cfg_init_start     (cfg_init_start[0]),
     .stat_ready         (stat_ready[0]),
     .stat_init_done     (stat_init_done[0]),
     .stat_meta_refused  (stat_meta_refused[0]),
@@ -417,9 +417,9 @@ module mie_top
     .key_slot           (key_slot),
     .key_hpow           (key_hpow),
     .key_cipher         (key_cipher),
-    .cfg_enable         (cfg_enable),
-    .cfg_meta_base      (cfg_meta_base),
-    .cfg_init_start     (cfg_init_start),
+    .cfg_enable         (cfg_enable[1]),
+    .cfg_meta_base      (cfg_meta_base[1]),
+    .cfg_init_start     (cfg_init_start[1]),
     .stat_ready         (stat_ready[1]),
     .stat_init_done     (stat_init_done[1]),
     .stat_meta_refused  (stat_meta_refused[1]),
@@ -488,9 +488,9 @@ module mie_top
     .key_slot           (key_slot),
     .key_hpow           (key_hpow),
     .key_cipher         (key_cipher),
-    .cfg_enable         (cfg_enable),
-    .cfg_meta_base      (cfg_meta_base),
-    .cfg_init_start     (cfg_init_start),
+    .cfg_enable         (cfg_enable[2]),
+    .cfg_meta_base      (cfg_meta_base[2]),
+    .cfg_init_start     (cfg_init_start[2]),
     .stat_ready         (stat_ready[2]),
     .stat_init_done     (stat_init_done[2]),
     .stat_meta_refused  (stat_meta_refused[2]),
@@ -559,9 +559,9 @@ module mie_top
     .key_slot           (key_slot),
     .key_hpow           (key_hpow),
     .key_cipher         (key_cipher),
-    .cfg_enable         (cfg_enable),
-    .cfg_meta_base      (cfg_meta_base),
-    .cfg_init_start     (cfg_init_start),
+    .cfg_enable         (cfg_enable[3]),
+    .cfg_meta_base      (cfg_meta_base[3]),
+    .cfg_init_start     (cfg_init_start[3]),
     .stat_ready         (stat_ready[3]),
     .stat_init_done     (stat_init_done[3]),
     .stat_meta_refused  (stat_meta_refused[3]),

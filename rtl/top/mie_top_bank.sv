@@ -88,14 +88,12 @@ module mie_top_bank
       in_valid <= req_valid;
   end
 
-  // Load only requests for this bank, so that each bank keeps registers of its
-  // own beside its macros.
+  // Every bank takes every request word, with no enable on the long wire, and
+  // synthesis must keep each bank's copy beside it.
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
-      if (req_valid[k]) begin
-        in_page[k] <= req_page[k];
-        in_entry[k] <= req_entry[k];
-      end
+      in_page[k] <= req_page[k];
+      in_entry[k] <= req_entry[k];
     end
   end
 
@@ -266,9 +264,10 @@ module mie_top_bank
   end
 
   // tag and counter macros
-  logic                    fsm_read;
-  logic                    fsm_write;
-  logic                    walk_write;
+  logic                    walk_active;
+  logic                    mem_read;
+  logic                    mem_write;
+  logic [SET_W-1:0]        mem_set;
   logic [SET_W-1:0]        mem_addr;
   logic [1:0]              tag_ce;
   logic [1:0]              tag_we;
@@ -281,18 +280,10 @@ module mie_top_bank
   logic [63:0]             new_tag_row;
   logic [ROW_W-1:0]        new_row;
 
-  assign walk_write = !walk_done;
-  assign fsm_read = (fsm_state == F_READ);
-  assign fsm_write = (fsm_state == F_WRITE);
-
-  always_comb begin
-    if (walk_write)
-      mem_addr = walk_addr;
-    else if (fsm_read || fsm_write)
-      mem_addr = fsm_page[9:2];
-    else
-      mem_addr = grant_page[9:2];
-  end
+  // The walk, the sequencer and a grant never use the macros in one cycle, and
+  // each gives zero when idle, so the address is an OR of the three with no
+  // select on the grant's path.
+  assign mem_addr = walk_addr | mem_set | grant_page[9:2];
 
   // A lookup reads the set whenever a candidate waits, granted or held, which
   // keeps the lock compare off the enable pins.
@@ -301,11 +292,11 @@ module mie_top_bank
   assign lookup_read = can_issue && cand_valid != 4'h0;
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
-    assign tag_ce[m] = walk_write || lookup_read || fsm_read || (fsm_write && fsm_way[2] == 1'(m));
-    assign tag_we[m] = walk_write || (fsm_write && fsm_way[2] == 1'(m));
-    assign tag_wdata[m] = walk_write ? 64'd0 : new_tag_row;
-    assign row_ce[m] = lookup_read || fsm_read || (fsm_write && fsm_way[2] == 1'(m));
-    assign row_we[m] = fsm_write && fsm_way[2] == 1'(m);
+    assign tag_ce[m] = walk_active || lookup_read || mem_read || (mem_write && fsm_way[2] == 1'(m));
+    assign tag_we[m] = walk_active || (mem_write && fsm_way[2] == 1'(m));
+    assign tag_wdata[m] = walk_active ? 64'd0 : new_tag_row;
+    assign row_ce[m] = lookup_read || mem_read || (mem_write && fsm_way[2] == 1'(m));
+    assign row_we[m] = mem_write && fsm_way[2] == 1'(m);
     assign row_wdata[m] = {{(256 - ROW_W){1'b0}}, new_row};
 
     mie_sram_256x64 u_tag (
@@ -327,15 +318,18 @@ module mie_top_bank
     );
   end
 
-  // clear the tags set by set after reset
+  // clear the tags set by set after reset, ending at address zero
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       walk_addr <= '0;
+      walk_active <= 1'b1;
       walk_done <= 1'b0;
-    end else if (!walk_done) begin
+    end else if (walk_active) begin
       walk_addr <= walk_addr + 8'd1;
-      if (walk_addr == 8'hFF)
+      if (walk_addr == 8'hFF) begin
+        walk_active <= 1'b0;
         walk_done <= 1'b1;
+      end
     end
   end
 
@@ -603,6 +597,32 @@ module mie_top_bank
     end
   end
 
+  // register the sequencer's use of the macros a cycle ahead
+  logic                    enter_read;
+  logic                    enter_write;
+
+  assign enter_read = slot_pop || (op_take && op_pending_kind != OP_REFUSE);
+  assign enter_write = (fsm_state == F_DECIDE && fsm_kind == OP_WRITE && (pick_hit || !cap_victim_dirty))
+                    || (fsm_state == F_WRITEBACK && meta_accept && fsm_kind == OP_WRITE)
+                    || fsm_state == F_ENCODE;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      mem_read <= 1'b0;
+      mem_write <= 1'b0;
+      mem_set <= '0;
+    end else begin
+      mem_read <= enter_read;
+      mem_write <= enter_write;
+      if (enter_read)
+        mem_set <= slot_pop ? slot_head[SLOT_ITEM_W-PAGE_W+2 +: SET_W] : op_pending_page[9:2];
+      else if (enter_write)
+        mem_set <= fsm_page[9:2];
+      else
+        mem_set <= '0;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     case (fsm_state)
       F_IDLE: begin
@@ -728,6 +748,10 @@ module mie_top_bank
       assert (!(fast_hit && fsm_emit)) else $error("mie_top_bank: hit and sequencer reply in one cycle");
       assert (!(grant_any && !fsm_idle)) else $error("mie_top_bank: lookup granted while the sequencer runs");
       assert (!(meta_rsp_valid && fsm_state != F_FILL_WAIT)) else $error("mie_top_bank: backing-store reply not expected");
+      assert (mem_read == (fsm_state == F_READ) && mem_write == (fsm_state == F_WRITE))
+        else $error("mie_top_bank: macro selects out of step with the sequencer");
+      assert (mem_set == '0 || mem_read || mem_write) else $error("mie_top_bank: sequencer address left on the macros");
+      assert (!(grant_any && (walk_active || mem_read || mem_write))) else $error("mie_top_bank: two users of the macros");
     end
   end
 

@@ -62,9 +62,9 @@ module mie_top_logic
   output logic [CKEY_W-1:0]                key_cipher,
 
   // configuration and status
-  output logic                             cfg_enable,
-  output logic [PAGE_W-1:0]                cfg_meta_base,
-  output logic                             cfg_init_start,
+  output logic [3:0]                       cfg_enable,
+  output logic [3:0][PAGE_W-1:0]           cfg_meta_base,
+  output logic [3:0]                       cfg_init_start,
   input  logic [3:0]                       stat_ready,
   input  logic [3:0]                       stat_init_done,
   input  logic [3:0]                       stat_meta_refused,

@@ -147,28 +147,41 @@ module mie_top_port
   assign rebase_end_refused = out_refused;
 
   // count lookups outstanding at each bank
+  // A reply frees its credit a cycle after it leaves, and the next ready is
+  // picked from rooms worked out ahead for each bank a request could go to, so
+  // the partition's request pins pass only a small select on their way here.
+  logic [3:0]              freed;
   logic [COUNT_W-1:0]      outstanding [4];
-  logic [COUNT_W-1:0]      outstanding_next [4];
-  logic                    room;
+  logic [COUNT_W-1:0]      kept [4];
+  logic                    room_idle;
+  logic [3:0]              room_after;
 
   always_comb begin
-    room = 1'b1;
+    room_idle = 1'b1;
+    room_after = 4'hF;
     for (int b = 0; b < 4; b++) begin
-      outstanding_next[b] = outstanding[b] + COUNT_W'(bank_req_valid[b]) - COUNT_W'(select[b] && !cand[b][ITEM_W-1]);
-      if (outstanding_next[b] >= COUNT_W'(CREDITS))
-        room = 1'b0;
+      kept[b] = outstanding[b] - COUNT_W'(freed[b]);
+      if (kept[b] >= COUNT_W'(CREDITS))
+        room_idle = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (kept[b] + COUNT_W'(b == j) >= COUNT_W'(CREDITS))
+          room_after[j] = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       ctr_req_ready <= 1'b0;
+      freed <= '0;
       for (int b = 0; b < 4; b++)
         outstanding[b] <= '0;
     end else begin
-      ctr_req_ready <= walk_done && room;
-      for (int b = 0; b < 4; b++)
-        outstanding[b] <= outstanding_next[b];
+      ctr_req_ready <= walk_done && (accept ? room_after[ctr_req_page[1:0]] : room_idle);
+      for (int b = 0; b < 4; b++) begin
+        freed[b] <= select[b] && !cand[b][ITEM_W-1];
+        outstanding[b] <= kept[b] + COUNT_W'(bank_req_valid[b]);
+      end
     end
   end
 

@@ -28,10 +28,10 @@ module mie_top_regs
   output logic [HPOW_W-1:0]      key_hpow,
   output logic [CKEY_W-1:0]      key_cipher,
 
-  // configuration
-  output logic                   cfg_enable,
-  output logic [PAGE_W-1:0]      cfg_meta_base,
-  output logic                   cfg_init_start,
+  // configuration, one copy a partition
+  output logic [3:0]             cfg_enable,
+  output logic [3:0][PAGE_W-1:0] cfg_meta_base,
+  output logic [3:0]             cfg_init_start,
 
   // status
   input  logic [3:0]             stat_ready,
@@ -129,6 +129,9 @@ module mie_top_regs
   logic [PAGE_W-1:0] refused_page_q;
   logic        armed;
   logic [31:0] read_data;
+  logic        ctrl_enable;
+  logic [PAGE_W-1:0] meta_base;
+  logic        init_pulse;
 
   assign key_busy = (key_valid != 4'h0);
   assign key_load = xfer_write && xfer_index == REG_KEY_LOAD;
@@ -136,9 +139,9 @@ module mie_top_regs
 
   always_comb begin
     case (xfer_index)
-      REG_CTRL:          read_data = {31'd0, cfg_enable};
+      REG_CTRL:          read_data = {31'd0, ctrl_enable};
       REG_STATUS:        read_data = {28'd0, refused_sticky, key_busy, &init_done_q, (&ready_q) && walk_done};
-      REG_META_BASE:     read_data = {10'd0, cfg_meta_base};
+      REG_META_BASE:     read_data = {10'd0, meta_base};
       REG_REFUSED_PAGE:  read_data = {10'd0, refused_page_q};
       REG_META_REFUSED:  read_data = meta_refused_count;
       REG_POISON_STORED: read_data = poison_stored_count;
@@ -153,14 +156,14 @@ module mie_top_regs
       xfer_ack <= 1'b0;
       xfer_error <= 1'b0;
       core_alive <= 1'b0;
-      cfg_enable <= 1'b0;
-      cfg_meta_base <= '0;
-      cfg_init_start <= 1'b0;
+      ctrl_enable <= 1'b0;
+      meta_base <= '0;
+      init_pulse <= 1'b0;
       key_valid <= '0;
       load_wait <= 1'b0;
     end else begin
       core_alive <= 1'b1;
-      cfg_init_start <= 1'b0;
+      init_pulse <= 1'b0;
       key_valid <= key_valid & ~key_ready;
 
       // four-phase handshake, core side
@@ -169,7 +172,7 @@ module mie_top_regs
         xfer_ack <= 1'b0;
         load_wait <= 1'b0;
       end else if (load_wait) begin
-        if ((key_valid & ~key_ready) == 4'h0) begin
+        if (key_valid == 4'h0) begin
           xfer_ack <= 1'b1;
           load_wait <= 1'b0;
         end
@@ -187,11 +190,11 @@ module mie_top_regs
           xfer_ack <= 1'b1;
         end
         if (xfer_write && xfer_index == REG_CTRL) begin
-          cfg_enable <= xfer_wdata[0];
-          cfg_init_start <= xfer_wdata[1];
+          ctrl_enable <= xfer_wdata[0];
+          init_pulse <= xfer_wdata[1];
         end
         if (xfer_write && xfer_index == REG_META_BASE)
-          cfg_meta_base <= xfer_wdata[PAGE_W-1:0];
+          meta_base <= xfer_wdata[PAGE_W-1:0];
       end
     end
   end
@@ -205,6 +208,22 @@ module mie_top_regs
         key_hpow <= stage_hpow;
         key_cipher <= stage_cipher;
       end
+    end
+  end
+
+  // Drive each partition from a copy of its own, placed beside it, because the
+  // partitions sit up to a millimetre apart.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cfg_enable <= '0;
+      cfg_init_start <= '0;
+      for (int k = 0; k < 4; k++)
+        cfg_meta_base[k] <= '0;
+    end else begin
+      cfg_enable <= {4{ctrl_enable}};
+      cfg_init_start <= {4{init_pulse}};
+      for (int k = 0; k < 4; k++)
+        cfg_meta_base[k] <= meta_base;
     end
   end
 

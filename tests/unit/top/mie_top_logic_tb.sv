@@ -62,9 +62,9 @@ module mie_top_logic_tb;
   logic [SLOT_W-1:0]            key_slot;
   logic [HPOW_W-1:0]            key_hpow;
   logic [CKEY_W-1:0]            key_cipher;
-  logic                         cfg_enable;
-  logic [PAGE_W-1:0]            cfg_meta_base;
-  logic                         cfg_init_start;
+  logic [3:0]                   cfg_enable;
+  logic [3:0][PAGE_W-1:0]       cfg_meta_base;
+  logic [3:0]                   cfg_init_start;
   logic [3:0]                   stat_ready = 4'hF;
   logic [3:0]                   stat_init_done = 4'hF;
   logic [3:0]                   stat_meta_refused = '0;
@@ -289,10 +289,19 @@ module mie_top_logic_tb;
     ahb_write(12'h00C, 32'h0012_3450, error);
     ahb_read(12'h00C, data, error);
     check(data == 32'h0012_3450 && !error, $sformatf("META_BASE reads 0x%08x", data));
-    check(cfg_meta_base == 22'h12_3450, "cfg_meta_base follows META_BASE");
+    check(cfg_meta_base == {4{22'h12_3450}}, "cfg_meta_base of every partition follows META_BASE");
     ahb_write(12'h004, 32'h1, error);
     ahb_read(12'h004, data, error);
-    check(data == 32'h1 && cfg_enable, "CTRL.ENABLE set and driven");
+    check(data == 32'h1 && cfg_enable == 4'hF, "CTRL.ENABLE set and driven");
+    fork
+      ahb_write(12'h004, 32'h2, error);
+      begin
+        while (cfg_init_start == 4'h0)
+          @(posedge clk_core);
+        @(posedge clk_core);
+        check(cfg_init_start == 4'h0 && cfg_enable == 4'h0, "CTRL.INIT gives a one-cycle pulse to every partition");
+      end
+    join
     ahb_write(12'h004, 32'h0, error);
     ahb_read(12'h080, data, error);
     check(error, "unmapped offset 0x080 gives ERROR");
