@@ -327,8 +327,6 @@ module mie_pc
   logic [ENTRIES-1:0][LINE_W-1:0]      entry_line;
   logic [ENTRIES-1:0][SLOT_W-1:0]      entry_slot;
   logic [ENTRIES-1:0]                  entry_loaded;
-  logic [ENTRIES-1:0]                  entry_nodram;
-  logic [ENTRIES-1:0][1:0]             entry_sectors;
   logic [ENTRIES-1:0][MAC_W-1:0]       entry_mac;
   logic [ENTRIES-1:0]                  entry_have_pad;
   logic [ENTRIES-1:0]                  entry_poison_store;
@@ -439,8 +437,6 @@ module mie_pc
     .entry_line         (entry_line),
     .entry_slot         (entry_slot),
     .entry_loaded       (entry_loaded),
-    .entry_nodram       (entry_nodram),
-    .entry_sectors      (entry_sectors),
     .entry_mac          (entry_mac),
     .entry_have_pad     (entry_have_pad),
     .entry_poison_store (entry_poison_store),
@@ -773,8 +769,6 @@ module mie_pc
     .entry_loaded        (entry_loaded),
     .entry_mac           (entry_mac),
     .entry_have_pad      (entry_have_pad),
-    .entry_nodram        (entry_nodram),
-    .entry_sectors       (entry_sectors),
     .entry_mask          (entry_mask),
     .entry_staged        (entry_staged)
   );

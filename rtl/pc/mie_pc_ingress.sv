@@ -349,7 +349,7 @@ module mie_pc_ingress
   assign hash_avail = record_count > 3'(hash_selected) + 3'(skip_between)
                    && hash_selected < 2'd2
                    && record_kinds[ahead] == RECORD_HASH
-                   && queue_free >= 6'(2 * (hash_selected + 1));
+                   && queue_free >= 6'(2 * (32'(hash_selected) + 1));
   assign hash_slot = record_slots[ahead];
   assign hash_entry = record_entries[ahead];
   assign hash_data = slot_data[head_ptr];

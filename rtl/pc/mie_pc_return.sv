@@ -81,8 +81,6 @@ module mie_pc_return
   input  logic [ENTRIES-1:0]                  entry_loaded,
   input  logic [ENTRIES-1:0][MAC_W-1:0]       entry_mac,
   input  logic [ENTRIES-1:0]                  entry_have_pad,
-  input  logic [ENTRIES-1:0]                  entry_nodram,
-  input  logic [ENTRIES-1:0][1:0]             entry_sectors,
   input  logic [ENTRIES-1:0][1:0][MASK_W-1:0] entry_mask,
   input  logic [ENTRIES-1:0]                  entry_staged
 );

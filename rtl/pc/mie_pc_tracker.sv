@@ -105,8 +105,6 @@ module mie_pc_tracker
   output logic [ENTRIES-1:0][LINE_W-1:0]      entry_line,
   output logic [ENTRIES-1:0][SLOT_W-1:0]      entry_slot,
   output logic [ENTRIES-1:0]                  entry_loaded,
-  output logic [ENTRIES-1:0]                  entry_nodram,
-  output logic [ENTRIES-1:0][1:0]             entry_sectors,
   output logic [ENTRIES-1:0][MAC_W-1:0]       entry_mac,
   output logic [ENTRIES-1:0]                  entry_have_pad,
   output logic [ENTRIES-1:0]                  entry_poison_store,
@@ -152,7 +150,6 @@ module mie_pc_tracker
   logic [ENTRIES-1:0]              tail;
   logic [ENTRIES-1:0]              pending;
   logic [ENTRIES-1:0]              merged;
-  logic [ENTRIES-1:0]              checked;
 
   function automatic logic [PAGE_W-1:0] page_of_line(input logic [LINE_W-1:0] line);
     return line[LINE_W-1:LINE_IN_PAGE_W];
@@ -450,7 +447,6 @@ module mie_pc_tracker
   logic [ENTRY_W-1:0] order_head;
   logic [ENTRY_W-1:0] order_next;
   logic [ENTRY_W:0]   order_count;
-  logic               order_empty;
 
   assign order_push = resolve_alloc && resolve_dram;
 
@@ -464,7 +460,7 @@ module mie_pc_tracker
     .peek_offset (ENTRY_W'(1)),
     .peek        (order_next),
     .count       (order_count),
-    .empty       (order_empty),
+    .empty       (),
     .full        ()
   );
 
@@ -788,7 +784,6 @@ module mie_pc_tracker
       tail <= '0;
       pending <= '0;
       merged <= '0;
-      checked <= '0;
       entry_staged <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -841,7 +836,6 @@ module mie_pc_tracker
           have_t[e] <= 1'b0;
           entry_have_pad[e] <= 1'b0;
           need_pad[e] <= 1'b1;
-          checked[e] <= 1'b1;
         end else begin
           if (pad_valid && pad_entry == ENTRY_W'(e)) begin
             entry_have_pad[e] <= 1'b1;
@@ -886,7 +880,6 @@ module mie_pc_tracker
           rebase_wait[e] <= 1'b0;
           drain[e] <= 1'b0;
           merged[e] <= 1'b0;
-          checked[e] <= 1'b0;
           entry_staged[e] <= !(resolve_write && !resolve_full);
           pending[e] <= resolve_dram;
           tail[e] <= resolve_dram;
@@ -936,11 +929,9 @@ module mie_pc_tracker
       // allocate last, so that nothing left over from the old entry stays
       if (resolve_alloc && alloc_entry == ENTRY_W'(e)) begin
         kind[e] <= resolve_read ? KIND_READ : (resolve_full ? KIND_FULL : KIND_RMW);
-        entry_nodram[e] <= resolve_nodram;
         entry_line[e] <= resolve_line;
         entry_slot[e] <= resolve_slot;
         entry_loaded[e] <= loaded[resolve_slot];
-        entry_sectors[e] <= resolve_sectors;
         entry_mask[e] <= resolve_mask;
         entry_poison_store[e] <= resolve_write && !loaded[resolve_slot];
         entry_mac[e] <= '0;
