@@ -153,9 +153,44 @@ set north_from [expr {max($edge_from, $die_lx + $low * ($die_ux - $die_lx))}]
 set north_to [expr {min($edge_to, $die_lx + $high * ($die_ux - $die_lx))}]
 set gap [expr {4 * $pitch}]
 if {$north_from < $middle && $middle < $north_to} {
-  set half [expr {[llength $north] / 2}]
-  place_edge [lrange $north 0 [expr {$half - 1}]] $die_uy $north_from [expr {$middle - $gap}]
-  set step [place_edge [lrange $north $half end] $die_uy [expr {$middle + $gap}] $north_to]
+  # Keep the named ports nearest the clock, split at a port between the two sides, and the rest outward
+  set near {}
+  set far {}
+  foreach name $north {
+    set base [regsub {\[\d+\]$} $name {}]
+    set is_near 0
+    foreach pattern $flow(north_near_clock) {
+      if {[string match $pattern $base]} {
+        set is_near 1
+      }
+    }
+    if {$is_near} {
+      lappend near $name
+    } else {
+      lappend far $name
+    }
+  }
+  set near_west {}
+  set near_east {}
+  set previous ""
+  set east_side 0
+  foreach name $near {
+    set base [regsub {\[\d+\]$} $name {}]
+    if {!$east_side && $base ne $previous && [llength $near_west] >= [llength $near] / 2} {
+      set east_side 1
+    }
+    if {$east_side} {
+      lappend near_east $name
+    } else {
+      lappend near_west $name
+    }
+    set previous $base
+  }
+  set far_west_count [expr {max(0, [llength $north] / 2 - [llength $near_west])}]
+  set west [concat [lrange $far 0 [expr {$far_west_count - 1}]] $near_west]
+  set east [concat $near_east [lrange $far $far_west_count end]]
+  place_edge $west $die_uy $north_from [expr {$middle - $gap}]
+  set step [place_edge $east $die_uy [expr {$middle + $gap}] $north_to]
 } else {
   set step [place_edge $north $die_uy $north_from $north_to]
 }

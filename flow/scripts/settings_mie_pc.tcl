@@ -24,6 +24,7 @@ set flow(south_ports) {fe_* dram_*}
 set flow(south_map) {}
 set flow(north_range) {0.0 1.0}
 set flow(clock_port) clk_core
+set flow(north_near_clock) {ctr_* meta_* rebase_*}
 
 # macros, west to east along the north edge
 # Each group is a unit, given as pairs of master name and instance pattern.

@@ -35,6 +35,7 @@ set flow(south_map) {{^(fe|dram)(\d)_(.*)$} {u_pc\2} {\1_\3}}
 # configuration registers that they draw sit about equally far from all four partitions.
 set flow(north_range) {0.35 0.65}
 set flow(clock_port) clk_core
+set flow(north_near_clock) {}
 
 # Scan bit 8k+i of the top is chain i of partition k, so its pin stands above that partition's pin.
 proc north_target {name} {
