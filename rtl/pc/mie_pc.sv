@@ -207,6 +207,7 @@ module mie_pc
   mie_pc_ingress u_ingress (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .test_en            (test_en),
     .accept_enable     (accept_enable),
     .load_offered      (load_offered),
     .meta_base         (meta_base),
@@ -361,6 +362,7 @@ module mie_pc
   mie_pc_tracker u_tracker (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .test_en             (test_en),
     .cmd_valid          (cmd_valid),
     .cmd_take           (cmd_take),
     .cmd_write          (cmd_write),
@@ -642,6 +644,7 @@ module mie_pc
   mie_pc_egress u_egress (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .test_en             (test_en),
     .dram_req_valid     (dram_req_valid),
     .dram_req_ready     (dram_req_ready),
     .dram_req_write     (dram_req_write),
@@ -711,6 +714,7 @@ module mie_pc
   mie_pc_return u_return (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .test_en              (test_en),
     .dram_rsp_valid      (dram_rsp_valid),
     .dram_rsp_ready      (dram_rsp_ready),
     .dram_rsp_rdata      (dram_rsp_rdata),

@@ -5,6 +5,7 @@ module mie_pc_egress
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_en,
 
   // DRAM requests
   output logic                           dram_req_valid,
@@ -126,9 +127,10 @@ module mie_pc_egress
     end
   end
 
-  mie_pc_fifo #(.WIDTH(REQ_W), .DEPTH(DEPTH)) u_queue (
+  mie_pc_fifo #(.WIDTH(REQ_W), .DEPTH(DEPTH), .GATED(1'b1)) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .push        (push),
     .push_data   (push_request),
     .pop         (pop),

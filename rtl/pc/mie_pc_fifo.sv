@@ -3,11 +3,13 @@
 module mie_pc_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
+  parameter bit GATED = 1'b0,
   localparam int PTR_W = DEPTH > 1 ? $clog2(DEPTH) : 1,
   localparam int COUNT_W = $clog2(DEPTH + 1)
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_en,
   input  logic               push,
   input  logic [WIDTH-1:0]   push_data,
   input  logic               pop,
@@ -44,10 +46,30 @@ module mie_pc_fifo #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_ptr] <= push_data;
+  // storage, clocked slot by slot when it is wide
+  if (GATED) begin : g_gated
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+      logic             slot_clk;
+      logic [WIDTH-1:0] slot_data;
+
+      mie_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (push && write_ptr == PTR_W'(slot)),
+        .test_enable (test_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_data <= push_data;
+      end
+
+      assign storage[slot] = slot_data;
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (push) begin
+        storage[write_ptr] <= push_data;
+      end
     end
   end
 

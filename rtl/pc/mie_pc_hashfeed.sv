@@ -118,15 +118,35 @@ module mie_pc_hashfeed
       line_src <= pick_src;
       line_tag <= src_tag[pick_src];
     end
-    if (line_first) begin
-      line_hpow <= hpow_rdata;
-    end
-    if (copy) begin
-      sector_last <= line_sector;
-      sector_data <= src_data[line_src];
-      sector_tag <= line_tag;
-      sector_hpow <= line_hpow_now;
-    end
+  end
+
+  // clock the wide line and sector registers only when they load
+  logic line_clk;
+  logic sector_clk;
+
+  mie_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_first),
+    .test_enable (test_en),
+    .gated_clk   (line_clk)
+  );
+
+  mie_clock_gate u_sector_gate (
+    .clk         (clk),
+    .enable      (copy),
+    .test_enable (test_en),
+    .gated_clk   (sector_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_hpow <= hpow_rdata;
+  end
+
+  always_ff @(posedge sector_clk) begin
+    sector_last <= line_sector;
+    sector_data <= src_data[line_src];
+    sector_tag <= line_tag;
+    sector_hpow <= line_hpow_now;
   end
 
   mie_hash #(.TAG_W(TAG_W)) u_hash (

@@ -7,6 +7,7 @@ module mie_pc_ingress
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_en,
   input  logic                   accept_enable,
   input  logic                   load_offered,
   input  logic [PAGE_W-1:0]      meta_base,
@@ -161,19 +162,47 @@ module mie_pc_ingress
     end
   end
 
-  // store the transfer
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      slot_data[tail_ptr] <= in_data;
-      slot_mask[tail_ptr] <= in_mask;
-      slot_mask_full[tail_ptr] <= &in_mask;
-      slot_write[tail_ptr] <= in_write;
-      slot_line[tail_ptr] <= in_line;
-      slot_addr[tail_ptr] <= in_addr;
-      slot_key[tail_ptr] <= in_slot;
-      slot_meta[tail_ptr] <= meta_now;
-      slot_pairs[tail_ptr] <= pairs_now;
+  // store the transfer in its slot, clocked only when written
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic                slot_clk;
+    logic [SECTOR_W-1:0] held_data;
+    logic [MASK_W-1:0]   held_mask;
+    logic                held_mask_full;
+    logic                held_write;
+    logic                held_line;
+    logic [ADDR_W-1:0]   held_addr;
+    logic [SLOT_W-1:0]   held_key;
+    logic                held_meta;
+    logic                held_pairs;
+
+    mie_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && tail_ptr == PTR_W'(slot)),
+      .test_enable (test_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      held_data <= in_data;
+      held_mask <= in_mask;
+      held_mask_full <= &in_mask;
+      held_write <= in_write;
+      held_line <= in_line;
+      held_addr <= in_addr;
+      held_key <= in_slot;
+      held_meta <= meta_now;
+      held_pairs <= pairs_now;
     end
+
+    assign slot_data[slot] = held_data;
+    assign slot_mask[slot] = held_mask;
+    assign slot_mask_full[slot] = held_mask_full;
+    assign slot_write[slot] = held_write;
+    assign slot_line[slot] = held_line;
+    assign slot_addr[slot] = held_addr;
+    assign slot_key[slot] = held_key;
+    assign slot_meta[slot] = held_meta;
+    assign slot_pairs[slot] = held_pairs;
   end
 
   // count refused transfers

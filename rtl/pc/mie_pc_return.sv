@@ -5,6 +5,7 @@ module mie_pc_return
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_en,
 
   // DRAM read returns
   input  logic                                dram_rsp_valid,
@@ -131,9 +132,10 @@ module mie_pc_return
 
   assign data_push = in_valid;
 
-  mie_pc_fifo #(.WIDTH(SECTOR_W + SBAND_W), .DEPTH(RETURN_DEPTH)) u_data (
+  mie_pc_fifo #(.WIDTH(SECTOR_W + SBAND_W), .DEPTH(RETURN_DEPTH), .GATED(1'b1)) u_data (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .push        (data_push),
     .push_data   (in_return),
     .pop         (data_pop),
@@ -189,6 +191,7 @@ module mie_pc_return
   mie_pc_fifo #(.WIDTH(OWNER_W), .DEPTH(OWNER_DEPTH)) u_owner (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .push        (owner_push_q),
     .push_data   (owner_record_q),
     .pop         (data_pop),
@@ -303,9 +306,29 @@ module mie_pc_return
       line_entry[line_tail] <= offer_entry;
       line_rmw[line_tail] <= offer_kind == OWNER_RMW;
     end
-    if (stream_take) begin
-      line_data[line_fill][head_sector] <= head_rdata;
-      line_sband[line_fill][head_sector] <= head_sband;
+  end
+
+  // clock each buffer sector only when it is filled
+  for (genvar line = 0; line < LINES; line++) begin : g_line
+    for (genvar sector = 0; sector < 2; sector++) begin : g_sector
+      logic                sector_clk;
+      logic [SECTOR_W-1:0] held_data;
+      logic [SBAND_W-1:0]  held_sband;
+
+      mie_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stream_take && line_fill == LINE_PTR_W'(line) && head_sector == 1'(sector)),
+        .test_enable (test_en),
+        .gated_clk   (sector_clk)
+      );
+
+      always_ff @(posedge sector_clk) begin
+        held_data <= head_rdata;
+        held_sband <= head_sband;
+      end
+
+      assign line_data[line][sector] = held_data;
+      assign line_sband[line][sector] = held_sband;
     end
   end
 

@@ -5,6 +5,7 @@ module mie_pc_tracker
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_en,
 
   // command in the compare stage
   input  logic                                cmd_valid,
@@ -207,20 +208,6 @@ module mie_pc_tracker
     assign compare_match[e] = valid[e] && pending[e] && tail[e] && entry_line[e] == cmd_line;
   end
 
-  // match the command's page against the page-counter buffer as well
-  // A buffer that the resolve stage claims in this cycle is taken out, or put
-  // in when it is claimed for this command's page.
-  logic [BUFFERS-1:0] compare_buffers;
-
-  always_comb begin
-    for (int b = 0; b < BUFFERS; b++) begin
-      compare_buffers[b] = buffer_page[b] == page_of_line(cmd_line);
-      if (buffer_claim && buffer_free_index == 2'(b)) begin
-        compare_buffers[b] = resolve_line[LINE_W-1:LINE_IN_PAGE_W] == cmd_line[LINE_W-1:LINE_IN_PAGE_W];
-      end
-    end
-  end
-
   // resolve stage
   logic                    resolve_valid;
   logic                    resolve_write;
@@ -240,6 +227,20 @@ module mie_pc_tracker
   logic [ENTRY_W-1:0]      alloc_entry;
   logic                    free_found;
   logic [ENTRIES-1:0]      finish;
+
+  // match the command's page against the page-counter buffer as well
+  // A buffer that the resolve stage claims in this cycle is taken out, or put
+  // in when it is claimed for this command's page.
+  logic [BUFFERS-1:0] compare_buffers;
+
+  always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      compare_buffers[b] = buffer_page[b] == page_of_line(cmd_line);
+      if (buffer_claim && buffer_free_index == 2'(b)) begin
+        compare_buffers[b] = resolve_line[LINE_W-1:LINE_IN_PAGE_W] == cmd_line[LINE_W-1:LINE_IN_PAGE_W];
+      end
+    end
+  end
 
   // pick a free entry a cycle ahead, leaving out the one taken now
   logic [ENTRIES-1:0] free_next;
@@ -453,6 +454,7 @@ module mie_pc_tracker
   mie_pc_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES)) u_order (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .push        (order_push),
     .push_data   (alloc_entry),
     .pop         (order_pop),
@@ -476,6 +478,7 @@ module mie_pc_tracker
   mie_pc_fifo #(.WIDTH(ENTRY_W + 3), .DEPTH(ENTRIES)) u_response (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .push        (response_push),
     .push_data   ({alloc_entry, resolve_nodram, resolve_sectors}),
     .pop         (response_move),
@@ -661,6 +664,7 @@ module mie_pc_tracker
   mie_pc_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES)) u_reads (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_en     (test_en),
     .push        (read_push),
     .push_data   (pad_stage_entry),
     .pop         (read_move),

@@ -33,6 +33,15 @@ else
   fail "reference vectors (see $out/vectors.log)"
 fi
 
+# elaborate the partition for synthesis
+echo "elaborating the partition with Yosys"
+if TMPDIR=/tmp timeout 600 yosys -q -p "read_slang ${sources[*]} --top mie_pc; hierarchy -top mie_pc" \
+     > "$out/elaborate.log" 2>&1; then
+  pass "Yosys elaboration"
+else
+  fail "Yosys elaboration (see $out/elaborate.log)"
+fi
+
 # build the bench
 echo "building the bench with Verilator"
 if verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-WIDTH -Wno-LATCH --top-module tb_mie_pc \
