@@ -171,8 +171,14 @@ module mie_top_ahb
   end
 
   // write the fabric registers
+  // They clear with the fabric reset. A KEY_LOAD cut by that reset can load a
+  // mix of old and cleared words, so software stages and loads the slot again.
   always_ff @(posedge clk_fabric) begin
-    if (state == S_FABRIC && data_write) begin
+    if (!rst_n) begin
+      stage_slot <= '0;
+      stage_hpow <= '0;
+      stage_cipher <= '0;
+    end else if (state == S_FABRIC && data_write) begin
       if (data_word == WORD_KEY_SLOT)
         stage_slot <= ahb_hwdata[SLOT_W-1:0];
       for (int i = 0; i < 8; i++) begin

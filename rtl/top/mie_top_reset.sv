@@ -24,9 +24,9 @@ module mie_top_reset (
   // runs the 256-cycle tag walk with every port not ready. Core-register
   // accesses end with ERROR until the core leaves reset, and the staged key
   // words are kept.
-  // A fabric reset alone clears the AHB-Lite slave and drops its request. The
-  // core side finishes the access it has begun, a key load included, and then
-  // idles, and core traffic goes on.
+  // A fabric reset alone clears the AHB-Lite slave, KEY_SLOT and the staged key
+  // words, and drops its request. The core side finishes the access it has
+  // begun, a key load included, and then idles, and core traffic goes on.
 
   // core domain
   logic core_sync_n;
