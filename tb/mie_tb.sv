@@ -328,7 +328,6 @@ module mie_tb;
   real         core_period_ns;
   real         core_reset_ns;
   longint      core_cycle;
-  longint      fabric_cycle;
   int          errors;
   int          max_errors;
   int          repeats;
@@ -472,9 +471,6 @@ module mie_tb;
       #(FABRIC_PERIOD_NS / 2.0) clk_fabric = ~clk_fabric;
     end
   end
-
-  always @(posedge clk_fabric)
-    fabric_cycle <= fabric_cycle + 1;
 
   // hung run
   initial begin
@@ -969,7 +965,6 @@ module mie_tb;
       expect_q[k].delete();
       half_line[k].valid = 1'b0;
       accept_count[k] = 0;
-      return_count[k] = 0;
     end
     for (int s = 0; s < 64; s++) begin
       slot_key[s] = -1;
@@ -1134,6 +1129,8 @@ module mie_tb;
     if (rebases_exact ? value != 32'(rebases_model) : (rebases_model == 0) != (value == 0))
       fail($sformatf("REBASES reads %0d, the model has %0d", value, rebases_model));
     reg_read(REG_STATUS, value);
+    if (value[STATUS_KEY_BUSY])
+      fail("STATUS.KEY_BUSY reads 1 with no key load pending");
     if (value[STATUS_REFUSED] != refused_expected)
       fail($sformatf("STATUS.REBASE_REFUSED reads %0d, expected %0d", value[STATUS_REFUSED], refused_expected));
     if (refused_expected) begin
@@ -1689,8 +1686,6 @@ module mie_tb;
     u_ahb.access(1'b0, REG_STATUS, 32'h0, 3'd1, value, error, status);
     if (status != 0 || !error)
       fail($sformatf("halfword read of a core register gives status %0d error %0d", status, error));
-    if (u_ahb.protocol_errors != 0)
-      fail("AHB ERROR responses broke the two-cycle rule");
   endtask
 
   // random mix of every command kind over a few pages; slot follows the line
@@ -1986,7 +1981,6 @@ module mie_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     core_cycle = 0;
-    fabric_cycle = 0;
     errors = 0;
     max_errors = 10;
     repeats = 0;
@@ -2019,6 +2013,7 @@ module mie_tb;
       fe_in_line[k] = 1'b0;
       fe_gap_pct[k] = 0;
       rsp_ready_pct[k] = 100;
+      return_count[k] = 0;
       window_first_cycle[k] = 0;
       window_last_cycle[k] = 0;
       prev_rsp_valid[k] = 1'b0;
@@ -2048,8 +2043,11 @@ module mie_tb;
       "reset_both":   test_reset_both();
       default:    fatal($sformatf("unknown test %s", test_name));
     endcase
-    $display("BENCH [%s] %0d line writes checked in DRAM, %0d stored poisoned, %0d metadata writes", test_name,
-             lines_checked, lines_poisoned, meta_writes);
+    $display("BENCH [%s] %0d returns checked, %0d line writes checked in DRAM, %0d stored poisoned, %0d metadata writes",
+             test_name, return_count[0] + return_count[1] + return_count[2] + return_count[3], lines_checked,
+             lines_poisoned, meta_writes);
+    if (u_ahb.protocol_errors != 0)
+      fail($sformatf("%0d AHB ERROR responses without their first cycle", u_ahb.protocol_errors));
     if (errors > 0) begin
       $display("BENCH FAIL: %0d errors in %s, and %0d repeats of them", errors, test_name, repeats);
     end else begin

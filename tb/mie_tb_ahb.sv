@@ -29,10 +29,8 @@ module mie_tb_ahb (
   logic        result_error;
   logic        result_aborted;
   logic        error_first;
-  int          wait_cycles;
   int          protocol_errors;
   longint      cycle;
-  longint      address_cycle;
 
   initial begin
     phase = IDLE;
@@ -46,10 +44,8 @@ module mie_tb_ahb (
     result_error = 1'b0;
     result_aborted = 1'b0;
     error_first = 1'b0;
-    wait_cycles = 0;
     protocol_errors = 0;
     cycle = 0;
-    address_cycle = 0;
     hsel = 1'b0;
     haddr = '0;
     htrans = 2'b00;
@@ -136,7 +132,6 @@ module mie_tb_ahb (
             hwrite <= request_write;
             hsize <= request_size;
             phase <= ADDRESS;
-            address_cycle <= cycle + 1;
           end
         end
         ADDRESS: begin
@@ -145,7 +140,6 @@ module mie_tb_ahb (
             htrans <= 2'b00;
             hwdata <= request_write ? request_wdata : 32'h0;
             phase <= DATA;
-            wait_cycles <= 0;
             error_first <= 1'b0;
           end
         end
@@ -162,7 +156,6 @@ module mie_tb_ahb (
             phase <= IDLE;
           end else begin
             error_first <= hresp;
-            wait_cycles <= wait_cycles + 1;
           end
         end
         default: phase <= IDLE;

@@ -35,8 +35,6 @@ module mie_tb_dram
   int           gap_pct;
   longint       cycle;
   longint       last_due;
-  longint       reads;
-  longint       writes;
 
   initial begin
     seed = 32'h5EED_0000;
@@ -46,8 +44,6 @@ module mie_tb_dram
     gap_pct = 0;
     cycle = 0;
     last_due = 0;
-    reads = 0;
-    writes = 0;
     req_ready = 1'b0;
     rsp_valid = 1'b0;
     rsp_rdata = '0;
@@ -67,19 +63,10 @@ module mie_tb_dram
     seed = new_seed;
   endtask
 
-  // forget every sector, so reads return undefined values
-  task automatic erase();
-    store.delete();
-  endtask
-
   function automatic logic [287:0] peek(input logic [ADDR_W-1:0] addr);
     if (store.exists(addr))
       return store[addr];
     return mie_tb_pkg::undefined_sector(seed, PC_ID, addr);
-  endfunction
-
-  function automatic bit written(input logic [ADDR_W-1:0] addr);
-    return store.exists(addr);
   endfunction
 
   function automatic int outstanding();
@@ -87,14 +74,6 @@ module mie_tb_dram
   endfunction
 
   task automatic poke(input logic [ADDR_W-1:0] addr, input logic [287:0] word);
-    store[addr] = word;
-  endtask
-
-  // invert one bit: 0..255 data, 256..287 side-band
-  task automatic flip(input logic [ADDR_W-1:0] addr, input int position);
-    logic [287:0] word;
-    word = peek(addr);
-    word[position] = ~word[position];
     store[addr] = word;
   endtask
 
@@ -119,7 +98,6 @@ module mie_tb_dram
       if (req_valid && req_ready) begin
         if (req_write) begin
           store[req_addr] = {req_sband, req_wdata};
-          writes++;
         end else begin
           word = peek(req_addr);
           due = cycle + latency;
@@ -129,7 +107,6 @@ module mie_tb_dram
             due = last_due;
           last_due = due;
           pending.push_back('{due: due, word: word});
-          reads++;
         end
       end
 
