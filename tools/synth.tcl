@@ -71,6 +71,12 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 # read the constraints of the main mode
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# keep every clock gate of the RTL, also one whose enable turns out constant
+set rtl_gates [get_cells -quiet *u_icg]
+if {[llength $rtl_gates]} {
+    set_dont_touch $rtl_gates
+}
+
 # time the ports from the registers' clock edge
 # The port budgets count from the mean clock arrival at the registers once the tree is built, so
 # the estimate must neither add the tree's depth to inputs nor take it from outputs.
@@ -117,6 +123,7 @@ puts $summary "cells $cells"
 foreach kind {flops clock_gates buffers macros} {
     puts $summary "$kind [dict get $counts $kind]"
 }
+puts $summary "rtl_clock_gates [llength $rtl_gates]"
 puts $summary "lvt [dict get $counts L]"
 puts $summary "rvt [dict get $counts R]"
 puts $summary "slvt [dict get $counts SL]"
