@@ -224,9 +224,9 @@ A key can be changed at any time by the load sequence above. Lines written
 under the old keys of that slot then read as poisoned. Software must rewrite
 them first or treat them as lost.
 
-A fabric reset alone leaves the core running and the staged key words as they
-were. Because KEY_SLOT and the key words have no reset, after power-up they
-must be written in full before the first KEY_LOAD.
+A fabric reset alone leaves the core running and clears KEY_SLOT and the
+staged key words. A KEY_LOAD that a fabric reset cuts can load a mix of old
+and cleared words, so stage and load that slot again.
 
 Refused rebase
 --------------

@@ -714,17 +714,17 @@ upward). ERROR is the two-cycle AHB response: ``ahb_hreadyout`` low with
      - Word ``i`` is ``cipher[32i+31:32i]``
 
 The core registers reset to 0 with the core reset. KEY_SLOT and the key words
-have no reset. Software must write them before the first KEY_LOAD. Unused bits
-read as 0. A write to a read-only register or bit is ignored and answered OKAY,
-and KEY_LOAD reads as 0. Fabric registers answer in one cycle. A core register
-is reached through a four-phase request and acknowledge handshake with two-flop
-synchronizers, and the transfer is held with ``ahb_hreadyout`` low until it
-completes. A KEY_LOAD write is held until all four partitions have taken the
-key, so KEY_BUSY can be seen at 1 only after a fabric reset has abandoned a
-KEY_LOAD transfer. A core-register access while the core is in reset is
-answered with ERROR, and so is an access that was waiting on the core when its
-reset was asserted. The status counters and STATUS follow the partitions'
-pulses and levels up to three cycles late.
+reset to 0 with the fabric reset and keep their values through a core reset.
+Unused bits read as 0. A write to a read-only register or bit is ignored and
+answered OKAY, and KEY_LOAD reads as 0. Fabric registers answer in one cycle. A
+core register is reached through a four-phase request and acknowledge handshake
+with two-flop synchronizers, and the transfer is held with ``ahb_hreadyout``
+low until it completes. A KEY_LOAD write is held until all four partitions have
+taken the key, so KEY_BUSY can be seen at 1 only after a fabric reset has
+abandoned a KEY_LOAD transfer. A core-register access while the core is in
+reset is answered with ERROR, and so is an access that was waiting on the core
+when its reset was asserted. The status counters and STATUS follow the
+partitions' pulses and levels up to three cycles late.
 
 CTRL.ENABLE drives ``cfg_enable`` and META_BASE drives ``cfg_meta_base`` of
 every partition. Software must write META_BASE only while ENABLE is 0 and
@@ -957,11 +957,12 @@ domain. No port accepts a transfer while the logic behind it is in reset.
    * - ``rst_fabric_n`` alone
      - Resets the AHB-Lite slave, which holds ``ahb_hreadyout`` at 0 while
        it is in reset, so that a transfer begun then waits. KEY_SLOT and the
-       key words keep their values. The core keeps its state and traffic
+       key words are cleared to 0. The core keeps its state and traffic
        continues. A core-register access in progress is abandoned on the
-       fabric side, and
-       the core side lowers its acknowledge when it sees the request fall. A
-       KEY_LOAD already passed to the core still completes in the partitions
+       fabric side, and the core side finishes the access it has begun, a
+       key load included, and lowers its acknowledge when it sees the
+       request fall. A KEY_LOAD cut by the reset can load a mix of old and
+       cleared words, so software must stage and load that slot again
    * - Both
      - Everything above
 
