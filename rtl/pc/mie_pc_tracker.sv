@@ -219,6 +219,8 @@ module mie_pc_tracker
   logic [1:0][MASK_W-1:0]  resolve_mask;
   logic [ENTRIES-1:0]      resolve_match;
   logic [BUFFERS-1:0]      resolve_buffers;
+  logic                    resolve_page_held;
+  logic                    resolve_commanded;
   logic                    resolve_bypass;
   logic [ENTRY_W-1:0]      resolve_bypass_entry;
   logic                    resolve_leave;
@@ -272,6 +274,26 @@ module mie_pc_tracker
     end
   end
 
+  // match the command's page against the rebase in the compare stage
+  // A command that meets a new rebase command in the resolve stage is
+  // allocated already left out of the drain, as if it had been held.
+  logic compare_held;
+
+  assign compare_held = page_held(page_of_line(cmd_line), rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
+  assign resolve_commanded = rebase_cmd_valid && rebase_cmd_page == page_of_line(resolve_line);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolve_page_held <= 1'b0;
+    end else if (cmd_take) begin
+      resolve_page_held <= compare_held && !rebase_end_valid;
+    end else if (rebase_end_valid) begin
+      resolve_page_held <= 1'b0;
+    end else if (resolve_commanded) begin
+      resolve_page_held <= 1'b1;
+    end
+  end
+
   // decide the resolve stage
   logic resolve_read;
   logic resolve_nodram;
@@ -282,7 +304,7 @@ module mie_pc_tracker
   assign resolve_nodram = resolve_read && (resolve_meta || !loaded[resolve_slot]);
   assign resolve_dram = !resolve_meta && !resolve_nodram;
   assign resolve_needs_entry = !(resolve_write && resolve_meta);
-  assign resolve_held = page_held(page_of_line(resolve_line), rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
+  assign resolve_held = resolve_page_held && rebase_active;
   assign resolve_leave = resolve_valid && !resolve_held && record_space && (free_found || !resolve_needs_entry);
   assign resolve_alloc = resolve_leave && resolve_needs_entry;
   assign cmd_take = cmd_valid && (!resolve_valid || resolve_leave);
@@ -881,17 +903,17 @@ module mie_pc_tracker
           entry_have_pad[e] <= 1'b0;
           need_pad[e] <= 1'b0;
           versioned[e] <= 1'b0;
-          rebase_wait[e] <= 1'b0;
           drain[e] <= 1'b0;
           merged[e] <= 1'b0;
           entry_staged[e] <= !(resolve_write && !resolve_full);
           pending[e] <= resolve_dram;
           tail[e] <= resolve_dram;
           dep_valid[e] <= resolve_dram && dep_found;
-          ctr_ready[e] <= resolve_dram && buffer_hit;
-          wait_buffer[e] <= resolve_dram && buffer_wait;
-          wait_own[e] <= resolve_dram && !buffer_hit && !buffer_wait;
-          need_request[e] <= resolve_dram && !buffer_hit && !buffer_wait;
+          rebase_wait[e] <= resolve_dram && resolve_commanded;
+          ctr_ready[e] <= resolve_dram && buffer_hit && !resolve_commanded;
+          wait_buffer[e] <= resolve_dram && buffer_wait && !resolve_commanded;
+          wait_own[e] <= resolve_dram && !buffer_hit && !buffer_wait && !resolve_commanded;
+          need_request[e] <= resolve_dram && !buffer_hit && !buffer_wait && !resolve_commanded;
         end
 
       end
