@@ -27,7 +27,9 @@ proc clock_root {iterm} {
 }
 
 # Order flops in strips, down one strip and up the next
-proc serpentine {flops strip_width} {
+# The chain leaves its ports westward strip by strip, jumps once to the far east strip and comes back
+# eastward, so that it starts and ends in the strip of its ports.
+proc serpentine {flops strip_width port_x} {
   global dbu
   set points {}
   set x_min 1e12
@@ -43,17 +45,27 @@ proc serpentine {flops strip_width} {
   # An even number of strips starts and ends the chain at the north edge, near its ports.
   set strips [expr {max(2, 2 * int(round(($x_max - $x_min) / $strip_width / 2.0)))}]
   set step [expr {($x_max - $x_min) / $strips + 1e-6}]
+  set first [expr {min($strips - 1, max(0, int(($port_x - $x_min) / $step)))}]
+  set visits {}
+  for {set strip $first} {$strip >= 0} {incr strip -1} {
+    lappend visits $strip
+  }
+  for {set strip [expr {$strips - 1}]} {$strip > $first} {incr strip -1} {
+    lappend visits $strip
+  }
+  set members [dict create]
+  foreach point $points {
+    dict lappend members [expr {min($strips - 1, int(([lindex $point 0] - $x_min) / $step))}] $point
+  }
   set ordered {}
-  for {set strip 0} {$strip < $strips} {incr strip} {
-    set members {}
-    foreach point $points {
-      set index [expr {min($strips - 1, int(([lindex $point 0] - $x_min) / $step))}]
-      if {$index == $strip} {
-        lappend members $point
-      }
+  set turn 0
+  foreach strip $visits {
+    set direction [expr {$turn % 2 ? "-increasing" : "-decreasing"}]
+    incr turn
+    if {![dict exists $members $strip]} {
+      continue
     }
-    set direction [expr {$strip % 2 ? "-increasing" : "-decreasing"}]
-    foreach point [lsort -real $direction -index 1 $members] {
+    foreach point [lsort -real $direction -index 1 [dict get $members $strip]] {
       lappend ordered [lindex $point 2]
     }
   }
@@ -122,7 +134,9 @@ foreach {clock chains} $flow(scan_domains) {
     foreach pair [lrange $by_x $from $to] {
       lappend members [lindex $pair 1]
     }
-    set order [serpentine $members $flow(scan_strip)]
+    set chain [lindex $chains $index]
+    set port_box [[lindex [[$block findBTerm "$flow(scan_in_port)\[$chain\]"] getBPins] 0] getBBox]
+    set order [serpentine $members $flow(scan_strip) [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]]
 
     # Keep a synchronizer's first stage off the end of the chain
     for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
@@ -140,7 +154,6 @@ foreach {clock chains} $flow(scan_domains) {
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     # Stitch scan in, each flop's output to the next scan input, and the last output to scan out
-    set chain [lindex $chains $index]
     set net [[$block findBTerm "$flow(scan_in_port)\[$chain\]"] getNet]
     foreach inst $order {
       [$inst findITerm SI] connect $net
