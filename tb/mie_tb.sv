@@ -343,6 +343,7 @@ module mie_tb;
   xfer_t       fe_queue [4][$];
   bit          fe_in_line [4];
   int          fe_gap_pct [4];
+  int          fe_split_pct [4];
   int          rsp_ready_pct [4];
   expect_t     expect_q [4][$];
   half_t       half_line [4];
@@ -401,8 +402,8 @@ module mie_tb;
     errors++;
     $display("BENCH ERROR [%s] core cycle %0d: %s", test_name, core_cycle, message);
     if (errors >= max_errors) begin
-      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
       finishing = 1'b1;
+      $error("BENCH FAIL: %0d errors in %s", errors, test_name);
       $finish;
     end
   endfunction
@@ -475,7 +476,7 @@ module mie_tb;
   // hung run
   initial begin
     #(WATCHDOG_NS);
-    $display("BENCH FAIL: watchdog at %0t in %s", $time, test_name);
+    $error("BENCH FAIL: watchdog at %0t in %s", $time, test_name);
     $finish;
   end
 
@@ -491,11 +492,13 @@ module mie_tb;
         end else begin
           fe_in_line[k] = 1'b0;
         end
-        present = fe_queue[k].size() > 0 && (fe_in_line[k] || $urandom_range(99) >= fe_gap_pct[k]);
+        present = fe_queue[k].size() > 0 &&
+                  (fe_in_line[k] ? $urandom_range(99) >= fe_split_pct[k] : $urandom_range(99) >= fe_gap_pct[k]);
       end else if (fe_req_valid[k]) begin
         present = fe_queue[k].size() > 0;
       end else begin
-        present = fe_queue[k].size() > 0 && (fe_in_line[k] || $urandom_range(99) >= fe_gap_pct[k]);
+        present = fe_queue[k].size() > 0 &&
+                  (fe_in_line[k] ? $urandom_range(99) >= fe_split_pct[k] : $urandom_range(99) >= fe_gap_pct[k]);
       end
       fe_req_valid[k] <= present;
       if (present) begin
@@ -822,6 +825,10 @@ module mie_tb;
         if (dram_req_valid[k] && dram_req_ready[k])
           dram_request(k, dram_req_write[k], dram_req_addr[k], dram_req_wdata[k], dram_req_sband[k]);
 
+        // sector 1 of a line command is taken whenever it is offered
+        if (half_line[k].valid && fe_req_valid[k] && !fe_req_ready[k] && fe_req_line[k] && fe_req_addr[k][0])
+          fail($sformatf("pc%0d: sector 1 of line %h held after its sector 0 was taken", k, half_line[k].line));
+
         // held outputs stay as they were
         if (prev_rsp_valid[k] && !prev_rsp_ready[k] &&
             (!fe_rsp_valid[k] || fe_rsp_rdata[k] != prev_rsp_rdata[k] || fe_rsp_poison[k] != prev_rsp_poison[k]))
@@ -857,8 +864,8 @@ module mie_tb;
     if (finishing)
       return;
     fail(message);
-    $display("BENCH FAIL: %s", message);
     finishing = 1'b1;
+    $error("BENCH FAIL: %s", message);
     $finish;
   endfunction
 
@@ -1726,6 +1733,8 @@ module mie_tb;
       load_key(s, new_key());
     enable();
     traffic(20, 12, 60, 30, 20, 50);
+    for (int k = 0; k < pc_count; k++)
+      fe_split_pct[k] = 30;
     @(negedge clk_core);
     write_pages(8, 0);
     drain(40000, "set-up under back-pressure");
@@ -1735,6 +1744,8 @@ module mie_tb;
     drain(60000, "mixed traffic under back-pressure");
 
     // returns nearly stopped, so the tracker and the return path fill
+    for (int k = 0; k < pc_count; k++)
+      fe_split_pct[k] = 0;
     traffic(36, 4, 90, 10, 0, 8);
     random_traffic(100, 8, 0, 1'b0);
     drain(60000, "slow returns");
@@ -2012,6 +2023,7 @@ module mie_tb;
       fe_rsp_ready[k] = 1'b1;
       fe_in_line[k] = 1'b0;
       fe_gap_pct[k] = 0;
+      fe_split_pct[k] = 0;
       rsp_ready_pct[k] = 100;
       return_count[k] = 0;
       window_first_cycle[k] = 0;
@@ -2049,7 +2061,7 @@ module mie_tb;
     if (u_ahb.protocol_errors != 0)
       fail($sformatf("%0d AHB ERROR responses without their first cycle", u_ahb.protocol_errors));
     if (errors > 0) begin
-      $display("BENCH FAIL: %0d errors in %s, and %0d repeats of them", errors, test_name, repeats);
+      $error("BENCH FAIL: %0d errors in %s, and %0d repeats of them", errors, test_name, repeats);
     end else begin
       $display("BENCH PASS");
     end
