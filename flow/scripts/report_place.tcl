@@ -35,3 +35,11 @@ report_design_area
 
 # Estimate congestion by a global route
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $reports/place_congestion.rpt
+
+# Report timing again with the global route's wires, which take each net's layers into account
+estimate_parasitics -global_routing
+puts "report: with global route wires, setup worst slack and total negative slack, then hold worst slack"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/place_route_setup_ends.rpt
