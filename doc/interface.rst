@@ -559,10 +559,10 @@ partition.
 
 The sustained sector rate holds while the DRAM read latency, from the cycle in
 which a read is accepted to the cycle in which its return is accepted, is at
-most 216 cycles with one hash lane, as built. With four lanes the bound is 34
-cycles. Beyond it the rate falls, and the results stay correct. The bound was
-measured on the RTL and is derived in *Denovo-MIE specification*, section Sizes
-and margins.
+most about 210 cycles with one hash lane, as built, or about 29 cycles with
+four. Beyond it the rate falls, and the results stay correct. The bound is
+derived, and was measured, in *Denovo-MIE specification*, section Sizes and
+margins.
 
 
 Metadata region

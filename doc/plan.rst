@@ -754,11 +754,17 @@ keeps up. At four lanes the plan put the fixed part at about 24 cycles, of
 which 6 are the wait for the counter before the read goes out, which gives a
 bound of about 40 cycles.
 
-The RTL does not state the bound, so it was measured. The testbench's workload
-run (``+test=workload``) was built with the DRAM model's fixed latency, 24
-cycles in the committed testbench, set instead from a plusarg, and run once for
-each latency below. The one-lane table comes from commit 1bae2c2, and the
-four-lane table from commit 5d07e1e, before the lane count was set to one.
+The tracker's RTL states the bound. A line read holds its entry for the DRAM
+read latency plus about 46 cycles with one lane, or 35 with four, against a
+window of 256 or 64 cycles. The sustained rate therefore holds up to a read
+latency of about 210 cycles with one lane and about 29 with four. The
+four-lane fixed part is thus 11 cycles longer than the plan's 24.
+
+The bound was also measured. The testbench's workload run (``+test=workload``)
+was built with the DRAM model's fixed latency, 24 cycles in the committed
+testbench, set instead from a plusarg, and run once for each latency below.
+The one-lane table comes from commit 4448149, the four-lane table from commit
+5d07e1e, before the lane count was set to one.
 
 .. list-table::
    :header-rows: 1
@@ -767,7 +773,7 @@ four-lane table from commit 5d07e1e, before the lane count was set to one.
    * - DRAM read latency (cycles)
      - ``FIGURE cycles_per_sector``, one lane
    * - 0
-     - 3.9677
+     - 3.9636
    * - 24
      - 3.9924
    * - 48
@@ -781,20 +787,19 @@ four-lane table from commit 5d07e1e, before the lane count was set to one.
    * - 216
      - 4.2562
    * - 224
-     - 4.3029
+     - 4.3386
    * - 240
-     - 4.4677
+     - 4.5034
    * - 256
-     - 4.6326
+     - 4.6683
 
 At one lane the figure rises by about 0.0014 a cycle up to 216 cycles. That
 slope is the pass changes of the workload, in which the first reads after the
 writes wait out the latency once. Above 216 it rises by about 0.01 a cycle,
-because the tracker is full. The fixed part of a read is therefore about 40
-cycles of the 256-cycle window, and the bound is 216 cycles. Note that the
-workload's own figure passes the goal of 4.0 only up to about 29 cycles,
-because of the pass changes, so the workload must keep its DRAM latency of 24
-cycles.
+because the tracker is full. The measurement therefore agrees with the bound
+of about 210 cycles. Note that the workload's own figure passes the goal of
+4.0 only up to about 29 cycles, because of the pass changes, so the workload
+must keep its DRAM latency of 24 cycles. Every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -821,12 +826,13 @@ cycles.
    * - 64
      - 1.3709
 
-At four lanes the figure rose in the same way up to 34 cycles and by about 0.01
-a cycle above, because the tracker was full. The fixed part of a read was
-therefore about 30 cycles, 6 more than planned, and the bound 34 cycles. The
-figure also missed the four-lane goal of 1.0 at every latency, by 2.8% at zero
-latency. Every run of both tables ended with one bench error, an ERROR response
-to a STATUS read in the bring-up, which the rate does not depend on.
+At four lanes the figure rose in the same way up to 34 cycles and by about
+0.01 a cycle above, because the tracker was full. The fixed part at that
+commit was about 30 cycles. The RTL now states 35, so the four-lane bound is
+about 29 cycles. No four-lane run was made on the present RTL. The figure also missed the
+four-lane goal of 1.0 at every latency, by 2.8% at zero latency. Each run of
+this table ended with one bench error, an ERROR response to a STATUS read in
+the bring-up, which the rate does not depend on.
 
 Write-data queue
 ----------------
