@@ -432,7 +432,7 @@ leaves one cycle for the placed design to take if a stage misses.
 The SRAM read, the bank select and the long wire do not share a cycle. An
 assertion in the RTL holds every uncontended hit within 7 cycles and prints
 each timed lookup, and the project's script takes the longest hit from the log.
-In the testbench's ``miss`` and ``rebase`` runs on commit 0d27470, all 95
+In the testbench's ``miss`` and ``rebase`` runs on commit 4448149, all 140
 uncontended hits took 6 cycles.
 
 
