@@ -2,10 +2,12 @@
 Denovo-MIE interface
 ====================
 
-This document specifies what you see at the ports of ``mie_top`` and
-``mie_pc``: the signals, the protocols, the stored formats, the registers and
-the outcome of every case in which two requests meet on one address or
-resource. The design behind it is described in *Denovo-MIE specification*.
+Denovo-MIE is reached through the front-end and DRAM-scheduler ports of four
+pseudo-channels, an AHB-Lite port for keys and configuration, and its clock,
+reset and test pins. Each partition also talks to the top through message
+ports, which are specified here as well, because the partition is hardened on
+its own and its ports are timed and checked at its boundary. The design behind
+these ports is described in *Denovo-MIE specification*.
 
 Every signal is sampled and driven on the rising edge of ``clk_core``, except
 the AHB-Lite port and the top's fabric-domain scan chain, which use
