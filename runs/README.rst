@@ -150,4 +150,22 @@ there is no DRC count.
      - 7% of the die, no short edges
      - n/a
      - 10,149
+   * - :doc:`layout_make_flow` (final)
+     - mie_pc
+     - placement
+     - -46.1 (-101.0 with routes)
+     - -24,921
+     - -7.3
+     - 12% of the die, no short edges
+     - n/a
+     - 19,318
+   * - :doc:`layout_make_flow` (final)
+     - mie_top
+     - placement
+     - -261.1 (-647.9 with routes)
+     - -158,786
+     - -0.9
+     - 6% of the die, no short edges
+     - n/a
+     - 10,169
 

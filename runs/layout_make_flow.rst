@@ -109,3 +109,60 @@ Not checked
 Timing is with ideal clocks, and hold is before the clock tree. The partition's views come from its
 placement, so the top's figures rest on the partition's estimated pin timing. Detailed routing was not
 run. SRAM timing is typical only, so every figure is an estimate.
+
+Final run of the session
+------------------------
+
+After the changes recorded beside this file (soft blockages in the pin channels, the counter pins
+next to the clock, chains that start and end at their ports, a 26 um strip), ``make place-pc
+place-top`` and then ``make floorplan-check scan-shift floorplan-check-test scan-shift-test`` ran
+on the netlists of 20:40 (partition 102,856 cells, 27,045 flops, 49 clock gates). The report now
+also times the placed design with the global route's wires, which see each net's layers and read
+worse than the placement estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mie_pc
+     - mie_top
+   * - die (um)
+     - 297.648 x 133.920
+     - 1,250.208 x 250.020
+   * - start utilization
+     - 63.0%
+     - n/a
+   * - placed cells (area um2)
+     - 116,702 (19,318)
+     - 73,031 (10,169)
+   * - SLVT share
+     - 11.5%
+     - 0.6%
+   * - setup WNS, TNS (ps), placement estimate
+     - -46.1, -24,921
+     - -261.1, -158,786
+   * - setup WNS, TNS (ps), global route wires
+     - -101.0, -83,031
+     - -647.9, -1,116,103
+   * - hold WNS (ps), before the tree
+     - -7.3
+     - -0.9
+   * - global route estimate
+     - 12% over, up to 138%, no short edges
+     - 6% over, up to 141%, no short edges
+   * - placement and repair (s)
+     - 34.0
+     - 24.8
+
+Every floorplan check passed at both levels, the scan shift passed through every chain, and both
+tests failed their wrong inputs as they should (``test: floorplan check failed on every wrong
+input``, ``test: the scan shift failed on a wrong chain length``).
+
+The partition's worst paths by the placement estimate are the ``cfg_init_start`` port into
+``u_meta.walk_left`` (-46 ps) and ``reply_entry_in`` into ``u_tracker.count`` (-43 ps). The top's
+are the AHB-Lite ports: ``ahb_hready`` into ``u_logic.u_ahb.data_word`` (-261 ps) and
+``u_logic.u_ahb.data_word`` out to ``ahb_hrdata`` (-189 ps), because the AHB-Lite pins stand above
+the bank macros and the slave's logic sits beside the cluster. Next come ``u_logic.g_port[3]`` to
+partition 3's ``rebase_end_count`` (-193 ps) and, with global route wires, the key and
+configuration nets that run from ``u_logic.u_regs`` to all four partitions.
+
