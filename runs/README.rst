@@ -169,3 +169,11 @@ there is no DRC count.
      - n/a
      - 10,169
 
+   * - :doc:`synth_margin`
+     - ``mie_pc``
+     - placement
+     - 102,856
+     - 24,336
+     - 6.7%
+     - +4 (placed -46, -101 with route wires)
+     - not run
