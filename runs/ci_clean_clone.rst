@@ -72,3 +72,34 @@ worst paths at synthesis are again design problems: ``rst_core_n`` through logic
 into the tracker (-74 ps, the reset is not registered at the pin) and ``u_agent.state`` through
 logic to ``key_ready`` (-72 ps, no register at the pin). The top's worst paths end in the
 partitions, whose view carries the partition's own misses.
+
+Second run
+----------
+
+``make ci THREADS=4`` ran again in a fresh clone of commit 4448149, after the layout flow had
+started to write the partition's typical view and the top's design description had listed the
+partition among its macros. It took 15 min 0 s of wall time while other runs shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Outcome
+   * - ``bench``
+     - FAIL at both levels: two rows of the bench's pending list (``reset_fabric``, ``reset_both``)
+       no longer cover a failure and must be removed
+   * - ``check-setup``
+     - PASS
+   * - ``place-pc``, ``abstract-pc``, ``place-top``
+     - built
+   * - ``early-pc`` on the placed DEF
+     - PARTIAL (lock, placement, sdc, constrained, exceptions pass), 328 s
+   * - ``early-top`` on the placed DEF
+     - PARTIAL (lock, placement, sdc, constrained, exceptions pass), 168 s
+   * - ``floorplan-check``
+     - PASS at both levels
+
+The partition synthesized to 102,318 cells (27,044 flops, 49 clock gates of 49 in the RTL,
+7.0% SLVT) and met the clock by the synthesis estimate with 2 ps to spare. Placed at SS it missed
+by 125 ps, and the top by 403 ps. The crossing check on this run's placed top passed with the
+listed crossings (8 of 8 items).
