@@ -31,9 +31,9 @@ set flow(pin_layer) M5
 set flow(pin_edge_margin) 2.0
 set flow(south_ports) {fe* dram*}
 set flow(south_map) {{^(fe|dram)(\d)_(.*)$} {u_pc\2} {\1_\3}}
-# The AHB-Lite and test pins stand in the middle third of the north edge, so that the key and
-# configuration registers that they draw sit about equally far from all four partitions.
-set flow(north_range) {0.35 0.65}
+# The AHB-Lite and test pins stand on the north edge just west of the bank macros, where the slave's
+# logic can sit under them; over the macros the ports' paths were 190 to 260 ps short.
+set flow(north_range) {0.16 0.29}
 set flow(clock_port) clk_core
 set flow(north_near_clock) {}
 
