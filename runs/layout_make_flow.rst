@@ -166,3 +166,37 @@ the bank macros and the slave's logic sits beside the cluster. Next come ``u_log
 partition 3's ``rebase_end_count`` (-193 ps) and, with global route wires, the key and
 configuration nets that run from ``u_logic.u_regs`` to all four partitions.
 
+AHB-Lite pins and early sign-off
+--------------------------------
+
+The same netlists placed again with the top's north pins just west of the bank macros (north range
+0.16 to 0.29 of the edge instead of 0.35 to 0.65) closed the AHB-Lite port paths, and the worst path
+became the key fan-out from ``u_logic.u_regs`` to partition 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - North pins
+     - WNS (ps)
+     - TNS (ps)
+     - WNS, TNS with route wires (ps)
+     - Worst path
+   * - middle third, over the macros
+     - -261.1
+     - -158,786
+     - -647.9, -1,116,103
+     - ``ahb_hready`` to ``u_logic.u_ahb.data_word``
+   * - west of the macros
+     - -253.0
+     - -169,030
+     - -550.4, -857,378
+     - ``u_logic.u_regs.key_cipher`` to partition 3
+
+The key and configuration registers drive all four partitions in one cycle, up to about 900 um
+away. No pin placement closes that; it needs a register stage near each partition in the RTL.
+
+``signoff run --early`` on the final placed DEFs (middle-third pins at the top) gave
+``SIGNOFF PARTIAL`` with every early check passed at both levels: lock, placement (taps of all
+116,702 and 73,031 cells), exceptions, constrained and sdc. It took 5.3 minutes for the partition and
+3 minutes for the top on 4 threads. The top with the west pins was not run through early sign-off.
+
