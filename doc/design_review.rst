@@ -220,3 +220,36 @@ changed the design as shown.
      - A load waits until the agent is idle, and the agent never waits for a
        load
      - ``+test=keys``
+
+Changes after the review
+========================
+
+These changes to the plan were made during implementation. Each is described
+in *Denovo-MIE specification*. They have not had a review of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - One hash lane instead of four, with the ingress queue, write-data
+       queue and return buffer sized from the lane count
+     - The first synthesis gave 153,463 cells a partition at four lanes and
+       136,442 at one. One lane came nearest the cell estimate and the
+       110,000 cells that one sign-off run fits on this machine
+     - ``+test=workload`` and the sign-off sector-rate goal at one lane
+   * - A 26 um logic strip instead of 16 um, which makes the band 116 um
+     - The 16 um strip overflowed in placement, because the top has only
+       north-to-south M7 over the partitions
+     - Floorplan check script, placement runs
+   * - While a key load is offered, every new front-end transfer is held,
+       not only those for the loaded slot
+     - Every request accepted before the load must be in the tracker, under
+       the old keys, when the load waits for the slot to drain
+     - ``+test=keys``
+   * - KEY_SLOT and the staged key words clear with the fabric reset
+     - They read as zero after it, and a key load cut by the reset is
+       repeated by software
+     - ``+test=reset_fabric``, ``+test=reset_both``

@@ -50,7 +50,7 @@ design existed yet. The project's run table gives the present state.
 Placement
 =========
 
-The block is about 1,338 x 251 um, as derived from the first synthesis in
+The block is 1,250.208 x 250.020 um in its last placement, as derived in
 *Denovo-MIE specification*, section Floorplan. That is an estimate until the
 block is routed. It must be placed in orientation N. A mirrored block would
 reverse the order of the south-edge pins, which both neighbours rely on. The

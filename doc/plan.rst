@@ -474,7 +474,7 @@ Floorplan
 The outline is about 5:1, with the four partitions in a row along the south
 edge and the top's logic and counter banks in a band above them. The first two
 subsections derive the outline from the cell estimate of the requirements and
-the macro sizes, and the third redoes it from the first synthesis.
+the macro sizes, and the third redoes it from synthesis and placement.
 
 Partition
 ---------
@@ -558,19 +558,23 @@ pins. This bounds the longest crossbar wire to about 620 um, against about 880
 um with each bank above its own partition. The AHB-Lite pins, the fabric-domain
 logic and the test pins are on the north edge.
 
-Redone from the first synthesis
--------------------------------
+Redone from synthesis and placement
+-----------------------------------
 
 The first synthesis (run record *First synthesis of both levels*) gave the
 partition 136,442 cells and 28,749 um2 at one lane, of which 8,035 um2 are the
 SRAMs by their Liberty area, so 20,714 um2 of logic. That is against 70,000
 cells and 12,300 um2 in the estimate. Most of the difference is flops, chiefly
-in the write-data queue, the tracker and the return path. The top gave 46,022
-cells and 6,470 um2 of logic with the partitions as black boxes. These figures
-rest on typical-only SRAM views and are estimates.
+in the write-data queue, the tracker and the return path, and the queues were
+then sized from the lane count. The top gave 46,022 cells and 6,470 um2 of
+logic with the partitions as black boxes.
 
 The floorplan script sizes the partition from its netlist at 63% and keeps the
-272 : 121 shape.
+272 : 121 shape. The top's script stacks the band on the row of partitions and
+widens the die to 5 : 1 where the row is narrower. The last placement of both
+levels (run record *Both levels through placement with make*, section Final
+run of the session) read a partition netlist of 102,856 cells and gave these
+figures:
 
 .. list-table::
    :header-rows: 1
@@ -578,31 +582,33 @@ The floorplan script sizes the partition from its netlist at 63% and keeps the
 
    * - Dimension
      - Arithmetic
-   * - Partition core
-     - (20,714 + 8,227) / 0.63 = 45,938 um2, or about 321 x 143 um
    * - Partition
-     - about 323.5 x 145.1 um with the 1.08 um core margins
-   * - Die width
-     - 4 x 323.5 + 3 x 11.664 (the 12 um channel on the placement step)
-       + 2 x 4.32 (edge margins) = 1,337.6 um
+     - 297.648 x 133.920 um at 63% starting utilization
+   * - Band
+     - 2 + 84 + 2 (macro and halos) + 26 (logic strip) + 2 (north margin) =
+       116 um
    * - Die height
-     - 145.1 + 106 = 251.1 um
+     - 133.92 + 116.1 = 250.02 um
+   * - Row of partitions
+     - 4 x 297.648 + 3 x 11.664 (the 12 um channel on the placement step)
+       + 2 x 4.32 (edge margins) = 1,234.2 um
+   * - Die width
+     - 5 x 250.02 = 1,250.1 um, which is wider than the row, on the 0.432 um
+       step 1,250.208 um
    * - Aspect ratio
-     - 5.33
+     - 5.00
    * - Band use
-     - 27,962 um2 of macros and 6,470 um2 of logic in 1,338 x 106 um
-       (24%)
+     - 27,962 um2 of macros and 10,169 um2 of placed top cells in 1,250 x
+       116 um (26%)
 
-The first placement of the full RTL (run record *Partition placement on the
-first full RTL*) was made at four lanes and came out at 335.664 x 150.660 um,
-which agrees with the same arithmetic on the four-lane netlist.
-
-The outline is about 5.3 : 1 rather than 5 : 1. Partitions of the same area but
-about 310 x 151 um would give 5 : 1, at the cost of a deeper partition. The
-longest crossbar wire, between partition 0 and bank 3, grows with the row by
-about 100 to 150 um, to about 750 um (estimate). That is still within the 800
-um that the requirements allow for, but it leaves less of the crossbar cycles
-for logic, and placed timing must confirm it.
+The logic strip is 26 um rather than the 16 um derived above. Over the
+partitions the top has only M7, which runs north to south, so every east to
+west wire of the top passes through the strip or the band, and at 16 um the
+strip overflowed in placement. With the row 110 um longer than in the first
+outline, the longest crossbar wire, between partition 0 and bank 3, is about
+700 um (estimate). That is within the 800 um that the requirements allow for.
+Every figure here rests on typical-only SRAM views and is an estimate, and no
+level has been routed in detail yet.
 
 Pins
 ----
@@ -959,8 +965,10 @@ Risks
      - Hits write no tag, pending row writes are forwarded
    * - SRAM timing rests on a single typical view
      - 10% derate, and every figure that rests on it is marked as an estimate
-   * - The partition synthesizes to about 136,000 cells at one lane, twice
-       the estimate and above the 110,000 cells of one level that a whole
-       sign-off run fits on this machine
-     - The outline is redone from the first synthesis. The flop count
-       (write-data queue, tracker, return path) is the first place to cut
+   * - The partition came out at 136,442 cells in the first synthesis and
+       102,856 in the last, against the 70,000 estimated, and near the
+       110,000 cells of one level that a whole sign-off run fits on this
+       machine
+     - One lane, queues sized from the lane count, and the outline redone
+       from synthesis. The flop count (write-data queue, tracker, return
+       path) is the first place to cut further
