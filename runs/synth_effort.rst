@@ -57,10 +57,9 @@ Hierarchy
 ---------
 
 The partition was also synthesized with every module kept and optimized across the borders
-(``set_keep_hierarchy -all -across``), so that each gate would carry its unit's name. It gave
-104,912 cells against 102,318 flat (27,496 flops against 27,044, as kept borders hold more equal
-registers), met the estimate with 1 ps to spare against 2 ps, and named the registers with ``/``
-between levels, which the layout's queries by unit and the sign-off's match of registers would
-have to follow. Nothing was gained, so the netlist stays flat, with each register still named by
-its full RTL path (``u_tracker.count[3]``). Only the partitions at the top and the SRAMs remain
-instances.
+(``set_keep_hierarchy -all -across``), so that each gate would carry its unit's name, and flat,
+both from the same sources. Both gave 104,912 cells, 27,496 flops and an estimate met with 1 ps
+to spare. The kept netlist differs only in its names, which put ``/`` between levels, and the
+layout's queries by unit and sign-off's match of registers would have to follow that. Nothing was
+gained, so the netlist stays flat, with each register still named by its full RTL path
+(``u_tracker.count[3]``). Only the partitions at the top and the SRAMs remain instances.
