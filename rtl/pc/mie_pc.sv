@@ -636,6 +636,7 @@ module mie_pc
   logic [2:0]          owner_kind;
   logic [ENTRY_W-1:0]  owner_entry;
   logic                owner_sector;
+  logic [SLOT_W-1:0]   owner_slot;
   logic                owner_space;
   logic                egress_stage_read;
   logic [5:0]          egress_stage_row;
@@ -655,6 +656,7 @@ module mie_pc
     .owner_kind         (owner_kind),
     .owner_entry        (owner_entry),
     .owner_sector       (owner_sector),
+    .owner_slot         (owner_slot),
     .owner_space        (owner_space),
     .walk_valid         (walk_valid),
     .walk_addr          (walk_addr),
@@ -723,6 +725,7 @@ module mie_pc
     .owner_kind          (owner_kind),
     .owner_entry         (owner_entry),
     .owner_sector        (owner_sector),
+    .owner_slot          (owner_slot),
     .owner_space         (owner_space),
     .fill_valid          (fill_valid),
     .fill_data           (fill_data),

@@ -20,6 +20,7 @@ module mie_pc_egress
   output logic [2:0]                     owner_kind,
   output logic [ENTRY_W-1:0]             owner_entry,
   output logic                           owner_sector,
+  output logic [SLOT_W-1:0]              owner_slot,
   input  logic                           owner_space,
 
   // metadata requests
@@ -197,6 +198,7 @@ module mie_pc_egress
     owner_kind = OWNER_READ;
     owner_entry = job_entry;
     owner_sector = job != JOB_NONE;
+    owner_slot = entry_slot[job_entry];
     walk_grant = 1'b0;
     meta_grant = 1'b0;
     delta_grant = 1'b0;
@@ -308,6 +310,7 @@ module mie_pc_egress
           owner_push = 1'b1;
           owner_kind = entry_rmw[read_entry] ? OWNER_RMW : OWNER_READ;
           owner_entry = read_entry;
+          owner_slot = entry_slot[read_entry];
           job_next = JOB_READ;
           job_entry_next = read_entry;
         end

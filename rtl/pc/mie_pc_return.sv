@@ -18,6 +18,7 @@ module mie_pc_return
   input  logic [2:0]                          owner_kind,
   input  logic [ENTRY_W-1:0]                  owner_entry,
   input  logic                                owner_sector,
+  input  logic [SLOT_W-1:0]                   owner_slot,
   output logic                                owner_space,
 
   // returns that go straight to their owner
@@ -91,7 +92,7 @@ module mie_pc_return
   localparam int OWNER_DEPTH = 64;
   localparam int LINES = HASH_LANES > 2 ? 8 : 4;
   localparam int OWNER_COUNT_W = $clog2(OWNER_DEPTH + 1);
-  localparam int OWNER_W = 3 + ENTRY_W + 1;
+  localparam int OWNER_W = 3 + ENTRY_W + 1 + SLOT_W;
   localparam int LINE_PTR_W = $clog2(LINES);
 
   // owner kinds
@@ -167,9 +168,11 @@ module mie_pc_return
   logic [2:0]         head_kind;
   logic [ENTRY_W-1:0] head_entry;
   logic               head_sector;
+  logic [SLOT_W-1:0]  head_slot;
   logic [2:0]         peek_kind;
   logic [ENTRY_W-1:0] peek_entry;
   logic               peek_sector;
+  logic [SLOT_W-1:0]  peek_slot;
 
   // record owners a cycle after their request, which is still well before
   // its return can arrive through the output and input registers
@@ -185,7 +188,7 @@ module mie_pc_return
   end
 
   always_ff @(posedge clk) begin
-    owner_record_q <= {owner_kind, owner_entry, owner_sector};
+    owner_record_q <= {owner_kind, owner_entry, owner_sector, owner_slot};
   end
 
   mie_pc_fifo #(.WIDTH(OWNER_W), .DEPTH(OWNER_DEPTH)) u_owner (
@@ -204,8 +207,8 @@ module mie_pc_return
   );
 
   assign owner_space = owner_count <= OWNER_COUNT_W'(OWNER_DEPTH - 4);
-  assign {head_kind, head_entry, head_sector} = owner_head;
-  assign {peek_kind, peek_entry, peek_sector} = owner_peek;
+  assign {head_kind, head_entry, head_sector, head_slot} = owner_head;
+  assign {peek_kind, peek_entry, peek_sector, peek_slot} = owner_peek;
 
   // hand metadata and agent returns straight to their owners
   logic head_present;
@@ -276,7 +279,7 @@ module mie_pc_return
     offer_kind <= peek_kind;
     offer_entry <= peek_entry;
     offer_sector <= peek_sector;
-    offer_slot <= entry_slot[peek_entry];
+    offer_slot <= peek_slot;
   end
 
   assign stream_avail = offer_fresh

@@ -373,17 +373,40 @@ module mie_pc_tracker
 
 
   // accept counter replies that an entry waits for
+  // The reply's page is checked against its entry a cycle before the reply
+  // acts, and a reply whose entry was allocated in that cycle is dropped.
+  logic               reply_valid;
+  logic [PAGE_W-1:0]  reply_page;
+  logic [ENTRY_W-1:0] reply_entry;
+  logic [CTR_W-1:0]   reply_count;
+  logic               reply_page_ok;
   logic               reply_ok;
   logic [BUFFERS-1:0] reply_fill;
 
-  assign reply_ok = ctr_rsp_valid
-                 && valid[ctr_rsp_entry]
-                 && wait_own[ctr_rsp_entry]
-                 && page_of_line(entry_line[ctr_rsp_entry]) == ctr_rsp_page
-                 && !page_held(ctr_rsp_page, rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_valid <= 1'b0;
+    end else begin
+      reply_valid <= ctr_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reply_page <= ctr_rsp_page;
+    reply_entry <= ctr_rsp_entry;
+    reply_count <= ctr_rsp_count;
+    reply_page_ok <= page_of_line(entry_line[ctr_rsp_entry]) == ctr_rsp_page
+                  && !(resolve_alloc && alloc_entry == ctr_rsp_entry);
+  end
+
+  assign reply_ok = reply_valid
+                 && reply_page_ok
+                 && valid[reply_entry]
+                 && wait_own[reply_entry]
+                 && !page_held(reply_page, rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
 
   for (genvar b = 0; b < BUFFERS; b++) begin : g_fill
-    assign reply_fill[b] = reply_ok && buffer_pending[b] && buffer_page[b] == ctr_rsp_page;
+    assign reply_fill[b] = reply_ok && buffer_pending[b] && buffer_page[b] == reply_page;
   end
 
   // look up the page of the allocated command
@@ -410,7 +433,7 @@ module mie_pc_tracker
           buffer_hit_index = 2'(b);
           if (reply_fill[b]) begin
             buffer_hit = 1'b1;
-            buffer_hit_count = ctr_rsp_count;
+            buffer_hit_count = reply_count;
           end else begin
             buffer_wait = 1'b1;
           end
@@ -434,7 +457,10 @@ module mie_pc_tracker
     end
   end
 
-  assign buffer_claim = resolve_alloc && resolve_dram && !buffer_hit && !buffer_wait && buffer_free_found;
+  // A command that meets the rebase command claims no buffer, because the
+  // command's drop of its page would miss a buffer claimed in the same cycle.
+  assign buffer_claim = resolve_alloc && resolve_dram && !resolve_commanded
+                     && !buffer_hit && !buffer_wait && buffer_free_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -446,7 +472,7 @@ module mie_pc_tracker
         if (reply_fill[b]) begin
           buffer_valid[b] <= 1'b1;
           buffer_pending[b] <= 1'b0;
-          buffer_count[b] <= ctr_rsp_count;
+          buffer_count[b] <= reply_count;
         end
       end
       if (buffer_claim) begin
@@ -819,7 +845,7 @@ module mie_pc_tracker
         end
 
         // counter replies
-        if (reply_ok && ctr_rsp_entry == ENTRY_W'(e)) begin
+        if (reply_ok && reply_entry == ENTRY_W'(e)) begin
           ctr_ready[e] <= 1'b1;
           wait_own[e] <= 1'b0;
         end
@@ -924,11 +950,11 @@ module mie_pc_tracker
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       // take counts and versions
-      if (reply_ok && ctr_rsp_entry == ENTRY_W'(e)) begin
-        count[e] <= ctr_rsp_count;
+      if (reply_ok && reply_entry == ENTRY_W'(e)) begin
+        count[e] <= reply_count;
       end
       if (wait_buffer[e] && reply_fill[buffer_index[e]]) begin
-        count[e] <= ctr_rsp_count;
+        count[e] <= reply_count;
       end
       if (rebase_end_valid && rebase_wait[e] && rebase_end_page == rebase_page) begin
         count[e] <= rebase_end_count;

@@ -735,6 +735,38 @@ module tb_mie_pc;
       $display("[%0d] rebase commanded by another partition: %0d new errors", cycle, errors - errors_before);
     end
 
+    // the command arriving in each cycle of a stream of new requests to its page
+    begin
+      int errors_before;
+      errors_before = errors;
+      for (int offset = 0; offset < 12; offset++) begin
+        int page;
+        page = 'h28 + offset;
+        fork
+          begin
+            for (int line = 0; line < 4; line++) begin
+              data0 = pattern(page * 16 + line, 0, offset);
+              data1 = pattern(page * 16 + line, 1, offset);
+              write_line(LINE_W'(page * 16 + line), SLOT_W'(SLOT), data0, data1);
+            end
+          end
+          begin
+            repeat (offset) tick();
+            serve_rebase(page);
+          end
+        join
+        for (int line = 0; line < 4; line++) begin
+          data0 = pattern(page * 16 + line, 0, offset);
+          data1 = pattern(page * 16 + line, 1, offset);
+          read_line(LINE_W'(page * 16 + line), SLOT_W'(SLOT), data0, data1, 1'b0, "read after a command in the stream");
+          write_line(LINE_W'(page * 16 + line + 8), SLOT_W'(SLOT), data0, data1);
+          read_line(LINE_W'(page * 16 + line + 8), SLOT_W'(SLOT), data0, data1, 1'b0, "new line after a command in the stream");
+        end
+        drain(20000);
+      end
+      $display("[%0d] command at each offset in a stream: %0d new errors", cycle, errors - errors_before);
+    end
+
     // a counter reply still in flight when the command arrives
     begin
       int errors_before;
