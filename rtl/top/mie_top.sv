@@ -151,10 +151,10 @@ module mie_top
   logic [3:0]                      rebase_req_valid;
   logic [3:0]                      rebase_req_ready;
   logic [3:0][PAGE_W-1:0]          rebase_req_page;
-  logic                            rebase_cmd_valid;
-  logic [PAGE_W-1:0]               rebase_cmd_page;
-  logic [CTR_W-1:0]                rebase_cmd_old;
-  logic [CTR_W-1:0]                rebase_cmd_new;
+  logic [3:0]                      rebase_cmd_valid;
+  logic [3:0][PAGE_W-1:0]          rebase_cmd_page;
+  logic [3:0][CTR_W-1:0]           rebase_cmd_old;
+  logic [3:0][CTR_W-1:0]           rebase_cmd_new;
   logic [3:0]                      rebase_done;
   logic [3:0]                      rebase_end_valid;
   logic [3:0][PAGE_W-1:0]          rebase_end_page;
@@ -162,9 +162,9 @@ module mie_top
   logic [3:0]                      rebase_end_refused;
   logic [3:0]                      key_valid;
   logic [3:0]                      key_ready;
-  logic [SLOT_W-1:0]               key_slot;
-  logic [HPOW_W-1:0]               key_hpow;
-  logic [CKEY_W-1:0]               key_cipher;
+  logic [3:0][SLOT_W-1:0]          key_slot;
+  logic [3:0][HPOW_W-1:0]          key_hpow;
+  logic [3:0][CKEY_W-1:0]          key_cipher;
   logic [3:0]                      cfg_enable;
   logic [3:0][PAGE_W-1:0]          cfg_meta_base;
   logic [3:0]                      cfg_init_start;
@@ -332,10 +332,10 @@ module mie_top
     .rebase_req_valid   (rebase_req_valid[0]),
     .rebase_req_ready   (rebase_req_ready[0]),
     .rebase_req_page    (rebase_req_page[0]),
-    .rebase_cmd_valid   (rebase_cmd_valid),
-    .rebase_cmd_page    (rebase_cmd_page),
-    .rebase_cmd_old     (rebase_cmd_old),
-    .rebase_cmd_new     (rebase_cmd_new),
+    .rebase_cmd_valid   (rebase_cmd_valid[0]),
+    .rebase_cmd_page    (rebase_cmd_page[0]),
+    .rebase_cmd_old     (rebase_cmd_old[0]),
+    .rebase_cmd_new     (rebase_cmd_new[0]),
     .rebase_done        (rebase_done[0]),
     .rebase_end_valid   (rebase_end_valid[0]),
     .rebase_end_page    (rebase_end_page[0]),
@@ -343,9 +343,9 @@ module mie_top
     .rebase_end_refused (rebase_end_refused[0]),
     .key_valid          (key_valid[0]),
     .key_ready          (key_ready[0]),
-    .key_slot           (key_slot),
-    .key_hpow           (key_hpow),
-    .key_cipher         (key_cipher),
+    .key_slot           (key_slot[0]),
+    .key_hpow           (key_hpow[0]),
+    .key_cipher         (key_cipher[0]),
     .cfg_enable         (cfg_enable[0]),
     .cfg_meta_base      (cfg_meta_base[0]),
     .cfg_init_start     (cfg_init_start[0]),
@@ -403,10 +403,10 @@ module mie_top
     .rebase_req_valid   (rebase_req_valid[1]),
     .rebase_req_ready   (rebase_req_ready[1]),
     .rebase_req_page    (rebase_req_page[1]),
-    .rebase_cmd_valid   (rebase_cmd_valid),
-    .rebase_cmd_page    (rebase_cmd_page),
-    .rebase_cmd_old     (rebase_cmd_old),
-    .rebase_cmd_new     (rebase_cmd_new),
+    .rebase_cmd_valid   (rebase_cmd_valid[1]),
+    .rebase_cmd_page    (rebase_cmd_page[1]),
+    .rebase_cmd_old     (rebase_cmd_old[1]),
+    .rebase_cmd_new     (rebase_cmd_new[1]),
     .rebase_done        (rebase_done[1]),
     .rebase_end_valid   (rebase_end_valid[1]),
     .rebase_end_page    (rebase_end_page[1]),
@@ -414,9 +414,9 @@ module mie_top
     .rebase_end_refused (rebase_end_refused[1]),
     .key_valid          (key_valid[1]),
     .key_ready          (key_ready[1]),
-    .key_slot           (key_slot),
-    .key_hpow           (key_hpow),
-    .key_cipher         (key_cipher),
+    .key_slot           (key_slot[1]),
+    .key_hpow           (key_hpow[1]),
+    .key_cipher         (key_cipher[1]),
     .cfg_enable         (cfg_enable[1]),
     .cfg_meta_base      (cfg_meta_base[1]),
     .cfg_init_start     (cfg_init_start[1]),
@@ -474,10 +474,10 @@ module mie_top
     .rebase_req_valid   (rebase_req_valid[2]),
     .rebase_req_ready   (rebase_req_ready[2]),
     .rebase_req_page    (rebase_req_page[2]),
-    .rebase_cmd_valid   (rebase_cmd_valid),
-    .rebase_cmd_page    (rebase_cmd_page),
-    .rebase_cmd_old     (rebase_cmd_old),
-    .rebase_cmd_new     (rebase_cmd_new),
+    .rebase_cmd_valid   (rebase_cmd_valid[2]),
+    .rebase_cmd_page    (rebase_cmd_page[2]),
+    .rebase_cmd_old     (rebase_cmd_old[2]),
+    .rebase_cmd_new     (rebase_cmd_new[2]),
     .rebase_done        (rebase_done[2]),
     .rebase_end_valid   (rebase_end_valid[2]),
     .rebase_end_page    (rebase_end_page[2]),
@@ -485,9 +485,9 @@ module mie_top
     .rebase_end_refused (rebase_end_refused[2]),
     .key_valid          (key_valid[2]),
     .key_ready          (key_ready[2]),
-    .key_slot           (key_slot),
-    .key_hpow           (key_hpow),
-    .key_cipher         (key_cipher),
+    .key_slot           (key_slot[2]),
+    .key_hpow           (key_hpow[2]),
+    .key_cipher         (key_cipher[2]),
     .cfg_enable         (cfg_enable[2]),
     .cfg_meta_base      (cfg_meta_base[2]),
     .cfg_init_start     (cfg_init_start[2]),
@@ -545,10 +545,10 @@ module mie_top
     .rebase_req_valid   (rebase_req_valid[3]),
     .rebase_req_ready   (rebase_req_ready[3]),
     .rebase_req_page    (rebase_req_page[3]),
-    .rebase_cmd_valid   (rebase_cmd_valid),
-    .rebase_cmd_page    (rebase_cmd_page),
-    .rebase_cmd_old     (rebase_cmd_old),
-    .rebase_cmd_new     (rebase_cmd_new),
+    .rebase_cmd_valid   (rebase_cmd_valid[3]),
+    .rebase_cmd_page    (rebase_cmd_page[3]),
+    .rebase_cmd_old     (rebase_cmd_old[3]),
+    .rebase_cmd_new     (rebase_cmd_new[3]),
     .rebase_done        (rebase_done[3]),
     .rebase_end_valid   (rebase_end_valid[3]),
     .rebase_end_page    (rebase_end_page[3]),
@@ -556,9 +556,9 @@ module mie_top
     .rebase_end_refused (rebase_end_refused[3]),
     .key_valid          (key_valid[3]),
     .key_ready          (key_ready[3]),
-    .key_slot           (key_slot),
-    .key_hpow           (key_hpow),
-    .key_cipher         (key_cipher),
+    .key_slot           (key_slot[3]),
+    .key_hpow           (key_hpow[3]),
+    .key_cipher         (key_cipher[3]),
     .cfg_enable         (cfg_enable[3]),
     .cfg_meta_base      (cfg_meta_base[3]),
     .cfg_init_start     (cfg_init_start[3]),

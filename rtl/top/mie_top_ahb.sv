@@ -107,10 +107,20 @@ module mie_top_ahb
       next_from_sample = S_FABRIC;
   end
 
+  // Take the address phase whenever the slave can, without the late bus
+  // signals in the enable. Only the state says whether a transfer began.
+  logic [13:0] read_select;
+
   always_ff @(posedge clk_fabric) begin
-    if (phase_done && sample) begin
+    if (phase_done) begin
       data_write <= ahb_hwrite;
       data_word <= word;
+      read_select[0] <= !ahb_hwrite && word == WORD_ID;
+      read_select[1] <= !ahb_hwrite && word == WORD_KEY_SLOT;
+      for (int i = 0; i < 8; i++)
+        read_select[2 + i] <= !ahb_hwrite && word == WORD_HPOW + 10'(i);
+      for (int i = 0; i < 4; i++)
+        read_select[10 + i] <= !ahb_hwrite && word == WORD_CIPHER + 10'(i);
     end
   end
 
@@ -196,24 +206,22 @@ module mie_top_ahb
   logic [31:0] fabric_rdata;
 
   always_comb begin
-    fabric_rdata = 32'd0;
-    if (data_word == WORD_ID)
-      fabric_rdata = ID_VALUE;
-    if (data_word == WORD_KEY_SLOT)
-      fabric_rdata = {{(32 - SLOT_W){1'b0}}, stage_slot};
+    fabric_rdata = read_select[0] ? ID_VALUE : 32'd0;
+    if (read_select[1])
+      fabric_rdata = fabric_rdata | {{(32 - SLOT_W){1'b0}}, stage_slot};
     for (int i = 0; i < 8; i++) begin
-      if (data_word == WORD_HPOW + 10'(i))
-        fabric_rdata = stage_hpow[32*i +: 32];
+      if (read_select[2 + i])
+        fabric_rdata = fabric_rdata | stage_hpow[32*i +: 32];
     end
     for (int i = 0; i < 4; i++) begin
-      if (data_word == WORD_CIPHER + 10'(i))
-        fabric_rdata = stage_cipher[32*i +: 32];
+      if (read_select[10 + i])
+        fabric_rdata = fabric_rdata | stage_cipher[32*i +: 32];
     end
   end
 
   always_comb begin
     case (state)
-      S_FABRIC:    ahb_hrdata = data_write ? 32'd0 : fabric_rdata;
+      S_FABRIC:    ahb_hrdata = fabric_rdata;
       S_CORE_DONE: ahb_hrdata = data_write ? 32'd0 : core_rdata;
       default:     ahb_hrdata = 32'd0;
     endcase

@@ -44,10 +44,10 @@ module mie_top_logic
   input  logic [3:0]                       rebase_req_valid,
   output logic [3:0]                       rebase_req_ready,
   input  logic [3:0][PAGE_W-1:0]           rebase_req_page,
-  output logic                             rebase_cmd_valid,
-  output logic [PAGE_W-1:0]                rebase_cmd_page,
-  output logic [CTR_W-1:0]                 rebase_cmd_old,
-  output logic [CTR_W-1:0]                 rebase_cmd_new,
+  output logic [3:0]                       rebase_cmd_valid,
+  output logic [3:0][PAGE_W-1:0]           rebase_cmd_page,
+  output logic [3:0][CTR_W-1:0]            rebase_cmd_old,
+  output logic [3:0][CTR_W-1:0]            rebase_cmd_new,
   input  logic [3:0]                       rebase_done,
   output logic [3:0]                       rebase_end_valid,
   output logic [3:0][PAGE_W-1:0]           rebase_end_page,
@@ -57,9 +57,9 @@ module mie_top_logic
   // key load
   output logic [3:0]                       key_valid,
   input  logic [3:0]                       key_ready,
-  output logic [SLOT_W-1:0]                key_slot,
-  output logic [HPOW_W-1:0]                key_hpow,
-  output logic [CKEY_W-1:0]                key_cipher,
+  output logic [3:0][SLOT_W-1:0]           key_slot,
+  output logic [3:0][HPOW_W-1:0]           key_hpow,
+  output logic [3:0][CKEY_W-1:0]           key_cipher,
 
   // configuration and status
   output logic [3:0]                       cfg_enable,

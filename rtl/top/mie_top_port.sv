@@ -119,32 +119,41 @@ module mie_top_port
   end
 
   // register the reply above the partition's pins
-  logic [PAGE_W-1:0]       out_page;
-  logic [CTR_W-1:0]        out_count;
-  logic [ENTRY_W-1:0]      out_entry;
-  logic                    out_refused;
+  // Replies and end messages have registers of their own, so that each can
+  // stand beside its own pins.
+  logic [PAGE_W-1:0]       rsp_page_q;
+  logic [CTR_W-1:0]        rsp_count_q;
+  logic [ENTRY_W-1:0]      rsp_entry_q;
+  logic [PAGE_W-1:0]       end_page_q;
+  logic [CTR_W-1:0]        end_count_q;
+  logic                    end_refused_q;
+  logic                    chosen_end;
+
+  assign chosen_end = chosen[ITEM_W-1];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       ctr_rsp_valid <= 1'b0;
       rebase_end_valid <= 1'b0;
     end else begin
-      ctr_rsp_valid <= select_any && !chosen[ITEM_W-1];
-      rebase_end_valid <= select_any && chosen[ITEM_W-1];
+      ctr_rsp_valid <= select_any && !chosen_end;
+      rebase_end_valid <= select_any && chosen_end;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (select_any)
-      {out_page, out_count, out_entry, out_refused} <= chosen[ITEM_W-2:0];
+    if (select_any && !chosen_end)
+      {rsp_page_q, rsp_count_q, rsp_entry_q} <= chosen[ITEM_W-2:1];
+    if (select_any && chosen_end)
+      {end_page_q, end_count_q, end_refused_q} <= {chosen[ITEM_W-2:ENTRY_W+1], chosen[0]};
   end
 
-  assign ctr_rsp_page = out_page;
-  assign ctr_rsp_entry = out_entry;
-  assign ctr_rsp_count = out_count;
-  assign rebase_end_page = out_page;
-  assign rebase_end_count = out_count;
-  assign rebase_end_refused = out_refused;
+  assign ctr_rsp_page = rsp_page_q;
+  assign ctr_rsp_entry = rsp_entry_q;
+  assign ctr_rsp_count = rsp_count_q;
+  assign rebase_end_page = end_page_q;
+  assign rebase_end_count = end_count_q;
+  assign rebase_end_refused = end_refused_q;
 
   // count lookups outstanding at each bank
   // A reply frees its credit a cycle after it leaves, and the next ready is

@@ -13,10 +13,10 @@ module mie_top_rebase
   input  logic [3:0][PAGE_W-1:0]   req_page,
 
   // command to all partitions and their done pulses
-  output logic                     cmd_valid,
-  output logic [PAGE_W-1:0]        cmd_page,
-  output logic [CTR_W-1:0]         cmd_old,
-  output logic [CTR_W-1:0]         cmd_new,
+  output logic [3:0]               cmd_valid,
+  output logic [3:0][PAGE_W-1:0]   cmd_page,
+  output logic [3:0][CTR_W-1:0]    cmd_old,
+  output logic [3:0][CTR_W-1:0]    cmd_new,
   input  logic [3:0]               done,
 
   // operations on the page's bank
@@ -118,13 +118,13 @@ module mie_top_rebase
       state <= R_IDLE;
       rr_ptr <= '0;
       op_valid <= '0;
-      cmd_valid <= 1'b0;
+      cmd_valid <= '0;
       done_seen <= '0;
       end_seen <= '0;
       refused_pulse <= 1'b0;
       completed_pulse <= 1'b0;
     end else begin
-      cmd_valid <= 1'b0;
+      cmd_valid <= '0;
       refused_pulse <= 1'b0;
       completed_pulse <= 1'b0;
       case (state)
@@ -148,7 +148,7 @@ module mie_top_rebase
               refused_pulse <= 1'b1;
               state <= R_REFUSE;
             end else begin
-              cmd_valid <= 1'b1;
+              cmd_valid <= 4'hF;
               done_seen <= '0;
               state <= R_DONE;
             end
@@ -203,9 +203,12 @@ module mie_top_rebase
       end
       R_READ: begin
         if (op_read_valid[bank]) begin
-          cmd_page <= op_page;
-          cmd_old <= read_count;
-          cmd_new <= read_count + CTR_W'(16);
+          // one copy of the command for each partition, placed beside it
+          for (int k = 0; k < 4; k++) begin
+            cmd_page[k] <= op_page;
+            cmd_old[k] <= read_count;
+            cmd_new[k] <= read_count + CTR_W'(16);
+          end
           if (read_count >= CTR_REBASE_LIMIT) begin
             op_kind <= OP_REFUSE;
             op_count <= read_count;

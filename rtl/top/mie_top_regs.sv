@@ -24,9 +24,9 @@ module mie_top_regs
   // key fan-out
   output logic [3:0]             key_valid,
   input  logic [3:0]             key_ready,
-  output logic [SLOT_W-1:0]      key_slot,
-  output logic [HPOW_W-1:0]      key_hpow,
-  output logic [CKEY_W-1:0]      key_cipher,
+  output logic [3:0][SLOT_W-1:0] key_slot,
+  output logic [3:0][HPOW_W-1:0] key_hpow,
+  output logic [3:0][CKEY_W-1:0] key_cipher,
 
   // configuration, one copy a partition
   output logic [3:0]             cfg_enable,
@@ -203,10 +203,14 @@ module mie_top_regs
   always_ff @(posedge clk_core) begin
     if (start && armed) begin
       xfer_rdata <= read_data;
+      // Each partition has a copy of the key words beside it, because one
+      // register could not reach all four within the cycle.
       if (key_load) begin
-        key_slot <= stage_slot;
-        key_hpow <= stage_hpow;
-        key_cipher <= stage_cipher;
+        for (int k = 0; k < 4; k++) begin
+          key_slot[k] <= stage_slot;
+          key_hpow[k] <= stage_hpow;
+          key_cipher[k] <= stage_cipher;
+        end
       end
     end
   end

@@ -48,10 +48,10 @@ module mie_top_logic_tb;
   logic [3:0]                   rebase_req_valid = '0;
   logic [3:0]                   rebase_req_ready;
   logic [3:0][PAGE_W-1:0]       rebase_req_page = '0;
-  logic                         rebase_cmd_valid;
-  logic [PAGE_W-1:0]            rebase_cmd_page;
-  logic [CTR_W-1:0]             rebase_cmd_old;
-  logic [CTR_W-1:0]             rebase_cmd_new;
+  logic [3:0]                   rebase_cmd_valid;
+  logic [3:0][PAGE_W-1:0]       rebase_cmd_page;
+  logic [3:0][CTR_W-1:0]        rebase_cmd_old;
+  logic [3:0][CTR_W-1:0]        rebase_cmd_new;
   logic [3:0]                   rebase_done = '0;
   logic [3:0]                   rebase_end_valid;
   logic [3:0][PAGE_W-1:0]       rebase_end_page;
@@ -59,9 +59,9 @@ module mie_top_logic_tb;
   logic [3:0]                   rebase_end_refused;
   logic [3:0]                   key_valid;
   logic [3:0]                   key_ready = '0;
-  logic [SLOT_W-1:0]            key_slot;
-  logic [HPOW_W-1:0]            key_hpow;
-  logic [CKEY_W-1:0]            key_cipher;
+  logic [3:0][SLOT_W-1:0]       key_slot;
+  logic [3:0][HPOW_W-1:0]       key_hpow;
+  logic [3:0][CKEY_W-1:0]       key_cipher;
   logic [3:0]                   cfg_enable;
   logic [3:0][PAGE_W-1:0]       cfg_meta_base;
   logic [3:0]                   cfg_init_start;
@@ -190,11 +190,16 @@ module mie_top_logic_tb;
       if (done_timer[k] > 0)
         done_timer[k]--;
     end
-    if (rebase_cmd_valid) begin
+    if (rebase_cmd_valid != 4'h0) begin
+      if (rebase_cmd_valid != 4'hF || rebase_cmd_page != {4{rebase_cmd_page[0]}} || rebase_cmd_old != {4{rebase_cmd_old[0]}}
+          || rebase_cmd_new != {4{rebase_cmd_new[0]}}) begin
+        $display("  FAIL the partitions' copies of the command differ");
+        errors++;
+      end
       cmd_seen++;
       cmd_cycle = cycle;
-      cmd_old_seen = rebase_cmd_old;
-      cmd_new_seen = rebase_cmd_new;
+      cmd_old_seen = rebase_cmd_old[0];
+      cmd_new_seen = rebase_cmd_new[0];
       for (int k = 0; k < 4; k++)
         done_timer[k] = done_delay[k];
     end
@@ -325,7 +330,7 @@ module mie_top_logic_tb;
           while (!key_valid[k])
             @(posedge clk_core);
           repeat (3 * k + 1) @(posedge clk_core);
-          check(key_slot == 6'd37 && key_hpow[63:32] == 32'hA000_0001 && key_cipher[127:96] == 32'hC000_0003,
+          check(key_slot[k] == 6'd37 && key_hpow[k][63:32] == 32'hA000_0001 && key_cipher[k][127:96] == 32'hC000_0003,
                 $sformatf("partition %0d sees slot 37 and its words", k));
           key_ready[k] <= 1'b1;
           @(posedge clk_core);
@@ -561,15 +566,15 @@ module mie_top_logic_tb;
   // check every reply against the counter the page must have at that partition
   always @(posedge clk_core) begin
     if (stress_on) begin
-      if (rebase_cmd_valid) begin
-        if (!expect_count.exists(rebase_cmd_page) || rebase_cmd_old != expect_count[rebase_cmd_page]) begin
-          $display("  FAIL command for page 0x%06x carries 0x%08x", rebase_cmd_page, rebase_cmd_old);
+      if (rebase_cmd_valid[0]) begin
+        if (!expect_count.exists(rebase_cmd_page[0]) || rebase_cmd_old[0] != expect_count[rebase_cmd_page[0]]) begin
+          $display("  FAIL command for page 0x%06x carries 0x%08x", rebase_cmd_page[0], rebase_cmd_old[0]);
           errors++;
         end
         active = 1'b1;
-        active_page = rebase_cmd_page;
-        active_old = rebase_cmd_old;
-        active_new = rebase_cmd_new;
+        active_page = rebase_cmd_page[0];
+        active_old = rebase_cmd_old[0];
+        active_new = rebase_cmd_new[0];
         active_ended = '0;
       end
       for (int k = 0; k < 4; k++) begin
