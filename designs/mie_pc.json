@@ -67,6 +67,7 @@
       "+test=workload",
       "+test=order",
       "+test=rebase",
+      "+test=rebase_race",
       "+test=miss",
       "+test=poison",
       "+test=keys",

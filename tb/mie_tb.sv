@@ -1108,9 +1108,19 @@ module mie_tb;
     @(negedge clk_core);
     while ((queued() > 0 || dram_pending() > 0 || quiet_cycles < QUIET_CYCLES) && core_cycle - start < budget)
       @(negedge clk_core);
-    if (queued() > 0 || quiet_cycles < QUIET_CYCLES)
+    if (queued() > 0 || quiet_cycles < QUIET_CYCLES) begin
+      for (int k = 0; k < pc_count; k++)
+        $display("BENCH [%s] pc%0d: %0d transfers queued%s, %0d returns outstanding%s, fe_req_ready %0d", test_name, k,
+                 fe_queue[k].size(),
+                 fe_queue[k].size() > 0 ? $sformatf(" (next %s of sector %h)", fe_queue[k][0].write ? "write" : "read",
+                                                     fe_queue[k][0].addr) : "",
+                 expect_q[k].size(),
+                 expect_q[k].size() > 0 ? $sformatf(" (oldest sector %h, accepted at cycle %0d)", expect_q[k][0].addr,
+                                                     expect_q[k][0].cycle) : "",
+                 fe_req_ready[k]);
       fatal($sformatf("%s did not drain in %0d cycles: %0d commands and returns outstanding, %0d DRAM returns due",
                       what, budget, queued(), dram_pending()));
+    end
     $display("BENCH [%s] %s drained at core cycle %0d", test_name, what, core_cycle);
   endtask
 
@@ -1285,10 +1295,8 @@ module mie_tb;
     page_base[page] = count;
   endtask
 
-  // delta overflow and rebase under traffic, a lookup in flight at the command, and refused rebases
+  // delta overflow and rebase under traffic, and refused rebases
   task automatic test_rebase();
-    logic [LINE_W-1:0] line;
-    logic [511:0]      keep [4];
     bring_up(64);
     load_key(1, new_key());
     load_key(2, new_key());
@@ -1331,22 +1339,6 @@ module mie_tb;
       end
     drain(20000, "read-back after rebases");
 
-    // DR-3: first lookups of pseudo-channels 1 to 3 at a page, swept around the command
-    for (int offset = 0; offset < 20 * scale; offset++) begin
-      line = {22'(40 + offset), 4'd0};
-      for (int n = 0; n < delta_span - 1; n++)
-        write_line(0, line, 6'd1, random_line());
-      drain(20000, "delta at 15");
-      write_line(0, line, 6'd1, random_line());
-      idle_cycles(offset);
-      for (int k = 1; k < pc_count; k++) begin
-        write_line(k, {22'(40 + offset), 4'(k)}, 6'd1, random_line());
-        read_line(k, {22'(40 + offset), 4'(k)}, 6'd1);
-      end
-      read_line(0, line, 6'd1);
-      drain(20000, $sformatf("lookup %0d cycles after the overflow", offset));
-    end
-
     // DR-7: a rebase that reaches the limit, then refused rebases with the sticky status
     for (int n = 0; n < 2 * delta_span; n++) begin
       write_line(3, {22'd4, 4'd0}, 6'd2, random_line());
@@ -1362,6 +1354,34 @@ module mie_tb;
     drain(20000, "refused rebases");
     check_counts(1'b0);
     check_refused_clear();
+  endtask
+
+  // DR-3: lookups in flight when a rebase command arrives
+  task automatic test_rebase_race();
+    logic [LINE_W-1:0] line;
+    bring_up(64);
+    load_key(1, new_key());
+    enable();
+    traffic(24, 4, 100, 0, 0, 100);
+    @(negedge clk_core);
+
+    // first lookups of pseudo-channels 1 to 3 at a page, swept around the command
+    for (int offset = 0; offset < 20 * scale; offset++) begin
+      line = {22'(40 + offset), 4'd0};
+      for (int n = 0; n < delta_span - 1; n++)
+        write_line(0, line, 6'd1, random_line());
+      drain(20000, "delta at 15");
+      write_line(0, line, 6'd1, random_line());
+      idle_cycles(offset);
+      for (int k = 1; k < pc_count; k++) begin
+        write_line(k, {22'(40 + offset), 4'(k)}, 6'd1, random_line());
+        read_line(k, {22'(40 + offset), 4'(k)}, 6'd1);
+      end
+      read_line(0, line, 6'd1);
+      drain(20000, $sformatf("lookup %0d cycles after the overflow", offset));
+    end
+
+    check_counts(1'b0);
   endtask
 
   // STATUS.REBASE_REFUSED is cleared by writing one
@@ -2046,6 +2066,7 @@ module mie_tb;
       "workload":     test_workload();
       "order":        test_order();
       "rebase":       test_rebase();
+      "rebase_race":  test_rebase_race();
       "miss":         test_miss();
       "poison":       test_poison();
       "keys":         test_keys();
