@@ -52,7 +52,9 @@ Plan review
      - The command carries C and C+16, replies for P are ignored until the
        end, held lookups are answered after the bank holds C+16, orphan
        replies are dropped
-     - Message model, ``+test=rebase`` (lookup in flight at the command)
+     - Message model, ``+test=rebase_race`` (lookups in flight at the
+       command). The run hangs on the present RTL and is listed as pending,
+       so this finding is open
    * - DR-4
      - Address match misses the request one stage ahead
      - Sector 1 of a line is compared while sector 0 is still being

@@ -882,8 +882,11 @@ model, and selects one run with ``+test=NAME``:
      - Same-line and same-page order, back-to-back line writes, and
        read-modify-writes
    * - ``rebase``
-     - Delta overflow under traffic, a lookup in flight at the command,
-       overflows in several pages, and refused rebases
+     - Delta overflow under traffic, overflows in several pages, and refused
+       rebases
+   * - ``rebase_race``
+     - Lookups of a page in flight when another partition's rebase command
+       for it arrives, swept over the offsets around the command
    * - ``miss``
      - Counter and delta misses, crossed fills and dirty evictions of both
        caches
