@@ -82,7 +82,8 @@ if {[llength $rtl_gates]} {
 # the estimate must neither add the tree's depth to inputs nor take it from outputs.
 set_layout_estimate -figures {latency 0}
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# keep the inner stages, which guide the equivalence check
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/1_synth_stages
 write_netlist -flat $out_dir/1_synth.v
 puts "synth: wrote $out_dir/1_synth.v"
 

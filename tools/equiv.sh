@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# Equivalence of a synthesized netlist and its RTL
+
+set -uo pipefail
+
+level="$EQUIV_LEVEL"
+top="$EQUIV_TOP"
+platform="$EQUIV_PLATFORM"
+lib_dir="$platform/lib/NLDM"
+
+# work in the real folder, with every input one folder below, because the checker refuses links
+work="$(realpath -m "$EQUIV_DIR")"
+rm -rf "$work"
+mkdir -p "$work/in"
+cd "$work" || exit 5
+echo "equiv: $top ($level) in $work"
+
+# gather the libraries in the order that synthesis reads them
+libs=()
+for flavour in LVT RVT SLVT; do
+    for group in INVBUF SIMPLE AO OA; do
+        libs+=("$(ls "$OLDPWD/$lib_dir"/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib.gz)")
+    done
+    libs+=("$OLDPWD/$lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib")
+done
+for sram in $EQUIV_SRAMS; do
+    libs+=("$OLDPWD/$lib_dir/$sram.lib")
+done
+for view in $EQUIV_BLOCK_LIBS; do
+    libs+=("$OLDPWD/$view")
+done
+
+# write the reference from the RTL
+ref_options=(--top "$top")
+for lib in "${libs[@]}"; do
+    ref_options+=(--lib "$lib")
+done
+for module in $EQUIV_BLACKBOXES; do
+    ref_options+=(--blackbox "$module")
+done
+rtl=()
+for file in $EQUIV_RTL; do
+    rtl+=("$OLDPWD/$file")
+done
+echo "equiv: writing the reference"
+"${SYNTH_EXE:-gatesyn}" ref "${ref_options[@]}" -o in/ref.v --findings in/ref.findings "${rtl[@]}" > ref.log 2>&1 || {
+    echo "equiv: FAIL, the reference was not written (see $work/ref.log)"
+    exit 4
+}
+
+# copy the netlist and the stages of its synthesis
+cp "$OLDPWD/$EQUIV_NETLIST" in/netlist.v
+cp -r "$OLDPWD/$EQUIV_STAGES" in/stages
+
+# write the job
+# An x of the RTL may take any value (golden_x: dont_care), because the reference has some (see
+# in/ref.findings). Several clocks need control_rule off, which leaves glitches and crossings to
+# the crossing check.
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    printf "liberty_files: ["
+    printf "'%s', " "${libs[@]}" | sed 's/, $//'
+    echo "]"
+    echo "mode: replace"
+    echo "golden_x: dont_care"
+    echo "coarse_cells: true"
+    printf "clock: ["
+    printf "'%s', " $EQUIV_CLOCKS | sed 's/, $//'
+    echo "]"
+    if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
+        echo "control_rule: off"
+    fi
+    echo "hints: ['in/stages']"
+    echo "threads: $EQUIV_THREADS"
+    echo "budget_wall_s: ${EQUIV_WALL:-1800}"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'equiv.log'"
+} > job.yaml
+
+# prove, and pass only on exit 0
+echo "equiv: proving in/netlist.v against the RTL"
+"${EQUIV_EXE:-eqcheck}" --config job.yaml > run.log 2>&1
+status=$?
+grep "Verdict" run.log | sed 's/^.*Verdict/equiv: verdict/'
+if [ $status -ne 0 ]; then
+    echo "equiv: FAIL (exit $status), see $work/run.log"
+    exit 1
+fi
+echo "equiv: PASS"
