@@ -12,8 +12,8 @@ include tools/tools.mk
 -include flow/layout.mk
 -include model/model.mk
 
-.PHONY: all setup check-setup synth-pc synth-top early-pc early-top early-pc-synth early-top-synth \
-	bench bench-pc bench-top ci FORCE
+.PHONY: all setup check-setup synth-pc synth-top equiv-pc equiv-top early-pc early-top early-pc-synth \
+	early-top-synth bench bench-pc bench-top ci FORCE
 
 all: synth-pc synth-top
 
@@ -64,7 +64,7 @@ build/mie_top/1_synth.sha: $(PLATFORM_MANIFEST) FORCE
 	$(call write_stamp,$(TOP_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(PLATFORM_MANIFEST) $(wildcard $(PC_VIEW_SLOW)),$(TOP_SYNTH_SETTINGS))
 
 build/mie_pc/1_synth.v: build/mie_pc/1_synth.sha
-	rm -f $@
+	rm -rf $@ $(@D)/1_synth_stages
 	SYNTH_LEVEL=mie_pc SYNTH_TOP=mie_pc SYNTH_OUT_DIR=$(@D) SYNTH_PLATFORM=$(PLATFORM_DIR) \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SRAMS="$(PC_SRAMS)" \
 	SYNTH_BLOCK_LIBS="" SYNTH_BLACKBOXES="" SYNTH_ASYNC_FLOPS=0 SYNTH_DEFINES="$(SYNTH_DEFINES)" \
@@ -72,12 +72,25 @@ build/mie_pc/1_synth.v: build/mie_pc/1_synth.sha
 	$(call SYNTH_RUN,$(@D)) 2>&1 | tee $(@D)/1_synth.log
 
 build/mie_top/1_synth.v: build/mie_top/1_synth.sha
-	rm -f $@
+	rm -rf $@ $(@D)/1_synth_stages
 	SYNTH_LEVEL=mie_top SYNTH_TOP=mie_top SYNTH_OUT_DIR=$(@D) SYNTH_PLATFORM=$(PLATFORM_DIR) \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SRAMS="$(TOP_SRAMS)" \
 	SYNTH_BLOCK_LIBS="$(wildcard $(PC_VIEW_SLOW))" SYNTH_BLACKBOXES="mie_pc" SYNTH_ASYNC_FLOPS=1 \
 	SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	$(call SYNTH_RUN,$(@D)) 2>&1 | tee $(@D)/1_synth.log
+
+# equivalence of each synthesized netlist and its RTL
+equiv-pc: build/mie_pc/1_synth.v
+	EQUIV_LEVEL=mie_pc EQUIV_TOP=mie_pc EQUIV_PLATFORM=$(PLATFORM_DIR) EQUIV_SRAMS="$(PC_SRAMS)" \
+	EQUIV_BLOCK_LIBS="" EQUIV_BLACKBOXES="" EQUIV_RTL="$(PC_RTL)" EQUIV_NETLIST=$< \
+	EQUIV_STAGES=$(<D)/1_synth_stages EQUIV_DIR=$(<D)/equiv EQUIV_CLOCKS="clk_core" \
+	EQUIV_THREADS=$(THREADS) $(EQUIV_RUN)
+
+equiv-top: build/mie_top/1_synth.v
+	EQUIV_LEVEL=mie_top EQUIV_TOP=mie_top EQUIV_PLATFORM=$(PLATFORM_DIR) EQUIV_SRAMS="$(TOP_SRAMS)" \
+	EQUIV_BLOCK_LIBS="$(wildcard $(PC_VIEW_SLOW))" EQUIV_BLACKBOXES="mie_pc" EQUIV_RTL="$(TOP_RTL)" \
+	EQUIV_NETLIST=$< EQUIV_STAGES=$(<D)/1_synth_stages EQUIV_DIR=$(<D)/equiv \
+	EQUIV_CLOCKS="clk_core clk_fabric" EQUIV_THREADS=$(THREADS) $(EQUIV_RUN)
 
 # early sign-off, on the placed DEF where the layout include is present, else on the netlist
 EARLY_PC_FROM ?= $(if $(wildcard flow/layout.mk),build/mie_pc/4_place.def,build/mie_pc/1_synth.v)
