@@ -96,7 +96,11 @@ partition's pins lie directly below the partition, and the south edge of the
 top is made of the four partitions' own south edges.
 
 The AHB-Lite port, ``clk_core``, ``clk_fabric``, both resets and the test ports
-are on the north edge. ``clk_core`` is at the middle of the north edge.
+are on the north edge. ``clk_core`` is at the middle of the north edge. The
+AHB-Lite pins and the other test pins stand between about 16% and 29% of the
+die width from the west corner, just west of the counter banks, so that the
+slave's logic sits under them. The scan pins of the partitions' chains
+(``scan_in`` and ``scan_out`` bits 0 to 31) stand above their own partitions.
 
 
 Clocks
