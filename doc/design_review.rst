@@ -2,12 +2,13 @@
 Denovo-MIE design review
 ========================
 
-The plan was reviewed against the requirements before design work started. Each
-finding below was shown with a concrete failing case, and each was fixed in the
-plan that *Denovo-MIE specification* now describes. No requirement was relaxed.
-The last column names the testbench run (``+test=NAME``), model or sign-off
-check that covers the finding. A finding counts as closed only when that run
-passes. The present state of each run is recorded in the project's run table.
+The plan review read the plan against the requirements and worked concrete
+cases through it. Each finding below was shown with a failing case, and each
+was fixed in the plan that *Denovo-MIE specification* now describes. No
+requirement was relaxed. The last column names the testbench run
+(``+test=NAME``), model or sign-off check that covers the finding. A finding
+counts as closed only when that run passes. The present state of each run is
+recorded in the project's run table.
 
 Plan review
 ===========
