@@ -27,46 +27,6 @@ Synthesis
      - n/a
      - n/a
      - n/a
-
-Layout
-------
-
-Layout runs go through placement. WNS and TNS are setup at the slow corner with on-chip variation
-and uncertainty, with ideal clocks, and hold is at the fast corner before the clock tree. Overflow is
-the global route estimate's share of the die over capacity. No run has been routed in detail yet, so
-there is no DRC count.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Level
-     - Stage reached
-     - WNS (ps)
-     - TNS (ps)
-     - Hold (ps)
-     - Overflow
-     - DRC
-     - Cell area (um2)
-   * - :doc:`layout_top_port_buffers`
-     - mie_top
-     - placement
-     - -638
-     - -756,754
-     - 4.7
-     - 10% of the die
-     - n/a
-     - 9,652
-   * - :doc:`layout_pc_first_rtl`
-     - mie_pc
-     - placement
-     - -577
-     - -3,792,757
-     - -31.4
-     - no warning
-     - n/a
-     - 26,717
-
    * - :doc:`synth_first`
      - ``mie_pc``
      - synthesis
@@ -123,6 +83,70 @@ there is no DRC count.
      - 5.8%
      - -40
      - not run
+   * - :doc:`synth_margin`
+     - ``mie_pc``
+     - placement
+     - 102,856
+     - 24,336
+     - 6.7%
+     - +4 (placed -46, -101 with route wires)
+     - not run
+   * - :doc:`ci_clean_clone` (second run)
+     - ``mie_pc``
+     - placement
+     - 102,318
+     - 24,269
+     - 7.0%
+     - +2 (placed -125)
+     - PARTIAL on the placed DEF
+   * - :doc:`ci_clean_clone` (second run)
+     - ``mie_top``
+     - placement
+     - 45,438
+     - 142,428
+     - 6.2%
+     - -31 (placed -403)
+     - PARTIAL on the placed DEF
+
+
+Layout
+------
+
+Layout runs go through placement. WNS and TNS are setup at the slow corner with on-chip variation
+and uncertainty, with ideal clocks, and hold is at the fast corner before the clock tree. Overflow is
+the global route estimate's share of the die over capacity. No run has been routed in detail yet, so
+there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`layout_top_port_buffers`
+     - mie_top
+     - placement
+     - -638
+     - -756,754
+     - 4.7
+     - 10% of the die
+     - n/a
+     - 9,652
+   * - :doc:`layout_pc_first_rtl`
+     - mie_pc
+     - placement
+     - -577
+     - -3,792,757
+     - -31.4
+     - no warning
+     - n/a
+     - 26,717
    * - :doc:`layout_density_pins_slvt`
      - mie_top
      - placement
@@ -168,12 +192,3 @@ there is no DRC count.
      - 6% of the die, no short edges
      - n/a
      - 10,169
-
-   * - :doc:`synth_margin`
-     - ``mie_pc``
-     - placement
-     - 102,856
-     - 24,336
-     - 6.7%
-     - +4 (placed -46, -101 with route wires)
-     - not run
