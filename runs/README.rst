@@ -107,6 +107,14 @@ Synthesis
      - 6.2%
      - -31 (placed -403)
      - PARTIAL on the placed DEF
+   * - :doc:`equiv_synth`
+     - both
+     - equivalence
+     - 102,856 and 45,220
+     - n/a
+     - n/a
+     - n/a
+     - not run
 
 
 Layout
