@@ -25,10 +25,10 @@ flow at commit eabb85d, with the partitions at the top compared at their pins.
      - not equivalent (exit 1), the difference seen at ``meta_rsp_valid``
      - 3 min 36 s
 
-The proof takes registers as free and lets an x of the RTL take any value. The reference has
-five such places, among them reads past the end of six-entry arrays in the ingress slots and the
-partition's FIFO (``rtl/pc/mie_pc_ingress.sv`` and ``rtl/pc/mie_pc_fifo.sv``), which simulation
-gives as x and a netlist as any value. At the top the check runs without its guard against
+The proof takes registers as free and lets an x of the RTL take any value, because the
+partition's reference holds x in five places. The RTL also has reads that can pass the end of
+six-entry arrays in the ingress slots and the partition's FIFO (``rtl/pc/mie_pc_ingress.sv`` and
+``rtl/pc/mie_pc_fifo.sv``), which simulation gives as x and a netlist as any value. At the top the check runs without its guard against
 glitches on clocks and resets, because the top has two clocks, and leaves crossings to the
 crossing check.
 
