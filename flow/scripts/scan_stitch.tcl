@@ -26,14 +26,17 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Order flops in strips, down one strip and up the next
-# The chain leaves its ports westward strip by strip, jumps once to the far east strip and comes back
-# eastward, so that it starts and ends in the strip of its ports.
+# Order flops in strips, in a loop that starts and ends at the chain's ports
+# The flops are cut into strips and into a north and a south half. The chain runs west from its ports
+# through the north half, back east through the south half to the far east strip, and west again
+# through the north half to its ports, so it makes no long jump and ends beside its scan output.
 proc serpentine {flops strip_width port_x} {
   global dbu
   set points {}
   set x_min 1e12
   set x_max -1e12
+  set y_min 1e12
+  set y_max -1e12
   foreach inst $flops {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -41,31 +44,38 @@ proc serpentine {flops strip_width port_x} {
     lappend points [list $x $y $inst]
     set x_min [expr {min($x_min, $x)}]
     set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
   }
-  # An even number of strips starts and ends the chain at the north edge, near its ports.
-  set strips [expr {max(2, 2 * int(round(($x_max - $x_min) / $strip_width / 2.0)))}]
+  set strips [expr {max(1, int(round(($x_max - $x_min) / $strip_width)))}]
   set step [expr {($x_max - $x_min) / $strips + 1e-6}]
+  set y_middle [expr {($y_min + $y_max) / 2.0}]
   set first [expr {min($strips - 1, max(0, int(($port_x - $x_min) / $step)))}]
   set visits {}
   for {set strip $first} {$strip >= 0} {incr strip -1} {
-    lappend visits $strip
+    lappend visits [list $strip north]
+  }
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    lappend visits [list $strip south]
   }
   for {set strip [expr {$strips - 1}]} {$strip > $first} {incr strip -1} {
-    lappend visits $strip
+    lappend visits [list $strip north]
   }
   set members [dict create]
   foreach point $points {
-    dict lappend members [expr {min($strips - 1, int(([lindex $point 0] - $x_min) / $step))}] $point
+    set strip [expr {min($strips - 1, int(([lindex $point 0] - $x_min) / $step))}]
+    set half [expr {[lindex $point 1] >= $y_middle ? "north" : "south"}]
+    dict lappend members [list $strip $half] $point
   }
   set ordered {}
   set turn 0
-  foreach strip $visits {
+  foreach visit $visits {
     set direction [expr {$turn % 2 ? "-increasing" : "-decreasing"}]
     incr turn
-    if {![dict exists $members $strip]} {
+    if {![dict exists $members $visit]} {
       continue
     }
-    foreach point [lsort -real $direction -index 1 [dict get $members $strip]] {
+    foreach point [lsort -real $direction -index 1 [dict get $members $visit]] {
       lappend ordered [lindex $point 2]
     }
   }
