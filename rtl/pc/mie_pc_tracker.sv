@@ -220,6 +220,7 @@ module mie_pc_tracker
   logic [ENTRIES-1:0]      resolve_match;
   logic [BUFFERS-1:0]      resolve_buffers;
   logic                    resolve_page_held;
+  logic                    resolve_loaded;
   logic                    resolve_commanded;
   logic                    resolve_bypass;
   logic [ENTRY_W-1:0]      resolve_bypass_entry;
@@ -301,7 +302,9 @@ module mie_pc_tracker
   logic resolve_needs_entry;
 
   assign resolve_read = !resolve_write;
-  assign resolve_nodram = resolve_read && (resolve_meta || !loaded[resolve_slot]);
+  // A key load waits for these stages to empty, so the slot's loaded bit can
+  // be looked up in the compare stage.
+  assign resolve_nodram = resolve_read && (resolve_meta || !resolve_loaded);
   assign resolve_dram = !resolve_meta && !resolve_nodram;
   assign resolve_needs_entry = !(resolve_write && resolve_meta);
   assign resolve_held = resolve_page_held && rebase_active;
@@ -330,6 +333,7 @@ module mie_pc_tracker
       resolve_mask <= cmd_mask;
       resolve_match <= compare_match;
       resolve_buffers <= compare_buffers;
+      resolve_loaded <= loaded[cmd_slot];
       resolve_bypass <= resolve_alloc && resolve_dram && resolve_line == cmd_line;
       resolve_bypass_entry <= alloc_entry;
     end
@@ -983,9 +987,9 @@ module mie_pc_tracker
         kind[e] <= resolve_read ? KIND_READ : (resolve_full ? KIND_FULL : KIND_RMW);
         entry_line[e] <= resolve_line;
         entry_slot[e] <= resolve_slot;
-        entry_loaded[e] <= loaded[resolve_slot];
+        entry_loaded[e] <= resolve_loaded;
         entry_mask[e] <= resolve_mask;
-        entry_poison_store[e] <= resolve_write && !loaded[resolve_slot];
+        entry_poison_store[e] <= resolve_write && !resolve_loaded;
         entry_mac[e] <= '0;
         dep[e] <= dep_entry;
         count[e] <= buffer_hit_count;
