@@ -200,3 +200,22 @@ there is no DRC count.
      - 6% of the die, no short edges
      - n/a
      - 10,169
+   * - :doc:`layout_make_flow` (21:05 RTL)
+     - mie_pc
+     - placement
+     - -71.9 (-106.9 with routes)
+     - -58,914
+     - -9.1
+     - no warning
+     - n/a
+     - 19,405
+   * - :doc:`layout_make_flow` (21:05 RTL)
+     - mie_top
+     - placement
+     - -340.2 (-761.6 with routes)
+     - -381,255
+     - 0.9
+     - 7% of the die, no short edges
+     - n/a
+     - 11,121
+

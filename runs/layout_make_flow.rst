@@ -200,3 +200,37 @@ away. No pin placement closes that; it needs a register stage near each partitio
 116,702 and 73,031 cells), exceptions, constrained and sdc. It took 5.3 minutes for the partition and
 3 minutes for the top on 4 threads. The top with the west pins was not run through early sign-off.
 
+Last netlists of the session
+----------------------------
+
+With the RTL of 21:05 (partition 104,912 cells, 27,496 flops; each partition with its own copies of
+the key words at the top) and the scan chains ordered as loops, ``make place-pc place-top
+floorplan-check scan-shift floorplan-check-test scan-shift-test`` took 3.5 minutes and passed every
+check and test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mie_pc
+     - mie_top
+   * - die (um)
+     - 298.944 x 134.190
+     - 1,251.504 x 250.290
+   * - placed cells, SLVT share
+     - 116,952, 8.4%
+     - 79,835, 0.4%
+   * - setup WNS, TNS (ps), placement estimate
+     - -71.9, -58,914
+     - -340.2, -381,255
+   * - setup WNS, TNS (ps), global route wires
+     - -106.9, -97,556
+     - -761.6, -1,396,388
+   * - hold WNS (ps), before the tree
+     - -9.1
+     - 0.9
+
+The top's worst paths are now inside ``u_logic.u_rebase`` (``pending`` to ``op_page``) and from the
+banks' reply registers to the partition-side registers of other partitions (``g_bank[1]`` to
+``g_port[3]``, about 290 ps short).
+
