@@ -182,7 +182,7 @@ there is no DRC count.
      - 7% of the die, no short edges
      - n/a
      - 10,149
-   * - :doc:`layout_make_flow` (final)
+   * - :doc:`layout_make_flow` (20:25 RTL)
      - mie_pc
      - placement
      - -46.1 (-101.0 with routes)
@@ -191,7 +191,7 @@ there is no DRC count.
      - 12% of the die, no short edges
      - n/a
      - 19,318
-   * - :doc:`layout_make_flow` (final)
+   * - :doc:`layout_make_flow` (20:25 RTL)
      - mie_top
      - placement
      - -261.1 (-647.9 with routes)
@@ -200,7 +200,7 @@ there is no DRC count.
      - 6% of the die, no short edges
      - n/a
      - 10,169
-   * - :doc:`layout_make_flow` (21:05 RTL)
+   * - :doc:`layout_make_flow` (20:58 RTL)
      - mie_pc
      - placement
      - -71.9 (-106.9 with routes)
@@ -209,7 +209,7 @@ there is no DRC count.
      - no warning
      - n/a
      - 19,405
-   * - :doc:`layout_make_flow` (21:05 RTL)
+   * - :doc:`layout_make_flow` (20:58 RTL)
      - mie_top
      - placement
      - -340.2 (-761.6 with routes)

@@ -2,7 +2,7 @@ Both levels through placement with make
 =======================================
 
 ``make place-pc`` and then ``make place-top`` ran the whole flow on the Makefile's netlists of
-20:20 (partition 110,584 cells with 27,019 flops, top with the partition's placed views), on 8
+20:00 (partition 110,584 cells with 27,019 flops, top with the partition's placed views), on 8
 threads, followed by ``make floorplan-check scan-shift``. Each stage's time:
 
 .. list-table::
@@ -110,13 +110,13 @@ Timing is with ideal clocks, and hold is before the clock tree. The partition's 
 placement, so the top's figures rest on the partition's estimated pin timing. Detailed routing was not
 run. SRAM timing is typical only, so every figure is an estimate.
 
-Final run of the session
-------------------------
+A later run
+-----------
 
 After the changes recorded beside this file (soft blockages in the pin channels, the counter pins
 next to the clock, chains that start and end at their ports, a 26 um strip), ``make place-pc
 place-top`` and then ``make floorplan-check scan-shift floorplan-check-test scan-shift-test`` ran
-on the netlists of 20:40 (partition 102,856 cells, 27,045 flops, 49 clock gates). The report now
+on the netlists of about 20:25 (partition 102,856 cells, 27,045 flops, 49 clock gates). The report now
 also times the placed design with the global route's wires, which see each net's layers and read
 worse than the placement estimate.
 
@@ -203,7 +203,7 @@ away. No pin placement closes that; it needs a register stage near each partitio
 Last netlists of the session
 ----------------------------
 
-With the RTL of 21:05 (partition 104,912 cells, 27,496 flops; each partition with its own copies of
+With the RTL of 20:58 (partition 104,912 cells, 27,496 flops; each partition with its own copies of
 the key words at the top) and the scan chains ordered as loops, ``make place-pc place-top
 floorplan-check scan-shift floorplan-check-test scan-shift-test`` took 3.5 minutes and passed every
 check and test:
