@@ -75,7 +75,7 @@ if ! python3 scripts/counter_latency.py "$out/lookups.log"; then
 fi
 
 # the latency script must fail on a hit over the limit and on a line it cannot read
-for case in tests/cases/counter_latency_over_limit.log tests/cases/counter_latency_unparsed.log; do
+for case in tests/cases/counter_latency_over_limit.txt tests/cases/counter_latency_unparsed.txt; do
   if python3 scripts/counter_latency.py "$case" > "$out/latency_case.log" 2>&1; then
     echo "FAIL the latency script passed $case"
     status=1
