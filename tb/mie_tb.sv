@@ -480,7 +480,7 @@ module mie_tb;
     $finish;
   end
 
-  // drive requests from each queue; sector 1 of a line follows sector 0 at once
+  // drive requests from each queue, with random gaps before commands and between sectors of a line
   for (genvar k = 0; k < 4; k++) begin : g_front_end
     always @(posedge clk_core) begin
       xfer_t head;
@@ -1394,11 +1394,37 @@ module mie_tb;
     refused_expected = 1'b0;
   endtask
 
+  // one line in each of the four other pages of the delta set of page 16 + k
+  task automatic evict_delta_rows();
+    for (int way = 1; way <= delta_ways; way++)
+      for (int k = 0; k < pc_count; k++) begin
+        write_line(k, {22'(16 + k + 256 * way), 4'(way)}, 6'd7, random_line());
+        read_line(k, {22'(16 + k + 256 * way), 4'(way)}, 6'd7);
+      end
+  endtask
+
+  // the delta sector of an evicted page holds the deltas of its lines
+  task automatic check_delta_rows();
+    logic [63:0] row;
+    logic [63:0] stored;
+    logic [27:0] key;
+    for (int k = 0; k < pc_count; k++) begin
+      row = '0;
+      for (int i = 0; i < page_lines; i++) begin
+        key = line_key(k, {22'(16 + k), 4'(i)});
+        row[4*i +: 4] = delta_model.exists(key) ? 4'(delta_model[key]) : 4'd0;
+      end
+      stored = dram_peek(k, ADDR_W'(longint'(meta_base) * 32 + 16 + k))[63:0];
+      if (stored != row)
+        fail($sformatf("pc%0d: delta sector of evicted page %0d holds %h, expected %h", k, 16 + k, stored, row));
+    end
+  endtask
+
   // counter and delta misses, crossed fills, dirty evictions of both caches
   task automatic test_miss();
     logic [PAGE_W-1:0] page;
-    logic [31:0]       word;
-    bring_up(8256);
+    logic [38:0]       word;
+    bring_up(16448);
     load_key(7, new_key());
     enable();
     traffic(28, 6, 100, 0, 0, 100);
@@ -1417,43 +1443,46 @@ module mie_tb;
       read_line(k, {22'(k == 0 ? 1 : k == 1 ? 4 : k == 2 ? 3 : 2), 4'd0}, 6'd7);
     drain(20000, "crossed fills");
 
-    // a page written, evicted by four pages of its delta set, read, written, evicted and read again
-    for (int round = 0; round < 2 * scale; round++) begin
-      for (int k = 0; k < pc_count; k++)
-        for (int i = 0; i < page_lines; i++)
-          if (round == 0)
-            write_line(k, {22'(16 + k), 4'(i)}, 6'd7, random_line());
-          else
-            read_line(k, {22'(16 + k), 4'(i)}, 6'd7);
-      for (int way = 1; way <= delta_ways; way++)
-        for (int k = 0; k < pc_count; k++) begin
-          write_line(k, {22'(16 + k + 256 * way), 4'(way)}, 6'd7, random_line());
-          read_line(k, {22'(16 + k + 256 * way), 4'(way)}, 6'd7);
-        end
-      for (int k = 0; k < pc_count; k++)
-        for (int i = 0; i < page_lines; i++) begin
-          read_line(k, {22'(16 + k), 4'(i)}, 6'd7);
-          write_line(k, {22'(16 + k), 4'(i)}, 6'd7, random_line());
-        end
-      drain(30000, "delta evictions");
-    end
+    // a page written and evicted by four pages of its delta set, whose sector must then hold its deltas
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < page_lines; i++)
+        write_line(k, {22'(16 + k), 4'(i)}, 6'd7, random_line());
+    evict_delta_rows();
+    drain(30000, "delta evictions");
+    check_delta_rows();
+
+    // then read, evicted clean, read and written, evicted dirty, and read back
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < page_lines; i++)
+        read_line(k, {22'(16 + k), 4'(i)}, 6'd7);
+    evict_delta_rows();
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < page_lines; i++) begin
+        read_line(k, {22'(16 + k), 4'(i)}, 6'd7);
+        write_line(k, {22'(16 + k), 4'(i)}, 6'd7, random_line());
+      end
+    evict_delta_rows();
+    drain(30000, "second delta evictions");
+    check_delta_rows();
     for (int k = 0; k < pc_count; k++)
       for (int i = 0; i < page_lines; i++)
         read_line(k, {22'(16 + k), 4'(i)}, 6'd7);
     drain(20000, "delta read-back");
 
-    // a rebased counter evicted by eight pages of its bank set and fetched again
+    // a rebased counter evicted by sixteen pages of its bank set, written back and fetched again
     for (int n = 0; n < delta_span; n++)
       write_line(0, {22'd5, 4'd9}, 6'd7, random_line());
     for (int k = 1; k < pc_count; k++)
       write_line(k, {22'd5, 4'd9}, 6'd7, random_line());
     drain(20000, "rebase of page 5");
-    for (int way = 1; way <= counter_ways; way++)
+    for (int way = 1; way <= 2 * counter_ways; way++)
       for (int k = 0; k < pc_count; k++)
         write_line(k, {22'(5 + 1024 * way), 4'(k)}, 6'd7, random_line());
     drain(30000, "counter evictions");
-    word = dram_peek(1, ADDR_W'(longint'(meta_base) * 32 + meta_base + 1))[31:0];
-    $display("BENCH [%s] counter sector of page 5 holds %h", test_name, word);
+    word = dram_peek(1, ADDR_W'(longint'(meta_base) * 32 + meta_base + 1))[38:0];
+    if (word != {secded_check(32'(counter_model[22'd5])), 32'(counter_model[22'd5])})
+      fail($sformatf("counter sector of page 5 holds %h after its eviction, expected counter %h",
+                     word, counter_model[22'd5]));
     for (int k = 0; k < pc_count; k++) begin
       read_line(k, {22'd5, 4'd9}, 6'd7);
       write_line(k, {22'd5, 4'd9}, 6'd7, random_line());
