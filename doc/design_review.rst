@@ -224,6 +224,37 @@ changed the design as shown.
        load
      - ``+test=keys``
 
+Model findings
+==============
+
+The protocol models found two further cases while they were written. Each
+changed the design as shown, and each still needs a directed testbench case,
+which the testbench does not have yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 30 26
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - Two partitions overflow one page. The second one's request waits at
+       the top, the rebase ends, and the first partition writes the line again
+       at once and parks a second write while the first request still waits
+     - One rebase request register a partition, shared by writes that park
+       on its page. A write that parks on another page waits for the
+       register
+     - Message model. Testbench case missing
+   * - P1
+     - A read sits in the resolve stage ordered behind an older read of its
+       line. The older one retires, and in that cycle the resolve stage gives
+       its entry to the new read, which then waits for itself
+     - The resolve stage drops the match bits of retiring entries, including
+       the entry that it allocates in that cycle
+     - Pipeline model. Testbench case missing
+
 Changes after the review
 ========================
 

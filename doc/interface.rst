@@ -610,6 +610,13 @@ bit 31 at 38). Check bit ``i`` (0 to 5) is the XOR of the counter bits whose
 position has bit ``i`` set. Check bit 6 is the XOR of the 32 counter bits and
 check bits 0 to 5, which gives every code word even parity.
 
+Every counter is a multiple of 16, because it starts at 0 from the walk and
+grows by 16 a rebase. The refusal at 0xFFFF_FFF0 keeps every version below
+2^32 only for such counters. A counter that is not a multiple of 16 (for
+example 0xFFFF_FFEF, which would be rebased to 0xFFFF_FFFF) is outside this
+specification, and a testbench that preloads counters must preload multiples
+of 16.
+
 A bank checks every counter sector that it reads. A word with a single-bit
 error is corrected. A word that cannot be corrected (even parity with a nonzero
 syndrome, or odd parity with a syndrome above 38) is taken as the rebase limit
@@ -845,6 +852,8 @@ A request against a rebase
        is C+16 plus the line's new delta
    * - In the ingress register at the command
      - Counts as new and is held
+   * - In the resolve stage at the command, with its lookup resolving
+     - The lookup is stopped, and the entry is left out as above
    * - During the rebase (new request to P)
      - Held at ingress until the end message, then served under C+16.
        Requests to other pages behind it wait too, because acceptance is in
@@ -860,9 +869,11 @@ replies for P that arrive between the command and the end are ignored, and
 lookups of P in the bank are held until the bank holds C+16. A second rebase
 request for P, from this or another partition, that the top has taken before
 the end message reaches that partition is merged into the rebase. A request
-sent after the end is a new rebase. Rebases of different pages are served one
-at a time, and the next starts only when all four partitions have received the
-last end message. Their order is free.
+sent after the end is a new rebase. This includes a request that waited in its
+partition's register while another partition's rebase of the page ran, which
+costs the page 16 versions and is otherwise harmless. Rebases of different
+pages are served one at a time, and the next starts only when all four
+partitions have received the last end message. Their order is free.
 
 Counter exhaustion
 ------------------

@@ -116,14 +116,18 @@ Units
      - 32 entries, one for each line in flight. A two-stage address match
        (compare, then resolve) orders each request behind older ones to the
        same line. The compare stage also checks the request that is in the
-       resolve stage, so sector 1 of a line joins the entry of sector 0. A
-       masked or single-sector write becomes a read-modify-write, and its new
-       bytes are staged in the 64x256 at rows ``2e`` and ``2e+1`` for entry
-       ``e``.
+       resolve stage, so sector 1 of a line joins the entry of sector 0. The
+       resolve stage drops the match bits of entries that retire in its cycle,
+       including the entry that it allocates in that cycle, so that no entry
+       waits for itself. A masked or single-sector write becomes a
+       read-modify-write, and its new bytes are staged in the 64x256 at rows
+       ``2e`` and ``2e+1`` for entry ``e``.
    * - Page-counter buffer
      - Four registered entries of recent page counters, so that a stream
        within one page asks the top once. A rebase command drops the page's
-       entry.
+       entry. Only a reply that an entry waits for fills the buffer, and an
+       entry whose lookup is unanswered is not reused until its reply
+       arrives, so no bound on the reply latency is needed.
    * - Delta cache
      - 1,024 pages in 4 ways of 256 sets (set ``page[7:0]``, tag
        ``page[21:8]``). Data in four 256x64, way w in macro w, 16 deltas of 4
@@ -275,13 +279,19 @@ all four partitions.
 On the command, each partition does the following:
 
 * New requests to P are held at ingress. A request still in the ingress
-  register counts as new.
+  register counts as new. A command that arrives in the cycle in which a
+  lookup of P resolves stops that lookup, and the entry is left out.
 * The page-counter buffer drops P, and counter replies for P are ignored until
   the end message.
-* Every entry of P that has no version yet is left out of the drain. Entries
-  that already have a version finish normally.
-* The rebase agent waits until no entry of P with a version has a DRAM
-  operation outstanding. It then reads each of the partition's 16 lines of P
+* Every entry of P that has no version yet is left out of the drain. It drops
+  its counter, even one that a reply gave it before the command, and takes
+  the end message's count later. Entries that already have a version finish
+  normally.
+* The rebase agent waits until no entry of P with a version has work
+  outstanding. An entry has work outstanding from the moment it has a
+  version, or is to be stored poisoned, until its DRAM write is issued and
+  its read has returned, whether or not it has reached the DRAM port yet.
+  The agent then reads each of the partition's 16 lines of P
   into its own line buffer and checks it under C plus the line's delta, with
   the keys of the line's stored slot. A line that passes is written back under
   C+16 with delta 0 and a new MAC. A line that fails is left unwritten and
@@ -306,6 +316,21 @@ the drain free of deadlock. The drain waits only for entries that have a
 version, and those do not wait for the rebase. Entries without a version wait
 for the end message, which carries the count that they need. No entry depends
 on a counter reply that the command made it ignore.
+
+The delta row is read and updated in the version stage, in acceptance order,
+and only for an entry that gets its version there. An entry that is left out
+of a rebase has not incremented the row, so the agent checks every line under
+C plus a delta that matches DRAM.
+
+Rebase requests
+---------------
+
+A partition has one rebase request register. A write that parks on a page
+whose request is still waiting there shares it. A write that parks on another
+page waits until the register is free. A request that still waits in the
+register while another partition's rebase of the same page ends is sent
+anyway. It costs one extra rebase of the page (16 versions) and is otherwise
+harmless.
 
 Refused rebase
 --------------
@@ -907,37 +932,40 @@ model, and selects one run with ``+test=NAME``:
 Protocol models
 ---------------
 
-The rebase and counter messages are model-checked in Murphi. The message model
-holds two partitions, two pages in two banks, rebase control and an in-order
-DRAM port in each partition. Each partition has two tracker entries and a DRAM
-queue of two. A delta of 0 to 1 and a step of 2 stand in for 0 to 15 and 16,
-and the refusal limit is set so that the first rebase of a page is granted and
-the next refused. Partition 0 uses one line of each page and fetches page 1's
-counter through partition 1. Partition 1 uses one line of page 0, whose counter
-it fetches through partition 0, and one entry. A message that a state does not
-expect is an error. The model checks that only the rebase in progress holds a
-lock, that the agent works only for that rebase, that a page is held only until
-its end message arrives, that a buffered counter matches its bank, that every
-line check agrees with the last write, that the versions of a line rise
-strictly (which is stronger than never reusing one), and that no reachable
-state is stuck.
+The rebase protocol and the tracker are model-checked in Murphi, at the
+smallest sizes at which requests collide. The message model holds two
+partitions, two pages in two banks whose counter fills cross between the
+partitions, rebase control and an in-order DRAM queue in each partition. A
+delta of 0 to 1 and a step of 2 stand in for 0 to 15 and 16, so that the first
+rebase of a page is granted and the next refused. The pipeline model holds one
+partition cycle by cycle: ingress, the compare and resolve stages with the
+resolve-stage bypass, two tracker entries, the page-counter buffer, and a
+single-ported delta cache of one set with its forwarding. Both treat a
+message that a state does not expect as an error, and both check ownership
+of the lock, line data, strictly rising versions of each line, lost deltas,
+order within a line and deadlock. The models' own description (*Protocol
+models*) lists what each leaves out to stay within five minutes. Chiefly the
+message model has no masked writes, key loads or resets, and the pipeline
+model has no line data, MACs or key-load holds.
 
-Two choices are written into the model. The versions of a line must rise
-strictly, and held lookups are answered only after the bank has written C+16,
-which is the order that the rebase protocol above fixes.
-
-The model leaves out, to stay within five minutes: the other lines, which stay
-unwritten, a second request to a line that is still in flight, masked writes
-and read-modify-writes, key loads, and more than two requests in partition 0 or
-one in partition 1 between two points at which the whole system is idle. The
-tracker's cycle-by-cycle pipeline is the subject of a second model.
+The decisions that the models forced are stated in this document where the
+design is described: the work that the drain waits for, the counters that
+left-out entries drop, reply handling in the page-counter buffer, the rebase
+request register, the delta update at version assignment, a command during a
+lookup, the match bits of retiring entries, and sector 1 of a line command.
+The models also rely on every counter being a multiple of 16, which
+*Denovo-MIE interface* states. Their two findings, M1 and P1, are entered in
+*Denovo-MIE design review*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 36 64
 
    * - Model run
      - Result
+   * - Both models, commit 0a5dd88, two threads (the models' own record)
+     - No error found. Message model 8,862,572 states in 95 s, pipeline model
+       18,079,065 states in 172 s
    * - Message model, commit 4235b0f, one thread
      - No error found. 8,862,572 states and 35,166,418 rules fired in 191 s
 
