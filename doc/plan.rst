@@ -487,10 +487,13 @@ cached metadata and the keys. The counters and deltas in DRAM are no longer
 trusted either, because cached updates were lost, so software must run the
 initialization walk again and load new keys.
 
-Scan chains stay inside one clock domain. Each partition has 8 chains, and the
-top has one chain for each domain. Chains are balanced in length and stitched
-in layout, and in RTL ``scan_out`` is tied low. ``scan_en`` drives the test
-enable of every clock gate. In the ``shift`` mode both clocks run at 200 MHz.
+Scan chains stay inside one clock domain and are stitched in layout, and in RTL
+``scan_out`` is tied low. Each partition has 8 chains of balanced length (3,254
+or 3,255 flops each in the run record *Both levels through placement with
+make*). The top has one chain for each domain, so its two chains follow the
+size of their domains (10,010 core and 472 fabric flops in that run).
+``scan_en`` drives the test enable of every clock gate. In the ``shift`` mode
+both clocks run at 200 MHz.
 
 
 Floorplan
@@ -642,8 +645,8 @@ The partitions sit flush with the south edge, and their south-edge pins are the
 top's pins. They run in the order that both neighbours expect: pseudo-channel 0
 to 3 from west to east, and within each the front-end port and then the DRAM
 port, bits ascending. That is 584 front-end and 608 DRAM pins, which is 1,192 a
-pseudo-channel and 4,768 on the south edge. The partition's other ports, about
-800, and its clock are on its north edge, facing the top's logic strip.
+pseudo-channel and 4,768 on the south edge. The partition's other 800 pins and
+its clock are on its north edge, facing the top's logic strip.
 
 
 Power grid
