@@ -243,8 +243,8 @@ which the testbench does not have yet.
      - Two partitions overflow one page. The second one's request waits at
        the top, the rebase ends, and the first partition writes the line again
        at once and parks a second write while the first request still waits
-     - One rebase request register a partition, shared by writes that park
-       on its page. A write that parks on another page waits for the
+     - One rebase request register a partition, used in common by writes
+       that park on its page. A write that parks on another page waits for the
        register
      - Message model. Testbench case missing
    * - P1

@@ -140,7 +140,7 @@ must run while a reset is asserted. The minimum lengths are given in
 
 The front end and the DRAM scheduler must be reset together with
 ``rst_core_n``, or must have no transfer outstanding with the block when it is
-asserted, because the block keeps no record of reads issued before a core
+asserted, because the block keeps no record of reads sent before a core
 reset.
 
 

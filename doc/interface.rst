@@ -459,10 +459,10 @@ Readiness
 walk, and until ``cfg_enable`` is 1 and the initialization walk has finished
 since the last core reset. Outside these times the partition can also hold it
 at 0 for flow control, such as a full tracker or write-data queue, a key load
-being offered, a held request at ingress (see Meeting cases), or a full return
-path while ``fe_rsp_ready`` is 0. The exception is sector 1 of a line command,
-as given above. ``fe_req_ready`` is driven from a register and does not depend
-on ``fe_req_valid`` in the same cycle.
+being offered, a held request at ingress (see Where requests meet), or a full
+return path while ``fe_rsp_ready`` is 0. The exception is sector 1 of a line
+command, as given above. ``fe_req_ready`` is driven from a register and does
+not depend on ``fe_req_valid`` in the same cycle.
 
 
 Stored line format
@@ -530,11 +530,11 @@ Requests and returns use valid and ready in the same way as the front end. Each
 request is one sector. A write carries 256 data bits and 32 side-band bits and
 has no mask. A read is answered by one return with 256 data bits and 32
 side-band bits. The scheduler must return reads in request order, with any
-latency, and must keep request order per sector address, so that a read issued
+latency, and must keep request order per sector address, so that a read sent
 after a write to the same sector returns that write's data. The partition may
-issue a read of a line right after a write to it.
+send a read of a line right after a write to it.
 
-The partition issues these requests:
+The partition sends these requests:
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +555,7 @@ The partition issues these requests:
 
 Metadata requests (delta, counter and walk) win the partition's arbiter,
 followed by line writes, then reads and read-modify-write reads. A line read is
-issued only once its counter and delta are present, and metadata returns go
+sent only once its counter and delta are present, and metadata returns go
 straight to their owner. A partition's returns therefore do not wait on another
 partition.
 
@@ -809,8 +809,8 @@ Metadata requests on a partition's DRAM port win its arbiter, so the top's
 counter fills do not wait behind line traffic.
 
 
-Meeting cases
-=============
+Where requests meet
+===================
 
 This section gives the outcome wherever two requests can meet on one address or
 resource. Where it says that the order is free, any order is correct and the
@@ -981,7 +981,7 @@ domain. No port accepts a transfer while the logic behind it is in reset.
 
 The front end and the DRAM scheduler must drop their own outstanding transfers
 with a core reset, because a partition that leaves reset has no record of reads
-issued before it.
+sent before it.
 
 Minimum lengths
 ---------------

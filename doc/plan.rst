@@ -190,7 +190,7 @@ would otherwise read the old row.
 Once the version is known, the cipher computes the pad. Full-line write data
 enters the hash lanes at acceptance and waits in the write-data queue. When the
 MAC is ready, the two sectors go to DRAM with the side-band bits. A read is
-issued to DRAM only once its counter and delta are present. Its two returned
+sent to DRAM only once its counter and delta are present. Its two returned
 sectors pass through the hash lanes and the fold, and egress compares the
 result with the stored MAC and slot field and returns the data in acceptance
 order.
@@ -289,7 +289,7 @@ On the command, each partition does the following:
   normally.
 * The rebase agent waits until no entry of P with a version has work
   outstanding. An entry has work outstanding from the moment it has a
-  version, or is to be stored poisoned, until its DRAM write is issued and
+  version, or is to be stored poisoned, until its DRAM write is sent and
   its read has returned, whether or not it has reached the DRAM port yet.
   The agent then reads each of the partition's 16 lines of P
   into its own line buffer and checks it under C plus the line's delta, with
@@ -860,12 +860,12 @@ must keep its DRAM latency of 24 cycles. Every run passed.
    * - 64
      - 1.3709
 
-At four lanes the figure rose in the same way up to 34 cycles and by about
-0.01 a cycle above, because the tracker was full. The fixed part at that
-commit was about 30 cycles. The RTL now states 35, so the four-lane bound is
-about 29 cycles. No four-lane run was made on the present RTL. The figure also missed the
-four-lane goal of 1.0 at every latency, by 2.8% at zero latency. Each run of
-this table ended with one bench error, an ERROR response to a STATUS read in
+At four lanes the figure rose in the same way up to 34 cycles and by about 0.01
+a cycle above, because the tracker was full. The fixed part at that commit was
+about 30 cycles. The RTL now states 35, so the four-lane bound is about 29
+cycles. No four-lane run was made on the present RTL. The figure also missed
+the four-lane goal of 1.0 at every latency, by 2.8% at zero latency. Each run
+of this table ended with one bench error, an ERROR response to a STATUS read in
 the bring-up, which the rate does not depend on.
 
 Write-data queue
@@ -874,11 +874,11 @@ Write-data queue
 A full-line write holds its data from acceptance until its MAC is ready and its
 first sector goes to DRAM. That takes about 20 cycles with a counter hit
 (ingress and match, counter and delta, version, 7 cipher stages, MAC and
-issue). By Little's law the queue needs 20 x ``HASH_LANES`` / 4 sectors, which
-is 5 at one lane and 20 at four. The queue holds 8 and 32, which covers 32
-cycles in both cases and leaves 12 cycles for counter contention, such as four
-streams entering one bank's page together. The depth must be checked against
-the worst counter delay that the workload run measures.
+request). By Little's law the queue needs 20 x ``HASH_LANES`` / 4 sectors,
+which is 5 at one lane and 20 at four. The queue holds 8 and 32, which covers
+32 cycles in both cases and leaves 12 cycles for counter contention, such as
+four streams entering one bank's page together. The depth must be checked
+against the worst counter delay that the workload run measures.
 
 Page-counter buffer
 -------------------
