@@ -148,7 +148,6 @@ var
   bank: array [page_t] of bank_r;
   control: control_r;
   pending: array [page_t] of boolean;
-  refused_sticky: boolean;
   memory: array [part_t] of array [page_t] of array [line_t] of cell_r;
   stored_count: array [page_t] of count_t;
   ghost: array [part_t] of array [page_t] of array [line_t] of ghost_r;
@@ -873,7 +872,6 @@ begin
     m.count := count;
     undefine m.old;
     broadcast(m);
-    refused_sticky := true;
     bank[control.page].locked := false;
     undefine control;
     control.state := C_IDLE;
@@ -961,7 +959,6 @@ begin
 
   undefine control;
   control.state := C_IDLE;
-  refused_sticky := false;
 end;
 
 -- Ownership
