@@ -153,7 +153,7 @@ var
   ghost: array [part_t] of array [page_t] of array [line_t] of ghost_r;
   last_signed: array [part_t] of array [page_t] of array [line_t] of version_t;
 
--- Entry helpers
+-- Entry functions
 
 procedure clear_entry(var e: entry_r);
 begin
@@ -249,7 +249,7 @@ begin
   endif;
 end;
 
--- DRAM port helpers
+-- DRAM port functions
 
 function port_free(p: part_t): boolean;
 begin
@@ -284,7 +284,7 @@ begin
   last_signed[p][page][line] := version;
 end;
 
--- Rebase message helpers
+-- Rebase message functions
 
 function inboxes_free(): boolean;
 begin
@@ -594,7 +594,7 @@ ruleset p: part_t; e: entry_t do
       elsif d = DELTA_MAX then
         n.phase := PARKED;
 
-        -- a request for the page that still waits in the register is shared
+        -- a request for the page that still waits in the register covers it
         if part[p].rebase_ask & part[p].rebase_page = n.page then
           n.requested := true;
         endif;

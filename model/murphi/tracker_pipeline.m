@@ -187,7 +187,7 @@ var
   last_signed: array [page_t] of array [line_t] of version_t;
   poisoned: array [page_t] of array [line_t] of boolean;
 
--- Tracker helpers
+-- Tracker functions
 
 function live(e: entry_t): boolean;
 begin
