@@ -796,9 +796,9 @@ four-lane fixed part is thus 11 cycles longer than the plan's 24.
 
 The bound was also measured. The testbench's workload run (``+test=workload``)
 was built with the DRAM model's fixed latency, 24 cycles in the committed
-testbench, set instead from a plusarg, and run once for each latency below.
-The one-lane table comes from commit 4448149, the four-lane table from commit
-5d07e1e, before the lane count was set to one.
+testbench, set instead from a plusarg, and run once for each latency below. The
+one-lane table comes from commit 4448149. The four-lane table comes from commit
+13723da with ``HASH_LANES`` set to 4 in a copy of the package.
 
 .. list-table::
    :header-rows: 1
@@ -842,31 +842,31 @@ must keep its DRAM latency of 24 cycles. Every run passed.
    * - DRAM read latency (cycles)
      - ``FIGURE cycles_per_sector``, four lanes
    * - 0
-     - 1.0282
+     - 1.0240
    * - 16
-     - 1.0419
+     - 1.0440
    * - 24
-     - 1.0501
+     - 1.0549
+   * - 28
+     - 1.0618
    * - 32
-     - 1.0611
-   * - 34
-     - 1.0652
+     - 1.0968
    * - 36
-     - 1.0783
+     - 1.1401
    * - 40
-     - 1.1223
+     - 1.1813
    * - 48
-     - 1.2060
+     - 1.2637
    * - 64
-     - 1.3709
+     - 1.4286
 
-At four lanes the figure rose in the same way up to 34 cycles and by about 0.01
-a cycle above, because the tracker was full. The fixed part at that commit was
-about 30 cycles. The RTL now states 35, so the four-lane bound is about 29
-cycles. No four-lane run was made on the present RTL. The figure also missed
-the four-lane goal of 1.0 at every latency, by 2.8% at zero latency. Each run
-of this table ended with one bench error, an ERROR response to a STATUS read in
-the bring-up, which the rate does not depend on.
+At four lanes the figure rises in the same way up to 28 cycles and by about
+0.01 a cycle from 32, because the tracker is full, which agrees with the bound
+of about 29 cycles. An earlier measurement at commit 5d07e1e, before registers
+were added at the partition's boundary, put the knee at 34 cycles. The
+four-lane figure misses the goal of 1.0 at every latency, by 2.4% at zero
+latency and by 5.5% at the workload's 24 cycles, so four lanes would not meet
+the sector rate on the present RTL. Every run of both tables passed.
 
 Write-data queue
 ----------------
