@@ -966,10 +966,11 @@ The models also rely on every counter being a multiple of 16, which
 
    * - Model run
      - Result
-   * - Both models, commit 0a5dd88, two threads (the models' own record)
-     - No error found. Message model 8,862,572 states in 95 s, pipeline model
-       18,079,065 states in 172 s
-   * - Message model, commit 4235b0f, one thread
+   * - Both models, commit 849c582, two threads (the models' own record)
+     - No error found. Message model 8,545,824 states in 93 s, pipeline model
+       18,079,065 states in 171 s
+   * - Message model as first committed (4235b0f), one thread, run for this
+       document
      - No error found. 8,862,572 states and 35,166,418 rules fired in 191 s
 
 Each finding of the plan review and each further case is mapped to its run in
