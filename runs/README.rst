@@ -115,6 +115,22 @@ Synthesis
      - n/a
      - n/a
      - not run
+   * - :doc:`ci_clean_clone` (third run)
+     - ``mie_pc``
+     - placement
+     - 106,002
+     - 24,573
+     - 5.5%
+     - +2 (placed -49, -123 with route wires)
+     - PARTIAL on the placed DEF
+   * - :doc:`ci_clean_clone` (third run)
+     - ``mie_top``
+     - placement
+     - 49,898
+     - 145,301
+     - 2.7%
+     - -57 (placed -416, -745 with route wires)
+     - PARTIAL on the placed DEF
 
 
 Layout

@@ -103,3 +103,63 @@ The partition synthesized to 102,318 cells (27,044 flops, 49 clock gates of 49 i
 7.0% SLVT) and met the clock by the synthesis estimate with 2 ps to spare. Placed at SS it missed
 by 125 ps, and the top by 403 ps. The crossing check on this run's placed top passed with the
 listed crossings (8 of 8 items).
+
+Third run
+---------
+
+``make ci THREADS=4`` ran once more in a fresh clone of commit eeee91c, followed by
+``make equiv-pc equiv-top``. CI took 17 min 48 s of wall time on a busy machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Outcome
+   * - ``bench``
+     - FAIL at both levels: the pending row ``mie_*:bench:run/test=rebase_race`` no longer covers
+       a failure and must be removed
+   * - ``check-setup``
+     - PASS
+   * - ``place-pc``, ``abstract-pc``, ``place-top``
+     - built
+   * - ``early-pc`` on the placed DEF
+     - PARTIAL (lock, placement, sdc, constrained, exceptions pass), 341 s
+   * - ``early-top`` on the placed DEF
+     - PARTIAL (lock, placement, sdc, constrained, exceptions pass), 207 s
+   * - ``floorplan-check``
+     - PASS at both levels
+   * - ``equiv-pc``, ``equiv-top``
+     - both netlists equivalent to the RTL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Flops
+     - SLVT at synthesis
+     - Estimated WNS (ps)
+     - Placed WNS (ps)
+     - Placed WNS, route wires (ps)
+     - Placed hold WNS (ps)
+   * - ``mie_pc``, 1 lane
+     - 106,002
+     - 27,497
+     - 5.5%
+     - +2
+     - -49
+     - -123
+     - -7.7
+   * - ``mie_top``
+     - 49,898
+     - 12,303
+     - 2.7%
+     - -57
+     - -416
+     - -745
+     - -1.0
+
+The partition's synthesis met the clock by its estimate, and its placement missed by 49 ps
+against the goal of -35 ps, by 123 ps with the global route's wires. The top's worst path at
+synthesis runs inside a counter bank (a lock page register into a queue entry). Both placed
+figures are the layout flow's own report at SS before any clock tree.
