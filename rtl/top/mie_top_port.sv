@@ -118,9 +118,13 @@ module mie_top_port
       rr_ptr <= select_index + 2'd1;
   end
 
-  // register the reply above the partition's pins
-  // Replies and end messages have registers of their own, so that each can
-  // stand beside its own pins.
+  // register the chosen reply beside the banks
+  // Replies and end messages have registers of their own. The select stands
+  // near the banks, and a second register of each, placed beside the
+  // partition's pins, takes the long wire alone. That is the seventh cycle of
+  // the counter-hit budget.
+  logic                    rsp_valid_q;
+  logic                    end_valid_q;
   logic [PAGE_W-1:0]       rsp_page_q;
   logic [CTR_W-1:0]        rsp_count_q;
   logic [ENTRY_W-1:0]      rsp_entry_q;
@@ -133,11 +137,11 @@ module mie_top_port
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      ctr_rsp_valid <= 1'b0;
-      rebase_end_valid <= 1'b0;
+      rsp_valid_q <= 1'b0;
+      end_valid_q <= 1'b0;
     end else begin
-      ctr_rsp_valid <= select_any && !chosen_end;
-      rebase_end_valid <= select_any && chosen_end;
+      rsp_valid_q <= select_any && !chosen_end;
+      end_valid_q <= select_any && chosen_end;
     end
   end
 
@@ -148,17 +152,33 @@ module mie_top_port
       {end_page_q, end_count_q, end_refused_q} <= {chosen[ITEM_W-2:ENTRY_W+1], chosen[0]};
   end
 
-  assign ctr_rsp_page = rsp_page_q;
-  assign ctr_rsp_entry = rsp_entry_q;
-  assign ctr_rsp_count = rsp_count_q;
-  assign rebase_end_page = end_page_q;
-  assign rebase_end_count = end_count_q;
-  assign rebase_end_refused = end_refused_q;
+  // copy the reply beside the partition's pins
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ctr_rsp_valid <= 1'b0;
+      rebase_end_valid <= 1'b0;
+    end else begin
+      ctr_rsp_valid <= rsp_valid_q;
+      rebase_end_valid <= end_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    ctr_rsp_page <= rsp_page_q;
+    ctr_rsp_entry <= rsp_entry_q;
+    ctr_rsp_count <= rsp_count_q;
+    rebase_end_page <= end_page_q;
+    rebase_end_count <= end_count_q;
+    rebase_end_refused <= end_refused_q;
+  end
 
   // count lookups outstanding at each bank
-  // A reply frees its credit a cycle after it leaves, and the next ready is
-  // picked from rooms worked out ahead for each bank a request could go to, so
-  // the partition's request pins pass only a small select on their way here.
+  // A reply frees its credit two cycles after it leaves, through a copy that
+  // carries the free from the select to the partition's side, and the next
+  // ready is picked from rooms worked out ahead for each bank a request could
+  // go to, so the partition's request pins pass only a small select on their
+  // way here.
+  logic [3:0]              freed_select;
   logic [3:0]              freed;
   logic [COUNT_W-1:0]      outstanding [4];
   logic [COUNT_W-1:0]      kept [4];
@@ -182,13 +202,15 @@ module mie_top_port
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       ctr_req_ready <= 1'b0;
+      freed_select <= '0;
       freed <= '0;
       for (int b = 0; b < 4; b++)
         outstanding[b] <= '0;
     end else begin
       ctr_req_ready <= walk_done && (accept ? room_after[ctr_req_page[1:0]] : room_idle);
+      freed <= freed_select;
       for (int b = 0; b < 4; b++) begin
-        freed[b] <= select[b] && !cand[b][ITEM_W-1];
+        freed_select[b] <= select[b] && !cand[b][ITEM_W-1];
         outstanding[b] <= kept[b] + COUNT_W'(bank_req_valid[b]);
       end
     end
