@@ -54,8 +54,7 @@ Plan review
        end, held lookups are answered after the bank holds C+16, orphan
        replies are dropped
      - Message model, ``+test=rebase_race`` (lookups in flight at the
-       command). The run hangs on the present RTL and is listed as pending,
-       so this finding is open
+       command, swept over the offsets around it)
    * - DR-4
      - Address match misses the request one stage ahead
      - Sector 1 of a line is compared while sector 0 is still being

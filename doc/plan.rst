@@ -226,8 +226,9 @@ Top
    * - Crossbar
      - 4x4 between the partitions' ``ctr_*`` ports and bank ``page[1:0]``. A
        request runs from the partition's pin into an input register for that
-       partition at the bank. A reply is selected into a register above its
-       partition. Each bank arbitrates round-robin.
+       partition at the bank. A reply is selected into a register near the
+       banks and copied into a register beside the partition's pins. Each
+       bank arbitrates round-robin.
    * - Counter banks
      - Four banks of 2,048 entries in 8 ways of 256 sets (set ``page[9:2]``,
        tag ``page[21:10]``). Tags in two 256x64, four 16-bit ways a macro (12
@@ -422,8 +423,12 @@ Counter-hit latency
 ===================
 
 The specification's limit is 7 cycles from the partition's request register to
-the counter in its input register, without contention. The design uses 6, which
-leaves one cycle for the placed design to take if a stage misses.
+the counter in its input register, without contention. The plan used 6 and
+kept one cycle for the placed design to take if a stage missed. The placed top
+showed the reply select and the long wire back to the partition too slow for
+one cycle (worst bank-to-port path -340 ps by the placement estimate), so the
+reply now takes a second register beside the partition's pins, and a hit
+takes all 7 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +442,7 @@ leaves one cycle for the placed design to take if a stage misses.
      - Page-counter buffer miss, request formed
    * - 1
      - Input register for this partition at the bank
-     - Up to about 620 um of wire on M6 and M7
+     - Up to about 700 um of wire on M6 and M7 (estimate)
    * - 2
      - SRAM address latch
      - Round-robin arbitration and address select, ending at the SRAM pins
@@ -448,9 +453,12 @@ leaves one cycle for the placed design to take if a stage misses.
      - Bank reply register
      - SECDED check and correction
    * - 5
-     - Crossbar register above the partition
-     - Reply select of four banks, up to about 620 um of wire
+     - Reply register near the banks
+     - Reply select of four banks
    * - 6
+     - Copy of the reply beside the partition's pins
+     - Up to about 700 um of wire (estimate)
+   * - 7
      - Partition input register
      - Pin to register
 
@@ -994,6 +1002,9 @@ Risks
    * - Bank mux and long crossbar wire after a slow SRAM read
      - Banks clustered in the middle, registers at both ends, the SRAM read in
        a cycle of its own
+   * - The counter-hit path now takes all 7 allowed cycles
+     - No stage can be added to it. A path that still misses must be mended
+       by placement or logic within its cycle
    * - Rebase racing with requests, counter replies and buffer fills
      - The rebase protocol above, model-checked before its RTL
    * - One delta-cache port for the lookup and the update of a line
