@@ -44,10 +44,12 @@ module mie_top_rebase
   localparam logic [1:0] OP_WRITE = 2'd1;
   localparam logic [1:0] OP_REFUSE = 2'd2;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     R_IDLE,
+    R_PICK,
     R_LOCK,
     R_READ,
+    R_ISSUE,
     R_REFUSE,
     R_DONE,
     R_WRITE,
@@ -64,6 +66,11 @@ module mie_top_rebase
   logic [3:0]             end_seen;
   logic                   refused;
   logic [CTR_W-1:0]       read_count;
+  logic [1:0]             pick_q;
+  logic [CTR_W-1:0]       read_q;
+  logic [CTR_W-1:0]       new_q;
+  logic                   refuse_q;
+  logic                   cmd_pulse;
 
   assign bank = op_page[1:0];
   assign busy = (state != R_IDLE) || (pending != 4'h0);
@@ -86,14 +93,35 @@ module mie_top_rebase
     end
   end
 
+  // register the done pulses and end messages beside each partition
+  logic [3:0]             done_q;
+  logic [3:0]             end_valid_q;
+  logic [PAGE_W-1:0]      end_page_q [4];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      done_q <= '0;
+      end_valid_q <= '0;
+    end else begin
+      done_q <= done;
+      end_valid_q <= end_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++)
+      end_page_q[k] <= end_page[k];
+  end
+
   // A partition's request for the page whose end it receives is merged into
-  // that rebase. Its request was taken before the end reached it, because both
-  // travel the same distance, while a request sent after the end is new.
+  // that rebase. The end is seen here a cycle after the partition's pins, so
+  // every request taken up to the cycle of the end at the pins was sent before
+  // the partition saw it, and a request sent after the end is new.
   logic [3:0]             merged;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
-      merged[k] = end_valid[k] && pending[k] && pending_page[k] == end_page[k];
+      merged[k] = end_valid_q[k] && pending[k] && pending_page[k] == end_page_q[k];
   end
 
   always_ff @(posedge clk_core) begin
@@ -118,22 +146,28 @@ module mie_top_rebase
       state <= R_IDLE;
       rr_ptr <= '0;
       op_valid <= '0;
+      cmd_pulse <= 1'b0;
       cmd_valid <= '0;
       done_seen <= '0;
       end_seen <= '0;
       refused_pulse <= 1'b0;
       completed_pulse <= 1'b0;
     end else begin
-      cmd_valid <= '0;
+      cmd_pulse <= 1'b0;
+      cmd_valid <= {4{cmd_pulse}};
       refused_pulse <= 1'b0;
       completed_pulse <= 1'b0;
       case (state)
         R_IDLE: begin
           if (pick_any) begin
             rr_ptr <= pick_index + 2'd1;
-            op_valid <= 4'(1) << pending_page[pick_index][1:0];
-            state <= R_LOCK;
+            pick_q <= pick_index;
+            state <= R_PICK;
           end
+        end
+        R_PICK: begin
+          op_valid <= 4'(1) << pending_page[pick_q][1:0];
+          state <= R_LOCK;
         end
         R_LOCK: begin
           if (op_ready[bank]) begin
@@ -142,16 +176,18 @@ module mie_top_rebase
           end
         end
         R_READ: begin
-          if (op_read_valid[bank]) begin
-            if (read_count >= CTR_REBASE_LIMIT) begin
-              op_valid <= 4'(1) << bank;
-              refused_pulse <= 1'b1;
-              state <= R_REFUSE;
-            end else begin
-              cmd_valid <= 4'hF;
-              done_seen <= '0;
-              state <= R_DONE;
-            end
+          if (op_read_valid[bank])
+            state <= R_ISSUE;
+        end
+        R_ISSUE: begin
+          if (refuse_q) begin
+            op_valid <= 4'(1) << bank;
+            refused_pulse <= 1'b1;
+            state <= R_REFUSE;
+          end else begin
+            cmd_pulse <= 1'b1;
+            done_seen <= '0;
+            state <= R_DONE;
           end
         end
         R_REFUSE: begin
@@ -161,8 +197,8 @@ module mie_top_rebase
           end
         end
         R_DONE: begin
-          done_seen <= done_seen | done;
-          if ((done_seen | done) == 4'hF) begin
+          done_seen <= done_seen | done_q;
+          if ((done_seen | done_q) == 4'hF) begin
             op_valid <= 4'(1) << bank;
             state <= R_WRITE;
           end
@@ -183,41 +219,41 @@ module mie_top_rebase
         // The next rebase waits until all four partitions hold this end, which
         // bounds the end messages in a crossbar queue to one.
         R_DELIVER: begin
-          end_seen <= end_seen | end_valid;
-          if ((end_seen | end_valid) == 4'hF)
+          end_seen <= end_seen | end_valid_q;
+          if ((end_seen | end_valid_q) == 4'hF)
             state <= R_IDLE;
         end
       endcase
     end
   end
 
-  // operation fields and the command
+  // operation fields
+  // The picked page is taken a cycle after the pick, and the counter a cycle
+  // after its read, so that neither the pick nor the compare and add stand on
+  // the long wires from the partitions' requests and to their commands.
   always_ff @(posedge clk_core) begin
     case (state)
-      R_IDLE: begin
-        if (pick_any) begin
-          op_kind <= OP_READ;
-          op_page <= pending_page[pick_index];
-          refused <= 1'b0;
-        end
+      R_PICK: begin
+        op_kind <= OP_READ;
+        op_page <= pending_page[pick_q];
+        refused <= 1'b0;
       end
       R_READ: begin
         if (op_read_valid[bank]) begin
-          // one copy of the command for each partition, placed beside it
-          for (int k = 0; k < 4; k++) begin
-            cmd_page[k] <= op_page;
-            cmd_old[k] <= read_count;
-            cmd_new[k] <= read_count + CTR_W'(16);
-          end
-          if (read_count >= CTR_REBASE_LIMIT) begin
-            op_kind <= OP_REFUSE;
-            op_count <= read_count;
-            refused <= 1'b1;
-            refused_page <= op_page;
-          end else begin
-            op_kind <= OP_WRITE;
-            op_count <= read_count + CTR_W'(16);
-          end
+          read_q <= read_count;
+          new_q <= read_count + CTR_W'(16);
+          refuse_q <= read_count >= CTR_REBASE_LIMIT;
+        end
+      end
+      R_ISSUE: begin
+        if (refuse_q) begin
+          op_kind <= OP_REFUSE;
+          op_count <= read_q;
+          refused <= 1'b1;
+          refused_page <= op_page;
+        end else begin
+          op_kind <= OP_WRITE;
+          op_count <= new_q;
         end
       end
       default: begin
@@ -225,11 +261,22 @@ module mie_top_rebase
     endcase
   end
 
+  // Each partition has its own copy of the command, placed beside it. The
+  // copies follow the fields every cycle, which stay still from the read of
+  // the counter to the end of the rebase, and are valid with cmd_valid.
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      cmd_page[k] <= op_page;
+      cmd_old[k] <= read_q;
+      cmd_new[k] <= new_q;
+    end
+  end
+
   // done pulses come only while a command is out
   always_ff @(posedge clk_core) begin
     if (rst_n) begin
-      assert (!(done != 4'h0 && state != R_DONE)) else $error("mie_top_rebase: rebase_done outside a rebase");
-      assert (!(state == R_DONE && (done & done_seen) != 4'h0)) else $error("mie_top_rebase: second rebase_done from one partition");
+      assert (!(done_q != 4'h0 && state != R_DONE)) else $error("mie_top_rebase: rebase_done outside a rebase");
+      assert (!(state == R_DONE && (done_q & done_seen) != 4'h0)) else $error("mie_top_rebase: second rebase_done from one partition");
     end
   end
 
