@@ -133,7 +133,26 @@ module mie_top_regs
   logic [PAGE_W-1:0] meta_base;
   logic        init_pulse;
 
-  assign key_busy = (key_valid != 4'h0);
+  // track the key load
+  // The load is offered a cycle after the staged words are taken, and each
+  // partition's valid is seen here a cycle late through a copy between it and
+  // this logic, so the load counts as busy from its start until those copies
+  // are all low.
+  logic        key_start;
+  logic        key_start_d;
+  logic [3:0]  key_valid_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      key_start_d <= 1'b0;
+      key_valid_seen <= '0;
+    end else begin
+      key_start_d <= key_start;
+      key_valid_seen <= key_valid;
+    end
+  end
+
+  assign key_busy = key_start || key_start_d || key_valid_seen != 4'h0;
   assign key_load = xfer_write && xfer_index == REG_KEY_LOAD;
   assign start = req_sync && !xfer_ack && !load_wait && !(key_load && key_busy);
 
@@ -159,12 +178,14 @@ module mie_top_regs
       ctrl_enable <= 1'b0;
       meta_base <= '0;
       init_pulse <= 1'b0;
+      key_start <= 1'b0;
       key_valid <= '0;
       load_wait <= 1'b0;
     end else begin
       core_alive <= 1'b1;
       init_pulse <= 1'b0;
-      key_valid <= key_valid & ~key_ready;
+      key_start <= 1'b0;
+      key_valid <= (key_valid & ~key_ready) | {4{key_start}};
 
       // four-phase handshake, core side
       if (!req_sync) begin
@@ -172,7 +193,7 @@ module mie_top_regs
         xfer_ack <= 1'b0;
         load_wait <= 1'b0;
       end else if (load_wait) begin
-        if (key_valid == 4'h0) begin
+        if (!key_busy) begin
           xfer_ack <= 1'b1;
           load_wait <= 1'b0;
         end
@@ -184,7 +205,7 @@ module mie_top_regs
       end else if (start) begin
         xfer_error <= 1'b0;
         if (key_load) begin
-          key_valid <= 4'hF;
+          key_start <= 1'b1;
           load_wait <= 1'b1;
         end else begin
           xfer_ack <= 1'b1;
@@ -200,34 +221,64 @@ module mie_top_regs
   end
 
   // read data and key words for the access
+  // Partitions 0 and 1 lie next to the fabric side and take the staged words
+  // straight into their own copies. Partitions 2 and 3 lie beyond the bank
+  // cluster, so the words reach their copies through a middle register a cycle
+  // later, and every partition is offered the load once all four copies hold it.
+  logic [SLOT_W-1:0] middle_slot;
+  logic [HPOW_W-1:0] middle_hpow;
+  logic [CKEY_W-1:0] middle_cipher;
+
+  // The far copies follow the middle register every cycle. It changes only at
+  // the start of a load, a cycle before key_valid rises, and never while a
+  // partition still has the load on offer.
   always_ff @(posedge clk_core) begin
     if (start && armed) begin
       xfer_rdata <= read_data;
-      // Each partition has a copy of the key words beside it, because one
-      // register could not reach all four within the cycle.
       if (key_load) begin
-        for (int k = 0; k < 4; k++) begin
+        middle_slot <= stage_slot;
+        middle_hpow <= stage_hpow;
+        middle_cipher <= stage_cipher;
+        for (int k = 0; k < 2; k++) begin
           key_slot[k] <= stage_slot;
           key_hpow[k] <= stage_hpow;
           key_cipher[k] <= stage_cipher;
         end
       end
     end
+    for (int k = 2; k < 4; k++) begin
+      key_slot[k] <= middle_slot;
+      key_hpow[k] <= middle_hpow;
+      key_cipher[k] <= middle_cipher;
+    end
   end
 
-  // Drive each partition from a copy of its own, placed beside it, because the
-  // partitions sit up to a millimetre apart.
+  // Drive each partition through two copies of its own, the second placed
+  // beside it, because the partitions sit up to a millimetre apart. Every
+  // configuration output takes the same two cycles, so they stay in step.
+  logic [3:0]              enable_mid;
+  logic [3:0]              init_mid;
+  logic [PAGE_W-1:0]       meta_base_mid [4];
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      enable_mid <= '0;
+      init_mid <= '0;
       cfg_enable <= '0;
       cfg_init_start <= '0;
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 4; k++) begin
+        meta_base_mid[k] <= '0;
         cfg_meta_base[k] <= '0;
+      end
     end else begin
-      cfg_enable <= {4{ctrl_enable}};
-      cfg_init_start <= {4{init_pulse}};
-      for (int k = 0; k < 4; k++)
-        cfg_meta_base[k] <= meta_base;
+      enable_mid <= {4{ctrl_enable}};
+      init_mid <= {4{init_pulse}};
+      cfg_enable <= enable_mid;
+      cfg_init_start <= init_mid;
+      for (int k = 0; k < 4; k++) begin
+        meta_base_mid[k] <= meta_base;
+        cfg_meta_base[k] <= meta_base_mid[k];
+      end
     end
   end
 
