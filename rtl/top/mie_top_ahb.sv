@@ -88,7 +88,6 @@ module mie_top_ahb
   logic        phase_done;
   logic        data_write;
   logic [9:0]  data_word;
-  logic [31:0] core_rdata;
   logic [2:0]  settle;
   logic        raise;
 
@@ -109,18 +108,10 @@ module mie_top_ahb
 
   // Take the address phase whenever the slave can, without the late bus
   // signals in the enable. Only the state says whether a transfer began.
-  logic [13:0] read_select;
-
   always_ff @(posedge clk_fabric) begin
     if (phase_done) begin
       data_write <= ahb_hwrite;
       data_word <= word;
-      read_select[0] <= !ahb_hwrite && word == WORD_ID;
-      read_select[1] <= !ahb_hwrite && word == WORD_KEY_SLOT;
-      for (int i = 0; i < 8; i++)
-        read_select[2 + i] <= !ahb_hwrite && word == WORD_HPOW + 10'(i);
-      for (int i = 0; i < 4; i++)
-        read_select[10 + i] <= !ahb_hwrite && word == WORD_CIPHER + 10'(i);
     end
   end
 
@@ -134,35 +125,46 @@ module mie_top_ahb
       settle <= settle + 3'd1;
   end
 
-  always_ff @(posedge clk_fabric) begin
+  state_t      state_next;
+  logic        req_next;
+
+  always_comb begin
+    state_next = state;
+    req_next = xfer_req;
+    case (state)
+      S_IDLE, S_FABRIC, S_ERROR2, S_CORE_DONE:
+        state_next = next_from_sample;
+      S_ERROR1:
+        state_next = S_ERROR2;
+      S_CORE_START: begin
+        if (!alive_sync) begin
+          state_next = S_ERROR1;
+        end else if (raise) begin
+          req_next = 1'b1;
+          state_next = S_CORE_WAIT;
+        end
+      end
+      S_CORE_WAIT: begin
+        if (ack_sync) begin
+          req_next = 1'b0;
+          state_next = xfer_error ? S_ERROR1 : S_CORE_DONE;
+        end else if (!alive_sync) begin
+          req_next = 1'b0;
+          state_next = S_ERROR1;
+        end
+      end
+      default: begin
+      end
+    endcase
     if (!rst_n) begin
-      state <= S_IDLE;
-      xfer_req <= 1'b0;
-    end else begin
-      case (state)
-        S_IDLE, S_FABRIC, S_ERROR2, S_CORE_DONE:
-          state <= next_from_sample;
-        S_ERROR1:
-          state <= S_ERROR2;
-        S_CORE_START: begin
-          if (!alive_sync) begin
-            state <= S_ERROR1;
-          end else if (raise) begin
-            xfer_req <= 1'b1;
-            state <= S_CORE_WAIT;
-          end
-        end
-        S_CORE_WAIT: begin
-          if (ack_sync) begin
-            xfer_req <= 1'b0;
-            state <= xfer_error ? S_ERROR1 : S_CORE_DONE;
-          end else if (!alive_sync) begin
-            xfer_req <= 1'b0;
-            state <= S_ERROR1;
-          end
-        end
-      endcase
+      state_next = S_IDLE;
+      req_next = 1'b0;
     end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    state <= state_next;
+    xfer_req <= req_next;
   end
 
   // load the access for the core side as the request rises
@@ -172,12 +174,6 @@ module mie_top_ahb
       xfer_index <= data_word[3:0];
       xfer_wdata <= ahb_hwdata;
     end
-  end
-
-  // take the core's read data once its acknowledge is seen
-  always_ff @(posedge clk_fabric) begin
-    if (state == S_CORE_WAIT && ack_sync)
-      core_rdata <= xfer_rdata;
   end
 
   // write the fabric registers
@@ -202,34 +198,54 @@ module mie_top_ahb
     end
   end
 
-  // drive read data and response
+  // register read data and response for the next cycle
+  // A read right behind a write to the same fabric register sees the write's
+  // data, which lands in the register only as the read data is taken.
+  logic        writing;
   logic [31:0] fabric_rdata;
+  logic [13:0] select_next;
+  logic [31:0] word_value [14];
+  logic        hreadyout_q;
+  logic        hresp_q;
+
+  assign writing = state == S_FABRIC && data_write;
 
   always_comb begin
-    fabric_rdata = read_select[0] ? ID_VALUE : 32'd0;
-    if (read_select[1])
-      fabric_rdata = fabric_rdata | {{(32 - SLOT_W){1'b0}}, stage_slot};
-    for (int i = 0; i < 8; i++) begin
-      if (read_select[2 + i])
-        fabric_rdata = fabric_rdata | stage_hpow[32*i +: 32];
-    end
-    for (int i = 0; i < 4; i++) begin
-      if (read_select[10 + i])
-        fabric_rdata = fabric_rdata | stage_cipher[32*i +: 32];
+    select_next[0] = !ahb_hwrite && word == WORD_ID;
+    select_next[1] = !ahb_hwrite && word == WORD_KEY_SLOT;
+    for (int i = 0; i < 8; i++)
+      select_next[2 + i] = !ahb_hwrite && word == WORD_HPOW + 10'(i);
+    for (int i = 0; i < 4; i++)
+      select_next[10 + i] = !ahb_hwrite && word == WORD_CIPHER + 10'(i);
+
+    word_value[0] = ID_VALUE;
+    word_value[1] = (writing && data_word == WORD_KEY_SLOT) ? {{(32 - SLOT_W){1'b0}}, ahb_hwdata[SLOT_W-1:0]}
+                                                           : {{(32 - SLOT_W){1'b0}}, stage_slot};
+    for (int i = 0; i < 8; i++)
+      word_value[2 + i] = (writing && data_word == WORD_HPOW + 10'(i)) ? ahb_hwdata : stage_hpow[32*i +: 32];
+    for (int i = 0; i < 4; i++)
+      word_value[10 + i] = (writing && data_word == WORD_CIPHER + 10'(i)) ? ahb_hwdata : stage_cipher[32*i +: 32];
+
+    fabric_rdata = 32'd0;
+    for (int i = 0; i < 14; i++) begin
+      if (select_next[i])
+        fabric_rdata = fabric_rdata | word_value[i];
     end
   end
 
-  always_comb begin
-    case (state)
-      S_FABRIC:    ahb_hrdata = fabric_rdata;
-      S_CORE_DONE: ahb_hrdata = data_write ? 32'd0 : core_rdata;
-      default:     ahb_hrdata = 32'd0;
+  always_ff @(posedge clk_fabric) begin
+    case (state_next)
+      S_FABRIC:    ahb_hrdata <= fabric_rdata;
+      S_CORE_DONE: ahb_hrdata <= data_write ? 32'd0 : xfer_rdata;
+      default:     ahb_hrdata <= 32'd0;
     endcase
+    hreadyout_q <= state_next == S_IDLE || state_next == S_FABRIC || state_next == S_ERROR2 || state_next == S_CORE_DONE;
+    hresp_q <= state_next == S_ERROR1 || state_next == S_ERROR2;
   end
 
   // Hold the bus while the slave is in reset, so that a transfer begun then
   // waits for it and is not taken without effect.
-  assign ahb_hreadyout = phase_done && rst_n;
-  assign ahb_hresp = (state == S_ERROR1) || (state == S_ERROR2);
+  assign ahb_hreadyout = hreadyout_q && rst_n;
+  assign ahb_hresp = hresp_q;
 
 endmodule

@@ -261,6 +261,44 @@ module mie_top_logic_tb;
     end
   endtask
 
+  // a write and a read in back-to-back transfers, the read's address phase in
+  // the write's data phase
+  task automatic ahb_write_read(input logic [11:0] write_addr, input logic [31:0] wdata, input logic [11:0] read_addr,
+                                output logic [31:0] rdata, output bit error);
+    int waited = 0;
+    @(negedge clk_fabric);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'd2;
+    ahb_haddr <= write_addr;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    @(posedge clk_fabric);
+    while (!ahb_hready)
+      @(posedge clk_fabric);
+    @(negedge clk_fabric);
+    ahb_haddr <= read_addr;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= wdata;
+    @(posedge clk_fabric);
+    while (!ahb_hready)
+      @(posedge clk_fabric);
+    error = ahb_hresp;
+    @(negedge clk_fabric);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'd0;
+    @(posedge clk_fabric);
+    while (!ahb_hready && waited < 20000) begin
+      @(posedge clk_fabric);
+      waited++;
+    end
+    rdata = ahb_hrdata;
+    error = error || ahb_hresp;
+    if (waited >= 20000) begin
+      $display("  FAIL AHB transfer to 0x%03x hung", read_addr);
+      errors++;
+    end
+  endtask
+
   task automatic ahb_write(input logic [11:0] addr, input logic [31:0] wdata, output bit error);
     logic [31:0] unused;
     ahb(1'b1, addr, wdata, 3'd2, unused, error);
@@ -323,6 +361,14 @@ module mie_top_logic_tb;
       ahb_write(12'h060 + 12'(4 * i), 32'hC000_0000 + 32'(i), error);
     ahb_read(12'h044, data, error);
     check(data == 32'hA000_0001, "KEY_HPOW1 reads back");
+
+    // read a fabric register in the transfer right behind its write
+    ahb_write_read(12'h048, 32'h5A5A_0002, 12'h048, data, error);
+    check(data == 32'h5A5A_0002 && !error, $sformatf("KEY_HPOW2 read right behind its write gives 0x%08x", data));
+    ahb_write_read(12'h020, 32'hFFFF_FFE5, 12'h020, data, error);
+    check(data == 32'h25 && !error, $sformatf("KEY_SLOT read right behind its write gives 0x%08x", data));
+    ahb_write_read(12'h048, 32'hA000_0002, 12'h044, data, error);
+    check(data == 32'hA000_0001 && !error, $sformatf("KEY_HPOW1 read right behind a write of KEY_HPOW2 gives 0x%08x", data));
     fork
       ahb_write(12'h024, 32'd1, error);
       begin
