@@ -1,9 +1,9 @@
 #!/bin/sh
 # Smoke tests of the top units
-# Run from the repository root. Output goes to build/top_rtl/unit.
+# Run from the repository root. Output goes to build/top2/unit.
 
 set -u
-out=build/top_rtl/unit
+out=build/top2/unit
 mkdir -p "$out"
 
 files="rtl/mie_pkg.sv
