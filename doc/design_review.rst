@@ -282,6 +282,12 @@ in *Denovo-MIE specification*. They have not had a review of their own.
      - Every request accepted before the load must be in the tracker, under
        the old keys, when the load waits for the slot to drain
      - ``+test=keys``
+   * - A second register for each counter reply beside the partition's pins,
+       so that an uncontended hit takes 7 cycles instead of 6
+     - The placed top showed the reply select and its long wire too slow for
+       one cycle (-340 ps by the placement estimate)
+     - Latency assertion in the RTL, the project's latency script, placed
+       timing
    * - KEY_SLOT and the staged key words clear with the fabric reset
      - They read as zero after it, and a key load cut by the reset is
        repeated by software
