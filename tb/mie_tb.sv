@@ -1422,6 +1422,7 @@ module mie_tb;
 
   // counter and delta misses, crossed fills, dirty evictions of both caches
   task automatic test_miss();
+    logic [PAGE_W-1:0] crossed [4];
     logic [PAGE_W-1:0] page;
     logic [38:0]       word;
     bring_up(16448);
@@ -1430,17 +1431,14 @@ module mie_tb;
     traffic(28, 6, 100, 0, 0, 100);
     @(negedge clk_core);
 
-    // DR-5: every partition's first lookup goes to another partition's bank
-    write_line(0, {22'd1, 4'd0}, 6'd7, random_line());
-    write_line(1, {22'd4, 4'd0}, 6'd7, random_line());
-    write_line(2, {22'd3, 4'd0}, 6'd7, random_line());
-    write_line(3, {22'd2, 4'd0}, 6'd7, random_line());
-    read_line(0, {22'd5, 4'd1}, 6'd7);
-    read_line(1, {22'd8, 4'd1}, 6'd7);
-    read_line(2, {22'd7, 4'd1}, 6'd7);
-    read_line(3, {22'd6, 4'd1}, 6'd7);
+    // DR-5: every partition's first lookups go to another partition's bank
+    crossed = '{22'd1, 22'd4, 22'd3, 22'd2};
+    for (int k = 0; k < pc_count; k++) begin
+      write_line(k, {crossed[k], 4'd0}, 6'd7, random_line());
+      read_line(k, {crossed[k] + 22'd4, 4'd1}, 6'd7);
+    end
     for (int k = 0; k < pc_count; k++)
-      read_line(k, {22'(k == 0 ? 1 : k == 1 ? 4 : k == 2 ? 3 : 2), 4'd0}, 6'd7);
+      read_line(k, {crossed[k], 4'd0}, 6'd7);
     drain(20000, "crossed fills");
 
     // a page written and evicted by four pages of its delta set, whose sector must then hold its deltas
