@@ -3,7 +3,7 @@
 include tools/pnr.mk
 
 LAYOUT_SCRIPTS := flow/scripts
-LAYOUT_COMMON := $(LAYOUT_SCRIPTS)/stage.tcl $(LAYOUT_SCRIPTS)/load.tcl tools/pnr.mk flow/layout.mk
+LAYOUT_COMMON := $(LAYOUT_SCRIPTS)/stage.tcl $(LAYOUT_SCRIPTS)/load.tcl tools/pnr.mk tools/pnr_hooks.tcl flow/layout.mk
 LAYOUT_BUILD ?= build
 PC_VIEWS := $(LAYOUT_BUILD)/mie_pc/views
 PC_VIEW_FILES := $(PC_VIEWS)/mie_pc.lef $(PC_VIEWS)/mie_pc_slow.lib $(PC_VIEWS)/mie_pc_typical.lib $(PC_VIEWS)/mie_pc_fast.lib
@@ -13,10 +13,10 @@ PICTURE_WIDTH ?= 1600
 FLOORPLAN_STEPS := floorplan macros pins taps
 SCAN_STEPS := scan_swap
 PDN_STEPS := pdn
-GLOBAL_PLACE_STEPS := global_place scan_stitch
+GLOBAL_PLACE_STEPS := fences global_place scan_stitch
 PLACE_STEPS := place
 
-.PHONY: floorplan-pc floorplan-top place-pc place-top abstract-pc floorplan-check floorplan-check-test \
+.PHONY: floorplan-pc floorplan-top place-pc place-top abstract-pc figures power-sources floorplan-check floorplan-check-test \
 	scan-shift scan-shift-test
 
 # one layout session: level, input, steps, output without suffix, DEF wanted, constraints, extra variables
@@ -86,6 +86,23 @@ floorplan-top: $(LAYOUT_BUILD)/mie_top/2_1_floorplan.odb
 place-pc: $(LAYOUT_BUILD)/mie_pc/4_place.def $(LAYOUT_BUILD)/mie_pc/reports/place.log $(LAYOUT_BUILD)/mie_pc/place.png \
 	$(PC_VIEW_FILES)
 place-top: $(LAYOUT_BUILD)/mie_top/4_place.def $(LAYOUT_BUILD)/mie_top/reports/place.log $(LAYOUT_BUILD)/mie_top/place.png
+
+# small copies of the placed pictures for the documents, within 1600 px and 300 KB
+FIGURE_WIDTH_mie_pc := 1200
+FIGURE_WIDTH_mie_top := 1600
+
+figures: doc/figures/mie_pc_placed.png doc/figures/mie_top_placed.png
+
+doc/figures/%_placed.png: $(LAYOUT_BUILD)/%/place.png
+	@mkdir -p $(@D)
+	magick $< -resize '$(FIGURE_WIDTH_$*)x>' -colors 128 PNG8:$@
+	@size=$$(stat -c %s $@); if [ $$size -gt 307200 ]; then echo "figure: $@ is $$size bytes, over 300 KB"; rm -f $@; exit 1; fi
+
+# feed points of the top's grid, for the sign-off configuration to include
+power-sources: signoff/mie_top_power.toml
+
+signoff/mie_top_power.toml: $(LAYOUT_BUILD)/mie_top/3_pdn.odb
+	cp $(LAYOUT_BUILD)/mie_top/power_sources.toml $@
 
 # partition views for the top, each timing view in a session with its one corner
 abstract-pc: $(PC_VIEW_FILES)

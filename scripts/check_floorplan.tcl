@@ -130,6 +130,51 @@ foreach inst $macros {
 }
 result macros_placed [expr {[llength $loose] == 0}] "[llength $macros] macros, [llength $loose] loose or outside: [lrange $loose 0 4]"
 
+# Check the fences: each one that the settings give is in the layout, and holds its registers
+# The fences are worked out afresh from the placed macros, so a moved box counts as a fault too.
+set faults {}
+set expected [fence_boxes $block]
+set held 0
+foreach fence $expected {
+  lassign $fence name patterns box
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    lappend faults "no fence $name"
+    continue
+  }
+  lassign $box x0 y0 x1 y1
+  set found 0
+  foreach region_box [$region getBoundaries] {
+    if {abs([um [$region_box xMin]] - $x0) < 0.01 && abs([um [$region_box yMin]] - $y0) < 0.01 \
+        && abs([um [$region_box xMax]] - $x1) < 0.01 && abs([um [$region_box yMax]] - $y1) < 0.01} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend faults "fence $name not at [format {%.1f %.1f %.1f %.1f} $x0 $y0 $x1 $y1]"
+  }
+  foreach inst $cells {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        set inst_box [$inst getBBox]
+        if {[um [$inst_box xMin]] < $x0 - 0.01 || [um [$inst_box yMin]] < $y0 - 0.01 \
+            || [um [$inst_box xMax]] > $x1 + 0.01 || [um [$inst_box yMax]] > $y1 + 0.01} {
+          lappend faults "$inst_name outside fence $name"
+        } else {
+          incr held
+        }
+        break
+      }
+    }
+  }
+}
+if {[llength [$block getRegions]] != [llength $expected]} {
+  lappend faults "[llength [$block getRegions]] fences in the layout, [llength $expected] in the settings"
+}
+result fences [expr {[llength $faults] == 0}] \
+  "[llength $expected] fences holding $held registers, faults: [lrange $faults 0 4]"
+
 # Check the halos: no standard cell within the halo of a macro
 set halo [expr {round($flow(macro_halo) * $dbu)}]
 set intruders 0
@@ -186,7 +231,7 @@ foreach inst $row {
   }
   if {$gap < $flow(pin_channel) - 0.1} {
     lappend faults "[$inst getName] has [format %.2f $gap] um before its pins"
-  } elseif {$neighbour ne "" && $gap <= $flow(pin_channel) + 0.1} {
+  } elseif {$neighbour ne "" && $gap <= 2 * $flow(pin_channel) + 0.1} {
     if {[$neighbour getOrient] eq $orient} {
       lappend faults "[$inst getName] and [$neighbour getName] share a channel unmirrored"
     } else {
@@ -195,7 +240,7 @@ foreach inst $row {
   }
 }
 result macro_orientation [expr {[llength $faults] == 0 && $shared > 0}] \
-  "[llength $row] macros, [expr {$shared / 2}] mirrored pairs on [format %.1f $flow(pin_channel)] um channels, faults: [lrange $faults 0 4]"
+  "[llength $row] macros, [expr {$shared / 2}] mirrored pairs on channels of [format %.1f $flow(pin_channel)] to [format %.1f [expr {2 * $flow(pin_channel)}]] um, faults: [lrange $faults 0 4]"
 
 # Check the partitions at the top: orientation N, flush south, channels at most 12 um
 if {[llength $flow(blocks)] > 0} {

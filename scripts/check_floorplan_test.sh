@@ -68,6 +68,9 @@ expect_fail cut_chain scan_chains CHECK_DEF="$work/cut_chain.def"
 # Allow signals above the partition's top layer in the settings
 expect_fail wrong_layers routing_layers CHECK_SETTINGS=tests/cases/floorplan_wrong_layers.tcl
 
+# Ask for a fence that the layout does not have
+expect_fail missing_fence fences CHECK_SETTINGS=tests/cases/floorplan_missing_fence.tcl
+
 if [ $status -eq 0 ]; then
   echo "test: floorplan check failed on every wrong input"
 else

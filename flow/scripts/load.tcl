@@ -5,6 +5,11 @@ set platform $::env(PLATFORM_DIR)
 set scripts [file dirname [info script]]
 source $scripts/settings_$level.tcl
 
+# Read the router's hooks, which a step needs for per-net layers
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # Name the corners before any library is read
 set corners {slow fast}
 if {[info exists ::env(CORNERS)]} {

@@ -94,13 +94,29 @@ foreach {group spec} $flow(macro_groups) {
 # Lay the columns out west to east
 # Every other column, from the first of each group, is mirrored so that its pins face the next
 # column's pins across one channel; a mirrored column with no partner keeps a channel of its own.
+# A channel is widened beyond the pin channel where the pins that face it need more tracks to
+# leave it, because the wires of both columns run down the channel to the open rows.
+proc column_pins {stack} {
+  set count 0
+  foreach inst $stack {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 set offsets {}
+set channels {}
 set x 0.0
 set previous_group ""
 set parity 0
 set centre_from -1
 set centre_to -1
-foreach stack $columns group $column_group {
+foreach stack $columns group $column_group next [lrange $columns 1 end] next_group [lrange $column_group 1 end] {
   if {$previous_group ne "" && $group ne $previous_group && $flow(macro_group_gap) > 0} {
     set x [expr {$x + $flow(macro_group_gap)}]
     set parity 0
@@ -114,7 +130,17 @@ foreach stack $columns group $column_group {
     set centre_to [expr {$x + $width}]
   }
   set row_width [expr {$x + $width}]
-  set x [expr {$row_width + ($parity ? $halo : $flow(pin_channel))}]
+  set channel $flow(pin_channel)
+  if {!$parity} {
+    set pins [column_pins $stack]
+    if {$next ne "" && !($next_group ne $group && $flow(macro_group_gap) > 0)} {
+      incr pins [column_pins $next]
+    }
+    set channel [expr {max($channel, ceil($pins * $flow(channel_per_pin) / $flow(die_step_x)) * $flow(die_step_x))}]
+    puts [format "macros: channel of %d pins, %.3f um" $pins $channel]
+  }
+  lappend channels $channel
+  set x [expr {$row_width + ($parity ? $halo : $channel)}]
   set parity [expr {!$parity}]
   set previous_group $group
 }
@@ -132,7 +158,7 @@ puts [format "macros: row of %d columns, %.2f um wide, from x %.2f" [llength $co
 # Place each column's macros downward from the row's top
 # A mirrored column's pins face east, so the channel east of it is kept free of the placer's cells for
 # their wires. The blockage is soft, so that repair can still put hold buffers next to the pins.
-foreach stack $columns place $offsets {
+foreach stack $columns place $offsets channel $channels {
   lassign $place offset orient
   set y $top
   foreach inst $stack {
@@ -146,7 +172,7 @@ foreach stack $columns place $offsets {
   }
   if {$orient eq "MY"} {
     set channel_from [um [[[lindex $stack 0] getBBox] xMax]]
-    set channel_to [expr {$channel_from + $flow(pin_channel)}]
+    set channel_to [expr {$channel_from + $channel}]
     set column_bottom [um [[[lindex $stack end] getBBox] yMin]]
     create_blockage -soft -region [list $channel_from $column_bottom $channel_to $top]
   }

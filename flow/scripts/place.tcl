@@ -16,6 +16,38 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Keep the long nets on the upper layers, before repair buffers them
+# At the top these are the crossbar's wires and the key and configuration fan-out, which the plan
+# puts on M6 and M7. Only global routing sees the range; the placement estimate does not.
+if {$flow(long_net_layers) ne ""} {
+  if {[llength [info procs set_net_layers]] == 0} {
+    error "place: long nets need set_net_layers from the router's hooks"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    if {($x1 - $x0 + $y1 - $y0) / double($dbu) > $flow(long_net_length)} {
+      lappend long_nets [$net getName]
+    }
+  }
+  set_net_layers $long_nets $flow(long_net_layers)
+  puts "place: [llength $long_nets] nets longer than $flow(long_net_length) um on $flow(long_net_layers)"
+}
+
 # Buffer the ports and repair slew, load and fanout
 # The fanout bound holds for repair only; it gives scan_en and the resets a buffer tree.
 estimate_parasitics -placement

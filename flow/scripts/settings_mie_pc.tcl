@@ -37,9 +37,16 @@ set flow(macro_counts) {staging 1 key 2 delta 6}
 set flow(macro_centre_group) key
 set flow(macro_halo) 2.0
 set flow(pin_channel) 6.0
+# A channel is widened by 0.01 um for each pin that faces it, where that is more than the pin channel.
+set flow(channel_per_pin) 0.01
 set flow(macro_group_gap) 0
 set flow(macro_top_gap) 0
 set flow(macro_snap) 0.024
+
+# fences
+proc fence_boxes {block} {
+  return {}
+}
 
 # taps
 set flow(tap_cell) TAPCELL_ASAP7_75t_R
@@ -54,6 +61,8 @@ set flow(sram_grid_halo) 1.0
 # routing
 set flow(signal_layers) M2-M6
 set flow(clock_layers) M4-M6
+set flow(long_net_layers) {}
+set flow(long_net_length) 0
 
 # scan
 set flow(scan_chains) 8
@@ -66,7 +75,8 @@ set flow(scan_strip) 15.0
 set flow(sync_first) {*.meta$* *.meta}
 
 # placement
-set flow(place_density) 0.74
+# At 0.70 the cells spread more evenly than at 0.74, and less of the die was over the routes' capacity.
+set flow(place_density) 0.70
 set flow(setup_margin) 0
 set flow(max_fanout) 24
 set flow(direct_ports) {}
