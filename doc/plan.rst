@@ -465,8 +465,8 @@ takes all 7 cycles.
 The SRAM read, the bank select and the long wire do not share a cycle. An
 assertion in the RTL holds every uncontended hit within 7 cycles and prints
 each timed lookup, and the project's script takes the longest hit from the log.
-In the testbench's ``miss`` and ``rebase`` runs on commit 4448149, all 140
-uncontended hits took 6 cycles.
+In the testbench's ``workload``, ``miss`` and ``rebase`` runs on commit
+5dca775, all 307 uncontended hits took 7 cycles.
 
 
 Clocks, resets and test
