@@ -725,15 +725,16 @@ upward). ERROR is the two-cycle AHB response: ``ahb_hreadyout`` low with
 The core registers reset to 0 with the core reset. KEY_SLOT and the key words
 reset to 0 with the fabric reset and keep their values through a core reset.
 Unused bits read as 0. A write to a read-only register or bit is ignored and
-answered OKAY, and KEY_LOAD reads as 0. Fabric registers answer in one cycle. A
-core register is reached through a four-phase request and acknowledge handshake
-with two-flop synchronizers, and the transfer is held with ``ahb_hreadyout``
-low until it completes. A KEY_LOAD write is held until all four partitions have
-taken the key, so KEY_BUSY can be seen at 1 only after a fabric reset has
-abandoned a KEY_LOAD transfer. A core-register access while the core is in
-reset is answered with ERROR, and so is an access that was waiting on the core
-when its reset was asserted. The status counters and STATUS follow the
-partitions' pulses and levels up to three cycles late.
+answered OKAY, and KEY_LOAD reads as 0. Fabric registers answer in one cycle,
+and a read right behind a write to the same fabric register returns the written
+data. A core register is reached through a four-phase request and acknowledge
+handshake with two-flop synchronizers, and the transfer is held with
+``ahb_hreadyout`` low until it completes. A KEY_LOAD write is held until all
+four partitions have taken the key, so KEY_BUSY can be seen at 1 only after a
+fabric reset has abandoned a KEY_LOAD transfer. A core-register access while
+the core is in reset is answered with ERROR, and so is an access that was
+waiting on the core when its reset was asserted. The status counters and STATUS
+follow the partitions' pulses and levels up to three cycles late.
 
 CTRL.ENABLE drives ``cfg_enable`` and META_BASE drives ``cfg_meta_base`` of
 every partition. Software must write META_BASE only while ENABLE is 0 and
