@@ -235,3 +235,48 @@ there is no DRC count.
      - n/a
      - 11,121
 
+   * - :doc:`layout_pc_channels` (first run, 21:06 checkout)
+     - mie_pc
+     - placement
+     - -49.0 (-123.3 with routes)
+     - -14,199
+     - -7.7
+     - 12.3% of the die, up to 128%
+     - n/a
+     - 19,625
+   * - :doc:`layout_pc_channels` (same netlist, channels by pins, density 0.70)
+     - mie_pc
+     - placement
+     - -47.9 (-96.2 with routes)
+     - -25,018
+     - 1.2
+     - 8.1% of the die, up to 136%
+     - n/a
+     - 19,535
+   * - :doc:`layout_pc_channels` (21:47 netlist, as committed)
+     - mie_pc
+     - placement
+     - -66.6 (-113.2 with routes)
+     - -53,454
+     - -4.2
+     - 10% of the die, up to 130%
+     - n/a
+     - 19,555
+   * - :doc:`layout_top_fences_layers` (first run, 21:08 netlist)
+     - mie_top
+     - placement
+     - -416.4 (-744.5 with routes)
+     - -556,136
+     - -1.0
+     - 6.6% of the die, up to 133%
+     - n/a
+     - 11,037
+   * - :doc:`layout_top_fences_layers` (21:51 netlist, as committed)
+     - mie_top
+     - placement
+     - -367.1 (-725.7 with routes)
+     - -150,485
+     - 0.2
+     - 6% of the die, up to 134%
+     - n/a
+     - 11,815
