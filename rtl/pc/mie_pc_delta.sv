@@ -132,7 +132,13 @@ module mie_pc_delta
       update_row = '0;
     end else if (version_hit && version_increment) begin
       update = 1'b1;
-      update_row[4 * version_index +: 4] = version_delta + 1'b1;
+      // Decode the index into constant selects. A variable part-select write is read
+      // back from Yosys as a select with a negative base, which Verilator gets wrong.
+      for (int index = 0; index < 16; index++) begin
+        if (version_index == LINE_IN_PAGE_W'(index)) begin
+          update_row[4 * index +: 4] = version_delta + 1'b1;
+        end
+      end
     end
   end
 
@@ -202,7 +208,11 @@ module mie_pc_delta
 
   always_comb begin
     install_pair = read_tags[victim[1]];
-    install_pair[victim[0] * WAY_BITS +: WAY_BITS] = {1'b0, 1'b0, 1'b1, op_page[PAGE_W-1:8]};
+    for (int half = 0; half < 2; half++) begin
+      if (victim[0] == 1'(half)) begin
+        install_pair[half * WAY_BITS +: WAY_BITS] = {1'b0, 1'b0, 1'b1, op_page[PAGE_W-1:8]};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -501,9 +501,15 @@ module mie_top_bank
 
   always_comb begin
     new_tag_row = cap_tag[fsm_way[2]];
-    new_tag_row[fsm_way[1:0] * WAY_W +: WAY_W] = {2'b00, fsm_kind == OP_WRITE, 1'b1, fsm_page[21:10]};
     new_row = cap_row[fsm_way[2]];
-    new_row[fsm_way[1:0] * CTR_CODE_W +: CTR_CODE_W] = fsm_new_code;
+    // Decode the way into constant selects. A variable part-select write is read
+    // back from Yosys as a select with a negative base, which Verilator gets wrong.
+    for (int way = 0; way < 4; way++) begin
+      if (fsm_way[1:0] == 2'(way)) begin
+        new_tag_row[way * WAY_W +: WAY_W] = {2'b00, fsm_kind == OP_WRITE, 1'b1, fsm_page[21:10]};
+        new_row[way * CTR_CODE_W +: CTR_CODE_W] = fsm_new_code;
+      end
+    end
   end
 
   // check and correct the counter on its way out
