@@ -109,7 +109,14 @@ module mie_top_port
       select[select_index] = 1'b1;
   end
 
-  assign chosen = cand[select_index];
+  // take the chosen item by its one-hot select, which is ready before the index
+  always_comb begin
+    chosen = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (select[b])
+        chosen = chosen | cand[b];
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n)
@@ -145,11 +152,11 @@ module mie_top_port
     end
   end
 
+  // The fields load in every cycle, with no enable behind the select, and are
+  // read by the partition only with their valid.
   always_ff @(posedge clk_core) begin
-    if (select_any && !chosen_end)
-      {rsp_page_q, rsp_count_q, rsp_entry_q} <= chosen[ITEM_W-2:1];
-    if (select_any && chosen_end)
-      {end_page_q, end_count_q, end_refused_q} <= {chosen[ITEM_W-2:ENTRY_W+1], chosen[0]};
+    {rsp_page_q, rsp_count_q, rsp_entry_q} <= chosen[ITEM_W-2:1];
+    {end_page_q, end_count_q, end_refused_q} <= {chosen[ITEM_W-2:ENTRY_W+1], chosen[0]};
   end
 
   // copy the reply beside the partition's pins
