@@ -106,11 +106,22 @@ logic between them is placed freely.
      - -2,760.6, -6,139,238
      - -3,751.9, -10,280,381
      - 14%, 3,959%
+   * - 21:51
+     - none (committed)
+     - -367.1, -150,485
+     - -725.7, -788,872
+     - 6%, 134%
+   * - 21:51
+     - copies over their partitions, each stage's first registers in its own quarter of the strip under the bank cluster
+     - -505.4, -599,126
+     - -869.0, -1,796,895
+     - 10%, 240%
 
 Every fenced layout was slower than the unfenced one. With a stage over its partition, each reply
 crosses up to 620 um from a bank and then passes the select (about 300 ps of logic in 9 to 12
 gates) in the same cycle. With the first registers fenced near the banks, the select's wires to all
-four partitions' copies and credit logic jammed the channel between partitions 1 and 2. The top's
+four partitions' copies and credit logic jammed the channel between partitions 1 and 2, or, spread
+under the whole cluster, the strip and the partition channels. The top's
 settings therefore give no fences (``fence_boxes`` returns none), and the step and the check stay
 in the flow for the stages that the RTL owners are adding.
 
