@@ -118,10 +118,15 @@ Still open
 
 The hot spot under the staging and cipher channel remains, now at the cipher's pin edge (127 to
 136%). On the first netlist the total over 115% did not fall (1,330 tracks before, 1,488 after),
-on the second it fell by a third. What would move
-it further is a floorplan change that these runs did not try: the staging memory turned to face
-the open rows west of it, so that each 64x256 memory has a channel of its own. That breaks the
-plan's rule of mirrored neighbours and needs the plan's owner to agree. No detailed routing was run,
+on the second it fell by a third. One trial on a
+scratch copy of the macro step turned the staging memory to face the open rows west of it, so that
+the cipher memory has the 6 um channel to itself and no channel carries two 64x256 memories. On the
+netlist of 21:47 it gave -34.8 ps (TNS -10,346) by the placement estimate and -68.5 ps (TNS -47,115)
+with route wires, against -66.6 and -113.2 ps committed, with 11% of the die over capacity and 846
+tracks over 115% (peak 124%, now at the staging memory's own pin edge). It breaks the plan's rule
+that neighbours are mirrored pairs, and the floorplan check fails it for that reason, so it is not
+in the flow: it needs the plan's owner to agree, and then a rule in the check for a memory whose
+pins face the open rows. It was one placement, not a sweep of seeds. No detailed routing was run,
 so none of these congestion figures is confirmed by a router.
 
 Paths for the RTL
