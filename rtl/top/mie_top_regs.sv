@@ -63,7 +63,11 @@ module mie_top_regs
     .q   (req_sync)
   );
 
-  // register the partitions' status
+  // register the partitions' status, first beside each partition's pins
+  logic [3:0] ready_pin;
+  logic [3:0] init_done_pin;
+  logic [3:0] meta_refused_pin;
+  logic [3:0] poison_stored_pin;
   logic [3:0] ready_q;
   logic [3:0] init_done_q;
   logic [3:0] meta_refused_q;
@@ -71,15 +75,23 @@ module mie_top_regs
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      ready_pin <= '0;
+      init_done_pin <= '0;
+      meta_refused_pin <= '0;
+      poison_stored_pin <= '0;
       ready_q <= '0;
       init_done_q <= '0;
       meta_refused_q <= '0;
       poison_stored_q <= '0;
     end else begin
-      ready_q <= stat_ready;
-      init_done_q <= stat_init_done;
-      meta_refused_q <= stat_meta_refused;
-      poison_stored_q <= stat_poison_stored;
+      ready_pin <= stat_ready;
+      init_done_pin <= stat_init_done;
+      meta_refused_pin <= stat_meta_refused;
+      poison_stored_pin <= stat_poison_stored;
+      ready_q <= ready_pin;
+      init_done_q <= init_done_pin;
+      meta_refused_q <= meta_refused_pin;
+      poison_stored_q <= poison_stored_pin;
     end
   end
 
