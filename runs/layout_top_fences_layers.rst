@@ -273,6 +273,14 @@ the new missing-fence case included (``test: missing_fence: check: fences: FAIL`
      - 10% over, up to 130%
      - 6% over, up to 134%
 
+``signoff run --early`` on both placed DEFs (4 threads, 6 and 4 minutes) passed the lock,
+placement (taps of all 119,892 and 80,603 cells), exceptions and constrained checks at both levels.
+The top passed sdc as well (``SIGNOFF PARTIAL``). The partition failed sdc (``SIGNOFF FAIL``): its
+constraints in the working tree, then being edited by their owner, give the scan ports an input and
+output delay of 0 in the functional mode, where the sign-off configuration expects a maximum above
+0 (``fail input_delay/func: scan_in[0] ... [0, 0] ns as written at SS``). That is a constraint
+matter, not the layout's.
+
 The top's worst paths are now the first reply registers of partition 0's stage
 (``g_port[0].u_port.rsp_count_q``), the key copies (``u_regs.key_cipher``) and, on the fabric
 crossing, ``u_regs.middle_hpow``. Neither level meets the stage's goal of -35 ps.
