@@ -27,7 +27,7 @@ Fix
 The macro step now widens a shared channel by 0.01 um for each pin that faces it, where that gives
 more than the 6 um pin channel (``flow(channel_per_pin)``). The staging and cipher channel became
 10.8 um and the next one 6.9 um. The macro row grew from 216.5 to 222.2 um and still fits the
-core, and the partition keeps its 63.0% start utilization. The placement density target went from
+core, and the partition keeps its 63% start utilization (62.9 to 63.0% on the two netlists). The placement density target went from
 0.74 to 0.70, which spreads the cells more evenly at 70.9% placed utilization.
 
 .. list-table::
@@ -67,13 +67,13 @@ core, and the partition keeps its 63.0% start utilization. The placement density
      - -97.0
      - -64,782
      - -178.8, -141,627
-     - 8%
+     - 8% (report's warning)
      - 135%
    * - 0.015 um a pin, density 0.70
      - -74.0
      - -31,320
      - -112.7, -89,988
-     - below the warning
+     - below the report's warning
      - n/a
 
 A partial blockage (at most 50% density) below the mouths failed detailed placement's legality
@@ -108,7 +108,7 @@ over were run once more on that netlist for a fair comparison:
      - 10%
      - 821
 
- The floorplan check passed every item
+The floorplan check passed every item
 (``macro_orientation: PASS (9 macros, 4 mirrored pairs on channels of 6.0 to 12.0 um)``, 8 scan
 chains of 3,437 or 3,438 flops). The check now counts a mirrored neighbour up to twice the pin
 channel away, so that a widened channel still counts as shared.
@@ -118,9 +118,10 @@ Still open
 
 The hot spot under the staging and cipher channel remains, now at the cipher's pin edge (127 to
 136%). On the first netlist the total over 115% did not fall (1,330 tracks before, 1,488 after),
-on the second it fell by a third. One trial on a
-scratch copy of the macro step turned the staging memory to face the open rows west of it, so that
-the cipher memory has the 6 um channel to itself and no channel carries two 64x256 memories. On the
+on the second it fell by a third.
+
+One trial on a scratch copy of the macro step turned the staging memory to face the open rows west
+of it, so that the cipher memory has the 6 um channel to itself and no channel carries two 64x256 memories. On the
 netlist of 21:47 it gave -34.8 ps (TNS -10,346) by the placement estimate and -68.5 ps (TNS -47,115)
 with route wires, against -66.6 and -113.2 ps committed, with 11% of the die over capacity and 846
 tracks over 115% (peak 124%, now at the staging memory's own pin edge). It breaks the plan's rule
