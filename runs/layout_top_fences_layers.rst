@@ -1,10 +1,12 @@
 Top fences and crossbar layers
 ==============================
 
-The top was placed on two netlists. The first came from the checkout's working tree at 21:08 (commit
-80efc8f with edits of the top's RTL in progress, 49,898 cells). The second came from the working tree
-at 21:31, in which the crossbar stage above each partition has two registers: the reply is selected
-near the banks into a first register, and a copy of it stands beside the partition's pins. Each
+The top was placed on three netlists. The first came from the checkout's working tree at 21:08
+(commit 80efc8f with edits of the top's RTL in progress, 49,898 cells). The second came from the
+working tree at 21:31, in which the crossbar stage above each partition has two registers: the reply
+is selected near the banks into a first register, and a copy of it stands beside the partition's
+pins. The third, of 21:51, was synthesized against the partition's committed placement and gives
+the committed state below. Each
 experiment ran on a scratch build (``build/flow_pnr/expT*``) on 4 threads, with the partition's views
 of the same hour. Timing is setup at the slow corner with ideal clocks, by the placement estimate and
 then with the global route's wires. The router's own lines are kept in
