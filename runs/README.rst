@@ -131,6 +131,14 @@ Synthesis
      - 2.7%
      - -57 (placed -416, -745 with route wires)
      - PARTIAL on the placed DEF
+   * - :doc:`sdc_budgets`
+     - both
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - PARTIAL on both placed DEFs (lock, placement, sdc, constrained, exceptions pass)
 
 
 Layout

@@ -23,8 +23,9 @@ synth = "build/mie_pc/1_synth.v"
 
 # port budgets of the partition
 # The front-end and DRAM delays are the specification's. The partition-to-top budgets give the top
-# 60% of the functional period where its register is up to about 620 um away, and 25% where it sits
-# in the strip right above the pins. Test ports have 30%. All hold in both modes.
+# 60% of the functional period, and 25% on the reset, whose fan-out inside the partition needs the
+# rest. Scan inputs and outputs have 30% in the shift mode, the only one in which they carry data,
+# and 10% in the functional mode. All other budgets hold in both modes.
 [[timing.port]]
 name = "fe_*"
 input_ns = [0.0, 0.285]
@@ -37,7 +38,7 @@ output_ns = [0.0, 0.320]
 
 [[timing.port]]
 name = "ctr_rsp_*"
-input_ns = [0.0, 0.177]
+input_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "rst_core_n"
@@ -76,9 +77,28 @@ name = "pc_id"
 input_ns = [0.0, 0.425]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 0.213]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 0.213]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.071]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.071]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.213]
 
 [[timing.port]]
 name = "test_mode"

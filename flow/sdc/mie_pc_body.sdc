@@ -46,19 +46,23 @@ set_output_delay {*}$core_edge -max $dram_budget $dram_outputs
 set_output_delay {*}$core_edge -min 0 $dram_outputs
 
 # time the partition-to-top ports
-# The top registers each of these signals at its own end, and the wire from the pin to that register
-# is the top's share of the functional cycle. Where that register sits at a bank or in the top's
-# control logic, up to about 620 um away on M6 and M7, the top keeps 60% (425 ps of 709 ps) for
-# clock-to-output, the buffered wire and setup, and the partition has the rest for a register at its pin.
-# The counter replies and the reset leave registers in the 16 um strip right above the partition's
-# pins, so the top needs only 25% (177 ps) for clock-to-output and a stub. Inside the partition
-# the reset is synchronous, so it is timed as data. The shift mode keeps these budgets, which are
-# tighter than its own period asks.
+# The top registers each of these signals at its own end, so the period is split between the
+# partition's register at the pin and the top's register. On the placed top of the run record "Port
+# budgets against the placed top" the partition took 181 to 298 ps from its clock to an output pin
+# and at most 308 ps from an input pin to its register, so the top gets 60% (425 ps of 709 ps) and
+# no more. The top's registers lay up to about 800 um from the pins there and its side took up to
+# 635 ps, so those paths need registers near the pins at the top, which no split of the budget can
+# replace.
+# The counter replies count as far ports too, because the top places their registers up to 322 um
+# from the pins and not in the strip above them. The partition takes at most 165 ps of them.
+# The reset keeps 25% (177 ps), because the partition spreads it to every flop without a register and
+# that took 456 ps of the 511 ps left. Inside the partition the reset is synchronous, so it is timed
+# as data. The shift mode keeps these budgets, which are tighter than its own period asks.
 set functional_period 709
 set far_budget [expr {round(0.60 * $functional_period)}]
 set near_budget [expr {round(0.25 * $functional_period)}]
-set near_inputs [get_ports {ctr_rsp_* rst_core_n}]
-set far_inputs [get_ports -filter "direction == input" {ctr_req_* meta_* rebase_* key_* cfg_* pc_id}]
+set near_inputs [get_ports rst_core_n]
+set far_inputs [get_ports -filter "direction == input" {ctr_* meta_* rebase_* key_* cfg_* pc_id}]
 set far_outputs [get_ports -filter "direction == output" {ctr_* meta_* rebase_* key_* stat_*}]
 set_input_delay {*}$core_edge -max $near_budget $near_inputs
 set_input_delay {*}$core_edge -min 0 $near_inputs
@@ -68,9 +72,18 @@ set_output_delay {*}$core_edge -max $far_budget $far_outputs
 set_output_delay {*}$core_edge -min 0 $far_outputs
 
 # time the test ports
+# The chains carry data only in the shift mode, where their ports have 30% of the functional
+# period, tighter than the shift period asks. In the functional mode scan_in reaches only scan
+# inputs that scan_en holds unselected, and nothing samples scan_out. Sign-off still asks for a
+# delay above 0 on every port in every mode, so both get 10% there, which keeps the path within
+# a cycle without taking time from the logic around it.
 set scan_budget [expr {round(0.30 * $functional_period)}]
-set test_inputs [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$core_edge -max $scan_budget $test_inputs
-set_input_delay {*}$core_edge -min 0 $test_inputs
-set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]
+set idle_scan_budget [expr {round(0.10 * $functional_period)}]
+set chain_budget [expr {$sdc_mode eq "shift" ? $scan_budget : $idle_scan_budget}]
+set control_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_edge -max $scan_budget $control_inputs
+set_input_delay {*}$core_edge -min 0 $control_inputs
+set_input_delay {*}$core_edge -max $chain_budget [get_ports scan_in*]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -max $chain_budget [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

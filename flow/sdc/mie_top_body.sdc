@@ -16,6 +16,9 @@ if {!$without_drivers} {
 }
 
 # derate for on-chip variation
+# The partition's timing views carry its derates in their setup and hold arcs and none in their
+# clock-to-output arcs, as a slow view written with and without them showed. Only cell and net
+# delays are derated here, never checks, so every path through a partition takes 5% once.
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 # The SRAM views have a typical corner only, so their delays take 10% each way.
@@ -56,23 +59,30 @@ set_output_delay {*}$fabric_edge -max $ahb_budget $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # time the test ports
-# Chains 0 to 32 shift on the core clock and chain 33 on the fabric clock. Every test port has
-# 30% of the functional core period in both modes, as at the partition.
+# Chains 0 to 32 shift on the core clock and chain 33 on the fabric clock. They carry data only in
+# the shift mode, where their ports have 30% of the functional core period, as at the partition. In
+# the functional mode scan_in reaches only scan inputs that scan_en holds unselected, and nothing
+# samples scan_out. Sign-off still asks for a delay above 0 on every port in every mode, so both
+# get 10% there.
 set scan_budget [expr {round(0.30 * 709)}]
+set idle_scan_budget [expr {round(0.10 * 709)}]
+set chain_budget [expr {$sdc_mode eq "shift" ? $scan_budget : $idle_scan_budget}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 33} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_test_inputs [get_ports [concat $core_scan_in scan_en test_mode]]
-set_input_delay {*}$core_edge -max $scan_budget $core_test_inputs
-set_input_delay {*}$core_edge -min 0 $core_test_inputs
-set_output_delay {*}$core_edge -max $scan_budget [get_ports $core_scan_out]
+set control_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_edge -max $scan_budget $control_inputs
+set_input_delay {*}$core_edge -min 0 $control_inputs
+set_input_delay {*}$core_edge -max $chain_budget [get_ports $core_scan_in]
+set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_edge -max $chain_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$fabric_edge -max $scan_budget [get_ports {scan_in[33]}]
+set_input_delay {*}$fabric_edge -max $chain_budget [get_ports {scan_in[33]}]
 set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$fabric_edge -max $scan_budget [get_ports {scan_out[33]}]
+set_output_delay {*}$fabric_edge -max $chain_budget [get_ports {scan_out[33]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[33]}]
 
 # bound the asynchronous resets
