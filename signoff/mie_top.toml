@@ -27,8 +27,9 @@ lib = { slow = "build/mie_pc/views/mie_pc_slow.lib", typical = "build/mie_pc/vie
 synth = "build/mie_top/1_synth.v"
 
 # port budgets that the limits leave to the implementation
-# The specification's delays hold in shift mode too. Test ports have 30% of the functional core
-# period in both modes.
+# The specification's delays hold in shift mode too. Scan inputs and outputs have 30% of the
+# functional core period in the shift mode, the only one in which they carry data, and 10% in
+# the functional mode. The test controls have 30% in both.
 [[timing.port]]
 name = "fe*"
 modes = ["shift"]
@@ -48,9 +49,28 @@ input_ns = [0.0, 0.715]
 output_ns = [0.0, 0.715]
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+modes = ["shift"]
 input_ns = [0.0, 0.213]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
 output_ns = [0.0, 0.213]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.071]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.071]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.213]
 
 [[timing.port]]
 name = "test_mode"
