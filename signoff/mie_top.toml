@@ -1,4 +1,5 @@
-include = "signoff/mie_top.limits.toml"
+# the specification's limits, and the feed points that the power grid step writes
+include = ["signoff/mie_top.limits.toml", "signoff/mie_top_power.toml"]
 design = "designs/mie_top.json"
 
 [[macro]]
