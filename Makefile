@@ -13,7 +13,8 @@ include tools/tools.mk
 -include model/model.mk
 
 .PHONY: all setup check-setup synth-pc synth-top equiv-pc equiv-top early-pc early-top early-pc-synth \
-	early-top-synth bench bench-pc bench-top ci FORCE
+	early-top-synth bench bench-pc bench-top unit-crypto unit-pc unit-top model-selftest \
+	mutants mutants-pc mutants-top ci FORCE
 
 all: synth-pc synth-top
 
@@ -117,15 +118,43 @@ bench-pc:
 bench-top:
 	signoff run signoff/mie_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/mie_top.bench
 
+# unit benches and the reference model's self-test
+unit-crypto:
+	bash tests/unit/crypto/run.sh
+
+unit-pc:
+	bash tests/unit/pc/run.sh
+
+# The top's unit run also checks that the latency script fails on its two bad logs.
+unit-top:
+	bash tests/unit/top/run.sh
+
+model-selftest:
+	python3 model/mie_ref.py selftest
+
+# mutants of the RTL against the project bench, at each level
+mutants: mutants-pc mutants-top
+
+mutants-pc:
+	signoff run signoff/mie_pc.toml -j $(THREADS) --only mutants --out build/signoff/mie_pc.mutants
+
+mutants-top:
+	signoff run signoff/mie_top.toml -j $(THREADS) --only mutants --out build/signoff/mie_top.mutants
+
 # what CI runs, in its order
 # Every step runs even after one fails, so that one landing shows all its faults, and CI then fails.
-CI_STEPS := bench check-setup place-pc abstract-pc place-top early-pc early-top floorplan-check
+# The mutants come last because they take longest.
+CI_STEPS := bench unit-crypto unit-pc unit-top model-selftest check-setup place-pc abstract-pc place-top \
+	equiv-pc equiv-top early-pc early-top floorplan-check floorplan-check-test scan-shift scan-shift-test \
+	mutants-pc mutants-top
 
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
 	  $(MAKE) -k $$step || failed="$$failed $$step"; \
+	  echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
 	echo "ci: all steps passed"
