@@ -288,6 +288,22 @@ in *Denovo-MIE specification*. They have not had a review of their own.
        one cycle (-340 ps by the placement estimate)
      - Latency assertion in the RTL, the project's latency script, placed
        timing
+   * - Shared macro pin channels of the partition widened by 0.01 um for
+       each pin that faces them, where that gives more than 6 um, and a
+       placement density of 0.70
+     - The channel of the staging and cipher-key memories carries 1,042 wires,
+       and 12.3% of the partition was over routing capacity with 6 um
+       channels
+     - Floorplan check script, placement runs
+   * - The top is placed without fences, so its crossbar registers are not
+       held above their partitions
+     - Every fenced placement was slower than the unfenced one, by about
+       140 ps or more
+     - Placement runs, placed timing
+   * - Rebase control, key words, configuration and status take a register
+       beside each partition
+     - Their one-cycle paths crossed 484 to 729 um of the placed top
+     - ``+test=rebase``, ``+test=keys``, placed timing
    * - KEY_SLOT and the staged key words clear with the fabric reset
      - They read as zero after it, and a key load cut by the reset is
        repeated by software

@@ -733,8 +733,10 @@ handshake with two-flop synchronizers, and the transfer is held with
 four partitions have taken the key, so KEY_BUSY can be seen at 1 only after a
 fabric reset has abandoned a KEY_LOAD transfer. A core-register access while
 the core is in reset is answered with ERROR, and so is an access that was
-waiting on the core when its reset was asserted. The status counters and STATUS
-follow the partitions' pulses and levels up to three cycles late.
+waiting on the core when its reset was asserted. STATUS follows the partitions'
+levels two cycles late, and the status counters follow their pulses four
+cycles late, because each status pin is registered beside its partition and
+again before the core registers.
 
 CTRL.ENABLE drives ``cfg_enable`` and META_BASE drives ``cfg_meta_base`` of
 every partition. Software must write META_BASE only while ENABLE is 0 and

@@ -240,7 +240,10 @@ Top
        b, from counter sectors in pseudo-channel b's metadata region.
    * - Rebase control
      - Serves one page at a time, merges requests for the same page and locks
-       the page in its bank.
+       the page in its bank. The picked page and the read counter are
+       registered a cycle after the pick and the read. Each partition has a
+       copy of the command beside it, and its done pulses and end messages
+       pass a register beside it.
    * - AHB-Lite slave
      - Key words, configuration and status on the fabric clock.
    * - Crossing
@@ -249,7 +252,11 @@ Top
        read data back.
    * - Key and configuration fan-out
      - Broadcasts a slot's keys to all four partitions and tracks which of
-       them have taken it.
+       them have taken it. The staged words go straight into copies beside
+       partitions 0 and 1, and through a middle register into the copies of
+       partitions 2 and 3 a cycle later. The load is offered once all four
+       copies hold the words. Configuration passes two registers on its way
+       to each partition, and status two registers on its way back.
 
 A bank reads the tags and counters of a set in the same cycle. A hit writes
 nothing, which lets a bank take a lookup every cycle. Lookups of the page that
@@ -442,7 +449,7 @@ takes all 7 cycles.
      - Page-counter buffer miss, request formed
    * - 1
      - Input register for this partition at the bank
-     - Up to about 700 um of wire on M6 and M7 (estimate)
+     - Up to 735 um of wire, placed (estimate)
    * - 2
      - SRAM address latch
      - Round-robin arbitration and address select, ending at the SRAM pins
@@ -496,10 +503,11 @@ trusted either, because cached updates were lost, so software must run the
 initialization walk again and load new keys.
 
 Scan chains stay inside one clock domain and are stitched in layout, and in RTL
-``scan_out`` is tied low. Each partition has 8 chains of balanced length (3,254
-or 3,255 flops each in the run record *Both levels through placement with
-make*). The top has one chain for each domain, so its two chains follow the
-size of their domains (10,010 core and 472 fabric flops in that run).
+``scan_out`` is tied low. Each partition has 8 chains of balanced length (3,437
+or 3,438 flops each in the run record *Partition pin channels and density*).
+The top has one chain for each domain, so its two chains follow the size of
+their domains (12,966 core and 474 fabric flops in the floorplan check of the
+committed top placement of *Top fences and crossbar layers*).
 ``scan_en`` drives the test enable of every clock gate. In the ``shift`` mode
 both clocks run at 200 MHz.
 
@@ -607,10 +615,9 @@ logic with the partitions as black boxes.
 
 The floorplan script sizes the partition from its netlist at 63% and keeps the
 272 : 121 shape. The top's script stacks the band on the row of partitions and
-widens the die to 5 : 1 where the row is narrower. The last placement of both
-levels (run record *Both levels through placement with make*, section Final
-run of the session) read a partition netlist of 102,856 cells and gave these
-figures:
+widens the die to 5 : 1 where the row is narrower. The committed placement of
+both levels (run record *Top fences and crossbar layers*, section Committed
+state) read a partition netlist of 106,626 cells and gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -619,32 +626,53 @@ figures:
    * - Dimension
      - Arithmetic
    * - Partition
-     - 297.648 x 133.920 um at 63% starting utilization
+     - 299.376 x 134.730 um at 63% starting utilization
    * - Band
      - 2 + 84 + 2 (macro and halos) + 26 (logic strip) + 2 (north margin) =
-       116 um
+       116 um, which the row step makes 116.1 um
    * - Die height
-     - 133.92 + 116.1 = 250.02 um
+     - 134.73 + 116.1 = 250.83 um
    * - Row of partitions
-     - 4 x 297.648 + 3 x 11.664 (the 12 um channel on the placement step)
-       + 2 x 4.32 (edge margins) = 1,234.2 um
+     - 4 x 299.376 + 3 x 11.664 (the 12 um channel on the placement step)
+       + 2 x 4.32 (edge margins) = 1,241.1 um
    * - Die width
-     - 5 x 250.02 = 1,250.1 um, which is wider than the row, on the 0.432 um
-       step 1,250.208 um
+     - 5 x 250.83 = 1,254.15 um, which is wider than the row, on the 0.432 um
+       step 1,254.528 um
    * - Aspect ratio
      - 5.00
    * - Band use
-     - 27,962 um2 of macros and 10,169 um2 of placed top cells in 1,250 x
-       116 um (26%)
+     - 27,962 um2 of macros and 11,815 um2 of placed top cells in 1,254.5 x
+       116.1 um (27%)
+
+In the partition, a pin channel shared by two mirrored macros is widened by
+0.01 um for each pin that faces it, where that gives more than 6 um. The
+staging memory and the cipher-key memory face each other with 521 pins each,
+so their channel is 10.8 um, and the channel of the key powers and the first
+delta memory is 6.9 um. The macro row is then 222.2 um of the 299.4 um, and
+the placement density target is 0.70. In the run record *Partition pin channels
+and density* these two changes took the share of the partition over routing
+capacity from 12.3% to 8.1% and its worst slack with route wires from -123 to
+-96 ps on one netlist (one placement each). A hot spot of up to 136% stays at
+the cipher memory's pin edge.
 
 The logic strip is 26 um rather than the 16 um derived above. Over the
 partitions the top has only M7, which runs north to south, so every east to
 west wire of the top passes through the strip or the band, and at 16 um the
-strip overflowed in placement. With the row 110 um longer than in the first
-outline, the longest crossbar wire, between partition 0 and bank 3, is about
-700 um (estimate). That is within the 800 um that the requirements allow for.
-Every figure here rests on typical-only SRAM views and is an estimate, and no
-level has been routed in detail yet.
+strip overflowed in placement. With the row about 117 um longer than in the
+first outline, the longest crossbar path, from partition 0's ``ctr_req_page``
+pin to bank 3's input register, spans 735 um in the placed top (run record
+*Top fences and crossbar layers*, first netlist). That is within the 800 um
+that the requirements allow for.
+
+Placement does not keep the crossbar stages above their partitions. Without
+fences the placer pulls them and the banks' reply registers toward the middle
+of the die, and every fence that was tried to hold them where this section
+puts them made the placed top slower, by 140 ps or more. The top is therefore
+placed without fences. The placement step gives every signal net whose pins
+span more than 300 um the layer range M6 to M7, as DR-13 asks, but with the
+global route's wires that range gained nothing. Every figure here rests on
+typical-only SRAM views and is an estimate, and no level has been routed in
+detail yet.
 
 Pins
 ----
