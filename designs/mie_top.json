@@ -85,7 +85,8 @@
       "+test=stress",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=findings"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1289,6 +1289,8 @@ module mie_tb;
   // counter sector of page p in pseudo-channel p[1:0], preloaded after the walk
   task automatic preload_counter(input logic [PAGE_W-1:0] page, input logic [31:0] count);
     logic [ADDR_W-1:0] addr;
+    if (count[3:0] != 4'd0)
+      fatal($sformatf("counter preload %h of page %h is not a multiple of 16", count, page));
     addr = ADDR_W'(longint'(meta_base) * 32 + meta_base + (page >> 2));
     dram_poke(int'(page[1:0]), addr, {249'b0, secded_check(count), count});
     counter_model[page] = count;
@@ -2012,6 +2014,143 @@ module mie_tb;
     check_counts(1'b0);
   endtask
 
+  // bring lines of the given partitions to delta 15 on slot 1
+  task automatic delta_to_limit(input int pc, input logic [LINE_W-1:0] line);
+    for (int n = 0; n < delta_span - 1; n++)
+      write_line(pc, line, 6'd1, random_line());
+  endtask
+
+  // M1: two partitions overflow one page while the top is busy, and the first writes on at once
+  task automatic overflow_race(input int round, input int offset);
+    logic [PAGE_W-1:0] busy_page;
+    logic [PAGE_W-1:0] other_page;
+    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] next_page;
+    busy_page = 22'(100 + 4 * round);
+    other_page = 22'(101 + 4 * round);
+    page = 22'(102 + 4 * round);
+    next_page = 22'(103 + 4 * round);
+
+    // set up every overflow one write short
+    delta_to_limit(2, {busy_page, 4'd0});
+    delta_to_limit(3, {other_page, 4'd0});
+    delta_to_limit(1, {page, 4'd2});
+    delta_to_limit(0, {page, 4'd1});
+    delta_to_limit(0, {next_page, 4'd1});
+    drain(20000, $sformatf("overflow race %0d set-up", round));
+
+    // occupy the top, then overflow one page from two partitions, the first one offset cycles late
+    write_line(2, {busy_page, 4'd0}, 6'd1, random_line());
+    idle_cycles(round % 3 == 0 ? 0 : 8);
+    write_line(3, {other_page, 4'd0}, 6'd1, random_line());
+    write_line(1, {page, 4'd2}, 6'd1, random_line());
+    idle_cycles(offset);
+    write_line(0, {page, 4'd1}, 6'd1, random_line());
+
+    // park again behind it, on another page and then on the same line
+    write_line(0, {next_page, 4'd1}, 6'd1, random_line());
+    for (int n = 0; n < delta_span; n++) begin
+      write_line(0, {page, 4'd1}, 6'd1, random_line());
+      if (n % 4 == 0)
+        read_line(1, {page, 4'd2}, 6'd1);
+    end
+    write_line(1, {page, 4'd2}, 6'd1, random_line());
+    drain(30000, $sformatf("overflow race %0d, first partition %0d cycles late", round, offset));
+
+    // every line of the four pages reads back
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < 3; i++) begin
+        read_line(k, {busy_page, 4'(i)}, 6'd1);
+        read_line(k, {page, 4'(i)}, 6'd1);
+        read_line(k, {next_page, 4'(i)}, 6'd1);
+      end
+    drain(20000, $sformatf("overflow race %0d read-back", round));
+  endtask
+
+  // P1: one line read back to back while the tracker is full, so a retiring entry is taken again
+  task automatic same_line_full_tracker(input logic [LINE_W-1:0] line, input bit with_writes);
+    for (int k = 0; k < pc_count; k++)
+      write_line(k, line, 6'd1, random_line());
+    drain(20000, "same-line set-up");
+    @(negedge clk_core);
+    for (int n = 0; n < 3 * ENTRIES; n++)
+      for (int k = 0; k < pc_count; k++)
+        case ((n + k) % 4)
+          0:       read_sector(k, {line, 1'b0}, 6'd1);
+          1:       read_sector(k, {line, 1'b1}, 6'd1);
+          2:       read_line(k, line, 6'd1);
+          default: if (with_writes && n % 8 == 3)
+                     write_sector(k, {line, 1'(n % 2)}, 6'd1, random_sector(), random_mask());
+                   else
+                     read_sector(k, {line, 1'(n % 2)}, 6'd1);
+        endcase
+  endtask
+
+  // the protocol models' findings M1 and P1, with split line commands around rebase commands
+  task automatic test_findings();
+    bring_up(256);
+    load_key(1, new_key());
+    preload_counter(22'd102, 32'h0000_4D20);
+    preload_counter(22'd106, 32'hFFFF_FF00);
+    enable();
+    traffic(24, 4, 100, 0, 0, 100);
+    for (int k = 0; k < pc_count; k++)
+      fe_split_pct[k] = 40;
+    @(negedge clk_core);
+    for (int round = 0; round < 8 * scale; round++)
+      overflow_race(round, 24 * round);
+
+    // returns held back, then DRAM requests held back
+    for (int k = 0; k < pc_count; k++)
+      fe_split_pct[k] = 0;
+    traffic(24, 0, 100, 0, 0, 15);
+    same_line_full_tracker({22'd200, 4'd3}, 1'b0);
+    drain(40000, "same-line reads behind held returns");
+    traffic(30, 0, 25, 0, 0, 100);
+    same_line_full_tracker({22'd201, 4'd7}, 1'b1);
+    drain(40000, "same-line reads behind held DRAM requests");
+    traffic(12, 20, 100, 30, 0, 40);
+    same_line_full_tracker({22'd202, 4'd0}, 1'b1);
+    drain(40000, "same-line reads and merges, jittered returns");
+
+    // counter sectors with one bit flipped are corrected, with two they are taken as the rebase limit
+    counter_error(22'd144, 32'h0000_0050, 1);
+    counter_error(22'd149, 32'h0000_0060, 2);
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++) begin
+      write_line(k, {22'd144, 4'(k)}, 6'd1, random_line());
+      write_line(k, {22'd149, 4'(k)}, 6'd1, random_line());
+    end
+    drain(20000, "counters read with bit errors");
+    for (int k = 0; k < pc_count; k++) begin
+      read_line(k, {22'd144, 4'(k)}, 6'd1);
+      read_line(k, {22'd149, 4'(k)}, 6'd1);
+    end
+    for (int n = 0; n < delta_span; n++)
+      write_line(2, {22'd149, 4'd2}, 6'd1, random_line());
+    read_line(2, {22'd149, 4'd2}, 6'd1);
+    drain(20000, "overflow of a page whose counter could not be corrected");
+    check_counts(1'b0);
+  endtask
+
+  // counter sector with bit errors, read by its bank at the first lookup of the page
+  task automatic counter_error(input logic [PAGE_W-1:0] page, input logic [31:0] count, input int flips);
+    logic [ADDR_W-1:0] addr;
+    logic [38:0]       code;
+    int                first;
+    addr = ADDR_W'(longint'(meta_base) * 32 + meta_base + (page >> 2));
+    code = {secded_check(count), count};
+    first = $urandom_range(38);
+    code[first] = ~code[first];
+    if (flips > 1)
+      code[(first + 1 + $urandom_range(37)) % 39] ^= 1'b1;
+    dram_poke(int'(page[1:0]), addr, {249'b0, code});
+    counter_model[page] = (flips > 1) ? longint'(CTR_REBASE_LIMIT) : longint'(count);
+    page_base[page] = counter_model[page];
+    $display("BENCH [%s] counter sector of page %0d holds %h, %0d bit%s from counter %h", test_name, page, code,
+             flips, flips > 1 ? "s" : "", count);
+  endtask
+
   // PRINCE test vector and two field identities, before anything runs
   task automatic self_test();
     logic [63:0] cipher;
@@ -2101,13 +2240,14 @@ module mie_tb;
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both":   test_reset_both();
+      "findings":     test_findings();
       default:    fatal($sformatf("unknown test %s", test_name));
     endcase
     $display("BENCH [%s] %0d returns checked, %0d line writes checked in DRAM, %0d stored poisoned, %0d metadata writes",
              test_name, return_count[0] + return_count[1] + return_count[2] + return_count[3], lines_checked,
              lines_poisoned, meta_writes);
     if (u_ahb.protocol_errors != 0)
-      fail($sformatf("%0d AHB ERROR responses without their first cycle", u_ahb.protocol_errors));
+      fail($sformatf("%0d AHB protocol errors (ERROR responses without their first cycle, or no ready and OKAY while idle)", u_ahb.protocol_errors));
     if (errors > 0) begin
       $error("BENCH FAIL: %0d errors in %s, and %0d repeats of them", errors, test_name, repeats);
     end else begin

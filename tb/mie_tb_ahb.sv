@@ -45,6 +45,8 @@ module mie_tb_ahb (
     result_aborted = 1'b0;
     error_first = 1'b0;
     protocol_errors = 0;
+    since_release = 0;
+    since_assert = 0;
     cycle = 0;
     hsel = 1'b0;
     haddr = '0;
@@ -108,6 +110,33 @@ module mie_tb_ahb (
   function automatic bit busy();
     return phase != IDLE;
   endfunction
+
+  // Outside a data phase the slave shows ready and OKAY. The check starts some cycles after the
+  // reset is released, because the slave leaves reset through its synchronizer, and inside the
+  // reset the slave must hold ready low once the reset has reached it.
+  localparam int RESET_SETTLE_CYCLES = 6;
+  int          since_release;
+  int          since_assert;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      since_release <= 0;
+      since_assert <= since_assert + 1;
+      if (since_assert >= 2 && hreadyout !== 1'b0) begin
+        protocol_errors <= protocol_errors + 1;
+        $display("BENCH ERROR ahb: hreadyout %b in reset at fabric cycle %0d", hreadyout, cycle);
+      end
+    end else begin
+      since_assert <= 0;
+      if (since_release < RESET_SETTLE_CYCLES)
+        since_release <= since_release + 1;
+      else if (phase == IDLE && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+        protocol_errors <= protocol_errors + 1;
+        $display("BENCH ERROR ahb: hreadyout %b hresp %b with no transfer at fabric cycle %0d", hreadyout, hresp,
+                 cycle);
+      end
+    end
+  end
 
   // drive address and data phases
   always @(posedge clk) begin
