@@ -227,8 +227,8 @@ Model findings
 ==============
 
 The protocol models found two further cases while they were written. Each
-changed the design as shown, and each still needs a directed testbench case,
-which the testbench does not have yet.
+changed the design as shown, and each now has a directed case in the
+testbench's ``findings`` run.
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +245,19 @@ which the testbench does not have yet.
      - One rebase request register a partition, used in common by writes
        that park on its page. A write that parks on another page waits for the
        register
-     - Message model. Testbench case missing
+     - Message model, ``+test=findings`` (pseudo-channels 1 and 0 overflow
+       one page 0 to 168 cycles apart while rebase control serves another
+       page, then pseudo-channel 0 parks on a second page and writes its line
+       again at once, in eight rounds)
    * - P1
      - A read sits in the resolve stage ordered behind an older read of its
        line. The older one retires, and in that cycle the resolve stage gives
        its entry to the new read, which then waits for itself
      - The resolve stage drops the match bits of retiring entries, including
        the entry that it allocates in that cycle
-     - Pipeline model. Testbench case missing
+     - Pipeline model, ``+test=findings`` (one line read back to back in
+       all four pseudo-channels through a full tracker, with returns and
+       then DRAM requests held back)
 
 Changes after the review
 ========================

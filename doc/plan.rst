@@ -740,7 +740,8 @@ registered at the pins. The partition's own constraints use the same front-end
 and DRAM delays, because the top adds only a stub of wire.
 
 The partition-to-top ports are registered on both sides. The partition's
-constraints give the top the share of the cycle that its wire needs:
+constraints split the cycle between its register at the pin and the top's
+register:
 
 .. list-table::
    :header-rows: 1
@@ -749,18 +750,39 @@ constraints give the top the share of the cycle that its wire needs:
    * - Partition ports
      - Top's share
      - Delay
-   * - ``ctr_req_*``, ``meta_*``, ``rebase_*``, ``key_*``, ``cfg_*``,
-       ``stat_*``, ``pc_id``, whose registers at the top are up to about
-       620 um away
+   * - ``ctr_*``, ``meta_*``, ``rebase_*``, ``key_*``, ``cfg_*``,
+       ``stat_*``, ``pc_id``
      - 60%
      - 425 ps
-   * - ``ctr_rsp_*`` and ``rst_core_n``, driven from registers in the logic
-       strip right above the pins
+   * - ``rst_core_n``
      - 25%
      - 177 ps
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+   * - ``scan_en``, ``test_mode``
      - 30%
      - 213 ps
+   * - ``scan_in``, ``scan_out`` in the ``shift`` mode
+     - 30%
+     - 213 ps
+   * - ``scan_in``, ``scan_out`` in the ``func`` mode
+     - 10%
+     - 71 ps
+
+The 60% is the most that the top can be given, because on the placed top the
+partition took up to 308 ps of the cycle at these pins (run record *Port
+budgets against the placed top*). In that run the top's registers for these
+pins lay up to 796 um away and its side took up to 635 ps, so the misses of
+``ctr_req_*``, ``stat_*``, ``rebase_req_ready`` and ``meta_req_index`` need
+registers near the partition's pins at the top and cannot be closed by any
+split of the budget. The counter replies take the far budget, because the top
+places their registers up to 322 um from the pins rather than in the strip
+above them. The reset keeps 25%, because inside the partition it reaches every
+flop without a register and took 456 of the 511 ps left to it. In the ``func``
+mode the chains carry no data, and their ports have 10% only because sign-off
+asks for a delay above zero on every port in every mode.
+
+The partition's timing views carry its derates in their setup and hold arcs
+and none in their clock-to-output arcs, and the top derates only cell and net
+delays, so a path through a partition takes the 5% once.
 
 Paths between the two clocks pass only through the two-flop synchronizers of
 the handshake.
@@ -967,6 +989,9 @@ model, and selects one run with ``+test=NAME``:
      - The fabric reset alone in each cycle of a core-register transfer
    * - ``reset_both``
      - Both resets together from random points
+   * - ``findings``
+     - The protocol models' findings M1 and P1 as directed cases, with split
+       line commands, and counter sectors read with one and two bit errors
 
 Protocol models
 ---------------
@@ -994,7 +1019,8 @@ request register, the delta update at version assignment, a command during a
 lookup, the match bits of retiring entries, and sector 1 of a line command.
 The models also rely on every counter being a multiple of 16, which
 *Denovo-MIE interface* states. Their two findings, M1 and P1, are entered in
-*Denovo-MIE design review*.
+*Denovo-MIE design review*, and the testbench's ``findings`` run repeats each
+as a directed case.
 
 .. list-table::
    :header-rows: 1
@@ -1040,9 +1066,17 @@ Risks
    * - SRAM timing rests on a single typical view
      - 10% derate, and every figure that rests on it is marked as an estimate
    * - The partition came out at 136,442 cells in the first synthesis and
-       102,856 in the last, against the 70,000 estimated, and near the
+       106,626 in the netlist of the committed placement, against the 70,000 estimated, and near the
        110,000 cells of one level that a whole sign-off run fits on this
        machine
      - One lane, queues sized from the lane count, and the outline redone
        from synthesis. The flop count (write-data queue, tracker, return
        path) is the first place to cut further
+   * - Neither level meets timing when placed. In the committed placement the
+       worst setup slack is -66.6 ps in the partition and -367.1 ps at the
+       top by the placement estimate, and -113.2 and -725.7 ps with the
+       global route's wires (run record *Top fences and crossbar layers*)
+     - The run records list the worst paths by start and end register. At the
+       top these are the first reply registers of partition 0's crossbar
+       stage, the key copies and the fabric crossing into the middle key
+       register, which need shorter wires or logic within their cycle
