@@ -1016,7 +1016,8 @@ reset needs the other domain to be in reset.
 
 After ``rst_core_n`` is released, the ports stay not ready for the 4 cycles of
 the synchronizer and the tree and then for the 256-cycle tag-clear walk, so
-``stat_ready`` and STATUS.CORE_READY rise about 262 cycles after release. A
+``stat_ready`` rises about 262 cycles after release, and STATUS.CORE_READY two
+cycles after ``stat_ready``. A
 core reset asserted during the walk starts it again after its release, so the
 walk does not lengthen the minimum assertion but always follows it.
 ``fe_req_ready`` rises only after software has run the initialization walk and
