@@ -128,7 +128,9 @@ Clocks
 The block was timed with these external delays, which your side of each
 interface must meet: 285 ps for the front end, 320 ps for the DRAM scheduler
 and 715 ps for AHB-Lite, in both directions, measured from the clock at the
-block's pin. Uncertainty was 21 ps for setup and 8 ps for hold.
+block's pin. In the ``shift`` mode the test ports were timed with 213 ps,
+which is 30% of the functional period and well inside the 5,000 ps of the
+mode. Uncertainty was 21 ps for setup and 8 ps for hold.
 
 
 Resets
