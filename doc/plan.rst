@@ -199,7 +199,9 @@ A read-modify-write first reads the old line and checks it under the write's
 slot. The merged line is then hashed and stored under the new version. If the
 old line fails its check, the merged line is stored with slot field 0xFF and
 the event is counted, so that a line that once failed is never given a fresh
-MAC.
+MAC. The MAC bits of a line stored with slot field 0xFF are not specified,
+because the slot field alone poisons every read of it, and a testbench must
+not compare them.
 
 Delta-cache port
 ----------------
@@ -697,7 +699,10 @@ which are its supply pins. In the band, the top has M1 and M2 rails, M5 and M6
 straps, and M5 grids over the SRAMs, whose supply pins are on M4. These join M7
 at the V6 cut pitch that the platform needs. M7 to M9 cover the whole die. The
 bumps feed M9 at points spread across each bump pad on wide M8 and M9 straps,
-and a 50 um bump pitch is assumed until integration gives the map.
+and a 50 um bump pitch is assumed until integration gives the map. The top's
+grid step writes its feed points for the sign-off drop analysis, 375 on each
+of VDD and VSS in the committed placement (run record *Top fences and crossbar
+layers*). The drop has not yet been analysed on them.
 
 The static drop limit of 3% of the supply is split between the levels, because
 the partition's drop adds to the top's. The top takes 2.5% (15.75 mV at 0.63 V)
