@@ -293,9 +293,9 @@ in *Denovo-MIE specification*. They have not had a review of their own.
        one cycle (-340 ps by the placement estimate)
      - Latency assertion in the RTL, the project's latency script, placed
        timing
-   * - Shared macro pin channels of the partition widened by 0.01 um for
-       each pin that faces them, where that gives more than 6 um, and a
-       placement density of 0.70
+   * - Pin channels between mirrored macros in the partition widened by
+       0.01 um for each pin that faces them, where that gives more than 6 um,
+       and a placement density of 0.70
      - The channel of the staging and cipher-key memories carries 1,042 wires,
        and 12.3% of the partition was over routing capacity with 6 um
        channels

@@ -649,7 +649,7 @@ state) read a partition netlist of 106,626 cells and gave these figures:
      - 27,962 um2 of macros and 11,815 um2 of placed top cells in 1,254.5 x
        116.1 um (27%)
 
-In the partition, a pin channel shared by two mirrored macros is widened by
+In the partition, the pin channel between two mirrored macros is widened by
 0.01 um for each pin that faces it, where that gives more than 6 um. The
 staging memory and the cipher-key memory face each other with 521 pins each,
 so their channel is 10.8 um, and the channel of the key powers and the first
