@@ -2088,7 +2088,7 @@ module mie_tb;
 
   // the protocol models' findings M1 and P1, with split line commands around rebase commands
   task automatic test_findings();
-    bring_up(256);
+    bring_up(512);
     load_key(1, new_key());
     preload_counter(22'd102, 32'h0000_4D20);
     preload_counter(22'd106, 32'hFFFF_FF00);
@@ -2113,19 +2113,24 @@ module mie_tb;
     same_line_full_tracker({22'd202, 4'd0}, 1'b1);
     drain(40000, "same-line reads and merges, jittered returns");
 
-    // counter sectors with one bit flipped are corrected, with two they are taken as the rebase limit
-    counter_error(22'd144, 32'h0000_0050, 1);
-    counter_error(22'd149, 32'h0000_0060, 2);
+    // counter sectors with one bit flipped are corrected, in each bit of each bank, and with two
+    // bits flipped they are taken as the rebase limit
+    for (int position = 0; position < 39; position++)
+      for (int bank = 0; bank < 4; bank++)
+        counter_error(22'(256 + 4 * position + bank), 32'(16 * (position + 1) + 4096 * bank), position, 1);
+    counter_error(22'd149, 32'h0000_0060, $urandom_range(38), 2);
     @(negedge clk_core);
-    for (int k = 0; k < pc_count; k++) begin
-      write_line(k, {22'd144, 4'(k)}, 6'd1, random_line());
+    for (int position = 0; position < 39; position++)
+      for (int bank = 0; bank < 4; bank++)
+        write_line((bank + position) % 4, {22'(256 + 4 * position + bank), 4'(position % 16)}, 6'd1, random_line());
+    for (int k = 0; k < pc_count; k++)
       write_line(k, {22'd149, 4'(k)}, 6'd1, random_line());
-    end
     drain(20000, "counters read with bit errors");
-    for (int k = 0; k < pc_count; k++) begin
-      read_line(k, {22'd144, 4'(k)}, 6'd1);
+    for (int position = 0; position < 39; position++)
+      for (int bank = 0; bank < 4; bank++)
+        read_line((bank + position) % 4, {22'(256 + 4 * position + bank), 4'(position % 16)}, 6'd1);
+    for (int k = 0; k < pc_count; k++)
       read_line(k, {22'd149, 4'(k)}, 6'd1);
-    end
     for (int n = 0; n < delta_span; n++)
       write_line(2, {22'd149, 4'd2}, 6'd1, random_line());
     read_line(2, {22'd149, 4'd2}, 6'd1);
@@ -2134,13 +2139,12 @@ module mie_tb;
   endtask
 
   // counter sector with bit errors, read by its bank at the first lookup of the page
-  task automatic counter_error(input logic [PAGE_W-1:0] page, input logic [31:0] count, input int flips);
+  task automatic counter_error(input logic [PAGE_W-1:0] page, input logic [31:0] count, input int first,
+                               input int flips);
     logic [ADDR_W-1:0] addr;
     logic [38:0]       code;
-    int                first;
     addr = ADDR_W'(longint'(meta_base) * 32 + meta_base + (page >> 2));
     code = {secded_check(count), count};
-    first = $urandom_range(38);
     code[first] = ~code[first];
     if (flips > 1)
       code[(first + 1 + $urandom_range(37)) % 39] ^= 1'b1;
