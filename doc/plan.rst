@@ -474,11 +474,11 @@ takes all 7 cycles.
 The SRAM read, the bank select and the long wire do not share a cycle. An
 assertion in the RTL holds every uncontended hit within 7 cycles and prints
 each timed lookup, and the project's script takes the longest hit from the log.
-The testbench's ``workload``, ``miss`` and ``rebase`` runs were built with
-the simulator at commit 5f33399, whose RTL is that of commit 1cd3f35, and the
-script read their three logs. All 301 uncontended hits took 7 cycles
-(``FIGURE counter_hit_cycles 7``). Under contention a hit took up to 9 cycles,
-and in the ``workload`` run every hit took 7.
+All 12 runs of the testbench were built with the simulator at commit b285eb0,
+whose RTL is that of commit 1cd3f35, and every run passed. The script read
+their logs together. All 578 uncontended hits took 7 cycles (``FIGURE
+counter_hit_cycles 7``). Under contention a hit took up to 9 cycles, and in
+the ``workload`` run every hit took 7.
 
 
 Clocks, resets and test
@@ -945,7 +945,7 @@ which is 5 at one lane and 20 at four. The queue holds 8 and 32, which covers
 32 cycles in both cases and leaves 12 cycles for counter contention, such as
 four streams entering one bank's page together. The depth must be checked
 against the worst counter delay that the workload run measures. In that run,
-built at commit 5f33399 as in Counter-hit latency, every hit took 7 cycles and
+built at commit b285eb0 as in Counter-hit latency, every hit took 7 cycles and
 the longest lookup, a miss, took 46 cycles. That is more than the queue
 covers, so a counter miss can hold acceptance back for a while, but the run's
 ``FIGURE cycles_per_sector`` was still 3.9952, within the goal of 4.0.
@@ -1003,7 +1003,8 @@ model, and selects one run with ``+test=NAME``:
      - Both resets together from random points
    * - ``findings``
      - The protocol models' findings M1 and P1 as directed cases, with split
-       line commands, and counter sectors read with one and two bit errors
+       line commands, and counter sectors read with a single flipped bit in
+       each of the 39 code positions in every bank, or with two
 
 Protocol models
 ---------------
