@@ -1922,6 +1922,10 @@ module mie_tb;
     logic [31:0] value;
     logic        error;
     int          status;
+    // a core register first, while an acknowledge of the cut access may still be on its way
+    u_ahb.access_now(1'b0, REG_META_BASE, 32'h0, 3'd2, value, error, status);
+    if (status != 0 || error || value != 32'(base))
+      fail_once("fabric_meta_base_first", $sformatf("META_BASE right after a fabric reset: status %0d error %0d value %h", status, error, value));
     u_ahb.access_now(1'b0, REG_ID, 32'h0, 3'd2, value, error, status);
     if (status != 0 || error || value != ID_VALUE)
       fail_once("fabric_id_right_after_a_fabric_reset_status", $sformatf("ID right after a fabric reset: status %0d error %0d value %h", status, error, value));
@@ -2067,6 +2071,23 @@ module mie_tb;
     drain(20000, $sformatf("overflow race %0d read-back", round));
   endtask
 
+  // The load must wait until the agents are idle, so every line that they rewrite carries one key.
+  task automatic key_load_in_rebase(input logic [PAGE_W-1:0] page, input int offset);
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < page_lines - 1; i++)
+        write_line(k, {page, 4'(i)}, 6'd2, random_line());
+    delta_to_limit(0, {page, 4'd15});
+    drain(20000, $sformatf("page %0d before its rebase", page));
+    write_line(0, {page, 4'd15}, 6'd1, random_line());
+    idle_cycles(offset);
+    load_key(2, new_key());
+    drain(20000, $sformatf("key load %0d cycles into the rebase of page %0d", offset, page));
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < page_lines; i += 5)
+        read_line(k, {page, 4'(i)}, (i == 15) ? 6'd1 : 6'd2);
+    drain(20000, $sformatf("page %0d read back under the new key", page));
+  endtask
+
   // P1: one line read back to back while the tracker is full, so a retiring entry is taken again
   task automatic same_line_full_tracker(input logic [LINE_W-1:0] line, input bit with_writes);
     for (int k = 0; k < pc_count; k++)
@@ -2100,6 +2121,10 @@ module mie_tb;
     for (int round = 0; round < 8 * scale; round++)
       overflow_race(round, 24 * round);
 
+    // a key load of the slot of a page's lines offered while the page is rebased by a write of another slot
+    for (int round = 0; round < 6; round++)
+      key_load_in_rebase(22'(136 + round), 30 * round);
+
     // returns held back, then DRAM requests held back
     for (int k = 0; k < pc_count; k++)
       fe_split_pct[k] = 0;
@@ -2117,7 +2142,9 @@ module mie_tb;
     // bits flipped they are taken as the rebase limit
     for (int position = 0; position < 39; position++)
       for (int bank = 0; bank < 4; bank++)
-        counter_error(22'(256 + 4 * position + bank), 32'(16 * (position + 1) + 4096 * bank), position, 1);
+        counter_error(22'(256 + 4 * position + bank),
+                      ((position % 2 == 1) ? 32'hAAAA_AAA0 : 32'h5555_5550) ^ (32'(position) << 4) ^ (32'(bank) << 12),
+                      position, 1);
     counter_error(22'd149, 32'h0000_0060, $urandom_range(38), 2);
     @(negedge clk_core);
     for (int position = 0; position < 39; position++)
@@ -2143,11 +2170,13 @@ module mie_tb;
                                input int flips);
     logic [ADDR_W-1:0] addr;
     logic [38:0]       code;
+    int                second;
     addr = ADDR_W'(longint'(meta_base) * 32 + meta_base + (page >> 2));
     code = {secded_check(count), count};
     code[first] = ~code[first];
+    second = (first + 1 + $urandom_range(37)) % 39;
     if (flips > 1)
-      code[(first + 1 + $urandom_range(37)) % 39] ^= 1'b1;
+      code[second] = ~code[second];
     dram_poke(int'(page[1:0]), addr, {249'b0, code});
     counter_model[page] = (flips > 1) ? longint'(CTR_REBASE_LIMIT) : longint'(count);
     page_base[page] = counter_model[page];
