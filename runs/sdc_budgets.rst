@@ -132,6 +132,12 @@ up to 635 ps. The misses of ``ctr_req_*`` (banks 2 and 3 from ``u_pc0``), ``stat
 ``rebase_req_ready`` and ``meta_req_index`` cannot be closed by any split of the budget. They need
 registers near the partition's pins at the top, as the plan's 16 um strip has them.
 
+The partition's own registers are not at its pins either. The register behind ``key_ready``
+lies 173 um from its pin and the one behind ``stat_ready`` 177 um, so its side of these outputs
+took 241 to 269 ps at placement, where the same path's clock-to-output (74 ps) and output buffer
+(36 ps) alone come to 110 ps. Moving those registers to the north edge would give the top back
+more than 100 ps on each.
+
 The counter replies were budgeted as if their registers sat in the strip right above the pins
 (177 ps). They lie up to 322 um away and take up to 476 ps, while the partition needs at most
 165 ps of them, so they now take the far budget of 425 ps.
