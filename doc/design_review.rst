@@ -223,7 +223,9 @@ changed the design as shown.
        re-signing a line of that slot
      - A load waits until the agent is idle, and the agent never waits for a
        load
-     - ``+test=keys``
+     - ``+test=keys``, ``+test=findings`` (a load of the slot of a page's
+       lines offered while a write of another slot rebases the page, at six
+       offsets)
 
 Model findings
 ==============

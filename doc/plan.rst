@@ -1003,8 +1003,9 @@ model, and selects one run with ``+test=NAME``:
      - Both resets together from random points
    * - ``findings``
      - The protocol models' findings M1 and P1 as directed cases, with split
-       line commands, and counter sectors read with a single flipped bit in
-       each of the 39 code positions in every bank, or with two
+       line commands, a key load offered while a page of that slot is
+       rebased, and counter sectors read with a single flipped bit in each of
+       the 39 code positions in every bank, or with two
 
 Protocol models
 ---------------
