@@ -781,12 +781,15 @@ budgets against the placed top*). In that run the top's registers for these
 pins lay up to 796 um away and its side took up to 635 ps, so the misses of
 ``ctr_req_*``, ``stat_*``, ``rebase_req_ready`` and ``meta_req_index`` need
 registers near the partition's pins at the top and cannot be closed by any
-split of the budget. The counter replies take the far budget, because the top
-places their registers up to 322 um from the pins rather than in the strip
-above them. The reset keeps 25%, because inside the partition it reaches every
-flop without a register and took 456 of the 511 ps left to it. In the ``func``
-mode the chains carry no data, and their ports have 10% only because sign-off
-asks for a delay above zero on every port in every mode.
+split of the budget. The partition's own registers behind ``key_ready`` and
+``stat_ready`` lie about 175 um from their pins, and registers at the north
+edge would give the top back more than 100 ps on each. The counter replies take
+the far budget, because the top places their registers up to 322 um from the
+pins rather than in the strip above them. The reset keeps 25%, because inside
+the partition it reaches every flop without a register and took 456 of the 511
+ps left to it. In the ``func`` mode the chains carry no data, and their ports
+have 10% only because sign-off asks for a delay above zero on every port in
+every mode.
 
 The partition's timing views carry its derates in their setup and hold arcs
 and none in their clock-to-output arcs, and the top derates only cell and net
