@@ -17,22 +17,30 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
   logic [LANES-1:0][63:0] lane_product;
   logic [PHASE_W-1:0]     phase;
   logic                   last_phase;
+  logic [PHASES-1:0][7:0] phase_hot;
 
   // step through the blocks of a sector
   // Blocks are taken while the sector waits at the input with in_ready low, so
   // the sender must hold a valid sector steady until it is accepted.
+  // The phase is also kept one-hot, in eight copies that each select one byte
+  // of every lane's block and power, so that no select drives the whole lane.
   if (PHASES > 1) begin : g_phase
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         phase <= '0;
+        for (int step = 0; step < PHASES; step++) begin
+          phase_hot[step] <= {8{step == 0}};
+        end
       end else if (in_valid) begin
         phase <= last_phase ? '0 : phase + 1'b1;
+        phase_hot <= {phase_hot[PHASES-2:0], phase_hot[PHASES-1]};
       end
     end
 
     assign last_phase = phase == PHASE_W'(PHASES - 1);
   end else begin : g_single_phase
     assign phase = '0;
+    assign phase_hot = '1;
     assign last_phase = 1'b1;
   end
 
@@ -45,10 +53,16 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
       lane_block[lane] = '0;
       lane_power[lane] = '0;
       for (int step = 0; step < PHASES; step++) begin
-        if (int'(phase) == step && step * LANES + lane < BLOCKS) begin
-          lane_in_valid[lane] = in_valid;
-          lane_block[lane] = in_data[64 * (step * LANES + lane) +: 64];
-          lane_power[lane] = in_hpow[64 * (BLOCKS - 1 - step * LANES - lane) +: 64];
+        if (step * LANES + lane < BLOCKS) begin
+          if (int'(phase) == step) begin
+            lane_in_valid[lane] = in_valid;
+          end
+          for (int bit_index = 0; bit_index < 64; bit_index++) begin
+            lane_block[lane][bit_index] = lane_block[lane][bit_index]
+                                        | (phase_hot[step][bit_index / 8] & in_data[64 * (step * LANES + lane) + bit_index]);
+            lane_power[lane][bit_index] = lane_power[lane][bit_index]
+                                        | (phase_hot[step][bit_index / 8] & in_hpow[64 * (BLOCKS - 1 - step * LANES - lane) + bit_index]);
+          end
         end
       end
     end
@@ -249,6 +263,9 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
 
   assert property (@(posedge clk) disable iff (!rst_n) in_valid && !in_ready |=> in_valid && $stable(in_data) && $stable(in_hpow) && $stable(in_last) && $stable(in_tag))
     else $error("mie_hash: sector changed or withdrawn before it was accepted");
+
+  assert property (@(posedge clk) disable iff (!rst_n) phase_hot[phase] == 8'hFF && $countones(phase_hot) == 8)
+    else $error("mie_hash: one-hot phase copies out of step with the phase");
 
   logic expect_second;
 
