@@ -19,9 +19,14 @@ proc fence_members {patterns} {
   return $members
 }
 
-# Make one exclusive fence a unit, from the boxes that the settings give
+# Make one fence a unit, from the boxes that the settings give
 # Each entry names the fence, its instance patterns and its box in um. Synthesis keeps the RTL's
 # names on registers only, so a fence holds registers, and the logic between them is placed freely.
+# An inclusive fence keeps its registers in, but lets other logic share its rows.
+set fence_type EXCLUSIVE
+if {[info exists flow(fence_type)]} {
+  set fence_type $flow(fence_type)
+}
 set fence_count 0
 foreach fence [fence_boxes $block] {
   lassign $fence name patterns box
@@ -31,7 +36,7 @@ foreach fence [fence_boxes $block] {
   }
   lassign $box x0 y0 x1 y1
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType $fence_type
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $name]

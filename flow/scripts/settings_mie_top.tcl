@@ -62,10 +62,64 @@ set flow(macro_top_gap) 2.0
 set flow(macro_snap) 0.024
 
 # fences
-# The top has none. With the crossbar's and the banks' registers fenced where the plan puts them,
-# the worst setup slack fell by 350 ps or more, because their one-cycle paths still cross up to 620 um.
+# Each port's reply registers stand in the strip just over its partition's counter pins, and the
+# crossbar's stage registers of all four ports in the strip at the middle of the die, above them.
+set flow(fence_type) INCLUSIVE
+set flow(fence_pin_margin) 5.0
+set flow(fence_port_height) 8.0
+set flow(fence_middle_half_width) 95.0
+
 proc fence_boxes {block} {
-  return {}
+  global flow
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+
+  # find the strip between the partitions and the bank macros
+  set strip_top [$die yMax]
+  set strip_bottom 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master getName] in $flow(macros)} {
+      set strip_top [expr {min($strip_top, [$box yMin])}]
+    } elseif {[$master getName] in $flow(blocks)} {
+      set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
+    }
+  }
+  set strip_bottom [expr {double($strip_bottom) / $dbu}]
+  set strip_top [expr {double($strip_top) / $dbu - $flow(macro_halo)}]
+  set port_top [expr {$strip_bottom + $flow(fence_port_height)}]
+
+  # place each port's reply registers over the partition pins that they drive
+  set fences {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_pc(\d+)$} [$inst getName] -> port]} {
+      continue
+    }
+    foreach {kind registers pins} {ctr ctr_rsp_* ctr_* end rebase_end_* rebase_end_*} {
+      set low {}
+      set high {}
+      foreach iterm [$inst getITerms] {
+        if {[string match $pins [[$iterm getMTerm] getName]]} {
+          set box [$iterm getBBox]
+          set low [expr {$low eq {} ? [$box xMin] : min($low, [$box xMin])}]
+          set high [expr {$high eq {} ? [$box xMax] : max($high, [$box xMax])}]
+        }
+      }
+      set x0 [expr {double($low) / $dbu - $flow(fence_pin_margin)}]
+      set x1 [expr {double($high) / $dbu + $flow(fence_pin_margin)}]
+      lappend fences [list ${kind}_port$port [list "*g_port\\\[$port\\\].u_port.$registers"] \
+        [list $x0 $strip_bottom $x1 $port_top]]
+    }
+  }
+
+  # place every port's stage registers at the middle of the die
+  set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+  lappend fences [list reply_stage \
+    [list {*g_port\[*\].u_port.rsp_*_q*} {*g_port\[*\].u_port.end_*_q*}] \
+    [list [expr {$centre - $flow(fence_middle_half_width)}] $port_top \
+      [expr {$centre + $flow(fence_middle_half_width)}] $strip_top]]
+  return [lsort -index 0 $fences]
 }
 
 # taps
