@@ -62,8 +62,10 @@ set flow(macro_top_gap) 2.0
 set flow(macro_snap) 0.024
 
 # fences
-# Each port's reply registers stand in the strip just over its partition's counter pins, and the
+# Each port's reply registers stand in the strip just over the partition pins that they drive, and the
 # crossbar's stage registers of all four ports in the strip at the middle of the die, above them.
+# The fences are inclusive: exclusive ones pushed the rebase unit aside, and the worst slack fell 91 ps further.
+# The ports' bank queues stay out: with them the stage fence held 3,440 registers and jammed the strip.
 set flow(fence_type) INCLUSIVE
 set flow(fence_pin_margin) 5.0
 set flow(fence_port_height) 8.0
