@@ -304,11 +304,13 @@ in *Denovo-MIE specification*. They have not had a review of their own.
        and 12.3% of the partition was over routing capacity with 6 um
        channels
      - Floorplan check script, placement runs
-   * - The top is placed without fences, so its crossbar registers are not
-       held above their partitions
-     - Every fenced placement was slower than the unfenced one, by about
-       140 ps or more
-     - Placement runs, placed timing
+   * - The crossbar's reply registers are held by inclusive fences, each
+       port's copies over its partition's pins and the first registers of all
+       four stages in the middle of the strip
+     - Without fences the placer pulled them toward the middle of the die,
+       and exclusive fences around whole stages were 140 ps or more slower
+     - Floorplan check script (its fences item), placement runs, placed
+       timing
    * - Rebase control, key words, configuration and status take a register
        beside each partition
      - Their one-cycle paths crossed 484 to 729 um of the placed top

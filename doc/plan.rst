@@ -669,15 +669,24 @@ pin to bank 3's input register, spans 735 um in the placed top (run record
 *Top fences and crossbar layers*, first netlist). That is within the 800 um
 that the requirements allow for.
 
-Placement does not keep the crossbar stages above their partitions. Without
-fences the placer pulls them and the banks' reply registers toward the middle
-of the die, and every fence that was tried to hold them where this section
-puts them made the placed top slower, by 140 ps or more. The top is therefore
-placed without fences. The placement step gives every signal net whose pins
-span more than 300 um the layer range M6 to M7, as DR-13 asks, but with the
-global route's wires that range gained nothing. Every figure here rests on
-typical-only SRAM views and is an estimate, and no level has been routed in
-detail yet.
+Placement alone does not keep the crossbar stages above their partitions.
+Without fences the placer pulls them and the banks' reply registers toward the
+middle of the die, and exclusive fences around whole stages made the placed top
+slower by 140 ps or more (run record *Top fences and crossbar layers*). Since
+commit 30de8d1 the top's layout holds the reply registers with inclusive
+fences, which other logic may share. Each port's copies of the counter reply
+and the end message stand in an 8 um tall box of the strip over the partition
+pins that they drive, and the first reply registers of all four stages in a box
+190 um wide in the strip at the middle of the die. In the placements of that
+commit the top's worst setup slack went from -347.8 to -317.7 ps by the
+placement estimate and from -680.2 to -619.9 ps with the global route's wires,
+while the total negative slack and the congestion grew. No run record holds
+these figures yet.
+
+The placement step gives every signal net whose pins span more than 300 um the
+layer range M6 to M7, as DR-13 asks, but with the global route's wires that
+range gained nothing. Every figure here rests on typical-only SRAM views and is
+an estimate, and no level has been routed in detail yet.
 
 Pins
 ----
