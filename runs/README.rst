@@ -288,3 +288,12 @@ there is no DRC count.
      - 6% of the die, up to 134%
      - n/a
      - 11,815
+   * - :doc:`layout_top_fences2` (21:50 netlist, constraints of 281bc8b, reply fences, as committed)
+     - mie_top
+     - placement
+     - -317.7 (-619.9 with routes)
+     - -395,821
+     - 0.5
+     - 8% of the die, up to 151%
+     - n/a
+     - 12,703
