@@ -130,11 +130,25 @@ module mie_pc
   logic [PAGE_W-1:0] reply_page_in;
   logic [ENTRY_W-1:0] reply_entry_in;
   logic [CTR_W-1:0]  reply_count_in;
+  logic              enable_in;
+  logic              init_start_in;
 
   always_ff @(posedge clk_core) begin
     meta_base <= cfg_meta_base;
     delta_base <= {meta_base, 5'b0};
     counter_base <= {meta_base, 5'b0} + ADDR_W'(meta_base);
+  end
+
+  // register the enable and the start pulse together
+  // The start is then still honoured only while the enable is low.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      enable_in <= 1'b0;
+      init_start_in <= 1'b0;
+    end else begin
+      enable_in <= cfg_enable;
+      init_start_in <= cfg_init_start;
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -168,7 +182,14 @@ module mie_pc
   logic [SLOT_W-1:0] load_slot;
 
   assign stat_ready = walk_done;
-  assign accept_enable = walk_done && cfg_enable && stat_init_done;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      accept_enable <= 1'b0;
+    end else begin
+      accept_enable <= walk_done && enable_in && stat_init_done;
+    end
+  end
 
   // ingress
   logic                   ingress_busy;
@@ -294,6 +315,7 @@ module mie_pc
   logic                                drain_busy;
   logic                                version_valid;
   logic [PAGE_W-1:0]                   version_page;
+  logic [PAGE_W-1:0]                   version_next_page;
   logic [LINE_IN_PAGE_W-1:0]           version_index;
   logic                                version_hit;
   logic [DELTA_W-1:0]                  version_delta;
@@ -404,6 +426,7 @@ module mie_pc
     .drain_busy         (drain_busy),
     .version_valid      (version_valid),
     .version_page       (version_page),
+    .version_next_page  (version_next_page),
     .version_index      (version_index),
     .version_hit        (version_hit),
     .version_delta      (version_delta),
@@ -468,6 +491,7 @@ module mie_pc
     .walk_done         (walk_done),
     .version_valid     (version_valid),
     .version_page      (version_page),
+    .version_next_page (version_next_page),
     .version_index     (version_index),
     .version_hit       (version_hit),
     .version_delta     (version_delta),
@@ -521,8 +545,8 @@ module mie_pc
     .rst_n          (rst_n),
     .meta_base      (meta_base),
     .counter_base   (counter_base),
-    .cfg_enable     (cfg_enable),
-    .cfg_init_start (cfg_init_start),
+    .cfg_enable     (enable_in),
+    .cfg_init_start (init_start_in),
     .stat_init_done (stat_init_done),
     .meta_req_valid (meta_req_valid),
     .meta_req_ready (meta_req_ready),

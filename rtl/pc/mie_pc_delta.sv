@@ -11,6 +11,7 @@ module mie_pc_delta
   // version stage
   input  logic                      version_valid,
   input  logic [PAGE_W-1:0]         version_page,
+  input  logic [PAGE_W-1:0]         version_next_page,
   input  logic [LINE_IN_PAGE_W-1:0] version_index,
   output logic                      version_hit,
   output logic [DELTA_W-1:0]        version_delta,
@@ -103,7 +104,18 @@ module mie_pc_delta
   assign op_set = op_page[7:0];
 
   // answer the version stage from the row register
-  assign version_hit = state == IDLE && row_valid && row_page == version_page && !agent_valid;
+  // The stage's page is compared a cycle ahead with the page that the row
+  // register holds in the next cycle.
+  logic version_match;
+  logic row_compare;
+  logic row_install;
+  logic row_from_op;
+
+  always_ff @(posedge clk) begin
+    version_match <= row_from_op ? version_next_page == op_page : version_next_page == row_page;
+  end
+
+  assign version_hit = state == IDLE && row_valid && version_match && !agent_valid;
   assign version_delta = row_data[4 * version_index +: 4];
 
   // answer the agent from the row register
@@ -186,6 +198,7 @@ module mie_pc_delta
   logic [SETS-1:0][1:0]    next_victim;
   logic [WAY_BITS-1:0]     victim_bits;
   logic [PAGE_W-1:0]       victim_page;
+  logic                    victim_dirty;
 
   always_comb begin
     hit_way = '0;
@@ -266,7 +279,7 @@ module mie_pc_delta
           state <= WRITEBACK;
         end
         WRITEBACK: begin
-          if (!(victim_bits[TAG_W] && victim_bits[TAG_W+1]) || dram_grant) begin
+          if (!victim_dirty || dram_grant) begin
             state <= FILL;
           end
         end
@@ -292,6 +305,21 @@ module mie_pc_delta
     end
   end
 
+  // mark the states that load the row register, in flops of their own
+  // These copies keep the wide row loads and the stage's compare off the
+  // state decode, whose fan-out is large.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_compare <= 1'b0;
+      row_install <= 1'b0;
+    end else begin
+      row_compare <= state == CAPTURE;
+      row_install <= state == FILL_WAIT && fill_valid;
+    end
+  end
+
+  assign row_from_op = (row_compare && |way_hit) || row_install;
+
   // keep the operation and the row register, which need no reset
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
@@ -303,6 +331,8 @@ module mie_pc_delta
     end
     if (state == COMPARE) begin
       victim <= next_victim[op_set];
+    end
+    if (row_compare) begin
       if (|way_hit) begin
         row_page <= op_page;
         row_way <= hit_way;
@@ -311,7 +341,7 @@ module mie_pc_delta
         row_dirty <= read_tags[hit_way[1]][hit_way[0] * WAY_BITS + TAG_W + 1];
       end
     end
-    if (state == INSTALL) begin
+    if (row_install) begin
       row_page <= op_page;
       row_way <= victim;
       row_data <= fill_row;
@@ -367,13 +397,14 @@ module mie_pc_delta
 
   always_ff @(posedge clk) begin
     if (state == EVICT) begin
+      victim_dirty <= victim_bits[TAG_W] && victim_bits[TAG_W+1];
       victim_addr <= region_base + ADDR_W'(victim_page);
       fill_addr <= region_base + ADDR_W'(op_page);
       victim_row <= read_rows[victim];
     end
   end
 
-  assign dram_valid = (state == WRITEBACK && victim_bits[TAG_W] && victim_bits[TAG_W+1]) || state == FILL;
+  assign dram_valid = (state == WRITEBACK && victim_dirty) || state == FILL;
   assign dram_write = state == WRITEBACK;
   assign dram_addr = state == WRITEBACK ? victim_addr : fill_addr;
   assign dram_data = victim_row;
@@ -385,6 +416,8 @@ module mie_pc_delta
         else $error("mie_pc_delta: row write meets an install");
       assert (!(update && state != IDLE))
         else $error("mie_pc_delta: row update outside idle");
+      assert (row_compare == (state == COMPARE) && row_install == (state == INSTALL))
+        else $error("mie_pc_delta: row load flags out of step with the state");
     end
   end
 

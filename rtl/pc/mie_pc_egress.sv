@@ -85,11 +85,14 @@ module mie_pc_egress
   localparam logic [2:0] OWNER_META = 3'd4;
 
   // jobs of two sectors
+  // A read-modify-write reads its first staged sector in a job cycle of its
+  // own, so that the staging macro's port is steered from the job register.
   typedef enum logic [2:0] {
     JOB_NONE,
     JOB_READ,
     JOB_AGENT_READ,
     JOB_FULL,
+    JOB_RMW_READ,
     JOB_RMW_FIRST,
     JOB_RMW_SECOND,
     JOB_AGENT_WRITE
@@ -147,11 +150,23 @@ module mie_pc_egress
 
   // space for one more sector, and for two before a staged write
   // The ready port is left out, so that the arbiter starts from registers.
-  logic room;
-  logic room_two;
+  // Both are registered from the queue's next count, which equals its count
+  // register in the next cycle.
+  logic       room;
+  logic       room_two;
+  logic [3:0] count_next;
 
-  assign room = count < 3'(DEPTH);
-  assign room_two = count <= 3'(DEPTH - 2);
+  assign count_next = 4'(count) + 4'(push) - 4'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+      room_two <= 1'b1;
+    end else begin
+      room <= count_next < 4'(DEPTH);
+      room_two <= count_next <= 4'(DEPTH - 2);
+    end
+  end
 
   // side-band of a written line
   function automatic logic [SBAND_W-1:0] side_band(input logic [MAC_W-1:0] mac,
@@ -242,6 +257,11 @@ module mie_pc_egress
           job_next = JOB_NONE;
         end
       end
+      JOB_RMW_READ: begin
+        stage_read = 1'b1;
+        stage_row = {job_entry, 1'b0};
+        job_next = JOB_RMW_FIRST;
+      end
       JOB_RMW_FIRST: begin
         push = 1'b1;
         push_request = {1'b1, entry_line[job_entry], 1'b0, stage_rdata,
@@ -294,9 +314,7 @@ module mie_pc_egress
           job_next = JOB_FULL;
           job_entry_next = queue_entry;
         end else if (rmw_found && room_two) begin
-          stage_read = 1'b1;
-          stage_row = {rmw_entry, 1'b0};
-          job_next = JOB_RMW_FIRST;
+          job_next = JOB_RMW_READ;
           job_entry_next = rmw_entry;
         end else if (agent_read_valid && room && owner_space) begin
           push = 1'b1;
@@ -342,6 +360,8 @@ module mie_pc_egress
   // check the staged writes
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (room == (count < 3'(DEPTH)) && room_two == (count <= 3'(DEPTH - 2)))
+        else $error("mie_pc_egress: registered room differs from the queue count");
       assert (!((job == JOB_RMW_FIRST || job == JOB_RMW_SECOND) && count == 3'(DEPTH) && !pop))
         else $error("mie_pc_egress: staged write found the queue full");
     end

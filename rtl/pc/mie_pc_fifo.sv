@@ -4,6 +4,7 @@ module mie_pc_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
   parameter bit GATED = 1'b0,
+  parameter bit HEAD_REGISTER = 1'b0,
   localparam int PTR_W = DEPTH > 1 ? $clog2(DEPTH) : 1,
   localparam int COUNT_W = $clog2(DEPTH + 1)
 ) (
@@ -73,7 +74,22 @@ module mie_pc_fifo #(
     end
   end
 
-  assign head = storage[read_ptr];
+  // keep the head in a register of its own where its readers are deep
+  if (HEAD_REGISTER) begin : g_head_register
+    logic [WIDTH-1:0] head_q;
+
+    always_ff @(posedge clk) begin
+      if (push && (count == '0 || (count == COUNT_W'(1) && pop))) begin
+        head_q <= push_data;
+      end else if (pop) begin
+        head_q <= storage[wrap({1'b0, read_ptr} + 1'b1)];
+      end
+    end
+
+    assign head = head_q;
+  end else begin : g_head_read
+    assign head = storage[read_ptr];
+  end
   assign peek = storage[wrap({1'b0, read_ptr} + {1'b0, peek_offset})];
   assign empty = count == '0;
   assign full = count == COUNT_W'(DEPTH);

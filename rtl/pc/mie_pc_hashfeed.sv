@@ -76,11 +76,17 @@ module mie_pc_hashfeed
   assign hpow_read = pick;
   assign hpow_slot = src_slot[pick_src];
 
+  // select each source from the sources ahead of it alone
   always_comb begin
     src_select = '0;
     src_take = '0;
-    if (pick) begin
-      src_select[pick_src] = 1'b1;
+    for (int s = 0; s < SOURCES; s++) begin
+      src_select[s] = src_avail[s] && !keys_busy && line_free;
+      for (int ahead = 0; ahead < s; ahead++) begin
+        if (src_avail[ahead]) begin
+          src_select[s] = 1'b0;
+        end
+      end
     end
     if (copy) begin
       src_take[line_src] = 1'b1;

@@ -94,7 +94,13 @@ module mie_pc_ingress
   logic [DEPTH-1:0]               slot_pairs;
 
   logic [PTR_W-1:0]   head_ptr;
+  logic [PTR_W-1:0]   hash_ptr;
+  logic [PTR_W-1:0]   stage_ptr;
+  logic [PTR_W-1:0]   queue_ptr;
   logic [PTR_W-1:0]   form_ptr;
+  logic [PTR_W-1:0]   second_ptr;
+  logic [PTR_W-1:0]   form_data_ptr;
+  logic [PTR_W-1:0]   second_data_ptr;
   logic [PTR_W-1:0]   tail_ptr;
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] unformed;
@@ -242,13 +248,11 @@ module mie_pc_ingress
   end
 
   // pair the sectors of a line command
-  logic [PTR_W-1:0] second_ptr;
   logic             first_is_sector0;
   logic             pair_match;
   logic             form_ready;
   logic             form_pair;
 
-  assign second_ptr = advance(form_ptr, 2'd1);
   assign first_is_sector0 = slot_line[form_ptr] && !slot_addr[form_ptr][0];
   assign pair_match = slot_pairs[second_ptr];
 
@@ -282,29 +286,38 @@ module mie_pc_ingress
 
   always_ff @(posedge clk) begin
     if (form) begin
-      cmd_write <= slot_write[form_ptr];
-      cmd_line <= slot_addr[form_ptr][ADDR_W-1:1];
-      cmd_slot <= slot_key[form_ptr];
-      cmd_meta <= slot_meta[form_ptr];
+      cmd_write <= slot_write[form_data_ptr];
+      cmd_line <= slot_addr[form_data_ptr][ADDR_W-1:1];
+      cmd_slot <= slot_key[form_data_ptr];
+      cmd_meta <= slot_meta[form_data_ptr];
       if (form_pair) begin
         cmd_sectors <= 2'b11;
-        cmd_full <= slot_write[form_ptr] && slot_mask_full[form_ptr] && slot_mask_full[second_ptr];
-        cmd_mask[0] <= slot_mask[form_ptr];
-        cmd_mask[1] <= slot_mask[second_ptr];
+        cmd_full <= slot_write[form_data_ptr] && slot_mask_full[form_data_ptr] && slot_mask_full[second_data_ptr];
+        cmd_mask[0] <= slot_mask[form_data_ptr];
+        cmd_mask[1] <= slot_mask[second_data_ptr];
       end else begin
-        cmd_sectors <= slot_addr[form_ptr][0] ? 2'b10 : 2'b01;
+        cmd_sectors <= slot_addr[form_data_ptr][0] ? 2'b10 : 2'b01;
         cmd_full <= 1'b0;
-        cmd_mask[0] <= slot_addr[form_ptr][0] ? '0 : slot_mask[form_ptr];
-        cmd_mask[1] <= slot_addr[form_ptr][0] ? slot_mask[form_ptr] : '0;
+        cmd_mask[0] <= slot_addr[form_data_ptr][0] ? '0 : slot_mask[form_data_ptr];
+        cmd_mask[1] <= slot_addr[form_data_ptr][0] ? slot_mask[form_data_ptr] : '0;
       end
     end
   end
 
   // keep the pointers
+  // The head pointer has a copy for each reader of the wide slot data, and the
+  // forming pointers have copies for the command's fields, so that the
+  // pointers' own decode stays light.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_ptr <= '0;
+      hash_ptr <= '0;
+      stage_ptr <= '0;
+      queue_ptr <= '0;
       form_ptr <= '0;
+      second_ptr <= advance('0, 2'd1);
+      form_data_ptr <= '0;
+      second_data_ptr <= advance('0, 2'd1);
       tail_ptr <= '0;
       count <= '0;
       unformed <= '0;
@@ -313,8 +326,14 @@ module mie_pc_ingress
         tail_ptr <= advance(tail_ptr, 2'd1);
       end
       head_ptr <= advance(head_ptr, pop_count);
+      hash_ptr <= advance(hash_ptr, pop_count);
+      stage_ptr <= advance(stage_ptr, pop_count);
+      queue_ptr <= advance(queue_ptr, pop_count);
       if (form) begin
         form_ptr <= advance(form_ptr, form_count);
+        second_ptr <= advance(second_ptr, form_count);
+        form_data_ptr <= advance(form_data_ptr, form_count);
+        second_data_ptr <= advance(second_data_ptr, form_count);
       end
       count <= COUNT_W'(count_next);
       unformed <= unformed + COUNT_W'(in_valid) - (form ? COUNT_W'(form_count) : '0);
@@ -381,7 +400,7 @@ module mie_pc_ingress
                    && queue_free >= 6'(2 * (32'(hash_selected) + 1));
   assign hash_slot = record_slots[ahead];
   assign hash_entry = record_entries[ahead];
-  assign hash_data = slot_data[head_ptr];
+  assign hash_data = slot_data[hash_ptr];
 
   // work through the head record
   logic [1:0] head_kind;
@@ -435,9 +454,9 @@ module mie_pc_ingress
   end
 
   assign stage_row = {record_entries[record_head], head_sector};
-  assign stage_data = slot_data[head_ptr];
+  assign stage_data = slot_data[stage_ptr];
   assign stage_done_entry = record_entries[record_head];
-  assign queue_data = slot_data[head_ptr];
+  assign queue_data = slot_data[queue_ptr];
   assign queue_entry = record_entries[record_head];
 
   always_ff @(posedge clk) begin
@@ -461,6 +480,10 @@ module mie_pc_ingress
         else $error("mie_pc_ingress: hash took a sector that was not offered");
       assert (!(record_push && record_count == 3'(RECORDS)))
         else $error("mie_pc_ingress: record queue overflow");
+      assert (hash_ptr == head_ptr && stage_ptr == head_ptr && queue_ptr == head_ptr)
+        else $error("mie_pc_ingress: head pointer copies differ");
+      assert (second_ptr == advance(form_ptr, 2'd1) && form_data_ptr == form_ptr && second_data_ptr == second_ptr)
+        else $error("mie_pc_ingress: forming pointer copies differ");
     end
   end
 

@@ -191,7 +191,7 @@ module mie_pc_return
     owner_record_q <= {owner_kind, owner_entry, owner_sector, owner_slot};
   end
 
-  mie_pc_fifo #(.WIDTH(OWNER_W), .DEPTH(OWNER_DEPTH)) u_owner (
+  mie_pc_fifo #(.WIDTH(OWNER_W), .DEPTH(OWNER_DEPTH), .HEAD_REGISTER(1'b1)) u_owner (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_en     (test_en),
@@ -206,7 +206,15 @@ module mie_pc_return
     .full        ()
   );
 
-  assign owner_space = owner_count <= OWNER_COUNT_W'(OWNER_DEPTH - 4);
+  // register the space from the last cycle's count, one record tighter than
+  // the four that a line read and the records in flight need
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner_space <= 1'b1;
+    end else begin
+      owner_space <= owner_count <= OWNER_COUNT_W'(OWNER_DEPTH - 5);
+    end
+  end
   assign {head_kind, head_entry, head_sector, head_slot} = owner_head;
   assign {peek_kind, peek_entry, peek_sector, peek_slot} = owner_peek;
 
@@ -239,6 +247,8 @@ module mie_pc_return
   end
 
   // return buffer
+  // The head pointer has two copies that select only the wide sector data, for
+  // the returns and for the merge, so that its control decode stays light.
   logic                                 check_now;
   logic [LINE_PTR_W-1:0]                check_line;
   logic [LINES-1:0][ENTRY_W-1:0]        line_entry;
@@ -249,6 +259,8 @@ module mie_pc_return
   logic [LINES-1:0]                     line_checked;
   logic [LINES-1:0]                     line_poison;
   logic [LINE_PTR_W-1:0]                line_head;
+  logic [LINE_PTR_W-1:0]                line_head_return;
+  logic [LINE_PTR_W-1:0]                line_head_merge;
   logic [LINE_PTR_W-1:0]                line_fill;
   logic [LINE_PTR_W-1:0]                line_tail;
   logic [3:0]                           line_count;
@@ -338,6 +350,8 @@ module mie_pc_return
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_head <= '0;
+      line_head_return <= '0;
+      line_head_merge <= '0;
       line_fill <= '0;
       line_tail <= '0;
       line_count <= '0;
@@ -355,6 +369,8 @@ module mie_pc_return
       end
       if (line_pop) begin
         line_head <= line_head + 1'b1;
+        line_head_return <= line_head_return + 1'b1;
+        line_head_merge <= line_head_merge + 1'b1;
       end
       if (check_now) begin
         line_checked[check_line] <= 1'b1;
@@ -427,7 +443,7 @@ module mie_pc_return
   assign response_load = response_ready && !skid_valid;
   assign main_free = !fe_rsp_valid || fe_rsp_ready;
   assign new_poison = response_nodram || line_poison[line_head];
-  assign new_rdata = new_poison ? '0 : line_data[line_head][response_sector];
+  assign new_rdata = new_poison ? '0 : line_data[line_head_return][response_sector];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -447,16 +463,23 @@ module mie_pc_return
     end
   end
 
+  // clock the output register through a gate enabled by the ready port, so
+  // that the port drives one pin rather than the whole register's enables
+  logic rsp_clk;
+
+  mie_clock_gate u_rsp_gate (
+    .clk         (clk),
+    .enable      (main_free),
+    .test_enable (test_en),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    fe_rsp_poison <= skid_valid ? skid_poison : new_poison;
+    fe_rsp_rdata <= skid_valid ? skid_rdata : new_rdata;
+  end
+
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (skid_valid) begin
-        fe_rsp_poison <= skid_poison;
-        fe_rsp_rdata <= skid_rdata;
-      end else begin
-        fe_rsp_poison <= new_poison;
-        fe_rsp_rdata <= new_rdata;
-      end
-    end
     if (response_load) begin
       skid_poison <= new_poison;
       skid_rdata <= new_rdata;
@@ -560,14 +583,14 @@ module mie_pc_return
 
   always_ff @(posedge clk) begin
     if (merge_start) begin
-      merge_owner <= line_entry[line_head];
-      merge_mask <= entry_mask[line_entry[line_head]];
+      merge_owner <= line_entry[line_head_merge];
+      merge_mask <= entry_mask[line_entry[line_head_merge]];
     end
     if (merge_state == MERGE_CAPTURE0) begin
-      merged[0] <= merge_bytes(stage_rdata, line_data[line_head][0], merge_mask[0]);
+      merged[0] <= merge_bytes(stage_rdata, line_data[line_head_merge][0], merge_mask[0]);
     end
     if (merge_state == MERGE_CAPTURE1) begin
-      merged[1] <= merge_bytes(stage_rdata, line_data[line_head][1], merge_mask[1]);
+      merged[1] <= merge_bytes(stage_rdata, line_data[line_head_merge][1], merge_mask[1]);
     end
   end
 
@@ -618,6 +641,8 @@ module mie_pc_return
   // check the buffer's own rules
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      assert (line_head_return == line_head && line_head_merge == line_head)
+        else $error("mie_pc_return: head pointer copies differ");
       assert (!(response_load && !response_nodram && line_entry[line_head] != response_entry))
         else $error("mie_pc_return: returned line belongs to another entry");
       assert (!(stream_take && !(head_present && head_stream)))

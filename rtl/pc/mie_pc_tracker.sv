@@ -59,6 +59,7 @@ module mie_pc_tracker
   // delta cache
   output logic                                version_valid,
   output logic [PAGE_W-1:0]                   version_page,
+  output logic [PAGE_W-1:0]                   version_next_page,
   output logic [LINE_IN_PAGE_W-1:0]           version_index,
   input  logic                                version_hit,
   input  logic [DELTA_W-1:0]                  version_delta,
@@ -245,22 +246,29 @@ module mie_pc_tracker
     end
   end
 
-  // pick a free entry a cycle ahead, leaving out the one taken now
+  // pick a free entry a cycle ahead, leaving out the one offered now
+  // The offered entry is left out whether or not it is taken, so that the pick
+  // starts from registers. With a single free entry left the offer then comes
+  // every other cycle. The pick is kept one-hot as well, for the entry writes.
   logic [ENTRIES-1:0] free_next;
   logic               free_next_found;
+  logic [ENTRIES-1:0] free_next_hot;
   logic [ENTRY_W-1:0] free_next_entry;
+  logic [ENTRIES-1:0] alloc_hot;
 
   always_comb begin
-    free_next = ~valid;
-    if (resolve_alloc) begin
-      free_next[alloc_entry] = 1'b0;
+    logic lower;
+    free_next = ~valid & ~(free_found ? alloc_hot : '0);
+    free_next_found = |free_next;
+    lower = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_next_hot[e] = free_next[e] && !lower;
+      lower = lower || free_next[e];
     end
-    free_next_found = 1'b0;
     free_next_entry = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (free_next[e]) begin
-        free_next_found = 1'b1;
-        free_next_entry = ENTRY_W'(e);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (free_next_hot[e]) begin
+        free_next_entry = free_next_entry | ENTRY_W'(e);
       end
     end
   end
@@ -269,9 +277,11 @@ module mie_pc_tracker
     if (!rst_n) begin
       free_found <= 1'b1;
       alloc_entry <= '0;
+      alloc_hot <= ENTRIES'(1);
     end else begin
       free_found <= free_next_found;
       alloc_entry <= free_next_entry;
+      alloc_hot <= free_next_hot;
     end
   end
 
@@ -377,8 +387,10 @@ module mie_pc_tracker
 
 
   // accept counter replies that an entry waits for
-  // The reply's page is checked against its entry a cycle before the reply
-  // acts, and a reply whose entry was allocated in that cycle is dropped.
+  // The reply's page, its entry's wait and the rebase hold are checked a cycle
+  // before the reply acts, and a reply whose entry was allocated in that cycle
+  // is dropped. A rebase command in the cycle that the reply acts overrides
+  // everything that the reply sets for the commanded page.
   logic               reply_valid;
   logic [PAGE_W-1:0]  reply_page;
   logic [ENTRY_W-1:0] reply_entry;
@@ -386,6 +398,7 @@ module mie_pc_tracker
   logic               reply_page_ok;
   logic               reply_ok;
   logic [BUFFERS-1:0] reply_fill;
+  logic [BUFFERS-1:0] reply_buffer_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -400,17 +413,24 @@ module mie_pc_tracker
     reply_entry <= ctr_rsp_entry;
     reply_count <= ctr_rsp_count;
     reply_page_ok <= page_of_line(entry_line[ctr_rsp_entry]) == ctr_rsp_page
-                  && !(resolve_alloc && alloc_entry == ctr_rsp_entry);
+                  && valid[ctr_rsp_entry] && wait_own[ctr_rsp_entry]
+                  && !(resolve_alloc && alloc_entry == ctr_rsp_entry)
+                  && !page_held(ctr_rsp_page, rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
   end
 
-  assign reply_ok = reply_valid
-                 && reply_page_ok
-                 && valid[reply_entry]
-                 && wait_own[reply_entry]
-                 && !page_held(reply_page, rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
+  // match the reply's page against the buffers a cycle ahead as well
+  // A buffer claimed in that cycle is left out, and its claimer's own reply
+  // fills it later.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      reply_buffer_match[b] <= buffer_page[b] == ctr_rsp_page && !(buffer_claim && buffer_free_index == 2'(b));
+    end
+  end
+
+  assign reply_ok = reply_valid && reply_page_ok;
 
   for (genvar b = 0; b < BUFFERS; b++) begin : g_fill
-    assign reply_fill[b] = reply_ok && buffer_pending[b] && buffer_page[b] == reply_page;
+    assign reply_fill[b] = reply_ok && buffer_pending[b] && reply_buffer_match[b];
   end
 
   // look up the page of the allocated command
@@ -494,29 +514,54 @@ module mie_pc_tracker
     end
   end
 
-  // version order
+  // version order, with the oldest entry not yet in the version stage in a
+  // register of its own
+  // An entry allocated while the order is empty goes straight to that register.
   logic               order_push;
-  logic               order_pop;
+  logic               order_bypass;
+  logic               order_take;
+  logic               order_move;
+  logic               order_empty;
+  logic [ENTRY_W-1:0] order_oldest;
+  logic               order_head_valid;
   logic [ENTRY_W-1:0] order_head;
-  logic [ENTRY_W-1:0] order_next;
-  logic [ENTRY_W:0]   order_count;
 
   assign order_push = resolve_alloc && resolve_dram;
+  assign order_move = !order_empty && (!order_head_valid || order_take);
+  assign order_bypass = order_push && order_empty && (!order_head_valid || order_take);
 
   mie_pc_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES)) u_order (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_en     (test_en),
-    .push        (order_push),
+    .push        (order_push && !order_bypass),
     .push_data   (alloc_entry),
-    .pop         (order_pop),
-    .head        (order_head),
-    .peek_offset (ENTRY_W'(1)),
-    .peek        (order_next),
-    .count       (order_count),
-    .empty       (),
+    .pop         (order_move),
+    .head        (order_oldest),
+    .peek_offset ('0),
+    .peek        (),
+    .count       (),
+    .empty       (order_empty),
     .full        ()
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_head_valid <= 1'b0;
+    end else if (order_move || order_bypass) begin
+      order_head_valid <= 1'b1;
+    end else if (order_take) begin
+      order_head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_move) begin
+      order_head <= order_oldest;
+    end else if (order_bypass) begin
+      order_head <= alloc_entry;
+    end
+  end
 
   // return order, with the oldest read in a register of its own
   logic                     response_push;
@@ -558,8 +603,14 @@ module mie_pc_tracker
     end
   end
 
+  // a buffer's count on its way into a new entry
+  logic               alloc_count_valid;
+  logic [ENTRY_W-1:0] alloc_count_entry;
+  logic [CTR_W-1:0]   alloc_count;
+
   // version stage: the oldest entry without a version
   logic               stage_valid;
+  logic               stage_stale;
   logic               stage_parked;
   logic               stage_asked;
   logic [ENTRY_W-1:0] stage_entry;
@@ -568,10 +619,13 @@ module mie_pc_tracker
   logic [SLOT_W-1:0]  stage_slot;
   logic [CTR_W-1:0]   stage_count;
   logic               stage_load;
+  logic               stage_take;
+  logic               stage_reload;
   logic               stage_flush;
   logic               stage_commit;
   logic               stage_overflow;
   logic               stage_refused;
+  logic [CTR_W-1:0]   stage_base;
   logic [CTR_W-1:0]   stage_version;
   logic               stage_write;
 
@@ -583,38 +637,55 @@ module mie_pc_tracker
   logic               pad_stage_take;
 
   // load the next entry in the cycle that the present one takes its version
+  // An entry that a rebase command flushes stays in the stage, marked stale,
+  // and takes its count again from its entry once it has the end's count.
+  // Every index of the load comes from a register.
   logic [ENTRY_W-1:0] load_entry;
+  logic [LINE_W-1:0]  load_line;
 
   assign stage_write = stage_kind != KIND_READ;
-  assign load_entry = stage_valid ? order_next : order_head;
-  assign stage_load = (!stage_valid || stage_commit)
-                   && order_count > (ENTRY_W + 1)'(stage_valid)
-                   && ctr_ready[load_entry] && !rebase_wait[load_entry];
-  assign stage_flush = stage_valid && page_held(page_of_line(stage_line), rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
+  assign stage_take = (!stage_valid || stage_commit) && order_head_valid
+                   && ctr_ready[order_head] && !rebase_wait[order_head];
+  assign stage_reload = stage_valid && stage_stale && ctr_ready[stage_entry] && !rebase_wait[stage_entry];
+  assign stage_load = stage_take || stage_reload;
+  assign load_entry = stage_stale ? stage_entry : order_head;
+  assign load_line = entry_line[order_head];
+  assign order_take = stage_take;
+  // No entry takes a fresh version in the cycle of a rebase command, whatever
+  // its page, so that only a rebase already active flushes the stage and the
+  // command's page compare stays off the commit. A refused end is for another
+  // page than any command in its cycle, so it still commits.
+  assign stage_flush = stage_valid && !stage_stale && rebase_active && rebase_page == page_of_line(stage_line);
   assign stage_overflow = stage_write && version_delta == 4'hF;
   assign stage_refused = stage_parked && rebase_end_valid && rebase_end_refused
                       && rebase_end_page == page_of_line(stage_line);
-  assign stage_commit = stage_valid && !stage_flush && (!pad_valid_stage || pad_stage_take)
-                     && ((!stage_parked && version_hit && !stage_overflow) || stage_refused);
-  assign stage_version = stage_count + CTR_W'(version_delta) + CTR_W'(stage_write && !stage_refused);
+  assign stage_commit = stage_valid && !stage_stale && !stage_flush && (!pad_valid_stage || pad_stage_take)
+                     && ((!stage_parked && version_hit && !stage_overflow && !rebase_cmd_valid) || stage_refused);
+  assign stage_base = stage_count + CTR_W'(version_delta);
+  assign stage_version = stage_base + CTR_W'(stage_write && !stage_refused);
 
-  assign version_valid = stage_valid && !stage_parked && !stage_flush;
+  assign version_valid = stage_valid && !stage_stale && !stage_parked && !stage_flush;
   assign version_page = page_of_line(stage_line);
+  assign version_next_page = page_of_line(stage_take ? load_line : stage_line);
   assign version_index = stage_line[LINE_IN_PAGE_W-1:0];
   assign version_increment = stage_commit && stage_write && !stage_refused;
-  assign order_pop = stage_commit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      stage_stale <= 1'b0;
       stage_parked <= 1'b0;
       stage_asked <= 1'b0;
     end else begin
       if (stage_load) begin
         stage_valid <= 1'b1;
+        stage_stale <= 1'b0;
         stage_parked <= 1'b0;
         stage_asked <= 1'b0;
-      end else if (stage_flush || stage_commit) begin
+      end else if (stage_flush) begin
+        stage_stale <= 1'b1;
+        stage_parked <= 1'b0;
+      end else if (stage_commit) begin
         stage_valid <= 1'b0;
         stage_parked <= 1'b0;
       end else if (stage_valid && !stage_parked && version_hit && stage_overflow) begin
@@ -627,12 +698,14 @@ module mie_pc_tracker
   end
 
   always_ff @(posedge clk) begin
+    if (stage_take) begin
+      stage_entry <= order_head;
+      stage_kind <= kind[order_head];
+      stage_line <= load_line;
+      stage_slot <= entry_slot[order_head];
+    end
     if (stage_load) begin
-      stage_entry <= load_entry;
-      stage_kind <= kind[load_entry];
-      stage_line <= entry_line[load_entry];
-      stage_slot <= entry_slot[load_entry];
-      stage_count <= count[load_entry];
+      stage_count <= (alloc_count_valid && alloc_count_entry == load_entry) ? alloc_count : count[load_entry];
     end
   end
 
@@ -669,25 +742,67 @@ module mie_pc_tracker
       pad_stage_entry <= stage_entry;
       pad_stage_kind <= stage_kind;
       pad_stage_slot <= stage_slot;
-      if (stage_kind == KIND_RMW && !stage_refused) begin
-        pad_stage_block <= {stage_line, stage_version - 1'b1, stage_slot};
+      if (stage_kind == KIND_RMW) begin
+        pad_stage_block <= {stage_line, stage_base, stage_slot};
       end else begin
         pad_stage_block <= {stage_line, stage_version, stage_slot};
       end
     end
   end
 
+  // write the version into its entry a cycle after the commit
+  // The entry's count is read again only for the new pad of a read-modify-write,
+  // which follows its DRAM read, so the cycle is never seen.
+  logic               commit_valid;
+  logic [ENTRY_W-1:0] commit_entry;
+  logic [CTR_W-1:0]   commit_version;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+    end else begin
+      commit_valid <= stage_commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_commit) begin
+      commit_entry <= stage_entry;
+      commit_version <= stage_version;
+    end
+  end
+
+  // pick the next entry that needs a new pad a cycle ahead, leaving out the
+  // one taken now
   logic               pad_new_found;
   logic [ENTRY_W-1:0] pad_new_entry;
+  logic [ENTRIES-1:0] pad_next;
+  logic               pad_next_found;
+  logic [ENTRY_W-1:0] pad_next_entry;
+  logic               pad_new_take;
 
   always_comb begin
-    pad_new_found = 1'b0;
-    pad_new_entry = '0;
+    pad_next = need_pad;
+    if (pad_new_take) begin
+      pad_next[pad_new_entry] = 1'b0;
+    end
+    pad_next_found = 1'b0;
+    pad_next_entry = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (need_pad[e]) begin
-        pad_new_found = 1'b1;
-        pad_new_entry = ENTRY_W'(e);
+      if (pad_next[e]) begin
+        pad_next_found = 1'b1;
+        pad_next_entry = ENTRY_W'(e);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pad_new_found <= 1'b0;
+      pad_new_entry <= '0;
+    end else begin
+      pad_new_found <= pad_next_found;
+      pad_new_entry <= pad_next_entry;
     end
   end
 
@@ -697,8 +812,6 @@ module mie_pc_tracker
   assign pad_req_slot = pad_valid_stage ? pad_stage_slot : entry_slot[pad_new_entry];
   assign pad_req_block = pad_valid_stage ? pad_stage_block
                                          : {entry_line[pad_new_entry], count[pad_new_entry], entry_slot[pad_new_entry]};
-
-  logic pad_new_take;
 
   assign pad_new_take = !pad_valid_stage && pad_new_found && pad_req_ready;
 
@@ -744,8 +857,25 @@ module mie_pc_tracker
     end
   end
 
+  // decide a cycle ahead whether the held read may go, for the DRAM arbiter
+  // Both conditions only ever turn true while an entry waits here, so a
+  // decision from the last cycle's bits can be late but never wrong.
+  logic read_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ready <= 1'b0;
+    end else if (read_move) begin
+      read_ready <= !dep_valid[read_oldest] && entry_staged[read_oldest];
+    end else if (read_done) begin
+      read_ready <= 1'b0;
+    end else begin
+      read_ready <= read_held && !dep_valid[read_head] && entry_staged[read_head];
+    end
+  end
+
   assign read_entry = read_head;
-  assign read_valid = read_held && !dep_valid[read_head] && entry_staged[read_head];
+  assign read_valid = read_ready;
 
   // writes become ready once their MAC is complete
   for (genvar e = 0; e < ENTRIES; e++) begin : g_write_ready
@@ -927,7 +1057,7 @@ module mie_pc_tracker
         end
 
         // allocate last, so that nothing left over from the old entry stays
-        if (resolve_alloc && alloc_entry == ENTRY_W'(e)) begin
+        if (resolve_alloc && alloc_hot[e]) begin
           valid[e] <= 1'b1;
           have_t[e] <= 1'b0;
           entry_have_pad[e] <= 1'b0;
@@ -950,10 +1080,31 @@ module mie_pc_tracker
     end
   end
 
+  // write a buffer's count into a new entry a cycle after the allocation
+  // The version stage takes the count from this register in that cycle, and
+  // a buffer fill or an end message in that cycle wins over it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_count_valid <= 1'b0;
+    end else begin
+      alloc_count_valid <= resolve_alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resolve_alloc) begin
+      alloc_count_entry <= alloc_entry;
+      alloc_count <= buffer_hit_count;
+    end
+  end
+
   // update the entry contents, which need no reset
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       // take counts and versions
+      if (alloc_count_valid && alloc_count_entry == ENTRY_W'(e)) begin
+        count[e] <= alloc_count;
+      end
       if (reply_ok && reply_entry == ENTRY_W'(e)) begin
         count[e] <= reply_count;
       end
@@ -963,11 +1114,11 @@ module mie_pc_tracker
       if (rebase_end_valid && rebase_wait[e] && rebase_end_page == rebase_page) begin
         count[e] <= rebase_end_count;
       end
-      if (stage_commit && stage_entry == ENTRY_W'(e)) begin
-        count[e] <= stage_version;
-        if (stage_refused) begin
-          entry_poison_store[e] <= 1'b1;
-        end
+      if (commit_valid && commit_entry == ENTRY_W'(e)) begin
+        count[e] <= commit_version;
+      end
+      if (stage_commit && stage_refused && stage_entry == ENTRY_W'(e)) begin
+        entry_poison_store[e] <= 1'b1;
       end
 
       // collect the MAC
@@ -983,7 +1134,7 @@ module mie_pc_tracker
       end
 
       // allocate last, so that nothing left over from the old entry stays
-      if (resolve_alloc && alloc_entry == ENTRY_W'(e)) begin
+      if (resolve_alloc && alloc_hot[e]) begin
         kind[e] <= resolve_read ? KIND_READ : (resolve_full ? KIND_FULL : KIND_RMW);
         entry_line[e] <= resolve_line;
         entry_slot[e] <= resolve_slot;
@@ -992,7 +1143,6 @@ module mie_pc_tracker
         entry_poison_store[e] <= resolve_write && !resolve_loaded;
         entry_mac[e] <= '0;
         dep[e] <= dep_entry;
-        count[e] <= buffer_hit_count;
         buffer_index[e] <= buffer_hit_index;
       end
     end
@@ -1015,6 +1165,8 @@ module mie_pc_tracker
     if (rst_n) begin
       assert (!(resolve_alloc && valid[alloc_entry]))
         else $error("mie_pc_tracker: allocation of a live entry");
+      assert (!free_found || alloc_hot == ENTRIES'(1) << alloc_entry)
+        else $error("mie_pc_tracker: one-hot pick differs from the entry number");
       assert (!(pad_valid && !valid[pad_entry]))
         else $error("mie_pc_tracker: pad for a free entry");
       assert (!(hash_valid && !valid[hash_entry]))
@@ -1023,6 +1175,12 @@ module mie_pc_tracker
         else $error("mie_pc_tracker: write issued before it was ready");
       assert (!(stage_commit && versioned[stage_entry]))
         else $error("mie_pc_tracker: version given twice");
+      assert (!(commit_valid && pad_new_take && pad_new_entry == commit_entry))
+        else $error("mie_pc_tracker: new pad read a version not yet written");
+      assert (!(reply_ok && !(valid[reply_entry] && wait_own[reply_entry])))
+        else $error("mie_pc_tracker: counter reply for an entry that does not wait for it");
+      assert (!(read_valid && !(read_held && !dep_valid[read_head] && entry_staged[read_head])))
+        else $error("mie_pc_tracker: read offered before it may go");
       assert (!(rebase_cmd_valid && rebase_active))
         else $error("mie_pc_tracker: rebase command during a rebase");
       assert (!(response_done && valid[response_entry] && kind[response_entry] != KIND_READ))
