@@ -290,7 +290,9 @@ On the command, each partition does the following:
 
 * New requests to P are held at ingress. A request still in the ingress
   register counts as new. A command that arrives in the cycle in which a
-  lookup of P resolves stops that lookup, and the entry is left out.
+  lookup of P resolves stops that lookup, and the entry is left out. In the
+  cycle of a command no entry of any page takes its version, so that the
+  command's page compare stays off the version stage.
 * The page-counter buffer drops P, and counter replies for P are ignored until
   the end message.
 * Every entry of P that has no version yet is left out of the drain. It drops
@@ -672,16 +674,17 @@ that the requirements allow for.
 Placement alone does not keep the crossbar stages above their partitions.
 Without fences the placer pulls them and the banks' reply registers toward the
 middle of the die, and exclusive fences around whole stages made the placed top
-slower by 140 ps or more (run record *Top fences and crossbar layers*). Since
-commit 30de8d1 the top's layout holds the reply registers with inclusive
-fences, which other logic may share. Each port's copies of the counter reply
-and the end message stand in an 8 um tall box of the strip over the partition
-pins that they drive, and the first reply registers of all four stages in a box
-190 um wide in the strip at the middle of the die. In the placements of that
-commit the top's worst setup slack went from -347.8 to -317.7 ps by the
-placement estimate and from -680.2 to -619.9 ps with the global route's wires,
-while the total negative slack and the congestion grew. No run record holds
-these figures yet.
+slower by 140 ps or more (run record *Top fences and crossbar layers*). The
+top's layout therefore holds the reply registers with inclusive fences, which
+other logic may share. Each port's copies of the counter reply and the end
+message stand in the lowest 8 um of the strip over the partition pins that they
+drive, and the first reply registers of all four stages in the rest of the
+strip, within 95 um of the middle of the die. Against the same netlist without
+fences, the worst setup slack went from -347.8 to -317.7 ps by the placement
+estimate and from -680.2 to -619.9 ps with the global route's wires, while the
+total negative slack grew 2.8 times and 253 gcell edges of the route estimate
+came out short of tracks (run record *Top fences for the crossbar's replies*,
+one placement each).
 
 The placement step gives every signal net whose pins span more than 300 um the
 layer range M6 to M7, as DR-13 asks, but with the global route's wires that
@@ -1098,11 +1101,12 @@ Risks
      - One lane, queues sized from the lane count, and the outline redone
        from synthesis. The flop count (write-data queue, tracker, return
        path) is the first place to cut further
-   * - Neither level meets timing when placed. In the committed placement the
-       worst setup slack is -66.6 ps in the partition and -367.1 ps at the
-       top by the placement estimate, and -113.2 and -725.7 ps with the
-       global route's wires (run record *Top fences and crossbar layers*)
+   * - Neither level meets timing when placed. The worst setup slack is
+       -66.6 ps in the partition (run record *Partition pin channels and
+       density*) and -317.7 ps at the top (run record *Top fences for the
+       crossbar's replies*) by the placement estimate, and -113.2 and
+       -619.9 ps with the global route's wires
      - The run records list the worst paths by start and end register. At the
-       top these are the first reply registers of partition 0's crossbar
-       stage, the key copies and the fabric crossing into the middle key
-       register, which need shorter wires or logic within their cycle
+       top these are a port's queue for a bank, the crossbar's stage
+       registers, the rebase unit and the configuration copies, which need
+       shorter wires or logic within their cycle
