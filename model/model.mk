@@ -10,12 +10,18 @@ MODEL_THREADS ?= 2
 RUMUR ?= rumur
 MODEL_CC ?= cc
 
-.PHONY: model model-check-tool model-always
+.PHONY: model model-install model-check-tool model-always
 
 model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .pass,$(MODEL_NAMES)))
 
 model-check-tool:
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found"; exit 1; }
+
+# Install the model checker where it is missing
+model-install:
+	@command -v $(RUMUR) > /dev/null || { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q rumur; }
+
+model-check-tool: model-install
 
 # Generate and compile each verifier
 $(MODEL_BUILD)/%.c: $(MODEL_SOURCE)/%.m | model-check-tool
