@@ -139,6 +139,22 @@ Synthesis
      - n/a
      - n/a
      - PARTIAL on both placed DEFs (lock, placement, sdc, constrained, exceptions pass)
+   * - :doc:`ci_clean_clone` (fourth run)
+     - ``mie_pc``
+     - placement
+     - 106,626
+     - 24,611
+     - 5.8%
+     - +3 (placed -60, -126 with route wires)
+     - PARTIAL on the placed DEF
+   * - :doc:`ci_clean_clone` (fourth run)
+     - ``mie_top``
+     - placement
+     - 51,149
+     - 145,268
+     - 2.5%
+     - +1 (placed -354, -666 with route wires)
+     - PARTIAL on the placed DEF
 
 
 Layout

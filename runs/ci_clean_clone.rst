@@ -163,3 +163,93 @@ The partition's synthesis met the clock by its estimate, and its placement misse
 against the goal of -35 ps, by 123 ps with the global route's wires. The top's worst path at
 synthesis runs inside a counter bank (a lock page register into a queue entry). Both placed
 figures are the layout flow's own report at SS before any clock tree.
+
+Fourth run
+----------
+
+``make ci THREADS=8`` ran in a fresh clone of commit 7e1b672, with a copy of the project's shared
+folder beside it and nothing built beforehand. CI now also runs the three unit benches, the
+reference model's self-test, both equivalence proofs, the floorplan check's own test, the scan
+shift with its test, and the mutant check at both levels, and prints each step's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Outcome
+     - Time (s)
+   * - ``bench``
+     - PARTIAL at both levels (lock, design, bench pass, 14 and 15 items)
+     - 200
+   * - ``unit-crypto``, ``unit-pc``, ``unit-top``
+     - PASS (the top's run also saw the latency script fail on both bad logs)
+     - 85, 35, 57
+   * - ``model-selftest``
+     - PASS, 9 of 9
+     - 0
+   * - ``check-setup``
+     - PASS
+     - 5
+   * - ``place-pc``, ``abstract-pc``, ``place-top``
+     - built, both syntheses included
+     - 106, 0, 81
+   * - ``equiv-pc``, ``equiv-top``
+     - both netlists equivalent to the RTL
+     - 29, 11
+   * - ``early-pc`` on the placed DEF
+     - PARTIAL (lock, placement, exceptions, constrained, sdc pass)
+     - 283
+   * - ``early-top`` on the placed DEF
+     - PARTIAL (lock, placement, exceptions, constrained, sdc pass)
+     - 172
+   * - ``floorplan-check``, ``floorplan-check-test``
+     - PASS at both levels, and the check failed on each of its five wrong inputs
+     - 28, 59
+   * - ``scan-shift``, ``scan-shift-test``
+     - every chain of both levels shifted, and a chain length told one flop long failed
+     - 22, 29
+   * - ``mutants-pc``
+     - PASS, both draws within their bars
+     - 391
+   * - ``mutants-top``
+     - FAIL: 22 of 30 mutants of the whole design caught (73.3%, at least 85%), the control draw
+       passed
+     - 1,100
+
+CI took 44 min 53 s of wall time and ended with ``ci: FAILED: mutants-top``, the only step
+that failed. The top's eight survivors lie in a counter bank's victim tag, the AHB-Lite slave's
+settle count, the SECDED decoder, a partition agent's busy flag, the delta cache's victim choice, a
+port queue's head and two SRAM pins. They are listed in ``signoff/pending`` until the testbench
+catches them. That row was written after this run, so no run has yet shown it covering the
+failure. The mutants took 25 of the 45 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Flops
+     - SLVT at synthesis
+     - Estimated WNS (ps)
+     - Placed WNS (ps)
+     - Placed WNS, route wires (ps)
+     - Placed hold WNS (ps)
+   * - ``mie_pc``, 1 lane
+     - 106,626
+     - 27,497
+     - 5.8%
+     - +3
+     - -60
+     - -126
+     - -4.2
+   * - ``mie_top``
+     - 51,149
+     - 13,444
+     - 2.5%
+     - +1
+     - -354
+     - -666
+     - 1.2
+
+Neither level meets the stage's goal of -35 ps once placed. The placed figures are the layout
+flow's own report at SS before any clock tree.
