@@ -1022,6 +1022,14 @@ model, and selects one run with ``+test=NAME``:
        rebased, and counter sectors read with a single flipped bit in each of
        the 39 code positions in every bank, or with two
 
+The mutant check draws faults into a netlist of the design and runs the
+testbench against each. In the fourth run of the record *CI from a clean
+clone* it passed at the partition but caught only 22 of 30 mutants at the top
+(73.3% against a bar of 85%). The eight survivors lie in a counter bank's
+victim tag, the AHB-Lite slave's settle count, the SECDED decoder, a partition
+agent's busy flag, the delta cache's victim choice, a port queue's head and
+two SRAM pins, and the testbench needs cases that catch them.
+
 Protocol models
 ---------------
 
