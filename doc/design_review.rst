@@ -9,7 +9,7 @@ requirement was relaxed. The last column names the testbench run
 (``+test=NAME``), model or sign-off check that covers the finding. A finding
 counts as closed only when that run passes. The present state of each run is
 recorded in the project's run table. For this document all 12 testbench runs
-were built with the simulator at commit b285eb0 and run once each, and every
+were built with the simulator at commit 0b3f18a and run once each, and every
 one passed. Later commits were not run here.
 
 Plan review

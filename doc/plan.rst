@@ -476,10 +476,12 @@ takes all 7 cycles.
 The SRAM read, the bank select and the long wire do not share a cycle. An
 assertion in the RTL holds every uncontended hit within 7 cycles and prints
 each timed lookup, and the project's script takes the longest hit from the log.
-All 12 runs of the testbench were built with the simulator at commit b285eb0,
-whose RTL is that of commit 1cd3f35, and every run passed. The script read
-their logs together. All 578 uncontended hits took 7 cycles (``FIGURE
-counter_hit_cycles 7``). Under contention a hit took up to 9 cycles, and in
+All 12 runs of the testbench were built with the simulator at commit 0b3f18a,
+whose RTL is that of commit d27ba79, and every run passed. The script read
+their logs together (``FIGURE counter_hit_cycles 7``). Of the 603 uncontended
+hits, 600 took 7 cycles and three took 6. The three were in the ``findings``
+run, on pages 136 to 139, whose key loads meet a rebase, and their shorter
+count was not explained. Under contention a hit took up to 11 cycles, and in
 the ``workload`` run every hit took 7.
 
 
@@ -960,7 +962,7 @@ which is 5 at one lane and 20 at four. The queue holds 8 and 32, which covers
 32 cycles in both cases and leaves 12 cycles for counter contention, such as
 four streams entering one bank's page together. The depth must be checked
 against the worst counter delay that the workload run measures. In that run,
-built at commit b285eb0 as in Counter-hit latency, every hit took 7 cycles and
+built at commit 0b3f18a as in Counter-hit latency, every hit took 7 cycles and
 the longest lookup, a miss, took 46 cycles. That is more than the queue
 covers, so a counter miss can hold acceptance back for a while, but the run's
 ``FIGURE cycles_per_sector`` was still 3.9952, within the goal of 4.0.
