@@ -50,14 +50,14 @@ design existed yet. The project's run table gives the present state.
 Placement
 =========
 
-The block is 1,254.528 x 250.830 um in its committed placement (run record
-*Top fences and crossbar layers*), as derived in *Denovo-MIE specification*,
-section Floorplan. That is an estimate until the block is routed, because the
-outline follows the partition's synthesized area. It must be placed in orientation N. A mirrored block would
-reverse the order of the south-edge pins, which both neighbours rely on. The
-front end and the DRAM scheduler abut the south edge. Signals inside the block
-use M1 to M7, and M8 and M9 carry its power, so no layer is left for chip
-signals over the block.
+The block is 1,254.528 x 250.830 um in its committed placement (run record *Top
+fences and crossbar layers*), as derived in *Denovo-MIE specification*, section
+Floorplan. That is an estimate until the block is routed, because the outline
+follows the partition's synthesized area. It must be placed in orientation N. A
+mirrored block would reverse the order of the south-edge pins, which both
+neighbours rely on. The front end and the DRAM scheduler abut the south edge.
+Signals inside the block use M1 to M7, and M8 and M9 carry its power, so no
+layer is left for chip signals over the block.
 
 
 Pins
@@ -152,16 +152,16 @@ Power
 
 The block's supply pins are M9 straps over the whole die. M8 and M9 are fed at
 points spread across each bump pad, and a bump pitch of 50 um was assumed. Give
-the block's owner the bump map so that the feed points can be placed on it.
-The committed placement has 375 feed points on each of VDD and VSS, on the M9
+the block's owner the bump map so that the feed points can be placed on it. The
+committed placement has 375 feed points on each of VDD and VSS, on the M9
 straps under each assumed pad (run record *Top fences and crossbar layers*),
-and the drop has not yet been analysed on them. The
-static IR drop limit inside the block is 3% of the supply, split as 2.5% in the
-top and 0.5% in the partitions. That budget starts at the bumps, so the drop of
-the package and the chip's own grid must be budgeted separately. The SRAMs
-alone draw about 180 mW at the figures used for the check (3 mW each, 6 mW for
-each 256x256). The block's total power comes from the sign-off power run on the
-sustained workload.
+and the drop has not yet been analysed on them. The static IR drop limit inside
+the block is 3% of the supply, split as 2.5% in the top and 0.5% in the
+partitions. That budget starts at the bumps, so the drop of the package and the
+chip's own grid must be budgeted separately. The SRAMs alone draw about 180 mW
+at the figures used for the check (3 mW each, 6 mW for each 256x256). The
+block's total power comes from the sign-off power run on the sustained
+workload.
 
 
 Metadata region
