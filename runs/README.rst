@@ -155,6 +155,22 @@ Synthesis
      - 2.5%
      - +1 (placed -354, -666 with route wires)
      - PARTIAL on the placed DEF
+   * - :doc:`ci_clean_clone` (fifth run, 0b3f18a)
+     - ``mie_pc``
+     - placement
+     - 104,473
+     - 24,717
+     - 3.6%
+     - +2 (placed -11.2, -96.3 with route wires)
+     - PARTIAL on the placed DEF
+   * - :doc:`ci_clean_clone` (fifth run, 0b3f18a)
+     - ``mie_top``
+     - placement
+     - 51,629
+     - 146,059
+     - 2.8%
+     - -83 (placed -435.7, -577.4 with route wires)
+     - PARTIAL on the placed DEF
 
 
 Layout

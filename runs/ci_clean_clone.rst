@@ -253,3 +253,47 @@ failure. The mutants took 25 of the 45 minutes.
 
 Neither level meets the stage's goal of -35 ps once placed. The placed figures are the layout
 flow's own report at SS before any clock tree.
+
+Fifth run
+---------
+
+``bash .ci/run`` ran on a clean clone of commit 0b3f18a with a copy of the locked limits beside it,
+an empty home folder and eight threads, while the machine was shared with other runs. Every step
+passed and ``make ci`` ended with ``ci: all steps passed`` after 2,040 s. The partition's mutant check
+passed (7 min). The top's gave SIGNOFF PARTIAL with its one item open, 24 of 30 drawn mutants caught
+against the 26 needed (7 min), which the pending list names. The commits after 0b3f18a change no
+design, flow or testbench file, so these are the figures of the landed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Flops
+     - SLVT at synthesis
+     - Placed cells
+     - Placed WNS (ps)
+     - Placed WNS, route wires (ps)
+     - Placed hold WNS (ps)
+   * - ``mie_pc``, 1 lane
+     - 104,473
+     - 27,666
+     - 3.6%
+     - 117,312
+     - -11.2
+     - -96.3
+     - -6.8
+   * - ``mie_top``
+     - 51,629
+     - 13,444
+     - 2.8%
+     - 86,725
+     - -435.7
+     - -577.4
+     - +1.6
+
+The partition meets the stage's goal of -35 ps by the placement estimate and misses it with the
+global route's wires. The top misses it on the crossbar's long wires and rebase control. Early
+sign-off on both placed DEFs passed lock, placement, sdc, constrained and exceptions (SIGNOFF
+PARTIAL). Both equivalence proofs held, and every floorplan, scan and link test failed its bad
+inputs as it should.
