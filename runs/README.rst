@@ -329,3 +329,30 @@ there is no DRC count.
      - 8% of the die, up to 151%
      - n/a
      - 12,703
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Check
+     - Result
+   * - :doc:`coverage_first`
+     - ``mie_top``
+     - coverage
+     - 99.49% of lines, 98.33% of branches
+   * - :doc:`coverage_first`
+     - ``mie_pc``
+     - coverage
+     - 99.62% of lines, 99.13% of branches
+   * - :doc:`ci_clean_clone` (fifth run)
+     - ``mie_pc``
+     - mutants
+     - pass
+   * - :doc:`ci_clean_clone` (fifth run)
+     - ``mie_top``
+     - mutants
+     - 24 of 30 caught, 26 needed (open)

@@ -25,8 +25,8 @@ floorplanned, scan-stitched and placed on their designed floorplans, and CI runs
 level is routed, and neither meets the placed timing goal yet, so nothing is signed off.
 
 The figures below come from one clean-checkout run of `make ci` on commit 0b3f18a (8 threads,
-34 minutes on a shared machine), whose design, flow and testbench equal this commit's; the coverage figures come from
-the testbench's own runs recorded in doc/plan.rst. Placed timing is before the clock tree, at SS
+34 minutes on a shared machine), whose design, flow and testbench equal this commit's, and the coverage figures from
+the run recorded in runs/coverage_first.rst. Placed timing is before the clock tree, at SS
 with 5% OCV and the specification's uncertainty. Figures that rest on the SRAMs' typical-only views
 are estimates.
 
@@ -47,7 +47,7 @@ are estimates.
 | Uncontended counter hit | at most 7 cycles | 7 (an RTL assertion; 600 of 603 hits at 7, three at 6) | all 12 bench runs, scripts/counter_latency.py |
 | Testbench | every run passes | 12 of 12 at both levels | `make bench` |
 | Mutants | 85% of 30, 70% of 20 in control | `mie_pc` passes; `mie_top` 24 of 30 caught, 26 needed (open) | `make mutants-pc`, `make mutants-top` |
-| Coverage | 90% of lines and branches | top 99.5% and 98.3%, partition 99.6% and 99.1% (not yet in CI) | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | top 99.5% and 98.3%, partition 99.6% and 99.1% (not yet in CI) | `signoff run --only coverage`, runs/coverage_first.rst |
 | Equivalence of the synthesized netlists | proved | both levels proved equal to the RTL | `make equiv-pc`, `make equiv-top` |
 
 
