@@ -71,7 +71,7 @@ run long_latency +latency=60 +stall=20 +seed=4
 
 # four-state run in the project simulator
 echo "running the four-state simulation"
-if timeout 600 poppy sim --threads "$jobs" --build-threads "$jobs" --top tb_mie_pc "${sources[@]}" \
+if timeout 600 tools/four_state_sim.sh tb_mie_pc "$jobs" "${sources[@]}" \
      tests/unit/pc/tb_mie_pc.sv +vectors="$vectors" > "$out/four_state.log" 2>&1 \
      && tail -n 20 "$out/four_state.log" | grep -q "^PC SMOKE PASS$"; then
   pass "four-state smoke"

@@ -59,7 +59,7 @@ done
 # run each test again in the four-state simulator
 echo "$files" > "$out/files.f"
 for test in registers lookups rebase stress reset_core reset_fabric reset_sweep; do
-  poppy sim -f "$out/files.f" --top mie_top_logic_tb --threads 2 +test=$test > "$out/$test.four_state.log" 2>&1
+  tools/four_state_sim.sh mie_top_logic_tb 2 $files +test=$test > "$out/$test.four_state.log" 2>&1
   if [ "$(grep -c 'TEST PASS' "$out/$test.four_state.log")" = 1 ] && ! grep -q -E 'TEST FAIL|Error|Assertion failed' "$out/$test.four_state.log"; then
     echo "pass $test, four states"
   else
