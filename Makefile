@@ -5,6 +5,8 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
+# Every level's products go under BUILD, which a second worker in the same checkout can move.
+BUILD ?= build
 PLATFORM_DIR := build/platform/asap7
 PLATFORM_MANIFEST := $(PLATFORM_DIR)/manifest.sha256
 
@@ -51,20 +53,20 @@ check-setup: $(PLATFORM_MANIFEST)
 # synthesis
 PC_SRAMS := fakeram_256x64 fakeram7_256x34 fakeram7_64x256
 TOP_SRAMS := fakeram7_256x256 fakeram_256x64
-PC_VIEW_SLOW ?= build/mie_pc/views/mie_pc_slow.lib
+PC_VIEW_SLOW ?= $(BUILD)/mie_pc/views/mie_pc_slow.lib
 PC_SYNTH_SETTINGS := mie_pc $(THREADS) $(SYNTH_EFFORT) $(SYNTH_DEFINES)
 TOP_SYNTH_SETTINGS := mie_top $(THREADS) $(SYNTH_EFFORT) $(SYNTH_DEFINES) $(wildcard $(PC_VIEW_SLOW))
 
-synth-pc: build/mie_pc/1_synth.v
-synth-top: build/mie_top/1_synth.v
+synth-pc: $(BUILD)/mie_pc/1_synth.v
+synth-top: $(BUILD)/mie_top/1_synth.v
 
-build/mie_pc/1_synth.sha: $(PLATFORM_MANIFEST) FORCE
+$(BUILD)/mie_pc/1_synth.sha: $(PLATFORM_MANIFEST) FORCE
 	$(call write_stamp,$(PC_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(PLATFORM_MANIFEST),$(PC_SYNTH_SETTINGS))
 
-build/mie_top/1_synth.sha: $(PLATFORM_MANIFEST) FORCE
+$(BUILD)/mie_top/1_synth.sha: $(PLATFORM_MANIFEST) FORCE
 	$(call write_stamp,$(TOP_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(PLATFORM_MANIFEST) $(wildcard $(PC_VIEW_SLOW)),$(TOP_SYNTH_SETTINGS))
 
-build/mie_pc/1_synth.v: build/mie_pc/1_synth.sha
+$(BUILD)/mie_pc/1_synth.v: $(BUILD)/mie_pc/1_synth.sha
 	rm -rf $@ $(@D)/1_synth_stages
 	SYNTH_LEVEL=mie_pc SYNTH_TOP=mie_pc SYNTH_OUT_DIR=$(@D) SYNTH_PLATFORM=$(PLATFORM_DIR) \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SRAMS="$(PC_SRAMS)" \
@@ -72,7 +74,7 @@ build/mie_pc/1_synth.v: build/mie_pc/1_synth.sha
 	SYNTH_RTL="$(PC_RTL)" SYNTH_SDC=$(PC_SDC) \
 	$(call SYNTH_RUN,$(@D)) 2>&1 | tee $(@D)/1_synth.log
 
-build/mie_top/1_synth.v: build/mie_top/1_synth.sha
+$(BUILD)/mie_top/1_synth.v: $(BUILD)/mie_top/1_synth.sha
 	rm -rf $@ $(@D)/1_synth_stages
 	SYNTH_LEVEL=mie_top SYNTH_TOP=mie_top SYNTH_OUT_DIR=$(@D) SYNTH_PLATFORM=$(PLATFORM_DIR) \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SRAMS="$(TOP_SRAMS)" \
@@ -81,42 +83,42 @@ build/mie_top/1_synth.v: build/mie_top/1_synth.sha
 	$(call SYNTH_RUN,$(@D)) 2>&1 | tee $(@D)/1_synth.log
 
 # equivalence of each synthesized netlist and its RTL
-equiv-pc: build/mie_pc/1_synth.v
+equiv-pc: $(BUILD)/mie_pc/1_synth.v
 	EQUIV_LEVEL=mie_pc EQUIV_TOP=mie_pc EQUIV_PLATFORM=$(PLATFORM_DIR) EQUIV_SRAMS="$(PC_SRAMS)" \
 	EQUIV_BLOCK_LIBS="" EQUIV_BLACKBOXES="" EQUIV_RTL="$(PC_RTL)" EQUIV_NETLIST=$< \
 	EQUIV_STAGES=$(<D)/1_synth_stages EQUIV_DIR=$(<D)/equiv EQUIV_CLOCKS="clk_core" \
 	EQUIV_THREADS=$(THREADS) $(EQUIV_RUN)
 
-equiv-top: build/mie_top/1_synth.v
+equiv-top: $(BUILD)/mie_top/1_synth.v
 	EQUIV_LEVEL=mie_top EQUIV_TOP=mie_top EQUIV_PLATFORM=$(PLATFORM_DIR) EQUIV_SRAMS="$(TOP_SRAMS)" \
 	EQUIV_BLOCK_LIBS="$(wildcard $(PC_VIEW_SLOW))" EQUIV_BLACKBOXES="mie_pc" EQUIV_RTL="$(TOP_RTL)" \
 	EQUIV_NETLIST=$< EQUIV_STAGES=$(<D)/1_synth_stages EQUIV_DIR=$(<D)/equiv \
 	EQUIV_CLOCKS="clk_core clk_fabric" EQUIV_THREADS=$(THREADS) $(EQUIV_RUN)
 
 # early sign-off, on the placed DEF where the layout include is present, else on the netlist
-EARLY_PC_FROM ?= $(if $(wildcard flow/layout.mk),build/mie_pc/4_place.def,build/mie_pc/1_synth.v)
-EARLY_TOP_FROM ?= $(if $(wildcard flow/layout.mk),build/mie_top/4_place.def,build/mie_top/1_synth.v)
+EARLY_PC_FROM ?= $(if $(wildcard flow/layout.mk),$(BUILD)/mie_pc/4_place.def,$(BUILD)/mie_pc/1_synth.v)
+EARLY_TOP_FROM ?= $(if $(wildcard flow/layout.mk),$(BUILD)/mie_top/4_place.def,$(BUILD)/mie_top/1_synth.v)
 
 early-pc: $(EARLY_PC_FROM)
-	signoff run signoff/mie_pc.toml -j $(THREADS) --early $< --out build/signoff/mie_pc.early
+	signoff run signoff/mie_pc.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/mie_pc.early
 
 early-top: $(EARLY_TOP_FROM)
-	signoff run signoff/mie_top.toml -j $(THREADS) --early $< --out build/signoff/mie_top.early
+	signoff run signoff/mie_top.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/mie_top.early
 
-early-pc-synth: build/mie_pc/1_synth.v
-	signoff run signoff/mie_pc.toml -j $(THREADS) --early $< --out build/signoff/mie_pc.early
+early-pc-synth: $(BUILD)/mie_pc/1_synth.v
+	signoff run signoff/mie_pc.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/mie_pc.early
 
-early-top-synth: build/mie_top/1_synth.v
-	signoff run signoff/mie_top.toml -j $(THREADS) --early $< --out build/signoff/mie_top.early
+early-top-synth: $(BUILD)/mie_top/1_synth.v
+	signoff run signoff/mie_top.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/mie_top.early
 
 # bench and design checks
 bench: bench-pc bench-top
 
 bench-pc:
-	signoff run signoff/mie_pc.toml -j $(THREADS) --only lock,design,bench --out build/signoff/mie_pc.bench
+	signoff run signoff/mie_pc.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/mie_pc.bench
 
 bench-top:
-	signoff run signoff/mie_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/mie_top.bench
+	signoff run signoff/mie_top.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/mie_top.bench
 
 # unit benches and the reference model's self-test
 unit-crypto:
@@ -136,10 +138,10 @@ model-selftest:
 mutants: mutants-pc mutants-top
 
 mutants-pc:
-	signoff run signoff/mie_pc.toml -j $(THREADS) --only mutants --out build/signoff/mie_pc.mutants
+	signoff run signoff/mie_pc.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/mie_pc.mutants
 
 mutants-top:
-	signoff run signoff/mie_top.toml -j $(THREADS) --only mutants --out build/signoff/mie_top.mutants
+	signoff run signoff/mie_top.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/mie_top.mutants
 
 # what CI runs, in its order
 # Every step runs even after one fails, so that one landing shows all its faults, and CI then fails.

@@ -4,7 +4,7 @@ include tools/pnr.mk
 
 LAYOUT_SCRIPTS := flow/scripts
 LAYOUT_COMMON := $(LAYOUT_SCRIPTS)/stage.tcl $(LAYOUT_SCRIPTS)/load.tcl tools/pnr.mk tools/pnr_hooks.tcl flow/layout.mk
-LAYOUT_BUILD ?= build
+LAYOUT_BUILD ?= $(BUILD)
 PC_VIEWS := $(LAYOUT_BUILD)/mie_pc/views
 PC_VIEW_FILES := $(PC_VIEWS)/mie_pc.lef $(PC_VIEWS)/mie_pc_slow.lib $(PC_VIEWS)/mie_pc_typical.lib $(PC_VIEWS)/mie_pc_fast.lib
 VIEWER_RUN ?= openroad -exit -no_init -threads $(THREADS)
