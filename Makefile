@@ -12,6 +12,8 @@ PLATFORM_MANIFEST := $(PLATFORM_DIR)/manifest.sha256
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
+-include scripts/checks.mk
 -include model/model.mk
 
 .PHONY: all setup check-setup synth-pc synth-top equiv-pc equiv-top early-pc early-top early-pc-synth \
