@@ -1,0 +1,106 @@
+# Project checks beside sign-off
+
+CHECK_WORK = $(BUILD)/own_checks
+# Each level's files, by path without suffix: .v, .def and _<corner>.spef. The level's folder must
+# also hold 1_synth.v and 2_1_floorplan.def, and the partition's folder its views.
+PC_FINAL ?= $(LAYOUT_BUILD)/mie_pc/6_final
+TOP_FINAL ?= $(LAYOUT_BUILD)/mie_top/6_final
+PC_FINAL_DIR = $(patsubst %/,%,$(dir $(PC_FINAL)))
+TOP_FINAL_DIR = $(patsubst %/,%,$(dir $(TOP_FINAL)))
+# Set to 0 only for netlists without clock trees, whose clocks are then ideal.
+FLAT_CLOCK_TREE ?= 1
+# Logs of the top's testbench runs, one run.test=NAME.log for each run in its design description
+COUNTER_LOGS ?= $(BUILD)/signoff/mie_top.bench/bench
+COUNTER_BENCH ?= bench-top
+
+OWN_CHECKS := flat-timing four-state slvt-share floorplan-final counter-latency
+OWN_CHECK_TESTS := $(addsuffix -test,$(OWN_CHECKS))
+
+.PHONY: own-checks own-checks-test $(OWN_CHECKS) $(OWN_CHECK_TESTS) four-state-pc four-state-top
+
+# every check, then the list of those that failed
+own-checks own-checks-test:
+	@failed=""; \
+	for check in $(if $(filter own-checks,$@),$(OWN_CHECKS),$(OWN_CHECK_TESTS)); do \
+	  echo "own: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own: FAILED:$$failed"; exit 1; fi; \
+	echo "own: every check passed"
+
+# flat timing of the top with its partitions
+flat_timing_env = FLAT_RUN="$(PNR_RUN)" PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	FLAT_TOP=$(TOP_FINAL) FLAT_PC=$(PC_FINAL)
+
+flat-timing:
+	$(flat_timing_env) FLAT_WORK=$(CHECK_WORK)/flat_timing bash scripts/flat_timing.sh
+
+flat-timing-test:
+	$(flat_timing_env) FLAT_TEST_WORK=$(CHECK_WORK)/flat_timing_test bash scripts/flat_timing_test.sh
+
+# four-state simulation from reset, each level alone
+four_state_env = PLATFORM_DIR=$(PLATFORM_DIR) FOUR_STATE_THREADS=$(THREADS) SIM_EXE="$(SIM_EXE)"
+
+four-state:
+	@status=0; \
+	$(MAKE) --no-print-directory four-state-pc || status=1; \
+	$(MAKE) --no-print-directory four-state-top || status=1; \
+	exit $$status
+
+four-state-pc:
+	$(four_state_env) LEVEL=mie_pc FOUR_STATE_NETLIST=$(PC_FINAL).v FOUR_STATE_WORK=$(CHECK_WORK)/four_state_mie_pc \
+	bash scripts/four_state.sh
+
+four-state-top:
+	$(four_state_env) LEVEL=mie_top FOUR_STATE_NETLIST=$(TOP_FINAL).v FOUR_STATE_PC_NETLIST=$(PC_FINAL).v \
+	FOUR_STATE_WORK=$(CHECK_WORK)/four_state_mie_top bash scripts/four_state.sh
+
+# The partition with its stat_ready register cut off from reset must fail.
+four-state-test:
+	@mkdir -p $(CHECK_WORK)/four_state_test
+	python3 scripts/strip_reset.py $(PC_FINAL).v mie_pc stat_ready $(CHECK_WORK)/four_state_test/stripped.v
+	@if $(four_state_env) LEVEL=mie_pc FOUR_STATE_NETLIST=$(CHECK_WORK)/four_state_test/stripped.v \
+	    FOUR_STATE_WORK=$(CHECK_WORK)/four_state_test FOUR_STATE_PENDING=/dev/null bash scripts/four_state.sh \
+	    > $(CHECK_WORK)/four_state_test/run.log 2>&1; then \
+	  echo "test: the four-state check passed a register without reset"; exit 1; \
+	elif grep -q '^four_state: stat_ready unknown' $(CHECK_WORK)/four_state_test/run.log; then \
+	  echo "test: $$(grep '^four_state: stat_ready unknown' $(CHECK_WORK)/four_state_test/run.log)"; \
+	  echo "test: the four-state check failed on a register without reset"; \
+	else \
+	  echo "test: the four-state check failed, but not on stat_ready (see $(CHECK_WORK)/four_state_test/run.log)"; exit 1; \
+	fi
+
+# SLVT share of each level's own cells
+slvt-share:
+	@status=0; \
+	python3 scripts/slvt_share.py $(PC_FINAL).v --module mie_pc || status=1; \
+	python3 scripts/slvt_share.py $(TOP_FINAL).v --module mie_top || status=1; \
+	exit $$status
+
+slvt-share-test:
+	SLVT_TEST_WORK=$(CHECK_WORK)/slvt_share_test bash scripts/slvt_share_test.sh $(PC_FINAL).v
+
+# floorplan and scan check on the final layouts
+floorplan_final_env = PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) BLOCK_VIEWS=$(abspath $(PC_FINAL_DIR)/views) \
+	FLOORPLAN_RUN="$(FLOORPLAN_RUN)"
+FLOORPLAN_RUN ?= openroad -exit -no_init -threads 1
+
+floorplan-final:
+	@status=0; \
+	$(floorplan_final_env) LEVEL=mie_pc FINAL=$(PC_FINAL) FINAL_WORK=$(CHECK_WORK)/floorplan_final \
+	  bash scripts/floorplan_final.sh || status=1; \
+	$(floorplan_final_env) LEVEL=mie_top FINAL=$(TOP_FINAL) FINAL_WORK=$(CHECK_WORK)/floorplan_final \
+	  bash scripts/floorplan_final.sh || status=1; \
+	exit $$status
+
+# The final partition with one mirrored macro turned back must fail.
+floorplan-final-test:
+	$(floorplan_final_env) LEVEL=mie_pc FINAL=$(PC_FINAL) FINAL_WORK=$(CHECK_WORK)/floorplan_final_test \
+	bash scripts/floorplan_final_test.sh
+
+# counter-hit latency over every testbench run of the top
+counter-latency: $(COUNTER_BENCH)
+	COUNTER_WORK=$(CHECK_WORK)/counter_latency bash scripts/bench_latency.sh $(COUNTER_LOGS)
+
+counter-latency-test:
+	COUNTER_WORK=$(CHECK_WORK)/counter_latency_test bash scripts/bench_latency_test.sh
