@@ -4,8 +4,8 @@
 
 module four_state_tb;
 
-  // Reset length and the idle cycles watched after it
-  parameter int RESET_CYCLES = 16;
+  // Reset length, the minimum of both resets together, and the idle cycles watched after it
+  parameter int RESET_CYCLES = 8;
   parameter int IDLE_CYCLES = 400;
 
   logic clk_core = 1'b0;
