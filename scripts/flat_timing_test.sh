@@ -38,9 +38,25 @@ ln -sf "$(realpath "$top.v")" "$missing.v"
 rm -f "${missing}_slow.spef" "${missing}_fast.spef"
 expect_fail missing_spef "FAIL no SPEF" FLAT_TOP="$missing"
 
-# Ask for a core clock of 200 ps, with no open item to excuse it
+# Read the open-item list: a row for the key excuses a miss, and a line without a reason is refused
+python3 scripts/pending_row.py flat_timing --pending tests/cases/pending_flat_timing_open.txt > /dev/null
+if [ $? -eq 0 ]; then
+  echo "test: pending_open: the row for flat_timing is found"
+else
+  echo "test: pending_open: the row for flat_timing is not found"
+  status=1
+fi
+python3 scripts/pending_row.py flat_timing --pending tests/cases/pending_unreadable.txt > "$work/pending_unreadable.log"
+if [ $? -eq 2 ]; then
+  echo "test: pending_unreadable: $(head -1 "$work/pending_unreadable.log")"
+else
+  echo "test: pending_unreadable: a line without a reason was taken"
+  status=1
+fi
+
+# Ask for a core clock of 200 ps, with an unreadable open-item list that must excuse nothing
 expect_fail fast_clock "^flat: func setup at slow: WNS -([5-9][0-9]{2}|[0-9]{4,})\." \
-  FLAT_SDC_func=tests/cases/flat_timing_fast_clock.sdc FLAT_PENDING=/dev/null
+  FLAT_SDC_func=tests/cases/flat_timing_fast_clock.sdc FLAT_PENDING=tests/cases/pending_unreadable.txt
 
 if [ $status -eq 0 ]; then
   echo "test: flat timing failed on every wrong input"
