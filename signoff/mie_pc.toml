@@ -1,6 +1,10 @@
 include = "signoff/mie_pc.limits.toml"
 design = "designs/mie_pc.json"
 
+# The layout's folder, build by default; -D build=FOLDER judges a layout made in another one.
+[vars]
+build = "build"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
@@ -19,7 +23,9 @@ name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.v"]
 
 [files]
-synth = "build/mie_pc/1_synth.v"
+synth = "$build/mie_pc/1_synth.v"
+def = "$build/mie_pc/6_final.def"
+gds = "$build/mie_pc/6_final.gds"
 
 # port budgets of the partition
 # The front-end and DRAM delays are the specification's. The partition-to-top budgets give the top

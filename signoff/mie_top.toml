@@ -2,6 +2,12 @@
 include = ["signoff/mie_top.limits.toml", "signoff/mie_top_power.toml"]
 design = "designs/mie_top.json"
 
+# The layout's folder, build by default; -D build=FOLDER judges a layout made in another one. The
+# partition's own run, which the top needs passed on the same GDS, is read from the folder in out.
+[vars]
+build = "build"
+out = "build/signoff"
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.v"]
@@ -21,11 +27,15 @@ model = ["models/fakeram7_64x256.v"]
 # the partition, hardened once and placed four times, with the views that its layout writes
 [[macro]]
 name = "mie_pc"
-lef = "build/mie_pc/views/mie_pc.lef"
-lib = { slow = "build/mie_pc/views/mie_pc_slow.lib", typical = "build/mie_pc/views/mie_pc_typical.lib", fast = "build/mie_pc/views/mie_pc_fast.lib" }
+lef = "$build/mie_pc/views/mie_pc.lef"
+lib = { slow = "$build/mie_pc/views/mie_pc_slow.lib", typical = "$build/mie_pc/views/mie_pc_typical.lib", fast = "$build/mie_pc/views/mie_pc_fast.lib" }
+gds = "$build/mie_pc/6_final.gds"
+report = "$out/mie_pc/report.json"
 
 [files]
-synth = "build/mie_top/1_synth.v"
+synth = "$build/mie_top/1_synth.v"
+def = "$build/mie_top/6_final.def"
+gds = "$build/mie_top/6_final.gds"
 
 # port budgets that the limits leave to the implementation
 # The specification's delays hold in shift mode too. Scan inputs and outputs have 30% of the
