@@ -15,9 +15,15 @@ SCAN_STEPS := scan_swap
 PDN_STEPS := pdn
 GLOBAL_PLACE_STEPS := fences global_place scan_stitch
 PLACE_STEPS := place
+CTS_STEPS := cts
+GLOBAL_ROUTE_STEPS := clocked global_route
+ROUTE_STEPS := clocked route
+FILL_STEPS := fill
+FINAL_STEPS := final
+ROUTE_MODES := func shift
 
 .PHONY: floorplan-pc floorplan-top place-pc place-top abstract-pc figures power-sources floorplan-check floorplan-check-test \
-	scan-shift scan-shift-test
+	scan-shift scan-shift-test route-pc route-top route-check route-check-test route-figures
 
 # one layout session: level, input, steps, output without suffix, DEF wanted, constraints, extra variables
 define run_layout
@@ -79,12 +85,81 @@ endef
 $(eval $(call layout_level,mie_pc,PC_SDC,))
 $(eval $(call layout_level,mie_top,TOP_SDC,$(PC_VIEW_FILES)))
 
+# routed stages of one level: level, name of its constraints variable
+# Each stage after the tree reads the constraints again with propagated clocks (clocked.tcl).
+define route_level
+$(LAYOUT_BUILD)/$(1)/5_1_cts.sha: $(LAYOUT_BUILD)/$(1)/4_place.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/4_place.sha $$(call scripts_of,$(1),$(CTS_STEPS)),$(CTS_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/5_1_cts.odb: $(LAYOUT_BUILD)/$(1)/5_1_cts.sha $(LAYOUT_BUILD)/$(1)/4_place.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/4_place.odb,$(CTS_STEPS),$(LAYOUT_BUILD)/$(1)/5_1_cts,0,$$($(2)),\
+	SHIFT_SDC_FILE=$$(abspath $$(subst _func,_shift,$$($(2)))))
+
+$(LAYOUT_BUILD)/$(1)/5_2_global_route.sha: $(LAYOUT_BUILD)/$(1)/5_1_cts.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/5_1_cts.sha $$(call scripts_of,$(1),$(GLOBAL_ROUTE_STEPS)),$(GLOBAL_ROUTE_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/5_2_global_route.odb: $(LAYOUT_BUILD)/$(1)/5_2_global_route.sha $(LAYOUT_BUILD)/$(1)/5_1_cts.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/5_1_cts.odb,$(GLOBAL_ROUTE_STEPS),$(LAYOUT_BUILD)/$(1)/5_2_global_route,0,$$($(2)),\
+	REPORTS=$$(abspath $(LAYOUT_BUILD)/$(1)/reports))
+
+$(LAYOUT_BUILD)/$(1)/5_3_route.sha: $(LAYOUT_BUILD)/$(1)/5_2_global_route.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/5_2_global_route.sha $$(call scripts_of,$(1),$(ROUTE_STEPS)),$(ROUTE_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/5_3_route.odb: $(LAYOUT_BUILD)/$(1)/5_3_route.sha $(LAYOUT_BUILD)/$(1)/5_2_global_route.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/5_2_global_route.odb,$(ROUTE_STEPS),$(LAYOUT_BUILD)/$(1)/5_3_route,0,$$($(2)),\
+	REPORTS=$$(abspath $(LAYOUT_BUILD)/$(1)/reports))
+
+$(LAYOUT_BUILD)/$(1)/6_1_fill.sha: $(LAYOUT_BUILD)/$(1)/5_3_route.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/5_3_route.sha $$(call scripts_of,$(1),$(FILL_STEPS)),$(FILL_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/6_1_fill.odb: $(LAYOUT_BUILD)/$(1)/6_1_fill.sha $(LAYOUT_BUILD)/$(1)/5_3_route.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/5_3_route.odb,$(FILL_STEPS),$(LAYOUT_BUILD)/$(1)/6_1_fill,0,$$($(2)))
+
+# The final stage writes its database, DEF, netlist and SPEF files itself, ahead of extraction.
+$(LAYOUT_BUILD)/$(1)/6_final.sha: $(LAYOUT_BUILD)/$(1)/6_1_fill.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/6_1_fill.sha $$(call scripts_of,$(1),$(FINAL_STEPS)),$(FINAL_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/6_final.odb: $(LAYOUT_BUILD)/$(1)/6_final.sha $(LAYOUT_BUILD)/$(1)/6_1_fill.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/6_1_fill.odb,$(FINAL_STEPS),,0,$$($(2)),\
+	REPORTS=$$(abspath $(LAYOUT_BUILD)/$(1)/reports) FINAL_OUT=$$(abspath $(LAYOUT_BUILD)/$(1)/6_final))
+
+$(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_BUILD)/$(1)/6_final.v $(LAYOUT_BUILD)/$(1)/reports/final_layout.txt: \
+	$(LAYOUT_BUILD)/$(1)/6_final.odb
+
+# routed timing of each mode, in a session of its own
+$(LAYOUT_BUILD)/$(1)/reports/timing_%.txt: $(LAYOUT_BUILD)/$(1)/6_final.odb $(LAYOUT_SCRIPTS)/report_route.tcl \
+	$(LAYOUT_SCRIPTS)/clocked.tcl
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/6_final.odb,clocked report_route,,0,$$(subst _func,_$$*,$$($(2))),\
+	REPORTS=$$(abspath $$(@D)) ROUTE_MODE=$$* SPEF_PREFIX=$$(abspath $(LAYOUT_BUILD)/$(1)/6_final))
+
+$(LAYOUT_BUILD)/$(1)/route.png: $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_SCRIPTS)/route_picture.tcl
+	LEVEL=$(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) BLOCK_VIEWS=$(abspath $(PC_VIEWS)) \
+	PICTURE_DEF=$$< PICTURE_OUT=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	$(VIEWER_RUN) $(LAYOUT_SCRIPTS)/route_picture.tcl > $(LAYOUT_BUILD)/$(1)/logs/route_picture.log 2>&1
+endef
+
+$(eval $(call route_level,mie_pc,PC_SDC))
+$(eval $(call route_level,mie_top,TOP_SDC))
+
+route_reports = $(LAYOUT_BUILD)/$(1)/reports/final_layout.txt $(foreach mode,$(ROUTE_MODES),$(LAYOUT_BUILD)/$(1)/reports/timing_$(mode).txt)
+
+route-pc: $(LAYOUT_BUILD)/mie_pc/6_final.def $(call route_reports,mie_pc) $(PC_VIEW_FILES)
+route-top: $(LAYOUT_BUILD)/mie_top/6_final.def $(call route_reports,mie_top)
+route-figures: $(LAYOUT_BUILD)/mie_pc/route.png $(LAYOUT_BUILD)/mie_top/route.png doc/figures/mie_pc_routed.png \
+	doc/figures/mie_top_routed.png
+
+# final figures of both levels against the router's rules and the open items
+route-check: $(call route_reports,mie_pc) $(call route_reports,mie_top)
+	python3 $(LAYOUT_SCRIPTS)/check_route.py --pending signoff/pending \
+	  mie_pc=$(LAYOUT_BUILD)/mie_pc/reports mie_top=$(LAYOUT_BUILD)/mie_top/reports
+
+# The check must fail on a report with a hold miss and on an open item that it can't read.
+route-check-test:
+	python3 $(LAYOUT_SCRIPTS)/check_route_test.py $(LAYOUT_SCRIPTS)/check_route.py tests/cases/route_check
+
 floorplan-pc: $(LAYOUT_BUILD)/mie_pc/2_1_floorplan.odb
 floorplan-top: $(LAYOUT_BUILD)/mie_top/2_1_floorplan.odb
-# The partition's views come with its placement, so that the top's synthesis, which the Makefile
-# decides on reading, finds them in the next make call.
-place-pc: $(LAYOUT_BUILD)/mie_pc/4_place.def $(LAYOUT_BUILD)/mie_pc/reports/place.log $(LAYOUT_BUILD)/mie_pc/place.png \
-	$(PC_VIEW_FILES)
+place-pc: $(LAYOUT_BUILD)/mie_pc/4_place.def $(LAYOUT_BUILD)/mie_pc/reports/place.log $(LAYOUT_BUILD)/mie_pc/place.png
 place-top: $(LAYOUT_BUILD)/mie_top/4_place.def $(LAYOUT_BUILD)/mie_top/reports/place.log $(LAYOUT_BUILD)/mie_top/place.png
 
 # small copies of the placed pictures for the documents, within 1600 px and 300 KB
@@ -98,20 +173,29 @@ doc/figures/%_placed.png: $(LAYOUT_BUILD)/%/place.png
 	magick $< -resize '$(FIGURE_WIDTH_$*)x>' -colors 128 PNG8:$@
 	@size=$$(stat -c %s $@); if [ $$size -gt 307200 ]; then echo "figure: $@ is $$size bytes, over 300 KB"; rm -f $@; exit 1; fi
 
+doc/figures/%_routed.png: $(LAYOUT_BUILD)/%/route.png
+	@mkdir -p $(@D)
+	magick $< -resize '$(FIGURE_WIDTH_$*)x>' -colors 128 PNG8:$@
+	@size=$$(stat -c %s $@); if [ $$size -gt 307200 ]; then echo "figure: $@ is $$size bytes, over 300 KB"; rm -f $@; exit 1; fi
+
 # feed points of the top's grid, for the sign-off configuration to include
 power-sources: signoff/mie_top_power.toml
 
 signoff/mie_top_power.toml: $(LAYOUT_BUILD)/mie_top/3_pdn.odb
 	cp $(LAYOUT_BUILD)/mie_top/power_sources.toml $@
 
-# partition views for the top, each timing view in a session with its one corner
+# partition views for the top, from the routed partition, each timing view in a session with its one corner
+# The views come with the partition's route, so that the top's synthesis, which the Makefile decides on
+# reading, finds them in the next make call.
+PC_ROUTED := $(LAYOUT_BUILD)/mie_pc/6_final
 abstract-pc: $(PC_VIEW_FILES)
 
-$(PC_VIEWS)/mie_pc.lef: $(LAYOUT_BUILD)/mie_pc/4_place.odb $(LAYOUT_SCRIPTS)/abstract.tcl
-	$(call run_layout,mie_pc,$(LAYOUT_BUILD)/mie_pc/4_place.odb,abstract,,0,$(PC_SDC),VIEWS=$(abspath $(PC_VIEWS)) VIEW_KIND=lef)
+$(PC_VIEWS)/mie_pc.lef: $(PC_ROUTED).odb $(LAYOUT_SCRIPTS)/abstract.tcl
+	$(call run_layout,mie_pc,$(PC_ROUTED).odb,abstract,,0,$(PC_SDC),VIEWS=$(abspath $(PC_VIEWS)) VIEW_KIND=lef)
 
-$(PC_VIEWS)/mie_pc_%.lib: $(LAYOUT_BUILD)/mie_pc/4_place.odb $(LAYOUT_SCRIPTS)/abstract.tcl
-	$(call run_layout,mie_pc,$(LAYOUT_BUILD)/mie_pc/4_place.odb,abstract,,0,$(PC_SDC),VIEWS=$(abspath $(PC_VIEWS)) VIEW_KIND=lib CORNERS=$* SDC_WITHOUT_DRIVERS=1)
+$(PC_VIEWS)/mie_pc_%.lib: $(PC_ROUTED).odb $(LAYOUT_SCRIPTS)/abstract.tcl $(LAYOUT_SCRIPTS)/clocked.tcl
+	$(call run_layout,mie_pc,$(PC_ROUTED).odb,clocked abstract,,0,$(PC_SDC),VIEWS=$(abspath $(PC_VIEWS)) VIEW_KIND=lib CORNERS=$* \
+	  SDC_WITHOUT_DRIVERS=1 SPEF_PREFIX=$(abspath $(PC_ROUTED)))
 
 # floorplan and scan check: level, settings, placed DEF
 check_floorplan_env = LEVEL=$(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) BLOCK_VIEWS=$(abspath $(PC_VIEWS)) \

@@ -58,11 +58,26 @@ set flow(pdn_upper) 0
 # The SRAM grids stop short of the row halo, so the core straps still reach the rails beside each macro.
 set flow(sram_grid_halo) 1.0
 
+# clock tree
+# Clock wires are estimated on M5, where the tree is routed, and not at the platform's 51 ohm/um.
+set flow(cts_wire_layer) M5
+set flow(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set flow(cts_root_buffer) BUFx12_ASAP7_75t_L
+set flow(cts_max_skew) 30
+set flow(cts_max_slew) 50
+set flow(sram_clock_pin) clk
+# Hold is repaired to 10 ps, which leaves room for timing across the levels and for the SRAMs' typical-only views.
+set flow(hold_margin) 10
+
 # routing
 set flow(signal_layers) M2-M6
 set flow(clock_layers) M4-M6
 set flow(long_net_layers) {}
 set flow(long_net_length) 0
+set flow(route_adjustments) {M2-M6 0.25}
+set flow(route_allow_congestion) 0
+set flow(fill_cells) {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
+set flow(spef_corners) {slow fast typical}
 
 # scan
 set flow(scan_chains) 8

@@ -1,0 +1,117 @@
+# Clock trees and timing repair
+
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set block [ord::get_db_block]
+
+# Take the SRAMs' clock pins off their nets
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the
+# registers that talk to them, so they are hung on the register tree once it stands.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $flow(macros)} {
+    continue
+  }
+  set iterm [$inst findITerm $flow(sram_clock_pin)]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    lappend sram_pins $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock nets"
+
+# Build the trees with clock wires on M5
+set_wire_rc -clock -layer $flow(cts_wire_layer)
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $flow(cts_buffers) -root_buf $flow(cts_root_buffer) \
+  -max_skew $flow(cts_max_skew) -max_slew $flow(cts_max_slew)
+
+# Hang each SRAM clock pin on the register tree, one level above the nearest leaf
+# The pin gets a buffer of its own, the leaf's size, on the leaf's input net, so that it is clocked
+# with the registers and a leaf's slew does not suffer from the SRAM's large pin.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $flow(cts_buffers)} {
+    continue
+  }
+  set output_net ""
+  set input_net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  if {$output_net eq "" || $output_net eq "NULL" || $input_net eq "" || $input_net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$output_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend leaves [list $inst $input_net {*}[$inst getLocation]]
+      break
+    }
+  }
+}
+if {[llength $sram_pins] > 0 && [llength $leaves] == 0} {
+  error "cts: no leaf of the register tree found for the SRAM clock pins"
+}
+foreach iterm $sram_pins {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  lassign $best leaf_inst leaf_net
+  $iterm connect $leaf_net
+  set sram [[$iterm getInst] getName]
+  insert_buffer -buffer_cell [[$leaf_inst getMaster] getName] -load_pins [get_pins $sram/$flow(sram_clock_pin)] \
+    -buffer_name sram_clkbuf -net_name sram_clknet
+  puts [format "cts: %s beside %s, %.1f um away" $sram [$leaf_inst getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Read the constraints again behind the tree
+# The port budgets count from the registers' mean clock arrival, which only the built tree gives.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
+# Repair slew, load, setup and hold in the functional mode
+repair_design
+repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
+
+# Repair what hold misses are left in the shift mode
+# The functional constraints hold scan_en at 0, which hides the chains' short paths. The shift mode's
+# long period would let hold repair slow down paths that are critical in the functional mode, so it
+# comes after the functional repair, which leaves it little but the chains.
+read_sdc $::env(SHIFT_SDC_FILE)
+estimate_parasitics -placement
+puts "cts: hold in the shift mode"
+repair_timing -hold -hold_margin $flow(hold_margin)
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+puts "cts: hold in the functional mode again"
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report the repaired timing
+estimate_parasitics -placement
+puts "cts: setup worst slack and total negative slack, then hold worst slack"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1

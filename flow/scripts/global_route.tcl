@@ -1,0 +1,65 @@
+# Global routing and timing repair on its wires
+
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Route on the level's layers, with each layer's capacity cut for the detailed router
+foreach {layers share} $flow(route_adjustments) {
+  set_global_routing_layer_adjustment $layers $share
+}
+set route_options [list -congestion_report_file $reports/global_route_congestion.rpt -verbose]
+if {$flow(route_allow_congestion)} {
+  lappend route_options -allow_congestion
+}
+global_route {*}$route_options
+
+# Repair slew, load, setup and hold with the route's wires
+# The routes of changed nets are updated at the end, so that detailed routing follows the repairs.
+estimate_parasitics -global_routing
+puts "global route: before repair, setup worst slack and total negative slack, then hold worst slack"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $flow(setup_margin)
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+global_route -end_incremental {*}$route_options
+global_connect
+check_placement -verbose
+
+# Count the gcell edges over capacity
+set overflow 0
+if {[file exists $reports/global_route_congestion.rpt]} {
+  set report [open $reports/global_route_congestion.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr overflow
+    }
+  }
+  close $report
+}
+set summary [open $reports/global_route.txt w]
+puts $summary "overflow $overflow"
+close $summary
+puts "global route: $overflow gcell edges over capacity"
+
+# Check antennas on the global routes
+# The kit states no antenna rules, so the check can find nothing to repair; a count above 0 stops here.
+set antennas [check_antennas -report_file $reports/global_route_antennas.rpt]
+puts "global route: $antennas antenna violations"
+if {$antennas > 0} {
+  error "global route: antenna violations, and the kit has no diode cell to repair them"
+}
+
+# Report timing after repair
+estimate_parasitics -global_routing
+puts "global route: after repair, setup worst slack and total negative slack, then hold worst slack"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -corner slow -group_path_count 20 -format end > $reports/global_route_setup_ends.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} > $reports/global_route_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/global_route_hold_ends.rpt

@@ -1,0 +1,29 @@
+# Routed timing report of one mode
+
+set reports $::env(REPORTS)
+set mode $::env(ROUTE_MODE)
+file mkdir $reports
+
+# Read each corner's parasitics
+foreach corner $corners {
+  read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
+}
+
+# Report setup and hold at each corner
+set summary [open $reports/timing_$mode.txt w]
+foreach corner $corners {
+  foreach {check side} {setup max hold min} {
+    set worst [worst_slack -$side -corner $corner]
+    set total [total_negative_slack -$side -corner $corner]
+    puts $summary [format "%s %s %s %.1f %.1f" $check $mode $corner $worst $total]
+    puts [format "report: %s %s %s worst %.1f total %.1f" $check $mode $corner $worst $total]
+    report_checks -path_delay $side -corner $corner -group_path_count 20 -format end \
+      > $reports/timing_${mode}_${corner}_${check}_ends.rpt
+    report_checks -path_delay $side -corner $corner -group_path_count 5 -fields {slew cap fanout} \
+      > $reports/timing_${mode}_${corner}_${check}_paths.rpt
+  }
+}
+close $summary
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/timing_${mode}_limits.rpt
