@@ -116,7 +116,11 @@ if {$listing eq ""} {
 # Time the rest all the same, so that the figures stand beside the fault
 set faults 0
 if {[llength $missing] > 0} {
-  say "FAIL [llength $missing] loaded nets lack parasitics, such as [lrange $missing 0 4]"
+  set listing_file [file rootname $::env(FLAT_REPORT)]_unannotated.txt
+  set out [open $listing_file w]
+  puts $out [join $missing "\n"]
+  close $out
+  say "FAIL [llength $missing] loaded nets lack parasitics, such as [lrange $missing 0 4], all in $listing_file"
   incr faults
 } else {
   say "every loaded net is annotated"
