@@ -38,6 +38,9 @@ done
 for module in $EQUIV_BLACKBOXES; do
     ref_options+=(--blackbox "$module")
 done
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+    ref_options+=(--remove-port "$port")
+done
 rtl=()
 for file in $EQUIV_RTL; do
     rtl+=("$OLDPWD/$file")
@@ -49,7 +52,29 @@ echo "equiv: writing the reference"
 }
 
 # copy the netlist and the stages of its synthesis
+# A port that the layout drives and the RTL ties off (the scan outputs) becomes a wire of the copy,
+# as it is left out of the reference.
 cp "$OLDPWD/$EQUIV_NETLIST" in/netlist.v
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+    python3 - in/netlist.v "$top" "$port" <<'PYTHON' || exit 4
+import re, sys
+path, top, port = sys.argv[1:]
+text = open(path).read()
+start = re.search(r"^module\s+" + re.escape(top) + r"\b", text, re.M)
+end = text.find("endmodule", start.end()) if start else -1
+if not start or end < 0:
+    sys.exit("equiv: module %s not found in the netlist" % top)
+body = text[start.start():end]
+header_end = body.index(");") + 2
+header, rest = body[:header_end], body[header_end:]
+header, ports_cut = re.subn(r"(,\s*)?\b" + re.escape(port) + r"\b(\s*,)?", lambda m: "," if m.group(1) and m.group(2) else "", header, count=1)
+rest, decls_cut = re.subn(r"^(\s*)output(\s+(\[[^\]]+\]\s*)?" + re.escape(port) + r"\s*;)", r"\1wire\2", rest, count=1, flags=re.M)
+if ports_cut != 1 or decls_cut != 1:
+    sys.exit("equiv: port %s not found in the netlist's %s" % (port, top))
+open(path, "w").write(text[:start.start()] + header + rest + text[end:])
+print("equiv: port %s taken off the netlist copy" % port)
+PYTHON
+done
 cp -r "$OLDPWD/$EQUIV_STAGES" in/stages
 
 # write the job
@@ -73,6 +98,9 @@ cp -r "$OLDPWD/$EQUIV_STAGES" in/stages
     echo "]"
     if [ "$(echo $EQUIV_CLOCKS | wc -w)" -gt 1 ]; then
         echo "control_rule: off"
+    fi
+    if [ -n "${EQUIV_CONSTANTS:-}" ]; then
+        echo "constants: {${EQUIV_CONSTANTS}}"
     fi
     echo "hints: ['in/stages']"
     echo "threads: $EQUIV_THREADS"
