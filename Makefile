@@ -16,9 +16,9 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include model/model.mk
 
-.PHONY: all setup check-setup synth-pc synth-top equiv-pc equiv-top early-pc early-top early-pc-synth \
+.PHONY: all setup check-setup synth-pc synth-top equiv-pc equiv-top equiv-pc-layout equiv-top-layout early-pc early-top early-pc-synth \
 	early-top-synth bench bench-pc bench-top unit-crypto unit-pc unit-top model-selftest \
-	mutants mutants-pc mutants-top ci FORCE
+	mutants mutants-pc mutants-top ci ci-lane FORCE
 
 all: synth-pc synth-top
 
@@ -97,6 +97,25 @@ equiv-top: $(BUILD)/mie_top/1_synth.v
 	EQUIV_NETLIST=$< EQUIV_STAGES=$(<D)/1_synth_stages EQUIV_DIR=$(<D)/equiv \
 	EQUIV_CLOCKS="clk_core clk_fabric" EQUIV_THREADS=$(THREADS) $(EQUIV_RUN)
 
+# equivalence of each level's last layout netlist and its RTL
+# The layout drives the scan outputs that the RTL ties low, so they are left out of both, and the
+# proof holds scan_en low.
+PC_LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/mie_pc/6_final.v
+TOP_LAYOUT_NETLIST ?= $(LAYOUT_BUILD)/mie_top/6_final.v
+
+equiv-pc-layout: $(PC_LAYOUT_NETLIST)
+	EQUIV_LEVEL=mie_pc EQUIV_TOP=mie_pc EQUIV_PLATFORM=$(PLATFORM_DIR) EQUIV_SRAMS="$(PC_SRAMS)" \
+	EQUIV_BLOCK_LIBS="" EQUIV_BLACKBOXES="" EQUIV_RTL="$(PC_RTL)" EQUIV_NETLIST=$< \
+	EQUIV_STAGES=$(BUILD)/mie_pc/1_synth_stages EQUIV_DIR=$(BUILD)/mie_pc/equiv_layout EQUIV_CLOCKS="clk_core" \
+	EQUIV_REMOVE_PORTS="scan_out" EQUIV_CONSTANTS="scan_en: 0" EQUIV_THREADS=$(THREADS) $(EQUIV_RUN)
+
+equiv-top-layout: $(TOP_LAYOUT_NETLIST)
+	EQUIV_LEVEL=mie_top EQUIV_TOP=mie_top EQUIV_PLATFORM=$(PLATFORM_DIR) EQUIV_SRAMS="$(TOP_SRAMS)" \
+	EQUIV_BLOCK_LIBS="$(wildcard $(PC_VIEW_SLOW))" EQUIV_BLACKBOXES="mie_pc" EQUIV_RTL="$(TOP_RTL)" \
+	EQUIV_NETLIST=$< EQUIV_STAGES=$(BUILD)/mie_top/1_synth_stages EQUIV_DIR=$(BUILD)/mie_top/equiv_layout \
+	EQUIV_CLOCKS="clk_core clk_fabric" EQUIV_REMOVE_PORTS="scan_out" EQUIV_CONSTANTS="scan_en: 0" \
+	EQUIV_THREADS=$(THREADS) $(EQUIV_RUN)
+
 # early sign-off, on the placed DEF where the layout include is present, else on the netlist
 EARLY_PC_FROM ?= $(if $(wildcard flow/layout.mk),$(BUILD)/mie_pc/4_place.def,$(BUILD)/mie_pc/1_synth.v)
 EARLY_TOP_FROM ?= $(if $(wildcard flow/layout.mk),$(BUILD)/mie_top/4_place.def,$(BUILD)/mie_top/1_synth.v)
@@ -145,16 +164,20 @@ mutants-pc:
 mutants-top:
 	signoff run signoff/mie_top.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/mie_top.mutants
 
-# what CI runs, in its order
-# Every step runs even after one fails, so that one landing shows all its faults, and CI then fails.
-# The mutants come last because they take longest.
-CI_STEPS := bench unit-crypto unit-pc unit-top model-selftest check-setup place-pc abstract-pc place-top \
-	equiv-pc equiv-top early-pc early-top floorplan-check floorplan-check-test scan-shift scan-shift-test \
-	mutants-pc mutants-top
+# what CI runs, in two lanes side by side
+# The function lane needs only the RTL and the testbench, and the layout lane builds both levels,
+# so they share no file and run at once, each on its own threads. Every step runs even after one
+# fails, so that one landing shows all its faults, and CI then fails. Each lane's log is printed
+# whole once both are done.
+CI_FUNCTION_STEPS := bench unit-crypto unit-pc unit-top model-selftest mutants-pc mutants-top
+CI_LAYOUT_STEPS := check-setup place-pc abstract-pc place-top equiv-pc equiv-top early-pc early-top \
+	floorplan-check floorplan-check-test scan-shift scan-shift-test
+CI_FUNCTION_THREADS ?= 6
+CI_LAYOUT_THREADS ?= 8
 
-ci:
+ci-lane:
 	@failed=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_LANE_STEPS); do \
 	  echo "ci: $$step"; \
 	  start=$$(date +%s); \
 	  $(MAKE) -k $$step || failed="$$failed $$step"; \
@@ -162,5 +185,21 @@ ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
 	echo "ci: all steps passed"
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@echo "ci: function lane on $(CI_FUNCTION_THREADS) threads, layout lane on $(CI_LAYOUT_THREADS)"
+	@$(MAKE) --no-print-directory ci-lane CI_LANE_STEPS="$(CI_FUNCTION_STEPS)" THREADS=$(CI_FUNCTION_THREADS) \
+	  > $(BUILD)/ci/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE_STEPS="$(CI_LAYOUT_STEPS)" THREADS=$(CI_LAYOUT_THREADS) \
+	  > $(BUILD)/ci/layout.log 2>&1; layout_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	echo "ci: ---- function lane ----"; cat $(BUILD)/ci/function.log; \
+	echo "ci: ---- layout lane ----"; cat $(BUILD)/ci/layout.log; \
+	grep -h "^ci: .* took " $(BUILD)/ci/function.log $(BUILD)/ci/layout.log; \
+	if [ $$function_status -ne 0 ] || [ $$layout_status -ne 0 ]; then \
+	  echo "ci: FAILED:$$(sed -n 's/^ci: FAILED://p' $(BUILD)/ci/function.log $(BUILD)/ci/layout.log | tr '\n' ' ')"; exit 1; \
+	fi; \
+	echo "ci: all steps of both lanes passed"
 
 FORCE:
