@@ -5,3 +5,21 @@
 proc set_net_layers {nets layers} {
   set_net_routing -layers $layers $nets
 }
+
+# Build the clock trees with bounds on skew and on the slew at the registers
+# The router's tree builder spends skew on data paths unless its own -max_skew bounds it.
+proc build_clock_trees {buffers root_buffer max_skew max_slew} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root_buffer -max_skew $max_skew -max_slew $max_slew
+}
+
+# Count the opens, dead ends and rings of the wiring
+proc count_wiring_faults {} {
+  return [check_wiring]
+}
+
+# Repair setup and hold on extracted wires, routing and extracting again after each round
+# A round that makes timing worse is taken back by the router's own command.
+proc repair_routed {rules setup_margin hold_margin rounds} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
