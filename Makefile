@@ -18,7 +18,7 @@ include tools/tools.mk
 
 .PHONY: all setup check-setup synth-pc synth-top equiv-pc equiv-top equiv-pc-layout equiv-top-layout early-pc early-top early-pc-synth \
 	early-top-synth bench bench-pc bench-top unit-crypto unit-pc unit-top model-selftest \
-	mutants mutants-pc mutants-top ci ci-lane FORCE
+	mutants mutants-pc mutants-top coverage coverage-pc coverage-top ci ci-lane FORCE
 
 all: synth-pc synth-top
 
@@ -163,6 +163,15 @@ mutants-pc:
 
 mutants-top:
 	signoff run signoff/mie_top.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/mie_top.mutants
+
+# line and branch coverage of the testbench at each level
+coverage: coverage-pc coverage-top
+
+coverage-pc:
+	signoff run signoff/mie_pc.toml -j $(THREADS) --only coverage --out $(BUILD)/signoff/mie_pc.coverage
+
+coverage-top:
+	signoff run signoff/mie_top.toml -j $(THREADS) --only coverage --out $(BUILD)/signoff/mie_top.coverage
 
 # what CI runs, in two lanes side by side
 # The function lane needs only the RTL and the testbench, and the layout lane builds both levels,
