@@ -19,6 +19,7 @@ CTS_STEPS := cts
 GLOBAL_ROUTE_STEPS := clocked global_route
 ROUTE_STEPS := clocked route
 FILL_STEPS := fill
+ECO_STEPS := clocked eco
 FINAL_STEPS := final
 ROUTE_MODES := func shift
 
@@ -115,12 +116,19 @@ $(LAYOUT_BUILD)/$(1)/6_1_fill.sha: $(LAYOUT_BUILD)/$(1)/5_3_route.sha FORCE
 $(LAYOUT_BUILD)/$(1)/6_1_fill.odb: $(LAYOUT_BUILD)/$(1)/6_1_fill.sha $(LAYOUT_BUILD)/$(1)/5_3_route.odb
 	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/5_3_route.odb,$(FILL_STEPS),$(LAYOUT_BUILD)/$(1)/6_1_fill,0,$$($(2)))
 
-# The final stage writes its database, DEF, netlist and SPEF files itself, ahead of extraction.
-$(LAYOUT_BUILD)/$(1)/6_final.sha: $(LAYOUT_BUILD)/$(1)/6_1_fill.sha FORCE
-	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/6_1_fill.sha $$(call scripts_of,$(1),$(FINAL_STEPS)),$(FINAL_STEPS))
+# The ECO stage repairs timing on the routed layout where it still misses.
+$(LAYOUT_BUILD)/$(1)/6_2_eco.sha: $(LAYOUT_BUILD)/$(1)/6_1_fill.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/6_1_fill.sha $$(call scripts_of,$(1),$(ECO_STEPS)),$(ECO_STEPS))
 
-$(LAYOUT_BUILD)/$(1)/6_final.odb: $(LAYOUT_BUILD)/$(1)/6_final.sha $(LAYOUT_BUILD)/$(1)/6_1_fill.odb
-	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/6_1_fill.odb,$(FINAL_STEPS),,0,$$($(2)),\
+$(LAYOUT_BUILD)/$(1)/6_2_eco.odb: $(LAYOUT_BUILD)/$(1)/6_2_eco.sha $(LAYOUT_BUILD)/$(1)/6_1_fill.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/6_1_fill.odb,$(ECO_STEPS),$(LAYOUT_BUILD)/$(1)/6_2_eco,0,$$($(2)))
+
+# The final stage writes its database, DEF, netlist and SPEF files itself, ahead of extraction.
+$(LAYOUT_BUILD)/$(1)/6_final.sha: $(LAYOUT_BUILD)/$(1)/6_2_eco.sha FORCE
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/6_2_eco.sha $$(call scripts_of,$(1),$(FINAL_STEPS)),$(FINAL_STEPS))
+
+$(LAYOUT_BUILD)/$(1)/6_final.odb: $(LAYOUT_BUILD)/$(1)/6_final.sha $(LAYOUT_BUILD)/$(1)/6_2_eco.odb
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/6_2_eco.odb,$(FINAL_STEPS),,0,$$($(2)),\
 	REPORTS=$$(abspath $(LAYOUT_BUILD)/$(1)/reports) FINAL_OUT=$$(abspath $(LAYOUT_BUILD)/$(1)/6_final))
 
 $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_BUILD)/$(1)/6_final.v $(LAYOUT_BUILD)/$(1)/reports/final_layout.txt: \
@@ -132,9 +140,10 @@ $(LAYOUT_BUILD)/$(1)/reports/timing_%.txt: $(LAYOUT_BUILD)/$(1)/6_final.odb $(LA
 	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/6_final.odb,clocked report_route,,0,$$(subst _func,_$$*,$$($(2))),\
 	REPORTS=$$(abspath $$(@D)) ROUTE_MODE=$$* SPEF_PREFIX=$$(abspath $(LAYOUT_BUILD)/$(1)/6_final))
 
-$(LAYOUT_BUILD)/$(1)/route.png: $(LAYOUT_BUILD)/$(1)/6_final.def $(LAYOUT_SCRIPTS)/route_picture.tcl
+# The picture depends on the database, which its stage writes with the DEF, so that make sees it change.
+$(LAYOUT_BUILD)/$(1)/route.png: $(LAYOUT_BUILD)/$(1)/6_final.odb $(LAYOUT_SCRIPTS)/route_picture.tcl
 	LEVEL=$(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) BLOCK_VIEWS=$(abspath $(PC_VIEWS)) \
-	PICTURE_DEF=$$< PICTURE_OUT=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(LAYOUT_BUILD)/$(1)/6_final.def PICTURE_OUT=$$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	$(VIEWER_RUN) $(LAYOUT_SCRIPTS)/route_picture.tcl > $(LAYOUT_BUILD)/$(1)/logs/route_picture.log 2>&1
 endef
 

@@ -23,8 +23,10 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock nets"
 # Build the trees with clock wires on M5
 set_wire_rc -clock -layer $flow(cts_wire_layer)
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $flow(cts_buffers) -root_buf $flow(cts_root_buffer) \
-  -max_skew $flow(cts_max_skew) -max_slew $flow(cts_max_slew)
+if {[llength [info procs build_clock_trees]] == 0} {
+  error "cts: the bounded tree needs build_clock_trees from the router's hooks"
+}
+build_clock_trees $flow(cts_buffers) $flow(cts_root_buffer) $flow(cts_max_skew) $flow(cts_max_slew)
 
 # Hang each SRAM clock pin on the register tree, one level above the nearest leaf
 # The pin gets a buffer of its own, the leaf's size, on the leaf's input net, so that it is clocked
@@ -105,6 +107,20 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 puts "cts: hold in the functional mode again"
 repair_timing -hold -hold_margin $flow(hold_margin)
+
+# Repair hold with a wider margin on the ports that the top wires straight to its own pins
+# The top can't buffer those nets, and its tree clocks this level's registers up to about 30 ps
+# apart from its own, so these ports take that offset here. The constraints are read again afterwards.
+if {[llength $flow(port_hold_ports)] > 0} {
+  set edge [at_mean_arrival $flow(clock_port)]
+  set inputs [get_ports -filter "direction == input" $flow(port_hold_ports)]
+  set outputs [get_ports -filter "direction == output" $flow(port_hold_ports)]
+  set_input_delay {*}$edge -min [expr {-$flow(port_hold_margin)}] $inputs
+  set_output_delay {*}$edge -min [expr {-$flow(port_hold_margin)}] $outputs
+  puts "cts: hold on [llength $inputs] inputs and [llength $outputs] outputs with $flow(port_hold_margin) ps more margin"
+  repair_timing -hold -hold_margin $flow(hold_margin)
+  read_sdc $::env(SDC_FILE)
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -39,7 +39,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 set antennas [check_antennas -report_file $reports/final_antennas.rpt]
 
 # Count cells, area and the SLVT share, without fillers, taps and blocks

@@ -20,5 +20,5 @@ if {[file exists $reports/route_drc.rpt]} {
   close $report
 }
 puts "route: $violations violations left"
-set faults [check_wiring]
+set faults [count_wiring_faults]
 puts "route: $faults wiring faults"

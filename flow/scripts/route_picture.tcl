@@ -22,6 +22,6 @@ read_def $::env(PICTURE_DEF)
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/Fill cell false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
   -display_option {Misc/Instances/Names false} \
   $::env(PICTURE_OUT)

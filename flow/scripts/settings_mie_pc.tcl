@@ -61,13 +61,18 @@ set flow(sram_grid_halo) 1.0
 # clock tree
 # Clock wires are estimated on M5, where the tree is routed, and not at the platform's 51 ohm/um.
 set flow(cts_wire_layer) M5
-set flow(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set flow(cts_root_buffer) BUFx12_ASAP7_75t_L
+# SLVT buffers took the tree from 326-356 ps to 281-315 ps of latency and the CTS-stage WNS from -96.0 to -84.3 ps.
+set flow(cts_buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set flow(cts_root_buffer) BUFx12_ASAP7_75t_SL
 set flow(cts_max_skew) 30
 set flow(cts_max_slew) 50
 set flow(sram_clock_pin) clk
 # Hold is repaired to 10 ps, which leaves room for timing across the levels and for the SRAMs' typical-only views.
 set flow(hold_margin) 10
+# The top wires these ports straight to its own pins and can't buffer them, so the partition repairs
+# their hold with room for the top's clock offset, which was 27 ps at the fast corner on the first routed top.
+set flow(port_hold_ports) {fe_* dram_*}
+set flow(port_hold_margin) 25
 
 # routing
 set flow(signal_layers) M2-M6
@@ -78,6 +83,7 @@ set flow(route_adjustments) {M2-M6 0.25}
 set flow(route_allow_congestion) 0
 set flow(fill_cells) {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
 set flow(spef_corners) {slow fast typical}
+set flow(eco_rounds) 3
 
 # scan
 set flow(scan_chains) 8

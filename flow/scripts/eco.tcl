@@ -1,0 +1,22 @@
+# Timing repair on the routed layout
+
+# Take the fillers out for new and larger cells
+remove_fillers
+
+# Repair setup and hold on extracted wires, with routing after each round
+# The router's repair keeps a round only where it gains, so a layout that meets timing stays as it is.
+if {[llength [info procs repair_routed]] == 0} {
+  error "eco: routed repair needs repair_routed from the router's hooks"
+}
+repair_routed $platform/rcx_patterns.rules $flow(setup_margin) $flow(hold_margin) $flow(eco_rounds)
+
+# Fill the rows again
+set fill_masters {}
+foreach base $flow(fill_cells) {
+  foreach vt $flow(vt_list) {
+    lappend fill_masters $base$vt
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
