@@ -23,3 +23,16 @@ proc repair_routed {rules setup_margin hold_margin rounds} {
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 }
+
+# Set how hard the repairs of the later steps work
+# The router's own effort levels run more rounds of optimization; high takes two to six times as long.
+proc set_repair_effort {level} {
+  set_effort $level
+}
+
+# Extract a routed layout with the given rules, also where its wiring has faults
+# The router's extraction otherwise keeps no parasitics at all on a layout with opens or shorts,
+# and the final reports of such a layout would have no timing. The faults are counted apart.
+proc extract_routed {rules} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
