@@ -90,6 +90,12 @@ report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 
+# Set the repairs' effort
+if {[llength [info procs set_repair_effort]] == 0} {
+  error "the repair effort needs set_repair_effort from the router's hooks"
+}
+set_repair_effort $flow(repair_effort)
+
 # Repair slew, load, setup and hold in the functional mode
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)

@@ -12,7 +12,10 @@ write_verilog $out.v
 
 # Extract with the platform's rules and write one SPEF per corner
 # The kit has one set of rules, so every corner's file holds the same values.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+if {[llength [info procs extract_routed]] == 0} {
+  error "final: extraction needs extract_routed from the router's hooks"
+}
+extract_routed $platform/rcx_patterns.rules
 foreach corner $flow(spef_corners) {
   write_spef ${out}_$corner.spef
 }
@@ -27,12 +30,28 @@ foreach line [split [read $report] \n] {
   }
 }
 close $report
+# A net without wire counts as unrouted unless its pins touch, as the top's ports do on the partitions' pins.
 set unrouted 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
     continue
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+  set boxes {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    lappend boxes [$term getBBox]
+  }
+  if {[llength $boxes] < 2} {
+    continue
+  }
+  set first [lindex $boxes 0]
+  set touching 1
+  foreach box [lrange $boxes 1 end] {
+    if {[$box xMin] > [$first xMax] || [$box xMax] < [$first xMin] || [$box yMin] > [$first yMax]
+        || [$box yMax] < [$first yMin]} {
+      set touching 0
+    }
+  }
+  if {!$touching} {
     incr unrouted
     if {$unrouted <= 20} {
       puts "final: unrouted net [$net getName]"

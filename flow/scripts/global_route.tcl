@@ -14,17 +14,31 @@ if {$flow(route_allow_congestion)} {
 }
 global_route {*}$route_options
 
-# Repair slew, load, setup and hold with the route's wires
-# The routes of changed nets are updated at the end, so that detailed routing follows the repairs.
+# Time the route's wires
 estimate_parasitics -global_routing
 puts "global route: before repair, setup worst slack and total negative slack, then hold worst slack"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
+
+# Set the repairs' effort
+if {[llength [info procs set_repair_effort]] == 0} {
+  error "the repair effort needs set_repair_effort from the router's hooks"
+}
+set_repair_effort $flow(repair_effort)
+
+# Repair slew, load, setup and hold with the route's wires, as the level's settings ask
+# The routes of changed nets are updated at the end, so that detailed routing follows the repairs.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $flow(setup_margin)
-repair_timing -hold -hold_margin $flow(hold_margin)
+if {"design" in $flow(route_repairs)} {
+  repair_design
+}
+if {"setup" in $flow(route_repairs)} {
+  repair_timing -setup -setup_margin $flow(setup_margin)
+}
+if {"hold" in $flow(route_repairs)} {
+  repair_timing -hold -hold_margin $flow(hold_margin)
+}
 detailed_placement
 global_route -end_incremental {*}$route_options
 global_connect

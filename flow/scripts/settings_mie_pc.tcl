@@ -70,9 +70,12 @@ set flow(sram_clock_pin) clk
 # Hold is repaired to 10 ps, which leaves room for timing across the levels and for the SRAMs' typical-only views.
 set flow(hold_margin) 10
 # The top wires these ports straight to its own pins and can't buffer them, so the partition repairs
-# their hold with room for the top's clock offset, which was 27 ps at the fast corner on the first routed top.
+# their hold with room for the top's clock offset at the fast corner, which was 27 to 50 ps either way
+# on the first routed tops.
+# High effort took the clock tree stage's repair from -84.3 to -55.4 ps, in 306 s instead of 50 on 3 threads.
+set flow(repair_effort) high
 set flow(port_hold_ports) {fe_* dram_*}
-set flow(port_hold_margin) 25
+set flow(port_hold_margin) 60
 
 # routing
 set flow(signal_layers) M2-M6
@@ -80,6 +83,7 @@ set flow(clock_layers) M4-M6
 set flow(long_net_layers) {}
 set flow(long_net_length) 0
 set flow(route_adjustments) {M2-M6 0.25}
+set flow(route_repairs) {design setup hold}
 set flow(route_allow_congestion) 0
 set flow(fill_cells) {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
 set flow(spef_corners) {slow fast typical}
