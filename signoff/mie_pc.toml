@@ -124,6 +124,12 @@ sdc = ["flow/sdc/mie_pc_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/mie_pc_shift.sdc"]
 
+# A port of the partition's fixed interface that nothing inside reads
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is a fixed port of the partition, and its logic has no test-mode function: the clock gates take their test enable from scan_en"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
