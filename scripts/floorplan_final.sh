@@ -7,6 +7,7 @@ final=${FINAL:?}
 work=${FINAL_WORK:?}
 folder=$(dirname "$final")
 def=${FINAL_DEF:-$final.def}
+settings=${FINAL_SETTINGS:-flow/scripts/settings_$level.tcl}
 mkdir -p "$work"
 log=$work/$level.log
 
@@ -19,8 +20,8 @@ for file in "$def" "$folder/2_1_floorplan.def" "$folder/1_synth.v"; do
 done
 
 # Run the floorplan check on the final DEF
-echo "floorplan_final: $level, $(basename "$def") against flow/scripts/settings_$level.tcl"
-LEVEL=$level CHECK_SETTINGS=flow/scripts/settings_$level.tcl CHECK_DEF="$def" \
+echo "floorplan_final: $level, $(basename "$def") against $settings"
+LEVEL=$level CHECK_SETTINGS=$settings CHECK_DEF="$def" \
   CHECK_FLOORPLAN_DEF="$folder/2_1_floorplan.def" CHECK_NETLIST="$folder/1_synth.v" \
   CHECK_LIMITS=signoff/$level.limits.toml $FLOORPLAN_RUN scripts/check_floorplan.tcl > "$log" 2>&1
 status=$?
