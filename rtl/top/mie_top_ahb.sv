@@ -89,11 +89,12 @@ module mie_top_ahb
   logic        data_write;
   logic [9:0]  data_word;
   logic [2:0]  settle;
+  logic        settled;
   logic        raise;
 
   assign phase_done = (state == S_IDLE) || (state == S_FABRIC) || (state == S_ERROR2) || (state == S_CORE_DONE);
 
-  assign raise = state == S_CORE_START && alive_sync && !ack_sync && settle == 3'd7;
+  assign raise = state == S_CORE_START && alive_sync && !ack_sync && settled;
 
   always_comb begin
     if (!sample)
@@ -115,15 +116,21 @@ module mie_top_ahb
     end
   end
 
-  // Core requests wait for the settle count after a fabric reset, so that an
-  // acknowledge still on its way from an access begun before the reset is
-  // never taken for the answer to a new one.
+  // Core requests wait 8 cycles after a fabric reset, so that an acknowledge
+  // still on its way from an access begun before the reset is never taken for
+  // the answer to a new one. The count reaches 7 after the seventh edge out of
+  // reset, and the request register rises on the eighth at the earliest, 11
+  // edges after rst_fabric_n rises.
+  localparam int SETTLE_CYCLES = 8;
+
   always_ff @(posedge clk_fabric) begin
     if (!rst_n)
       settle <= '0;
-    else if (settle != 3'd7)
+    else if (!settled)
       settle <= settle + 3'd1;
   end
+
+  assign settled = settle == 3'(SETTLE_CYCLES - 1);
 
   state_t      state_next;
   logic        req_next;
