@@ -749,8 +749,15 @@ module mie_top_bank
   end
 
   // check the sequencing rules
-  always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+  // The checks start after the first reset, as in the queues.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(fast_hit && fsm_emit)) else $error("mie_top_bank: hit and sequencer reply in one cycle");
       assert (!(grant_any && !fsm_idle)) else $error("mie_top_bank: lookup granted while the sequencer runs");
       assert (!(meta_rsp_valid && fsm_state != F_FILL_WAIT)) else $error("mie_top_bank: backing-store reply not expected");

@@ -50,8 +50,16 @@ module mie_top_fifo #(
   end
 
   // catch overflow and underflow
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // The checks start after the first reset, because a simulation may start
+  // with the reset released and the count at any value.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(push && full && !pop)) else $error("mie_top_fifo: push into a full FIFO");
       assert (!(pop && empty)) else $error("mie_top_fifo: pop from an empty FIFO");
     end

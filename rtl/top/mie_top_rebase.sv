@@ -273,8 +273,16 @@ module mie_top_rebase
   end
 
   // done pulses come only while a command is out
-  always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+  // The checks start after the first reset, because a simulation may start
+  // with the reset released and the state at any value.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(done_q != 4'h0 && state != R_DONE)) else $error("mie_top_rebase: rebase_done outside a rebase");
       assert (!(state == R_DONE && (done_q & done_seen) != 4'h0)) else $error("mie_top_rebase: second rebase_done from one partition");
     end
