@@ -176,10 +176,11 @@ Synthesis
 Layout
 ------
 
-Layout runs go through placement. WNS and TNS are setup at the slow corner with on-chip variation
-and uncertainty, with ideal clocks, and hold is at the fast corner before the clock tree. Overflow is
-the global route estimate's share of the die over capacity. No run has been routed in detail yet, so
-there is no DRC count.
+WNS and TNS are setup at the slow corner with on-chip variation and uncertainty, and hold is at the
+fast corner. For placed runs the clocks are ideal and hold is before the clock tree, and overflow is
+the global route estimate's share of the die over capacity. Routed runs have propagated clocks and
+extracted wires; their overflow is the count of gcell edges that the last global route left over its
+capacity, and DRC is the router checker's count on the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +330,24 @@ there is no DRC count.
      - 8% of the die, up to 151%
      - n/a
      - 12,703
+   * - :doc:`route_first` (SLVT tree, high effort, as committed)
+     - mie_pc
+     - routed, final
+     - -12.9
+     - -427
+     - 9.9
+     - 2,166 edges over the 25% reserve, all with free tracks
+     - 0
+     - 21,895
+   * - :doc:`route_first` (top on those views)
+     - mie_top
+     - routed, final (does not close)
+     - -634.1
+     - -1,375,578
+     - -24.2
+     - 98 edges, 8% of the die over what detailed routing fills
+     - 487,710
+     - 13,013
 
 Function
 --------
