@@ -13,17 +13,16 @@ module mie_top_bank
   input  logic [3:0][PAGE_W-1:0]         req_page,
   input  logic [3:0][ENTRY_W-1:0]        req_entry,
 
-  // reply register toward the partitions
+  // reply registers toward the partitions, one copy a partition
   output logic [3:0]                     rsp_valid,
-  output logic                           rsp_end,
-  output logic [PAGE_W-1:0]              rsp_page,
-  output logic [CTR_W-1:0]               rsp_count,
+  output logic [3:0]                     rsp_end,
+  output logic [3:0][PAGE_W-1:0]         rsp_page,
+  output logic [3:0][CTR_CODE_W-1:0]     rsp_code,
   output logic [3:0][ENTRY_W-1:0]        rsp_entry,
-  output logic                           rsp_refused,
+  output logic [3:0]                     rsp_refused,
 
   // rebase operations
   input  logic                           op_valid,
-  output logic                           op_ready,
   input  logic [1:0]                     op_kind,
   input  logic [PAGE_W-1:0]              op_page,
   input  logic [CTR_W-1:0]               op_count,
@@ -76,30 +75,12 @@ module mie_top_bank
     F_END
   } fsm_state_t;
 
-  // register each partition's lookup
-  logic [3:0]              in_valid;
-  logic [PAGE_W-1:0]       in_page [4];
-  logic [ENTRY_W-1:0]      in_entry [4];
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n)
-      in_valid <= '0;
-    else
-      in_valid <= req_valid;
-  end
-
-  // Every bank takes every request word, with no enable on the long wire, and
-  // synthesis must keep each bank's copy beside it.
-  always_ff @(posedge clk_core) begin
-    for (int k = 0; k < 4; k++) begin
-      in_page[k] <= req_page[k];
-      in_entry[k] <= req_entry[k];
-    end
-  end
-
-  // queue lookups behind the input registers
+  // queue each partition's lookups where they arrive
+  // The queue is the input register: every bank takes every request word
+  // into a free place, with no enable on the long wire, and a lookup that
+  // arrives at an empty queue is its head in the next cycle. A partition has
+  // at most its credits outstanding at a bank, so the queue never overflows.
   logic [3:0]              queue_empty;
-  logic [3:0]              queue_push;
   logic [3:0]              queue_pop;
   logic [REQ_W-1:0]        queue_head [4];
   logic [3:0]              cand_valid;
@@ -114,20 +95,18 @@ module mie_top_bank
     ) u_queue (
       .clk       (clk_core),
       .rst_n     (rst_n),
-      .push      (queue_push[k]),
-      .push_data ({in_page[k], in_entry[k]}),
+      .push      (req_valid[k]),
+      .push_data ({req_page[k], req_entry[k]}),
       .pop       (queue_pop[k]),
       .empty     (queue_empty[k]),
       .full      (),
       .head      (queue_head[k])
     );
 
-    // the input register stands in for an empty queue
-    assign cand_valid[k] = in_valid[k] || !queue_empty[k];
-    assign cand_page[k] = queue_empty[k] ? in_page[k] : queue_head[k][REQ_W-1:ENTRY_W];
-    assign cand_entry[k] = queue_empty[k] ? in_entry[k] : queue_head[k][ENTRY_W-1:0];
-    assign queue_push[k] = in_valid[k] && !(queue_empty[k] && take[k]);
-    assign queue_pop[k] = !queue_empty[k] && take[k];
+    assign cand_valid[k] = !queue_empty[k];
+    assign cand_page[k] = queue_head[k][REQ_W-1:ENTRY_W];
+    assign cand_entry[k] = queue_head[k][ENTRY_W-1:0];
+    assign queue_pop[k] = take[k];
   end
 
   // pipeline and sequencer state
@@ -184,55 +163,62 @@ module mie_top_bank
   // hold locked pages
   // Every page in a bank has its number in page[1:0], so the compares skip it.
   logic [3:0]              cand_locked;
-  logic [3:0]              eligible;
+  logic [3:0]              waiting;
   logic [3:0]              follow_q;
 
-  // Compare both sources against the lock before the select, which takes the
-  // select off the compare.
-  logic [3:0]              in_locked;
-  logic [3:0]              head_locked;
-
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      in_locked[k] = lock_valid && in_page[k][PAGE_W-1:2] == lock_page[PAGE_W-1:2];
-      head_locked[k] = lock_valid && queue_head[k][REQ_W-1:ENTRY_W+2] == lock_page[PAGE_W-1:2];
-      cand_locked[k] = queue_empty[k] ? in_locked[k] : head_locked[k];
-      eligible[k] = cand_valid[k] && !cand_locked[k] && !follow_q[k] && can_issue;
+      cand_locked[k] = lock_valid && cand_page[k][PAGE_W-1:2] == lock_page[PAGE_W-1:2];
+      waiting[k] = cand_valid[k] && !follow_q[k];
     end
   end
 
-  // grant one lookup round-robin
+  // offer the first waiting lookup round-robin
+  // Its set goes to the macros whether or not its page is locked, which keeps
+  // the lock compare off the address pins. A locked first lookup is passed
+  // over for a cycle, in which nothing is granted, and the pointer moves on.
   logic [1:0]              rr_ptr;
+  logic [3:0]              first;
+  logic                    first_any;
+  logic [1:0]              first_index;
+  logic [PAGE_W-1:0]       first_page;
+  logic                    first_locked;
+  logic                    first_merged;
   logic [3:0]              grant;
   logic                    grant_any;
-  logic [1:0]              grant_index;
-  logic [PAGE_W-1:0]       grant_page;
 
   always_comb begin
-    grant = '0;
-    grant_any = 1'b0;
+    first = '0;
+    first_any = 1'b0;
     for (int n = 0; n < 4; n++) begin
-      if (!grant_any && eligible[2'(rr_ptr + 2'(n))]) begin
-        grant_any = 1'b1;
-        grant[2'(rr_ptr + 2'(n))] = 1'b1;
+      if (!first_any && waiting[2'(rr_ptr + 2'(n))]) begin
+        first_any = 1'b1;
+        first[2'(rr_ptr + 2'(n))] = 1'b1;
       end
     end
   end
 
   always_comb begin
-    grant_page = '0;
-    grant_index = '0;
+    first_page = '0;
+    first_index = '0;
     for (int k = 0; k < 4; k++) begin
-      if (grant[k]) begin
-        grant_page = grant_page | cand_page[k];
-        grant_index = grant_index | 2'(k);
+      if (first[k]) begin
+        first_page = first_page | cand_page[k];
+        first_index = first_index | 2'(k);
       end
     end
   end
 
-  // Lookups of the page being read join it and take its reply. A waiting
-  // lookup of the page granted now is marked to follow it, from compares
-  // between the candidates that stay off the grant path to the macro pins.
+  assign first_locked = (first & cand_locked) != 4'h0;
+  assign first_merged = (first & merge) != 4'h0;
+  assign grant = (can_issue && !first_locked && !first_merged) ? first : 4'h0;
+  assign grant_any = grant != 4'h0;
+
+  // Lookups of the page being read join it and take its reply. A first
+  // lookup that joins is not granted as well, so the join needs no grant. A
+  // waiting lookup of the page granted now is marked to follow it, from
+  // compares between the candidates that stay off the grant path to the macro
+  // pins.
   logic [3:0]              merge;
   logic [3:0]              pair_equal [4];
   logic [3:0]              follow;
@@ -241,7 +227,7 @@ module mie_top_bank
     for (int k = 0; k < 4; k++) begin
       for (int j = 0; j < 4; j++)
         pair_equal[k][j] = cand_page[k][PAGE_W-1:2] == cand_page[j][PAGE_W-1:2];
-      merge[k] = cand_valid[k] && !cand_locked[k] && !grant[k] && sb_valid && !sb_mask[k]
+      merge[k] = cand_valid[k] && !cand_locked[k] && sb_valid && !sb_mask[k]
               && cand_page[k][PAGE_W-1:2] == sb_page[PAGE_W-1:2];
       follow[k] = cand_valid[k] && !cand_locked[k] && !grant[k] && !merge[k] && (grant & pair_equal[k]) != 4'h0;
     end
@@ -259,8 +245,8 @@ module mie_top_bank
   always_ff @(posedge clk_core) begin
     if (!rst_n)
       rr_ptr <= '0;
-    else if (grant_any)
-      rr_ptr <= grant_index + 2'd1;
+    else if (can_issue && first_any)
+      rr_ptr <= first_index + 2'd1;
   end
 
   // tag and counter macros
@@ -280,10 +266,10 @@ module mie_top_bank
   logic [63:0]             new_tag_row;
   logic [ROW_W-1:0]        new_row;
 
-  // The walk, the sequencer and a grant never use the macros in one cycle, and
-  // each gives zero when idle, so the address is an OR of the three with no
-  // select on the grant's path.
-  assign mem_addr = walk_addr | mem_set | grant_page[9:2];
+  // The walk, the sequencer and a lookup never use the macros in one cycle,
+  // and each gives zero when idle, so the address is an OR of the three with
+  // no select on the lookup's path.
+  assign mem_addr = walk_addr | mem_set | (can_issue ? first_page[9:2] : SET_W'(0));
 
   // A lookup reads the set whenever a candidate waits, granted or held, which
   // keeps the lock compare off the enable pins.
@@ -341,14 +327,14 @@ module mie_top_bank
       sb_valid <= grant_any;
   end
 
+  // The fields load in every cycle and are read only with sb_valid, so the
+  // grant drives no enables.
   always_ff @(posedge clk_core) begin
-    if (grant_any) begin
-      sb_page <= grant_page;
-      sb_tag <= grant_page[21:10];
-      sb_mask <= grant;
-      for (int k = 0; k < 4; k++)
-        sb_entry[k] <= cand_entry[k];
-    end
+    sb_page <= first_page;
+    sb_tag <= first_page[21:10];
+    sb_mask <= grant;
+    for (int k = 0; k < 4; k++)
+      sb_entry[k] <= cand_entry[k];
   end
 
   // compare the eight ways of the set just read
@@ -403,19 +389,38 @@ module mie_top_bank
     .head      (slot_head)
   );
 
-  // accept one rebase operation at a time
-  assign op_ready = walk_done && !op_pending;
+  // register the rebase operation beside the bank
+  // Rebase control sends an operation only once the one before has been
+  // taken, so a registered operation always finds the pending place free.
+  logic                    op_in_valid;
+  logic [1:0]              op_in_kind;
+  logic [PAGE_W-1:0]       op_in_page;
+  logic [CTR_W-1:0]        op_in_count;
 
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      op_in_valid <= 1'b0;
+    else
+      op_in_valid <= op_valid;
+  end
+
+  always_ff @(posedge clk_core) begin
+    op_in_kind <= op_kind;
+    op_in_page <= op_page;
+    op_in_count <= op_count;
+  end
+
+  // accept one rebase operation at a time
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       op_pending <= 1'b0;
       lock_valid <= 1'b0;
     end else begin
-      if (op_valid && op_ready)
+      if (op_in_valid)
         op_pending <= 1'b1;
       else if (op_take)
         op_pending <= 1'b0;
-      if (op_valid && op_ready && op_kind == OP_READ)
+      if (op_in_valid && op_in_kind == OP_READ)
         lock_valid <= 1'b1;
       else if (fsm_state == F_END)
         lock_valid <= 1'b0;
@@ -423,13 +428,13 @@ module mie_top_bank
   end
 
   always_ff @(posedge clk_core) begin
-    if (op_valid && op_ready) begin
-      op_pending_kind <= op_kind;
-      op_pending_page <= op_page;
-      op_pending_count <= op_count;
+    if (op_in_valid) begin
+      op_pending_kind <= op_in_kind;
+      op_pending_page <= op_in_page;
+      op_pending_count <= op_in_count;
     end
-    if (op_valid && op_ready && op_kind == OP_READ)
-      lock_page <= op_page;
+    if (op_in_valid && op_in_kind == OP_READ)
+      lock_page <= op_in_page;
   end
 
   // decide from the captured set
@@ -701,17 +706,11 @@ module mie_top_bank
       sc_valid <= fast_hit || fsm_emit;
   end
 
+  // The fields take the sequencer's reply when it emits and the lookup's
+  // otherwise, and are read only with sc_valid, so the tag compare drives no
+  // enables.
   always_ff @(posedge clk_core) begin
-    if (fast_hit) begin
-      sc_rebase <= 1'b0;
-      sc_end <= 1'b0;
-      sc_refused <= 1'b0;
-      sc_page <= sb_page;
-      sc_mask <= sb_mask_merged;
-      sc_code <= sb_code;
-      for (int k = 0; k < 4; k++)
-        sc_entry[k] <= sb_entry_merged[k];
-    end else if (fsm_emit) begin
+    if (fsm_emit) begin
       sc_rebase <= fsm_kind == OP_READ;
       sc_end <= fsm_state == F_END;
       sc_refused <= fsm_kind == OP_REFUSE;
@@ -720,31 +719,69 @@ module mie_top_bank
       sc_code <= (fsm_state == F_END) ? {{CHECK_W{1'b0}}, fsm_count} : fsm_code;
       for (int k = 0; k < 4; k++)
         sc_entry[k] <= fsm_entry[k];
+    end else begin
+      sc_rebase <= 1'b0;
+      sc_end <= 1'b0;
+      sc_refused <= 1'b0;
+      sc_page <= sb_page;
+      sc_mask <= sb_mask_merged;
+      sc_code <= sb_code;
+      for (int k = 0; k < 4; k++)
+        sc_entry[k] <= sb_entry_merged[k];
     end
   end
 
-  // load the bank reply register
+  // load the bank's answers to rebase control
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      rsp_valid <= '0;
       op_read_valid <= 1'b0;
       op_end_valid <= 1'b0;
     end else begin
-      rsp_valid <= (sc_valid && !sc_rebase) ? sc_mask : 4'h0;
       op_read_valid <= sc_valid && sc_rebase && !sc_end;
       op_end_valid <= sc_valid && sc_end;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (sc_valid) begin
-      rsp_end <= sc_end;
-      rsp_refused <= sc_refused;
-      rsp_page <= sc_page;
-      rsp_count <= sc_count;
+    if (sc_valid)
       op_read_count <= sc_count;
-      for (int k = 0; k < 4; k++)
-        rsp_entry[k] <= sc_entry[k];
+  end
+
+  // load the bank reply registers, one copy for the two western ports and one
+  // for the two eastern ones
+  // Each copy may stand anywhere on the long wires to its ports, so it takes
+  // the stored code word with no logic in front, and the port checks it. The
+  // copies have no reset and no enable: the valids follow sc_valid, which the
+  // reset clears, and the reset lasts longer than a cycle. The other fields
+  // are read only with the valids.
+  logic [1:0]              reply_valid [2];
+  logic                    reply_end [2];
+  logic [PAGE_W-1:0]       reply_page [2];
+  logic [CTR_CODE_W-1:0]   reply_code [2];
+  logic [ENTRY_W-1:0]      reply_entry [2][2];
+  logic                    reply_refused [2];
+
+  always_ff @(posedge clk_core) begin
+    for (int side = 0; side < 2; side++) begin
+      for (int j = 0; j < 2; j++) begin
+        reply_valid[side][j] <= sc_valid && !sc_rebase && sc_mask[2 * side + j];
+        reply_entry[side][j] <= sc_entry[2 * side + j];
+      end
+      reply_end[side] <= sc_end;
+      reply_refused[side] <= sc_refused;
+      reply_page[side] <= sc_page;
+      reply_code[side] <= sc_code;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      rsp_valid[k] = reply_valid[k / 2][k % 2];
+      rsp_end[k] = reply_end[k / 2];
+      rsp_refused[k] = reply_refused[k / 2];
+      rsp_page[k] = reply_page[k / 2];
+      rsp_code[k] = reply_code[k / 2];
+      rsp_entry[k] = reply_entry[k / 2][k % 2];
     end
   end
 
@@ -759,6 +796,7 @@ module mie_top_bank
       reset_seen <= 1'b1;
     if (rst_n && reset_seen) begin
       assert (!(fast_hit && fsm_emit)) else $error("mie_top_bank: hit and sequencer reply in one cycle");
+      assert (!(op_in_valid && (op_pending || !walk_done))) else $error("mie_top_bank: rebase operation while one is pending");
       assert (!(grant_any && !fsm_idle)) else $error("mie_top_bank: lookup granted while the sequencer runs");
       assert (!(meta_rsp_valid && fsm_state != F_FILL_WAIT)) else $error("mie_top_bank: backing-store reply not expected");
       assert (mem_read == (fsm_state == F_READ) && mem_write == (fsm_state == F_WRITE))

@@ -1,4 +1,4 @@
-// Small shift-register FIFO
+// Small FIFO with a free place
 
 module mie_top_fifo #(
   parameter int WIDTH = 8,
@@ -14,38 +14,56 @@ module mie_top_fifo #(
   output logic [WIDTH-1:0] head
 );
 
-  localparam int COUNT_W = $clog2(DEPTH + 1);
+  // The FIFO has one place more than it holds, so the place behind the last
+  // item is always free and takes the input in every cycle. Push and pop move
+  // only the one-hot pointers, and stay off the data enables.
+  localparam int PLACES = DEPTH + 1;
+  localparam int COUNT_W = $clog2(PLACES + 1);
 
-  logic [WIDTH-1:0]   entry [DEPTH];
+  logic [WIDTH-1:0]   place [PLACES];
+  logic [PLACES-1:0]  write_at;
+  logic [PLACES-1:0]  read_at;
   logic [COUNT_W-1:0] count;
-  logic [COUNT_W-1:0] fill;
+  logic [COUNT_W-1:0] count_kept;
 
-  assign full = (count == COUNT_W'(DEPTH));
-  assign head = entry[0];
+  // The push may come late, off a long wire, so it only selects the new count
+  // and gates the empty flag.
+  assign full = count == COUNT_W'(DEPTH);
+  assign count_kept = count - COUNT_W'(pop);
 
-  // slots kept after a pop
-  assign fill = pop ? count - COUNT_W'(1) : count;
+  // write the free place
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PLACES; i++) begin
+      if (write_at[i])
+        place[i] <= push_data;
+    end
+  end
 
-  // count occupied slots
+  // count occupied places
   // The empty flag has a flop of its own, because it selects between a queue
   // and its input register at the start of a long path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      write_at <= PLACES'(1);
+      read_at <= PLACES'(1);
       count <= '0;
       empty <= 1'b1;
     end else begin
-      count <= fill + COUNT_W'(push);
-      empty <= fill == '0 && !push;
+      if (push)
+        write_at <= {write_at[PLACES-2:0], write_at[PLACES-1]};
+      if (pop)
+        read_at <= {read_at[PLACES-2:0], read_at[PLACES-1]};
+      count <= push ? count_kept + COUNT_W'(1) : count_kept;
+      empty <= !push && count_kept == '0;
     end
   end
 
-  // shift on pop, write behind the last kept slot
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && COUNT_W'(i) == fill)
-        entry[i] <= push_data;
-      else if (pop && i < DEPTH - 1)
-        entry[i] <= entry[i+1];
+  // read the head by its one-hot pointer
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < PLACES; i++) begin
+      if (read_at[i])
+        head = head | place[i];
     end
   end
 

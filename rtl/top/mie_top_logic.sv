@@ -75,6 +75,7 @@ module mie_top_logic
 
   // resets
   logic [3:0] bank_rst_n;
+  logic [3:0] side_rst_n;
   logic       core_rst_n;
   logic       fabric_rst_n;
 
@@ -85,6 +86,7 @@ module mie_top_logic
     .rst_fabric_n (rst_fabric_n),
     .pc_rst_n     (pc_rst_n),
     .bank_rst_n   (bank_rst_n),
+    .side_rst_n   (side_rst_n),
     .core_rst_n   (core_rst_n),
     .fabric_rst_n (fabric_rst_n)
   );
@@ -96,16 +98,19 @@ module mie_top_logic
   logic [3:0][3:0]                 bank_in_valid;
 
   logic [3:0][3:0]                 bank_rsp_valid;
-  logic [3:0]                      bank_rsp_end;
-  logic [3:0][PAGE_W-1:0]          bank_rsp_page;
-  logic [3:0][CTR_W-1:0]           bank_rsp_count;
+  logic [3:0][3:0]                 bank_rsp_end;
+  logic [3:0][3:0][PAGE_W-1:0]     bank_rsp_page;
+  logic [3:0][3:0][CTR_CODE_W-1:0] bank_rsp_code;
   logic [3:0][3:0][ENTRY_W-1:0]    bank_rsp_entry;
-  logic [3:0]                      bank_rsp_refused;
+  logic [3:0][3:0]                 bank_rsp_refused;
   logic [3:0][3:0]                 port_rsp_valid;
+  logic [3:0][3:0]                 port_rsp_end;
+  logic [3:0][3:0][PAGE_W-1:0]     port_rsp_page;
+  logic [3:0][3:0][CTR_CODE_W-1:0] port_rsp_code;
   logic [3:0][3:0][ENTRY_W-1:0]    port_rsp_entry;
+  logic [3:0][3:0]                 port_rsp_refused;
 
   logic [3:0]                      op_valid;
-  logic [3:0]                      op_ready;
   logic [1:0]                      op_kind;
   logic [PAGE_W-1:0]               op_page;
   logic [CTR_W-1:0]                op_count;
@@ -129,7 +134,11 @@ module mie_top_logic
       for (int k = 0; k < 4; k++) begin
         bank_in_valid[b][k] = xbar_req_valid[k][b];
         port_rsp_valid[k][b] = bank_rsp_valid[b][k];
+        port_rsp_end[k][b] = bank_rsp_end[b][k];
+        port_rsp_page[k][b] = bank_rsp_page[b][k];
+        port_rsp_code[k][b] = bank_rsp_code[b][k];
         port_rsp_entry[k][b] = bank_rsp_entry[b][k];
+        port_rsp_refused[k][b] = bank_rsp_refused[b][k];
       end
     end
   end
@@ -140,7 +149,7 @@ module mie_top_logic
       .CREDITS (CREDITS)
     ) u_port (
       .clk_core           (clk_core),
-      .rst_n              (core_rst_n),
+      .rst_n              (side_rst_n[k]),
       .walk_done          (walk_done_all),
       .ctr_req_valid      (ctr_req_valid[k]),
       .ctr_req_ready      (ctr_req_ready[k]),
@@ -150,11 +159,11 @@ module mie_top_logic
       .bank_req_page      (xbar_req_page[k]),
       .bank_req_entry     (xbar_req_entry[k]),
       .bank_rsp_valid     (port_rsp_valid[k]),
-      .bank_rsp_end       (bank_rsp_end),
-      .bank_rsp_page      (bank_rsp_page),
-      .bank_rsp_count     (bank_rsp_count),
+      .bank_rsp_end       (port_rsp_end[k]),
+      .bank_rsp_page      (port_rsp_page[k]),
+      .bank_rsp_code      (port_rsp_code[k]),
       .bank_rsp_entry     (port_rsp_entry[k]),
-      .bank_rsp_refused   (bank_rsp_refused),
+      .bank_rsp_refused   (port_rsp_refused[k]),
       .ctr_rsp_valid      (ctr_rsp_valid[k]),
       .ctr_rsp_page       (ctr_rsp_page[k]),
       .ctr_rsp_entry      (ctr_rsp_entry[k]),
@@ -179,11 +188,10 @@ module mie_top_logic
       .rsp_valid      (bank_rsp_valid[b]),
       .rsp_end        (bank_rsp_end[b]),
       .rsp_page       (bank_rsp_page[b]),
-      .rsp_count      (bank_rsp_count[b]),
+      .rsp_code       (bank_rsp_code[b]),
       .rsp_entry      (bank_rsp_entry[b]),
       .rsp_refused    (bank_rsp_refused[b]),
       .op_valid       (op_valid[b]),
-      .op_ready       (op_ready[b]),
       .op_kind        (op_kind),
       .op_page        (op_page),
       .op_count       (op_count),
@@ -211,6 +219,7 @@ module mie_top_logic
   mie_top_rebase u_rebase (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
+    .side_rst_n      (side_rst_n),
     .walk_done       (walk_done_all),
     .req_valid       (rebase_req_valid),
     .req_ready       (rebase_req_ready),
@@ -221,7 +230,6 @@ module mie_top_logic
     .cmd_new         (rebase_cmd_new),
     .done            (rebase_done),
     .op_valid        (op_valid),
-    .op_ready        (op_ready),
     .op_kind         (op_kind),
     .op_page         (op_page),
     .op_count        (op_count),
@@ -278,6 +286,7 @@ module mie_top_logic
   mie_top_regs u_regs (
     .clk_core           (clk_core),
     .rst_n              (core_rst_n),
+    .side_rst_n         (side_rst_n),
     .xfer_req           (xfer_req),
     .xfer_write         (xfer_write),
     .xfer_index         (xfer_index),
@@ -313,7 +322,8 @@ module mie_top_logic
   // input register. A lookup is a hit when its bank's sequencer stayed idle and
   // no rebase ran while it was outstanding. A hit is uncontended when its bank
   // saw lookups of its page alone and its partition had no other lookup
-  // outstanding. An uncontended hit must take at most 7.
+  // outstanding. An uncontended hit must take at most 7. Nothing is timed
+  // before the first reset.
   localparam int HIT_LIMIT = 7;
 
   int unsigned now;
@@ -328,8 +338,13 @@ module mie_top_logic
   int          port_outstanding [4];
   int unsigned cycles;
 
+  bit          reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk_core) begin
     if (!core_rst_n) begin
+      reset_seen = 1'b1;
       now = 0;
       for (int k = 0; k < 4; k++) begin
         bank_outstanding[k] = 0;
@@ -338,7 +353,7 @@ module mie_top_logic
         for (int e = 0; e < 32; e++)
           waiting[k][e] = 1'b0;
       end
-    end else begin
+    end else if (reset_seen) begin
       now = now + 1;
 
       // close the lookups answered in this cycle

@@ -24,7 +24,7 @@ module mie_top_port
   input  logic [3:0]                bank_rsp_valid,
   input  logic [3:0]                bank_rsp_end,
   input  logic [3:0][PAGE_W-1:0]    bank_rsp_page,
-  input  logic [3:0][CTR_W-1:0]     bank_rsp_count,
+  input  logic [3:0][CTR_CODE_W-1:0] bank_rsp_code,
   input  logic [3:0][ENTRY_W-1:0]   bank_rsp_entry,
   input  logic [3:0]                bank_rsp_refused,
 
@@ -39,8 +39,17 @@ module mie_top_port
   output logic                      rebase_end_refused
 );
 
-  localparam int ITEM_W = 1 + PAGE_W + CTR_W + ENTRY_W + 1;
+  localparam int ITEM_W = 1 + PAGE_W + CTR_CODE_W + ENTRY_W + 1;
   localparam int COUNT_W = $clog2(CREDITS + 1);
+
+  // A bank queue holds at most its credits and one end message, because only
+  // one rebase runs at a time. It has one place more than that, so the place
+  // behind the last item is always free and takes the reply wires in every
+  // cycle. The reply's valid moves only the write pointer, and the long wire
+  // from the bank drives no data enable.
+  localparam int HELD = CREDITS + 1;
+  localparam int PLACES = HELD + 1;
+  localparam int FILL_W = $clog2(PLACES + 1);
 
   // route the request by bank, page[1:0]
   logic accept;
@@ -54,53 +63,111 @@ module mie_top_port
       bank_req_valid[b] = accept && ctr_req_page[1:0] == 2'(b);
   end
 
-  // queue the replies that lose the select, one queue a bank
-  logic [3:0]              queue_empty;
-  logic [3:0]              queue_push;
-  logic [3:0]              queue_pop;
-  logic [ITEM_W-1:0]       queue_head [4];
-  logic [ITEM_W-1:0]       incoming [4];
-  logic [ITEM_W-1:0]       cand [4];
-  logic [3:0]              cand_valid;
-  logic [3:0]              select;
+  // The checks start after the first reset, because a simulation may start
+  // with the reset released and the counts at any value.
+  bit reset_seen;
 
-  // The end message of a rebase takes a queue slot beyond the credits, and only
-  // one rebase runs at a time.
-  for (genvar b = 0; b < 4; b++) begin : g_queue
-    assign incoming[b] = {bank_rsp_end[b], bank_rsp_page[b], bank_rsp_count[b], bank_rsp_entry[b], bank_rsp_refused[b]};
+  initial reset_seen = 1'b0;
 
-    mie_top_fifo #(
-      .WIDTH (ITEM_W),
-      .DEPTH (CREDITS + 1)
-    ) u_queue (
-      .clk       (clk_core),
-      .rst_n     (rst_n),
-      .push      (queue_push[b]),
-      .push_data (incoming[b]),
-      .pop       (queue_pop[b]),
-      .empty     (queue_empty[b]),
-      .full      (),
-      .head      (queue_head[b])
-    );
-
-    assign cand_valid[b] = bank_rsp_valid[b] || !queue_empty[b];
-    assign cand[b] = queue_empty[b] ? incoming[b] : queue_head[b];
-    assign queue_push[b] = bank_rsp_valid[b] && !(queue_empty[b] && select[b]);
-    assign queue_pop[b] = !queue_empty[b] && select[b];
+  always @(posedge clk_core) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
   end
 
-  // select one bank a cycle round-robin
+  // queue every reply at the port, one queue a bank
+  logic [3:0]              held;
+  logic [3:0]              select;
+  logic [ITEM_W-1:0]       head [4];
+  logic [3:0]              head_end;
+  logic [CTR_W-1:0]        head_count [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_queue
+    logic [ITEM_W-1:0]     incoming;
+    logic [ITEM_W-1:0]     place [PLACES];
+    logic [PLACES-1:0]     write_at;
+    logic [PLACES-1:0]     read_at;
+    logic [FILL_W-1:0]     fill;
+    logic [FILL_W-1:0]     fill_kept;
+    logic [FILL_W-1:0]     fill_next;
+
+    assign incoming = {bank_rsp_end[b], bank_rsp_page[b], bank_rsp_code[b], bank_rsp_entry[b], bank_rsp_refused[b]};
+
+    // write the free place in every cycle
+    always_ff @(posedge clk_core) begin
+      for (int i = 0; i < PLACES; i++) begin
+        if (write_at[i])
+          place[i] <= incoming;
+      end
+    end
+
+    // move the one-hot pointers
+    // The valid comes off the long wire, so it only selects the new count and
+    // sets the flag.
+    assign fill_kept = fill - FILL_W'(select[b]);
+    assign fill_next = bank_rsp_valid[b] ? fill_kept + FILL_W'(1) : fill_kept;
+
+    always_ff @(posedge clk_core) begin
+      if (!rst_n) begin
+        write_at <= PLACES'(1);
+        read_at <= PLACES'(1);
+        fill <= '0;
+        held[b] <= 1'b0;
+      end else begin
+        if (bank_rsp_valid[b])
+          write_at <= {write_at[PLACES-2:0], write_at[PLACES-1]};
+        if (select[b])
+          read_at <= {read_at[PLACES-2:0], read_at[PLACES-1]};
+        fill <= fill_next;
+        held[b] <= bank_rsp_valid[b] || fill_kept != '0;
+      end
+    end
+
+    // read the head by its one-hot pointer
+    always_comb begin
+      head[b] = '0;
+      for (int i = 0; i < PLACES; i++) begin
+        if (read_at[i])
+          head[b] = head[b] | place[i];
+      end
+    end
+
+    assign head_end[b] = head[b][ITEM_W-1];
+
+    // check and correct the head's counter, beside the round-robin select
+    logic [CTR_W-1:0]      head_data;
+    logic                  head_bad;
+
+    mie_top_secded_dec u_decode (
+      .code          (head[b][ENTRY_W+1 +: CTR_CODE_W]),
+      .data          (head_data),
+      .corrected     (),
+      .uncorrectable (head_bad)
+    );
+
+    assign head_count[b] = head_bad ? CTR_REBASE_LIMIT : head_data;
+
+    // catch a queue past its bound
+    always @(posedge clk_core) begin
+      if (rst_n && reset_seen) begin
+        assert (fill_next <= FILL_W'(HELD)) else $error("mie_top_port: bank %0d queue holds more than %0d items", b, HELD);
+        assert (!(select[b] && fill == '0)) else $error("mie_top_port: bank %0d queue read while empty", b);
+      end
+    end
+  end
+
+  // select one queue head a cycle round-robin
   logic [1:0]              rr_ptr;
   logic                    select_any;
   logic [1:0]              select_index;
   logic [ITEM_W-1:0]       chosen;
+  logic                    chosen_end;
 
   always_comb begin
     select = '0;
     select_any = 1'b0;
     select_index = rr_ptr;
     for (int n = 0; n < 4; n++) begin
-      if (!select_any && cand_valid[2'(rr_ptr + 2'(n))]) begin
+      if (!select_any && held[2'(rr_ptr + 2'(n))]) begin
         select_any = 1'b1;
         select_index = 2'(rr_ptr + 2'(n));
       end
@@ -114,9 +181,11 @@ module mie_top_port
     chosen = '0;
     for (int b = 0; b < 4; b++) begin
       if (select[b])
-        chosen = chosen | cand[b];
+        chosen = chosen | head[b];
     end
   end
+
+  assign chosen_end = chosen[ITEM_W-1];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n)
@@ -125,67 +194,53 @@ module mie_top_port
       rr_ptr <= select_index + 2'd1;
   end
 
-  // register the chosen reply beside the banks
-  // Replies and end messages have registers of their own. The select stands
-  // near the banks, and a second register of each, placed beside the
-  // partition's pins, takes the long wire alone. That is the seventh cycle of
-  // the counter-hit budget.
-  logic                    rsp_valid_q;
-  logic                    end_valid_q;
-  logic [PAGE_W-1:0]       rsp_page_q;
-  logic [CTR_W-1:0]        rsp_count_q;
-  logic [ENTRY_W-1:0]      rsp_entry_q;
-  logic [PAGE_W-1:0]       end_page_q;
-  logic [CTR_W-1:0]        end_count_q;
-  logic                    end_refused_q;
-  logic                    chosen_end;
+  // The banks send the stored code word, so that their reply wires carry no
+  // logic, and each queue's head is checked beside the select. A counter that
+  // cannot be corrected is replaced by the rebase limit, so that the page's
+  // lines read as poisoned and its next rebase is refused. An end message
+  // carries its count in the low bits, unchecked.
+  logic [PAGE_W-1:0]       chosen_page;
+  logic [CTR_CODE_W-1:0]   chosen_code;
+  logic [ENTRY_W-1:0]      chosen_entry;
+  logic [CTR_W-1:0]        chosen_count;
 
-  assign chosen_end = chosen[ITEM_W-1];
+  assign {chosen_page, chosen_code, chosen_entry} = chosen[ITEM_W-2:1];
 
+  always_comb begin
+    chosen_count = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (select[b])
+        chosen_count = chosen_count | head_count[b];
+    end
+  end
+
+  // register the chosen reply beside the partition's pins
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      rsp_valid_q <= 1'b0;
-      end_valid_q <= 1'b0;
+      ctr_rsp_valid <= 1'b0;
+      rebase_end_valid <= 1'b0;
     end else begin
-      rsp_valid_q <= select_any && !chosen_end;
-      end_valid_q <= select_any && chosen_end;
+      ctr_rsp_valid <= select_any && !chosen_end;
+      rebase_end_valid <= select_any && chosen_end;
     end
   end
 
   // The fields load in every cycle, with no enable behind the select, and are
   // read by the partition only with their valid.
   always_ff @(posedge clk_core) begin
-    {rsp_page_q, rsp_count_q, rsp_entry_q} <= chosen[ITEM_W-2:1];
-    {end_page_q, end_count_q, end_refused_q} <= {chosen[ITEM_W-2:ENTRY_W+1], chosen[0]};
-  end
-
-  // copy the reply beside the partition's pins
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      ctr_rsp_valid <= 1'b0;
-      rebase_end_valid <= 1'b0;
-    end else begin
-      ctr_rsp_valid <= rsp_valid_q;
-      rebase_end_valid <= end_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    ctr_rsp_page <= rsp_page_q;
-    ctr_rsp_entry <= rsp_entry_q;
-    ctr_rsp_count <= rsp_count_q;
-    rebase_end_page <= end_page_q;
-    rebase_end_count <= end_count_q;
-    rebase_end_refused <= end_refused_q;
+    ctr_rsp_page <= chosen_page;
+    ctr_rsp_entry <= chosen_entry;
+    ctr_rsp_count <= chosen_count;
+    rebase_end_page <= chosen_page;
+    rebase_end_count <= chosen_code[CTR_W-1:0];
+    rebase_end_refused <= chosen[0];
   end
 
   // count lookups outstanding at each bank
-  // A reply frees its credit two cycles after it leaves, through a copy that
-  // carries the free from the select to the partition's side, and the next
+  // A reply frees its credit a cycle after it leaves its queue, and the next
   // ready is picked from rooms worked out ahead for each bank a request could
   // go to, so the partition's request pins pass only a small select on their
   // way here.
-  logic [3:0]              freed_select;
   logic [3:0]              freed;
   logic [COUNT_W-1:0]      outstanding [4];
   logic [COUNT_W-1:0]      kept [4];
@@ -209,25 +264,23 @@ module mie_top_port
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       ctr_req_ready <= 1'b0;
-      freed_select <= '0;
       freed <= '0;
       for (int b = 0; b < 4; b++)
         outstanding[b] <= '0;
     end else begin
       ctr_req_ready <= walk_done && (accept ? room_after[ctr_req_page[1:0]] : room_idle);
-      freed <= freed_select;
       for (int b = 0; b < 4; b++) begin
-        freed_select[b] <= select[b] && !cand[b][ITEM_W-1];
+        freed[b] <= select[b] && !head_end[b];
         outstanding[b] <= kept[b] + COUNT_W'(bank_req_valid[b]);
       end
     end
   end
 
   // catch a reply that no lookup is waiting for
-  always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+  always @(posedge clk_core) begin
+    if (rst_n && reset_seen) begin
       for (int b = 0; b < 4; b++)
-        assert (!(select[b] && !cand[b][ITEM_W-1] && outstanding[b] == '0)) else $error("mie_top_port: reply from bank %0d with no lookup outstanding", b);
+        assert (!(select[b] && !head_end[b] && outstanding[b] == '0)) else $error("mie_top_port: reply from bank %0d with no lookup outstanding", b);
     end
   end
 

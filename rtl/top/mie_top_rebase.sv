@@ -5,6 +5,7 @@ module mie_top_rebase
 (
   input  logic                     clk_core,
   input  logic                     rst_n,
+  input  logic [3:0]               side_rst_n,
   input  logic                     walk_done,
 
   // requests from the partitions
@@ -21,7 +22,6 @@ module mie_top_rebase
 
   // operations on the page's bank
   output logic [3:0]               op_valid,
-  input  logic [3:0]               op_ready,
   output logic [1:0]               op_kind,
   output logic [PAGE_W-1:0]        op_page,
   output logic [CTR_W-1:0]         op_count,
@@ -47,51 +47,37 @@ module mie_top_rebase
   typedef enum logic [3:0] {
     R_IDLE,
     R_PICK,
+    R_PAGE,
     R_LOCK,
     R_READ,
+    R_ADD,
     R_ISSUE,
-    R_REFUSE,
     R_DONE,
-    R_WRITE,
     R_END,
-    R_DELIVER
+    R_DELIVER,
+    R_SETTLE
   } state_t;
 
   state_t                 state;
   logic [3:0]             pending;
   logic [PAGE_W-1:0]      pending_page [4];
+  logic [3:0]             pending_seen;
+  logic [PAGE_W-1:0]      page_seen [4];
   logic [1:0]             rr_ptr;
   logic [1:0]             bank;
   logic [3:0]             done_seen;
   logic [3:0]             end_seen;
   logic                   refused;
-  logic [CTR_W-1:0]       read_count;
   logic [1:0]             pick_q;
   logic [CTR_W-1:0]       read_q;
   logic [CTR_W-1:0]       new_q;
   logic                   refuse_q;
   logic                   cmd_pulse;
+  logic [PAGE_W-1:0]      pick_page;
+  logic [1:0]             op_bank;
 
-  assign bank = op_page[1:0];
-  assign busy = (state != R_IDLE) || (pending != 4'h0);
-
-  // take one request a partition
-  assign req_ready = walk_done ? ~pending : 4'h0;
-
-  // pick the next pending page
-  logic                   pick_any;
-  logic [1:0]             pick_index;
-
-  always_comb begin
-    pick_any = 1'b0;
-    pick_index = rr_ptr;
-    for (int n = 0; n < 4; n++) begin
-      if (!pick_any && pending[2'(rr_ptr + 2'(n))]) begin
-        pick_any = 1'b1;
-        pick_index = 2'(rr_ptr + 2'(n));
-      end
-    end
-  end
+  assign bank = op_bank;
+  assign busy = (state != R_IDLE) || (pending != 4'h0) || (pending_seen != 4'h0);
 
   // register the done pulses and end messages beside each partition
   logic [3:0]             done_q;
@@ -99,12 +85,14 @@ module mie_top_rebase
   logic [PAGE_W-1:0]      end_page_q [4];
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      done_q <= '0;
-      end_valid_q <= '0;
-    end else begin
-      done_q <= done;
-      end_valid_q <= end_valid;
+    for (int k = 0; k < 4; k++) begin
+      if (!side_rst_n[k]) begin
+        done_q[k] <= 1'b0;
+        end_valid_q[k] <= 1'b0;
+      end else begin
+        done_q[k] <= done[k];
+        end_valid_q[k] <= end_valid[k];
+      end
     end
   end
 
@@ -113,11 +101,14 @@ module mie_top_rebase
       end_page_q[k] <= end_page[k];
   end
 
+  // hold one request a partition beside it
   // A partition's request for the page whose end it receives is merged into
   // that rebase. The end is seen here a cycle after the partition's pins, so
   // every request taken up to the cycle of the end at the pins was sent before
   // the partition saw it, and a request sent after the end is new.
   logic [3:0]             merged;
+
+  assign req_ready = walk_done ? ~pending : 4'h0;
 
   always_comb begin
     for (int k = 0; k < 4; k++)
@@ -125,10 +116,12 @@ module mie_top_rebase
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n)
-      pending <= '0;
-    else
-      pending <= (pending & ~merged) | (req_valid & req_ready);
+    for (int k = 0; k < 4; k++) begin
+      if (!side_rst_n[k])
+        pending[k] <= 1'b0;
+      else
+        pending[k] <= (pending[k] && !merged[k]) || (req_valid[k] && req_ready[k]);
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -138,23 +131,73 @@ module mie_top_rebase
     end
   end
 
-  assign read_count = op_read_count[bank];
+  // copy the requests to the control, a cycle late
+  // A page stays still while its request is pending, so its copy is good
+  // whenever the pending copy is set. A merge clears a request a cycle
+  // before its copy, so the control waits a cycle after each rebase.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      pending_seen <= '0;
+    else
+      pending_seen <= pending;
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++)
+      page_seen[k] <= pending_page[k];
+  end
+
+  // pick the next pending page
+  logic                   pick_any;
+  logic [1:0]             pick_index;
+
+  always_comb begin
+    pick_any = 1'b0;
+    pick_index = rr_ptr;
+    for (int n = 0; n < 4; n++) begin
+      if (!pick_any && pending_seen[2'(rr_ptr + 2'(n))]) begin
+        pick_any = 1'b1;
+        pick_index = 2'(rr_ptr + 2'(n));
+      end
+    end
+  end
+
+  // register the banks' answers beside the control
+  logic [3:0]             read_valid_q;
+  logic [CTR_W-1:0]       read_count_q [4];
+  logic                   op_end_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      read_valid_q <= '0;
+      op_end_q <= 1'b0;
+    end else begin
+      read_valid_q <= op_read_valid;
+      op_end_q <= op_end_valid != 4'h0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int b = 0; b < 4; b++)
+      read_count_q[b] <= op_read_count[b];
+  end
 
   // one page at a time
+  // An operation is a one-cycle valid, which the bank registers and always
+  // takes, because it has finished the one before.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       state <= R_IDLE;
       rr_ptr <= '0;
       op_valid <= '0;
       cmd_pulse <= 1'b0;
-      cmd_valid <= '0;
       done_seen <= '0;
       end_seen <= '0;
       refused_pulse <= 1'b0;
       completed_pulse <= 1'b0;
     end else begin
       cmd_pulse <= 1'b0;
-      cmd_valid <= {4{cmd_pulse}};
+      op_valid <= '0;
       refused_pulse <= 1'b0;
       completed_pulse <= 1'b0;
       case (state)
@@ -165,52 +208,43 @@ module mie_top_rebase
             state <= R_PICK;
           end
         end
-        R_PICK: begin
-          op_valid <= 4'(1) << pending_page[pick_q][1:0];
+        R_PICK:
+          state <= R_PAGE;
+        R_PAGE:
           state <= R_LOCK;
-        end
         R_LOCK: begin
-          if (op_ready[bank]) begin
-            op_valid <= '0;
-            state <= R_READ;
-          end
+          op_valid <= 4'(1) << bank;
+          state <= R_READ;
         end
         R_READ: begin
-          if (op_read_valid[bank])
-            state <= R_ISSUE;
+          if (read_valid_q[bank])
+            state <= R_ADD;
         end
+        R_ADD:
+          state <= R_ISSUE;
         R_ISSUE: begin
           if (refuse_q) begin
             op_valid <= 4'(1) << bank;
             refused_pulse <= 1'b1;
-            state <= R_REFUSE;
+            state <= R_END;
           end else begin
             cmd_pulse <= 1'b1;
             done_seen <= '0;
             state <= R_DONE;
           end
         end
-        R_REFUSE: begin
-          if (op_ready[bank]) begin
-            op_valid <= '0;
-            state <= R_END;
-          end
-        end
+        // The done pulses and end messages are gathered a cycle before they
+        // are counted, which keeps the wires from the partitions apart from
+        // the control.
         R_DONE: begin
           done_seen <= done_seen | done_q;
-          if ((done_seen | done_q) == 4'hF) begin
+          if (done_seen == 4'hF) begin
             op_valid <= 4'(1) << bank;
-            state <= R_WRITE;
-          end
-        end
-        R_WRITE: begin
-          if (op_ready[bank]) begin
-            op_valid <= '0;
             state <= R_END;
           end
         end
         R_END: begin
-          if (op_end_valid[bank]) begin
+          if (op_end_q) begin
             completed_pulse <= !refused;
             end_seen <= '0;
             state <= R_DELIVER;
@@ -220,30 +254,40 @@ module mie_top_rebase
         // bounds the end messages in a crossbar queue to one.
         R_DELIVER: begin
           end_seen <= end_seen | end_valid_q;
-          if ((end_seen | end_valid_q) == 4'hF)
-            state <= R_IDLE;
+          if (end_seen == 4'hF)
+            state <= R_SETTLE;
         end
+        R_SETTLE:
+          state <= R_IDLE;
+        default:
+          state <= R_IDLE;
       endcase
     end
   end
 
   // operation fields
-  // The picked page is taken a cycle after the pick, and the counter a cycle
-  // after its read, so that neither the pick nor the compare and add stand on
-  // the long wires from the partitions' requests and to their commands.
+  // The picked page passes two registers after the pick, and the counter is
+  // taken a cycle after it arrives and added to a cycle later, so that
+  // neither the pick nor the compare and add stand on the long wires from the
+  // partitions' requests and to the banks.
   always_ff @(posedge clk_core) begin
     case (state)
       R_PICK: begin
-        op_kind <= OP_READ;
-        op_page <= pending_page[pick_q];
+        pick_page <= page_seen[pick_q];
         refused <= 1'b0;
       end
+      R_PAGE: begin
+        op_kind <= OP_READ;
+        op_page <= pick_page;
+        op_bank <= pick_page[1:0];
+      end
       R_READ: begin
-        if (op_read_valid[bank]) begin
-          read_q <= read_count;
-          new_q <= read_count + CTR_W'(16);
-          refuse_q <= read_count >= CTR_REBASE_LIMIT;
-        end
+        if (read_valid_q[bank])
+          read_q <= read_count_q[bank];
+      end
+      R_ADD: begin
+        new_q <= read_q + CTR_W'(16);
+        refuse_q <= read_q >= CTR_REBASE_LIMIT;
       end
       R_ISSUE: begin
         if (refuse_q) begin
@@ -261,14 +305,63 @@ module mie_top_rebase
     endcase
   end
 
-  // Each partition has its own copy of the command, placed beside it. The
-  // copies follow the fields every cycle, which stay still from the read of
-  // the counter to the end of the rebase, and are valid with cmd_valid.
+  // Each partition has three copies of the command, the last placed beside
+  // it, and the valid passes three registers with them. The copies follow the
+  // fields every cycle, which stay still from the read of the counter to the
+  // end of the rebase.
+  logic [3:0]             cmd_valid_mid;
+  logic [3:0]             cmd_valid_near;
+  logic [PAGE_W-1:0]      cmd_page_mid [4];
+  logic [CTR_W-1:0]       cmd_old_mid [4];
+  logic [CTR_W-1:0]       cmd_new_mid [4];
+  logic [PAGE_W-1:0]      cmd_page_near [4];
+  logic [CTR_W-1:0]       cmd_old_near [4];
+  logic [CTR_W-1:0]       cmd_new_near [4];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      cmd_valid_mid <= '0;
+      cmd_valid_near <= '0;
+    end else begin
+      cmd_valid_mid <= {4{cmd_pulse}};
+      cmd_valid_near <= cmd_valid_mid;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
-      cmd_page[k] <= op_page;
-      cmd_old[k] <= read_q;
-      cmd_new[k] <= new_q;
+      if (!side_rst_n[k])
+        cmd_valid[k] <= 1'b0;
+      else
+        cmd_valid[k] <= cmd_valid_near[k];
+    end
+  end
+
+  logic [PAGE_W-1:0]      cmd_page_out [4];
+  logic [CTR_W-1:0]       cmd_old_out [4];
+  logic [CTR_W-1:0]       cmd_new_out [4];
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      cmd_page_mid[k] <= op_page;
+      cmd_old_mid[k] <= read_q;
+      cmd_new_mid[k] <= new_q;
+      cmd_page_near[k] <= cmd_page_mid[k];
+      cmd_old_near[k] <= cmd_old_mid[k];
+      cmd_new_near[k] <= cmd_new_mid[k];
+      cmd_page_out[k] <= cmd_page_near[k];
+      cmd_old_out[k] <= cmd_old_near[k];
+      cmd_new_out[k] <= cmd_new_near[k];
+    end
+  end
+
+  // The copies beside the partitions are arrays of their own, so that each
+  // keeps its partition's number in its name for the layout's fences.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      cmd_page[k] = cmd_page_out[k];
+      cmd_old[k] = cmd_old_out[k];
+      cmd_new[k] = cmd_new_out[k];
     end
   end
 

@@ -5,6 +5,7 @@ module mie_top_regs
 (
   input  logic                   clk_core,
   input  logic                   rst_n,
+  input  logic [3:0]             side_rst_n,
 
   // access handshake from the fabric side
   input  logic                   xfer_req,
@@ -64,34 +65,56 @@ module mie_top_regs
   );
 
   // register the partitions' status, first beside each partition's pins
+  // The status passes three registers, because partition 3 stands about a
+  // millimetre from the core registers.
   logic [3:0] ready_pin;
   logic [3:0] init_done_pin;
   logic [3:0] meta_refused_pin;
   logic [3:0] poison_stored_pin;
+  logic [3:0] ready_mid;
+  logic [3:0] init_done_mid;
+  logic [3:0] meta_refused_mid;
+  logic [3:0] poison_stored_mid;
   logic [3:0] ready_q;
   logic [3:0] init_done_q;
   logic [3:0] meta_refused_q;
   logic [3:0] poison_stored_q;
 
   always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!side_rst_n[k]) begin
+        ready_pin[k] <= 1'b0;
+        init_done_pin[k] <= 1'b0;
+        meta_refused_pin[k] <= 1'b0;
+        poison_stored_pin[k] <= 1'b0;
+      end else begin
+        ready_pin[k] <= stat_ready[k];
+        init_done_pin[k] <= stat_init_done[k];
+        meta_refused_pin[k] <= stat_meta_refused[k];
+        poison_stored_pin[k] <= stat_poison_stored[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      ready_pin <= '0;
-      init_done_pin <= '0;
-      meta_refused_pin <= '0;
-      poison_stored_pin <= '0;
+      ready_mid <= '0;
+      init_done_mid <= '0;
+      meta_refused_mid <= '0;
+      poison_stored_mid <= '0;
       ready_q <= '0;
       init_done_q <= '0;
       meta_refused_q <= '0;
       poison_stored_q <= '0;
     end else begin
-      ready_pin <= stat_ready;
-      init_done_pin <= stat_init_done;
-      meta_refused_pin <= stat_meta_refused;
-      poison_stored_pin <= stat_poison_stored;
-      ready_q <= ready_pin;
-      init_done_q <= init_done_pin;
-      meta_refused_q <= meta_refused_pin;
-      poison_stored_q <= poison_stored_pin;
+      ready_mid <= ready_pin;
+      init_done_mid <= init_done_pin;
+      meta_refused_mid <= meta_refused_pin;
+      poison_stored_mid <= poison_stored_pin;
+      ready_q <= ready_mid;
+      init_done_q <= init_done_mid;
+      meta_refused_q <= meta_refused_mid;
+      poison_stored_q <= poison_stored_mid;
     end
   end
 
@@ -146,25 +169,31 @@ module mie_top_regs
   logic        init_pulse;
 
   // track the key load
-  // The load is offered a cycle after the staged words are taken, and each
-  // partition's valid is seen here a cycle late through a copy between it and
-  // this logic, so the load counts as busy from its start until those copies
-  // are all low.
+  // The staged words are taken a cycle after the start, from the start's own
+  // register, and the load is offered two cycles after that. Each partition's
+  // valid is seen here a cycle late through a copy between it and this logic,
+  // so the load counts as busy from its start until those copies are all low.
   logic        key_start;
   logic        key_start_d;
+  logic        key_offer;
+  logic        key_offer_d;
   logic [3:0]  key_valid_seen;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       key_start_d <= 1'b0;
+      key_offer <= 1'b0;
+      key_offer_d <= 1'b0;
       key_valid_seen <= '0;
     end else begin
       key_start_d <= key_start;
+      key_offer <= key_start_d;
+      key_offer_d <= key_offer;
       key_valid_seen <= key_valid;
     end
   end
 
-  assign key_busy = key_start || key_start_d || key_valid_seen != 4'h0;
+  assign key_busy = key_start || key_start_d || key_offer || key_offer_d || key_valid_seen != 4'h0;
   assign key_load = xfer_write && xfer_index == REG_KEY_LOAD;
   assign start = req_sync && !xfer_ack && !load_wait && !(key_load && key_busy);
 
@@ -197,7 +226,7 @@ module mie_top_regs
       core_alive <= 1'b1;
       init_pulse <= 1'b0;
       key_start <= 1'b0;
-      key_valid <= (key_valid & ~key_ready) | {4{key_start}};
+      key_valid <= (key_valid & ~key_ready) | {4{key_offer}};
 
       // four-phase handshake, core side
       if (!req_sync) begin
@@ -235,63 +264,98 @@ module mie_top_regs
   // read data and key words for the access
   // Partitions 0 and 1 lie next to the fabric side and take the staged words
   // straight into their own copies. Partitions 2 and 3 lie beyond the bank
-  // cluster, so the words reach their copies through a middle register a cycle
-  // later, and every partition is offered the load once all four copies hold it.
+  // cluster, so the words reach the copy of partition 2 through a middle
+  // register a cycle later, and that of partition 3 through a further one two
+  // cycles later. Every partition is offered the load once all four copies
+  // hold it.
   logic [SLOT_W-1:0] middle_slot;
   logic [HPOW_W-1:0] middle_hpow;
   logic [CKEY_W-1:0] middle_cipher;
+  logic [SLOT_W-1:0] far_slot;
+  logic [HPOW_W-1:0] far_hpow;
+  logic [CKEY_W-1:0] far_cipher;
 
-  // The far copies follow the middle register every cycle. It changes only at
-  // the start of a load, a cycle before key_valid rises, and never while a
-  // partition still has the load on offer.
+  // The far copies follow the middle registers every cycle. These change only
+  // in the three cycles after the start of a load, before key_valid rises,
+  // and never while a partition still has the load on offer. The fabric side
+  // holds the staged words still until the load has been taken.
   always_ff @(posedge clk_core) begin
-    if (start && armed) begin
+    if (start && armed)
       xfer_rdata <= read_data;
-      if (key_load) begin
-        middle_slot <= stage_slot;
-        middle_hpow <= stage_hpow;
-        middle_cipher <= stage_cipher;
-        for (int k = 0; k < 2; k++) begin
-          key_slot[k] <= stage_slot;
-          key_hpow[k] <= stage_hpow;
-          key_cipher[k] <= stage_cipher;
-        end
+    if (key_start) begin
+      middle_slot <= stage_slot;
+      middle_hpow <= stage_hpow;
+      middle_cipher <= stage_cipher;
+      for (int k = 0; k < 2; k++) begin
+        key_slot[k] <= stage_slot;
+        key_hpow[k] <= stage_hpow;
+        key_cipher[k] <= stage_cipher;
       end
     end
-    for (int k = 2; k < 4; k++) begin
-      key_slot[k] <= middle_slot;
-      key_hpow[k] <= middle_hpow;
-      key_cipher[k] <= middle_cipher;
-    end
+    key_slot[2] <= middle_slot;
+    key_hpow[2] <= middle_hpow;
+    key_cipher[2] <= middle_cipher;
+    far_slot <= middle_slot;
+    far_hpow <= middle_hpow;
+    far_cipher <= middle_cipher;
+    key_slot[3] <= far_slot;
+    key_hpow[3] <= far_hpow;
+    key_cipher[3] <= far_cipher;
   end
 
-  // Drive each partition through two copies of its own, the second placed
+  // Drive each partition through three copies of its own, the last placed
   // beside it, because the partitions sit up to a millimetre apart. Every
-  // configuration output takes the same two cycles, so they stay in step.
+  // configuration output takes the same three cycles, so they stay in step.
   logic [3:0]              enable_mid;
   logic [3:0]              init_mid;
   logic [PAGE_W-1:0]       meta_base_mid [4];
+  logic [3:0]              enable_near;
+  logic [3:0]              init_near;
+  logic [PAGE_W-1:0]       meta_base_near [4];
+  logic [PAGE_W-1:0]       meta_base_out [4];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       enable_mid <= '0;
       init_mid <= '0;
-      cfg_enable <= '0;
-      cfg_init_start <= '0;
+      enable_near <= '0;
+      init_near <= '0;
       for (int k = 0; k < 4; k++) begin
         meta_base_mid[k] <= '0;
-        cfg_meta_base[k] <= '0;
+        meta_base_near[k] <= '0;
       end
     end else begin
       enable_mid <= {4{ctrl_enable}};
       init_mid <= {4{init_pulse}};
-      cfg_enable <= enable_mid;
-      cfg_init_start <= init_mid;
+      enable_near <= enable_mid;
+      init_near <= init_mid;
       for (int k = 0; k < 4; k++) begin
         meta_base_mid[k] <= meta_base;
-        cfg_meta_base[k] <= meta_base_mid[k];
+        meta_base_near[k] <= meta_base_mid[k];
       end
     end
+  end
+
+  // The copies beside the partitions take the reset beside them.
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!side_rst_n[k]) begin
+        cfg_enable[k] <= 1'b0;
+        cfg_init_start[k] <= 1'b0;
+        meta_base_out[k] <= '0;
+      end else begin
+        cfg_enable[k] <= enable_near[k];
+        cfg_init_start[k] <= init_near[k];
+        meta_base_out[k] <= meta_base_near[k];
+      end
+    end
+  end
+
+  // The last copies are an array of their own, so that each keeps its
+  // partition's number in its name for the layout's fences.
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      cfg_meta_base[k] = meta_base_out[k];
   end
 
   // refused-rebase status

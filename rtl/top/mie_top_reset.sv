@@ -7,6 +7,7 @@ module mie_top_reset (
   input  logic       rst_fabric_n,
   output logic [3:0] pc_rst_n,
   output logic [3:0] bank_rst_n,
+  output logic [3:0] side_rst_n,
   output logic       core_rst_n,
   output logic       fabric_rst_n
 );
@@ -39,7 +40,8 @@ module mie_top_reset (
   );
 
   // Plain flops, one level for the trunk and one a destination, so that every
-  // branch can be placed beside its load. Synthesis must keep them apart.
+  // branch can be placed beside its load. Synthesis must keep them apart. The
+  // side copies reset the top's logic above each partition.
   always_ff @(posedge clk_core) begin
     core_trunk_n <= core_sync_n;
   end
@@ -47,6 +49,7 @@ module mie_top_reset (
   always_ff @(posedge clk_core) begin
     pc_rst_n <= {4{core_trunk_n}};
     bank_rst_n <= {4{core_trunk_n}};
+    side_rst_n <= {4{core_trunk_n}};
     core_rst_n <= core_trunk_n;
   end
 
