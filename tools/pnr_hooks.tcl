@@ -36,3 +36,17 @@ proc set_repair_effort {level} {
 proc extract_routed {rules} {
   extract_parasitics -ext_model_file $rules -allow_connection_faults
 }
+
+# Give each load of these tie outputs its own tie cell, also the pins of blocks under dont_touch
+proc repair_tie_loads {tie_pins} {
+  foreach pin $tie_pins {
+    repair_tie_fanout -dont_touch_loads $pin
+  }
+}
+
+# Repair slew, load and fanout, also on the nets of ports held by case analysis
+# The router's repair otherwise leaves those nets with all their loads, such as a test mode that
+# reaches every partition.
+proc repair_design_case_ports {} {
+  repair_design -case_ports
+}
