@@ -96,8 +96,17 @@ if {[llength [info procs set_repair_effort]] == 0} {
 }
 set_repair_effort $flow(repair_effort)
 
+# Give each tie load its own cell where the level asks for it
+if {[llength $flow(tie_pins)] > 0} {
+  repair_tie_loads $flow(tie_pins)
+}
+
 # Repair slew, load, setup and hold in the functional mode
-repair_design
+if {$flow(buffer_case_ports)} {
+  repair_design_case_ports
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
 
@@ -115,8 +124,8 @@ puts "cts: hold in the functional mode again"
 repair_timing -hold -hold_margin $flow(hold_margin)
 
 # Repair hold with a wider margin on the ports that the top wires straight to its own pins
-# The top can't buffer those nets, and its tree clocks this level's registers up to about 30 ps
-# apart from its own, so these ports take that offset here. The constraints are read again afterwards.
+# The top can't buffer those nets, and at the fast corner its tree clocks this level's registers up
+# to about 50 ps apart from its own, so these ports take that offset here. The constraints are read again afterwards.
 if {[llength $flow(port_hold_ports)] > 0} {
   set edge [at_mean_arrival $flow(clock_port)]
   set inputs [get_ports -filter "direction == input" $flow(port_hold_ports)]

@@ -69,11 +69,13 @@ set flow(cts_max_slew) 50
 set flow(sram_clock_pin) clk
 # Hold is repaired to 10 ps, which leaves room for timing across the levels and for the SRAMs' typical-only views.
 set flow(hold_margin) 10
+# High effort took the clock tree stage's repair from -84.3 to -55.4 ps, in 306 s instead of 50 on 3 threads.
+set flow(repair_effort) high
+set flow(tie_pins) {}
+set flow(buffer_case_ports) 0
 # The top wires these ports straight to its own pins and can't buffer them, so the partition repairs
 # their hold with room for the top's clock offset at the fast corner, which was 27 to 50 ps either way
 # on the first routed tops.
-# High effort took the clock tree stage's repair from -84.3 to -55.4 ps, in 306 s instead of 50 on 3 threads.
-set flow(repair_effort) high
 set flow(port_hold_ports) {fe_* dram_*}
 set flow(port_hold_margin) 60
 
