@@ -366,6 +366,8 @@ module mie_tb;
   int          poison_min;
   int          poison_max;
   int          rebases_model;
+  int          rebases_model_mark;
+  logic [31:0] rebases_read_mark;
   bit          refused_expected;
   logic [PAGE_W-1:0] refused_page_expected;
 
@@ -379,6 +381,13 @@ module mie_tb;
   longint       lines_checked;
   longint       lines_poisoned;
   longint       meta_writes;
+
+  // a page under rebase and the key load that must wait for its agents
+  bit                rebase_watch;
+  logic [PAGE_W-1:0] rebase_watch_page;
+  longint            rebase_first_request [4];
+  longint            rebase_last_request [4];
+  longint            key_load_end_cycle;
 
   // throughput window
   longint      window_first;
@@ -782,6 +791,8 @@ module mie_tb;
       fail($sformatf("pc%0d: DRAM %s at %h, beyond the metadata region", pc, write ? "write" : "read", addr));
       return;
     end
+    if (rebase_watch && addr[ADDR_W-1:5] == rebase_watch_page && !(pc == 0 && addr[4:1] == 4'hF))
+      rebase_request(pc, write, addr);
     if (!write)
       return;
     if (addr[ADDR_W-1:5] >= meta_base) begin
@@ -809,6 +820,33 @@ module mie_tb;
       half_fresh[key] = 1'b1;
     end
   endfunction
+
+  // Only the rebase agents reach the watched page until its read-back, apart from the parked write of
+  // line 15 in partition 0. A partition takes a key load only while its agent is idle, and KEY_LOAD
+  // ends after all four have taken it, so an agent that was already working well before the end must
+  // have finished by then. The margin covers the path from the take to the end of the AHB transfer.
+  localparam int KEY_LOAD_END_CYCLES = 64;
+
+  function automatic void rebase_request(input int pc, input logic write, input logic [ADDR_W-1:0] addr);
+    rebase_last_request[pc] = core_cycle;
+    if (rebase_first_request[pc] < 0) begin
+      rebase_first_request[pc] = core_cycle;
+      return;
+    end
+    if (key_load_end_cycle > rebase_first_request[pc] + KEY_LOAD_END_CYCLES && core_cycle > key_load_end_cycle)
+      fail($sformatf("pc%0d: rebase %0s of sector %h %0d cycles after KEY_LOAD ended, though the agent began at cycle %0d, before the load",
+                     pc, write ? "write" : "read", addr, core_cycle - key_load_end_cycle, rebase_first_request[pc]));
+  endfunction
+
+  task automatic watch_rebase(input logic [PAGE_W-1:0] page);
+    rebase_watch_page = page;
+    for (int k = 0; k < 4; k++) begin
+      rebase_first_request[k] = -1;
+      rebase_last_request[k] = -1;
+    end
+    key_load_end_cycle = -1;
+    rebase_watch = 1'b1;
+  endtask
 
   // watch every port on the core clock
   always @(posedge clk_core) begin
@@ -1056,6 +1094,7 @@ module mie_tb;
     $display("BENCH [%s] key load of slot %0d starts at core cycle %0d", test_name, slot, core_cycle);
     reg_write(REG_KEY_LOAD, 32'h1);
     @(negedge clk_core);
+    key_load_end_cycle = core_cycle;
     $display("BENCH [%s] key load of slot %0d ends at core cycle %0d", test_name, slot, core_cycle);
     slot_key[slot] = id;
     slot_loading[slot] = 1'b0;
@@ -1223,6 +1262,7 @@ module mie_tb;
     int                pick;
     slots = '{6'd0, 6'd5, 6'd33, 6'd63};
     bring_up(64);
+    preload_scattered(8, 16);
     for (int i = 0; i < pc_count; i++)
       load_key(slots[i], new_key());
     enable();
@@ -1297,6 +1337,18 @@ module mie_tb;
     page_base[page] = count;
   endtask
 
+  // Preload counters with scattered bits, so that every bit of a counter reply is exercised on its way
+  // through the banks and the crossbar's queues. They stay far below the rebase limit.
+  task automatic preload_scattered(input int first_page, input int pages);
+    logic [31:0] count;
+    for (int p = first_page; p < first_page + pages; p++) begin
+      count = $urandom & 32'hFFFF_FFF0;
+      if (count[31:16] == 16'hFFFF)
+        count[16] = 1'b0;
+      preload_counter(22'(p), count);
+    end
+  endtask
+
   // delta overflow and rebase under traffic, and refused rebases
   task automatic test_rebase();
     bring_up(64);
@@ -1342,11 +1394,14 @@ module mie_tb;
     drain(20000, "read-back after rebases");
 
     // DR-7: a rebase that reaches the limit, then refused rebases with the sticky status
+    // One partition alone overflows each page here, so REBASES must step by exactly the model's count.
+    rebases_mark();
     for (int n = 0; n < 2 * delta_span; n++) begin
       write_line(3, {22'd4, 4'd0}, 6'd2, random_line());
       read_line(3, {22'd4, 4'd0}, 6'd2);
     end
     drain(20000, "page 4 up to its limit");
+    rebases_step("page 4 up to its limit");
     for (int n = 0; n < delta_span + 1; n++) begin
       write_line(1, {22'd8, 4'd2}, 6'd2, random_line());
       read_line(1, {22'd8, 4'd2}, 6'd2);
@@ -1354,6 +1409,7 @@ module mie_tb;
     write_line(1, {22'd8, 4'd3}, 6'd2, random_line());
     read_line(1, {22'd8, 4'd3}, 6'd2);
     drain(20000, "refused rebases");
+    rebases_step("refused rebases");
     check_counts(1'b0);
     check_refused_clear();
   endtask
@@ -1384,6 +1440,24 @@ module mie_tb;
     end
 
     check_counts(1'b0);
+  endtask
+
+  // REBASES against the model over one phase of a run
+  task automatic rebases_mark();
+    reg_read(REG_REBASES, rebases_read_mark);
+    rebases_model_mark = rebases_model;
+  endtask
+
+  task automatic rebases_step(input string what);
+    logic [31:0] value;
+    reg_read(REG_REBASES, value);
+    if (value - rebases_read_mark != 32'(rebases_model - rebases_model_mark))
+      fail($sformatf("REBASES went from %0d to %0d over %s, the model counts %0d completed rebases", rebases_read_mark,
+                     value, what, rebases_model - rebases_model_mark));
+    else
+      $display("BENCH [%s] REBASES stepped by %0d over %s", test_name, value - rebases_read_mark, what);
+    rebases_read_mark = value;
+    rebases_model_mark = rebases_model;
   endtask
 
   // STATUS.REBASE_REFUSED is cleared by writing one
@@ -1775,9 +1849,22 @@ module mie_tb;
           write_line(k, {22'(p), 4'(i)}, 6'(i % 4), random_line());
   endtask
 
+  // wait until every queued command is taken and every read returned
+  task automatic wait_returns(input longint budget, input string what);
+    longint start;
+    start = core_cycle;
+    @(negedge clk_core);
+    while (queued() > 0 && core_cycle - start < budget)
+      @(negedge clk_core);
+    if (queued() > 0)
+      fatal($sformatf("%s left %0d commands and returns outstanding after %0d cycles", what, queued(), budget));
+    $display("BENCH [%s] %s returned at core cycle %0d", test_name, what, core_cycle);
+  endtask
+
   // back-pressure on every ready and gaps in the DRAM returns
   task automatic test_stress();
     bring_up(64);
+    preload_scattered(0, 64);
     for (int s = 0; s < pc_count; s++)
       load_key(s, new_key());
     enable();
@@ -1803,6 +1890,44 @@ module mie_tb;
     traffic(24, 8, 10, 50, 0, 100);
     random_traffic(60, 8, 0, 1'b0);
     drain(60000, "slow DRAM");
+
+    // Counter replies that meet at a port. A bank grants waiting lookups round-robin, one a cycle, so
+    // when all four partitions look up pages of one bank together, the last one waits three cycles.
+    // Each burst first sets the two banks' pointers two ports apart: partition 0 alone reads a page
+    // of the first bank and partition 2 alone one of the second. Then all four read single sectors in
+    // the two banks by turns, each on its own page, which its counter buffers do not hold. A reply
+    // that waited then meets the other bank's reply at its port, and one of the two waits in the
+    // port's queue. The lines were written under the scattered counters, so a counter bit lost in a
+    // queue fails the read's check.
+    traffic(20, 0, 100, 0, 0, 100);
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int m = 0; m < 6; m++)
+        for (int k = 0; k < pc_count; k++)
+          for (int i = 0; i < 2; i++) begin
+            write_line(k, {22'(4 * m + pass), 4'(i)}, 6'd1, random_line());
+            write_line(k, {22'(4 * m + (pass + 1) % 4), 4'(i)}, 6'd1, random_line());
+          end
+      drain(20000, $sformatf("lines in banks %0d and %0d", pass, (pass + 1) % 4));
+      for (int burst = 0; burst < 8; burst++) begin
+        read_sector(0, {22'(20 + pass), 4'd0, 1'b0}, 6'd1);
+        read_sector(2, {22'(20 + (pass + 1) % 4), 4'd0, 1'b0}, 6'd1);
+        wait_returns(10000, $sformatf("pointers of banks %0d and %0d set", pass, (pass + 1) % 4));
+        for (int turn = 0; turn < 8; turn++)
+          for (int k = 0; k < pc_count; k++)
+            read_sector(k, {22'(4 * ((4 * burst + turn / 2 + k) % 5) + (pass + turn % 2) % 4), 4'(turn / 2 % 2),
+                            1'(burst % 2)}, 6'd1);
+        wait_returns(10000, $sformatf("burst %0d over banks %0d and %0d", burst, pass, (pass + 1) % 4));
+      end
+    end
+    drain(20000, "replies of two banks at each port");
+
+    // line writes in bursts over all 64 pages from all four partitions
+    for (int round = 0; round < 6; round++) begin
+      for (int n = 0; n < 16; n++)
+        for (int k = 0; k < pc_count; k++)
+          write_line(k, {22'($urandom_range(63)), 4'($urandom_range(15))}, 6'(n % 4), random_line());
+      drain(20000, $sformatf("burst %0d of line writes over many pages", round));
+    end
     check_counts(1'b0);
   endtask
 
@@ -2072,16 +2197,23 @@ module mie_tb;
   endtask
 
   // The load must wait until the agents are idle, so every line that they rewrite carries one key.
-  task automatic key_load_in_rebase(input logic [PAGE_W-1:0] page, input int offset);
+  // One partition has fifteen lines to rewrite and the others two, so a partition that took the load
+  // early would still be reading and writing lines of the page after KEY_LOAD has ended.
+  task automatic key_load_in_rebase(input logic [PAGE_W-1:0] page, input int offset, input int slowest);
     for (int k = 0; k < pc_count; k++)
-      for (int i = 0; i < page_lines - 1; i++)
+      for (int i = 0; i < ((k == slowest) ? page_lines - 1 : 2); i++)
         write_line(k, {page, 4'(i)}, 6'd2, random_line());
     delta_to_limit(0, {page, 4'd15});
     drain(20000, $sformatf("page %0d before its rebase", page));
+    watch_rebase(page);
     write_line(0, {page, 4'd15}, 6'd1, random_line());
     idle_cycles(offset);
     load_key(2, new_key());
     drain(20000, $sformatf("key load %0d cycles into the rebase of page %0d", offset, page));
+    rebase_watch = 1'b0;
+    for (int k = 0; k < pc_count; k++)
+      $display("BENCH [%s] pc%0d: DRAM requests of page %0d from cycle %0d to %0d, KEY_LOAD ended at %0d", test_name, k,
+               page, rebase_first_request[k], rebase_last_request[k], key_load_end_cycle);
     for (int k = 0; k < pc_count; k++)
       for (int i = 0; i < page_lines; i += 5)
         read_line(k, {page, 4'(i)}, (i == 15) ? 6'd1 : 6'd2);
@@ -2121,9 +2253,11 @@ module mie_tb;
     for (int round = 0; round < 8 * scale; round++)
       overflow_race(round, 24 * round);
 
-    // a key load of the slot of a page's lines offered while the page is rebased by a write of another slot
+    // a key load of the slot of a page's lines offered while the page is rebased by a write of another
+    // slot, with that slot loaded beforehand so that the first round's lines are not stored poisoned
+    load_key(2, new_key());
     for (int round = 0; round < 6; round++)
-      key_load_in_rebase(22'(136 + round), 30 * round);
+      key_load_in_rebase(22'(136 + round), 30 * round, round % pc_count);
 
     // returns held back, then DRAM requests held back
     for (int k = 0; k < pc_count; k++)
@@ -2226,6 +2360,8 @@ module mie_tb;
     meta_writes = 0;
     window_first = -1;
     window_last = -1;
+    rebase_watch = 1'b0;
+    key_load_end_cycle = -1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
