@@ -101,6 +101,12 @@ sdc = ["flow/sdc/mie_top_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/mie_top_shift.sdc"]
 
+# An AHB-Lite input bit that a slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave starts a transfer on NONSEQ and SEQ, which htrans[1] alone tells apart from IDLE and BUSY"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
