@@ -55,20 +55,10 @@ four-state-top:
 	$(four_state_env) LEVEL=mie_top FOUR_STATE_NETLIST=$(TOP_FINAL).v FOUR_STATE_PC_NETLIST=$(PC_FINAL).v \
 	FOUR_STATE_WORK=$(CHECK_WORK)/four_state_mie_top bash scripts/four_state.sh
 
-# The partition with its stat_ready register cut off from reset must fail.
+# Each level with one control output's register cut off from reset must fail.
 four-state-test:
-	@mkdir -p $(CHECK_WORK)/four_state_test
-	python3 scripts/strip_reset.py $(PC_FINAL).v mie_pc stat_ready $(CHECK_WORK)/four_state_test/stripped.v
-	@if $(four_state_env) LEVEL=mie_pc FOUR_STATE_NETLIST=$(CHECK_WORK)/four_state_test/stripped.v \
-	    FOUR_STATE_WORK=$(CHECK_WORK)/four_state_test FOUR_STATE_PENDING=/dev/null bash scripts/four_state.sh \
-	    > $(CHECK_WORK)/four_state_test/run.log 2>&1; then \
-	  echo "test: the four-state check passed a register without reset"; exit 1; \
-	elif grep -q '^four_state: stat_ready unknown' $(CHECK_WORK)/four_state_test/run.log; then \
-	  echo "test: $$(grep '^four_state: stat_ready unknown' $(CHECK_WORK)/four_state_test/run.log)"; \
-	  echo "test: the four-state check failed on a register without reset"; \
-	else \
-	  echo "test: the four-state check failed, but not on stat_ready (see $(CHECK_WORK)/four_state_test/run.log)"; exit 1; \
-	fi
+	$(four_state_env) FOUR_STATE_PC=$(PC_FINAL) FOUR_STATE_TOP=$(TOP_FINAL) \
+	FOUR_STATE_TEST_WORK=$(CHECK_WORK)/four_state_test bash scripts/four_state_test.sh
 
 # SLVT share of each level's own cells
 slvt-share:
