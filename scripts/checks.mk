@@ -6,7 +6,6 @@ CHECK_WORK = $(BUILD)/own_checks
 PC_FINAL ?= $(LAYOUT_BUILD)/mie_pc/6_final
 TOP_FINAL ?= $(LAYOUT_BUILD)/mie_top/6_final
 PC_FINAL_DIR = $(patsubst %/,%,$(dir $(PC_FINAL)))
-TOP_FINAL_DIR = $(patsubst %/,%,$(dir $(TOP_FINAL)))
 # Set to 0 only for netlists without clock trees, whose clocks are then ideal.
 FLAT_CLOCK_TREE ?= 1
 # Logs of the top's testbench runs, one run.test=NAME.log for each run in its design description
@@ -38,7 +37,7 @@ flat-timing:
 flat-timing-test:
 	$(flat_timing_env) FLAT_TEST_WORK=$(CHECK_WORK)/flat_timing_test bash scripts/flat_timing_test.sh
 
-# four-state simulation from reset, each level alone
+# four-state simulation of each level from reset
 four_state_env = PLATFORM_DIR=$(PLATFORM_DIR) FOUR_STATE_THREADS=$(THREADS) SIM_EXE="$(SIM_EXE)"
 
 four-state:
