@@ -342,12 +342,12 @@ capacity, and DRC is the router checker's count on the final layout.
    * - :doc:`route_first` (top on those views)
      - mie_top
      - routed, final (does not close)
-     - -634.1
-     - -1,375,578
-     - -24.2
-     - 98 edges, 8% of the die over what detailed routing fills
-     - 487,710
-     - 13,013
+     - -759.9
+     - -1,337,561
+     - -10.7
+     - 101 edges, 8% of the die over what detailed routing fills
+     - 487,418
+     - 12,979
 
 Function
 --------

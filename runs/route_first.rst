@@ -108,7 +108,9 @@ wider margin (``flow(port_hold_ports)``, ``flow(port_hold_margin)``). At 25 ps t
 missed by 26.5 ps on the outer partitions, and at 60 ps the committed top misses by up to 24.2 ps,
 146.7 ps in all, mostly on ``u_pc3`` and on ``dram_rsp_valid`` of every partition, which misses at the
 slow corner too (-17.0 ps). The partition's margin does not reach these ends in full, and the
-top's tree does not balance its partitions to one another at the fast corner. Tuning each
+top's tree does not balance its partitions to one another at the fast corner. In the committed run,
+after the tie and test-mode repairs below, the misses are down to 37.3 ps in all, at most 10.7 ps,
+on ``dram_rsp_valid`` of every partition and the enable of one bank SRAM. Tuning each
 partition's clock pin at the top by its measured offset is the next step; it was not tried.
 
 With the partition's 25% reserve on every layer, the top's global route overflowed (108,513
@@ -117,15 +119,24 @@ printed during the run, whose log was later overwritten), so the top routes with
 accepts what overflow is left. Slew and load repair on its global routes had not ended after six
 minutes, so the top repairs only hold there, and its ECO stage runs no rounds.
 
-The top does not route. The detailed router stopped after its first pass with 487,722
-violations, 222,639 of them shorts on M6, in the strip between the partitions and the bank
+The top does not route. The detailed router stopped after its first pass with 487,442
+violations, 227,864 of them shorts on M6, in the strip between the partitions and the bank
 macros (y 130 to 160 um) and between x 400 and 1,000 um, where it found more nets than tracks.
 Over the partitions the top has only M7, which runs north to south, so every east to west wire of
 the crossbar passes the strip or the band, and the 796 nets over 300 um are held to M6 and M7,
-which leaves them M6 alone to run east to west. The global router, with no reserve, saw 98 gcell
+which leaves them M6 alone to run east to west. The global router, with no reserve, saw 101 gcell
 edges over capacity and warned that 8% of the die asks for more than detailed routing can fill,
-up to 148%. The floorplan or the crossbar has to give those wires room; no routing setting tried
+up to 149%. The floorplan or the crossbar has to give those wires room; no routing setting tried
 here does.
+
+One tie cell of each kind drove the partition numbers of all four partitions, with 1.8 ns of slew
+at the far pins, and ``test_mode``, held by case analysis, reached every partition without a
+buffer, at up to 5.6 ns. The top's clock tree stage now gives each tie load its own cell
+(``flow(tie_pins)``), which cleared the partition numbers, and repairs the nets of case-analysis
+ports too (``flow(buffer_case_ports)``). That repair buffered ``test_mode`` in a trial on the
+clock tree stage's database, but in the committed run the net still runs unbuffered to the four
+partitions (5.1 ns at ``u_pc3``), for a reason not found yet, so 162 lines of slew violations
+remain in ``timing_func_limits.rpt``.
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +144,21 @@ here does.
    * - Top figure (committed run)
      - Value
    * - setup, func, SS: WNS, TNS
-     - -634.1 ps, -1,375,578 ps
+     - -759.9 ps, -1,337,561 ps
    * - setup, func, FF
-     - -127.6 ps
+     - -244.8 ps
    * - hold, func, FF and SS
-     - -24.2 ps (TNS -146.7 ps), -17.0 ps
+     - -10.7 ps (TNS -37.3 ps), +0.8 ps
    * - setup, shift, SS
-     - +14.3 ps
+     - +16.8 ps
    * - router violations, wiring faults
-     - 487,710, 19
+     - 487,418, 24
    * - unrouted nets, antennas
      - 0, 0
+   * - gcell edges over capacity (no reserve)
+     - 101
    * - cells, cell area, SLVT
-     - 89,880, 13,013 um2, 0.98%
+     - 89,803, 12,979 um2, 0.96%
    * - clock tree, clk_core
      - 346.6 to 626.6 ps, slew at registers up to 59.8 ps at SS
 
@@ -163,28 +176,28 @@ Wall time and peak memory of the committed runs on 6 threads, from each stage's 
      - ``mie_top``
    * - 5_1_cts
      - 183 s, 2.2 GB
-     - 63 s, 2.3 GB
+     - 93 s, 2.3 GB
    * - 5_2_global_route
      - 64 s, 2.3 GB
-     - 48 s, 2.0 GB
+     - 108 s, 2.0 GB
    * - 5_3_route
      - 65 s, 3.1 GB
-     - 239 s, 3.8 GB
+     - 286 s, 3.8 GB
    * - 6_1_fill
      - 1 s, 1.1 GB
      - 2 s, 1.5 GB
    * - 6_2_eco
      - 52 s, 3.4 GB
-     - 5 s, 1.7 GB
+     - 7 s, 1.7 GB
    * - 6_final
      - 8 s, 1.3 GB
-     - 13 s, 1.8 GB
+     - 24 s, 1.8 GB
    * - timing reports, both modes
      - 12 s, 1.7 GB
-     - 10 s, 2.0 GB
+     - 16 s, 2.0 GB
    * - whole make call
      - 7 min 0 s (with the four views)
-     - 6 min 34 s
+     - 9 min 10 s (with the picture)
 
 Not checked
 -----------
