@@ -140,7 +140,9 @@ Partition ports
 ===============
 
 All partition ports are on ``clk_core``. ``rst_core_n`` of the partition is the
-output of the top's reset tree and is sampled synchronously.
+output of the top's reset tree. The partition registers it at the pin and once
+more for each unit, so its flops are reset synchronously two cycles after the
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -1002,9 +1004,12 @@ reset needs the other domain to be in reset.
      - Minimum
    * - ``rst_core_n``
      - The core reset leaves its synchronizer 2 cycles after release and
-       passes two tree levels. Every core flop leaves reset 4 cycles after
-       ``rst_core_n`` rises. The fabric side sees the core in reset through a
-       two-flop synchronizer
+       passes two tree levels at the top and two register stages in each
+       partition. The top's core flops leave reset 4 cycles after
+       ``rst_core_n`` rises, and the partitions' flops 6 cycles after. Each
+       stage is a plain flop, so the tree delays the reset but keeps its
+       length. The fabric side sees the core in reset through a two-flop
+       synchronizer
      - 8 ``clk_core`` cycles and 3 ``clk_fabric`` cycles, whichever is
        longer
    * - ``rst_fabric_n``
@@ -1014,9 +1019,9 @@ reset needs the other domain to be in reset.
        answer to a new one
      - 4 ``clk_fabric`` cycles
 
-After ``rst_core_n`` is released, the ports stay not ready for the 4 cycles of
+After ``rst_core_n`` is released, the ports stay not ready for the 6 cycles of
 the synchronizer and the tree and then for the 256-cycle tag-clear walk, so
-``stat_ready`` rises about 262 cycles after release, and STATUS.CORE_READY two
+``stat_ready`` rises about 264 cycles after release, and STATUS.CORE_READY two
 cycles after ``stat_ready``. A
 core reset asserted during the walk starts it again after its release, so the
 walk does not lengthen the minimum assertion but always follows it.

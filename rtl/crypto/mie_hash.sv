@@ -261,10 +261,12 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
       else $error("mie_hash: LANES must be 1 to 4, not %0d", LANES);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid && !in_ready |=> in_valid && $stable(in_data) && $stable(in_hpow) && $stable(in_last) && $stable(in_tag))
+  // The checks stay off while the reset is unknown, as it is for the first
+  // cycles after power-up, until the reset reaches its register copies.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid && !in_ready |=> in_valid && $stable(in_data) && $stable(in_hpow) && $stable(in_last) && $stable(in_tag))
     else $error("mie_hash: sector changed or withdrawn before it was accepted");
 
-  assert property (@(posedge clk) disable iff (!rst_n) phase_hot[phase] == 8'hFF && $countones(phase_hot) == 8)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) phase_hot[phase] == 8'hFF && $countones(phase_hot) == 8)
     else $error("mie_hash: one-hot phase copies out of step with the phase");
 
   logic expect_second;
@@ -277,7 +279,7 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid && in_ready |-> in_last == expect_second)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid && in_ready |-> in_last == expect_second)
     else $error("mie_hash: sectors of a line out of order");
 `endif
 

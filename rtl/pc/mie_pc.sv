@@ -103,18 +103,50 @@ module mie_pc
   localparam logic [1:0] PAD_AGENT_OLD = 2'd1;
   localparam logic [1:0] PAD_AGENT_NEW = 2'd2;
 
-  logic rst_n;
   logic test_en;
 
-  assign rst_n = rst_core_n;
   assign test_en = scan_en;
 
   // scan chains are stitched in layout
   assign scan_out = '0;
 
+  // register the reset at the pin, then once for each unit
+  // Every copy is two flops from the pin, so that all flops of the partition
+  // leave reset in the same cycle while each copy drives only its own unit.
+  logic rst_pin_n;
+  logic rst_n;
+  logic rst_ingress_n;
+  logic rst_keys_n;
+  logic rst_tracker_n;
+  logic rst_delta_n;
+  logic rst_queue_n;
+  logic rst_meta_n;
+  logic rst_agent_n;
+  logic rst_padfeed_n;
+  logic rst_egress_n;
+  logic rst_return_n;
+  logic rst_hashfeed_n;
+
+  always_ff @(posedge clk_core) begin
+    rst_pin_n <= rst_core_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    rst_n <= rst_pin_n;
+    rst_ingress_n <= rst_pin_n;
+    rst_keys_n <= rst_pin_n;
+    rst_tracker_n <= rst_pin_n;
+    rst_delta_n <= rst_pin_n;
+    rst_queue_n <= rst_pin_n;
+    rst_meta_n <= rst_pin_n;
+    rst_agent_n <= rst_pin_n;
+    rst_padfeed_n <= rst_pin_n;
+    rst_egress_n <= rst_pin_n;
+    rst_return_n <= rst_pin_n;
+    rst_hashfeed_n <= rst_pin_n;
+  end
+
   // register the configuration and the top's messages at the boundary
-  // The command, the end and the counter replies keep their order, because
-  // all three take the same cycle here.
   logic [PAGE_W-1:0] meta_base;
   logic [ADDR_W-1:0] delta_base;
   logic [ADDR_W-1:0] counter_base;
@@ -175,13 +207,52 @@ module mie_pc
     reply_count_in <= ctr_rsp_count;
   end
 
+  // copy the rebase messages beside the tracker and the agent
+  // The registers at the pins then drive only these copies, which take the
+  // wire across the partition in a cycle of their own. A counter reply also
+  // acts two cycles after its pins, because the tracker checks it against
+  // its entry a cycle before it acts, so a reply never acts after a command
+  // or an end that reached the pins after it.
+  logic               tracker_cmd_valid;
+  logic [PAGE_W-1:0]  tracker_cmd_page;
+  logic               tracker_end_valid;
+  logic [PAGE_W-1:0]  tracker_end_page;
+  logic [CTR_W-1:0]   tracker_end_count;
+  logic               tracker_end_refused;
+  logic               agent_cmd_valid;
+  logic [PAGE_W-1:0]  agent_cmd_page;
+  logic [CTR_W-1:0]   agent_cmd_old;
+  logic [CTR_W-1:0]   agent_cmd_new;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      tracker_cmd_valid <= 1'b0;
+      tracker_end_valid <= 1'b0;
+      agent_cmd_valid <= 1'b0;
+    end else begin
+      tracker_cmd_valid <= cmd_valid_in;
+      tracker_end_valid <= end_valid_in;
+      agent_cmd_valid <= cmd_valid_in;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    tracker_cmd_page <= cmd_page_in;
+    tracker_end_page <= end_page_in;
+    tracker_end_count <= end_count_in;
+    tracker_end_refused <= end_refused_in;
+    agent_cmd_page <= cmd_page_in;
+    agent_cmd_old <= cmd_old_in;
+    agent_cmd_new <= cmd_new_in;
+  end
+
   // readiness
   logic              walk_done;
+  logic              walk_done_port;
   logic              accept_enable;
   logic              load_offered;
   logic [SLOT_W-1:0] load_slot;
 
-  assign stat_ready = walk_done;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -192,6 +263,7 @@ module mie_pc
   end
 
   // ingress
+  logic                   meta_refused;
   logic                   ingress_busy;
   logic                   cmd_valid;
   logic                   cmd_take;
@@ -227,7 +299,7 @@ module mie_pc
 
   mie_pc_ingress u_ingress (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_ingress_n),
     .test_en            (test_en),
     .accept_enable     (accept_enable),
     .load_offered      (load_offered),
@@ -240,7 +312,7 @@ module mie_pc
     .fe_req_slot       (fe_req_slot),
     .fe_req_wdata      (fe_req_wdata),
     .fe_req_mask       (fe_req_mask),
-    .stat_meta_refused (stat_meta_refused),
+    .stat_meta_refused (meta_refused),
     .busy              (ingress_busy),
     .cmd_valid         (cmd_valid),
     .cmd_take          (cmd_take),
@@ -290,7 +362,7 @@ module mie_pc
 
   mie_pc_keys u_keys (
     .clk          (clk_core),
-    .rst_n        (rst_n),
+    .rst_n        (rst_keys_n),
     .key_valid    (key_valid),
     .key_ready    (key_ready),
     .key_slot     (key_slot),
@@ -315,7 +387,8 @@ module mie_pc
   logic                                drain_busy;
   logic                                version_valid;
   logic [PAGE_W-1:0]                   version_page;
-  logic [PAGE_W-1:0]                   version_next_page;
+  logic                                version_load;
+  logic [PAGE_W-1:0]                   version_load_page;
   logic [LINE_IN_PAGE_W-1:0]           version_index;
   logic                                version_hit;
   logic [DELTA_W-1:0]                  version_delta;
@@ -323,7 +396,9 @@ module mie_pc
   logic                                pad_req_valid;
   logic                                pad_req_ready;
   logic [ENTRY_W-1:0]                  pad_req_entry;
-  logic [63:0]                         pad_req_block;
+  logic                                pad_req_stage;
+  logic [63:0]                         pad_req_stage_block;
+  logic [63:0]                         pad_req_new_block;
   logic [SLOT_W-1:0]                   pad_req_slot;
   logic                                pad_valid;
   logic [63:0]                         pad_block;
@@ -383,7 +458,7 @@ module mie_pc
 
   mie_pc_tracker u_tracker (
     .clk                (clk_core),
-    .rst_n              (rst_n),
+    .rst_n              (rst_tracker_n),
     .test_en             (test_en),
     .cmd_valid          (cmd_valid),
     .cmd_take           (cmd_take),
@@ -417,16 +492,17 @@ module mie_pc
     .rebase_req_valid   (rebase_req_valid),
     .rebase_req_ready   (rebase_req_ready),
     .rebase_req_page    (rebase_req_page),
-    .rebase_cmd_valid   (cmd_valid_in),
-    .rebase_cmd_page    (cmd_page_in),
-    .rebase_end_valid   (end_valid_in),
-    .rebase_end_page    (end_page_in),
-    .rebase_end_count   (end_count_in),
-    .rebase_end_refused (end_refused_in),
+    .rebase_cmd_valid   (tracker_cmd_valid),
+    .rebase_cmd_page    (tracker_cmd_page),
+    .rebase_end_valid   (tracker_end_valid),
+    .rebase_end_page    (tracker_end_page),
+    .rebase_end_count   (tracker_end_count),
+    .rebase_end_refused (tracker_end_refused),
     .drain_busy         (drain_busy),
     .version_valid      (version_valid),
     .version_page       (version_page),
-    .version_next_page  (version_next_page),
+    .version_load       (version_load),
+    .version_load_page  (version_load_page),
     .version_index      (version_index),
     .version_hit        (version_hit),
     .version_delta      (version_delta),
@@ -434,7 +510,9 @@ module mie_pc
     .pad_req_valid      (pad_req_valid),
     .pad_req_ready      (pad_req_ready),
     .pad_req_entry      (pad_req_entry),
-    .pad_req_block      (pad_req_block),
+    .pad_req_stage       (pad_req_stage),
+    .pad_req_stage_block (pad_req_stage_block),
+    .pad_req_new_block   (pad_req_new_block),
     .pad_req_slot       (pad_req_slot),
     .pad_valid          (pad_valid && pad_kind == PAD_ENTRY),
     .pad_entry          (pad_entry),
@@ -486,12 +564,14 @@ module mie_pc
 
   mie_pc_delta u_delta (
     .clk               (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (rst_delta_n),
     .region_base       (delta_base),
     .walk_done         (walk_done),
+    .walk_done_port    (walk_done_port),
     .version_valid     (version_valid),
     .version_page      (version_page),
-    .version_next_page (version_next_page),
+    .version_load      (version_load),
+    .version_load_page (version_load_page),
     .version_index     (version_index),
     .version_hit       (version_hit),
     .version_delta     (version_delta),
@@ -518,7 +598,7 @@ module mie_pc
 
   mie_pc_write_queue u_write_queue (
     .clk        (clk_core),
-    .rst_n      (rst_n),
+    .rst_n      (rst_queue_n),
     .test_en    (test_en),
     .push       (queue_push),
     .push_data  (queue_push_data),
@@ -542,7 +622,7 @@ module mie_pc
 
   mie_pc_meta u_meta (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (rst_meta_n),
     .meta_base      (meta_base),
     .counter_base   (counter_base),
     .cfg_enable     (enable_in),
@@ -587,11 +667,11 @@ module mie_pc
 
   mie_pc_agent u_agent (
     .clk              (clk_core),
-    .rst_n            (rst_n),
-    .rebase_cmd_valid (cmd_valid_in),
-    .rebase_cmd_page  (cmd_page_in),
-    .rebase_cmd_old   (cmd_old_in),
-    .rebase_cmd_new   (cmd_new_in),
+    .rst_n            (rst_agent_n),
+    .rebase_cmd_valid (agent_cmd_valid),
+    .rebase_cmd_page  (agent_cmd_page),
+    .rebase_cmd_old   (agent_cmd_old),
+    .rebase_cmd_new   (agent_cmd_new),
     .rebase_done      (rebase_done),
     .drain_busy       (drain_busy),
     .busy             (agent_busy),
@@ -632,13 +712,15 @@ module mie_pc
   // cipher
   mie_pc_padfeed u_padfeed (
     .clk          (clk_core),
-    .rst_n        (rst_n),
+    .rst_n        (rst_padfeed_n),
     .test_en      (test_en),
     .pc_id        (pc_id),
     .entry_valid  (pad_req_valid),
     .entry_ready  (pad_req_ready),
     .entry_id     (pad_req_entry),
-    .entry_block  (pad_req_block),
+    .entry_stage       (pad_req_stage),
+    .entry_stage_block (pad_req_stage_block),
+    .entry_new_block   (pad_req_new_block),
     .entry_slot   (pad_req_slot),
     .agent_valid  (agent_pad_valid),
     .agent_ready  (agent_pad_ready),
@@ -656,6 +738,7 @@ module mie_pc
   );
 
   // egress
+  logic                poison_stored;
   logic                owner_push;
   logic [2:0]          owner_kind;
   logic [ENTRY_W-1:0]  owner_entry;
@@ -668,7 +751,7 @@ module mie_pc
 
   mie_pc_egress u_egress (
     .clk                (clk_core),
-    .rst_n              (rst_n),
+    .rst_n              (rst_egress_n),
     .test_en             (test_en),
     .dram_req_valid     (dram_req_valid),
     .dram_req_ready     (dram_req_ready),
@@ -702,7 +785,7 @@ module mie_pc
     .entry_rmw          (entry_rmw),
     .write_done         (write_done),
     .write_entry        (write_entry),
-    .stat_poison_stored (stat_poison_stored),
+    .stat_poison_stored (poison_stored),
     .queue_valid        (queue_valid),
     .queue_entry        (queue_entry),
     .queue_data         (queue_data),
@@ -723,6 +806,8 @@ module mie_pc
   );
 
   // returns
+  logic                  meta_reply_valid;
+  logic [CTR_CODE_W-1:0] meta_reply_data;
   logic                stream_avail;
   logic [SLOT_W-1:0]   stream_slot;
   logic [10:0]         stream_tag;
@@ -739,7 +824,7 @@ module mie_pc
 
   mie_pc_return u_return (
     .clk                 (clk_core),
-    .rst_n               (rst_n),
+    .rst_n               (rst_return_n),
     .test_en              (test_en),
     .dram_rsp_valid      (dram_rsp_valid),
     .dram_rsp_ready      (dram_rsp_ready),
@@ -753,8 +838,8 @@ module mie_pc
     .owner_space         (owner_space),
     .fill_valid          (fill_valid),
     .fill_data           (fill_data),
-    .meta_rsp_valid      (meta_rsp_valid),
-    .meta_rsp_data       (meta_rsp_data),
+    .meta_rsp_valid      (meta_reply_valid),
+    .meta_rsp_data       (meta_reply_data),
     .agent_fill_valid    (agent_fill_valid),
     .agent_fill_sector   (agent_fill_sector),
     .agent_fill_data     (agent_fill_data),
@@ -774,6 +859,8 @@ module mie_pc
     .merge_data          (merge_data),
     .merge_done          (merge_done),
     .merge_entry         (merge_entry),
+    .result_next_valid   (hash_out_valid),
+    .result_next_tag     (hash_out_tag),
     .result_valid        (hash_valid),
     .result_tag          (hash_tag),
     .result_value        (hash_value[MAC_W-1:0]),
@@ -804,6 +891,29 @@ module mie_pc
     .entry_staged        (entry_staged)
   );
 
+  // register the north-edge outputs once more beside their pins
+  // The status pulses and the backing-store replies come from units at the
+  // south edge. Each takes one more cycle here, which no rule at these ports
+  // counts. The ready status is a copy of the walk flag, so it rises in the
+  // same cycle as before.
+  assign stat_ready = walk_done_port;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      stat_meta_refused <= 1'b0;
+      stat_poison_stored <= 1'b0;
+      meta_rsp_valid <= 1'b0;
+    end else begin
+      stat_meta_refused <= meta_refused;
+      stat_poison_stored <= poison_stored;
+      meta_rsp_valid <= meta_reply_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    meta_rsp_data <= meta_reply_data;
+  end
+
   // hash sources: returns first, then merges, the agent and ingress writes
   logic [3:0]                 src_select;
   logic [3:0]                 src_take;
@@ -819,7 +929,7 @@ module mie_pc
 
   mie_pc_hashfeed #(.SOURCES(4), .TAG_W(11)) u_hashfeed (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (rst_hashfeed_n),
     .test_en        (test_en),
     .src_avail      ({ingress_hash_avail, agent_hash_avail, merge_avail, stream_avail}),
     .src_slot       ({ingress_hash_slot, agent_hash_slot, merge_slot, stream_slot}),

@@ -279,6 +279,15 @@ module mie_pc_agent
     end
   end
 
-  assign busy_next = !(state_next == IDLE || state_next == DRAIN);
+  // Decode the busy flag from the present state, which gives the next state's
+  // value without the line check that decides among the busy states.
+  always_comb begin
+    case (state)
+      IDLE: busy_next = 1'b0;
+      DRAIN: busy_next = !drain_busy;
+      ROW, READ, WAIT, DECIDE, WORK, CHECK, WRITE, NEXT, ZERO: busy_next = 1'b1;
+      default: busy_next = 1'b0;
+    endcase
+  end
 
 endmodule

@@ -7,11 +7,13 @@ module mie_pc_delta
   input  logic                      rst_n,
   input  logic [ADDR_W-1:0]         region_base,
   output logic                      walk_done,
+  output logic                      walk_done_port,
 
   // version stage
   input  logic                      version_valid,
   input  logic [PAGE_W-1:0]         version_page,
-  input  logic [PAGE_W-1:0]         version_next_page,
+  input  logic                      version_load,
+  input  logic [PAGE_W-1:0]         version_load_page,
   input  logic [LINE_IN_PAGE_W-1:0] version_index,
   output logic                      version_hit,
   output logic [DELTA_W-1:0]        version_delta,
@@ -46,6 +48,7 @@ module mie_pc_delta
     CAPTURE,
     COMPARE,
     EVICT,
+    ADDRESS,
     WRITEBACK,
     FILL,
     FILL_WAIT,
@@ -105,14 +108,18 @@ module mie_pc_delta
 
   // answer the version stage from the row register
   // The stage's page is compared a cycle ahead with the page that the row
-  // register holds in the next cycle.
-  logic version_match;
-  logic row_compare;
-  logic row_install;
-  logic row_from_op;
+  // register holds in the next cycle. Both pages that the stage can hold then
+  // are compared, and the stage's late load decision only picks the result.
+  logic              version_match;
+  logic              row_compare;
+  logic              row_install;
+  logic              row_from_op;
+  logic [PAGE_W-1:0] next_row_page;
+
+  assign next_row_page = row_from_op ? op_page : row_page;
 
   always_ff @(posedge clk) begin
-    version_match <= row_from_op ? version_next_page == op_page : version_next_page == row_page;
+    version_match <= version_load ? version_load_page == next_row_page : version_page == next_row_page;
   end
 
   assign version_hit = state == IDLE && row_valid && version_match && !agent_valid;
@@ -240,6 +247,7 @@ module mie_pc_delta
       state <= WALK;
       walk_set <= '0;
       walk_done <= 1'b0;
+      walk_done_port <= 1'b0;
       row_valid <= 1'b0;
       next_victim <= '0;
     end else begin
@@ -248,6 +256,7 @@ module mie_pc_delta
           walk_set <= walk_set + 1'b1;
           if (walk_set == 8'hFF) begin
             walk_done <= 1'b1;
+            walk_done_port <= 1'b1;
             state <= IDLE;
           end
         end
@@ -276,6 +285,9 @@ module mie_pc_delta
           end
         end
         EVICT: begin
+          state <= ADDRESS;
+        end
+        ADDRESS: begin
           state <= WRITEBACK;
         end
         WRITEBACK: begin
@@ -322,12 +334,10 @@ module mie_pc_delta
 
   // keep the operation and the row register, which need no reset
   always_ff @(posedge clk) begin
+    // The page is taken in every idle cycle, without the hit, because it is
+    // read only once a miss has left the idle state.
     if (state == IDLE) begin
-      if (agent_valid && !agent_hit) begin
-        op_page <= agent_page;
-      end else if (version_valid && !version_hit) begin
-        op_page <= version_page;
-      end
+      op_page <= agent_valid ? agent_page : version_page;
     end
     if (state == COMPARE) begin
       victim <= next_victim[op_set];
@@ -390,7 +400,10 @@ module mie_pc_delta
     end
   end
 
-  // request delta sectors, with both addresses formed while the victim is chosen
+  // request delta sectors, with both addresses formed before the write-back
+  // The victim's tag is registered first and its address added a cycle
+  // later, so that the way select and the adder do not share a cycle.
+  logic [PAGE_W-1:0] victim_held_page;
   logic [ADDR_W-1:0] victim_addr;
   logic [ADDR_W-1:0] fill_addr;
   logic [63:0]       victim_row;
@@ -398,9 +411,12 @@ module mie_pc_delta
   always_ff @(posedge clk) begin
     if (state == EVICT) begin
       victim_dirty <= victim_bits[TAG_W] && victim_bits[TAG_W+1];
-      victim_addr <= region_base + ADDR_W'(victim_page);
+      victim_held_page <= victim_page;
       fill_addr <= region_base + ADDR_W'(op_page);
       victim_row <= read_rows[victim];
+    end
+    if (state == ADDRESS) begin
+      victim_addr <= region_base + ADDR_W'(victim_held_page);
     end
   end
 

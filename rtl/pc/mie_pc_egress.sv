@@ -98,12 +98,17 @@ module mie_pc_egress
     JOB_AGENT_WRITE
   } job_t;
 
-  job_t               job;
-  logic [ENTRY_W-1:0] job_entry;
+  job_t                    job;
+  logic [ENTRY_W-1:0]      job_entry;
+  logic [LINE_W-1:0]       job_read_line;
+  logic [LINE_W-1:0]       job_write_line;
+  logic [1:0][SBAND_W-1:0] job_sband;
 
   // request queue at the pins
   logic               push;
   logic [REQ_W-1:0]   push_request;
+  logic               push_held;
+  logic [REQ_W-1:0]   held_request;
   logic [REQ_W-1:0]   head_request;
   logic [2:0]         count;
   logic               pop;
@@ -131,12 +136,27 @@ module mie_pc_egress
     end
   end
 
+  // register each request before the queue
+  // The arbiter's choice then drives one register, and the wire to the queue
+  // at the pins has a cycle of its own. The room below counts this register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_held <= 1'b0;
+    end else begin
+      push_held <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_request <= push_request;
+  end
+
   mie_pc_fifo #(.WIDTH(REQ_W), .DEPTH(DEPTH), .GATED(1'b1)) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_en     (test_en),
-    .push        (push),
-    .push_data   (push_request),
+    .push        (push_held),
+    .push_data   (held_request),
     .pop         (pop),
     .head        (head_request),
     .peek_offset ('0),
@@ -150,13 +170,13 @@ module mie_pc_egress
 
   // space for one more sector, and for two before a staged write
   // The ready port is left out, so that the arbiter starts from registers.
-  // Both are registered from the queue's next count, which equals its count
-  // register in the next cycle.
+  // Both are registered from the next count of the queue and its input
+  // register together, which equals their count registers in the next cycle.
   logic       room;
   logic       room_two;
   logic [3:0] count_next;
 
-  assign count_next = 4'(count) + 4'(push) - 4'(pop);
+  assign count_next = 4'(count) + 4'(push_held) + 4'(push) - 4'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,7 +250,7 @@ module mie_pc_egress
       JOB_READ: begin
         if (room) begin
           push = 1'b1;
-          push_request = {1'b0, entry_line[job_entry], 1'b1, SECTOR_W'(0), SBAND_W'(0)};
+          push_request = {1'b0, job_read_line, 1'b1, SECTOR_W'(0), SBAND_W'(0)};
           owner_push = 1'b1;
           owner_kind = entry_rmw[job_entry] ? OWNER_RMW : OWNER_READ;
           read_done = 1'b1;
@@ -250,8 +270,7 @@ module mie_pc_egress
       JOB_FULL: begin
         if (room) begin
           push = 1'b1;
-          push_request = {1'b1, entry_line[job_entry], 1'b1, queue_data,
-                          side_band(entry_mac[job_entry], entry_slot[job_entry], entry_poison_store[job_entry], 1'b1)};
+          push_request = {1'b1, job_write_line, 1'b1, queue_data, job_sband[1]};
           queue_pop = 1'b1;
           write_done = 1'b1;
           job_next = JOB_NONE;
@@ -264,16 +283,14 @@ module mie_pc_egress
       end
       JOB_RMW_FIRST: begin
         push = 1'b1;
-        push_request = {1'b1, entry_line[job_entry], 1'b0, stage_rdata,
-                        side_band(entry_mac[job_entry], entry_slot[job_entry], entry_poison_store[job_entry], 1'b0)};
+        push_request = {1'b1, job_write_line, 1'b0, stage_rdata, job_sband[0]};
         stage_read = 1'b1;
         stage_row = {job_entry, 1'b1};
         job_next = JOB_RMW_SECOND;
       end
       JOB_RMW_SECOND: begin
         push = 1'b1;
-        push_request = {1'b1, entry_line[job_entry], 1'b1, stage_rdata,
-                        side_band(entry_mac[job_entry], entry_slot[job_entry], entry_poison_store[job_entry], 1'b1)};
+        push_request = {1'b1, job_write_line, 1'b1, stage_rdata, job_sband[1]};
         write_done = 1'b1;
         job_next = JOB_NONE;
       end
@@ -348,6 +365,24 @@ module mie_pc_egress
     job_entry <= job_entry_next;
   end
 
+  // keep the line and side-band of the job's later sectors in registers
+  // A full-line write and a read take them with their first sector, a
+  // read-modify-write in its staging read cycle. The entry's MAC and slot no
+  // longer change once its write or read is offered. Reads and writes have a
+  // line register each, so that no arbitration steers the line.
+  always_ff @(posedge clk) begin
+    if (job == JOB_NONE) begin
+      job_read_line <= entry_line[read_entry];
+      job_write_line <= entry_line[queue_entry];
+      job_sband[1] <= side_band(entry_mac[queue_entry], entry_slot[queue_entry], entry_poison_store[queue_entry], 1'b1);
+    end
+    if (job == JOB_RMW_READ) begin
+      job_write_line <= entry_line[job_entry];
+      job_sband[0] <= side_band(entry_mac[job_entry], entry_slot[job_entry], entry_poison_store[job_entry], 1'b0);
+      job_sband[1] <= side_band(entry_mac[job_entry], entry_slot[job_entry], entry_poison_store[job_entry], 1'b1);
+    end
+  end
+
   // count lines stored poisoned
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -360,10 +395,10 @@ module mie_pc_egress
   // check the staged writes
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (room == (count < 3'(DEPTH)) && room_two == (count <= 3'(DEPTH - 2)))
+      assert (room == (4'(count) + 4'(push_held) < 4'(DEPTH)) && room_two == (4'(count) + 4'(push_held) <= 4'(DEPTH - 2)))
         else $error("mie_pc_egress: registered room differs from the queue count");
-      assert (!((job == JOB_RMW_FIRST || job == JOB_RMW_SECOND) && count == 3'(DEPTH) && !pop))
-        else $error("mie_pc_egress: staged write found the queue full");
+      assert (!(push_held && count == 3'(DEPTH) && !pop))
+        else $error("mie_pc_egress: request register found the queue full");
     end
   end
 

@@ -32,6 +32,7 @@ module mie_pc_keys
 );
 
   logic              load_go;
+  logic              load_decision;
   logic              taken;
   logic              held_valid;
   logic [SLOT_W-1:0] held_slot;
@@ -58,28 +59,33 @@ module mie_pc_keys
   assign load_slot = held_slot;
 
   // decide a cycle ahead, and write only while the agent stays idle
+  // The ready port has a copy of the decision of its own, which stands at the
+  // north edge, while the original drives the key memories.
+  assign load_decision = load_offered && !slot_in_use && !agent_busy && !agent_busy_next && !load_go;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_go <= 1'b0;
+      key_ready <= 1'b0;
       taken <= 1'b0;
     end else begin
-      load_go <= load_offered && !slot_in_use && !agent_busy && !agent_busy_next && !load_go;
+      load_go <= load_decision;
+      key_ready <= load_decision;
       if (!held_valid) begin
         taken <= 1'b0;
-      end else if (key_ready) begin
+      end else if (load_go) begin
         taken <= 1'b1;
       end
     end
   end
 
-  assign key_ready = load_go;
-  assign load_busy = key_ready;
+  assign load_busy = load_go;
 
   // mark loaded slots
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loaded <= '0;
-    end else if (key_ready) begin
+    end else if (load_go) begin
       loaded[held_slot] <= 1'b1;
     end
   end
@@ -89,18 +95,18 @@ module mie_pc_keys
 
   mie_sram_64x256 u_hpow (
     .clk   (clk),
-    .ce    (key_ready || hpow_read),
-    .we    (key_ready),
-    .addr  (key_ready ? held_slot : hpow_slot),
+    .ce    (load_go || hpow_read),
+    .we    (load_go),
+    .addr  (load_go ? held_slot : hpow_slot),
     .wdata (held_hpow),
     .rdata (hpow_rdata)
   );
 
   mie_sram_64x256 u_cipher (
     .clk   (clk),
-    .ce    (key_ready || cipher_read),
-    .we    (key_ready),
-    .addr  (key_ready ? held_slot : cipher_slot),
+    .ce    (load_go || cipher_read),
+    .we    (load_go),
+    .addr  (load_go ? held_slot : cipher_slot),
     .wdata ({128'b0, held_cipher}),
     .rdata (cipher_word)
   );
@@ -110,7 +116,7 @@ module mie_pc_keys
   // check that no read meets a load
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(key_ready && (hpow_read || cipher_read)))
+      assert (!(load_go && (hpow_read || cipher_read)))
         else $error("mie_pc_keys: key read in the cycle of a load");
     end
   end

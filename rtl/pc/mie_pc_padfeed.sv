@@ -12,7 +12,9 @@ module mie_pc_padfeed
   input  logic                entry_valid,
   output logic                entry_ready,
   input  logic [ENTRY_W-1:0]  entry_id,
-  input  logic [63:0]         entry_block,
+  input  logic                entry_stage,
+  input  logic [63:0]         entry_stage_block,
+  input  logic [63:0]         entry_new_block,
   input  logic [SLOT_W-1:0]   entry_slot,
 
   // rebase agent requests
@@ -49,7 +51,13 @@ module mie_pc_padfeed
   assign cipher_slot = entry_valid ? entry_slot : agent_slot;
 
   // wait for the key
+  // The three blocks are copied in every cycle and picked a cycle later, so
+  // that the choice of the source never steers the wide block at its far end.
   logic             read_valid;
+  logic [1:0]       read_source;
+  logic [63:0]      read_stage_block;
+  logic [63:0]      read_new_block;
+  logic [63:0]      read_agent_block;
   logic [63:0]      read_block;
   logic [TAG_W-1:0] read_tag;
 
@@ -62,10 +70,21 @@ module mie_pc_padfeed
   end
 
   always_ff @(posedge clk) begin
+    read_stage_block <= entry_stage_block;
+    read_new_block <= entry_new_block;
+    read_agent_block <= agent_block;
     if (cipher_read) begin
-      read_block <= entry_valid ? entry_block : agent_block;
+      read_source <= {entry_valid, entry_stage};
       read_tag <= entry_valid ? {PAD_ENTRY, entry_id} : {agent_new ? PAD_AGENT_NEW : PAD_AGENT_OLD, ENTRY_W'(0)};
     end
+  end
+
+  always_comb begin
+    case (read_source)
+      2'b11: read_block = read_stage_block;
+      2'b10: read_block = read_new_block;
+      default: read_block = read_agent_block;
+    endcase
   end
 
   // register the key beside the block

@@ -51,6 +51,8 @@ module mie_pc_return
   output logic [ENTRY_W-1:0]                  merge_entry,
 
   // hashes of returned lines
+  input  logic                                result_next_valid,
+  input  logic [10:0]                         result_next_tag,
   input  logic                                result_valid,
   input  logic [10:0]                         result_tag,
   input  logic [MAC_W-1:0]                    result_value,
@@ -380,22 +382,39 @@ module mie_pc_return
   end
 
   // check a returned line against its entry
-  logic [ENTRY_W-1:0] check_owner;
-  logic               check_rmw;
-  logic [MAC_W-1:0]   stored_mac;
-  logic [7:0]         stored_slot;
-  logic               poison;
+  // The stored fields and the entry's pad are looked up in the cycle before
+  // the hash result is registered, from the hash's own output tag. The line's
+  // side-band, the entry's slot and its pad do not change while its hash
+  // runs, so only the compare with the hash is left for the result's cycle.
+  logic [ENTRY_W-1:0]    check_owner;
+  logic                  check_rmw;
+  logic [ENTRY_W-1:0]    next_owner;
+  logic [LINE_PTR_W-1:0] next_line;
+  logic [MAC_W-1:0]      next_stored_mac;
+  logic [7:0]            next_stored_slot;
+  logic                  slot_wrong;
+  logic [MAC_W-1:0]      expected_hash;
+  logic                  poison;
+
+  assign next_owner = result_next_tag[7:3];
+  assign next_line = LINE_PTR_W'(result_next_tag[2:0]);
+  assign next_stored_mac = {line_sband[next_line][1][23:0], line_sband[next_line][0]};
+  assign next_stored_slot = line_sband[next_line][1][31:24];
+
+  always_ff @(posedge clk) begin
+    if (result_next_valid) begin
+      slot_wrong <= !entry_loaded[next_owner]
+                 || next_stored_slot >= 8'(SLOTS)
+                 || next_stored_slot[SLOT_W-1:0] != entry_slot[next_owner];
+      expected_hash <= entry_mac[next_owner] ^ next_stored_mac;
+    end
+  end
 
   assign check_now = result_valid && (result_tag[10:8] == HASH_READ || result_tag[10:8] == HASH_RMW);
   assign check_owner = result_tag[7:3];
   assign check_line = LINE_PTR_W'(result_tag[2:0]);
   assign check_rmw = result_tag[10:8] == HASH_RMW;
-  assign stored_mac = {line_sband[check_line][1][23:0], line_sband[check_line][0]};
-  assign stored_slot = line_sband[check_line][1][31:24];
-  assign poison = !entry_loaded[check_owner]
-               || stored_slot >= 8'(SLOTS)
-               || stored_slot[SLOT_W-1:0] != entry_slot[check_owner]
-               || (result_value ^ entry_mac[check_owner]) != stored_mac;
+  assign poison = slot_wrong || result_value != expected_hash;
 
   always_ff @(posedge clk) begin
     if (check_now) begin
@@ -581,9 +600,13 @@ module mie_pc_return
     end
   end
 
+  // The mask is taken in every idle cycle, without the start decision, because
+  // it is read only once the merge has left the idle state.
   always_ff @(posedge clk) begin
     if (merge_start) begin
       merge_owner <= line_entry[line_head_merge];
+    end
+    if (merge_state == MERGE_IDLE) begin
       merge_mask <= entry_mask[line_entry[line_head_merge]];
     end
     if (merge_state == MERGE_CAPTURE0) begin

@@ -59,7 +59,8 @@ module mie_pc_tracker
   // delta cache
   output logic                                version_valid,
   output logic [PAGE_W-1:0]                   version_page,
-  output logic [PAGE_W-1:0]                   version_next_page,
+  output logic                                version_load,
+  output logic [PAGE_W-1:0]                   version_load_page,
   output logic [LINE_IN_PAGE_W-1:0]           version_index,
   input  logic                                version_hit,
   input  logic [DELTA_W-1:0]                  version_delta,
@@ -69,7 +70,9 @@ module mie_pc_tracker
   output logic                                pad_req_valid,
   input  logic                                pad_req_ready,
   output logic [ENTRY_W-1:0]                  pad_req_entry,
-  output logic [63:0]                         pad_req_block,
+  output logic                                pad_req_stage,
+  output logic [63:0]                         pad_req_stage_block,
+  output logic [63:0]                         pad_req_new_block,
   output logic [SLOT_W-1:0]                   pad_req_slot,
   input  logic                                pad_valid,
   input  logic [ENTRY_W-1:0]                  pad_entry,
@@ -408,13 +411,24 @@ module mie_pc_tracker
     end
   end
 
+  // Every entry compares its page with the reply, and the reply's entry,
+  // decoded one-hot, picks the result.
+  logic [ENTRIES-1:0] reply_hot;
+  logic [ENTRIES-1:0] reply_entry_match;
+
+  assign reply_hot = ENTRIES'(1) << ctr_rsp_entry;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_reply_match
+    assign reply_entry_match[e] = reply_hot[e] && valid[e] && wait_own[e]
+                               && page_of_line(entry_line[e]) == ctr_rsp_page;
+  end
+
   always_ff @(posedge clk) begin
     reply_page <= ctr_rsp_page;
     reply_entry <= ctr_rsp_entry;
     reply_count <= ctr_rsp_count;
-    reply_page_ok <= page_of_line(entry_line[ctr_rsp_entry]) == ctr_rsp_page
-                  && valid[ctr_rsp_entry] && wait_own[ctr_rsp_entry]
-                  && !(resolve_alloc && alloc_entry == ctr_rsp_entry)
+    reply_page_ok <= |reply_entry_match
+                  && !(resolve_alloc && |(alloc_hot & reply_hot))
                   && !page_held(ctr_rsp_page, rebase_active, rebase_page, rebase_cmd_valid, rebase_cmd_page);
   end
 
@@ -666,7 +680,8 @@ module mie_pc_tracker
 
   assign version_valid = stage_valid && !stage_stale && !stage_parked && !stage_flush;
   assign version_page = page_of_line(stage_line);
-  assign version_next_page = page_of_line(stage_take ? load_line : stage_line);
+  assign version_load = stage_take;
+  assign version_load_page = page_of_line(load_line);
   assign version_index = stage_line[LINE_IN_PAGE_W-1:0];
   assign version_increment = stage_commit && stage_write && !stage_refused;
 
@@ -810,8 +825,9 @@ module mie_pc_tracker
   assign pad_req_valid = pad_valid_stage || pad_new_found;
   assign pad_req_entry = pad_valid_stage ? pad_stage_entry : pad_new_entry;
   assign pad_req_slot = pad_valid_stage ? pad_stage_slot : entry_slot[pad_new_entry];
-  assign pad_req_block = pad_valid_stage ? pad_stage_block
-                                         : {entry_line[pad_new_entry], count[pad_new_entry], entry_slot[pad_new_entry]};
+  assign pad_req_stage = pad_valid_stage;
+  assign pad_req_stage_block = pad_stage_block;
+  assign pad_req_new_block = {entry_line[pad_new_entry], count[pad_new_entry], entry_slot[pad_new_entry]};
 
   assign pad_new_take = !pad_valid_stage && pad_new_found && pad_req_ready;
 
@@ -826,7 +842,7 @@ module mie_pc_tracker
   assign read_push = pad_stage_take && pad_stage_kind != KIND_FULL;
   assign read_move = !read_empty && (!read_held || read_done);
 
-  mie_pc_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES)) u_reads (
+  mie_pc_fifo #(.WIDTH(ENTRY_W), .DEPTH(ENTRIES), .HEAD_REGISTER(1'b1)) u_reads (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_en     (test_en),
@@ -908,17 +924,28 @@ module mie_pc_tracker
   end
 
   // counter requests
+  // The lowest entry that needs a request is picked one-hot, and its page is
+  // selected by that pick, so that no encoded number lies on the page path.
   logic               request_found;
+  logic [ENTRIES-1:0] request_hot;
   logic [ENTRY_W-1:0] request_entry;
+  logic [PAGE_W-1:0]  request_page;
   logic               request_load;
 
   always_comb begin
-    request_found = 1'b0;
+    logic lower;
+    lower = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      request_hot[e] = need_request[e] && !lower;
+      lower = lower || need_request[e];
+    end
+    request_found = lower;
     request_entry = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (need_request[e]) begin
-        request_found = 1'b1;
-        request_entry = ENTRY_W'(e);
+    request_page = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (request_hot[e]) begin
+        request_entry = request_entry | ENTRY_W'(e);
+        request_page = request_page | page_of_line(entry_line[e]);
       end
     end
   end
@@ -939,7 +966,7 @@ module mie_pc_tracker
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      ctr_req_page <= page_of_line(entry_line[request_entry]);
+      ctr_req_page <= request_page;
       ctr_req_entry <= request_entry;
     end
   end
@@ -987,7 +1014,7 @@ module mie_pc_tracker
           ctr_ready[e] <= 1'b1;
           wait_buffer[e] <= 1'b0;
         end
-        if (request_load && request_entry == ENTRY_W'(e)) begin
+        if (request_load && request_hot[e]) begin
           need_request[e] <= 1'b0;
         end
 
