@@ -558,6 +558,8 @@ module tb_mie_pc;
     tick();
     cfg_init_start <= 1'b0;
     while (!s_stat_init_done) tick();
+    // The last writes may still wait in the DRAM request queue.
+    for (int settle = 0; settle < 64 && walk_writes < META_BASE + META_BASE / 4; settle++) tick();
     repeat (10) tick();
     if (walk_writes != META_BASE + META_BASE / 4) begin
       $error("initialization walk wrote %0d sectors, expected %0d", walk_writes, META_BASE + META_BASE / 4);
