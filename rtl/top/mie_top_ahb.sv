@@ -186,21 +186,37 @@ module mie_top_ahb
   // write the fabric registers
   // They clear with the fabric reset. A KEY_LOAD cut by that reset can load a
   // mix of old and cleared words, so software stages and loads the slot again.
+  // The key words are written twice: the staged words go to the core's key
+  // copies across the die, and a shadow of them stays beside the bus for
+  // reads, whose select comes late from the address pins.
+  logic [SLOT_W-1:0]     shadow_slot;
+  logic [HPOW_W-1:0]     shadow_hpow;
+  logic [CKEY_W-1:0]     shadow_cipher;
+
   always_ff @(posedge clk_fabric) begin
     if (!rst_n) begin
       stage_slot <= '0;
       stage_hpow <= '0;
       stage_cipher <= '0;
+      shadow_slot <= '0;
+      shadow_hpow <= '0;
+      shadow_cipher <= '0;
     end else if (state == S_FABRIC && data_write) begin
-      if (data_word == WORD_KEY_SLOT)
+      if (data_word == WORD_KEY_SLOT) begin
         stage_slot <= ahb_hwdata[SLOT_W-1:0];
+        shadow_slot <= ahb_hwdata[SLOT_W-1:0];
+      end
       for (int i = 0; i < 8; i++) begin
-        if (data_word == WORD_HPOW + 10'(i))
+        if (data_word == WORD_HPOW + 10'(i)) begin
           stage_hpow[32*i +: 32] <= ahb_hwdata;
+          shadow_hpow[32*i +: 32] <= ahb_hwdata;
+        end
       end
       for (int i = 0; i < 4; i++) begin
-        if (data_word == WORD_CIPHER + 10'(i))
+        if (data_word == WORD_CIPHER + 10'(i)) begin
           stage_cipher[32*i +: 32] <= ahb_hwdata;
+          shadow_cipher[32*i +: 32] <= ahb_hwdata;
+        end
       end
     end
   end
@@ -227,11 +243,11 @@ module mie_top_ahb
 
     word_value[0] = ID_VALUE;
     word_value[1] = (writing && data_word == WORD_KEY_SLOT) ? {{(32 - SLOT_W){1'b0}}, ahb_hwdata[SLOT_W-1:0]}
-                                                           : {{(32 - SLOT_W){1'b0}}, stage_slot};
+                                                           : {{(32 - SLOT_W){1'b0}}, shadow_slot};
     for (int i = 0; i < 8; i++)
-      word_value[2 + i] = (writing && data_word == WORD_HPOW + 10'(i)) ? ahb_hwdata : stage_hpow[32*i +: 32];
+      word_value[2 + i] = (writing && data_word == WORD_HPOW + 10'(i)) ? ahb_hwdata : shadow_hpow[32*i +: 32];
     for (int i = 0; i < 4; i++)
-      word_value[10 + i] = (writing && data_word == WORD_CIPHER + 10'(i)) ? ahb_hwdata : stage_cipher[32*i +: 32];
+      word_value[10 + i] = (writing && data_word == WORD_CIPHER + 10'(i)) ? ahb_hwdata : shadow_cipher[32*i +: 32];
 
     fabric_rdata = 32'd0;
     for (int i = 0; i < 14; i++) begin

@@ -193,7 +193,19 @@ module mie_top_regs
     end
   end
 
-  assign key_busy = key_start || key_start_d || key_offer || key_offer_d || key_valid_seen != 4'h0;
+  // The rest of the busy flag is registered, because the copies of the
+  // partitions' valids stand far from the access logic. It ends a cycle
+  // late, which only holds the next access a cycle longer.
+  logic        key_busy_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n)
+      key_busy_q <= 1'b0;
+    else
+      key_busy_q <= key_start || key_start_d || key_offer || key_offer_d || key_valid_seen != 4'h0;
+  end
+
+  assign key_busy = key_start || key_busy_q;
   assign key_load = xfer_write && xfer_index == REG_KEY_LOAD;
   assign start = req_sync && !xfer_ack && !load_wait && !(key_load && key_busy);
 
