@@ -62,65 +62,91 @@ set flow(macro_top_gap) 2.0
 set flow(macro_snap) 0.024
 
 # fences
-# Each port's reply registers stand in the strip just over the partition pins that they drive, and the
-# crossbar's stage registers of all four ports in the strip at the middle of the die, above them.
+# Each partition's copies of the top's outputs, and the first registers of its outputs, stand in the strip
+# just over the partition pins that they face: the counter replies, the rebase messages with the partition's
+# own rebase request, and the configuration and status copies. The port's bank queues stand in the strip
+# above its counter replies, so that the long wire from the banks ends in the queues and the select that
+# follows them is short.
 # The fences are inclusive: exclusive ones pushed the rebase unit aside, and the worst slack fell 91 ps further.
-# The ports' bank queues stay out: with them the stage fence held 3,440 registers and jammed the strip.
+# Each entry gives the fence's kind, the partition pins that it faces, its margin beside them, its bottom
+# and top above the partitions (um) and its registers, where <k> stands for the partition's index.
 set flow(fence_type) INCLUSIVE
-set flow(fence_pin_margin) 5.0
-set flow(fence_port_height) 8.0
-set flow(fence_middle_half_width) 95.0
+# The AHB-Lite slave's control, read data and shadow key registers stand under its pins on the north edge,
+# since its read select comes from the address pins late in the fabric cycle. The staged key words stay out,
+# because the key copies of all four partitions read them: with them the fence drew those copies off their pins.
+set flow(fence_ahb_margin) 20.0
+set flow(fence_ahb_height) 20.0
+set flow(fence_ahb_registers) {ahb_hrdata* hresp_q* hreadyout_q* state* data_* settle* xfer_* shadow_* u_ack_sync.* u_alive_sync.*}
+set flow(fence_groups) {
+  ctr {ctr_*} 5.0 0.0 8.0 {g_port<k>.u_port.ctr_rsp_*}
+  queue {ctr_*} 60.0 8.0 24.0 {g_port<k>.u_port.g_queue*}
+  rebase {rebase_*} 5.0 0.0 8.0 {g_port<k>.u_port.rebase_end_* u_rebase.pending<k>* u_rebase.pending_page<k>*
+    u_rebase.end_valid_q<k>* u_rebase.end_page_q<k>* u_rebase.done_q<k>* u_rebase.cmd_valid<k>*
+    u_rebase.cmd_page_out<k>* u_rebase.cmd_old_out<k>* u_rebase.cmd_new_out<k>*}
+  cfg {cfg_* stat_*} 5.0 0.0 8.0 {u_regs.cfg_enable<k>* u_regs.meta_base_out<k>* u_regs.cfg_init_start<k>*
+    u_regs.ready_pin<k>* u_regs.init_done_pin<k>* u_regs.meta_refused_pin<k>* u_regs.poison_stored_pin<k>*}
+}
 
 proc fence_boxes {block} {
   global flow
   set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
 
-  # find the strip between the partitions and the bank macros
-  set strip_top [$die yMax]
+  # find the strip over the partitions
   set strip_bottom 0
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set box [$inst getBBox]
-    if {[$master getName] in $flow(macros)} {
-      set strip_top [expr {min($strip_top, [$box yMin])}]
-    } elseif {[$master getName] in $flow(blocks)} {
-      set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
+    if {[[$inst getMaster] getName] in $flow(blocks)} {
+      set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
     }
   }
   set strip_bottom [expr {double($strip_bottom) / $dbu}]
-  set strip_top [expr {double($strip_top) / $dbu - $flow(macro_halo)}]
-  set port_top [expr {$strip_bottom + $flow(fence_port_height)}]
 
-  # place each port's reply registers over the partition pins that they drive
+  # place each group of registers over the partition pins that it faces
   set fences {}
   foreach inst [$block getInsts] {
     if {![regexp {^u_pc(\d+)$} [$inst getName] -> port]} {
       continue
     }
-    foreach {kind registers pins} {ctr ctr_rsp_* ctr_* end rebase_end_* rebase_end_*} {
+    foreach {kind pins margin bottom top registers} $flow(fence_groups) {
       set low {}
       set high {}
       foreach iterm [$inst getITerms] {
-        if {[string match $pins [[$iterm getMTerm] getName]]} {
-          set box [$iterm getBBox]
-          set low [expr {$low eq {} ? [$box xMin] : min($low, [$box xMin])}]
-          set high [expr {$high eq {} ? [$box xMax] : max($high, [$box xMax])}]
+        set pin [[$iterm getMTerm] getName]
+        foreach pattern $pins {
+          if {[string match $pattern $pin]} {
+            set box [$iterm getBBox]
+            set low [expr {$low eq {} ? [$box xMin] : min($low, [$box xMin])}]
+            set high [expr {$high eq {} ? [$box xMax] : max($high, [$box xMax])}]
+          }
         }
       }
-      set x0 [expr {double($low) / $dbu - $flow(fence_pin_margin)}]
-      set x1 [expr {double($high) / $dbu + $flow(fence_pin_margin)}]
-      lappend fences [list ${kind}_port$port [list "*g_port\\\[$port\\\].u_port.$registers"] \
-        [list $x0 $strip_bottom $x1 $port_top]]
+      set x0 [expr {double($low) / $dbu - $margin}]
+      set x1 [expr {double($high) / $dbu + $margin}]
+      set patterns {}
+      foreach register $registers {
+        lappend patterns "*u_logic.[string map [list <k> "\\\[$port\\\]"] $register]"
+      }
+      lappend fences [list ${kind}_port$port $patterns \
+        [list $x0 [expr {$strip_bottom + $bottom}] $x1 [expr {$strip_bottom + $top}]]]
     }
   }
 
-  # place every port's stage registers at the middle of the die
-  set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-  lappend fences [list reply_stage \
-    [list {*g_port\[*\].u_port.rsp_*_q*} {*g_port\[*\].u_port.end_*_q*}] \
-    [list [expr {$centre - $flow(fence_middle_half_width)}] $port_top \
-      [expr {$centre + $flow(fence_middle_half_width)}] $strip_top]]
+  # place the AHB-Lite slave's registers under its pins
+  set low {}
+  set high {}
+  foreach bterm [$block getBTerms] {
+    if {[string match ahb_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set low [expr {$low eq {} ? [$box xMin] : min($low, [$box xMin])}]
+      set high [expr {$high eq {} ? [$box xMax] : max($high, [$box xMax])}]
+    }
+  }
+  set top [expr {double([[$block getDieArea] yMax]) / $dbu - $flow(core_margin)}]
+  set patterns {}
+  foreach register $flow(fence_ahb_registers) {
+    lappend patterns "*u_logic.u_ahb.$register"
+  }
+  lappend fences [list ahb $patterns [list [expr {double($low) / $dbu - $flow(fence_ahb_margin)}] \
+    [expr {$top - $flow(fence_ahb_height)}] [expr {double($high) / $dbu + $flow(fence_ahb_margin)}] $top]]
   return [lsort -index 0 $fences]
 }
 
