@@ -167,12 +167,39 @@ set flow(pdn_pad_strap_pitch) 6.0
 set flow(pdn_m8_offset) 10.0
 set flow(pdn_m9_offset) 10.0
 
+# clock tree
+# Clock wires are estimated on M5, where the tree is routed, and not at the platform's 51 ohm/um.
+set flow(cts_wire_layer) M5
+set flow(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set flow(cts_root_buffer) BUFx12_ASAP7_75t_L
+set flow(cts_max_skew) 30
+set flow(cts_max_slew) 50
+set flow(sram_clock_pin) clk
+# Hold is repaired to 10 ps, which leaves room for timing across the levels and for the SRAMs' typical-only views.
+set flow(hold_margin) 10
+# One tie of each kind drove the partition numbers of all four partitions, with 1.8 ns of slew. The test
+# mode, held by case analysis, reaches every partition, and repair passes over such nets unless asked.
+set flow(tie_pins) {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+set flow(buffer_case_ports) 1
+set flow(repair_effort) normal
+set flow(port_hold_ports) {}
+set flow(port_hold_margin) 0
+
 # routing
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7
 # Nets whose pins span more than 300 um route on M6 and M7 only, as the plan asks of the crossbar.
 set flow(long_net_layers) M6-M7
 set flow(long_net_length) 300.0
+set flow(route_adjustments) {M2-M7 0.0}
+# Only hold is repaired on the global routes: slew and load repair alone had not ended after 6 minutes
+# on the top's crowded routes, and setup misses by far more than repair can close.
+set flow(route_repairs) {hold}
+set flow(route_allow_congestion) 1
+set flow(fill_cells) {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
+set flow(spef_corners) {slow fast typical}
+# The top runs no repair on its routed layout until its setup is near closing, because each round reroutes the crowded die.
+set flow(eco_rounds) 0
 
 # scan
 set flow(scan_chains) 2
