@@ -330,6 +330,24 @@ capacity, and DRC is the router checker's count on the final layout.
      - 8% of the die, up to 151%
      - n/a
      - 12,703
+   * - :doc:`layout_top_reply_queues` (RTL of 54bc6af, before)
+     - mie_top
+     - placement
+     - -252.6 (-523.0 with routes)
+     - -325,596 (-856,175 with routes)
+     - 0.4
+     - 7% of the die, up to 146%, 9 short edges
+     - n/a
+     - 12,172
+   * - :doc:`layout_top_reply_queues` (RTL of 00c4dfc, fences of 1a7ec7e)
+     - mie_top
+     - placement
+     - -220.5 (-541.1 with routes)
+     - -62,942 (-635,950 with routes)
+     - 1.7
+     - 9% of the die, up to 157%, no short edges
+     - n/a
+     - 14,745
    * - :doc:`route_first` (SLVT tree, high effort, as committed)
      - mie_pc
      - routed, final
