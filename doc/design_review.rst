@@ -304,12 +304,41 @@ in *Denovo-MIE specification*. They have not had a review of their own.
        and 12.3% of the partition was over routing capacity with 6 um
        channels
      - Floorplan check script, placement runs
-   * - The crossbar's reply registers are held by inclusive fences, each
-       port's copies over its partition's pins and the first registers of all
-       four stages in the middle of the strip
+   * - The top's registers that face a partition are held by inclusive
+       fences over its pins: the counter replies, the rebase messages and
+       request, the configuration and status copies, and the port's bank
+       queues in the strip above them. The AHB-Lite slave's control and read
+       registers are held under its pins
      - Without fences the placer pulled them toward the middle of the die,
        and exclusive fences around whole stages were 140 ps or more slower
      - Floorplan check script (its fences item), placement runs, placed
+       timing
+   * - Every counter reply enters a queue for its bank at the partition's
+       port, and a round-robin select among the four queue heads loads the
+       register beside the pins. A queue has a place more than it can hold
+       and takes the reply wires in every cycle. The banks send the stored
+       code word, which the port checks, through a reply register for each
+       half of the die. A hit still takes 7 cycles
+     - The push decision, the select over four banks and the long wire
+       shared one cycle, -317.7 ps by the placement estimate (run record
+       *Top fences for the crossbar's replies*)
+     - Latency assertion in the RTL, the project's latency script, the
+       port's queue-bound assertion, ``+test=stress``, placed timing
+   * - A bank offers the macros the set of the first waiting lookup whether
+       or not its page is locked, passes over a locked one for a cycle, and
+       registers each rebase operation beside it. Its small queues take their
+       input in every cycle
+     - The lock compare, the grant and the queue pushes stood on the path to
+       the SRAM address pins and the queue enables
+     - ``+test=rebase``, ``+test=rebase_race``, ``+test=findings``, placed
+       timing
+   * - Configuration and status pass three registers, the key copy of
+       partition 3 a second middle register and the rebase command three
+       copies. Each partition's rebase request is held beside it, and the
+       AHB-Lite slave reads the key words back from a shadow copy
+     - Their one-cycle paths still crossed up to a millimetre of the placed
+       top
+     - ``+test=rebase``, ``+test=keys``, ``+test=reset_core``, placed
        timing
    * - Rebase control, key words, configuration and status take a register
        beside each partition

@@ -228,9 +228,11 @@ Top
    * - Crossbar
      - 4x4 between the partitions' ``ctr_*`` ports and bank ``page[1:0]``. A
        request runs from the partition's pin into an input register for that
-       partition at the bank. A reply is selected into a register near the
-       banks and copied into a register beside the partition's pins. Each
-       bank arbitrates round-robin.
+       partition at the bank. Each bank arbitrates round-robin. A reply
+       leaves the bank through a register for its half of the die
+       (partitions 0 and 1, or 2 and 3) and enters the partition's queue for
+       the bank, beside the partition. A round-robin select among the four
+       queue heads loads a register beside the partition's pins.
    * - Counter banks
      - Four banks of 2,048 entries in 8 ways of 256 sets (set ``page[9:2]``,
        tag ``page[21:10]``). Tags in two 256x64, four 16-bit ways a macro (12
@@ -242,12 +244,18 @@ Top
        b, from counter sectors in pseudo-channel b's metadata region.
    * - Rebase control
      - Serves one page at a time, merges requests for the same page and locks
-       the page in its bank. The picked page and the read counter are
-       registered a cycle after the pick and the read. Each partition has a
-       copy of the command beside it, and its done pulses and end messages
-       pass a register beside it.
+       the page in its bank. Each partition's request is held beside it,
+       where its end messages and done pulses arrive, and a copy of the held
+       requests reaches the control a cycle later. The picked page passes two
+       registers before it goes to the bank, which registers every operation
+       beside it. The bank's counter is registered as it arrives and added to
+       a cycle later, and done pulses and end messages are counted a cycle
+       after they are gathered. The command reaches each partition through
+       three copies, the last beside it.
    * - AHB-Lite slave
-     - Key words, configuration and status on the fabric clock.
+     - Key words, configuration and status on the fabric clock. The key words
+       are written twice, once for the core's key copies and once as a shadow
+       beside the bus, from which they are read back.
    * - Crossing
      - A four-phase request and acknowledge handshake with two-flop
        synchronizers carries each core-register access to the core and its
@@ -255,10 +263,11 @@ Top
    * - Key and configuration fan-out
      - Broadcasts a slot's keys to all four partitions and tracks which of
        them have taken it. The staged words go straight into copies beside
-       partitions 0 and 1, and through a middle register into the copies of
-       partitions 2 and 3 a cycle later. The load is offered once all four
-       copies hold the words. Configuration passes two registers on its way
-       to each partition, and status two registers on its way back.
+       partitions 0 and 1, through a middle register into the copy of
+       partition 2 a cycle later, and through a second one into the copy of
+       partition 3 two cycles later. The load is offered once all four copies
+       hold the words. Configuration passes three registers on its way to
+       each partition, and status three registers on its way back.
 
 A bank reads the tags and counters of a set in the same cycle. A hit writes
 nothing, which lets a bank take a lookup every cycle. Lookups of the page that
@@ -270,6 +279,24 @@ its SECDED code on its way into the bank.
 
 Rebase control takes one request from each partition at a time and picks among
 them round-robin.
+
+A port lets its partition have two lookups outstanding at each bank (the
+credits). A reply frees its credit a cycle after it leaves its queue. A bank's
+queue at a port therefore holds at most two replies and one end message, since
+the next rebase starts only when all four partitions hold the end. The queue
+has a fourth place, which is always free and is written from the reply wires in
+every cycle, so a reply's valid moves only the write pointer and the long wire
+drives no data enable. An assertion in the port checks the bound. The banks
+send the stored code word, and each queue head's counter is checked and
+corrected beside the select.
+
+A bank's lookup queues are its input registers. Each takes the request wires
+into a free place in every cycle, and a lookup that reaches an empty queue is
+its head in the next cycle. The bank offers the macros the set of the first
+waiting lookup in round-robin order whether or not its page is locked, so the
+lock compare stays off the address pins. A first lookup that is locked, or that
+joins the read of its page, is passed over for that cycle, and nothing is
+granted in it.
 
 
 Rebase
@@ -437,9 +464,9 @@ The specification's limit is 7 cycles from the partition's request register to
 the counter in its input register, without contention. The plan used 6 and
 kept one cycle for the placed design to take if a stage missed. The placed top
 showed the reply select and the long wire back to the partition too slow for
-one cycle (worst bank-to-port path -340 ps by the placement estimate), so the
-reply now takes a second register beside the partition's pins, and a hit
-takes all 7 cycles.
+one cycle, so a hit takes all 7. Every reply now goes straight into a queue at
+its partition's port, and the select among the queue heads, with their checks,
+is the only logic after the long wire.
 
 .. list-table::
    :header-rows: 1
@@ -456,33 +483,34 @@ takes all 7 cycles.
      - Up to 735 um of wire, placed (estimate)
    * - 2
      - SRAM address latch
-     - Round-robin arbitration and address select, ending at the SRAM pins
+     - Round-robin offer and address select, ending at the SRAM pins
    * - 3
      - Bank output register
      - SRAM read (240 ps derated, estimate), tag compare of 8 ways, way select
    * - 4
-     - Bank reply register
-     - SECDED check and correction
+     - Bank reply register, one copy for each partition
+     - None, placed anywhere on the wire to the partition
    * - 5
-     - Reply register near the banks
-     - Reply select of four banks
+     - The partition's queue for this bank, beside the partition
+     - Up to about 750 um of wire from the bank (estimate from the placed
+       macros and fences), and the queue write
    * - 6
      - Copy of the reply beside the partition's pins
-     - Up to about 700 um of wire (estimate)
+     - Round-robin select among four queue heads, SECDED check and correction
    * - 7
      - Partition input register
      - Pin to register
 
-The SRAM read, the bank select and the long wire do not share a cycle. An
+The SRAM read, the bank select and the long wires do not share a cycle. An
 assertion in the RTL holds every uncontended hit within 7 cycles and prints
 each timed lookup, and the project's script takes the longest hit from the log.
-All 12 runs of the testbench were built with the simulator at commit 0b3f18a,
-whose RTL is that of commit d27ba79, and every run passed. The script read
-their logs together (``FIGURE counter_hit_cycles 7``). Of the 603 uncontended
-hits, 600 took 7 cycles and three took 6. The three were in the ``findings``
-run, on pages 136 to 139, whose key loads meet a rebase, and their shorter
-count was not explained. Under contention a hit took up to 11 cycles, and in
-the ``workload`` run every hit took 7.
+All 12 runs of the testbench were built with the simulator on the RTL and
+testbench of commit 1a7ec7e, and every run passed. The script read their logs
+together (``FIGURE counter_hit_cycles 7``). Of the 868 uncontended hits, 853
+took 7 cycles and 15 took 6. Each of the 15 joined the read of another
+partition's lookup of the same page, granted a cycle earlier, and so skipped
+the address cycle. Under contention a hit took up to 11 cycles, and in the
+``workload`` run every hit took 7.
 
 
 Clocks, resets and test
@@ -677,16 +705,31 @@ Placement alone does not keep the crossbar stages above their partitions.
 Without fences the placer pulls them and the banks' reply registers toward the
 middle of the die, and exclusive fences around whole stages made the placed top
 slower by 140 ps or more (run record *Top fences and crossbar layers*). The
-top's layout therefore holds the reply registers with inclusive fences, which
-other logic may share. Each port's copies of the counter reply and the end
-message stand in the lowest 8 um of the strip over the partition pins that they
-drive, and the first reply registers of all four stages in the rest of the
-strip, within 95 um of the middle of the die. Against the same netlist without
-fences, the worst setup slack went from -347.8 to -317.7 ps by the placement
-estimate and from -680.2 to -619.9 ps with the global route's wires, while the
-total negative slack grew 2.8 times and 253 gcell edges of the route estimate
-came out short of tracks (run record *Top fences for the crossbar's replies*,
-one placement each).
+top's layout therefore holds every register that faces a partition with an
+inclusive fence, which other logic may share, in the lowest 8 um of the strip
+over the pins that it faces: the counter replies, the rebase messages with the
+partition's own rebase request, and the configuration and status copies. Each
+port's bank queues stand in the strip above its counter replies, up to 60 um to
+either side of those pins and 24 um above the partition, so the long wire from
+the banks ends in the queues and the select after them is short. The reply
+registers of the banks, the middle registers of the key words and the
+configuration, and the rebase command's first copies are left to the placer.
+
+A further fence holds the AHB-Lite slave's control, read data and shadow key
+registers under its pins on the north edge, because its read select comes late
+from the address pins. The staged key words stay out of it, since with them
+the fence drew the partitions' key copies off their pins.
+
+With the replies queued at the ports (run record *Top crossbar replies queued
+at the ports*), the placed top's worst setup slack went from -252.6 to
+-220.5 ps and its total negative slack from -325,596 to -62,942 ps by the
+placement estimate, against the RTL before the change, placed on the same
+partition views with the fences of that time. With the global route's wires
+the worst slack went from -523.0 to -541.1 ps and the total from -856,175 to
+-635,950 ps, and no gcell edge came out short of tracks, against 9. Each
+placement leaves a different group of registers stretched across the die,
+which moves the worst slack by 100 to 300 ps from run to run, and the placed
+top still misses the stage's goal.
 
 The placement step gives every signal net whose pins span more than 300 um the
 layer range M6 to M7, as DR-13 asks, but with the global route's wires that
