@@ -203,6 +203,16 @@ MAC. The MAC bits of a line stored with slot field 0xFF are not specified,
 because the slot field alone poisons every read of it, and a testbench must
 not compare them.
 
+Some steps take a register of their own to keep wires and wide selects apart. A
+DRAM request is registered once between the arbiter and the request queue at
+the pins, and the queue's room counts that register, so every request reaches
+DRAM a cycle later. The cipher feed copies both of the tracker's blocks and the
+agent's block in every cycle and picks among them a cycle later. The return
+check looks up the stored side-band and the entry's pad from the hash's output
+tag a cycle before the hash result is registered. A delta miss forms the
+victim's address a cycle after it reads the victim's tag, so every miss takes
+one cycle more.
+
 Delta-cache port
 ----------------
 
@@ -214,6 +224,32 @@ writes the tag, with its dirty bit set, in the same update cycle as the row,
 and that tag write is forwarded to a later lookup of the set like a row write.
 A fill or a victim write-back takes the port for its own cycles, and lookups
 wait meanwhile.
+
+Boundary registers and reset
+----------------------------
+
+Every input from the top is registered at the partition's north edge. The
+rebase command and the rebase end are registered once more beside the tracker
+and the rebase agent, which lie up to about 200 um from those pins, so the wire
+across the partition has a cycle of its own. A counter reply keeps its single
+register at the pins, because the tracker checks it against its entry a cycle
+before it acts. It therefore also acts two cycles after its pins, so a reply
+never acts after a command or an end that reached the pins after it. A second
+reply register would delay every page's counter by a cycle, which took the
+workload's rate over 4 cycles a sector (run record *Partition paths and reset
+tree in RTL*). The status pulses and the backing-store replies leave through
+one more register beside their pins. ``key_ready`` and ``stat_ready`` come from
+copies of the load decision and of the walk flag that drive nothing but their
+pins, so they change in the same cycle as the registers that the partition
+itself reads.
+
+The reset from the top is registered at its pin and then once for each unit
+(ingress, key store, tracker, delta cache, write-data queue, metadata agent,
+rebase agent, cipher feed, egress, returns, hash feed, and the boundary
+registers themselves). Every flop of the partition therefore leaves reset in
+the same cycle, two cycles after the partition's ``rst_core_n``, and each copy
+reaches only its own unit's flops, in a cycle of its own. The minimum reset
+length in *Denovo-MIE interface*, section Resets, counts both stages.
 
 
 Top
@@ -838,13 +874,18 @@ budgets against the placed top*). In that run the top's registers for these
 pins lay up to 796 um away and its side took up to 635 ps, so the misses of
 ``ctr_req_*``, ``stat_*``, ``rebase_req_ready`` and ``meta_req_index`` need
 registers near the partition's pins at the top and cannot be closed by any
-split of the budget. The partition's own registers behind ``key_ready`` and
-``stat_ready`` lie about 175 um from their pins, and registers at the north
-edge would give the top back more than 100 ps on each. The counter replies take
-the far budget, because the top places their registers up to 322 um from the
-pins rather than in the strip above them. The reset keeps 25%, because inside
-the partition it reaches every flop without a register and took 456 of the 511
-ps left to it. In the ``func`` mode the chains carry no data, and their ports
+split of the budget. In that run the partition's registers behind ``key_ready``
+and ``stat_ready`` lay about 175 um from their pins. Each pin now has a
+register copy of its own that drives nothing else (section Boundary registers
+and reset). In the run record *Partition paths and reset tree in RTL* the
+placer put the ``key_ready`` copy 77 um from its pin, against 151 um before,
+but left the ``stat_ready`` copy beside the walk flag, 137 um away. The counter
+replies take the far budget, because the top places their registers up to 322
+um from the pins rather than in the strip above them. The reset keeps 25%. It
+needed that while it reached every flop of the partition without a register,
+which took 456 of the 511 ps left to it. It now ends at one register beside its
+pin, so the same 60% as the other ports would do, but the constraints have not
+been changed. In the ``func`` mode the chains carry no data, and their ports
 have 10% only because sign-off asks for a delay above zero on every port in
 every mode.
 
