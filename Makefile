@@ -179,8 +179,9 @@ coverage-top:
 # fails, so that one landing shows all its faults, and CI then fails. Each lane's log is printed
 # whole once both are done.
 CI_FUNCTION_STEPS := bench unit-crypto unit-pc unit-top model-selftest mutants-pc mutants-top
-CI_LAYOUT_STEPS := check-setup place-pc abstract-pc place-top equiv-pc equiv-top early-pc early-top \
-	floorplan-check floorplan-check-test scan-shift scan-shift-test
+CI_LAYOUT_STEPS := check-setup route-pc route-top route-check route-check-test equiv-pc equiv-top \
+	equiv-pc-layout equiv-top-layout early-pc early-top floorplan-check floorplan-check-test scan-shift \
+	scan-shift-test own-checks-test
 CI_FUNCTION_THREADS ?= 6
 CI_LAYOUT_THREADS ?= 8
 
