@@ -366,6 +366,33 @@ capacity, and DRC is the router checker's count on the final layout.
      - 101 edges, 8% of the die over what detailed routing fills
      - 487,418
      - 12,979
+   * - :doc:`route_first` (top of commit 1a7ec7e's fences)
+     - mie_top
+     - routed, final (does not close)
+     - -463.3
+     - -716,695
+     - -28.3
+     - 2 edges, 8% of the die over what detailed routing fills
+     - 533,182
+     - 15,553
+   * - :doc:`pc_rtl_paths` (RTL of 54bc6af, before)
+     - mie_pc
+     - placement
+     - -11.2 (-96.3 with routes)
+     - -41 (-5,428 with routes)
+     - -6.8
+     - no warning
+     - n/a
+     - 19,748
+   * - :doc:`pc_rtl_paths` (RTL of b0a2ec6, reset tree and shorter paths)
+     - mie_pc
+     - placement
+     - +7.7 (-34.7 with routes)
+     - 0 (-1,035 with routes)
+     - -8.1
+     - no warning
+     - n/a
+     - 20,269
 
 Function
 --------

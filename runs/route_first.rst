@@ -129,6 +129,14 @@ edges over capacity and warned that 8% of the die asks for more than detailed ro
 up to 149%. The floorplan or the crossbar has to give those wires room; no routing setting tried
 here does.
 
+The top's placed database of the fences and RTL committed at 02:18 (commit 1a7ec7e, RTL of
+commit 00c4dfc), taken from the placement that recorded those fences, routed through the same
+scripts in ``build/route2`` with the committed partition's views. It stopped the same way, with
+533,182 router violations (215,110 shorts on M6), the worst places now at the partition pins
+under x 620 to 635 um; its global route left 2 gcell edges over capacity. Setup was -463.3 ps
+(TNS -716,695 ps), hold -28.3 ps at the fast corner on the same straight-wired ports, and the
+shift mode missed setup by 272.2 ps at the slow corner.
+
 One tie cell of each kind drove the partition numbers of all four partitions, with 1.8 ns of slew
 at the far pins, and ``test_mode``, held by case analysis, reached every partition without a
 buffer, at up to 5.6 ns. The top's clock tree stage now gives each tie load its own cell
