@@ -231,6 +231,24 @@ the RTL and testbench of commit 1a7ec7e over 868, of which 15 took 6 cycles. Eac
 another partition's 7-cycle hit of the same page, whose read it joined. The ``workload`` run gave
 3.9966 cycles a sector on commit 1a7ec7e, as on the partition's commit b0a2ec6 before it.
 
+Checks
+------
+
+On the committed state, ``make equiv-top BUILD=build/toprtl THREADS=3`` proved the synthesized top of
+run L equal to its RTL (``equiv: PASS``), and ``make floorplan-check BUILD=build/toprtl`` passed both
+levels on run L's layout (``fences: PASS (17 fences holding 6113 registers, faults: )``). ``make
+unit-top`` passed all 20 items. The port's new assertion on the queue bound failed, as it should, in a
+scratch bench that pushed replies from all four banks in every cycle after a reset, and stayed quiet
+before that reset from a random start.
+
+``make mutants-top BUILD=build/toprtl THREADS=3`` ran on a clean copy of commit 1a7ec7e (789 s) and
+stays open: 25 of 30 drawn mutants caught against the 26 needed, and the control draw passed. Two of
+the five survivors swap equal copies, the bank's reply code word between the two halves of the die
+(``reply_code[k / 2]``) and the rebase command between partitions (``cmd_new_out[k]``), so no bench
+can catch them, but the tool did not prove them equal. The others are the AHB-Lite settle count's
+bit 2, a partition's delta victim pointer, and the double-error flag of the SECDED check at port 1's
+queue for bank 2, which the testbench's double-bit errors do not reach through that port and bank.
+
 Not checked
 -----------
 
