@@ -736,9 +736,9 @@ four partitions have taken the key, so KEY_BUSY can be seen at 1 only after a
 fabric reset has abandoned a KEY_LOAD transfer. A core-register access while
 the core is in reset is answered with ERROR, and so is an access that was
 waiting on the core when its reset was asserted. STATUS follows the partitions'
-levels two cycles late, and the status counters follow their pulses four
-cycles late, because each status pin is registered beside its partition and
-again before the core registers.
+levels three cycles late, and the status counters follow their pulses five
+cycles late, because each status pin passes three registers between its
+partition and the core registers.
 
 CTRL.ENABLE drives ``cfg_enable`` and META_BASE drives ``cfg_meta_base`` of
 every partition. Software must write META_BASE only while ENABLE is 0 and
@@ -1021,7 +1021,7 @@ reset needs the other domain to be in reset.
 
 After ``rst_core_n`` is released, the ports stay not ready for the 6 cycles of
 the synchronizer and the tree and then for the 256-cycle tag-clear walk, so
-``stat_ready`` rises about 264 cycles after release, and STATUS.CORE_READY two
+``stat_ready`` rises about 264 cycles after release, and STATUS.CORE_READY three
 cycles after ``stat_ready``. A
 core reset asserted during the walk starts it again after its release, so the
 walk does not lengthen the minimum assertion but always follows it.
