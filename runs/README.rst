@@ -420,3 +420,28 @@ Function
      - ``mie_top``
      - mutants
      - 24 of 30 caught, 26 needed (open)
+
+Sign-off
+--------
+
+Whole sign-off runs, and runs of some checks where a whole one could not end. The GDS is the
+merged one of ``make gds-pc`` and ``make gds-top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Layout
+     - Verdict
+     - Failed
+   * - :doc:`signoff_first`
+     - ``mie_pc``
+     - first route, 00:43
+     - none, ended by the machine at 72 min with 23 checks done
+     - slack (-67.8 ps), electrical (73 slews), ir (0.72%), rtl
+   * - :doc:`signoff_first`
+     - ``mie_top``
+     - first route, 01:32
+     - none, run without drc and the function group
+     - slack (-744.9 ps), electrical, parasitics, lvs (1,079 shorts), power and ir not run
