@@ -1799,6 +1799,25 @@ module mie_tb;
     if (value != key_c[slot_key[4]][127:96])
       fail($sformatf("KEY_CIPHER3 reads %h", value));
     check_error_responses();
+
+    // Repeated loads of an idle slot while reads of slot 3 stream through the hash. A load takes a
+    // cycle of the key-power macro, in which the hash must neither pick nor select a line. Each burst
+    // of reads fits in the tracker, so that the loads wait for no request at ingress, and the gaps
+    // between the loads vary, so that they fall on every cycle of the hash's line step.
+    load_key(5, new_key());
+    for (int burst = 0; burst < 8; burst++) begin
+      @(negedge clk_core);
+      for (int k = 0; k < pc_count; k++)
+        for (int i = 0; i < 28; i++)
+          read_line(k, LINE_W'(8 * (i / 7) + 1 + (i + burst) % 7), 6'd3);
+      idle_cycles(60);
+      for (int n = 0; n < 8; n++) begin
+        idle_cycles((3 * n + burst) % 11);
+        reg_write(REG_KEY_LOAD, 32'h1);
+      end
+      wait_returns(10000, $sformatf("reads under loads of another slot, burst %0d", burst));
+    end
+    drain(30000, "reads under repeated loads of another slot");
     check_counts(1'b0);
   endtask
 
@@ -1896,9 +1915,9 @@ module mie_tb;
     // Each burst first sets the two banks' pointers two ports apart: partition 0 alone reads a page
     // of the first bank and partition 2 alone one of the second. Then all four read single sectors in
     // the two banks by turns, each on its own page, which its counter buffers do not hold. A reply
-    // that waited then meets the other bank's reply at its port, and one of the two waits in the
-    // port's queue. The lines were written under the scattered counters, so a counter bit lost in a
-    // queue fails the read's check.
+    // that waited then meets the other bank's reply at its port, and one of the two is held back in
+    // the port's queue. The lines were written under the scattered counters, so a counter bit lost
+    // in a queue fails the read's check.
     traffic(20, 0, 100, 0, 0, 100);
     for (int pass = 0; pass < 4; pass++) begin
       for (int m = 0; m < 6; m++)
@@ -2272,32 +2291,48 @@ module mie_tb;
     same_line_full_tracker({22'd202, 4'd0}, 1'b1);
     drain(40000, "same-line reads and merges, jittered returns");
 
-    // counter sectors with one bit flipped are corrected, in each bit of each bank, and with two
-    // bits flipped they are taken as the rebase limit
+    // Counter sectors with one bit flipped are corrected, in each bit of each bank, and with two
+    // bits flipped they are taken as the rebase limit. Only the reply of a bank's fill carries the
+    // word as read, and each port checks it, so every partition reads a page of its own with two
+    // flipped bits, one a data bit, in each bank.
     for (int position = 0; position < 39; position++)
       for (int bank = 0; bank < 4; bank++)
         counter_error(22'(256 + 4 * position + bank),
                       ((position % 2 == 1) ? 32'hAAAA_AAA0 : 32'h5555_5550) ^ (32'(position) << 4) ^ (32'(bank) << 12),
                       position, 1);
     counter_error(22'd149, 32'h0000_0060, $urandom_range(38), 2);
+    for (int k = 0; k < pc_count; k++)
+      for (int bank = 0; bank < 4; bank++)
+        counter_error(double_page(k, bank), 32'h0000_1000 + 32'(16 * (4 * k + bank)), $urandom_range(31), 2);
     @(negedge clk_core);
     for (int position = 0; position < 39; position++)
       for (int bank = 0; bank < 4; bank++)
         write_line((bank + position) % 4, {22'(256 + 4 * position + bank), 4'(position % 16)}, 6'd1, random_line());
-    for (int k = 0; k < pc_count; k++)
+    for (int k = 0; k < pc_count; k++) begin
       write_line(k, {22'd149, 4'(k)}, 6'd1, random_line());
+      for (int bank = 0; bank < 4; bank++)
+        write_line(k, {double_page(k, bank), 4'd0}, 6'd1, random_line());
+    end
     drain(20000, "counters read with bit errors");
     for (int position = 0; position < 39; position++)
       for (int bank = 0; bank < 4; bank++)
         read_line((bank + position) % 4, {22'(256 + 4 * position + bank), 4'(position % 16)}, 6'd1);
-    for (int k = 0; k < pc_count; k++)
+    for (int k = 0; k < pc_count; k++) begin
       read_line(k, {22'd149, 4'(k)}, 6'd1);
+      for (int bank = 0; bank < 4; bank++)
+        read_line(k, {double_page(k, bank), 4'd0}, 6'd1);
+    end
     for (int n = 0; n < delta_span; n++)
       write_line(2, {22'd149, 4'd2}, 6'd1, random_line());
     read_line(2, {22'd149, 4'd2}, 6'd1);
     drain(20000, "overflow of a page whose counter could not be corrected");
     check_counts(1'b0);
   endtask
+
+  // page whose counter has two flipped bits, read by partition k alone, in bank b
+  function automatic logic [PAGE_W-1:0] double_page(input int k, input int bank);
+    return 22'(160 + 4 * k + bank);
+  endfunction
 
   // counter sector with bit errors, read by its bank at the first lookup of the page
   task automatic counter_error(input logic [PAGE_W-1:0] page, input logic [31:0] count, input int first,
