@@ -13,7 +13,7 @@ GDS_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(GDS_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 GDS_EMPTY := fakeram*
 
-# merge of one level: DEF, SRAM shapes, block LEFs, block arguments
+# merge of one level: DEF, SRAM names, block LEFs, block arguments
 gds_merge = $(GDS_PYTHON) flow/gds/merge_gds.py --def $(1) --out $@ --tech $(GDS_TECH) \
 	$(foreach lef,$(GDS_CELL_LEFS) $(foreach sram,$(2),$(PLATFORM_DIR)/lef/$(sram).lef) $(3),--lef $(lef)) \
 	$(foreach gds,$(GDS_CELL_FILES),--gds $(gds)) --empty '$(GDS_EMPTY)' $(4)
