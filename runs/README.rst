@@ -393,6 +393,24 @@ capacity, and DRC is the router checker's count on the final layout.
      - no warning
      - n/a
      - 20,269
+   * - :doc:`pc_rtl_paths` (RTL of 54bc6af, routed on the scripts of 2a4333a)
+     - mie_pc
+     - routed, final
+     - +0.5
+     - 0
+     - 10.6
+     - 2,629 edges over capacity
+     - 0
+     - 22,020
+   * - :doc:`pc_rtl_paths` (RTL of b0a2ec6, routed on the scripts of 2a4333a)
+     - mie_pc
+     - routed, final
+     - +8.8
+     - 0
+     - 10.6
+     - 1,410 edges over capacity
+     - 0
+     - 22,500
 
 Function
 --------

@@ -150,6 +150,59 @@ register (-34.7 ps), from ``u_tracker.need_request`` to ``ctr_req_page`` (-32.8 
 merge state to the staging memory's data pins (-31.5 ps), and from the command's page to the
 entries' counter flags (-29.8 ps).
 
+Routed
+------
+
+Both RTL versions were then taken through ``make route-pc`` on 3 threads, each in a clone of commit
+2a4333a (the layout scripts of the first routed layouts, *First routed layouts*), one with the
+partition's RTL as it was and one with the RTL of commit b0a2ec6. Each ran the whole flow from
+synthesis, in 10 to 14 minutes. Figures are at the slow corner for setup and the fast corner for
+hold, on extracted wires with propagated clocks, from ``reports/timing_func.txt`` and
+``reports/final_layout.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup WNS after the clock tree stage (ps)
+     - -44.6
+     - +4.0
+   * - Setup WNS with global-route wires, before and after repair (ps)
+     - -92.3, -21.2
+     - -53.3, +6.7
+   * - Routed setup WNS, TNS (ps)
+     - +0.5, 0.0
+     - +8.8, 0.0
+   * - Routed hold WNS at the fast corner (ps)
+     - +10.6
+     - +10.6
+   * - Router violations, unrouted nets, antennas
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Global-route edges over capacity
+     - 2,629
+     - 1,410
+   * - Cells, area (um2), SLVT
+     - 143,222, 22,020.3, 11.47%
+     - 145,712, 22,499.8, 8.44%
+
+.. code-block:: text
+
+   setup func slow 8.8 0.0
+   hold func slow 24.3 0.0
+   setup func fast 128.6 0.0
+   hold func fast 10.6 0.0
+
+After the change the worst routed endpoints are the registers of the key words and of the rebase
+command at the north pins (``u_keys.held_cipher`` +8.8 ps, ``cmd_new_in`` +12.0 ps), which take
+their inputs with the 425 ps port delay, and the cipher's sixth stage (+9.6 ps). Before, they were
+the staging memory's write data (+0.5 ps) and ``ctr_req_page`` (+1.1 ps). The route of the first
+routed layouts differed by up to 40 ps between runs of the same scripts, so the routed gain of 8 ps
+rests on one run each and is within that spread. The earlier stages gained more: 49 ps after the
+clock tree and 39 ps with global-route wires before repair.
+
 Checks
 ------
 
@@ -206,6 +259,6 @@ the period.
 Unchecked
 ---------
 
-The partition was not routed in this record, so no routed slack, DRC or hold after the clock tree is
-given. The top was not placed on the new partition's views. The placement figures rest on
-typical-only SRAM views and are estimates.
+The top was not placed or routed on the new partition's views, so flat timing across the levels
+was not run. The reset's port budget was not changed in the constraints. No run was repeated with
+another seed. Every figure rests on typical-only SRAM views and is an estimate.
