@@ -214,8 +214,8 @@ and its smoke bench changed, because the shared checkout held other levels' work
 
    * - Check
      - Result
-   * - ``make unit-pc``
-     - 8 passed, 0 failed
+   * - ``make unit-pc``, ``make unit-crypto``
+     - 8 passed, 0 failed, and 7 passed, 0 failed
    * - ``make bench-pc``, ``make bench-top``
      - PASS, 15 and 16 items, all 12 runs; ``bench_cycles_per_sector=3.9966``
    * - ``make equiv-pc``
@@ -223,6 +223,14 @@ and its smoke bench changed, because the shared checkout held other levels' work
    * - ``make mutants-pc``
      - PASS, 26 of 30 caught in the whole design (86.7%, at least 85%) and 16 of 20 in control
        (80%, at least 70%)
+   * - ``make equiv-pc-layout`` on the routed netlist
+     - PASS, ``EQUIVALENT (exit 0)`` with ``scan_en`` held at 0
+   * - ``make four-state-pc`` on the routed netlist
+     - PASS, all 22 control signals known for 400 cycles after resets of 8 cycles
+   * - ``make four-state-test``
+     - the partition's half fails as it must (``stat_ready unknown in 597 samples`` once the reset
+       of ``u_delta.walk_done_port``, which now drives the pin, is cut), and the top's half could
+       not run, since the clone held no routed top
 
 The mutant check passes with no mutant to spare in the whole design. Its eight survivors are a
 tag bit of the delta cache's row register, one partial-product term of the hash lane, an entry's
