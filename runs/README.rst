@@ -462,4 +462,4 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - ``mie_top``
      - first route, 01:32
      - none, run without drc and the function group
-     - slack (-744.9 ps), electrical, parasitics, lvs (1,079 shorts), power and ir not run
+     - slack (-744.9 ps), electrical, parasitics, routing (183,731 markers), lvs (1,079 shorts), power and ir not run

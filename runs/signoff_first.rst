@@ -130,6 +130,10 @@ and ``drc``.
    * - lvs
      - FAIL
      - ``shorts: 1079 shorts``, where the router left its violations
+   * - routing
+     - FAIL
+     - 40 of 44 items, 183,731 markers, most of them ``Short/M6`` (33,242) and
+       ``Lef58CutSpacingTable/V6`` (27,505)
    * - power, ir
      - ERROR
      - ``macro.report: there is no file build/so/signoff/mie_pc/report.json``, since the
