@@ -242,7 +242,10 @@ In that clone the sign-off command's lock check was not applicable, since the lo
 outside the repository, so only the design and bench checks count there. ``make bench-pc`` on the
 shared checkout, whose top RTL was being changed at the time, failed the findings run: KEY_LOAD
 ended 18 cycles after it began while every agent was rewriting its lines. The same partition RTL
-with the committed top passes that run, so the failure is not charged to this change.
+with the committed top passes that run, so the failure is not charged to this change. Once the
+top's changes had landed, ``make bench-pc`` and ``make bench-top`` on the shared checkout at commit
+3bd3fa0 passed every check that they run, the lock included (15 and 16 items, 3.9966 cycles a
+sector).
 
 The unit bench's count of the initialization walk's writes waited for ``stat_init_done`` alone.
 That signal rises once the last write has entered the DRAM request queue, so with a stalled DRAM
