@@ -59,8 +59,8 @@ module mie_pc_keys
   assign load_slot = held_slot;
 
   // decide a cycle ahead, and write only while the agent stays idle
-  // The ready port has a copy of the decision of its own, which stands at the
-  // north edge, while the original drives the key memories.
+  // The ready port has a copy of the decision of its own, which is free to
+  // stand near the pin, while the original drives the key memories.
   assign load_decision = load_offered && !slot_in_use && !agent_busy && !agent_busy_next && !load_go;
 
   always_ff @(posedge clk) begin
