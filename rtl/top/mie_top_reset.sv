@@ -16,9 +16,10 @@ module mie_top_reset (
   // and 3 clk_fabric cycles, whichever is longer. The top's core flops leave
   // reset 4 clk_core cycles after rst_core_n rises (2 in the synchronizer, 2 in
   // the tree) and the partitions' flops 6 cycles after, and the fabric side
-  // needs the 3 fabric cycles to see the core reset through its synchronizer. Hold rst_fabric_n low for at least 4 clk_fabric
-  // cycles. The fabric logic leaves reset 3 cycles after release, holds the bus
-  // until then and starts no core access for 8 more.
+  // needs the 3 fabric cycles to see the core reset through its synchronizer.
+  // Hold rst_fabric_n low for at least 4 clk_fabric cycles. The fabric logic
+  // leaves reset 3 cycles after release, holds the bus until then and starts
+  // no core access for 8 more.
   //
   // A core reset alone clears the partitions, the banks, rebase control, the
   // core registers and the key fan-out, discards cached counters and keys, and
