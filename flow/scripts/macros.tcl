@@ -158,11 +158,17 @@ puts [format "macros: row of %d columns, %.2f um wide, from x %.2f" [llength $co
 # Place each column's macros downward from the row's top
 # A mirrored column's pins face east, so the channel east of it is kept free of the placer's cells for
 # their wires. The blockage is soft, so that repair can still put hold buffers next to the pins.
+# Stacked macros stand a gap apart where the level asks for one, because the kit's SRAMs have a pin
+# 0.048 um above their south edge, which the router cannot reach beside an abutting macro.
+set stack_gap [expr {[info exists flow(macro_stack_gap)] ? $flow(macro_stack_gap) : 0.0}]
 foreach stack $columns place $offsets channel $channels {
   lassign $place offset orient
   set y $top
   foreach inst $stack {
     set height [um [[$inst getMaster] getHeight]]
+    if {$y < $top} {
+      set y [expr {$y - $stack_gap}]
+    }
     set y [expr {$y - $height}]
     # Ask for half a pin pitch lower, so that snapping the pins onto tracks never lifts the macro out of the core.
     place_macro -macro_name [$inst getName] -location [list [expr {$start + $offset}] [expr {$y - $flow(macro_snap)}]] -orientation $orient

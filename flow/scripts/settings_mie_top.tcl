@@ -9,13 +9,15 @@ set flow(slvt_limit) 0.28
 set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *_SL}
 
 # floorplan
-# The die is the row of partitions plus the band above them, at the plan's 5:1 outline where that is wider.
+# The die is the row of partitions plus the band above them, at the given outline where that is wider.
 # The band holds the 84 um counter macros with 2 um halos, the crossbar strip below them and a 2 um margin.
-# The strip is 26 um, not the plan's 16: over the partitions the top has only M7, which runs north to
-# south, so every east to west wire passes the strip or the band, and at 16 um the strip overflowed.
+# The strip is 50 um, not the plan's 16: over the partitions the top has only M7, which runs north to
+# south, so every east to west wire passes the strip or the band. At 26 um the detailed router could not
+# route the strip, and the global router put 9% of the die over what detailed routing can fill.
+# The aspect keeps the die as wide as the 5:1 outline of the 116 um band, so it is 4.56:1 now.
 set flow(outline) blocks
-set flow(aspect) 5.0
-set flow(band_height) 116.0
+set flow(aspect) 4.564
+set flow(band_height) 140.0
 set flow(edge_margin) 4.32
 set flow(core_margin) 1.08
 set flow(die_step_x) 0.432
@@ -59,6 +61,7 @@ set flow(pin_channel) 6.0
 set flow(channel_per_pin) 0
 set flow(macro_group_gap) 48.0
 set flow(macro_top_gap) 2.0
+set flow(macro_stack_gap) 0.5
 set flow(macro_snap) 0.024
 
 # fences
@@ -188,8 +191,10 @@ set flow(port_hold_margin) 0
 # routing
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7
-# Nets whose pins span more than 300 um route on M6 and M7 only, as the plan asks of the crossbar.
-set flow(long_net_layers) M6-M7
+# No net is held to M6 and M7. The 1,000 nets over 300 um passed that range on to every buffer that repair
+# put on them, 14,933 nets in all, and the detailed router left 294,000 violations, most of them shorts on
+# M6 in the strip. The global router still chooses each net's layers by its resistance.
+set flow(long_net_layers) {}
 set flow(long_net_length) 300.0
 set flow(route_adjustments) {M2-M7 0.0}
 # Only hold is repaired on the global routes: slew and load repair alone had not ended after 6 minutes
