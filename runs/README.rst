@@ -411,6 +411,33 @@ capacity, and DRC is the router checker's count on the final layout.
      - 1,410 edges over capacity
      - 0
      - 22,500
+   * - :doc:`route_top_band` (116 um band, no layer range)
+     - mie_top
+     - global route
+     - -776.5 (route wires)
+     - -929,619 (route wires)
+     - -29.5
+     - 11 edges, 8.9% of the die over what detailed routing fills
+     - n/a
+     - n/a
+   * - :doc:`route_top_band` (140 um band, M6-M7 range)
+     - mie_top
+     - routed, final (does not close)
+     - -323.9
+     - -340,571
+     - -24.5
+     - 0 edges, 3.7% of the die over what detailed routing fills
+     - 293,852
+     - 15,153
+   * - :doc:`route_top_band` (140 um band, no range, stack gap, as committed)
+     - mie_top
+     - routed, final
+     - -292.6
+     - -121,415
+     - -48.2
+     - 0 edges, 4.0% of the die over what detailed routing fills
+     - 0
+     - 15,084
 
 Function
 --------
