@@ -701,21 +701,21 @@ state) read a partition netlist of 106,626 cells and gave these figures:
    * - Partition
      - 299.376 x 134.730 um at 63% starting utilization
    * - Band
-     - 2 + 84 + 2 (macro and halos) + 26 (logic strip) + 2 (north margin) =
-       116 um, which the row step makes 116.1 um
+     - 2 + 84 + 2 (macro and halos) + 50 (logic strip) + 2 (north margin) =
+       140 um, which the row step makes 140.13 um
    * - Die height
-     - 134.73 + 116.1 = 250.83 um
+     - 134.73 + 140.13 = 274.86 um
    * - Row of partitions
      - 4 x 299.376 + 3 x 11.664 (the 12 um channel on the placement step)
        + 2 x 4.32 (edge margins) = 1,241.1 um
    * - Die width
-     - 5 x 250.83 = 1,254.15 um, which is wider than the row, on the 0.432 um
-       step 1,254.528 um
+     - 1,254.528 um, the width of a 5:1 outline on a 116 um band (5 x 250.83 um
+       on the 0.432 um step), which is wider than the row
    * - Aspect ratio
-     - 5.00
+     - 1,254.528 / 274.86 = 4.56
    * - Band use
-     - 27,962 um2 of macros and 11,815 um2 of placed top cells in 1,254.5 x
-       116.1 um (27%)
+     - 27,962 um2 of macros and 15,084 um2 of routed top cells in 1,254.5 x
+       140.1 um (25%)
 
 In the partition, the pin channel between two mirrored macros is widened by
 0.01 um for each pin that faces it, where that gives more than 6 um. The
@@ -728,10 +728,16 @@ capacity from 12.3% to 8.1% and its worst slack with route wires from -123 to
 -96 ps on one netlist (one placement each). A hot spot of up to 136% stays at
 the cipher memory's pin edge.
 
-The logic strip is 26 um rather than the 16 um derived above. Over the
+The logic strip is 50 um rather than the 16 um derived above. Over the
 partitions the top has only M7, which runs north to south, so every east to
-west wire of the top passes through the strip or the band, and at 16 um the
-strip overflowed in placement. With the row about 117 um longer than in the
+west wire of the top passes through the strip or, on M6 alone, over the
+macros. At 16 um the strip overflowed in placement. At 26 um the detailed
+router could not route it, and the global router found 8 to 9% of the die,
+nearly all of it the strip between x 300 and 870 um, asking for more than
+detailed routing can fill (run record *Top routed in a taller band*). At
+50 um that share is 4%, and the top routes with no violation. The die keeps
+the width of the 5:1 outline that the 116 um band gave, so it grows in height
+only, and the channels between the partitions stay 11.664 um. With the row about 117 um longer than in the
 first outline, the longest crossbar path, from partition 0's ``ctr_req_page``
 pin to bank 3's input register, spans 735 um in the placed top (run record
 *Top fences and crossbar layers*, first netlist). That is within the 800 um
@@ -767,10 +773,13 @@ placement leaves a different group of registers stretched across the die,
 which moves the worst slack by 100 to 300 ps from run to run, and the placed
 top still misses the stage's goal.
 
-The placement step gives every signal net whose pins span more than 300 um the
-layer range M6 to M7, as DR-13 asks, but with the global route's wires that
-range gained nothing. Every figure here rests on typical-only SRAM views and is
-an estimate, and no level has been routed in detail yet.
+No net of the top is held to a range of layers. When the nets whose pins
+spanned more than 300 um were held to M6 and M7, as DR-13 asks of the
+crossbar, the range passed to every buffer that repair put on them, 14,933
+nets in all, which could run east to west on M6 alone. The global router saw
+no overflow on M6, while the detailed router left most of its shorts there.
+The global router chooses each net's layers by its resistance. Every figure
+here rests on typical-only SRAM views and is an estimate.
 
 Pins
 ----
