@@ -11,13 +11,13 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 # floorplan
 # The die is the row of partitions plus the band above them, at the given outline where that is wider.
 # The band holds the 84 um counter macros with 2 um halos, the crossbar strip below them and a 2 um margin.
-# The strip is 50 um, not the plan's 16: over the partitions the top has only M7, which runs north to
+# The strip is 42 um, not the plan's 16: over the partitions the top has only M7, which runs north to
 # south, so every east to west wire passes the strip or the band. At 26 um the detailed router could not
 # route the strip, and the global router put 9% of the die over what detailed routing can fill.
-# The aspect keeps the die as wide as the 5:1 outline of the 116 um band, so it is 4.56:1 now.
+# The aspect keeps the die as wide as the 5:1 outline of the 116 um band, so it is 4.70:1 now.
 set flow(outline) blocks
-set flow(aspect) 4.564
-set flow(band_height) 140.0
+set flow(aspect) 4.702
+set flow(band_height) 132.0
 set flow(edge_margin) 4.32
 set flow(core_margin) 1.08
 set flow(die_step_x) 0.432
