@@ -701,10 +701,10 @@ state) read a partition netlist of 106,626 cells and gave these figures:
    * - Partition
      - 299.376 x 134.730 um at 63% starting utilization
    * - Band
-     - 2 + 84 + 2 (macro and halos) + 50 (logic strip) + 2 (north margin) =
-       140 um, which the row step makes 140.13 um
+     - 2 + 84 + 2 (macro and halos) + 42 (logic strip) + 2 (north margin) =
+       132 um, which the row step makes 132.03 um
    * - Die height
-     - 134.73 + 140.13 = 274.86 um
+     - 134.73 + 132.03 = 266.76 um
    * - Row of partitions
      - 4 x 299.376 + 3 x 11.664 (the 12 um channel on the placement step)
        + 2 x 4.32 (edge margins) = 1,241.1 um
@@ -712,10 +712,10 @@ state) read a partition netlist of 106,626 cells and gave these figures:
      - 1,254.528 um, the width of a 5:1 outline on a 116 um band (5 x 250.83 um
        on the 0.432 um step), which is wider than the row
    * - Aspect ratio
-     - 1,254.528 / 274.86 = 4.56
+     - 1,254.528 / 266.76 = 4.70
    * - Band use
-     - 27,962 um2 of macros and 15,084 um2 of routed top cells in 1,254.5 x
-       140.1 um (25%)
+     - 27,962 um2 of macros and 14,626 um2 of routed top cells in 1,254.5 x
+       132.0 um (26%)
 
 In the partition, the pin channel between two mirrored macros is widened by
 0.01 um for each pin that faces it, where that gives more than 6 um. The
@@ -728,14 +728,15 @@ capacity from 12.3% to 8.1% and its worst slack with route wires from -123 to
 -96 ps on one netlist (one placement each). A hot spot of up to 136% stays at
 the cipher memory's pin edge.
 
-The logic strip is 50 um rather than the 16 um derived above. Over the
+The logic strip is 42 um rather than the 16 um derived above. Over the
 partitions the top has only M7, which runs north to south, so every east to
 west wire of the top passes through the strip or, on M6 alone, over the
 macros. At 16 um the strip overflowed in placement. At 26 um the detailed
 router could not route it, and the global router found 8 to 9% of the die,
 nearly all of it the strip between x 300 and 870 um, asking for more than
 detailed routing can fill (run record *Top routed in a taller band*). At
-50 um that share is 4%, and the top routes with no violation. The die keeps
+42 um that share is 4.7%, and the top routes with no violation, as it does
+at 50 um. The die keeps
 the width of the 5:1 outline that the 116 um band gave, so it grows in height
 only, and the channels between the partitions stay 11.664 um. With the row about 117 um longer than in the
 first outline, the longest crossbar path, from partition 0's ``ctr_req_page``
