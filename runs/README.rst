@@ -413,12 +413,12 @@ capacity, and DRC is the router checker's count on the final layout.
      - 22,500
    * - :doc:`route_top_band` (116 um band, no layer range)
      - mie_top
-     - global route
+     - detailed route, stopped at 33,732 violations
      - -776.5 (route wires)
      - -929,619 (route wires)
      - -29.5
      - 11 edges, 8.9% of the die over what detailed routing fills
-     - n/a
+     - 33,732 when stopped
      - n/a
    * - :doc:`route_top_band` (140 um band, M6-M7 range)
      - mie_top
@@ -429,7 +429,7 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges, 3.7% of the die over what detailed routing fills
      - 293,852
      - 15,153
-   * - :doc:`route_top_band` (140 um band, no range, stack gap, as committed)
+   * - :doc:`route_top_band` (140 um band, no range, stack gap)
      - mie_top
      - routed, final
      - -292.6
@@ -438,6 +438,15 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges, 4.0% of the die over what detailed routing fills
      - 0
      - 15,084
+   * - :doc:`route_top_band` (132 um band, no range, stack gap, as committed)
+     - mie_top
+     - routed, final
+     - -266.1
+     - -125,904
+     - -8.1
+     - 0 edges, 4.7% of the die over what detailed routing fills
+     - 0
+     - 14,626
 
 Function
 --------

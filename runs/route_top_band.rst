@@ -86,22 +86,35 @@ commit 1a7ec7e, without a new placement or repair, so their slack is before repa
      - 0
      - 4.2%, 120%
      - -369.9, -243,976
+   * - 140 um band, no layer range, stack gap
+     - 0
+     - 4.0%, 127%
+     - -351.5, -230,383
+   * - 132 um band, no layer range, stack gap (committed)
+     - 0
+     - 4.7%, 124%
+     - -362.1, -390,884
 
 Neither the layer range nor the placement density moved the crowding, and a reserve only spread it
 at the cost of 105,065 edges over. Only a taller strip did: at 140 um the band gives a 50 um strip,
 the crowded share halves and the worst spot falls from 157% to 124%, and the placement's wires
 shrink from 2.66 to 2.05 million um, because the banks' logic moves out of the macro channels into
-the strip below the macros. A 150 um band gained little more.
+the strip below the macros. A 150 um band gained little more. Without the layer range the 116 um
+band still did not route: its detailed router went from 265,150 violations after its first pass to
+33,732 in its fourth round, where it was stopped after 15 minutes, against none after three rounds
+in the taller bands.
 
 Fix
 ---
 
-The band is 140 um, and the aspect is 4.564, so that the die keeps its width of 1,254.528 um and is
-274.86 um tall. No net gets a layer range (``flow(long_net_layers)`` is empty). The stacked tag SRAMs
-stand 0.5 um apart (``flow(macro_stack_gap)``), because the kit's 256x64 has ``rd_out[0]`` 0.048 um
-above its south edge, which the router reached only with an M4 spacing fault beside the macro below.
-With the gap the router no longer warns of pins that it can reach only too near a blockage.
-The partition's floorplan stage wrote the same DEF with the old and the new macro script.
+The band is 132 um, and the aspect is 4.702, so that the die keeps its width of 1,254.528 um and is
+266.76 um tall. The 140 um band routed too, but the 132 um one grows the die less and its routed
+timing came out no worse, within the spread of one run. No net gets a layer range
+(``flow(long_net_layers)`` is empty). The stacked tag SRAMs stand 0.5 um apart
+(``flow(macro_stack_gap)``), because the kit's 256x64 has ``rd_out[0]`` 0.048 um above its south
+edge, which the router reached only with an M4 spacing fault beside the macro below. With the gap
+the router no longer warns of pins that it can reach only too near a blockage. The partition's
+floorplan stage wrote the same DEF with the old and the new macro script.
 
 Routed
 ------
@@ -113,15 +126,18 @@ Routed
      - 116 um band (1a7ec7e)
      - 140 um band, M6-M7 range
      - 140 um band, no range
-     - 140 um band, no range, stack gap (committed)
+     - 140 um band, no range, stack gap
+     - 132 um band, no range, stack gap (committed)
    * - router violations
      - 533,182
      - 293,852
      - 8
      - 0
+     - 0
    * - wiring faults, unrouted nets, antennas
      - 16, 0, 0
      - 22, 0, 0
+     - 0, 0, 0
      - 0, 0, 0
      - 0, 0, 0
    * - setup, func, SS: WNS, TNS (ps)
@@ -129,41 +145,49 @@ Routed
      - -323.9, -340,571
      - -266.2, -116,308
      - -292.6, -121,415
+     - -266.1, -125,904
    * - hold, func, FF: WNS, TNS (ps)
      - -28.3, -375
      - -24.5, -201
      - -63.7, -14,869
      - -48.2, -4,651
-   * - setup, shift, SS (ps)
+     - -8.1, -16
+   * - setup, shift, SS: WNS, TNS (ps)
      - -272.2
      - n/a
-     - -49.6
-     - +1.7
+     - -49.6, -248
+     - +1.7, 0
+     - -28.8, -65
    * - cells, cell area (um2)
      - 100,707, 15,553
      - 97,690, 15,153
      - 95,749, 14,615
      - 95,291, 15,084
+     - 97,140, 14,626
    * - detailed route, wall time
      - 334 s
      - 292 s
      - 122 s
      - 141 s
+     - 152 s
 
-In the committed run the detailed router went from 34,829 violations after its first pass to none.
-The worst setup paths end in bank 2's ``sc_entry`` and in the ports' counter replies and
-``ctr_req_ready`` (-292.6 to -237 ps). Hold misses on ports that the top wires straight to the
-partitions (``dram_rsp_valid``, ``fe_req_wdata``), by up to 48.2 ps at ``u_pc3``. The clock reaches
-``u_pc3/clk_core`` at 244 ps and the partition's own hold requirement adds 124 to 141 ps, while the
-ports' data arrive at 338 to 344 ps. These nets are kept as they are, so only the clock tree can
-mend them, as in the run before, where the same ports missed by 28.3 ps.
+In the committed run the detailed router went from 32,747 violations after its first pass to none.
+The worst setup paths end in the banks' request queues (``g_queue[0].u_queue``, -266.1 ps in bank
+2), in port 3's counter replies and in the status copy ``poison_stored_mid``. In the 140 um run they
+ended in bank 2's ``sc_entry`` and in the ports' counter replies. Hold misses by 8.1 ps on
+``dram_rsp_valid`` of ``u_pc3`` and ``u_pc0``, ports that the top wires straight to the partitions.
+In the 140 um run with the stack gap the same ports missed by up to 48.2 ps: the clock reached
+``u_pc3/clk_core`` at 244 ps, the partition's own hold requirement added 124 to 141 ps, and the
+ports' data arrived at 338 to 344 ps. These nets are kept as they are, so only the clock tree can
+mend them, and the spread from run to run is as large as the miss.
 
 Not checked
 -----------
 
-``test_mode`` still reaches the four partitions without a buffer (slew up to 4.2 ns), as in the run
-before. ``make route-pc`` was not run; the partition reads none of the changed settings, and its
-floorplan DEF was compared instead. The sign-off command was not run, the routed netlist was not
-proved equal to the RTL, and the top's feed points for the drop analysis were not written again
-for the taller die. Each trial is one placement, and runs of one setting have moved the worst slack
-by 100 ps and more before, so the timing columns rank the trials only roughly.
+``test_mode`` still reaches the four partitions without a buffer, as in the run before, with up to
+3.4 ns of slew at ``u_pc3``. ``make route-pc`` was not run. The partition reads none of the changed
+settings, and its floorplan stage wrote the same DEF with the old and the new macro script. The
+sign-off command was not run, the routed netlist was not proved equal to the RTL, and the top's feed
+points for the drop analysis were not written again for the taller die. Each trial is one placement,
+and runs of one setting have moved the worst slack by 100 ps and more before, so the timing columns
+rank the trials only roughly.
