@@ -497,5 +497,5 @@ merged one of ``make gds-pc`` and ``make gds-top``.
    * - :doc:`signoff_first`
      - ``mie_top``
      - first route, 01:32
-     - none, run without drc and the function group
+     - SIGNOFF FAIL with --only, without drc and the function group
      - slack (-744.9 ps), electrical, parasitics, routing (183,731 markers), lvs (1,079 shorts), power and ir not run

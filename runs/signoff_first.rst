@@ -138,6 +138,20 @@ and ``drc``.
      - ERROR
      - ``macro.report: there is no file build/so/signoff/mie_pc/report.json``, since the
        partition's run had no report
+   * - sdc, constrained, exceptions, clocks
+     - ERROR
+     - ``openroad had not finished after 60 minutes``: the port audit had covered 3,261 ports at
+       about 67 a minute. The top's configuration now sets ``patience = 3``.
+   * - levels
+     - ERROR
+     - no partition report, as for power
+   * - goals
+     - ERROR
+     - no ``bench_cycles_per_sector``, since the bench was left out
+
+The run took 77 minutes, and its largest process held 20.1 GB. It wrote the top's eight main
+figures to ``runs/signoff.csv`` (setup slack -0.7449 ns, hold slack +0.0006 ns, 52,230
+synthesized cells, 12,849 um2 of cells, 1.96 m of wire).
 
 The south-edge ports are the partition's own pins, which stand on the die's edge by abutment, so
 their nets at the top have no wire. Sign-off takes them as unrouted and unbuffered. The partition's

@@ -1,6 +1,9 @@
 # the specification's limits, and the feed points that the power grid step writes
 include = ["signoff/mie_top.limits.toml", "signoff/mie_top_power.toml"]
 design = "designs/mie_top.json"
+# The port audit of the routed top, over about 4,900 ports at 67 a minute, ran past the default
+# time-out of 60 minutes, so every time-out is tripled here.
+patience = 3
 
 # The layout's folder, build by default; -D build=FOLDER judges a layout made in another one. The
 # partition's own run, which the top needs passed on the same GDS, is read from the folder in out.
