@@ -447,6 +447,15 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges, 4.7% of the die over what detailed routing fills
      - 0
      - 14,626
+   * - :doc:`route_top_band` (clean clone of 0387916, synthesized anew)
+     - mie_top
+     - routed, final
+     - -352.9
+     - -256,667
+     - -17.1
+     - 0 edges, 4.6% of the die over what detailed routing fills
+     - 0
+     - 14,989
 
 Function
 --------

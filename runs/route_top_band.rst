@@ -181,6 +181,19 @@ In the 140 um run with the stack gap the same ports missed by up to 48.2 ps: the
 ports' data arrived at 338 to 344 ps. These nets are kept as they are, so only the clock tree can
 mend them, and the spread from run to run is as large as the miss.
 
+Clean checkout
+--------------
+
+``make route-top`` in a clean clone of commit 0387916, with the top synthesized anew from its RTL
+(58,021 cells) on the same partition views, routed with no router violation, wiring fault or
+unrouted net. Its global route left no gcell edge over capacity and 4.6% of the die over what
+detailed routing can fill, up to 136%. The detailed router went from 36,965 violations to none in
+134 s. Setup came out at -352.9 ps (TNS -256,667 ps), with the worst ends in bank 3's
+``sc_entry``, hold at -17.1 ps (TNS -92 ps) on ``dram_rsp_valid`` of three partitions and one
+``fe_req_wdata`` bit, and shift setup at -16.4 ps. Against the committed run on the older netlist
+this is 87 ps worse in setup and 9 ps worse in hold, a spread as large as that seen between
+placements before.
+
 Not checked
 -----------
 
