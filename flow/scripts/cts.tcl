@@ -14,7 +14,7 @@ foreach inst [$block getInsts] {
   set iterm [$inst findITerm $flow(sram_clock_pin)]
   set net [$iterm getNet]
   if {$net ne "NULL"} {
-    lappend sram_pins $iterm
+    lappend sram_pins [list $iterm [$net getName]]
     $iterm disconnect
   }
 }
@@ -28,9 +28,39 @@ if {[llength [info procs build_clock_trees]] == 0} {
 }
 build_clock_trees $flow(cts_buffers) $flow(cts_root_buffer) $flow(cts_max_skew) $flow(cts_max_slew)
 
-# Hang each SRAM clock pin on the register tree, one level above the nearest leaf
+# Find the net that a tree buffer's branch grows from
+# The walk climbs through the tree's own buffers and stops at the first net that another cell drives
+# (a clock port, a clock gate, a mux), which is the net that the SRAM's pin was on before the tree.
+proc tree_root_net {net} {
+  global flow
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $flow(cts_buffers)} {
+      return $net
+    }
+    set next ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return $net
+    }
+    set net $next
+  }
+}
+
+# Hang each SRAM clock pin on the register tree, one level above the nearest leaf of its own clock
 # The pin gets a buffer of its own, the leaf's size, on the leaf's input net, so that it is clocked
-# with the registers and a leaf's slew does not suffer from the SRAM's large pin.
+# with the registers and a leaf's slew does not suffer from the SRAM's large pin. Only leaves that
+# grow from the net the pin was on before the tree qualify, so that no SRAM moves to a gated branch
+# or to another clock.
 set leaves {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $flow(cts_buffers)} {
@@ -50,7 +80,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$output_net getITerms] {
     if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      lappend leaves [list $inst $input_net {*}[$inst getLocation]]
+      lappend leaves [list $inst $input_net [[tree_root_net $input_net] getName] {*}[$inst getLocation]]
       break
     }
   }
@@ -58,23 +88,37 @@ foreach inst [$block getInsts] {
 if {[llength $sram_pins] > 0 && [llength $leaves] == 0} {
   error "cts: no leaf of the register tree found for the SRAM clock pins"
 }
-foreach iterm $sram_pins {
+foreach sram_pin $sram_pins {
+  lassign $sram_pin iterm root_name
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 1e18
   foreach leaf $leaves {
-    lassign $leaf inst net leaf_x leaf_y
+    lassign $leaf inst net leaf_root leaf_x leaf_y
+    if {$leaf_root ne $root_name} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
   }
+  set sram [[$iterm getInst] getName]
+  if {$best eq ""} {
+    # A clock net that only SRAMs load gets no tree: put the pin back on it.
+    set root_net [$block findNet $root_name]
+    if {$root_net eq "NULL"} {
+      error "cts: the clock net $root_name of $sram is gone"
+    }
+    $iterm connect $root_net
+    puts "cts: $sram back on $root_name, which has no tree"
+    continue
+  }
   lassign $best leaf_inst leaf_net
   $iterm connect $leaf_net
-  set sram [[$iterm getInst] getName]
   insert_buffer -buffer_cell [[$leaf_inst getMaster] getName] -load_pins [get_pins $sram/$flow(sram_clock_pin)] \
     -buffer_name sram_clkbuf -net_name sram_clknet
   puts [format "cts: %s beside %s, %.1f um away" $sram [$leaf_inst getName] \
