@@ -178,7 +178,7 @@ coverage-top:
 # so they share no file and run at once, each on its own threads. Every step runs even after one
 # fails, so that one landing shows all its faults, and CI then fails. Each lane's log is printed
 # whole once both are done.
-CI_FUNCTION_STEPS := bench unit-crypto unit-pc unit-top model-selftest mutants-pc mutants-top
+CI_FUNCTION_STEPS := bench unit-crypto unit-pc unit-top model-selftest coverage-pc coverage-top mutants-pc mutants-top
 CI_LAYOUT_STEPS := check-setup route-pc route-top route-check route-check-test equiv-pc equiv-top \
 	equiv-pc-layout equiv-top-layout early-pc early-top floorplan-check floorplan-check-test scan-shift \
 	scan-shift-test own-checks-test
