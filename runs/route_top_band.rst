@@ -194,13 +194,20 @@ detailed routing can fill, up to 136%. The detailed router went from 36,965 viol
 this is 87 ps worse in setup and 9 ps worse in hold, a spread as large as that seen between
 placements before.
 
+Partition
+---------
+
+``make route-pc`` ran on 6 threads in two clean clones of commit 7a9a9bd, one of them with the
+macro script of commit 2a4333a. Both wrote the same placed and final DEF and the same reports: no
+router violation, 1,410 gcell edges over the 25% reserve, 145,712 cells and 22,499.8 um2, setup
++8.8 ps and hold +10.6 ps in the functional mode, the figures of the run record *Partition paths
+and reset tree in RTL*.
+
 Not checked
 -----------
 
 ``test_mode`` still reaches the four partitions without a buffer, as in the run before, with up to
-3.4 ns of slew at ``u_pc3``. ``make route-pc`` was not run. The partition reads none of the changed
-settings, and its floorplan stage wrote the same DEF with the old and the new macro script. The
-sign-off command was not run, the routed netlist was not proved equal to the RTL, and the top's feed
+3.4 ns of slew at ``u_pc3``. The sign-off command was not run, the routed netlist was not proved equal to the RTL, and the top's feed
 points for the drop analysis were not written again for the taller die. Each trial is one placement,
 and runs of one setting have moved the worst slack by 100 ps and more before, so the timing columns
 rank the trials only roughly.
