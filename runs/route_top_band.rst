@@ -24,8 +24,8 @@ east of the macro row stayed empty.
 The second cause did not show at global route at all. The placement step gave the 1,014 nets over
 300 um the layer range M6 to M7, and repair then buffered them. Every buffer's net took the range
 over, so 14,933 nets could only run east to west on M6, and each of their pins in the strip needed a
-via stack from M6. The global router, which counts tracks and not via stacks, saw no overflow on M6
-(16 to 24% used), while the detailed router left most of its shorts there.
+via stack from M6. The global router saw no overflow on M6 (16 to 24% of it used), while the
+detailed router left most of its shorts there.
 
 Trials at global route
 ----------------------
