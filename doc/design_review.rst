@@ -152,8 +152,9 @@ Plan review
        and SRAM setup came to 591 to 729 ps against 709 ps
      - minor
      - The request goes from the pin into a register for that partition at
-       the bank, arbitration takes the next cycle, the crossbar uses M6 and
-       M7
+       the bank, and arbitration takes the next cycle. The crossbar was also
+       held to M6 and M7, but that left its long nets one east-west layer and
+       stopped the top's detailed route, so the router now picks their layers
      - Sign-off ``slack`` check at SS, and the latency assertion in the RTL
    * - DR-14
      - Halos did not fit the band or the partition's macro row
@@ -282,10 +283,13 @@ in *Denovo-MIE specification*. They have not had a review of their own.
        136,442 at one. One lane came nearest the cell estimate and the
        110,000 cells that one sign-off run fits on this machine
      - ``+test=workload`` and the sign-off sector-rate goal at one lane
-   * - A 26 um logic strip instead of 16 um, which makes the band 116 um
+   * - A 42 um logic strip instead of 16 um, which makes the band 132 um and
+       the outline 4.70 : 1
      - The 16 um strip overflowed in placement, because the top has only
-       north-to-south M7 over the partitions
-     - Floorplan check script, placement runs
+       north-to-south M7 over the partitions, and at 26 um the top's detailed
+       route stopped with over 487,000 violations in the strip (run record
+       *Top routed in a taller band*)
+     - Floorplan check script, placement and routing runs
    * - While a key load is offered, every new front-end transfer is held,
        not only those for the loaded slot
      - Every request accepted before the load must be in the tracker, under
