@@ -23,7 +23,7 @@ ECO_STEPS := clocked eco
 FINAL_STEPS := final
 ROUTE_MODES := func shift
 
-.PHONY: floorplan-pc floorplan-top place-pc place-top abstract-pc figures power-sources floorplan-check floorplan-check-test \
+.PHONY: floorplan-pc floorplan-top place-pc place-top abstract-pc sram-read figures power-sources floorplan-check floorplan-check-test \
 	scan-shift scan-shift-test route-pc route-top route-check route-check-test route-figures
 
 # one layout session: level, input, steps, output without suffix, DEF wanted, constraints, extra variables
@@ -140,6 +140,12 @@ $(LAYOUT_BUILD)/$(1)/reports/timing_%.txt: $(LAYOUT_BUILD)/$(1)/6_final.odb $(LA
 	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/6_final.odb,clocked report_route,,0,$$(subst _func,_$$*,$$($(2))),\
 	REPORTS=$$(abspath $$(@D)) ROUTE_MODE=$$* SPEF_PREFIX=$$(abspath $(LAYOUT_BUILD)/$(1)/6_final))
 
+# read-stage slack of each SRAM shape, for the note on the rebanked counter shapes
+$(LAYOUT_BUILD)/$(1)/reports/sram_read.txt: $(LAYOUT_BUILD)/$(1)/6_final.odb $(LAYOUT_SCRIPTS)/report_sram_read.tcl \
+	$(LAYOUT_SCRIPTS)/clocked.tcl
+	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/6_final.odb,clocked report_sram_read,,0,$$($(2)),\
+	REPORTS=$$(abspath $$(@D)) SPEF_PREFIX=$$(abspath $(LAYOUT_BUILD)/$(1)/6_final))
+
 # The picture depends on the database, which its stage writes with the DEF, so that make sees it change.
 $(LAYOUT_BUILD)/$(1)/route.png: $(LAYOUT_BUILD)/$(1)/6_final.odb $(LAYOUT_SCRIPTS)/route_picture.tcl
 	LEVEL=$(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) BLOCK_VIEWS=$(abspath $(PC_VIEWS)) \
@@ -154,6 +160,8 @@ route_reports = $(LAYOUT_BUILD)/$(1)/reports/final_layout.txt $(foreach mode,$(R
 
 route-pc: $(LAYOUT_BUILD)/mie_pc/6_final.def $(call route_reports,mie_pc) $(PC_VIEW_FILES)
 route-top: $(LAYOUT_BUILD)/mie_top/6_final.def $(call route_reports,mie_top)
+sram-read: $(LAYOUT_BUILD)/mie_pc/reports/sram_read.txt $(LAYOUT_BUILD)/mie_top/reports/sram_read.txt
+
 route-figures: $(LAYOUT_BUILD)/mie_pc/route.png $(LAYOUT_BUILD)/mie_top/route.png doc/figures/mie_pc_routed.png \
 	doc/figures/mie_top_routed.png
 
