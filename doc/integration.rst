@@ -37,23 +37,51 @@ so that the partition can be timed flat inside the top.
      - Constraints for the ``func`` and ``shift`` modes
 
 The hand-off also contains the technology set-up script that removes the
-withdrawn 2048x39 views, and a note of the rebanked counter shapes with the
-slack of their read stage from the routed design. The SRAM views have a typical
-corner only, and every timing figure that involves an SRAM is an estimate until
-the memory release ships slow and fast views.
+withdrawn 2048x39 views (``flow/setup/setup_platform.sh``). ``make handoff``
+collects the views into ``build/handoff/mie_pc`` and ``build/handoff/mie_top``
+with a manifest of their checksums. The SRAM views have a typical corner only,
+and every timing figure that involves an SRAM is an estimate until the memory
+release ships slow and fast views.
 
-When these notes were written, both levels had been synthesized and placed but
-neither had been routed, so no final view and no read-stage slack of the routed
-design existed yet. The project's run table gives the present state.
+Rebanked counter shapes
+-----------------------
 
+Each counter bank keeps the 2,048 entries of 39 bits (a 32-bit counter and 7
+check bits) that the withdrawn 2048x39 held, on two 256x256 macros with four
+entries a row, ways 0 to 3 in the first and 4 to 7 in the second. Its tags are
+in two 256x64 macros. The read stage runs from the macro's clock through its
+read data into the bank's first register. ``make sram-read`` reports the worst
+read-stage slack of each shape at SS from the routed layout with its extracted
+wires. On the routed top of the CI rehearsal on commit 31fb9cd (run record *CI
+with routing at both levels*) it gave these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 50
+
+   * - Shape
+     - Macros
+     - Read-stage slack
+     - Worst path
+   * - 256x256, counters
+     - 8
+     - +114.2 ps
+     - read data through the way select into the SECDED code register
+       (``g_bank[2].u_bank.sc_code``)
+   * - 256x64, tags
+     - 8
+     - -88.2 ps
+     - read data through the tag compare and the miss decision into the
+       count of the bank's miss queue (``g_bank[3].u_bank.u_slot.count``)
+
+The tag read stage is among the top's open setup misses.
 
 Placement
 =========
 
-The block is 1,254.528 x 250.830 um in its committed placement (run record *Top
-fences and crossbar layers*), as derived in *Denovo-MIE specification*, section
-Floorplan. That is an estimate until the block is routed, because the outline
-follows the partition's synthesized area. It must be placed in orientation N. A
+The block is 1,262.304 x 268.380 um at RTL freeze (commit 31fb9cd), as derived
+in *Denovo-MIE specification*, section Floorplan. The outline follows the
+partition's synthesized area, so a later RTL change can move it. It must be placed in orientation N. A
 mirrored block would reverse the order of the south-edge pins, which both
 neighbours rely on. The front end and the DRAM scheduler abut the south edge.
 Signals inside the block use M1 to M7, and M8 and M9 carry its power, so no
