@@ -8,6 +8,8 @@ import sys
 from pathlib import Path
 
 KEY = re.compile(r"^([A-Za-z0-9_.*-]+):([a-z_]+)(?::(\S+))?$")
+# The project's own checks have keys without a colon, which no routed report answers to.
+OWN_KEY = re.compile(r"^[a-z][a-z0-9_]*$")
 LAYOUT_FIELDS = ("drc", "unrouted", "wiring", "antennas", "overflow", "cells", "area", "slvt")
 TIMING_LINE = re.compile(r"^(setup|hold) (\w+) (\w+) (-?[0-9.]+) (-?[0-9.]+)$")
 MODES = ("func", "shift")
@@ -24,6 +26,8 @@ def read_pending(path):
         if not line.strip() or line.startswith("#"):
             continue
         parts = line.split(None, 1)
+        if OWN_KEY.match(parts[0]) and len(parts) == 2 and parts[1].strip():
+            continue
         match = KEY.match(parts[0])
         if not match or len(parts) < 2 or not parts[1].strip():
             raise CheckError(f"{path}:{number}: cannot read the open item: {line!r}")
