@@ -803,9 +803,10 @@ straps, and M5 grids over the SRAMs, whose supply pins are on M4. These join M7
 at the V6 cut pitch that the platform needs. M7 to M9 cover the whole die. The
 bumps feed M9 at points spread across each bump pad on wide M8 and M9 straps,
 and a 50 um bump pitch is assumed until integration gives the map. The top's
-grid step writes its feed points for the sign-off drop analysis, 375 on each
-of VDD and VSS in the committed placement (run record *Top fences and crossbar
-layers*). The drop has not yet been analysed on them.
+grid step writes its feed points for the sign-off drop analysis, 375 on VDD
+and 456 on VSS for the 268.38 um tall die of the CI rehearsal on commit
+31fb9cd (run record *CI with routing at both levels*), where the taller band
+gives VSS a sixth row of pads. The top's drop has not yet been analysed on them.
 
 The static drop limit of 3% of the supply is split between the levels, because
 the partition's drop adds to the top's. The top takes 2.5% (15.75 mV at 0.63 V)
