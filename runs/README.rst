@@ -456,6 +456,33 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges, 4.6% of the die over what detailed routing fills
      - 0
      - 14,989
+   * - :doc:`equiv_layout_sram_clock` (SRAM clocks on their own tree)
+     - mie_top
+     - routed, final
+     - -702.9
+     - -1,145,699
+     - +4.7
+     - 16 edges (116 um band)
+     - 545,248
+     - 15,388
+   * - :doc:`ci_routed` (second rehearsal, 31fb9cd, RTL freeze)
+     - mie_pc
+     - routed, final
+     - +8.8
+     - 0
+     - +10.6
+     - 1,410 edges over the reserve, each with free tracks
+     - 0
+     - 22,500
+   * - :doc:`ci_routed` (second rehearsal, 31fb9cd, RTL freeze)
+     - mie_top
+     - routed, final
+     - -261.2
+     - -233,006
+     - +3.3
+     - 0 edges
+     - 0
+     - 15,137
 
 Function
 --------
@@ -483,6 +510,18 @@ Function
      - ``mie_top``
      - mutants
      - 24 of 30 caught, 26 needed (open)
+   * - :doc:`ci_routed` (second rehearsal)
+     - ``mie_pc``
+     - coverage, mutants
+     - 99.64% of lines, 99.15% of branches; mutants pass, 26 of 30 and 17 of 20
+   * - :doc:`ci_routed` (second rehearsal)
+     - ``mie_top``
+     - coverage, mutants
+     - 99.46% of lines, 98.50% of branches; mutants pass, 26 of 30 and 18 of 20
+   * - :doc:`ci_routed` (second rehearsal)
+     - both
+     - equivalence of the routed netlists
+     - both proved equal to the RTL
 
 Sign-off
 --------

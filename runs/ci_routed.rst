@@ -1,0 +1,137 @@
+CI with routing at both levels
+==============================
+
+CI now routes both levels and runs in two lanes side by side: a function lane (bench, unit benches,
+the reference model's self-test, coverage and mutants at both levels, 6 threads) and a layout lane
+(synthesis to routed and extracted layout at both levels, the route check, the equivalence proofs of
+the synthesized and routed netlists, early sign-off, the floorplan, scan and own-check tests,
+8 threads). Each rehearsal below ran ``bash .ci/run`` on a clean clone with a copy of the locked
+limits beside it and an empty home folder, on a machine that other runs shared.
+
+First rehearsal (091bf23)
+-------------------------
+
+CI took 2,492 s and failed two steps. ``route-check`` failed because the top's router violations
+and setup misses were not yet listed as open items. ``equiv-top-layout`` found the routed top
+different from the RTL at a counter SRAM's clock pin: the clock tree stage had hung bank 0's counter
+SRAMs on a leaf of the fabric clock. The cause and the fix are in the run record *Equivalence of the
+routed netlists and the SRAM clock pins*. The top did not route in this run (557,586 router
+violations), which the run record *Top routed in a taller band* took up.
+
+Second rehearsal (31fb9cd)
+--------------------------
+
+This is the design at RTL freeze, with the SRAM clock fix and the 132 um band. CI took 1,885 s
+(31 min 25 s). Every step passed except ``route-check``, which failed on one unlisted miss::
+
+    route check: listed: mie_top:slack:setup/func/slow worst slack -261.2 ps (open item mie_top:slack:setup/func/*)
+    route check: FAIL: mie_top:slack:setup/shift/slow worst slack -39.2 ps
+
+That miss is now listed in ``signoff/pending``, and the route check passes on this run's reports
+with the committed list (checked by hand on the same reports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function lane step
+     - Time (s)
+     - Layout lane step
+     - Time (s)
+   * - ``bench``
+     - 260
+     - ``check-setup``
+     - 4
+   * - ``unit-crypto``, ``unit-pc``, ``unit-top``
+     - 71, 31, 57
+     - ``route-pc`` (synthesis to extracted layout and views)
+     - 276
+   * - ``model-selftest``
+     - 0
+     - ``route-top``
+     - 301
+   * - ``coverage-pc``, ``coverage-top``
+     - 180, 217
+     - ``route-check``, ``route-check-test``
+     - 1, 0
+   * - ``mutants-pc``
+     - 573
+     - ``equiv-pc``, ``equiv-top``, ``equiv-pc-layout``, ``equiv-top-layout``
+     - 21, 8, 25, 10
+   * - ``mutants-top``
+     - 495
+     - ``early-pc``, ``early-top``
+     - 253, 158
+   * -
+     -
+     - ``floorplan-check``, ``floorplan-check-test``, ``scan-shift``, ``scan-shift-test``
+     - 32, 63, 40, 35
+   * -
+     -
+     - ``own-checks-test``
+     - 92
+
+Figures of the routed levels, from the layout flow's final reports (SS for setup, FF for hold, 5%
+OCV, propagated clocks, extracted wires; SRAM views typical only, so estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mie_pc``
+     - ``mie_top``
+   * - Cells at synthesis
+     - 108,237 (28,536 flops)
+     - 58,392 (17,172 flops)
+   * - Routed cells, cell area
+     - 145,712, 22,499.8 um2
+     - 98,018, 15,136.8 um2
+   * - SLVT share
+     - 8.44%
+     - 0.16%
+   * - Die
+     - 303.264 x 136.350 um
+     - 1,262.304 x 268.380 um
+   * - Setup, func, SS
+     - +8.8 ps
+     - -261.2 ps (TNS -233,006 ps)
+   * - Setup, func, FF
+     - +128.6 ps
+     - +132.7 ps
+   * - Hold, FF
+     - +10.6 ps
+     - +3.3 ps
+   * - Setup, shift, SS
+     - +4,299.8 ps
+     - -39.2 ps
+   * - Router violations, unrouted nets, antennas
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Global route edges over the reserved capacity
+     - 1,410
+     - 0
+   * - Coverage, lines and branches
+     - 99.64%, 99.15%
+     - 99.46%, 98.50%
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 18 of 20
+
+The top's worst paths run inside the counter banks (``sc_code`` into ``op_read_count``, -261.2 ps)
+and through a port's reply select (``read_at`` into ``ctr_rsp_count``, -254.5 ps). The shift-mode
+miss is one staged key word, ``u_logic.u_ahb.stage_cipher[72]`` to
+``u_logic.u_regs.middle_cipher[72]``, against its 709 ps crossing bound.
+
+After the run, in the same clone, ``make own-checks`` gave: flat timing open (setup -261.2 ps
+functional and -39.2 ps shift, hold +5.4 ps, the worst path across a partition boundary -173.2 ps
+from ``u_logic.walk_done_all`` into ``u_pc3``'s tracker), four-state passing at both levels (22 and 90
+control outputs known for 400 cycles), SLVT passing, the counter-hit latency passing (867
+uncontended hits, the longest 7 cycles), and the final floorplan check failing on the partition's
+scan chains. That check traced chain 0 of the routed partition as forking after
+``rst_tracker_n``, whose output repair had buffered; ``scripts/scan_shift.sh`` run by hand on the
+same routed netlist shifted all eight chains in and out, so the trace is at fault. ``make
+sram-read`` on the same layouts gave the read-stage slack of each SRAM shape: +114.2 ps for the
+top's 256x256 counters, -88.2 ps for its 256x64 tags, and +90.0 to +328.8 ps for the partition's
+shapes.
+
+Not run here: the sign-off command's whole run at either level, the GDS merge and ``make
+signoff``. The scan shift in CI still runs on the placed netlists.

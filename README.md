@@ -11,73 +11,93 @@ The top `mie_top` holds four identical hardened partitions `mie_pc` (one per pse
 counter banks, the crossbar, rebase control and an AHB-Lite key and configuration port. There are 52
 SRAMs: 9 in each partition and 16 at the top, none of them 2048x39.
 
-![Placed top: four partitions along the south edge, counter banks in the band above](doc/figures/mie_top_placed.png)
+![Routed top: four partitions along the south edge, counter banks in the band above](doc/figures/mie_top_routed.png)
 
-The picture is the placed top of the clean-checkout CI run on commit 0b3f18a, drawn by
-`flow/scripts/picture.tcl` and reduced as `make figures` does: cell density over the die, with the
-four partitions (red) along the south edge and the sixteen bank SRAMs (orange) in the band above.
-The picture of the partition from the same run is doc/figures/mie_pc_placed.png.
+The picture is the routed top of the CI rehearsal on commit 31fb9cd (runs/ci_routed.rst), drawn by
+`flow/scripts/route_picture.tcl` as `make route-figures` does: the four partitions along the south edge,
+the sixteen bank SRAMs in the band above and the top's wiring in the crossbar strip between them.
+The routed partition is doc/figures/mie_pc_routed.png.
 
 ## Status
 
-This is the trial netlist stage. Both levels are built at full size from the RTL, synthesized,
-floorplanned, scan-stitched and placed on their designed floorplans, and CI runs all of it. Neither
-level is routed, and neither meets the placed timing goal yet, so nothing is signed off.
+This is the first full pass. Both levels are synthesized, floorplanned, scan-stitched, placed,
+given clock trees and routed at full size, and CI runs all of it on every landing. The partition
+routes with no router violation and meets setup and hold in the layout flow's own reports. The top
+routes with no router violation but misses setup by about 260 ps, so nothing is signed off. The
+sign-off command has not yet given a verdict at either level (its design rule check alone runs for
+hours at these sizes), and every miss that it or CI has shown stands in `signoff/pending`.
 
-The figures below come from one clean-checkout run of `make ci` on commit 0b3f18a (8 threads,
-34 minutes on a shared machine), whose design, flow and testbench equal this commit's, and the coverage figures from
-the run recorded in runs/coverage_first.rst. Placed timing is before the clock tree, at SS
-with 5% OCV and the specification's uncertainty. Figures that rest on the SRAMs' typical-only views
-are estimates.
+RTL freeze is declared at commit 31fb9cd. The outline that the partitions' 63% starting
+utilization gives at that commit is 303.264 x 136.350 um (41,350 um2) for `mie_pc` and
+1,262.304 x 268.380 um (338,777 um2, 4.70 : 1) for `mie_top`. From here on an RTL change needs a
+reason from a report, a review finding or a failing test, written in its commit message.
+
+The figures below come from one clean-checkout rehearsal of `bash .ci/run` on commit 31fb9cd
+(runs/ci_routed.rst), whose RTL, flow and testbench equal the freeze commit's, unless the row names
+another run. Timing is at SS for setup and FF for hold, with 5% OCV, the specification's uncertainty,
+propagated clocks and extracted wires. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup WNS (stage goal -35 ps) | 1.41 GHz (709 ps) | `mie_pc` -11.2 ps (-96.3 ps with global-route wires); `mie_top` -435.7 ps (-577.4 ps) | `make place-pc`, `make place-top` |
-| Hold before the clock tree, FF | 8 ps uncertainty | `mie_pc` -6.8 ps, `mie_top` +1.6 ps | same |
-| Fabric clock, shift mode, uncertainty, derates, port budgets | 700 MHz; 200 MHz; 21/8 ps; 5%, 10% on SRAMs; 285, 320, 715 ps | early sign-off passes lock, placement, sdc, constrained and exceptions on both placed DEFs | `make early-pc`, `make early-top` |
-| SLVT share | at most 28% of cells | 8.9% (`mie_pc`), 0.5% (`mie_top`) of placed cells | `make floorplan-check` |
-| Partition starting utilization | 63% | 63.0% (71% after placement) | same |
-| Channels between partitions | at most 12 um | 11.664 um; die 1,255.8 x 251.1 um, partition 299.8 x 135.0 um | same |
+| Core clock, routed setup WNS | 1.41 GHz (709 ps) | `mie_pc` +8.8 ps; `mie_top` -261.2 ps (open) | `make route-pc`, `make route-top` |
+| Hold, routed, FF | 8 ps uncertainty | `mie_pc` +10.6 ps, `mie_top` +3.3 ps | same |
+| Shift mode, routed setup | 200 MHz | `mie_pc` met; `mie_top` -39.2 ps on one fabric-to-core key word against its 709 ps crossing bound (open) | same |
+| Router violations, unrouted nets, antennas | none | 0, 0, 0 at both levels | same, `make route-check` |
+| Equivalence with the RTL | proved | synthesized and routed netlists of both levels proved equal | `make equiv-pc equiv-top equiv-pc-layout equiv-top-layout` |
+| SLVT share | at most 28% of cells | 8.4% (`mie_pc`), 0.16% (`mie_top`) of routed cells | `make route-check` |
+| Partition starting utilization | 63% | 62.9% | `make floorplan-check` |
+| Channels between partitions | at most 12 um | 11.664 um | same |
+| Outline | about 5 : 1 | 4.70 : 1; the crossbar strip needed 42 um (runs/route_top_band.rst) | same |
 | Signal and power layers | M1-M6 partition, M1-M7 top, M8-M9 power | as specified | same |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | not run: no routed layout yet | none |
-| Partition size | about 70,000 cells (estimate) | 104,473 cells at synthesis with `HASH_LANES` = 1, 117,312 placed | `make synth-pc`, `make place-pc` |
-| Top size, own cells | about 30,000 (estimate) | 51,629 at synthesis, 86,725 placed | `make synth-top`, `make place-top` |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.72% on an earlier route (open); top not yet analysed | runs/signoff_first.rst |
+| Partition size | about 70,000 cells (estimate) | 108,237 at synthesis with `HASH_LANES` = 1, 145,712 routed | `make route-pc` |
+| Top size, own cells | about 30,000 (estimate) | 58,392 at synthesis, 98,018 routed | `make route-top` |
 | SRAMs, no 2048x39 | 52 | 52; a netlist naming the 2048x39 fails to link | `make check-setup` |
-| Sector rate (cycles per sector x hash lanes) | at most 4 | 3.9952 x 1 | bench, `+test=workload` |
-| Uncontended counter hit | at most 7 cycles | 7 (an RTL assertion; 600 of 603 hits at 7, three at 6) | all 12 bench runs, scripts/counter_latency.py |
+| Sector rate (cycles per sector x hash lanes) | at most 4 | 3.9966 x 1 | bench, `+test=workload` |
+| Uncontended counter hit | at most 7 cycles | 7, the longest of 867 uncontended hits | all 12 bench runs, `make counter-latency` |
 | Testbench | every run passes | 12 of 12 at both levels | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | `mie_pc` passes; `mie_top` 24 of 30 caught, 26 needed (open) | `make mutants-pc`, `make mutants-top` |
-| Coverage | 90% of lines and branches | top 99.5% and 98.3%, partition 99.6% and 99.1% (not yet in CI) | `signoff run --only coverage`, runs/coverage_first.rst |
-| Equivalence of the synthesized netlists | proved | both levels proved equal to the RTL | `make equiv-pc`, `make equiv-top` |
-
+| Mutants | 85% of 30, 70% of 20 in control | both levels pass, 26 of 30 and 17 (`mie_pc`) or 18 (`mie_top`) of 20 | `make mutants-pc`, `make mutants-top` |
+| Coverage | 90% of lines and branches | `mie_pc` 99.6% and 99.2%, `mie_top` 99.5% and 98.5% | `make coverage-pc`, `make coverage-top` |
+| No control output unknown after reset | four-state simulation | every watched control output known for 400 cycles after an 8-cycle reset: 22 at `mie_pc`, 90 at `mie_top`, on the routed netlists | `make four-state` |
+| Flat timing across the hierarchy | met | setup -261.2 ps (functional) and -39.2 ps (shift), hold +5.4 ps; worst path across a partition boundary -173.2 ps (open) | `make flat-timing` |
+| Scan chains | 8 a partition, one a clock domain at the top | 8 of 3,567 flops; 16,304 and 864 at the top; every chain shifted in and out on the placed netlists | `make scan-shift` |
 
 Closed so far:
 
 - specification, interface, integration notes and the review table in `doc/`
 - both protocol models (`make model`, outside CI; model/murphi/README.rst)
 - the reference model and the PRINCE vectors (`python3 model/mie_ref.py selftest`)
-- the full RTL of both levels and the self-checking testbench (12 runs, all passing at both levels)
+- the full RTL of both levels and the self-checking testbench, with mutants and coverage passing
 - the technology set-up without the 2048x39 views, with its failing link test
-- constraints by mode, synthesis, floorplan, power grid, scan, placement and the partition's views
-- equivalence of both synthesized netlists with the RTL
-- the floorplan and scan check, and the scan shift simulation, each with its bad-input test
+- constraints by mode, synthesis, floorplan, power grid, scan, placement, clock trees, routing,
+  fill and the ECO stage at both levels, with the partition's views taken from its routed layout
+- equivalence of both levels' synthesized and routed netlists with the RTL
+- the GDS merge and the hand-off views (`make handoff`), and `make signoff`
+- the project's own checks (scripts/README.rst), each with a test that feeds it a bad input
 
-Open (each is listed in signoff/pending or tb/pending where the sign-off command judges it):
+Open (each is listed in `signoff/pending` with its figure):
 
-- placed timing: the top misses by about 436 ps, mostly on the crossbar's long wires and rebase
-  control; the partition meets the stage goal at placement but reads -96 ps with global-route wires
-  (runs/README.rst has the paths)
-- the top's mutant check, 24 of 30 caught against 26 needed (signoff/pending); survivors at both levels still need
-  sharper testbench checks
-- size: the partition is about one and a half times its estimate and near the 110,000 cells that one
-  whole sign-off run fits on this machine; the top is about 52,000 cells of its own
-- clock trees, routing, GDS, power, IR drop, DRC and LVS, gate-level simulation and the whole
-  sign-off run are the next stage; nothing here has been routed
-- CI took 34 minutes on 8 threads in the last run against an aim of 30; the two mutant checks take 14 of them
-- with four hash lanes the partition would miss the sector rate (about 1.02 cycles a sector)
-- the mutant check's Verilog, written back by Yosys, uses negative-base part selects that the
-  simulator reads wrongly; the RTL avoids variable-index part-select writes for that reason, and any
-  new one breaks the check again
+- the top's setup timing, about 260 ps short on the routed layout; the worst paths run from a
+  bank's SRAM read stage into its rebase read register and through the ports' reply select
+  (runs/ci_routed.rst)
+- one fabric-to-core key word that misses its 709 ps crossing bound by 39 ps
+- the sign-off command's whole run at either level: the partition's run on an earlier route was
+  ended by the machine at 72 minutes, and the top's design rule check would take several hours
+  (runs/signoff_first.rst); the rows in `signoff/pending` come from those runs on earlier layouts,
+  and each names its run
+- the partition's static drop (0.72% against its 0.5% share on the earlier route), clock-gate
+  enable slews from `scan_en`, and `test_mode` and `scan_en` reaching the partitions without a
+  buffer tree at the top
+- the top's feed points for the drop analysis were written for the 116 um band and are redone
+  by `make power-sources`; the top's drop has not been analysed
+- the project's final floorplan check reads chain 0 of the routed partition as forking after
+  `rst_tracker_n`, where repair buffered that register's output, while a shift simulation of the
+  same routed netlist passes all eight chains; the check's trace is wrong there and stays failing
+  until it is mended
+- the partition is about one and a half times its cell estimate and near the capacity of one whole
+  sign-off run on this machine
+- with four hash lanes the partition would miss the sector rate
 
 ## Running it
 
@@ -85,16 +105,23 @@ The test command, which CI runs from a clean checkout, is
 
     bash .ci/run
 
-It installs what it uses and runs `make ci`: the sign-off command's lock, design and bench checks
-at both levels, the unit benches, the reference model's self-test, the link test of the technology
-set-up, synthesis, floorplan, grid, scan and placement of the partition and then the top, the
-equivalence proofs, early sign-off on each placed DEF, the floorplan and scan checks with their own
-tests, and the mutant check at both levels. `make ci` runs every step, then fails with the list of
-failed steps. `make model` runs the protocol models. Build output goes to `build/`.
+It installs what it uses and runs `make ci` in two lanes side by side. The function lane runs the
+sign-off command's lock, design and bench checks at both levels, the unit benches, the reference
+model's self-test, coverage and the mutant check at both levels. The layout lane runs the link test
+of the technology set-up, then synthesis, floorplan, grid, scan, placement, clock tree, routing, fill,
+the ECO stage and the final reports of the partition and then the top, the check of the routed
+reports against the open items, the equivalence proofs of the synthesized and routed netlists, early
+sign-off on each placed DEF, the floorplan and scan checks, the scan shift simulation, and the tests
+of the project's own checks. `make ci` runs every step, then fails with the list of failed steps.
+
+`make signoff` rebuilds both levels to GDS and runs the sign-off command at each, then the project's
+own checks (`make own-checks`); it runs outside CI and has not yet run end to end. `make handoff` collects GDS, LEF, Liberty,
+netlist, SPEF and SDC of both levels. `make model` runs the protocol models. Build output goes to
+`build/`.
 
 Needed tools: the machine's `signoff` command, which is the project's sign-off; the team's
 synthesis, place-and-route, simulation and equivalence tools, named with their versions and steps in
-tools/README.rst; and OpenROAD, Yosys, Verilator, Python 3 and the ASAP7 platform of
+tools/README.rst; and OpenROAD, KLayout, Yosys, Verilator, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts (`$FLOW_HOME`). `make model` installs rumur where it is missing.
 
 ## Where things are
@@ -106,9 +133,9 @@ OpenROAD-flow-scripts (`$FLOW_HOME`). `make model` installs rumur where it is mi
 | `model/` | reference model, Murphi protocol models |
 | `models/` | simulation models of the SRAM shapes and the clock-gate cell |
 | `doc/` | specification (`plan.rst`), interface, design review, integration notes |
-| `flow/` | technology set-up, constraints by mode, layout scripts by stage |
+| `flow/` | technology set-up, constraints by mode, layout scripts by stage, GDS merge and hand-off |
 | `tools/` | everything that names the team's tools: make include, synthesis script, hooks, log excerpts |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `scripts/` | project checks: floorplan, scan shift, counter-hit latency |
+| `scripts/` | project checks: floorplan, scan shift, flat timing, four-state, SLVT share, counter-hit latency |
 | `tests/` | unit benches and test cases |
 | `runs/` | table of runs and a record of each run that decided something |
