@@ -133,5 +133,42 @@ sram-read`` on the same layouts gave the read-stage slack of each SRAM shape: +1
 top's 256x256 counters, -88.2 ps for its 256x64 tags, and +90.0 to +328.8 ps for the partition's
 shapes.
 
-Not run here: the sign-off command's whole run at either level, the GDS merge and ``make
-signoff``. The scan shift in CI still runs on the placed netlists.
+Sign-off of the routed partition
+--------------------------------
+
+``signoff run signoff/mie_pc.toml -j 3 -D build=FOLDER`` then ran on this rehearsal's routed
+partition with ``--only size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,
+power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``, leaving out the
+design rule and LVS decks (no GDS was merged for this layout) and the function group, which CI runs.
+These checks had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Status
+     - Key lines
+   * - size, placement, structure, grid, crossings, equiv, macros, parasitics, corners, routing,
+       power
+     - PASS
+     - ``routing 6 of 6 items passed``, ``equiv 6 of 6 items passed``
+   * - rtl
+     - FAIL on the open item alone
+     - ``nothing fails under the pending row mie_pc:rtl: remove the row`` (removed)
+   * - slack
+     - FAIL on the open items alone
+     - ``nothing fails under the pending row mie_pc:slack:setup/func/*`` and
+       ``...output_setup/func/SS`` (both removed), so setup and hold pass in both modes
+   * - electrical
+     - FAIL
+     - ``port_buffers: 2 ports meet logic with no buffer or pad between: fe_req_line,
+       fe_req_valid``, ``slew/func/SS: 94 pins over; worst
+       u_return.g_line[1].g_sector[0].u_gate.u_icg/SE 0.3902 ns (at most 0.32)``
+
+The drop analysis of the ir check had written its logs (``ir/VDD.log``: ``Percentage drop :
+0.66 %``, ``ir/VSS.log``: ``0.75 %``, against the partition's 0.5%), but the check had not printed
+its verdict, and clocks, sdc, constrained and exceptions were still in the constraint audit after
+38 minutes. The open items carry these figures.
+
+Not run here: the sign-off command's whole run at either level, any sign-off check on this top,
+the GDS merge and ``make signoff``. The scan shift in CI still runs on the placed netlists.

@@ -50,7 +50,7 @@ estimates.
 | Channels between partitions | at most 12 um | 11.664 um | same |
 | Outline | about 5 : 1 | 4.70 : 1; the crossbar strip needed 42 um (runs/route_top_band.rst) | same |
 | Signal and power layers | M1-M6 partition, M1-M7 top, M8-M9 power | as specified | same |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.72% on an earlier route (open); top not yet analysed | runs/signoff_first.rst |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.66% VDD, 0.75% VSS (open); top not yet analysed | runs/ci_routed.rst |
 | Partition size | about 70,000 cells (estimate) | 108,237 at synthesis with `HASH_LANES` = 1, 145,712 routed | `make route-pc` |
 | Top size, own cells | about 30,000 (estimate) | 58,392 at synthesis, 98,018 routed | `make route-top` |
 | SRAMs, no 2048x39 | 52 | 52; a netlist naming the 2048x39 fails to link | `make check-setup` |
@@ -84,11 +84,12 @@ Open (each is listed in `signoff/pending` with its figure):
 - one fabric-to-core key word that misses its 709 ps crossing bound by 39 ps
 - the sign-off command's whole run at either level: the partition's run on an earlier route was
   ended by the machine at 72 minutes, and the top's design rule check would take several hours
-  (runs/signoff_first.rst); the rows in `signoff/pending` come from those runs on earlier layouts,
-  and each names its run
-- the partition's static drop (0.72% against its 0.5% share on the earlier route), clock-gate
-  enable slews from `scan_en`, and `test_mode` and `scan_en` reaching the partitions without a
-  buffer tree at the top
+  (runs/signoff_first.rst); the partition of the rehearsal passed sign-off's slack, rtl, equiv,
+  routing and power checks without its decks (runs/ci_routed.rst), while the top's rows in
+  `signoff/pending` still come from its first route, and each row names its run
+- the partition's static drop (0.66% on VDD and 0.75% on VSS against its 0.5% share), clock-gate
+  enable slews of up to 390 ps from `scan_en`, two front-end inputs without a port buffer, and
+  `test_mode` and `scan_en` reaching the partitions without a buffer tree at the top
 - the top's feed points for the drop analysis were written for the 116 um band and are redone
   by `make power-sources`; the top's drop has not been analysed
 - the project's final floorplan check reads chain 0 of the routed partition as forking after
