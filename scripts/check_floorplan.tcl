@@ -472,7 +472,7 @@ proc next_scan {net} {
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
