@@ -231,16 +231,17 @@ floorplan-check-test: $(LAYOUT_BUILD)/mie_pc/4_place.def
 	$(call check_floorplan_env,mie_pc,$(LAYOUT_SCRIPTS)/settings_mie_pc.tcl,$(LAYOUT_BUILD)/mie_pc/4_place.def) \
 	CHECK_RUN="$(CHECK_RUN)" CHECK_TEST_DIR=$(LAYOUT_BUILD)/flow_pnr/check_test scripts/check_floorplan_test.sh
 
-# scan shift through every chain of both placed levels, with the lengths that the check traced
-scan_shift_env = LEVEL=$(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SCAN_NETLIST=$(LAYOUT_BUILD)/$(1)/4_place.v \
+# scan shift through every chain of both routed levels, with the lengths that the check traced on
+# the placed ones
+scan_shift_env = LEVEL=$(1) PLATFORM_DIR=$(abspath $(PLATFORM_DIR)) SCAN_NETLIST=$(LAYOUT_BUILD)/$(1)/6_final.v \
 	SCAN_CHECK_LOG=$(2) SCAN_WORK=$(LAYOUT_BUILD)/flow_pnr/scan_$(1) SCAN_SIM_RUN="$(SCAN_SIM_RUN)"
 
-scan-shift: floorplan-check
+scan-shift: floorplan-check $(LAYOUT_BUILD)/mie_pc/6_final.def $(LAYOUT_BUILD)/mie_top/6_final.def
 	$(call scan_shift_env,mie_pc,$(LAYOUT_BUILD)/mie_pc/reports/floorplan_check.log) scripts/scan_shift.sh
 	$(call scan_shift_env,mie_top,$(LAYOUT_BUILD)/mie_top/reports/floorplan_check.log) scripts/scan_shift.sh
 
 # The same shift with one chain's length told one flop long must fail.
-scan-shift-test: floorplan-check
+scan-shift-test: floorplan-check $(LAYOUT_BUILD)/mie_pc/6_final.def
 	@mkdir -p $(LAYOUT_BUILD)/flow_pnr
 	awk '/^check: scan_chains: PASS/ { match($$0, /chains of [0-9]+/); length_text = substr($$0, RSTART + 10, RLENGTH - 10); \
 	  $$0 = substr($$0, 1, RSTART + 9) (length_text + 1) substr($$0, RSTART + RLENGTH) } { print }' \

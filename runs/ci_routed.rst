@@ -126,9 +126,13 @@ functional and -39.2 ps shift, hold +5.4 ps, the worst path across a partition b
 from ``u_logic.walk_done_all`` into ``u_pc3``'s tracker), four-state passing at both levels (22 and 90
 control outputs known for 400 cycles), SLVT passing, the counter-hit latency passing (867
 uncontended hits, the longest 7 cycles), and the final floorplan check failing on the partition's
-scan chains. That check traced chain 0 of the routed partition as forking after
-``rst_tracker_n``, whose output repair had buffered; ``scripts/scan_shift.sh`` run by hand on the
-same routed netlist shifted all eight chains in and out, so the trace is at fault. ``make
+scan chains. That check traced chain 0 of the routed partition as breaking after
+``rst_tracker_n``, whose output repair had buffered through a ``CKINVDCx14`` clock inverter, which
+the trace did not follow. ``scripts/scan_shift.sh`` run by hand on the same routed netlist shifted
+all eight chains in and out, so the trace was at fault. With ``CKINV`` cells followed like buffers
+and inverters, the final check passed at both levels on the third rehearsal's layouts, the placed
+check and its test passed as before, and the scan shift, now run on the routed netlists, passed at
+both levels and failed on a chain length told one flop long. ``make
 sram-read`` on the same layouts gave the read-stage slack of each SRAM shape: +114.2 ps for the
 top's 256x256 counters, -88.2 ps for its 256x64 tags, and +90.0 to +328.8 ps for the partition's
 shapes.
@@ -171,4 +175,4 @@ its verdict, and clocks, sdc, constrained and exceptions were still in the const
 38 minutes. The open items carry these figures.
 
 Not run here: the sign-off command's whole run at either level, any sign-off check on this top,
-the GDS merge and ``make signoff``. The scan shift in CI still runs on the placed netlists.
+the GDS merge and ``make signoff``.

@@ -61,7 +61,7 @@ estimates.
 | Coverage | 90% of lines and branches | `mie_pc` 99.6% and 99.2%, `mie_top` 99.5% and 98.5% | `make coverage-pc`, `make coverage-top` |
 | No control output unknown after reset | four-state simulation | every watched control output known for 400 cycles after an 8-cycle reset: 22 at `mie_pc`, 90 at `mie_top`, on the routed netlists | `make four-state` |
 | Flat timing across the hierarchy | met | setup -261.2 ps (functional) and -39.2 ps (shift), hold +5.4 ps; worst path across a partition boundary -173.2 ps (open) | `make flat-timing` |
-| Scan chains | 8 a partition, one a clock domain at the top | 8 of 3,567 flops; 16,304 and 864 at the top; every chain shifted in and out on the placed netlists | `make scan-shift` |
+| Scan chains | 8 a partition, one a clock domain at the top | 8 of 3,567 flops; 16,304 and 864 at the top; every chain shifted in and out on the routed netlists | `make scan-shift` |
 
 Closed so far:
 
@@ -92,10 +92,6 @@ Open (each is listed in `signoff/pending` with its figure):
   `test_mode` and `scan_en` reaching the partitions without a buffer tree at the top
 - the top's feed points for the drop analysis were written for the 116 um band and are redone
   by `make power-sources`; the top's drop has not been analysed
-- the project's final floorplan check reads chain 0 of the routed partition as forking after
-  `rst_tracker_n`, where repair buffered that register's output, while a shift simulation of the
-  same routed netlist passes all eight chains; the check's trace is wrong there and stays failing
-  until it is mended
 - the partition is about one and a half times its cell estimate and near the capacity of one whole
   sign-off run on this machine
 - with four hash lanes the partition would miss the sector rate
