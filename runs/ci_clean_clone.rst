@@ -167,8 +167,8 @@ figures are the layout flow's own report at SS before any clock tree.
 Fourth run
 ----------
 
-``make ci THREADS=8`` ran in a fresh clone of commit 7e1b672, with a copy of the project's shared
-folder beside it and nothing built beforehand. CI now also runs the three unit benches, the
+``make ci THREADS=8`` ran in a fresh clone of commit 7e1b672, with a copy of the locked limits
+beside it and nothing built beforehand. CI now also runs the three unit benches, the
 reference model's self-test, both equivalence proofs, the floorplan check's own test, the scan
 shift with its test, and the mutant check at both levels, and prints each step's time.
 

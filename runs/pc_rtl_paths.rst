@@ -207,7 +207,8 @@ Checks
 ------
 
 The RTL of commit b0a2ec6 was checked in a clone of commit 2a4333a with only the partition's RTL
-and its smoke bench changed, because the shared checkout held other levels' work in progress:
+and its smoke bench changed, because the working checkout held uncommitted changes to the top
+at the time:
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +241,7 @@ a sharper testbench check.
 
 In that clone the sign-off command's lock check was not applicable, since the locked limits lie
 outside the repository, so only the design and bench checks count there. ``make bench-pc`` on the
-shared checkout, whose top RTL was being changed at the time, failed the findings run: KEY_LOAD
+working checkout, whose top RTL was being changed at the time, failed the findings run: KEY_LOAD
 ended 18 cycles after it began while every agent was rewriting its lines. The same partition RTL
 with the committed top passes that run, so the failure is not charged to this change. Once the
 top's changes had landed, ``make bench-pc`` and ``make bench-top`` on the shared checkout at commit
