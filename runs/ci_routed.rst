@@ -137,6 +137,15 @@ sram-read`` on the same layouts gave the read-stage slack of each SRAM shape: +1
 top's 256x256 counters, -88.2 ps for its 256x64 tags, and +90.0 to +328.8 ps for the partition's
 shapes.
 
+Third and fourth rehearsals (e3a4b82, 6e76175)
+----------------------------------------------
+
+The third rehearsal ran on commit e3a4b82, with the misses above listed, and every step of both lanes
+passed (``ci: all steps of both lanes passed``, 1,926 s). The fourth ran on commit 6e76175, after the
+scan trace fix below and with the scan shift moved to the routed netlists, and every step passed again
+in 1,831 s (30 min 31 s). Both gave the routed figures of the table above to the last digit, since
+the flow's thread count is pinned.
+
 Sign-off of the routed partition
 --------------------------------
 

@@ -32,9 +32,10 @@ utilization gives at that commit is 303.264 x 136.350 um (41,350 um2) for `mie_p
 1,262.304 x 268.380 um (338,777 um2, 4.70 : 1) for `mie_top`. From here on an RTL change needs a
 reason from a report, a review finding or a failing test, written in its commit message.
 
-The figures below come from one clean-checkout rehearsal of `bash .ci/run` on commit 31fb9cd
-(runs/ci_routed.rst), whose RTL, flow and testbench equal the freeze commit's, unless the row names
-another run. Timing is at SS for setup and FF for hold, with 5% OCV, the specification's uncertainty,
+The figures below come from clean-checkout rehearsals of `bash .ci/run` (runs/ci_routed.rst): the
+one on commit 31fb9cd, the RTL freeze, and the one on commit 6e76175, which passed every step in
+30 minutes and gave the same routed figures to the last digit. Commits after 6e76175 change only
+documents and run records. A row that names another run comes from that run. Timing is at SS for setup and FF for hold, with 5% OCV, the specification's uncertainty,
 propagated clocks and extracted wires. Figures that rest on the SRAMs' typical-only views are
 estimates.
 
