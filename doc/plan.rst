@@ -1120,12 +1120,17 @@ model, and selects one run with ``+test=NAME``:
        the 39 code positions in every bank, or with two
 
 The mutant check draws faults into a netlist of the design and runs the
-testbench against each. In the fourth run of the record *CI from a clean
-clone* it passed at the partition but caught only 22 of 30 mutants at the top
-(73.3% against a bar of 85%). The eight survivors lie in a counter bank's
-victim tag, the AHB-Lite slave's settle count, the SECDED decoder, a partition
-agent's busy flag, the delta cache's victim choice, a port queue's head and
-two SRAM pins, and the testbench needs cases that catch them.
+testbench against each. It catches 26 of 30 mutants at both levels, and 17
+(partition) and 18 (top) of the 20 drawn in control logic, in the CI rehearsals
+with routing (run record *CI with routing at both levels*). At the top, the
+testbench preloads counters with scattered bits, makes counter replies wait in
+every port's queue, steps the rebase count exactly and reads counters with two
+flipped bits through every port. Of the top's surviving mutants, the settle
+count's bit 2, the delta victim pointer's bit 1 and the copies of the bank's
+reply code and the rebase command's new count cannot change what is seen at a
+port or register, by reading of the RTL; no proof was run. The survivors of
+the control draw (the staging write enable and the hash feed's select during
+a key load) change only timing that no check measures.
 
 Protocol models
 ---------------
