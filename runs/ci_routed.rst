@@ -153,7 +153,8 @@ Sign-off of the routed partition
 partition with ``--only size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,
 power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``, leaving out the
 design rule and LVS decks (no GDS was merged for this layout) and the function group, which CI runs.
-These checks had ended when this record was written:
+It ended after 106 minutes with ``SIGNOFF FAIL mie_pc (not signed off): 15 passed; failed: rtl,
+slack, electrical; open: ir; not applicable: antenna``:
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +163,17 @@ These checks had ended when this record was written:
      - Status
      - Key lines
    * - size, placement, structure, grid, crossings, equiv, macros, parasitics, corners, routing,
-       power
+       power, clocks, sdc, constrained, exceptions
      - PASS
-     - ``routing 6 of 6 items passed``, ``equiv 6 of 6 items passed``
+     - ``routing 6 of 6 items passed``, ``equiv 6 of 6 items passed``, ``sdc 20 of 20 items
+       passed``, ``clocks 10 of 10 items passed``
+   * - antenna
+     - N/A
+     - ``the kit has no antenna rules``
+   * - ir
+     - OPEN
+     - ``drop/VDD: 0.65556 % (at most 0.5)``, ``drop/VSS: 0.74683 % (at most 0.5)``, with ideal
+       supplies on the 25 M6 pin shapes of each net
    * - rtl
      - FAIL on the open item alone
      - ``nothing fails under the pending row mie_pc:rtl: remove the row`` (removed)
@@ -178,10 +187,10 @@ These checks had ended when this record was written:
        fe_req_valid``, ``slew/func/SS: 94 pins over; worst
        u_return.g_line[1].g_sector[0].u_gate.u_icg/SE 0.3902 ns (at most 0.32)``
 
-The drop analysis of the ir check had written its logs (``ir/VDD.log``: ``Percentage drop :
-0.66 %``, ``ir/VSS.log``: ``0.75 %``, against the partition's 0.5%), but the check had not printed
-its verdict, and clocks, sdc, constrained and exceptions were still in the constraint audit after
-38 minutes. The open items carry these figures.
+The rtl and slack failures were the stale rows alone, which are now removed, and the two ports
+without a buffer are now listed, so with the present open items the same checks leave electrical
+and ir open and nothing else. The constraint audit behind clocks, sdc, constrained and exceptions
+took most of the 106 minutes.
 
 Not run here: the sign-off command's whole run at either level, any sign-off check on this top,
 the GDS merge and ``make signoff``.

@@ -86,7 +86,8 @@ Open (each is listed in `signoff/pending` with its figure):
 - the sign-off command's whole run at either level: the partition's run on an earlier route was
   ended by the machine at 72 minutes, and the top's design rule check would take several hours
   (runs/signoff_first.rst); the partition of the rehearsal passed sign-off's slack, rtl, equiv,
-  routing and power checks without its decks (runs/ci_routed.rst), while the top's rows in
+  routing, power, clocks and constraint checks without its decks and function group, leaving
+  electrical and ir open (runs/ci_routed.rst), while the top's rows in
   `signoff/pending` still come from its first route, and each row names its run
 - the partition's static drop (0.66% on VDD and 0.75% on VSS against its 0.5% share), clock-gate
   enable slews of up to 390 ps from `scan_en`, two front-end inputs without a port buffer, and
