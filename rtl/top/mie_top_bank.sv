@@ -27,7 +27,7 @@ module mie_top_bank
   input  logic [PAGE_W-1:0]              op_page,
   input  logic [CTR_W-1:0]               op_count,
   output logic                           op_read_valid,
-  output logic [CTR_W-1:0]               op_read_count,
+  output logic [CTR_CODE_W-1:0]          op_read_code,
   output logic                           op_end_valid,
 
   // backing store through the partition of the same number
@@ -517,27 +517,25 @@ module mie_top_bank
     end
   end
 
-  // check and correct the counter on its way out
-  logic [CTR_W-1:0]        sc_data;
-  logic                    sc_uncorrectable;
-  logic [CTR_W-1:0]        sc_count;
+  // check and correct a filled counter
+  // The code word stays in fsm_code from the fill's reply to the decode state,
+  // so the check has the emit cycle to itself and its result is registered
+  // beside the sequencer. A counter that cannot be corrected is replaced by the
+  // rebase limit, so that the page's lines read as poisoned and its next rebase
+  // is refused.
+  logic [CTR_W-1:0]        fill_data;
+  logic                    fill_uncorrectable;
+  logic [CTR_W-1:0]        fill_count;
 
   mie_top_secded_dec u_decode (
-    .code          (sc_code),
-    .data          (sc_data),
+    .code          (fsm_code),
+    .data          (fill_data),
     .corrected     (),
-    .uncorrectable (sc_uncorrectable)
+    .uncorrectable (fill_uncorrectable)
   );
 
-  // A counter that cannot be corrected is replaced by the rebase limit, so that
-  // the page's lines read as poisoned and its next rebase is refused.
-  always_comb begin
-    if (sc_end)
-      sc_count = sc_code[CTR_W-1:0];
-    else if (sc_uncorrectable)
-      sc_count = CTR_REBASE_LIMIT;
-    else
-      sc_count = sc_data;
+  always_ff @(posedge clk_core) begin
+    fill_count <= fill_uncorrectable ? CTR_REBASE_LIMIT : fill_data;
   end
 
   // sequence misses and rebase operations
@@ -666,7 +664,7 @@ module mie_top_bank
           fsm_code <= meta_rsp_data;
       end
       F_FILL_DECODE:
-        fsm_count <= sc_count;
+        fsm_count <= fill_count;
       default: begin
       end
     endcase
@@ -742,9 +740,11 @@ module mie_top_bank
     end
   end
 
+  // The counter goes to rebase control as the stored code word, with no logic
+  // in front, and is checked there, so that this register may stand anywhere
+  // on the wire. It is read only with op_read_valid.
   always_ff @(posedge clk_core) begin
-    if (sc_valid)
-      op_read_count <= sc_count;
+    op_read_code <= sc_code;
   end
 
   // load the bank reply registers, one copy for the two western ports and one

@@ -115,7 +115,7 @@ module mie_top_logic
   logic [PAGE_W-1:0]               op_page;
   logic [CTR_W-1:0]                op_count;
   logic [3:0]                      op_read_valid;
-  logic [3:0][CTR_W-1:0]           op_read_count;
+  logic [3:0][CTR_CODE_W-1:0]      op_read_code;
   logic [3:0]                      op_end_valid;
   logic [3:0]                      walk_done;
   logic                            walk_done_all;
@@ -196,7 +196,7 @@ module mie_top_logic
       .op_page        (op_page),
       .op_count       (op_count),
       .op_read_valid  (op_read_valid[b]),
-      .op_read_count  (op_read_count[b]),
+      .op_read_code   (op_read_code[b]),
       .op_end_valid   (op_end_valid[b]),
       .meta_req_valid (meta_req_valid[b]),
       .meta_req_ready (meta_req_ready[b]),
@@ -234,7 +234,7 @@ module mie_top_logic
     .op_page         (op_page),
     .op_count        (op_count),
     .op_read_valid   (op_read_valid),
-    .op_read_count   (op_read_count),
+    .op_read_code    (op_read_code),
     .op_end_valid    (op_end_valid),
     .end_valid       (rebase_end_valid),
     .end_page        (rebase_end_page),

@@ -26,7 +26,7 @@ module mie_top_rebase
   output logic [PAGE_W-1:0]        op_page,
   output logic [CTR_W-1:0]         op_count,
   input  logic [3:0]               op_read_valid,
-  input  logic [3:0][CTR_W-1:0]    op_read_count,
+  input  logic [3:0][CTR_CODE_W-1:0] op_read_code,
   input  logic [3:0]               op_end_valid,
 
   // end messages as the partitions receive them
@@ -50,6 +50,7 @@ module mie_top_rebase
     R_PAGE,
     R_LOCK,
     R_READ,
+    R_DECODE,
     R_ADD,
     R_ISSUE,
     R_DONE,
@@ -69,6 +70,7 @@ module mie_top_rebase
   logic [3:0]             end_seen;
   logic                   refused;
   logic [1:0]             pick_q;
+  logic [CTR_CODE_W-1:0]  read_code;
   logic [CTR_W-1:0]       read_q;
   logic [CTR_W-1:0]       new_q;
   logic                   refuse_q;
@@ -164,7 +166,7 @@ module mie_top_rebase
 
   // register the banks' answers beside the control
   logic [3:0]             read_valid_q;
-  logic [CTR_W-1:0]       read_count_q [4];
+  logic [CTR_CODE_W-1:0]  read_code_q [4];
   logic                   op_end_q;
 
   always_ff @(posedge clk_core) begin
@@ -179,7 +181,7 @@ module mie_top_rebase
 
   always_ff @(posedge clk_core) begin
     for (int b = 0; b < 4; b++)
-      read_count_q[b] <= op_read_count[b];
+      read_code_q[b] <= op_read_code[b];
   end
 
   // one page at a time
@@ -218,8 +220,10 @@ module mie_top_rebase
         end
         R_READ: begin
           if (read_valid_q[bank])
-            state <= R_ADD;
+            state <= R_DECODE;
         end
+        R_DECODE:
+          state <= R_ADD;
         R_ADD:
           state <= R_ISSUE;
         R_ISSUE: begin
@@ -265,11 +269,24 @@ module mie_top_rebase
     end
   end
 
+  // check and correct the bank's counter
+  // The bank sends the stored code word. A counter that cannot be corrected
+  // is replaced by the rebase limit, so that the rebase is refused.
+  logic [CTR_W-1:0]       read_data;
+  logic                   read_uncorrectable;
+
+  mie_top_secded_dec u_decode (
+    .code          (read_code),
+    .data          (read_data),
+    .corrected     (),
+    .uncorrectable (read_uncorrectable)
+  );
+
   // operation fields
-  // The picked page passes two registers after the pick, and the counter is
-  // taken a cycle after it arrives and added to a cycle later, so that
-  // neither the pick nor the compare and add stand on the long wires from the
-  // partitions' requests and to the banks.
+  // The picked page passes two registers after the pick. The code word is
+  // taken a cycle after it arrives, checked in the next cycle and added to in
+  // the one after, so that neither the pick nor the check, compare and add
+  // stand on the long wires from the partitions' requests and to the banks.
   always_ff @(posedge clk_core) begin
     case (state)
       R_PICK: begin
@@ -283,8 +300,10 @@ module mie_top_rebase
       end
       R_READ: begin
         if (read_valid_q[bank])
-          read_q <= read_count_q[bank];
+          read_code <= read_code_q[bank];
       end
+      R_DECODE:
+        read_q <= read_uncorrectable ? CTR_REBASE_LIMIT : read_data;
       R_ADD: begin
         new_q <= read_q + CTR_W'(16);
         refuse_q <= read_q >= CTR_REBASE_LIMIT;
