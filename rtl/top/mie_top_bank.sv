@@ -112,7 +112,7 @@ module mie_top_bank
   // pipeline and sequencer state
   logic                    sb_valid;
   logic [PAGE_W-1:0]       sb_page;
-  logic [TAG_W-1:0]        sb_tag;
+  logic [TAG_W-1:0]        sb_tag [2];
   logic [3:0]              sb_mask;
   logic [ENTRY_W-1:0]      sb_entry [4];
 
@@ -331,15 +331,16 @@ module mie_top_bank
   // grant drives no enables.
   always_ff @(posedge clk_core) begin
     sb_page <= first_page;
-    sb_tag <= first_page[21:10];
+    for (int m = 0; m < 2; m++)
+      sb_tag[m] <= first_page[21:10];
     sb_mask <= grant;
     for (int k = 0; k < 4; k++)
       sb_entry[k] <= cand_entry[k];
   end
 
   // compare the eight ways of the set just read
-  // The tag has its own copy of the page register, to keep its fan-out off the
-  // merge compares.
+  // The tag has its own copy of the page register for each tag macro, to keep
+  // its fan-out off the merge compares and short beside each macro's outputs.
   logic [7:0]              sb_hit_way;
   logic                    sb_hit;
   logic [CTR_CODE_W-1:0]   sb_code;
@@ -350,7 +351,7 @@ module mie_top_bank
     sb_code = '0;
     for (int w = 0; w < 8; w++) begin
       sb_hit_way[w] = tag_rdata[w / 4][(w % 4) * WAY_W + 12]
-                   && tag_rdata[w / 4][(w % 4) * WAY_W +: TAG_W] == sb_tag;
+                   && tag_rdata[w / 4][(w % 4) * WAY_W +: TAG_W] == sb_tag[w / 4];
       if (sb_hit_way[w])
         sb_code = sb_code | row_rdata[w / 4][(w % 4) * CTR_CODE_W +: CTR_CODE_W];
     end
