@@ -1,4 +1,4 @@
-// Small FIFO with a free place
+// Small shift FIFO
 
 module mie_top_fifo #(
   parameter int WIDTH = 8,
@@ -14,15 +14,9 @@ module mie_top_fifo #(
   output logic [WIDTH-1:0] head
 );
 
-  // The FIFO has one place more than it holds, so the place behind the last
-  // item is always free and takes the input in every cycle. Push and pop move
-  // only the one-hot pointers, and stay off the data enables.
-  localparam int PLACES = DEPTH + 1;
-  localparam int COUNT_W = $clog2(PLACES + 1);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]   place [PLACES];
-  logic [PLACES-1:0]  write_at;
-  logic [PLACES-1:0]  read_at;
+  logic [WIDTH-1:0]   place [DEPTH];
   logic [COUNT_W-1:0] count;
   logic [COUNT_W-1:0] count_kept;
 
@@ -31,11 +25,16 @@ module mie_top_fifo #(
   assign full = count == COUNT_W'(DEPTH);
   assign count_kept = count - COUNT_W'(pop);
 
-  // write the free place
+  // shift toward the head and load the first free place
+  // The head is always place 0, so what follows it starts at a register.
+  // Every free place takes the input in every cycle, so the push stays off the
+  // data enables.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < PLACES; i++) begin
-      if (write_at[i])
+    for (int i = 0; i < DEPTH; i++) begin
+      if (32'(i) + 32'(pop) >= 32'(count))
         place[i] <= push_data;
+      else if (pop && i < DEPTH - 1)
+        place[i] <= place[i < DEPTH - 1 ? i + 1 : i];
     end
   end
 
@@ -44,28 +43,15 @@ module mie_top_fifo #(
   // and its input register at the start of a long path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_at <= PLACES'(1);
-      read_at <= PLACES'(1);
       count <= '0;
       empty <= 1'b1;
     end else begin
-      if (push)
-        write_at <= {write_at[PLACES-2:0], write_at[PLACES-1]};
-      if (pop)
-        read_at <= {read_at[PLACES-2:0], read_at[PLACES-1]};
       count <= push ? count_kept + COUNT_W'(1) : count_kept;
       empty <= !push && count_kept == '0;
     end
   end
 
-  // read the head by its one-hot pointer
-  always_comb begin
-    head = '0;
-    for (int i = 0; i < PLACES; i++) begin
-      if (read_at[i])
-        head = head | place[i];
-    end
-  end
+  assign head = place[0];
 
   // catch overflow and underflow
   // The checks start after the first reset, because a simulation may start
