@@ -43,13 +43,10 @@ module mie_top_port
   localparam int COUNT_W = $clog2(CREDITS + 1);
 
   // A bank queue holds at most its credits and one end message, because only
-  // one rebase runs at a time. It has one place more than that, so the place
-  // behind the last item is always free and takes the reply wires in every
-  // cycle. The reply's valid moves only the write pointer, and the long wire
-  // from the bank drives no data enable.
+  // one rebase runs at a time. Its count is wide enough to show one item more,
+  // so that the assertion on the bound can see an overflow.
   localparam int HELD = CREDITS + 1;
-  localparam int PLACES = HELD + 1;
-  localparam int FILL_W = $clog2(PLACES + 1);
+  localparam int FILL_W = $clog2(HELD + 2);
 
   // route the request by bank, page[1:0]
   logic accept;
@@ -79,28 +76,33 @@ module mie_top_port
   logic [3:0]              select;
   logic [ITEM_W-1:0]       head [4];
   logic [3:0]              head_end;
-  logic [CTR_W-1:0]        head_count [4];
+  logic [CTR_W-1:0]        head_value [4];
+  logic [3:0]              head_bad;
 
   for (genvar b = 0; b < 4; b++) begin : g_queue
     logic [ITEM_W-1:0]     incoming;
-    logic [ITEM_W-1:0]     place [PLACES];
-    logic [PLACES-1:0]     write_at;
-    logic [PLACES-1:0]     read_at;
+    logic [ITEM_W-1:0]     place [HELD];
     logic [FILL_W-1:0]     fill;
     logic [FILL_W-1:0]     fill_kept;
     logic [FILL_W-1:0]     fill_next;
 
     assign incoming = {bank_rsp_end[b], bank_rsp_page[b], bank_rsp_code[b], bank_rsp_entry[b], bank_rsp_refused[b]};
 
-    // write the free place in every cycle
+    // shift toward the head and load the first free place
+    // The head is always place 0, so the select and the check that follow it
+    // start at a register. Every free place takes the reply wires in every
+    // cycle, valid or not, so the reply's valid only moves the count and the
+    // long wire from the bank drives no data enable.
     always_ff @(posedge clk_core) begin
-      for (int i = 0; i < PLACES; i++) begin
-        if (write_at[i])
+      for (int i = 0; i < HELD; i++) begin
+        if (32'(i) + 32'(select[b]) >= 32'(fill))
           place[i] <= incoming;
+        else if (select[b] && i < HELD - 1)
+          place[i] <= place[i < HELD - 1 ? i + 1 : i];
       end
     end
 
-    // move the one-hot pointers
+    // count the items
     // The valid comes off the long wire, so it only selects the new count and
     // sets the flag.
     assign fill_kept = fill - FILL_W'(select[b]);
@@ -108,43 +110,33 @@ module mie_top_port
 
     always_ff @(posedge clk_core) begin
       if (!rst_n) begin
-        write_at <= PLACES'(1);
-        read_at <= PLACES'(1);
         fill <= '0;
         held[b] <= 1'b0;
       end else begin
-        if (bank_rsp_valid[b])
-          write_at <= {write_at[PLACES-2:0], write_at[PLACES-1]};
-        if (select[b])
-          read_at <= {read_at[PLACES-2:0], read_at[PLACES-1]};
         fill <= fill_next;
         held[b] <= bank_rsp_valid[b] || fill_kept != '0;
       end
     end
 
-    // read the head by its one-hot pointer
-    always_comb begin
-      head[b] = '0;
-      for (int i = 0; i < PLACES; i++) begin
-        if (read_at[i])
-          head[b] = head[b] | place[i];
-      end
-    end
+    assign head[b] = place[0];
 
     assign head_end[b] = head[b][ITEM_W-1];
 
-    // check and correct the head's counter, beside the round-robin select
+    // check and correct the head's counter
+    // An end message carries its count in the low bits, unchecked, so it
+    // bypasses the correction and is never marked bad.
     logic [CTR_W-1:0]      head_data;
-    logic                  head_bad;
+    logic                  head_uncorrectable;
 
     mie_top_secded_dec u_decode (
       .code          (head[b][ENTRY_W+1 +: CTR_CODE_W]),
       .data          (head_data),
       .corrected     (),
-      .uncorrectable (head_bad)
+      .uncorrectable (head_uncorrectable)
     );
 
-    assign head_count[b] = head_bad ? CTR_REBASE_LIMIT : head_data;
+    assign head_value[b] = head_end[b] ? head[b][ENTRY_W+1 +: CTR_W] : head_data;
+    assign head_bad[b] = head_uncorrectable && !head_end[b];
 
     // catch a queue past its bound
     always @(posedge clk_core) begin
@@ -159,7 +151,6 @@ module mie_top_port
   logic [1:0]              rr_ptr;
   logic                    select_any;
   logic [1:0]              select_index;
-  logic [ITEM_W-1:0]       chosen;
   logic                    chosen_end;
 
   always_comb begin
@@ -176,16 +167,12 @@ module mie_top_port
       select[select_index] = 1'b1;
   end
 
-  // take the chosen item by its one-hot select, which is ready before the index
+  // find the chosen item's kind by its one-hot select
   always_comb begin
-    chosen = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (select[b])
-        chosen = chosen | head[b];
-    end
+    chosen_end = 1'b0;
+    for (int b = 0; b < 4; b++)
+      chosen_end = chosen_end | (select[b] && head_end[b]);
   end
-
-  assign chosen_end = chosen[ITEM_W-1];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n)
@@ -194,47 +181,73 @@ module mie_top_port
       rr_ptr <= select_index + 2'd1;
   end
 
+  // register every queue head and the select beside the partition's pins
   // The banks send the stored code word, so that their reply wires carry no
-  // logic, and each queue's head is checked beside the select. A counter that
-  // cannot be corrected is replaced by the rebase limit, so that the page's
-  // lines read as poisoned and its next rebase is refused. An end message
-  // carries its count in the low bits, unchecked.
-  logic [PAGE_W-1:0]       chosen_page;
-  logic [CTR_CODE_W-1:0]   chosen_code;
-  logic [ENTRY_W-1:0]      chosen_entry;
-  logic [CTR_W-1:0]        chosen_count;
+  // logic, and each head is checked on its way into its register here. The
+  // select among the four registered heads follows them on the way to the
+  // pins, where the partition's input leaves most of a cycle, which keeps the
+  // select and the check out of one cycle. The heads load in every cycle, with
+  // no enable, and are read only through the registered select.
+  logic [3:0]              ctr_rsp_select;
+  logic [PAGE_W-1:0]       ctr_rsp_head_page [4];
+  logic [ENTRY_W-1:0]      ctr_rsp_head_entry [4];
+  logic [CTR_W-1:0]        ctr_rsp_head_value [4];
+  logic [3:0]              ctr_rsp_head_bad;
+  logic [3:0]              ctr_rsp_head_refused;
 
-  assign {chosen_page, chosen_code, chosen_entry} = chosen[ITEM_W-2:1];
-
-  always_comb begin
-    chosen_count = '0;
-    for (int b = 0; b < 4; b++) begin
-      if (select[b])
-        chosen_count = chosen_count | head_count[b];
-    end
-  end
-
-  // register the chosen reply beside the partition's pins
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      ctr_rsp_select <= '0;
       ctr_rsp_valid <= 1'b0;
       rebase_end_valid <= 1'b0;
     end else begin
+      ctr_rsp_select <= select;
       ctr_rsp_valid <= select_any && !chosen_end;
       rebase_end_valid <= select_any && chosen_end;
     end
   end
 
-  // The fields load in every cycle, with no enable behind the select, and are
-  // read by the partition only with their valid.
   always_ff @(posedge clk_core) begin
-    ctr_rsp_page <= chosen_page;
-    ctr_rsp_entry <= chosen_entry;
-    ctr_rsp_count <= chosen_count;
-    rebase_end_page <= chosen_page;
-    rebase_end_count <= chosen_code[CTR_W-1:0];
-    rebase_end_refused <= chosen[0];
+    for (int b = 0; b < 4; b++) begin
+      ctr_rsp_head_page[b] <= head[b][ITEM_W-2 -: PAGE_W];
+      ctr_rsp_head_entry[b] <= head[b][1 +: ENTRY_W];
+      ctr_rsp_head_value[b] <= head_value[b];
+      ctr_rsp_head_bad[b] <= head_bad[b];
+      ctr_rsp_head_refused[b] <= head[b][0];
+    end
   end
+
+  // select the reply on its way to the pins
+  // A counter that cannot be corrected is replaced by the rebase limit, so that
+  // the page's lines read as poisoned and its next rebase is refused. A reply
+  // and an end message share the fields, and the partition reads them by the
+  // valid that is set.
+  logic [PAGE_W-1:0]       chosen_page;
+  logic [ENTRY_W-1:0]      chosen_entry;
+  logic [CTR_W-1:0]        chosen_count;
+  logic                    chosen_refused;
+
+  always_comb begin
+    chosen_page = '0;
+    chosen_entry = '0;
+    chosen_count = '0;
+    chosen_refused = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      if (ctr_rsp_select[b]) begin
+        chosen_page = chosen_page | ctr_rsp_head_page[b];
+        chosen_entry = chosen_entry | ctr_rsp_head_entry[b];
+        chosen_count = chosen_count | (ctr_rsp_head_bad[b] ? CTR_REBASE_LIMIT : ctr_rsp_head_value[b]);
+        chosen_refused = chosen_refused | ctr_rsp_head_refused[b];
+      end
+    end
+  end
+
+  assign ctr_rsp_page = chosen_page;
+  assign ctr_rsp_entry = chosen_entry;
+  assign ctr_rsp_count = chosen_count;
+  assign rebase_end_page = chosen_page;
+  assign rebase_end_count = chosen_count;
+  assign rebase_end_refused = chosen_refused;
 
   // count lookups outstanding at each bank
   // A reply frees its credit a cycle after it leaves its queue, and the next
