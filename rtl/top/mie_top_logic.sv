@@ -119,6 +119,7 @@ module mie_top_logic
   logic [3:0]                      op_end_valid;
   logic [3:0]                      walk_done;
   logic                            walk_done_all;
+  logic [3:0]                      walk_done_side;
   logic [3:0]                      bank_busy;
 
   always_ff @(posedge clk_core) begin
@@ -126,6 +127,18 @@ module mie_top_logic
       walk_done_all <= 1'b0;
     else
       walk_done_all <= &walk_done;
+  end
+
+  // copy the walk flag beside each partition
+  // Its port and its rebase ready see the flag a cycle later, which only holds
+  // the partition a cycle longer after a reset.
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!side_rst_n[k])
+        walk_done_side[k] <= 1'b0;
+      else
+        walk_done_side[k] <= walk_done_all;
+    end
   end
 
   // transpose between bank-major and partition-major order
@@ -150,7 +163,7 @@ module mie_top_logic
     ) u_port (
       .clk_core           (clk_core),
       .rst_n              (side_rst_n[k]),
-      .walk_done          (walk_done_all),
+      .walk_done          (walk_done_side[k]),
       .ctr_req_valid      (ctr_req_valid[k]),
       .ctr_req_ready      (ctr_req_ready[k]),
       .ctr_req_page       (ctr_req_page[k]),
@@ -220,7 +233,7 @@ module mie_top_logic
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
     .side_rst_n      (side_rst_n),
-    .walk_done       (walk_done_all),
+    .side_walk_done  (walk_done_side),
     .req_valid       (rebase_req_valid),
     .req_ready       (rebase_req_ready),
     .req_page        (rebase_req_page),

@@ -6,7 +6,7 @@ module mie_top_rebase
   input  logic                     clk_core,
   input  logic                     rst_n,
   input  logic [3:0]               side_rst_n,
-  input  logic                     walk_done,
+  input  logic [3:0]               side_walk_done,
 
   // requests from the partitions
   input  logic [3:0]               req_valid,
@@ -107,22 +107,28 @@ module mie_top_rebase
   // A partition's request for the page whose end it receives is merged into
   // that rebase. The end is seen here a cycle after the partition's pins, so
   // every request taken up to the cycle of the end at the pins was sent before
-  // the partition saw it, and a request sent after the end is new.
+  // the partition saw it, and a request sent after the end is new. The ready
+  // is registered from the next pending flag, so that the partition's pin is
+  // driven by a register beside it.
   logic [3:0]             merged;
-
-  assign req_ready = walk_done ? ~pending : 4'h0;
+  logic [3:0]             pending_next;
 
   always_comb begin
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       merged[k] = end_valid_q[k] && pending[k] && pending_page[k] == end_page_q[k];
+      pending_next[k] = (pending[k] && !merged[k]) || (req_valid[k] && req_ready[k]);
+    end
   end
 
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
-      if (!side_rst_n[k])
+      if (!side_rst_n[k]) begin
         pending[k] <= 1'b0;
-      else
-        pending[k] <= (pending[k] && !merged[k]) || (req_valid[k] && req_ready[k]);
+        req_ready[k] <= 1'b0;
+      end else begin
+        pending[k] <= pending_next[k];
+        req_ready[k] <= side_walk_done[k] && !pending_next[k];
+      end
     end
   end
 
