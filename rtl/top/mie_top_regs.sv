@@ -169,12 +169,14 @@ module mie_top_regs
   logic        init_pulse;
 
   // track the key load
-  // The staged words are taken a cycle after the start, from the start's own
-  // register, and the load is offered two cycles after that. Each partition's
-  // valid is seen here a cycle late through a copy between it and this logic,
-  // so the load counts as busy from its start until those copies are all low.
+  // The staged words land in a register of their own at the end of the
+  // start's cycle, the copies take them from there a cycle later, and the load
+  // is offered two cycles after that. Each partition's valid is seen here a
+  // cycle late through a copy between it and this logic, so the load counts as
+  // busy from its start until those copies are all low.
   logic        key_start;
   logic        key_start_d;
+  logic        key_start_dd;
   logic        key_offer;
   logic        key_offer_d;
   logic [3:0]  key_valid_seen;
@@ -182,14 +184,32 @@ module mie_top_regs
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       key_start_d <= 1'b0;
+      key_start_dd <= 1'b0;
       key_offer <= 1'b0;
       key_offer_d <= 1'b0;
       key_valid_seen <= '0;
     end else begin
       key_start_d <= key_start;
-      key_offer <= key_start_d;
+      key_start_dd <= key_start_d;
+      key_offer <= key_start_dd;
       key_offer_d <= key_offer;
       key_valid_seen <= key_valid;
+    end
+  end
+
+  // The copies' load enables come from registers of their own, one for each
+  // group of about 390 key registers, because a single one did not reach
+  // them all in a cycle.
+  logic [1:0]  key_take_near;
+  logic        key_take_middle;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      key_take_near <= '0;
+      key_take_middle <= 1'b0;
+    end else begin
+      key_take_near <= {2{key_start}};
+      key_take_middle <= key_start;
     end
   end
 
@@ -202,7 +222,7 @@ module mie_top_regs
     if (!rst_n)
       key_busy_q <= 1'b0;
     else
-      key_busy_q <= key_start || key_start_d || key_offer || key_offer_d || key_valid_seen != 4'h0;
+      key_busy_q <= key_start || key_start_d || key_start_dd || key_offer || key_offer_d || key_valid_seen != 4'h0;
   end
 
   assign key_busy = key_start || key_busy_q;
@@ -274,12 +294,17 @@ module mie_top_regs
   end
 
   // read data and key words for the access
-  // Partitions 0 and 1 lie next to the fabric side and take the staged words
-  // straight into their own copies. Partitions 2 and 3 lie beyond the bank
+  // The staged words cross from the fabric clock into one landing register,
+  // whose only loads are the copies, so the crossing's bound covers one short
+  // wire. Partitions 0 and 1 lie next to the fabric side and take the words
+  // from there into their own copies. Partitions 2 and 3 lie beyond the bank
   // cluster, so the words reach the copy of partition 2 through a middle
   // register a cycle later, and that of partition 3 through a further one two
   // cycles later. Every partition is offered the load once all four copies
   // hold it.
+  logic [SLOT_W-1:0] land_slot;
+  logic [HPOW_W-1:0] land_hpow;
+  logic [CKEY_W-1:0] land_cipher;
   logic [SLOT_W-1:0] middle_slot;
   logic [HPOW_W-1:0] middle_hpow;
   logic [CKEY_W-1:0] middle_cipher;
@@ -288,20 +313,27 @@ module mie_top_regs
   logic [CKEY_W-1:0] far_cipher;
 
   // The far copies follow the middle registers every cycle. These change only
-  // in the three cycles after the start of a load, before key_valid rises,
+  // in the four cycles after the start of a load, before key_valid rises,
   // and never while a partition still has the load on offer. The fabric side
   // holds the staged words still until the load has been taken.
   always_ff @(posedge clk_core) begin
     if (start && armed)
       xfer_rdata <= read_data;
     if (key_start) begin
-      middle_slot <= stage_slot;
-      middle_hpow <= stage_hpow;
-      middle_cipher <= stage_cipher;
-      for (int k = 0; k < 2; k++) begin
-        key_slot[k] <= stage_slot;
-        key_hpow[k] <= stage_hpow;
-        key_cipher[k] <= stage_cipher;
+      land_slot <= stage_slot;
+      land_hpow <= stage_hpow;
+      land_cipher <= stage_cipher;
+    end
+    if (key_take_middle) begin
+      middle_slot <= land_slot;
+      middle_hpow <= land_hpow;
+      middle_cipher <= land_cipher;
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (key_take_near[k]) begin
+        key_slot[k] <= land_slot;
+        key_hpow[k] <= land_hpow;
+        key_cipher[k] <= land_cipher;
       end
     end
     key_slot[2] <= middle_slot;
