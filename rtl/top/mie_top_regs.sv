@@ -364,19 +364,22 @@ module mie_top_regs
       init_mid <= '0;
       enable_near <= '0;
       init_near <= '0;
-      for (int k = 0; k < 4; k++) begin
-        meta_base_mid[k] <= '0;
-        meta_base_near[k] <= '0;
-      end
     end else begin
       enable_mid <= {4{ctrl_enable}};
       init_mid <= {4{init_pulse}};
       enable_near <= enable_mid;
       init_near <= init_mid;
-      for (int k = 0; k < 4; k++) begin
-        meta_base_mid[k] <= meta_base;
-        meta_base_near[k] <= meta_base_mid[k];
-      end
+    end
+  end
+
+  // The base's copies take no reset, which keeps the reset trees and their
+  // gates off these long wires. They follow meta_base, which the reset
+  // clears, so every copy is zero four cycles into a reset, while the
+  // partitions are still held in theirs.
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < 4; k++) begin
+      meta_base_mid[k] <= meta_base;
+      meta_base_near[k] <= meta_base_mid[k];
     end
   end
 
@@ -386,12 +389,11 @@ module mie_top_regs
       if (!side_rst_n[k]) begin
         cfg_enable[k] <= 1'b0;
         cfg_init_start[k] <= 1'b0;
-        meta_base_out[k] <= '0;
       end else begin
         cfg_enable[k] <= enable_near[k];
         cfg_init_start[k] <= init_near[k];
-        meta_base_out[k] <= meta_base_near[k];
       end
+      meta_base_out[k] <= meta_base_near[k];
     end
   end
 
