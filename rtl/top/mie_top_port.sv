@@ -76,7 +76,7 @@ module mie_top_port
   logic [3:0]              select;
   logic [ITEM_W-1:0]       head [4];
   logic [3:0]              head_end;
-  logic [CTR_W-1:0]        head_value [4];
+  logic [CTR_W-1:0]        head_count [4];
   logic [3:0]              head_bad;
 
   for (genvar b = 0; b < 4; b++) begin : g_queue
@@ -123,20 +123,12 @@ module mie_top_port
     assign head_end[b] = head[b][ITEM_W-1];
 
     // check and correct the head's counter
-    // An end message carries its count in the low bits, unchecked, so it
-    // bypasses the correction and is never marked bad.
-    logic [CTR_W-1:0]      head_data;
-    logic                  head_uncorrectable;
-
     mie_top_secded_dec u_decode (
       .code          (head[b][ENTRY_W+1 +: CTR_CODE_W]),
-      .data          (head_data),
+      .data          (head_count[b]),
       .corrected     (),
-      .uncorrectable (head_uncorrectable)
+      .uncorrectable (head_bad[b])
     );
-
-    assign head_value[b] = head_end[b] ? head[b][ENTRY_W+1 +: CTR_W] : head_data;
-    assign head_bad[b] = head_uncorrectable && !head_end[b];
 
     // catch a queue past its bound
     always @(posedge clk_core) begin
@@ -181,7 +173,7 @@ module mie_top_port
       rr_ptr <= select_index + 2'd1;
   end
 
-  // register every queue head and the select beside the partition's pins
+  // register every queue head and the select beside the counter pins
   // The banks send the stored code word, so that their reply wires carry no
   // logic, and each head is checked on its way into its register here. The
   // select among the four registered heads follows them on the way to the
@@ -191,9 +183,8 @@ module mie_top_port
   logic [3:0]              ctr_rsp_select;
   logic [PAGE_W-1:0]       ctr_rsp_head_page [4];
   logic [ENTRY_W-1:0]      ctr_rsp_head_entry [4];
-  logic [CTR_W-1:0]        ctr_rsp_head_value [4];
+  logic [CTR_W-1:0]        ctr_rsp_head_count [4];
   logic [3:0]              ctr_rsp_head_bad;
-  logic [3:0]              ctr_rsp_head_refused;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -211,43 +202,62 @@ module mie_top_port
     for (int b = 0; b < 4; b++) begin
       ctr_rsp_head_page[b] <= head[b][ITEM_W-2 -: PAGE_W];
       ctr_rsp_head_entry[b] <= head[b][1 +: ENTRY_W];
-      ctr_rsp_head_value[b] <= head_value[b];
+      ctr_rsp_head_count[b] <= head_count[b];
       ctr_rsp_head_bad[b] <= head_bad[b];
-      ctr_rsp_head_refused[b] <= head[b][0];
     end
   end
 
   // select the reply on its way to the pins
   // A counter that cannot be corrected is replaced by the rebase limit, so that
-  // the page's lines read as poisoned and its next rebase is refused. A reply
-  // and an end message share the fields, and the partition reads them by the
-  // valid that is set.
-  logic [PAGE_W-1:0]       chosen_page;
-  logic [ENTRY_W-1:0]      chosen_entry;
-  logic [CTR_W-1:0]        chosen_count;
-  logic                    chosen_refused;
-
+  // the page's lines read as poisoned and its next rebase is refused.
   always_comb begin
-    chosen_page = '0;
-    chosen_entry = '0;
-    chosen_count = '0;
-    chosen_refused = 1'b0;
+    ctr_rsp_page = '0;
+    ctr_rsp_entry = '0;
+    ctr_rsp_count = '0;
     for (int b = 0; b < 4; b++) begin
       if (ctr_rsp_select[b]) begin
-        chosen_page = chosen_page | ctr_rsp_head_page[b];
-        chosen_entry = chosen_entry | ctr_rsp_head_entry[b];
-        chosen_count = chosen_count | (ctr_rsp_head_bad[b] ? CTR_REBASE_LIMIT : ctr_rsp_head_value[b]);
-        chosen_refused = chosen_refused | ctr_rsp_head_refused[b];
+        ctr_rsp_page = ctr_rsp_page | ctr_rsp_head_page[b];
+        ctr_rsp_entry = ctr_rsp_entry | ctr_rsp_head_entry[b];
+        ctr_rsp_count = ctr_rsp_count | (ctr_rsp_head_bad[b] ? CTR_REBASE_LIMIT : ctr_rsp_head_count[b]);
       end
     end
   end
 
-  assign ctr_rsp_page = chosen_page;
-  assign ctr_rsp_entry = chosen_entry;
-  assign ctr_rsp_count = chosen_count;
-  assign rebase_end_page = chosen_page;
-  assign rebase_end_count = chosen_count;
-  assign rebase_end_refused = chosen_refused;
+  // register the end message beside its own pins
+  // Only one rebase runs at a time, and the next starts once every partition
+  // holds the end, so at most one queue head of a port is an end message. Its
+  // fields are taken from whichever head is an end, with no select, and the
+  // valid follows the select. The count is carried in the low bits, unchecked.
+  logic [3:0]              end_here;
+  logic [PAGE_W-1:0]       end_page;
+  logic [CTR_W-1:0]        end_count;
+  logic                    end_refused;
+
+  assign end_here = held & head_end;
+
+  always_comb begin
+    end_page = '0;
+    end_count = '0;
+    end_refused = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      if (end_here[b]) begin
+        end_page = end_page | head[b][ITEM_W-2 -: PAGE_W];
+        end_count = end_count | head[b][ENTRY_W+1 +: CTR_W];
+        end_refused = end_refused | head[b][0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    rebase_end_page <= end_page;
+    rebase_end_count <= end_count;
+    rebase_end_refused <= end_refused;
+  end
+
+  always @(posedge clk_core) begin
+    if (rst_n && reset_seen)
+      assert ($onehot0(end_here)) else $error("mie_top_port: end messages at two queue heads");
+  end
 
   // count lookups outstanding at each bank
   // A reply frees its credit a cycle after it leaves its queue, and the next
