@@ -13,13 +13,13 @@ module mie_top_bank
   input  logic [3:0][PAGE_W-1:0]         req_page,
   input  logic [3:0][ENTRY_W-1:0]        req_entry,
 
-  // reply registers toward the partitions, one copy a partition
+  // replies toward the partitions, from the output stage
   output logic [3:0]                     rsp_valid,
-  output logic [3:0]                     rsp_end,
-  output logic [3:0][PAGE_W-1:0]         rsp_page,
-  output logic [3:0][CTR_CODE_W-1:0]     rsp_code,
+  output logic                           rsp_end,
+  output logic [PAGE_W-1:0]              rsp_page,
+  output logic [CTR_CODE_W-1:0]          rsp_code,
   output logic [3:0][ENTRY_W-1:0]        rsp_entry,
-  output logic [3:0]                     rsp_refused,
+  output logic                           rsp_refused,
 
   // rebase operations
   input  logic                           op_valid,
@@ -748,43 +748,22 @@ module mie_top_bank
     op_read_code <= sc_code;
   end
 
-  // load the bank reply registers, one copy for the two western ports and one
-  // for the two eastern ones
-  // Each copy may stand anywhere on the long wires to its ports, so it takes
-  // the stored code word with no logic in front, and the port checks it. The
-  // copies have no reset and no enable: the valids follow sc_valid, which the
-  // reset clears, and the reset lasts longer than a cycle. The other fields
-  // are read only with the valids.
-  logic [1:0]              reply_valid [2];
-  logic                    reply_end [2];
-  logic [PAGE_W-1:0]       reply_page [2];
-  logic [CTR_CODE_W-1:0]   reply_code [2];
-  logic [ENTRY_W-1:0]      reply_entry [2][2];
-  logic                    reply_refused [2];
-
-  always_ff @(posedge clk_core) begin
-    for (int side = 0; side < 2; side++) begin
-      for (int j = 0; j < 2; j++) begin
-        reply_valid[side][j] <= sc_valid && !sc_rebase && sc_mask[2 * side + j];
-        reply_entry[side][j] <= sc_entry[2 * side + j];
-      end
-      reply_end[side] <= sc_end;
-      reply_refused[side] <= sc_refused;
-      reply_page[side] <= sc_page;
-      reply_code[side] <= sc_code;
-    end
-  end
-
+  // drive the replies from the output stage
+  // The stored code word leaves with no logic in front, and the ports check
+  // it. The reply registers stand away from the bank, in the strips of
+  // partitions 1 and 2, so that the wire from here to them and the wire from
+  // them to the farthest port each fit in a cycle.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      rsp_valid[k] = reply_valid[k / 2][k % 2];
-      rsp_end[k] = reply_end[k / 2];
-      rsp_refused[k] = reply_refused[k / 2];
-      rsp_page[k] = reply_page[k / 2];
-      rsp_code[k] = reply_code[k / 2];
-      rsp_entry[k] = reply_entry[k / 2][k % 2];
+      rsp_valid[k] = sc_valid && !sc_rebase && sc_mask[k];
+      rsp_entry[k] = sc_entry[k];
     end
   end
+
+  assign rsp_end = sc_end;
+  assign rsp_refused = sc_refused;
+  assign rsp_page = sc_page;
+  assign rsp_code = sc_code;
 
   // check the sequencing rules
   // The checks start after the first reset, as in the queues.

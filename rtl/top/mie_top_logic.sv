@@ -98,11 +98,19 @@ module mie_top_logic
   logic [3:0][3:0]                 bank_in_valid;
 
   logic [3:0][3:0]                 bank_rsp_valid;
-  logic [3:0][3:0]                 bank_rsp_end;
-  logic [3:0][3:0][PAGE_W-1:0]     bank_rsp_page;
-  logic [3:0][3:0][CTR_CODE_W-1:0] bank_rsp_code;
+  logic [3:0]                      bank_rsp_end;
+  logic [3:0][PAGE_W-1:0]          bank_rsp_page;
+  logic [3:0][CTR_CODE_W-1:0]      bank_rsp_code;
   logic [3:0][3:0][ENTRY_W-1:0]    bank_rsp_entry;
-  logic [3:0][3:0]                 bank_rsp_refused;
+  logic [3:0]                      bank_rsp_refused;
+  logic [3:0][3:0][1:0]            relay_in_valid;
+  logic [3:0][3:0][1:0][ENTRY_W-1:0] relay_in_entry;
+  logic [3:0][3:0][1:0]            relay_out_valid;
+  logic [3:0][3:0]                 relay_out_end;
+  logic [3:0][3:0][PAGE_W-1:0]     relay_out_page;
+  logic [3:0][3:0][CTR_CODE_W-1:0] relay_out_code;
+  logic [3:0][3:0][1:0][ENTRY_W-1:0] relay_out_entry;
+  logic [3:0][3:0]                 relay_out_refused;
   logic [3:0][3:0]                 port_rsp_valid;
   logic [3:0][3:0]                 port_rsp_end;
   logic [3:0][3:0][PAGE_W-1:0]     port_rsp_page;
@@ -142,16 +150,33 @@ module mie_top_logic
   end
 
   // transpose between bank-major and partition-major order
+  // The replies of each half of the die pass the reply registers that ports 1
+  // and 2 hold, for partitions 0 and 1 and for partitions 2 and 3.
+  localparam int RELAY_PORT [2] = '{1, 2};
+
+  always_comb begin
+    relay_in_valid = '0;
+    relay_in_entry = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int j = 0; j < 2; j++) begin
+          relay_in_valid[RELAY_PORT[side]][b][j] = bank_rsp_valid[b][2 * side + j];
+          relay_in_entry[RELAY_PORT[side]][b][j] = bank_rsp_entry[b][2 * side + j];
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int k = 0; k < 4; k++) begin
         bank_in_valid[b][k] = xbar_req_valid[k][b];
-        port_rsp_valid[k][b] = bank_rsp_valid[b][k];
-        port_rsp_end[k][b] = bank_rsp_end[b][k];
-        port_rsp_page[k][b] = bank_rsp_page[b][k];
-        port_rsp_code[k][b] = bank_rsp_code[b][k];
-        port_rsp_entry[k][b] = bank_rsp_entry[b][k];
-        port_rsp_refused[k][b] = bank_rsp_refused[b][k];
+        port_rsp_valid[k][b] = relay_out_valid[RELAY_PORT[k / 2]][b][k % 2];
+        port_rsp_end[k][b] = relay_out_end[RELAY_PORT[k / 2]][b];
+        port_rsp_page[k][b] = relay_out_page[RELAY_PORT[k / 2]][b];
+        port_rsp_code[k][b] = relay_out_code[RELAY_PORT[k / 2]][b];
+        port_rsp_entry[k][b] = relay_out_entry[RELAY_PORT[k / 2]][b][k % 2];
+        port_rsp_refused[k][b] = relay_out_refused[RELAY_PORT[k / 2]][b];
       end
     end
   end
@@ -159,7 +184,8 @@ module mie_top_logic
   // crossbar stages above the partitions
   for (genvar k = 0; k < 4; k++) begin : g_port
     mie_top_port #(
-      .CREDITS (CREDITS)
+      .CREDITS (CREDITS),
+      .RELAY   (k == 1 || k == 2)
     ) u_port (
       .clk_core           (clk_core),
       .rst_n              (side_rst_n[k]),
@@ -177,6 +203,18 @@ module mie_top_logic
       .bank_rsp_code      (port_rsp_code[k]),
       .bank_rsp_entry     (port_rsp_entry[k]),
       .bank_rsp_refused   (port_rsp_refused[k]),
+      .relay_in_valid     (relay_in_valid[k]),
+      .relay_in_end       (bank_rsp_end),
+      .relay_in_page      (bank_rsp_page),
+      .relay_in_code      (bank_rsp_code),
+      .relay_in_entry     (relay_in_entry[k]),
+      .relay_in_refused   (bank_rsp_refused),
+      .relay_out_valid    (relay_out_valid[k]),
+      .relay_out_end      (relay_out_end[k]),
+      .relay_out_page     (relay_out_page[k]),
+      .relay_out_code     (relay_out_code[k]),
+      .relay_out_entry    (relay_out_entry[k]),
+      .relay_out_refused  (relay_out_refused[k]),
       .ctr_rsp_valid      (ctr_rsp_valid[k]),
       .ctr_rsp_page       (ctr_rsp_page[k]),
       .ctr_rsp_entry      (ctr_rsp_entry[k]),

@@ -3,7 +3,8 @@
 module mie_top_port
   import mie_pkg::*;
 #(
-  parameter int CREDITS = 2
+  parameter int CREDITS = 2,
+  parameter bit RELAY = 1'b0
 ) (
   input  logic                      clk_core,
   input  logic                      rst_n,
@@ -27,6 +28,21 @@ module mie_top_port
   input  logic [3:0][CTR_CODE_W-1:0] bank_rsp_code,
   input  logic [3:0][ENTRY_W-1:0]   bank_rsp_entry,
   input  logic [3:0]                bank_rsp_refused,
+
+  // replies of the four banks for one half of the die, registered here
+  // when this port holds the half's reply registers
+  input  logic [3:0][1:0]           relay_in_valid,
+  input  logic [3:0]                relay_in_end,
+  input  logic [3:0][PAGE_W-1:0]    relay_in_page,
+  input  logic [3:0][CTR_CODE_W-1:0] relay_in_code,
+  input  logic [3:0][1:0][ENTRY_W-1:0] relay_in_entry,
+  input  logic [3:0]                relay_in_refused,
+  output logic [3:0][1:0]           relay_out_valid,
+  output logic [3:0]                relay_out_end,
+  output logic [3:0][PAGE_W-1:0]    relay_out_page,
+  output logic [3:0][CTR_CODE_W-1:0] relay_out_code,
+  output logic [3:0][1:0][ENTRY_W-1:0] relay_out_entry,
+  output logic [3:0]                relay_out_refused,
 
   // partition reply pins
   output logic                      ctr_rsp_valid,
@@ -87,6 +103,46 @@ module mie_top_port
     logic [FILL_W-1:0]     fill_next;
 
     assign incoming = {bank_rsp_end[b], bank_rsp_page[b], bank_rsp_code[b], bank_rsp_entry[b], bank_rsp_refused[b]};
+
+    // register bank b's replies for this half of the die
+    // The registers stand with this port's queues, between the bank cluster
+    // and the farther port of the half, and take the bank's output stage with
+    // no logic in front. They have no reset and no enable: the valids follow
+    // the bank's, which its reset clears, and the other fields are read only
+    // with the valids.
+    if (RELAY) begin : g_relay
+      logic [1:0]              valid;
+      logic                    end_message;
+      logic [PAGE_W-1:0]       page;
+      logic [CTR_CODE_W-1:0]   code;
+      logic [ENTRY_W-1:0]      entry [2];
+      logic                    refused;
+
+      always_ff @(posedge clk_core) begin
+        valid <= relay_in_valid[b];
+        end_message <= relay_in_end[b];
+        page <= relay_in_page[b];
+        code <= relay_in_code[b];
+        for (int j = 0; j < 2; j++)
+          entry[j] <= relay_in_entry[b][j];
+        refused <= relay_in_refused[b];
+      end
+
+      assign relay_out_valid[b] = valid;
+      assign relay_out_end[b] = end_message;
+      assign relay_out_page[b] = page;
+      assign relay_out_code[b] = code;
+      assign relay_out_entry[b][0] = entry[0];
+      assign relay_out_entry[b][1] = entry[1];
+      assign relay_out_refused[b] = refused;
+    end else begin : g_no_relay
+      assign relay_out_valid[b] = '0;
+      assign relay_out_end[b] = 1'b0;
+      assign relay_out_page[b] = '0;
+      assign relay_out_code[b] = '0;
+      assign relay_out_entry[b] = '0;
+      assign relay_out_refused[b] = 1'b0;
+    end
 
     // shift toward the head and load the first free place
     // The head is always place 0, so the select and the check that follow it
