@@ -82,9 +82,13 @@ module mie_top_rebase
   assign busy = (state != R_IDLE) || (pending != 4'h0) || (pending_seen != 4'h0);
 
   // register the done pulses and end messages beside each partition
+  // The pulses take a second register on their way to the control, because
+  // partitions 0 and 3 stand up to 600 um from it.
   logic [3:0]             done_q;
   logic [3:0]             end_valid_q;
   logic [PAGE_W-1:0]      end_page_q [4];
+  logic [3:0]             done_mid;
+  logic [3:0]             end_valid_mid;
 
   always_ff @(posedge clk_core) begin
     for (int k = 0; k < 4; k++) begin
@@ -95,6 +99,16 @@ module mie_top_rebase
         done_q[k] <= done[k];
         end_valid_q[k] <= end_valid[k];
       end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      done_mid <= '0;
+      end_valid_mid <= '0;
+    end else begin
+      done_mid <= done_q;
+      end_valid_mid <= end_valid_q;
     end
   end
 
@@ -150,9 +164,16 @@ module mie_top_rebase
       pending_seen <= pending;
   end
 
+  // The pages pass a second copy, so that the pick's select stands a whole
+  // wire away from the partitions. It is ready by the cycle after the pick,
+  // when it is first read.
+  logic [PAGE_W-1:0]      page_near [4];
+
   always_ff @(posedge clk_core) begin
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k++) begin
       page_seen[k] <= pending_page[k];
+      page_near[k] <= page_seen[k];
+    end
   end
 
   // pick the next pending page
@@ -247,7 +268,7 @@ module mie_top_rebase
         // are counted, which keeps the wires from the partitions apart from
         // the control.
         R_DONE: begin
-          done_seen <= done_seen | done_q;
+          done_seen <= done_seen | done_mid;
           if (done_seen == 4'hF) begin
             op_valid <= 4'(1) << bank;
             state <= R_END;
@@ -263,7 +284,7 @@ module mie_top_rebase
         // The next rebase waits until all four partitions hold this end, which
         // bounds the end messages in a crossbar queue to one.
         R_DELIVER: begin
-          end_seen <= end_seen | end_valid_q;
+          end_seen <= end_seen | end_valid_mid;
           if (end_seen == 4'hF)
             state <= R_SETTLE;
         end
@@ -296,7 +317,7 @@ module mie_top_rebase
   always_ff @(posedge clk_core) begin
     case (state)
       R_PICK: begin
-        pick_page <= page_seen[pick_q];
+        pick_page <= page_near[pick_q];
         refused <= 1'b0;
       end
       R_PAGE: begin
@@ -390,7 +411,8 @@ module mie_top_rebase
     end
   end
 
-  // done pulses come only while a command is out
+  // done pulses come only while a command is out, and the picked page's copy
+  // matches its request
   // The checks start after the first reset, because a simulation may start
   // with the reset released and the state at any value.
   bit reset_seen;
@@ -401,8 +423,9 @@ module mie_top_rebase
     if (!rst_n)
       reset_seen <= 1'b1;
     if (rst_n && reset_seen) begin
-      assert (!(done_q != 4'h0 && state != R_DONE)) else $error("mie_top_rebase: rebase_done outside a rebase");
-      assert (!(state == R_DONE && (done_q & done_seen) != 4'h0)) else $error("mie_top_rebase: second rebase_done from one partition");
+      assert (!(done_mid != 4'h0 && state != R_DONE)) else $error("mie_top_rebase: rebase_done outside a rebase");
+      assert (!(state == R_DONE && (done_mid & done_seen) != 4'h0)) else $error("mie_top_rebase: second rebase_done from one partition");
+      assert (!(state == R_PICK && page_near[pick_q] != pending_page[pick_q])) else $error("mie_top_rebase: picked page copy out of date");
     end
   end
 
