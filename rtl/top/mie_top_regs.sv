@@ -170,10 +170,10 @@ module mie_top_regs
 
   // track the key load
   // The staged words land in a register of their own at the end of the
-  // start's cycle, the copies take them from there a cycle later, and the load
-  // is offered two cycles after that. Each partition's valid is seen here a
-  // cycle late through a copy between it and this logic, so the load counts as
-  // busy from its start until those copies are all low.
+  // start's cycle and reach the last copy three cycles later, when the load is
+  // offered. Each partition's valid is seen here a cycle late through a copy
+  // between it and this logic, so the load counts as busy from its start until
+  // those copies are all low.
   logic        key_start;
   logic        key_start_d;
   logic        key_start_dd;
@@ -194,22 +194,6 @@ module mie_top_regs
       key_offer <= key_start_dd;
       key_offer_d <= key_offer;
       key_valid_seen <= key_valid;
-    end
-  end
-
-  // The copies' load enables come from registers of their own, one for each
-  // group of about 390 key registers, because a single one did not reach
-  // them all in a cycle.
-  logic [1:0]  key_take_near;
-  logic        key_take_middle;
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      key_take_near <= '0;
-      key_take_middle <= 1'b0;
-    end else begin
-      key_take_near <= {2{key_start}};
-      key_take_middle <= key_start;
     end
   end
 
@@ -295,9 +279,10 @@ module mie_top_regs
 
   // read data and key words for the access
   // The staged words cross from the fabric clock into one landing register,
-  // whose only loads are the copies, so the crossing's bound covers one short
-  // wire. Partitions 0 and 1 lie next to the fabric side and take the words
-  // from there into their own copies. Partitions 2 and 3 lie beyond the bank
+  // whose only loads are the next registers, so the crossing's bound covers
+  // one short wire. Partition 1 lies next to the fabric side and takes the
+  // words from there into its copy. Partition 0's copy takes them through a
+  // west register a cycle later. Partitions 2 and 3 lie beyond the bank
   // cluster, so the words reach the copy of partition 2 through a middle
   // register a cycle later, and that of partition 3 through a further one two
   // cycles later. Every partition is offered the load once all four copies
@@ -305,6 +290,9 @@ module mie_top_regs
   logic [SLOT_W-1:0] land_slot;
   logic [HPOW_W-1:0] land_hpow;
   logic [CKEY_W-1:0] land_cipher;
+  logic [SLOT_W-1:0] west_slot;
+  logic [HPOW_W-1:0] west_hpow;
+  logic [CKEY_W-1:0] west_cipher;
   logic [SLOT_W-1:0] middle_slot;
   logic [HPOW_W-1:0] middle_hpow;
   logic [CKEY_W-1:0] middle_cipher;
@@ -312,10 +300,11 @@ module mie_top_regs
   logic [HPOW_W-1:0] far_hpow;
   logic [CKEY_W-1:0] far_cipher;
 
-  // The far copies follow the middle registers every cycle. These change only
-  // in the four cycles after the start of a load, before key_valid rises,
-  // and never while a partition still has the load on offer. The fabric side
-  // holds the staged words still until the load has been taken.
+  // Every register after the landing one follows its source in every cycle,
+  // with no enable. The landing register changes only at the start of a load,
+  // and a load starts only once no partition has the previous one on offer,
+  // so the copies change only in the cycles before key_valid rises. The
+  // fabric side holds the staged words still until the load has been taken.
   always_ff @(posedge clk_core) begin
     if (start && armed)
       xfer_rdata <= read_data;
@@ -324,18 +313,18 @@ module mie_top_regs
       land_hpow <= stage_hpow;
       land_cipher <= stage_cipher;
     end
-    if (key_take_middle) begin
-      middle_slot <= land_slot;
-      middle_hpow <= land_hpow;
-      middle_cipher <= land_cipher;
-    end
-    for (int k = 0; k < 2; k++) begin
-      if (key_take_near[k]) begin
-        key_slot[k] <= land_slot;
-        key_hpow[k] <= land_hpow;
-        key_cipher[k] <= land_cipher;
-      end
-    end
+    west_slot <= land_slot;
+    west_hpow <= land_hpow;
+    west_cipher <= land_cipher;
+    middle_slot <= land_slot;
+    middle_hpow <= land_hpow;
+    middle_cipher <= land_cipher;
+    key_slot[0] <= west_slot;
+    key_hpow[0] <= west_hpow;
+    key_cipher[0] <= west_cipher;
+    key_slot[1] <= land_slot;
+    key_hpow[1] <= land_hpow;
+    key_cipher[1] <= land_cipher;
     key_slot[2] <= middle_slot;
     key_hpow[2] <= middle_hpow;
     key_cipher[2] <= middle_cipher;
