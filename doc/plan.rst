@@ -265,10 +265,12 @@ Top
      - 4x4 between the partitions' ``ctr_*`` ports and bank ``page[1:0]``. A
        request runs from the partition's pin into an input register for that
        partition at the bank. Each bank arbitrates round-robin. A reply
-       leaves the bank through a register for its half of the die
-       (partitions 0 and 1, or 2 and 3) and enters the partition's queue for
-       the bank, beside the partition. A round-robin select among the four
-       queue heads loads a register beside the partition's pins.
+       leaves the bank's output stage for a reply register of its half of
+       the die, which stands with the queues of partition 1 (for partitions
+       0 and 1) or partition 2 (for partitions 2 and 3), and enters the
+       partition's queue for the bank, beside the partition. Each queue head
+       is checked into a register beside the partition's pins, and a
+       round-robin select among these four registers drives the pins.
    * - Counter banks
      - Four banks of 2,048 entries in 8 ways of 256 sets (set ``page[9:2]``,
        tag ``page[21:10]``). Tags in two 256x64, four 16-bit ways a macro (12
@@ -282,12 +284,15 @@ Top
      - Serves one page at a time, merges requests for the same page and locks
        the page in its bank. Each partition's request is held beside it,
        where its end messages and done pulses arrive, and a copy of the held
-       requests reaches the control a cycle later. The picked page passes two
+       requests reaches the control a cycle later. The ready to each
+       partition is a register beside it. The picked page passes two
        registers before it goes to the bank, which registers every operation
-       beside it. The bank's counter is registered as it arrives and added to
-       a cycle later, and done pulses and end messages are counted a cycle
-       after they are gathered. The command reaches each partition through
-       three copies, the last beside it.
+       beside it. The bank sends its counter as the stored code word, which
+       is registered as it arrives, checked and corrected a cycle later and
+       added to in the cycle after that. Done pulses and end messages pass a
+       second register on their way to the control, which counts them. The
+       command reaches each partition through three copies, the last beside
+       it.
    * - AHB-Lite slave
      - Key words, configuration and status on the fabric clock. The key words
        are written twice, once for the core's key copies and once as a shadow
@@ -298,12 +303,16 @@ Top
        read data back.
    * - Key and configuration fan-out
      - Broadcasts a slot's keys to all four partitions and tracks which of
-       them have taken it. The staged words go straight into copies beside
-       partitions 0 and 1, through a middle register into the copy of
-       partition 2 a cycle later, and through a second one into the copy of
-       partition 3 two cycles later. The load is offered once all four copies
-       hold the words. Configuration passes three registers on its way to
-       each partition, and status three registers on its way back.
+       them have taken it. The staged words cross into one landing register
+       on the core clock. A cycle later they are in the copy beside
+       partition 1, in a west register and in a middle register. The west
+       register reaches the copy of partition 0 and the middle register that
+       of partition 2 a cycle after that, and through a second register the
+       middle one reaches the copy of partition 3 two cycles after that.
+       Every register after the landing one follows its source in every
+       cycle. The load is offered once all four copies hold the words.
+       Configuration passes three registers on its way to each partition,
+       and status three registers on its way back.
 
 A bank reads the tags and counters of a set in the same cycle. A hit writes
 nothing, which lets a bank take a lookup every cycle. Lookups of the page that
@@ -319,16 +328,23 @@ them round-robin.
 A port lets its partition have two lookups outstanding at each bank (the
 credits). A reply frees its credit a cycle after it leaves its queue. A bank's
 queue at a port therefore holds at most two replies and one end message, since
-the next rebase starts only when all four partitions hold the end. The queue
-has a fourth place, which is always free and is written from the reply wires in
-every cycle, so a reply's valid moves only the write pointer and the long wire
-drives no data enable. An assertion in the port checks the bound. The banks
-send the stored code word, and each queue head's counter is checked and
-corrected beside the select.
+the next rebase starts only when all four partitions hold the end. An
+assertion in the port checks the bound. The queue shifts toward its head, so
+the head is always its first register. Every free place is written from the
+reply wires in every cycle, so a reply's valid moves only the count and the
+long wire drives no data enable. The banks send the stored code word. Each
+queue head is checked and corrected on its way into a register of its own
+beside the partition's pins, together with the round-robin select, and the
+select among those four registers passes to the pins without a further
+register. The partition takes its inputs early in its cycle, which leaves
+room for the select there. At most one queue head of a port holds an end
+message, since one rebase runs at a time, so the end message's fields are
+registered beside their own pins from whichever head holds it, with no select.
 
-A bank's lookup queues are its input registers. Each takes the request wires
-into a free place in every cycle, and a lookup that reaches an empty queue is
-its head in the next cycle. The bank offers the macros the set of the first
+A bank's lookup queues are its input registers. They shift toward their head
+in the same way. Each takes the request wires into its first free place in
+every cycle, and a lookup that reaches an empty queue is its head in the next
+cycle. The bank offers the macros the set of the first
 waiting lookup in round-robin order whether or not its page is locked, so the
 lock compare stays off the address pins. A first lookup that is locked, or that
 joins the read of its page, is passed over for that cycle, and nothing is
@@ -501,8 +517,9 @@ the counter in its input register, without contention. The plan used 6 and
 kept one cycle for the placed design to take if a stage missed. The placed top
 showed the reply select and the long wire back to the partition too slow for
 one cycle, so a hit takes all 7. Every reply now goes straight into a queue at
-its partition's port, and the select among the queue heads, with their checks,
-is the only logic after the long wire.
+its partition's port. The check of each queue head is the only logic after the
+long wire, and the select among the checked heads shares the last cycle with
+the partition's own input path.
 
 .. list-table::
    :header-rows: 1
@@ -524,28 +541,30 @@ is the only logic after the long wire.
      - Bank output register
      - SRAM read (240 ps derated, estimate), tag compare of 8 ways, way select
    * - 4
-     - Bank reply register, one copy for each partition
-     - None, placed anywhere on the wire to the partition
+     - Reply register of the half of the die, with the queues of
+       partition 1 or 2
+     - Up to about 400 um of wire from the bank (routed, estimate)
    * - 5
      - The partition's queue for this bank, beside the partition
-     - Up to about 750 um of wire from the bank (estimate from the placed
-       macros and fences), and the queue write
+     - Up to about 300 um of wire from the reply register (routed,
+       estimate), and the queue write
    * - 6
-     - Copy of the reply beside the partition's pins
-     - Round-robin select among four queue heads, SECDED check and correction
+     - Checked head of each bank's queue and the select, beside the
+       partition's pins
+     - SECDED check and correction of each queue head, round-robin select
    * - 7
      - Partition input register
-     - Pin to register
+     - Select among the four checked heads, pin to register
 
 The SRAM read, the bank select and the long wires do not share a cycle. An
 assertion in the RTL holds every uncontended hit within 7 cycles and prints
 each timed lookup, and the project's script takes the longest hit from the log.
-All 12 runs of the testbench were built with the simulator on the RTL and
-testbench of commit 1a7ec7e, and every run passed. The script read their logs
-together (``FIGURE counter_hit_cycles 7``). Of the 868 uncontended hits, 853
-took 7 cycles and 15 took 6. Each of the 15 joined the read of another
-partition's lookup of the same page, granted a cycle earlier, and so skipped
-the address cycle. Under contention a hit took up to 11 cycles, and in the
+All 12 runs of the testbench were built with the simulator on the RTL of the
+run record *Top setup paths in RTL*, and every run passed. The script read their
+logs together (``FIGURE counter_hit_cycles 7``). Of the 867 uncontended hits,
+856 took 7 cycles and 11 took 6. Each of the 11 stood in the log beside another
+partition's lookup of the same page, whose read it joined, so it skipped the
+address cycle. Under contention a hit took up to 12 cycles, and in the
 ``workload`` run every hit took 7.
 
 

@@ -483,6 +483,24 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 15,137
+   * - :doc:`top_rtl_timing` (first seven changes, 0912f53)
+     - mie_top
+     - routed, final
+     - -662.7
+     - -164,117
+     - -10.7
+     - 0 edges
+     - 0
+     - 13,623
+   * - :doc:`top_rtl_timing` (all changes, 9268081)
+     - mie_top
+     - routed, final
+     - -275.8
+     - -79,387
+     - -15.1
+     - 0 edges
+     - 0
+     - 14,364
 
 Function
 --------
