@@ -151,6 +151,46 @@ if {$flow(buffer_case_ports)} {
 } else {
   repair_design
 }
+
+# Repair the test ports' nets with their case analysis lifted
+# Repair passes over a net held at a constant, but sign-off limits its slew all the same, so scan_en
+# and test_mode get their trees as switching nets would, with room for what routing adds. The top's
+# test_mode runs only into partition pins and was never buffered by the case-port repair, so each such
+# pin first gets a buffer of its own, 2 um outside the partition's nearest edge.
+if {[llength $flow(case_port_trees)] > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pattern $flow(case_port_trees) {
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} {
+        continue
+      }
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+          continue
+        }
+        set pin [$iterm getBBox]
+        set outline [$inst getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+        set steps [list \
+          [expr {$y - [$outline yMin] / $dbu}] [list $x [expr {[$outline yMin] / $dbu - 2.0}]] \
+          [expr {[$outline yMax] / $dbu - $y}] [list $x [expr {[$outline yMax] / $dbu + 2.0}]] \
+          [expr {$x - [$outline xMin] / $dbu}] [list [expr {[$outline xMin] / $dbu - 2.0}] $y] \
+          [expr {[$outline xMax] / $dbu - $x}] [list [expr {[$outline xMax] / $dbu + 2.0}] $y]]
+        set location [lindex [lsort -real -stride 2 -index 0 $steps] 1]
+        insert_buffer -buffer_cell $flow(case_port_buffer) -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+          -location $location -buffer_name case_port_buffer -net_name case_port_net
+        puts "cts: [$bterm getName] buffered at [$inst getName]"
+      }
+    }
+  }
+  unset_case_analysis [get_ports $flow(case_port_trees)]
+  estimate_parasitics -placement
+  repair_design -slew_margin $flow(case_port_slew_margin)
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $flow(setup_margin)
 repair_timing -hold -hold_margin $flow(hold_margin)
 

@@ -33,6 +33,15 @@ global_route -start_incremental
 if {"design" in $flow(route_repairs)} {
   repair_design
 }
+
+# Repair the test ports' trees again on the route's wires, with their case analysis lifted
+# The placement's estimate gave the scan_en tree slews under the limit, and the routed leaves
+# then reached 410 ps at the slow corner.
+if {"design" in $flow(route_repairs) && [llength $flow(case_port_trees)] > 0} {
+  unset_case_analysis [get_ports $flow(case_port_trees)]
+  repair_design -slew_margin $flow(case_port_slew_margin)
+  read_sdc $::env(SDC_FILE)
+}
 if {"setup" in $flow(route_repairs)} {
   repair_timing -setup -setup_margin $flow(setup_margin)
 }

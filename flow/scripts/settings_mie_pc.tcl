@@ -73,6 +73,8 @@ set flow(hold_margin) 10
 set flow(repair_effort) high
 set flow(tie_pins) {}
 set flow(buffer_case_ports) 0
+set flow(case_port_trees) {scan_en test_mode}
+set flow(case_port_slew_margin) 20
 # The top wires these ports straight to its own pins and can't buffer them, so the partition repairs
 # their hold with room for the top's clock offset at the fast corner, which was 27 to 50 ps either way
 # on the first routed tops.

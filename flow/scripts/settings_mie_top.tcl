@@ -184,6 +184,9 @@ set flow(hold_margin) 10
 # mode, held by case analysis, reaches every partition, and repair passes over such nets unless asked.
 set flow(tie_pins) {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set flow(buffer_case_ports) 1
+set flow(case_port_trees) {test_mode scan_en}
+set flow(case_port_slew_margin) 20
+set flow(case_port_buffer) BUFx4_ASAP7_75t_R
 set flow(repair_effort) normal
 set flow(port_hold_ports) {}
 set flow(port_hold_margin) 0
