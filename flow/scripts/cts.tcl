@@ -192,6 +192,7 @@ if {[llength $flow(case_port_trees)] > 0} {
   estimate_parasitics -placement
 }
 repair_timing -setup -setup_margin $flow(setup_margin)
+hold_port_buffers 0
 repair_timing -hold -hold_margin $flow(hold_margin)
 
 # Repair what hold misses are left in the shift mode
@@ -208,18 +209,8 @@ puts "cts: hold in the functional mode again"
 repair_timing -hold -hold_margin $flow(hold_margin)
 
 # Repair hold with a wider margin on the ports that the top wires straight to its own pins
-# The top can't buffer those nets, and at the fast corner its tree clocks this level's registers up
-# to about 50 ps apart from its own, so these ports take that offset here. The constraints are read again afterwards.
-if {[llength $flow(port_hold_ports)] > 0} {
-  set edge [at_mean_arrival $flow(clock_port)]
-  set inputs [get_ports -filter "direction == input" $flow(port_hold_ports)]
-  set outputs [get_ports -filter "direction == output" $flow(port_hold_ports)]
-  set_input_delay {*}$edge -min [expr {-$flow(port_hold_margin)}] $inputs
-  set_output_delay {*}$edge -min [expr {-$flow(port_hold_margin)}] $outputs
-  puts "cts: hold on [llength $inputs] inputs and [llength $outputs] outputs with $flow(port_hold_margin) ps more margin"
-  repair_timing -hold -hold_margin $flow(hold_margin)
-  read_sdc $::env(SDC_FILE)
-}
+repair_port_hold
+hold_port_buffers 1
 detailed_placement
 check_placement -verbose
 global_connect

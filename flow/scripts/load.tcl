@@ -66,3 +66,63 @@ if {$flow(pdn_upper)} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 set_dont_use $flow(dont_use)
+
+# Hold or free the buffers on the ports' nets
+# Setup repair takes a port's buffer out where that gains, and the port then meets logic directly. A
+# level that keeps them holds them through setup repair and frees them for hold repair, which pads in
+# front of them. A port that has lost its buffer all the same gets a new one when they are held again.
+proc hold_port_buffers {hold} {
+  global flow
+  if {!$flow(keep_port_buffers)} {
+    return
+  }
+  set block [ord::get_db_block]
+  set kept 0
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || $name eq $flow(clock_port)
+        || [lsearch -exact $flow(case_port_trees) $name] >= 0} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set cells [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+    if {[llength $iterms] == 1 && [string match BUF* [lindex $cells 0]]} {
+      [[lindex $iterms 0] getInst] setDoNotTouch $hold
+      incr kept
+    } elseif {$hold && [llength [lsearch -all -not -regexp $cells {^(BUF|INV|HB)}]] > 0} {
+      set buffer [insert_buffer -buffer_cell $flow(port_buffer) -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net]
+      if {[catch {set buffer_name [get_name $buffer]}]} {
+        set buffer_name [$buffer getName]
+      }
+      [$block findInst $buffer_name] setDoNotTouch 1
+      puts "port buffers: $name meets logic, buffered again"
+      incr added
+    }
+  }
+  puts "port buffers: $kept [expr {$hold ? "held" : "freed"}], $added added"
+}
+
+# Repair hold with a wider margin on the ports that the top wires straight to its own pins
+# The top can't buffer those nets, and at the fast corner its tree clocks this level's registers up
+# to about 50 ps apart from its own, so these ports take that offset here. The constraints are read
+# again afterwards.
+proc repair_port_hold {} {
+  global flow
+  if {[llength $flow(port_hold_ports)] == 0} {
+    return
+  }
+  set edge [at_mean_arrival $flow(clock_port)]
+  set inputs [get_ports -filter "direction == input" $flow(port_hold_ports)]
+  set outputs [get_ports -filter "direction == output" $flow(port_hold_ports)]
+  set_input_delay {*}$edge -min [expr {-$flow(port_hold_margin)}] $inputs
+  set_output_delay {*}$edge -min [expr {-$flow(port_hold_margin)}] $outputs
+  puts "port hold: [llength $inputs] inputs and [llength $outputs] outputs with $flow(port_hold_margin) ps more margin"
+  repair_timing -hold -hold_margin $flow(hold_margin)
+  read_sdc $::env(SDC_FILE)
+}

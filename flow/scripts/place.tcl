@@ -56,6 +56,9 @@ set_max_fanout $flow(max_fanout) [current_design]
 repair_design
 detailed_placement
 
+# Keep the port buffers through setup repair
+hold_port_buffers 1
+
 # Repair setup at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $flow(setup_margin)

@@ -224,3 +224,4 @@ set flow(place_density) 0.55
 set flow(setup_margin) 0
 set flow(max_fanout) 24
 set flow(direct_ports) {fe* dram*}
+set flow(keep_port_buffers) 0
