@@ -55,6 +55,13 @@ set flow(tap_distance) 25
 # power grid
 set flow(pdn_pin_layers) M6
 set flow(pdn_upper) 0
+# Straps as width, spacing, pitch and offset (um). The M2 rails are fed at every M5 strap, so the M5
+# pitch of 2.7 um halves their length between vias. The offset puts a strap pair inside the 2.9 um
+# channel beside the first delta SRAM and just short of the row ends west of the staging SRAM,
+# where the SRAMs' clock buffers drew the worst drop. The M6 offset centres the straps between the
+# core's bottom and top rows.
+set flow(pdn_m5_straps) {0.12 0.072 2.7 2.15}
+set flow(pdn_m6_straps) {0.288 0.096 5.4 2.133}
 # The SRAM grids stop short of the row halo, so the core straps still reach the rails beside each macro.
 set flow(sram_grid_halo) 1.0
 

@@ -161,6 +161,8 @@ set flow(tap_distance) 25
 # Bumps are assumed on a 50 um pitch until integration gives the map, VDD and VSS straps alternating.
 set flow(pdn_pin_layers) {}
 set flow(pdn_upper) 1
+set flow(pdn_m5_straps) {0.12 0.072 5.4 0.3}
+set flow(pdn_m6_straps) {0.288 0.096 5.4 0.513}
 set flow(sram_grid_halo) 1.0
 set flow(bump_pitch) 50.0
 set flow(pdn_bump_strap) 2.0
