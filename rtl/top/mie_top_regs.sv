@@ -299,6 +299,9 @@ module mie_top_regs
   logic [SLOT_W-1:0] far_slot;
   logic [HPOW_W-1:0] far_hpow;
   logic [CKEY_W-1:0] far_cipher;
+  logic [SLOT_W-1:0] key_slot_out [4];
+  logic [HPOW_W-1:0] key_hpow_out [4];
+  logic [CKEY_W-1:0] key_cipher_out [4];
 
   // Every register after the landing one follows its source in every cycle,
   // with no enable. The landing register changes only at the start of a load,
@@ -319,21 +322,31 @@ module mie_top_regs
     middle_slot <= land_slot;
     middle_hpow <= land_hpow;
     middle_cipher <= land_cipher;
-    key_slot[0] <= west_slot;
-    key_hpow[0] <= west_hpow;
-    key_cipher[0] <= west_cipher;
-    key_slot[1] <= land_slot;
-    key_hpow[1] <= land_hpow;
-    key_cipher[1] <= land_cipher;
-    key_slot[2] <= middle_slot;
-    key_hpow[2] <= middle_hpow;
-    key_cipher[2] <= middle_cipher;
+    key_slot_out[0] <= west_slot;
+    key_hpow_out[0] <= west_hpow;
+    key_cipher_out[0] <= west_cipher;
+    key_slot_out[1] <= land_slot;
+    key_hpow_out[1] <= land_hpow;
+    key_cipher_out[1] <= land_cipher;
+    key_slot_out[2] <= middle_slot;
+    key_hpow_out[2] <= middle_hpow;
+    key_cipher_out[2] <= middle_cipher;
     far_slot <= middle_slot;
     far_hpow <= middle_hpow;
     far_cipher <= middle_cipher;
-    key_slot[3] <= far_slot;
-    key_hpow[3] <= far_hpow;
-    key_cipher[3] <= far_cipher;
+    key_slot_out[3] <= far_slot;
+    key_hpow_out[3] <= far_hpow;
+    key_cipher_out[3] <= far_cipher;
+  end
+
+  // The copies beside the partitions are arrays of their own, so that each
+  // keeps its partition's number in its name for the layout's fences.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      key_slot[k] = key_slot_out[k];
+      key_hpow[k] = key_hpow_out[k];
+      key_cipher[k] = key_cipher_out[k];
+    end
   end
 
   // Drive each partition through three copies of its own, the last placed
