@@ -162,8 +162,9 @@ The final reports of r7 read::
 Result
 ------
 
-Against the rehearsal the final route has a third of the TNS and half the failing endpoints, and
-the shift mode meets its crossing bound. The WNS is 14.6 ps worse. The groups of the rehearsal that
+Against the rehearsal r7 has a third of the TNS and half the failing endpoints, and the shift mode
+meets its crossing bound. The WNS is 14.6 ps worse. The committed RTL is that of r8 below, whose
+logic is r7's and whose route fell out worse. The groups of the rehearsal that
 the changes address no longer fail, or fail by less:
 
 .. list-table::
@@ -232,8 +233,57 @@ Between r5 and r6 only the configuration and status chains changed, and groups t
 not touch moved by up to 100 ps. One route of a given RTL therefore tells its groups to within about
 100 ps, and only the larger changes above are outside that spread.
 
+Key copies in a fence of their own
+----------------------------------
+
+The key copies beside the partitions were bits of one flat output, so no fence could tell the
+partitions' copies apart. They are now arrays of their own, as the META_BASE copies are, which
+changes no logic. The top routed with that change alone (r8) and once more with, in a scratch copy
+of the layout settings, a fence 24 to 32 um above each partition that holds its key copies and its
+``key_valid`` over its key pins (trial f3, settings not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS, TNS (ps)
+     - Failing ends
+     - Key copies into the pins (ps, ends)
+     - All key paths (ns, ends)
+     - Hold FF, shift setup (ps)
+   * - r7
+     - -275.8, -79,387
+     - 1,701
+     - -249.2, 133
+     - -5.0, 135
+     - -15.1, +109.6
+   * - r8, arrays only
+     - -438.8, -99,764
+     - 2,171
+     - -409.4, 294
+     - -24.8, 336
+     - +4.3, -94.8
+   * - f3, arrays and fence
+     - -477.3, -79,603
+     - 1,218
+     - none
+     - -8.7, 86
+     - -14.5, -150.4
+
+With the fence no copy misses its pin. What is left of the key paths is the wire from the landing
+register to the middle one (-227.0 ps) and ``key_valid``, which now stands beside partition 3 and
+takes its reset and its busy copy across the die (-327.4 ps). r7 and r8 have the same logic, and
+they differ by 163 ps in WNS, by 20 ns in TNS and by 204 ps in the shift mode, which is the spread
+of one route. The shift-mode misses of r8 and f3 are the 709 ps bound from the ``rst_core_n`` pin
+to the core reset's synchronizer, which no change touches, and in r4 it was the bound from the
+fabric's register index into ``xfer_rdata``. In f3 the WNS is a partition's request pin into port
+0's credit count (-404.4 ps).
+
 Checks
 ------
+
+The checks below ran on the RTL of r7. On the RTL of r8 ``make unit-top``, ``make bench``,
+``make equiv-top equiv-top-layout floorplan-check`` passed again on r8's layout.
 
 On the RTL of r7, ``make bench`` passed at both levels (15 and 16 items) and ``make unit-top``
 passed 20 items. The latency script read the 12 bench runs of the top::
@@ -273,7 +323,10 @@ not touch. None of them got a better test here.
 Not checked
 -----------
 
-Each RTL state was routed once. The fast-corner hold of the top's own report fell from +3.3 to
+Each RTL state was routed once, on 4 threads. CI's layout lane routes on 8, so its figures for the
+same RTL will differ from these by about the spread above. With r7's reports the route check fails
+on two unlisted misses, the hold of the functional and shift modes at the fast corner
+(-15.1 ps); r8's reports pass it. The fast-corner hold of the top's own report fell from +3.3 to
 -15.1 ps on the DRAM and front-end ports that run straight to the partitions, which no RTL change
 touches, while flat timing reads +6.1 ps on the same routes. The sign-off command, four-state
 simulation, scan shift and early sign-off were not run on these layouts, and the partition was not
