@@ -519,6 +519,24 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 13,869
+   * - :doc:`route_pc_electrical` (trees, port buffers, grid)
+     - mie_pc
+     - routed, final
+     - +0.3
+     - 0
+     - +10.0
+     - 2,224 edges over the reserve, each with free tracks
+     - 0
+     - 22,507
+   * - :doc:`route_pc_electrical` (on that partition, 605c256)
+     - mie_top
+     - routed, final
+     - -355.1
+     - -186,656
+     - +6.8
+     - 0 edges
+     - 0
+     - 14,399
 
 Function
 --------
@@ -583,3 +601,13 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - first route, 01:32
      - SIGNOFF FAIL with --only, without drc and the function group
      - slack (-744.9 ps), electrical, parasitics, routing (183,731 markers), lvs (1,079 shorts), power and ir not run
+   * - :doc:`route_pc_electrical`
+     - ``mie_pc``
+     - trees, port buffers and grid, routed on 4 threads
+     - ``--only electrical,ir,slack``: all three pass, drop 0.454% and 0.478%, setup +9.4 ps, hold +9.0 ps
+     - none (the run ended FAIL only on the open drop row, which is now removed)
+   * - :doc:`route_pc_electrical`
+     - ``mie_top``
+     - on that partition, RTL of 605c256
+     - ``--only electrical``: SIGNOFF PARTIAL, electrical open, slew 0 pins over (199.3 ps)
+     - none; port_buffers fails on the 4,768 south-edge ports, listed as the tool's limit
