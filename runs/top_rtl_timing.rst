@@ -282,8 +282,10 @@ fabric's register index into ``xfer_rdata``. In f3 the WNS is a partition's requ
 Checks
 ------
 
-The checks below ran on the RTL of r7. On the RTL of r8 ``make unit-top``, ``make bench``,
-``make equiv-top equiv-top-layout floorplan-check`` passed again on r8's layout.
+The checks below ran on the RTL of r7. On the RTL of r8 ``make unit-top`` and ``make bench``
+passed again, ``make equiv-top equiv-top-layout floorplan-check`` passed on r8's layout,
+``make mutants-top`` gave the same 26 of 30 and 17 of 20 with the same survivors, and
+``make coverage-top`` gave 99.39% of lines and 98.31% of branches.
 
 On the RTL of r7, ``make bench`` passed at both levels (15 and 16 items) and ``make unit-top``
 passed 20 items. The latency script read the 12 bench runs of the top::
