@@ -766,13 +766,20 @@ module mie_top_bank
   assign rsp_code = sc_code;
 
   // check the sequencing rules
-  // The checks start after the first reset, as in the queues.
+  // The checks start once the reset has read low for four cycles in a row. A
+  // simulation may start with the reset tree's plain flops at any value, so
+  // the reset can read low for a cycle or two before it really arrives.
   bit reset_seen;
+  int reset_cycles;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    reset_cycles = 0;
+  end
 
   always @(posedge clk_core) begin
-    if (!rst_n)
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 3)
       reset_seen <= 1'b1;
     if (rst_n && reset_seen) begin
       assert (!(fast_hit && fsm_emit)) else $error("mie_top_bank: hit and sequencer reply in one cycle");

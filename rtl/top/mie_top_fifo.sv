@@ -54,14 +54,20 @@ module mie_top_fifo #(
   assign head = place[0];
 
   // catch overflow and underflow
-  // The checks start after the first reset, because a simulation may start
-  // with the reset released and the count at any value.
+  // The checks start once the reset has read low for four cycles in a row. A
+  // simulation may start with the reset tree's plain flops at any value, so
+  // the reset can read low for a cycle or two before it really arrives.
   bit reset_seen;
+  int reset_cycles;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    reset_cycles = 0;
+  end
 
   always @(posedge clk) begin
-    if (!rst_n)
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 3)
       reset_seen <= 1'b1;
     if (rst_n && reset_seen) begin
       assert (!(push && full && !pop)) else $error("mie_top_fifo: push into a full FIFO");

@@ -390,12 +390,20 @@ module mie_top_logic
   int unsigned cycles;
 
   bit          reset_seen;
+  int          reset_cycles;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    reset_cycles = 0;
+  end
 
+  // Start once the reset has read low for four cycles in a row, since the reset
+  // tree's plain flops can start at any value.
   always @(posedge clk_core) begin
+    reset_cycles = core_rst_n ? 0 : reset_cycles + 1;
     if (!core_rst_n) begin
-      reset_seen = 1'b1;
+      if (reset_cycles >= 4)
+        reset_seen = 1'b1;
       now = 0;
       for (int k = 0; k < 4; k++) begin
         bank_outstanding[k] = 0;

@@ -76,14 +76,20 @@ module mie_top_port
       bank_req_valid[b] = accept && ctr_req_page[1:0] == 2'(b);
   end
 
-  // The checks start after the first reset, because a simulation may start
-  // with the reset released and the counts at any value.
+  // The checks start once the reset has read low for four cycles in a row. A
+  // simulation may start with the reset tree's plain flops at any value, so
+  // the reset can read low for a cycle or two before it really arrives.
   bit reset_seen;
+  int reset_cycles;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    reset_cycles = 0;
+  end
 
   always @(posedge clk_core) begin
-    if (!rst_n)
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 3)
       reset_seen <= 1'b1;
   end
 

@@ -413,14 +413,20 @@ module mie_top_rebase
 
   // done pulses come only while a command is out, and the picked page's copy
   // matches its request
-  // The checks start after the first reset, because a simulation may start
-  // with the reset released and the state at any value.
+  // The checks start once the reset has read low for four cycles in a row. A
+  // simulation may start with the reset tree's plain flops at any value, so
+  // the reset can read low for a cycle or two before it really arrives.
   bit reset_seen;
+  int reset_cycles;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    reset_cycles = 0;
+  end
 
   always @(posedge clk_core) begin
-    if (!rst_n)
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 3)
       reset_seen <= 1'b1;
     if (rst_n && reset_seen) begin
       assert (!(done_mid != 4'h0 && state != R_DONE)) else $error("mie_top_rebase: rebase_done outside a rebase");
