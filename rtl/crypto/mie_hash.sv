@@ -262,11 +262,27 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
   end
 
   // The checks stay off while the reset is unknown, as it is for the first
-  // cycles after power-up, until the reset reaches its register copies.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid && !in_ready |=> in_valid && $stable(in_data) && $stable(in_hpow) && $stable(in_last) && $stable(in_tag))
+  // cycles after power-up, until the reset reaches its register copies. A
+  // two-state simulation starts them at any value, so the checks also wait
+  // for six reset cycles in a row.
+  bit checks_armed;
+  int reset_cycles;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 5)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) in_valid && !in_ready |=> in_valid && $stable(in_data) && $stable(in_hpow) && $stable(in_last) && $stable(in_tag))
     else $error("mie_hash: sector changed or withdrawn before it was accepted");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) phase_hot[phase] == 8'hFF && $countones(phase_hot) == 8)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) phase_hot[phase] == 8'hFF && $countones(phase_hot) == 8)
     else $error("mie_hash: one-hot phase copies out of step with the phase");
 
   logic expect_second;
@@ -279,7 +295,7 @@ module mie_hash #(parameter int TAG_W = 1, parameter int LANES = mie_pkg::HASH_L
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid && in_ready |-> in_last == expect_second)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) in_valid && in_ready |-> in_last == expect_second)
     else $error("mie_hash: sectors of a line out of order");
 `endif
 

@@ -425,9 +425,26 @@ module mie_pc_delta
   assign dram_addr = state == WRITEBACK ? victim_addr : fill_addr;
   assign dram_data = victim_row;
 
+  // arm the checks after six reset cycles in a row
+  // A simulation may start with the unit's reset register at any value, so the
+  // checks wait until the reset has really arrived.
+  bit checks_armed;
+  int reset_cycles;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 5)
+      checks_armed <= 1'b1;
+  end
+
   // check the single macro port
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(pending_write && state == INSTALL))
         else $error("mie_pc_delta: row write meets an install");
       assert (!(update && state != IDLE))

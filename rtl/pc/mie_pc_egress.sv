@@ -392,9 +392,26 @@ module mie_pc_egress
     end
   end
 
+  // arm the checks after six reset cycles in a row
+  // A simulation may start with the unit's reset register at any value, so the
+  // checks wait until the reset has really arrived.
+  bit checks_armed;
+  int reset_cycles;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 5)
+      checks_armed <= 1'b1;
+  end
+
   // check the staged writes
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (room == (4'(count) + 4'(push_held) < 4'(DEPTH)) && room_two == (4'(count) + 4'(push_held) <= 4'(DEPTH - 2)))
         else $error("mie_pc_egress: registered room differs from the queue count");
       assert (!(push_held && count == 3'(DEPTH) && !pop))

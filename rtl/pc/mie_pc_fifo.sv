@@ -94,9 +94,26 @@ module mie_pc_fifo #(
   assign empty = count == '0;
   assign full = count == COUNT_W'(DEPTH);
 
+  // arm the checks after six reset cycles in a row
+  // A simulation may start with the unit's reset register at any value, so the
+  // checks wait until the reset has really arrived.
+  bit checks_armed;
+  int reset_cycles;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 5)
+      checks_armed <= 1'b1;
+  end
+
   // check the flow control of the users
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && full && !pop))
         else $error("mie_pc_fifo: push into a full FIFO");
       assert (!(pop && empty))

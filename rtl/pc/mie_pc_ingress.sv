@@ -473,9 +473,26 @@ module mie_pc_ingress
     end
   end
 
+  // arm the checks after six reset cycles in a row
+  // A simulation may start with the unit's reset register at any value, so the
+  // checks wait until the reset has really arrived.
+  bit checks_armed;
+  int reset_cycles;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 5)
+      checks_armed <= 1'b1;
+  end
+
   // check the record flow
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(hash_take && !(head_present && head_kind == RECORD_HASH && hash_selected != '0)))
         else $error("mie_pc_ingress: hash took a sector that was not offered");
       assert (!(record_push && record_count == 3'(RECORDS)))

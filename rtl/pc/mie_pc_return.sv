@@ -661,9 +661,26 @@ module mie_pc_return
     .rdata (stage_rdata)
   );
 
+  // arm the checks after six reset cycles in a row
+  // A simulation may start with the unit's reset register at any value, so the
+  // checks wait until the reset has really arrived.
+  bit checks_armed;
+  int reset_cycles;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 5)
+      checks_armed <= 1'b1;
+  end
+
   // check the buffer's own rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (line_head_return == line_head && line_head_merge == line_head)
         else $error("mie_pc_return: head pointer copies differ");
       assert (!(response_load && !response_nodram && line_entry[line_head] != response_entry))

@@ -1187,9 +1187,26 @@ module mie_pc_tracker
 
   assign idle = valid == '0 && !resolve_valid;
 
+  // arm the checks after six reset cycles in a row
+  // A simulation may start with the unit's reset register at any value, so the
+  // checks wait until the reset has really arrived.
+  bit checks_armed;
+  int reset_cycles;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 5)
+      checks_armed <= 1'b1;
+  end
+
   // check the tracker's own rules
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(resolve_alloc && valid[alloc_entry]))
         else $error("mie_pc_tracker: allocation of a live entry");
       assert (!free_found || alloc_hot == ENTRIES'(1) << alloc_entry)

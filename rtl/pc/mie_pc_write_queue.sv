@@ -90,9 +90,26 @@ module mie_pc_write_queue
 
   assign free = 6'(DEPTH) - 6'(count);
 
+  // arm the checks after six reset cycles in a row
+  // A simulation may start with the unit's reset register at any value, so the
+  // checks wait until the reset has really arrived.
+  bit checks_armed;
+  int reset_cycles;
+
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= 5)
+      checks_armed <= 1'b1;
+  end
+
   // check the flow control of the users
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(push && count == (PTR_W + 1)'(DEPTH) && !move))
         else $error("mie_pc_write_queue: push into a full queue");
       assert (!(pop && !head_valid))

@@ -179,7 +179,7 @@ module tb_mie_hash #(parameter int LANES = mie_pkg::HASH_LANES);
     load_vectors();
 
     // hold reset and expect no output
-    repeat (4) @(negedge clk);
+    repeat (8) @(negedge clk);
     if (out_valid !== 1'b0) begin
       $display("ERROR: out_valid is %b in reset", out_valid);
       errors++;

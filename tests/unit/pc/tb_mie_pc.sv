@@ -543,8 +543,8 @@ module tb_mie_pc;
     $readmemh(path, vectors);
     $display("smoke bench: DRAM latency %0d, stall %0d%%, seed %0d", dram_latency, stall_percent, seed);
 
-    // reset and tag clear
-    repeat (5) tick();
+    // reset for the specified 8 cycles, then the tag clear
+    repeat (8) tick();
     rst_n <= 1'b1;
     while (!s_stat_ready) tick();
     $display("[%0d] tag-clear walk done", cycle);
