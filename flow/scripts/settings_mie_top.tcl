@@ -80,6 +80,11 @@ set flow(fence_type) INCLUSIVE
 set flow(fence_ahb_margin) 20.0
 set flow(fence_ahb_height) 20.0
 set flow(fence_ahb_registers) {ahb_hrdata* hresp_q* hreadyout_q* state* data_* settle* xfer_* shadow_* u_ack_sync.* u_alive_sync.*}
+# The reset synchronizers stand just under the reset pins, below the AHB-Lite fence, because the pin's
+# 709 ps bound holds only the wire to them. Left free, the core's was drawn 560 um east by its fan-out.
+set flow(fence_reset_margin) 10.0
+set flow(fence_reset_height) 10.0
+set flow(fence_reset_registers) {u_core_sync.* u_fabric_sync.*}
 set flow(fence_groups) {
   ctr {ctr_*} 5.0 0.0 8.0 {g_port<k>.u_port.ctr_rsp_*}
   queue {ctr_*} 60.0 8.0 24.0 {g_port<k>.u_port.g_queue*}
@@ -88,6 +93,44 @@ set flow(fence_groups) {
     u_rebase.cmd_page_out<k>* u_rebase.cmd_old_out<k>* u_rebase.cmd_new_out<k>*}
   cfg {cfg_* stat_*} 5.0 0.0 8.0 {u_regs.cfg_enable<k>* u_regs.meta_base_out<k>* u_regs.cfg_init_start<k>*
     u_regs.ready_pin<k>* u_regs.init_done_pin<k>* u_regs.meta_refused_pin<k>* u_regs.poison_stored_pin<k>*}
+}
+# The middle registers of the configuration and status chains and of rebase control's page copies stand at
+# a third and two thirds of the way from the partition pins to the chain's other end, so that each of the
+# three wires gets a cycle to itself. Left to the placer they gathered at one end, and the first wire took
+# most of the distance. The other end is the centre of the AHB-Lite pins, beside which the registers'
+# own logic stands, or the die's centre for rebase control. Each stage has a band of its own in the strip,
+# over the bank queues, because a chain's two boxes overlap where it is short.
+# Each entry gives the chain's partition pins, its other end, its box width (um) and its stages, each a
+# share of the way from the pins, a bottom and top above the partitions (um) and its registers.
+set flow(fence_chains) {
+  cfg {cfg_* stat_*} ahb 20.0 {
+    0.333 24.0 28.5 {u_regs.meta_base_near<k>* u_regs.enable_near<k>* u_regs.init_near<k>*
+      u_regs.ready_mid<k>* u_regs.init_done_mid<k>* u_regs.meta_refused_mid<k>* u_regs.poison_stored_mid<k>*}
+    0.667 28.5 33.0 {u_regs.meta_base_mid<k>* u_regs.enable_mid<k>* u_regs.init_mid<k>*
+      u_regs.ready_q<k>* u_regs.init_done_q<k>* u_regs.meta_refused_q<k>* u_regs.poison_stored_q<k>*}
+  }
+  page {rebase_*} centre 20.0 {
+    0.333 33.0 37.5 {u_rebase.page_seen<k>*}
+    0.667 37.5 42.0 {u_rebase.page_near<k>*}
+  }
+}
+
+# Give the span in um of the partition's pins that match one of the patterns
+proc pin_span {inst patterns} {
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  set low {}
+  set high {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        set box [$iterm getBBox]
+        set low [expr {$low eq {} ? [$box xMin] : min($low, [$box xMin])}]
+        set high [expr {$high eq {} ? [$box xMax] : max($high, [$box xMax])}]
+      }
+    }
+  }
+  return [list [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
 }
 
 proc fence_boxes {block} {
@@ -103,6 +146,21 @@ proc fence_boxes {block} {
   }
   set strip_bottom [expr {double($strip_bottom) / $dbu}]
 
+  # find the centre of the AHB-Lite pins
+  set ahb_low {}
+  set ahb_high {}
+  foreach bterm [$block getBTerms] {
+    if {[string match ahb_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set ahb_low [expr {$ahb_low eq {} ? [$box xMin] : min($ahb_low, [$box xMin])}]
+      set ahb_high [expr {$ahb_high eq {} ? [$box xMax] : max($ahb_high, [$box xMax])}]
+    }
+  }
+  set ahb_low [expr {double($ahb_low) / $dbu}]
+  set ahb_high [expr {double($ahb_high) / $dbu}]
+  set ends [dict create ahb [expr {($ahb_low + $ahb_high) / 2}] \
+    centre [expr {double([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 / $dbu}]]
+
   # place each group of registers over the partition pins that it faces
   set fences {}
   foreach inst [$block getInsts] {
@@ -110,20 +168,9 @@ proc fence_boxes {block} {
       continue
     }
     foreach {kind pins margin bottom top registers} $flow(fence_groups) {
-      set low {}
-      set high {}
-      foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        foreach pattern $pins {
-          if {[string match $pattern $pin]} {
-            set box [$iterm getBBox]
-            set low [expr {$low eq {} ? [$box xMin] : min($low, [$box xMin])}]
-            set high [expr {$high eq {} ? [$box xMax] : max($high, [$box xMax])}]
-          }
-        }
-      }
-      set x0 [expr {double($low) / $dbu - $margin}]
-      set x1 [expr {double($high) / $dbu + $margin}]
+      lassign [pin_span $inst $pins] low high
+      set x0 [expr {$low - $margin}]
+      set x1 [expr {$high + $margin}]
       set patterns {}
       foreach register $registers {
         lappend patterns "*u_logic.[string map [list <k> "\\\[$port\\\]"] $register]"
@@ -131,25 +178,52 @@ proc fence_boxes {block} {
       lappend fences [list ${kind}_port$port $patterns \
         [list $x0 [expr {$strip_bottom + $bottom}] $x1 [expr {$strip_bottom + $top}]]]
     }
+
+    # place the middle registers of each chain along its way
+    foreach {kind pins end width stages} $flow(fence_chains) {
+      lassign [pin_span $inst $pins] low high
+      set start [expr {($low + $high) / 2}]
+      set stage 0
+      foreach {share bottom top registers} $stages {
+        set x [expr {$start + $share * ([dict get $ends $end] - $start)}]
+        set patterns {}
+        foreach register $registers {
+          lappend patterns "*u_logic.[string map [list <k> "\\\[$port\\\]"] $register]"
+        }
+        incr stage
+        lappend fences [list ${kind}_stage${stage}_port$port $patterns \
+          [list [expr {$x - $width / 2}] [expr {$strip_bottom + $bottom}] [expr {$x + $width / 2}] \
+          [expr {$strip_bottom + $top}]]]
+      }
+    }
   }
 
   # place the AHB-Lite slave's registers under its pins
-  set low {}
-  set high {}
-  foreach bterm [$block getBTerms] {
-    if {[string match ahb_* [$bterm getName]]} {
-      set box [$bterm getBBox]
-      set low [expr {$low eq {} ? [$box xMin] : min($low, [$box xMin])}]
-      set high [expr {$high eq {} ? [$box xMax] : max($high, [$box xMax])}]
-    }
-  }
   set top [expr {double([[$block getDieArea] yMax]) / $dbu - $flow(core_margin)}]
   set patterns {}
   foreach register $flow(fence_ahb_registers) {
     lappend patterns "*u_logic.u_ahb.$register"
   }
-  lappend fences [list ahb $patterns [list [expr {double($low) / $dbu - $flow(fence_ahb_margin)}] \
-    [expr {$top - $flow(fence_ahb_height)}] [expr {double($high) / $dbu + $flow(fence_ahb_margin)}] $top]]
+  lappend fences [list ahb $patterns [list [expr {$ahb_low - $flow(fence_ahb_margin)}] \
+    [expr {$top - $flow(fence_ahb_height)}] [expr {$ahb_high + $flow(fence_ahb_margin)}] $top]]
+
+  # place the reset synchronizers under their pins, below the AHB-Lite slave
+  set reset_low {}
+  set reset_high {}
+  foreach bterm [$block getBTerms] {
+    if {[string match rst_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set reset_low [expr {$reset_low eq {} ? [$box xMin] : min($reset_low, [$box xMin])}]
+      set reset_high [expr {$reset_high eq {} ? [$box xMax] : max($reset_high, [$box xMax])}]
+    }
+  }
+  set patterns {}
+  foreach register $flow(fence_reset_registers) {
+    lappend patterns "*u_logic.u_reset.$register"
+  }
+  set top [expr {$top - $flow(fence_ahb_height)}]
+  lappend fences [list reset $patterns [list [expr {double($reset_low) / $dbu - $flow(fence_reset_margin)}] \
+    [expr {$top - $flow(fence_reset_height)}] [expr {double($reset_high) / $dbu + $flow(fence_reset_margin)}] $top]]
   return [lsort -index 0 $fences]
 }
 
