@@ -537,6 +537,15 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 14,399
+   * - :doc:`top_chain_fences` (chain and reset synchronizer fences, on 5d86b14)
+     - mie_top
+     - routed, final
+     - -237.0
+     - -78,742
+     - -14.8
+     - 0 edges
+     - 0
+     - 14,090
 
 Function
 --------
