@@ -128,7 +128,7 @@ Runs
      - -123.3
      - 97,923, 14,016.9
    * - c2
-     - chains, key copies over their pins, rebase command copies
+     - c1b's, with the key copies over their pins and the rebase command copies
      - stopped in detailed routing
      -
      -
@@ -141,6 +141,13 @@ Runs
      - -14.8
      - +107.2
      - 100,845, 14,089.7
+   * - c3
+     - c1b's, with the key copies and the key chain's west, middle and far registers
+     - -564.1, -134,118
+     - 2,733
+     - -14.2
+     - +152.0
+     - 97,812, 14,112.8
 
 Every finished route ended with no router violation, no unrouted net, no antenna and no gcell edge
 over capacity. The final reports of c1b read::
@@ -150,10 +157,20 @@ over capacity. The final reports of c1b read::
    setup shift slow 107.2 0.0
 
 c2 also fenced each key copy over its partition's key pins, 24 to 32 um above the partitions, and the
-command copies with the page copies. Its global route estimate was -688.5 ps, on the wire from
+command copies with the page copies, with the chains' stages moved up to 32 to 42 um. Its global route estimate was -688.5 ps, on the wire from
 ``land_cipher`` to ``middle_cipher``, against -422.6 ps for c1, and its detailed route still had 420
 violations after 10 minutes and nine iterations, where c1's had none after 3.5 minutes. It was
 stopped there.
+
+c3 held the key copies over their pins in a band 3 um high, 24 to 27 um above the partitions, and the
+key chain's west, middle and far registers in bands as wide as the key pins, shifted half the way from
+partition 0's key pins to partition 1's, and a third and two thirds of the way from partition 1's to
+partition 3's. The other stages moved up to 33 to 42 um. It routed clean, and no key copy missed its
+pin, but the partitions' request pins into the banks' lookup queues fell from -14.7 to -57.8 ns
+(-486.1 ps at worst, from partition 0), the landing register into the middle one missed by up to
+-202.0 ps, and port 0's credit count missed setup at the fast corner too (-90.7 ps, 10 endpoints).
+The 2,730 key registers that c3 holds in the strip probably push the request wires' logic aside, which
+was not traced further. c3 was not kept.
 
 Result
 ------
@@ -219,4 +236,4 @@ Not checked
 
 Each fence set was routed once, so the figures carry the spread of one route. The partition was not
 rebuilt, and the sign-off command, flat timing, equivalence, scan shift and four-state simulation were
-not run on these layouts. The key chain was not fenced, and the fences of c2 were not finished.
+not run on these layouts. The key copies have no fence in the committed settings.
