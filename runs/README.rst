@@ -620,3 +620,8 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - on that partition, RTL of 605c256
      - ``--only electrical``: SIGNOFF PARTIAL, electrical open, slew 0 pins over (199.3 ps)
      - none; port_buffers fails on the 4,768 south-edge ports, listed as the tool's limit
+   * - :doc:`signoff_whole`
+     - ``mie_pc``
+     - CI rehearsal on 6e76175
+     - SIGNOFF FAIL, whole run, 97 min on 4 cores
+     - gatesim (12 of 24, the top's RTL checks from a random start); electrical and ir open
