@@ -546,6 +546,24 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 14,090
+   * - :doc:`ci_routed` (sixth rehearsal, 380cebd)
+     - mie_pc
+     - routed, final
+     - +0.3
+     - 0
+     - +10.0
+     - 2,224 edges
+     - 0
+     - 22,507
+   * - :doc:`ci_routed` (sixth rehearsal, 380cebd)
+     - mie_top
+     - routed, final
+     - -237.0
+     - -78,742
+     - -14.8
+     - 0 edges
+     - 0
+     - 14,090
 
 Function
 --------
@@ -585,6 +603,14 @@ Function
      - both
      - equivalence of the routed netlists
      - both proved equal to the RTL
+   * - :doc:`ci_routed` (sixth rehearsal)
+     - ``mie_pc``
+     - coverage, mutants
+     - 99.65% of lines, 99.20% of branches; mutants pass, 26 of 30 and 16 of 20
+   * - :doc:`ci_routed` (sixth rehearsal)
+     - ``mie_top``
+     - coverage, mutants
+     - 99.41% of lines, 98.38% of branches; mutants pass, 26 of 30 and 17 of 20
 
 Sign-off
 --------
@@ -625,3 +651,15 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - CI rehearsal on 6e76175
      - SIGNOFF FAIL, whole run, 97 min on 4 cores
      - gatesim (12 of 24, the top's RTL checks from a random start); electrical and ir open
+   * - :doc:`signoff_whole`
+     - ``mie_top``
+     - CI rehearsal on 6e76175, with that partition's run
+     - SIGNOFF FAIL, whole run, 98 min on 6 cores, drc passes on 686 windows
+     - gatesim (the partition's RTL checks), ir (10.7% and 8.1% at the partitions), slack (-258.1 ps,
+       hold -0.5 ps), levels; parasitics and electrical open
+   * - :doc:`signoff_whole`
+     - both
+     - later layouts, ``--only gatesim`` and ``--only slack,electrical``
+     - PARTIAL
+     - gatesim 24 of 24 at both levels; the partition's slack and electrical pass; the fenced top's
+       slack and electrical open with every failure listed

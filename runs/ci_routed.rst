@@ -146,6 +146,68 @@ scan trace fix below and with the scan shift moved to the routed netlists, and e
 in 1,831 s (30 min 31 s). Both gave the routed figures of the table above to the last digit, since
 the flow's thread count is pinned.
 
+Fifth and sixth rehearsals (5d86b14, 380cebd)
+----------------------------------------------
+
+The fifth rehearsal ran on commit 5d86b14, with the partition's scan-enable trees, port buffers and
+grid and the top's RTL changes for setup. Every step passed except ``route-check``, on two unlisted
+misses::
+
+    route check: listed: mie_top:slack:setup/func/slow worst slack -493.3 ps (open item mie_top:slack:setup/func/*)
+    route check: FAIL: mie_top:slack:hold/func/fast worst slack -16.3 ps
+    route check: FAIL: mie_top:slack:hold/shift/fast worst slack -16.3 ps
+
+The sixth ran on commit 380cebd, with the top's register chains fenced, the simulation checks' arming
+fixed and the hold miss listed. Every step of both lanes passed (``ci: all steps of both lanes
+passed``) in 2,016 s (33 min 36 s), on a machine where a whole sign-off run of the top used 6 cores at
+the same time. The partition's synthesized netlist of the sixth equals the fifth's byte for byte, so
+its layout is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rehearsal
+     - Setup WNS / TNS (ps)
+     - Hold FF (ps)
+     - Shift setup (ps)
+     - Cells
+     - Area (um2)
+     - SLVT
+   * - ``mie_pc``
+     - fifth and sixth
+     - +0.3 / 0
+     - +10.0
+     - +4,291.3
+     - 146,114
+     - 22,506.9
+     - 9.31%
+   * - ``mie_top``
+     - fifth
+     - -493.3 / -193,915
+     - -16.3
+     - +146.7
+     - 99,526
+     - 13,827.4
+     - 0.13%
+   * - ``mie_top``
+     - sixth
+     - -237.0 / -78,742
+     - -14.8
+     - +107.2
+     - 100,845
+     - 14,089.7
+     - 0.19%
+
+Both levels have 0 router violations, unrouted nets and antenna violations. The function lane's
+figures in the sixth: mutants 26 of 30 and 16 of 20 (``mie_pc``), 26 of 30 and 17 of 20
+(``mie_top``); coverage 99.65% of lines and 99.20% of branches (``mie_pc``), 99.41% and 98.38%
+(``mie_top``). The step times were 259 s for the bench, 627 s and 572 s for the mutants, 282 s and
+305 s for routing the partition and the top. After the run, ``make own-checks`` in the same clone
+passed every check: flat timing stays listed (setup -237.0 ps, hold -7.1 ps at a straight-wired
+port), four-state, SLVT share (9.31% and 0.19%), the final floorplan check and the counter latency
+(7 cycles over 867 hits).
+
 Sign-off of the routed partition
 --------------------------------
 

@@ -66,3 +66,107 @@ cycle, which armed the checks, and then high while the partition's netlist still
 start values. The checks now start after the reset has read low for four cycles in a row (commit
 5d86b14). The electrical and drop items were fixed in the layout flow after these layouts were made
 (run record *Partition slews, port buffers and drop*).
+
+Top
+---
+
+The top's whole run read the partition's report of the run above, on the same partition GDS. In that
+checkout the open items' rows for the first route's shorts, routing markers, power, drop and levels
+were left out beforehand, since each named a failure of the first route or a missing partition report,
+so that what the run found stands on its own. The other rows were those of commit 470b214.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Status
+     - Key lines
+   * - lock, size, structure, crossings, equiv, design, placement, grid, bench, corners, coverage,
+       rtl, lvs, macros, power, mutants, routing, exceptions, clocks, constrained, sdc
+     - PASS
+     - ``lvs 7 of 7``, ``routing 6 of 6``, ``power 4 of 4`` (each ``mie_pc`` counted with the
+       108 mW of its own run), ``mutants 2 of 2``, ``rtl 7 of 7`` (384 of 61,834 compare points
+       on 20,000 random cycles, not proved)
+   * - slack
+     - FAIL
+     - ``setup/func/SS: -0.2581 ns``, ``u_logic.g_bank[3].u_bank.sc_code[17]`` to
+       ``op_read_count[28]``, 3,446 of 41,478 endpoints, 225.8 ns in all (listed);
+       ``hold/func/FF: -0.000535 ns``, ``dram0_req_ready`` to ``u_pc0/dram_req_ready`` (not listed);
+       the shift mode's crossing at -34.7 ps (listed); the minimum-period row had nothing under it
+   * - electrical
+     - OPEN
+     - ``slew/func/SS: 5 pins over; worst u_pc3/test_mode 4.254 ns``, and the 4,768 south-edge
+       ports without a buffer at the top (the tool row)
+   * - parasitics
+     - OPEN
+     - ``4768 of 105066 loaded nets have no or partial parasitics``, the south-edge ports (the tool
+       row, tried again on sign-off 1.6d with the same result)
+   * - ir
+     - FAIL
+     - ``drop/VDD: 10.657 % (at most 2.5), 67.1 mV at u_pc1``, ``drop/VSS: 8.0619 %, 50.8 mV at u_pc2``
+   * - gatesim
+     - FAIL
+     - ``0 of 24 items passed``: with the top's netlists and the partitions as RTL, mie_hash's one-hot
+       phase check fired at time 0 in ``u_pc1`` from every start state
+   * - drc
+     - PASS
+     - ``3 of 3 items passed``; ``the deck ran on 686 of the die's 3429 windows``; 499,654 markers
+       in 17 rules that stock blocks break too, not judged
+   * - levels
+     - FAIL
+     - ``build/signoff/mie_pc/report.json says FAIL``, the partition's verdict above
+   * - goals
+     - PASS
+     - ``1 of 1 items passed``
+   * - frozen, antenna, rebuilt, faults, record
+     - N/A
+     - ``record: 16 figures were written to runs/signoff.csv``
+
+The verdict was ``SIGNOFF FAIL mie_top (not signed off): 23 passed; failed: gatesim, ir, slack,
+levels; open: parasitics, electrical``, after 98 minutes on 6 cores with at most 24.1 GB in one
+process. The design rule check took most of it. Its figures are the ``mie_top`` rows of
+runs/signoff.csv: setup slack -258.1 ps, hold -0.5 ps, 58,392 synthesized cells (490,473 with the
+partitions), 15,137 um2 of cells, 1.73 m of wire and 602.7 mW at SS with the partitions.
+
+The drop is read at the four partition instances. The top's own cells read at most 8.7 mV (1.4%) on
+VDD and 15.2 mV (2.4%) on VSS, at clock buffers just north of the partitions, and the top grid joins
+each partition's M6 supply pins through about 725 via arrays a net. The drop analysis's currents are
+spread over the M7 and M8 straps (at most 12 mA in one segment), so the partitions' 171 mA each do not
+enter at one node. Why the partitions' own reading is four times the top's cells' was not found in
+this session, and the item stays open.
+
+The gate-level failure comes from the partition's RTL checks, which the top's gate-level simulation
+runs with the partitions as RTL. In a two-state simulation the unit reset registers start at any value,
+so the checks ran on random start state. Commit 5654898 arms them after six reset cycles in a row.
+
+After the fixes
+---------------
+
+The gate-level simulation was repeated with ``--only gatesim`` on later layouts, with the checks'
+arming fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Result
+   * - ``mie_pc``
+     - the whole run's partition (6e76175), RTL of 5d86b14
+     - ``PASS gatesim 24 of 24 items passed``
+   * - ``mie_top``
+     - the CI rehearsal's top on 5d86b14, RTL of 5654898
+     - ``PASS gatesim 24 of 24 items passed``
+
+Sign-off's slack and electrical checks on the CI rehearsal's layouts on 5d86b14 (``--only
+slack,electrical``) passed at the partition (setup +9.4 ps, hold +9.0 ps, no slew over the limit, no
+port without a buffer). At the top they failed on setup (-490.6 ps at SS, 3,279 endpoints, 184.4 ns
+in all; -144.1 ps at TT, from ``u_pc3/key_ready``), hold (-17.7 ps at FF on two ``dram_req_ready``
+ports), 19 slews over the limit (worst 434.7 ps at ``_095429_/B3``), the tool row's ports, and two
+rows with nothing under them, which were then removed.
+
+On the top of the CI rehearsal on 380cebd, with the register chains fenced, the same two checks ended
+SIGNOFF PARTIAL with both open and every failure listed: setup -248.5 ps at SS (2,841 endpoints,
+78.7 ns in all, from ``u_logic.g_bank[3].u_bank.sc_code[6]`` into a port's relay register) and
+-5.1 ps at TT, hold -14.8 ps at FF on four ``dram_req_ready`` endpoints, two slews over the limit
+(worst 382.0 ps at ``load_slew46439/A``), and the tool row's ports.
