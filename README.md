@@ -39,7 +39,8 @@ the report that calls for it in its commit message: the top's setup paths (runs/
 and the simulation checks' arming after a random start (runs/signoff_whole.rst).
 
 The figures below come from the clean-checkout rehearsal of `bash .ci/run` on commit 380cebd
-(runs/ci_routed.rst), unless a row names another run. Timing is at SS for setup and FF for hold, with
+(runs/ci_routed.rst), unless a row names another run. Later commits change only documents, the open
+items' texts and pictures. Timing is at SS for setup and FF for hold, with
 5% OCV, the specification's uncertainty, propagated clocks and extracted wires. Figures that rest on
 the SRAMs' typical-only views are estimates.
 
