@@ -208,6 +208,9 @@ passed every check: flat timing stays listed (setup -237.0 ps, hold -7.1 ps at a
 port), four-state, SLVT share (9.31% and 0.19%), the final floorplan check and the counter latency
 (7 cycles over 867 hits).
 
+A seventh rehearsal on 1a783ef, which changes only documents, the open items' texts and pictures,
+passed every step of both lanes in 1,818 s (30 min 18 s) with the same routed figures.
+
 Sign-off of the routed partition
 --------------------------------
 
