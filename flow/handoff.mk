@@ -69,13 +69,10 @@ handoff: $(LAYOUT_BUILD)/mie_pc/6_final.gds $(LAYOUT_BUILD)/mie_top/6_final.gds 
 # A whole run of a level needs up to 36 GB, so it runs on 4 cores and never beside another.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT := $(BUILD)/signoff
-# ECO stages join the rebuild through this variable once their make include sets it.
-ECO_STEPS ?=
 
 signoff-build:
 	$(MAKE) route-pc abstract-pc
 	$(MAKE) route-top power-sources
-	$(if $(strip $(ECO_STEPS)),$(MAKE) $(ECO_STEPS))
 	$(MAKE) gds-pc gds-top
 
 # sign-off of one level: level, further variables
