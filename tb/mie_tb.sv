@@ -388,6 +388,9 @@ module mie_tb;
   longint            rebase_first_request [4];
   longint            rebase_last_request [4];
   longint            key_load_end_cycle;
+  bit                stall_watch;
+  longint            stall_run [4];
+  longint            stall_longest [4];
 
   // throughput window
   longint      window_first;
@@ -845,6 +848,10 @@ module mie_tb;
       rebase_last_request[k] = -1;
     end
     key_load_end_cycle = -1;
+    for (int k = 0; k < 4; k++) begin
+      stall_run[k] = 0;
+      stall_longest[k] = 0;
+    end
     rebase_watch = 1'b1;
   endtask
 
@@ -875,6 +882,13 @@ module mie_tb;
             (!dram_req_valid[k] ||
              {dram_req_write[k], dram_req_addr[k], dram_req_wdata[k], dram_req_sband[k]} != prev_dram_word[k]))
           fail($sformatf("pc%0d: DRAM request changed while held", k));
+      end
+
+      // longest wait of an offered transfer once the agent has begun on the watched page
+      if (stall_watch && rebase_first_request[k] >= 0) begin
+        stall_run[k] = (fe_req_valid[k] === 1'b1 && fe_req_ready[k] !== 1'b1) ? stall_run[k] + 1 : 0;
+        if (stall_run[k] > stall_longest[k])
+          stall_longest[k] = stall_run[k];
       end
 
       // no port is ready behind a reset, nor before the engine is enabled
@@ -1410,14 +1424,80 @@ module mie_tb;
     read_line(1, {22'd8, 4'd3}, 6'd2);
     drain(20000, "refused rebases");
     rebases_step("refused rebases");
+
     check_counts(1'b0);
     check_refused_clear();
+  endtask
+
+  // A transfer offered to a partition that holds nothing of a page under rebase waits at most the
+  // tracker's window, 32 entries of an 8-cycle line, since the rebase holds only its own page.
+  localparam int OTHER_PAGE_STALL_CYCLES = 256;
+
+  // Reads and merges on other pages while a page is rebased. Every partition streams them over 32
+  // pages of scattered counters, more than its page-counter buffer holds, so that lookups are in
+  // flight when the command and the end arrive, and their pads and hashes meet the agents' own.
+  task automatic other_pages_in_rebase(input int round);
+    logic [PAGE_W-1:0] page;
+    logic [LINE_W-1:0] line;
+    int                requester;
+    int                pick;
+    page = 22'(100 + round);
+    requester = round % pc_count;
+
+    // every line of the page written, and one of the requester's at delta 15
+    for (int k = 0; k < pc_count; k++)
+      for (int i = (k == requester) ? 1 : 0; i < page_lines; i++)
+        write_line(k, {page, 4'(i)}, 6'd1, random_line());
+    delta_to_limit(requester, {page, 4'd0});
+    drain(20000, $sformatf("page %0d before its rebase", page));
+
+    // overflow the page, with the other pages' traffic right behind, and in every other round
+    // with the DRAM requests held back, so that the agents' writes wait
+    if (round % 2 == 1)
+      traffic(24, 4, 30, 0, 0, 100);
+    watch_rebase(page);
+    stall_watch = 1'b1;
+    write_line(requester, {page, 4'd0}, 6'd1, random_line());
+    for (int n = 0; n < 160; n++)
+      for (int k = 0; k < pc_count; k++) begin
+        pick = (7 * n + 3 * k + 11 * round) % 32;
+        line = {22'(64 + pick), 4'(pick % 16)};
+        case (n % 4)
+          0, 1:    read_sector(k, {line, 1'(n / 4 % 2)}, 6'd1);
+          2:       read_line(k, line, 6'd1);
+          default: begin
+            pick = (5 * (n / 4) + 3 * k + 7 * round) % 32;
+            write_sector(k, {22'(64 + pick), 4'(pick % 16), 1'(n / 4 % 2)}, 6'd1, random_sector(), random_mask());
+          end
+        endcase
+      end
+    drain(30000, $sformatf("other pages while page %0d is rebased", page));
+    rebase_watch = 1'b0;
+    stall_watch = 1'b0;
+    traffic(24, 4, 100, 0, 0, 100);
+
+    // the partitions that hold nothing of the page kept taking transfers
+    for (int k = 0; k < pc_count; k++) begin
+      $display("BENCH [%s] pc%0d: agent on page %0d from cycle %0d to %0d, longest wait of an offered transfer %0d cycles",
+               test_name, k, page, rebase_first_request[k], rebase_last_request[k], stall_longest[k]);
+      if (rebase_first_request[k] < 0)
+        fail($sformatf("pc%0d: no DRAM request of page %0d during its rebase", k, page));
+      else if (k != requester && stall_longest[k] >= OTHER_PAGE_STALL_CYCLES)
+        fail($sformatf("pc%0d: a transfer for another page waited %0d cycles while page %0d was rebased", k,
+                       stall_longest[k], page));
+    end
+
+    // the rebased page reads back
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < page_lines; i++)
+        read_line(k, {page, 4'(i)}, 6'd1);
+    drain(20000, $sformatf("page %0d read back after its rebase", page));
   endtask
 
   // DR-3: lookups in flight when a rebase command arrives
   task automatic test_rebase_race();
     logic [LINE_W-1:0] line;
-    bring_up(64);
+    bring_up(128);
     load_key(1, new_key());
     enable();
     traffic(24, 4, 100, 0, 0, 100);
@@ -1438,6 +1518,15 @@ module mie_tb;
       read_line(0, line, 6'd1);
       drain(20000, $sformatf("lookup %0d cycles after the overflow", offset));
     end
+
+    // lookups and traffic of other pages across the command and the end
+    preload_scattered(64, 32);
+    for (int j = 0; j < 32; j++)
+      for (int k = 0; k < pc_count; k++)
+        write_line(k, {22'(64 + j), 4'(j % 16)}, 6'd1, random_line());
+    drain(20000, "lines of the other pages");
+    for (int round = 0; round < 6 * scale; round++)
+      other_pages_in_rebase(round);
 
     check_counts(1'b0);
   endtask
@@ -2396,6 +2485,7 @@ module mie_tb;
     window_first = -1;
     window_last = -1;
     rebase_watch = 1'b0;
+    stall_watch = 1'b0;
     key_load_end_cycle = -1;
     scan_en = 1'b0;
     test_mode = 1'b0;
