@@ -130,6 +130,10 @@ foreach sram_pin $sram_pins {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# Place the partitions' registers against the top's mean clock arrival
+place_partition_clocks -placement
+
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1

@@ -137,3 +137,179 @@ proc tighten_straight_ports {} {
     }
   }
 }
+
+# Give a pin's early and late rising clock arrival at a corner
+proc clock_pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "partition clocks: no rising clock arrival at $pin at the $corner corner"
+  }
+  return [list $early $late]
+}
+
+# Give a pin's clock arrival midway between early and late
+proc clock_pin_mid {pin corner} {
+  lassign [clock_pin_arrival $pin $corner] early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Find the quoted text after a mark, and where it ends
+proc quoted_after {text mark {from 0}} {
+  set at [string first $mark $text $from]
+  if {$at < 0} {
+    return {}
+  }
+  set first [expr {[string first "\"" $text $at] + 1}]
+  set last [expr {[string first "\"" $text $first] - 1}]
+  return [list [string range $text $first $last] $last]
+}
+
+# Read a view's clock insertion at a slew, the mean of its shortest and longest rising paths
+proc view_insertion {view slew} {
+  set in [open $view]
+  set text [read $in]
+  close $in
+  set found {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $text]
+    set rise [string first "cell_rise(" $text $at]
+    if {$at < 0 || $rise < 0} {
+      error "partition clocks: $view has no $kind"
+    }
+    set template [string range $text [expr {$rise + 10}] [expr {[string first ")" $text $rise] - 1}]]
+    set values [split [lindex [quoted_after $text "values(" $rise] 0] ,]
+    set indices [split [lindex [quoted_after $text "index_1(" [string first "lu_table_template($template)" $text]] 0] ,]
+    if {[llength $values] == 0 || [llength $values] != [llength $indices]} {
+      error "partition clocks: $view has no table for $kind"
+    }
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $indices]} {incr i} {
+      set high [lindex $indices $i]
+      if {$slew <= $high} {
+        set low [lindex $indices $i-1]
+        set share [expr {($slew - $low) / ($high - $low)}]
+        set value [expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}]
+        break
+      }
+    }
+    lappend found $value
+  }
+  return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+}
+
+# Find the instance that drives a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Find an instance's input pin
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Place each partition's registers a set time behind the top's mean clock arrival at the fast corner
+# The port budgets count from the top registers' mean clock arrival, and the ports that the top
+# wires straight to a partition lose every picosecond by which its registers miss their aim: on two
+# routed tops the tree builder put them from 5 ps before to 28 ps after the mean at the fast corner,
+# and the four partitions up to 22 ps apart. The registers' arrival is the pin's plus the mean of
+# its view's shortest and longest clock paths. An early pin gets tree buffers in front of it and a
+# late pin has its leaf taken one level up the tree, one step at a time while a step brings the
+# partition nearer its aim, with the mean timed again after each step, since a leaf that moves up
+# loads the trunk above it. The estimate named times each step, and the constraints are read again
+# afterwards. On global routes the clock estimate put the partitions 55 ps earlier than the routed
+# layout did, so this runs on the placement's estimate alone.
+proc place_partition_clocks {estimate} {
+  global flow
+  set block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $flow(blocks)} {
+      lappend partitions $inst
+    }
+  }
+  if {[llength $partitions] > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    set delay_cell [lindex $flow(cts_buffers) 0]
+    foreach inst $partitions {
+      set name [$inst getName]
+      set pin [get_pins $name/$flow(clock_port)]
+      set iterm [$inst findITerm $flow(clock_port)]
+      set insertion [view_insertion $::env(BLOCK_VIEWS)/[[$inst getMaster] getName]_fast.lib [get_property $pin slew_max]]
+      set offset [expr {[clock_pin_mid $pin fast] + $insertion - [mean_clock_arrival $flow(clock_port) fast]
+        - $flow(partition_clock_lag)}]
+      set start $offset
+      set steps 0
+      while {$steps < 4 && abs($offset) > 1.0} {
+        if {$offset < 0} {
+          set before [$iterm getNet]
+          set box [$iterm getBBox]
+          insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name partition_clock_delay -net_name partition_clock_net
+          estimate_parasitics $estimate
+          set now [expr {[clock_pin_mid $pin fast] + $insertion - [mean_clock_arrival $flow(clock_port) fast]
+            - $flow(partition_clock_lag)}]
+          if {abs($now) < abs($offset)} {
+            set offset $now
+            incr steps
+            continue
+          }
+          set net [$iterm getNet]
+          set buffer [driver_of $net]
+          $iterm disconnect
+          $iterm connect $before
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+        } else {
+          set leaf [driver_of [$iterm getNet]]
+          if {$leaf eq "" || [[$leaf getMaster] getName] ni $flow(cts_buffers)} {
+            break
+          }
+          set leaf_input [input_of $leaf]
+          set before [$leaf_input getNet]
+          set upper [driver_of $before]
+          if {$upper eq "" || [[$upper getMaster] getName] ni $flow(cts_buffers)} {
+            break
+          }
+          $leaf_input disconnect
+          $leaf_input connect [[input_of $upper] getNet]
+          estimate_parasitics $estimate
+          set now [expr {[clock_pin_mid $pin fast] + $insertion - [mean_clock_arrival $flow(clock_port) fast]
+            - $flow(partition_clock_lag)}]
+          if {abs($now) < abs($offset)} {
+            set offset $now
+            incr steps
+            continue
+          }
+          $leaf_input disconnect
+          $leaf_input connect $before
+        }
+        estimate_parasitics $estimate
+        break
+      }
+      puts [format "partition clocks: %s registers %.1f ps from their aim at the fast corner, %.1f ps before %d steps" \
+        $name $offset $start $steps]
+    }
+    read_sdc $::env(SDC_FILE)
+    estimate_parasitics $estimate
+    foreach corner {slow fast} {
+      set mean [mean_clock_arrival $flow(clock_port) $corner]
+      foreach inst $partitions {
+        set pin [get_pins [$inst getName]/$flow(clock_port)]
+        set insertion [view_insertion $::env(BLOCK_VIEWS)/[[$inst getMaster] getName]_$corner.lib [get_property $pin slew_max]]
+        puts [format "partition clocks: %s registers %.1f ps from the mean at the %s corner" [$inst getName] \
+          [expr {[clock_pin_mid $pin $corner] + $insertion - $mean}] $corner]
+      }
+    }
+  }
+}

@@ -254,6 +254,10 @@ set flow(cts_root_buffer) BUFx12_ASAP7_75t_L
 set flow(cts_max_skew) 30
 set flow(cts_max_slew) 50
 set flow(sram_clock_pin) clk
+# The partitions' registers are clocked this long after the top's mean arrival at the fast corner (ps).
+# Their tree scales less from FF to SS than the top's, so with no lag they ran 10 to 50 ps ahead of
+# the mean at SS, which their straight-wired inputs pay for in setup.
+set flow(partition_clock_lag) 20
 # Hold is repaired to 10 ps, which leaves room for timing across the levels and for the SRAMs' typical-only views.
 set flow(hold_margin) 10
 # One tie of each kind drove the partition numbers of all four partitions, with 1.8 ns of slew. The test
