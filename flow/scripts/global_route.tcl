@@ -51,6 +51,55 @@ if {"hold" in $flow(route_repairs)} {
   repair_timing -hold -hold_margin $flow(hold_margin)
   hold_port_buffers 1
 }
+
+# Upsize the drivers of nets whose global routes bring a slew near the limit
+# A level that repairs no slew on its global routes still finds a few nets there far longer than the
+# placement's estimate (at the top a BUFx2 drove 186 um, and sign-off read 382 ps), so the drivers of
+# the loads over the limit less the test trees' margin get the next size that doubles their drive.
+if {"design" ni $flow(route_repairs)} {
+  set limit [expr {[sta::max_slew_check_limit] * (1.0 - $flow(case_port_slew_margin) / 100.0)}]
+  set drivers {}
+  foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+    if {[get_property $pin slew_max] <= $limit || [get_property $pin is_clock]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_property $driver instance]] 1
+    }
+  }
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || ![regexp {^(.*)x(\d+)(f?)_(ASAP7_75t_.*)$} $master -> base drive fast suffix]} {
+      puts "global route: slew at $name ($master) left as it is"
+      continue
+    }
+    set best ""
+    foreach cell [get_lib_cells -quiet */${base}x*_$suffix] {
+      set candidate [get_name $cell]
+      set barred 0
+      foreach pattern $flow(dont_use) {
+        if {[string match $pattern $candidate]} {
+          set barred 1
+        }
+      }
+      if {!$barred && [regexp "^${base}x(\\d+)f?_$suffix\$" $candidate -> strength] && $strength >= 2 * $drive
+          && ($best eq "" || $strength < $best_strength)} {
+        set best $candidate
+        set best_strength $strength
+      }
+    }
+    if {$best eq ""} {
+      puts "global route: slew at $name ($master) has no larger cell"
+      continue
+    }
+    replace_cell $name $best
+    incr upsized
+    puts "global route: $name from $master to $best for slew"
+  }
+  puts "global route: $upsized drivers upsized for slew over [format %.0f $limit] ps"
+}
 read_sdc $::env(SDC_FILE)
 detailed_placement
 global_route -end_incremental {*}$route_options
