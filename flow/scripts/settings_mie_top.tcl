@@ -279,9 +279,9 @@ set flow(clock_layers) M4-M7
 set flow(long_net_layers) {}
 set flow(long_net_length) 300.0
 set flow(route_adjustments) {M2-M7 0.0}
-# Only hold is repaired on the global routes: slew and load repair alone had not ended after 6 minutes
-# on the top's crowded routes, and setup misses by far more than repair can close.
-set flow(route_repairs) {hold}
+# Setup and hold are repaired on the global routes, but not slew and load, whose repair alone had not
+# ended after 6 minutes on the top's crowded routes.
+set flow(route_repairs) {hold setup}
 set flow(route_allow_congestion) 1
 set flow(fill_cells) {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
 set flow(spef_corners) {slow fast typical}
