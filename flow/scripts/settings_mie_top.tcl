@@ -87,7 +87,7 @@ set flow(fence_reset_height) 10.0
 set flow(fence_reset_registers) {u_core_sync.* u_fabric_sync.*}
 set flow(fence_groups) {
   ctr {ctr_*} 5.0 0.0 8.0 {g_port<k>.u_port.ctr_rsp_*}
-  queue {ctr_*} 60.0 8.0 24.0 {g_port<k>.u_port.g_queue*}
+  queue {ctr_*} 60.0 8.0 24.0 {g_port<k>.u_port.g_queue*.place* g_port<k>.u_port.g_queue*.fill*}
   rebase {rebase_*} 5.0 0.0 8.0 {g_port<k>.u_port.rebase_end_* u_rebase.pending<k>* u_rebase.pending_page<k>*
     u_rebase.end_valid_q<k>* u_rebase.end_page_q<k>* u_rebase.done_q<k>* u_rebase.cmd_valid<k>*
     u_rebase.cmd_page_out<k>* u_rebase.cmd_old_out<k>* u_rebase.cmd_new_out<k>*}
@@ -113,6 +113,15 @@ set flow(fence_chains) {
     0.333 33.0 37.5 {u_rebase.page_seen<k>*}
     0.667 37.5 42.0 {u_rebase.page_near<k>*}
   }
+}
+# The reply registers of each half of the die stand halfway between their bank's macros and the far port of
+# the half, so that the wire from the bank and the wire on to that port each take half the way. Left in the
+# near port's queues, bank 3's registers stood 457 um from the bank and 220 um from port 0.
+# Each entry gives the port that holds the registers, the far port, and the box's width and its bottom and
+# top above the partitions (um).
+set flow(fence_relays) {
+  1 0 20.0 8.0 24.0
+  2 3 20.0 8.0 24.0
 }
 
 # Give the span in um of the partition's pins that match one of the patterns
@@ -195,6 +204,32 @@ proc fence_boxes {block} {
           [list [expr {$x - $width / 2}] [expr {$strip_bottom + $bottom}] [expr {$x + $width / 2}] \
           [expr {$strip_bottom + $top}]]]
       }
+    }
+  }
+
+  # place each bank's reply registers halfway to the far port of their half
+  set bank_low [dict create]
+  set bank_high [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $flow(macros)
+        && [regexp {g_bank\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bank]} {
+      set box [$inst getBBox]
+      if {![dict exists $bank_low $bank]} {
+        dict set bank_low $bank [$box xMin]
+        dict set bank_high $bank [$box xMax]
+      }
+      dict set bank_low $bank [expr {min([dict get $bank_low $bank], [$box xMin])}]
+      dict set bank_high $bank [expr {max([dict get $bank_high $bank], [$box xMax])}]
+    }
+  }
+  foreach {port far width bottom top} $flow(fence_relays) {
+    lassign [pin_span [$block findInst u_pc$far] {ctr_*}] low high
+    set far_x [expr {($low + $high) / 2}]
+    foreach bank [lsort [dict keys $bank_low]] {
+      set bank_x [expr {double([dict get $bank_low $bank] + [dict get $bank_high $bank]) / 2 / $dbu}]
+      set x [expr {($bank_x + $far_x) / 2}]
+      lappend fences [list relay_port${port}_bank$bank [list "*u_logic.g_port\\\[$port\\\].u_port.g_queue\\\[$bank\\\].g_relay.*"] \
+        [list [expr {$x - $width / 2}] [expr {$strip_bottom + $bottom}] [expr {$x + $width / 2}] [expr {$strip_bottom + $top}]]]
     }
   }
 
