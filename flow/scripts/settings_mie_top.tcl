@@ -123,6 +123,15 @@ set flow(fence_relays) {
   1 0 20.0 8.0 24.0
   2 3 20.0 8.0 24.0
 }
+# The key copies of partitions 0 and 3 stand over their key pins in the upper half of the strip, where the
+# chains' stage boxes leave room. Left free, they stood near the chain registers in the middle of the die,
+# up to 650 um from their pins. The box is cut short where it meets another fence. Each entry gives a
+# partition and the box's bottom and top above the partitions (um).
+set flow(fence_keys) {
+  0 24.0 42.0
+  3 24.0 42.0
+}
+set flow(fence_key_registers) {u_regs.key_slot_out<k>* u_regs.key_hpow_out<k>* u_regs.key_cipher_out<k>*}
 
 # Give the span in um of the partition's pins that match one of the patterns
 proc pin_span {inst patterns} {
@@ -231,6 +240,29 @@ proc fence_boxes {block} {
       lappend fences [list relay_port${port}_bank$bank [list "*u_logic.g_port\\\[$port\\\].u_port.g_queue\\\[$bank\\\].g_relay.*"] \
         [list [expr {$x - $width / 2}] [expr {$strip_bottom + $bottom}] [expr {$x + $width / 2}] [expr {$strip_bottom + $top}]]]
     }
+  }
+
+  # place the outer partitions' key copies over their key pins, clear of the other fences
+  foreach {port bottom top} $flow(fence_keys) {
+    lassign [pin_span [$block findInst u_pc$port] {key_*}] low high
+    set y0 [expr {$strip_bottom + $bottom}]
+    set y1 [expr {$strip_bottom + $top}]
+    foreach fence $fences {
+      lassign [lindex $fence 2] x0 b0 x1 b1
+      if {$b1 <= $y0 || $b0 >= $y1 || $x1 <= $low || $x0 >= $high} {
+        continue
+      }
+      if {$x0 + $x1 > $low + $high} {
+        set high $x0
+      } else {
+        set low $x1
+      }
+    }
+    set patterns {}
+    foreach register $flow(fence_key_registers) {
+      lappend patterns "*u_logic.[string map [list <k> "\\\[$port\\\]"] $register]"
+    }
+    lappend fences [list key_port$port $patterns [list $low $y0 $high $y1]]
   }
 
   # place the AHB-Lite slave's registers under its pins
