@@ -135,8 +135,8 @@ The counter-hit latency stays at 7 cycles, since no fix adds a register to the c
 Runs
 ----
 
-Each row is one route. Rows c, d, e, f and i were stopped in detailed routing, and their first
-detailed-routing pass left 144,000 to 160,000 violations, against 37,000 to 46,000 for the routes
+Each row is one route. Rows c, d, e, f, i and j were stopped in detailed routing, and their first
+detailed-routing pass left 144,000 to 216,000 violations, against 37,000 to 46,000 for the routes
 that ended clean.
 
 .. list-table::
@@ -220,6 +220,20 @@ that ended clean.
      -
      -
      -
+   * - main, 3795245
+     - h with the port and clock-tree work of the same day, partition rebuilt
+     - -534.1, -111,875
+     - 1,656
+     - -3.2
+     - +85.0
+     - 100,943, 14,250.2
+   * - j
+     - main with a copy of each reply register for each port of its half
+     - stopped, 215,667 violations after the first pass
+     -
+     -
+     -
+     -
 
 Every route that ended had no router violation, no unrouted net, no antenna and no gcell edge over
 capacity. The final reports of h read::
@@ -285,6 +299,28 @@ the fast-corner hold, from -15.2 to +1.3 ps. Between a and b only the reply regi
 and the ports alone lost 43 ns. One route therefore tells a group's change only where it is larger
 than about 100 ps, or where the group vanishes, and the totals of one route tell little.
 
+On main
+-------
+
+Main at 3795245 also holds the work on the straight-wired ports and the clock tree of the same day
+(the partitions' registers clocked 20 ps after the top's mean arrival at FF, the partition's
+straight-wired ports timed against their budgets, and a slew guard on the global routes). Both
+levels were rebuilt there and routed clean, and the top's final reports read::
+
+   setup func slow -534.1 -111875.4
+   setup func fast -73.1 -122.7
+   hold func fast -3.2 -6.4
+   setup shift slow 85.0 0.0
+
+The DRAM and front-end ports no longer fail. The partitions' request pins into the lookup queues
+now sum -42.8 ns over 379 endpoints. Their worst path, ``u_pc0/ctr_req_page[0]`` into the count of
+bank 3's queue for partition 0, also misses at the fast corner (-73.1 ps). Its wire runs east to
+the bank-select gates at x 491 um, back west to an INVx8 at x 331 um and east again to the queue at
+x 674 um. The reply registers into the ports' queues sum -10.2 ns (-481.2 ps), through the same
+out-and-back tree on the other half. The key copies and the status chains do not fail. With a copy
+of each reply register for each port (j) the first pass of detailed routing left 215,667
+violations, and the route was stopped.
+
 What is left is mostly the partitions' request pins into the lookup queues. The partition's
 clock-to-pin arc of ``ctr_req_valid`` is 434 to 481 ps at the slow corner, with a clock insertion
 of 295 to 306 ps inside it, so a request leaves the pin about 280 ps after the top's capture clock
@@ -342,7 +378,7 @@ Not checked
 -----------
 
 Each settings and RTL state was routed once on 4 threads, apart from h. Why the first pass of
-detailed routing left three to four times the usual violations in c, d, e, f and i was not traced,
+detailed routing left three to five times the usual violations in c, d, e, f, i and j was not traced,
 so the credit registers, the reset trunk's fence and the command copies in the page boxes are
 neither shown to gain nor to harm. The sign-off command, flat timing, scan shift, four-state
 simulation, mutants and coverage were not run on these layouts, and the partition was not rebuilt.
