@@ -195,7 +195,6 @@ if {[llength $flow(case_port_trees)] > 0} {
   read_sdc $::env(SDC_FILE)
   estimate_parasitics -placement
 }
-tighten_straight_ports
 repair_timing -setup -setup_margin $flow(setup_margin)
 hold_port_buffers 0
 repair_timing -hold -hold_margin $flow(hold_margin)
@@ -209,17 +208,18 @@ estimate_parasitics -placement
 puts "cts: hold in the shift mode"
 repair_timing -hold -hold_margin $flow(hold_margin)
 read_sdc $::env(SDC_FILE)
-tighten_straight_ports
 estimate_parasitics -placement
 puts "cts: hold in the functional mode again"
 repair_timing -hold -hold_margin $flow(hold_margin)
+
+# Repair hold with a wider margin on the ports that the top wires straight to its own pins
+repair_port_hold
 hold_port_buffers 1
 detailed_placement
 check_placement -verbose
 global_connect
 
 # Report the repaired timing
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 puts "cts: setup worst slack and total negative slack, then hold worst slack"
 report_worst_slack -max -digits 1

@@ -42,13 +42,15 @@ if {"design" in $flow(route_repairs) && [llength $flow(case_port_trees)] > 0} {
   repair_design -slew_margin $flow(case_port_slew_margin)
   read_sdc $::env(SDC_FILE)
 }
-tighten_straight_ports
 if {"setup" in $flow(route_repairs)} {
   repair_timing -setup -setup_margin $flow(setup_margin)
 }
+# The repairs of this stage took the straight-wired ports' extra hold margin at the fast corner from
+# 60 ps to about 20 on the partition, so that margin is repaired once more after them.
 if {"hold" in $flow(route_repairs)} {
   hold_port_buffers 0
   repair_timing -hold -hold_margin $flow(hold_margin)
+  repair_port_hold
   hold_port_buffers 1
 }
 
@@ -100,7 +102,6 @@ if {"design" ni $flow(route_repairs)} {
   }
   puts "global route: $upsized drivers upsized for slew over [format %.0f $limit] ps"
 }
-read_sdc $::env(SDC_FILE)
 detailed_placement
 global_route -end_incremental {*}$route_options
 global_connect

@@ -108,34 +108,23 @@ proc hold_port_buffers {hold} {
   puts "port buffers: $kept [expr {$hold ? "held" : "freed"}], $added added"
 }
 
-# Tighten the budgets of the ports that the top wires straight to its own pins
-# The top can't buffer those nets, and its tree reaches this level's registers with an offset and with
-# more on-chip variation than this level's own tree shows, so the repairs time these ports against
-# budgets widened by a setup and a hold margin for each direction. Only the repairs see them: the
-# constraints are read again before any report.
-proc tighten_straight_ports {} {
+# Repair hold with a wider margin on the ports that the top wires straight to its own pins
+# The top can't buffer those nets, and at the fast corner its tree clocks this level's registers up
+# to about 50 ps apart from its own, so these ports take that offset here. The constraints are read
+# again afterwards.
+proc repair_port_hold {} {
   global flow
-  if {[llength $flow(straight_ports)] == 0} {
+  if {[llength $flow(port_hold_ports)] == 0} {
     return
   }
   set edge [at_mean_arrival $flow(clock_port)]
-  foreach {pattern budget_name} $flow(straight_ports) {
-    if {![info exists ::$budget_name]} {
-      error "straight ports: the constraints set no $budget_name for $pattern"
-    }
-    set budget [set ::$budget_name]
-    foreach direction {input output} {
-      set ports [get_ports -quiet -filter "direction == $direction" $pattern]
-      if {[llength $ports] == 0} {
-        error "straight ports: no $direction matches $pattern"
-      }
-      set setup [expr {$budget + [dict get $flow(straight_setup_margins) $direction]}]
-      set hold [expr {-[dict get $flow(straight_hold_margins) $direction]}]
-      set_${direction}_delay {*}$edge -max $setup $ports
-      set_${direction}_delay {*}$edge -min $hold $ports
-      puts "straight ports: [llength $ports] ${direction}s $pattern at $setup ps late and $hold ps early"
-    }
-  }
+  set inputs [get_ports -filter "direction == input" $flow(port_hold_ports)]
+  set outputs [get_ports -filter "direction == output" $flow(port_hold_ports)]
+  set_input_delay {*}$edge -min [expr {-$flow(port_hold_margin)}] $inputs
+  set_output_delay {*}$edge -min [expr {-$flow(port_hold_margin)}] $outputs
+  puts "port hold: [llength $inputs] inputs and [llength $outputs] outputs with $flow(port_hold_margin) ps more margin"
+  repair_timing -hold -hold_margin $flow(hold_margin)
+  read_sdc $::env(SDC_FILE)
 }
 
 # Give a pin's early and late rising clock arrival at a corner

@@ -82,15 +82,11 @@ set flow(tie_pins) {}
 set flow(buffer_case_ports) 0
 set flow(case_port_trees) {scan_en test_mode}
 set flow(case_port_slew_margin) 20
-# The top wires these ports straight to its own pins and can't buffer them. Against this level alone,
-# the routed top of 380cebd took up to 42 ps of setup at SS and 57 ps of hold at FF from the inputs,
-# and up to 62 ps of setup and 18 ps of hold from the outputs, so every repair from the clock tree on
-# times these ports with a margin for each direction. Each pair is a port pattern and the constraints'
-# budget for it. An input's hold padding costs it about 2.5 times its delay in setup at SS, so the
-# inputs get no more hold margin than the top needs once it places the partitions' clocks.
-set flow(straight_ports) {fe_* fe_budget dram_* dram_budget}
-set flow(straight_setup_margins) {input 60 output 50}
-set flow(straight_hold_margins) {input 30 output 30}
+# The top wires these ports straight to its own pins and can't buffer them, so the partition repairs
+# their hold with room for the top's clock offset at the fast corner, which was 27 to 50 ps either way
+# on the first routed tops.
+set flow(port_hold_ports) {fe_* dram_*}
+set flow(port_hold_margin) 60
 
 # routing
 set flow(signal_layers) M2-M6

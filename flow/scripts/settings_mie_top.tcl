@@ -336,7 +336,8 @@ set flow(case_port_trees) {test_mode scan_en}
 set flow(case_port_slew_margin) 20
 set flow(case_port_buffer) BUFx4_ASAP7_75t_R
 set flow(repair_effort) normal
-set flow(straight_ports) {}
+set flow(port_hold_ports) {}
+set flow(port_hold_margin) 0
 
 # routing
 set flow(signal_layers) M2-M7
