@@ -1425,6 +1425,25 @@ module mie_tb;
     drain(20000, "refused rebases");
     rebases_step("refused rebases");
 
+    // Refused ends of page 4 while the other partitions look up counters. Each write of its line at
+    // delta 15 is refused again, and the reads go over 24 pages of scattered counters, more than a
+    // page-counter buffer holds, so that lookups wait at every end. Gaps between the commands move
+    // the ends against the stream, so that they meet every entry of the tracker.
+    preload_scattered(40, 24);
+    for (int p = 40; p < 64; p++)
+      for (int k = 0; k < 3; k++)
+        write_line(k, {22'(p), 4'(p % 16)}, 6'd2, random_line());
+    drain(20000, "lines under scattered counters");
+    traffic(24, 4, 100, 0, 15, 100);
+    @(negedge clk_core);
+    for (int n = 0; n < 64; n++)
+      write_line(3, {22'd4, 4'd0}, 6'd2, random_line());
+    for (int n = 0; n < 960; n++)
+      for (int k = 0; k < 3; k++)
+        read_sector(k, {22'(40 + (7 * n + 5 * k) % 24), 4'((40 + (7 * n + 5 * k) % 24) % 16), 1'(n % 2)}, 6'd2);
+    drain(20000, "lookups across refused ends");
+    traffic(24, 4, 100, 0, 0, 100);
+    rebases_step("refused ends under lookups");
     check_counts(1'b0);
     check_refused_clear();
   endtask
