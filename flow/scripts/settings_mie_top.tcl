@@ -87,7 +87,7 @@ set flow(fence_reset_height) 10.0
 set flow(fence_reset_registers) {u_core_sync.* u_fabric_sync.*}
 set flow(fence_groups) {
   ctr {ctr_*} 5.0 0.0 8.0 {g_port<k>.u_port.ctr_rsp_*}
-  queue {ctr_*} 60.0 8.0 24.0 {g_port<k>.u_port.g_queue*.place* g_port<k>.u_port.g_queue*.fill*}
+  queue {ctr_*} 60.0 8.0 24.0 {g_port<k>.u_port.g_queue*}
   rebase {rebase_*} 5.0 0.0 8.0 {g_port<k>.u_port.rebase_end_* u_rebase.pending<k>* u_rebase.pending_page<k>*
     u_rebase.end_valid_q<k>* u_rebase.end_page_q<k>* u_rebase.done_q<k>* u_rebase.cmd_valid<k>*
     u_rebase.cmd_page_out<k>* u_rebase.cmd_old_out<k>* u_rebase.cmd_new_out<k>*}
@@ -114,24 +114,6 @@ set flow(fence_chains) {
     0.667 37.5 42.0 {u_rebase.page_near<k>*}
   }
 }
-# The reply registers of each half of the die stand halfway between their bank's macros and the far port of
-# the half, so that the wire from the bank and the wire on to that port each take half the way. Left in the
-# near port's queues, bank 3's registers stood 457 um from the bank and 220 um from port 0.
-# Each entry gives the port that holds the registers, the far port, and the box's width and its bottom and
-# top above the partitions (um).
-set flow(fence_relays) {
-  1 0 20.0 8.0 24.0
-  2 3 20.0 8.0 24.0
-}
-# The key copies of partitions 0 and 3 stand over their key pins in the upper half of the strip, where the
-# chains' stage boxes leave room. Left free, they stood near the chain registers in the middle of the die,
-# up to 650 um from their pins. The box is cut short where it meets another fence. Each entry gives a
-# partition and the box's bottom and top above the partitions (um).
-set flow(fence_keys) {
-  0 24.0 42.0
-  3 24.0 42.0
-}
-set flow(fence_key_registers) {u_regs.key_slot_out<k>* u_regs.key_hpow_out<k>* u_regs.key_cipher_out<k>*}
 
 # Give the span in um of the partition's pins that match one of the patterns
 proc pin_span {inst patterns} {
@@ -214,55 +196,6 @@ proc fence_boxes {block} {
           [expr {$strip_bottom + $top}]]]
       }
     }
-  }
-
-  # place each bank's reply registers halfway to the far port of their half
-  set bank_low [dict create]
-  set bank_high [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $flow(macros)
-        && [regexp {g_bank\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bank]} {
-      set box [$inst getBBox]
-      if {![dict exists $bank_low $bank]} {
-        dict set bank_low $bank [$box xMin]
-        dict set bank_high $bank [$box xMax]
-      }
-      dict set bank_low $bank [expr {min([dict get $bank_low $bank], [$box xMin])}]
-      dict set bank_high $bank [expr {max([dict get $bank_high $bank], [$box xMax])}]
-    }
-  }
-  foreach {port far width bottom top} $flow(fence_relays) {
-    lassign [pin_span [$block findInst u_pc$far] {ctr_*}] low high
-    set far_x [expr {($low + $high) / 2}]
-    foreach bank [lsort [dict keys $bank_low]] {
-      set bank_x [expr {double([dict get $bank_low $bank] + [dict get $bank_high $bank]) / 2 / $dbu}]
-      set x [expr {($bank_x + $far_x) / 2}]
-      lappend fences [list relay_port${port}_bank$bank [list "*u_logic.g_port\\\[$port\\\].u_port.g_queue\\\[$bank\\\].g_relay.*"] \
-        [list [expr {$x - $width / 2}] [expr {$strip_bottom + $bottom}] [expr {$x + $width / 2}] [expr {$strip_bottom + $top}]]]
-    }
-  }
-
-  # place the outer partitions' key copies over their key pins, clear of the other fences
-  foreach {port bottom top} $flow(fence_keys) {
-    lassign [pin_span [$block findInst u_pc$port] {key_*}] low high
-    set y0 [expr {$strip_bottom + $bottom}]
-    set y1 [expr {$strip_bottom + $top}]
-    foreach fence $fences {
-      lassign [lindex $fence 2] x0 b0 x1 b1
-      if {$b1 <= $y0 || $b0 >= $y1 || $x1 <= $low || $x0 >= $high} {
-        continue
-      }
-      if {$x0 + $x1 > $low + $high} {
-        set high $x0
-      } else {
-        set low $x1
-      }
-    }
-    set patterns {}
-    foreach register $flow(fence_key_registers) {
-      lappend patterns "*u_logic.[string map [list <k> "\\\[$port\\\]"] $register]"
-    }
-    lappend fences [list key_port$port $patterns [list $low $y0 $high $y1]]
   }
 
   # place the AHB-Lite slave's registers under its pins

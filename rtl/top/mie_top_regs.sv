@@ -96,19 +96,26 @@ module mie_top_regs
     end
   end
 
-  // The later registers take no reset, which keeps the core reset's wire off
-  // their far places. They follow the pin registers, which the reset beside
-  // each partition clears, so they are zero two cycles into a reset, long
-  // before the core leaves it.
   always_ff @(posedge clk_core) begin
-    ready_mid <= ready_pin;
-    init_done_mid <= init_done_pin;
-    meta_refused_mid <= meta_refused_pin;
-    poison_stored_mid <= poison_stored_pin;
-    ready_q <= ready_mid;
-    init_done_q <= init_done_mid;
-    meta_refused_q <= meta_refused_mid;
-    poison_stored_q <= poison_stored_mid;
+    if (!rst_n) begin
+      ready_mid <= '0;
+      init_done_mid <= '0;
+      meta_refused_mid <= '0;
+      poison_stored_mid <= '0;
+      ready_q <= '0;
+      init_done_q <= '0;
+      meta_refused_q <= '0;
+      poison_stored_q <= '0;
+    end else begin
+      ready_mid <= ready_pin;
+      init_done_mid <= init_done_pin;
+      meta_refused_mid <= meta_refused_pin;
+      poison_stored_mid <= poison_stored_pin;
+      ready_q <= ready_mid;
+      init_done_q <= init_done_mid;
+      meta_refused_q <= meta_refused_mid;
+      poison_stored_q <= poison_stored_mid;
+    end
   end
 
   // saturating event counters
@@ -353,14 +360,18 @@ module mie_top_regs
   logic [PAGE_W-1:0]       meta_base_near [4];
   logic [PAGE_W-1:0]       meta_base_out [4];
 
-  // The middle copies take no reset, as the base's copies below. They follow
-  // the enable and the start pulse, which the reset clears, so they are zero
-  // two cycles into a reset, while the last copies are held in theirs.
   always_ff @(posedge clk_core) begin
-    enable_mid <= {4{ctrl_enable}};
-    init_mid <= {4{init_pulse}};
-    enable_near <= enable_mid;
-    init_near <= init_mid;
+    if (!rst_n) begin
+      enable_mid <= '0;
+      init_mid <= '0;
+      enable_near <= '0;
+      init_near <= '0;
+    end else begin
+      enable_mid <= {4{ctrl_enable}};
+      init_mid <= {4{init_pulse}};
+      enable_near <= enable_mid;
+      init_near <= init_mid;
+    end
   end
 
   // The base's copies take no reset, which keeps the reset trees and their
