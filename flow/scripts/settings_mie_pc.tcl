@@ -96,6 +96,7 @@ set flow(long_net_length) 0
 set flow(route_adjustments) {M2-M6 0.25}
 set flow(route_repairs) {design setup hold}
 set flow(route_allow_congestion) 0
+set flow(route_fix_rounds) 3
 set flow(fill_cells) {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
 set flow(spef_corners) {slow fast typical}
 set flow(eco_rounds) 3

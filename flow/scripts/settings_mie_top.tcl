@@ -285,6 +285,7 @@ set flow(route_adjustments) {M2-M7 0.0}
 # ended after 6 minutes on the top's crowded routes.
 set flow(route_repairs) {hold setup}
 set flow(route_allow_congestion) 1
+set flow(route_fix_rounds) 3
 set flow(fill_cells) {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
 set flow(spef_corners) {slow fast typical}
 # The top runs no repair on its routed layout until its setup is near closing, because each round reroutes the crowded die.
