@@ -96,7 +96,7 @@ signoff: signoff-build
 	for step in signoff-pc signoff-top; do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
-	if grep -qs '^own-checks:' scripts/checks.mk; then \
+	if grep -qs '^own-checks[ :]' scripts/checks.mk; then \
 	  echo "signoff: make own-checks"; \
 	  $(MAKE) own-checks || failed="$$failed own-checks"; \
 	else \
