@@ -119,7 +119,8 @@ which survived in another draw, only lets the key store decide in the agent's DO
 ``busy_next`` is low only in IDLE, in DRAIN while the drain waits, and in DONE. The agent has then
 finished every read, write and key use, so the load is taken one cycle earlier and nothing else
 changes. The testbench cannot tell this apart, and it is listed here as a timing change. The shift
-of a port's bank queue that holds two items was not checked for coverage in this work.
+of a port's bank queue that holds two items is still not reached: ``make coverage-top`` on b203d5b
+lists ``mie_top_port.sv:162`` as uncovered.
 
 Tests
 -----
@@ -184,6 +185,9 @@ Figures
    * - ``make mutants-top``, control
      - 17 of 20 (85%)
      - 18 of 20 (90%)
+   * - ``make coverage-top``
+     - 99.41% of lines, 98.38% of branches (sixth CI rehearsal)
+     - 99.41% of lines (2,679 of 2,695), 98.56% of branches (1,094 of 1,110)
    * - ``make bench``, both levels
      - 12 of 12 runs pass
      - 12 of 12 runs pass, 13.7 s of simulation together in the partition's bench (10.6 s with
@@ -199,8 +203,8 @@ Not checked
 The second draw (``--seed 2``) was not run at either level, so it is not known whether the new
 checks catch other mutants of the same logic. The run for ``mie_pc`` 26 depends on where the ends
 fall in the stream, as shown above. ``make counter-latency`` was not run, since the change does
-not touch the latency measurement. ``make coverage-pc`` and ``make coverage-top`` were not run: the
-top's was started and stopped when the build disk ran full. The equivalences above were shown by
+not touch the latency measurement. ``make coverage-pc`` had not ended when this record was
+written. The equivalences above were shown by
 reading the RTL, and no proof was run. Mutant ``mie_top`` 109 names one source's select without
 saying which. It is taken here to be the agent's, because that is the only source whose lost
 select does not stop the hash.
