@@ -188,6 +188,9 @@ Figures
    * - ``make coverage-top``
      - 99.41% of lines, 98.38% of branches (sixth CI rehearsal)
      - 99.41% of lines (2,679 of 2,695), 98.56% of branches (1,094 of 1,110)
+   * - ``make coverage-pc``
+     - 99.65% of lines, 99.20% of branches (sixth CI rehearsal)
+     - 99.65% of lines (1,706 of 1,712), 99.46% of branches (741 of 745)
    * - ``make bench``, both levels
      - 12 of 12 runs pass
      - 12 of 12 runs pass, 13.7 s of simulation together in the partition's bench (10.6 s with
@@ -203,8 +206,7 @@ Not checked
 The second draw (``--seed 2``) was not run at either level, so it is not known whether the new
 checks catch other mutants of the same logic. The run for ``mie_pc`` 26 depends on where the ends
 fall in the stream, as shown above. ``make counter-latency`` was not run, since the change does
-not touch the latency measurement. ``make coverage-pc`` had not ended when this record was
-written. The equivalences above were shown by
+not touch the latency measurement. The equivalences above were shown by
 reading the RTL, and no proof was run. Mutant ``mie_top`` 109 names one source's select without
 saying which. It is taken here to be the agent's, because that is the only source whose lost
 select does not stop the hash.
