@@ -564,6 +564,60 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 14,090
+   * - :doc:`top_port_paths` (straight-port margins and clock-pin placement, r5)
+     - mie_pc
+     - routed, final
+     - +2.1
+     - 0
+     - +10.0
+     - 2,256 edges
+     - 0
+     - 22,215
+   * - :doc:`top_port_paths` (straight-port margins and clock-pin placement, r5)
+     - mie_top
+     - routed, final
+     - -302.8
+     - -51,620
+     - -4.1
+     - 0 edges
+     - 0
+     - 14,193
+   * - :doc:`top_long_paths` (reply and key-copy fences, chains without reset, h)
+     - mie_top
+     - routed, final
+     - -282.1
+     - -155,892
+     - +1.3
+     - 0 edges
+     - 0
+     - 14,351
+   * - :doc:`top_long_paths` (main at 3795245)
+     - mie_top
+     - routed, final
+     - -534.1
+     - -111,875
+     - -3.2
+     - 0 edges
+     - 0
+     - 14,250
+   * - :doc:`top_combined` (c1, fences, chains without reset and clock-pin placement, 077ae8d)
+     - mie_top
+     - routed, final
+     - -291.4
+     - -91,800
+     - -17.6
+     - 0 edges
+     - 45,532
+     - 15,087
+   * - :doc:`top_combined` (c2, without the fences and the chains without reset)
+     - mie_top
+     - routed, final
+     - -205.1
+     - -34,142
+     - -14.8
+     - 0 edges
+     - 30
+     - 15,265
 
 Function
 --------
@@ -571,6 +625,24 @@ Function
 .. list-table::
    :header-rows: 1
 
+   * - :doc:`ci_routed` (ninth rehearsal, c66ab15)
+     - mie_pc
+     - routed, final
+     - +0.3
+     - 0
+     - +10.0
+     - 2,224 edges
+     - 0
+     - 22,507
+   * - :doc:`ci_routed` (ninth rehearsal, c66ab15)
+     - mie_top
+     - routed, final
+     - -205.1
+     - -34,905
+     - -14.5
+     - 0 edges
+     - 0
+     - 15,265
    * - Run
      - Level
      - Check
@@ -611,6 +683,14 @@ Function
      - ``mie_top``
      - coverage, mutants
      - 99.41% of lines, 98.38% of branches; mutants pass, 26 of 30 and 17 of 20
+   * - :doc:`mutant_survivors`
+     - ``mie_pc``
+     - coverage, mutants
+     - 99.65% of lines, 99.46% of branches; mutants pass, 27 of 30 and 18 of 20
+   * - :doc:`mutant_survivors`
+     - ``mie_top``
+     - coverage, mutants
+     - 99.41% of lines, 98.56% of branches; mutants pass, 26 of 30 and 18 of 20
 
 Sign-off
 --------
@@ -663,3 +743,29 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - PARTIAL
      - gatesim 24 of 24 at both levels; the partition's slack and electrical pass; the fenced top's
        slack and electrical open with every failure listed
+   * - :doc:`top_drop`
+     - ``mie_top``
+     - build of 208e02a, the partition's supply pins in pieces
+     - ``--only power,ir``: drop 1.278% (VDD) and 1.895% (VSS)
+     - none
+   * - :doc:`top_drop`
+     - ``mie_pc``
+     - build of 208e02a
+     - ``--only power,ir``: PASS, 0.454% and 0.478%
+     - none
+   * - :doc:`top_port_paths`
+     - ``mie_pc``
+     - straight-port margins (r5)
+     - ``--only slack,electrical,ir``: slack and electrical pass
+     - ir (VSS 0.548% against 0.5%); the margins were taken back
+   * - :doc:`signoff_whole` (``make signoff``)
+     - ``mie_pc``
+     - clean rebuild on 2ac961d
+     - SIGNOFF PASS, whole run, 103 min on 4 cores
+     - none
+   * - :doc:`signoff_whole` (``make signoff``)
+     - ``mie_top``
+     - clean rebuild on 2ac961d, with that partition's run
+     - no verdict: the report could not be written on a full disk, 99 min on 4 cores
+     - drc (stopped on a full disk), levels (an open item with nothing under it, removed); slack,
+       electrical, ir, parasitics open as listed

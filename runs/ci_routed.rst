@@ -211,6 +211,49 @@ port), four-state, SLVT share (9.31% and 0.19%), the final floorplan check and t
 A seventh rehearsal on 1a783ef, which changes only documents, the open items' texts and pictures,
 passed every step of both lanes in 1,818 s (30 min 18 s) with the same routed figures.
 
+Eighth and ninth rehearsals (6a520d6, c66ab15)
+----------------------------------------------
+
+The eighth rehearsal, on 6a520d6, stopped when the machine's disk filled beside a whole sign-off
+run and other layout work, and gave no figures. The ninth ran on c66ab15, which adds only the
+own-checks fix of ``make signoff`` and an open-item change, and passed every step of both lanes in
+3,116 s (51 min 56 s), beside two sign-off checks and the GDS merge on the same machine. Its top is
+the combination that the run record *Combining the top's timing changes* chose, and its partition
+is the signed-off one, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``mie_pc``
+     - ``mie_top``
+   * - setup at SS (WNS, TNS, ps)
+     - +0.3, 0
+     - -205.1, -34,905
+   * - hold at FF (ps)
+     - +10.0
+     - -14.5 (TNS -51.0)
+   * - shift setup at SS (ps)
+     - met
+     - +126.3
+   * - router violations, unrouted, antennas, overflow
+     - 0, 0, 0, 2,224 edges over reserve
+     - 0, 0, 0, 0 (30 violations before one round of rerouting their 34 nets)
+   * - routed cells, area (um2), SLVT
+     - 146,114, 22,506.9, 9.31%
+     - 100,370, 15,265.0, 0.17%
+   * - mutants (all, control)
+     - 27 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - coverage (lines, branches)
+     - 99.65%, 99.46%
+     - 99.41%, 98.56%
+
+In a copy of its build, ``make counter-latency`` found 3,188 uncontended hits over the 12 bench
+runs, the longest 7 cycles, and ``make four-state`` kept 22 and 90 control outputs known for 400
+cycles after reset. The layout lane's stages took longer than in the seventh rehearsal because the
+machine was shared.
+
 Sign-off of the routed partition
 --------------------------------
 

@@ -1,31 +1,31 @@
 name,figure,value
 mie_pc,bench_cycles_per_sector,3.9966
 mie_pc,bench_hash_lanes,1
-mie_pc,cell_area_um2,22499.8
+mie_pc,cell_area_um2,22506.9
 mie_pc,core_area_um2,40405.1
 mie_pc,die_area_um2,41350
 mie_pc,excepted_endpoints,0
 mie_pc,exceptions,4
-mie_pc,hold_slack_ns,0.009911
+mie_pc,hold_slack_ns,0.008973
 mie_pc,period_ns,0.709
-mie_pc,power_mw,108.032
-mie_pc,setup_slack_ns,0.015529
+mie_pc,power_mw,107.923
+mie_pc,setup_slack_ns,0.009363
 mie_pc,synth_cells,108237
 mie_pc,timed_endpoints,117696
-mie_pc,wire_length_um,1.19474e+06
+mie_pc,wire_length_um,1.18817e+06
 mie_top,bench_cycles_per_sector,3.9966
 mie_top,bench_hash_lanes,1
-mie_top,cell_area_um2,15136.8
+mie_top,cell_area_um2,14089.7
 mie_top,core_area_um2,335476
 mie_top,die_area_um2,338777
-mie_top,excepted_endpoints,5092
+mie_top,excepted_endpoints,1972
 mie_top,exceptions,12
-mie_top,hold_slack_ns,-0.000535
+mie_top,hold_slack_ns,-0.014812
 mie_top,max_delays_ns,2.137
 mie_top,period_ns,0.709
-mie_top,power_mw,602.722
+mie_top,power_mw,602.412
 mie_top,sector_rate_lanes,3.9966
-mie_top,setup_slack_ns,-0.258097
-mie_top,synth_cells,58392
-mie_top,timed_endpoints,87716
-mie_top,wire_length_um,1.7291e+06
+mie_top,setup_slack_ns,-0.248508
+mie_top,synth_cells,58409
+mie_top,timed_endpoints,87492
+mie_top,wire_length_um,1.7791e+06

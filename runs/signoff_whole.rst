@@ -170,3 +170,61 @@ SIGNOFF PARTIAL with both open and every failure listed: setup -248.5 ps at SS (
 78.7 ns in all, from ``u_logic.g_bank[3].u_bank.sc_code[6]`` into a port's relay register) and
 -5.1 ps at TT, hold -14.8 ps at FF on four ``dram_req_ready`` endpoints, two slews over the limit
 (worst 382.0 ps at ``load_slew46439/A``), and the tool row's ports.
+
+Second whole runs, from make signoff
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_THREADS=4`` ran end to end for the first time on commit 2ac961d, in a
+clean checkout with an empty build folder. It rebuilt both levels to GDS (about 24 minutes), then ran
+the sign-off command on the partition and then on the top, each with ``--record``, beside other layout
+work on the machine and with a 24 GB swap file. The layouts are those of the CI rehearsals on 380cebd
+and 1a783ef, to the byte for the partition's netlist and DEF.
+
+The partition's run took 103 minutes and ended::
+
+   SIGNOFF PASS mie_pc: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are the ``mie_pc`` rows of runs/signoff.csv: setup slack +9.4 ps, hold +9.0 ps, 108,237
+synthesized cells, 22,507 um2 of cells, 1.19 m of wire and 107.9 mW at SS. Lines from its report:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1746 s
+   PASS  electrical   13 of 13 items passed, 1733 s
+   PASS  ir           2 of 2 items passed, 3805 s
+   PASS  gatesim      24 of 24 items passed, 5533 s
+   PASS  drc          3 of 3 items passed, 5656 s
+           note: the deck ran on 87 of the die's 434 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 6168 s
+
+The mutant check named eight survivors (its notes list them), which the run record *Mutant survivors of both levels*
+takes up.
+
+The top's run read the partition's report above and took 99 minutes. Every check that ended passed or
+failed only where an open item stands, with three exceptions. The design rule check stopped on window
+224 of the die with no output, because the machine's disk had filled (not a finding of the layout).
+The levels check found nothing under the open item that named the partition's failed verdict, so that
+item is removed. The report file itself could not be written, for the same full disk, so the verdict
+line is missing and the run counts as failed. The top's rows of runs/signoff.csv come from this run.
+
+.. code-block:: text
+
+   OPEN  slack        38 of 42 items passed, 1025 s
+           fail setup/func/SS: -0.24851 ns ... 2841 of 41366 endpoints miss, by 78.69 ns in all
+           fail hold/func/FF: -0.014812 ns (at least 0), dram0_req_ready to u_pc0/dram_req_ready
+   OPEN  electrical   10 of 13 items passed, 1023 s
+           fail slew/func/SS: 2 pins over; worst load_slew46439/A 0.382 ns (at most 0.32)
+   OPEN  ir           0 of 2 items passed, 2560 s
+           fail drop/VDD: 10.455 % (at most 2.5), 65.9 mV at u_pc1 (473.472, 68.397)
+   PASS  gatesim      24 of 24 items passed, 2587 s
+   PASS  lvs          7 of 7 items passed, 1541 s
+   ERROR drc          2 of 3 items passed, 5914 s
+           error run: deck.drc stopped early: no output; see build/signoff/mie_top/drc/window224.log
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row mie_top:levels: remove the row
+
+The drop in this run is that of the partition's old abstract. The cause and its fix are in the run
+record *Top drop at the partitions*. The rebuild also showed two faults in ``make signoff`` itself,
+both fixed: it called the layout's own eco steps as make targets (fixed in 2ac961d before this run),
+and it did not find the own-checks target, whose rule line names own-checks-test beside it, so the
+project's own checks did not run after the two levels.
