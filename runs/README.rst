@@ -618,13 +618,6 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 30
      - 15,265
-
-Function
---------
-
-.. list-table::
-   :header-rows: 1
-
    * - :doc:`ci_routed` (ninth rehearsal, c66ab15)
      - mie_pc
      - routed, final
@@ -643,6 +636,13 @@ Function
      - 0 edges
      - 0
      - 15,265
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
    * - Run
      - Level
      - Check
@@ -769,3 +769,9 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - no verdict: the report could not be written on a full disk, 99 min on 4 cores
      - drc (stopped on a full disk), levels (an open item with nothing under it, removed); slack,
        electrical, ir, parasitics open as listed
+   * - :doc:`top_combined`
+     - ``mie_top``
+     - CI rehearsal on c66ab15
+     - ``--only slack,electrical`` and ``--only power,ir``: setup -225.7 ps at SS, hold -8.4 ps at
+       FF, no slew over the limit, drop 1.284% and 1.895%
+     - the slew and drop rows, which had nothing under them and were removed; slack open as listed

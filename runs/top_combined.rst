@@ -98,7 +98,14 @@ partition's report of its whole run on 2ac961d:
    FAIL  electrical   12 of 14 items passed, 587 s
            fail pending/slew/*: nothing fails under the pending row mie_top:electrical:slew/*: remove the row
 
-No slew is over the limit any more, so that open item is removed. IR_RESULT
+No slew is over the limit any more, so that open item is removed. Sign-off's power and drop checks
+(``--only power,ir``) on the same build passed both drop items, so the open item of the drop is
+removed as well::
+
+   PASS  power        4 of 4 items passed, 514 s
+   drop/VDD pass 1.2838 % (at most 2.5), 8.09 mV at sram_clkbuf45576 (461.43, 222.75)
+   drop/VSS pass 1.8949 % (at most 2.5), 11.9 mV at u_logic.g_bank[1].u_bank.g_macro[0].u_tag.u_ram (595.712, 244.08)
+   fail pending/drop/*: nothing fails under the pending row mie_top:ir:drop/*: remove the row
 
 Flat timing of the same two levels (``make flat-timing``) reads -204.8 ps of setup in the functional
 mode at SS (TNS -48,174 ps, 2,661 endpoints, from u_pc0's ``ctr_req_valid``), +0.7 ps of hold at FF,
