@@ -266,10 +266,9 @@ Top
        request runs from the partition's pin into an input register for that
        partition at the bank. Each bank arbitrates round-robin. A reply
        leaves the bank's output stage for a reply register of its half of
-       the die, which stands halfway between the bank and partition 0 (for
-       partitions 0 and 1) or partition 3 (for partitions 2 and 3), and
-       enters the partition's queue for the bank, beside the partition.
-       Each queue head
+       the die, which stands with the queues of partition 1 (for partitions
+       0 and 1) or partition 2 (for partitions 2 and 3), and enters the
+       partition's queue for the bank, beside the partition. Each queue head
        is checked into a register beside the partition's pins, and a
        round-robin select among these four registers drives the pins.
    * - Counter banks
@@ -313,9 +312,7 @@ Top
        Every register after the landing one follows its source in every
        cycle. The load is offered once all four copies hold the words.
        Configuration passes three registers on its way to each partition,
-       and status three registers on its way back. Only the registers
-       beside the partitions take a reset, and the others are cleared by
-       what they follow within two cycles of a reset.
+       and status three registers on its way back.
 
 A bank reads the tags and counters of a set in the same cycle. A hit writes
 nothing, which lets a bank take a lookup every cycle. Lookups of the page that
@@ -544,12 +541,12 @@ the partition's own input path.
      - Bank output register
      - SRAM read (240 ps derated, estimate), tag compare of 8 ways, way select
    * - 4
-     - Reply register of the half of the die, halfway between the bank
-       and partition 0 or 3
-     - Up to about 370 um of wire from the bank (placed, estimate)
+     - Reply register of the half of the die, with the queues of
+       partition 1 or 2
+     - Up to about 400 um of wire from the bank (routed, estimate)
    * - 5
      - The partition's queue for this bank, beside the partition
-     - Up to about 330 um of wire from the reply register (placed,
+     - Up to about 300 um of wire from the reply register (routed,
        estimate), and the queue write
    * - 6
      - Checked head of each bank's queue and the select, beside the
