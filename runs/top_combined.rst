@@ -61,7 +61,7 @@ spacing and ten shorts between signal nets). Tearing up the 34 signal nets that 
 in one incremental global route, and routing them again left none in 2 minutes. The route stage now
 does that for up to three rounds whenever the router leaves violations (``flow(route_fix_rounds)``),
 and a level that routes clean is not touched. The fences and the reset change are therefore out of
-main, and the plan's text on them is left as the record of the long paths wrote it.
+main, and so is the plan's text on them.
 
 Where the time goes
 -------------------

@@ -37,8 +37,9 @@ Every miss that sign-off or CI has shown stands in `signoff/pending` with its fi
 RTL freeze is declared at commit 31fb9cd. The outline that the partitions' 63% starting
 utilization gives at that commit is 303.264 x 136.350 um (41,350 um2) for `mie_pc` and
 1,262.304 x 268.380 um (338,777 um2, 4.70 : 1) for `mie_top`. Since then each RTL change has given
-the report that calls for it in its commit message: the top's setup paths (runs/top_rtl_timing.rst)
-and the simulation checks' arming after a random start (runs/signoff_whole.rst).
+the report that calls for it in its commit message: the top's setup paths (runs/top_rtl_timing.rst),
+the simulation checks' arming after a random start (runs/signoff_whole.rst), and the top's chains
+without reset, which were taken back with the fences that came with them (runs/top_combined.rst).
 
 The figures below come from the clean-checkout rehearsal of `bash .ci/run` on commit c66ab15
 (runs/ci_routed.rst), and from sign-off's checks and the project's own checks on a copy of its build,
