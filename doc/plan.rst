@@ -825,7 +825,12 @@ and a 50 um bump pitch is assumed until integration gives the map. The top's
 grid step writes its feed points for the sign-off drop analysis, 375 on VDD
 and 456 on VSS for the 268.38 um tall die of the CI rehearsal on commit
 31fb9cd (run record *CI with routing at both levels*), where the taller band
-gives VSS a sixth row of pads. The top's drop has not yet been analysed on them.
+gives VSS a sixth row of pads. The partition's abstract gives each M6 supply
+strap in pieces of the top's M7 pitch, because the drop analysis draws a
+block's current at the centre of each pin shape it is given, and one-piece
+straps put all of a partition's current on one column. Sign-off then reads
+1.28% on VDD and 1.89% on VSS at the top (run record *Combining the top's
+timing changes*).
 
 The static drop limit of 3% of the supply is split between the levels, because
 the partition's drop adds to the top's. The top takes 2.5% (15.75 mV at 0.63 V)
