@@ -56,8 +56,8 @@ Routes
      - 0 (30 before the reroute)
 
 c1 left 45,532 violations after the router's last pass, with 86 wiring faults, and was not kept.
-c2's router stalled at 18 to 30 violations over its last ten passes (Lef58EolKeepOut, end-of-line
-spacing and ten shorts between signal nets). Tearing up the 34 signal nets that those violations touch,
+c2's router stalled at 18 to 30 violations over its last ten passes (end-of-line keep-out and
+spacing, and ten shorts between signal nets). Tearing up the 34 signal nets that those violations touch,
 in one incremental global route, and routing them again left none in 2 minutes. The route stage now
 does that for up to three rounds whenever the router leaves violations (``flow(route_fix_rounds)``),
 and a level that routes clean is not touched. The fences and the reset change are therefore out of
