@@ -32,7 +32,7 @@ Runs
 ----
 
 Every run placed the top from the tree's RTL with ``make place-top BUILD=build/toprtl THREADS=3``,
-with ``-o`` on the partition's netlist, stamp and views, which were those of the integrator's build at
+with ``-o`` on the partition's netlist, stamp and views, which were those of the main build at
 00:23, so the partition's views are the same in every row. Each row is one placement. The base row is
 the RTL of commit 54bc6af with its settings. The rows B to K are the steps on the way, on RTL and
 settings that were not committed as such; L is the committed state (RTL of commit 00c4dfc, settings

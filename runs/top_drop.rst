@@ -5,7 +5,7 @@ The whole sign-off run on the layouts of 6e76175 (run record *Whole sign-off of 
 the top's static drop at 10.66% on VDD and 8.06% on VSS against the top's 2.5%, at the partition
 instances, while the top's own cells read at most 1.4% and 2.4%. This record finds the cause in
 sign-off's own output and removes it in the partition's abstract. Every run was made in a clone of
-the repository with a copy of the integrator's routed build of 208e02a (both levels rebuilt to the
+the repository with a copy of the routed build of 208e02a (both levels rebuilt to the
 final layout, their GDS then merged with ``make gds-pc gds-top``). Sign-off ran ``--only power,ir``
 on 4 cores. The first two top runs took the partition at 108 mW, the power of its last whole run,
 through a local ``macro_mw`` setting that was never committed, because the partition's new whole
