@@ -254,6 +254,9 @@ runs, the longest 7 cycles, and ``make four-state`` kept 22 and 90 control outpu
 cycles after reset. The layout lane's stages took longer than in the seventh rehearsal because the
 machine was shared.
 
+A tenth rehearsal on cb1e1b5, whose changes after c66ab15 are documents, open items and pictures,
+passed every step of both lanes in 2,761 s (46 min 1 s) with the same routed figures.
+
 Sign-off of the routed partition
 --------------------------------
 
