@@ -1,6 +1,18 @@
 # Clock trees and timing repair
 
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+
+# Free the cells that the level bars only up to placement
+# The repairs from the clock tree on may then use them; the global route's slew repair chooses among the same cells.
+if {[info exists flow(late_dont_use)]} {
+  foreach pattern $flow(dont_use) {
+    if {$pattern ni $flow(late_dont_use)} {
+      unset_dont_use [get_lib_cells */$pattern]
+    }
+  }
+  set_dont_use $flow(late_dont_use)
+  set flow(dont_use) $flow(late_dont_use)
+}
 set block [ord::get_db_block]
 
 # Take the SRAMs' clock pins off their nets

@@ -2,10 +2,7 @@
 
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 
-# Re-place with the chains in, driven by timing and routability
-global_placement -incremental -timing_driven -routability_driven -density $flow(place_density) -skip_io
-
-# Keep the nets from south pins to the partitions' own pins as they are
+# Keep the nets from south pins to the partitions' own pins as they are, from placement on
 # Those pins lie on top of each other, and the partition buffers each of them inside.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -15,6 +12,15 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# Re-place with the chains in, driven by timing and routability
+# With -skip_io the placer drops its timing and routability aims, so a level whose placement is to be
+# timed leaves it out; its pins are fixed by then.
+set place_options [list -incremental -timing_driven -routability_driven -density $flow(place_density)]
+if {!$flow(place_timed)} {
+  lappend place_options -skip_io
+}
+global_placement {*}$place_options
 
 # Keep the long nets on the upper layers, before repair buffers them
 # At the top these are the crossbar's wires and the key and configuration fan-out, which the plan

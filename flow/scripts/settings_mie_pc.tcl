@@ -112,6 +112,8 @@ set flow(scan_strip) 15.0
 set flow(sync_first) {*.meta$* *.meta}
 
 # placement
+# The partition keeps the untimed placement after scan stitching (see place.tcl) of its signed-off layout.
+set flow(place_timed) 0
 # At 0.70 the cells spread more evenly than at 0.74, and less of the die was over the routes' capacity.
 set flow(place_density) 0.70
 set flow(setup_margin) 0

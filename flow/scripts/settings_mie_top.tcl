@@ -4,9 +4,12 @@
 set flow(vt_list) {L R SL}
 set flow(macros) {fakeram7_256x256 fakeram_256x64}
 set flow(blocks) {mie_pc}
-# Repair keeps off SLVT here, because with it the placed share passed the 28% limit.
+# Placement's repair keeps off SLVT here, because with it the placed share passed the 28% limit. The
+# repairs from the clock tree on may use it: they swap only cells on late paths, and the share was
+# 16.9% after global routing on the timed placement.
 set flow(slvt_limit) 0.28
 set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* *_SL}
+set flow(late_dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 
 # floorplan
 # The die is the row of partitions plus the band above them, at the given outline where that is wider.
@@ -304,6 +307,9 @@ set flow(scan_strip) 20.0
 set flow(sync_first) {*.meta$* *.meta}
 
 # placement
+# The placement after scan stitching is timed (see place.tcl). Left untimed, one buffer tree served near
+# and far loads, and the partitions' request pins reached the ports' counts by way of the banks.
+set flow(place_timed) 1
 set flow(place_density) 0.55
 set flow(setup_margin) 0
 set flow(max_fanout) 24
