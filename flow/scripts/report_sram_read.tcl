@@ -7,6 +7,12 @@ file mkdir $reports
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_PREFIX)_$corner.spef
 }
+# Read the constraints again on the extracted wires
+# The port budgets count from the register nearest the mean clock arrival, and the constraints read
+# before the parasitics chose it by arrivals without wires: at the top an SRAM's clock pin, whose late
+# arrival on the extracted wires came 40 ps after that of the register nearest the mean, which the
+# straight-wired inputs then paid for.
+read_sdc $::env(SDC_FILE)
 
 # Report the worst path out of each SRAM shape's read data at the slow corner
 # A path from the read data starts at the macro's clock pin, so each shape's paths are those
