@@ -253,15 +253,22 @@ set flow(pdn_m9_offset) 10.0
 # clock tree
 # Clock wires are estimated on M5, where the tree is routed, and not at the platform's 51 ohm/um.
 set flow(cts_wire_layer) M5
-set flow(cts_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set flow(cts_root_buffer) BUFx12_ASAP7_75t_L
+# The tree is built of SLVT buffers, as the partition's is. With LVT the top's registers were clocked
+# about 650 ps after the root at SS, and the derates on that depth cost each path across the boundary
+# its share: on one placement sign-off's TNS fell from 17.5 ns to 2.5 ns with SLVT, the straight-wired
+# ports' 14.5 ns of it to 8 ps.
+set flow(cts_buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set flow(cts_root_buffer) BUFx12_ASAP7_75t_SL
 set flow(cts_max_skew) 30
 set flow(cts_max_slew) 50
 set flow(sram_clock_pin) clk
 # The partitions' registers are clocked this long after the top's mean arrival at the fast corner (ps).
-# Their tree scales less from FF to SS than the top's, so with no lag they ran 10 to 50 ps ahead of
-# the mean at SS, which their straight-wired inputs pay for in setup.
-set flow(partition_clock_lag) 20
+# With the top's tree of LVT buffers, which scales more from FF to SS than the partition's, they ran
+# 10 to 50 ps ahead of the mean at SS with no lag, which their straight-wired inputs paid for in
+# setup, and 20 ps served. With both trees of SLVT, 20 ps left those inputs 3.1 ps at SS in sign-off,
+# the outputs -7.9 ps and the dram_req_ready inputs -17.2 ps of hold at FF; 14 ps left -17.8, +10.7
+# and -6.2 on one route each (run record Timed placement of the top).
+set flow(partition_clock_lag) 14
 # Hold is repaired to 10 ps, which leaves room for timing across the levels and for the SRAMs' typical-only views.
 set flow(hold_margin) 10
 # One tie of each kind drove the partition numbers of all four partitions, with 1.8 ns of slew. The test
