@@ -114,6 +114,35 @@ if {"design" ni $flow(route_repairs)} {
   }
   puts "global route: $upsized drivers upsized for slew over [format %.0f $limit] ps"
 }
+# Give each port that meets logic a buffer again, where the level asks for it
+# A level that does not hold its port buffers through setup repair lets repair take them out where
+# that gains; at the top three AHB-Lite inputs then met logic directly, which sign-off's port check
+# fails. Their buffers come back here, after the last repair of the stage. Clocks, the test ports'
+# trees and the nets kept as they are (the straight-wired ports) are left alone.
+if {$flow(port_buffers_after_repair)} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"
+        || [lsearch -exact $flow(case_port_trees) $name] >= 0 || [llength [get_clocks -quiet $name]] > 0} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set cells [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+    if {[llength $iterms] == 1 && [string match BUF* [lindex $cells 0]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $flow(port_buffer) -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net
+    lappend added $name
+  }
+  puts "global route: [llength $added] ports that met logic buffered again: $added"
+}
 detailed_placement
 global_route -end_incremental {*}$route_options
 global_connect

@@ -120,4 +120,5 @@ set flow(setup_margin) 0
 set flow(max_fanout) 24
 set flow(direct_ports) {}
 set flow(keep_port_buffers) 1
+set flow(port_buffers_after_repair) 0
 set flow(port_buffer) BUFx2_ASAP7_75t_R

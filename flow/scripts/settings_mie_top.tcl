@@ -322,3 +322,6 @@ set flow(setup_margin) 0
 set flow(max_fanout) 24
 set flow(direct_ports) {fe* dram*}
 set flow(keep_port_buffers) 0
+# Ports that repair left meeting logic get a buffer again after the global route's repairs.
+set flow(port_buffers_after_repair) 1
+set flow(port_buffer) BUFx2_ASAP7_75t_R
