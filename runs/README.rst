@@ -636,6 +636,60 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 15,265
+   * - :doc:`top_timed_placement` (e4, timed placement and SLVT from the tree on)
+     - mie_top
+     - routed, final
+     - -53.3
+     - -13,341
+     - -12.9
+     - 0 edges
+     - 0
+     - n/a
+   * - :doc:`top_timed_placement` (e8, with the tree of SLVT buffers)
+     - mie_top
+     - routed, final
+     - -70.2
+     - -6,647
+     - -19.1
+     - 0 edges
+     - 0
+     - n/a
+   * - :doc:`top_timed_placement` (e14, with a 14 ps partition clock lag)
+     - mie_top
+     - routed, final
+     - -50.1
+     - -4,631
+     - -7.2
+     - 0 edges
+     - 0
+     - 14,895
+   * - :doc:`ci_routed` (twelfth rehearsal, 0487496)
+     - mie_pc
+     - routed, final
+     - +0.4
+     - 0
+     - +10.0
+     - 2,224 edges
+     - 0
+     - 22,507
+   * - :doc:`ci_routed` (twelfth rehearsal, 0487496)
+     - mie_top
+     - routed, final
+     - -50.1
+     - -4,631
+     - -7.2
+     - 0 edges
+     - 0
+     - 14,895
+   * - :doc:`ci_routed` (thirteenth rehearsal, b3e99a2)
+     - mie_top
+     - routed, final
+     - -50.1
+     - -4,680
+     - -7.1
+     - 0 edges
+     - 0
+     - 14,895
 
 Function
 --------
@@ -775,3 +829,14 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - ``--only slack,electrical`` and ``--only power,ir``: setup -225.7 ps at SS, hold -8.4 ps at
        FF, no slew over the limit, drop 1.284% and 1.895%
      - the slew and drop rows, which had nothing under them and were removed; slack open as listed
+   * - :doc:`top_timed_placement`
+     - ``mie_top``
+     - trials e4, e8, e13 and e14 on the build of c66ab15
+     - ``--only slack``: setup -53.4, -59.5, -76.4 and -38.4 ps at SS; hold -14.1, -17.2, -3.4 and
+       -6.2 ps at FF
+     - slack open as listed; on e8 two straight outputs (-7.9 ps), on no other trial
+   * - :doc:`top_timed_placement`
+     - ``mie_top``
+     - trial e23, the DEF and netlist of the thirteenth CI rehearsal (b3e99a2)
+     - ``--only slack,electrical``: setup -37.8 ps at SS on 488 endpoints, hold -6.1 ps at FF on 3
+     - slack open as listed; electrical open on the 4,768 straight-wired ports of the tool row alone

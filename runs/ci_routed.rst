@@ -257,6 +257,81 @@ machine was shared.
 A tenth rehearsal on cb1e1b5, whose changes after c66ab15 are documents, open items and pictures,
 passed every step of both lanes in 2,761 s (46 min 1 s) with the same routed figures.
 
+Eleventh to thirteenth rehearsals (f11b49d, 0487496, b3e99a2)
+-------------------------------------------------------------
+
+The eleventh rehearsal, on f11b49d (the top's timed placement and SLVT from the tree on), passed
+every step of both lanes in 1,846 s, beside trial routes on the same machine. Its top is the trial
+e4 of the run record *Timed placement of the top*, to the figure. The twelfth, on 0487496 (the
+routed reports read the constraints again on the extracted wires; the top's tree of SLVT buffers
+and a 14 ps partition clock lag), passed every step in 2,000 s (33 min 20 s); its top DEF is that
+of the trial e14 to the byte, and its partition's DEF and netlist are those of the ninth rehearsal,
+whose partition is the signed-off one. The function lane took most of the time: the mutant checks
+545 s and 486 s, against 323 s and 238 s for the partition's and the top's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (twelfth rehearsal)
+     - ``mie_pc``
+     - ``mie_top``
+   * - setup at SS (WNS, TNS, ps)
+     - +0.4, 0
+     - -50.1, -4,631
+   * - hold at FF (ps)
+     - +10.0
+     - -7.2 (TNS -15.1)
+   * - shift setup at SS (ps)
+     - met
+     - +124.9
+   * - router violations, unrouted, antennas, overflow
+     - 0, 0, 0, 2,224 edges over reserve
+     - 0, 0, 0, 0
+   * - routed cells, area (um2), SLVT
+     - 146,114, 22,506.9, 9.31%
+     - 105,578, 14,895.2, 18.00%
+   * - mutants (all, control)
+     - 27 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - coverage (lines, branches)
+     - 99.65%, 99.46%
+     - 99.41%, 98.56%
+
+The partition's setup reads +0.4 ps, not +0.3, because the reports now choose the port budgets'
+reference register on the extracted wires; its layout is unchanged. In the rehearsal's build,
+``make own-checks`` passed: flat timing read -43.9 ps of setup in the functional mode at SS (TNS
+-17,682 ps, 1,452 endpoints, from a bank's tag SRAM into its ``sc_code``), -1.7 ps of hold at FF
+on one endpoint (a bank's ``mem_set`` into a counter SRAM's address) in both modes and +124.9 ps of
+shift setup; ``make counter-latency`` found 3,188 uncontended hits, the longest 7 cycles; ``make
+four-state`` kept 22 and 90 control outputs known for 400 cycles after reset; SLVT was 18.00% of the
+top's logic cells.
+
+The thirteenth rehearsal, on b3e99a2 (ports that repair left meeting logic buffered again after
+the global route's repairs), passed every step of both lanes in 2,104 s (35 min 4 s). Its top DEF
+and netlist are those of the trial e23 of the run record *Timed placement of the top* to the byte,
+and its partition is again the signed-off one. Against the twelfth it differs only at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (thirteenth rehearsal)
+     - ``mie_top``
+   * - setup at SS (WNS, TNS, ps)
+     - -50.1, -4,680
+   * - hold at FF (ps)
+     - -7.1 (TNS -14.8)
+   * - shift setup at SS (ps)
+     - +126.9
+   * - router violations, unrouted, antennas, overflow
+     - 0, 0, 0, 0
+   * - routed cells, area (um2), SLVT
+     - 105,581, 14,895.4, 18.00%
+
+In its build ``make own-checks`` passed: flat timing read -43.6 ps of setup in the functional mode at
+SS (TNS -14,789 ps, 1,273 endpoints, from a bank's tag SRAM into its ``sc_code``), -1.3 ps of hold
+at FF on one endpoint (a bank's ``mem_set`` into a counter SRAM's address) in both modes and +126.9
+ps of shift setup; the counter-hit latency, four-state and SLVT figures were those of the twelfth.
+
 Sign-off of the routed partition
 --------------------------------
 

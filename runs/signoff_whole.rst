@@ -228,3 +228,34 @@ record *Top drop at the partitions*. The rebuild also showed two faults in ``mak
 both fixed: it called the layout's own eco steps as make targets (fixed in 2ac961d before this run),
 and it did not find the own-checks target, whose rule line names own-checks-test beside it, so the
 project's own checks did not run after the two levels.
+
+Whole runs on the timed top
+---------------------------
+
+After the top's timed placement and SLVT tree (run record *Timed placement of the top*), the top's
+whole run (``make signoff-top``, 4 cores) was started in the build of the twelfth CI rehearsal, on
+0487496, after ``make signoff-build`` had merged both GDS files, with the partition's report of its
+whole run on 2ac961d. The partition's DEF, netlist and GDS in that build hash the same as the inputs
+that report names. The run was stopped at 89 minutes, in the design rule check at 241 of its 686
+windows, to make room on the machine for a whole run on b3e99a2, whose layout differs from
+0487496's by three port buffers and the routes that follow from them. Every check that had ended
+passed or failed only where an open item stands:
+
+.. code-block:: text
+
+   PASS  size, structure, design, equiv, crossings, grid, placement, bench, rtl, corners, power,
+         macros, coverage, lvs, gatesim, ir, routing, exceptions, clocks, constrained, sdc, mutants
+   OPEN  parasitics   0 of 3 items passed: 4768 of 112626 loaded nets have no or partial parasitics
+   OPEN  electrical   12 of 13 items passed: port_buffers: 4771 ports meet logic with no buffer
+   OPEN  slack        39 of 42 items passed
+           fail setup/func/SS: -0.03843 ns ... 493 of 41366 endpoints miss, by 4.129 ns in all
+           fail hold/func/FF: -0.006209 ns ..., dram1_req_ready to u_pc1/dram_req_ready
+   ir: VDD 1.29 %, VSS 1.91 % (the analysis logs' percentage drop)
+
+The port check's 4,771 ports were the 4,768 straight-wired ports of the tool row and three AHB-Lite
+inputs that the placement's setup repair had left without a buffer; b3e99a2 buffers those again.
+The two tool rows, tried again on sign-off 1.6d, still stand. The drop passed with the partitions'
+supply pins in pieces. No verdict line was written, since the run did not end.
+
+The whole run on b3e99a2 was started in the build of the thirteenth CI rehearsal in the same way, with
+the partition's DEF, netlist and GDS again hashing as that report names them.

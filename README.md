@@ -13,69 +13,78 @@ SRAMs: 9 in each partition and 16 at the top, none of them 2048x39.
 
 ![Routed top: four partitions along the south edge, counter banks in the band above](doc/figures/mie_top_routed.png)
 
-The picture is the routed top of the CI rehearsal on commit c66ab15 (runs/ci_routed.rst), drawn by
-`flow/scripts/route_picture.tcl` as `make route-figures` does: the four partitions along the south edge,
-the sixteen bank SRAMs in the band above and the top's wiring in the crossbar strip between them.
-The routed partition is doc/figures/mie_pc_routed.png.
+The picture is the routed top of the CI rehearsal on commit b3e99a2 (run record *CI with routing at
+both levels*), drawn by `flow/scripts/route_picture.tcl` as `make route-figures` does: the four
+partitions along the south edge, the sixteen bank SRAMs in the band above and the top's wiring in the
+crossbar strip between them. The routed partition is doc/figures/mie_pc_routed.png.
 
 ## Status
 
 This is the first full pass. Both levels are synthesized, floorplanned, scan-stitched, placed,
 given clock trees, routed, filled and extracted at full size, and CI runs all of it on every landing.
-`make signoff` has run end to end from a clean checkout on commit 2ac961d, whose partition layout is
-the present one to the byte (runs/signoff_whole.rst).
 
-The partition `mie_pc` is signed off: its whole run ended `SIGNOFF PASS mie_pc: 27 passed`, after
-103 minutes on 4 cores. The top `mie_top` is not. It routes with no router violation but misses setup
-by about 205 ps at the slow corner and hold by 14.5 ps on the straight-wired `dram_req_ready` ports. Its
-whole run on 2ac961d ended without a verdict, because the machine's disk filled during the design rule
-check and the report could not be written; its other checks passed or failed only where an open item
-stands. The drop at the partitions that it read (10.5%) came from the partition's abstract, whose
-supply pins are now cut into pieces, and sign-off's drop check then reads 1.28% and 1.89% at the top.
-Every miss that sign-off or CI has shown stands in `signoff/pending` with its figure.
+The partition `mie_pc` is signed off: its whole run, from `make signoff` on a clean checkout of
+2ac961d, ended `SIGNOFF PASS mie_pc: 27 passed` after 103 minutes on 4 cores, and the present
+partition is that one to the byte (its DEF, netlist and GDS hash alike). The top `mie_top` is not
+signed off. It routes with no router violation and misses setup by 37.8 ps at the slow corner in
+sign-off's slack check (50.1 ps in the flow's own reports) and hold by 6.1 ps, mostly on the
+straight-wired ports where its pins meet the partitions' pins. A whole run of sign-off on the top of 0487496 passed or failed only on listed items in every check that it finished, and was stopped in its design rule check to make room for a whole run on the present layout (run record *Whole sign-off of both levels*). Every miss that
+sign-off or CI has shown stands in `signoff/pending` with its figure.
+
+The top's setup went from -225.7 ps (2,427 endpoints, 59.2 ns) to -37.8 ps (488 endpoints, 4.1 ns)
+in sign-off's check this session (run record *Timed placement of the top*): its placement after scan
+stitching had never been timed, since the placer drops its timing aims under the option that the
+script gave it; the top's repairs may now use SLVT from the clock tree on; and its tree is built of
+SLVT buffers, as the partition's is, which took most of the derates' cost off the straight-wired
+ports. After the timed placement, setup repair took the buffers off three AHB-Lite inputs, and
+the global route stage now buffers such ports again.
 
 RTL freeze is declared at commit 31fb9cd. The outline that the partitions' 63% starting
 utilization gives at that commit is 303.264 x 136.350 um (41,350 um2) for `mie_pc` and
 1,262.304 x 268.380 um (338,777 um2, 4.70 : 1) for `mie_top`. Since then each RTL change has given
-the report that calls for it in its commit message: the top's setup paths (runs/top_rtl_timing.rst),
-the simulation checks' arming after a random start (runs/signoff_whole.rst), and the top's chains
-without reset, which were taken back with the fences that came with them (runs/top_combined.rst).
+the report that calls for it in its commit message: the top's setup paths (run record *Top setup
+paths in RTL*), the simulation checks' arming after a random start (run record *Whole sign-off of
+both levels*), and the top's chains without reset, which were taken back with the fences that came
+with them (run record *Combining the top's timing changes*).
 
-The figures below come from the clean-checkout rehearsal of `bash .ci/run` on commit c66ab15
-(runs/ci_routed.rst), and from sign-off's checks and the project's own checks on a copy of its build,
-unless a row names another run. Later commits change only documents, the open items' texts and
-pictures. Timing is at SS for setup and FF for hold, with
-5% OCV, the specification's uncertainty, propagated clocks and extracted wires. Figures that rest on
-the SRAMs' typical-only views are estimates.
+The figures below come from the clean-checkout rehearsal of `bash .ci/run` on commit b3e99a2 (run
+record *CI with routing at both levels*, thirteenth rehearsal) and the project's own checks in its
+build, and from sign-off's slack and electrical checks on the trial layout whose DEF and netlist are
+that rehearsal's to the byte (run record *Timed placement of the top*, e23), unless a row names
+another run. Later commits change only
+documents, the open items' texts and pictures. Timing is at SS for setup and FF for hold, with 5%
+OCV, the specification's uncertainty, propagated clocks and extracted wires. Figures that rest on the
+SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed setup WNS | 1.41 GHz (709 ps) | `mie_pc` +0.3 ps (sign-off +9.4 ps); `mie_top` -205.1 ps, TNS -34,905 ps (sign-off -225.7 ps, 2,427 endpoints, and -6.2 ps at TT) (open) | `make route-pc`, `make route-top`; sign-off `--only slack` |
-| Hold, routed, FF | 8 ps uncertainty | `mie_pc` +10.0 ps; `mie_top` -14.5 ps on the straight-wired `dram_req_ready` ports (sign-off -8.4 ps on 4 endpoints; flat timing +0.7 ps) (open) | same |
-| Shift mode, routed setup | 200 MHz | `mie_pc` met; `mie_top` +126.3 ps on the 709 ps crossing bound | same |
-| Router violations, unrouted nets, antennas | none | 0, 0, 0 at both levels; the top's router left 30, which one round of routing their 34 nets again cleared | same, `make route-check` |
-| Design rules, LVS (sign-off) | none | partition: 0 judged markers and LVS clean in its whole run on 2ac961d; top: LVS clean, design rules not finished (the disk filled) in its whole run on 2ac961d, 0 judged markers on 6e76175 | runs/signoff_whole.rst |
+| Core clock, routed setup WNS | 1.41 GHz (709 ps) | `mie_pc` +0.4 ps (sign-off +9.4 ps); `mie_top` -50.1 ps, TNS -4,680 ps (sign-off -37.8 ps, 488 endpoints, 4.1 ns; TT met) (open) | `make route-pc`, `make route-top`; sign-off `--only slack` |
+| Placed setup WNS (estimated wires, ideal clocks) | within about 5% (-35 ps) | `mie_top` -173.4 ps after placement's repair, on the platform's one wire value for every layer (-268.4 ps before the timed placement); `mie_pc` -3.9 ps (top open) | the placement stage's log |
+| Hold, routed, FF | 8 ps uncertainty | `mie_pc` +10.0 ps; `mie_top` -7.1 ps (sign-off -6.1 ps on 3 endpoints: two straight-wired `dram_req_ready` ports and a bank's SRAM address; flat timing -1.3 ps on the latter alone) (open) | same |
+| Shift mode, routed setup | 200 MHz | `mie_pc` met; `mie_top` +126.9 ps on the 709 ps crossing bound | same |
+| Router violations, unrouted nets, antennas | none | 0, 0, 0 at both levels | same, `make route-check` |
+| Design rules, LVS (sign-off) | none | partition: 0 judged markers and LVS clean in its whole run on 2ac961d; top: LVS clean in the whole run on 0487496, design rules not finished there (stopped at 241 of 686 windows); 0 judged markers on 6e76175 | run record *Whole sign-off of both levels* |
 | Equivalence with the RTL | proved | synthesized and routed netlists of both levels proved equal | `make equiv-pc equiv-top equiv-pc-layout equiv-top-layout` |
-| Gate-level simulation (sign-off) | every bench run | 24 of 24 items at both levels, in the whole runs on 2ac961d | runs/signoff_whole.rst |
-| SLVT share | at most 28% of cells | 9.31% (`mie_pc`), 0.17% (`mie_top`) of routed cells | `make slvt-share` |
+| Gate-level simulation (sign-off) | every bench run | 24 of 24 items at both levels: the partition in its whole run on 2ac961d, the top in the run on 0487496 | run record *Whole sign-off of both levels* |
+| SLVT share | at most 28% of cells | 9.31% (`mie_pc`), 18.00% (`mie_top`) of routed logic cells | `make slvt-share` |
 | Partition starting utilization | 63% | 62.9% | `make floorplan-check` |
 | Channels between partitions | at most 12 um | 11.664 um | same |
-| Outline | about 5 : 1 | 4.70 : 1; the crossbar strip needed 42 um (runs/route_top_band.rst) | same |
+| Outline | about 5 : 1 | 4.70 : 1; the crossbar strip needed 42 um (run record *Top routed in a taller band*) | same |
 | Signal and power layers | M1-M6 partition, M1-M7 top, M8-M9 power | as specified | same |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.454% VDD, 0.478% VSS (whole run on 2ac961d); top 1.28% VDD and 1.89% VSS at the band's SRAMs and clock buffers, with the partitions' supply pins cut into pieces in their abstract | runs/top_drop.rst, sign-off `--only power,ir` |
-| Slew | 320 ps at SS | `mie_pc` none over (worst 264.2 ps); `mie_top` none over | sign-off `--only electrical` |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.454% VDD, 0.478% VSS (whole run on 2ac961d); top 1.29% VDD and 1.91% VSS in the whole run on 0487496, at the band's SRAMs and clock buffers, with the partitions' supply pins cut into pieces in their abstract | run record *Top drop at the partitions* |
+| Slew | 320 ps at SS | `mie_pc` none over (worst 264.2 ps); `mie_top` none over (whole run on 0487496, and sign-off's electrical check on the present layout) | sign-off `electrical` |
 | Partition size | about 70,000 cells (estimate) | 108,237 at synthesis with `HASH_LANES` = 1, 146,114 routed | `make route-pc` |
-| Top size, own cells | about 30,000 (estimate) | 58,409 at synthesis, 100,370 routed | `make route-top` |
+| Top size, own cells | about 30,000 (estimate) | 58,409 at synthesis, 105,581 routed | `make route-top` |
 | SRAMs, no 2048x39 | 52 | 52; a netlist naming the 2048x39 fails to link | `make check-setup` |
 | Sector rate (cycles per sector x hash lanes) | at most 4 | 3.9966 x 1 | bench, `+test=workload` |
 | Uncontended counter hit | at most 7 cycles | 7, the longest of 3,188 uncontended hits | all 12 bench runs, `make counter-latency` |
 | Testbench | every run passes | 12 of 12 at both levels | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | both levels pass: `mie_pc` 27 of 30 and 18 of 20, `mie_top` 26 of 30 and 18 of 20; every survivor classed in runs/mutant_survivors.rst | `make mutants-pc`, `make mutants-top` |
+| Mutants | 85% of 30, 70% of 20 in control | both levels pass: `mie_pc` 27 of 30 and 18 of 20, `mie_top` 26 of 30 and 18 of 20; every survivor classed in the run record *Mutant survivors of both levels* | `make mutants-pc`, `make mutants-top` |
 | Coverage | 90% of lines and branches | `mie_pc` 99.65% and 99.46%, `mie_top` 99.41% and 98.56% | `make coverage-pc`, `make coverage-top` |
-| No control output unknown after reset | four-state simulation | every watched control output known for 400 cycles after reset: 22 at `mie_pc`, 90 at `mie_top`, on the routed netlists of c66ab15 | `make four-state` |
-| Flat timing across the hierarchy | met | setup -204.8 ps (functional, TNS -48,174 ps, 2,661 endpoints) and +126.3 ps (shift), hold +0.7 ps in both modes; the worst path runs from u_pc0's `ctr_req_valid` into `u_logic.g_port[0].u_port.outstanding` (open) | `make flat-timing` |
+| No control output unknown after reset | four-state simulation | every watched control output known for 400 cycles after reset: 22 at `mie_pc`, 90 at `mie_top`, on the routed netlists of b3e99a2 | `make four-state` |
+| Flat timing across the hierarchy | met | setup -43.6 ps (functional, TNS -14,789 ps, 1,273 endpoints) and +126.9 ps (shift), hold -1.3 ps on one endpoint in both modes; the worst setup path runs from a bank's tag SRAM into its `sc_code` (open) | `make flat-timing` |
 | Scan chains | 8 a partition, one a clock domain at the top | 8 of 3,567 flops; 16,248 and 864 at the top; every chain shifted in and out on the routed netlists | `make scan-shift` |
-| Whole sign-off | SIGNOFF PASS | `mie_pc`: SIGNOFF PASS (27 passed) on 2ac961d, whose partition is the present one to the byte; `mie_top`: no verdict on 2ac961d (the disk filled in its design rule check), with its other misses listed | runs/signoff_whole.rst, `make signoff` |
+| Whole sign-off | SIGNOFF PASS | `mie_pc`: SIGNOFF PASS (27 passed) on 2ac961d, whose partition is the present one to the byte; `mie_top`: no verdict yet: the run on 0487496 was stopped in its design rule check, with every other check passed or open as listed | run record *Whole sign-off of both levels*, `make signoff` |
 
 Closed so far:
 
@@ -95,31 +104,36 @@ Closed so far:
 
 Open (each is listed in `signoff/pending` with its figure):
 
-- the top's setup timing, about 205 ps short on the routed layout (TNS -34.9 ns). Most failing
-  registers lose their time on wire: in the router's report of failing paths, 218 of 268 would meet
-  the clock with its best wires, since long wires run at about 1.3 ns a millimetre on chains of small
-  repeaters, and near and far sinks share one buffer tree (runs/top_combined.rst). The largest
-  shares are the partitions' request pins into the ports' counts and the banks' lookup queues, and
-  the key chain
-- the top's hold on the straight-wired `dram_req_ready` ports (-14.5 ps at FF), which flat timing
-  reads as met (+0.7 ps), so the partition's timing view is the pessimistic side
-- the top's whole run on the present layout: the one on 2ac961d lost its design rule check and its
-  report to a full disk, so the top has no verdict; the drop it read there came from the partition's
-  old abstract
-- flat timing across the hierarchy has the same setup miss
+- the top's setup timing, 37.8 ps short in sign-off's check (TNS 4.1 ns on 488 endpoints) and
+  50.1 ps in the flow's reports. The worst paths are a bank's tag SRAM read into its `sc_code`
+  (-37.8 ps), the straight-wired inputs into the partitions (-17.7 ps, most of the endpoints) and
+  the partitions' counter requests into the banks' queues (-31.9 ps); the bank paths moved by 20 to
+  40 ps between routes of nearby settings, so a single route tells a change under that only by luck
+  (run record *Timed placement of the top*). The -35 ps goal is not met, neither on the routed
+  layout nor on the placement's estimate (-173.4 ps)
+- the top's hold (-6.1 ps in sign-off on two straight-wired `dram_req_ready` ports and one bank SRAM
+  address), which rests for the ports on the partition's timing view; the partitions' clock lag at
+  the top trades these ports' hold against the straight inputs' setup
+- the straight-wired ports' window: their inputs' and outputs' setup slacks add up to about -7 ps in
+  sign-off, so no partition clock lag passes both
+- flat timing across the hierarchy has the same setup miss (-43.6 ps) and -1.3 ps of hold
+- the top's whole run on the present layout, and a design rule check of the top since 6e76175
+- the partition is placed without timing aims, as in its signed-off layout (the same option as the
+  top had); a timed placement of the partition has not been tried
 - the partition's straight-port margins, which took the top's straight ports from -33.7 ns to -1.1 ns,
-  broke the partition's drop limit (0.548% VSS) and were taken back (runs/top_port_paths.rst)
+  broke the partition's drop limit (0.548% VSS) and were taken back (run record *Straight-wired
+  ports at the top*)
 - the drop reading at the partitions is optimistic near their south edge, since the analysis ties a
-  block's pin pieces to one terminal (runs/top_drop.rst)
+  block's pin pieces to one terminal (run record *Top drop at the partitions*)
 - one partition survivor of the mutant check changes only timing, and one top survivor needs a page
-  beyond the bench's reach (runs/mutant_survivors.rst)
-- the partition's setup margin is +0.3 ps in the flow's reports (+9.4 ps in sign-off's), and its
+  beyond the bench's reach (run record *Mutant survivors of both levels*)
+- the partition's setup margin is +0.4 ps in the flow's reports (+9.4 ps in sign-off's), and its
   drop 0.478% against 0.5%, so small layout changes can undo either
 - the partition is about one and a half times its cell estimate and near the capacity of one whole
   sign-off run on this machine
 - with four hash lanes the partition would miss the sector rate
-- CI took 3,116 s on the last rehearsal, beside sign-off checks on the same machine, against an aim
-  of 30 minutes
+- CI took 2,104 s on the last rehearsal, against an aim of 30 minutes; its mutant checks take
+  about 9 minutes each
 
 ## Running it
 
