@@ -840,3 +840,14 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - trial e23, the DEF and netlist of the thirteenth CI rehearsal (b3e99a2)
      - ``--only slack,electrical``: setup -37.8 ps at SS on 488 endpoints, hold -6.1 ps at FF on 3
      - slack open as listed; electrical open on the 4,768 straight-wired ports of the tool row alone
+   * - :doc:`signoff_whole` (``make signoff-top``)
+     - ``mie_top``
+     - thirteenth CI rehearsal, b3e99a2, with the partition's run on 2ac961d
+     - SIGNOFF OPEN, 26 passed, whole run, 137 min on 4 cores
+     - parasitics, slack, electrical open as listed
+   * - :doc:`signoff_whole` (``make signoff-top``)
+     - ``mie_top``
+     - twelfth CI rehearsal, 0487496
+     - none: stopped in the design rule check at 241 of 686 windows, at 89 min
+     - parasitics, slack, electrical open as listed; three AHB-Lite ports without buffers (fixed
+       in b3e99a2)

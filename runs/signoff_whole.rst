@@ -257,5 +257,31 @@ inputs that the placement's setup repair had left without a buffer; b3e99a2 buff
 The two tool rows, tried again on sign-off 1.6d, still stand. The drop passed with the partitions'
 supply pins in pieces. No verdict line was written, since the run did not end.
 
-The whole run on b3e99a2 was started in the build of the thirteenth CI rehearsal in the same way, with
-the partition's DEF, netlist and GDS again hashing as that report names them.
+The whole run on b3e99a2 ran in the build of the thirteenth CI rehearsal in the same way, with the
+partition's DEF, netlist and GDS again hashing as that report names them. It started at 21:55 and
+ended at 00:12 (137 minutes on 4 cores; the design rule check ended last, 8,226 s into the run). Its
+checks:
+
+.. code-block:: text
+
+   PASS  size, structure, design, crossings, placement, equiv, bench, corners, power, coverage, rtl,
+         lvs, macros, ir, gatesim, routing, exceptions, clocks, constrained, sdc, mutants
+   OPEN  parasitics   0 of 3 items passed: 4768 of 112629 loaded nets have no or partial parasitics
+   OPEN  electrical   12 of 13 items passed: port_buffers: 4768 ports meet logic with no buffer
+   OPEN  slack        39 of 42 items passed
+           fail setup/func/SS: -0.037751 ns ... 488 of 41366 endpoints miss, by 4.081 ns in all
+           fail hold/func/FF: -0.006103 ns ..., dram2_req_ready to u_pc2/dram_req_ready; 3 endpoints
+   ir: VDD 1.29 %, VSS 1.91 % (the analysis logs' percentage drop)
+   PASS  drc          3 of 3 items passed, 8226 s
+           note: the deck ran on 686 of the die's 3429 windows; --seed draws others
+           note: 469681 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The port check now names only the 4,768 straight-wired ports of its tool row, and the parasitics
+check the same 4,768 nets; both rows were tried again on sign-off 1.6d and still stand. The slack
+figures are those that sign-off's slack check read on the trial e23 (run record *Timed placement of
+the top*), whose DEF and netlist are this layout's.
+
+The verdict was ``SIGNOFF OPEN mie_top (not signed off): 26 passed; open: parasitics, slack,
+electrical``. It is the top's first whole run that ended with a verdict, and every miss in it stands
+in an open item. The top's rows of runs/signoff.csv come from this run (setup slack -37.8 ps, hold
+-6.1 ps, 14,895 um2 of cells, 606 mW at the power corner).

@@ -12,12 +12,16 @@ The top's second global placement, after scan stitching, was called with ``-timi
 -routability_driven`` together with ``-skip_io``. With ``-skip_io`` the placer drops its timing and
 routability aims, and the log showed it: the step took under a second, and its timing-driven
 delta area was 0. The top had therefore never been placed for timing. The clearest sign was the worst
-path of the c66ab15 rehearsal: from ``u_pc0``'s ``ctr_req_valid`` pin at x = 159 um east to an
-inverter at x = 601 um, among bank 2's loads of the same net, and back west to the port's
-``outstanding`` count at x = 282 um, about 1,000 um of wire for a register 220 um from the pin.
+path of the c66ab15 rehearsal: from ``u_pc0``'s ``ctr_req_valid`` pin, whose first buffer stood at
+x = 103 um, east to an inverter at x = 601 um among bank 2's loads of the same request, and back west
+to the port's ``outstanding`` count at x = 282 um, about 1,000 um of wire for a register 180 um from
+that buffer.
 
 The partition keeps ``-skip_io`` (``flow(place_timed)`` is 0 there), since its layout is the one
-that passed its whole sign-off run.
+that passed its whole sign-off run. One trial of the partition with the timed placement, from the
+global placement of the same build and otherwise its own flow, read -0.1 ps of setup at SS and
++10.5 ps of hold at FF in the flow's routed reports, against +0.4 ps and +10.0 ps untimed, so it
+gains the partition nothing; no sign-off check ran on it.
 
 Trials
 ------
@@ -25,8 +29,8 @@ Trials
 Every trial started from the global placement of the c66ab15 rehearsal's build (that of the ninth
 rehearsal in the run record *CI with routing at both levels*) and ran the top's placement, tree, global route,
 detailed route, fill and final stages with the trial's scripts, at 4 threads. "Flow" is the flow's own
-routed report at SS; the first three rows read it as the scripts did then, with the constraints read
-before the parasitics (see below), the others as they do now. "Sign-off" is ``signoff run
+routed report at SS; the rows c66ab15, e3 and e7, and e4's first figures, read it as the scripts
+did then, with the constraints read before the parasitics (see below), the others as they do now. "Sign-off" is ``signoff run
 --only slack`` on the trial's DEF in a copy of that build.
 
 .. list-table::

@@ -28,8 +28,11 @@ The partition `mie_pc` is signed off: its whole run, from `make signoff` on a cl
 partition is that one to the byte (its DEF, netlist and GDS hash alike). The top `mie_top` is not
 signed off. It routes with no router violation and misses setup by 37.8 ps at the slow corner in
 sign-off's slack check (50.1 ps in the flow's own reports) and hold by 6.1 ps, mostly on the
-straight-wired ports where its pins meet the partitions' pins. A whole run of sign-off on the top of 0487496 passed or failed only on listed items in every check that it finished, and was stopped in its design rule check to make room for a whole run on the present layout (run record *Whole sign-off of both levels*). Every miss that
-sign-off or CI has shown stands in `signoff/pending` with its figure.
+straight-wired ports where its pins meet the partitions' pins. Its whole run on the present layout
+(`make signoff-top` in the build of the CI rehearsal on b3e99a2, 137 minutes on 4 cores) ended
+`SIGNOFF OPEN mie_top (not signed off): 26 passed; open: parasitics, slack, electrical`, design
+rules and LVS passing (run record *Whole sign-off of both levels*). Every miss that sign-off or CI has shown stands in `signoff/pending` with its
+figure.
 
 The top's setup went from -225.7 ps (2,427 endpoints, 59.2 ns) to -37.8 ps (488 endpoints, 4.1 ns)
 in sign-off's check this session (run record *Timed placement of the top*): its placement after scan
@@ -48,31 +51,30 @@ both levels*), and the top's chains without reset, which were taken back with th
 with them (run record *Combining the top's timing changes*).
 
 The figures below come from the clean-checkout rehearsal of `bash .ci/run` on commit b3e99a2 (run
-record *CI with routing at both levels*, thirteenth rehearsal) and the project's own checks in its
-build, and from sign-off's slack and electrical checks on the trial layout whose DEF and netlist are
-that rehearsal's to the byte (run record *Timed placement of the top*, e23), unless a row names
-another run. Later commits change only
-documents, the open items' texts and pictures. Timing is at SS for setup and FF for hold, with 5%
-OCV, the specification's uncertainty, propagated clocks and extracted wires. Figures that rest on the
-SRAMs' typical-only views are estimates.
+record *CI with routing at both levels*, thirteenth rehearsal), and from the project's own checks
+and sign-off's whole run of the top in its build (run record *Whole sign-off of both levels*),
+unless a row names another run. Later commits change only documents, the open items' texts and
+pictures. Timing is at SS for setup and FF for hold, with 5% OCV, the specification's uncertainty,
+propagated clocks and extracted wires. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed setup WNS | 1.41 GHz (709 ps) | `mie_pc` +0.4 ps (sign-off +9.4 ps); `mie_top` -50.1 ps, TNS -4,680 ps (sign-off -37.8 ps, 488 endpoints, 4.1 ns; TT met) (open) | `make route-pc`, `make route-top`; sign-off `--only slack` |
+| Core clock, routed setup WNS | 1.41 GHz (709 ps) | `mie_pc` +0.4 ps (sign-off +9.4 ps); `mie_top` -50.1 ps, TNS -4,680 ps (sign-off -37.8 ps, 488 endpoints, 4.1 ns; TT met) (open) | `make route-pc`, `make route-top`; sign-off's `slack` |
 | Placed setup WNS (estimated wires, ideal clocks) | within about 5% (-35 ps) | `mie_top` -173.4 ps after placement's repair, on the platform's one wire value for every layer (-268.4 ps before the timed placement); `mie_pc` -3.9 ps (top open) | the placement stage's log |
 | Hold, routed, FF | 8 ps uncertainty | `mie_pc` +10.0 ps; `mie_top` -7.1 ps (sign-off -6.1 ps on 3 endpoints: two straight-wired `dram_req_ready` ports and a bank's SRAM address; flat timing -1.3 ps on the latter alone) (open) | same |
 | Shift mode, routed setup | 200 MHz | `mie_pc` met; `mie_top` +126.9 ps on the 709 ps crossing bound | same |
 | Router violations, unrouted nets, antennas | none | 0, 0, 0 at both levels | same, `make route-check` |
-| Design rules, LVS (sign-off) | none | partition: 0 judged markers and LVS clean in its whole run on 2ac961d; top: LVS clean in the whole run on 0487496, design rules not finished there (stopped at 241 of 686 windows); 0 judged markers on 6e76175 | run record *Whole sign-off of both levels* |
+| Design rules, LVS (sign-off) | none | partition: 0 judged markers and LVS clean in its whole run on 2ac961d; top: design rules (686 of 3,429 windows, as the deck samples them) and LVS pass in its whole run on b3e99a2 | run record *Whole sign-off of both levels* |
 | Equivalence with the RTL | proved | synthesized and routed netlists of both levels proved equal | `make equiv-pc equiv-top equiv-pc-layout equiv-top-layout` |
-| Gate-level simulation (sign-off) | every bench run | 24 of 24 items at both levels: the partition in its whole run on 2ac961d, the top in the run on 0487496 | run record *Whole sign-off of both levels* |
+| Gate-level simulation (sign-off) | every bench run | 24 of 24 items at both levels: the partition in its whole run on 2ac961d, the top in its whole run on b3e99a2 | run record *Whole sign-off of both levels* |
 | SLVT share | at most 28% of cells | 9.31% (`mie_pc`), 18.00% (`mie_top`) of routed logic cells | `make slvt-share` |
 | Partition starting utilization | 63% | 62.9% | `make floorplan-check` |
 | Channels between partitions | at most 12 um | 11.664 um | same |
 | Outline | about 5 : 1 | 4.70 : 1; the crossbar strip needed 42 um (run record *Top routed in a taller band*) | same |
 | Signal and power layers | M1-M6 partition, M1-M7 top, M8-M9 power | as specified | same |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.454% VDD, 0.478% VSS (whole run on 2ac961d); top 1.29% VDD and 1.91% VSS in the whole run on 0487496, at the band's SRAMs and clock buffers, with the partitions' supply pins cut into pieces in their abstract | run record *Top drop at the partitions* |
-| Slew | 320 ps at SS | `mie_pc` none over (worst 264.2 ps); `mie_top` none over (whole run on 0487496, and sign-off's electrical check on the present layout) | sign-off `electrical` |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.454% VDD, 0.478% VSS (whole run on 2ac961d); top 1.29% VDD and 1.91% VSS in its whole run on b3e99a2, with the partitions' supply pins cut into pieces in their abstract | run record *Top drop at the partitions* |
+| Slew | 320 ps at SS | `mie_pc` none over (worst 264.2 ps); `mie_top` none over (whole run on b3e99a2) | sign-off `electrical` |
 | Partition size | about 70,000 cells (estimate) | 108,237 at synthesis with `HASH_LANES` = 1, 146,114 routed | `make route-pc` |
 | Top size, own cells | about 30,000 (estimate) | 58,409 at synthesis, 105,581 routed | `make route-top` |
 | SRAMs, no 2048x39 | 52 | 52; a netlist naming the 2048x39 fails to link | `make check-setup` |
@@ -84,7 +86,7 @@ SRAMs' typical-only views are estimates.
 | No control output unknown after reset | four-state simulation | every watched control output known for 400 cycles after reset: 22 at `mie_pc`, 90 at `mie_top`, on the routed netlists of b3e99a2 | `make four-state` |
 | Flat timing across the hierarchy | met | setup -43.6 ps (functional, TNS -14,789 ps, 1,273 endpoints) and +126.9 ps (shift), hold -1.3 ps on one endpoint in both modes; the worst setup path runs from a bank's tag SRAM into its `sc_code` (open) | `make flat-timing` |
 | Scan chains | 8 a partition, one a clock domain at the top | 8 of 3,567 flops; 16,248 and 864 at the top; every chain shifted in and out on the routed netlists | `make scan-shift` |
-| Whole sign-off | SIGNOFF PASS | `mie_pc`: SIGNOFF PASS (27 passed) on 2ac961d, whose partition is the present one to the byte; `mie_top`: no verdict yet: the run on 0487496 was stopped in its design rule check, with every other check passed or open as listed | run record *Whole sign-off of both levels*, `make signoff` |
+| Whole sign-off | SIGNOFF PASS | `mie_pc`: SIGNOFF PASS (27 passed) on 2ac961d, whose partition is the present one to the byte; `mie_top`: SIGNOFF OPEN (26 passed; parasitics, slack and electrical open, each as listed) on b3e99a2 | run record *Whole sign-off of both levels*, `make signoff` |
 
 Closed so far:
 
@@ -117,9 +119,8 @@ Open (each is listed in `signoff/pending` with its figure):
 - the straight-wired ports' window: their inputs' and outputs' setup slacks add up to about -7 ps in
   sign-off, so no partition clock lag passes both
 - flat timing across the hierarchy has the same setup miss (-43.6 ps) and -1.3 ps of hold
-- the top's whole run on the present layout, and a design rule check of the top since 6e76175
 - the partition is placed without timing aims, as in its signed-off layout (the same option as the
-  top had); a timed placement of the partition has not been tried
+  top had); one trial of a timed placement read -0.1 ps of setup in the flow against +0.4 ps
 - the partition's straight-port margins, which took the top's straight ports from -33.7 ns to -1.1 ns,
   broke the partition's drop limit (0.548% VSS) and were taken back (run record *Straight-wired
   ports at the top*)
@@ -152,12 +153,14 @@ of the project's own checks. `make ci` runs every step, then fails with the list
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command at each, then the project's
 own checks (`make own-checks`); it runs outside CI. From a clean checkout on 2ac961d the rebuild took
-about 24 minutes, the partition's whole run 103 minutes and the top's 99 minutes, on 4 cores each.
-A whole run needs up to about 30 GB and tens of GB of disk: the top's run on 2ac961d stopped its design
-rule check when the disk filled beside other work. Run one level at a time on an otherwise idle
-machine with room on its disk. `make handoff` collects GDS, LEF, Liberty,
-netlist, SPEF and SDC of both levels. `make model` runs the protocol models. Build output goes to
-`build/`.
+about 24 minutes, the partition's whole run 103 minutes and the top's 99 minutes, on 4 cores each. On
+b3e99a2 the top's whole run (`make signoff-top`, after `make signoff-build` in a CI rehearsal's
+build, with the partition's report of its run on 2ac961d in `build/signoff/mie_pc`) took 137 minutes,
+and its design rule check ended last. A whole run needs up to about 30 GB and tens of GB of disk: the
+top's run on 2ac961d stopped its design rule check when the disk filled beside other work. Run one
+level at a time on an otherwise idle machine with room on its disk. `make handoff` collects GDS,
+LEF, Liberty, netlist, SPEF and SDC of both levels. `make model` runs the protocol models. Build
+output goes to `build/`.
 
 Needed tools: the machine's `signoff` command, which is the project's sign-off; the team's
 synthesis, place-and-route, simulation and equivalence tools, named with their versions and steps in
