@@ -104,7 +104,7 @@ Closed so far:
 - the partition's whole sign-off run, SIGNOFF PASS from `make signoff` on a clean checkout
 - the top's drop, within its share once the partition's abstract gives its supply pins in pieces
 
-Open (each is listed in `signoff/pending` with its figure):
+Open (the misses that sign-off or CI shows are listed in `signoff/pending` with their figures):
 
 - the top's setup timing, 37.8 ps short in sign-off's check (TNS 4.1 ns on 488 endpoints) and
   50.1 ps in the flow's reports. The worst paths are a bank's tag SRAM read into its `sc_code`
