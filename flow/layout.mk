@@ -97,7 +97,7 @@ $(LAYOUT_BUILD)/$(1)/5_1_cts.odb: $(LAYOUT_BUILD)/$(1)/5_1_cts.sha $(LAYOUT_BUIL
 	SHIFT_SDC_FILE=$$(abspath $$(subst _func,_shift,$$($(2)))))
 
 $(LAYOUT_BUILD)/$(1)/5_2_global_route.sha: $(LAYOUT_BUILD)/$(1)/5_1_cts.sha FORCE
-	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/5_1_cts.sha $$(call scripts_of,$(1),$(GLOBAL_ROUTE_STEPS)),$(GLOBAL_ROUTE_STEPS))
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/5_1_cts.sha $$(call scripts_of,$(1),$(GLOBAL_ROUTE_STEPS)) $(LAYOUT_SCRIPTS)/skew.tcl,$(GLOBAL_ROUTE_STEPS))
 
 $(LAYOUT_BUILD)/$(1)/5_2_global_route.odb: $(LAYOUT_BUILD)/$(1)/5_2_global_route.sha $(LAYOUT_BUILD)/$(1)/5_1_cts.odb
 	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/5_1_cts.odb,$(GLOBAL_ROUTE_STEPS),$(LAYOUT_BUILD)/$(1)/5_2_global_route,0,$$($(2)),\

@@ -57,6 +57,13 @@ if {"design" in $flow(route_repairs) && [llength $flow(case_port_trees)] > 0} {
 if {"setup" in $flow(route_repairs)} {
   repair_timing -setup -setup_margin $flow(setup_margin)
 }
+
+# Clock the ends of the worst paths apart, and repair setup again
+if {$flow(skew_paths) > 0} {
+  source $scripts/skew.tcl
+  skew_clock_pins -global_routing
+  repair_timing -setup -setup_margin $flow(setup_margin)
+}
 # The repairs of this stage took the straight-wired ports' extra hold margin at the fast corner from
 # 60 ps to about 20 on the partition, so that margin is repaired once more after them.
 if {"hold" in $flow(route_repairs)} {

@@ -88,6 +88,9 @@ set flow(case_port_slew_margin) 20
 set flow(port_hold_ports) {fe_* dram_*}
 set flow(port_hold_margin) 60
 
+# skew on purpose
+set flow(skew_paths) 0
+
 # routing
 set flow(signal_layers) M2-M6
 set flow(clock_layers) M4-M6

@@ -282,6 +282,19 @@ set flow(repair_effort) normal
 set flow(port_hold_ports) {}
 set flow(port_hold_margin) 0
 
+# skew on purpose
+# After the global route's setup repair, the registers and SRAMs at the ends of the worst paths are
+# clocked earlier or later by half the difference between their input and output slacks, up to 60 ps,
+# in steps of about one SLVT buffer. The banks' tag SRAMs had 30 to 160 ps in hand on their inputs while
+# their reads into sc_code missed, and their fsm_way registers 236 ps in hand while the counter SRAMs'
+# write data missed (run record Clock skew on purpose at the top).
+set flow(skew_paths) 2000
+set flow(skew_below) 0
+set flow(skew_step) 20
+set flow(skew_most) 60
+set flow(skew_levels) 8
+set flow(skew_delay_cell) BUFx4_ASAP7_75t_SL
+
 # routing
 set flow(signal_layers) M2-M7
 set flow(clock_layers) M4-M7
