@@ -578,6 +578,12 @@ as its timing view states it, and the crossbar registers above the partitions
 must lie within the partition's port skew. ``clk_fabric`` reaches only the
 AHB-Lite slave and its side of the handshake.
 
+The top's SRAMs hang on the register tree, each behind a buffer of its own. After
+the global route, the registers and SRAMs at either end of the worst paths are
+clocked up to 60 ps earlier or later, by half the difference between their input
+and output slacks, so that the banks' tag reads and counter writes share the
+slack of the paths around them (run record *Clock skew on purpose at the top*).
+
 Each reset is asserted asynchronously and released synchronously by a
 ``mie_reset_sync`` in its own domain. The core reset reaches the partitions and
 the banks through a tree of plain flops with two levels, a trunk flop and one

@@ -690,6 +690,33 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 14,895
+   * - :doc:`top_clock_skew` (s1, SRAM clocks chosen at the tree stage)
+     - mie_top
+     - routed, final
+     - -42.1
+     - -7,700
+     - -3.5
+     - 0 edges
+     - 0
+     - n/a
+   * - :doc:`top_clock_skew` (s3, s1 with the reads counted 20 ps short)
+     - mie_top
+     - routed, final
+     - -44.1
+     - -14,093
+     - -5.7
+     - 0 edges
+     - 0
+     - n/a
+   * - :doc:`ci_routed` (sixteenth rehearsal, 7410435; trial s7 of :doc:`top_clock_skew`)
+     - mie_top
+     - routed, final
+     - -44.3
+     - -6,305
+     - -3.5
+     - 0 edges
+     - 0
+     - 15,193
 
 Function
 --------
@@ -851,3 +878,13 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - none: stopped in the design rule check at 241 of 686 windows, at 89 min
      - parasitics, slack, electrical open as listed; three AHB-Lite ports without buffers (fixed
        in b3e99a2)
+   * - :doc:`top_clock_skew`
+     - ``mie_top``
+     - trials s1, s3 and s7 on the build of the rehearsal on 32c91c0
+     - ``--only slack``: setup -60.2, -40.6 and -29.6 ps at SS; hold -2.0, -5.9 and -4.4 ps at FF
+     - slack open as listed
+   * - :doc:`signoff_whole` (``make signoff-top``)
+     - ``mie_top``
+     - sixteenth CI rehearsal, 7410435, with the partition's run on 2ac961d
+     - SIGNOFF OPEN, 26 passed, whole run, 167 min on 4 cores
+     - parasitics, slack, electrical open as listed

@@ -332,6 +332,46 @@ SS (TNS -14,789 ps, 1,273 endpoints, from a bank's tag SRAM into its ``sc_code``
 at FF on one endpoint (a bank's ``mem_set`` into a counter SRAM's address) in both modes and +126.9
 ps of shift setup; the counter-hit latency, four-state and SLVT figures were those of the twelfth.
 
+Fourteenth to sixteenth rehearsals (ed8b065, 32c91c0, 7410435)
+--------------------------------------------------------------
+
+The fourteenth rehearsal, on ed8b065, and the fifteenth, on 32c91c0, whose changes after b3e99a2 are
+documents, open items and pictures, passed every step of both lanes in 1,991 s and 1,792 s with the
+thirteenth's routed figures. The fifteenth's build gave the trials of the run record *Clock skew on
+purpose at the top* their placement.
+
+The sixteenth, on 7410435 (the top's registers and SRAMs at the ends of the worst paths clocked apart
+after the global route's setup repair), passed every step of both lanes in 2,500 s, with a sign-off
+check and a GDS build beside it on the machine for part of that time. Its top DEF and netlist are
+those of the trial s7 to the byte, and its partition's DEF, netlist and GDS hash as the partition's
+whole run on 2ac961d names them. Against the thirteenth it differs only at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sixteenth rehearsal)
+     - ``mie_top``
+   * - setup at SS (WNS, TNS, ps)
+     - -44.3, -6,305
+   * - hold at FF (ps)
+     - -3.5 (TNS -7.4)
+   * - shift setup at SS (ps)
+     - +115.0
+   * - router violations, unrouted, antennas, overflow
+     - 0, 0, 0, 0
+   * - routed cells, area (um2), SLVT
+     - 109,190, 15,193.1, 17.53%
+
+The flow's worst setup paths are straight-wired outputs, which sign-off's check reads as met
+(+17.4 ps); its own worst path is -29.6 ps. In the rehearsal's build ``make own-checks`` passed: flat
+timing read -38.3 ps of setup in the functional mode at SS (TNS -15,626 ps, 1,401 endpoints, from
+u_pc1's egress into the straight-wired output ``dram1_req_addr[20]``), -3.4 ps of hold at FF on one
+endpoint (a bank's ``fsm_way`` into a counter SRAM's write data) in both modes and +115.0 ps of shift
+setup; ``make counter-latency`` found 3,188 uncontended hits, the longest 7 cycles; ``make
+four-state`` kept 22 and 90 control outputs known for 400 cycles after reset; SLVT was 17.53% of the
+top's logic cells. The rehearsal's scan shift simulation shifted every chain of both levels' routed
+netlists in and out.
+
 Sign-off of the routed partition
 --------------------------------
 

@@ -274,6 +274,7 @@ checks:
    ir: VDD 1.29 %, VSS 1.91 % (the analysis logs' percentage drop)
    PASS  drc          3 of 3 items passed, 8226 s
            note: the deck ran on 686 of the die's 3429 windows; --seed draws others
+           note: 471410 markers lie in 14 rules that stock blocks break too, and are not judged
            note: 469681 markers lie in 14 rules that stock blocks break too, and are not judged
 
 The port check now names only the 4,768 straight-wired ports of its tool row, and the parasitics
@@ -285,3 +286,31 @@ The verdict was ``SIGNOFF OPEN mie_top (not signed off): 26 passed; open: parasi
 electrical``. It is the top's first whole run that ended with a verdict, and every miss in it stands
 in an open item. The top's rows of runs/signoff.csv come from this run (setup slack -37.8 ps, hold
 -6.1 ps, 14,895 um2 of cells, 606 mW at the power corner).
+
+Whole run with skew on purpose at the top
+-----------------------------------------
+
+The top's whole run on 7410435 (run record *Clock skew on purpose at the top*) ran in the build of
+the sixteenth CI rehearsal in the same way, after ``make signoff-build THREADS=8``, with the
+partition's report of its whole run on 2ac961d; the partition's DEF, netlist and GDS hash as that
+report names them. It started at 03:40 and ended at 06:27 (167 minutes on 4 cores, with the
+project's own checks beside it for the first 20 minutes; the design rule check ended last). Its
+checks:
+
+.. code-block:: text
+
+   PASS  size, structure, design, placement, crossings, grid, equiv, bench, rtl, power, corners,
+         coverage, lvs, macros, ir, gatesim, routing, exceptions, clocks, constrained, sdc, mutants
+   OPEN  parasitics   0 of 3 items passed
+   OPEN  electrical   12 of 13 items passed: port_buffers: 4768 ports meet logic with no buffer
+   OPEN  slack        39 of 42 items passed
+           fail setup/func/SS: -0.029615 ns ... 696 of 41366 endpoints miss, by 6.524 ns in all
+           fail hold/func/FF: -0.004391 ns, u_logic.g_bank[1].u_bank.fsm_way[0]$_DFFE_PP_/QN to
+                ...u_count.u_ram/wd_in[85]; 3 of 41363 endpoints miss
+   ir: VDD 1.29 %, VSS 1.91 % (the analysis logs' percentage drop)
+   PASS  drc          3 of 3 items passed, 9977 s
+           note: the deck ran on 686 of the die's 3429 windows; --seed draws others
+           note: 471410 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The clock check passed with the skewed registers and SRAMs. The verdict was ``SIGNOFF OPEN mie_top (not signed off): 26 passed; open: parasitics, slack, electrical``. The top's
+rows of runs/signoff.csv come from this run (setup slack -29.6 ps, hold -4.4 ps, 15,193 um2 of cells, 607 mW at the power corner).

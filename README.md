@@ -13,7 +13,7 @@ SRAMs: 9 in each partition and 16 at the top, none of them 2048x39.
 
 ![Routed top: four partitions along the south edge, counter banks in the band above](doc/figures/mie_top_routed.png)
 
-The picture is the routed top of the CI rehearsal on commit b3e99a2 (run record *CI with routing at
+The picture is the routed top of the CI rehearsal on commit 7410435 (run record *CI with routing at
 both levels*), drawn by `flow/scripts/route_picture.tcl` as `make route-figures` does: the four
 partitions along the south edge, the sixteen bank SRAMs in the band above and the top's wiring in the
 crossbar strip between them. The routed partition is doc/figures/mie_pc_routed.png.
@@ -26,21 +26,21 @@ given clock trees, routed, filled and extracted at full size, and CI runs all of
 The partition `mie_pc` is signed off: its whole run, from `make signoff` on a clean checkout of
 2ac961d, ended `SIGNOFF PASS mie_pc: 27 passed` after 103 minutes on 4 cores, and the present
 partition is that one to the byte (its DEF, netlist and GDS hash alike). The top `mie_top` is not
-signed off. It routes with no router violation and misses setup by 37.8 ps at the slow corner in
-sign-off's slack check (50.1 ps in the flow's own reports) and hold by 6.1 ps, mostly on the
-straight-wired ports where its pins meet the partitions' pins. Its whole run on the present layout
-(`make signoff-top` in the build of the CI rehearsal on b3e99a2, 137 minutes on 4 cores) ended
-`SIGNOFF OPEN mie_top (not signed off): 26 passed; open: parasitics, slack, electrical`, design
-rules and LVS passing (run record *Whole sign-off of both levels*). Every miss that sign-off or CI has shown stands in `signoff/pending` with its
-figure.
+signed off. It routes with no router violation and misses setup by 29.6 ps at the slow corner in
+sign-off's slack check (44.3 ps in the flow's own reports, on straight-wired outputs that sign-off
+reads as met) and hold by 4.4 ps. Its whole run on the present layout (`make signoff-top` in the
+build of the CI rehearsal on 7410435, 167 minutes on 4 cores) ended `SIGNOFF OPEN mie_top (not
+signed off): 26 passed; open: parasitics, slack, electrical`, design rules and LVS passing (run
+record *Whole sign-off of both levels*). Every miss that sign-off or CI has shown stands in
+`signoff/pending` with its figure.
 
 The top's setup went from -225.7 ps (2,427 endpoints, 59.2 ns) to -37.8 ps (488 endpoints, 4.1 ns)
-in sign-off's check this session (run record *Timed placement of the top*): its placement after scan
-stitching had never been timed, since the placer drops its timing aims under the option that the
-script gave it; the top's repairs may now use SLVT from the clock tree on; and its tree is built of
-SLVT buffers, as the partition's is, which took most of the derates' cost off the straight-wired
-ports. After the timed placement, setup repair took the buffers off three AHB-Lite inputs, and
-the global route stage now buffers such ports again.
+in sign-off's check with its timed placement and a tree of SLVT buffers (run record *Timed placement
+of the top*), and then to -29.6 ps (696 endpoints, 6.5 ns), within the -35 ps goal, once the global
+route stage clocks the registers and SRAMs at the ends of the worst paths apart (run record *Clock
+skew on purpose at the top*). The banks' tag SRAMs had been hung on the tree beside registers of
+another branch, while their inputs had up to 160 ps in hand; they and the registers around them are
+now clocked earlier or later by half the difference between their input and output slacks.
 
 RTL freeze is declared at commit 31fb9cd. The outline that the partitions' 63% starting
 utilization gives at that commit is 303.264 x 136.350 um (41,350 um2) for `mie_pc` and
@@ -50,8 +50,8 @@ paths in RTL*), the simulation checks' arming after a random start (run record *
 both levels*), and the top's chains without reset, which were taken back with the fences that came
 with them (run record *Combining the top's timing changes*).
 
-The figures below come from the clean-checkout rehearsal of `bash .ci/run` on commit b3e99a2 (run
-record *CI with routing at both levels*, thirteenth rehearsal), and from the project's own checks
+The figures below come from the clean-checkout rehearsal of `bash .ci/run` on commit 7410435 (run
+record *CI with routing at both levels*, sixteenth rehearsal), and from the project's own checks
 and sign-off's whole run of the top in its build (run record *Whole sign-off of both levels*),
 unless a row names another run. Later commits change only documents, the open items' texts and
 pictures. Timing is at SS for setup and FF for hold, with 5% OCV, the specification's uncertainty,
@@ -60,33 +60,33 @@ estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed setup WNS | 1.41 GHz (709 ps) | `mie_pc` +0.4 ps (sign-off +9.4 ps); `mie_top` -50.1 ps, TNS -4,680 ps (sign-off -37.8 ps, 488 endpoints, 4.1 ns; TT met) (open) | `make route-pc`, `make route-top`; sign-off's `slack` |
+| Core clock, routed setup WNS | 1.41 GHz (709 ps) | `mie_pc` +0.4 ps (sign-off +9.4 ps); `mie_top` -44.3 ps, TNS -6,305 ps, on straight-wired outputs that sign-off reads as met (sign-off -29.6 ps, 696 endpoints, 6.5 ns; TT met) (open) | `make route-pc`, `make route-top`; sign-off's `slack` |
 | Placed setup WNS (estimated wires, ideal clocks) | within about 5% (-35 ps) | `mie_top` -173.4 ps after placement's repair, on the platform's one wire value for every layer (-268.4 ps before the timed placement); `mie_pc` -3.9 ps (top open) | the placement stage's log |
-| Hold, routed, FF | 8 ps uncertainty | `mie_pc` +10.0 ps; `mie_top` -7.1 ps (sign-off -6.1 ps on 3 endpoints: two straight-wired `dram_req_ready` ports and a bank's SRAM address; flat timing -1.3 ps on the latter alone) (open) | same |
-| Shift mode, routed setup | 200 MHz | `mie_pc` met; `mie_top` +126.9 ps on the 709 ps crossing bound | same |
+| Hold, routed, FF | 8 ps uncertainty | `mie_pc` +10.0 ps; `mie_top` -3.5 ps (sign-off -4.4 ps on 3 endpoints: a bank's `fsm_way` into a counter SRAM's write data and two straight-wired `dram_req_ready` ports; flat timing -3.4 ps on the former alone) (open) | same |
+| Shift mode, routed setup | 200 MHz | `mie_pc` met; `mie_top` +115.0 ps on the 709 ps crossing bound | same |
 | Router violations, unrouted nets, antennas | none | 0, 0, 0 at both levels | same, `make route-check` |
-| Design rules, LVS (sign-off) | none | partition: 0 judged markers and LVS clean in its whole run on 2ac961d; top: design rules (686 of 3,429 windows, as the deck samples them) and LVS pass in its whole run on b3e99a2 | run record *Whole sign-off of both levels* |
+| Design rules, LVS (sign-off) | none | partition: 0 judged markers and LVS clean in its whole run on 2ac961d; top: design rules (686 of 3,429 windows, as the deck samples them) and LVS pass in its whole run on 7410435 | run record *Whole sign-off of both levels* |
 | Equivalence with the RTL | proved | synthesized and routed netlists of both levels proved equal | `make equiv-pc equiv-top equiv-pc-layout equiv-top-layout` |
-| Gate-level simulation (sign-off) | every bench run | 24 of 24 items at both levels: the partition in its whole run on 2ac961d, the top in its whole run on b3e99a2 | run record *Whole sign-off of both levels* |
-| SLVT share | at most 28% of cells | 9.31% (`mie_pc`), 18.00% (`mie_top`) of routed logic cells | `make slvt-share` |
+| Gate-level simulation (sign-off) | every bench run | 24 of 24 items at both levels: the partition in its whole run on 2ac961d, the top in its whole run on 7410435 | run record *Whole sign-off of both levels* |
+| SLVT share | at most 28% of cells | 9.31% (`mie_pc`), 17.53% (`mie_top`) of routed logic cells | `make slvt-share` |
 | Partition starting utilization | 63% | 62.9% | `make floorplan-check` |
 | Channels between partitions | at most 12 um | 11.664 um | same |
 | Outline | about 5 : 1 | 4.70 : 1; the crossbar strip needed 42 um (run record *Top routed in a taller band*) | same |
 | Signal and power layers | M1-M6 partition, M1-M7 top, M8-M9 power | as specified | same |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.454% VDD, 0.478% VSS (whole run on 2ac961d); top 1.29% VDD and 1.91% VSS in its whole run on b3e99a2, with the partitions' supply pins cut into pieces in their abstract | run record *Top drop at the partitions* |
-| Slew | 320 ps at SS | `mie_pc` none over (worst 264.2 ps); `mie_top` none over (whole run on b3e99a2) | sign-off `electrical` |
+| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.454% VDD, 0.478% VSS (whole run on 2ac961d); top 1.29% VDD and 1.91% VSS in its whole run on 7410435, with the partitions' supply pins cut into pieces in their abstract | run record *Top drop at the partitions* |
+| Slew | 320 ps at SS | `mie_pc` none over (worst 264.2 ps); `mie_top` none over (whole run on 7410435) | sign-off `electrical` |
 | Partition size | about 70,000 cells (estimate) | 108,237 at synthesis with `HASH_LANES` = 1, 146,114 routed | `make route-pc` |
-| Top size, own cells | about 30,000 (estimate) | 58,409 at synthesis, 105,581 routed | `make route-top` |
+| Top size, own cells | about 30,000 (estimate) | 58,409 at synthesis, 109,190 routed | `make route-top` |
 | SRAMs, no 2048x39 | 52 | 52; a netlist naming the 2048x39 fails to link | `make check-setup` |
 | Sector rate (cycles per sector x hash lanes) | at most 4 | 3.9966 x 1 | bench, `+test=workload` |
 | Uncontended counter hit | at most 7 cycles | 7, the longest of 3,188 uncontended hits | all 12 bench runs, `make counter-latency` |
 | Testbench | every run passes | 12 of 12 at both levels | `make bench` |
 | Mutants | 85% of 30, 70% of 20 in control | both levels pass: `mie_pc` 27 of 30 and 18 of 20, `mie_top` 26 of 30 and 18 of 20; every survivor classed in the run record *Mutant survivors of both levels* | `make mutants-pc`, `make mutants-top` |
 | Coverage | 90% of lines and branches | `mie_pc` 99.65% and 99.46%, `mie_top` 99.41% and 98.56% | `make coverage-pc`, `make coverage-top` |
-| No control output unknown after reset | four-state simulation | every watched control output known for 400 cycles after reset: 22 at `mie_pc`, 90 at `mie_top`, on the routed netlists of b3e99a2 | `make four-state` |
-| Flat timing across the hierarchy | met | setup -43.6 ps (functional, TNS -14,789 ps, 1,273 endpoints) and +126.9 ps (shift), hold -1.3 ps on one endpoint in both modes; the worst setup path runs from a bank's tag SRAM into its `sc_code` (open) | `make flat-timing` |
+| No control output unknown after reset | four-state simulation | every watched control output known for 400 cycles after reset: 22 at `mie_pc`, 90 at `mie_top`, on the routed netlists of 7410435 | `make four-state` |
+| Flat timing across the hierarchy | met | setup -38.3 ps (functional, TNS -15,626 ps, 1,401 endpoints) and +115.0 ps (shift), hold -3.4 ps on one endpoint in both modes; the worst setup path runs from `u_pc1`'s egress into the straight-wired output `dram1_req_addr[20]` (open) | `make flat-timing` |
 | Scan chains | 8 a partition, one a clock domain at the top | 8 of 3,567 flops; 16,248 and 864 at the top; every chain shifted in and out on the routed netlists | `make scan-shift` |
-| Whole sign-off | SIGNOFF PASS | `mie_pc`: SIGNOFF PASS (27 passed) on 2ac961d, whose partition is the present one to the byte; `mie_top`: SIGNOFF OPEN (26 passed; parasitics, slack and electrical open, each as listed) on b3e99a2 | run record *Whole sign-off of both levels*, `make signoff` |
+| Whole sign-off | SIGNOFF PASS | `mie_pc`: SIGNOFF PASS (27 passed) on 2ac961d, whose partition is the present one to the byte; `mie_top`: SIGNOFF OPEN (26 passed; parasitics, slack and electrical open, each as listed) on 7410435 | run record *Whole sign-off of both levels*, `make signoff` |
 
 Closed so far:
 
@@ -106,19 +106,23 @@ Closed so far:
 
 Open (the misses that sign-off or CI shows are listed in `signoff/pending` with their figures):
 
-- the top's setup timing, 37.8 ps short in sign-off's check (TNS 4.1 ns on 488 endpoints) and
-  50.1 ps in the flow's reports. The worst paths are a bank's tag SRAM read into its `sc_code`
-  (-37.8 ps), the straight-wired inputs into the partitions (-17.7 ps, most of the endpoints) and
-  the partitions' counter requests into the banks' queues (-31.9 ps); the bank paths moved by 20 to
-  40 ps between routes of nearby settings, so a single route tells a change under that only by luck
-  (run record *Timed placement of the top*). The -35 ps goal is not met, neither on the routed
-  layout nor on the placement's estimate (-173.4 ps)
-- the top's hold (-6.1 ps in sign-off on two straight-wired `dram_req_ready` ports and one bank SRAM
-  address), which rests for the ports on the partition's timing view; the partitions' clock lag at
-  the top trades these ports' hold against the straight inputs' setup
-- the straight-wired ports' window: their inputs' and outputs' setup slacks add up to about -7 ps in
-  sign-off, so no partition clock lag passes both
-- flat timing across the hierarchy has the same setup miss (-43.6 ps) and -1.3 ps of hold
+- the top's setup timing, 29.6 ps short in sign-off's check (TNS 6.5 ns on 696 endpoints) and
+  44.3 ps in the flow's reports, whose worst paths are straight-wired outputs that sign-off reads as
+  met. Sign-off's worst paths are the partitions' counter requests into the banks' queues (-29.6 ps),
+  which cross the die from a partition's pin in one cycle and share only the tree's root with the
+  partition's clock, a bank's `cap_row` into `meta_req_data` (-25.1 ps) and the straight-wired
+  inputs into the partitions (-22.3 ps, most of the endpoints). Each setting was routed once, and
+  paths moved by 20 to 40 ps between routes of nearby settings (run records *Timed placement of the
+  top* and *Clock skew on purpose at the top*). The routed top is within the -35 ps goal in
+  sign-off's check, but not on the placement's estimate (-173.4 ps) nor in flat timing (-38.3 ps)
+- the top's hold (-4.4 ps in sign-off): a bank's `fsm_way`, which the skew step clocks earlier, into
+  a counter SRAM's write data, and the straight-wired `dram_req_ready` ports of two partitions, whose
+  hold rests on the partition's timing view
+- the straight-wired ports: their inputs' and outputs' setup slacks add up to about +15 ps at each
+  partition in sign-off, but their inputs' setup and hold do not, so no partition clock lag passes
+  both (at `u_pc1` the inputs miss setup by 1.3 ps and hold by 3.6 ps)
+- flat timing across the hierarchy misses setup by 38.3 ps, on a straight-wired output that
+  sign-off's own check reads as met, and hold by 3.4 ps
 - the partition is placed without timing aims, as in its signed-off layout (the same option as the
   top had); one trial of a timed placement read -0.1 ps of setup in the flow against +0.4 ps
 - the partition's straight-port margins, which took the top's straight ports from -33.7 ns to -1.1 ns,
@@ -133,8 +137,8 @@ Open (the misses that sign-off or CI shows are listed in `signoff/pending` with 
 - the partition is about one and a half times its cell estimate and near the capacity of one whole
   sign-off run on this machine
 - with four hash lanes the partition would miss the sector rate
-- CI took 2,104 s on the last rehearsal, against an aim of 30 minutes; its mutant checks take
-  about 9 minutes each
+- CI took 2,500 s on the last rehearsal, with other runs beside it on the machine, and 1,792 s on
+  32c91c0 alone, against an aim of 30 minutes; its mutant checks take about 10 minutes each
 
 ## Running it
 
@@ -154,9 +158,10 @@ of the project's own checks. `make ci` runs every step, then fails with the list
 `make signoff` rebuilds both levels to GDS and runs the sign-off command at each, then the project's
 own checks (`make own-checks`); it runs outside CI. From a clean checkout on 2ac961d the rebuild took
 about 24 minutes, the partition's whole run 103 minutes and the top's 99 minutes, on 4 cores each. On
-b3e99a2 the top's whole run (`make signoff-top`, after `make signoff-build` in a CI rehearsal's
-build, with the partition's report of its run on 2ac961d in `build/signoff/mie_pc`) took 137 minutes,
-and its design rule check ended last. A whole run needs up to about 30 GB and tens of GB of disk: the
+7410435 the top's whole run (`make signoff-top`, after `make signoff-build THREADS=8` in a CI
+rehearsal's build, with the partition's report of its run on 2ac961d in `build/signoff/mie_pc`) took
+167 minutes, and its design rule check ended last. Give `make signoff-build` the thread count of CI's
+layout lane (8), since the synthesis stamps hold it and another count synthesizes again. A whole run needs up to about 30 GB and tens of GB of disk: the
 top's run on 2ac961d stopped its design rule check when the disk filled beside other work. Run one
 level at a time on an otherwise idle machine with room on its disk. `make handoff` collects GDS,
 LEF, Liberty, netlist, SPEF and SDC of both levels. `make model` runs the protocol models. Build
