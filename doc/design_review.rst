@@ -134,7 +134,8 @@ Plan review
        the top against a 2% share
      - serious
      - Feed points spread across each bump pad on wide M8 and M9 straps, the
-       3% split as 2.5% at the top and 0.5% in the partition
+       3% split as 2.5% at the top and 0.5% in the partition, later
+       moved to 2.2% and 0.8% (plan, *Power grid*)
      - Sign-off ``ir`` check at both levels
    * - DR-12
      - A page change in all four streams misses the sector rate

@@ -184,7 +184,7 @@ the block's owner the bump map so that the feed points can be placed on it. The
 committed placement has 375 feed points on each of VDD and VSS, on the M9
 straps under each assumed pad (run record *Top fences and crossbar layers*),
 and the drop has not yet been analysed on them. The static IR drop limit inside
-the block is 3% of the supply, split as 2.5% in the top and 0.5% in the
+the block is 3% of the supply, split as 2.2% in the top and 0.8% in the
 partitions. That budget starts at the bumps, so the drop of the package and the
 chip's own grid must be budgeted separately. The SRAMs alone draw about 180 mW
 at the figures used for the check (3 mW each, 6 mW for each 256x256). The

@@ -618,6 +618,12 @@ edge and the top's logic and counter banks in a band above them. The first two
 subsections derive the outline from the cell estimate of the requirements and
 the macro sizes, and the third redoes it from synthesis and placement.
 
+The outlines that the 63% starting utilization gave at RTL freeze (commit
+31fb9cd) are goals on the die area from then on: 303.264 x 136.350 um
+(41,350 um2) for ``mie_pc`` and 1,262.304 x 268.380 um (338,777 um2) for
+``mie_top``. Sign-off holds each level to them, so closure works inside these
+outlines and does not grow them.
+
 Partition
 ---------
 
@@ -839,9 +845,18 @@ straps put all of a partition's current on one column. Sign-off then reads
 timing changes*).
 
 The static drop limit of 3% of the supply is split between the levels, because
-the partition's drop adds to the top's. The top takes 2.5% (15.75 mV at 0.63 V)
-and the partition 0.5% (3.15 mV), because the top's SRAM cluster and long
-straps carry most of the current. For the check, each SRAM counts as 3 mW and
+the partition's drop adds to the top's. The top takes 2.2% (13.86 mV at 0.63 V)
+and the partition 0.8% (5.04 mV), because the top's SRAM cluster and long
+straps carry most of the current. The split was first 2.5% and 0.5%. The first
+full pass measured 1.91% at the top (VSS, at the band's tag SRAMs, in the whole
+run on 7410435) and 0.48% in the partition (VSS, in its whole run on 2ac961d),
+and a partition routed with margins on its straight-wired ports read 0.548%
+(run record *Straight-wired ports at the top*). The split moved by 0.3 points
+from the top to the partition: the top keeps 0.29 points over its measured
+drop (about 15% of it) and the partition gets 0.25 points over the margined
+reading (about 45% of it), which leaves room for those margins and for the
+partition's SRAM clock buffers at the end of its top row, where its worst
+point lies. The sum stays 3%. For the check, each SRAM counts as 3 mW and
 each 256x256 as 6 mW, which gives 180 mW of SRAM power in the block (108 mW in
 the partitions, 72 mW at the top).
 

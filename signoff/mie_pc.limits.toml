@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 140000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.8
 
 [routing]
 top_layer = "M6"
@@ -28,3 +28,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.021]
+
+# outline at RTL freeze: 63% starting utilization, 303.264 x 136.350 um
+[[goal]]
+figure = "die_area_um2"
+max = 41351

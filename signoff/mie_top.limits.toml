@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 60000
 
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.2
 
 [routing]
 top_layer = "M7"
@@ -57,3 +57,8 @@ output_ns = [0.0, 0.715]
 figure = "sector_rate_lanes"
 value = "bench_cycles_per_sector * bench_hash_lanes"
 max = 4.0
+
+# outline at RTL freeze: four partitions in a row, 12 um channels, band above; 1262.304 x 268.380 um
+[[goal]]
+figure = "die_area_um2"
+max = 338778

@@ -73,7 +73,7 @@ estimates.
 | Channels between partitions | at most 12 um | 11.664 um | same |
 | Outline | about 5 : 1 | 4.70 : 1; the crossbar strip needed 42 um (run record *Top routed in a taller band*) | same |
 | Signal and power layers | M1-M6 partition, M1-M7 top, M8-M9 power | as specified | same |
-| Static IR drop | 3% (2.5% top, 0.5% partition) | partition 0.454% VDD, 0.478% VSS (whole run on 2ac961d); top 1.29% VDD and 1.91% VSS in its whole run on 7410435, with the partitions' supply pins cut into pieces in their abstract | run record *Top drop at the partitions* |
+| Static IR drop | 3% (2.2% top, 0.8% partition; 2.5% and 0.5% until the limits of 2026-12-27) | partition 0.454% VDD, 0.478% VSS (whole run on 2ac961d); top 1.29% VDD and 1.91% VSS in its whole run on 7410435, with the partitions' supply pins cut into pieces in their abstract | run record *Top drop at the partitions* |
 | Slew | 320 ps at SS | `mie_pc` none over (worst 264.2 ps); `mie_top` none over (whole run on 7410435) | sign-off `electrical` |
 | Partition size | about 70,000 cells (estimate) | 108,237 at synthesis with `HASH_LANES` = 1, 146,114 routed | `make route-pc` |
 | Top size, own cells | about 30,000 (estimate) | 58,409 at synthesis, 109,190 routed | `make route-top` |
@@ -133,7 +133,7 @@ Open (the misses that sign-off or CI shows are listed in `signoff/pending` with 
 - one partition survivor of the mutant check changes only timing, and one top survivor needs a page
   beyond the bench's reach (run record *Mutant survivors of both levels*)
 - the partition's setup margin is +0.4 ps in the flow's reports (+9.4 ps in sign-off's), and its
-  drop 0.478% against 0.5%, so small layout changes can undo either
+  drop 0.478% against 0.8% (0.5% before the split moved)
 - the partition is about one and a half times its cell estimate and near the capacity of one whole
   sign-off run on this machine
 - with four hash lanes the partition would miss the sector rate
