@@ -893,8 +893,57 @@ Timing budgets
 
 After the port delay and the uncertainty, a front-end input has 403 ps and a
 DRAM input 368 ps to reach its first register. Both ports are therefore
-registered at the pins. The partition's own constraints use the same front-end
-and DRAM delays, because the top adds only a stub of wire.
+registered at the pins.
+
+The top wires these ports straight to the partition's pins, with no cell
+between, and times them from the mean clock arrival at its own registers. The
+partition times them from the mean arrival at its own registers. At the top,
+the clock paths to the reference and to the partition's registers are about
+twice as long as in the partition alone, and no common-path credit is given on
+a port delay, so the 5% derates take about twice as much. The partition's
+registers also sit some picoseconds away from the top's mean. The partition's
+constraints therefore add a margin to each straight-wired port, in each
+direction, that covers what the top loses against the partition alone.
+
+.. list-table:: Straight-wired ports at the top less the partition alone
+   (sign-off's slack check on the routed top of commit 7410435 and on its
+   partition, worst of each group, ps)
+   :header-rows: 1
+
+   * - Partition
+     - Inputs, setup SS
+     - Inputs, hold FF
+     - Outputs, setup SS
+     - Outputs, hold FF
+   * - ``u_pc0``
+     - 33.4
+     - 24.2
+     - 8.4
+     - -2.8
+   * - ``u_pc1``
+     - 12.4
+     - 34.1
+     - 31.6
+     - -12.0
+   * - ``u_pc2``
+     - 14.5
+     - 31.6
+     - 29.1
+     - -9.9
+   * - ``u_pc3``
+     - 28.5
+     - 25.6
+     - 13.9
+     - -4.1
+
+A positive figure is a loss. The inputs lose 46 to 58 ps of setup and hold
+together, and the outputs 6 to 20 ps, and the split between setup and hold
+moves with each partition's clock offset. The margins cover the worst loss in
+each column: 35 ps of setup and 35 ps of hold on the inputs, 35 ps of setup on
+the outputs, and 10 ps of hold on the outputs, which lose none. The partition's
+inputs then carry -max 355 ps and -min -35 ps at the DRAM port (320 ps and
+-35 ps at the front end), and its outputs -max 355 ps and -min -10 ps. These
+only tighten the specification's budgets.
 
 The partition-to-top ports are registered on both sides. The partition's
 constraints split the cycle between its register at the pin and the top's

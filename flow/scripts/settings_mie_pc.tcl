@@ -82,11 +82,9 @@ set flow(tie_pins) {}
 set flow(buffer_case_ports) 0
 set flow(case_port_trees) {scan_en test_mode}
 set flow(case_port_slew_margin) 20
-# The top wires these ports straight to its own pins and can't buffer them, so the partition repairs
-# their hold with room for the top's clock offset at the fast corner, which was 27 to 50 ps either way
-# on the first routed tops.
-set flow(port_hold_ports) {fe_* dram_*}
-set flow(port_hold_margin) 60
+# The constraints carry the straight-wired ports' margins, so no repair adds its own.
+set flow(port_hold_ports) {}
+set flow(port_hold_margin) 0
 
 # skew on purpose
 set flow(skew_paths) 0

@@ -27,23 +27,33 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 
+# margins of the straight-wired ports
+# The top wires the front-end and DRAM ports straight to these pins and times them from its own mean
+# clock arrival, over clock paths about twice as long as this level's. Against this level alone, the
+# top of commit 7410435 read its inputs up to 34 ps worse in setup and 34 ps in hold, and its outputs
+# up to 32 ps worse in setup and no worse in hold, so these ports carry that here.
+set straight_input_setup 35
+set straight_input_hold 35
+set straight_output_setup 35
+set straight_output_hold 10
+
 # time the front end
 set fe_budget 285
 set fe_inputs [get_ports -filter "direction == input" fe_*]
 set fe_outputs [get_ports -filter "direction == output" fe_*]
-set_input_delay {*}$core_edge -max $fe_budget $fe_inputs
-set_input_delay {*}$core_edge -min 0 $fe_inputs
-set_output_delay {*}$core_edge -max $fe_budget $fe_outputs
-set_output_delay {*}$core_edge -min 0 $fe_outputs
+set_input_delay {*}$core_edge -max [expr {$fe_budget + $straight_input_setup}] $fe_inputs
+set_input_delay {*}$core_edge -min [expr {-$straight_input_hold}] $fe_inputs
+set_output_delay {*}$core_edge -max [expr {$fe_budget + $straight_output_setup}] $fe_outputs
+set_output_delay {*}$core_edge -min [expr {-$straight_output_hold}] $fe_outputs
 
 # time the DRAM scheduler
 set dram_budget 320
 set dram_inputs [get_ports -filter "direction == input" dram_*]
 set dram_outputs [get_ports -filter "direction == output" dram_*]
-set_input_delay {*}$core_edge -max $dram_budget $dram_inputs
-set_input_delay {*}$core_edge -min 0 $dram_inputs
-set_output_delay {*}$core_edge -max $dram_budget $dram_outputs
-set_output_delay {*}$core_edge -min 0 $dram_outputs
+set_input_delay {*}$core_edge -max [expr {$dram_budget + $straight_input_setup}] $dram_inputs
+set_input_delay {*}$core_edge -min [expr {-$straight_input_hold}] $dram_inputs
+set_output_delay {*}$core_edge -max [expr {$dram_budget + $straight_output_setup}] $dram_outputs
+set_output_delay {*}$core_edge -min [expr {-$straight_output_hold}] $dram_outputs
 
 # time the partition-to-top ports
 # The top registers each of these signals at its own end, so the period is split between the
