@@ -1,8 +1,8 @@
 # Project checks beside sign-off
 
 CHECK_WORK = $(BUILD)/own_checks
-# Each level's files, by path without suffix: .v, .def and _<corner>.spef. The level's folder must
-# also hold 1_synth.v and 2_1_floorplan.def, and the partition's folder its views.
+# Each level's files, by path without suffix: .v, .def, .gds and _<corner>.spef. The level's folder
+# must also hold 1_synth.v, 2_1_floorplan.def and its views.
 PC_FINAL ?= $(LAYOUT_BUILD)/mie_pc/6_final
 TOP_FINAL ?= $(LAYOUT_BUILD)/mie_top/6_final
 PC_FINAL_DIR = $(patsubst %/,%,$(dir $(PC_FINAL)))
@@ -12,10 +12,10 @@ FLAT_CLOCK_TREE ?= 1
 COUNTER_LOGS ?= $(BUILD)/signoff/mie_top.bench/bench
 COUNTER_BENCH ?= bench-top
 
-OWN_CHECKS := flat-timing four-state slvt-share floorplan-final counter-latency
+OWN_CHECKS := flat-timing four-state slvt-share floorplan-final counter-latency check-views
 OWN_CHECK_TESTS := $(addsuffix -test,$(OWN_CHECKS))
 
-.PHONY: own-checks own-checks-test $(OWN_CHECKS) $(OWN_CHECK_TESTS) four-state-pc four-state-top
+.PHONY: own-checks own-checks-test $(OWN_CHECKS) $(OWN_CHECK_TESTS) four-state-pc four-state-top integration-tables
 
 # every check, then the list of those that failed
 own-checks own-checks-test:
@@ -93,3 +93,38 @@ counter-latency: $(COUNTER_BENCH)
 
 counter-latency-test:
 	COUNTER_WORK=$(CHECK_WORK)/counter_latency_test bash scripts/bench_latency_test.sh
+
+# views of both levels against their layouts
+# The abstract is held to the GDS and, at the top, to the pin order of the integration notes, and
+# each timing view to flat timing of the routed netlist at SS and FF.
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_FINAL_DIR = $(patsubst %/,%,$(dir $(TOP_FINAL)))
+PC_VIEW_DIR = $(PC_FINAL_DIR)/views
+TOP_VIEW_DIR = $(TOP_FINAL_DIR)/views
+# A view arc may be this much more optimistic than flat timing, in ps.
+VIEWS_TOLERANCE ?= 3
+# Clock slew (ps), data slew (ps) and output load (fF) of each operating point: the constraints'
+# load without drivers, a typical point and a slow, heavily loaded one.
+VIEWS_POINTS ?= 0 0 2 20 20 10 40 80 50
+views_args = --pc $(PC_FINAL) --top $(TOP_FINAL) --pc-views $(PC_VIEW_DIR) --top-views $(TOP_VIEW_DIR) \
+	--platform $(abspath $(PLATFORM_DIR)) --run "$(PNR_RUN)" --tolerance $(VIEWS_TOLERANCE) --points "$(VIEWS_POINTS)"
+VIEWS_FILES = $(PC_FINAL).gds $(TOP_FINAL).gds $(PC_VIEW_DIR)/mie_pc.lef $(TOP_VIEW_DIR)/mie_top.lef \
+	$(foreach corner,slow fast,$(PC_VIEW_DIR)/mie_pc_$(corner).lib $(TOP_VIEW_DIR)/mie_top_$(corner).lib)
+
+check-views: $(VIEWS_FILES)
+	$(VIEWS_PYTHON) scripts/check_views.py $(views_args) --tech $(GDS_TECH) --work $(CHECK_WORK)/views
+
+# A partition abstract with one pin moved, a top abstract with two south-edge pins swapped, a slow
+# partition view with one input's setup arcs 20 ps smaller and a missing GDS must each fail.
+check-views-test: $(PC_FINAL).gds $(PC_VIEW_DIR)/mie_pc.lef $(PC_VIEW_DIR)/mie_pc_slow.lib $(PC_VIEW_DIR)/mie_pc_fast.lib \
+	$(TOP_VIEW_DIR)/mie_top.lef
+	VIEWS_TEST_WORK=$(CHECK_WORK)/views_test VIEWS_PYTHON=$(VIEWS_PYTHON) VIEWS_PC_LEF=$(PC_VIEW_DIR)/mie_pc.lef \
+	VIEWS_PC_SLOW=$(PC_VIEW_DIR)/mie_pc_slow.lib VIEWS_TOP_LEF=$(TOP_VIEW_DIR)/mie_top.lef \
+	bash scripts/check_views_test.sh $(views_args) --tech $(GDS_TECH)
+
+# tables of the integration notes, from the same layouts and views
+TABLES_SOURCE ?= the routed build of commit $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain), with a modified work tree)
+
+integration-tables: $(TOP_VIEW_DIR)/mie_top.lef $(foreach corner,slow fast,$(PC_VIEW_DIR)/mie_pc_$(corner).lib $(TOP_VIEW_DIR)/mie_top_$(corner).lib)
+	$(VIEWS_PYTHON) scripts/integration_tables.py $(views_args) --work $(CHECK_WORK)/tables --out doc/tables \
+	  --source "$(TABLES_SOURCE)"

@@ -21,6 +21,11 @@ for pair in "$@"; do
 done
 [ $missing -eq 0 ] || exit 1
 
+# Name the commit, and whether the work tree differs from it
+commit=$(git rev-parse HEAD) || { echo "handoff: FAIL, no commit to name"; exit 1; }
+changes=$(git status --porcelain) || { echo "handoff: FAIL, cannot compare the work tree with $commit"; exit 1; }
+[ -z "$changes" ] || commit="$commit modified"
+
 # Copy each file under its hand-off name
 rm -rf "$folder"
 mkdir -p "$folder"
@@ -33,10 +38,11 @@ done
 
 # Write the manifest
 {
+    echo "# commit $commit"
     echo "# file sha256"
     for pair in "$@"; do
         name=${pair%%=*}
         echo "$name $(sha256sum "$folder/$name" | cut -d' ' -f1)"
     done
 } > "$folder/MANIFEST"
-echo "handoff: $# files and MANIFEST in $folder"
+echo "handoff: $# files and MANIFEST in $folder, commit $commit"
