@@ -717,6 +717,33 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 15,193
+   * - :doc:`partition_port_margins` (c310ade)
+     - mie_pc
+     - routed, final
+     - +15.9
+     - 0
+     - +5.2
+     - 3,388 edges
+     - 0
+     - 22,431
+   * - :doc:`top_wire_values` (p1, the flow of 7410435 on the partition of c310ade)
+     - mie_top
+     - routed, final
+     - -145.5
+     - -8,521
+     - -23.4
+     - 0 edges
+     - 0
+     - n/a
+   * - :doc:`top_wire_values` (w5, kept; t3, e1 and w2 with a clock trunk, not kept)
+     - mie_top
+     - routed, final
+     - +12.2 (t3 -228.3, e1 -129.0, w2 -119.6)
+     - 0
+     - -1.2
+     - 0 edges
+     - 0
+     - 14,427
 
 Function
 --------
@@ -888,3 +915,13 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - sixteenth CI rehearsal, 7410435, with the partition's run on 2ac961d
      - SIGNOFF OPEN, 26 passed, whole run, 167 min on 4 cores
      - parasitics, slack, electrical open as listed
+   * - :doc:`partition_port_margins`
+     - ``mie_pc``
+     - the partition of c310ade, routed with its port margins
+     - ``--only slack,electrical,ir``: setup +18.6 ps at SS, hold +4.5 ps at FF, drop 0.544% VDD
+     - none
+   * - :doc:`top_wire_values`
+     - ``mie_top``
+     - trial w5, the same layout as main's flow gives on the partition of c310ade
+     - ``--only slack,electrical``: setup -3.3 ps at SS on 3 endpoints, hold -4.2 ps at FF on 14
+     - slack open as listed; electrical open on the 4,768 straight-wired ports of the tool row alone

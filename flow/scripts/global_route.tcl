@@ -26,8 +26,12 @@ if {$flow(route_allow_congestion)} {
 }
 global_route {*}$route_options
 
-# Time the route's wires
-estimate_parasitics -global_routing
+# Time the route's wires, or the placement's where the level's settings ask
+set route_estimate -global_routing
+if {[info exists flow(route_estimate)]} {
+  set route_estimate $flow(route_estimate)
+}
+estimate_parasitics $route_estimate
 puts "global route: before repair, setup worst slack and total negative slack, then hold worst slack"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
@@ -61,7 +65,7 @@ if {"setup" in $flow(route_repairs)} {
 # Clock the ends of the worst paths apart, and repair setup again
 if {$flow(skew_paths) > 0} {
   source $scripts/skew.tcl
-  skew_clock_pins -global_routing
+  skew_clock_pins $route_estimate
   repair_timing -setup -setup_margin $flow(setup_margin)
 }
 # The repairs of this stage took the straight-wired ports' extra hold margin at the fast corner from
@@ -180,7 +184,7 @@ if {$antennas > 0} {
 }
 
 # Report timing after repair
-estimate_parasitics -global_routing
+estimate_parasitics $route_estimate
 puts "global route: after repair, setup worst slack and total negative slack, then hold worst slack"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -65,6 +65,12 @@ if {$flow(pdn_upper)} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+# Estimate signal wires on the layer that the level names
+# The platform's one value for every layer is about 32 ohm/um, while the top's long nets run on M5 to
+# M7 at 12 to 19 ohm/um, so its repairs put repeaters every 25 to 45 um on wires that needed none.
+if {[info exists flow(signal_wire_layer)]} {
+  set_wire_rc -signal -layer $flow(signal_wire_layer)
+}
 set_dont_use $flow(dont_use)
 
 # Hold or free the buffers on the ports' nets

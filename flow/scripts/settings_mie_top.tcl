@@ -307,6 +307,12 @@ set flow(route_adjustments) {M2-M7 0.0}
 # Setup and hold are repaired on the global routes, but not slew and load, whose repair alone had not
 # ended after 6 minutes on the top's crowded routes.
 set flow(route_repairs) {hold setup}
+# These repairs time the placement's estimate and not the global routes. On the routed top of the run
+# record Wire values at the top, the global routes put the registers' mean clock arrival at FF 99 ps
+# later than extraction did and the partitions' pins 62 ps later, so hold repair padded partition
+# outputs that had hold in hand, with up to nine buffers on a setup path; the placement's estimate
+# came within 30 ps of both.
+set flow(route_estimate) -placement
 set flow(route_allow_congestion) 1
 set flow(route_fix_rounds) 3
 set flow(fill_cells) {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
@@ -327,6 +333,9 @@ set flow(scan_strip) 20.0
 set flow(sync_first) {*.meta$* *.meta}
 
 # placement
+# Signal wires are estimated at M5's values, where the top's long nets run, and not at the platform's
+# 32 ohm/um, which had repair put a repeater every 25 to 45 um on the crossbar's wires.
+set flow(signal_wire_layer) M5
 # The placement after scan stitching is timed (see place.tcl). Left untimed, one buffer tree served near
 # and far loads, and the partitions' request pins reached the ports' counts by way of the banks.
 set flow(place_timed) 1
