@@ -744,6 +744,15 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 14,427
+   * - :doc:`top_routed_fixes` (e8, kept)
+     - mie_top
+     - routed, final, with the routed fixes
+     - +21.1
+     - 0
+     - +1.8
+     - 0 edges
+     - 0
+     - n/a
 
 Function
 --------
@@ -925,3 +934,8 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - trial w5, the same layout as main's flow gives on the partition of c310ade
      - ``--only slack,electrical``: setup -3.3 ps at SS on 3 endpoints, hold -4.2 ps at FF on 14
      - slack open as listed; electrical open on the 4,768 straight-wired ports of the tool row alone
+   * - :doc:`top_routed_fixes`
+     - ``mie_top``
+     - trials e3, e5 and e8 on the routed top of w5
+     - ``--only slack``: setup +2.5 ps, met and +2.5 ps at SS; hold -2.7, -0.8 and +3.7 ps at FF
+     - on e8 nothing fails but the two slack rows, which come out

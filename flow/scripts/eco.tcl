@@ -3,6 +3,11 @@
 # Take the fillers out for new and larger cells
 remove_fillers
 
+# Fix the last misses on the extracted wires where the level asks
+if {[info exists flow(eco_fix)] && $flow(eco_fix)} {
+  source $scripts/eco_fix.tcl
+}
+
 # Repair setup and hold on extracted wires, with routing after each round
 # The router's repair keeps a round only where it gains, so a layout that meets timing stays as it is.
 if {[llength [info procs repair_routed]] == 0} {

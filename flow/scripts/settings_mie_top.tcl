@@ -321,6 +321,24 @@ set flow(spef_corners) {slow fast typical}
 # Three rounds on a routed top 237 ps short gained nothing in 337 s: the two that began with slew and wire
 # length lost over 220 ps and were taken back.
 set flow(eco_rounds) 0
+# The ECO stage fixes the last misses on the routed layout with delay cells, timed on its extracted
+# wires. Scan and data inputs short of 10 ps of hold get BUFx2 cells in front of them where their setup
+# has room (about 14 ps each at FF and 30 at SS). Registers short of 25 ps of setup get SLVT BUFx2
+# cells in front of their clock pin (about 12 ps each at SS), as far as their own output paths and the
+# hold of every input allow. Sign-off reads the crossbar's paths up to 26 ps slower than the flow
+# (run record Routed fixes at the top).
+set flow(eco_fix) 1
+set flow(eco_scan_pin) SI
+set flow(eco_hold_margin) 10.0
+set flow(eco_hold_cell) BUFx2_ASAP7_75t_R
+set flow(eco_hold_cell_delay) 14.0
+set flow(eco_hold_cell_slow) 30.0
+set flow(eco_clock_pin) CLK
+set flow(eco_setup_margin) 3.0
+set flow(eco_setup_target) 25.0
+set flow(eco_setup_cell) BUFx2_ASAP7_75t_SL
+set flow(eco_setup_cell_delay) 12.0
+set flow(eco_fast_share) 0.65
 
 # scan
 set flow(scan_chains) 2

@@ -1,0 +1,138 @@
+# Last timing fixes on the routed layout
+
+# Time the extracted wires through a written SPEF
+# The session's own extraction leaves the clock wires out of its timing.
+extract_routed $platform/rcx_patterns.rules
+set eco_spef $::env(STAGE_OUT)_eco.spef
+write_spef $eco_spef
+foreach corner $corners {
+  read_spef -corner $corner $eco_spef
+}
+set block [ord::get_db_block]
+global_route -start_incremental
+
+# Give a pin's worst slack of one kind, or a large number where nothing is timed
+proc eco_slack {pin kind} {
+  set slack [get_property $pin $kind]
+  if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
+# Find the register pins of one name whose slack of one kind lies under a bound
+# Macros and combinational cells with a pin of the same name are passed by.
+proc eco_short_pins {pin_name kind bound} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach pin [get_pins -hierarchical */$pin_name] {
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set slack [eco_slack $pin $kind]
+    if {$slack < $bound} {
+      lappend found [list [get_full_name $pin] $slack]
+    }
+  }
+  return $found
+}
+
+set added {}
+set touched {}
+
+# Clock the registers that miss setup later, where their own paths and hold have room
+# Each gets delay cells in front of its clock pin toward the setup target, as many as its output
+# paths keep the target in hand for and its data inputs keep their hold for. Its scan input is padded
+# below if it then misses hold.
+foreach end [eco_short_pins D slack_max $flow(eco_setup_target)] {
+  lassign $end name slack
+  set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+  set clock_pin [get_pins $inst_name/$flow(eco_clock_pin)]
+  set output_pins [get_pins -quiet $inst_name/Q*]
+  set room 1e6
+  foreach pin $output_pins {
+    set room [expr {min($room, [eco_slack $pin slack_max])}]
+  }
+  set hold 1e6
+  foreach pin [get_pins -quiet $inst_name/*] {
+    set pin_name [get_property $pin lib_pin_name]
+    if {[get_property $pin direction] eq "input" && $pin_name ne $flow(eco_clock_pin) && $pin_name ne $flow(eco_scan_pin)} {
+      set hold [expr {min($hold, [eco_slack $pin slack_min])}]
+    }
+  }
+  set cells [expr {int(ceil(($flow(eco_setup_target) - $slack) / $flow(eco_setup_cell_delay)))}]
+  set room_cells [expr {int(floor(($room - $flow(eco_setup_target)) / $flow(eco_setup_cell_delay)))}]
+  set hold_cells [expr {int(floor(($hold - $flow(eco_hold_margin)) / ($flow(eco_setup_cell_delay) * $flow(eco_fast_share))))}]
+  set cells [expr {min($cells, $room_cells, $hold_cells)}]
+  if {$cells < 1} {
+    puts [format "eco: %s at %.1f ps of setup left, %.1f ps on its outputs and %.1f ps of hold" $name $slack $room $hold]
+    continue
+  }
+  for {set count 0} {$count < $cells} {incr count} {
+    set iterm [$block findITerm $inst_name/$flow(eco_clock_pin)]
+    lappend touched [[$iterm getNet] getName]
+    set buffer [insert_buffer -buffer_cell $flow(eco_setup_cell) -load_pins $clock_pin \
+      -buffer_name eco_skew -net_name eco_skew_net]
+    if {[catch {set buffer_name [get_name $buffer]}]} {
+      set buffer_name [$buffer getName]
+    }
+    lappend added $buffer_name
+    lappend touched [[[$block findITerm $inst_name/$flow(eco_clock_pin)] getNet] getName]
+  }
+  puts [format "eco: %s at %.1f ps of setup, clocked %d delay cells later" $name $slack $cells]
+}
+
+# Pad the register inputs that miss hold, where their setup has room
+# A scan input is read only in the shift mode, whose setup has thousands of picoseconds in hand. A data
+# input is padded only where its setup keeps the delay cells' slow-corner delay and a margin.
+set hold_ends [concat [eco_short_pins $flow(eco_scan_pin) slack_min $flow(eco_hold_margin)] \
+  [eco_short_pins D slack_min $flow(eco_hold_margin)]]
+foreach end $hold_ends {
+  lassign $end name slack
+  set cells [expr {int(ceil(($flow(eco_hold_margin) - $slack) / $flow(eco_hold_cell_delay)))}]
+  set room [eco_slack [get_pins $name] slack_max]
+  if {$room < $cells * $flow(eco_hold_cell_slow) + $flow(eco_setup_margin)} {
+    puts [format "eco: %s at %.1f ps of hold left, %.1f ps of setup" $name $slack $room]
+    continue
+  }
+  for {set count 0} {$count < $cells} {incr count} {
+    set iterm [$block findITerm $name]
+    lappend touched [[$iterm getNet] getName]
+    set buffer [insert_buffer -buffer_cell $flow(eco_hold_cell) -load_pins [get_pins $name] \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    if {[catch {set buffer_name [get_name $buffer]}]} {
+      set buffer_name [$buffer getName]
+    }
+    lappend added $buffer_name
+    lappend touched [[[$block findITerm $name] getNet] getName]
+  }
+  puts [format "eco: %s at %.1f ps of hold, %d delay cells" $name $slack $cells]
+}
+
+# Place the new cells with the others locked, and route the changed nets again
+if {[llength $added] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $added] > 0} {
+  lassign [split $flow(signal_layers) -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
+puts "eco: [llength $added] cells added, [llength [lsort -unique $touched]] nets routed again"
