@@ -1001,6 +1001,51 @@ delays, so a path through a partition takes the 5% once.
 Paths between the two clocks pass only through the two-flop synchronizers of
 the handshake.
 
+Each stage before detailed routing times estimated wires, and the top's repairs
+act on those estimates. Signal wires are estimated at M5's values, where the
+top's long nets run, and the global route stage's repairs time the placement's
+estimate, because the global routes put the top's clock tree about 100 ps later
+at FF than extraction does (run record *Wire values at the top*). The last few
+misses are fixed on the routed layout, timed on its extracted wires (run record
+*Routed fixes at the top*). The worst setup slack of the top at each stage,
+against the routed figure, on the layout of commit 3541d2f:
+
+.. list-table:: Top's setup WNS at SS by stage (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Wires
+     - Clocks
+     - WNS
+   * - Placement, after repair
+     - estimated, M5's values
+     - ideal
+     - -234.1
+   * - Clock tree, after repair
+     - estimated, M5's values
+     - estimated tree
+     - -33.2
+   * - Global route, after repair
+     - estimated, M5's values
+     - estimated tree
+     - +1.6
+   * - Detailed route, filled
+     - extracted
+     - routed tree
+     - +12.2
+   * - ECO stage, the flow's reports
+     - extracted
+     - routed tree
+     - +21.1
+   * - Sign-off's slack check
+     - its own extraction
+     - routed tree
+     - +2.5
+
+The placement figure has ideal clocks and so no skew on purpose. Sign-off reads
+the crossbar's paths up to 26 ps slower than the flow, which the ECO stage's
+25 ps target covers.
+
 
 Sizes and margins
 =================
