@@ -314,3 +314,27 @@ checks:
 
 The clock check passed with the skewed registers and SRAMs. The verdict was ``SIGNOFF OPEN mie_top (not signed off): 26 passed; open: parasitics, slack, electrical``. The top's
 rows of runs/signoff.csv come from this run (setup slack -29.6 ps, hold -4.4 ps, 15,193 um2 of cells, 607 mW at the power corner).
+
+Partition with port margins
+---------------------------
+
+The partition of c310ade (run record *Straight-wired port margins in the partition's
+constraints*) had its whole run in a clone of b8c5b77, whose partition inputs equal c310ade's,
+after ``make route-pc abstract-pc gds-pc THREADS=8`` found every stage up to date, with the locked
+limits beside the clone. Its DEF, netlist and GDS hash as cde2f4e5, 9ec63c87 and 9bd5477d, and the
+partition that the later commits build is byte-identical (DEF hash equal in their rebuilds). It
+started at 09:20 and ended at 10:57 (97 minutes on 4 cores, with layout trials beside it):
+
+.. code-block:: text
+
+   PASS  lock, placement, size, design, structure, grid, crossings, lvs, equiv, rtl, bench,
+         electrical, parasitics, slack, corners, coverage, routing, macros, power, ir, gatesim, drc,
+         exceptions, clocks, constrained, sdc, mutants, goals
+   N/A   rebuilt, frozen, antenna, levels, faults, record
+   ir: drop/VDD 0.54397 % (at most 0.8), 3.43 mV; drop/VSS 0.46032 % (at most 0.8), 2.9 mV
+   PASS  drc          3 of 3 items passed, 5250 s
+           note: the deck ran on 87 of the die's 434 windows; --seed draws others
+   SIGNOFF PASS mie_pc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ``mie_pc`` rows of runs/signoff.csv come from this run (setup slack +18.6 ps, hold +4.5 ps,
+22,431 um2 of cells, 41,209 um2 of die, 108.5 mW at the power corner).
