@@ -372,6 +372,41 @@ four-state`` kept 22 and 90 control outputs known for 400 cycles after reset; SL
 top's logic cells. The rehearsal's scan shift simulation shifted every chain of both levels' routed
 netlists in and out.
 
+Seventeenth and eighteenth rehearsals (0910969, 0e5271d)
+---------------------------------------------------------
+
+The seventeenth, on 0910969, stopped when the machine's disk filled with layout trials beside it
+(a unit bench could not write its log), and is not counted. The eighteenth, on 0e5271d (the
+partition's port margins, the top's wire values and the routed fixes), passed every step of both
+lanes in 2,003 s, with the top's whole sign-off run beside it. Its DEF and netlist of both levels
+hash as the layouts of both whole runs (run record *Whole sign-off of both levels*): cde2f4e5 and
+9ec63c87 for ``mie_pc``, c5e17e34 and 5f7ae5d9 for ``mie_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (eighteenth rehearsal)
+     - ``mie_pc``
+     - ``mie_top``
+   * - setup at SS (WNS, TNS, ps)
+     - +15.9, 0
+     - +21.1, 0
+   * - hold at FF (ps)
+     - +5.2
+     - +1.8
+   * - shift setup at SS (ps)
+     - met
+     - +92.2
+   * - router violations, unrouted, antennas, overflow
+     - 0, 0, 0, 3,388 edges
+     - 0, 0, 0, 0
+   * - routed cells, area (um2), SLVT
+     - 143,574, 22,430.8, 10.81%
+     - 100,247, 14,438.0, 21.66%
+
+The longest steps were the partition's route (469 s), the mutant checks (552 s and 454 s), the
+bench (368 s) and the top's route (304 s).
+
 Sign-off of the routed partition
 --------------------------------
 
