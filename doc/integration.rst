@@ -790,15 +790,13 @@ south edge, and their reasons start with ``tool:``:
        behind each is inside the partition
      - The partition's own ``port_buffers`` item, which passes
 
-The top's Liberty views give ``rst_core_n`` and ``rst_fabric_n`` setup arcs
-that count the clock's latency to the reset synchronizers, because the view
-writer turns the bound of the constraints, a maximum delay with the clock's
-latency ignored, into a clocked setup arc. On the routed top of commit 0e5271d
-the view's arc for ``rst_core_n`` at SS is 494.5 ps more optimistic than flat
-timing, and that of ``rst_fabric_n`` 233.6 ps. Take the resets' bounds from
-section Port timing (709 ps and 1,428 ps from the pin) and not from the views.
-Every other port arc of both levels' views is within 3 ps of flat timing
-(``make check-views``).
+The top's Liberty views give ``rst_core_n`` and ``rst_fabric_n`` no timing
+arc. The constraints bound each reset by a maximum delay from its pin with the
+clock's latency ignored (709 ps and 1,428 ps, section Port timing), which no
+clocked Liberty arc can hold: the view writer had turned it into a setup arc
+about 500 ps more optimistic than flat timing. Apply those bounds in your own
+constraints. Every other port arc of both levels' views is within 3 ps of flat
+timing (``make check-views``).
 
 The top is not signed off. The figures below are those of commit 7410435 (the
 CI rehearsal on it, sign-off's whole run of the top in its build and the

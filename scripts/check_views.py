@@ -402,13 +402,25 @@ def port_group(port):
     return re.sub(r"^(fe|dram)\d_", r"\1?_", group)
 
 
-def compare(flat, view, tolerance):
-    """Match every arc, and give the optimistic ones and each group's spread."""
+def compare(flat, view, tolerance, bounded=()):
+    """Match every arc, and give the optimistic ones and each group's spread.
+
+    A port in bounded is held by the constraints only to a maximum delay with the clock's latency
+    ignored, which no clocked arc can carry: its view must give it no arc, and flat timing must time it.
+    """
     unmatched = []
     optimistic = []
     spread = defaultdict(lambda: defaultdict(list))
+    bound_timed = {port: False for port in bounded}
     for key in sorted(set(flat) | set(view)):
         point, kind, port, edge = key
+        if port in bounded:
+            if view.get(key) is not None:
+                unmatched.append(f"{port} {kind} {edge} at {point}: the view gives a clocked arc "
+                                 f"({describe(view[key])}) to a port that only a maximum delay bounds")
+            if kind == "setup" and flat.get(key) is not None:
+                bound_timed[port] = True
+            continue
         if key not in flat or key not in view or (flat[key] is None) != (view[key] is None):
             unmatched.append(f"{port} {kind} {edge} at {point} (flat {describe(flat.get(key, 'absent'))}, "
                              f"view {describe(view.get(key, 'absent'))})")
@@ -424,6 +436,9 @@ def compare(flat, view, tolerance):
         spread[port_group(port)][kind].append((optimism, difference, port, edge, point, view_value, flat_value))
         if optimism > tolerance:
             optimistic.append((optimism, difference, port, kind, edge, point, view_value, flat_value))
+    for port, timed in sorted(bound_timed.items()):
+        if not timed:
+            unmatched.append(f"{port}: flat timing does not time its bound on either edge")
     return unmatched, sorted(optimistic, reverse=True), spread
 
 
@@ -453,7 +468,12 @@ def check_timing(arguments, level, files):
         view = run_session(arguments, level, "view", corner, {"VIEW_LIBERTY": files["liberty"][corner],
                                                              "VIEW_WRAPPER": wrapper,
                                                              "VIEW_INPUTS": files["liberty"][corner]})
-        unmatched, optimistic, spread = compare(flat, view, arguments.tolerance)
+        bounded = {entry.partition(":")[2] for entry in arguments.bounded.split(",")
+                   if entry.partition(":")[0] == level}
+        unmatched, optimistic, spread = compare(flat, view, arguments.tolerance, bounded)
+        if bounded:
+            say(f"{level} {corner}: no arc in the view for {', '.join(sorted(bounded))}, which only a maximum "
+                f"delay bounds, and flat timing times them")
         if unmatched:
             raise CheckError(f"{level} at {corner}: {len(unmatched)} arcs do not match, such as "
                              + "; ".join(unmatched[:5]))
@@ -517,6 +537,7 @@ def main():
     parser.add_argument("--levels", default=",".join(LEVELS))
     parser.add_argument("--parts", default="abstract,order,timing")
     parser.add_argument("--tolerance", type=float, default=3.0, help="largest optimism allowed, ps")
+    parser.add_argument("--bounded", default="", help="LEVEL:PORT,... that the views leave without an arc")
     parser.add_argument("--points", default="0 0 2 20 20 10 40 80 50",
                         help="operating points: clock slew ps, data slew ps, output load fF, repeated")
     parser.add_argument("--pending", default="signoff/pending", help="open-item list, whose row views excuses a miss")

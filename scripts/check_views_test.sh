@@ -6,6 +6,7 @@ work=${VIEWS_TEST_WORK:?}
 pc_lef=${VIEWS_PC_LEF:?}
 pc_slow=${VIEWS_PC_SLOW:?}
 top_lef=${VIEWS_TOP_LEF:?}
+top_slow=${VIEWS_TOP_SLOW:?}
 python=${VIEWS_PYTHON:-python3}
 mkdir -p "$work/inputs"
 status=0
@@ -73,6 +74,34 @@ print("test: the setup arcs of fe_req_wdata[17] at SS made 20 ps smaller")
 PY
 expect_fail optimistic_arc "optimistic arc: mie_pc fe_req_wdata\[17\] setup (rise|fall) at slow .*, (19|20)\.[0-9]+ ps optimistic" \
   "$@" --levels mie_pc --parts timing --file "mie_pc:liberty:slow=$work/inputs/optimistic_slow.lib"
+
+# Give the top's slow view a clocked setup arc on rst_core_n, copied from fe0_req_valid
+python3 - "$top_slow" "$work/inputs/reset_arc_slow.lib" <<'PY' || exit 1
+import sys
+text = open(sys.argv[1]).read()
+
+def group_end(at):
+    depth = 0
+    for index in range(text.index("{", at), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    raise SystemExit("test: unbalanced braces")
+
+source = text.index('pin("fe0_req_valid")')
+setup = text.index("timing_type : setup_rising;", source)
+arc_start = text.rindex("timing()", source, setup)
+arc = text[arc_start:group_end(arc_start)]
+reset = text.index('pin("rst_core_n")')
+reset_end = group_end(reset) - 1
+open(sys.argv[2], "w").write(text[:reset_end] + "  " + arc + "\n    " + text[reset_end:])
+print("test: rst_core_n given the setup arc of fe0_req_valid in the top's slow view")
+PY
+expect_fail reset_arc "rst_core_n setup (rise|fall) at [0-9/]+: the view gives a clocked arc" \
+  "$@" --levels mie_top --parts timing --file "mie_top:liberty:slow=$work/inputs/reset_arc_slow.lib"
 
 # Leave out the partition's GDS
 expect_fail missing_gds "FAIL .*no_such.gds is missing" \

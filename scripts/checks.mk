@@ -106,8 +106,12 @@ VIEWS_TOLERANCE ?= 3
 # Clock slew (ps), data slew (ps) and output load (fF) of each operating point: the constraints'
 # load without drivers, a typical point and a slow, heavily loaded one.
 VIEWS_POINTS ?= 0 0 2 20 20 10 40 80 50
+# The top's resets are bounded by a maximum delay with the clock's latency ignored, which no clocked
+# arc carries, so its views give them none (see abstract.tcl) and the integration notes give the bound.
+VIEWS_BOUNDED ?= mie_top:rst_core_n,mie_top:rst_fabric_n
 views_args = --pc $(PC_FINAL) --top $(TOP_FINAL) --pc-views $(PC_VIEW_DIR) --top-views $(TOP_VIEW_DIR) \
-	--platform $(abspath $(PLATFORM_DIR)) --run "$(PNR_RUN)" --tolerance $(VIEWS_TOLERANCE) --points "$(VIEWS_POINTS)"
+	--platform $(abspath $(PLATFORM_DIR)) --run "$(PNR_RUN)" --tolerance $(VIEWS_TOLERANCE) --points "$(VIEWS_POINTS)" \
+	--bounded $(VIEWS_BOUNDED)
 VIEWS_FILES = $(PC_FINAL).gds $(TOP_FINAL).gds $(PC_VIEW_DIR)/mie_pc.lef $(TOP_VIEW_DIR)/mie_top.lef \
 	$(foreach corner,slow fast,$(PC_VIEW_DIR)/mie_pc_$(corner).lib $(TOP_VIEW_DIR)/mie_top_$(corner).lib)
 
@@ -115,11 +119,13 @@ check-views: $(VIEWS_FILES)
 	$(VIEWS_PYTHON) scripts/check_views.py $(views_args) --tech $(GDS_TECH) --work $(CHECK_WORK)/views
 
 # A partition abstract with one pin moved, a top abstract with two south-edge pins swapped, a slow
-# partition view with one input's setup arcs 20 ps smaller and a missing GDS must each fail.
+# partition view with one input's setup arcs 20 ps smaller, a slow top view with a clocked arc on a
+# reset and a missing GDS must each fail.
 check-views-test: $(PC_FINAL).gds $(PC_VIEW_DIR)/mie_pc.lef $(PC_VIEW_DIR)/mie_pc_slow.lib $(PC_VIEW_DIR)/mie_pc_fast.lib \
-	$(TOP_VIEW_DIR)/mie_top.lef
+	$(TOP_VIEW_DIR)/mie_top.lef $(TOP_VIEW_DIR)/mie_top_slow.lib $(TOP_VIEW_DIR)/mie_top_fast.lib
 	VIEWS_TEST_WORK=$(CHECK_WORK)/views_test VIEWS_PYTHON=$(VIEWS_PYTHON) VIEWS_PC_LEF=$(PC_VIEW_DIR)/mie_pc.lef \
 	VIEWS_PC_SLOW=$(PC_VIEW_DIR)/mie_pc_slow.lib VIEWS_TOP_LEF=$(TOP_VIEW_DIR)/mie_top.lef \
+	VIEWS_TOP_SLOW=$(TOP_VIEW_DIR)/mie_top_slow.lib \
 	bash scripts/check_views_test.sh $(views_args) --tech $(GDS_TECH)
 
 # tables of the integration notes, from the same layouts and views

@@ -51,5 +51,11 @@ if {$::env(VIEW_KIND) eq "lef"} {
     set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
     estimate_parasitics -placement
   }
+  # Leave the ports that only a maximum delay bounds out of the view
+  # The view writer turns a maximum delay with the clock's latency ignored into a clocked setup arc,
+  # which for the top's resets was about 500 ps more optimistic than flat timing at SS.
+  if {[info exists flow(view_bound_ports)] && [llength $flow(view_bound_ports)] > 0} {
+    set_false_path -from [get_ports $flow(view_bound_ports)]
+  }
   write_timing_model -corner $corners -library_name ${level}_$corners $views/${level}_$corners.lib
 }

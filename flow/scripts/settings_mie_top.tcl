@@ -365,3 +365,8 @@ set flow(keep_port_buffers) 0
 # Ports that repair left meeting logic get a buffer again after the global route's repairs.
 set flow(port_buffers_after_repair) 1
 set flow(port_buffer) BUFx2_ASAP7_75t_R
+
+# views
+# The resets carry a maximum delay with the clock's latency ignored, which the timing views cannot
+# hold, so they get no arc there and the integration notes give their bound.
+set flow(view_bound_ports) {rst_core_n rst_fabric_n}
