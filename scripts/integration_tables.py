@@ -268,7 +268,9 @@ def port_tables(arguments, level_files, source):
             view = views.run_session(arguments, level, "view", corner, {"VIEW_LIBERTY": files["liberty"][corner],
                                                                        "VIEW_WRAPPER": wrapper,
                                                                        "VIEW_INPUTS": files["liberty"][corner]})
-            unmatched, optimistic, spread = views.compare(flat, view, arguments.tolerance)
+            bounded = {entry.partition(":")[2] for entry in arguments.bounded.split(",")
+                       if entry.partition(":")[0] == level}
+            unmatched, optimistic, spread = views.compare(flat, view, arguments.tolerance, bounded)
             if unmatched:
                 raise views.CheckError(f"{level} at {corner}: {len(unmatched)} arcs do not match, such as {unmatched[0]}")
             arcs[corner] = (view, spread)
@@ -325,6 +327,11 @@ def port_tables(arguments, level_files, source):
              f"data slew in ps, load in fF). A view is optimistic where its setup, hold or late clock-to-output "
              f"figure is below flat timing, or its early clock-to-output figure above it. The budgets are those "
              f"of the functional constraints.")
+    if arguments.bounded:
+        names = ", ".join(f"``{entry.partition(':')[2]}`` of ``{entry.partition(':')[0]}``"
+                          for entry in arguments.bounded.split(","))
+        text += prose(f"The views give {names} no arc, since only a maximum delay with the clock's latency "
+                      f"ignored bounds them, and flat timing times that bound.")
     if findings:
         worst = {}
         for optimism, level, port, kind, corner, difference in findings:
@@ -353,6 +360,7 @@ def main():
     parser.add_argument("--out", default="doc/tables")
     parser.add_argument("--source", required=True, help="the build's name for the files' headers, such as its commit")
     parser.add_argument("--tolerance", type=float, default=3.0)
+    parser.add_argument("--bounded", default="", help="LEVEL:PORT,... that the views leave without an arc")
     parser.add_argument("--points", default="0 0 2 20 20 10 40 80 50")
     arguments = parser.parse_args()
     arguments.file = []
