@@ -421,7 +421,8 @@ Power
 
 Sign-off's power check reports the power at SS on the testbench's sustained
 workload (``+test=workload``, 7,154.6 ns of the ``func`` mode at 709 ps). The
-figures below are to be refreshed from the release run.
+figures below come from the whole runs of both levels and are to be refreshed
+from the release run.
 
 .. list-table::
    :header-rows: 1
@@ -434,17 +435,17 @@ figures below are to be refreshed from the release run.
      - Energy
      - Run
    * - ``mie_pc``
-     - 107.9 mW
+     - 108.5 mW
      - 62.4 mW in its 9 SRAMs
-     - 3.4 mW
-     - 772.1 nJ
-     - Whole sign-off run on 2ac961d
+     - 3.7 mW
+     - 776.4 nJ
+     - Whole sign-off run of the partition of c310ade
    * - ``mie_top``, whole block
-     - 606.6 mW
-     - 566.5 mW, the four partitions at 107.9 mW each and the top's 16 SRAMs
-     - 5.7 mW in the top's own cells and SRAMs
-     - 4,340.0 nJ
-     - Whole sign-off run of the top on 7410435
+     - 609.0 mW
+     - 568.8 mW, the four partitions at 108.5 mW each and the top's 16 SRAMs
+     - 6.1 mW in the top's own cells and SRAMs
+     - 4,357.0 nJ
+     - Whole sign-off run of the top of 3541d2f
 
 At the top, sign-off counts each partition at the power of the partition's
 own run and not from its activity inside the top. Glitch power is left out,
@@ -470,17 +471,15 @@ separately.
      - Checked against
      - Run
    * - ``mie_pc``
-     - 0.454% (2.86 mV)
-     - 0.478% (3.01 mV)
-     - 0.5%, the share of that time
-     - Whole sign-off run on 2ac961d
+     - 0.544% (3.43 mV)
+     - 0.460% (2.90 mV)
+     - 0.8%
+     - Whole sign-off run of the partition of c310ade
    * - ``mie_top``
-     - 1.29% (8.13 mV)
-     - 1.91% (12.1 mV), at a bank's tag SRAM
-     - 2.5%, the share of that time
-     - Whole sign-off run of the top on 7410435
-
-Both readings are within the present shares.
+     - 1.276% (8.04 mV), at a bank's tag SRAM
+     - 1.843% (11.6 mV), at a bank's tag SRAM
+     - 2.2%
+     - Whole sign-off run of the top of 3541d2f
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +509,8 @@ alternating at half the pitch. Each pad is covered on M8 and on M9 by three
 2 um straps at a 6 um pitch, so that the supply enters at points spread across
 the pad and not at one. The grid step writes a feed point wherever an M9 strap
 under a pad crosses the middle of that pad's M8 straps, into the generated
-``signoff/mie_top_power.toml``. For the 268.38 um tall die of the CI rehearsal
-on 7410435 it wrote 375 points on VDD and 456 on VSS. Send the bump map, so
+``signoff/mie_top_power.toml``. For the 268.11 um tall die of commit 3541d2f
+it wrote 375 points on VDD and 450 on VSS. Send the bump map, so
 that the straps, the feed points and the drop analysis can be redone on it.
 
 
@@ -690,7 +689,7 @@ The chains are stitched in layout, each within one clock domain, and in RTL
 ``scan_out`` is tied low. Only the routed netlists shift. Bit ``8k+i`` of
 ``scan_in`` and ``scan_out`` is chain ``i`` of partition ``k``, bit 32 the
 top's core chain and bit 33 its fabric chain. The lengths below are those of
-the CI rehearsal on 7410435.
+the CI rehearsals on 0e5271d and c892f1a (unchanged since 7410435).
 
 .. list-table::
    :header-rows: 1
@@ -733,8 +732,8 @@ Sign-off does not trace the chains. The project's scan-shift simulation
 (``make scan-shift``) shifts a pattern through each chain of the routed
 netlists and compares what comes out. The partition's chains are shifted in
 the partition's netlist, and at the top each partition chain is stood in for
-by one flop, which checks the top's wiring of it. On the CI rehearsal on
-7410435 all chains of both levels passed.
+by one flop, which checks the top's wiring of it. On the CI rehearsals on
+0e5271d and c892f1a all chains of both levels passed.
 
 
 Refused rebase
@@ -765,7 +764,7 @@ estimate until the memory release ships slow and fast views.
 
 The block is built with one hash lane (``HASH_LANES`` = 1), and the workload
 measured 3.9966 cycles a sector against the limit of 4 in the whole sign-off
-run of the top on 7410435. With four hash lanes the partition would miss the
+run of the top of 3541d2f. With four hash lanes the partition would miss the
 sector rate. Its workload figure then misses 1.0 at each latency measured,
 by 2.4% at zero latency and by 5.5% at 24 cycles (*Denovo-MIE
 specification*, section Sizes and margins).
@@ -798,36 +797,37 @@ about 500 ps more optimistic than flat timing. Apply those bounds in your own
 constraints. Every other port arc of both levels' views is within 3 ps of flat
 timing (``make check-views``).
 
-The top is not signed off. The figures below are those of commit 7410435 (the
-CI rehearsal on it, sign-off's whole run of the top in its build and the
-project's checks on it) and will change. Setup is at SS and hold at FF.
+The figures below are those of the layouts of commit 3541d2f, which the later
+commits keep to the byte: sign-off's whole run of each level, the project's
+checks and the flow's routed reports. Setup is at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 68
 
    * - Item
-     - ``mie_top`` at 7410435
+     - ``mie_top`` of 3541d2f
    * - Sign-off verdict
-     - SIGNOFF OPEN with 26 checks passed, and parasitics, slack and
-       electrical open, each as listed
+     - SIGNOFF OPEN with 27 checks passed, open only the two items whose
+       reason starts with 'tool:' (parasitics and port_buffers on the abutted
+       south-edge ports), which flat timing stands in for
    * - Setup, sign-off's check
-     - -29.6 ps on 696 endpoints (TNS -6.5 ns), the worst from the
-       partitions' counter requests into the banks' queues
+     - +2.5 ps, every corner and mode met
    * - Setup, the flow's reports
-     - -44.3 ps (TNS -6,305 ps), on straight-wired outputs that sign-off
-       reads as met
+     - +21.1 ps
    * - Hold
-     - -4.4 ps in sign-off's check on 3 endpoints (-3.5 ps in the flow's
-       reports), a bank's ``fsm_way`` into a counter SRAM's write data and
-       the straight-wired ``dram_req_ready`` of two partitions
+     - +3.7 ps in sign-off's check, +1.8 ps in the flow's reports, on
+       straight-wired inputs of ``u_pc2`` and ``u_pc3``
    * - Flat timing
-     - Setup -38.3 ps (TNS -15,626 ps, 1,401 endpoints), from ``u_pc1``'s
-       egress into ``dram1_req_addr[20]``, and hold -3.4 ps on one endpoint
+     - Setup +1.2 ps and hold +0.6 ps in the functional mode, +92.2 ps and
+       +0.6 ps in the shift mode
 
-The partition is signed off. Its whole run on 2ac961d ended SIGNOFF PASS with
-27 checks passed, at +9.4 ps of setup in sign-off's check, and the partition
-of 7410435 is that layout to the byte.
+The partition is signed off: its whole run ended SIGNOFF PASS with 28 checks
+passed, at +18.6 ps of setup and +4.5 ps of hold in sign-off's check against
+its margined port budgets.
+
+The margins of the top are thin (sign-off's setup +2.5 ps, flat timing's
++1.2 ps), so a change to the top or to the partition's views can undo them.
 
 The hold of the straight-wired ports at the top rests on the partition's
 timing view. The drop reading near the partitions' south edge is optimistic,

@@ -407,6 +407,11 @@ hash as the layouts of both whole runs (run record *Whole sign-off of both level
 The longest steps were the partition's route (469 s), the mutant checks (552 s and 454 s), the
 bench (368 s) and the top's route (304 s).
 
+The nineteenth, on c892f1a (the top's timing views without reset arcs, and the view check that holds
+them to it), passed every step of both lanes in 2,097 s with the top's whole sign-off run beside it,
+and built the same DEF and netlist at both levels as the eighteenth. Its own checks' tests took 308
+s, with the top's views now written for the view check's test.
+
 Sign-off of the routed partition
 --------------------------------
 

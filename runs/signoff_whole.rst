@@ -338,3 +338,58 @@ started at 09:20 and ended at 10:57 (97 minutes on 4 cores, with layout trials b
 
 The ``mie_pc`` rows of runs/signoff.csv come from this run (setup slack +18.6 ps, hold +4.5 ps,
 22,431 um2 of cells, 41,209 um2 of die, 108.5 mW at the power corner).
+
+Top with the routed fixes
+-------------------------
+
+The top of 3541d2f (run records *Wire values at the top* and *Routed fixes at the top*) had its
+whole run in a clone of 0910969, whose layout inputs equal 3541d2f's, in a build assembled from
+the layout trials: the partition of the run above, and the top's stages from the rebuild of
+2b45893 with the ECO and final stages of trial e8, whose scripts are 3541d2f's. Its GDS was merged
+there with the command of ``make gds-top``, and the partition's report of the run above was copied
+to ``build/signoff/mie_pc``, where the top's run reads it. The eighteenth CI rehearsal, on 0e5271d from a clean
+checkout, later built the same DEF and netlist at both levels to the byte (c5e17e34 and 5f7ae5d9
+for the top), so the run judged that commit's layout.
+
+While the run went on, a ``make`` of the own checks and of the pictures in the same build found the
+stamps of the assembled build out of date and laid out the partition from its clock tree and the
+top from its placement again, writing the partition's DEF, netlist, views and GDS and the top's DEF,
+netlist and SPEF files anew, between 11:05 and 11:24. It was stopped in the top's ECO stage. Every
+file that sign-off reads was compared afterwards and hashes as before (the partition's DEF
+cde2f4e5, netlist 9ec63c87, GDS 9bd5477d and its four views; the top's DEF c5e17e34, netlist
+5f7ae5d9 and SPEF), and the top's GDS was not written again. Checks that read a file in the
+seconds of its writing could still have read it part-written; none of them failed.
+
+The run started at 10:59:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, placement, grid, crossings, rtl, corners, slack,
+         coverage, bench, lvs, power, macros, ir, gatesim, exceptions, clocks, constrained, sdc,
+         routing
+   OPEN  parasitics   0 of 3 items passed
+           fail SS: 4768 of 107294 loaded nets have no or partial parasitics (unrouted or open?):
+                dram0_req_addr[0], ... and 4763 more [open: tool: ...]
+   OPEN  electrical   12 of 13 items passed
+           fail port_buffers: 4768 ports meet logic with no buffer or pad between [open: tool: ...]
+   PASS  slack        42 of 42 items passed
+   PASS  power, macros, ir, gatesim, exceptions, clocks, constrained, sdc, routing, mutants, levels,
+         goals
+   ir: drop/VDD 1.276 % (at most 2.2), 8.04 mV; drop/VSS 1.8433 % (at most 2.2), 11.6 mV, at the
+       band's tag SRAMs
+   power: total 609 mW on the run test=workload, mode func, corner SS
+   PASS  drc          3 of 3 items passed, 7518 s
+           note: the deck ran on 686 of the die's 3429 windows; --seed draws others
+   SIGNOFF OPEN mie_top (not signed off): 27 passed; open: parasitics, electrical; not applicable:
+   frozen, antenna, rebuilt, faults, record
+
+It ended at 13:05 (126 minutes on 4 cores, with two CI rehearsals beside it). The ``mie_top`` rows of
+runs/signoff.csv come from this run (setup slack +2.5 ps, hold +3.7 ps, 14,438 um2 of cells,
+338,089 um2 of die, 609 mW at the power corner).
+
+The two open checks are the two rows whose reason starts with 'tool:', and they cover the
+abutted south-edge ports and nothing else: the timing check's list of loaded nets without
+parasitics holds 4,768 names, every one a ``fe<k>_`` or ``dram<k>_`` port, of the top's 4,928 ports,
+of which exactly these 4,768 are wired straight to a partition's pin. The port_buffers item names
+4,768 ports as well. Flat timing across the hierarchy, which stands in for both, passes on the
+same layouts (setup +1.2 ps, hold +0.6 ps, ``make flat-timing``).

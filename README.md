@@ -20,73 +20,74 @@ crossbar strip between them. The routed partition is doc/figures/mie_pc_routed.p
 
 ## Status
 
-This is the first full pass. Both levels are synthesized, floorplanned, scan-stitched, placed,
-given clock trees, routed, filled and extracted at full size, and CI runs all of it on every landing.
+Both levels are synthesized, floorplanned, scan-stitched, placed, given clock trees, routed, filled,
+repaired on the routed layout and extracted at full size, and CI runs all of it on every landing.
 
-The partition `mie_pc` is signed off: its whole run, from `make signoff` on a clean checkout of
-2ac961d, ended `SIGNOFF PASS mie_pc: 27 passed` after 103 minutes on 4 cores, and the present
-partition is that one to the byte (its DEF, netlist and GDS hash alike). The top `mie_top` is not
-signed off. It routes with no router violation and misses setup by 29.6 ps at the slow corner in
-sign-off's slack check (44.3 ps in the flow's own reports, on straight-wired outputs that sign-off
-reads as met) and hold by 4.4 ps. Its whole run on the present layout (`make signoff-top` in the
-build of the CI rehearsal on 7410435, 167 minutes on 4 cores) ended `SIGNOFF OPEN mie_top (not
-signed off): 26 passed; open: parasitics, slack, electrical`, design rules and LVS passing (run
-record *Whole sign-off of both levels*). Every miss that sign-off or CI has shown stands in
-`signoff/pending` with its figure.
+The partition `mie_pc` is signed off. Its whole run (`make signoff-pc` in a clone of b8c5b77, whose
+partition equals that of the present commit to the byte) ended `SIGNOFF PASS mie_pc: 28 passed`
+after 97 minutes on 4 cores. Its constraints now give the straight-wired front-end and DRAM ports
+margins for the top's clock offset (run record *Straight-wired port margins in the partition's
+constraints*).
 
-The top's setup went from -225.7 ps (2,427 endpoints, 59.2 ns) to -37.8 ps (488 endpoints, 4.1 ns)
-in sign-off's check with its timed placement and a tree of SLVT buffers (run record *Timed placement
-of the top*), and then to -29.6 ps (696 endpoints, 6.5 ns), within the -35 ps goal, once the global
-route stage clocks the registers and SRAMs at the ends of the worst paths apart (run record *Clock
-skew on purpose at the top*). The banks' tag SRAMs had been hung on the tree beside registers of
-another branch, while their inputs had up to 160 ps in hand; they and the registers around them are
-now clocked earlier or later by half the difference between their input and output slacks.
+The top `mie_top` meets timing in sign-off's slack check at every corner and in both modes (setup
++2.5 ps at SS, hold +3.7 ps at FF), and in flat timing across the hierarchy (setup +1.2 ps, hold
++0.6 ps). Its whole run (`make signoff-top` in a build of 0910969 assembled from the layout trials, whose
+layouts the clean-checkout rehearsals then rebuilt to the byte) ended `SIGNOFF OPEN mie_top (not signed off): 27 passed; open: parasitics,
+electrical` after 126 minutes: every check passes except the two open items whose reason starts
+with 'tool:', which cover the 4,768 abutted south-edge ports and nothing else, and for which flat
+timing stands in. Three changes closed it: the partition's port margins; the top's wire values, M5's
+in place of the platform's one value for every layer, with the global route stage's repairs timed
+on the placement's estimate, whose clock tree lies nearer the routed one (run record *Wire values
+at the top*, setup from -145.5 to +12.2 ps in the flow's reports); and an ECO stage on the routed
+layout that clocks the last short registers later and pads the last short hold inputs, timed on
+the extracted wires (run record *Routed fixes at the top*). A clock trunk to the partitions was
+tried and not kept.
 
-RTL freeze is declared at commit 31fb9cd. The outline that the partitions' 63% starting
-utilization gives at that commit is 303.264 x 136.350 um (41,350 um2) for `mie_pc` and
-1,262.304 x 268.380 um (338,777 um2, 4.70 : 1) for `mie_top`. Since then each RTL change has given
-the report that calls for it in its commit message: the top's setup paths (run record *Top setup
-paths in RTL*), the simulation checks' arming after a random start (run record *Whole sign-off of
-both levels*), and the top's chains without reset, which were taken back with the fences that came
-with them (run record *Combining the top's timing changes*).
+RTL freeze is declared at commit 31fb9cd, and the RTL has not changed since the last RTL change
+named in the run records. The outlines at freeze, 303.264 x 136.350 um for `mie_pc` and
+1,262.304 x 268.380 um for `mie_top`, are goals on the die area. The partition's new constraints
+changed its synthesis, so the outlines that its 63% starting utilization gives are now
+302.832 x 136.080 um (41,209 um2) and 1,261.008 x 268.110 um (338,089 um2, 4.70 : 1).
 
-The figures below come from the clean-checkout rehearsal of `bash .ci/run` on commit 7410435 (run
-record *CI with routing at both levels*, sixteenth rehearsal), and from the project's own checks
-and sign-off's whole run of the top in its build (run record *Whole sign-off of both levels*),
-unless a row names another run. Later commits change only documents, the open items' texts and
-pictures. Timing is at SS for setup and FF for hold, with 5% OCV, the specification's uncertainty,
+The figures below come from the layouts of commit 3541d2f, which the later commits keep to the byte
+(they change the top's timing views, the view check, documents, open items, the feed points and run
+records): the partition's whole run, the top's whole run (run record *Whole sign-off of both
+levels*), the project's own checks on the same layouts, and the flow's routed reports.
+Clean-checkout rehearsals of `bash .ci/run` on 0e5271d and c892f1a passed every step of both lanes
+in 2,003 s and 2,097 s and built the same layouts to the byte (run record *CI with routing at both
+levels*). Timing is at SS for setup and FF for hold, with 5% OCV, the specification's uncertainty,
 propagated clocks and extracted wires. Figures that rest on the SRAMs' typical-only views are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, routed setup WNS | 1.41 GHz (709 ps) | `mie_pc` +0.4 ps (sign-off +9.4 ps); `mie_top` -44.3 ps, TNS -6,305 ps, on straight-wired outputs that sign-off reads as met (sign-off -29.6 ps, 696 endpoints, 6.5 ns; TT met) (open) | `make route-pc`, `make route-top`; sign-off's `slack` |
-| Placed setup WNS (estimated wires, ideal clocks) | within about 5% (-35 ps) | `mie_top` -173.4 ps after placement's repair, on the platform's one wire value for every layer (-268.4 ps before the timed placement); `mie_pc` -3.9 ps (top open) | the placement stage's log |
-| Hold, routed, FF | 8 ps uncertainty | `mie_pc` +10.0 ps; `mie_top` -3.5 ps (sign-off -4.4 ps on 3 endpoints: a bank's `fsm_way` into a counter SRAM's write data and two straight-wired `dram_req_ready` ports; flat timing -3.4 ps on the former alone) (open) | same |
-| Shift mode, routed setup | 200 MHz | `mie_pc` met; `mie_top` +115.0 ps on the 709 ps crossing bound | same |
+| Core clock, routed setup WNS | 1.41 GHz (709 ps) | `mie_pc` +15.9 ps (sign-off +18.6 ps, against the margined port budgets); `mie_top` +21.1 ps (sign-off +2.5 ps; TT met) | `make route-pc`, `make route-top`; sign-off's `slack` |
+| Placed setup WNS (estimated wires, ideal clocks) | within about 5% (-35 ps) | `mie_top` -234.1 ps after placement's repair (open; the top's stage table is in the plan's section Timing budgets); the partition is placed without timing aims, and its placement log gives no figure | the placement stage's log |
+| Hold, routed, FF | 8 ps uncertainty | `mie_pc` +5.2 ps (sign-off +4.5 ps); `mie_top` +1.8 ps on straight-wired inputs (sign-off +3.7 ps) | same |
+| Shift mode, routed setup | 200 MHz | both met; flat timing +92.2 ps on the top's 709 ps crossing bound | same, `make flat-timing` |
 | Router violations, unrouted nets, antennas | none | 0, 0, 0 at both levels | same, `make route-check` |
-| Design rules, LVS (sign-off) | none | partition: 0 judged markers and LVS clean in its whole run on 2ac961d; top: design rules (686 of 3,429 windows, as the deck samples them) and LVS pass in its whole run on 7410435 | run record *Whole sign-off of both levels* |
-| Equivalence with the RTL | proved | synthesized and routed netlists of both levels proved equal | `make equiv-pc equiv-top equiv-pc-layout equiv-top-layout` |
-| Gate-level simulation (sign-off) | every bench run | 24 of 24 items at both levels: the partition in its whole run on 2ac961d, the top in its whole run on 7410435 | run record *Whole sign-off of both levels* |
-| SLVT share | at most 28% of cells | 9.31% (`mie_pc`), 17.53% (`mie_top`) of routed logic cells | `make slvt-share` |
+| Design rules, LVS (sign-off) | none | pass at both levels in their whole runs (the top's deck on 686 of its 3,429 windows, as it samples them) | run record *Whole sign-off of both levels* |
+| Equivalence with the RTL | proved | synthesized and routed netlists of both levels proved equal in CI | `make equiv-pc equiv-top equiv-pc-layout equiv-top-layout` |
+| Gate-level simulation (sign-off) | every bench run | 24 of 24 items at both levels in their whole runs | run record *Whole sign-off of both levels* |
+| SLVT share | at most 28% of cells | 10.81% (`mie_pc`), 21.66% (`mie_top`) of routed logic cells | `make slvt-share` |
 | Partition starting utilization | 63% | 62.9% | `make floorplan-check` |
 | Channels between partitions | at most 12 um | 11.664 um | same |
-| Outline | about 5 : 1 | 4.70 : 1; the crossbar strip needed 42 um (run record *Top routed in a taller band*) | same |
+| Outline | about 5 : 1; at most the outline at RTL freeze | 4.70 : 1; 41,209 um2 against 41,351 and 338,089 um2 against 338,778 | same, sign-off's `goals` |
 | Signal and power layers | M1-M6 partition, M1-M7 top, M8-M9 power | as specified | same |
-| Static IR drop | 3% (2.2% top, 0.8% partition; 2.5% and 0.5% until the limits of 2026-12-27) | partition 0.454% VDD, 0.478% VSS (whole run on 2ac961d); top 1.29% VDD and 1.91% VSS in its whole run on 7410435, with the partitions' supply pins cut into pieces in their abstract | run record *Top drop at the partitions* |
-| Slew | 320 ps at SS | `mie_pc` none over (worst 264.2 ps); `mie_top` none over (whole run on 7410435) | sign-off `electrical` |
-| Partition size | about 70,000 cells (estimate) | 108,237 at synthesis with `HASH_LANES` = 1, 146,114 routed | `make route-pc` |
-| Top size, own cells | about 30,000 (estimate) | 58,409 at synthesis, 109,190 routed | `make route-top` |
+| Static IR drop | 3% (2.2% top, 0.8% partition) | partition 0.544% VDD, 0.460% VSS; top 1.276% VDD, 1.843% VSS, at the band's tag SRAMs (whole runs) | sign-off `ir` |
+| Slew | 320 ps at SS | none over at either level (sign-off `electrical`; at the top but for the tool row) | sign-off `electrical` |
+| Partition size | about 70,000 cells (estimate) | 107,302 at synthesis with `HASH_LANES` = 1, 143,574 routed | `make route-pc` |
+| Top size, own cells | about 30,000 (estimate) | 100,247 routed | `make route-top` |
 | SRAMs, no 2048x39 | 52 | 52; a netlist naming the 2048x39 fails to link | `make check-setup` |
 | Sector rate (cycles per sector x hash lanes) | at most 4 | 3.9966 x 1 | bench, `+test=workload` |
 | Uncontended counter hit | at most 7 cycles | 7, the longest of 3,188 uncontended hits | all 12 bench runs, `make counter-latency` |
 | Testbench | every run passes | 12 of 12 at both levels | `make bench` |
-| Mutants | 85% of 30, 70% of 20 in control | both levels pass: `mie_pc` 27 of 30 and 18 of 20, `mie_top` 26 of 30 and 18 of 20; every survivor classed in the run record *Mutant survivors of both levels* | `make mutants-pc`, `make mutants-top` |
-| Coverage | 90% of lines and branches | `mie_pc` 99.65% and 99.46%, `mie_top` 99.41% and 98.56% | `make coverage-pc`, `make coverage-top` |
-| No control output unknown after reset | four-state simulation | every watched control output known for 400 cycles after reset: 22 at `mie_pc`, 90 at `mie_top`, on the routed netlists of 7410435 | `make four-state` |
-| Flat timing across the hierarchy | met | setup -38.3 ps (functional, TNS -15,626 ps, 1,401 endpoints) and +115.0 ps (shift), hold -3.4 ps on one endpoint in both modes; the worst setup path runs from `u_pc1`'s egress into the straight-wired output `dram1_req_addr[20]` (open) | `make flat-timing` |
-| Scan chains | 8 a partition, one a clock domain at the top | 8 of 3,567 flops; 16,248 and 864 at the top; every chain shifted in and out on the routed netlists | `make scan-shift` |
-| Whole sign-off | SIGNOFF PASS | `mie_pc`: SIGNOFF PASS (27 passed) on 2ac961d, whose partition is the present one to the byte; `mie_top`: SIGNOFF OPEN (26 passed; parasitics, slack and electrical open, each as listed) on 7410435 | run record *Whole sign-off of both levels*, `make signoff` |
+| Mutants | 85% of 30, 70% of 20 in control | both levels pass in CI and in the whole runs; every survivor classed in the run record *Mutant survivors of both levels* | `make mutants-pc`, `make mutants-top` |
+| Coverage | 90% of lines and branches | passes at both levels | `make coverage-pc`, `make coverage-top` |
+| No control output unknown after reset | four-state simulation | every watched control output known for 400 cycles after reset: 22 at `mie_pc`, 90 at `mie_top`, on the routed netlists | `make four-state` |
+| Flat timing across the hierarchy | met | setup +1.2 ps and hold +0.6 ps (functional), +92.2 ps and +0.6 ps (shift) | `make flat-timing` |
+| Hand-off views against the layouts | no view arc more optimistic than flat timing | both abstracts match their GDS, 4,768 south-edge pins in order, 86 AHB-Lite pins north; every arc of both levels within 1.4 ps of flat timing (the most optimistic -1.36 ps at the top, -1.02 ps in the partition); the top's resets get no arc, and the integration notes give their bounds | `make check-views` |
+| Whole sign-off | SIGNOFF PASS | `mie_pc`: SIGNOFF PASS (28 passed); `mie_top`: SIGNOFF OPEN (27 passed; open only the two 'tool:' rows, parasitics and port_buffers on the 4,768 abutted ports) | run record *Whole sign-off of both levels*, `make signoff` |
 
 Closed so far:
 
@@ -99,46 +100,42 @@ Closed so far:
   trees for `scan_en` and `test_mode`, routing, fill and the ECO stage at both levels, with the
   partition's views taken from its routed layout, one corner a session
 - equivalence of both levels' synthesized and routed netlists with the RTL
-- the GDS merge and the hand-off views (`make handoff`), and `make signoff`
+- the GDS merge, the hand-off views (`make handoff`) with their check against the layouts
+  (`make check-views`), and `make signoff`
 - the project's own checks (scripts/README.rst), each with a test that feeds it a bad input
-- the partition's whole sign-off run, SIGNOFF PASS from `make signoff` on a clean checkout
-- the top's drop, within its share once the partition's abstract gives its supply pins in pieces
+- the partition's whole sign-off run, SIGNOFF PASS
+- the top's timing in sign-off's slack check and in flat timing
+- the straight-wired ports' margins in the partition's constraints, the top's estimates from stage
+  to stage against its routed figures, and the routed fixes of the top's last misses
 
 Open (the misses that sign-off or CI shows are listed in `signoff/pending` with their figures):
 
-- the top's setup timing, 29.6 ps short in sign-off's check (TNS 6.5 ns on 696 endpoints) and
-  44.3 ps in the flow's reports, whose worst paths are straight-wired outputs that sign-off reads as
-  met. Sign-off's worst paths are the partitions' counter requests into the banks' queues (-29.6 ps),
-  which cross the die from a partition's pin in one cycle and share only the tree's root with the
-  partition's clock, a bank's `cap_row` into `meta_req_data` (-25.1 ps) and the straight-wired
-  inputs into the partitions (-22.3 ps, most of the endpoints). Each setting was routed once, and
-  paths moved by 20 to 40 ps between routes of nearby settings (run records *Timed placement of the
-  top* and *Clock skew on purpose at the top*). The routed top is within the -35 ps goal in
-  sign-off's check, but not on the placement's estimate (-173.4 ps) nor in flat timing (-38.3 ps)
-- the top's hold (-4.4 ps in sign-off): a bank's `fsm_way`, which the skew step clocks earlier, into
-  a counter SRAM's write data, and the straight-wired `dram_req_ready` ports of two partitions, whose
-  hold rests on the partition's timing view
-- the straight-wired ports: their inputs' and outputs' setup slacks add up to about +15 ps at each
-  partition in sign-off, but their inputs' setup and hold do not, so no partition clock lag passes
-  both (at `u_pc1` the inputs miss setup by 1.3 ps and hold by 3.6 ps)
-- flat timing across the hierarchy misses setup by 38.3 ps, on a straight-wired output that
-  sign-off's own check reads as met, and hold by 3.4 ps
-- the partition is placed without timing aims, as in its signed-off layout (the same option as the
-  top had); one trial of a timed placement read -0.1 ps of setup in the flow against +0.4 ps
-- the partition's straight-port margins, which took the top's straight ports from -33.7 ns to -1.1 ns,
-  broke the partition's drop limit (0.548% VSS) and were taken back (run record *Straight-wired
-  ports at the top*)
-- the drop reading at the partitions is optimistic near their south edge, since the analysis ties a
-  block's pin pieces to one terminal (run record *Top drop at the partitions*)
+- a single `make signoff` from one clean checkout has not been run: the partition's whole run was made
+  in a clone of b8c5b77 and the top's in a build assembled from the layout trials of 3541d2f, both on
+  layouts that the clean-checkout rehearsals rebuilt to the byte (run record *Whole sign-off of both
+  levels*)
+- the two 'tool:' rows stand: sign-off reads the 4,768 abutted south-edge ports as unrouted and as
+  meeting logic without a buffer, since the partition's own pins are the top's ports; flat timing
+  stands in and passes
+- the top's margins are thin: sign-off's setup slack is +2.5 ps and flat timing's +1.2 ps, and routes
+  of nearby settings of the same top read -17.8 to -51.3 ps in the flow's reports before the routed
+  fixes (run record *Wire values at the top*), so a small change to the top can undo it. The
+  goal of +10 ps setup and +3 ps hold in the flow's reports is met for setup (+21.1 ps) and missed
+  for hold (+1.8 ps, on straight-wired inputs that the top cannot pad)
+- the placement stage's estimate of the top still reads -234.1 ps with ideal clocks
+- the counter requests still cross the die in one cycle through about eleven repeaters, and their
+  two ends share only the first two buffers of the tree; the trunk that was to share more of it
+  was tried and not kept (run record *Wire values at the top*)
+- the partition's routed repair rounds extract inside their session, where the clock wires are left
+  out of the timing (seen on the top), so their figures differ from the routed reports
+- the hold padding of the counter SRAMs' write data on nets that other paths share, and the banks'
+  own paths, were not reworked, since the routed top now meets them
 - one partition survivor of the mutant check changes only timing, and one top survivor needs a page
   beyond the bench's reach (run record *Mutant survivors of both levels*)
-- the partition's setup margin is +0.4 ps in the flow's reports (+9.4 ps in sign-off's), and its
-  drop 0.478% against 0.8% (0.5% before the split moved)
 - the partition is about one and a half times its cell estimate and near the capacity of one whole
   sign-off run on this machine
 - with four hash lanes the partition would miss the sector rate
-- CI took 2,500 s on the last rehearsal, with other runs beside it on the machine, and 1,792 s on
-  32c91c0 alone, against an aim of 30 minutes; its mutant checks take about 10 minutes each
+- release 1.0 (the hand-off release with its release run) has not been made
 
 ## Running it
 
@@ -156,16 +153,14 @@ sign-off on each placed DEF, the floorplan and scan checks, the scan shift simul
 of the project's own checks. `make ci` runs every step, then fails with the list of failed steps.
 
 `make signoff` rebuilds both levels to GDS and runs the sign-off command at each, then the project's
-own checks (`make own-checks`); it runs outside CI. From a clean checkout on 2ac961d the rebuild took
-about 24 minutes, the partition's whole run 103 minutes and the top's 99 minutes, on 4 cores each. On
-7410435 the top's whole run (`make signoff-top`, after `make signoff-build THREADS=8` in a CI
-rehearsal's build, with the partition's report of its run on 2ac961d in `build/signoff/mie_pc`) took
-167 minutes, and its design rule check ended last. Give `make signoff-build` the thread count of CI's
-layout lane (8), since the synthesis stamps hold it and another count synthesizes again. A whole run needs up to about 30 GB and tens of GB of disk: the
-top's run on 2ac961d stopped its design rule check when the disk filled beside other work. Run one
-level at a time on an otherwise idle machine with room on its disk. `make handoff` collects GDS,
-LEF, Liberty, netlist, SPEF and SDC of both levels. `make model` runs the protocol models. Build
-output goes to `build/`.
+own checks (`make own-checks`, among them the hand-off views' check); it runs outside CI. Give it
+the thread count of CI's layout lane (`THREADS=8`), since the synthesis stamps hold it and another
+count synthesizes again. The partition's whole run took 97 minutes on 4 cores, and the top's
+126 minutes. A whole run needs up to about 30 GB and tens of GB of disk: a CI rehearsal stopped
+when layout trials filled the disk beside it. Run one level at a time, and never a make target in
+the build of a running sign-off, since make rebuilds every stage whose scripts changed. `make
+handoff` collects GDS, LEF, Liberty, netlist, SPEF and SDC of both levels with a manifest that names
+the commit. `make model` runs the protocol models. Build output goes to `build/`.
 
 Needed tools: the machine's `signoff` command, which is the project's sign-off; the team's
 synthesis, place-and-route, simulation and equivalence tools, named with their versions and steps in
