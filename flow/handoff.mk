@@ -69,17 +69,22 @@ handoff: $(LAYOUT_BUILD)/mie_pc/6_final.gds $(LAYOUT_BUILD)/mie_top/6_final.gds 
 # A whole run of a level needs up to 36 GB, so it runs on 4 cores and never beside another.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT := $(BUILD)/signoff
+# SIGNOFF_BARS=--release applies the release bars to both whole runs: nothing may then stay open.
+SIGNOFF_BARS ?=
 
+# The hand-off views and the read-stage reports are built here too, so that no make call touches the
+# build while the whole runs read it.
 signoff-build:
 	$(MAKE) route-pc abstract-pc
 	$(MAKE) route-top power-sources
 	$(MAKE) gds-pc gds-top
+	$(MAKE) handoff sram-read
 
 # sign-off of one level: level, further variables
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $(1) started $$(date +%T)"
-	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) -D build=$(LAYOUT_BUILD) $(2) --record \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) -D build=$(LAYOUT_BUILD) $(2) $(SIGNOFF_BARS) --record \
 	  --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log || true
 	@verdict=$$(tail -n 1 $(SIGNOFF_OUT)/$(1).log); echo "signoff: $(1) ended $$(date +%T): $$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) exit 1;; esac

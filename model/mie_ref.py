@@ -19,7 +19,7 @@ LINES_PER_PAGE = 16
 FULL_MASK = MASK32
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-PRINCE_VECTORS = os.path.join(ROOT, "tests", "cases", "prince_vectors.txt")
+PRINCE_VECTORS = os.path.join(ROOT, "tests", "fixtures", "prince_vectors.txt")
 RETURNS_CASE = os.path.join(ROOT, "tests", "cases", "partition_returns.jsonl")
 
 
