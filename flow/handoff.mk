@@ -70,7 +70,10 @@ handoff: $(LAYOUT_BUILD)/mie_pc/6_final.gds $(LAYOUT_BUILD)/mie_top/6_final.gds 
 SIGNOFF_THREADS ?= 4
 SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_BARS=--release applies the release bars to both whole runs: nothing may then stay open.
+# A release run compares its figures with runs/signoff.csv and may not write them, so it runs without
+# --record.
 SIGNOFF_BARS ?=
+SIGNOFF_RECORD := $(if $(filter --release,$(SIGNOFF_BARS)),,--record)
 
 # The hand-off views and the read-stage reports are built here too, so that no make call touches the
 # build while the whole runs read it.
@@ -84,7 +87,7 @@ signoff-build:
 define signoff_level
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "signoff: $(1) started $$(date +%T)"
-	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) -D build=$(LAYOUT_BUILD) $(2) $(SIGNOFF_BARS) --record \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) -D build=$(LAYOUT_BUILD) $(2) $(SIGNOFF_BARS) $(SIGNOFF_RECORD) \
 	  --out $(SIGNOFF_OUT)/$(1) 2>&1 | tee $(SIGNOFF_OUT)/$(1).log || true
 	@verdict=$$(tail -n 1 $(SIGNOFF_OUT)/$(1).log); echo "signoff: $(1) ended $$(date +%T): $$verdict"; \
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) exit 1;; esac
