@@ -7,8 +7,10 @@ copies of the hardened partition ``mie_pc``, one for each HBM3E
 pseudo-channel. You place it between the memory controller's front end and its
 DRAM scheduler. The GPU carries 64 instances. The ports, messages and
 registers are specified in *Denovo-MIE interface*, and the design in
-*Denovo-MIE specification*. The partition is signed off. The top is not yet,
-and its open items are listed in section Known limits.
+*Denovo-MIE specification*. This note describes release 1.0, and its figures
+come from the release run on commit 0504fdd (*Denovo-MIE release 1.0*). The
+partition is signed off. The top's sign-off is open on two items that are
+faults of the sign-off command, listed in section Known limits.
 
 
 Hand-off views
@@ -167,31 +169,35 @@ first and writes it whole.
 shape at SS, from the routed layout with its extracted wires, into
 ``reports/sram_read.txt`` of each level's layout folder. The read stage runs
 from the macro's clock through its read data into the bank's first register.
-The figures below are those of the routed top of the CI rehearsal on commit
-31fb9cd (run record *CI with routing at both levels*). They are estimates on
-the typical-only SRAM views, and they are to be filled from the release run.
+The figures below are those of the release run's top, on commit @RELEASE@
+(run record *Release 1.0*). They are estimates on the typical-only SRAM
+views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 9 15 14 44
+   :widths: 18 9 13 60
 
    * - Shape
      - Macros
-     - Slack at SS, 31fb9cd
-     - Slack at SS, release run
-     - Worst path at 31fb9cd
+     - Slack at SS
+     - Worst path
    * - 256x256, counters
      - 8
-     - +114.2 ps
-     - to be filled
-     - Read data through the way select into the code register of the
-       output stage (``g_bank[2].u_bank.sc_code``)
+     - +38.2 ps
+     - Read data of ``g_bank[2]``'s second counter macro over five
+       repeaters, through the way select into the code register of the
+       output stage (``g_bank[2].u_bank.sc_code[30]``), with two hold buffers
+       ahead of it
    * - 256x64, tags
      - 8
-     - -88.2 ps
-     - to be filled
-     - Read data through the tag compare and the miss decision into the
-       count of the bank's miss queue (``g_bank[3].u_bank.u_slot.count``)
+     - +30.2 ps
+     - Read data of ``g_bank[2]``'s first tag macro through the tag compare
+       of a way and the way select into the same code register
+       (``g_bank[2].u_bank.sc_code[32]``), with three hold buffers ahead of it
+
+The hold buffers on these paths were added by the flow's hold repair, and they
+take 74 ps and 123 ps of the stage at SS. At commit 31fb9cd the tag read stage
+read -88.2 ps, into a bank's miss queue.
 
 
 Placement
@@ -421,8 +427,7 @@ Power
 
 Sign-off's power check reports the power at SS on the testbench's sustained
 workload (``+test=workload``, 7,154.6 ns of the ``func`` mode at 709 ps). The
-figures below come from the whole runs of both levels and are to be refreshed
-from the release run.
+figures below come from the whole runs of both levels in the release run.
 
 .. list-table::
    :header-rows: 1
@@ -439,13 +444,13 @@ from the release run.
      - 62.4 mW in its 9 SRAMs
      - 3.7 mW
      - 776.4 nJ
-     - Whole sign-off run of the partition of c310ade
+     - Release run, ``mie_pc``
    * - ``mie_top``, whole block
      - 609.0 mW
      - 568.8 mW, the four partitions at 108.5 mW each and the top's 16 SRAMs
      - 6.1 mW in the top's own cells and SRAMs
      - 4,357.0 nJ
-     - Whole sign-off run of the top of 3541d2f
+     - Release run, ``mie_top``
 
 At the top, sign-off counts each partition at the power of the partition's
 own run and not from its activity inside the top. Glitch power is left out,
@@ -474,12 +479,12 @@ separately.
      - 0.544% (3.43 mV)
      - 0.460% (2.90 mV)
      - 0.8%
-     - Whole sign-off run of the partition of c310ade
+     - Release run, ``mie_pc``
    * - ``mie_top``
      - 1.276% (8.04 mV), at a bank's tag SRAM
      - 1.843% (11.6 mV), at a bank's tag SRAM
      - 2.2%
-     - Whole sign-off run of the top of 3541d2f
+     - Release run, ``mie_top``
 
 .. list-table::
    :header-rows: 1
@@ -498,10 +503,11 @@ separately.
        SRAMs. Over the whole die, M7 straps at a 10.8 um pitch joined to the
        partitions' M6 pins, and 2 um M8 and M9 straps under the assumed bump
        pads. M8 and M9 carry power only
-     - On M9 by the sign-off configuration. In the routed top of 7410435 the
-       layout's supply pins are the ends of the M7, M8 and M9 straps at the
-       die's edge. Check the top's abstract from the release run for the
-       shapes that your tools will connect to
+     - On M9 by the sign-off configuration. The release run's abstract gives
+       the supply pins only where the M7, M8 and M9 straps end at the die's
+       edge (VDD on 234, 30 and 150 shapes, 0.04 um deep) and covers every
+       layer with one obstruction, so place the bumps against the straps of
+       the GDS and of this note
 
 The block is fed from above, through bumps on its M9 straps. A 50 um bump
 pitch is assumed until you give the bump map, with VDD and VSS pads
@@ -509,7 +515,7 @@ alternating at half the pitch. Each pad is covered on M8 and on M9 by three
 2 um straps at a 6 um pitch, so that the supply enters at points spread across
 the pad and not at one. The grid step writes a feed point wherever an M9 strap
 under a pad crosses the middle of that pad's M8 straps, into the generated
-``signoff/mie_top_power.toml``. For the 268.11 um tall die of commit 3541d2f
+``signoff/mie_top_power.toml``. For the 268.11 um tall die of the release run
 it wrote 375 points on VDD and 450 on VSS. Send the bump map, so
 that the straps, the feed points and the drop analysis can be redone on it.
 
@@ -763,8 +769,8 @@ figure that involves an SRAM, the Liberty views of both levels included, is an
 estimate until the memory release ships slow and fast views.
 
 The block is built with one hash lane (``HASH_LANES`` = 1), and the workload
-measured 3.9966 cycles a sector against the limit of 4 in the whole sign-off
-run of the top of 3541d2f. With four hash lanes the partition would miss the
+measured 3.9966 cycles a sector against the limit of 4 in the top's whole
+sign-off run of the release run. With four hash lanes the partition would miss the
 sector rate. Its workload figure then misses 1.0 at each latency measured,
 by 2.4% at zero latency and by 5.5% at 24 cycles (*Denovo-MIE
 specification*, section Sizes and margins).
@@ -794,19 +800,20 @@ arc. The constraints bound each reset by a maximum delay from its pin with the
 clock's latency ignored (709 ps and 1,428 ps, section Port timing), which no
 clocked Liberty arc can hold: the view writer had turned it into a setup arc
 about 500 ps more optimistic than flat timing. Apply those bounds in your own
-constraints. Every other port arc of both levels' views is within 3 ps of flat
-timing (``make check-views``).
+constraints. In the release run every other port arc of both levels' views is
+within 1.4 ps of flat timing (``make check-views``), the most optimistic by
+1.36 ps at the top and 1.02 ps in the partition.
 
-The figures below are those of the layouts of commit 3541d2f, which the later
-commits keep to the byte: sign-off's whole run of each level, the project's
-checks and the flow's routed reports. Setup is at SS and hold at FF.
+The figures below are those of the release run on commit 0504fdd: sign-off's
+whole run of each level, the project's checks and the flow's routed reports.
+Setup is at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 32 68
 
    * - Item
-     - ``mie_top`` of 3541d2f
+     - ``mie_top``, release run
    * - Sign-off verdict
      - SIGNOFF OPEN with 27 checks passed, open only the two items whose
        reason starts with 'tool:' (parasitics and port_buffers on the abutted
@@ -822,8 +829,8 @@ checks and the flow's routed reports. Setup is at SS and hold at FF.
      - Setup +1.2 ps and hold +0.6 ps in the functional mode, +92.2 ps and
        +0.6 ps in the shift mode
 
-The partition is signed off: its whole run ended SIGNOFF PASS with 28 checks
-passed, at +18.6 ps of setup and +4.5 ps of hold in sign-off's check against
+The partition is signed off: its whole run in the release run ended SIGNOFF
+PASS with 28 checks passed, at +18.6 ps of setup and +4.5 ps of hold in sign-off's check against
 its margined port budgets.
 
 The margins of the top are thin (sign-off's setup +2.5 ps, flat timing's

@@ -939,3 +939,16 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - trials e3, e5 and e8 on the routed top of w5
      - ``--only slack``: setup +2.5 ps, met and +2.5 ps at SS; hold -2.7, -0.8 and +3.7 ps at FF
      - on e8 nothing fails but the two slack rows, which come out
+   * - :doc:`release_1_0` (``make signoff``)
+     - ``mie_pc``
+     - release run, clean checkout of 0504fdd, the layouts of 3541d2f to the byte
+     - SIGNOFF PASS, 28 passed, whole run, 110 min on 4 cores
+     - none
+   * - :doc:`release_1_0` (``make signoff``)
+     - ``mie_top``
+     - release run, the same build
+     - SIGNOFF OPEN, 27 passed, whole run, 141 min on 4 cores
+     - parasitics and electrical (port_buffers), the two 'tool:' rows, on the 4,768 abutted ports alone
+
+The README's status before the release run, with its targets table and open list, is kept in
+:doc:`status_before_release`.
