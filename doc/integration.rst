@@ -694,8 +694,8 @@ Scan
 The chains are stitched in layout, each within one clock domain, and in RTL
 ``scan_out`` is tied low. Only the routed netlists shift. Bit ``8k+i`` of
 ``scan_in`` and ``scan_out`` is chain ``i`` of partition ``k``, bit 32 the
-top's core chain and bit 33 its fabric chain. The lengths below are those of
-the CI rehearsals on 0e5271d and c892f1a (unchanged since 7410435).
+top's core chain and bit 33 its fabric chain. The lengths below are those
+that the floorplan check of the release run counted in the routed layouts.
 
 .. list-table::
    :header-rows: 1
@@ -739,7 +739,8 @@ Sign-off does not trace the chains. The project's scan-shift simulation
 netlists and compares what comes out. The partition's chains are shifted in
 the partition's netlist, and at the top each partition chain is stood in for
 by one flop, which checks the top's wiring of it. On the CI rehearsals on
-0e5271d and c892f1a all chains of both levels passed.
+0e5271d and c892f1a, whose layouts the release run rebuilt to the byte, all
+chains of both levels passed. The release run itself does not shift them.
 
 
 Refused rebase
