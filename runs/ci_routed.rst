@@ -412,6 +412,11 @@ them to it), passed every step of both lanes in 2,097 s with the top's whole sig
 and built the same DEF and netlist at both levels as the eighteenth. Its own checks' tests took 308
 s, with the top's views now written for the view check's test.
 
+The twentieth, on 9f6451f (release 1.0: the release run's documents and records after 0504fdd),
+passed every step of both lanes in 2,065 s with nothing beside it, and built the same DEF and
+netlist at both levels (cde2f4e5 and 9ec63c87, c5e17e34 and 5f7ae5d9), the layouts that the release
+run signed off. Its own checks' tests took 406 s.
+
 Sign-off of the routed partition
 --------------------------------
 
