@@ -349,7 +349,26 @@ in *Denovo-MIE specification*. They have not had a review of their own.
        beside each partition
      - Their one-cycle paths crossed 484 to 729 um of the placed top
      - ``+test=rebase``, ``+test=keys``, placed timing
+   * - A checked line read that the front end does not take moves from the
+       return buffer into its entry's staging rows while the buffer is full,
+       and is returned from there in its turn
+     - Every DRAM return of a partition passed through the return buffer in
+       request order, so a front end that took no returns held up the top's
+       counter fills and the rebase agent's reads behind its line reads, and
+       with them the commands of every other partition that used that bank or
+       page
+     - ``+test=findings`` (port 3 holds its returns while port 0 looks up
+       a counter of bank 3 and while it rebases a page that port 3 reads),
+       and ``+test=stress`` and ``+test=findings``, whose front ends take
+       returns in 8 to 50% of cycles
    * - KEY_SLOT and the staged key words clear with the fabric reset
      - They read as zero after it, and a key load cut by the reset is
        repeated by software
      - ``+test=reset_fabric``, ``+test=reset_both``
+   * - The words that the core lands stay still through a fabric reset and
+       take the bus's copy, which the reset clears at once, when the wait for
+       core requests ends
+     - A reset that met a KEY_LOAD as its request rose cleared them before
+       the core landed them, which loaded slot 0 with all-zero keys
+     - ``+test=reset_fabric`` (a fabric reset in each cycle of a KEY_LOAD,
+       and at four points of the cycles around the request's rise)

@@ -549,9 +549,10 @@ minimum length:
        longer
    * - ``rst_fabric_n``
      - The fabric logic leaves reset 3 cycles after the pin rises and then
-       waits 8 more before it starts a core access, so that an acknowledge
-       still on its way from an access begun before the reset is never taken
-       as the answer to a new one
+       waits 8 more before it starts a core access or takes a register
+       write, so that an acknowledge still on its way from an access begun
+       before the reset is never taken as the answer to a new one, and the
+       core lands the key words of a cut KEY_LOAD before they clear
      - 4 ``clk_fabric`` cycles
 
 At the functional frequencies the 8 core cycles (5.67 ns) are the longer part
@@ -559,9 +560,10 @@ of the core reset's minimum (3 fabric cycles are 4.28 ns). The derivation is
 given in *Denovo-MIE interface*, section Resets, and the testbench holds each
 reset for exactly these lengths, alone, together and in mid-traffic.
 
-After ``rst_core_n`` is released, every port stays not ready for the 6 cycles
+After ``rst_core_n`` is released, ``fe_req_ready`` stays 0 for the 6 cycles
 of the synchronizer and the tree and then for the 256 cycles of the tag-clear
-walk. ``stat_ready`` therefore rises about 264 cycles after the release, and
+walk. ``dram_rsp_ready`` can be 1 once the partition has left reset.
+``stat_ready`` therefore rises about 264 cycles after the release, and
 STATUS.CORE_READY 3 cycles later. A core reset asserted during that walk starts
 it again after its release. After ``rst_fabric_n`` is released, the first core
 register access can start 11 fabric cycles later.
@@ -578,8 +580,9 @@ Start-up and keys
 
 Two walks must end after every core reset before traffic can start. The
 tag-clear walk is the hardware's own. Each partition clears its delta tags and
-the top its counter tags, one set a cycle for 256 cycles, and the ports are
-not ready until it ends. The
+the top its counter tags, one set a cycle for 256 cycles, and ``fe_req_ready``
+stays 0 until it ends. ``dram_rsp_ready`` can be 1 once the partition has left
+reset. The
 initialization walk is started by software. It writes zero to every delta and
 counter sector of the metadata region through each partition's DRAM port,
 which takes at least META_BASE x 1.25 cycles (3.5 ms at 1.41 GHz for the
@@ -630,8 +633,9 @@ Software must follow these rules for keys:
 * A core reset during a load abandons it, and the KEY_LOAD transfer ends with
   ERROR.
 * A fabric reset alone clears KEY_SLOT and the staged key words. A KEY_LOAD
-  that a fabric reset cuts can load a mix of old and cleared words, so stage
-  and load that slot again.
+  that a fabric reset cuts either loads the slot and words that were staged
+  for it or nothing, so stage and load that slot again. Every other slot keeps
+  its keys.
 
 
 Metadata region
@@ -679,7 +683,9 @@ entry for that latency plus about 46 cycles, and 32 entries cover 256 cycles at
 one hash lane. Above the bound the tracker is full and the rate falls, by
 about 0.01 cycles a sector for each further cycle of latency, while the
 results stay correct. The bound is derived and measured in *Denovo-MIE
-specification*, section Sizes and margins.
+specification*, section Sizes and margins. The sustained sector rate holds for
+full-line reads and writes whose page counter and delta row are cached. Counter
+and delta misses and rebases lower it.
 
 Note that a workload which turns from writes to reads also waits out the
 latency once at each turn. The testbench's workload, which does that, measures

@@ -113,7 +113,7 @@ the partition.
      - out
      - 1
      - fabric
-     - Low while this slave holds its transfer
+     - Low while this slave holds its transfer or is in reset, high otherwise
    * - ``ahb_hresp``
      - out
      - 1
@@ -417,7 +417,8 @@ entry regardless of any rebase or key-load hold, and ``fe_req_ready`` can be 0
 between the two only in cycles in which the front end offers no sector 1. The
 partition starts a line command only when both transfers are in. If the
 transfer after a sector 0 is not its sector 1, the sector 0 is carried out as a
-single-sector command.
+single-sector command. If that transfer is itself a sector 0, ``fe_req_ready``
+can be 0 when its sector 1 is offered.
 
 A write is a full-line write when it is a line command and both masks are all
 ones. The partition then writes both sectors without reading DRAM. Every other
@@ -566,7 +567,9 @@ which a read is accepted to the cycle in which its return is accepted, is at
 most about 210 cycles with one hash lane, as built, or about 29 cycles with
 four. Beyond it the rate falls, and the results stay correct. The bound is
 derived, and was measured, in *Denovo-MIE specification*, section Sizes and
-margins.
+margins. The sustained sector rate holds for full-line reads and writes whose
+page counter and delta row are cached. Counter and delta misses and rebases
+lower it.
 
 
 Metadata region
@@ -979,8 +982,11 @@ domain. No port accepts a transfer while the logic behind it is in reset.
        continues. A core-register access in progress is abandoned on the
        fabric side, and the core side finishes the access it has begun, a
        key load included, and lowers its acknowledge when it sees the
-       request fall. A KEY_LOAD cut by the reset can load a mix of old and
-       cleared words, so software must stage and load that slot again
+       request fall. A transfer that the reset cuts ends after it with OKAY
+       and read data 0, whether or not it took effect. A KEY_LOAD cut by
+       the reset either loads the slot and words that were staged for it or
+       nothing, so software must stage and load that slot again. Every other
+       slot keeps its keys
    * - Both
      - Everything above
 
@@ -1014,15 +1020,23 @@ reset needs the other domain to be in reset.
        longer
    * - ``rst_fabric_n``
      - The fabric logic leaves reset 3 cycles after release, then waits 8
-       more before it starts a core access, so that an acknowledge still on
-       its way from an access begun before the reset is never taken as the
-       answer to a new one
+       more before it starts a core access or takes a register write, so
+       that an acknowledge still on its way from an access begun before the
+       reset is never taken as the answer to a new one, and the core lands
+       the key words of a cut KEY_LOAD before they clear
      - 4 ``clk_fabric`` cycles
 
-After ``rst_core_n`` is released, the ports stay not ready for the 6 cycles of
+Either clock can run at any frequency up to its rated one, in any phase, while
+the fabric clock is at most three times as fast as the core clock. Up to that
+ratio an acknowledge from an access cut by a fabric reset has passed the fabric
+side's synchronizer before the 8-cycle wait ends, and the core has landed the
+key words of a cut KEY_LOAD.
+
+After ``rst_core_n`` is released, ``fe_req_ready`` stays 0 for the 6 cycles of
 the synchronizer and the tree and then for the 256-cycle tag-clear walk, so
 ``stat_ready`` rises about 264 cycles after release, and STATUS.CORE_READY three
-cycles after ``stat_ready``. A
+cycles after ``stat_ready``. ``dram_rsp_ready`` can be 1 once the partition has
+left reset. A
 core reset asserted during the walk starts it again after its release, so the
 walk does not lengthen the minimum assertion but always follows it.
 ``fe_req_ready`` rises only after software has run the initialization walk and

@@ -174,7 +174,8 @@ Pipeline
 A request is registered at the pins, decoded and checked against the metadata
 region in ingress. Ingress holds 4 + 2 x ``HASH_LANES`` transfers (6 at one
 lane). It keeps two places free before it takes a sector 0 of a line command,
-so that sector 1 always finds room whatever holds the command behind it. The
+so that sector 1 always finds room whatever holds the command behind it, unless
+that sector 0 came right after another sector 0. The
 tracker then compares its line against all 32 entries and resolves the match in
 the next cycle. A new line takes a free entry, and a request to a line in
 flight is ordered behind the entry that holds it. Sector 1 of a line command
@@ -193,7 +194,11 @@ MAC is ready, the two sectors go to DRAM with the side-band bits. A read is
 sent to DRAM only once its counter and delta are present. Its two returned
 sectors pass through the hash lanes and the fold, and egress compares the
 result with the stored MAC and slot field and returns the data in acceptance
-order.
+order. While the front end takes no returns and the return buffer is full, the
+checked line at the buffer's head moves into its entry's two staging rows,
+which a read does not otherwise use, and is returned from there in its turn.
+The DRAM returns behind it, among them the top's counter fills and the rebase
+agent's reads, therefore never wait on the front end.
 
 A read-modify-write first reads the old line and checks it under the write's
 slot. The merged line is then hashed and stored under the new version. If the
@@ -472,7 +477,7 @@ Memories
      - 2 a partition
      - 8
      - 8.93 x 42.0
-   * - Staging
+   * - Staging of partial writes and of line reads that the front end holds up
      - ``fakeram7_64x256``
      - 1 a partition
      - 4

@@ -133,7 +133,7 @@ reason = "core-out-of-reset flag, through a two-flop synchronizer into the fabri
 [[crossing]]
 scheme = "qualified"
 from = ["u_logic.u_ahb.stage_slot", "u_logic.u_ahb.stage_hpow", "u_logic.u_ahb.stage_cipher", "u_logic.u_ahb.xfer_wdata", "u_logic.u_ahb.xfer_index", "u_logic.u_ahb.xfer_write"]
-reason = "staged key words and the access word, held still while the synchronized request loads them into core registers"
+reason = "staged key words and the access word, held still while the synchronized request loads them into core registers, and through a fabric reset until the core can no longer land them"
 
 [[crossing]]
 scheme = "qualified"

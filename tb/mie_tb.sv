@@ -322,6 +322,7 @@ module mie_tb;
   int          delta_ways;
   int          counter_ways;
   int          scale;
+  int          key_words;
 
   // bench state
   string       test_name;
@@ -1091,15 +1092,27 @@ module mie_tb;
     return key_h.size() - 1;
   endfunction
 
+  // KEY_SLOT, then the hash-power and cipher words
+  function automatic logic [11:0] key_register(input int index);
+    if (index == 0)
+      return REG_KEY_SLOT;
+    if (index <= 8)
+      return REG_KEY_HPOW + 12'(4 * (index - 1));
+    return REG_KEY_CIPHER + 12'(4 * (index - 9));
+  endfunction
+
+  // stage a slot's key words in the fabric registers
+  task automatic stage_key(input int slot, input int id);
+    logic [383:0] words;
+    words = {key_c[id], key_powers(key_h[id])};
+    for (int i = 1; i <= key_words; i++)
+      reg_write(key_register(i), words[32*(i-1) +: 32]);
+    reg_write(REG_KEY_SLOT, 32'(slot));
+  endtask
+
   // stage a slot's key words and load them into every partition
   task automatic load_key(input int slot, input int id);
-    logic [255:0] hpow;
-    hpow = key_powers(key_h[id]);
-    for (int i = 0; i < 8; i++)
-      reg_write(REG_KEY_HPOW + 12'(4 * i), hpow[32*i +: 32]);
-    for (int i = 0; i < 4; i++)
-      reg_write(REG_KEY_CIPHER + 12'(4 * i), key_c[id][32*i +: 32]);
-    reg_write(REG_KEY_SLOT, 32'(slot));
+    stage_key(slot, id);
     @(negedge clk_core);
     if (id != slot_key[slot]) begin
       slot_prev_key[slot] = slot_key[slot];
@@ -2461,6 +2474,290 @@ module mie_tb;
              flips, flips > 1 ? "s" : "", count);
   endtask
 
+  // Bounds while port 3 takes no returns. An uncontended line write and read finish in about 100
+  // cycles at a DRAM latency of 24, and a rebase of a full page in about 900.
+  localparam int HELD_LOOKUP_CYCLES = 600;
+  localparam int HELD_REBASE_CYCLES = 3000;
+
+  // both sectors of a line as written, in a partition's DRAM
+  function automatic bit line_stored(input int pc, input logic [LINE_W-1:0] line, input logic [511:0] data);
+    return dram_peek(pc, {line, 1'b0})[255:0] == data[255:0] && dram_peek(pc, {line, 1'b1})[255:0] == data[511:256];
+  endfunction
+
+  // wait for a partition's commands and returns, and for its line write in DRAM
+  task automatic wait_port(input int pc, input logic [LINE_W-1:0] line, input logic [511:0] data,
+                           input longint budget, input string what);
+    longint start;
+    start = core_cycle;
+    @(negedge clk_core);
+    while ((fe_queue[pc].size() > 0 || expect_q[pc].size() > 0 || !line_stored(pc, line, data)) &&
+           core_cycle - start < budget)
+      @(negedge clk_core);
+    if (fe_queue[pc].size() > 0 || expect_q[pc].size() > 0 || !line_stored(pc, line, data))
+      fail($sformatf("pc%0d: %s not done in %0d cycles: %0d transfers queued, %0d returns outstanding, line %h %s in DRAM",
+                     pc, what, budget, fe_queue[pc].size(), expect_q[pc].size(), line,
+                     line_stored(pc, line, data) ? "written" : "not written"));
+    else
+      $display("BENCH [%s] pc%0d: %s done in %0d cycles", test_name, pc, what, core_cycle - start);
+  endtask
+
+  // Lookups of bank 3 behind a front end that takes no returns, per *Denovo-MIE interface*, section
+  // DRAM port (metadata returns go straight to their owner)
+  task automatic held_lookup();
+    logic [LINE_W-1:0] line;
+    logic [511:0]      data;
+    bring_up(256);
+    load_key(0, new_key());
+    enable();
+    traffic(24, 0, 100, 0, 0, 100);
+    @(negedge clk_core);
+
+    // counters of pages 67 to 127 held by bank 3
+    for (int n = 0; n < page_lines; n++)
+      write_line(3, {22'(67 + 4 * n), 4'd1}, 6'd0, random_line());
+    drain(20000, "lines of pages 67 to 127");
+
+    // port 3 holds its returns, with counter misses of its bank behind them
+    rsp_ready_pct[3] = 0;
+    @(negedge clk_core);
+    for (int n = 0; n < 4 * page_lines; n++)
+      read_line(3, {22'(3 + 4 * $urandom_range(15)), 4'($urandom_range(15))}, 6'd0);
+    idle_cycles(2000);
+    $display("BENCH [%s] pc3: %0d sector reads accepted, %0d waiting, fe3_rsp_ready held at 0", test_name,
+             expect_q[3].size(), fe_queue[3].size());
+
+    // port 0 on a page whose counter bank 3 holds
+    line = {22'd67, 4'd1};
+    data = random_line();
+    write_line(0, line, 6'd0, data);
+    read_line(0, line, 6'd0);
+    wait_port(0, line, data, HELD_LOOKUP_CYCLES, "write and read of page 67 while port 3 holds its returns");
+
+    // every return of port 3, in order
+    rsp_ready_pct[3] = 100;
+    drain(20000, "returns of port 3 released");
+    check_counts(1'b0);
+  endtask
+
+  // A rebase of a page that a stalled front end has reads of, per *Denovo-MIE interface*, section
+  // Counter and delta misses (no partition waits on another's line returns)
+  task automatic held_rebase();
+    logic [LINE_W-1:0] line;
+    logic [511:0]      data;
+    bring_up(64);
+    load_key(0, new_key());
+    enable();
+    traffic(24, 0, 100, 0, 0, 100);
+    @(negedge clk_core);
+
+    // line 1 of page 0 at delta 15 in partition 0, and page 0 written by port 3
+    line = {22'd0, 4'd1};
+    for (int n = 0; n < delta_span - 1; n++)
+      write_line(0, line, 6'd0, random_line());
+    for (int i = 0; i < page_lines; i++)
+      write_line(3, {22'd0, 4'(i)}, 6'd0, random_line());
+    drain(20000, "page 0 at delta 15");
+    rebases_mark();
+
+    // port 3 holds its returns of page 0
+    rsp_ready_pct[3] = 0;
+    @(negedge clk_core);
+    for (int n = 0; n < 3 * page_lines; n++)
+      read_line(3, {22'd0, 4'($urandom_range(15))}, 6'd0);
+    idle_cycles(1500);
+    $display("BENCH [%s] pc3: %0d sector reads accepted, %0d waiting, fe3_rsp_ready held at 0", test_name,
+             expect_q[3].size(), fe_queue[3].size());
+
+    // the sixteenth write parks and asks for the rebase, with a read of page 1 behind it
+    data = random_line();
+    write_line(0, line, 6'd0, data);
+    read_line(0, {22'd1, 4'd1}, 6'd0);
+    wait_port(0, line, data, HELD_REBASE_CYCLES, "rebase of page 0 and read of page 1 while port 3 holds its returns");
+    rebases_step("the rebase of page 0 with port 3 held");
+
+    // every return of port 3, in order
+    rsp_ready_pct[3] = 100;
+    drain(20000, "returns of port 3 released");
+    check_counts(1'b0);
+  endtask
+
+  // A front end may hold fe_rsp_ready low for any time, and no other port waits on it, per
+  // *Denovo-MIE interface*, sections Counter and delta misses and DRAM port
+  task automatic test_held_returns();
+    held_lookup();
+
+    // both resets, for the second metadata base
+    ready_allowed = 1'b0;
+    reset_cycle = core_cycle;
+    power_up();
+    held_rebase();
+  endtask
+
+  // Sub-cycle points of the reset in the cycles around the rise of the request
+  localparam int  CUT_OFFSETS = 4;
+  localparam real CUT_OFFSET_NS [CUT_OFFSETS] = '{0.05, 0.45, 0.85, 1.25};
+  localparam real CUT_SWEEP_NS = 0.35;
+
+  real         address_time;
+
+  // time of the last address phase that the slave took
+  always @(posedge clk_fabric)
+    if (ahb_hsel && ahb_htrans[1] && ahb_hready)
+      address_time = $realtime;
+
+  // Start a KEY_LOAD one fabric cycle from now, and unless cycle is negative, assert the fabric
+  // reset that many cycles and offset_ns after its address phase began. Returns its length.
+  task automatic key_load_at(input int cycle, input real offset_ns, output int fabric_cycles);
+    logic [31:0] value;
+    logic        error;
+    int          status;
+    real         start;
+    @(posedge clk_fabric);
+    start = $realtime;
+    fork
+      reg_access(1'b1, REG_KEY_LOAD, 32'h1, value, error, status);
+      if (cycle >= 0) begin
+        #(FABRIC_PERIOD_NS * (cycle + 1) + offset_ns);
+        rst_fabric_n = 1'b0;
+        #(FABRIC_RESET_NS);
+        @(negedge clk_fabric);
+        rst_fabric_n = 1'b1;
+      end
+    join
+
+    // The slave takes the address phase at the second edge, unless the reset came first.
+    if (cycle != 0 && (address_time - start < FABRIC_PERIOD_NS * 1.5 || address_time - start > FABRIC_PERIOD_NS * 2.5))
+      fatal($sformatf("KEY_LOAD address phase taken %0.3f ns after the start, not at the second edge",
+                      address_time - start));
+    fabric_cycles = int'(($realtime - start) / FABRIC_PERIOD_NS);
+    if (cycle < 0 && (status != 0 || error))
+      fail($sformatf("KEY_LOAD ended with status %0d error %0d", status, error));
+  endtask
+
+  // A KEY_LOAD cut by the fabric reset, after which software loads the cut slot again, per
+  // *Denovo-MIE interface*, section Resets. Slots 0 and 4 must keep their keys.
+  task automatic cut_round(input int round, input int cycle, input real offset_ns);
+    logic [31:0] value;
+    logic        error;
+    int          status;
+    int          length;
+    int          id;
+    longint      start;
+    stage_key(5, new_key());
+    slot_prev_key[5] = slot_key[5];
+    slot_loading[5] = 1'b1;
+    $display("BENCH [%s] round %0d: fabric reset %0d fabric cycles and %0.2f ns into the KEY_LOAD of slot 5",
+             test_name, round, cycle, offset_ns);
+    key_load_at(cycle, offset_ns, length);
+    slot_key[5] = -1;
+    slot_loading[5] = 1'b0;
+
+    // in odd rounds, stage the slot again at once, inside the slave's wait after its reset
+    if (round % 2 == 1) begin
+      id = new_key();
+      stage_key(5, id);
+      reg_read(REG_KEY_SLOT, value);
+      if (value != 32'd5)
+        fail($sformatf("KEY_SLOT reads %h after it was written in the wait after the fabric reset", value));
+      start = core_cycle;
+      value = 32'h4;
+      while (value[STATUS_KEY_BUSY] && core_cycle - start < 4000) begin
+        reg_access(1'b0, REG_STATUS, 32'h0, value, error, status);
+        if (status != 0 || error)
+          value = 32'h4;
+      end
+      slot_prev_key[5] = slot_key[5];
+      slot_loading[5] = 1'b1;
+      key_load_at(-1, 0.0, length);
+      slot_key[5] = id;
+      slot_loading[5] = 1'b0;
+    end else begin
+
+      // fabric registers clear, and the cut load ends
+      repeat (11) @(posedge clk_fabric);
+      start = core_cycle;
+      value = 32'h4;
+      while (value[STATUS_KEY_BUSY] && core_cycle - start < 4000) begin
+        reg_access(1'b0, REG_STATUS, 32'h0, value, error, status);
+        if (status != 0 || error)
+          value = 32'h4;
+      end
+      if (value[STATUS_KEY_BUSY])
+        fatal("STATUS.KEY_BUSY still set 4000 cycles after a KEY_LOAD cut by the fabric reset");
+      for (int i = 0; i <= key_words; i++) begin
+        reg_read(key_register(i), value);
+        if (value != 32'h0)
+          fail($sformatf("key register %h reads %h after the fabric reset", key_register(i), value));
+      end
+
+      // load the cut slot again
+      load_key(5, new_key());
+    end
+
+    // new lines under slots 0, 4 and 5, and lines of slots 0 and 4 from before the cut
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++) begin
+      write_line(k, {22'd8, 4'(round % 16)}, 6'd0, random_line());
+      write_line(k, {22'd9, 4'(round % 16)}, 6'd4, random_line());
+      write_line(k, {22'd10, 4'(round % 16)}, 6'd5, random_line());
+      read_line(k, {22'd2, 4'(round % 4)}, 6'd0);
+      read_line(k, {22'd3, 4'(round % 4)}, 6'd4);
+      read_line(k, {22'd8, 4'(round % 16)}, 6'd0);
+      read_line(k, {22'd9, 4'(round % 16)}, 6'd4);
+      read_line(k, {22'd10, 4'(round % 16)}, 6'd5);
+      if (round > 0) begin
+        read_line(k, {22'd8, 4'((round - 1) % 16)}, 6'd0);
+        read_line(k, {22'd9, 4'((round - 1) % 16)}, 6'd4);
+      end
+    end
+    drain(20000, $sformatf("slots 0, 4 and 5 after cut %0d", round));
+  endtask
+
+  // A fabric reset in each cycle of a KEY_LOAD changes no slot but the one being loaded, per
+  // *Denovo-MIE interface*, section Resets (rst_fabric_n alone)
+  task automatic test_key_load_cut();
+    int  length;
+    int  id;
+    int  cut_cycles [$];
+    real cut_offsets [$];
+    bring_up(64);
+    load_key(0, new_key());
+    load_key(4, new_key());
+    id = new_key();
+    stage_key(5, id);
+    slot_prev_key[5] = slot_key[5];
+    slot_loading[5] = 1'b1;
+    key_load_at(-1, 0.0, length);
+    slot_key[5] = id;
+    slot_loading[5] = 1'b0;
+    $display("BENCH [%s] a KEY_LOAD lasts %0d fabric cycles", test_name, length);
+    enable();
+    traffic(24, 0, 100, 0, 0, 100);
+
+    // lines of slots 0 and 4 in every port
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < 4; i++) begin
+        write_line(k, {22'd2, 4'(i)}, 6'd0, random_line());
+        write_line(k, {22'd3, 4'(i)}, 6'd4, random_line());
+      end
+    drain(20000, "lines of slots 0 and 4");
+
+    // a cut in every cycle of the transfer, then more points where the request rises
+    for (int cycle = 0; cycle <= length; cycle++) begin
+      cut_cycles.push_back(cycle);
+      cut_offsets.push_back(CUT_SWEEP_NS);
+    end
+    for (int cycle = 1; cycle <= 2; cycle++)
+      for (int i = 0; i < CUT_OFFSETS; i++) begin
+        cut_cycles.push_back(cycle);
+        cut_offsets.push_back(CUT_OFFSET_NS[i]);
+      end
+    for (int round = 0; round < cut_cycles.size(); round++)
+      cut_round(round, cut_cycles[round], cut_offsets[round]);
+    check_counts(1'b0);
+  endtask
+
   // PRINCE test vector and two field identities, before anything runs
   task automatic self_test();
     logic [63:0] cipher;
@@ -2484,6 +2781,7 @@ module mie_tb;
     delta_ways = 4;
     counter_ways = 8;
     scale = 1;
+    key_words = 12;
     void'($value$plusargs("scale=%d", scale));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
@@ -2506,6 +2804,7 @@ module mie_tb;
     rebase_watch = 1'b0;
     stall_watch = 1'b0;
     key_load_end_cycle = -1;
+    address_time = 0.0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -2551,9 +2850,23 @@ module mie_tb;
       "keys":         test_keys();
       "stress":       test_stress();
       "reset_core":   test_reset_core();
-      "reset_fabric": test_reset_fabric();
+      "reset_fabric": begin
+        test_reset_fabric();
+        ready_allowed = 1'b0;
+        reset_cycle = core_cycle;
+        power_up();
+        test_key_load_cut();
+      end
       "reset_both":   test_reset_both();
-      "findings":     test_findings();
+      "findings": begin
+        test_findings();
+        ready_allowed = 1'b0;
+        reset_cycle = core_cycle;
+        power_up();
+        test_held_returns();
+      end
+      "held_returns": test_held_returns();
+      "key_load_cut": test_key_load_cut();
       default:    fatal($sformatf("unknown test %s", test_name));
     endcase
     $display("BENCH [%s] %0d returns checked, %0d line writes checked in DRAM, %0d stored poisoned, %0d metadata writes",

@@ -435,6 +435,30 @@ module mie_pc_return
     check_poison <= poison;
   end
 
+  // spill checked line reads into their entries' staging rows
+  // A line read whose return the front end does not take would otherwise hold
+  // the return buffer, and with it every later DRAM return, including the
+  // counter fills of the top's bank and the rebase agent's reads. A read entry
+  // has no staged data, so its two staging rows are free to hold the line.
+  // Lines spill from the buffer's head in acceptance order, so while any are
+  // spilled the oldest DRAM return owed to the front end is the oldest of them.
+  typedef enum logic [1:0] {
+    SPILL_IDLE,
+    SPILL_SECTOR0,
+    SPILL_SECTOR1
+  } spill_state_t;
+
+  spill_state_t        spill_state;
+  logic [5:0]          spill_count;
+  logic [ENTRIES-1:0]  spill_poison;
+  logic                spill_start;
+  logic                spill_port;
+  logic                spill_done;
+  logic                spill_read;
+  logic                spill_read_q;
+  logic                spill_read_poison;
+  logic                merge_port;
+
   // send returns in acceptance order
   logic       response_step;
   logic       response_sector;
@@ -445,7 +469,8 @@ module mie_pc_return
 
   assign response_sector = response_sectors == 2'b11 ? response_step : response_sectors[1];
   assign head_line_ready = line_count != '0 && line_filled[line_head] && line_checked[line_head] && !line_rmw[line_head];
-  assign response_ready = response_valid && (response_nodram || head_line_ready);
+  assign response_ready = response_valid && (response_nodram || spill_read_q
+                                             || (head_line_ready && spill_count == '0 && spill_state == SPILL_IDLE));
   assign response_last = response_sectors != 2'b11 || response_step;
   assign response_done = response_load && response_last;
 
@@ -461,8 +486,56 @@ module mie_pc_return
 
   assign response_load = response_ready && !skid_valid;
   assign main_free = !fe_rsp_valid || fe_rsp_ready;
-  assign new_poison = response_nodram || line_poison[line_head];
-  assign new_rdata = new_poison ? '0 : line_data[line_head_return][response_sector];
+  assign new_poison = response_nodram || (spill_read_q ? spill_read_poison : line_poison[line_head]);
+  assign new_rdata = new_poison ? '0 : spill_read_q ? stage_rdata : line_data[line_head_return][response_sector];
+
+  // spill the head line only while the output and its skid register are full
+  assign spill_start = spill_state == SPILL_IDLE && head_line_ready && line_count == 4'(LINES) && skid_valid;
+
+  // read a spilled sector back a cycle before it is returned
+  // Nothing else can load the output in the read's cycle, so the skid
+  // register is still empty when the data arrive.
+  assign spill_read = response_valid && !response_nodram && spill_count != '0 && !spill_read_q && !skid_valid
+                   && !egress_stage_read && !merge_port;
+  assign spill_port = spill_state != SPILL_IDLE && !egress_stage_read && !merge_port && !spill_read;
+  assign spill_done = spill_port && spill_state == SPILL_SECTOR1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_state <= SPILL_IDLE;
+      spill_count <= '0;
+      spill_read_q <= 1'b0;
+    end else begin
+      spill_read_q <= spill_read;
+      case (spill_state)
+        SPILL_IDLE: begin
+          if (spill_start) begin
+            spill_state <= SPILL_SECTOR0;
+          end
+        end
+        SPILL_SECTOR0: begin
+          if (spill_port) begin
+            spill_state <= SPILL_SECTOR1;
+          end
+        end
+        default: begin
+          if (spill_port) begin
+            spill_state <= SPILL_IDLE;
+          end
+        end
+      endcase
+      spill_count <= spill_count + 6'(spill_done) - 6'(spill_read_q && response_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spill_done) begin
+      spill_poison[line_entry[line_head]] <= line_poison[line_head];
+    end
+    if (spill_read) begin
+      spill_read_poison <= spill_poison[response_entry];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -523,7 +596,6 @@ module mie_pc_return
   logic [1:0][MASK_W-1:0]  merge_mask;
   logic [1:0][SECTOR_W-1:0] merged;
   logic                    merge_sector;
-  logic                    merge_port;
   logic                    merge_start;
 
   function automatic logic [SECTOR_W-1:0] merge_bytes(input logic [SECTOR_W-1:0] new_data,
@@ -623,7 +695,7 @@ module mie_pc_return
   assign merge_data = merged[merge_sector];
   assign merge_done = merge_state == MERGE_FEED && merge_take && merge_sector;
   assign merge_entry = merge_owner;
-  assign line_pop = merge_done || (response_load && response_last && !response_nodram);
+  assign line_pop = merge_done || spill_done || (response_load && response_last && !response_nodram && !spill_read_q);
 
   // share the staging macro: the egress first, then the merge, then the ingress
   logic       stage_ce;
@@ -631,13 +703,16 @@ module mie_pc_return
   logic [5:0] stage_addr;
   logic [SECTOR_W-1:0] stage_wdata;
 
-  assign ingress_stage_ready = !egress_stage_read && !merge_port;
+  assign ingress_stage_ready = !egress_stage_read && !merge_port && !spill_read && !spill_port;
 
+  // The ingress never writes while a spill runs, so the spill's data is chosen by its state alone
+  // and stays off the path of the grants.
   always_comb begin
     stage_ce = 1'b0;
     stage_we = 1'b0;
     stage_addr = ingress_stage_row;
-    stage_wdata = ingress_stage_data;
+    stage_wdata = spill_state == SPILL_IDLE ? ingress_stage_data
+                : line_data[line_head_return][spill_state == SPILL_SECTOR1];
     if (egress_stage_read) begin
       stage_ce = 1'b1;
       stage_addr = egress_stage_row;
@@ -646,6 +721,13 @@ module mie_pc_return
       stage_we = merge_state == MERGE_WRITE0 || merge_state == MERGE_WRITE1;
       stage_addr = {merge_owner, merge_state == MERGE_READ1 || merge_state == MERGE_WRITE1};
       stage_wdata = merge_state == MERGE_WRITE1 ? merged[1] : merged[0];
+    end else if (spill_read) begin
+      stage_ce = 1'b1;
+      stage_addr = {response_entry, response_sector};
+    end else if (spill_port) begin
+      stage_ce = 1'b1;
+      stage_we = 1'b1;
+      stage_addr = {line_entry[line_head], spill_state == SPILL_SECTOR1};
     end else if (ingress_stage_valid) begin
       stage_ce = 1'b1;
       stage_we = 1'b1;
@@ -683,8 +765,12 @@ module mie_pc_return
     if (rst_n && checks_armed) begin
       assert (line_head_return == line_head && line_head_merge == line_head)
         else $error("mie_pc_return: head pointer copies differ");
-      assert (!(response_load && !response_nodram && line_entry[line_head] != response_entry))
+      assert (!(response_load && !response_nodram && !spill_read_q && line_entry[line_head] != response_entry))
         else $error("mie_pc_return: returned line belongs to another entry");
+      assert (!(spill_read_q && (!response_load || skid_valid)))
+        else $error("mie_pc_return: spilled sector read back but not returned");
+      assert (!(spill_done && spill_count == 6'(ENTRIES)))
+        else $error("mie_pc_return: more lines spilled than entries");
       assert (!(stream_take && !(head_present && head_stream)))
         else $error("mie_pc_return: hash took a sector that is not a line return");
       assert (!(check_now && line_filled[check_line] == 1'b0))

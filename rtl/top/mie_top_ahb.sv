@@ -50,7 +50,8 @@ module mie_top_ahb
     S_ERROR2,
     S_CORE_START,
     S_CORE_WAIT,
-    S_CORE_DONE
+    S_CORE_DONE,
+    S_HOLD
   } state_t;
 
   // synchronize the core side's outputs
@@ -90,6 +91,8 @@ module mie_top_ahb
   logic [9:0]  data_word;
   logic [2:0]  settle;
   logic        settled;
+  logic        stage_stale;
+  logic        stage_clear;
   logic        raise;
 
   assign phase_done = (state == S_IDLE) || (state == S_FABRIC) || (state == S_ERROR2) || (state == S_CORE_DONE);
@@ -103,6 +106,8 @@ module mie_top_ahb
       next_from_sample = S_ERROR1;
     else if (word_core)
       next_from_sample = S_CORE_START;
+    else if (ahb_hwrite && stage_stale)
+      next_from_sample = S_HOLD;
     else
       next_from_sample = S_FABRIC;
   end
@@ -143,6 +148,10 @@ module mie_top_ahb
         state_next = next_from_sample;
       S_ERROR1:
         state_next = S_ERROR2;
+      S_HOLD: begin
+        if (settled)
+          state_next = S_FABRIC;
+      end
       S_CORE_START: begin
         if (!alive_sync) begin
           state_next = S_ERROR1;
@@ -184,39 +193,65 @@ module mie_top_ahb
   end
 
   // write the fabric registers
-  // They clear with the fabric reset. A KEY_LOAD cut by that reset can load a
-  // mix of old and cleared words, so software stages and loads the slot again.
   // The key words are written twice: the staged words go to the core's key
   // copies across the die, and a shadow of them stays beside the bus for
   // reads, whose select comes late from the address pins.
   logic [SLOT_W-1:0]     shadow_slot;
   logic [HPOW_W-1:0]     shadow_hpow;
   logic [CKEY_W-1:0]     shadow_cipher;
+  logic                  writing;
+
+  assign writing = state == S_FABRIC && data_write;
 
   always_ff @(posedge clk_fabric) begin
     if (!rst_n) begin
-      stage_slot <= '0;
-      stage_hpow <= '0;
-      stage_cipher <= '0;
       shadow_slot <= '0;
       shadow_hpow <= '0;
       shadow_cipher <= '0;
-    end else if (state == S_FABRIC && data_write) begin
-      if (data_word == WORD_KEY_SLOT) begin
-        stage_slot <= ahb_hwdata[SLOT_W-1:0];
+    end else if (writing) begin
+      if (data_word == WORD_KEY_SLOT)
         shadow_slot <= ahb_hwdata[SLOT_W-1:0];
-      end
       for (int i = 0; i < 8; i++) begin
-        if (data_word == WORD_HPOW + 10'(i)) begin
-          stage_hpow[32*i +: 32] <= ahb_hwdata;
+        if (data_word == WORD_HPOW + 10'(i))
           shadow_hpow[32*i +: 32] <= ahb_hwdata;
-        end
       end
       for (int i = 0; i < 4; i++) begin
-        if (data_word == WORD_CIPHER + 10'(i)) begin
-          stage_cipher[32*i +: 32] <= ahb_hwdata;
+        if (data_word == WORD_CIPHER + 10'(i))
           shadow_cipher[32*i +: 32] <= ahb_hwdata;
-        end
+      end
+    end
+  end
+
+  // Clear the staged words only as the wait for core requests ends
+  // A KEY_LOAD whose request a fabric reset cuts as it rises can still reach
+  // the core, which lands the words before its acknowledge falls, and the same
+  // wait covers that acknowledge. Until then the words stay still, and a write
+  // to a fabric register is held. A cut load therefore lands the words staged
+  // for it or nothing, and reads see the shadow, which clears at once.
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_n)
+      stage_stale <= 1'b1;
+    else if (settled)
+      stage_stale <= 1'b0;
+  end
+
+  assign stage_clear = stage_stale && settled;
+
+  always_ff @(posedge clk_fabric) begin
+    if (stage_clear) begin
+      stage_slot <= '0;
+      stage_hpow <= '0;
+      stage_cipher <= '0;
+    end else if (rst_n && writing && !stage_stale) begin
+      if (data_word == WORD_KEY_SLOT)
+        stage_slot <= ahb_hwdata[SLOT_W-1:0];
+      for (int i = 0; i < 8; i++) begin
+        if (data_word == WORD_HPOW + 10'(i))
+          stage_hpow[32*i +: 32] <= ahb_hwdata;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (data_word == WORD_CIPHER + 10'(i))
+          stage_cipher[32*i +: 32] <= ahb_hwdata;
       end
     end
   end
@@ -224,14 +259,11 @@ module mie_top_ahb
   // register read data and response for the next cycle
   // A read right behind a write to the same fabric register sees the write's
   // data, which lands in the register only as the read data is taken.
-  logic        writing;
   logic [31:0] fabric_rdata;
   logic [13:0] select_next;
   logic [31:0] word_value [14];
   logic        hreadyout_q;
   logic        hresp_q;
-
-  assign writing = state == S_FABRIC && data_write;
 
   always_comb begin
     select_next[0] = !ahb_hwrite && word == WORD_ID;

@@ -307,7 +307,8 @@ module mie_top_regs
   // with no enable. The landing register changes only at the start of a load,
   // and a load starts only once no partition has the previous one on offer,
   // so the copies change only in the cycles before key_valid rises. The
-  // fabric side holds the staged words still until the load has been taken.
+  // fabric side holds the staged words still until the load has been taken,
+  // and through a fabric reset until they can no longer land.
   always_ff @(posedge clk_core) begin
     if (start && armed)
       xfer_rdata <= read_data;

@@ -19,7 +19,7 @@ module mie_top_reset (
   // needs the 3 fabric cycles to see the core reset through its synchronizer.
   // Hold rst_fabric_n low for at least 4 clk_fabric cycles. The fabric logic
   // leaves reset 3 cycles after release, holds the bus until then and starts
-  // no core access for 8 more.
+  // no core access and takes no register write for 8 more.
   //
   // A core reset alone clears the partitions, the banks, rebase control, the
   // core registers and the key fan-out, discards cached counters and keys, and
