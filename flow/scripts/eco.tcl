@@ -13,7 +13,15 @@ if {[info exists flow(eco_fix)] && $flow(eco_fix)} {
 if {[llength [info procs repair_routed]] == 0} {
   error "eco: routed repair needs repair_routed from the router's hooks"
 }
-repair_routed $platform/rcx_patterns.rules $flow(setup_margin) $flow(hold_margin) $flow(eco_rounds)
+# The rounds time the wires that they extract themselves, which leave the clock wires out, so a level
+# can ask them for more setup than the reports will show.
+set eco_setup_margin [expr {[info exists flow(eco_round_setup_margin)] ? $flow(eco_round_setup_margin) : $flow(setup_margin)}]
+repair_routed $platform/rcx_patterns.rules $eco_setup_margin $flow(hold_margin) $flow(eco_rounds)
+
+# Take out the hold cells that paths short of setup do not need, where the level asks
+if {[info exists flow(eco_unpad)] && $flow(eco_unpad)} {
+  source $scripts/eco_unpad.tcl
+}
 
 # Fill the rows again
 set fill_masters {}

@@ -8,6 +8,9 @@ write_spef $eco_spef
 foreach corner $corners {
   read_spef -corner $corner $eco_spef
 }
+# Read the constraints again, so that the port budgets count from the register nearest the mean
+# clock arrival on these wires, as the routed reports do
+read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 global_route -start_incremental
 
@@ -40,6 +43,57 @@ proc eco_short_pins {pin_name kind bound} {
 
 set added {}
 set touched {}
+
+# Clock each hardened block later where its inputs miss setup and its own paths have room
+# The block's lag behind the top's mean arrival is set on the estimated tree, and the extracted
+# wires can leave it early, which its straight-wired inputs pay for in setup and its outputs in
+# hold. It gets delay cells in front of its clock pin, as many as its output paths keep the target
+# in hand for and its inputs keep their hold for.
+if {[info exists flow(eco_block_clock_pin)]} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inst_name [$inst getName]
+    set setup 1e6
+    set hold 1e6
+    set room 1e6
+    foreach pin [get_pins -quiet $inst_name/*] {
+      if {[get_property $pin lib_pin_name] eq $flow(eco_block_clock_pin)} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        set setup [expr {min($setup, [eco_slack $pin slack_max])}]
+        set hold [expr {min($hold, [eco_slack $pin slack_min])}]
+      } else {
+        set room [expr {min($room, [eco_slack $pin slack_max])}]
+      }
+    }
+    if {$setup >= $flow(eco_setup_target)} {
+      continue
+    }
+    set cells [expr {int(ceil(($flow(eco_setup_target) - $setup) / $flow(eco_block_cell_delay)))}]
+    set room_cells [expr {int(floor(($room - $flow(eco_setup_target)) / $flow(eco_block_cell_delay)))}]
+    set hold_cells [expr {int(floor(($hold - $flow(eco_hold_margin)) / ($flow(eco_block_cell_delay) * $flow(eco_fast_share))))}]
+    set cells [expr {min($cells, $room_cells, $hold_cells)}]
+    if {$cells < 1} {
+      puts [format "eco: block %s inputs at %.1f ps of setup and %.1f ps of hold, outputs at %.1f ps" $inst_name $setup $hold $room]
+      continue
+    }
+    for {set count 0} {$count < $cells} {incr count} {
+      set iterm [$inst findITerm $flow(eco_block_clock_pin)]
+      lappend touched [[$iterm getNet] getName]
+      set buffer [insert_buffer -buffer_cell $flow(eco_block_cell) -load_pins [get_pins $inst_name/$flow(eco_block_clock_pin)] \
+        -buffer_name eco_lag -net_name eco_lag_net]
+      if {[catch {set buffer_name [get_name $buffer]}]} {
+        set buffer_name [$buffer getName]
+      }
+      lappend added $buffer_name
+      lappend touched [[[$inst findITerm $flow(eco_block_clock_pin)] getNet] getName]
+    }
+    puts [format "eco: block %s inputs at %.1f ps of setup, clocked %d delay cells later" $inst_name $setup $cells]
+  }
+}
 
 # Clock the registers that miss setup later, where their own paths and hold have room
 # Each gets delay cells in front of its clock pin toward the setup target, as many as its output

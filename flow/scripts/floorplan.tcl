@@ -25,6 +25,14 @@ if {$flow(outline) eq "utilization"} {
   set core_height [expr {ceil(sqrt($core_area / $flow(aspect)) / $row_height) * $row_height}]
   set die_width [expr {ceil(($core_area / $core_height + 2 * $margin) / $flow(die_step_x)) * $flow(die_step_x)}]
   set die_height [expr {$core_height + 2 * $margin}]
+
+  # Keep within the outline at RTL freeze, where the level gives one
+  if {[info exists flow(outline_max)]} {
+    lassign $flow(outline_max) max_width max_height
+    set die_width [expr {min($die_width, floor($max_width / $flow(die_step_x) + 1e-6) * $flow(die_step_x))}]
+    set core_height [expr {min($core_height, floor(($max_height - 2 * $margin) / $row_height + 1e-6) * $row_height)}]
+    set die_height [expr {$core_height + 2 * $margin}]
+  }
 } else {
   # Size the die from the row of partitions and the band above them
   set partition [[ord::get_db] findMaster [lindex $flow(blocks) 0]]

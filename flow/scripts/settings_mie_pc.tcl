@@ -13,6 +13,8 @@ set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 set flow(outline) utilization
 set flow(utilization) 0.63
 set flow(aspect) [expr {272.0 / 121.0}]
+# The outline at RTL freeze is the partition's limit on area.
+set flow(outline_max) {303.264 136.350}
 set flow(core_margin) 1.08
 set flow(die_step_x) 0.432
 set flow(site) asap7sc7p5t
@@ -101,6 +103,17 @@ set flow(route_fix_rounds) 3
 set flow(fill_cells) {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
 set flow(spef_corners) {slow fast typical}
 set flow(eco_rounds) 3
+# The rounds' own extraction leaves the clock wires out and read the partition 7 to 11 ps better than
+# its routed report, so they aim for 12 ps.
+set flow(eco_round_setup_margin) 12
+# After the rounds, hold cells come out of paths that still miss setup where the extracted wires
+# leave them more hold than they need: a BUFx2 is about 14 ps at FF, and 10 ps of hold stays.
+set flow(eco_unpad) 1
+set flow(unpad_setup_target) 5.0
+set flow(unpad_cell_pattern) hold*
+set flow(eco_hold_cell) BUFx2_ASAP7_75t_R
+set flow(eco_hold_cell_delay) 14.0
+set flow(eco_hold_margin) 10.0
 
 # scan
 set flow(scan_chains) 8

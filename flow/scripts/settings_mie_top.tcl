@@ -339,6 +339,11 @@ set flow(eco_setup_target) 25.0
 set flow(eco_setup_cell) BUFx2_ASAP7_75t_SL
 set flow(eco_setup_cell_delay) 12.0
 set flow(eco_fast_share) 0.65
+# A partition whose inputs miss setup on the extracted wires is clocked later by SLVT BUFx4 cells in
+# front of its clock pin, about 12 ps each at SS, as far as its outputs and its inputs' hold allow.
+set flow(eco_block_clock_pin) clk_core
+set flow(eco_block_cell) BUFx4_ASAP7_75t_SL
+set flow(eco_block_cell_delay) 12.0
 
 # scan
 set flow(scan_chains) 2
