@@ -51,7 +51,7 @@ set touched {}
 # in hand for and its inputs keep their hold for.
 if {[info exists flow(eco_block_clock_pin)]} {
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] getName] ni $flow(blocks)} {
       continue
     }
     set inst_name [$inst getName]
