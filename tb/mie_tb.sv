@@ -1110,6 +1110,22 @@ module mie_tb;
     reg_write(REG_KEY_SLOT, 32'(slot));
   endtask
 
+  // Read back every staged key word. A write to one word must leave the others as they were.
+  task automatic check_staged_key(input int slot, input int id, input string what);
+    logic [383:0] words;
+    logic [31:0]  value;
+    words = {key_c[id], key_powers(key_h[id])};
+    for (int i = 0; i <= key_words; i++) begin
+      reg_read(key_register(i), value);
+      if (i == 0 && value != 32'(slot))
+        fail($sformatf("KEY_SLOT reads %h %s, written %h", value, what, slot));
+      else if (i > 0 && value != words[32*(i-1) +: 32])
+        fail($sformatf("key register %h reads %h %s, written %h", key_register(i), value, what,
+                       words[32*(i-1) +: 32]));
+    end
+    $display("BENCH [%s] staged key words of slot %0d read back %s", test_name, slot, what);
+  endtask
+
   // stage a slot's key words and load them into every partition
   task automatic load_key(input int slot, input int id);
     stage_key(slot, id);
@@ -1859,6 +1875,7 @@ module mie_tb;
     bring_up(64);
     first = new_key();
     load_key(3, first);
+    check_staged_key(3, first, "after the load");
     load_key(4, new_key());
     enable();
     traffic(26, 6, 100, 0, 0, 100);
@@ -2339,7 +2356,13 @@ module mie_tb;
   // The load must wait until the agents are idle, so every line that they rewrite carries one key.
   // One partition has fifteen lines to rewrite and the others two, so a partition that took the load
   // early would still be reading and writing lines of the page after KEY_LOAD has ended.
-  task automatic key_load_in_rebase(input logic [PAGE_W-1:0] page, input int offset, input int slowest);
+  task automatic key_load_in_rebase(input logic [PAGE_W-1:0] page, input int offset, input int slowest, input bit cut);
+    logic [31:0] value;
+    logic        error;
+    int          status;
+    int          length;
+    int          id;
+    longint      start;
     for (int k = 0; k < pc_count; k++)
       for (int i = 0; i < ((k == slowest) ? page_lines - 1 : 2); i++)
         write_line(k, {page, 4'(i)}, 6'd2, random_line());
@@ -2348,12 +2371,47 @@ module mie_tb;
     watch_rebase(page);
     write_line(0, {page, 4'd15}, 6'd1, random_line());
     idle_cycles(offset);
-    load_key(2, new_key());
+    if (cut) begin
+
+      // Cut the load by a fabric reset 20 fabric cycles in, long after the core has begun it. The
+      // partitions take it only once the rebase ends, well after the staged words clear, and must
+      // still take the words staged for it.
+      id = new_key();
+      stage_key(2, id);
+      @(negedge clk_core);
+      slot_prev_key[2] = slot_key[2];
+      slot_loading[2] = 1'b1;
+      $display("BENCH [%s] key load of slot 2 cut by a fabric reset, starts at core cycle %0d", test_name, core_cycle);
+      key_load_at(20, 0.35, length);
+      start = core_cycle;
+      value = 32'h4;
+      while (value[STATUS_KEY_BUSY] && core_cycle - start < 20000) begin
+        reg_access(1'b0, REG_STATUS, 32'h0, value, error, status);
+        if (status != 0 || error)
+          value = 32'h4;
+      end
+      if (value[STATUS_KEY_BUSY])
+        fatal("STATUS.KEY_BUSY still set 20000 cycles after a KEY_LOAD cut by the fabric reset");
+      @(negedge clk_core);
+      key_load_end_cycle = core_cycle;
+      $display("BENCH [%s] cut key load of slot 2 taken by core cycle %0d", test_name, core_cycle);
+      slot_key[2] = id;
+      slot_loading[2] = 1'b0;
+    end else begin
+      load_key(2, new_key());
+    end
     drain(20000, $sformatf("key load %0d cycles into the rebase of page %0d", offset, page));
     rebase_watch = 1'b0;
     for (int k = 0; k < pc_count; k++)
       $display("BENCH [%s] pc%0d: DRAM requests of page %0d from cycle %0d to %0d, KEY_LOAD ended at %0d", test_name, k,
                page, rebase_first_request[k], rebase_last_request[k], key_load_end_cycle);
+
+    // lines written and read under the key of a cut load
+    if (cut)
+      for (int k = 0; k < pc_count; k++) begin
+        write_line(k, {page, 4'd14}, 6'd2, random_line());
+        read_line(k, {page, 4'd14}, 6'd2);
+      end
     for (int k = 0; k < pc_count; k++)
       for (int i = 0; i < page_lines; i += 5)
         read_line(k, {page, 4'(i)}, (i == 15) ? 6'd1 : 6'd2);
@@ -2397,7 +2455,10 @@ module mie_tb;
     // slot, with that slot loaded beforehand so that the first round's lines are not stored poisoned
     load_key(2, new_key());
     for (int round = 0; round < 6; round++)
-      key_load_in_rebase(22'(136 + round), 30 * round, round % pc_count);
+      key_load_in_rebase(22'(136 + round), 30 * round, round % pc_count, 1'b0);
+
+    // the same with the load cut by a fabric reset
+    key_load_in_rebase(22'd142, 60, 2, 1'b1);
 
     // returns held back, then DRAM requests held back
     for (int k = 0; k < pc_count; k++)
@@ -2634,9 +2695,29 @@ module mie_tb;
       fail($sformatf("KEY_LOAD ended with status %0d error %0d", status, error));
   endtask
 
+  // Move the rising core edges to lag_ns after the fabric edge at which the next key_load_at
+  // starts, below one core period. The clock generator reads core_period_ns at each falling edge,
+  // so one stretched cycle sets the phase, and it ends a core period before that edge.
+  task automatic align_core(input real lag_ns);
+    real period;
+    real first;
+    period = core_period_ns;
+    @(posedge clk_core);
+    first = FABRIC_OFFSET_NS + FABRIC_PERIOD_NS / 2.0;
+    first += FABRIC_PERIOD_NS * $ceil(($realtime + period - lag_ns + 1.0 - first) / FABRIC_PERIOD_NS);
+    core_period_ns = first + lag_ns - period - $realtime;
+    @(posedge clk_core);
+    core_period_ns = period;
+
+    // return one fabric edge before the start
+    while ($realtime < first - FABRIC_PERIOD_NS - 0.01)
+      @(posedge clk_fabric);
+  endtask
+
   // A KEY_LOAD cut by the fabric reset, after which software loads the cut slot again, per
-  // *Denovo-MIE interface*, section Resets. Slots 0 and 4 must keep their keys.
-  task automatic cut_round(input int round, input int cycle, input real offset_ns);
+  // *Denovo-MIE interface*, section Resets. Slots 0 and 4 must keep their keys. A lag of zero or
+  // more aligns the core clock first.
+  task automatic cut_round(input int round, input int cycle, input real offset_ns, input real lag_ns);
     logic [31:0] value;
     logic        error;
     int          status;
@@ -2648,6 +2729,8 @@ module mie_tb;
     slot_loading[5] = 1'b1;
     $display("BENCH [%s] round %0d: fabric reset %0d fabric cycles and %0.2f ns into the KEY_LOAD of slot 5",
              test_name, round, cycle, offset_ns);
+    if (lag_ns >= 0.0)
+      align_core(lag_ns);
     key_load_at(cycle, offset_ns, length);
     slot_key[5] = -1;
     slot_loading[5] = 1'b0;
@@ -2656,9 +2739,7 @@ module mie_tb;
     if (round % 2 == 1) begin
       id = new_key();
       stage_key(5, id);
-      reg_read(REG_KEY_SLOT, value);
-      if (value != 32'd5)
-        fail($sformatf("KEY_SLOT reads %h after it was written in the wait after the fabric reset", value));
+      check_staged_key(5, id, "after they were written in the wait after the fabric reset");
       start = core_cycle;
       value = 32'h4;
       while (value[STATUS_KEY_BUSY] && core_cycle - start < 4000) begin
@@ -2718,6 +2799,8 @@ module mie_tb;
   task automatic test_key_load_cut();
     int  length;
     int  id;
+    int  next_round;
+    real rated_ns;
     int  cut_cycles [$];
     real cut_offsets [$];
     bring_up(64);
@@ -2754,7 +2837,25 @@ module mie_tb;
         cut_offsets.push_back(CUT_OFFSET_NS[i]);
       end
     for (int round = 0; round < cut_cycles.size(); round++)
-      cut_round(round, cut_cycles[round], cut_offsets[round]);
+      cut_round(round, cut_cycles[round], cut_offsets[round], -1.0);
+
+    // The same points where the request rises, with the core clock at the slowest the interface
+    // allows, a third of the fabric clock's rate, and its edge just before the cut request falls.
+    // The core then lands a cut load closest to the end of the slave's wait, after which the
+    // staged words clear.
+    rated_ns = core_period_ns;
+    @(negedge clk_core);
+    core_period_ns = 3.0 * FABRIC_PERIOD_NS;
+    $display("BENCH [%s] core period %0.3f ns from core cycle %0d", test_name, core_period_ns, core_cycle);
+    next_round = cut_cycles.size();
+    for (int cycle = 1; cycle <= 2; cycle++)
+      for (int i = 0; i < CUT_OFFSETS; i++) begin
+        cut_round(next_round, cycle, CUT_OFFSET_NS[i], cycle * FABRIC_PERIOD_NS - 0.05);
+        next_round++;
+      end
+    @(negedge clk_core);
+    core_period_ns = rated_ns;
+    $display("BENCH [%s] core period %0.3f ns again from core cycle %0d", test_name, core_period_ns, core_cycle);
     check_counts(1'b0);
   endtask
 
