@@ -317,10 +317,11 @@ set flow(route_allow_congestion) 1
 set flow(route_fix_rounds) 3
 set flow(fill_cells) {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
 set flow(spef_corners) {slow fast typical}
-# The top runs no repair on its routed layout until its setup is near closing, because each round reroutes the crowded die.
-# Three rounds on a routed top 237 ps short gained nothing in 337 s: the two that began with slew and wire
-# length lost over 220 ps and were taken back.
-set flow(eco_rounds) 0
+# Each repair round on the routed layout reroutes the crowded die. Three rounds on a routed top 237 ps
+# short gained nothing in 337 s: the two that began with slew and wire length lost over 220 ps and were
+# taken back. On the top of the mended RTL, 71 ps short after the fixes below, two rounds took it to
+# -51.1 ps: the first was undone and the second kept.
+set flow(eco_rounds) 2
 # The ECO stage fixes the last misses on the routed layout with delay cells, timed on its extracted
 # wires. Scan and data inputs short of 10 ps of hold get BUFx2 cells in front of them where their setup
 # has room (about 14 ps each at FF and 30 at SS). Registers short of 25 ps of setup get SLVT BUFx2
