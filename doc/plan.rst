@@ -1049,7 +1049,11 @@ against the routed figure, on the layout of commit 3541d2f:
 
 The placement figure has ideal clocks and so no skew on purpose. Sign-off reads
 the crossbar's paths up to 26 ps slower than the flow, which the ECO stage's
-25 ps target covers.
+25 ps target covers. On the RTL of commit 06ce133, with its mended return path
+and key staging, the top reads -36.6 ps after the global route and -51.1 ps in
+the flow's reports, after the ECO stage's fixes and two repair rounds on the
+routed layout, and is not closed (run record *Held front-end returns and a cut
+KEY_LOAD*).
 
 
 Sizes and margins

@@ -753,6 +753,24 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - n/a
+   * - :doc:`held_returns_key_cut` (e880997)
+     - mie_pc
+     - routed, final
+     - +12.9
+     - 0
+     - +10.1
+     - 2,999 edges
+     - 0
+     - 22,444
+   * - :doc:`held_returns_key_cut` (06ce133, not closed)
+     - mie_top
+     - routed, final, with the routed fixes and two repair rounds
+     - -51.1
+     - -1,460
+     - +7.9
+     - 0 edges
+     - 0
+     - 14,945
 
 Function
 --------
@@ -808,6 +826,14 @@ Function
      - ``mie_top``
      - coverage, mutants
      - 99.41% of lines, 98.56% of branches; mutants pass, 26 of 30 and 18 of 20
+   * - :doc:`held_returns_key_cut` (rehearsal on e81ea7a)
+     - ``mie_pc``
+     - coverage, mutants
+     - 99.66% of lines, 99.48% of branches; mutants pass, 27 of 30 and 20 of 20
+   * - :doc:`held_returns_key_cut` (rehearsal on e81ea7a)
+     - ``mie_top``
+     - coverage, mutants
+     - 99.45% of lines, 98.69% of branches; mutants pass, 26 of 30 and 17 of 20
 
 Sign-off
 --------
@@ -949,6 +975,11 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - release run, the same build
      - SIGNOFF OPEN, 27 passed, whole run, 141 min on 4 cores
      - parasitics and electrical (port_buffers), the two 'tool:' rows, on the 4,768 abutted ports alone
+   * - :doc:`held_returns_key_cut` (``make signoff-pc``)
+     - ``mie_pc``
+     - clean checkout of e880997, the mended RTL
+     - SIGNOFF FAIL, 23 passed, whole run, 145 min on 4 cores beside other runs
+     - clocks, sdc, constrained and exceptions: their timing audit ran past its 60-minute time-out
 
 The README's status before the release run, with its targets table and open list, is kept in
 :doc:`status_before_release`.

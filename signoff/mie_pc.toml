@@ -1,5 +1,8 @@
 include = "signoff/mie_pc.limits.toml"
 design = "designs/mie_pc.json"
+# The timing audit of the routed partition ran past the default time-out of 60 minutes on a machine
+# loaded with other runs, so every time-out is tripled here.
+patience = 3
 
 # The layout's folder, build by default; -D build=FOLDER judges a layout made in another one.
 [vars]

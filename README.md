@@ -16,6 +16,31 @@ and 256x64 shapes with the same entries and check bits.
 The routed top, drawn by `make route-figures` from the build of the CI rehearsal on 0e5271d, whose
 layouts the release run rebuilt to the byte. The routed partition is doc/figures/mie_pc_routed.png.
 
+## State of main
+
+Main holds two mends to the RTL of release 1.0, each with a testbench case that fails without it
+(run record *Held front-end returns and a cut KEY_LOAD*):
+
+- A front end that holds `fe_rsp_ready` at 0 no longer holds up the other partitions. A checked line
+  read that it does not take moves from the return buffer into its entry's staging rows, so the top's
+  counter fills and the rebase agent's reads behind it go on. Before, every lookup in that
+  partition's bank and every rebase of a page that it read waited on its front end.
+- A fabric reset that cuts a KEY_LOAD no longer loads slot 0 with all-zero keys. The staged words
+  stay still until the slave's wait after the reset ends, so a cut load lands the words staged for it
+  or nothing.
+
+The layouts of this RTL are not closed. The partition meets timing in the flow (+12.9 ps setup at
+SS, +10.1 ps hold at FF, in the CI rehearsal on 06ce133, whose partition is the same to the byte as
+that of e880997). Its whole sign-off run on the build of e880997 passed 23 checks, among them slack
+(+13.2 ps setup, +8.6 ps hold), design rules, LVS, equivalence, drop (0.415% VDD, 0.510% VSS) and
+gate-level simulation. Its timing audit ran past the 60-minute time-out on a machine loaded with
+other runs, so clocks, sdc, constrained and exceptions could not run: SIGNOFF FAIL, and the partition
+of main is not signed off. The top does not meet timing. Its routed report in the same rehearsal
+reads -51.1 ps of setup at SS (TNS -1,460.0 ps) in the banks' queues for other partitions' counter
+requests, where release 1.0 met, and 25 pins over the 320 ps slew limit, up to 502.6 ps. Both stand
+as open items, and the top's whole sign-off and the project's own checks have not been run on this
+RTL. The targets table below is release 1.0's and describes tag `v1.0`, not main.
+
 ## Release 1.0
 
 Release 1.0 (tag `v1.0`) is the design as built and judged by the release run, `make signoff
@@ -50,7 +75,7 @@ figures below are the release run's.
 
 Figures that rest on the SRAMs' typical-only views are estimates.
 
-Closed:
+Closed at release 1.0:
 
 - both levels from RTL to GDS at full size: synthesis, scan, floorplan, power grid, placement,
   clock trees, routing, fill and a scripted ECO stage on the routed layout
@@ -62,7 +87,15 @@ Closed:
   integration notes (doc/integration.rst)
 - the project's own checks (scripts/README.rst), each with a test that feeds it a bad input
 
-Open:
+Open on main, beside the items of release 1.0 below:
+
+- the top's layout of the mended RTL misses setup by 51.1 ps at SS in the flow and has 25 pins over
+  the slew limit; a slew and load repair on the routed layout was tried and broke timing
+- no whole sign-off run of the top, and no run of the project's own checks, on the mended RTL
+- the bench's mutant sample on the mended RTL left survivors that are equivalent or out of the
+  bench's reach (run record *Held front-end returns and a cut KEY_LOAD*)
+
+Open at release 1.0:
 
 - the two 'tool:' items of the top's sign-off: sign-off reads the 4,768 abutted south-edge ports as
   unrouted (`parasitics`) and as meeting logic without a buffer (`electrical`, `port_buffers`),
