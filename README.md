@@ -13,8 +13,9 @@ and 256x64 shapes with the same entries and check bits.
 
 ![Routed top: four partitions along the south edge, counter banks in the band above](doc/figures/mie_top_routed.png)
 
-The routed top, drawn by `make route-figures` from the build of the CI rehearsal on 0e5271d, whose
-layouts the release run rebuilt to the byte. The routed partition is doc/figures/mie_pc_routed.png.
+The routed top of main, drawn by `make route-figures` from the build of the CI rehearsal on 06ce133
+(top DEF f7e482b1, not closed; the release layouts are drawn in tag `v1.0`). The routed partition is
+doc/figures/mie_pc_routed.png.
 
 ## State of main
 
