@@ -136,10 +136,13 @@ The four failed checks share one timing audit of the functional mode at SS, a si
 openroad session, which ran from 06:01 past its 60-minute time-out while up to about 30 threads ran
 on the machine's 15 cores. The partition's configuration now triples its time-outs, as the top's
 already did. Its bench, coverage and mutant items ran the testbench of e880997, before the three
-cases that 727efd1 added.
+cases that 727efd1 added. ``signoff run signoff/mie_pc.toml -j 4 --only
+sdc,exceptions,constrained,clocks`` on the same build, with the tripled time-outs and beside one CI
+rehearsal, passed all four (exceptions 3 of 3, clocks 10 of 10, constrained 19 of 19, sdc 20 of 20)
+in 95 minutes. That is no whole run, so the partition of main is not signed off.
 
-The rehearsals of ``bash .ci/run`` on e81ea7a passed every step of both lanes in 3,458 s on a
-loaded machine, with both layouts the same to the byte as those built here (partition DEF
+The rehearsals of ``bash .ci/run`` on e81ea7a, 06ce133 and 2d6fa2a passed every step of both lanes
+in 3,458, 3,696 and 3,743 s on a loaded machine, with both layouts the same to the byte as those built here (partition DEF
 206f1213, top DEF 093c9cba). Coverage read 99.66% of lines and 99.48% of branches in the partition
 and 99.45% and 98.69% at the top, and the mutant checks passed, 27 of 30 and 20 of 20 in the
 partition and 26 of 30 and 17 of 20 at the top.

@@ -35,7 +35,8 @@ SS, +10.1 ps hold at FF, in the CI rehearsal on 06ce133, whose partition is the 
 that of e880997). Its whole sign-off run on the build of e880997 passed 23 checks, among them slack
 (+13.2 ps setup, +8.6 ps hold), design rules, LVS, equivalence, drop (0.415% VDD, 0.510% VSS) and
 gate-level simulation. Its timing audit ran past the 60-minute time-out on a machine loaded with
-other runs, so clocks, sdc, constrained and exceptions could not run: SIGNOFF FAIL, and the partition
+other runs, so clocks, sdc, constrained and exceptions could not run: SIGNOFF FAIL. Run alone on the
+same build with tripled time-outs, those four passed, but that is no whole run, and the partition
 of main is not signed off. The top does not meet timing. Its routed report in the same rehearsal
 reads -51.1 ps of setup at SS (TNS -1,460.0 ps) in the banks' queues for other partitions' counter
 requests, where release 1.0 met, and 25 pins over the 320 ps slew limit, up to 502.6 ps. Both stand
