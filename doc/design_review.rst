@@ -104,8 +104,8 @@ Plan review
        the poison of a read on an unloaded slot are X. A core reset in
        mid-traffic leaves random valid and dirty bits
      - serious
-     - Tags are cleared set by set after a core reset with every port not
-       ready, a flop register marks loaded slots, a core reset discards
+     - Tags are cleared set by set after a core reset with ``fe_req_ready``
+       at 0, a flop register marks loaded slots, a core reset discards
        cached metadata and keys
      - Four-state simulation after reset, ``+test=reset_core``,
        ``+test=reset_fabric``, ``+test=reset_both``

@@ -899,7 +899,7 @@ Key load against traffic and the rebase agent
 ---------------------------------------------
 
 While a key load is offered, a partition takes no new front-end transfer except
-sector 1 of a line command whose sector 0 it has already taken. It takes the
+the transfer right after a sector 0 that it has taken. It takes the
 load of slot s only in a cycle in which every accepted command has entered the
 tracker, no tracker entry holds s and the rebase agent is idle. Requests
 accepted before the load therefore finish under the old keys, and requests

@@ -445,8 +445,8 @@ Key load
 
 A key load carries slot s, its powers and its cipher key to all four partitions
 at once. While the load is offered, a partition takes no new front-end transfer
-except the sector 1 of a line command that it has begun. It takes the load only
-when every accepted command has entered the tracker, no tracker entry holds s
+except the transfer right after a sector 0 that it has taken. It takes the load
+only when every accepted command has entered the tracker, no tracker entry holds s
 and the rebase agent is idle, so that no line combines a pad under old keys
 with a hash under new ones. All new transfers are held, not only those for s,
 so that every request accepted before the load is already in the tracker, under
@@ -599,7 +599,7 @@ synchronizers, the tree and the handshake are given in *Denovo-MIE interface*,
 section Resets.
 
 After a core reset, the partitions clear the delta tags and the top clears the
-counter tags, one set a cycle for 256 cycles, with every port not ready. The
+counter tags, one set a cycle for 256 cycles, with ``fe_req_ready`` at 0. The
 loaded-slot register is cleared. A core reset alone therefore discards the
 cached metadata and the keys. The counters and deltas in DRAM are no longer
 trusted either, because cached updates were lost, so software must run the
