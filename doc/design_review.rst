@@ -372,3 +372,13 @@ in *Denovo-MIE specification*. They have not had a review of their own.
        the core landed them, which loaded slot 0 with all-zero keys
      - ``+test=reset_fabric`` (a fabric reset in each cycle of a KEY_LOAD,
        and at four points of the cycles around the request's rise)
+   * - A transfer whose address phase the bus completes while the AHB-Lite
+       slave is in reset ends with ERROR, in the reset, and has no effect
+     - The slave dropped it, held the data phase until it left reset and
+       then answered OKAY, so a KEY_SLOT write was lost and the KEY_LOAD
+       after it loaded slot 0 with the new words. It keeps no record of a
+       transfer through its reset, which would start it with an undefined
+       one at power-up
+     - ``+test=reset_fabric`` (the first KEY_SLOT write, ID read, META_BASE
+       read, CTRL write and KEY_LOAD at each fabric edge from two before the
+       release to twelve after it, with the bus's ready from another slave)

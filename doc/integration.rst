@@ -566,7 +566,10 @@ walk. ``dram_rsp_ready`` can be 1 once the partition has left reset.
 ``stat_ready`` therefore rises about 264 cycles after the release, and
 STATUS.CORE_READY 3 cycles later. A core reset asserted during that walk starts
 it again after its release. After ``rst_fabric_n`` is released, the first core
-register access can start 11 fabric cycles later.
+register access can start 11 fabric cycles later. A transfer to the block whose
+address phase the bus completes while the slave is in reset, up to the third
+fabric edge after the release, ends with ERROR and has no effect, so software
+repeats it (*Denovo-MIE interface*, section Resets).
 
 The front end and the DRAM scheduler must be reset together with
 ``rst_core_n``, or drop all transfers that they have outstanding with the

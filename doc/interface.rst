@@ -113,7 +113,8 @@ the partition.
      - out
      - 1
      - fabric
-     - Low while this slave holds its transfer or is in reset, high otherwise
+     - Low while this slave holds its transfer or is in reset, high otherwise.
+       In reset it is high only in the second cycle of an ERROR response
    * - ``ahb_hresp``
      - out
      - 1
@@ -977,8 +978,13 @@ domain. No port accepts a transfer while the logic behind it is in reset.
        is out of reset
    * - ``rst_fabric_n`` alone
      - Resets the AHB-Lite slave, which holds ``ahb_hreadyout`` at 0 while
-       it is in reset, so that a transfer begun then waits. KEY_SLOT and the
-       key words are cleared to 0. The core keeps its state and traffic
+       it is in reset, but in the second cycle of an ERROR. A transfer whose
+       address phase the bus completes while the slave is in reset (on
+       another slave's ready), at a fabric edge from the first after
+       ``rst_fabric_n`` falls to the third after it rises, ends with that
+       ERROR and has no effect, so software repeats it. One at the fourth
+       edge or later is carried out, a register write or core access after
+       the 8-cycle wait. KEY_SLOT and the key words are cleared to 0. The core keeps its state and traffic
        continues. A core-register access in progress is abandoned on the
        fabric side, and the core side finishes the access it has begun, a
        key load included, and lowers its acknowledge when it sees the

@@ -1258,7 +1258,10 @@ model, and selects one run with ``+test=NAME``:
    * - ``reset_core``
      - The core reset alone in mid-traffic
    * - ``reset_fabric``
-     - The fabric reset alone in each cycle of a core-register transfer
+     - The fabric reset alone in each cycle of a core-register transfer and
+       of a KEY_LOAD, and the first transfer of each kind at each fabric edge
+       from two before the release to twelve after it, on another slave's
+       ready
    * - ``reset_both``
      - Both resets together from random points
    * - ``findings``

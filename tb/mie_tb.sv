@@ -237,8 +237,23 @@ module mie_tb;
     .dram3_rsp_sband   (dram_rsp_sband[3])
   );
 
-  // single slave, so the bus ready is the slave's own
-  assign ahb_hready = ahb_hreadyout;
+  // The bus's ready. With the slave alone on the bus it is the slave's own. With other slaves it is
+  // the slave's own only in the slave's data phases, and otherwise 1, the ready of an idle bus or of
+  // another slave, so that the bus can complete an address phase to the slave while it is in reset.
+  bit   ahb_other_slaves;
+  logic ahb_data_phase;
+
+  initial begin
+    ahb_other_slaves = 1'b0;
+    ahb_data_phase = 1'b0;
+  end
+
+  always @(posedge clk_fabric) begin
+    if (ahb_hready)
+      ahb_data_phase <= ahb_hsel && ahb_htrans[1];
+  end
+
+  assign ahb_hready = (ahb_other_slaves && !ahb_data_phase) ? 1'b1 : ahb_hreadyout;
 
   mie_tb_ahb u_ahb (
     .clk       (clk_fabric),
@@ -249,6 +264,7 @@ module mie_tb;
     .hwrite    (ahb_hwrite),
     .hsize     (ahb_hsize),
     .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
     .hreadyout (ahb_hreadyout),
     .hresp     (ahb_hresp),
     .hrdata    (ahb_hrdata)
@@ -2859,6 +2875,186 @@ module mie_tb;
     check_counts(1'b0);
   endtask
 
+  // The first transfer after a fabric reset, per *Denovo-MIE interface*, sections Resets
+  // (rst_fabric_n alone) and Minimum lengths, and Registers. Other slaves share the bus, so its
+  // ready is 1 while this slave is in reset and an address phase to it can complete then. A
+  // transfer whose address phase ends while the slave is in reset, up to the third fabric edge
+  // after rst_fabric_n rises, at which the slave leaves reset, must end with ERROR and have no
+  // effect. One from the fourth edge on must be carried out. Each kind of transfer
+  // is presented so that its address phase ends at each fabric edge from two before the release to
+  // twelve after it, past the end of the 8-cycle wait, and is checked by its effect.
+  localparam int FIRST_EDGE_FIRST = -2;
+  localparam int FIRST_EDGE_LAST = 12;
+  localparam int SLAVE_OUT_EDGE = 4;
+  localparam int FIRST_KINDS = 5;
+
+  int zero_key_id;
+
+  // fabric reset at this falling edge for 4 fabric cycles, and one transfer whose address phase
+  // ends at fabric edge edge_index after the release (edge 1 is the first rising edge after it)
+  task automatic reset_then_transfer(input int edge_index, input logic write, input logic [11:0] addr,
+                                     input logic [31:0] wdata, output logic [31:0] rdata, output logic error,
+                                     output int status);
+    @(negedge clk_fabric);
+    fork
+      begin
+        rst_fabric_n = 1'b0;
+        repeat (4) @(negedge clk_fabric);
+        rst_fabric_n = 1'b1;
+      end
+      begin
+        repeat (edge_index + 2) @(negedge clk_fabric);
+        u_ahb.access_now(write, addr, wdata, 3'd2, rdata, error, status);
+      end
+    join
+
+    // the checks that follow start once the slave is out of reset
+    repeat (SLAVE_OUT_EDGE) @(negedge clk_fabric);
+  endtask
+
+  // lines under slot 0 (and slot 5) in every port, new ones and one from before
+  task automatic first_transfer_lines(input int round, input bit slot5);
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++) begin
+      write_line(k, {22'd12, 4'(round % 16)}, 6'd0, random_line());
+      if (slot5)
+        write_line(k, {22'd13, 4'(round % 16)}, 6'd5, random_line());
+      read_line(k, {22'd2, 4'(round % 4)}, 6'd0);
+      read_line(k, {22'd12, 4'(round % 16)}, 6'd0);
+      if (slot5)
+        read_line(k, {22'd13, 4'(round % 16)}, 6'd5);
+    end
+    drain(20000, $sformatf("lines after first transfer round %0d", round));
+  endtask
+
+  task automatic wait_key_idle(input string what);
+    logic [31:0] value;
+    logic        error;
+    int          status;
+    longint      start;
+    start = core_cycle;
+    value = 32'h4;
+    while (value[STATUS_KEY_BUSY] && core_cycle - start < 4000) begin
+      reg_access(1'b0, REG_STATUS, 32'h0, value, error, status);
+      if (status != 0 || error)
+        value = 32'h4;
+    end
+    if (value[STATUS_KEY_BUSY])
+      fatal($sformatf("STATUS.KEY_BUSY still set 4000 cycles after %s", what));
+  endtask
+
+  task automatic first_transfer_round(input int round, input int kind, input int edge_index);
+    logic [31:0]  value;
+    logic         error;
+    int           status;
+    bit           expect_error;
+    int           id;
+    logic [383:0] words;
+    string        what;
+    logic         write;
+    logic [11:0]  addr;
+    logic [31:0]  wdata;
+    expect_error = edge_index < SLAVE_OUT_EDGE;
+    case (kind)
+      0: begin what = "KEY_SLOT write"; write = 1'b1; addr = REG_KEY_SLOT; wdata = 32'd5; end
+      1: begin what = "ID read"; write = 1'b0; addr = REG_ID; wdata = 32'h0; end
+      2: begin what = "META_BASE read"; write = 1'b0; addr = REG_META_BASE; wdata = 32'h0; end
+      3: begin what = "CTRL write"; write = 1'b1; addr = REG_CTRL; wdata = 32'h0; end
+      default: begin what = "KEY_LOAD"; write = 1'b1; addr = REG_KEY_LOAD; wdata = 32'h1; end
+    endcase
+    if (kind == 4) begin
+      slot_prev_key[0] = slot_key[0];
+      slot_loading[0] = 1'b1;
+    end
+    reset_then_transfer(edge_index, write, addr, wdata, value, error, status);
+    $display("BENCH [%s] round %0d: %s with its address phase at fabric edge %0d after the fabric reset: status %0d error %0d",
+             test_name, round, what, edge_index, status, error);
+    if (status != 0)
+      fail($sformatf("%s at edge %0d after a fabric reset ended with status %0d", what, edge_index, status));
+    else if (error != expect_error)
+      fail($sformatf("%s at edge %0d after a fabric reset ended with %s, expected %s", what, edge_index,
+                     error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    case (kind)
+      0: begin
+        // KEY_SLOT holds 5 only if the write was carried out; software repeats a write that ended ERROR
+        reg_read(REG_KEY_SLOT, value);
+        if (value != (error ? 32'd0 : 32'd5))
+          fail($sformatf("KEY_SLOT reads %h after a write of 5 that ended %s at edge %0d", value,
+                         error ? "ERROR" : "OKAY", edge_index));
+        if (error)
+          reg_write(REG_KEY_SLOT, 32'd5);
+
+        // the words, then KEY_LOAD, which must load slot 5 and leave slot 0 as it was
+        id = new_key();
+        words = {key_c[id], key_powers(key_h[id])};
+        for (int i = 1; i <= key_words; i++)
+          reg_write(key_register(i), words[32*(i-1) +: 32]);
+        @(negedge clk_core);
+        slot_prev_key[5] = slot_key[5];
+        slot_loading[5] = 1'b1;
+        reg_write(REG_KEY_LOAD, 32'h1);
+        wait_key_idle("the KEY_LOAD of slot 5");
+        slot_key[5] = id;
+        slot_loading[5] = 1'b0;
+        first_transfer_lines(round, 1'b1);
+      end
+      1: begin
+        if (!error && value != ID_VALUE)
+          fail($sformatf("ID reads %h at edge %0d after a fabric reset", value, edge_index));
+      end
+      2: begin
+        if (!error && value != 32'(meta_base))
+          fail($sformatf("META_BASE reads %h at edge %0d after a fabric reset", value, edge_index));
+      end
+      3: begin
+        reg_read(REG_CTRL, value);
+        if (value != (error ? 32'h1 : 32'h0))
+          fail($sformatf("CTRL reads %h after a write of 0 that ended %s at edge %0d", value,
+                         error ? "ERROR" : "OKAY", edge_index));
+        enable();
+      end
+      default: begin
+        // After the reset KEY_SLOT and the words are 0, so a KEY_LOAD carried out loads slot 0
+        // with all-zero keys, and one that ended ERROR loads nothing.
+        wait_key_idle("a KEY_LOAD after a fabric reset");
+        if (!error)
+          slot_key[0] = zero_key_id;
+        slot_loading[0] = 1'b0;
+        first_transfer_lines(round, 1'b0);
+        if (!error)
+          load_key(0, new_key());
+      end
+    endcase
+  endtask
+
+  task automatic test_first_transfer();
+    int round;
+    bring_up(64);
+    load_key(0, new_key());
+    load_key(5, new_key());
+    enable();
+    traffic(24, 0, 100, 0, 0, 100);
+    key_h.push_back(64'h0);
+    key_c.push_back(128'h0);
+    zero_key_id = key_h.size() - 1;
+    @(negedge clk_core);
+    for (int k = 0; k < pc_count; k++)
+      for (int i = 0; i < 4; i++)
+        write_line(k, {22'd2, 4'(i)}, 6'd0, random_line());
+    drain(20000, "lines of slot 0");
+    ahb_other_slaves = 1'b1;
+    u_ahb.through_reset = 1'b1;
+    round = 0;
+    for (int kind = 0; kind < FIRST_KINDS; kind++)
+      for (int edge_index = FIRST_EDGE_FIRST; edge_index <= FIRST_EDGE_LAST; edge_index++) begin
+        first_transfer_round(round, kind, edge_index);
+        round++;
+      end
+    u_ahb.through_reset = 1'b0;
+    ahb_other_slaves = 1'b0;
+    check_counts(1'b0);
+  endtask
+
   // PRINCE test vector and two field identities, before anything runs
   task automatic self_test();
     logic [63:0] cipher;
@@ -2957,6 +3153,10 @@ module mie_tb;
         reset_cycle = core_cycle;
         power_up();
         test_key_load_cut();
+        ready_allowed = 1'b0;
+        reset_cycle = core_cycle;
+        power_up();
+        test_first_transfer();
       end
       "reset_both":   test_reset_both();
       "findings": begin
@@ -2968,6 +3168,7 @@ module mie_tb;
       end
       "held_returns": test_held_returns();
       "key_load_cut": test_key_load_cut();
+      "first_transfer": test_first_transfer();
       default:    fatal($sformatf("unknown test %s", test_name));
     endcase
     $display("BENCH [%s] %0d returns checked, %0d line writes checked in DRAM, %0d stored poisoned, %0d metadata writes",

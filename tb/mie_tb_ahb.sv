@@ -9,6 +9,7 @@ module mie_tb_ahb (
   output logic        hwrite,
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
+  input  logic        hready,
   input  logic        hreadyout,
   input  logic        hresp,
   input  logic [31:0] hrdata
@@ -31,6 +32,7 @@ module mie_tb_ahb (
   logic        error_first;
   int          protocol_errors;
   longint      cycle;
+  bit          through_reset;
 
   initial begin
     phase = IDLE;
@@ -48,6 +50,7 @@ module mie_tb_ahb (
     since_release = 0;
     since_assert = 0;
     cycle = 0;
+    through_reset = 1'b0;
     hsel = 1'b0;
     haddr = '0;
     htrans = 2'b00;
@@ -113,16 +116,22 @@ module mie_tb_ahb (
 
   // Outside a data phase the slave shows ready and OKAY. The check starts some cycles after the
   // reset is released, because the slave leaves reset through its synchronizer, and inside the
-  // reset the slave must hold ready low once the reset has reached it.
+  // reset the slave must hold ready low once the reset has reached it, but in the second cycle of
+  // an ERROR response, with which it refuses a transfer taken in reset.
   localparam int RESET_SETTLE_CYCLES = 6;
   int          since_release;
   int          since_assert;
+  logic        error_wait;
+
+  // the last cycle was the first of an ERROR response
+  always @(posedge clk)
+    error_wait <= hresp === 1'b1 && hreadyout === 1'b0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       since_release <= 0;
       since_assert <= since_assert + 1;
-      if (since_assert >= 2 && hreadyout !== 1'b0) begin
+      if (since_assert >= 2 && hreadyout !== 1'b0 && !(hreadyout === 1'b1 && hresp === 1'b1 && error_wait)) begin
         protocol_errors <= protocol_errors + 1;
         $display("BENCH ERROR ahb: hreadyout %b in reset at fabric cycle %0d", hreadyout, cycle);
       end
@@ -138,10 +147,11 @@ module mie_tb_ahb (
     end
   end
 
-  // drive address and data phases
+  // Drive address and data phases, on the bus's ready. In reset the master drops its transfer,
+  // unless it is set to go on through the reset, as a master on another reset does.
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst_n) begin
+    if (!rst_n && !through_reset) begin
       if (phase != IDLE || request_id != done_id) begin
         result_aborted <= 1'b1;
         result_error <= 1'b0;
@@ -164,7 +174,7 @@ module mie_tb_ahb (
           end
         end
         ADDRESS: begin
-          if (hreadyout) begin
+          if (hready) begin
             hsel <= 1'b0;
             htrans <= 2'b00;
             hwdata <= request_write ? request_wdata : 32'h0;
@@ -173,7 +183,7 @@ module mie_tb_ahb (
           end
         end
         DATA: begin
-          if (hreadyout) begin
+          if (hready) begin
             if (hresp && !error_first) begin
               protocol_errors <= protocol_errors + 1;
               $display("BENCH ERROR ahb: ERROR response without its first cycle at fabric cycle %0d", cycle);

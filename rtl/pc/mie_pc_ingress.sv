@@ -222,7 +222,8 @@ module mie_pc_ingress
 
   // register ready from the space left
   // Two slots are kept free before a sector 0 is taken, so that sector 1 of a
-  // line command always finds room. While a key load is offered nothing else
+  // line command finds room, unless that sector 0 came right after another
+  // sector 0. While a key load is offered nothing else
   // is taken, so that every request accepted before the load is in the
   // tracker, under the old keys, when the load waits for the slot to drain.
   logic [COUNT_W:0] count_next;

@@ -298,9 +298,31 @@ module mie_top_ahb
     hresp_q <= state_next == S_ERROR1 || state_next == S_ERROR2;
   end
 
-  // Hold the bus while the slave is in reset, so that a transfer begun then
-  // waits for it and is not taken without effect.
-  assign ahb_hreadyout = hreadyout_q && rst_n;
-  assign ahb_hresp = hresp_q;
+  // The slave holds the bus while it is in reset. A transfer whose address
+  // phase the bus completes then, on another slave's ready, or whose data
+  // phase begins as the reset reaches the slave, finds no state to carry it
+  // out (S_IDLE is forced in reset), so it ends with ERROR and has no effect.
+  // The record of it is these flops and no state held through the reset,
+  // which would start the slave with an undefined transfer at power-up. A
+  // transfer that the reset cuts in a later cycle of its data phase ends
+  // after the reset (S_IDLE) with OKAY.
+  logic data_taken_q;
+  logic data_reset_q;
+  logic data_refused;
+  logic data_error_q;
+
+  always_ff @(posedge clk_fabric) begin
+    data_taken_q <= sample;
+    data_reset_q <= !rst_n;
+  end
+
+  assign data_refused = data_taken_q && (data_reset_q || !rst_n);
+
+  always_ff @(posedge clk_fabric) begin
+    data_error_q <= data_refused;
+  end
+
+  assign ahb_hreadyout = (hreadyout_q && rst_n && !data_refused) || data_error_q;
+  assign ahb_hresp = hresp_q || data_refused || data_error_q;
 
 endmodule
