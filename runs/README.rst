@@ -834,6 +834,10 @@ Function
      - ``mie_top``
      - coverage, mutants
      - 99.45% of lines, 98.69% of branches; mutants pass, 26 of 30 and 17 of 20
+   * - :doc:`first_transfer_reset` (1d5253f)
+     - ``mie_top``
+     - bench
+     - 16 of 16 items pass (the slave before the mend fails the reset_fabric run)
 
 Sign-off
 --------
