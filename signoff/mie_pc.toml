@@ -53,10 +53,12 @@ input_ns = [0.0, 0.425]
 name = "rst_core_n"
 input_ns = [0.0, 0.177]
 
+# The counter requests leave with 71% of the period, since the top's banks take them across most of
+# the die (the partition's constraints give the reason).
 [[timing.port]]
 name = "ctr_req_*"
 input_ns = [0.0, 0.425]
-output_ns = [0.0, 0.425]
+output_ns = [0.0, 0.503]
 
 [[timing.port]]
 name = "meta_*"

@@ -80,6 +80,15 @@ set_input_delay {*}$core_edge -max $far_budget $far_inputs
 set_input_delay {*}$core_edge -min 0 $far_inputs
 set_output_delay {*}$core_edge -max $far_budget $far_outputs
 set_output_delay {*}$core_edge -min 0 $far_outputs
+# The counter requests leave the partition with less. Each bank takes a request from any partition into
+# the head of that partition's queue, which its lookup reads in the same cycle, so the head stands by
+# the bank and the wire from the farthest partition crosses most of the die in that cycle. With 60%
+# the partition took 200 ps from its register to these pins, through an inverter shared with its own
+# logic, and the top of the mended RTL missed by up to 51 ps on them. They get 71% (503 ps), and the
+# partition 206 ps. Of 70, 71 and 72%, 71% gave the earliest pins and met (run record Counter
+# requests across the top).
+set ctr_request_budget [expr {round(0.71 * $functional_period)}]
+set_output_delay {*}$core_edge -max $ctr_request_budget [get_ports -filter "direction == output" ctr_req_*]
 
 # time the test ports
 # The chains carry data only in the shift mode, where their ports have 30% of the functional
