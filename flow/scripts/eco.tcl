@@ -3,6 +3,11 @@
 # Take the fillers out for new and larger cells
 remove_fillers
 
+# Split the nets whose loads are over the slew limit, where the level asks
+if {[info exists flow(eco_slew_cell)]} {
+  source $scripts/eco_slew.tcl
+}
+
 # Fix the last misses on the extracted wires where the level asks
 if {[info exists flow(eco_fix)] && $flow(eco_fix)} {
   source $scripts/eco_fix.tcl

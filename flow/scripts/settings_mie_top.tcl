@@ -328,6 +328,12 @@ set flow(eco_rounds) 2
 # cells in front of their clock pin (about 12 ps each at SS), as far as their own output paths and the
 # hold of every input allow. Sign-off reads the crossbar's paths up to 26 ps slower than the flow
 # (run record Routed fixes at the top).
+# Before them, each net whose loads are over the slew limit, or whose wire alone takes over 30 ps to a
+# load on the worst path to an end short of 10 ps of setup, gets an SLVT BUFx12f halfway between its
+# driver and those loads (run record Counter requests across the top).
+set flow(eco_slew_cell) BUFx12f_ASAP7_75t_SL
+set flow(eco_split_wire) 30.0
+set flow(eco_split_slack) 10.0
 set flow(eco_fix) 1
 set flow(eco_scan_pin) SI
 set flow(eco_hold_margin) 10.0
