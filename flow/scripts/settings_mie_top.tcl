@@ -328,12 +328,12 @@ set flow(eco_rounds) 2
 # cells in front of their clock pin (about 12 ps each at SS), as far as their own output paths and the
 # hold of every input allow. Sign-off reads the crossbar's paths up to 26 ps slower than the flow
 # (run record Routed fixes at the top).
-# Before them, each net whose loads are over the slew limit, or whose wire alone takes over 30 ps to a
-# load on the worst path to an end short of 10 ps of setup, gets an SLVT BUFx12f halfway between its
-# driver and those loads (run record Counter requests across the top).
+# Before them, each net whose loads are over the slew limit gets an SLVT BUFx12f halfway between its
+# driver and those loads. The step can also split wires that take over a bound on paths short of
+# setup (eco_split_wire, eco_split_slack); at 30 ps on ends short of 10 ps it moved 89 loads and took
+# the rounds' result from -57.8 to -76.2 ps, so it is not asked for (run record Counter requests
+# across the top).
 set flow(eco_slew_cell) BUFx12f_ASAP7_75t_SL
-set flow(eco_split_wire) 30.0
-set flow(eco_split_slack) 10.0
 set flow(eco_fix) 1
 set flow(eco_scan_pin) SI
 set flow(eco_hold_margin) 10.0
