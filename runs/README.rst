@@ -771,6 +771,24 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 14,945
+   * - :doc:`top_counter_requests` (8ab4f2a, counter requests at 71%)
+     - mie_pc
+     - routed, final
+     - +6.2
+     - 0
+     - +4.7
+     - 1,025 edges
+     - 0
+     - 22,577
+   * - :doc:`top_counter_requests` (8ab4f2a, not closed)
+     - mie_top
+     - routed, final, with the slew split, the routed fixes and two repair rounds
+     - -57.9
+     - -907
+     - +6.1
+     - 0 edges
+     - 0
+     - 14,861
 
 Function
 --------

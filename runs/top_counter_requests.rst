@@ -1,0 +1,81 @@
+Counter requests across the top
+===============================
+
+The top's layout of the mended RTL missed setup in the banks' queues for other partitions' counter
+requests. This record gives what was read, what was tried and what was kept. All layouts were made
+with ``THREADS=8`` in clean checkouts under ``/var/cache``; setup is the worst at SS and hold the worst
+at FF, from the flow's routed reports unless another source is named.
+
+What the paths are
+------------------
+
+Each bank takes a counter request from any partition into the head of that partition's queue
+(``g_bank[b].u_bank.g_queue[k].u_queue.place[0]``, with ``count`` and ``empty``), and its lookup reads
+the head in the same cycle, so the heads stand by the bank. The banks stand in the middle of the band,
+from x = 367 to 895 um on a die 1,262 um wide, and the partitions' pins are at their middles, so the
+request from partition 0 to bank 3 or from partition 3 to bank 0 crosses about 700 um east to west and
+100 to 180 um north, through the crowded strip, in one cycle. A register at the partition's side would
+add a cycle to the 7-cycle uncontended counter hit, so the RTL was left as it is.
+
+On the top of the CI rehearsal on 2d6fa2a (-51.1 ps, TNS -1,460 ps; global route -36.6 ps) the worst
+path left ``u_pc0`` 476.5 ps after its clock pin and passed 14 SLVT buffers. Timed alone on its own
+extracted wires, the partition drove ``ctr_req_page[12]`` 507.6 ps after its clock port: 307.9 ps of
+clock tree, then its register's QN through an INVx1 shared with its own logic (127 ps of slew) and the
+output buffer, 200 ps in all. Its constraints gave these pins the far ports' 60% of the period, which
+they met with 41 ps to spare, so nothing asked for more.
+
+The partition's counter requests
+--------------------------------
+
+The partition's constraints and sign-off's port budget now give ``ctr_req_*`` outputs 71% of the
+period. Three settings were laid out from the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of the period
+     - Partition setup / hold (ps)
+     - ``ctr_req`` pins after the clock port (ps)
+     - Note
+   * - 60% (2d6fa2a)
+     - +12.9 / +10.1
+     - 507.6 (probe on its SPEF)
+     - before
+   * - 72%
+     - -7.8 / +10.0
+     - 466 to 468
+     - misses on five of these pins, and -1.8 ps on a staging SRAM's write data
+   * - 70%
+     - +3.0 / +6.3
+     - 485 to 487
+     -
+   * - 71%
+     - +6.2 / +4.7
+     - 462
+     - kept (75bb93e); DEF 3a64ca02, the same to the byte in three builds
+
+Tried at the top
+----------------
+
+- With the partition at 72% and the top's flow of 014c30f, the global route read -6.9 ps, with no
+  queue path among its misses, but the routed reports read -53.0 ps (TNS -1,628.4 ps) on the same
+  queues, with 46 pins over the 320 ps slew limit, up to 625 ps. On the worst path two wires of 166 and
+  161 um in the strip (M6 102 um and M4 63 um on the first) took 87.6 and 50.0 ps, where the placement's
+  estimate that set the repeaters' spacing had far less.
+- 40 ps more setup uncertainty for the global route's repairs on the 206 ends of paths out of the
+  partitions moved the misses elsewhere: the global route read -31.0 ps and the routed top -104.7 ps,
+  with -7.9 ps of hold at FF on partition 0's straight-wired outputs. Not kept.
+- A step at the start of the ECO stage that splits each net over the slew limit with an SLVT BUFx12f
+  halfway between its driver and those loads left 5 pins over the limit on that top (28 buffers) and
+  1 on the next. Kept (893e187).
+- The same step can split every wire that takes over 30 ps on the worst path to an end short of 10 ps.
+  On one routed top (partition at 71%) it moved 89 loads, and the ECO rounds ended at -76.2 ps (TNS
+  -1,856 ps), against -57.8 ps (TNS -958 ps) from the same routed database without it. Not asked for
+  (8ab4f2a); the step keeps the option.
+
+The top's global routes vary by about 40 ps between layouts that differ only in the partition's
+abstract (-6.9 ps and -47.3 ps), and the routed reports stay 45 ps or more below them on these
+queues. Closing them needs more than the flow's settings give: the queue head would have to move
+toward the requesting partition, which the same-cycle lookup forbids, or the long wires would need
+layers of their own in the strip, which left hundreds of thousands of shorts on M6 there before
+(run record *First routed layouts*).
