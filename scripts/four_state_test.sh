@@ -31,7 +31,7 @@ expect_unknown() {
 }
 
 expect_unknown mie_pc "$partition.v" stat_ready
-expect_unknown mie_top "$top.v" ahb_hresp
+expect_unknown mie_top "$top.v" u_pc0.ctr_rsp_valid
 
 if [ $status -eq 0 ]; then
   echo "test: the four-state check failed on every register without reset"

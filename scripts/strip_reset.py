@@ -17,7 +17,8 @@ def main():
                                      "own output, so that it holds its unknown start value through any reset.")
     parser.add_argument("netlist")
     parser.add_argument("module", help="module that holds the port")
-    parser.add_argument("port", help="output port whose register is patched")
+    parser.add_argument("port", help="output port whose register is patched, or INSTANCE.PIN for an input pin "
+                        "of a block inside the module")
     parser.add_argument("output", help="patched copy")
     args = parser.parse_args()
 
@@ -44,8 +45,16 @@ def main():
                 drivers[net] = name
     aliases = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M))
 
-    # walk back from the port through buffers and inverters to a register
+    # start from the port's net, or from the net on a block's input pin
     net = args.port
+    if "." in args.port:
+        block, pin = args.port.split(".", 1)
+        if block not in instances or pin not in instances[block][1]:
+            print(f"strip: no instance {block} with a pin {pin} in {args.module}")
+            return 1
+        net = instances[block][1][pin]
+
+    # walk back from there through buffers and inverters to a register
     for _ in range(64):
         net = aliases.get(net, net)
         name = drivers.get(net)
