@@ -79,3 +79,15 @@ queues. Closing them needs more than the flow's settings give: the queue head wo
 toward the requesting partition, which the same-cycle lookup forbids, or the long wires would need
 layers of their own in the strip, which left hundreds of thousands of shorts on M6 there before
 (run record *First routed layouts*).
+
+Where it stands
+---------------
+
+The layouts of 8ab4f2a, built in its CI rehearsal: the partition meets (+6.2 ps setup at SS, +4.7 ps
+hold at FF in the flow) and the top reads -57.9 ps of setup at SS (TNS -906.6 ps) and +6.1 ps of hold
+at FF, with one pin 4.0 ps over the slew limit. Sign-off's lock, parasitics, electrical and slack
+checks, run alone on that top (``--only``; no whole run of the top was made), read -70.6 ps of setup at
+SS, 55 of 41,374 endpoints missing by 1.256 ns in all, every one a bank's queue for another
+partition's counter requests, and +6.6 ps of hold. Its electrical check finds no pin over the slew
+limit, so the open slew item was removed, and the two 'tool:' items fail again on the 4,768
+south-edge ports, as at release 1.0.
