@@ -1002,6 +1002,17 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - clean checkout of e880997, the mended RTL
      - SIGNOFF FAIL, 23 passed, whole run, 145 min on 4 cores beside other runs
      - clocks, sdc, constrained and exceptions: their timing audit ran past its 60-minute time-out
+   * - :doc:`top_counter_requests`
+     - ``mie_pc``
+     - clean checkout of 893e187
+     - SIGNOFF PASS, whole run, 28 passed, setup +11.5 ps, hold +4.9 ps
+     - none
+   * - :doc:`top_counter_requests`
+     - ``mie_top``
+     - CI rehearsal's build of 8ab4f2a, with that partition
+     - ``--only lock,parasitics,electrical,slack``: SIGNOFF FAIL (slack open at -70.6 ps; electrical
+       failed only on the slew row, which is now removed)
+     - the two 'tool:' items again
 
 The README's status before the release run, with its targets table and open list, is kept in
 :doc:`status_before_release`.

@@ -1,18 +1,18 @@
 name,figure,value
 mie_pc,bench_cycles_per_sector,3.9966
 mie_pc,bench_hash_lanes,1
-mie_pc,cell_area_um2,22430.8
-mie_pc,core_area_um2,40266
-mie_pc,die_area_um2,41209.4
+mie_pc,cell_area_um2,22576.8
+mie_pc,core_area_um2,40405.1
+mie_pc,die_area_um2,41350
 mie_pc,excepted_endpoints,0
 mie_pc,exceptions,4
-mie_pc,hold_slack_ns,0.004452
+mie_pc,hold_slack_ns,0.004903
 mie_pc,period_ns,0.709
-mie_pc,power_mw,108.516
-mie_pc,setup_slack_ns,0.018581
-mie_pc,synth_cells,107302
-mie_pc,timed_endpoints,117696
-mie_pc,wire_length_um,1.23945e+06
+mie_pc,power_mw,108.907
+mie_pc,setup_slack_ns,0.011522
+mie_pc,synth_cells,109391
+mie_pc,timed_endpoints,117864
+mie_pc,wire_length_um,1.23684e+06
 mie_top,bench_cycles_per_sector,3.9966
 mie_top,bench_hash_lanes,1
 mie_top,cell_area_um2,14438

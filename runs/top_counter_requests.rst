@@ -91,3 +91,21 @@ SS, 55 of 41,374 endpoints missing by 1.256 ns in all, every one a bank's queue 
 partition's counter requests, and +6.6 ps of hold. Its electrical check finds no pin over the slew
 limit, so the open slew item was removed, and the two 'tool:' items fail again on the 4,768
 south-edge ports, as at release 1.0.
+
+The partition's whole sign-off, ``make signoff-pc THREADS=8`` in a clean checkout of 893e187 (its
+layout the same to the byte as 8ab4f2a's), ran from 18:57 to 20:51 beside the other runs:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2249 s
+   PASS  ir           2 of 2 items passed, 4246 s
+   PASS  gatesim      24 of 24 items passed, 6303 s
+   PASS  mutants      2 of 2 items passed, 6812 s
+   SIGNOFF PASS mie_pc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   slack setup/func/SS 0.011522 ns (at least 0), key_cipher[91] to u_keys.held_cipher[91]$_DFF_P_/D
+   slack output_setup/func/SS 0.043442 ns (at least 0), u_tracker.ctr_req_page[20]$_DFFE_PP_/QN to ctr_req_page[20]
+   ir drop/VDD 0.42778 % (at most 0.8), 2.7 mV at input1262 (230.958, 134.73)
+   ir drop/VSS 0.61238 % (at most 0.8), 3.86 mV at sram_clkbuf17652 (109.242, 135)
+
+Its figures are in runs/signoff.csv.

@@ -13,14 +13,15 @@ and 256x64 shapes with the same entries and check bits.
 
 ![Routed top: four partitions along the south edge, counter banks in the band above](doc/figures/mie_top_routed.png)
 
-The routed top of main, drawn by `make route-figures` from the build of the CI rehearsal on 06ce133
-(top DEF f7e482b1, not closed; the release layouts are drawn in tag `v1.0`). The routed partition is
+The routed top of main, drawn by `make route-figures` from the build of the CI rehearsal on 8ab4f2a
+(top DEF 52932c41, not closed; the release layouts are drawn in tag `v1.0`). The routed partition is
 doc/figures/mie_pc_routed.png.
 
 ## State of main
 
-Main holds two mends to the RTL of release 1.0, each with a testbench case that fails without it
-(run record *Held front-end returns and a cut KEY_LOAD*):
+Main holds three mends to the RTL of release 1.0, each with a testbench case that fails without it
+(run records *Held front-end returns and a cut KEY_LOAD* and *A transfer taken while the AHB-Lite
+slave is in reset*):
 
 - A front end that holds `fe_rsp_ready` at 0 no longer holds up the other partitions. A checked line
   read that it does not take moves from the return buffer into its entry's staging rows, so the top's
@@ -29,19 +30,33 @@ Main holds two mends to the RTL of release 1.0, each with a testbench case that 
 - A fabric reset that cuts a KEY_LOAD no longer loads slot 0 with all-zero keys. The staged words
   stay still until the slave's wait after the reset ends, so a cut load lands the words staged for it
   or nothing.
+- A transfer whose address phase the bus completes while the AHB-Lite slave is in reset, on another
+  slave's ready, now ends with ERROR and has no effect. Before, it ended OKAY without effect once the
+  slave left reset, so a KEY_SLOT write was lost and the KEY_LOAD after it loaded slot 0.
 
-The layouts of this RTL are not closed. The partition meets timing in the flow (+12.9 ps setup at
-SS, +10.1 ps hold at FF, in the CI rehearsal on 06ce133, whose partition is the same to the byte as
-that of e880997). Its whole sign-off run on the build of e880997 passed 23 checks, among them slack
-(+13.2 ps setup, +8.6 ps hold), design rules, LVS, equivalence, drop (0.415% VDD, 0.510% VSS) and
-gate-level simulation. Its timing audit ran past the 60-minute time-out on a machine loaded with
-other runs, so clocks, sdc, constrained and exceptions could not run: SIGNOFF FAIL. Run alone on the
-same build with tripled time-outs, those four passed, but that is no whole run, and the partition
-of main is not signed off. The top does not meet timing. Its routed report in the same rehearsal
-reads -51.1 ps of setup at SS (TNS -1,460.0 ps) in the banks' queues for other partitions' counter
-requests, where release 1.0 met, and 25 pins over the 320 ps slew limit, up to 502.6 ps. Both stand
-as open items, and the top's whole sign-off and the project's own checks have not been run on this
-RTL. The targets table below is release 1.0's and describes tag `v1.0`, not main.
+The partition's counter-request outputs now have 71% of the period (run record *Counter requests
+across the top*). Figures for the layouts of main come from the build of the CI rehearsal on 8ab4f2a
+(partition DEF 3a64ca02, top DEF 52932c41) and from the partition's whole sign-off on the build of
+893e187, whose partition is the same to the byte.
+
+The partition is signed off: its whole sign-off run (`make signoff-pc THREADS=8` in a clean checkout
+of 893e187, 114 minutes on 4 cores beside other runs) ended SIGNOFF PASS with 28 checks passed:
+setup +11.5 ps at SS and hold +4.9 ps, drop 0.428% VDD and 0.612% VSS, 108.9 mW, design rules, LVS,
+equivalence, 24 of 24 gate-level items, coverage (99.66% of lines, 99.48% of branches) and mutants
+(27 of 30, 20 of 20 in control). The flow's routed report reads +6.2 ps setup and +4.7 ps hold.
+
+The top does not meet timing. Its routed report reads -57.9 ps of setup at SS (TNS -906.6 ps), all in
+the banks' queues for other partitions' counter requests, where release 1.0 met, and hold +6.1 ps at
+FF. The report has one pin 4.0 ps over the 320 ps slew limit, where sign-off reads none; the ECO
+stage's new slew split took 38 nets under the limit (the top of 2d6fa2a had 25 pins over). The setup
+miss stands as an open item. The top's whole sign-off and `make own-checks` have not been run on this
+RTL: a whole run of the top takes about 141 minutes after the partition's, and it was not started for
+a layout that misses timing. Sign-off's lock, parasitics, electrical and slack checks were run alone
+on the top of the rehearsal's build: slack reads -70.6 ps of setup at SS (55 of 41,374 endpoints miss,
+1.256 ns in all) and +6.6 ps of hold, electrical finds no pin over the slew limit, and the two 'tool:'
+items fail again as at release 1.0. Of the own checks, the four-state check was run alone on the top
+and passes, and the tests of every own check pass in the CI rehearsal's build. The targets table below
+is release 1.0's and describes tag `v1.0`, not main.
 
 ## Release 1.0
 
@@ -91,8 +106,10 @@ Closed at release 1.0:
 
 Open on main, beside the items of release 1.0 below:
 
-- the top's layout of the mended RTL misses setup by 51.1 ps at SS in the flow and has 25 pins over
-  the slew limit; a slew and load repair on the routed layout was tried and broke timing
+- the top's layout of the mended RTL misses setup at SS by 57.9 ps in the flow and 70.6 ps in
+  sign-off, in the banks' queues for other partitions' counter requests; a slew and load repair on the
+  routed layout, a wider repair margin on the global route and a split of slow wires on the routed
+  layout were tried and not kept
 - no whole sign-off run of the top, and no run of the project's own checks, on the mended RTL
 - the bench's mutant sample on the mended RTL left survivors that are equivalent or out of the
   bench's reach (run record *Held front-end returns and a cut KEY_LOAD*)
