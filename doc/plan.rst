@@ -961,7 +961,10 @@ register:
    * - Partition ports
      - Top's share
      - Delay
-   * - ``ctr_*``, ``meta_*``, ``rebase_*``, ``key_*``, ``cfg_*``,
+   * - ``ctr_req_*`` outputs
+     - 71%
+     - 503 ps
+   * - the other ``ctr_*``, ``meta_*``, ``rebase_*``, ``key_*``, ``cfg_*``,
        ``stat_*``, ``pc_id``
      - 60%
      - 425 ps
@@ -998,6 +1001,14 @@ pin, so the same 60% as the other ports would do, but the constraints have not
 been changed. In the ``func`` mode the chains carry no data, and their ports
 have 10% only because sign-off asks for a delay above zero on every port in
 every mode.
+
+The counter requests' outputs give the top 71%. Each bank's lookup reads the
+head of the requesting partition's queue in the cycle that writes it, so the
+head stands by the bank, and the request from the farthest partition crosses
+most of the die in that cycle. With 60% the top missed by 51 ps there, and the
+partition, which met the 206 ps left to it, now drives these pins about 45 ps
+sooner (run record *Counter requests across the top*). The top still misses on
+these paths.
 
 The partition's timing views carry its derates in their setup and hold arcs
 and none in their clock-to-output arcs, and the top derates only cell and net
