@@ -37,7 +37,9 @@ slave is in reset*):
 The partition's counter-request outputs now have 71% of the period (run record *Counter requests
 across the top*). Figures for the layouts of main come from the build of the CI rehearsal on 8ab4f2a
 (partition DEF 3a64ca02, top DEF 52932c41) and from the partition's whole sign-off on the build of
-893e187, whose partition is the same to the byte.
+893e187, whose partition is the same to the byte. The CI rehearsal on 8ed4810 passed every step of
+both lanes in 2,702 s and built the same two layouts to the byte; the commits after it change only
+documents and run records.
 
 The partition is signed off: its whole sign-off run (`make signoff-pc THREADS=8` in a clean checkout
 of 893e187, 114 minutes on 4 cores beside other runs) ended SIGNOFF PASS with 28 checks passed:
