@@ -261,7 +261,7 @@ which the file names together with the build that it was read from.
 The AHB-Lite port, ``clk_core``, ``clk_fabric``, both resets and the test
 ports are on the north edge. ``clk_core`` is at the middle of the north edge.
 The AHB-Lite pins, the other clock and reset pins and the test controls stand
-between about 16% and 29% of the die width from the west corner, just west of
+between about 9% and 22% of the die width from the west corner, just west of
 the counter banks, so that the slave's logic sits under them. The scan pins of
 the partitions' chains (``scan_in`` and ``scan_out`` bits 0 to 31) stand above
 their own partitions.

@@ -704,8 +704,11 @@ band 106 um tall.
      - 30,000 x 0.176 = 5,280 um2 (estimate)
 
 The band is sized by the macro height, not by the top's logic, which fills
-about a quarter of it. The counter banks stand in the middle of the band, bank
-0 to 3 west to east, each with its logic beside its macros. The crossbar
+about a quarter of it. The counter banks stand in the band, bank 0 to 3 west
+to east, each with its logic beside its macros, and the row is centred on the
+partitions' counter-request pins, 90 um west of the die's middle, so that the
+two longest request ways, partition 0 to bank 3 and partition 3 to bank 0,
+are about equal. The crossbar
 registers for each partition sit in the logic strip right above its ``ctr_*``
 pins. This bounds the longest crossbar wire to about 620 um, against about 880
 um with each bank above its own partition. The AHB-Lite pins, the fabric-domain

@@ -145,9 +145,10 @@ foreach stack $columns group $column_group next [lrange $columns 1 end] next_gro
   set previous_group $group
 }
 
-# Centre the chosen group on the core, within the core's edges
+# Centre the chosen group on the core, or as far from its middle as the level asks, within the core's edges
 set core_middle [expr {($core_lx + $core_ux) / 2.0}]
-set start [expr {$core_middle - ($centre_from + $centre_to) / 2.0}]
+set centre_offset [expr {[info exists flow(macro_centre_offset)] ? $flow(macro_centre_offset) : 0.0}]
+set start [expr {$core_middle + $centre_offset - ($centre_from + $centre_to) / 2.0}]
 set low [expr {$core_lx + $flow(pin_channel)}]
 set high [expr {$core_ux - $flow(pin_channel) - $row_width}]
 set start [expr {min(max($start, $low), $high)}]

@@ -38,7 +38,7 @@ set flow(south_ports) {fe* dram*}
 set flow(south_map) {{^(fe|dram)(\d)_(.*)$} {u_pc\2} {\1_\3}}
 # The AHB-Lite and test pins stand on the north edge just west of the bank macros, where the slave's
 # logic can sit under them; over the macros the ports' paths were 190 to 260 ps short.
-set flow(north_range) {0.16 0.29}
+set flow(north_range) {0.0887 0.2187}
 set flow(clock_port) clk_core
 set flow(north_near_clock) {}
 
@@ -50,7 +50,13 @@ proc north_target {name} {
   return ""
 }
 
-# macros, bank 0 to 3 west to east in the middle of the band
+# macros, bank 0 to 3 west to east in the band
+# The row of banks is centred 90 um west of the die's middle, on the partitions' counter-request pins,
+# which stand 82 um from each partition's west edge, so that partition 0's requests to bank 3 and
+# partition 3's to bank 0 cross about the same distance. Centred on the die, the layout of the mended
+# RTL missed setup by 57.9 ps, every miss on a west partition's way to an east bank, while partition 3's
+# way to bank 0 had 34 ps in hand; centred here it reads -0.7 ps, on a key copy (run record Counter
+# requests across the top). The AHB-Lite pins above moved west with the banks.
 set flow(macro_groups) {
   bank0 {fakeram7_256x256 {*g_bank\[0\]*} fakeram_256x64 {*g_bank\[0\]*}}
   bank1 {fakeram7_256x256 {*g_bank\[1\]*} fakeram_256x64 {*g_bank\[1\]*}}
@@ -59,6 +65,7 @@ set flow(macro_groups) {
 }
 set flow(macro_counts) {bank0 4 bank1 4 bank2 4 bank3 4}
 set flow(macro_centre_group) {}
+set flow(macro_centre_offset) -90.0
 set flow(macro_halo) 2.0
 set flow(pin_channel) 6.0
 set flow(channel_per_pin) 0
@@ -101,7 +108,7 @@ set flow(fence_groups) {
 # a third and two thirds of the way from the partition pins to the chain's other end, so that each of the
 # three wires gets a cycle to itself. Left to the placer they gathered at one end, and the first wire took
 # most of the distance. The other end is the centre of the AHB-Lite pins, beside which the registers'
-# own logic stands, or the die's centre for rebase control. Each stage has a band of its own in the strip,
+# own logic stands, or the centre of the bank row for rebase control. Each stage has a band of its own in the strip,
 # over the bank queues, because a chain's two boxes overlap where it is short.
 # Each entry gives the chain's partition pins, its other end, its box width (um) and its stages, each a
 # share of the way from the pins, a bottom and top above the partitions (um) and its registers.
@@ -162,7 +169,7 @@ proc fence_boxes {block} {
   set ahb_low [expr {double($ahb_low) / $dbu}]
   set ahb_high [expr {double($ahb_high) / $dbu}]
   set ends [dict create ahb [expr {($ahb_low + $ahb_high) / 2}] \
-    centre [expr {double([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 / $dbu}]]
+    centre [expr {double([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 / $dbu + $flow(macro_centre_offset)}]]
 
   # place each group of registers over the partition pins that it faces
   set fences {}
