@@ -80,6 +80,70 @@ toward the requesting partition, which the same-cycle lookup forbids, or the lon
 layers of their own in the strip, which left hundreds of thousands of shorts on M6 there before
 (run record *First routed layouts*).
 
+The bank row centred on the request pins
+----------------------------------------
+
+The routed top of the CI rehearsal on 8ed4810 (top DEF 52932c41, the same as 8ab4f2a's) was read
+with the layout tool's timer on its extracted wires:
+
+- The partitions' counter-request pins stand 82 um from each partition's west edge (x = 89, 404, 719
+  and 1,034 um), so their centre is at x = 561 um, while the bank row was centred on the die at
+  x = 631 um. Each bank's logic was drawn further toward the middle (median x of bank 0's pipeline
+  registers 469 um, bank 3's 856 um), so partition 0's way to bank 3 was about 770 um and partition
+  3's way to bank 0 about 565 um.
+- The worst slack into each bank's four queues followed that: into bank 3 from partitions 0 and 1,
+  -57.9 and -49.4 ps; into bank 2 from them, +7.5 and -4.5 ps; into banks 0 and 1 from partitions 2
+  and 3, +26.6 to +36.3 ps.
+- On the worst path the request passed 11 repeaters over about 760 um, about 48 ps for each 100 um
+  of M6 where they stood about 105 um apart; three of them stood within 20 um of each other.
+- The skew step had clocked some of bank 3's queue heads up to 48 ps early, because on the global
+  routes their inputs met and their outputs into the bank's pick did not.
+- Fitted over 4,081 routed nets, the extraction's resistance per um of M4 to M7 equals the platform's
+  wire values, but M6 has 26% more capacitance (0.222 against 0.176 fF/um); vias add 8 to 17 ohm each.
+  The estimate's error on these paths is therefore small beside their length.
+
+So the row of banks was moved 90 um west (``flow(macro_centre_offset)``, 574e65c), centring it on the
+request pins, and the AHB-Lite pins, which stand just west of the banks, moved west with it
+(``flow(north_range)`` 0.0887 to 0.2187 of the die's width). Rebase control's page chain now ends at
+the row's centre. The partition is unchanged (DEF 3a64ca02). Both runs below are the top's whole flow
+from the same synthesis, in worktrees under ``/var/cache``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS (ps, TNS)
+     - Hold at FF (ps)
+     - Router violations
+     - Note
+   * - bank row 90 um west, ``THREADS=8``
+     - -0.7, -0.7
+     - +7.5
+     - 0
+     - kept; worst end a key copy into partition 3 (``key_hpow_out[3]``), the banks' queues meet
+   * - the same, and signal routing up to M8, ``THREADS=7``
+     - -10.8, -18.5
+     - +1.3
+     - 0
+     - not kept
+
+A clean checkout of e0c0da3 built the same top to the byte (DEF 0c658182) with the partition of
+893e187 (DEF 3a64ca02). Sign-off's slack check alone on that top (``--only lock,parasitics,slack``)
+read -6.9 ps of setup at SS, 9 of 41,374 endpoints missing by 30.0 ps in all, and +8.6 ps of hold at
+FF. Every miss is a key copy into its partition's key pins:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed, 520 s
+         fail setup/func/SS: -0.006893 ns (at least 0), u_logic.u_regs.key_cipher_out[0][21]$_DFF_P_/QN
+              to u_pc0/key_cipher[21]; 9 of 41374 endpoints miss, by 0.03003 ns in all
+
+Those copies stand about 300 um from their pins (``key_cipher_out[0]`` at x = 554 um for partition
+0's pins near x = 275 um, ``key_hpow_out[3]`` at x = 702 um for partition 3's near x = 1,004 um),
+drawn toward the chain registers that feed them. Fencing the copies over their pins was tried on an
+earlier top and pushed the request wires aside (run record *Fences along the top's register chains*); it was not
+tried again here.
+
 Where it stands
 ---------------
 
