@@ -789,6 +789,15 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 14,861
+   * - :doc:`top_counter_requests` (e0c0da3, bank row 90 um west, not closed)
+     - mie_top
+     - routed, final, with the slew split, the routed fixes and two repair rounds
+     - -0.7
+     - -0.7
+     - +7.5
+     - 0 edges
+     - 0
+     - 13,829
 
 Function
 --------

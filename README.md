@@ -13,9 +13,9 @@ and 256x64 shapes with the same entries and check bits.
 
 ![Routed top: four partitions along the south edge, counter banks in the band above](doc/figures/mie_top_routed.png)
 
-The routed top of main, drawn by `make route-figures` from the build of the CI rehearsal on 8ab4f2a
-(top DEF 52932c41, not closed; the release layouts are drawn in tag `v1.0`). The routed partition is
-doc/figures/mie_pc_routed.png.
+The routed top of main, drawn by `make route-figures` from the build of a clean checkout of e0c0da3
+(top DEF 0c658182, setup not closed by 6.9 ps in sign-off; the release layouts are drawn in tag
+`v1.0`). The routed partition is doc/figures/mie_pc_routed.png.
 
 ## State of main
 
@@ -34,12 +34,13 @@ slave is in reset*):
   slave's ready, now ends with ERROR and has no effect. Before, it ended OKAY without effect once the
   slave left reset, so a KEY_SLOT write was lost and the KEY_LOAD after it loaded slot 0.
 
-The partition's counter-request outputs now have 71% of the period (run record *Counter requests
-across the top*). Figures for the layouts of main come from the build of the CI rehearsal on 8ab4f2a
-(partition DEF 3a64ca02, top DEF 52932c41) and from the partition's whole sign-off on the build of
-893e187, whose partition is the same to the byte. The CI rehearsal on 8ed4810 passed every step of
-both lanes in 2,702 s and built the same two layouts to the byte; the commits after it change only
-documents and run records.
+The partition's counter-request outputs have 71% of the period, and the top's row of counter banks is
+centred 90 um west of the die's middle, on the partitions' request pins (run record *Counter requests
+across the top*). Figures for the layouts of main come from a clean checkout of e0c0da3 built with
+`make signoff-build THREADS=8` (partition DEF 3a64ca02, top DEF 0c658182; the same top to the byte
+as a second build in a worktree) and from the partition's whole sign-off on the build of 893e187,
+whose partition is the same to the byte. The commits after e0c0da3 change documents, open items and
+the generated feed points of the top's grid, which that build wrote.
 
 The partition is signed off: its whole sign-off run (`make signoff-pc THREADS=8` in a clean checkout
 of 893e187, 114 minutes on 4 cores beside other runs) ended SIGNOFF PASS with 28 checks passed:
@@ -47,18 +48,25 @@ setup +11.5 ps at SS and hold +4.9 ps, drop 0.428% VDD and 0.612% VSS, 108.9 mW,
 equivalence, 24 of 24 gate-level items, coverage (99.66% of lines, 99.48% of branches) and mutants
 (27 of 30, 20 of 20 in control). The flow's routed report reads +6.2 ps setup and +4.7 ps hold.
 
-The top does not meet timing. Its routed report reads -57.9 ps of setup at SS (TNS -906.6 ps), all in
-the banks' queues for other partitions' counter requests, where release 1.0 met, and hold +6.1 ps at
-FF. The report has one pin 4.0 ps over the 320 ps slew limit, where sign-off reads none; the ECO
-stage's new slew split took 38 nets under the limit (the top of 2d6fa2a had 25 pins over). The setup
-miss stands as an open item. The top's whole sign-off and `make own-checks` have not been run on this
-RTL: a whole run of the top takes about 141 minutes after the partition's, and it was not started for
-a layout that misses timing. Sign-off's lock, parasitics, electrical and slack checks were run alone
-on the top of the rehearsal's build: slack reads -70.6 ps of setup at SS (55 of 41,374 endpoints miss,
-1.256 ns in all) and +6.6 ps of hold, electrical finds no pin over the slew limit, and the two 'tool:'
-items fail again as at release 1.0. Of the own checks, the four-state check was run alone on the top
-and passes, and the tests of every own check pass in the CI rehearsal's build. The targets table below
-is release 1.0's and describes tag `v1.0`, not main.
+The top is not signed off. Its routed report reads -0.7 ps of setup at SS (one end) and +7.5 ps of
+hold at FF, with no router violation and no pin over a limit; the banks' queues for other partitions'
+counter requests, which missed by 57.9 ps before the bank row moved, now meet. Its whole sign-off run (`make signoff-top THREADS=8` on that build, 4 cores)
+had, by 140 minutes in, passed 24 checks, among them LVS, equivalence, the bench (16 of 16), 24 of 24
+gate-level items, mutants, coverage, drop, power, clocks and the constraint checks, with design
+rules still running; it cannot pass: slack is open at -6.9 ps of setup at SS (9 of 41,374 endpoints,
+30.0 ps in all, every one a key copy into partitions 0 and 3; hold +8.6 ps), electrical fails on the
+slew of two partitions' `scan_en` pins (276.7 and 265.7 ps against the partition pin's 263.4 ps,
+where the flow reads about 20 ps), and the two 'tool:' items fail again as at release 1.0.
+
+Of the project's own checks (`make own-checks THREADS=4` on the same layouts), the four-state check,
+the SLVT share (14.22% at the top), the final floorplan checks and the counter latency (3,468
+uncontended hits over the 12 bench runs, the longest 7 cycles) pass. Two fail: flat timing across
+the hierarchy reads -0.9 ps of setup at SS on 2 ends (the same key copies; hold +1.2 ps, shift met),
+and the hand-off views check finds 10 setup arcs of the partition's fast view up to 6.29 ps more
+optimistic than the partition's own flat timing, all on `rebase_cmd_old` (the abstracts match their
+GDS, and the top's arcs are within 3.53 ps). The partition's views are those of the signed-off
+partition; that check had not been run since the RTL was mended, and the cause was not traced. The
+targets table below is release 1.0's and describes tag `v1.0`, not main.
 
 ## Release 1.0
 
@@ -108,11 +116,13 @@ Closed at release 1.0:
 
 Open on main, beside the items of release 1.0 below:
 
-- the top's layout of the mended RTL misses setup at SS by 57.9 ps in the flow and 70.6 ps in
-  sign-off, in the banks' queues for other partitions' counter requests; a slew and load repair on the
-  routed layout, a wider repair margin on the global route and a split of slow wires on the routed
-  layout were tried and not kept
-- no whole sign-off run of the top, and no run of the project's own checks, on the mended RTL
+- the top's setup at SS: -6.9 ps in sign-off and -0.7 ps in the flow, on 9 key copies into
+  partitions 0 and 3 that stand about 300 um from their pins; fencing the copies over their pins was
+  tried on an earlier top and not kept, and was not tried again
+- the slew of two partitions' `scan_en` pins at the top (276.7 and 265.7 ps against the partition
+  pin's 263.4 ps in sign-off), which the flow's report does not show
+- flat timing across the hierarchy (-0.9 ps of setup on the key copies) and the hand-off views check
+  (the partition's fast view's `rebase_cmd_old` setup arcs up to 6.29 ps optimistic)
 - the bench's mutant sample on the mended RTL left survivors that are equivalent or out of the
   bench's reach (run record *Held front-end returns and a cut KEY_LOAD*)
 
