@@ -51,7 +51,7 @@ equivalence, 24 of 24 gate-level items, coverage (99.66% of lines, 99.48% of bra
 The top is not signed off. Its routed report reads -0.7 ps of setup at SS (one end) and +7.5 ps of
 hold at FF, with no router violation and no pin over a limit; the banks' queues for other partitions'
 counter requests, which missed by 57.9 ps before the bank row moved, now meet. Its whole sign-off run (`make signoff-top THREADS=8` on that build, 4 cores)
-had, by 140 minutes in, passed 24 checks, among them LVS, equivalence, the bench (16 of 16), 24 of 24
+had, by 140 minutes in, passed 23 checks, among them LVS, equivalence, the bench (16 of 16), 24 of 24
 gate-level items, mutants, coverage, drop, power, clocks and the constraint checks, with design
 rules still running; it cannot pass: slack is open at -6.9 ps of setup at SS (9 of 41,374 endpoints,
 30.0 ps in all, every one a key copy into partitions 0 and 3; hold +8.6 ps), electrical fails on the
