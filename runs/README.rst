@@ -1022,6 +1022,12 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - ``--only lock,parasitics,electrical,slack``: SIGNOFF FAIL (slack open at -70.6 ps; electrical
        failed only on the slew row, which is now removed)
      - the two 'tool:' items again
+   * - :doc:`top_counter_requests` (``make signoff-top``)
+     - ``mie_top``
+     - clean checkout of e0c0da3 (top DEF 0c658182), with the partition's run on 893e187
+     - SIGNOFF FAIL, 26 passed, whole run, 163 min on 4 cores
+     - electrical (slew on two partitions' ``scan_en`` pins); open: slack (-6.9 ps, key copies) and the
+       two 'tool:' items
 
 The README's status before the release run, with its targets table and open list, is kept in
 :doc:`status_before_release`.

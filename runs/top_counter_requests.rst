@@ -138,6 +138,22 @@ FF. Every miss is a key copy into its partition's key pins:
          fail setup/func/SS: -0.006893 ns (at least 0), u_logic.u_regs.key_cipher_out[0][21]$_DFF_P_/QN
               to u_pc0/key_cipher[21]; 9 of 41374 endpoints miss, by 0.03003 ns in all
 
+The whole sign-off run of the top on that build (``make signoff-top THREADS=8``, 163 minutes on 4
+cores, with the partition's run on 893e187) ended:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed, 1054 s
+         fail slew/func/SS: 2 pins over; worst u_pc2/scan_en 0.2767 ns (at most 0.2634),
+              u_pc1/scan_en 0.2657 ns (at most 0.2634)
+   OPEN  slack        41 of 42 items passed, 1056 s
+   PASS  drc          3 of 3 items passed, 9761 s
+   SIGNOFF FAIL mie_top (not signed off): 26 passed; failed: electrical; open: parasitics, slack;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+The flow times those two ``scan_en`` pins at about 20 ps of slew, each driven by a BUFx2 over about
+15 um of wire; why sign-off reads 277 ps there was not traced.
+
 Those copies stand about 300 um from their pins (``key_cipher_out[0]`` at x = 554 um for partition
 0's pins near x = 275 um, ``key_hpow_out[3]`` at x = 702 um for partition 3's near x = 1,004 um),
 drawn toward the chain registers that feed them. Fencing the copies over their pins was tried on an
@@ -147,14 +163,15 @@ tried again here.
 Where it stands
 ---------------
 
-The layouts of 8ab4f2a, built in its CI rehearsal: the partition meets (+6.2 ps setup at SS, +4.7 ps
-hold at FF in the flow) and the top reads -57.9 ps of setup at SS (TNS -906.6 ps) and +6.1 ps of hold
-at FF, with one pin 4.0 ps over the slew limit. Sign-off's lock, parasitics, electrical and slack
-checks, run alone on that top (``--only``; no whole run of the top was made), read -70.6 ps of setup at
-SS, 55 of 41,374 endpoints missing by 1.256 ns in all, every one a bank's queue for another
-partition's counter requests, and +6.6 ps of hold. Its electrical check finds no pin over the slew
-limit, so the open slew item was removed, and the two 'tool:' items fail again on the 4,768
-south-edge ports, as at release 1.0.
+Before the bank row moved, the layouts of 8ab4f2a, built in its CI rehearsal: the partition met
+(+6.2 ps setup at SS, +4.7 ps hold at FF in the flow) and the top read -57.9 ps of setup at SS (TNS
+-906.6 ps) and +6.1 ps of hold at FF. Sign-off's lock, parasitics, electrical and slack checks, run
+alone on that top, read -70.6 ps of setup at SS, 55 of 41,374 endpoints missing by 1.256 ns in all,
+every one a bank's queue for another partition's counter requests, and +6.6 ps of hold; its
+electrical check found no pin over the slew limit.
+
+Now, on the layouts of e0c0da3, the top reads -0.7 ps in the flow and -6.9 ps in sign-off, on key
+copies, and its whole run fails on the ``scan_en`` slew above. The partition is unchanged.
 
 The partition's whole sign-off, ``make signoff-pc THREADS=8`` in a clean checkout of 893e187 (its
 layout the same to the byte as 8ab4f2a's), ran from 18:57 to 20:51 beside the other runs:

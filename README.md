@@ -50,13 +50,14 @@ equivalence, 24 of 24 gate-level items, coverage (99.66% of lines, 99.48% of bra
 
 The top is not signed off. Its routed report reads -0.7 ps of setup at SS (one end) and +7.5 ps of
 hold at FF, with no router violation and no pin over a limit; the banks' queues for other partitions'
-counter requests, which missed by 57.9 ps before the bank row moved, now meet. Its whole sign-off run (`make signoff-top THREADS=8` on that build, 4 cores)
-had, by 140 minutes in, passed 23 checks, among them LVS, equivalence, the bench (16 of 16), 24 of 24
-gate-level items, mutants, coverage, drop, power, clocks and the constraint checks, with design
-rules still running; it cannot pass: slack is open at -6.9 ps of setup at SS (9 of 41,374 endpoints,
-30.0 ps in all, every one a key copy into partitions 0 and 3; hold +8.6 ps), electrical fails on the
-slew of two partitions' `scan_en` pins (276.7 and 265.7 ps against the partition pin's 263.4 ps,
-where the flow reads about 20 ps), and the two 'tool:' items fail again as at release 1.0.
+counter requests, which missed by 57.9 ps before the bank row moved, now meet. Its whole sign-off run (`make signoff-top THREADS=8` on that build, 4 cores, 163 minutes)
+ended SIGNOFF FAIL with 26 checks passed, among them design rules (686 of 3,429 windows), LVS,
+equivalence, the bench (16 of 16), 24 of 24 gate-level items, mutants, coverage, drop (1.41% VDD,
+1.88% VSS), 608.95 mW, clocks and the constraint checks. It fails on electrical: the slew of two
+partitions' `scan_en` pins (276.7 and 265.7 ps against the partition pin's 263.4 ps, where the flow
+reads about 20 ps). Slack is open at -6.9 ps of setup at SS (9 of 41,374 endpoints, 30.0 ps in all,
+every one a key copy into partitions 0 and 3; hold +8.6 ps), and the two 'tool:' items fail again as
+at release 1.0. Its figures are in runs/signoff.csv.
 
 Of the project's own checks (`make own-checks THREADS=4` on the same layouts), the four-state check,
 the SLVT share (14.22% at the top), the final floorplan checks and the counter latency (3,468
