@@ -18,12 +18,13 @@ module mie_top_reset (
   // the tree) and the partitions' flops 6 cycles after, and the fabric side
   // needs the 3 fabric cycles to see the core reset through its synchronizer.
   // Hold rst_fabric_n low for at least 4 clk_fabric cycles. The fabric logic
-  // leaves reset 3 cycles after release, holds the bus until then and starts
-  // no core access and takes no register write for 8 more.
+  // leaves reset 3 cycles after release, holds ahb_hreadyout at 0 until then,
+  // but for the ERROR that it gives a transfer taken then, and starts no core
+  // access and takes no register write for 8 more.
   //
   // A core reset alone clears the partitions, the banks, rebase control, the
   // core registers and the key fan-out, discards cached counters and keys, and
-  // runs the 256-cycle tag walk with every port not ready. Core-register
+  // runs the 256-cycle tag walk with fe_req_ready at 0. Core-register
   // accesses end with ERROR until the core leaves reset, and the staged key
   // words are kept.
   // A fabric reset alone clears the AHB-Lite slave, KEY_SLOT and the staged key
