@@ -118,7 +118,7 @@ $(LAYOUT_BUILD)/$(1)/6_1_fill.odb: $(LAYOUT_BUILD)/$(1)/6_1_fill.sha $(LAYOUT_BU
 
 # The ECO stage repairs timing on the routed layout where it still misses.
 $(LAYOUT_BUILD)/$(1)/6_2_eco.sha: $(LAYOUT_BUILD)/$(1)/6_1_fill.sha FORCE
-	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/6_1_fill.sha $$(call scripts_of,$(1),$(ECO_STEPS)) $(LAYOUT_SCRIPTS)/eco_fix.tcl $(LAYOUT_SCRIPTS)/eco_unpad.tcl $(LAYOUT_SCRIPTS)/eco_slew.tcl,$(ECO_STEPS))
+	$$(call write_stamp,$(LAYOUT_BUILD)/$(1)/6_1_fill.sha $$(call scripts_of,$(1),$(ECO_STEPS)) $(LAYOUT_SCRIPTS)/eco_fix.tcl $(LAYOUT_SCRIPTS)/eco_unpad.tcl $(LAYOUT_SCRIPTS)/eco_slew.tcl $(LAYOUT_SCRIPTS)/skew.tcl,$(ECO_STEPS))
 
 $(LAYOUT_BUILD)/$(1)/6_2_eco.odb: $(LAYOUT_BUILD)/$(1)/6_2_eco.sha $(LAYOUT_BUILD)/$(1)/6_1_fill.odb
 	$$(call run_layout,$(1),$(LAYOUT_BUILD)/$(1)/6_1_fill.odb,$(ECO_STEPS),$(LAYOUT_BUILD)/$(1)/6_2_eco,0,$$($(2)))

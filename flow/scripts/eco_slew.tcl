@@ -17,8 +17,16 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # the load pins over the limit, from the timer's own report
+# The test ports' trees are read with their case analysis lifted as well, since the timer passes over
+# a net held at a constant and sign-off limits its slew all the same: on one routed top a BUFx2 drove
+# a partition's scan_en pin and 14 scan enables, 36 fF, at 280 ps against the pin's 263 ps.
 set slew_report $::env(STAGE_OUT)_slew.rpt
 report_check_types -max_slew -violators > $slew_report
+if {[llength $flow(case_port_trees)] > 0} {
+  unset_case_analysis [get_ports $flow(case_port_trees)]
+  report_check_types -max_slew -violators >> $slew_report
+  read_sdc $::env(SDC_FILE)
+}
 set over_pins {}
 set in [open $slew_report]
 while {[gets $in line] >= 0} {

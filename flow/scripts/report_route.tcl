@@ -33,3 +33,11 @@ close $summary
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/timing_${mode}_limits.rpt
+# The test ports' trees again with their case analysis lifted, since the timer passes over a net held
+# at a constant and sign-off limits its slew all the same
+if {[llength $flow(case_port_trees)] > 0} {
+  unset_case_analysis [get_ports $flow(case_port_trees)]
+  puts "report: limits with the case analysis of $flow(case_port_trees) lifted"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/timing_${mode}_limits_test_ports.rpt
+  read_sdc $::env(SDC_FILE)
+}

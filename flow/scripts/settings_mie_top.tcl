@@ -353,6 +353,12 @@ set flow(eco_setup_target) 25.0
 set flow(eco_setup_cell) BUFx2_ASAP7_75t_SL
 set flow(eco_setup_cell_delay) 12.0
 set flow(eco_fast_share) 0.65
+# Registers that launch paths short of the setup target, with room on their inputs and hold on their
+# outputs, are clocked earlier on a buffer hung up to two levels higher in the tree, where that gains
+# at least 5 ps at SS; those that take one net share one SLVT BUFx12.
+set flow(eco_early_levels) 2
+set flow(eco_early_least) 5.0
+set flow(eco_early_cell) BUFx12_ASAP7_75t_SL
 # A partition whose inputs miss setup on the extracted wires is clocked later by SLVT BUFx4 cells in
 # front of its clock pin, about 12 ps each at SS, as far as its outputs and its inputs' hold allow.
 set flow(eco_block_clock_pin) clk_core
