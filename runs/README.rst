@@ -798,6 +798,15 @@ capacity, and DRC is the router checker's count on the final layout.
      - 0 edges
      - 0
      - 13,829
+   * - :doc:`top_key_copies_scan_en` (052e6e8, key copies clocked earlier, test ports' slews split)
+     - mie_top
+     - routed, final, with the slew split, the routed fixes and two repair rounds
+     - +4.3
+     - 0
+     - +6.6
+     - 0 edges
+     - 0
+     - 13,837
 
 Function
 --------

@@ -13,9 +13,8 @@ and 256x64 shapes with the same entries and check bits.
 
 ![Routed top: four partitions along the south edge, counter banks in the band above](doc/figures/mie_top_routed.png)
 
-The routed top of main, drawn by `make route-figures` from the build of a clean checkout of e0c0da3
-(top DEF 0c658182, setup not closed by 6.9 ps in sign-off; the release layouts are drawn in tag
-`v1.0`). The routed partition is doc/figures/mie_pc_routed.png.
+The routed top of main, drawn by `make route-figures` from the build of 052e6e8 (top DEF cfd26e8a;
+the release layouts are drawn in tag `v1.0`). The routed partition is doc/figures/mie_pc_routed.png.
 
 ## State of main
 
@@ -34,39 +33,41 @@ slave is in reset*):
   slave's ready, now ends with ERROR and has no effect. Before, it ended OKAY without effect once the
   slave left reset, so a KEY_SLOT write was lost and the KEY_LOAD after it loaded slot 0.
 
-The partition's counter-request outputs have 71% of the period, and the top's row of counter banks is
-centred 90 um west of the die's middle, on the partitions' request pins (run record *Counter requests
-across the top*). Figures for the layouts of main come from a clean checkout of e0c0da3 built with
-`make signoff-build THREADS=8` (partition DEF 3a64ca02, top DEF 0c658182; the same top to the byte
-as a second build in a worktree) and from the partition's whole sign-off on the build of 893e187,
-whose partition is the same to the byte. The commits after e0c0da3 change documents, open items and
-the generated feed points of the top's grid, which that build wrote.
+The top's ECO stage now clocks earlier the registers whose paths short of setup end on a partition's
+pins (the key copies of partitions 0 and 3), on one buffer for each net of the tree that they take,
+and its slew split and routed report read the test ports' trees with their case analysis lifted,
+which put two partitions' `scan_en` pins behind a buffer of their own (run record *Key copies and
+scan_en trees at the top*). The partition's counter-request outputs have 71% of the period, and the
+top's row of counter banks is centred 90 um west of the die's middle, on the partitions' request pins
+(run record *Counter requests across the top*).
 
-The partition is signed off: its whole sign-off run (`make signoff-pc THREADS=8` in a clean checkout
-of 893e187, 114 minutes on 4 cores beside other runs) ended SIGNOFF PASS with 28 checks passed:
-setup +11.5 ps at SS and hold +4.9 ps, drop 0.428% VDD and 0.612% VSS, 108.9 mW, design rules, LVS,
-equivalence, 24 of 24 gate-level items, coverage (99.66% of lines, 99.48% of branches) and mutants
-(27 of 30, 20 of 20 in control). The flow's routed report reads +6.2 ps setup and +4.7 ps hold.
+Figures for the layouts of main come from the build of 052e6e8 (`make route-pc abstract-pc` and
+`make route-top` with `THREADS=8`, then GDS and hand-off; partition DEF 3a64ca02, top DEF cfd26e8a,
+each the same to the byte as in a second build in a worktree). The partition's stages were built at
+7522f99 and not run again in that build once the ECO scripts changed, since the partition sources
+none of the new steps (their stamps were renewed); its whole flow, rerun in the worktree with a first
+form of those scripts, wrote the same DEF.
 
-The top is not signed off. Its routed report reads -0.7 ps of setup at SS (one end) and +7.5 ps of
-hold at FF, with no router violation and no pin over a limit; the banks' queues for other partitions'
-counter requests, which missed by 57.9 ps before the bank row moved, now meet. Its whole sign-off run (`make signoff-top THREADS=8` on that build, 4 cores, 163 minutes)
-ended SIGNOFF FAIL with 26 checks passed, among them design rules (686 of 3,429 windows), LVS,
-equivalence, the bench (16 of 16), 24 of 24 gate-level items, mutants, coverage, drop (1.41% VDD,
-1.88% VSS), 608.95 mW, clocks and the constraint checks. It fails on electrical: the slew of two
-partitions' `scan_en` pins (276.7 and 265.7 ps against the partition pin's 263.4 ps, where the flow
-reads about 20 ps). Slack is open at -6.9 ps of setup at SS (9 of 41,374 endpoints, 30.0 ps in all,
-every one a key copy into partitions 0 and 3; hold +8.6 ps), and the two 'tool:' items fail again as
-at release 1.0. Its figures are in runs/signoff.csv.
+The partition is signed off: its whole sign-off run on that build (`make signoff-pc THREADS=8`, 124
+minutes on 4 cores beside the layout runs) ended SIGNOFF PASS with 28 checks passed: setup +11.5 ps
+at SS and hold +4.9 ps, drop 0.428% VDD and 0.612% VSS, 108.9 mW, design rules, LVS, equivalence,
+24 of 24 gate-level items, coverage and mutants, the same figures as its run on 893e187.
 
-Of the project's own checks (`make own-checks THREADS=4` on the same layouts), the four-state check,
-the SLVT share (14.22% at the top), the final floorplan checks and the counter latency (3,468
-uncontended hits over the 12 bench runs, the longest 7 cycles) pass. Two fail: flat timing across
-the hierarchy reads -0.9 ps of setup at SS on 2 ends (the same key copies; hold +1.2 ps, shift met),
-and the hand-off views check finds 10 setup arcs of the partition's fast view up to 6.29 ps more
-optimistic than the partition's own flat timing, all on `rebase_cmd_old` (the abstracts match their
-GDS, and the top's arcs are within 3.53 ps). The partition's views are those of the signed-off
-partition; that check had not been run since the RTL was mended, and the cause was not traced. The
+The top: its routed report reads +4.3 ps of setup at SS and +6.6 ps of hold at FF, shift setup
++147.2 ps, with no router violation and no pin over a limit, the test ports' trees included.
+Sign-off's lock, parasitics, electrical and slack checks on the same top (the worktree's build, DEF
+cfd26e8a) read setup +0.29 ps at SS and hold +8.1 ps at FF, and no pin over a slew limit; they fail
+only on the two 'tool:' items. The top's whole sign-off run on the build of 052e6e8 had not ended
+when this was written.
+
+Of the project's own checks (`make own-checks THREADS=4` on the same layouts, in the worktree), flat
+timing across the hierarchy (setup +4.3 ps, hold +0.3 ps), the four-state check, the SLVT share
+(10.70% in the partition, 14.23% at the top), the final floorplan checks and the counter latency
+pass. The hand-off views check fails on 10 arcs over its 3 ps bound: the partition's
+`rebase_cmd_old[13]` setup arcs at its highest slew point (6.23 to 6.29 ps optimistic at both
+corners) and the top's `scan_in[19]` and `scan_in[27]` hold arcs at SS (3.07 to 3.53 ps). Those
+partition pins have 309 to 381 ps of setup at the top and the scan inputs about 300 ps of hold, so
+no path turns on them; why the view writer's arc there is short of flat timing was not traced. The
 targets table below is release 1.0's and describes tag `v1.0`, not main.
 
 ## Release 1.0
@@ -117,13 +118,10 @@ Closed at release 1.0:
 
 Open on main, beside the items of release 1.0 below:
 
-- the top's setup at SS: -6.9 ps in sign-off and -0.7 ps in the flow, on 9 key copies into
-  partitions 0 and 3 that stand about 300 um from their pins; fencing the copies over their pins was
-  tried on an earlier top and not kept, and was not tried again
-- the slew of two partitions' `scan_en` pins at the top (276.7 and 265.7 ps against the partition
-  pin's 263.4 ps in sign-off), which the flow's report does not show
-- flat timing across the hierarchy (-0.9 ps of setup on the key copies) and the hand-off views check
-  (the partition's fast view's `rebase_cmd_old` setup arcs up to 6.29 ps optimistic)
+- the top's whole sign-off run on the layouts of main (see above)
+- the hand-off views check (10 arcs of the two levels' views up to 6.29 ps more optimistic than flat
+  timing, above)
+- the top's setup margin in sign-off is thin (+0.29 ps on the partial run)
 - the bench's mutant sample on the mended RTL left survivors that are equivalent or out of the
   bench's reach (run record *Held front-end returns and a cut KEY_LOAD*)
 
