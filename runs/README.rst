@@ -1037,6 +1037,16 @@ merged one of ``make gds-pc`` and ``make gds-top``.
      - SIGNOFF FAIL, 26 passed, whole run, 163 min on 4 cores
      - electrical (slew on two partitions' ``scan_en`` pins); open: slack (-6.9 ps, key copies) and the
        two 'tool:' items
+   * - :doc:`top_key_copies_scan_en` (``make signoff-pc``)
+     - ``mie_pc``
+     - build of 7522f99 and 052e6e8 (partition DEF 3a64ca02)
+     - SIGNOFF PASS, 28 passed, whole run, 125 min on 4 cores beside other runs
+     - none
+   * - :doc:`top_key_copies_scan_en` (``make signoff-top``)
+     - ``mie_top``
+     - build of 052e6e8 (top DEF cfd26e8a), with the partition's run above
+     - SIGNOFF OPEN, 27 passed, whole run, 168 min on 4 cores; setup +0.29 ps, hold +8.1 ps
+     - the two 'tool:' items
 
 The README's status before the release run, with its targets table and open list, is kept in
 :doc:`status_before_release`.

@@ -109,8 +109,8 @@ partition's ECO stage, rerun in the worktree with the new scripts, which it does
 the same DEF. The flow's routed reports of the top: setup +4.3 ps at SS, hold +6.6 ps at FF, shift
 setup +147.2 ps, no router violation, no limit miss with or without the test ports' case analysis.
 
-The partition's whole sign-off, ``make signoff-pc THREADS=8`` on that build (started 15:32, about
-2 hours on 4 cores beside the layout runs):
+The partition's whole sign-off, ``make signoff-pc THREADS=8`` on that build (15:32 to 17:37, on 4
+cores beside the layout runs):
 
 .. code-block:: text
 
@@ -132,3 +132,22 @@ The project's own checks (``make own-checks THREADS=4`` in the worktree, on the 
   (layout tool, extracted wires), and the scan inputs have about 300 ps of hold at SS. The views
   were written as before, one corner a session from constraints without driving cells; why the
   writer's arc at that point is 6 ps short of flat timing was not traced.
+
+The top's whole sign-off, ``make signoff-top THREADS=8`` on the build of 052e6e8 with the partition's
+run above (18:01 to 20:50, 4 cores):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1603 s
+   OPEN  electrical   12 of 13 items passed, 1600 s
+   PASS  drc          3 of 3 items passed, 10091 s
+   SIGNOFF OPEN mie_top (not signed off): 27 passed; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=609.06 period_ns=0.709 setup_slack_ns=0.000287 hold_slack_ns=0.008146 timed_endpoints=87508
+
+Open are only the two 'tool:' items on the 4,768 abutted ports (``parasitics``, and ``port_buffers`` in
+``electrical``). Drop is 1.41% VDD and 1.88% VSS; mutants 26 of 30 (19 of 20 in control), coverage
+99.45% of lines and 98.69% of branches. Its figures are in runs/signoff.csv.
+
+Not done: a CI run of these commits from a clean clone (its steps were run one by one in the
+worktree's build and passed), and ``signoff run --release``. The setup margin in sign-off, 0.29 ps,
+leaves nothing for a later change of the top.

@@ -48,17 +48,22 @@ each the same to the byte as in a second build in a worktree). The partition's s
 none of the new steps (their stamps were renewed); its whole flow, rerun in the worktree with a first
 form of those scripts, wrote the same DEF.
 
-The partition is signed off: its whole sign-off run on that build (`make signoff-pc THREADS=8`, 124
+The partition is signed off: its whole sign-off run on that build (`make signoff-pc THREADS=8`, 125
 minutes on 4 cores beside the layout runs) ended SIGNOFF PASS with 28 checks passed: setup +11.5 ps
 at SS and hold +4.9 ps, drop 0.428% VDD and 0.612% VSS, 108.9 mW, design rules, LVS, equivalence,
 24 of 24 gate-level items, coverage and mutants, the same figures as its run on 893e187.
 
 The top: its routed report reads +4.3 ps of setup at SS and +6.6 ps of hold at FF, shift setup
-+147.2 ps, with no router violation and no pin over a limit, the test ports' trees included.
-Sign-off's lock, parasitics, electrical and slack checks on the same top (the worktree's build, DEF
-cfd26e8a) read setup +0.29 ps at SS and hold +8.1 ps at FF, and no pin over a slew limit; they fail
-only on the two 'tool:' items. The top's whole sign-off run on the build of 052e6e8 had not ended
-when this was written.
++147.2 ps, with no router violation and no pin over a limit, the test ports' trees included. Its
+whole sign-off run on the build of 052e6e8 (`make signoff-top THREADS=8`, 168 minutes on 4 cores,
+with the partition's run above) ended SIGNOFF OPEN with 27 checks passed and only the two 'tool:'
+items open (`parasitics`, and `port_buffers` in `electrical`, on the 4,768 abutted ports, as at
+release 1.0): setup +0.29 ps at SS and hold +8.1 ps at FF over 87,508 timed endpoints, no pin over
+a slew limit, design rules (686 of 3,429 windows), LVS, equivalence, the bench (16 of 16), 24 of 24
+gate-level items, mutants (26 of 30, 19 of 20 in control), coverage (99.45% of lines, 98.69% of
+branches), drop 1.41% VDD and 1.88% VSS, 609.1 mW. Its figures are in runs/signoff.csv. The top is
+therefore not signed off while the two 'tool:' items stand, and its setup margin in sign-off is
+0.29 ps.
 
 Of the project's own checks (`make own-checks THREADS=4` on the same layouts, in the worktree), flat
 timing across the hierarchy (setup +4.3 ps, hold +0.3 ps), the four-state check, the SLVT share
@@ -67,8 +72,29 @@ pass. The hand-off views check fails on 10 arcs over its 3 ps bound: the partiti
 `rebase_cmd_old[13]` setup arcs at its highest slew point (6.23 to 6.29 ps optimistic at both
 corners) and the top's `scan_in[19]` and `scan_in[27]` hold arcs at SS (3.07 to 3.53 ps). Those
 partition pins have 309 to 381 ps of setup at the top and the scan inputs about 300 ps of hold, so
-no path turns on them; why the view writer's arc there is short of flat timing was not traced. The
-targets table below is release 1.0's and describes tag `v1.0`, not main.
+no path turns on them; why the view writer's arc there is short of flat timing was not traced.
+
+| Target | Specification | Main, build of 052e6e8 | From |
+|---|---|---|---|
+| Core clock, setup | 1.41 GHz (709 ps) at SS | `mie_pc` +11.5 ps, `mie_top` +0.29 ps | sign-off `slack` |
+| Hold | met at FF, 8 ps uncertainty | `mie_pc` +4.9 ps, `mie_top` +8.1 ps | sign-off `slack` |
+| Shift mode | 200 MHz | met at both levels; flat timing setup +147.2 ps, hold +0.3 ps | sign-off `slack`, `make flat-timing` |
+| Flat timing across the hierarchy | met | setup +4.3 ps, hold +0.3 ps | `make flat-timing` |
+| Design rules, LVS | none | pass at both levels (87 of 434 windows in the partition, 686 of 3,429 at the top) | sign-off `drc`, `lvs` |
+| Static IR drop | 3% (2.2% top, 0.8% partition) | `mie_pc` 0.428% VDD, 0.612% VSS, `mie_top` 1.41% VDD, 1.88% VSS | sign-off `ir` |
+| Slew | 320 ps at SS, and each partition pin's own limit | none over at either level | sign-off `electrical` |
+| SLVT share | at most 28% of cells | 10.70% (`mie_pc`), 14.23% (`mie_top`) | `make slvt-share` |
+| Sector rate | at most 4 cycles per sector x hash lanes | 3.9966 x 1 | sign-off `bench` |
+| Uncontended counter hit | at most 7 cycles | 7, the longest of 3,468 uncontended hits over the 12 bench runs | `make counter-latency` |
+| Testbench, gate level | every run passes | 15 of 15 bench items in the partition, 16 of 16 at the top, 24 of 24 gate-level items at each level | sign-off `bench`, `gatesim` |
+| Mutants, coverage | 85% of 30 (70% of 20 in control); 90% of lines and branches | pass at both levels | sign-off `mutants`, `coverage` |
+| Equivalence with the RTL | proved | proved at both levels | sign-off `equiv` |
+| Hand-off views against the layouts | no arc more optimistic than flat timing by over 3 ps | fails on 10 arcs, up to 6.29 ps (above) | `make check-views` |
+| Power at SS on the workload | | `mie_pc` 108.9 mW, `mie_top` 609.1 mW with the partitions | sign-off `power` |
+| Whole sign-off | SIGNOFF PASS | `mie_pc`: SIGNOFF PASS, 28 passed; `mie_top`: SIGNOFF OPEN, 27 passed, open only the two 'tool:' items | runs above |
+
+Figures that rest on the SRAMs' typical-only views are estimates. The targets table under Release 1.0
+below is that release's and describes tag `v1.0`, not main.
 
 ## Release 1.0
 
@@ -118,12 +144,14 @@ Closed at release 1.0:
 
 Open on main, beside the items of release 1.0 below:
 
-- the top's whole sign-off run on the layouts of main (see above)
 - the hand-off views check (10 arcs of the two levels' views up to 6.29 ps more optimistic than flat
   timing, above)
-- the top's setup margin in sign-off is thin (+0.29 ps on the partial run)
-- the bench's mutant sample on the mended RTL left survivors that are equivalent or out of the
-  bench's reach (run record *Held front-end returns and a cut KEY_LOAD*)
+- the top's setup margin in sign-off is thin (+0.29 ps), and flat timing's hold margin is +0.3 ps
+- the integration notes (doc/integration.rst and its tables in doc/tables) give release 1.0's figures
+  and name its build; they were not written again from main's layouts
+- the top's mutant sample left 4 survivors of 30 (in the banks' victim tag, the AHB-Lite slave's
+  settle count, a partition's victim choice and rebase control's command copy), for which no test was added; earlier survivors on the mended RTL were
+  equivalent or out of the bench's reach (run record *Held front-end returns and a cut KEY_LOAD*)
 
 Open at release 1.0:
 
