@@ -148,6 +148,7 @@ Open are only the two 'tool:' items on the 4,768 abutted ports (``parasitics``, 
 ``electrical``). Drop is 1.41% VDD and 1.88% VSS; mutants 26 of 30 (19 of 20 in control), coverage
 99.45% of lines and 98.69% of branches. Its figures are in runs/signoff.csv.
 
-Not done: a CI run of these commits from a clean clone (its steps were run one by one in the
-worktree's build and passed), and ``signoff run --release``. The setup margin in sign-off, 0.29 ps,
+The test command, ``bash .ci/run`` with an empty HOME in a clean clone of 9b95145, passed every step
+of both lanes in 3,301 s and built the same DEFs (3a64ca02 and cfd26e8a). Not done: ``signoff run
+--release``. The setup margin in sign-off, 0.29 ps,
 leaves nothing for a later change of the top.
